@@ -1,0 +1,465 @@
+// Register port synchronizer, control and status registers, and the descriptor memory port.
+module ndp_regs #(
+  parameter int NUM_LANES = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,            // core reset, synchronized
+  input  logic        rst_n_pin,        // core reset straight from its pin
+
+  // REGISTER PORT
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // DESCRIPTOR READS
+  input  logic        desc_req,
+  input  logic [7:0]  desc_addr,
+  output logic [63:0] desc_rdata,
+
+  // OPERATION START
+  output logic        op_start,
+  output logic [7:0]  op_first,
+  output logic [8:0]  op_count,
+  output logic [6:0]  op_base,
+  output logic        op_accum,
+  input  logic        op_overrun,
+
+  // CONFIGURATION
+  output logic        ndp_en,
+  output logic [63:0] bank_mask,
+  output logic [7:0]  t_cl,
+  output logic [7:0]  t_rcd,
+  output logic [7:0]  t_rp,
+  output logic [7:0]  t_ras,
+  output logic [7:0]  t_rtp,
+  output logic [7:0]  t_ccd_s,
+  output logic [7:0]  t_ccd_l,
+  output logic [7:0]  t_rrd_s,
+  output logic [7:0]  t_rrd_l,
+  output logic [7:0]  t_faw,
+  output logic [7:0]  t_wtr_l,
+  output logic [7:0]  t_wr,
+  output logic [7:0]  t_wtr_s,
+  output logic [7:0]  t_rtw,
+  output logic [7:0]  t_rfc,
+  output logic [15:0] ref_interval,
+  output logic [15:0] ref_offset,
+  output logic        res_en,
+  output logic [5:0]  res_bank,
+  output logic [17:0] res_row,
+
+  // STATUS
+  input  logic        busy,
+  input  logic        pending,
+  input  logic        released,
+  input  logic        op_done,
+  input  logic        op_abort,
+  input  logic [3:0]  abort_cause,
+  input  logic [3:0]  corr_inc,
+  input  logic [3:0]  uncorr_inc,
+  input  logic        conflict_inc,
+  input  logic        protocol_inc,
+  input  logic        cancel_inc,
+  input  logic        burst_inc
+);
+
+  // ADDRESSES
+  localparam logic [15:0] ADDR_CAPABILITY      = 16'h0000;
+  localparam logic [15:0] ADDR_CONTROL         = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS          = 16'h0008;
+  localparam logic [15:0] ADDR_BANK_MASK_LO    = 16'h000C;
+  localparam logic [15:0] ADDR_BANK_MASK_HI    = 16'h0010;
+  localparam logic [15:0] ADDR_OP_START        = 16'h0014;
+  localparam logic [15:0] ADDR_RESULT_WINDOW   = 16'h0018;
+  localparam logic [15:0] ADDR_REFRESH         = 16'h001C;
+  localparam logic [15:0] ADDR_TIMING0         = 16'h0020;
+  localparam logic [15:0] ADDR_TIMING1         = 16'h0024;
+  localparam logic [15:0] ADDR_TIMING2         = 16'h0028;
+  localparam logic [15:0] ADDR_TIMING3         = 16'h002C;
+  localparam logic [15:0] ADDR_CORRECTED       = 16'h0040;
+  localparam logic [15:0] ADDR_UNCORRECTABLE   = 16'h0044;
+  localparam logic [15:0] ADDR_LATE_CONFLICTS  = 16'h0048;
+  localparam logic [15:0] ADDR_PROTOCOL_ERRORS = 16'h004C;
+  localparam logic [15:0] ADDR_CANCELS         = 16'h0050;
+  localparam logic [15:0] ADDR_BURSTS          = 16'h0054;
+  localparam logic [15:0] ADDR_DESC_ADDR       = 16'h0100;
+  localparam logic [15:0] ADDR_DESC_LO         = 16'h0104;
+  localparam logic [15:0] ADDR_DESC_HI         = 16'h0108;
+
+  // RESET VALUES
+  localparam logic [31:0] TIMING0_RESET = 32'h1A0E_0E0E;
+  localparam logic [31:0] TIMING1_RESET = 32'h0204_0206;
+  localparam logic [31:0] TIMING2_RESET = 32'h0C08_0804;
+  localparam logic [23:0] TIMING3_RESET = 24'hEC_0402;
+
+  localparam int          BUFFER_WORDS = 2 * ((40 * NUM_LANES + 31) / 32);
+  localparam logic [31:0] CAPABILITY   = {8'd0, 8'(BUFFER_WORDS), 8'd1, 8'(NUM_LANES)};
+
+  // Minimum core cycles from the first command register to reg_ack, which
+  // gives the port its six cycles from reg_req to reg_ack.
+  localparam logic [1:0]  ACCESS_CYCLES = 2'd3;
+
+  // REQUEST SYNCHRONIZER
+  logic request;
+
+  ndp_sync #(
+    .WIDTH (1)
+  ) u_req_sync (
+    .clk (clk),
+    .d   (reg_req),
+    .q   (request)
+  );
+
+  // HANDSHAKE
+  typedef enum logic [1:0] {
+    IDLE,
+    ACCESS,
+    ACKNOWLEDGE
+  } port_state_t;
+
+  port_state_t port_state_q;
+  logic        command_we_q;
+  logic [15:0] command_addr_q;
+  logic [31:0] command_wdata_q;
+  logic [1:0]  access_count_q;
+  logic        access_done_q;
+  logic        memory_read_q;
+  logic        ack_q;
+  logic        access_go;
+  logic        command_take;
+  logic        needs_memory;
+  logic        memory_go;
+  logic        write_go;
+  logic        read_go;
+
+  assign command_take = (port_state_q == IDLE) && request;
+
+  // Address, data and direction are stable once the synchronized request is seen
+  always_ff @(posedge clk) begin
+    if (command_take) begin
+      command_we_q    <= reg_we;
+      command_addr_q  <= reg_addr;
+      command_wdata_q <= reg_wdata;
+    end
+  end
+
+  assign needs_memory = (command_we_q && command_addr_q == ADDR_DESC_HI) ||
+                        (!command_we_q && command_addr_q == ADDR_DESC_LO);
+
+  // The operation queue's descriptor reads always win the memory port
+  assign access_go = (port_state_q == ACCESS) && !access_done_q && !memory_read_q &&
+                     !(needs_memory && desc_req);
+  assign memory_go = access_go && needs_memory;
+  assign write_go  = access_go && command_we_q;
+  assign read_go   = access_go && !command_we_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_state_q   <= IDLE;
+      access_count_q <= '0;
+      access_done_q  <= 1'b0;
+      memory_read_q  <= 1'b0;
+      ack_q          <= 1'b0;
+    end else begin
+      case (port_state_q)
+        IDLE: begin
+          access_count_q <= '0;
+          access_done_q  <= 1'b0;
+          memory_read_q  <= 1'b0;
+          if (request) begin
+            port_state_q <= ACCESS;
+          end
+        end
+        ACCESS: begin
+          if (access_count_q != ACCESS_CYCLES) begin
+            access_count_q <= access_count_q + 1'b1;
+          end
+          if (memory_go && !command_we_q) begin
+            memory_read_q <= 1'b1;
+          end else if (access_go || memory_read_q) begin
+            access_done_q <= 1'b1;
+            memory_read_q <= 1'b0;
+          end
+          if (access_done_q && access_count_q == ACCESS_CYCLES) begin
+            ack_q        <= 1'b1;
+            port_state_q <= ACKNOWLEDGE;
+          end
+        end
+        default: begin
+          if (!request) begin
+            ack_q        <= 1'b0;
+            port_state_q <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // reg_ack falls with the pin, not two cycles later through the synchronizer,
+  // so that it is 0 for as long as rst_n is low.
+  assign reg_ack = ack_q && rst_n_pin;
+
+  // WRITE DECODE
+  logic write_control;
+  logic write_op_start;
+  logic write_desc_hi;
+
+  assign write_control  = write_go && command_addr_q == ADDR_CONTROL;
+  assign write_op_start = write_go && command_addr_q == ADDR_OP_START;
+  assign write_desc_hi  = memory_go && command_we_q;
+
+  // CONTROL AND CONFIGURATION
+  logic [31:0] bank_mask_lo_q;
+  logic [31:0] bank_mask_hi_q;
+  logic [31:0] result_window_q;
+  logic [31:0] refresh_q;
+  logic [31:0] timing0_q;
+  logic [31:0] timing1_q;
+  logic [31:0] timing2_q;
+  logic [23:0] timing3_q;
+  logic        ndp_en_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ndp_en_q        <= 1'b0;
+      bank_mask_lo_q  <= '0;
+      bank_mask_hi_q  <= '0;
+      result_window_q <= '0;
+      refresh_q       <= '0;
+      timing0_q       <= TIMING0_RESET;
+      timing1_q       <= TIMING1_RESET;
+      timing2_q       <= TIMING2_RESET;
+      timing3_q       <= TIMING3_RESET;
+    end else if (write_go) begin
+      case (command_addr_q)
+        ADDR_CONTROL:       ndp_en_q        <= command_wdata_q[0];
+        ADDR_BANK_MASK_LO:  bank_mask_lo_q  <= command_wdata_q;
+        ADDR_BANK_MASK_HI:  bank_mask_hi_q  <= command_wdata_q;
+        ADDR_RESULT_WINDOW: result_window_q <= {command_wdata_q[31], 7'd0, command_wdata_q[23:0]};
+        ADDR_REFRESH:       refresh_q       <= command_wdata_q;
+        ADDR_TIMING0:       timing0_q       <= command_wdata_q;
+        ADDR_TIMING1:       timing1_q       <= command_wdata_q;
+        ADDR_TIMING2:       timing2_q       <= command_wdata_q;
+        ADDR_TIMING3:       timing3_q       <= command_wdata_q[23:0];
+        default:            ;
+      endcase
+    end
+  end
+
+  assign ndp_en       = ndp_en_q;
+  assign bank_mask    = {bank_mask_hi_q, bank_mask_lo_q};
+  assign res_bank     = result_window_q[5:0];
+  assign res_row      = result_window_q[23:6];
+  assign res_en       = result_window_q[31];
+  assign ref_interval = refresh_q[15:0];
+  assign ref_offset   = refresh_q[31:16];
+  assign t_cl         = timing0_q[7:0];
+  assign t_rcd        = timing0_q[15:8];
+  assign t_rp         = timing0_q[23:16];
+  assign t_ras        = timing0_q[31:24];
+  assign t_rtp        = timing1_q[7:0];
+  assign t_ccd_s      = timing1_q[15:8];
+  assign t_ccd_l      = timing1_q[23:16];
+  assign t_rrd_s      = timing1_q[31:24];
+  assign t_rrd_l      = timing2_q[7:0];
+  assign t_faw        = timing2_q[15:8];
+  assign t_wtr_l      = timing2_q[23:16];
+  assign t_wr         = timing2_q[31:24];
+  assign t_wtr_s      = timing3_q[7:0];
+  assign t_rtw        = timing3_q[15:8];
+  assign t_rfc        = timing3_q[23:16];
+
+  // OPERATION START
+  logic        op_start_q;
+  logic [24:0] op_fields_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_start_q <= 1'b0;
+    end else begin
+      op_start_q <= write_op_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_op_start) begin
+      op_fields_q <= command_wdata_q[24:0];
+    end
+  end
+
+  assign op_start = op_start_q;
+  assign op_first = op_fields_q[7:0];
+  assign op_count = op_fields_q[16:8];
+  assign op_base  = op_fields_q[23:17];
+  assign op_accum = op_fields_q[24];
+
+  // STATUS
+  // ABORTED and its cause describe the last operation that ended; an abort in
+  // the same cycle as a completion is the one recorded.
+  logic        aborted_q;
+  logic [3:0]  abort_cause_q;
+  logic        overrun_q;
+  logic [15:0] completed_q;
+  logic [31:0] status;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aborted_q     <= 1'b0;
+      abort_cause_q <= '0;
+    end else if (op_abort) begin
+      aborted_q     <= 1'b1;
+      abort_cause_q <= abort_cause;
+    end else if (op_done) begin
+      aborted_q     <= 1'b0;
+      abort_cause_q <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overrun_q <= 1'b0;
+    end else if (op_start_q && op_overrun) begin
+      overrun_q <= 1'b1;
+    end else if (write_control) begin
+      overrun_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      completed_q <= '0;
+    end else if (op_done) begin
+      completed_q <= completed_q + 1'b1;
+    end
+  end
+
+  assign status = {completed_q, 4'd0, abort_cause_q, 3'd0, overrun_q, aborted_q, released, pending, busy};
+
+  // COUNTERS
+  // A write clears a counter and the same cycle's increment is still counted.
+  function automatic logic [31:0] saturating_add(logic [31:0] count, logic [3:0] increment);
+    logic [32:0] sum;
+    sum = {1'b0, count} + {29'd0, increment};
+    return sum[32] ? '1 : sum[31:0];
+  endfunction
+
+  logic [31:0] corrected_q;
+  logic [31:0] uncorrectable_q;
+  logic [31:0] conflicts_q;
+  logic [31:0] protocol_errors_q;
+  logic [31:0] cancels_q;
+  logic [31:0] bursts_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_q       <= '0;
+      uncorrectable_q   <= '0;
+      conflicts_q       <= '0;
+      protocol_errors_q <= '0;
+      cancels_q         <= '0;
+      bursts_q          <= '0;
+    end else begin
+      corrected_q       <= saturating_add((write_go && command_addr_q == ADDR_CORRECTED) ? '0 : corrected_q,
+                                          corr_inc);
+      uncorrectable_q   <= saturating_add((write_go && command_addr_q == ADDR_UNCORRECTABLE) ? '0 : uncorrectable_q,
+                                          uncorr_inc);
+      conflicts_q       <= saturating_add((write_go && command_addr_q == ADDR_LATE_CONFLICTS) ? '0 : conflicts_q,
+                                          {3'd0, conflict_inc});
+      protocol_errors_q <= saturating_add((write_go && command_addr_q == ADDR_PROTOCOL_ERRORS) ? '0 : protocol_errors_q,
+                                          {3'd0, protocol_inc});
+      cancels_q         <= saturating_add((write_go && command_addr_q == ADDR_CANCELS) ? '0 : cancels_q,
+                                          {3'd0, cancel_inc});
+      bursts_q          <= saturating_add((write_go && command_addr_q == ADDR_BURSTS) ? '0 : bursts_q,
+                                          {3'd0, burst_inc});
+    end
+  end
+
+  // DESCRIPTOR ACCESS
+  logic [7:0]  desc_index_q;
+  logic [31:0] desc_lo_q;
+  logic [31:0] desc_hi_read_q;
+  logic [63:0] memory_rdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_index_q <= '0;
+    end else if (write_desc_hi) begin
+      desc_index_q <= desc_index_q + 1'b1;
+    end else if (write_go && command_addr_q == ADDR_DESC_ADDR) begin
+      desc_index_q <= command_wdata_q[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_lo_q <= '0;
+    end else if (write_go && command_addr_q == ADDR_DESC_LO) begin
+      desc_lo_q <= command_wdata_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_hi_read_q <= '0;
+    end else if (memory_read_q) begin
+      desc_hi_read_q <= memory_rdata[63:32];
+    end
+  end
+
+  ndp_desc_ram u_desc_ram (
+    .clk   (clk),
+    .ce    (desc_req || memory_go),
+    .we    (write_desc_hi),
+    .addr  (desc_req ? desc_addr : desc_index_q),
+    .wdata ({command_wdata_q, desc_lo_q}),
+    .rdata (memory_rdata)
+  );
+
+  assign desc_rdata = memory_rdata;
+
+  // READ DATA
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (command_addr_q)
+      ADDR_CAPABILITY:      read_value = CAPABILITY;
+      ADDR_CONTROL:         read_value = {31'd0, ndp_en_q};
+      ADDR_STATUS:          read_value = status;
+      ADDR_BANK_MASK_LO:    read_value = bank_mask_lo_q;
+      ADDR_BANK_MASK_HI:    read_value = bank_mask_hi_q;
+      ADDR_RESULT_WINDOW:   read_value = result_window_q;
+      ADDR_REFRESH:         read_value = refresh_q;
+      ADDR_TIMING0:         read_value = timing0_q;
+      ADDR_TIMING1:         read_value = timing1_q;
+      ADDR_TIMING2:         read_value = timing2_q;
+      ADDR_TIMING3:         read_value = {8'd0, timing3_q};
+      ADDR_CORRECTED:       read_value = corrected_q;
+      ADDR_UNCORRECTABLE:   read_value = uncorrectable_q;
+      ADDR_LATE_CONFLICTS:  read_value = conflicts_q;
+      ADDR_PROTOCOL_ERRORS: read_value = protocol_errors_q;
+      ADDR_CANCELS:         read_value = cancels_q;
+      ADDR_BURSTS:          read_value = bursts_q;
+      ADDR_DESC_ADDR:       read_value = {24'd0, desc_index_q};
+      ADDR_DESC_HI:         read_value = desc_hi_read_q;
+      default:              read_value = '0;
+    endcase
+  end
+
+  logic [31:0] rdata_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rdata_q <= '0;
+    end else if (memory_read_q) begin
+      rdata_q <= memory_rdata[31:0];
+    end else if (read_go && !needs_memory) begin
+      rdata_q <= read_value;
+    end
+  end
+
+  assign reg_rdata = rdata_q;
+
+endmodule

@@ -1,0 +1,7 @@
+rtl/ndp_sync.sv
+rtl/ndp_rst_sync.sv
+rtl/ndp_secded_dec.sv
+rtl/ndp_rdlane_fifo.sv
+rtl/ndp_rdlane.sv
+tests/unit/lane/tb_ndp_secded_dec.sv
+tests/unit/lane/tb_ndp_rdlane.sv

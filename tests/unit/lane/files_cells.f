@@ -1,0 +1,6 @@
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+rtl/ndp_clk_mux.sv
+rtl/ndp_clk_gate.sv
+tests/unit/lane/tb_ndp_clk_cells.sv
