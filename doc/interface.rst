@@ -347,7 +347,7 @@ unlisted address return 0, and writes there are ignored.
    * - 0x0000
      - ``CAPABILITY``
      - RO
-     - ``0x0014_01nn``
+     - ``0x0014_0108`` at 8 lanes
      - [7:0] NUM_LANES, [15:8] version (1), [23:16] read buffer words per
        lane
    * - 0x0004
@@ -405,7 +405,7 @@ unlisted address return 0, and writes there are ignored.
    * - 0x0028
      - ``TIMING2``
      - RW
-     - 0x0C080804
+     - 0x18080804
      - [7:0] tRRD_L, [15:8] tFAW, [23:16] tWTR_L, [31:24] tWR
    * - 0x002C
      - ``TIMING3``
@@ -491,6 +491,10 @@ before it opens any. On the fall of NDP_EN, the active and queued
 operations are aborted, the block closes its open rows and sets
 ``RELEASED`` once tRP has passed after its last PRE; only then may the host
 use those banks. ``BANK_MASK`` may be changed only while ``RELEASED`` is 1.
+An ``rst_n`` pulse in NDP mode can leave rows open that the block had
+opened: after it, the host precharges the banks of the old mask (PREab or
+PREpb) before it uses them, or sets NDP_EN again, which makes the block
+precharge them.
 
 Resets
 ------

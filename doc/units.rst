@@ -76,6 +76,10 @@ The rclk side resets on ``rrst_n & rst_n``. The capture register takes
 ``phy_data`` and ``phy_valid`` on every rclk edge, and a valid word is
 written to the FIFO the next cycle. The core side reads the FIFO whenever
 it holds a word, and its read pointer is held at 0 while ``lw_rrst`` is 1.
+``lw_rrst`` is synchronized from the raw ``rrst_n & rst_n``, not from the
+rclk side's synchronized reset, so that the core side stops reading at
+least one cycle before the write pointer jumps back to 0. That jump is not a
+Gray step, and a read in that window would take a stale word.
 Four decoders, pipelined, follow the FIFO read.
 
 Command path to read path

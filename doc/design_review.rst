@@ -1,0 +1,227 @@
+Tianguis-NDP design review
+==========================
+
+The plan was reviewed before design work, by working concrete cases
+through it, and each finding below changed it. The interface contract was
+then reviewed the same way. Severity is high where the case adds wrong data,
+breaks DRAM timing or loses a target, and medium where it costs throughput
+or a margin. IDs O are ordinary operation, L limits, errors and modes, B
+budgets, and C the contract round.
+
+Testbench runs are named by their ``+test=`` argument. Flow runs named
+below belong to the full pass to GDS (``make signoff``), which has not run
+yet.
+
+Plan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - In 1N mode a snoop word carries ACT to bank A on clocks 0 and 1 and
+       RD to bank B on clocks 2 and 3. A decoder of one command a cycle
+       drops one of them, the bank table shows the wrong open row, and the
+       block reads another row, ECC-clean. A two-clock command can also
+       start on clock 3.
+     - high
+     - All four clock positions are decoded, a command that starts on
+       clock 3 is carried into the next word, and the bank table takes up
+       to four host commands a cycle. A slot is empty only when all four
+       clocks are deselects.
+     - ``host1n`` (two commands in one word, commands starting on clock 3,
+       bank table against the reference model each cycle)
+   * - O2
+     - The host opens bank B, reads it and precharges it on its tRAS timer.
+       A block RD to B placed between the host's RD and PRE, with the PRE
+       beyond the look-ahead, lands inside tRTP. Reading only rows that the
+       host leaves open, the block would meet this on every row and find
+       no rows when the host is idle.
+     - high
+     - Bank ownership. The host sends no per-bank command to an NDP bank in
+       NDP mode, and the block issues ACT, RD and PRE to those banks
+       itself. Host commands up to slot T + 3 are seen before slot T is
+       committed. A later conflict is detected, counted, and aborts the
+       operation whose read it touched.
+     - slot model; ``late`` and ``random`` with the DDR5 timing checker
+   * - O3
+     - A 64-bit descriptor takes two register writes of at least 6 cycles
+       each, 12 cycles, against one burst every 4 cycles at 8 lanes.
+     - high
+     - A descriptor names a whole vector (row, first column, burst count),
+       and burst j adds into rows base + 2j and base + 2j + 1. Vectors of 3
+       bursts or more sustain 8 lanes, and the workload uses 8.
+     - ``workload``, refilling descriptors through the register port
+       while it measures ``burst_cycles``
+   * - O4
+     - At 10 lanes one cycle carries elements 10 to 19, so macros 2 and 3
+       need rows r and r + 1 on one read port in the same cycle.
+     - medium
+     - ``NUM_LANES`` is 4, 8 or 16 only.
+     - assertion in ``ndp_psum`` that each macro sees one row a cycle,
+       in ``workload`` and ``random`` at 4, 8 and 16 lanes
+   * - O5
+     - At 8 lanes with lane i reading macro i every cycle, the read port
+       has no free cycle, and two result reads per operation of 16 bursts
+       give 4.125 cycles a burst.
+     - medium
+     - The loop reads a row once for both halves and writes it once, so
+       the read port is busy two cycles in four and a result read finds a
+       free cycle.
+     - ``workload`` with result reads keeps ``burst_cycles`` at 4.0 at 8
+       lanes; ``results``; psum model (held half against forwarding)
+   * - L1
+     - ``rrst0_n`` falls while lane 0 holds the first word of a burst and
+       four more bursts are in flight. Lane 0 loses an unknown number of
+       words, lane 1 loses none, and the merge adds lane 0's half of burst
+       n + 1 to lane 1's half of burst n, ECC-clean. With credits returned
+       at the abort, lane 1's stale words can also overflow the buffer.
+     - high
+     - A lane reset resets the whole read path. ACT and RD stop during the
+       reset and a 48-cycle hold, then both FIFO read sides, the read
+       buffer, the merge and the tag FIFO are flushed together, the
+       credits are restored and the operations with reads in flight are
+       aborted. The merge starts a burst only with all four words present.
+     - ``rst_lane`` (minimum length, in each cycle of a burst's transfer,
+       with ``rst_n`` released first; sums against the model, credits full
+       when idle); slot model
+   * - L2
+     - A host WR to bank group 0 comes one cycle before ``rst_n`` is
+       released and is missed, and the block then reads that bank group
+       inside tWTR_L. A read issued just before a short reset returns after
+       it and is joined to a new tag.
+     - high
+     - After ``rst_n`` all timers start at their maximum and all NDP banks
+       are unknown until the block has precharged them. ``rst_n`` lasts at
+       least one read round trip (64 cycles).
+     - ``rst_core`` with the DDR5 timing checker (host WR then ACT across
+       the release, a read issued in the last cycle before the reset)
+   * - L3
+     - In shift, ``scan_clk`` reaches a lane's rclk registers 90 to 146 ps
+       after the top pin and its ``core_clk`` registers 135 to 300 ps after.
+       A chain link from an rclk register to a ``core_clk`` register misses
+       hold by 40 to 130 ps, and neither the lane's run (one latency on
+       both pins) nor the top (the lane by its Liberty) sees it.
+     - medium
+     - Separate chains for each clock tree in the lane, so that no chain
+       changes tree (a lockup latch goes wherever one must), and the
+       latency difference of the lane's two clock pins in its shift-mode
+       constraints.
+     - flat shift-mode timing at SS and FF over both levels (full pass, not
+       yet run); scan shift simulation through every chain
+   * - L4
+     - At power-up with ``rst_n`` low the result registers' clock gate is
+       closed, so ``res_valid`` keeps its power-up value.
+     - medium
+     - Each gate's enable includes its domain's reset.
+     - four-state simulation from X with ``rst_n`` at its minimum length
+       and no traffic; gate-level simulation from all ones
+   * - L5
+     - The synchronized reset falls between clock edges and reaches the D
+       pins of ``cmd_out`` and ``cmd_claim`` with a buffered net's spread,
+       so a partly reset command can be claimed.
+     - medium
+     - Each domain's reset asserts and releases on a clock edge
+       (``ndp_rst_sync``).
+     - gate-level ``rst_core`` with ``rst_n`` falling at many phases of a
+       cycle while a claim is loaded (``cmd_out`` never partly reset while
+       ``cmd_claim`` is 1)
+   * - B1
+     - A lane tree of about 1,450 registers with a 60 ps slew limit needs
+       the multiplexer (AO22), a root buffer and 14 leaf buffers, 146 ps at
+       SS with LVT and 122 to 126 ps with SLVT, so 100 ps is out of reach
+       and hold needs about 60 ps on each lane input.
+     - high
+     - Lane tree target 125 ps (limit 150) with SLVT clock buffers on M5
+       and above, and the input hold delay budgeted and placed in the lane.
+     - clock-tree run of the read lane (full pass, not yet run), then the
+       per-lane clock table in *Tianguis-NDP integration notes*
+   * - B2
+     - Claim, CL, burst, PHY, the lane and the merge come to about 36
+       cycles, so 16 words a lane (8 credits) give one burst per 4.4
+       cycles at 8 lanes.
+     - medium
+     - The read buffer holds 2 x ceil(Rs x ``NUM_LANES`` / 32) words a lane,
+       with the round trip derived in *Tianguis-NDP specification*, section
+       Read round trip and the read buffer: 20 at 8 lanes.
+     - ``workload`` at CL 56 and the longest PHY latency keeps
+       ``burst_cycles`` at 32 / ``NUM_LANES``
+   * - B3
+     - The same shift-mode paths as L3, seen as a budget: the 45 to 155 ps
+       between the lane's two clock pins in shift is in neither level's
+       constraints.
+     - medium
+     - As L3. The lane's shift constraints carry the difference, and the
+       top's clock-tree run refreshes it.
+     - flat shift-mode timing (full pass, not yet run)
+
+Also checked and found within budget: the cell count (about 45,000 at 8
+lanes), the outline and pin pitch per edge, the one-cycle cancel, the psum
+loop, the result path, the port budgets and the ``core_clk`` tree (230 to
+300 ps at SS). Static IR drop was not judged, because it depends on the
+feed points.
+
+Contract
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Nothing zeroed the partial sums before an operation, so operation B
+       added onto what operation A had left in the same rows.
+     - high
+     - An operation starts every row that it touches from +0 unless
+       ``OP_START.ACCUMULATE`` is 1. A touched map per psum row is cleared
+       at the operation's first burst, and the first addition into an
+       untouched row takes +0 as its operand.
+     - ``workload`` (operation A from zero, operation B accumulating);
+       ``random`` (later operations reuse rows)
+   * - C2
+     - A host PREab, PREsb, REFab or REFsb after the look-ahead can cut off
+       the restore of a row that the block has just opened.
+     - high
+     - Host contract: those commands come only at the refresh interval
+       programmed in ``REFRESH``. The block opens no row that cannot reach
+       tRAS, its reads' tRTP and tRP before the next window. A host that
+       breaks the contract causes a late conflict, which is counted and
+       aborts the operation.
+     - ``late``; DDR5 timing checker
+   * - C3
+     - With one candidate command, the next vector's ACT waits for the
+       current vector's last RD: 43 cycles for 8 bursts, 5.4 cycles a burst
+       against 4.
+     - medium
+     - The operation queue holds several descriptors and activates the
+       next vector's bank early. RDs go out in descriptor and burst order.
+       16 lanes would need alternating bank groups.
+     - ``workload`` prints ``FIGURE burst_cycles``; goal ``lane_throughput``
+       = ``burst_cycles`` x lanes <= 32
+   * - C4
+     - When NDP mode was turned off, the banks went back to the host with
+       the block's rows still open.
+     - high
+     - ``STATUS.RELEASED`` is set once NDP_EN has fallen, the block has
+       closed its rows and tRP has passed, and the host waits for it. When
+       NDP_EN rises, the block precharges every NDP bank whose state it
+       does not know (all of them after ``rst_n``) before opening any.
+     - ``ownership`` with the DDR5 timing checker
+   * - C5
+     - A lane reset also stopped the block's PRE commands, so a row stayed
+       open into the host's next refresh.
+     - high
+     - During a lane reset and the 48-cycle hold only ACT and RD stop, and
+       PRE goes on.
+     - ``rst_lane``

@@ -1,0 +1,598 @@
+Tianguis-NDP specification
+==========================
+
+Tianguis-NDP is the rank-level gather-reduce scheduler for one DDR5
+subchannel (two ranks, 64 banks) of the recommendation-inference DIMM
+buffer chip. It snoops the host's command stream, claims the command slots
+that the host leaves empty, and uses them for ACT, RD and PRE to the
+banks that the host has handed over (the NDP banks). The read data comes
+back from the PHY on two lanes with forwarded clocks, is corrected by
+SEC-DED, and its BF16 elements are added into FP32 partial sums held in
+eight two-port SRAMs. The host reads finished sums as 64-byte bursts on the
+256-bit result port.
+
+The chip carries two blocks, one per subchannel. The target is ASAP7 at an
+800 MHz core clock at the slow corner (SS, 0.63 V, 100 C), about 50,000
+instances and 9 SRAM macros. What is seen at the ports and registers is
+fixed in *Tianguis-NDP interface*, and the signals between units in
+*Tianguis-NDP units*. This note gives the structure, the floorplan, the
+clocking and the sizes and margins that follow from them.
+
+Function
+--------
+
+- Command path (west half). ``ndp_snoop`` decodes all four DRAM clocks of
+  a snoop word and keeps two register copies, one for the bank table and
+  one for the claim logic. ``ndp_bank_table`` holds the open row and
+  timers of the 64 banks and the rank and bank-group timers, updated by up
+  to four host commands and one block command a cycle. ``ndp_slot_pred``
+  predicts empty slots from the host's recent history. ``ndp_opq`` holds
+  several descriptors and offers candidate commands. ``ndp_issue`` claims
+  slots, cancels a claim that a host command in the look-ahead makes
+  illegal, drives ``cmd_out``, and keeps the tag FIFO and the credits.
+- Read path (south, then centre). Each ``ndp_rdlane`` captures its lane on
+  ``rclk``, crosses to ``core_clk`` through an 8-entry asynchronous FIFO,
+  and decodes four beats a cycle. ``ndp_rdbuf`` holds the decoded words,
+  and ``ndp_merge`` starts a burst only when all four of its words are
+  present.
+- Reduce and store (east half). ``ndp_reduce`` has ``NUM_LANES`` BF16 +
+  FP32 adders. ``ndp_psum`` runs the read-add-write loop on the eight
+  psum macros, with forwarding for rows still in flight. ``ndp_result``
+  answers host RDs in the result window.
+- ``ndp_regs`` synchronizes the register port, holds the control and
+  status registers and gives access to the descriptor SRAM.
+
+The block issues commands only to NDP banks, and only while NDP mode is on.
+The host keeps its refresh and all-bank commands to the programmed refresh
+window, and the block opens no row that cannot be closed before the window.
+A host command beyond the look-ahead that breaks a timing rule against the
+block's commands is a late conflict and aborts the operation whose read it
+touched. A Murphi model of the slot protocol checks these rules, and a
+second one checks the psum pipeline (``make model``).
+
+Levels and size
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+   * - top
+     - ``tianguis_ndp``
+     - 1
+     - about 40,000
+   * - read lane (hardened)
+     - ``ndp_rdlane``
+     - 2 (``u_rdlane0``, ``u_rdlane1``)
+     - about 5,000 each
+
+The read lane holds everything on a forwarded clock, so each rclk tree is
+built inside one small block next to its pins. It does not depend on
+``NUM_LANES``.
+
+``NUM_LANES`` is 4, 8 or 16, the divisors of a psum row's 16 elements, so
+that each reduction lane stays with one macro. It is planned at 8 and set
+after the first synthesis to the value whose cell count over both levels
+(buffers and ties aside) comes nearest 50,000. The estimate is about
+37,000 cells at 4 lanes, 45,000 at 8 and 61,000 at 16.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 1.6:1 with its long side south, sized at 52%
+utilization over the cells of both levels and the macros:
+
+.. code-block:: text
+
+   A = (N * a + A_macros) / 0.52        core area, um2
+   H = sqrt(A / 1.6),  W = 1.6 * H
+
+``N`` is the cell count of both levels and ``a`` the mean cell area. We
+take ``a`` = 0.19 um2 until synthesis gives it. That assumes about 35%
+scan flip-flops (``SDFHx1``, 0.36 um2), because the read buffer, the lane
+FIFOs and the bank table are register-heavy, and the rest near 0.09 um2.
+The macros take 8 x 8.36 x 33.6 + 16.72 x 42 = 2,950 um2.
+
+First figure, N = 50,000: A = (9,500 + 2,950) / 0.52 = 23,900 um2, so the
+outline is about 196 x 122 um. The first synthesis replaces ``N`` and
+``a`` and the floorplan script recomputes the outline from the same
+formula.
+
+The read lane is sized the same way. About
+2,150 of its 5,000 cells are flip-flops (1,450 on rclk, the rest in the FIFO
+read side, synchronizers and decoder pipeline), so ``a`` is near 0.21 um2
+and its area about 2,000 um2. It is wide and flat for its 163 south pins,
+at 2:1, about 63 x 32 um.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The scripts find their objects by
+query.
+
+- West half: the snoop and command-out registers at the west pins, the
+  bank table in the middle of the west half between the snoop registers
+  and the issue logic, and the descriptor SRAM in the north-west corner,
+  pins facing east, between the register port and the operation queue.
+- South edge: read lane 0 just west of the middle and read lane 1 just
+  east of it, each above its pins. The capture registers sit in the first
+  rows beside the pins. The read buffer and the merge are directly north
+  of the lanes, near the centre.
+- East half: the eight psum slices (macro, reduction lane, forwarding
+  stage) in a band between the merge and the result pins, each reduction
+  lane at its macro's pin edge (west, M4). The result registers run along
+  the east edge.
+- North: the register port synchronizer and the control registers.
+- Clock, reset and test pins stand on the south edge between the two
+  lanes. Each clock multiplexer is placed beside its pin, the rclk
+  multiplexers just west of their lanes.
+
+Pins
+~~~~
+
+Pins on the west and east edges are on M4 and those on the north and south
+edges on M5, both at 0.048 um track pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - mean pitch
+   * - west
+     - ``snp_cmd``, ``snp_valid``, ``cmd_out``, ``cmd_claim``
+     - 130
+     - 0.94 um over 122 um
+   * - east
+     - ``res_data``, ``res_valid``
+     - 257
+     - 0.47 um over 122 um (about 10 tracks)
+   * - south, under each lane
+     - ``rdN_data``, ``rdN_valid``, ``rclkN``, ``rrstN_n`` for N = 0, 1
+     - 2 x 163
+     - 0.39 um over each lane's 63 um (8 tracks)
+   * - south, between the lanes
+     - ``core_clk``, ``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 21
+     - set by the gap between the lanes
+   * - north
+     - register port
+     - 83
+     - 2.4 um if spread over the whole 196 um
+
+The read lane has 163 pins on its south edge (``phy_data``, ``phy_valid``,
+``rclk``, ``rrst_n``) and 146 on its north edge (138 of the ``lw_`` word,
+``core_clk``, ``rst_n``, ``test_mode``, ``scan_en`` and four scan pins).
+Each top pin of a lane stands straight below the lane's matching pin. The
+densest edges, the lanes' south edges, still have 8 tracks per pin, so pin
+access sets no limit on the outline.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - registers
+   * - ``core_clk``
+     - chip PLL, a quarter of the DRAM clock
+     - 1.25 ns
+     - everything outside the lanes' rclk side, and the psum and
+       descriptor SRAMs
+   * - ``rclk0``, ``rclk1``
+     - PHY, forwarded with lane 0 or 1
+     - 1.25 ns
+     - the lane's capture register and FIFO write side
+   * - ``scan_clk``
+     - chip test control
+     - 10 ns
+     - every register in shift mode
+
+``core_clk``, ``rclk0`` and ``rclk1`` have one source but drifting phase,
+so they are asynchronous to each other. The only crossings are the two lane
+FIFOs (Gray pointers through ``ndp_sync``), the lane reset flag and the
+register port. Each root clock passes one ``ndp_clk_mux`` at the top, next
+to its pin, where ``test_mode`` selects ``scan_clk``. The read lane's
+``rclk`` and ``core_clk`` pins take the multiplexed clocks.
+
+Clock gates (``ndp_clk_gate``) sit on the reduction lanes, the read buffer
+entries and the result registers. Their test enable is ``scan_en |
+test_mode``, and each enable includes its domain's reset so that the
+synchronous reset reaches the registers behind the gate.
+
+rclk tree
+~~~~~~~~~
+
+The limit is 150 ps of insertion from the top's ``rclkN`` pin to the lane's
+registers, with at most 30 ps of skew inside the lane. Our target is 125 ps.
+Each lane tree drives about 1,450 registers (161 capture and 1,288 FIFO
+storage bits, plus pointers and the reset synchronizer). With the 60 ps
+clock slew limit it needs the multiplexer (``AO22``, the kit has no
+``MUX2``), one root buffer and one leaf level of about 14 buffers. That
+comes to about 125 ps at SS with SLVT clock buffers routed on M5 and
+above, and about 146 ps with LVT.
+
+We split the budget between the levels as follows. These are allocations,
+to be replaced by the lane's clock-tree run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - target at SS
+   * - top pin, multiplexer, wire to the lane's ``rclk`` pin
+     - 35 ps
+   * - lane pin to registers (root buffer, leaves, wire)
+     - 90 ps
+   * - total (limit 150 ps)
+     - 125 ps
+
+The 25 ps between target and limit absorbs detours of the route and the
+difference between the two lanes' positions.
+
+Lane input hold
+~~~~~~~~~~~~~~~
+
+Lane data changes no earlier than 100 ps after the ``rclkN`` edge at the
+pin and is settled 450 ps after it. The ports are timed against the clock
+at the pin, so the tree's insertion ``L`` counts in full. With an input
+path delay ``d`` and the capture register's hold time ``th``:
+
+.. code-block:: text
+
+   hold slack  = 100 + d - (L + th + 8)
+   setup slack = 1250 + L - (450 + d + tsu + 35)
+
+Hold binds at the slow corner, because the 100 ps window does not scale
+with the corner and ``L`` does. At SS with ``L`` = 125 ps and ``th`` near
+25 ps, ``d`` must be at least 58 ps, and 83 ps at the 150 ps limit. At FF
+``L`` is about half and almost no delay is needed.
+
+We budget about 60 ps of delay at the fast corner on each of the 322 lane
+inputs (160 data bits and valid, per lane), between the pin and its capture
+register. The kit's buffers are about 1.9 times slower at SS than at FF, so
+the same cells give about 115 ps at SS, which holds even at the 150 ps
+limit. Setup has about 700 ps to spare at SS with that delay. The delay is
+placed as part of the lane (small buffers in the rows between the pins and
+the capture registers) and timed by the lane's runs at both corners.
+
+core_clk tree
+~~~~~~~~~~~~~
+
+The limits are 350 ps of insertion and 80 ps of skew, counted over all
+``core_clk`` sinks of both levels and the SRAMs' clock pins, so that the
+block matches its PHY and command-path neighbours. The top's tree drives
+its registers, the nine macros and the two lanes' ``core_clk`` pins.
+Each lane's ``core_clk`` tree (FIFO read side, synchronizers, decoders,
+about 700 registers) is built in the lane run, and its insertion comes to
+the top through the lane's Liberty, so that the top's tree reaches the lane
+pin that much earlier. Our target is 300 ps (230 to 300 ps was estimated at
+SS). The sign-off's clock figures count only the top's registers, so a
+project script measures insertion and skew over both levels from the flat
+timing.
+
+Ports
+-----
+
+Port budgets count from the mean clock arrival at the port registers, so
+the tree's insertion is outside them. The port registers sit at their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside delay
+     - left inside the block for setup
+   * - ``snp_*``
+     - input 600 ps
+     - 1250 - 600 = 650 ps, less 35 ps, so 615 ps for the path from the
+       pin and the snoop register's setup
+   * - ``cmd_*``
+     - output 560 ps
+     - 1250 - 560 - 35 = 655 ps for clock to output and the path to the
+       pin
+   * - ``res_*``
+     - output 500 ps
+     - 1250 - 500 - 35 = 715 ps for clock to output and the path to the
+       pin
+   * - ``rd0_*``, ``rd1_*``
+     - valid 100 to 450 ps after ``rclkN`` at the pin
+     - see lane input hold above
+   * - ``reg_*``
+     - asynchronous
+     - bounded by ``set_max_delay``, see below
+
+``reg_req`` enters through ``ndp_sync``, and ``reg_we``, ``reg_addr`` and
+``reg_wdata`` are sampled only after ``reg_req`` has been seen, when the
+handshake holds them stable. Their paths to the first register are bounded
+to one period (1.25 ns) without hold checks. ``reg_rdata`` is loaded at
+least one cycle before ``reg_ack`` rises, and both outputs are bounded to
+one period from their register to the pin. ``rst_n``, ``rrst0_n`` and
+``rrst1_n`` enter only their reset synchronizers and get the same bound.
+
+Read round trip and the read buffer
+-----------------------------------
+
+A credit is taken when ``ndp_issue`` claims a slot for a RD, given back on
+a cancel, and otherwise returned when the merge has consumed or discarded
+the burst. The read round trip ``R`` is that loop, counted from the claim
+of slot T in cycle T - 5 (when the host's word for slot T is at the snoop
+pins) to the cycle in which the returned credit can be claimed again. We
+take CL 56 (14 core cycles), the longest PHY latency (4 cycles) and the
+planned 8 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - total
+   * - claim to the RD's slot (command-path delay)
+     - 5
+     - 5
+   * - CL 56
+     - 14
+     - 19
+   * - PHY latency, longest
+     - 4
+     - 23
+   * - second word of the lane
+     - 1
+     - 24
+   * - rclk phase against ``core_clk``
+     - 1
+     - 25
+   * - capture register, FIFO write and pointer
+     - 2
+     - 27
+   * - write pointer synchronizer
+     - 2
+     - 29
+   * - FIFO read register
+     - 1
+     - 30
+   * - decoders (two stages, ``lw_`` registered)
+     - 2
+     - 32
+   * - read buffer write
+     - 1
+     - 33
+   * - merge start, first elements to the lanes
+     - 1
+     - 34
+   * - rest of the burst, 32 / ``NUM_LANES`` - 1
+     - 3
+     - 37
+   * - credit back at issue
+     - 1
+     - 38
+
+So ``R`` = 34 + 32 / ``NUM_LANES``: 38 cycles at 8 lanes. The phase row
+also covers the later of the two lanes, because both phases lie within one
+cycle. The decoder depth is part of this budget, and a third stage takes a
+cycle of the margin.
+
+To sustain one burst per 32 / ``NUM_LANES`` cycles, ``R * NUM_LANES / 32``
+bursts must be in flight. Each burst is two words per lane, so the read
+buffer holds ``2 * ceil(Rs * NUM_LANES / 32)`` words per lane, where
+``Rs`` is the sizing round trip, and the credit count and the tag FIFO
+depth are ``ceil(Rs * NUM_LANES / 32)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_LANES``
+     - R
+     - Rs
+     - words per lane
+     - credits
+     - margin
+   * - 4
+     - 42
+     - 44
+     - 12
+     - 6
+     - 6 cycles
+   * - 8
+     - 38
+     - 40
+     - 20
+     - 10
+     - 2 cycles
+   * - 16
+     - 36
+     - 40
+     - 40
+     - 20
+     - 4 cycles
+
+The margin is credits x 32 / ``NUM_LANES`` - R. At the planned 8 lanes the
+buffer is 20 words a lane, 10 credits, and the 2 spare cycles also absorb
+an occasional result read that takes the psum read port. At 4 lanes 40
+cycles would not do, because the slower consumption makes R 42, so we size
+with 44.
+
+Throughput
+----------
+
+Every reduction lane adds one element a cycle, so a burst of 32 elements
+takes 32 / ``NUM_LANES`` cycles: 4 at 8 lanes, half the subchannel's peak
+read rate. The workload prints it as ``FIGURE burst_cycles``, and the goal
+is ``burst_cycles * lanes`` <= 32. The rate holds only while the supply
+keeps up:
+
+- Descriptors. The register port needs at least 12 cycles per 64-bit
+  descriptor, so vectors of at least 12 / (32 / ``NUM_LANES``) bursts are
+  needed: 2 at 4 lanes, 3 at 8, 6 at 16. The workload uses 8.
+- Banks. A vector of 8 bursts holds its bank for tRCD + 7 x tCCD_L + 1 =
+  43 cycles, from its ACT to the slot after its last RD. If the next ACT
+  waits for that, a burst takes 5.4 cycles. So ``ndp_opq`` holds several
+  descriptors and activates the next vector's bank while the current one
+  is read. RDs go out in descriptor and burst order.
+- Bank groups. A vector lies in one bank, so its RDs are at least tCCD_L
+  (4 cycles) apart. That is enough for 8 lanes. At 16 lanes the 2-cycle
+  rate needs consecutive RDs in alternating bank groups, which in-order
+  issue cannot give within one vector, and interleaving two vectors would
+  change the order of additions that the interface fixes. It would also
+  take the whole data bus. As the contract stands, 16 lanes reach 4 cycles
+  a burst and miss the goal.
+- Result reads take the psum read port first. The loop reads each row
+  once for both halves, so at 8 lanes the port is busy two cycles in four
+  and a result read normally finds a free cycle.
+
+Resets
+------
+
+Each domain has an ``ndp_rst_sync`` (the top's ``core_clk``, and the
+``rclk`` and ``core_clk`` sides of each lane), bypassed in ``test_mode``.
+It asserts and releases the reset on a clock edge, so that no output word is
+partly reset. Every other register resets synchronously from its domain's
+synchronized reset or has no reset. The kit's scan flip-flops have no reset
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n``
+     - everything, both lanes' rclk sides included
+     - 64 ``core_clk`` cycles, all three clocks running
+   * - ``rrstN_n``
+     - lane N's capture register and FIFO, both sides, then the whole read
+       path after the hold
+     - 16 ``rclkN`` cycles, ``rclkN`` and ``core_clk`` running
+
+``rst_n``. A RD that is already in the ``cmd_out`` register when
+``rst_n`` falls can reach the pins up to 3 cycles later, and its second
+word is at the lane pins 19 cycles after that. The lanes drop it because
+they are in reset. The minimum length must exceed this and one read round
+trip, so that no read issued before the reset returns after it. 64 cycles
+covers R (at most 42) with more than 20 cycles to spare, and also covers
+the synchronizers of all three domains and the register port.
+
+Lane reset. ``lw_rrst`` reaches the core at most 5 cycles after
+``rrstN_n`` falls (2 rclk edges, the phase and 2 synchronizer stages) and
+stays high about as long as the reset, so 16 cycles is three times what
+the core needs to see it. The rclk side raises its reset flag at least one
+rclk cycle before its write pointer is cleared, and the core side stops
+reading in the cycle in which it sees ``lw_rrst``. The jump of the write
+pointer to 0 is not a Gray step, so it must never be read as words.
+
+Lane-reset hold. While either lane is in reset, and for 48 cycles after
+both are out, ``ndp_issue`` sends no ACT and no RD. PRE goes on, so that
+rows can still be closed before a host refresh. Claims not yet at
+``cmd_out`` are dropped, so the last RD's slot is at most one cycle after
+the hold starts. From its slot a read needs 28 cycles to reach the read
+buffer (the table above, from CL to the buffer write). The flush at the
+end of the hold therefore comes at least 20 cycles after the last word of
+any earlier read, and no word of it can arrive after the flush and be taken
+for a new burst. Then both FIFO read sides, the read buffer, the merge and
+the tag FIFO are flushed together and all credits are restored.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``rclk0``, ``rclk1``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on all three multiplexers
+
+Capture with ``test_mode`` = 1 and ``scan_en`` = 0 runs at the scan clock's
+10 ns and is not a sign-off mode.
+
+Flip-flops become the kit's scan flip-flops after synthesis, and the chains
+are stitched by location. A chain stays on one clock tree, so no chain
+inside the block needs a lockup latch, and it never ends on a
+synchronizer's first stage. There are eight chains: four through the
+top's ``core_clk`` registers and two in each lane, one for its rclk
+registers and one for its ``core_clk`` registers (``scan_in`` bits 4 and 5
+through lane 0, bits 6 and 7 through lane 1). Where the chip joins chains
+of different trees, a lockup latch (``DLLx1``) goes between them.
+
+In shift, ``scan_clk`` reaches a lane's rclk registers through the rclk
+multiplexer and the lane tree, and its ``core_clk`` registers through the
+whole ``core_clk`` tree, 45 to 155 ps later. The lane's shift-mode
+constraints carry that latency difference between its ``rclk`` and
+``core_clk`` pins, and flat shift-mode timing over both levels checks the
+paths at both corners.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - kit macro
+     - count
+     - wrapper
+     - size
+   * - partial sums
+     - ``fakeregfile_128x64`` (1 read, 1 write port), 8.36 x 33.6 um
+     - 8
+     - ``ndp_psum_ram``
+     - 128 rows x 64 bits each, 512 bits a row together
+   * - gather descriptors
+     - ``fakeram_256x64`` (1 port), 16.72 x 42 um
+     - 1
+     - ``ndp_desc_ram``
+     - 256 descriptors of 64 bits
+
+Element e of a psum row lies in macro e mod 8, 32-bit half e div 8. The
+write port has a 32-bit half mask. At 8 lanes reduction lane i works on
+macro i. At 16 lanes lanes i and i + 8 share macro i, and at 4 lanes lane
+i works on macros i and i + 4. Each macro sees at most one row per cycle.
+
+Both macros have all signal pins on their west edge (M4) and typical timing
+only, so they are timed with a 10% derate and the power figures that rest
+on them are estimates. The kit's model of ``fakeregfile_128x64`` has the
+wrong ports, so the project writes its own.
+
+Power, IR drop and threshold voltages
+-------------------------------------
+
+Static IR drop is at most 3% per rail, and the drops of the two levels add.
+We give 2% to the top, from the supply feed points to each cell and macro
+and to the read lanes' supply pins, and 1% to the read lane inside. At
+0.63 V that is 12.6 mV and 6.3 mV. For the analysis each two-port macro
+draws 2.0 mW and the single-port 1.5 mW, 17.5 mW together. The cells'
+power comes from the workload's activity.
+
+SLVT cells are at most 35% of the cells of each level. They are used for
+the rclk clock buffers and on paths that do not close in LVT (the psum
+loop, the snoop fan-out to the bank entries, the decoders). A project
+script counts the share on the routed netlists.
+
+Timing risks
+------------
+
+- Snoop fan-out. Up to four decoded commands reach 64 bank entries and
+  the cancel in one cycle. We keep two register copies of the decode, a
+  registered bank decode, and the bank table between the snoop pins and
+  the issue logic.
+- Read-add-write loop. It stays within each slice, and the forwarding
+  compare uses registered row addresses, never a path across the outline.
+- Lane hold. The tree is kept near 125 ps and the capture registers sit at
+  the pins, with the input delay budgeted above.
+- Scan. Chains that keep to one clock tree, timed flat in shift mode.
