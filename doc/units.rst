@@ -102,7 +102,9 @@ discarded), with as many credits as the read buffer has bursts.
 
 Abort. ``ndp_opq`` keeps ``seq_dead[3:0]``, one flag for each sequence
 number, set when that operation is aborted and cleared when the number is
-given to a new operation. ``ndp_merge`` discards every burst whose tag has
+given to a new operation. A sequence number is given to a new operation only when no
+live operation and no tag in the tag FIFO holds it, because a stale burst of
+an aborted operation would otherwise be added to the new one. ``ndp_merge`` discards every burst whose tag has
 ``seq_dead[tag_seq]`` set, returning its credit, and reports
 ``uncorr_abort`` with ``uncorr_seq`` when a burst holds an uncorrectable
 beat. ``ndp_issue`` reports ``conflict_abort`` (late conflict) and
@@ -114,7 +116,9 @@ when the last write of a burst with ``tag_last`` has landed.
 Lane reset. ``ndp_rdbuf`` watches ``lw_rrst`` of both lanes. It raises
 ``rd_hold`` (no ACT or RD may be issued; PRE goes on) while either is 1 and
 for 48 cycles after both are 0, then pulses ``rd_flush`` for one cycle at
-the end of the hold. On ``rd_flush``: the read buffers and merge empty,
+the end of the hold. ``ndp_merge`` starts no burst from the rise of either
+``lw_rrst`` until ``rd_flush``: a lane loses an unknown number of words in
+its reset, and a burst started then could join words of two different reads. On ``rd_flush``: the read buffers and merge empty,
 ``ndp_issue`` empties its tag FIFO and restores every credit, and reports
 ``flush_seq_mask[3:0]`` (the sequences that had tags in it), which
 ``ndp_opq`` aborts with cause lane reset.
