@@ -1,0 +1,392 @@
+Command path
+============
+
+The command path watches the host's command bus, keeps the state and timing
+of all 64 banks, and puts the block's own ACT, RD and PREpb commands into
+slots that the host leaves empty. It is five units: ``ndp_snoop``,
+``ndp_bank_table``, ``ndp_slot_pred``, ``ndp_opq`` and ``ndp_issue``. The
+rules it keeps are those of the interface specification (sections "Command
+words" and "Slots").
+
+Pipeline
+--------
+
+A host word at the snoop pins in cycle S is slot S+5. The block's word for
+slot T is at the ``cmd_out`` pins in cycle T, so it is decided in cycle T-1.
+We count every stage from the slot it works on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - host word of slot X
+     - block command of slot T
+   * - X-5
+     - at the snoop pins
+     -
+   * - X-4
+     - port register, decoded combinationally (``raw_*``)
+     - second stage reads slot T+3 = X here
+   * - X-3
+     - claim copy (``cl_*``) and table copy (``bt_*``) registered
+     - first stage reads slot T+1, second stage slot T+2
+   * - X-2
+     - bank table and predictor updated
+     -
+   * - T-2
+     -
+     - first stage: choose the command, check the bank table
+   * - T-1
+     -
+     - second stage: check slots T+2 and T+3, commit or cancel
+   * - T
+     -
+     - ``cmd_out``, ``cmd_claim`` at the pins, bank table takes the command
+
+When the block commits slot T it has seen the host's slots up to T+3. The
+path from the snoop port register through the decode and the conflict check
+into ``cmd_out`` is the one-cycle cancel. A host word reaches the pins in
+cycle T-2 at the latest and can still cancel slot T, which meets the
+requirement of 5 cycles from the snooped command to the issued command.
+
+Decode
+------
+
+``ndp_snoop`` registers ``snp_cmd`` (all ones when ``snp_valid`` is 0) and
+decodes the four DRAM clocks of the word in one short chain: a clock starts
+a command when exactly one chip select is low and it is not the second
+clock of the command before it. A two-clock command that starts on clock 3
+sets a carry, and its first clock is held for the next word. The slot is
+empty when all eight chip selects are high and no carry comes in.
+
+The decode has two registered copies, kept apart so that each drives a short
+local load:
+
+- the claim copy keeps every command on the clock it starts on, including a
+  split command, so that distances to the block's commands are never
+  overstated. Issue and the predictor read it.
+- the table copy moves a split command to position 0 of the next word, where
+  both of its clocks are known, which is also the slot the timers count it
+  in. It carries the bank decode as masks (rank, 8 bank groups, 4 banks), so
+  that each of the 64 entries sees a command through a three-input AND.
+
+Both chip selects low on one clock is flagged as ``cl_cs_error``.
+
+Bank table
+----------
+
+Each of the 64 entries holds the open flag, the open row (18 bits), a known
+flag and three 8-bit timers: earliest ACT (tRP, tRFC, auto-precharge),
+earliest RD (tRCD) and earliest PRE (tRAS, tRTP, tWR). Each bank group has
+timers for tCCD_L and tWTR_L and for tRRD_L, each rank for tRRD_S and
+tWTR_S and a window of the last four ACTs (tFAW), and the data bus one for
+tCCD_S. A timer holds the number of cycles until the command becomes
+legal. It counts down every cycle and is loaded with the larger of its
+present value and the new constraint.
+
+Up to four host commands and one block command enter in one cycle. Host
+values are counted from slot c+3 and block values from slot c, so the load
+values differ by three cycles. A word with any command on clock 1 to 3 adds
+one more cycle to all of its host values, which is the conservative rule for
+later clocks. Where a word holds several commands that set the same timer
+of one bank, the entry takes the largest of their values. For the ACT timer
+the host value is the largest of tRFC and tRP plus the larger of tRTP and
+tWR, which is exact for the refresh that closes NDP banks and costs nothing
+elsewhere, because the block opens NDP banks only.
+
+Every load value is registered from the timing fields, so no sum of fields
+is in a timing path. After ``rst_n`` every timer is at 255 and every bank is
+unknown.
+
+The table registers ``act_ok``, ``rd_ok`` and ``pre_ok`` for every bank,
+meaning legal in slot c+2, and ``faw_count``. A timer is ready two slots
+ahead when its present value is at most 3 and no larger value is loaded in
+the same cycle, which is exact and needs no compare on the next state. These
+vectors cover the host up to slot T and the block up to slot T-3. The issue
+unit checks the block's commands of slots T-2 and T-1 itself.
+
+The table also compares the open row of the window head (``lookup_bank``,
+``lookup_row``) and registers ``lookup_hit``, and it finds the late
+conflicts that need per-bank state (see below).
+
+Predictor and refresh guard
+---------------------------
+
+``ndp_slot_pred`` keeps three short histories of the host's commands from
+the claim copy:
+
+- a write run per rank: a host WR starts an 8-slot count. While it runs the
+  block claims no RD on that rank, because a write burst in progress makes a
+  WR inside tRTW of the block's RD likely.
+- activate density per rank: when two host ACTs fall inside one tFAW window
+  the block claims no ACT on that rank, to leave room for the host's next
+  ACT.
+- a column stream per bank group: a host RD or WR starts an 8-slot count,
+  and the block claims no RD in that bank group meanwhile.
+
+A deferral by the predictor lasts at most 32 cycles of pending work. The
+issue unit then claims regardless, so a busy host cannot starve an
+operation.
+
+The refresh guard keeps the block's rows away from the host's refresh. Each
+rank has a count of slots to the next window. A host REFab or REFsb loads it
+with ``REFRESH`` bits 31 to 16, and when it runs out it is loaded with the
+interval in bits 15 to 0. The guard holds ``guard_room``, the slots left
+before the last safe ACT:
+
+.. code-block:: text
+
+   guard_room = slots to window - (tRAS + tRTP + tRP + 16 + 3)
+
+The 16 slots are the host's allowed early refresh. An ACT for window entry
+k is allowed only while ``guard_room`` exceeds 4 slots times the bursts of
+entries 0 to k, which is the time its reads can take behind the earlier
+vectors at 8 lanes. Before the first host refresh is seen, or with an
+interval of 0, the guard is open.
+
+Operation queue and look-ahead
+------------------------------
+
+``ndp_opq`` holds the active and the queued operation and a window of four
+fetched descriptors. Descriptors are fetched through ``desc_req`` and
+``desc_addr`` while the window has room, and the queued operation starts
+fetching once the active one has fetched all of its own. Each window entry
+keeps its bank, row, first column, burst count, burst index, sequence
+number, base row and an ``opened`` flag that is set when the block's ACT for
+it commits.
+
+RDs go out strictly in order, descriptor by descriptor and burst by burst,
+all from the window head. ACTs run ahead: any entry whose bank is closed and
+known, and that no older entry in the window also uses, may be activated.
+The first eligible entry wins.
+
+This is what meets 32/NUM_LANES cycles a burst at 8 lanes. With 8-burst
+vectors in different banks and the host idle, the RDs of one vector are
+tCCD_L = 4 cycles apart. With only the head as candidate, the next vector's
+ACT would wait for the last RD (slot 29) and its first RD would follow tRCD
+later (slot 43), 5.4 cycles a burst. With the window, the next vector's ACT
+goes into a free slot while the head is still reading, more than tRCD ahead
+of its first RD, so that RD follows the head's last RD after tCCD_L (or
+tCCD_S in another bank group). The unit bench measures 4.00 cycles a burst
+in one bank group and 3.89 with bank groups in turn, at 8 lanes.
+
+At 16 lanes the requirement is 2 cycles a burst. In-order RDs of vectors that
+each lie in one bank group are limited by tCCD_L to 4 cycles a burst. Reaching
+2 needs RDs of two descriptors in different bank groups interleaved (burst j
+of descriptor n ahead of burst j of descriptor n+1), which keeps the sequence
+of additions of every element unchanged but is not built.
+
+The window needs tRCD / (4 x bursts) entries beyond the head to hide the
+ACT, so four entries cover vectors of 2 bursts or more at 8 lanes. Vectors
+of one burst lose rate.
+
+Issue
+-----
+
+The first stage (cycle T-2) picks one command for slot T, in this order:
+
+1. RD of the head burst: the head is opened, ``lookup_hit`` holds, ``rd_ok``,
+   a credit is free, no RD is in the slot before, and tCCD against the
+   block's RD two slots before.
+2. PREpb of the sweep bank (below), when ``pre_ok``.
+3. ACT of the first eligible window entry: ``act_ok``, tRRD against the
+   block's ACT two slots before, no ACT in the slot before, at most two ACTs
+   of the rank in the tFAW window with this one, the refresh guard, and no
+   unknown NDP bank left.
+
+Every candidate also needs an empty host slot T, no back-off, no host
+command in slot T+1 that conflicts, and, for ACT and PRE, no block command
+to the same bank in slots T-4 to T-1, because the table and the window see
+the block's commands up to four cycles late.
+
+The second stage (cycle T-1) checks the host's slots T+2 (claim copy) and
+T+3 (port register) and commits or cancels. A host command conflicts at a
+distance d of 1 to 3 slots when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block command
+     - host command
+     - conflict when
+   * - any
+     - any command that covers the block's bank
+     - always
+   * - ACT
+     - ACT on the same rank
+     - d < tRRD_S, or same bank group and d < tRRD_L, or the tFAW window
+       would hold more than 4 ACTs
+   * - RD
+     - RD or WR
+     - d < tCCD_S, or same bank group and d < tCCD_L, or WR and d < tRTW
+
+The second stage also drops a candidate that the queue has moved under (an
+abort or a new head) without counting it. A cancel counts in ``CANCELS``
+and starts a back-off of 1, 2, 4, 8 and then 16 cycles for repeated cancels,
+during which no candidate is chosen. A commit clears it.
+
+A commit drives ``cmd_out`` with the command on clocks 0 and 1 and
+deselects elsewhere, raises ``cmd_claim``, and registers the command for the
+bank table. An RD pushes a tag and takes a credit. The tag FIFO and the
+credit count both hold ceil(40 x NUM_LANES / 32) bursts: 5, 10 and 20 at 4,
+8 and 16 lanes.
+
+Late conflicts
+--------------
+
+A host command beyond slot T+3 can still break a rule against a block
+command. The issue unit checks every host command of the claim copy against
+its last two RDs (tCCD_S, tCCD_L, tRTW) and last two ACTs (tRRD_S, tRRD_L).
+The bank table checks host PREs and REFs against banks whose PRE timer the
+block set (tRAS, tRTP), REFs against banks whose ACT timer the block set (tRP
+after its PRE or RDA) or that the block holds open, and host ACTs that would
+be the fifth in a tFAW window holding a block ACT. Each hit names the
+sequence number of the block command it touched. The issue unit counts one
+late conflict for each host word with a hit and aborts those sequences.
+
+Protocol errors
+---------------
+
+A host ACT, RD, WR or PREpb to an NDP bank, or a clock with both chip
+selects low, while NDP mode is on, counts one protocol error for the word and
+aborts the active operation.
+
+Bank ownership and release
+--------------------------
+
+A precharge sweep closes banks that the block must not leave as they are.
+In NDP mode it takes every NDP bank that is unknown, or open with a row that
+no window entry holds (such as a row left by an aborted operation). Out of
+NDP mode it takes every open NDP bank. The first such bank is found in two
+levels of eight and registered. No ACT is chosen while any NDP bank is
+unknown, so every unknown bank is precharged before the first row is opened.
+
+When NDP_EN falls, the queue aborts both operations (with no cause bit), the
+sweep closes the open rows, and ``released`` rises once no NDP bank is open
+and tRP (tRTP + tRP after an RDA) has passed since the block's last PRE.
+``released`` is 1 after reset.
+
+Descriptors for banks outside ``BANK_MASK`` are never activated, so such an
+operation waits until it is aborted.
+
+Lane reset
+----------
+
+While ``rd_hold`` is 1, the block chooses and commits no ACT or RD. PREs go
+on. On ``rd_flush`` the tag FIFO is emptied, every credit is restored and
+``flush_seq_mask`` names the sequences that had tags in the FIFO, which the
+queue aborts with cause lane reset. An operation without reads in flight
+goes on.
+
+Result read
+-----------
+
+``ndp_snoop`` decodes the result window. It tracks whether the window bank
+holds the window row from the host's ACT, PRE, REF and auto-precharge
+commands, and a host RD to the window bank while that row is open gives
+``res_req`` with ``res_psum_row`` = C[10:4] in cycle S+2. A split RD counts
+as at the pins with its second clock, so its ``res_req`` comes one cycle
+later. A change of ``RESULT_WINDOW`` clears the tracked row, so the window
+must be set before the host opens its row.
+
+Signals
+-------
+
+Signals added to or changed from the unit interfaces. All are on
+``core_clk``. "Cycle c" refers to the slot numbering above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - timing
+     - meaning
+   * - ``raw_act``, ``raw_col``, ``raw_wr``, ``raw_cover``, ``raw_pb`` [3:0],
+       ``raw_rank_mask`` [3:0][1:0], ``raw_bg_mask`` [3:0][7:0],
+       ``raw_ba_mask`` [3:0][3:0]
+     - snoop
+     - issue
+     - combinational from the port register, slot c+4
+     - per start clock: ACT, RD or WR, WR, PRE or REF of any form,
+       per-bank command, and the banks it covers
+   * - ``cl_empty``, ``cl_act``, ``cl_col``, ``cl_wr``, ``cl_cover``,
+       ``cl_ref``, ``cl_pb``, ``cl_cs_error`` [3:0], ``cl_bank`` [3:0][5:0],
+       ``cl_rank_mask``, ``cl_bg_mask``, ``cl_ba_mask``
+     - snoop
+     - issue, predictor
+     - registered, slot c+3
+     - claim copy (``cl_ref`` to the predictor only)
+   * - ``bt_act``, ``bt_rd``, ``bt_wr``, ``bt_auto``, ``bt_pre``,
+       ``bt_ref`` [3:0], ``bt_rank_mask``, ``bt_bg_mask``, ``bt_ba_mask``,
+       ``bt_row`` [2:0][17:0]
+     - snoop
+     - bank table
+     - registered, slot c+3
+     - table copy, split command at position 0
+   * - ``own_valid``, ``own_act``, ``own_rd``, ``own_auto``, ``own_pre``,
+       ``own_bank`` [5:0], ``own_row`` [17:0], ``own_seq`` [1:0]
+     - issue
+     - bank table
+     - registered with ``cmd_out``, slot c
+     - the block's command
+   * - ``act_ok``, ``rd_ok``, ``pre_ok`` [63:0], ``faw_count`` [1:0][2:0]
+     - bank table
+     - issue
+     - registered, legal in slot c+2
+     - per-bank legality, ACTs per rank in the tFAW window
+   * - ``bank_open``, ``bank_known`` [63:0]
+     - bank table
+     - issue
+     - registered state
+     -
+   * - ``lookup_bank`` [5:0], ``lookup_row`` [17:0], ``lookup_hit``
+     - queue head, bank table
+     - bank table, issue
+     - ``lookup_hit`` one cycle after the head
+     - the head's row is open
+   * - ``late_seq_mask`` [3:0]
+     - bank table
+     - issue
+     - registered
+     - sequences touched by a late conflict
+   * - ``rd_worth``, ``act_worth`` [1:0], ``bg_busy`` [15:0],
+       ``guard_room`` [1:0][15:0]
+     - predictor
+     - issue
+     - registered
+     - see "Predictor and refresh guard"
+   * - ``win_valid``, ``win_opened``, ``win_clash`` [3:0],
+       ``win_bank`` [3:0][5:0], ``win_row`` [3:0][17:0],
+       ``win_bursts`` [3:0][8:0]
+     - queue
+     - issue
+     - registered (``win_clash`` from registers)
+     - window entries, head first
+   * - ``head_col``, ``head_last_burst``, ``head_psum_row``, ``head_seq``,
+       ``head_accum``, ``head_first``, ``head_op_last``, ``head_fresh``
+     - queue
+     - issue
+     - from registers, ``head_fresh`` in the cycle after the head changed
+     - the head burst and its tag
+   * - ``rd_commit``, ``act_commit``, ``act_entry`` [1:0], ``unopen`` [3:0]
+     - issue
+     - queue
+     - combinational, cycle T-1
+     - head burst read, entry opened, entry's row lost
+   * - ``seq_busy`` [3:0]
+     - issue
+     - queue
+     - registered
+     - sequences with tags in the FIFO; a sequence is reused only when clear
+   * - ``conflict_seq_mask`` [3:0]
+     - issue
+     - queue
+     - registered with ``conflict_abort``
+     - sequences to abort for a late conflict
+   * - ``ndp_en``
+     - regs
+     - queue
+     - level
+     - the queue aborts both operations on its fall

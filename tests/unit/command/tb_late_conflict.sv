@@ -1,0 +1,146 @@
+// Late conflicts and protocol errors abort the operation they touch.
+module tb_late_conflict;
+  import command_words::*;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [63:0] snp_cmd = '1;
+  logic        snp_valid = 1'b0;
+  logic        ndp_en = 1'b0;
+  logic [63:0] bank_mask = '0;
+  logic        rd_hold = 1'b0;
+  logic        rd_flush = 1'b0;
+  logic [63:0] cmd_out;
+  logic        cmd_claim;
+
+  command_harness u_harness (.*);
+  command_checker u_checker (.*);
+
+  always #625 clk = !clk;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input logic ok, input string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  // NDP bank: rank 0, BG 2, BA 1
+  localparam int GROUP = 2;
+  localparam int BANK  = 1;
+
+  int now;
+
+  task automatic start_operation(input int bursts);
+    rst_n = 1'b0;
+    ndp_en = 1'b0;
+    snp_cmd = '1;
+    snp_valid = 1'b0;
+    repeat (8) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    bank_mask = '0;
+    bank_mask[GROUP * 4 + BANK] = 1'b1;
+    u_harness.desc_mem[0] = descriptor(0, GROUP, BANK, 18'h1234, 5, bursts);
+    ndp_en = 1'b1;
+    repeat (300) @(posedge clk);
+    #1;
+    u_harness.op_start = 1'b1;
+    u_harness.op_count = 9'd1;
+    @(posedge clk);
+    #1;
+    u_harness.op_start = 1'b0;
+    now = 0;
+  endtask
+
+  int conflicts;
+  int protocols;
+  int aborts;
+  logic [3:0] cause;
+  logic [3:0] seq_mask;
+  int rd_count;
+
+  // one run: host word in slot act + offset
+  task automatic run(input int bursts, input int offset, input logic [63:0] host_word);
+    int act_slot;
+    start_operation(bursts);
+    act_slot  = -1;
+    conflicts = 0;
+    protocols = 0;
+    aborts    = 0;
+    cause     = '0;
+    seq_mask  = '0;
+    rd_count  = 0;
+    for (int i = 0; i < 160; i++) begin
+      @(posedge clk);
+      #1;
+      now++;
+      snp_cmd   = '1;
+      snp_valid = 1'b0;
+      if (cmd_claim && (cmd_out[1:0] == 2'b00) && (act_slot < 0)) begin
+        act_slot = now;
+      end
+      if (cmd_claim && (cmd_out[4:0] == 5'b11101)) begin
+        rd_count++;
+      end
+      if (u_harness.conflict_inc) begin
+        conflicts++;
+        seq_mask = seq_mask | u_harness.conflict_seq_mask;
+      end
+      if (u_harness.protocol_inc) begin
+        protocols++;
+      end
+      if (u_harness.op_abort) begin
+        aborts++;
+        cause = u_harness.abort_cause;
+      end
+      if ((act_slot >= 0) && (now == act_slot + offset - 5)) begin
+        snp_cmd   = host_word;
+        snp_valid = 1'b1;
+      end
+    end
+  endtask
+
+  initial begin
+    // host PREab inside tRAS of the block's ACT
+    run(8, 10, {DESELECT, DESELECT, DESELECT, pre_all(0)});
+    check(conflicts == 1 && seq_mask == 4'b0001, "PREab in tRAS: one late conflict on sequence 0");
+    check(aborts == 1 && cause == 4'b0010, "PREab in tRAS: operation aborted, cause late conflict");
+    check(rd_count == 0, "PREab in tRAS: no RD of the aborted operation");
+    check(!u_harness.busy, "PREab in tRAS: busy falls");
+
+    // host REFab inside tRP after the block's RDA
+    run(1, 14 + 6 + 6, {DESELECT, DESELECT, DESELECT, ref_all(0)});
+    check(conflicts == 1, "REFab in tRP after RDA: late conflict");
+
+    // host PREab long after the operation: no conflict
+    run(2, 80, {DESELECT, DESELECT, DESELECT, pre_all(0)});
+    check(conflicts == 0 && aborts == 0, "PREab after the operation: no conflict");
+    check(rd_count == 2, "PREab after the operation: both bursts read");
+
+    // host ACT to the same bank group 5 slots after the block's ACT, with tRRD_L = 8
+    u_harness.t_rrd_l = 8'd8;
+    run(8, 5, {DESELECT, DESELECT, act(0, GROUP, 3, 18'h77)});
+    check(conflicts == 1 && seq_mask == 4'b0001 && cause == 4'b0010, "ACT inside tRRD_L: late conflict");
+    u_harness.t_rrd_l = 8'd4;
+
+    // host RD to the NDP bank: protocol error
+    run(8, 30, {DESELECT, DESELECT, rd(0, GROUP, BANK, 9, 1'b0)});
+    check(protocols == 1, "host RD to an NDP bank: protocol error counted");
+    check(aborts == 1 && cause == 4'b0100, "host RD to an NDP bank: operation aborted, cause protocol");
+
+    // host RD to a bank that is not an NDP bank: no error
+    run(2, 30, {DESELECT, DESELECT, rd(0, GROUP, 3, 9, 1'b0)});
+    check(protocols == 0 && aborts == 0, "host RD to another bank: no protocol error");
+
+    check(u_checker.errors == 0, "command checker");
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
