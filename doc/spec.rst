@@ -383,7 +383,8 @@ cycle of the margin.
 To sustain one burst per 32 / ``NUM_LANES`` cycles, ``R * NUM_LANES / 32``
 bursts must be in flight. Each burst is two words per lane, so the read
 buffer holds ``2 * ceil(Rs * NUM_LANES / 32)`` words per lane, where
-``Rs`` is the sizing round trip, and the credit count and the tag FIFO
+``Rs`` = R + 2 = 36 + 32 / ``NUM_LANES`` is the sizing round trip (the
+RTL's ``ROUND_TRIP``), and the credit count and the tag FIFO
 depth are ``ceil(Rs * NUM_LANES / 32)``.
 
 .. list-table::
@@ -409,16 +410,14 @@ depth are ``ceil(Rs * NUM_LANES / 32)``.
      - 2 cycles
    * - 16
      - 36
-     - 40
-     - 40
-     - 20
-     - 4 cycles
+     - 38
+     - 38
+     - 19
+     - 2 cycles
 
 The margin is credits x 32 / ``NUM_LANES`` - R. At the planned 8 lanes the
 buffer is 20 words a lane, 10 credits, and the 2 spare cycles also absorb
-an occasional result read that takes the psum read port. At 4 lanes 40
-cycles would not do, because the slower consumption makes R 42, so we size
-with 44.
+an occasional result read that takes the psum read port.
 
 Throughput
 ----------

@@ -95,7 +95,8 @@ module ndp_regs #(
   localparam logic [31:0] TIMING2_RESET = 32'h0C08_0804;
   localparam logic [23:0] TIMING3_RESET = 24'hEC_0402;
 
-  localparam int          BUFFER_WORDS = 2 * ((40 * NUM_LANES + 31) / 32);
+  localparam int          ROUND_TRIP   = 36 + 32 / NUM_LANES;
+  localparam int          BUFFER_WORDS = 2 * ((ROUND_TRIP * NUM_LANES + 31) / 32);
   localparam logic [31:0] CAPABILITY   = {8'd0, 8'(BUFFER_WORDS), 8'd1, 8'(NUM_LANES)};
 
   // Minimum core cycles from the first command register to reg_ack, which
