@@ -31,7 +31,10 @@ We count every stage from the slot it works on.
      - claim copy (``cl_*``) and table copy (``bt_*``) registered
      - first stage reads slot T+1, second stage slot T+2
    * - X-2
-     - bank table and predictor updated
+     - predictor updated, bank table hits registered
+     -
+   * - X-1
+     - bank table updated
      -
    * - T-2
      -
@@ -84,26 +87,39 @@ tCCD_S. A timer holds the number of cycles until the command becomes
 legal. It counts down every cycle and is loaded with the larger of its
 present value and the new constraint.
 
-Up to four host commands and one block command enter in one cycle. Host
-values are counted from slot c+3 and block values from slot c, so the load
-values differ by three cycles. A word with any command on clock 1 to 3 adds
-one more cycle to all of its host values, which is the conservative rule for
-later clocks. Where a word holds several commands that set the same timer
-of one bank, the entry takes the largest of their values. For the ACT timer
-the host value is the largest of tRFC and tRP plus the larger of tRTP and
-tWR, which is exact for the refresh that closes NDP banks and costs nothing
+The host word of the table copy is first decoded into per-bank, per-group
+and per-rank hits, which are registered, so that every entry sees its host
+commands as registered bits. The table therefore takes the host's commands
+of slot c+2 and the block's command of slot c in cycle c. Host values are
+counted from slot c+2 and block values from slot c, so the load values
+differ by two cycles. A word with any command on clock 1 to 3 adds one more
+cycle to all of its host values, which is the conservative rule for later
+clocks. Where a word holds several commands that set the same timer of one
+bank, the entry takes the largest of their values. For the ACT timer the
+host value is the largest of tRFC and tRP plus the larger of tRTP and tWR,
+which is exact for the refresh that closes NDP banks and costs nothing
 elsewhere, because the block opens NDP banks only.
 
-Every load value is registered from the timing fields, so no sum of fields
-is in a timing path. After ``rst_n`` every timer is at 255 and every bank is
-unknown.
+A timer takes a load only when the load is at least its present value, so
+the decrement is never in the compare. The block's command touches one
+bank, and its load is compared once against that bank's timer, outside the
+entries.
+
+Every load value is registered from the timing fields, up to three stages
+deep, so no sum of fields is in a timing path. After ``rst_n`` every timer
+is at 255 and every bank is unknown.
 
 The table registers ``act_ok``, ``rd_ok`` and ``pre_ok`` for every bank,
 meaning legal in slot c+2, and ``faw_count``. A timer is ready two slots
 ahead when its present value is at most 3 and no larger value is loaded in
 the same cycle, which is exact and needs no compare on the next state. These
-vectors cover the host up to slot T and the block up to slot T-3. The issue
-unit checks the block's commands of slots T-2 and T-1 itself.
+vectors cover the host up to slot T-1 and the block up to slot T-3. The
+issue unit checks the block's commands of slots T-2 and T-1 itself. Host
+slot T is not needed, because every candidate requires an empty host slot T
+(``slot_free_q``), and a command carried into slot T makes it non-empty.
+``bank_open`` and ``bank_known`` follow the host one cycle later in the same
+way, and ``rd_ok`` and ``act_ok`` cover the host slot that ``lookup_hit``
+and the precharge sweep have not yet seen.
 
 The table also compares the open row of the window head (``lookup_bank``,
 ``lookup_row``) and registers ``lookup_hit``, and it finds the late
@@ -243,6 +259,9 @@ after its PRE or RDA) or that the block holds open, and host ACTs that would
 be the fifth in a tFAW window holding a block ACT. Each hit names the
 sequence number of the block command it touched. The issue unit counts one
 late conflict for each host word with a hit and aborts those sequences.
+The table finds its late conflicts from the registered hits, one cycle after
+the table copy, which is still far ahead of the read data of the touched
+command, because that data returns no earlier than CL after the RD.
 
 Protocol errors
 ---------------

@@ -3,7 +3,7 @@ module ndp_bank_table (
   input  logic             clk,
   input  logic             rst_n,
 
-  // host commands of slot c+3 in cycle c
+  // host commands of slot c+3 in cycle c, taken into the table in cycle c+1
   input  logic [3:0]       bt_act,
   input  logic [3:0]       bt_rd,
   input  logic [3:0]       bt_wr,
@@ -70,11 +70,11 @@ module ndp_bank_table (
   endfunction
 
   // LOAD VALUES
-  // Host values are counted from slot c+3 and land in cycle c+1, so they
-  // carry 2 more cycles (3 when the word has a command on a later clock).
+  // Host values are counted from slot c+2 and land in cycle c+1, so they
+  // carry 1 more cycle (2 when the word has a command on a later clock).
   // Block values are counted from slot c and carry 1 less. All are
-  // registered from the timing fields, two stages deep, so that no sum of
-  // fields limits the clock.
+  // registered from the timing fields, up to three stages deep, so that no
+  // sum of fields limits the clock.
 
   typedef struct packed {
     logic [7:0] early;                  // host command on clock 0
@@ -83,14 +83,16 @@ module ndp_bank_table (
 
   function automatic host_value_t host_value(input logic [7:0] t);
     host_value_t v;
-    v.early = add_sat(t, 8'd2);
-    v.late  = add_sat(t, 8'd3);
+    v.early = add_sat(t, 8'd1);
+    v.late  = add_sat(t, 8'd2);
     return v;
   endfunction
 
   logic [7:0]  rtp_wr_q;
   logic [7:0]  rtp_rp_q;
   logic [7:0]  act_base_q;
+  logic [7:0]  pre_base_q;
+  logic [7:0]  bg_write_base_q;
   host_value_t host_act_value;
   host_value_t host_rd_value;
   host_value_t host_pre_value;
@@ -116,11 +118,13 @@ module ndp_bank_table (
     rtp_wr_q              <= larger(t_rtp, t_wr);
     rtp_rp_q              <= add_sat(t_rtp, t_rp);
     act_base_q            <= larger(t_rfc, add_sat(t_rp, rtp_wr_q));
+    pre_base_q            <= larger(t_ras, rtp_wr_q);
+    bg_write_base_q       <= larger(t_ccd_l, t_wtr_l);
     host_act_value        <= host_value(act_base_q);
     host_rd_value         <= host_value(t_rcd);
-    host_pre_value        <= host_value(larger(t_ras, rtp_wr_q));
+    host_pre_value        <= host_value(pre_base_q);
     host_bg_col_value     <= host_value(t_ccd_l);
-    host_bg_write_value   <= host_value(larger(t_ccd_l, t_wtr_l));
+    host_bg_write_value   <= host_value(bg_write_base_q);
     host_bg_act_value     <= host_value(t_rrd_l);
     host_rank_act_value   <= host_value(t_rrd_s);
     host_rank_write_value <= host_value(t_wtr_s);
@@ -138,8 +142,106 @@ module ndp_bank_table (
     own_faw_value         <= less_one(t_faw);
   end
 
-  logic word_late;
-  assign word_late = |{bt_act[3:1], bt_rd[3:1], bt_wr[3:1], bt_pre[3:1], bt_ref[3:1]};
+  // HOST HITS
+  // The host word is decoded into bank, bank group and rank hits and
+  // registered, so that the table takes host commands one cycle after the
+  // table copy and every entry sees a registered bit.
+
+  logic [63:0]      hit_act_d;
+  logic [63:0]      hit_col_d;
+  logic [63:0]      hit_close_d;
+  logic [63:0]      hit_pre_ref_d;
+  logic [63:0]      hit_ref_d;
+  logic [63:0]      hit_late_row_d;
+  logic [15:0]      group_col_d;
+  logic [15:0]      group_write_d;
+  logic [15:0]      group_act_d;
+  logic [1:0][3:0]  rank_act_d;
+  logic [1:0]       rank_write_d;
+
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      logic [3:0] hit;
+      for (int p = 0; p < 4; p++) begin
+        hit[p] = bt_rank_mask[p][b / 32] && bt_bg_mask[p][(b / 4) % 8] && bt_ba_mask[p][b % 4];
+      end
+      hit_act_d[b]      = |(bt_act & hit);
+      hit_col_d[b]      = |((bt_rd | bt_wr) & hit);
+      hit_close_d[b]    = |((bt_pre | bt_ref | bt_auto) & hit);
+      hit_pre_ref_d[b]  = |((bt_pre | bt_ref) & hit);
+      hit_ref_d[b]      = |(bt_ref & hit);
+      hit_late_row_d[b] = bt_act[2] && hit[2];
+    end
+    for (int g = 0; g < 16; g++) begin
+      logic [3:0] hit;
+      for (int p = 0; p < 4; p++) begin
+        hit[p] = bt_rank_mask[p][g / 8] && bt_bg_mask[p][g % 8];
+      end
+      group_col_d[g]   = |((bt_rd | bt_wr) & hit);
+      group_write_d[g] = |(bt_wr & hit);
+      group_act_d[g]   = |(bt_act & hit);
+    end
+    for (int r = 0; r < 2; r++) begin
+      for (int p = 0; p < 4; p++) begin
+        rank_act_d[r][p] = bt_act[p] && bt_rank_mask[p][r];
+      end
+      rank_write_d[r] = |(bt_wr & {bt_rank_mask[3][r], bt_rank_mask[2][r], bt_rank_mask[1][r],
+                                   bt_rank_mask[0][r]});
+    end
+  end
+
+  logic [63:0]      hit_act_q;
+  logic [63:0]      hit_col_q;
+  logic [63:0]      hit_close_q;
+  logic [63:0]      hit_pre_ref_q;
+  logic [63:0]      hit_ref_q;
+  logic [63:0]      hit_late_row_q;
+  logic [15:0]      group_col_q;
+  logic [15:0]      group_write_q;
+  logic [15:0]      group_act_q;
+  logic [1:0][3:0]  rank_act_q;
+  logic [1:0]       rank_write_q;
+  logic             bus_col_q;
+  logic             word_late_q;
+  logic [17:0]      row_early_q;
+  logic [17:0]      row_late_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_act_q      <= '0;
+      hit_col_q      <= '0;
+      hit_close_q    <= '0;
+      hit_pre_ref_q  <= '0;
+      hit_ref_q      <= '0;
+      hit_late_row_q <= '0;
+      group_col_q    <= '0;
+      group_write_q  <= '0;
+      group_act_q    <= '0;
+      rank_act_q     <= '0;
+      rank_write_q   <= '0;
+      bus_col_q      <= 1'b0;
+      word_late_q    <= 1'b0;
+    end else begin
+      hit_act_q      <= hit_act_d;
+      hit_col_q      <= hit_col_d;
+      hit_close_q    <= hit_close_d;
+      hit_pre_ref_q  <= hit_pre_ref_d;
+      hit_ref_q      <= hit_ref_d;
+      hit_late_row_q <= hit_late_row_d;
+      group_col_q    <= group_col_d;
+      group_write_q  <= group_write_d;
+      group_act_q    <= group_act_d;
+      rank_act_q     <= rank_act_d;
+      rank_write_q   <= rank_write_d;
+      bus_col_q      <= |(bt_rd | bt_wr);
+      word_late_q    <= |{bt_act[3:1], bt_rd[3:1], bt_wr[3:1], bt_pre[3:1], bt_ref[3:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_early_q <= bt_act[0] ? bt_row[0] : bt_row[1];
+    row_late_q  <= bt_row[2];
+  end
 
   function automatic logic [7:0] pick(input host_value_t v, input logic late);
     return late ? v.late : v.early;
@@ -156,45 +258,75 @@ module ndp_bank_table (
   logic [7:0] host_bus_load;
   logic [7:0] host_faw_load;
 
-  assign host_act_load        = pick(host_act_value, word_late);
-  assign host_rd_load         = pick(host_rd_value, word_late);
-  assign host_pre_load        = pick(host_pre_value, word_late);
-  assign host_bg_col_load     = pick(host_bg_col_value, word_late);
-  assign host_bg_write_load   = pick(host_bg_write_value, word_late);
-  assign host_bg_act_load     = pick(host_bg_act_value, word_late);
-  assign host_rank_act_load   = pick(host_rank_act_value, word_late);
-  assign host_rank_write_load = pick(host_rank_write_value, word_late);
-  assign host_bus_load        = pick(host_bus_value, word_late);
-  assign host_faw_load        = pick(host_faw_value, word_late);
+  assign host_act_load        = pick(host_act_value, word_late_q);
+  assign host_rd_load         = pick(host_rd_value, word_late_q);
+  assign host_pre_load        = pick(host_pre_value, word_late_q);
+  assign host_bg_col_load     = pick(host_bg_col_value, word_late_q);
+  assign host_bg_write_load   = pick(host_bg_write_value, word_late_q);
+  assign host_bg_act_load     = pick(host_bg_act_value, word_late_q);
+  assign host_rank_act_load   = pick(host_rank_act_value, word_late_q);
+  assign host_rank_write_load = pick(host_rank_write_value, word_late_q);
+  assign host_bus_load        = pick(host_bus_value, word_late_q);
+  assign host_faw_load        = pick(host_faw_value, word_late_q);
 
-  logic [7:0] own_act_load;               // act timer after PRE or RDA
-  logic [7:0] own_pre_load;               // pre timer after ACT or RD
-  logic [7:0] act_load_both;
-  logic [7:0] pre_load_both;
-
-  assign own_act_load  = own_auto ? own_rda_act_value : own_pre_act_value;
-  assign own_pre_load  = own_act ? own_ras_value : own_rtp_value;
-  assign act_load_both = larger(host_act_load, own_act_load);
-  assign pre_load_both = larger(host_pre_load, own_pre_load);
-
-  // OWN COMMAND DECODE
+  // BLOCK COMMAND
+  // A block command touches one bank, so its load is compared once against
+  // that bank's timer. A timer takes a load at least as large as its
+  // present value, which keeps the decrement out of the compare.
 
   logic [63:0] own_hit;
+  logic        own_close_cmd;
+  logic        own_pre_cmd;
+  logic [7:0]  own_act_load;               // act timer after PRE or RDA
+  logic [7:0]  own_pre_load;               // pre timer after ACT or RD
+  logic [7:0]  own_act_timer;
+  logic [7:0]  own_pre_timer;
+  logic        own_act_takes;
+  logic        own_pre_takes;
+  logic        host_act_wins;              // the host's act load is the larger
+  logic        host_pre_wins;
+
+  assign own_close_cmd = own_pre || own_auto;
+  assign own_pre_cmd   = own_act || own_rd;
+  assign own_act_load  = own_auto ? own_rda_act_value : own_pre_act_value;
+  assign own_pre_load  = own_act ? own_ras_value : own_rtp_value;
+  assign host_act_wins = host_act_load >= own_act_load;
+  assign host_pre_wins = host_pre_load >= own_pre_load;
+
+  logic [63:0][7:0]  act_timer_q;
+  logic [63:0][7:0]  rd_timer_q;
+  logic [63:0][7:0]  pre_timer_q;
 
   always_comb begin
+    own_act_timer = '0;
+    own_pre_timer = '0;
     for (int b = 0; b < 64; b++) begin
-      own_hit[b] = own_valid && (own_bank == 6'(b));
+      own_hit[b]    = own_valid && (own_bank == 6'(b));
+      own_act_timer = own_act_timer | ({8{own_hit[b]}} & act_timer_q[b]);
+      own_pre_timer = own_pre_timer | ({8{own_hit[b]}} & pre_timer_q[b]);
     end
+    own_act_takes = own_act_load >= own_act_timer;
+    own_pre_takes = own_pre_load >= own_pre_timer;
   end
+
+  // loads above 2 keep a timer from being ready two slots ahead
+  logic host_act_long;
+  logic host_pre_long;
+  logic own_act_long;
+  logic own_pre_long;
+  logic own_rcd_long;
+
+  assign host_act_long = host_act_load > 8'd2;
+  assign host_pre_long = host_pre_load > 8'd2;
+  assign own_act_long  = own_act_load > 8'd2;
+  assign own_pre_long  = own_pre_load > 8'd2;
+  assign own_rcd_long  = own_rcd_value > 8'd2;
 
   // BANK ENTRIES
 
   logic [63:0]       open_q;
   logic [63:0]       known_q;
   logic [63:0][17:0] row_q;
-  logic [63:0][7:0]  act_timer_q;
-  logic [63:0][7:0]  rd_timer_q;
-  logic [63:0][7:0]  pre_timer_q;
   logic [63:0]       act_by_block_q;     // act timer last set by the block
   logic [63:0]       pre_by_block_q;     // pre timer last set by the block
   logic [63:0][1:0]  seq_q;
@@ -213,43 +345,36 @@ module ndp_bank_table (
   logic [63:0]       pre_ready_d;
   logic [63:0]       late_d;
 
-  logic [17:0] host_row_early;
-  assign host_row_early = bt_act[0] ? bt_row[0] : bt_row[1];
-
   always_comb begin
     for (int b = 0; b < 64; b++) begin
-      logic [3:0] hit;
-      logic       host_act;
-      logic       host_col;
-      logic       host_close;
-      logic       host_act_late_row;
-      logic       own_act_hit;
-      logic       own_close;
-      logic       own_pre_set;
-      logic [7:0] act_dec;
-      logic [7:0] rd_dec;
-      logic [7:0] pre_dec;
-      logic [7:0] act_load;
-      logic [7:0] pre_load;
+      logic host_act;
+      logic host_col;
+      logic host_close;
+      logic host_pre_set;
+      logic own_act_hit;
+      logic own_close;
+      logic own_pre_set;
+      logic take_host;
+      logic take_own;
 
-      for (int p = 0; p < 4; p++) begin
-        hit[p] = bt_rank_mask[p][b / 32] && bt_bg_mask[p][(b / 4) % 8] && bt_ba_mask[p][b % 4];
-      end
-      host_act          = |(bt_act & hit);
-      host_col          = |((bt_rd | bt_wr) & hit);
-      host_close        = |((bt_pre | bt_ref | bt_auto) & hit);
-      host_act_late_row = bt_act[2] && hit[2];
-      own_act_hit       = own_hit[b] && own_act;
-      own_close         = own_hit[b] && (own_pre || own_auto);
-      own_pre_set       = own_hit[b] && (own_act || own_rd);
-
-      act_dec = less_one(act_timer_q[b]);
-      rd_dec  = less_one(rd_timer_q[b]);
-      pre_dec = less_one(pre_timer_q[b]);
+      host_act     = hit_act_q[b];
+      host_col     = hit_col_q[b];
+      host_close   = hit_close_q[b];
+      host_pre_set = host_act || host_col;
+      own_act_hit  = own_hit[b] && own_act;
+      own_close    = own_hit[b] && own_close_cmd;
+      own_pre_set  = own_hit[b] && own_pre_cmd;
 
       // act timer: tRP, tRFC and auto-precharge
-      act_load = host_close ? (own_close ? act_load_both : host_act_load) : own_act_load;
-      act_timer_d[b] = ((host_close || own_close) && (act_load > act_dec)) ? act_load : act_dec;
+      take_host = host_close && (host_act_load >= act_timer_q[b]) && !(own_close && !host_act_wins);
+      take_own  = own_close && own_act_takes && !(host_close && host_act_wins);
+      if (take_host) begin
+        act_timer_d[b] = host_act_load;
+      end else if (take_own) begin
+        act_timer_d[b] = own_act_load;
+      end else begin
+        act_timer_d[b] = less_one(act_timer_q[b]);
+      end
 
       // rd timer: tRCD
       if (host_act) begin
@@ -257,18 +382,25 @@ module ndp_bank_table (
       end else if (own_act_hit) begin
         rd_timer_d[b] = own_rcd_value;
       end else begin
-        rd_timer_d[b] = rd_dec;
+        rd_timer_d[b] = less_one(rd_timer_q[b]);
       end
 
       // pre timer: tRAS, tRTP, tWR
-      pre_load = (host_act || host_col) ? (own_pre_set ? pre_load_both : host_pre_load) : own_pre_load;
-      pre_timer_d[b] = ((host_act || host_col || own_pre_set) && (pre_load > pre_dec)) ? pre_load : pre_dec;
+      take_host = host_pre_set && (host_pre_load >= pre_timer_q[b]) && !(own_pre_set && !host_pre_wins);
+      take_own  = own_pre_set && own_pre_takes && !(host_pre_set && host_pre_wins);
+      if (take_host) begin
+        pre_timer_d[b] = host_pre_load;
+      end else if (take_own) begin
+        pre_timer_d[b] = own_pre_load;
+      end else begin
+        pre_timer_d[b] = less_one(pre_timer_q[b]);
+      end
 
       open_d[b]  = host_act || own_act_hit || (open_q[b] && !host_close && !own_close);
       known_d[b] = known_q[b] || host_act || host_close || own_hit[b];
 
       if (host_act) begin
-        row_d[b] = host_act_late_row ? bt_row[2] : host_row_early;
+        row_d[b] = hit_late_row_q[b] ? row_late_q : row_early_q;
       end else if (own_act_hit) begin
         row_d[b] = own_row;
       end else begin
@@ -280,18 +412,17 @@ module ndp_bank_table (
       seq_d[b]          = own_hit[b] ? own_seq : seq_q[b];
 
       // a host PRE or REF inside tRAS or tRTP, or a REF inside tRP, of the block's commands
-      late_d[b] = (|((bt_pre | bt_ref) & hit) && pre_by_block_q[b] &&
-                   ((pre_timer_q[b] > 8'd3) || open_q[b])) ||
-                  (|(bt_ref & hit) && act_by_block_q[b] && (act_timer_q[b] > 8'd3));
+      late_d[b] = (hit_pre_ref_q[b] && pre_by_block_q[b] && ((pre_timer_q[b] > 8'd2) || open_q[b])) ||
+                  (hit_ref_q[b] && act_by_block_q[b] && (act_timer_q[b] > 8'd2));
 
       // readiness two slots ahead: the next timer is at most 2 when the
       // present one is at most 3 and no larger value is loaded
       act_ready_d[b] = !open_d[b] && known_d[b] && (act_timer_q[b] <= 8'd3) &&
-                       !((host_close || own_close) && (act_load > 8'd2));
+                       !(host_close && host_act_long) && !(own_close && own_act_long);
       rd_ready_d[b]  = open_d[b] && (rd_timer_q[b] <= 8'd3) && !host_act &&
-                       !(own_act_hit && (own_rcd_value > 8'd2));
+                       !(own_act_hit && own_rcd_long);
       pre_ready_d[b] = (pre_timer_q[b] <= 8'd3) &&
-                       !((host_act || host_col || own_pre_set) && (pre_load > 8'd2));
+                       !(host_pre_set && host_pre_long) && !(own_pre_set && own_pre_long);
     end
   end
 
@@ -320,6 +451,50 @@ module ndp_bank_table (
     seq_q <= seq_d;
   end
 
+  // SHARED TIMERS
+  // A timer of a bank group, rank or the data bus takes the largest of its
+  // decremented value and the loads of this cycle. The candidate loads are
+  // compared with each other once, outside the timers.
+
+  function automatic logic [7:0] next_timer(input logic [7:0] timer, input logic loaded,
+                                            input logic [7:0] load);
+    return (loaded && (load >= timer)) ? load : less_one(timer);
+  endfunction
+
+  logic [7:0] col_both_load;
+  logic [7:0] write_both_load;
+  logic [7:0] bg_act_both_load;
+  logic [7:0] rank_act_both_load;
+  logic [7:0] bus_both_load;
+
+  assign col_both_load      = larger(host_bg_col_load, own_ccd_l_value);
+  assign write_both_load    = larger(host_bg_write_load, own_ccd_l_value);
+  assign bg_act_both_load   = larger(host_bg_act_load, own_rrd_l_value);
+  assign rank_act_both_load = larger(host_rank_act_load, own_rrd_s_value);
+  assign bus_both_load      = larger(host_bus_load, own_ccd_s_value);
+
+  logic col_long;
+  logic write_long;
+  logic bg_act_long;
+  logic rank_act_long;
+  logic rank_write_long;
+  logic bus_long;
+  logic own_ccd_l_long;
+  logic own_rrd_l_long;
+  logic own_rrd_s_long;
+  logic own_ccd_s_long;
+
+  assign col_long        = host_bg_col_load > 8'd2;
+  assign write_long      = host_bg_write_load > 8'd2;
+  assign bg_act_long     = host_bg_act_load > 8'd2;
+  assign rank_act_long   = host_rank_act_load > 8'd2;
+  assign rank_write_long = host_rank_write_load > 8'd2;
+  assign bus_long        = host_bus_load > 8'd2;
+  assign own_ccd_l_long  = own_ccd_l_value > 8'd2;
+  assign own_rrd_l_long  = own_rrd_l_value > 8'd2;
+  assign own_rrd_s_long  = own_rrd_s_value > 8'd2;
+  assign own_ccd_s_long  = own_ccd_s_value > 8'd2;
+
   // BANK GROUP TIMERS (tCCD_L, tWTR_L, tRRD_L)
 
   logic [15:0][7:0] bg_col_timer_q;
@@ -331,46 +506,37 @@ module ndp_bank_table (
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic [3:0] hit;
-      logic       host_col;
-      logic       host_write;
-      logic       host_act;
-      logic       own_here;
-      logic [7:0] col_dec;
-      logic [7:0] act_dec;
+      logic       own_rd_here;
+      logic       own_act_here;
       logic [7:0] col_load;
       logic [7:0] act_load;
-      logic       col_loaded;
-      logic       act_loaded;
+      logic       col_long_here;
 
-      for (int p = 0; p < 4; p++) begin
-        hit[p] = bt_rank_mask[p][g / 8] && bt_bg_mask[p][g % 8];
+      own_rd_here  = own_valid && own_rd && (own_bank[5:2] == 4'(g));
+      own_act_here = own_valid && own_act && (own_bank[5:2] == 4'(g));
+
+      if (group_col_q[g] && own_rd_here) begin
+        col_load = group_write_q[g] ? write_both_load : col_both_load;
+      end else if (group_col_q[g]) begin
+        col_load = group_write_q[g] ? host_bg_write_load : host_bg_col_load;
+      end else begin
+        col_load = own_ccd_l_value;
       end
-      host_col   = |((bt_rd | bt_wr) & hit);
-      host_write = |(bt_wr & hit);
-      host_act   = |(bt_act & hit);
-      own_here   = own_valid && (own_bank[5:2] == 4'(g));
-      col_dec    = less_one(bg_col_timer_q[g]);
-      act_dec    = less_one(bg_act_timer_q[g]);
+      col_long_here     = group_write_q[g] ? write_long : col_long;
+      bg_col_timer_d[g] = next_timer(bg_col_timer_q[g], group_col_q[g] || own_rd_here, col_load);
+      bg_col_ready[g]   = (bg_col_timer_q[g] <= 8'd3) && !(group_col_q[g] && col_long_here) &&
+                          !(own_rd_here && own_ccd_l_long);
 
-      col_load   = host_write ? host_bg_write_load : host_bg_col_load;
-      col_loaded = host_col;
-      if (own_here && own_rd) begin
-        col_load   = host_col ? larger(col_load, own_ccd_l_value) : own_ccd_l_value;
-        col_loaded = 1'b1;
+      if (group_act_q[g] && own_act_here) begin
+        act_load = bg_act_both_load;
+      end else if (group_act_q[g]) begin
+        act_load = host_bg_act_load;
+      end else begin
+        act_load = own_rrd_l_value;
       end
-      bg_col_timer_d[g] = (col_loaded && (col_load > col_dec)) ? col_load : col_dec;
-
-      act_load   = host_bg_act_load;
-      act_loaded = host_act;
-      if (own_here && own_act) begin
-        act_load   = host_act ? larger(act_load, own_rrd_l_value) : own_rrd_l_value;
-        act_loaded = 1'b1;
-      end
-      bg_act_timer_d[g] = (act_loaded && (act_load > act_dec)) ? act_load : act_dec;
-
-      bg_col_ready[g] = bg_col_timer_d[g] <= 8'd2;
-      bg_act_ready[g] = bg_act_timer_d[g] <= 8'd2;
+      bg_act_timer_d[g] = next_timer(bg_act_timer_q[g], group_act_q[g] || own_act_here, act_load);
+      bg_act_ready[g]   = (bg_act_timer_q[g] <= 8'd3) && !(group_act_q[g] && bg_act_long) &&
+                          !(own_act_here && own_rrd_l_long);
     end
   end
 
@@ -408,35 +574,32 @@ module ndp_bank_table (
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       logic [3:0] host_act;
+      logic       host_any_act;
       logic       host_write;
       logic       own_here;
       logic [1:0] host_count;
       logic [1:0] shift;
-      logic [7:0] act_dec;
-      logic [7:0] write_dec;
       logic [7:0] act_load;
-      logic       act_loaded;
       logic [2:0] active_before;
       logic [2:0] active_next;
 
-      for (int p = 0; p < 4; p++) begin
-        host_act[p] = bt_act[p] && bt_rank_mask[p][r];
-      end
-      host_write = |(bt_wr & {bt_rank_mask[3][r], bt_rank_mask[2][r], bt_rank_mask[1][r],
-                              bt_rank_mask[0][r]});
-      own_here   = own_valid && own_act && (own_bank[5] == 1'(r));
-      act_dec    = less_one(rank_act_timer_q[r]);
-      write_dec  = less_one(rank_write_timer_q[r]);
+      host_act     = rank_act_q[r];
+      host_any_act = |host_act;
+      host_write   = rank_write_q[r];
+      own_here     = own_valid && own_act && (own_bank[5] == 1'(r));
 
-      act_load   = host_rank_act_load;
-      act_loaded = |host_act;
-      if (own_here) begin
-        act_load   = act_loaded ? larger(act_load, own_rrd_s_value) : own_rrd_s_value;
-        act_loaded = 1'b1;
+      if (host_any_act && own_here) begin
+        act_load = rank_act_both_load;
+      end else if (host_any_act) begin
+        act_load = host_rank_act_load;
+      end else begin
+        act_load = own_rrd_s_value;
       end
-      rank_act_timer_d[r]   = (act_loaded && (act_load > act_dec)) ? act_load : act_dec;
-      rank_write_timer_d[r] = (host_write && (host_rank_write_load > write_dec)) ?
-                              host_rank_write_load : write_dec;
+      rank_act_timer_d[r]   = next_timer(rank_act_timer_q[r], host_any_act || own_here, act_load);
+      rank_write_timer_d[r] = next_timer(rank_write_timer_q[r], host_write, host_rank_write_load);
+      rank_act_ready[r]     = (rank_act_timer_q[r] <= 8'd3) && !(host_any_act && rank_act_long) &&
+                              !(own_here && own_rrd_s_long);
+      rank_write_ready[r]   = (rank_write_timer_q[r] <= 8'd3) && !(host_write && rank_write_long);
 
       // four-activate window: shift the new ACTs in, newest first
       host_count = 2'(host_act[0]) + 2'(host_act[1]) + 2'(host_act[2]) + 2'(host_act[3]);
@@ -458,12 +621,12 @@ module ndp_bank_table (
       // a host ACT that is the fifth in a window holding a block ACT
       active_before = 3'(own_here);
       for (int i = 0; i < 4; i++) begin
-        active_before = active_before + 3'(faw_timer_q[r][i] > 8'd3);
+        active_before = active_before + 3'(faw_timer_q[r][i] > 8'd2);
       end
       faw_late_d[r] = 1'b0;
       for (int p = 0; p < 4; p++) begin
         if (host_act[p] && (active_before >= 3'd4) &&
-            ((own_faw_timer_q[r] > 8'd3) || own_here)) begin
+            ((own_faw_timer_q[r] > 8'd2) || own_here)) begin
           faw_late_d[r] = 1'b1;
         end
         active_before = active_before + 3'(host_act[p]);
@@ -477,25 +640,22 @@ module ndp_bank_table (
         active_next = active_next + 3'(faw_timer_d[r][i] > 8'd2);
       end
       faw_count_d[r] = active_next;
-
-      rank_act_ready[r]   = rank_act_timer_d[r] <= 8'd2;
-      rank_write_ready[r] = rank_write_timer_d[r] <= 8'd2;
     end
   end
 
   always_comb begin
-    logic [7:0] bus_dec;
     logic [7:0] bus_load;
-    logic       bus_loaded;
-    bus_dec    = less_one(bus_timer_q);
-    bus_load   = host_bus_load;
-    bus_loaded = |(bt_rd | bt_wr);
-    if (own_valid && own_rd) begin
-      bus_load   = bus_loaded ? larger(bus_load, own_ccd_s_value) : own_ccd_s_value;
-      bus_loaded = 1'b1;
+    logic       own_rd_now;
+    own_rd_now = own_valid && own_rd;
+    if (bus_col_q && own_rd_now) begin
+      bus_load = bus_both_load;
+    end else if (bus_col_q) begin
+      bus_load = host_bus_load;
+    end else begin
+      bus_load = own_ccd_s_value;
     end
-    bus_timer_d = (bus_loaded && (bus_load > bus_dec)) ? bus_load : bus_dec;
-    bus_ready   = bus_timer_d <= 8'd2;
+    bus_timer_d = next_timer(bus_timer_q, bus_col_q || own_rd_now, bus_load);
+    bus_ready   = (bus_timer_q <= 8'd3) && !(bus_col_q && bus_long) && !(own_rd_now && own_ccd_s_long);
   end
 
   always_ff @(posedge clk) begin

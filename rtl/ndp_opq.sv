@@ -149,11 +149,16 @@ module ndp_opq #(
   end
 
   // FETCH
+  // The fetch step is built without the aborts, which only pick between it
+  // and the unchanged slots at the end, so that no abort input passes
+  // through the fetch decision.
 
   logic [WINDOW-1:0] kept_entry;
   logic [3:0]        live_entries;
   logic              fetch_from_0;
   logic              fetch_from_1;
+  logic              fetch_try;
+  logic              slot_end;
   logic              fetch_go;
   logic              push;
 
@@ -167,8 +172,9 @@ module ndp_opq #(
     fetch_from_1 = op_q[1].valid && (op_q[1].left != 9'd0) && !fetch_from_0 &&
                    op_q[0].valid && (op_q[0].left == 9'd0) &&
                    (op_q[1].started || !seq_busy[op_q[1].seq]);
-    fetch_go     = (fetch_from_0 || fetch_from_1) && (live_entries < 4'(WINDOW)) &&
-                   !(|slot_abort) && !(|slot_done);
+    fetch_try    = (fetch_from_0 || fetch_from_1) && (live_entries < 4'(WINDOW));
+    slot_end     = (|slot_abort) || (|slot_done);
+    fetch_go     = fetch_try && !slot_end;
     push         = fetch_q.valid && !kill_seq[fetch_q.seq] && !seq_dead_q[fetch_q.seq];
   end
 
@@ -197,8 +203,12 @@ module ndp_opq #(
 
   always_comb begin
     op_t [1:0] op_step;
+    op_t       op_new;
+    logic      keep_0;
+    logic      keep_1;
+
     op_step = op_q;
-    if (fetch_go) begin
+    if (fetch_try) begin
       for (int i = 0; i < 2; i++) begin
         if ((i == 0) ? fetch_from_0 : fetch_from_1) begin
           op_step[i].started   = 1'b1;
@@ -209,24 +219,25 @@ module ndp_opq #(
     end
 
     // drop ended slots, then queue a new operation behind
-    op_d = '0;
-    if (!slot_abort[0] && !slot_done[0]) begin
-      op_d[0] = op_step[0];
-      if (!slot_abort[1] && !slot_done[1]) begin
-        op_d[1] = op_step[1];
-      end
-    end else if (!slot_abort[1] && !slot_done[1]) begin
-      op_d[0] = op_step[1];
+    keep_0 = !slot_abort[0] && !slot_done[0];
+    keep_1 = !slot_abort[1] && !slot_done[1];
+    op_d   = '0;
+    if (!slot_end) begin
+      op_d = op_step;
+    end else if (keep_0) begin
+      op_d[0] = op_q[0];
+    end else if (keep_1) begin
+      op_d[0] = op_q[1];
     end
 
+    op_new     = '{valid: 1'b1, started: 1'b0, seq: next_seq_q, next_desc: op_first,
+                   left: op_count, base: op_base, accum: op_accum};
     op_overrun = op_start && op_q[1].valid;
     if (op_start && !op_q[1].valid) begin
-      if (!op_d[0].valid) begin
-        op_d[0] = '{valid: 1'b1, started: 1'b0, seq: next_seq_q, next_desc: op_first,
-                    left: op_count, base: op_base, accum: op_accum};
+      if (!(keep_0 ? op_q[0].valid : (keep_1 && op_q[1].valid))) begin
+        op_d[0] = op_new;
       end else begin
-        op_d[1] = '{valid: 1'b1, started: 1'b0, seq: next_seq_q, next_desc: op_first,
-                    left: op_count, base: op_base, accum: op_accum};
+        op_d[1] = op_new;
       end
     end
   end
