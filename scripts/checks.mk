@@ -1,0 +1,152 @@
+# PROJECT CHECKS
+# Each check prints its PASS or FAIL line and fails make on a miss. The *-bad targets run each check
+# on its bad input in tests/unit/checks and pass only when the check fails there.
+CHECKS := $(BUILD)/checks
+CHECK_CASES := tests/unit/checks
+PYTHON := python3
+OPENROAD_SCRIPT := openroad -exit -no_init
+STA_SCRIPT := sta -exit
+
+# Targets of the specification that sign-off does not hold
+CORE_INSERTION_PS := 350
+CORE_SKEW_PS := 80
+LANE_INSERTION_PS := 150
+LANE_SKEW_PS := 30
+SLVT_LIMIT_PCT := 35
+# A clock net with more sinks than this has no tree below it.
+LEAF_FANOUT := 64
+
+CLOCK_LIMITS := CORE_INSERTION_PS=$(CORE_INSERTION_PS) CORE_SKEW_PS=$(CORE_SKEW_PS) \
+    LANE_INSERTION_PS=$(LANE_INSERTION_PS) LANE_SKEW_PS=$(LANE_SKEW_PS) LEAF_FANOUT=$(LEAF_FANOUT)
+
+.PHONY: checks checks-bad xcheck xcheck-netlist xcheck-bad floorplan floorplan-bad slvt slvt-bad \
+    clocktree clocktree-bad lanetable lanetable-bad scanshift scanshift-bad
+checks: xcheck floorplan slvt clocktree lanetable scanshift
+checks-bad: xcheck-bad floorplan-bad slvt-bad clocktree-bad lanetable-bad scanshift-bad
+
+# KIT CELL MODELS
+# The kit ships RVT models only; the LVT and SLVT copies are the same models under their own names.
+KIT_MODELS := $(PLATFORM)/verilog/stdcell
+KIT_MODEL_FILES := $(addprefix $(KIT_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+CELL_MODELS := $(foreach vt,R L SL,$(CHECKS)/cells/asap7_$(vt).v)
+MACRO_MODELS := $(wildcard tb/models/*.sv)
+
+$(CHECKS)/cells/asap7_%.v: $(KIT_MODEL_FILES)
+	@mkdir -p $(@D)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# XCHECK
+# Control outputs known from early in rst_n, on the RTL and on a netlist given as NETLISTS.
+NETLISTS ?= $(BUILD)/tianguis_ndp/placed.v $(BUILD)/ndp_rdlane/placed.v
+
+xcheck: $(CHECKS)/cells/asap7_R.v
+	@mkdir -p $(CHECKS)/xcheck
+	$(SIM) sim --top xcheck_tb $(RTL_FILES) $(MACRO_MODELS) $< scripts/xcheck_tb.sv 2>&1 | tee $(CHECKS)/xcheck/rtl.log
+	@grep -q '^xcheck: PASS' $(CHECKS)/xcheck/rtl.log
+
+xcheck-netlist: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/xcheck
+	$(SIM) sim --top xcheck_tb -nospecify $(NETLISTS) $(MACRO_MODELS) $(CELL_MODELS) scripts/xcheck_tb.sv 2>&1 \
+	    | tee $(CHECKS)/xcheck/netlist.log
+	@grep -q '^xcheck: PASS' $(CHECKS)/xcheck/netlist.log
+
+xcheck-bad:
+	@mkdir -p $(CHECKS)/bad
+	! $(SIM) sim --top xcheck_tb $(CHECK_CASES)/xcheck_bad.sv scripts/xcheck_tb.sv 2>&1 | tee $(CHECKS)/bad/xcheck.log
+	@grep -q 'xcheck: FAIL' $(CHECKS)/bad/xcheck.log
+
+# FLOORPLAN AND SCAN TARGETS
+# Each level's placed DEF against its settings, its limits and the floorplan targets.
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+
+$(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%:
+	@mkdir -p $(CHECKS)/floorplan
+	LEVEL=$* DEF=$(BUILD)/$*/placed.def SYNTH=$(BUILD)/$*/synth.v $(OPENROAD_SCRIPT) scripts/floorplan_check.tcl 2>&1 \
+	    | tee $(CHECKS)/floorplan/$*.log
+	@grep -q '^floorplan $*: PASS [0-9]* items' $(CHECKS)/floorplan/$*.log
+
+floorplan-bad:
+	@mkdir -p $(CHECKS)/bad
+	! LEVEL=ndp_rdlane DEF=$(CHECK_CASES)/floorplan_bad.def SYNTH=$(CHECK_CASES)/floorplan_bad.v \
+	    $(OPENROAD_SCRIPT) scripts/floorplan_check.tcl 2>&1 | tee $(CHECKS)/bad/floorplan.log
+	@grep -q '^floorplan ndp_rdlane: FAIL [0-9]* of' $(CHECKS)/bad/floorplan.log
+
+# SLVT SHARE
+# Netlists or DEFs of both levels; the read lane counts once for each copy.
+SLVT_VIEWS ?= tianguis_ndp=$(BUILD)/tianguis_ndp/placed.def ndp_rdlane=$(BUILD)/ndp_rdlane/placed.def
+
+slvt:
+	$(PYTHON) scripts/slvt.py --limit $(SLVT_LIMIT_PCT) $(SLVT_VIEWS)
+
+slvt-bad:
+	! $(PYTHON) scripts/slvt.py --limit $(SLVT_LIMIT_PCT) ndp_rdlane=$(CHECK_CASES)/slvt_bad.v
+
+# FLAT CLOCK TIMING
+# Both levels' routed netlists and parasitics from sign-off's runs, timed flat with the top's SDC.
+FLAT_TOP_NETLIST ?= $(BUILD)/signoff/tianguis_ndp/layout/final.v
+FLAT_LANE_NETLIST ?= $(BUILD)/signoff/ndp_rdlane/layout/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/signoff/tianguis_ndp/parasitics/%.spef
+FLAT_LANE_SPEF ?= $(BUILD)/signoff/ndp_rdlane/parasitics/%.spef
+FLAT_SDC ?= constraints/tianguis_ndp.sdc
+flat_inputs = TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) SDC=$(FLAT_SDC) \
+    TOP_SPEF=$(subst %,$(1),$(FLAT_TOP_SPEF)) LANE_SPEF=$(subst %,$(1),$(FLAT_LANE_SPEF))
+
+CLOCK_RUNS := func-slow func-fast shift-slow shift-fast
+clocktree: $(addprefix clocktree-,$(CLOCK_RUNS))
+
+$(addprefix clocktree-,$(CLOCK_RUNS)): clocktree-%:
+	@mkdir -p $(CHECKS)/clocktree
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) $(call flat_inputs,$(word 2,$(subst -, ,$*))) \
+	    $(CLOCK_LIMITS) $(STA_SCRIPT) scripts/clocktree.tcl 2>&1 | tee $(CHECKS)/clocktree/$*.log
+	@grep -q '^clocktree $(subst -, ,$*): PASS [0-9]* items' $(CHECKS)/clocktree/$*.log
+
+clocktree-bad:
+	@mkdir -p $(CHECKS)/bad
+	! MODE=func CORNER=slow TOP_NETLIST=$(CHECK_CASES)/clocktree_bad_top.v LANE_NETLIST=$(CHECK_CASES)/clocktree_bad_lane.v \
+	    TOP_SPEF=$(CHECK_CASES)/clocktree_bad_top.spef LANE_SPEF=$(CHECK_CASES)/clocktree_bad_lane.spef \
+	    SDC=$(CHECK_CASES)/clocktree_bad.sdc $(CLOCK_LIMITS) $(STA_SCRIPT) scripts/clocktree.tcl 2>&1 \
+	    | tee $(CHECKS)/bad/clocktree.log
+	@grep -q '^clocktree func slow: FAIL [0-9]* of' $(CHECKS)/bad/clocktree.log
+
+# LANE TABLE
+# Forwarded-clock insertion, skew and input slack of each read lane at both corners.
+LANE_TABLE ?= $(CHECKS)/lane_table.rst
+
+lanetable: $(CHECKS)/lanetable/slow.tsv $(CHECKS)/lanetable/fast.tsv
+	$(PYTHON) scripts/lanetable.py --insertion $(LANE_INSERTION_PS) --skew $(LANE_SKEW_PS) $(LANE_TABLE) $^
+
+$(CHECKS)/lanetable/%.tsv: FORCE
+	@mkdir -p $(@D)
+	MODE=func CORNER=$* FIGURES=$@ $(call flat_inputs,$*) $(STA_SCRIPT) scripts/lanetable.tcl 2>&1 | tee $(@D)/$*.log
+
+lanetable-bad:
+	@mkdir -p $(CHECKS)/bad
+	for corner in slow fast; do \
+	    MODE=func CORNER=$$corner FIGURES=$(CHECKS)/bad/lanetable_$$corner.tsv SDC=$(CHECK_CASES)/clocktree_bad.sdc \
+	    TOP_NETLIST=$(CHECK_CASES)/clocktree_bad_top.v LANE_NETLIST=$(CHECK_CASES)/clocktree_bad_lane.v \
+	    TOP_SPEF=$(CHECK_CASES)/clocktree_bad_top.spef LANE_SPEF=$(CHECK_CASES)/clocktree_bad_lane.spef \
+	    $(STA_SCRIPT) scripts/lanetable.tcl > $(CHECKS)/bad/lanetable_$$corner.log 2>&1 || exit 1; \
+	done
+	! $(PYTHON) scripts/lanetable.py --insertion $(LANE_INSERTION_PS) --skew $(LANE_SKEW_PS) $(CHECKS)/bad/lane_table.rst \
+	    $(CHECKS)/bad/lanetable_slow.tsv $(CHECKS)/bad/lanetable_fast.tsv
+
+# SCAN SHIFT
+# Chains traced from scan_in to scan_out through both levels' netlists, then shifted in simulation.
+SCAN_NETLISTS ?= $(BUILD)/tianguis_ndp/placed.v $(BUILD)/ndp_rdlane/placed.v
+
+scanshift: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scanshift
+	$(PYTHON) scripts/scan_chains.py --top tianguis_ndp --header $(CHECKS)/scanshift/chains.svh \
+	    --map $(CHECKS)/scanshift/chains.json $(SCAN_NETLISTS)
+	$(SIM) sim --top scanshift_tb -nospecify +incdir+$(CHECKS)/scanshift $(SCAN_NETLISTS) $(MACRO_MODELS) $(CELL_MODELS) \
+	    scripts/scanshift_tb.sv 2>&1 | tee $(CHECKS)/scanshift/sim.log
+	@grep -q '^scanshift: PASS' $(CHECKS)/scanshift/sim.log
+
+scanshift-bad: $(CHECKS)/cells/asap7_R.v
+	@mkdir -p $(CHECKS)/bad/scanshift
+	$(PYTHON) scripts/scan_chains.py --top tianguis_ndp --header $(CHECKS)/bad/scanshift/chains.svh \
+	    --map $(CHECKS)/bad/scanshift/chains.json $(CHECK_CASES)/scanshift_bad.v
+	! $(SIM) sim --top scanshift_tb -nospecify +incdir+$(CHECKS)/bad/scanshift $(CHECK_CASES)/scanshift_bad.v $< \
+	    scripts/scanshift_tb.sv 2>&1 | tee $(CHECKS)/bad/scanshift.log
+	@grep -q 'scanshift: FAIL' $(CHECKS)/bad/scanshift.log

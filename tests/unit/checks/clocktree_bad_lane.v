@@ -1,0 +1,20 @@
+module ndp_rdlane (rclk, core_clk, phy_data, lw_data);
+  input rclk;
+  input core_clk;
+  input phy_data;
+  output lw_data;
+  wire branch_0, branch_1, branch_2, branch_3, branch_4, branch_5, branch_6, branch_7;
+  wire captured;
+  wire stored;
+  BUFx2_ASAP7_75t_R branch0 (.A(rclk), .Y(branch_0));
+  BUFx2_ASAP7_75t_R branch1 (.A(branch_0), .Y(branch_1));
+  BUFx2_ASAP7_75t_R branch2 (.A(branch_1), .Y(branch_2));
+  BUFx2_ASAP7_75t_R branch3 (.A(branch_2), .Y(branch_3));
+  BUFx2_ASAP7_75t_R branch4 (.A(branch_3), .Y(branch_4));
+  BUFx2_ASAP7_75t_R branch5 (.A(branch_4), .Y(branch_5));
+  BUFx2_ASAP7_75t_R branch6 (.A(branch_5), .Y(branch_6));
+  BUFx2_ASAP7_75t_R branch7 (.A(branch_6), .Y(branch_7));
+  DFFHQNx1_ASAP7_75t_R capture_q (.CLK(branch_7), .D(phy_data), .QN(captured));
+  DFFHQNx1_ASAP7_75t_R store_q (.CLK(rclk), .D(captured), .QN(stored));
+  DFFHQNx1_ASAP7_75t_R word_q (.CLK(core_clk), .D(stored), .QN(lw_data));
+endmodule

@@ -1,0 +1,22 @@
+module tianguis_ndp (core_clk, rclk0, rclk1, rd0_data, rd1_data, result0, result1);
+  input core_clk;
+  input rclk0;
+  input rclk1;
+  input rd0_data;
+  input rd1_data;
+  output result0;
+  output result1;
+  wire trunk_0, trunk_1, trunk_2, trunk_3, trunk_4, trunk_5;
+  wire word0;
+  wire word1;
+  BUFx2_ASAP7_75t_R trunk0 (.A(core_clk), .Y(trunk_0));
+  BUFx2_ASAP7_75t_R trunk1 (.A(trunk_0), .Y(trunk_1));
+  BUFx2_ASAP7_75t_R trunk2 (.A(trunk_1), .Y(trunk_2));
+  BUFx2_ASAP7_75t_R trunk3 (.A(trunk_2), .Y(trunk_3));
+  BUFx2_ASAP7_75t_R trunk4 (.A(trunk_3), .Y(trunk_4));
+  BUFx2_ASAP7_75t_R trunk5 (.A(trunk_4), .Y(trunk_5));
+  DFFHQNx1_ASAP7_75t_R late_q (.CLK(trunk_5), .D(word0), .QN(result0));
+  DFFHQNx1_ASAP7_75t_R early_q (.CLK(core_clk), .D(word1), .QN(result1));
+  ndp_rdlane u_rdlane0 (.rclk(rclk0), .core_clk(core_clk), .phy_data(rd0_data), .lw_data(word0));
+  ndp_rdlane u_rdlane1 (.rclk(rclk1), .core_clk(core_clk), .phy_data(rd1_data), .lw_data(word1));
+endmodule
