@@ -1,6 +1,6 @@
 // Tianguis-NDP top level: gather-reduce scheduler for one DDR5 subchannel.
 module tianguis_ndp #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 4
 ) (
   input  logic         core_clk,
   input  logic         rclk0,

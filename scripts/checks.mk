@@ -42,18 +42,18 @@ NETLISTS ?= $(BUILD)/tianguis_ndp/placed.v $(BUILD)/ndp_rdlane/placed.v
 
 xcheck: $(CHECKS)/cells/asap7_R.v
 	@mkdir -p $(CHECKS)/xcheck
-	$(SIM) sim --top xcheck_tb $(RTL_FILES) $(MACRO_MODELS) $< scripts/xcheck_tb.sv 2>&1 | tee $(CHECKS)/xcheck/rtl.log
+	$(SIM_RTL) --top xcheck_tb $(RTL_FILES) $(MACRO_MODELS) $< scripts/xcheck_tb.sv 2>&1 | tee $(CHECKS)/xcheck/rtl.log
 	@grep -q '^xcheck: PASS' $(CHECKS)/xcheck/rtl.log
 
 xcheck-netlist: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/xcheck
-	$(SIM) sim --top xcheck_tb -nospecify $(NETLISTS) $(MACRO_MODELS) $(CELL_MODELS) scripts/xcheck_tb.sv 2>&1 \
+	$(SIM_GATES) --top xcheck_tb $(NETLISTS) $(MACRO_MODELS) $(CELL_MODELS) scripts/xcheck_tb.sv 2>&1 \
 	    | tee $(CHECKS)/xcheck/netlist.log
 	@grep -q '^xcheck: PASS' $(CHECKS)/xcheck/netlist.log
 
 xcheck-bad:
 	@mkdir -p $(CHECKS)/bad
-	! $(SIM) sim --top xcheck_tb $(CHECK_CASES)/xcheck_bad.sv scripts/xcheck_tb.sv 2>&1 | tee $(CHECKS)/bad/xcheck.log
+	! $(SIM_RTL) --top xcheck_tb $(CHECK_CASES)/xcheck_bad.sv scripts/xcheck_tb.sv 2>&1 | tee $(CHECKS)/bad/xcheck.log
 	@grep -q 'xcheck: FAIL' $(CHECKS)/bad/xcheck.log
 
 # FLOORPLAN AND SCAN TARGETS
@@ -139,7 +139,7 @@ scanshift: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/scanshift
 	$(PYTHON) scripts/scan_chains.py --top tianguis_ndp --header $(CHECKS)/scanshift/chains.svh \
 	    --map $(CHECKS)/scanshift/chains.json $(SCAN_NETLISTS)
-	$(SIM) sim --top scanshift_tb -nospecify +incdir+$(CHECKS)/scanshift $(SCAN_NETLISTS) $(MACRO_MODELS) $(CELL_MODELS) \
+	$(SIM_GATES) --top scanshift_tb +incdir+$(CHECKS)/scanshift $(SCAN_NETLISTS) $(MACRO_MODELS) $(CELL_MODELS) \
 	    scripts/scanshift_tb.sv 2>&1 | tee $(CHECKS)/scanshift/sim.log
 	@grep -q '^scanshift: PASS' $(CHECKS)/scanshift/sim.log
 
@@ -147,6 +147,6 @@ scanshift-bad: $(CHECKS)/cells/asap7_R.v
 	@mkdir -p $(CHECKS)/bad/scanshift
 	$(PYTHON) scripts/scan_chains.py --top tianguis_ndp --header $(CHECKS)/bad/scanshift/chains.svh \
 	    --map $(CHECKS)/bad/scanshift/chains.json $(CHECK_CASES)/scanshift_bad.v
-	! $(SIM) sim --top scanshift_tb -nospecify +incdir+$(CHECKS)/bad/scanshift $(CHECK_CASES)/scanshift_bad.v $< \
+	! $(SIM_GATES) --top scanshift_tb +incdir+$(CHECKS)/bad/scanshift $(CHECK_CASES)/scanshift_bad.v $< \
 	    scripts/scanshift_tb.sv 2>&1 | tee $(CHECKS)/bad/scanshift.log
 	@grep -q 'scanshift: FAIL' $(CHECKS)/bad/scanshift.log

@@ -1,0 +1,146 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD := build
+LEVELS := ndp_rdlane tianguis_ndp
+NUM_LANES ?= 4
+LANE_CHOICES := 4 8 16
+THREADS := 4
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+
+include tools/flow.mk
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
+
+# KIT
+# Slow corner only for synthesis. The first library gives the units.
+VTS := LVT RVT SLVT
+SLOW_LIBS := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
+# DFFHQx4 has no scan twin, and the scan flip-flops and clock gates come only by hand.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+RTL_FILES := $(if $(wildcard rtl/files.f),$(shell grep -v '^\s*\#' rtl/files.f),$(wildcard rtl/*.sv))
+LANE_RTL := $(addprefix rtl/,ndp_sync.sv ndp_rst_sync.sv ndp_secded_dec.sv ndp_rdlane_fifo.sv ndp_rdlane.sv)
+
+# Writes a key file only when the hash of its inputs changes, so that a stage reruns on content.
+define write_key
+	@mkdir -p $(@D)
+	@cat $(1) | sha256sum > $@.new
+	@echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key changed: $@"; fi
+endef
+
+.PHONY: all place synth early pictures lane-choices ci clean FORCE
+all: place
+
+# Both levels through placement, and the early sign-off of each on its placed DEF.
+ci: early
+
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+
+# SYNTHESIS
+# The read lane is synthesized alone; the top keeps it as a black box.
+SYNTH_BOXES_ndp_rdlane :=
+SYNTH_BOXES_tianguis_ndp := ndp_rdlane
+SYNTH_PARAMS_ndp_rdlane :=
+SYNTH_PARAMS_tianguis_ndp := NUM_LANES=$(NUM_LANES)
+SYNTH_RTL_ndp_rdlane := $(LANE_RTL)
+SYNTH_RTL_tianguis_ndp := $(RTL_FILES)
+
+define synth_rule
+$(BUILD)/$(1)/synth.key: FORCE
+	$$(call write_key,$(SYNTH_RTL_$(1)) constraints/$(1).sdc tools/synth.tcl tools/flow.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SYNTH_PARAMS_$(1)) $(SYNTH_BOXES_$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
+	@mkdir -p $(BUILD)/$(1)/reports
+	SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(BUILD)/$(1) SYNTH_SDC=constraints/$(1).sdc SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMS_$(1))" SYNTH_BLACKBOXES="$(SYNTH_BOXES_$(1))" SYNTH_FILES="$(SYNTH_RTL_$(1))" \
+	$(SYNTH) 2>&1 | tee $(BUILD)/$(1)/reports/synth.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+
+# LAYOUT STAGES
+# Each stage reads the checkpoint of the one before and writes its own; its key holds the script,
+# the settings, the constraints and that checkpoint.
+LANE_VIEWS := $(BUILD)/ndp_rdlane/ndp_rdlane.lef $(BUILD)/ndp_rdlane/ndp_rdlane_slow.lib
+STAGE_VIEWS_ndp_rdlane :=
+STAGE_VIEWS_tianguis_ndp := $(LANE_VIEWS)
+
+# level, number, stage, input checkpoint
+define stage_rule
+$(BUILD)/$(1)/$(2)_$(3).key: $(4) $(STAGE_VIEWS_$(1)) FORCE
+	$$(call write_key,$(4) $(STAGE_VIEWS_$(1)) flow/$(3).tcl flow/load.tcl flow/settings/$(1).tcl constraints/$(1).sdc tools/flow.mk,$(1) $(3))
+
+$(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).key
+	@mkdir -p $(BUILD)/$(1)/reports
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(if $(filter floorplan,$(3)),,STAGE_IN=$(4)) STAGE_OUT=$$@ \
+	STAGE_DEF=$(BUILD)/$(1)/placed.def $(PNR) flow/$(3).tcl 2>&1 | tee $(BUILD)/$(1)/reports/$(3).log
+endef
+
+define level_rules
+$(call stage_rule,$(1),1,floorplan,$(BUILD)/$(1)/synth.v)
+$(call stage_rule,$(1),2,macros_pins,$(BUILD)/$(1)/1_floorplan.odb)
+$(call stage_rule,$(1),3,power_grid,$(BUILD)/$(1)/2_macros_pins.odb)
+$(call stage_rule,$(1),4,scan_swap,$(BUILD)/$(1)/3_power_grid.odb)
+$(call stage_rule,$(1),5,global_place,$(BUILD)/$(1)/4_scan_swap.odb)
+$(call stage_rule,$(1),6,scan_stitch,$(BUILD)/$(1)/5_global_place.odb)
+$(call stage_rule,$(1),7,detail_place,$(BUILD)/$(1)/6_scan_stitch.odb)
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/7_detail_place.odb
+	@test -f $$@
+
+.PHONY: $(1)
+$(1): $(BUILD)/$(1)/placed.def
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# READ LANE VIEWS
+# LEF and Liberty of the placed lane, each corner in a session of its own.
+$(BUILD)/ndp_rdlane/views.key: $(BUILD)/ndp_rdlane/7_detail_place.odb FORCE
+	$(call write_key,$< flow/abstract.tcl flow/load.tcl constraints/ndp_rdlane.sdc,views)
+
+$(LANE_VIEWS) $(BUILD)/ndp_rdlane/ndp_rdlane_fast.lib $(BUILD)/ndp_rdlane/ndp_rdlane_typical.lib &: $(BUILD)/ndp_rdlane/views.key
+	for corner in SS FF TT; do \
+	    LEVEL=ndp_rdlane BUILD_DIR=$(BUILD)/ndp_rdlane FLOW_CORNER=$$corner STAGE_IN=$(BUILD)/ndp_rdlane/7_detail_place.odb \
+	    $(PNR) flow/abstract.tcl 2>&1 | tee $(BUILD)/ndp_rdlane/reports/abstract_$$corner.log || exit 1; \
+	done
+
+# PICTURES
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+
+runs/%_placed.png: $(BUILD)/%/placed.def flow/picture.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* PICTURE=$(CURDIR)/$@ $(PICTURE) flow/picture.tcl
+
+# EARLY SIGN-OFF
+early: $(foreach level,$(LEVELS),early-$(level))
+
+early-ndp_rdlane: $(BUILD)/ndp_rdlane/placed.def
+	signoff run signoff/ndp_rdlane.toml --early $<
+
+early-tianguis_ndp: $(BUILD)/tianguis_ndp/placed.def $(LANE_VIEWS)
+	signoff run signoff/tianguis_ndp.toml --early $<
+
+# LANE COUNT
+# Synthesizes the top at each allowed NUM_LANES and prints the cell counts of both levels, buffers
+# and ties aside, to choose the value nearest the planned size.
+lane-choices: $(BUILD)/ndp_rdlane/synth.v
+	for lanes in $(LANE_CHOICES); do \
+	    mkdir -p $(BUILD)/lanes_$$lanes; \
+	    SYNTH_TOP=tianguis_ndp SYNTH_OUT_DIR=$(BUILD)/lanes_$$lanes SYNTH_SDC=constraints/tianguis_ndp.sdc \
+	    SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	    SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_PARAMETERS="NUM_LANES=$$lanes" SYNTH_BLACKBOXES=ndp_rdlane \
+	    SYNTH_FILES="$(RTL_FILES)" $(SYNTH) > $(BUILD)/lanes_$$lanes/synth.log 2>&1 || exit 1; \
+	done
+	$(CELL_COUNT) $(BUILD)/ndp_rdlane/synth_cells.txt $(foreach lanes,$(LANE_CHOICES),$(BUILD)/lanes_$(lanes)/synth_cells.txt)
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+FORCE:

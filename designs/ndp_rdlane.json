@@ -1,0 +1,98 @@
+{
+  "top": "ndp_rdlane",
+  "files": [
+    "rtl/ndp_sync.sv",
+    "rtl/ndp_rst_sync.sv",
+    "rtl/ndp_secded_dec.sv",
+    "rtl/ndp_rdlane_fifo.sv",
+    "rtl/ndp_rdlane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "rclk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tianguis_ndp_tb",
+    "files": [
+      "rtl/ndp_clk_mux.sv",
+      "rtl/ndp_clk_gate.sv",
+      "rtl/ndp_desc_ram.sv",
+      "rtl/ndp_regs.sv",
+      "rtl/ndp_snoop.sv",
+      "rtl/ndp_bank_table.sv",
+      "rtl/ndp_slot_pred.sv",
+      "rtl/ndp_opq.sv",
+      "rtl/ndp_issue.sv",
+      "rtl/ndp_rdbuf.sv",
+      "rtl/ndp_merge.sv",
+      "rtl/ndp_fadd.sv",
+      "rtl/ndp_reduce.sv",
+      "rtl/ndp_psum_ram.sv",
+      "rtl/ndp_psum.sv",
+      "rtl/ndp_result.sv",
+      "rtl/tianguis_ndp.sv",
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/ndp_tb_pkg.sv",
+      "tb/ndp_tb_regport.sv",
+      "tb/ndp_tb_host.sv",
+      "tb/ndp_tb_ddr_check.sv",
+      "tb/ndp_tb_dram.sv",
+      "tb/ndp_tb_result.sv",
+      "tb/tianguis_ndp_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_rdlane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=host1n",
+      "+test=cancel",
+      "+test=late",
+      "+test=ownership",
+      "+test=results",
+      "+test=ecc",
+      "+test=core_reset",
+      "+test=lane_reset",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ndp_rdlane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

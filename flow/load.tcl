@@ -1,0 +1,55 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set corner SS
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corner $::env(FLOW_CORNER)
+}
+set block_corner [dict get {SS slow FF fast TT typical} $corner]
+
+source flow/settings/$level.tcl
+
+# LIBRARIES
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+}
+foreach block $block_views {
+    read_lef $block.lef
+}
+
+foreach vt {LVT RVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+}
+foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+}
+foreach block $block_views {
+    read_liberty ${block}_$block_corner.lib
+}
+
+# DESIGN
+if {[info exists ::env(STAGE_IN)]} {
+    read_db $::env(STAGE_IN)
+} else {
+    read_verilog $build/synth.v
+    link_design $level
+}
+
+read_sdc constraints/$level.sdc
+source $platform/setRC.tcl
+# The platform takes clock wires at 51 ohm/um; the trunks run on M5 and above.
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_thread_count $threads
+if {[info exists ::env(STAGE_IN)]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}

@@ -1,0 +1,135 @@
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc net_of {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# REGISTERS BY CLOCK
+# Every chain stays on the tree of one clock, so no chain needs a lockup latch.
+set by_clock {}
+foreach chain $scan_chains {
+    lassign $chain scan_in scan_out clock
+    if {[dict exists $by_clock $clock]} {
+        continue
+    }
+    set flops {}
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    dict set by_clock $clock $flops
+}
+
+# ORDER BY LOCATION
+# Bands of stitch_band um from south to north, run west to east and back. The second stage of a
+# synchronizer follows its first stage at once, so that no chain ends on a first stage and the
+# first stage feeds nothing else outside its synchronizer.
+proc chain_order {flops} {
+    global stitch_band dbu
+    # Registers by their RTL name, without the cell kind that synthesis appends after '$'.
+    set by_base {}
+    foreach inst $flops {
+        dict set by_base [lindex [split [$inst getName] $] 0] $inst
+    }
+    set partner {}
+    set seconds {}
+    foreach inst $flops {
+        set base [lindex [split [$inst getName] $] 0]
+        if {[string match *meta_q* $base]} {
+            set second_base [string map {meta_q sync_q} $base]
+            if {[dict exists $by_base $second_base]} {
+                set second [dict get $by_base $second_base]
+                dict set partner [$inst getName] $second
+                dict set seconds [$second getName] 1
+            }
+        }
+    }
+    set placed {}
+    foreach inst $flops {
+        if {[dict exists $seconds [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set band [expr {int($y / ($stitch_band * $dbu))}]
+        set key [expr {$band % 2 ? -$x : $x}]
+        lappend placed [list $band $key $inst]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {
+        set inst [lindex $entry 2]
+        lappend order $inst
+        if {[dict exists $partner [$inst getName]]} {
+            lappend order [dict get $partner [$inst getName]]
+        }
+    }
+    return $order
+}
+
+# STITCH
+dict for {clock flops} $by_clock {
+    set chains [lsearch -all -inline -index 2 $scan_chains $clock]
+    set order [chain_order $flops]
+    set count [llength $chains]
+    set start 0
+    set part 0
+    foreach chain $chains {
+        lassign $chain scan_in scan_out
+        incr part
+        set end [expr {$part * [llength $order] / $count - 1}]
+        while {$end < [llength $order] - 1 && [string match *meta_q* [[lindex $order $end] getName]]} {
+            incr end
+        }
+        set segment [lrange $order $start $end]
+        set start [expr {$end + 1}]
+
+        set previous [port_net $scan_in]
+        foreach inst $segment {
+            [$inst findITerm SI] connect $previous
+            set previous [net_of [$inst findITerm QN] "[$inst getName]_scan"]
+        }
+
+        # The RTL ties the scan output low until now; its tie cell goes with the old net.
+        set bterm [$block findBTerm $scan_out]
+        set old [$bterm getNet]
+        $bterm disconnect
+        $bterm connect $previous
+        if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+            set loads 0
+            foreach iterm [$old getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                foreach iterm [$old getITerms] {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+                odb::dbNet_destroy $old
+            }
+        }
+        puts "scan_stitch: $scan_in to $scan_out, [llength $segment] flip-flops on $clock"
+    }
+}
+
+write_db $::env(STAGE_OUT)
+write_verilog $build/scan_stitch.v

@@ -1,0 +1,58 @@
+# COMMON
+set threads 4
+set macro_masters {fakeregfile_128x64 fakeram_256x64}
+set block_views {build/ndp_rdlane/ndp_rdlane}
+set block_masters {ndp_rdlane}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# FLOORPLAN
+set utilization 0.52
+set core_aspect 1.6                 ;# first guess, before the die is held to die_aspect
+set die_aspect 1.6                  ;# die width over height, long side south
+set core_margin 2.16
+
+# MACROS
+set lane_gap 12.0                   ;# between the two read lanes: clock, reset and test pins
+set merge_room 14.0                 ;# read buffer and merge between the lanes and the psum band
+set psum_columns 4
+set psum_channel 14.0               ;# reduction lane at each macro's pin edge
+set psum_row_gap 10.0
+set result_room 14.0                ;# result registers along the east edge
+set macro_halo 2.0
+
+# PINS
+set pin_layer_south_north M5
+set pin_layer_east_west M4
+set pin_edge_keepout 4.0
+set north_pin_start 0.35            ;# register port, as shares of the core width
+set north_pin_end 0.65
+set mux_offset 1.0                  ;# clock multiplexer west of its lane's halo
+
+# POWER GRID
+# M5 and M6 as in the lane; M7 straps cross the lanes and carry the pins.
+set tap_distance 25
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.416 spacing 0.128 pitch 10.8 offset 2.0}
+set grid_pin_layers M7
+
+# GLOBAL PLACEMENT
+set place_density 0.62
+set place_seed 1
+
+# SCAN STITCH
+# Chains 0 to 3 take the top's own core_clk registers; 4 to 7 run through the lanes in the RTL.
+set scan_chains {
+    {scan_in[0] scan_out[0] core_clk}
+    {scan_in[1] scan_out[1] core_clk}
+    {scan_in[2] scan_out[2] core_clk}
+    {scan_in[3] scan_out[3] core_clk}
+}
+set stitch_band 6.0
+
+# DETAILED PLACEMENT
+set max_fanout 32
+set setup_margin 0
