@@ -67,8 +67,6 @@
   "bench": {
     "top": "tianguis_ndp_tb",
     "files": [
-      "tb/models/fakeregfile_128x64.sv",
-      "tb/models/fakeram_256x64.sv",
       "tb/ndp_tb_pkg.sv",
       "tb/ndp_tb_regport.sv",
       "tb/ndp_tb_host.sv",
@@ -78,21 +76,28 @@
       "tb/tianguis_ndp_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=host1n",
-      "+test=cancel",
-      "+test=late",
-      "+test=ownership",
-      "+test=results",
-      "+test=ecc",
-      "+test=core_reset",
-      "+test=lane_reset",
-      "+test=random"
-    ]
+      "+test=host1n +seed=1",
+      "+test=cancel +seed=2",
+      "+test=late +seed=3",
+      "+test=ownership +seed=4",
+      "+test=results +seed=5",
+      "+test=ecc +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=lane_reset +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=lane_reset +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/ndp_model.py",
   "macros": [
     "fakeregfile_128x64",
     "fakeram_256x64",

@@ -66,19 +66,25 @@
     "instance": "dut.u_rdlane0",
     "plusargs": [
       "+test=workload",
-      "+test=host1n",
-      "+test=cancel",
-      "+test=late",
-      "+test=ownership",
-      "+test=results",
-      "+test=ecc",
-      "+test=core_reset",
-      "+test=lane_reset",
-      "+test=random"
+      "+test=host1n +seed=1",
+      "+test=cancel +seed=2",
+      "+test=late +seed=3",
+      "+test=ownership +seed=4",
+      "+test=results +seed=5",
+      "+test=ecc +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=lane_reset +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=lane_reset +seed=11"
+    ],
+    "timescale": "1ns/1ps",
+    "data": [
+      "tests/cases"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/ndp_model.py",
   "macros": [],
   "platform": "asap7",
   "flow": {

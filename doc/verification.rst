@@ -1,0 +1,310 @@
+Tianguis-NDP verification
+=========================
+
+The top-level testbench ``tianguis_ndp_tb`` drives the block through its
+ports only, as the buffer chip around it would, and judges every output
+against the Tianguis-NDP interface note. It never looks inside ``dut``.
+It is written from that note and from the architecture, not from the RTL.
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and the bench file
+list is ``tb/bench.f``.
+
+Testbench
+---------
+
+The bench is a set of models around the design, each in its own file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - role
+   * - ``tianguis_ndp_tb``
+     - clocks, resets, the tests, the operation scoreboard and the
+       partial-sum model
+   * - ``ndp_tb_host``
+     - the host's command stream on ``snp_cmd``: scripted commands and
+       random 1N traffic, held to DDR5 timing among its own commands
+   * - ``ndp_tb_ddr_check``
+     - DDR5 timing checker on the merged command stream, with the slot
+       and claim rules of the interface
+   * - ``ndp_tb_dram``
+     - DRAM content and the PHY: coded read data on both lanes, each on
+       its own ``rclkN``, with injected bit errors
+   * - ``ndp_tb_regport``
+     - the asynchronous four-phase register handshake
+   * - ``ndp_tb_result``
+     - result port monitor: which host RDs are result reads, and the beats
+       at S + 6 and S + 7
+   * - ``ndp_tb_pkg``
+     - command encoding and decoding, the DDR5 timing state, the (39,32)
+       encoder, the DRAM content function and the BF16 + FP32 adder
+
+Clocks. ``core_clk`` takes its period from ``+period_ns`` (1.25 ns by
+default). ``rclk0`` and ``rclk1`` run at the same period from their own
+start phase, and each drifts by 1 ps every 12 or 16 cycles in opposite
+directions, so over a run the lanes pass through every phase against
+``core_clk``. Lane data changes to unknown 0.1 periods after its ``rclk``
+edge and settles 0.3 periods after it, so only a capture on the next edge
+sees a clean word.
+
+Cycles. One process at the falling edge of ``core_clk`` does the work of a
+cycle in a fixed order: it samples ``cmd_out`` and ``cmd_claim``, checks the
+merged slot, answers the block's RDs with DRAM data, runs the test hooks,
+and drives the host word of the cycle. Inputs therefore change half a cycle
+before the edge that captures them, and outputs are read half a cycle after
+the edge that launched them. Register accesses and resets run in their own
+processes at times that are not aligned to any clock.
+
+Host. The host keeps its own bank and bus state and sends a command only if
+it is legal against its earlier commands. Random traffic uses rank 0 banks 1
+to 31 and, in some runs, the non-NDP banks of rank 1. It puts up to four
+commands in a word, starts two-clock commands on clock 3 so that they end in
+the next word, sends idle words with ``snp_valid`` low and noise on
+``snp_cmd``, and never touches bank 0, which holds the result window (row
+0x000AA). Scripted commands (result reads, refresh, precharge, protocol
+errors) have priority.
+
+DDR5 checker. The host part of slot T is the snoop word of cycle T - 5, the
+block part is ``cmd_out`` of cycle T. The checker rebuilds the merged
+stream, decodes it and checks every command against the timing registers
+(the bench's copy of ``TIMING0`` to ``TIMING3``). Timing is counted in
+slots, with a command on clock 1 to 3 counted in the next slot, as the
+interface note states. The rules are:
+
+- ACT to an open bank, RD or WR to a closed bank, REF with an open bank
+- tRCD, tRAS, tRP, tRTP, tWR, tRRD_S, tRRD_L, tFAW, tCCD_S, tCCD_L,
+  tWTR_S, tWTR_L, read-to-write turnaround, tRFC (ACT, RD and WR after a
+  refresh of their bank)
+- an RDA closes its bank at once for later RDs, its implicit precharge
+  lands at the later of RD + tRTP and ACT + tRAS, and a PRE or REF before
+  that point is held to tRTP and tRAS as for an open row
+- a REF closes any row that is still open
+
+A violation is attributed by its later command. If that is the block's,
+or the host's in a slot no later than T + 3 after a block command at T, it
+is a design error. A host command in slot T + 4 or later that breaks a rule
+against a block command is a late conflict: the checker counts one per host
+command and marks the block reads that it spoils. A host per-bank command
+to an NDP bank in NDP mode is a protocol error, counted once, and its own
+violations are not judged. Any other violation between two host commands
+is a bench error and also fails the run.
+
+The checker also holds the block to the slot rules: it claims only a slot
+whose host part is empty (no command and no second half carried from the
+slot before), the claimed word carries one command on its first clock (and
+second, for ACT and RD) with deselects after it, ``cmd_out`` is all ones
+without a claim, the block sends only ACT, RD and PREpb to banks in
+``BANK_MASK``, no ACT or RD once NDP mode is off, and no ACT or RD while a
+lane reset is low and for 48 cycles after the last lane reset rises.
+
+DRAM and read lanes. Each RD of the block is answered with the burst of the
+shared DRAM content below (from the row that the checker has open in that
+bank), CL cycles after its slot plus a PHY latency of 0 to 4 cycles per
+lane, as two words per lane on consecutive ``rclk`` cycles. Bit 39 of each
+beat is random. Host RDs get no lane data.
+
+Scoreboard. Each ``OP_START`` write creates a record of the operation's
+bursts in order (bank, row, column block, first psum row) before the write
+starts, since reads can follow at once. Each block RD must be the next
+burst of the oldest running operation, or the first open burst of a later
+one, which marks the operations in between as cut short. The last burst of
+each vector must be an RDA. When the block is idle the bench reads back,
+through the result window, every row that the finished operations touch,
+and compares them with its model. For an aborted operation it finds the
+prefix of the burst list that the rows hold: it must be exact for an
+uncorrectable beat (every burst before the bad one), no longer than the
+first read that a late conflict spoils, and no longer than the reads issued.
+``BURSTS`` must equal the sum of those prefixes, and ``CORRECTED``,
+``UNCORRECTABLE``, ``LATE_CONFLICTS`` and ``PROTOCOL_ERRORS`` must equal the
+bench's own counts. Every counter is cleared by a write and read once.
+
+Completion. The bench polls ``STATUS`` until BUSY and PENDING are both 0.
+With one or two operations behind that point, the rise of the completed
+count and ``STATUS.ABORTED`` tell which ended how. An abort must have a
+cause that the bench saw (a spoiled read, an uncorrectable beat, a lane
+reset with reads in flight, a protocol error, the fall of NDP_EN, or any late
+conflict while the operation ran), and the cause bit of the last abort must
+match.
+
+Arithmetic. The bench adds with its own BF16 + FP32 adder, written from the
+rules of the interface note (one rounding to nearest even, subnormals read
+and written as zero of their sign, quiet NaN 0x7FC00000, +0 from exact
+cancellation). It was checked against 20,000 float32 sums from numpy (with
+subnormal results left out) and against hand-worked cases: ties to even at
+1 + 2^-24 and 2^24 + 1, the flush of -0.5 x 2^-126 to -0, overflow to
+infinity, infinity minus infinity, NaN in either operand, and -0 + -0.
+
+Shared test definitions
+-----------------------
+
+These definitions are shared by the testbench and the reference model.
+
+DRAM content. The value that the DRAM returns for element e (0 to 31) of the
+64-byte burst at bank k (0 to 63, {rank, BG[2:0], BA[1:0]}), row R (18 bits)
+and column block c (C[10:4], 0 to 127) is the BF16 number computed with
+unsigned 32-bit arithmetic, all products and sums modulo 2^32:
+
+.. code-block:: text
+
+   h = k*2654435761 + R*40503 + c*97 + e*7
+   h = h ^ (h >> 13);  h = h * 1274126177;  h = h ^ (h >> 16)
+   bf16 = ((h >> 31) & 1) << 15 | (120 + ((h >> 7) & 15)) << 7 | (h & 127)
+
+Element e occupies bytes 2e (low byte) and 2e + 1 of the burst. Bytes 0 to
+31 go on read lane 0 (word 0 holds bytes 0 to 15, word 1 bytes 16 to 31),
+bytes 32 to 63 on lane 1 in the same way. In a word, beat k (bits
+40k + 39 to 40k) carries bytes 4k to 4k + 3 as the 32-bit value
+bytes[4k] | bytes[4k+1] << 8 | bytes[4k+2] << 16 | bytes[4k+3] << 24,
+encoded into the (39,32) codeword of the interface note. Bit 39 (spare) is
+random and must be ignored by the design.
+
+Workload (run ``test=workload``). The NDP banks are all 32 banks of rank 1
+(``BANK_MASK_LO`` = 0, ``BANK_MASK_HI`` = 0xFFFFFFFF), and the timing
+registers keep their reset values. There are 32 descriptors. Descriptor i
+(0 to 31) names rank 1, bank group i mod 8, bank (i div 8) mod 4, row
+0x100 + 3i, first column block 5i mod 128, and 8 bursts (field value 7).
+Descriptors 0 to 15 are written, then NDP_EN is set, then op A is started
+(``OP_START``: first 0, count 16, base 0, ACCUMULATE 0). While op A runs,
+descriptors 16 to 31 are written through the register port and op B is
+queued (first 16, count 16, base 0, ACCUMULATE 1). The host sends no
+command during the measured stream, so every slot is free. After both
+operations are done (``STATUS.BUSY`` = 0 and PENDING = 0, completed count
+2, not aborted), the host reads psum rows 0 to 15 through the result window
+(``RESULT_WINDOW``: bank 0, row 0x00AA, enable). It activates bank 0 row
+0x00AA and then sends RDs with C[10:4] equal to the psum row.
+
+Expected result. Row r element m is the FP32 sum, in the order descriptor 0
+to 31 and then burst 0 to 7, of the BF16 elements that land there (burst j
+adds element e into row base + 2j + e div 16, element e mod 16), starting
+from +0, with the addition rules of the interface note (section Elements
+and partial sums). The reference model writes these 16 x 16 FP32 values to
+``tests/cases/workload_expected.hex``, one 32-bit hex word per line, row 0
+element 0 first, row by row. The testbench reads that file and compares bit
+for bit, and it also computes the same sums itself.
+
+Runs
+----
+
+The runs are named by their plusargs. The sign-off adds ``+period_ns``
+last. Each run has a cycle watchdog (12,000 cycles by default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks beyond the common ones
+   * - ``+test=workload``
+     - the workload above, both lanes at the longest PHY latency (4 cycles)
+     - burst_cycles at most 32 / NUM_LANES + 0.05, sums bit for bit
+       against ``workload_expected.hex`` and the bench's own sums, no abort,
+       completed count 2
+   * - ``+test=host1n +seed=1``
+     - random host traffic on rank 0 (1N, shared words, split commands)
+       during two operations; three ``OP_START`` writes in a row
+     - exact sums, OVERRUN set by the third write and cleared by a
+       ``CONTROL`` write, the host really sent shared and split words
+   * - ``+test=cancel +seed=2``
+     - dense host reads and writes on rank 0 in bursts of about 50 cycles,
+       alternating with idle stretches, during three operations
+     - no claimed slot with a host command, no block command that a host
+       command in T + 1 to T + 3 makes illegal, ``CANCELS`` > 0, exact sums
+   * - ``+test=late +seed=3``
+     - NDP banks rank 1 bank groups 0 to 3, tFAW = 20; per operation one
+       hook: PREab 7 slots after a block RD (inside tRAS), PREab 5 slots
+       after a block RD (inside tRTP), REFab 7 slots after a block ACT,
+       four host ACTs on bank groups 4 to 7 after a block ACT (tFAW)
+     - ``LATE_CONFLICTS`` equals the checker's count, spoiled reads never
+       added, aborts with cause late conflict, a clean operation after
+   * - ``+test=ownership +seed=4``
+     - host ACT, RD and PREpb to an unused NDP bank during an operation;
+       NDP_EN cleared during an operation; host use of the released banks;
+       a new mask and NDP_EN set again
+     - ``PROTOCOL_ERRORS`` = 3, abort with cause protocol error; RELEASED
+       only with every NDP row closed and tRP passed, no block command after
+       RELEASED, ABORTED after the fall of NDP_EN; exact sums afterwards
+   * - ``+test=results +seed=5``
+     - result reads of the rows being accumulated, two at a time, every few
+       cycles, during three operations; RDs to the window bank with another
+       row open; the window off; 16 back-to-back result reads
+     - beats at S + 6 and S + 7 only, ``res_data`` 0 otherwise, each
+       element during accumulation equal to the sum of a prefix of its
+       additions that never moves back, exact rows afterwards
+   * - ``+test=ecc +seed=6``
+     - single errors at positions 0, 1, 2, 4, 8, 16, 32, 3, 5, 17, 31, 33,
+       38 and three in one burst; double errors (data, check bits only, in
+       one beat of each lane), three flips with syndrome 39 and position 0
+     - ``CORRECTED`` and ``UNCORRECTABLE`` exact, the burst with the bad
+       beat and every later one not added, cause uncorrectable
+   * - ``+test=core_reset +seed=7``
+     - ``rst_n`` for 64 cycles starting in the cycle after a block RD (whose
+       data carries a single error), in mid-operation and host traffic;
+       PREab of rank 1 during the reset; a host REFab and a register
+       request in the first cycle after it; a second reset with the block's
+       rows left open; all three resets together
+     - outputs 0 during reset, registers at reset values, ``CORRECTED`` and
+       ``BURSTS`` 0 after it (the read from before the reset is never
+       counted), tRFC against the REFab, every NDP bank precharged before an
+       ACT, exact sums of the next operation
+   * - ``+test=lane_reset +seed=8`` and ``+seed=11``
+     - twelve lane resets of 16 ``rclk`` cycles (lane 0, lane 1, both)
+       starting 0 to 9 cycles after a block RD (swept from a random start,
+       with a random fraction of a cycle), so that the release falls before,
+       during and after that read's words; resets while no read is in
+       flight; then a long operation; then all resets together
+     - no ACT or RD during the hold, abort with cause lane reset when the
+       operation had an RD in the 12 cycles before the reset, no abort when
+       it had none in the 45 cycles before it, prefix sums, full rate
+       afterwards (within 0.25 cycles a burst)
+   * - ``+test=random +seed=9`` and ``+seed=10``
+     - random mask (rank 1, all or bank groups 0 to 3), host load, PHY
+       latencies, tRRD_L and tFAW; 32 random descriptors; groups of one or
+       two operations on disjoint rows, with a single error now and then
+       and result reads during accumulation
+     - everything above that applies
+
+Common checks in every run: the DDR5 checker and slot rules, the result
+port, the register handshake (``reg_ack`` within 400 cycles, no unknown
+``reg_rdata``), the outputs during ``rst_n`` (``cmd_claim``, ``res_valid``
+and ``reg_ack`` 0 from the third cycle of the reset), and the counters at
+the end of each phase.
+
+Figures. The workload run prints ``FIGURE lanes`` (NUM_LANES from
+``CAPABILITY[7:0]``) and ``FIGURE burst_cycles``. The figure is the mean
+spacing of the block's RD commands on ``cmd_out`` from the 33rd to the
+256th of the two operations' 256 bursts, in core cycles. The block holds a
+credit for each read until its burst is consumed, so in the steady stream
+the RD spacing equals the reduction rate. The first 32 reads are left out
+because the read buffer fills at the bus rate before the credits run out.
+
+Decisions
+---------
+
+The interface note leaves these points open, and the bench takes them as
+follows.
+
+- Counters marked RC are cleared by a write. The bench reads each counter
+  once after clearing it, so it passes whether or not a read also clears.
+- A late conflict is counted once per host command, however many of the
+  block's commands it breaks.
+- A late conflict against the block's RD spoils that read. One against the
+  block's ACT (tRAS, tRCD, REF over the row) spoils the reads of that
+  activation from four slots before the host command on, because the data
+  already read was sound. A tFAW or tRRD conflict is counted but spoils no
+  read. An abort after any late conflict is accepted.
+- tRFC is held against ACT, RD and WR to the refreshed banks only; a PRE
+  during tRFC is not judged.
+- The outputs are judged from the third cycle of ``rst_n``, since the reset
+  reaches the registers through a two-stage synchronizer. For the same
+  reason a block ACT or RD is allowed in the first 5 cycles of a lane reset
+  and the first 4 cycles after NDP_EN falls (the write's acknowledge).
+- After ``rst_n`` the block does not know the host's open rows, so the host
+  precharges and activates the window row again before result reads.
+- A result read is identified by the cycle of the RD's first clock. The
+  host never sends a result read that starts on clock 3.
+- WR timing (tWR, tWTR) counts from the WR command, since the interface
+  note gives no write latency.
+
+What is not covered: the ``REFRESH`` register and the refresh window, scan
+mode, timing registers other than ``TIMING2`` set away from their reset
+values, and descriptor counts that wrap past descriptor 255.

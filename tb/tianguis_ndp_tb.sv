@@ -1,0 +1,1661 @@
+`timescale 1ns/1ps
+
+module tianguis_ndp_tb;
+  import ndp_tb_pkg::*;
+
+  localparam int RESET_CYCLES = 64;
+  localparam int LANE_RESET_CYCLES = 16;
+  localparam int WINDOW_ROW = 18'h000AA;
+
+  // CLOCKS AND RESETS
+  real   period = 1.25;
+  int    seed = 1;
+  string test = "workload";
+  logic  core_clk = 0;
+  logic  rclk0 = 0;
+  logic  rclk1 = 0;
+  logic  scan_clk = 0;
+  logic  rst_n = 0;
+  logic  rrst0_n = 0;
+  logic  rrst1_n = 0;
+  int    cycle = 0;
+  real   cycle_start = 0.0;
+  int    max_cycles = 12000;
+  bit    trace = 0;
+
+  function automatic real plus_period();
+    real p;
+    p = 1.25;
+    void'($value$plusargs("period_ns=%f", p));
+    return p;
+  endfunction
+
+  function automatic int plus_seed();
+    int s;
+    s = 1;
+    void'($value$plusargs("seed=%d", s));
+    return s;
+  endfunction
+
+  initial begin : core_clock
+    period = plus_period();
+    #(period);
+    forever begin
+      cycle++;
+      cycle_start = $realtime;
+      core_clk = 1;
+      #(period / 2);
+      core_clk = 0;
+      #(period / 2);
+    end
+  end
+
+  // Forwarded clocks: same period, own phase, and a slow drift of one picosecond at a time.
+  initial begin : lane0_clock
+    real p;
+    int n;
+    p = plus_period();
+    n = 0;
+    #(0.13 + p * real'((plus_seed() * 37) % 100) / 100.0);
+    forever begin
+      rclk0 = 1;
+      #(p / 2);
+      rclk0 = 0;
+      #(p / 2 + ((n % 16) == 0 ? 0.001 : 0.0));
+      n++;
+    end
+  end
+
+  initial begin : lane1_clock
+    real p;
+    int n;
+    p = plus_period();
+    n = 0;
+    #(0.41 + p * real'((plus_seed() * 59) % 100) / 100.0);
+    forever begin
+      rclk1 = 1;
+      #(p / 2);
+      rclk1 = 0;
+      #(p / 2 - ((n % 12) == 0 ? 0.001 : 0.0));
+      n++;
+    end
+  end
+
+  initial begin : shift_clock
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // DESIGN
+  logic [63:0]  snp_cmd;
+  logic         snp_valid;
+  logic [63:0]  cmd_out;
+  logic         cmd_claim;
+  logic [255:0] res_data;
+  logic         res_valid;
+  logic [159:0] rd0_data;
+  logic         rd0_valid;
+  logic [159:0] rd1_data;
+  logic         rd1_valid;
+  logic         reg_req;
+  logic         reg_we;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  tianguis_ndp dut (
+    .core_clk  (core_clk),
+    .rclk0     (rclk0),
+    .rclk1     (rclk1),
+    .scan_clk  (scan_clk),
+    .rst_n     (rst_n),
+    .rrst0_n   (rrst0_n),
+    .rrst1_n   (rrst1_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .snp_cmd   (snp_cmd),
+    .snp_valid (snp_valid),
+    .cmd_out   (cmd_out),
+    .cmd_claim (cmd_claim),
+    .res_data  (res_data),
+    .res_valid (res_valid),
+    .rd0_data  (rd0_data),
+    .rd0_valid (rd0_valid),
+    .rd1_data  (rd1_data),
+    .rd1_valid (rd1_valid),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // BENCH PARTS
+  ndp_tb_host u_host (
+    .snp_cmd   (snp_cmd),
+    .snp_valid (snp_valid)
+  );
+
+  ndp_tb_regport u_reg (
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  ndp_tb_ddr_check u_check (
+    .cmd_out   (cmd_out),
+    .cmd_claim (cmd_claim),
+    .rrst0_n   (rrst0_n),
+    .rrst1_n   (rrst1_n)
+  );
+
+  ndp_tb_dram u_dram (
+    .rclk0     (rclk0),
+    .rclk1     (rclk1),
+    .rd0_data  (rd0_data),
+    .rd0_valid (rd0_valid),
+    .rd1_data  (rd1_data),
+    .rd1_valid (rd1_valid)
+  );
+
+  ndp_tb_result u_result (
+    .res_valid (res_valid),
+    .res_data  (res_data)
+  );
+
+  // ERRORS
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 60)
+      $display("ERROR %0t ns cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic int all_errors();
+    return errors + u_check.errors + u_check.host_errors + u_reg.errors + u_result.errors;
+  endfunction
+
+  task automatic finish();
+    int total;
+    total = all_errors();
+    $display("SUMMARY test %s seed %0d: %0d cycles, %0d block commands (%0d RD), %0d host commands (%0d in shared words, %0d split), %0d result reads, %0d register accesses (longest %0d cycles)",
+             test, seed, cycle, u_check.block_cmds, u_check.block_rds, u_host.sent, u_host.sent_shared,
+             u_host.sent_split, u_result.reads, u_reg.accesses, u_reg.longest);
+    $display("SUMMARY errors: bench %0d, DDR5 check %0d, bench host %0d, register port %0d, result port %0d",
+             errors, u_check.errors, u_check.host_errors, u_reg.errors, u_result.errors);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", total);
+    $finish;
+  endtask
+
+  // SHADOW OF THE REGISTERS
+  logic [63:0] desc_shadow [256];
+  int          desc_ptr = 0;
+  logic [31:0] desc_lo_hold = '0;
+  logic [31:0] timing [4];
+  int          lanes = 8;
+  bit          ndp_en = 0;
+
+  function automatic void shadow_reset();
+    desc_ptr = 0;
+    timing[0] = TIMING0_RESET;
+    timing[1] = TIMING1_RESET;
+    timing[2] = TIMING2_RESET;
+    timing[3] = TIMING3_RESET;
+    u_check.set_timing(timing[0], timing[1], timing[2], timing[3]);
+    u_host.st.set_timing(timing[0], timing[1], timing[2], timing[3]);
+    if (ndp_en)
+      u_check.ndp_off_cycle = cycle;
+    ndp_en = 0;
+    u_check.ndp_en = 0;
+    u_check.ndp_mask = '0;
+    u_result.window_en = 0;
+  endfunction
+
+  function automatic void shadow_write(logic [15:0] addr, logic [31:0] data);
+    case (addr)
+      REG_CONTROL: begin
+        if (ndp_en && !data[0])
+          u_check.ndp_off_cycle = cycle;
+        if (data[0])
+          u_check.released_seen = 0;
+        ndp_en = data[0];
+        u_check.ndp_en = data[0];
+      end
+      REG_BANK_MASK_LO: u_check.ndp_mask[31:0] = data;
+      REG_BANK_MASK_HI: u_check.ndp_mask[63:32] = data;
+      REG_RESULT_WINDOW: begin
+        u_result.window_en = data[31];
+        u_result.window_bank = data[5:0];
+        u_result.window_row = data[23:6];
+      end
+      REG_TIMING0, REG_TIMING1, REG_TIMING2, REG_TIMING3: begin
+        timing[(addr - REG_TIMING0) / 4] = data;
+        u_check.set_timing(timing[0], timing[1], timing[2], timing[3]);
+        u_host.st.set_timing(timing[0], timing[1], timing[2], timing[3]);
+      end
+      REG_DESC_ADDR: desc_ptr = data[7:0];
+      REG_DESC_LO: desc_lo_hold = data;
+      REG_DESC_HI: begin
+        desc_shadow[desc_ptr] = {data, desc_lo_hold};
+        desc_ptr = (desc_ptr + 1) % 256;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // REGISTER ACCESS
+  // Every access goes through one server process, so that the handshake code is expanded once.
+  bit          rs_go = 0;
+  bit          rs_done = 0;
+  bit          rs_we;
+  bit          rs_quick;
+  logic [15:0] rs_addr;
+  logic [31:0] rs_wdata;
+  logic [31:0] rs_rdata;
+  bit          rs_ok;
+
+  initial begin : register_server
+    forever begin
+      wait (rs_go);
+      rs_go = 0;
+      u_reg.quick = rs_quick;
+      u_reg.access(rs_we, rs_addr, rs_wdata, rs_rdata, rs_ok);
+      if (!rs_ok)
+        fail($sformatf("register %s 0x%04h cut short", rs_we ? "write" : "read", rs_addr));
+      else if (rs_we)
+        shadow_write(rs_addr, rs_wdata);
+      if (trace)
+        $display("TRACE cycle %0d: register %s 0x%04h = 0x%08h", cycle, rs_we ? "write" : "read", rs_addr,
+                 rs_we ? rs_wdata : rs_rdata);
+      rs_done = 1;
+    end
+  end
+
+  task automatic reg_access(bit we, logic [15:0] addr, logic [31:0] wdata, bit quick, output logic [31:0] rdata);
+    rs_we = we;
+    rs_addr = addr;
+    rs_wdata = wdata;
+    rs_quick = quick;
+    rs_done = 0;
+    rs_go = 1;
+    wait (rs_done);
+    rdata = rs_rdata;
+  endtask
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1, addr, data, 0, unused);
+  endtask
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] data);
+    reg_access(0, addr, 32'h0, 0, data);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n)
+      @(negedge core_clk);
+  endtask
+
+  // COUNTERS
+  int late_snap = 0;
+  int proto_snap = 0;
+  int exp_corrected = 0;
+  int exp_uncorrectable = 0;
+  int bursts_added = 0;
+  int cancels_total = 0;
+
+  task automatic clear_counters();
+    reg_write(REG_CORRECTED, 0);
+    reg_write(REG_UNCORRECTABLE, 0);
+    reg_write(REG_LATE_CONFLICTS, 0);
+    reg_write(REG_PROTOCOL_ERRORS, 0);
+    reg_write(REG_CANCELS, 0);
+    reg_write(REG_BURSTS, 0);
+    late_snap = u_check.late_expected;
+    proto_snap = u_check.proto_expected;
+    exp_corrected = 0;
+    exp_uncorrectable = 0;
+    bursts_added = 0;
+  endtask
+
+  // Each counter is read once and then cleared by a write.
+  task automatic check_counters(string where, bit want_cancels);
+    logic [31:0] value;
+    reg_read(REG_LATE_CONFLICTS, value);
+    if (value != u_check.late_expected - late_snap)
+      fail($sformatf("%s: LATE_CONFLICTS %0d, the DDR5 check found %0d late conflicts", where, value,
+                     u_check.late_expected - late_snap));
+    reg_read(REG_PROTOCOL_ERRORS, value);
+    if (value != u_check.proto_expected - proto_snap)
+      fail($sformatf("%s: PROTOCOL_ERRORS %0d, expected %0d", where, value, u_check.proto_expected - proto_snap));
+    reg_read(REG_CORRECTED, value);
+    if (value != exp_corrected)
+      fail($sformatf("%s: CORRECTED %0d, expected %0d", where, value, exp_corrected));
+    reg_read(REG_UNCORRECTABLE, value);
+    if (value != exp_uncorrectable)
+      fail($sformatf("%s: UNCORRECTABLE %0d, expected %0d", where, value, exp_uncorrectable));
+    reg_read(REG_BURSTS, value);
+    if (value != bursts_added)
+      fail($sformatf("%s: BURSTS %0d, the partial sums hold %0d bursts", where, value, bursts_added));
+    reg_read(REG_CANCELS, value);
+    cancels_total += value;
+    $display("NOTE %s: %0d cancels, %0d late conflicts, %0d protocol errors, %0d bursts added", where, value,
+             u_check.late_expected - late_snap, u_check.proto_expected - proto_snap, bursts_added);
+    if (want_cancels && value == 0)
+      fail($sformatf("%s: CANCELS is 0 under host traffic that takes slots the block claims", where));
+    clear_counters();
+  endtask
+
+  // PARTIAL SUM MODEL
+  logic [31:0] model [128][16];
+  bit          known [128];
+  logic [31:0] trial [128][16];
+  op_rec       ops[$];
+  int          op_scan = 0;
+  int          group_start = 0;
+  int          completed_count = 0;
+  int          block_rd_cycles[$];
+
+  function automatic void forget_model();
+    for (int r = 0; r < 128; r++)
+      known[r] = 0;
+  endfunction
+
+  function automatic logic [63:0] descriptor(int rank, int bg, int ba, int row, int col, int bursts);
+    return {29'h0, 4'(bursts - 1), 7'(col), 1'(rank), 2'(ba), 3'(bg), 18'(row)};
+  endfunction
+
+  task automatic write_desc(int index, int rank, int bg, int ba, int row, int col, int bursts);
+    logic [63:0] d;
+    d = descriptor(rank, bg, ba, row, col, bursts);
+    if (desc_ptr != index)
+      reg_write(REG_DESC_ADDR, index);
+    reg_write(REG_DESC_LO, d[31:0]);
+    reg_write(REG_DESC_HI, d[63:32]);
+  endtask
+
+  function automatic op_rec make_op(int first, int count, int base, bit accum);
+    op_rec o;
+    logic [63:0] d;
+    o = new();
+    o.index = ops.size();
+    o.first = first;
+    o.count = count;
+    o.base = base;
+    o.accum = accum;
+    o.start_cycle = cycle;
+    for (int i = 0; i < count; i++) begin
+      d = desc_shadow[(first + i) % 256];
+      for (int j = 0; j <= int'(d[34:31]); j++) begin
+        o.bank.push_back(bank_of(d[23], d[20:18], d[22:21]));
+        o.row.push_back(d[17:0]);
+        o.col.push_back((d[30:24] + j) % 128);
+        o.prow.push_back((base + 2 * j) % 128);
+        o.last.push_back(j == d[34:31]);
+      end
+    end
+    return o;
+  endfunction
+
+  // Queues an operation; the record exists before the write, since reads may start at once.
+  task automatic start_op(int first, int count, int base, bit accum, bit expect_drop = 0, output op_rec o);
+    o = make_op(first, count, base, accum);
+    o.dropped = expect_drop;
+    ops.push_back(o);
+    reg_write(REG_OP_START, {7'h0, accum, 7'(base), 9'(count), 8'(first)});
+  endtask
+
+  function automatic void add_burst(op_rec o, int j, bit mark, ref logic [31:0] state [128][16], ref bit touched [128]);
+    logic [511:0] burst;
+    int r;
+    burst = dram_burst(o.bank[j], o.row[j], o.col[j]);
+    for (int e = 0; e < 32; e++) begin
+      r = (o.prow[j] + e / 16) % 128;
+      if (!o.accum && !touched[r]) begin
+        for (int m = 0; m < 16; m++)
+          state[r][m] = 32'h0;
+        touched[r] = 1;
+        if (mark)
+          known[r] = 1;
+      end
+      state[r][e % 16] = fadd(burst[16*e +: 16], state[r][e % 16]);
+    end
+  endfunction
+
+  function automatic void rows_of(op_rec o, ref bit rows [128]);
+    for (int j = 0; j < o.size(); j++) begin
+      rows[o.prow[j]] = 1;
+      rows[(o.prow[j] + 1) % 128] = 1;
+    end
+  endfunction
+
+  // RESULT READS
+  bit window_open = 0;
+
+  task automatic open_window();
+    if (!window_open) begin
+      u_host.push_act(0, 0, 0, WINDOW_ROW, cycle);
+      window_open = 1;
+    end
+  endtask
+
+  task automatic read_rows_body(int rows[$], output logic [511:0] got[$]);
+    int first;
+    int waited;
+    got.delete();
+    open_window();
+    first = u_result.results.size();
+    foreach (rows[i])
+      u_host.push_rd(0, 0, 0, rows[i], 0, cycle, -1);
+    waited = 0;
+    while (u_result.results.size() < first + rows.size()) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 40 * rows.size() + 200) begin
+        fail($sformatf("result reads did not return (%0d of %0d)", u_result.results.size() - first, rows.size()));
+        return;
+      end
+    end
+    for (int i = 0; i < rows.size(); i++) begin
+      got.push_back(u_result.results[first + i].data);
+      if (u_result.results[first + i].row != rows[i])
+        fail("result read order");
+    end
+  endtask
+
+  int           rr_rows[$];
+  logic [511:0] rr_got[$];
+  bit           rr_go = 0;
+  bit           rr_done = 0;
+
+  initial begin : readback_server
+    forever begin
+      wait (rr_go);
+      rr_go = 0;
+      read_rows_body(rr_rows, rr_got);
+      rr_done = 1;
+    end
+  end
+
+  task automatic read_rows(int rows[$], output logic [511:0] got[$]);
+    rr_rows = rows;
+    rr_done = 0;
+    rr_go = 1;
+    wait (rr_done);
+    got = rr_got;
+  endtask
+
+  // Prefix check of reads during an operation: each element must equal the sum of some prefix of its additions.
+  logic [31:0] prefix_values [int][$];
+  int          prefix_seen [int];
+  op_rec       prefix_op;
+
+  function automatic void prepare_prefix(op_rec o);
+    bit touched [128];
+    logic [31:0] state [128][16];
+    int r;
+    prefix_values.delete();
+    prefix_seen.delete();
+    prefix_op = o;
+    state = model;
+    for (int k = 0; k < 128 * 16; k++)
+      prefix_values[k].push_back(model[k / 16][k % 16]);
+    for (int j = 0; j < o.size(); j++) begin
+      for (int h = 0; h < 2; h++) begin
+        r = (o.prow[j] + h) % 128;
+        if (!o.accum && !touched[r])
+          for (int m = 0; m < 16; m++)
+            prefix_values[r * 16 + m].push_back(32'h0);
+      end
+      add_burst(o, j, 0, state, touched);
+      for (int h = 0; h < 2; h++) begin
+        r = (o.prow[j] + h) % 128;
+        for (int m = 0; m < 16; m++)
+          prefix_values[r * 16 + m].push_back(state[r][m]);
+      end
+    end
+    for (int k = 0; k < 128 * 16; k++)
+      prefix_seen[k] = 0;
+  endfunction
+
+  function automatic void check_prefix(int row, logic [511:0] data, int when);
+    int k;
+    int found;
+    for (int m = 0; m < 16; m++) begin
+      k = row * 16 + m;
+      if (!known[row])
+        continue;
+      found = -1;
+      for (int i = prefix_seen[k]; i < prefix_values[k].size() && found < 0; i++)
+        if (prefix_values[k][i] === data[32*m +: 32])
+          found = i;
+      if (found < 0)
+        fail($sformatf("result read at cycle %0d during op %0d: row %0d element %0d = 0x%08h is no sum of a prefix of its %0d additions at or after step %0d (start 0x%08h, end 0x%08h)",
+                       when, prefix_op.index, row, m, data[32*m +: 32], prefix_values[k].size() - 1, prefix_seen[k],
+                       prefix_values[k][0], prefix_values[k][prefix_values[k].size() - 1]));
+      else
+        prefix_seen[k] = found;
+    end
+  endfunction
+
+  // OPERATION END
+  typedef struct {
+    int fall;
+    int rise;
+  } lane_event_t;
+
+  lane_event_t lane_events[$];
+
+  task automatic wait_idle(output logic [31:0] status, input int limit);
+    int start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[0] && !status[1])
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("BUSY or PENDING still set after %0d cycles (STATUS 0x%08h)", limit, status));
+        break;
+      end
+    end
+  endtask
+
+  function automatic bit lane_hit(op_rec o, bit must);
+    foreach (lane_events[e])
+      foreach (o.rd_cycle[i]) begin
+        if (must && o.rd_cycle[i] >= lane_events[e].fall - 12 && o.rd_cycle[i] <= lane_events[e].fall + 6)
+          return 1;
+        if (!must && o.rd_cycle[i] >= lane_events[e].fall - 45 && o.rd_cycle[i] <= lane_events[e].rise + 52)
+          return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic int first_affected(op_rec o);
+    for (int i = 0; i < o.rd_id.size(); i++)
+      if (u_check.rd_is_affected(o.rd_id[i]))
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int first_key(int map [int]);
+    int best;
+    best = -1;
+    foreach (map[k])
+      if (map[k] > 0 && (best < 0 || k < best))
+        best = k;
+    return best;
+  endfunction
+
+  // Waits for the block to go idle, works out which operations ended how, reads back every row
+  // that they touch and compares it with the model.
+  task automatic finish_group_body(string where, output logic [31:0] status, input int limit);
+    op_rec group[$];
+    int delta;
+    bit rows [128];
+    int list[$];
+    logic [511:0] got[$];
+    int own [128];
+    int affected, uncorr, n;
+
+    wait_idle(status, limit);
+    for (int i = group_start; i < ops.size(); i++)
+      if (!ops[i].dropped)
+        group.push_back(ops[i]);
+    group_start = ops.size();
+    op_scan = ops.size();
+    delta = (int'(status[31:16]) - completed_count) & 16'hFFFF;
+    completed_count = status[31:16];
+    if (group.size() == 0)
+      return;
+
+    // outcome of each operation
+    if (delta == group.size())
+      foreach (group[i]) group[i].completed = 1;
+    else if (delta == 0)
+      foreach (group[i]) group[i].aborted = 1;
+    else if (group.size() == 2 && delta == 1) begin
+      group[0].completed = !status[3];
+      group[0].aborted = status[3];
+      group[1].completed = status[3];
+      group[1].aborted = !status[3];
+    end else begin
+      fail($sformatf("%s: %0d operations ended but the completed count rose by %0d (STATUS 0x%08h)", where,
+                     group.size(), delta, status));
+      foreach (group[i]) group[i].aborted = 1;
+    end
+
+    foreach (group[g]) begin
+      op_rec o;
+      bit lane_must, lane_may, reason;
+      o = group[g];
+      affected = first_affected(o);
+      uncorr = first_key(o.uncorr_beats);
+      if (uncorr >= o.next)
+        uncorr = -1;
+      lane_must = lane_hit(o, 1);
+      lane_may = lane_hit(o, 0);
+      if (o.completed) begin
+        if (o.next != o.size())
+          fail($sformatf("%s: op %0d completed after %0d of its %0d reads", where, o.index, o.next, o.size()));
+        if (affected >= 0)
+          fail($sformatf("%s: op %0d completed though its burst %0d was hit by a late conflict", where, o.index, affected));
+        if (uncorr >= 0)
+          fail($sformatf("%s: op %0d completed though its burst %0d held an uncorrectable beat", where, o.index, uncorr));
+        if (lane_must)
+          fail($sformatf("%s: op %0d completed though it had reads in flight at a lane reset", where, o.index));
+        if (o.protocol_hit || o.ndp_off_hit)
+          fail($sformatf("%s: op %0d completed though a protocol error or the fall of NDP_EN came while it ran", where, o.index));
+      end else begin
+        reason = affected >= 0 || uncorr >= 0 || lane_may || o.protocol_hit || o.ndp_off_hit ||
+                 u_check.late_between(o.start_cycle, cycle);
+        if (!reason)
+          fail($sformatf("%s: op %0d counted as aborted without a cause that the bench saw: STATUS 0x%08h, completed count %0d to %0d for %0d operations",
+                         where, o.index, status, completed_count - delta, completed_count, group.size()));
+        if (g == group.size() - 1 || !group[group.size() - 1].aborted) begin
+          if (uncorr >= 0 && affected < 0 && !lane_may && !o.protocol_hit && !status[8])
+            fail($sformatf("%s: op %0d aborted by an uncorrectable beat but STATUS 0x%08h lacks the cause", where, o.index, status));
+          if (affected >= 0 && uncorr < 0 && !lane_may && !o.protocol_hit && !status[9])
+            fail($sformatf("%s: op %0d aborted by a late conflict but STATUS 0x%08h lacks the cause", where, o.index, status));
+          if (o.protocol_hit && uncorr < 0 && affected < 0 && !lane_may && !status[10])
+            fail($sformatf("%s: op %0d aborted by a protocol error but STATUS 0x%08h lacks the cause", where, o.index, status));
+          if (lane_must && uncorr < 0 && affected < 0 && !o.protocol_hit && !status[11])
+            fail($sformatf("%s: op %0d aborted by a lane reset but STATUS 0x%08h lacks the cause", where, o.index, status));
+        end
+      end
+      if (o.truncated && o.completed)
+        fail($sformatf("%s: op %0d completed but the block moved on before its last read", where, o.index));
+    end
+
+    // read back
+    foreach (group[g])
+      rows_of(group[g], rows);
+    for (int r = 0; r < 128; r++)
+      if (rows[r])
+        list.push_back(r);
+    read_rows(list, got);
+    if (got.size() != list.size())
+      return;
+
+    // added bursts of each operation
+    for (int g = 0; g < group.size(); g++) begin
+      op_rec o;
+      bit touched [128];
+      int fits[$];
+      o = group[g];
+      for (int r = 0; r < 128; r++)
+        own[r] = 0;
+      for (int j = 0; j < o.size(); j++) begin
+        own[o.prow[j]] = 1;
+        own[(o.prow[j] + 1) % 128] = 1;
+      end
+      for (int h = g + 1; h < group.size(); h++)
+        for (int j = 0; j < group[h].size(); j++) begin
+          own[group[h].prow[j]] = 0;
+          own[(group[h].prow[j] + 1) % 128] = 0;
+        end
+      if (o.completed)
+        n = o.size();
+      else begin
+        trial = model;
+        for (int cand = 0; cand <= o.size(); cand++) begin
+          bit same;
+          same = 1;
+          foreach (list[i])
+            if (own[list[i]] && (known[list[i]] || touched[list[i]]))
+              for (int m = 0; m < 16; m++)
+                if (trial[list[i]][m] !== got[i][32*m +: 32])
+                  same = 0;
+          if (same)
+            fits.push_back(cand);
+          if (cand < o.size())
+            add_burst(o, cand, 0, trial, touched);
+        end
+        // the largest prefix that the reads and the bench's causes allow
+        affected = first_affected(o);
+        uncorr = first_key(o.uncorr_beats);
+        n = -1;
+        foreach (fits[i])
+          if (fits[i] <= o.next && (affected < 0 || fits[i] <= affected) && (uncorr < 0 || uncorr >= o.next || fits[i] <= uncorr))
+            n = fits[i];
+        if (n < 0 && fits.size() > 0)
+          n = fits[fits.size() - 1];
+        if (fits.size() == 0) begin
+          fail($sformatf("%s: the rows of aborted op %0d match no prefix of its bursts", where, o.index));
+          n = 0;
+        end
+        if (affected >= 0 && n > affected)
+          fail($sformatf("%s: op %0d added %0d bursts, but burst %0d was hit by a late conflict", where, o.index, n, affected));
+        if (uncorr >= 0 && uncorr < o.next && n != uncorr)
+          fail($sformatf("%s: op %0d added %0d bursts, expected exactly the %0d before the uncorrectable burst", where, o.index, n, uncorr));
+        if (n > o.next)
+          fail($sformatf("%s: op %0d added %0d bursts but read only %0d", where, o.index, n, o.next));
+        $display("NOTE %s: op %0d aborted after adding %0d of %0d bursts (%0d read)", where, o.index, n, o.size(), o.next);
+      end
+      o.added = n;
+      bursts_added += n;
+      begin
+        bit touched2 [128];
+        for (int j = 0; j < n; j++)
+          add_burst(o, j, 1, model, touched2);
+      end
+    end
+
+    // rows against the model
+    foreach (list[i]) begin
+      int r;
+      r = list[i];
+      // a row that no operation has written since power-up may read as unknown
+      if (!known[r]) begin
+        for (int m = 0; m < 16; m++)
+          model[r][m] = got[i][32*m +: 32];
+        known[r] = !$isunknown(got[i]);
+        continue;
+      end
+      for (int m = 0; m < 16; m++)
+        if (model[r][m] !== got[i][32*m +: 32]) begin
+          fail($sformatf("%s: psum row %0d element %0d is 0x%08h, the model gives 0x%08h", where, r, m,
+                         got[i][32*m +: 32], model[r][m]));
+          model[r][m] = got[i][32*m +: 32];
+        end
+    end
+  endtask
+
+  string       fg_where;
+  int          fg_limit;
+  logic [31:0] fg_status;
+  bit          fg_go = 0;
+  bit          fg_done = 0;
+
+  initial begin : group_server
+    forever begin
+      wait (fg_go);
+      fg_go = 0;
+      finish_group_body(fg_where, fg_status, fg_limit);
+      fg_done = 1;
+    end
+  end
+
+  task automatic finish_group(string where, output logic [31:0] status, input int limit = 6000);
+    fg_where = where;
+    fg_limit = limit;
+    fg_done = 0;
+    fg_go = 1;
+    wait (fg_done);
+    status = fg_status;
+  endtask
+
+  // BLOCK COMMANDS
+  int  arm_reset_rd = -1;       // block RD count that starts rst_n in the next cycle
+  bit  core_reset_request = 0;
+  real core_reset_delay = 0.0;
+  int  lane_reset_request = 0;  // 1 lane 0, 2 lane 1, 3 both
+  real lane_reset_delay = 0.0;
+
+  function automatic void on_block_cmd(cmd_t c, int row, bit known_row);
+    int b, cb, oi, j;
+    logic [639:0] flips;
+    op_rec o;
+    if (trace)
+      $display("TRACE cycle %0d: %s", cycle, cmd_text(c));
+    if (c.kind != K_RD)
+      return;
+    b = bank_of(c.rank, c.bg, c.ba);
+    cb = (c.col >> 2) & 127;
+    block_rd_cycles.push_back(cycle);
+    if (u_check.block_in_reset) begin
+      u_dram.push(cycle_start, timing[0][7:0], b, row, cb, known_row, '0);
+      return;
+    end
+    oi = -1;
+    for (int i = op_scan; i < ops.size() && oi < 0; i++) begin
+      if (ops[i].dropped || ops[i].next >= ops[i].size())
+        continue;
+      if (ops[i].bank[ops[i].next] == b && ops[i].row[ops[i].next] == row && ops[i].col[ops[i].next] == cb)
+        oi = i;
+    end
+    flips = '0;
+    if (oi < 0)
+      fail($sformatf("block RD bank %0d row 0x%05h column block %0d matches no burst that an operation expects next",
+                     b, row, cb));
+    else begin
+      for (int i = op_scan; i < oi; i++)
+        if (!ops[i].dropped && ops[i].next < ops[i].size())
+          ops[i].truncated = 1;
+      o = ops[oi];
+      j = o.next;
+      if (o.flips.exists(j))
+        flips = o.flips[j];
+      if (o.corr_beats.exists(j))
+        exp_corrected += o.corr_beats[j];
+      if (o.uncorr_beats.exists(j))
+        exp_uncorrectable += o.uncorr_beats[j];
+      if (o.last[j] && !c.ap)
+        fail($sformatf("op %0d burst %0d is the last of its vector but its RD has no auto-precharge", o.index, j));
+      o.rd_cycle.push_back(cycle);
+      o.rd_id.push_back(c.id);
+      o.next++;
+      if (trace && (j == 0 || o.next == o.size()))
+        $display("TRACE cycle %0d: op %0d RD of burst %0d of %0d", cycle, o.index, j, o.size());
+    end
+    if (arm_reset_rd >= 0 && u_check.block_rds == arm_reset_rd) begin
+      // a read just before rst_n, with a correctable error that must never be counted
+      flips[40*1 + 7] = 1'b1;
+      arm_reset_rd = -1;
+      core_reset_request = 1;
+      core_reset_delay = period * real'($urandom_range(5, 95)) / 100.0;
+    end
+    u_dram.push(cycle_start, timing[0][7:0], b, row, cb, known_row, flips);
+  endfunction
+
+  // TEST HOOKS
+  int hook_kind = 0;     // 1 PREab in tRAS, 2 PREab in tRTP, 3 REFab over a new row, 4 tFAW, 5 lane reset
+  int hook_at = 0;
+  int hook_seen = 0;
+  int hook_lane = 1;
+  int hook_delay = 0;
+  int hook_fired_cycle = -1;
+
+  function automatic void hook(cmd_t c);
+    bit match;
+    match = (hook_kind == 3 || hook_kind == 4) ? c.kind == K_ACT : c.kind == K_RD;
+    if (hook_kind == 0 || !match)
+      return;
+    hook_seen++;
+    if (hook_seen < hook_at)
+      return;
+    hook_fired_cycle = cycle;
+    if (trace)
+      $display("TRACE cycle %0d: hook %0d fires on %s", cycle, hook_kind, cmd_text(c));
+    case (hook_kind)
+      1: u_host.push_one(enc_pre(1, 0, 0, 0), cycle + 2, 1);
+      2: u_host.push_one(enc_pre(1, 0, 0, 0), cycle, 1);
+      3: u_host.push_one(enc_ref(1, 0, 0), cycle + 2, 1);
+      4: begin
+        for (int i = 0; i < 4; i++)
+          u_host.push_act(1, 4 + i, 3, 18'h3F000 + i, cycle + 2 * i);
+        for (int i = 0; i < 4; i++)
+          u_host.push_one(enc_pre(1, 1, 4 + i, 3), cycle + 40, 1);
+      end
+      5: begin
+        lane_reset_request = hook_lane;
+        lane_reset_delay = period * (real'(hook_delay) + real'($urandom_range(1, 99)) / 100.0);
+      end
+      default: ;
+    endcase
+    hook_kind = 0;
+  endfunction
+
+  // CYCLE BY CYCLE
+  int  reset_low = 0;
+  int  first_results = 0;
+  bit  tick_seeded = 0;
+
+  always @(negedge core_clk) begin
+    if (!tick_seeded) begin
+      void'($urandom(seed * 7 + 3));
+      tick_seeded = 1;
+    end
+
+    // outputs during rst_n
+    if (rst_n !== 1'b1)
+      reset_low++;
+    else
+      reset_low = 0;
+    if (reset_low >= 3) begin
+      u_check.outputs_checked = 1;
+      if (cmd_claim !== 1'b0)
+        fail($sformatf("cmd_claim %b during rst_n", cmd_claim));
+      if (res_valid !== 1'b0)
+        fail($sformatf("res_valid %b during rst_n", res_valid));
+      if (reg_ack !== 1'b0)
+        fail($sformatf("reg_ack %b during rst_n", reg_ack));
+    end
+
+    u_check.tick(cycle);
+    for (int i = 0; i < u_check.issued.size(); i++) begin
+      on_block_cmd(u_check.issued[i], u_check.issued_row[i], u_check.issued_row_known[i]);
+      hook(u_check.issued[i]);
+    end
+    u_host.tick(cycle);
+    u_check.record_host(cycle, u_host.snp_cmd, u_host.snp_valid);
+    u_result.tick(cycle, u_host.snp_cmd, u_host.snp_valid);
+    while (first_results < u_result.results.size()) begin
+      if (prefix_op != null)
+        check_prefix(u_result.results[first_results].row, u_result.results[first_results].data,
+                     u_result.results[first_results].cycle);
+      first_results++;
+    end
+
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: %0d cycles", max_cycles));
+      finish();
+    end
+  end
+
+  // RESETS
+  task automatic core_reset(bit lanes_too);
+    rst_n = 0;
+    if (lanes_too) begin
+      rrst0_n = 0;
+      rrst1_n = 0;
+    end
+    u_check.block_in_reset = 1;
+    u_check.reset_cycle = cycle;
+    u_check.reset_fall = cycle;
+    u_result.checking = 0;
+    u_result.clear();
+    shadow_reset();
+    for (int i = group_start; i < ops.size(); i++)
+      ops[i].dropped = 1;
+    group_start = ops.size();
+    op_scan = ops.size();
+    #(RESET_CYCLES * period);
+    rst_n = 1;
+    if (lanes_too) begin
+      rrst0_n = 1;
+      rrst1_n = 1;
+    end
+    u_check.block_in_reset = 0;
+    u_check.reset_cycle = cycle;
+    u_result.checking = 1;
+    window_open = 0;
+    u_host.push_one(enc_pre(0, 1, 0, 0), cycle + 2, 1);
+    completed_count = 0;
+    forget_model();
+    late_snap = u_check.late_expected;
+    proto_snap = u_check.proto_expected;
+    exp_corrected = 0;
+    exp_uncorrectable = 0;
+    bursts_added = 0;
+  endtask
+
+  task automatic lane_reset(int which);
+    lane_event_t e;
+    if (which & 1)
+      rrst0_n = 0;
+    if (which & 2)
+      rrst1_n = 0;
+    e.fall = cycle;
+    #(LANE_RESET_CYCLES * period + 0.01);
+    rrst0_n = 1;
+    rrst1_n = 1;
+    e.rise = cycle;
+    lane_events.push_back(e);
+  endtask
+
+  // Requests come from the cycle process, at the falling edge of the cycle that made them.
+  initial begin : reset_requests
+    forever begin
+      wait (core_reset_request);
+      core_reset_request = 0;
+      @(posedge core_clk);
+      #(core_reset_delay);
+      core_reset(0);
+    end
+  end
+
+  initial begin : lane_reset_requests
+    int which;
+    forever begin
+      wait (lane_reset_request != 0);
+      which = lane_reset_request;
+      lane_reset_request = 0;
+      #(lane_reset_delay);
+      lane_reset(which);
+    end
+  end
+
+  // COMMON STEPS
+  task automatic power_up();
+    rst_n = 0;
+    rrst0_n = 0;
+    rrst1_n = 0;
+    shadow_reset();
+    forget_model();
+    wait_cycles(RESET_CYCLES + 6);
+    #(real'($urandom_range(10, 90)) / 100.0 * period);
+    rst_n = 1;
+    rrst0_n = 1;
+    rrst1_n = 1;
+    u_check.block_in_reset = 0;
+    u_check.reset_cycle = cycle;
+    u_result.checking = 1;
+    wait_cycles(2);
+  endtask
+
+  task automatic read_capability();
+    logic [31:0] cap;
+    reg_read(REG_CAPABILITY, cap);
+    lanes = cap[7:0];
+    if (cap[15:8] != 8'd1)
+      fail($sformatf("CAPABILITY 0x%08h: version %0d, expected 1", cap, cap[15:8]));
+    if (lanes != 4 && lanes != 8 && lanes != 16) begin
+      fail($sformatf("CAPABILITY 0x%08h: NUM_LANES %0d is not 4, 8 or 16", cap, lanes));
+      lanes = 8;
+    end
+    $display("NOTE CAPABILITY 0x%08h: %0d reduction lanes, %0d read buffer words per lane", cap, cap[7:0], cap[23:16]);
+  endtask
+
+  task automatic setup_ndp(logic [31:0] mask_lo, logic [31:0] mask_hi);
+    reg_write(REG_BANK_MASK_LO, mask_lo);
+    reg_write(REG_BANK_MASK_HI, mask_hi);
+    reg_write(REG_RESULT_WINDOW, {1'b1, 7'h0, 18'(WINDOW_ROW), 6'd0});
+    clear_counters();
+    reg_write(REG_CONTROL, 1);
+  endtask
+
+  // Descriptor set used by most runs: rank 1, bank groups 0 to 3 unless masked otherwise.
+  task automatic write_vectors(int first, int count, int bursts, int bg_span, int row_base);
+    for (int i = 0; i < count; i++)
+      write_desc((first + i) % 256, 1, i % bg_span, (i / bg_span) % 4, row_base + 7 * i, (11 * i + 3) % 128, bursts);
+  endtask
+
+  task automatic run_op(string where, int first, int count, int base, bit accum, int limit = 6000);
+    op_rec o;
+    logic [31:0] status;
+    start_op(first, count, base, accum, 0, o);
+    finish_group(where, status, limit);
+  endtask
+
+  function automatic real rd_spacing(int from, int to);
+    if (to <= from || to >= block_rd_cycles.size())
+      return 0.0;
+    return real'(block_rd_cycles[to] - block_rd_cycles[from]) / real'(to - from);
+  endfunction
+
+  // WORKLOAD
+  logic [31:0] workload_expected [0:255];
+
+  task automatic test_workload();
+    logic [31:0] status;
+    logic [511:0] got[$];
+    int rows[$];
+    int mismatches;
+    int first_rd;
+    real spacing;
+    op_rec a, b;
+
+    for (int i = 0; i < 256; i++)
+      workload_expected[i] = 32'hDEADBEEF;
+    $readmemh("tests/cases/workload_expected.hex", workload_expected);
+    for (int i = 0; i < 256; i++)
+      if (workload_expected[i] === 32'hDEADBEEF || $isunknown(workload_expected[i])) begin
+        fail("tests/cases/workload_expected.hex is missing or short");
+        break;
+      end
+
+    u_dram.latency = '{4, 4};
+    power_up();
+    read_capability();
+    $display("FIGURE lanes %0d", lanes);
+    reg_write(REG_BANK_MASK_LO, 32'h0);
+    reg_write(REG_BANK_MASK_HI, 32'hFFFFFFFF);
+    reg_write(REG_RESULT_WINDOW, {1'b1, 7'h0, 18'(WINDOW_ROW), 6'd0});
+    clear_counters();
+    for (int i = 0; i < 16; i++)
+      write_desc(i, 1, i % 8, (i / 8) % 4, 18'h100 + 3 * i, (5 * i) % 128, 8);
+    reg_write(REG_CONTROL, 1);
+    first_rd = block_rd_cycles.size();
+    start_op(0, 16, 0, 0, 0, a);
+    for (int i = 16; i < 32; i++)
+      write_desc(i, 1, i % 8, (i / 8) % 4, 18'h100 + 3 * i, (5 * i) % 128, 8);
+    start_op(16, 16, 0, 1, 0, b);
+    if (a.next >= a.size())
+      fail("op A ended before op B was queued: the stream is not sustained");
+    finish_group("workload", status, 8000);
+    if (status[3] || status[31:16] != 2)
+      fail($sformatf("workload: STATUS 0x%08h, expected two completed operations and no abort", status));
+
+    // figure
+    spacing = rd_spacing(first_rd + 32, first_rd + 255);
+    $display("FIGURE burst_cycles %0.3f", spacing);
+    $display("NOTE workload: 256 bursts, RD %0d at cycle %0d, RD %0d at cycle %0d", 32, block_rd_cycles[first_rd + 32],
+             255, block_rd_cycles[first_rd + 255]);
+    if (spacing > 32.0 / real'(lanes) + 0.05 || spacing == 0.0)
+      fail($sformatf("workload: %0.3f cycles a burst, the target is %0.2f at %0d lanes", spacing, 32.0 / real'(lanes), lanes));
+
+    // sums against the reference model's file and the bench's own
+    for (int r = 0; r < 16; r++)
+      rows.push_back(r);
+    read_rows(rows, got);
+    mismatches = 0;
+    if (got.size() == 16)
+      for (int r = 0; r < 16; r++)
+        for (int m = 0; m < 16; m++) begin
+          if (got[r][32*m +: 32] !== workload_expected[16 * r + m]) begin
+            mismatches++;
+            if (mismatches <= 8)
+              fail($sformatf("workload: row %0d element %0d is 0x%08h, workload_expected.hex gives 0x%08h", r, m,
+                             got[r][32*m +: 32], workload_expected[16 * r + m]));
+          end
+          if (model[r][m] !== workload_expected[16 * r + m] && mismatches < 8)
+            fail($sformatf("workload: the bench's sum 0x%08h of row %0d element %0d differs from workload_expected.hex 0x%08h",
+                           model[r][m], r, m, workload_expected[16 * r + m]));
+        end
+    check_counters("workload", 0);
+  endtask
+
+  // HOST IN 1N MODE ON OTHER BANKS
+  task automatic host_traffic(int pct, bit rank1_upper);
+    u_host.rand_banks.delete();
+    for (int b = 1; b < 32; b++)
+      u_host.rand_banks.push_back(b);
+    if (rank1_upper)
+      for (int b = 48; b < 64; b++)
+        u_host.rand_banks.push_back(b);
+    u_host.rand_pct = pct;
+  endtask
+
+  task automatic test_host1n();
+    logic [31:0] status;
+    op_rec o1, o2, o3;
+    power_up();
+    read_capability();
+    host_traffic(22, 0);
+    u_host.rand_split_pct = 60;
+    setup_ndp(32'h0, 32'hFFFFFFFF);
+    write_vectors(0, 12, 6, 8, 18'h2000);
+    write_vectors(12, 12, 6, 8, 18'h3000);
+    run_op("1N host, op 1", 0, 12, 0, 0);
+    run_op("1N host, op 2", 12, 12, 0, 1);
+
+    // a third OP_START while one runs and one waits is dropped
+    start_op(0, 12, 40, 0, 0, o1);
+    start_op(12, 12, 80, 0, 0, o2);
+    start_op(0, 4, 20, 0, 1, o3);
+    reg_read(REG_STATUS, status);
+    if (!status[4])
+      fail($sformatf("STATUS 0x%08h: OVERRUN not set after a third OP_START", status));
+    finish_group("1N host, overrun", status);
+    reg_write(REG_CONTROL, 1);
+    reg_read(REG_STATUS, status);
+    if (status[4])
+      fail($sformatf("STATUS 0x%08h: OVERRUN not cleared by a CONTROL write", status));
+    check_counters("1N host", 0);
+    if (u_host.sent_split == 0 || u_host.sent_shared == 0)
+      fail("the bench host sent no split command or no word with two commands");
+  endtask
+
+  // SLOTS THAT THE BLOCK WOULD CLAIM
+  task automatic test_cancel();
+    power_up();
+    read_capability();
+    setup_ndp(32'h0, 32'hFFFFFFFF);
+    write_vectors(0, 16, 4, 8, 18'h4000);
+    u_host.rand_write_pct = 40;
+    u_host.rand_act_pct = 10;
+    for (int k = 0; k < 3; k++) begin
+      op_rec o;
+      logic [31:0] status;
+      start_op(0, 16, 32 * k, 0, 0, o);
+      for (int phase = 0; phase < 12 && o.next < o.size(); phase++) begin
+        host_traffic(phase % 2 ? 0 : 45, 0);
+        wait_cycles(30 + $urandom_range(0, 40));
+      end
+      host_traffic(45, 0);
+      finish_group($sformatf("cancel %0d", k), status);
+    end
+    host_traffic(0, 0);
+    check_counters("cancel", 1);
+  endtask
+
+  // LATE CONFLICTS
+  task automatic test_late();
+    logic [31:0] t2;
+    power_up();
+    read_capability();
+    host_traffic(8, 0);
+    // no split host commands, which would take clock 0 of the slot that a hook aims at
+    u_host.rand_split_pct = 0;
+    t2 = TIMING2_RESET;
+    t2[15:8] = 8'd20;
+    reg_write(REG_TIMING2, t2);
+    setup_ndp(32'h0, 32'h0000FFFF);
+    write_vectors(0, 12, 6, 4, 18'h5000);
+    for (int k = 0; k < 8; k++) begin
+      hook_kind = 1 + (k % 4);
+      hook_seen = 0;
+      hook_at = 2 + $urandom_range(0, 4);
+      run_op($sformatf("late conflict case %0d", hook_kind), 0, 12, 16 * k, 0, 8000);
+      if (hook_kind != 0)
+        fail("the late-conflict hook never fired");
+      hook_kind = 0;
+      wait_cycles(40);
+    end
+    host_traffic(0, 0);
+    wait_cycles(20);
+    check_counters("late conflicts", 0);
+    run_op("after late conflicts", 0, 12, 0, 0);
+    check_counters("after late conflicts", 0);
+  endtask
+
+  // BANK OWNERSHIP
+  task automatic wait_released(int limit);
+    logic [31:0] status;
+    int start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[2]) begin
+        if (u_check.ndp_rows_open() != 0)
+          fail($sformatf("RELEASED with %0d NDP rows still open", u_check.ndp_rows_open()));
+        if (cycle < u_check.ndp_last_close() + u_check.st.t_rp)
+          fail($sformatf("RELEASED at cycle %0d, only %0d cycles after the last close of an NDP bank (tRP %0d)",
+                         cycle, cycle - u_check.ndp_last_close(), u_check.st.t_rp));
+        u_check.released_seen = 1;
+        break;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("RELEASED not set %0d cycles after NDP_EN fell (STATUS 0x%08h)", limit, status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_ownership();
+    logic [31:0] status;
+    op_rec o;
+    power_up();
+    read_capability();
+    host_traffic(10, 0);
+    setup_ndp(32'h0, 32'hFFFFFFFF);
+    write_vectors(0, 16, 8, 4, 18'h6000);
+
+    // host per-bank commands to an unused NDP bank
+    start_op(0, 16, 0, 0, 0, o);
+    wait_cycles(120);
+    o.protocol_hit = 1;
+    u_host.push_act(1, 7, 3, 18'h1234, cycle);
+    u_host.push_rd(1, 7, 3, 9, 0, cycle + 16, 0);
+    u_host.push_one(enc_pre(1, 1, 7, 3), cycle + 34, 1);
+    finish_group("protocol errors", status);
+    wait_cycles(40);
+    check_counters("protocol errors", 0);
+
+    // NDP mode off during an operation
+    start_op(0, 16, 32, 0, 0, o);
+    wait_cycles(150);
+    o.ndp_off_hit = 1;
+    reg_write(REG_CONTROL, 0);
+    wait_released(400);
+    finish_group("NDP_EN fall", status);
+    if (!status[3])
+      fail($sformatf("STATUS 0x%08h: ABORTED not set after NDP_EN fell during an operation", status));
+
+    // the host owns the banks again
+    u_host.push_act(1, 0, 0, 18'h777, cycle);
+    u_host.push_rd(1, 0, 0, 3, 0, cycle + 16, -1);
+    u_host.push_one(enc_pre(1, 1, 0, 0), cycle + 40, 1);
+    wait_cycles(80);
+    reg_write(REG_BANK_MASK_HI, 32'h0000FFFF);
+    reg_write(REG_CONTROL, 1);
+    run_op("after release", 0, 8, 64, 0);
+    check_counters("ownership", 0);
+  endtask
+
+  // RESULT READS
+  task automatic reads_during(op_rec o, int count);
+    int rows[$];
+    for (int i = 0; i < count && o.next < o.size(); i++) begin
+      logic [511:0] got[$];
+      rows.delete();
+      rows.push_back((o.base + $urandom_range(0, 15)) % 128);
+      rows.push_back((o.base + $urandom_range(0, 15)) % 128);
+      read_rows(rows, got);
+      wait_cycles($urandom_range(0, 6));
+    end
+  endtask
+
+  task automatic test_results();
+    logic [31:0] status;
+    logic [511:0] got[$];
+    int rows[$];
+    op_rec o;
+    power_up();
+    read_capability();
+    host_traffic(6, 0);
+    setup_ndp(32'h0, 32'hFFFFFFFF);
+    write_vectors(0, 12, 8, 8, 18'h7000);
+
+    run_op("results, first op", 0, 12, 0, 0);
+    for (int k = 0; k < 3; k++) begin
+      o = make_op(0, 12, 0, k != 1);
+      prepare_prefix(o);
+      ops.push_back(o);
+      reg_write(REG_OP_START, {7'h0, o.accum, 7'(o.base), 9'(o.count), 8'(o.first)});
+      reads_during(o, 40);
+      prefix_op = null;
+      finish_group($sformatf("results, op %0d with reads", k), status);
+    end
+
+    // the window bank with another row open, and the window off
+    u_host.push_one(enc_pre(0, 1, 0, 0), cycle, 1);
+    u_host.push_act(0, 0, 0, WINDOW_ROW + 1, cycle);
+    u_host.push_rd(0, 0, 0, 3, 0, cycle, -1);
+    u_host.push_rd(0, 0, 0, 4, 0, cycle, -1);
+    u_host.push_one(enc_pre(0, 1, 0, 0), cycle, 1);
+    window_open = 0;
+    wait_cycles(80);
+    if (u_result.misses < 2)
+      fail("the RDs to the window bank outside the window row were not sent");
+    reg_write(REG_RESULT_WINDOW, {1'b0, 7'h0, 18'(WINDOW_ROW), 6'd0});
+    u_host.push_act(0, 0, 0, WINDOW_ROW, cycle);
+    u_host.push_rd(0, 0, 0, 5, 0, cycle, -1);
+    window_open = 1;
+    wait_cycles(60);
+    reg_write(REG_RESULT_WINDOW, {1'b1, 7'h0, 18'(WINDOW_ROW), 6'd0});
+
+    // The window row was opened while the window was off; the reads below must still be result reads.
+    for (int r = 0; r < 16; r++)
+      rows.push_back(r);
+    read_rows(rows, got);
+    foreach (got[i])
+      for (int m = 0; m < 16; m++)
+        if (got[i][32*m +: 32] !== model[i][m])
+          fail($sformatf("result read of row %0d element %0d after the operations: 0x%08h, model 0x%08h", i, m,
+                         got[i][32*m +: 32], model[i][m]));
+
+    // back-to-back reads of every row, the window row opened with the window on
+    u_host.push_one(enc_pre(0, 1, 0, 0), cycle, 1);
+    window_open = 0;
+    read_rows(rows, got);
+    foreach (got[i])
+      for (int m = 0; m < 16; m++)
+        if (got[i][32*m +: 32] !== model[i][m])
+          fail($sformatf("result read of row %0d element %0d after the operations: 0x%08h, model 0x%08h", i, m,
+                         got[i][32*m +: 32], model[i][m]));
+    check_counters("results", 0);
+  endtask
+
+  // ECC
+  function automatic logic [639:0] flip(int lane, int word, int beat, int positions[$]);
+    logic [639:0] f;
+    f = '0;
+    foreach (positions[i])
+      f[(lane * 2 + word) * 160 + beat * 40 + positions[i]] = 1'b1;
+    return f;
+  endfunction
+
+  task automatic test_ecc();
+    logic [31:0] status;
+    op_rec o;
+    int classes[$];
+    power_up();
+    read_capability();
+    setup_ndp(32'h0, 32'hFFFFFFFF);
+    write_vectors(0, 8, 4, 8, 18'h8000);
+
+    // every correctable class: data positions, check bits, overall parity
+    classes = '{0, 1, 2, 4, 8, 16, 32, 3, 5, 17, 31, 33, 38};
+    o = make_op(0, 8, 0, 0);
+    foreach (classes[i]) begin
+      o.flips[i] = flip(i % 2, (i / 2) % 2, i % 4, '{classes[i]});
+      o.corr_beats[i] = 1;
+    end
+    o.flips[20] = flip(0, 0, 0, '{9}) | flip(1, 1, 3, '{0}) | flip(0, 1, 2, '{32});
+    o.corr_beats[20] = 3;
+    ops.push_back(o);
+    reg_write(REG_OP_START, {7'h0, 1'b0, 7'd0, 9'd8, 8'd0});
+    finish_group("ECC single errors", status);
+    check_counters("ECC single errors", 0);
+
+    // uncorrectable: double errors, syndromes above 38, two bad beats in one burst
+    for (int k = 0; k < 5; k++) begin
+      int at;
+      at = (k == 3) ? 0 : 3 + 5 * k;
+      o = make_op(0, 8, 32 * (k % 4), 0);
+      case (k)
+        0: o.flips[at] = flip(0, 1, 2, '{3, 20});
+        1: o.flips[at] = flip(1, 0, 1, '{33, 6, 0});
+        2: o.flips[at] = flip(1, 1, 3, '{1, 2});
+        3: o.flips[at] = flip(0, 0, 0, '{7, 0}) | flip(1, 0, 0, '{32, 31, 0});
+        default: o.flips[at] = flip(0, 0, 3, '{38, 37});
+      endcase
+      o.uncorr_beats[at] = (k == 3) ? 2 : 1;
+      ops.push_back(o);
+      reg_write(REG_OP_START, {7'h0, 1'b0, 7'(o.base), 9'd8, 8'd0});
+      finish_group($sformatf("ECC uncorrectable %0d", k), status);
+      if (!status[3] || !status[8])
+        fail($sformatf("STATUS 0x%08h after an uncorrectable beat: expected ABORTED and cause uncorrectable", status));
+    end
+    check_counters("ECC uncorrectable", 0);
+    run_op("after ECC aborts", 0, 8, 0, 0);
+    check_counters("after ECC aborts", 0);
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] unused;
+    op_rec o;
+    int release_cycle;
+    power_up();
+    read_capability();
+    host_traffic(10, 0);
+    setup_ndp(32'h0, 32'hFFFFFFFF);
+    write_vectors(0, 12, 8, 8, 18'h9000);
+
+    // rst_n right after a block RD, in mid-operation
+    start_op(0, 12, 0, 0, 0, o);
+    arm_reset_rd = u_check.block_rds + 20 + $urandom_range(0, 30);
+    wait (rst_n === 1'b0);
+    u_host.push_one(enc_pre(1, 0, 0, 0), cycle + 40, 1);
+    wait (rst_n === 1'b1);
+    release_cycle = cycle;
+
+    // first cycle after the reset: a host REFab and a register request
+    u_host.push_one(enc_ref(1, 0, 0), cycle + 1, 1);
+    @(posedge core_clk);
+    #(0.1 * period);
+    reg_access(1, REG_BANK_MASK_HI, 32'hFFFFFFFF, 1, unused);
+    reg_read(REG_BANK_MASK_HI, value);
+    if (value != 32'hFFFFFFFF)
+      fail($sformatf("BANK_MASK_HI 0x%08h after the write in the first cycle after rst_n", value));
+    reg_read(REG_STATUS, status);
+    if (status != 32'h4)
+      fail($sformatf("STATUS 0x%08h after rst_n, expected the reset value 0x4", status));
+    reg_read(REG_CORRECTED, value);
+    if (value != 0)
+      fail($sformatf("CORRECTED %0d after rst_n: a read from before the reset was decoded after it", value));
+    reg_read(REG_BURSTS, value);
+    if (value != 0)
+      fail($sformatf("BURSTS %0d after rst_n", value));
+    reg_read(REG_CONTROL, value);
+    if (value != 0)
+      fail($sformatf("CONTROL 0x%08h after rst_n", value));
+    wait_cycles(10);
+    if (u_dram.pending())
+      fail("bench: reads from before rst_n still pending at the lane pins");
+    setup_ndp(32'h0, 32'hFFFFFFFF);
+    write_vectors(0, 4, 8, 8, 18'h9000);
+    run_op("after rst_n with REFab", 0, 4, 0, 0);
+    check_counters("after rst_n", 0);
+
+    // rst_n with the block's rows left open in the DRAM
+    write_vectors(0, 12, 8, 8, 18'hA000);
+    start_op(0, 12, 32, 0, 0, o);
+    wait_cycles(100 + $urandom_range(0, 80));
+    #(real'($urandom_range(1, 99)) / 100.0 * period);
+    core_reset(0);
+    setup_ndp(32'h0, 32'hFFFFFFFF);
+    write_vectors(0, 6, 8, 8, 18'hA000);
+    run_op("after rst_n with open rows", 0, 6, 32, 0);
+    check_counters("after second rst_n", 0);
+
+    // every reset together
+    write_vectors(0, 12, 8, 8, 18'hB000);
+    start_op(0, 12, 64, 0, 0, o);
+    wait_cycles(100 + $urandom_range(0, 80));
+    #(real'($urandom_range(1, 99)) / 100.0 * period);
+    core_reset(1);
+    setup_ndp(32'h0, 32'hFFFFFFFF);
+    write_vectors(0, 6, 8, 8, 18'hB000);
+    run_op("after all resets", 0, 6, 64, 0);
+    check_counters("after all resets", 0);
+  endtask
+
+  // LANE RESETS
+  task automatic test_lane_reset();
+    logic [31:0] status;
+    op_rec o;
+    int start;
+    real spacing;
+    power_up();
+    read_capability();
+    host_traffic(8, 0);
+    u_dram.latency = '{$urandom_range(0, 4), $urandom_range(0, 4)};
+    setup_ndp(32'h0, 32'hFFFFFFFF);
+    write_vectors(0, 4, 6, 8, 18'hC000);
+    start = $urandom_range(0, 9);
+    for (int k = 0; k < 12; k++) begin
+      if (k % 4 == 3) begin
+        // reset while no read is in flight: the operation starts during the hold and goes on
+        lane_reset_request = 1 + (k / 4) % 3;
+        lane_reset_delay = 0.1;
+        wait_cycles(3);
+        run_op($sformatf("lane reset %0d, no reads in flight", k), 0, 4, (11 * k) % 128, 0);
+      end else begin
+        hook_kind = 5;
+        hook_seen = 0;
+        hook_at = 3 + $urandom_range(0, 8);
+        hook_lane = 1 + k % 3;
+        hook_delay = (start + k) % 10;
+        run_op($sformatf("lane reset %0d, lane mask %0d, %0d cycles after an RD", k, 1 + k % 3, (start + k) % 10),
+               0, 4, (11 * k) % 128, 0);
+      end
+      wait_cycles(60);
+      u_dram.latency = '{$urandom_range(0, 4), $urandom_range(0, 4)};
+    end
+    check_counters("lane resets", 0);
+
+    // credits are back: a long operation runs at full rate
+    u_dram.latency = '{4, 4};
+    host_traffic(0, 0);
+    write_vectors(0, 8, 8, 8, 18'hC800);
+    start = block_rd_cycles.size();
+    run_op("full rate after lane resets", 0, 8, 0, 0);
+    spacing = rd_spacing(start + 16, start + 63);
+    $display("NOTE after lane resets: %0.3f cycles a burst", spacing);
+    if (spacing > 32.0 / real'(lanes) + 0.25 || spacing == 0.0)
+      fail($sformatf("%0.3f cycles a burst after the lane resets: credits lost?", spacing));
+
+    // all resets together
+    start_op(0, 8, 32, 0, 0, o);
+    wait_cycles(60 + $urandom_range(0, 60));
+    core_reset(1);
+    setup_ndp(32'h0, 32'hFFFFFFFF);
+    write_vectors(0, 4, 6, 8, 18'hC000);
+    run_op("after all resets", 0, 4, 0, 0);
+    check_counters("lane resets, end", 0);
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    logic [31:0] status;
+    logic [31:0] t2;
+    logic [63:0] mask;
+    int groups;
+    op_rec o, o2;
+    power_up();
+    read_capability();
+    mask = {32'h0000FFFF, 32'h0};
+    if ($urandom_range(0, 1))
+      mask[63:32] = 32'hFFFFFFFF;
+    u_dram.latency = '{$urandom_range(0, 4), $urandom_range(0, 4)};
+    t2 = TIMING2_RESET;
+    t2[7:0] = 8'($urandom_range(4, 6));
+    t2[15:8] = 8'($urandom_range(8, 14));
+    reg_write(REG_TIMING2, t2);
+    host_traffic($urandom_range(0, 25), mask[63:48] == 16'h0);
+    setup_ndp(mask[31:0], mask[63:32]);
+    for (int i = 0; i < 32; i++)
+      write_desc(i, 1, $urandom_range(0, mask[63:48] == 16'h0 ? 3 : 7), $urandom_range(0, 3),
+                 $urandom_range(0, 18'h3FFFF), $urandom_range(0, 127), $urandom_range(1, 16));
+    run_op("random, first", 0, 32, 0, 0);
+    run_op("random, second", 0, 32, 64, 0);
+    groups = 0;
+    while (cycle < max_cycles - 2500 && groups < 12) begin
+      int first, count, base;
+      first = $urandom_range(0, 31);
+      count = $urandom_range(1, 8);
+      if (first + count > 32)
+        count = 32 - first;
+      base = $urandom_range(0, 1) * 64;
+      if ($urandom_range(0, 99) < 30)
+        host_traffic($urandom_range(0, 35), mask[63:48] == 16'h0);
+      o = make_op(first, count, base, $urandom_range(0, 1));
+      if ($urandom_range(0, 3) == 0) begin
+        o.flips[0] = flip($urandom_range(0, 1), $urandom_range(0, 1), $urandom_range(0, 3), '{$urandom_range(0, 38)});
+        o.corr_beats[0] = 1;
+      end
+      ops.push_back(o);
+      reg_write(REG_OP_START, {7'h0, o.accum, 7'(base), 9'(count), 8'(first)});
+      if ($urandom_range(0, 1)) begin
+        first = $urandom_range(0, 31);
+        count = $urandom_range(1, 6);
+        if (first + count > 32)
+          count = 32 - first;
+        start_op(first, count, 64 - base + 32 * $urandom_range(0, 0), $urandom_range(0, 1), 0, o2);
+      end
+      if ($urandom_range(0, 2) == 0) begin
+        prepare_prefix(o);
+        reads_during(o, 6);
+        prefix_op = null;
+      end
+      finish_group($sformatf("random group %0d", groups), status);
+      groups++;
+    end
+    host_traffic(0, 0);
+    wait_cycles(30);
+    check_counters("random", 0);
+  endtask
+
+  // MAIN
+  initial begin : main
+    void'($value$plusargs("test=%s", test));
+    seed = plus_seed();
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    trace = $test$plusargs("trace");
+    u_result.trace = trace;
+    u_check.trace = trace;
+    void'($urandom(seed));
+    $display("NOTE test %s, seed %0d, period %0.3f ns", test, seed, plus_period());
+    case (test)
+      "workload":   test_workload();
+      "host1n":     test_host1n();
+      "cancel":     test_cancel();
+      "late":       test_late();
+      "ownership":  test_ownership();
+      "results":    test_results();
+      "ecc":        test_ecc();
+      "core_reset": test_core_reset();
+      "lane_reset": test_lane_reset();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+    wait_cycles(20);
+    finish();
+  end
+
+endmodule
