@@ -52,6 +52,12 @@ into ``cmd_out`` is the one-cycle cancel. A host word reaches the pins in
 cycle T-2 at the latest and can still cancel slot T, which meets the
 requirement of 5 cycles from the snooped command to the issued command.
 
+The command registers reset one edge after the core's reset synchronizer
+falls, which is one edge too late for a claim to end with ``rst_n``. The top
+therefore forces ``cmd_claim`` to 0 and ``cmd_out`` to all ones from a
+second synchronizer (``u_out_rst_sync``) with a small load, two edges after
+``rst_n`` falls. Both change on a clock edge, so no word is split.
+
 Decode
 ------
 
@@ -122,8 +128,16 @@ way, and ``rd_ok`` and ``act_ok`` cover the host slot that ``lookup_hit``
 and the precharge sweep have not yet seen.
 
 The table also compares the open row of the window head (``lookup_bank``,
-``lookup_row``) and registers ``lookup_hit``, and it finds the late
-conflicts that need per-bank state (see below).
+``lookup_row``) and registers ``lookup_hit``, does the same for the result
+window (``window_hit``), and it finds the late conflicts that need per-bank
+state (see below).
+
+The precharge of an RDA starts at the later of tRTP after the RD and tRAS
+after the bank's ACT. The ACT timer load of the block's RDA is therefore the
+larger of tRTP and the bank's PRE timer, plus tRP. The PRE timer is read one
+cycle ahead through the bank of the committing candidate (``claim_bank``)
+and the load is registered as ``rda_act_wait``, so the lookup stays out of
+the timer update. Issue uses the same value for ``released``.
 
 Predictor and refresh guard
 ---------------------------
@@ -244,8 +258,8 @@ during which no candidate is chosen. A commit clears it.
 A commit drives ``cmd_out`` with the command on clocks 0 and 1 and
 deselects elsewhere, raises ``cmd_claim``, and registers the command for the
 bank table. An RD pushes a tag and takes a credit. The tag FIFO and the
-credit count both hold ceil(40 x NUM_LANES / 32) bursts: 5, 10 and 20 at 4,
-8 and 16 lanes.
+credit count both hold ceil(Rs x NUM_LANES / 32) bursts with
+Rs = 36 + 32 / NUM_LANES: 6, 10 and 19 at 4, 8 and 16 lanes.
 
 Late conflicts
 --------------
@@ -256,7 +270,10 @@ its last two RDs (tCCD_S, tCCD_L, tRTW) and last two ACTs (tRRD_S, tRRD_L).
 The bank table checks host PREs and REFs against banks whose PRE timer the
 block set (tRAS, tRTP), REFs against banks whose ACT timer the block set (tRP
 after its PRE or RDA) or that the block holds open, and host ACTs that would
-be the fifth in a tFAW window holding a block ACT. Each hit names the
+be the fifth in a tFAW window holding a block ACT. A host PRE that meets
+tRAS and tRTP is not a conflict, even when it closes a row that the block
+holds open. The timers count from clock 0, so a PRE or REF on a later clock
+of its word is allowed one cycle more. Each hit names the
 sequence number of the block command it touched. The issue unit counts one
 late conflict for each host word with a hit and aborts those sequences.
 The table finds its late conflicts from the registered hits, one cycle after
@@ -282,8 +299,10 @@ unknown, so every unknown bank is precharged before the first row is opened.
 
 When NDP_EN falls, the queue aborts both operations (with no cause bit), the
 sweep closes the open rows, and ``released`` rises once no NDP bank is open
-and tRP (tRTP + tRP after an RDA) has passed since the block's last PRE.
-``released`` is 1 after reset.
+and tRP has passed since the block's last PRE (since the precharge of its
+last RDA). ``released`` is 1 after reset and then stays 1 until NDP_EN rises
+again. While it is 1 the sweep takes no bank and nothing is committed, so
+rows that the host opens in the released banks are left alone.
 
 Descriptors for banks outside ``BANK_MASK`` are never activated, so such an
 operation waits until it is aborted.
@@ -292,21 +311,38 @@ Lane reset
 ----------
 
 While ``rd_hold`` is 1, the block chooses and commits no ACT or RD. PREs go
-on. On ``rd_flush`` the tag FIFO is emptied, every credit is restored and
-``flush_seq_mask`` names the sequences that had tags in the FIFO, which the
-queue aborts with cause lane reset. An operation without reads in flight
-goes on.
+on. Issue takes ``rd_hold`` through a register, which keeps the read lanes'
+outputs off the commit path, so an RD can still commit in the cycle in which
+``lw_rrst`` rises. Its tag is live at the flush and its operation is aborted.
+A tag stays live from its RD until the merge returns its credit, which
+comes back in tag order once the burst is added or discarded. The live tags
+are thus the reads in flight, including tags that the merge has already
+taken into its own queue. On ``rd_flush`` the tag FIFO is emptied, every
+credit is restored and ``flush_seq_mask`` names the sequences of the live
+tags, which the queue aborts with cause lane reset. An operation without
+reads in flight goes on.
+
+The same live tags give ``seq_busy``, so a sequence number is reused only
+when no burst of it is left anywhere in the read path. A number that a
+flush, a late conflict or an uncorrectable burst names can still belong to a
+queued operation that has fetched nothing, so the queue aborts by sequence
+only operations that have started fetching.
 
 Result read
 -----------
 
-``ndp_snoop`` decodes the result window. It tracks whether the window bank
-holds the window row from the host's ACT, PRE, REF and auto-precharge
-commands, and a host RD to the window bank while that row is open gives
-``res_req`` with ``res_psum_row`` = C[10:4] in cycle S+2. A split RD counts
-as at the pins with its second clock, so its ``res_req`` comes one cycle
-later. A change of ``RESULT_WINDOW`` clears the tracked row, so the window
-must be set before the host opens its row.
+``ndp_snoop`` decodes the result window. The bank table already keeps the
+open row of every bank, so it compares the row of the window bank with
+``RESULT_WINDOW.ROW`` and registers ``window_hit``. A host RD to the window
+bank while ``window_hit`` and the enable are set gives ``res_req`` with
+``res_psum_row`` = C[10:4] in cycle S+2. A split RD counts as at the pins
+with its second clock, so its ``res_req`` comes one cycle later.
+
+The window therefore follows the host's open row whatever the enable was
+when the row was opened, and a write of ``RESULT_WINDOW`` takes effect two
+cycles later, also for a row that is already open. ``window_hit`` sees a
+host ACT four cycles after the snoop port register does, which tRCD always
+covers.
 
 Signals
 -------
@@ -365,6 +401,21 @@ Signals added to or changed from the unit interfaces. All are on
      - bank table, issue
      - ``lookup_hit`` one cycle after the head
      - the head's row is open
+   * - ``window_hit``
+     - bank table
+     - snoop
+     - registered
+     - the host holds ``RESULT_WINDOW.ROW`` open in the window bank
+   * - ``claim_bank`` [5:0]
+     - issue
+     - bank table
+     - from registers, cycle T-1
+     - bank of the candidate for slot T
+   * - ``rda_act_wait`` [7:0]
+     - bank table
+     - issue
+     - registered, cycle T
+     - ACT timer load of the block's RDA of slot T
    * - ``late_seq_mask`` [3:0]
      - bank table
      - issue
@@ -398,7 +449,7 @@ Signals added to or changed from the unit interfaces. All are on
      - issue
      - queue
      - registered
-     - sequences with tags in the FIFO; a sequence is reused only when clear
+     - sequences with live tags; a sequence is reused only when clear
    * - ``conflict_seq_mask`` [3:0]
      - issue
      - queue

@@ -16,8 +16,9 @@ Read buffer
 Each read lane has its own buffer of decoded words in ``ndp_rdbuf``. A burst
 is two words on each lane, so the buffer is organized as pairs of words, and
 a lane is ready when it holds at least one complete pair. The depth is
-2 x ceil(40 x NUM_LANES / 32) words a lane, from a read round trip of 40
-cycles and one burst consumed every 32 / NUM_LANES cycles:
+2 x ceil(Rs x NUM_LANES / 32) words a lane, from the sizing round trip
+Rs = 36 + 32 / NUM_LANES cycles of the specification and one burst consumed
+every 32 / NUM_LANES cycles:
 
 .. list-table::
    :header-rows: 1
@@ -26,14 +27,14 @@ cycles and one burst consumed every 32 / NUM_LANES cycles:
      - words a lane
      - bursts (credits)
    * - 4
-     - 10
-     - 5
+     - 12
+     - 6
    * - 8
      - 20
      - 10
    * - 16
-     - 40
-     - 20
+     - 38
+     - 19
 
 A word is stored with one flag that is set when any of its four beats is
 uncorrectable. Each word entry sits behind its own clock gate, enabled only by
@@ -276,13 +277,16 @@ operation with no read in flight goes on after it.
 Lane-reset flush
 ----------------
 
-``ndp_rdbuf`` watches ``lw_rrst`` of both lanes. ``rd_hold`` rises in the
-cycle after either is 1 and stays up while either is 1. With c0 the first
-cycle in which both are 0, ``rd_hold`` stays up to cycle c0 + 48, and
-``rd_flush`` is 1 in that last cycle. At the end of the flush cycle both
-buffers and the merge's tag queue are emptied. The merge starts no burst
-while ``rd_hold`` is 1, so words of the two lanes that a reset has put out of
-step are never joined, and a burst already started is finished. A lane reset
+``ndp_rdbuf`` watches ``lw_rrst`` of both lanes. ``rd_hold`` is the OR of
+both flags and a registered hold, so it rises in the cycle in which either
+flag rises. With c0 the first cycle in which both are 0, ``rd_hold`` stays up
+to cycle c0 + 48, and ``rd_flush`` is 1 in that last cycle. At the end of the
+flush cycle both buffers and the merge's tag queue are emptied. The merge
+starts no burst while ``rd_hold`` is 1, so words of the two lanes that a
+reset has put out of step are never joined, and a burst already started is
+finished. The bursts that were not started are the reads in flight, whose
+operations the flush aborts (see *Command path*, "Lane
+reset"). A lane reset
 also raises the hold for about 50 cycles after ``rst_n``, because the lanes'
 ``lw_rrst`` stays up for a few cycles after the core leaves reset.
 
@@ -297,7 +301,9 @@ then loads beat 1 at the end of S + 6. Beat 0 is at the pins in S + 6 and beat
 1 in S + 7. ``res_data`` is 0 in every other cycle. Result reads two cycles
 apart follow each other without a gap. The capture, second-beat and output
 registers each sit behind a clock gate, and the output gate's enable includes
-the reset.
+the reset. At the top, ``res_valid`` and ``res_data`` are also forced to 0 by
+the output reset synchronizer, so that they are 0 from the second edge after
+``rst_n`` falls.
 
 Signals
 -------

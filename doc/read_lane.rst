@@ -222,6 +222,11 @@ Choices where the register table leaves the outcome open
   ``op_abort`` sets them, with the cause replacing the old one, and
   ``op_done`` clears them. An abort in the same cycle as a completion is the
   one recorded.
+- ``BUSY`` and ``PENDING`` are registered once more in ``ndp_regs``. The
+  queue drops them at the edge that raises ``op_done`` or ``op_abort``, and
+  the extra register makes them change at the same edge as the completed
+  count and ``ABORTED``, so that no read sees an operation gone but not yet
+  counted.
 - ``OVERRUN`` is set by ``op_overrun`` in the cycle of ``op_start`` and
   cleared by any write of ``CONTROL``.
 - Unused bits read as 0: ``TIMING3`` [31:24], ``RESULT_WINDOW`` [30:24],

@@ -24,6 +24,7 @@ module ndp_bank_table (
   input  logic [5:0]       own_bank,
   input  logic [17:0]      own_row,
   input  logic [1:0]       own_seq,
+  input  logic [5:0]       claim_bank,     // bank of the block's command for slot c+1
 
   input  logic [7:0]       t_rcd,
   input  logic [7:0]       t_rp,
@@ -41,6 +42,8 @@ module ndp_bank_table (
 
   input  logic [5:0]       lookup_bank,
   input  logic [17:0]      lookup_row,
+  input  logic [5:0]       window_bank,
+  input  logic [17:0]      window_row,
 
   // legal for slot c+2 in cycle c
   output logic [63:0]      act_ok,
@@ -50,6 +53,8 @@ module ndp_bank_table (
   output logic [63:0]      bank_open,
   output logic [63:0]      bank_known,
   output logic             lookup_hit,
+  output logic             window_hit,     // the host holds the result window row open
+  output logic [7:0]       rda_act_wait,   // act timer load of the block's RDA of slot c
   output logic [3:0]       late_seq_mask
 );
 
@@ -89,7 +94,6 @@ module ndp_bank_table (
   endfunction
 
   logic [7:0]  rtp_wr_q;
-  logic [7:0]  rtp_rp_q;
   logic [7:0]  act_base_q;
   logic [7:0]  pre_base_q;
   logic [7:0]  bg_write_base_q;
@@ -104,7 +108,6 @@ module ndp_bank_table (
   host_value_t host_bus_value;
   host_value_t host_faw_value;
   logic [7:0]  own_pre_act_value;       // act timer after PRE
-  logic [7:0]  own_rda_act_value;       // act timer after RDA
   logic [7:0]  own_rcd_value;
   logic [7:0]  own_ras_value;
   logic [7:0]  own_rtp_value;
@@ -116,7 +119,6 @@ module ndp_bank_table (
 
   always_ff @(posedge clk) begin
     rtp_wr_q              <= larger(t_rtp, t_wr);
-    rtp_rp_q              <= add_sat(t_rtp, t_rp);
     act_base_q            <= larger(t_rfc, add_sat(t_rp, rtp_wr_q));
     pre_base_q            <= larger(t_ras, rtp_wr_q);
     bg_write_base_q       <= larger(t_ccd_l, t_wtr_l);
@@ -131,7 +133,6 @@ module ndp_bank_table (
     host_bus_value        <= host_value(t_ccd_s);
     host_faw_value        <= host_value(t_faw);
     own_pre_act_value     <= less_one(t_rp);
-    own_rda_act_value     <= less_one(rtp_rp_q);
     own_rcd_value         <= less_one(t_rcd);
     own_ras_value         <= less_one(t_ras);
     own_rtp_value         <= less_one(t_rtp);
@@ -152,6 +153,8 @@ module ndp_bank_table (
   logic [63:0]      hit_close_d;
   logic [63:0]      hit_pre_ref_d;
   logic [63:0]      hit_ref_d;
+  logic [63:0]      hit_pre_ref_early_d;   // on clock 0, a slot ahead of later clocks
+  logic [63:0]      hit_ref_early_d;
   logic [63:0]      hit_late_row_d;
   logic [15:0]      group_col_d;
   logic [15:0]      group_write_d;
@@ -170,6 +173,8 @@ module ndp_bank_table (
       hit_close_d[b]    = |((bt_pre | bt_ref | bt_auto) & hit);
       hit_pre_ref_d[b]  = |((bt_pre | bt_ref) & hit);
       hit_ref_d[b]      = |(bt_ref & hit);
+      hit_pre_ref_early_d[b] = (bt_pre[0] || bt_ref[0]) && hit[0];
+      hit_ref_early_d[b]     = bt_ref[0] && hit[0];
       hit_late_row_d[b] = bt_act[2] && hit[2];
     end
     for (int g = 0; g < 16; g++) begin
@@ -195,6 +200,8 @@ module ndp_bank_table (
   logic [63:0]      hit_close_q;
   logic [63:0]      hit_pre_ref_q;
   logic [63:0]      hit_ref_q;
+  logic [63:0]      hit_pre_ref_early_q;
+  logic [63:0]      hit_ref_early_q;
   logic [63:0]      hit_late_row_q;
   logic [15:0]      group_col_q;
   logic [15:0]      group_write_q;
@@ -213,6 +220,8 @@ module ndp_bank_table (
       hit_close_q    <= '0;
       hit_pre_ref_q  <= '0;
       hit_ref_q      <= '0;
+      hit_pre_ref_early_q <= '0;
+      hit_ref_early_q     <= '0;
       hit_late_row_q <= '0;
       group_col_q    <= '0;
       group_write_q  <= '0;
@@ -227,6 +236,8 @@ module ndp_bank_table (
       hit_close_q    <= hit_close_d;
       hit_pre_ref_q  <= hit_pre_ref_d;
       hit_ref_q      <= hit_ref_d;
+      hit_pre_ref_early_q <= hit_pre_ref_early_d;
+      hit_ref_early_q     <= hit_ref_early_d;
       hit_late_row_q <= hit_late_row_d;
       group_col_q    <= group_col_d;
       group_write_q  <= group_write_d;
@@ -285,10 +296,11 @@ module ndp_bank_table (
   logic        own_pre_takes;
   logic        host_act_wins;              // the host's act load is the larger
   logic        host_pre_wins;
+  logic [7:0]  rda_act_value_q;          // act timer after RDA
 
   assign own_close_cmd = own_pre || own_auto;
   assign own_pre_cmd   = own_act || own_rd;
-  assign own_act_load  = own_auto ? own_rda_act_value : own_pre_act_value;
+  assign own_act_load  = own_auto ? rda_act_value_q : own_pre_act_value;
   assign own_pre_load  = own_act ? own_ras_value : own_rtp_value;
   assign host_act_wins = host_act_load >= own_act_load;
   assign host_pre_wins = host_pre_load >= own_pre_load;
@@ -296,6 +308,26 @@ module ndp_bank_table (
   logic [63:0][7:0]  act_timer_q;
   logic [63:0][7:0]  rd_timer_q;
   logic [63:0][7:0]  pre_timer_q;
+
+  // The precharge of an RDA waits for tRAS as well as tRTP. The wait is taken
+  // from the bank's pre timer one cycle ahead, through the claim's bank, so
+  // that the lookup stays out of the load path.
+  logic [7:0] claim_pre_timer;
+
+  always_comb begin
+    claim_pre_timer = '0;
+    for (int b = 0; b < 64; b++) begin
+      if (claim_bank == 6'(b)) begin
+        claim_pre_timer = pre_timer_q[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rda_act_value_q <= add_sat(larger(less_one(claim_pre_timer), t_rtp), own_pre_act_value);
+  end
+
+  assign rda_act_wait = rda_act_value_q;
 
   always_comb begin
     own_act_timer = '0;
@@ -411,9 +443,14 @@ module ndp_bank_table (
       pre_by_block_d[b] = own_pre_set || (pre_by_block_q[b] && !host_act && !host_col && !host_close);
       seq_d[b]          = own_hit[b] ? own_seq : seq_q[b];
 
-      // a host PRE or REF inside tRAS or tRTP, or a REF inside tRP, of the block's commands
-      late_d[b] = (hit_pre_ref_q[b] && pre_by_block_q[b] && ((pre_timer_q[b] > 8'd2) || open_q[b])) ||
-                  (hit_ref_q[b] && act_by_block_q[b] && (act_timer_q[b] > 8'd2));
+      // a host PRE or REF inside tRAS or tRTP of the block's commands, a REF
+      // of a row the block holds open, or a REF inside tRP of its PRE or RDA
+      // A command on a later clock counts in the next slot and may come one cycle closer.
+      late_d[b] = (pre_by_block_q[b] && ((hit_pre_ref_early_q[b] && (pre_timer_q[b] > 8'd2)) ||
+                                         (hit_pre_ref_q[b] && (pre_timer_q[b] > 8'd3)))) ||
+                  (hit_ref_q[b] && pre_by_block_q[b] && open_q[b]) ||
+                  (act_by_block_q[b] && ((hit_ref_early_q[b] && (act_timer_q[b] > 8'd2)) ||
+                                         (hit_ref_q[b] && (act_timer_q[b] > 8'd3))));
 
       // readiness two slots ahead: the next timer is at most 2 when the
       // present one is at most 3 and no larger value is loaded
@@ -703,6 +740,7 @@ module ndp_bank_table (
       pre_ok        <= '0;
       faw_count     <= {2{3'd4}};
       lookup_hit    <= 1'b0;
+      window_hit    <= 1'b0;
       late_seq_mask <= '0;
     end else begin
       for (int b = 0; b < 64; b++) begin
@@ -712,6 +750,7 @@ module ndp_bank_table (
       end
       faw_count     <= faw_count_d;
       lookup_hit    <= open_q[lookup_bank] && (row_q[lookup_bank] == lookup_row);
+      window_hit    <= open_q[window_bank] && (row_q[window_bank] == window_row);
       late_seq_mask <= late_mask_d;
     end
   end

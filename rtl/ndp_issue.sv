@@ -48,6 +48,7 @@ module ndp_issue #(
   input  logic [63:0]               bank_known,
   input  logic                      lookup_hit,
   input  logic [3:0]                late_seq_mask,
+  input  logic [7:0]                rda_act_wait,
 
   // predictor
   input  logic [1:0]                rd_worth,
@@ -76,6 +77,7 @@ module ndp_issue #(
   output logic [$clog2(WINDOW)-1:0] act_entry,
   output logic [WINDOW-1:0]         unopen,
   output logic [3:0]                seq_busy,
+  output logic [5:0]                claim_bank,      // bank of the candidate for slot c+1
 
   // read path
   input  logic                      rd_hold,
@@ -134,6 +136,8 @@ module ndp_issue #(
   logic [7:0] rrd_l_late;
   logic [7:0] rtw_late;
   logic [7:0] release_rda_q;
+  logic [7:0] release_pre_q;
+  logic [7:0] release_tras;            // RDA whose precharge waits for tRAS
 
   function automatic logic [7:0] less_four(input logic [7:0] a);
     return (a > 8'd4) ? a - 8'd4 : 8'd0;
@@ -153,7 +157,10 @@ module ndp_issue #(
     rrd_l_late    <= less_four(t_rrd_l);
     rtw_late      <= less_four(t_rtw);
     release_rda_q <= ((9'(t_rtp) + 9'(t_rp)) > 9'd254) ? 8'hff : t_rtp + t_rp + 8'd1;
+    release_pre_q <= (t_rp == 8'hff) ? 8'hff : t_rp + 8'd1;
   end
+
+  assign release_tras = (rda_act_wait > 8'd253) ? 8'hff : rda_act_wait + 8'd2;
 
   // CANDIDATE
 
@@ -243,6 +250,20 @@ module ndp_issue #(
            (own_prev2_q.valid && (own_prev2_q.bank == bank));
   endfunction
 
+  // READ HOLD
+  // rd_hold follows lw_rrst from the read lanes in the same cycle. It is
+  // registered here to keep the lanes' outputs off the commit path. An RD
+  // committed in that cycle stays live until the flush, which aborts it.
+  logic hold_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= 1'b0;
+    end else begin
+      hold_q <= rd_hold;
+    end
+  end
+
   // SLOT T = c+2 IS FREE
 
   logic slot_free_q;                     // host part of slot c+2 is empty
@@ -285,7 +306,7 @@ module ndp_issue #(
       for (int b = 0; b < 64; b++) begin
         need_pre_q[b] <= bank_mask[b] && !in_flight(6'(b)) &&
                          (ndp_en ? (!bank_known[b] || (bank_open[b] && !window_open_mask[b])) :
-                                   bank_open[b]);
+                                   (bank_open[b] && !released));
       end
       all_known_q    <= &(bank_known | ~bank_mask);
       ndp_open_any_q <= |(bank_open & bank_mask);
@@ -419,7 +440,7 @@ module ndp_issue #(
   endfunction
 
   always_comb begin
-    rd_try = may_claim && ndp_en && !rd_hold && (credits_q != '0) &&
+    rd_try = may_claim && ndp_en && !hold_q && (credits_q != '0) &&
              win_valid[0] && win_opened[0] && !head_fresh && lookup_hit &&
              rd_ok[win_bank[0]] && !rd_near &&
              !(claim_q.valid && (claim_q.bank == win_bank[0]) && (claim_q.kind != KIND_RD)) &&
@@ -433,7 +454,7 @@ module ndp_issue #(
     for (int k = 0; k < WINDOW; k++) begin
       logic rank;
       rank       = win_bank[k][5];
-      act_try[k] = may_claim && ndp_en && !rd_hold && all_known_q && !act_near &&
+      act_try[k] = may_claim && ndp_en && !hold_q && all_known_q && !act_near &&
                    win_valid[k] && !win_opened[k] && !win_clash[k] && bank_mask[win_bank[k]] &&
                    act_ok[win_bank[k]] && !in_flight(win_bank[k]) &&
                    !(own_now.valid && (own_now.kind == KIND_ACT) && (own_now.bank[5] == rank) &&
@@ -526,12 +547,13 @@ module ndp_issue #(
                         win_clash[claim_q.entry] || (win_bank[claim_q.entry] != claim_q.bank);
       default: stale = 1'b0;
     endcase
-    gate = (claim_q.kind != KIND_PRE) && (rd_hold || !ndp_en);
+    gate = ((claim_q.kind != KIND_PRE) && (hold_q || !ndp_en)) || (!ndp_en && released);
 
     host_cancel = claim_q.valid && !stale && !gate && (cancel_far || faw_cancel);
     commit      = claim_q.valid && !stale && !gate && !cancel_far && !faw_cancel;
   end
 
+  assign claim_bank = claim_q.bank;
   assign rd_commit  = commit && (claim_q.kind == KIND_RD);
   assign act_commit = commit && (claim_q.kind == KIND_ACT);
   assign act_entry  = claim_q.entry;
@@ -601,10 +623,14 @@ module ndp_issue #(
 
   // TAG FIFO AND CREDITS
 
+  // A tag stays live from its RD until the merge returns its credit, so that
+  // a flush names every read whose data the merge has not consumed. Credits
+  // come back in tag order and no entry is rewritten before its credit.
   logic [CREDITS-1:0][11:0]  tag_mem_q;
   logic [CREDITS-1:0]        tag_live_q;
   logic [TAG_BITS-1:0]       tag_write_q;
   logic [TAG_BITS-1:0]       tag_read_q;
+  logic [TAG_BITS-1:0]       tag_retire_q;
   logic [CREDIT_BITS-1:0]    tag_count_q;
   logic                      tag_push;
   logic                      tag_take;
@@ -625,22 +651,33 @@ module ndp_issue #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || rd_flush) begin
-      tag_write_q <= '0;
-      tag_read_q  <= '0;
-      tag_count_q <= '0;
-      tag_live_q  <= '0;
-      credits_q   <= CREDIT_BITS'(CREDITS);
+      tag_write_q  <= '0;
+      tag_read_q   <= '0;
+      tag_retire_q <= '0;
+      tag_count_q  <= '0;
+      tag_live_q   <= '0;
+      credits_q    <= CREDIT_BITS'(CREDITS);
     end else begin
+      if (credit_return) begin
+        tag_retire_q             <= tag_next(tag_retire_q);
+        tag_live_q[tag_retire_q] <= 1'b0;
+      end
       if (tag_push) begin
         tag_write_q             <= tag_next(tag_write_q);
         tag_live_q[tag_write_q] <= 1'b1;
       end
       if (tag_take) begin
-        tag_read_q             <= tag_next(tag_read_q);
-        tag_live_q[tag_read_q] <= 1'b0;
+        tag_read_q <= tag_next(tag_read_q);
       end
       tag_count_q <= tag_count_q + CREDIT_BITS'(tag_push) - CREDIT_BITS'(tag_take);
       credits_q   <= credits_q - CREDIT_BITS'(tag_push) + CREDIT_BITS'(credit_return);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !rd_flush) begin
+      assert (!(credit_return && !tag_live_q[tag_retire_q]))
+        else $error("issue: credit returned without a live tag");
     end
   end
 
@@ -771,8 +808,24 @@ module ndp_issue #(
   end
 
   // STATUS
+  // RELEASED holds until NDP mode is set again, so that host rows opened in
+  // the released banks neither clear it nor draw a PRE from the sweep.
 
   logic [7:0] release_wait_q;
+  logic [7:0] release_wait_d;
+
+  always_comb begin
+    release_wait_d = (release_wait_q != 8'd0) ? release_wait_q - 8'd1 : 8'd0;
+    if (commit && (claim_q.kind == KIND_PRE) && (release_pre_q > release_wait_d)) begin
+      release_wait_d = release_pre_q;
+    end
+    if (commit && (claim_q.kind == KIND_RD) && claim_q.auto_pre && (release_rda_q > release_wait_d)) begin
+      release_wait_d = release_rda_q;
+    end
+    if (own_valid && own_auto && (release_tras > release_wait_d)) begin
+      release_wait_d = release_tras;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -791,15 +844,9 @@ module ndp_issue #(
       protocol_inc      <= protocol_d;
       protocol_abort    <= protocol_d;
       cancel_inc        <= host_cancel;
-      if (commit && (claim_q.kind == KIND_PRE)) begin
-        release_wait_q <= t_rp + 8'd1;
-      end else if (commit && (claim_q.kind == KIND_RD) && claim_q.auto_pre) begin
-        release_wait_q <= release_rda_q;
-      end else if (release_wait_q != 8'd0) begin
-        release_wait_q <= release_wait_q - 8'd1;
-      end
-      released <= !ndp_en && !ndp_open_any_q && (release_wait_q == 8'd0) &&
-                  !claim_q.valid && !cmd_claim;
+      release_wait_q    <= release_wait_d;
+      released <= !ndp_en && (released || (!ndp_open_any_q && (release_wait_q == 8'd0) &&
+                                           !claim_q.valid && !cmd_claim));
     end
   end
 

@@ -115,6 +115,7 @@ module ndp_opq #(
   // The fall of NDP_EN is taken from registered copies, one cycle late.
 
   logic [3:0] kill_seq;
+  logic       kill_all;
   logic [1:0] slot_abort;
   logic [1:0] slot_done;
   logic [3:0] cause_d;
@@ -131,14 +132,21 @@ module ndp_opq #(
     if (protocol_abort && op_q[0].valid) begin
       kill_seq[op_q[0].seq] = 1'b1;
     end
-    if (ndp_en_delay_q && !ndp_en_q) begin
+    kill_all = ndp_en_delay_q && !ndp_en_q;
+    if (kill_all) begin
       kill_seq = '1;
     end
 
+    // A sequence named by a stale tag or command may already belong to a
+    // queued operation that has fetched nothing, so only a started slot is
+    // aborted by its sequence.
     cause_d = '0;
     for (int i = 0; i < 2; i++) begin
-      slot_abort[i] = op_q[i].valid && kill_seq[op_q[i].seq];
-      slot_done[i]  = op_q[i].valid && !slot_abort[i] && op_written && (op_written_seq == op_q[i].seq);
+      slot_abort[i] = op_q[i].valid &&
+                      ((op_q[i].started && kill_seq[op_q[i].seq]) || kill_all ||
+                       (protocol_abort && (i == 0)));
+      slot_done[i]  = op_q[i].valid && op_q[i].started && (op_q[i].left == 9'd0) && !slot_abort[i] &&
+                      op_written && (op_written_seq == op_q[i].seq);
       if (slot_abort[i]) begin
         cause_d[0] = cause_d[0] || (uncorr_abort && (uncorr_seq == op_q[i].seq));
         cause_d[1] = cause_d[1] || (conflict_abort && conflict_seq_mask[op_q[i].seq]);

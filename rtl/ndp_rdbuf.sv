@@ -41,15 +41,18 @@ module ndp_rdbuf #(
   localparam int WORD_WIDTH = 129;   // data and an uncorrectable flag
 
   // FLUSH CONTROL
+  // The hold starts in the cycle in which either lw_rrst rises, so that the
+  // merge starts no burst once a lane can lose words.
   logic       rrst_any;
   logic [5:0] hold_count;
+  logic       hold_q;
 
   assign rrst_any = lw0_rrst || lw1_rrst;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_count <= 6'd0;
-      rd_hold    <= 1'b0;
+      hold_q     <= 1'b0;
       rd_flush   <= 1'b0;
     end else begin
       if (rrst_any) begin
@@ -57,10 +60,12 @@ module ndp_rdbuf #(
       end else if (hold_count != 6'd0) begin
         hold_count <= hold_count - 6'd1;
       end
-      rd_hold  <= rrst_any || hold_count != 6'd0;
+      hold_q   <= rrst_any || hold_count != 6'd0;
       rd_flush <= !rrst_any && hold_count == 6'd1;
     end
   end
+
+  assign rd_hold = rrst_any || hold_q;
 
   // LANE BUFFERS
   logic [1:0]           lane_valid;

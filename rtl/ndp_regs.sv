@@ -92,7 +92,7 @@ module ndp_regs #(
   // RESET VALUES
   localparam logic [31:0] TIMING0_RESET = 32'h1A0E_0E0E;
   localparam logic [31:0] TIMING1_RESET = 32'h0204_0206;
-  localparam logic [31:0] TIMING2_RESET = 32'h0C08_0804;
+  localparam logic [31:0] TIMING2_RESET = 32'h1808_0804;
   localparam logic [23:0] TIMING3_RESET = 24'hEC_0402;
 
   localparam int          ROUND_TRIP   = 36 + 32 / NUM_LANES;
@@ -304,7 +304,21 @@ module ndp_regs #(
   logic [3:0]  abort_cause_q;
   logic        overrun_q;
   logic [15:0] completed_q;
+  logic        busy_q;
+  logic        pending_q;
   logic [31:0] status;
+
+  // BUSY and PENDING are taken one cycle late, at the edge that counts the
+  // end, so that a read never sees an operation gone but not yet counted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q    <= 1'b0;
+      pending_q <= 1'b0;
+    end else begin
+      busy_q    <= busy;
+      pending_q <= pending;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -337,7 +351,7 @@ module ndp_regs #(
     end
   end
 
-  assign status = {completed_q, 4'd0, abort_cause_q, 3'd0, overrun_q, aborted_q, released, pending, busy};
+  assign status = {completed_q, 4'd0, abort_cause_q, 3'd0, overrun_q, aborted_q, released, pending_q, busy_q};
 
   // COUNTERS
   // A write clears a counter and the same cycle's increment is still counted.

@@ -8,7 +8,7 @@ module ndp_snoop (
 
   input  logic             res_en,
   input  logic [5:0]       res_bank,
-  input  logic [17:0]      res_row,
+  input  logic             window_hit,     // bank table: the window row is open
 
   // decode of the port register, slot S+5 in cycle S+1
   output logic [3:0]       raw_act,
@@ -278,41 +278,17 @@ module ndp_snoop (
   end
 
   // RESULT WINDOW
-  // The window row is tracked here from the host's own ACT and close
-  // commands, so a window written while its row is open only takes effect
-  // at the next ACT.
+  // The bank table keeps the open row of every bank, so the window holds
+  // whatever RESULT_WINDOW was when the host opened its row. Its view lags
+  // the port register by four cycles, which tRCD covers.
 
-  logic        window_open_q;
-  logic        window_open_d;
-  logic [24:0] window_setting_q;
-  logic [3:0]  window_bank_hit;
-  logic [3:0]  window_cover_hit;
-  logic        res_hit_d;
-  logic [6:0]  res_row_d;
+  logic [3:0] window_bank_hit;
+  logic       res_hit_d;
+  logic [6:0] res_row_d;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      window_bank_hit[k]  = table_first[k].bank == res_bank;
-      window_cover_hit[k] = table_first[k].rank_mask[res_bank[5]] &&
-                            table_first[k].bg_mask[res_bank[4:2]] &&
-                            table_first[k].ba_mask[res_bank[1:0]];
-    end
-  end
-
-  always_comb begin
-    window_open_d = window_open_q;
-    for (int k = 0; k < 4; k++) begin
-      if (table_first[k].act && window_bank_hit[k]) begin
-        window_open_d = {table_second_clock[k][13:0], table_first_clock[k][5:2]} == res_row;
-      end else if ((table_first[k].pre || table_first[k].ref_any) && window_cover_hit[k]) begin
-        window_open_d = 1'b0;
-      end else if ((table_first[k].rd || table_first[k].wr) && window_bank_hit[k] &&
-                   !table_second_clock[k][10]) begin
-        window_open_d = 1'b0;
-      end
-    end
-    if (window_setting_q != {res_en, res_bank, res_row}) begin
-      window_open_d = 1'b0;
+      window_bank_hit[k] = table_first[k].bank == res_bank;
     end
   end
 
@@ -321,7 +297,7 @@ module ndp_snoop (
     res_row_d = '0;
     for (int k = 2; k >= 0; k--) begin
       if (table_first[k].rd && window_bank_hit[k]) begin
-        res_hit_d = res_en && window_open_q;
+        res_hit_d = res_en && window_hit;
         res_row_d = table_second_clock[k][8:2];
       end
     end
@@ -329,15 +305,11 @@ module ndp_snoop (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_open_q    <= 1'b0;
-      window_setting_q <= '0;
-      res_req          <= 1'b0;
-      res_psum_row     <= '0;
+      res_req      <= 1'b0;
+      res_psum_row <= '0;
     end else begin
-      window_open_q    <= window_open_d;
-      window_setting_q <= {res_en, res_bank, res_row};
-      res_req          <= res_hit_d;
-      res_psum_row     <= res_row_d;
+      res_req      <= res_hit_d;
+      res_psum_row <= res_row_d;
     end
   end
 

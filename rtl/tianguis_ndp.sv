@@ -83,6 +83,17 @@ module tianguis_ndp #(
 
   assign test_enable = scan_en | test_mode;
 
+  // A second synchronizer with a small load clears the command and result
+  // outputs two edges after rst_n falls, one edge ahead of their registers.
+  logic out_rst_n;
+
+  ndp_rst_sync u_out_rst_sync (
+    .clk       (core_clock),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (out_rst_n)
+  );
+
   // READ LANES
   logic         lw0_valid;
   logic [127:0] lw0_data;
@@ -276,6 +287,8 @@ module tianguis_ndp #(
   logic             res_req;
   logic [6:0]       res_psum_row;
 
+  logic             window_hit;
+
   ndp_snoop u_snoop (
     .clk           (core_clock),
     .rst_n         (core_rst_n),
@@ -283,7 +296,7 @@ module tianguis_ndp #(
     .snp_valid     (snp_valid),
     .res_en        (res_en),
     .res_bank      (res_bank),
-    .res_row       (res_row),
+    .window_hit    (window_hit),
     .raw_act       (raw_act),
     .raw_col       (raw_col),
     .raw_wr        (raw_wr),
@@ -336,6 +349,8 @@ module tianguis_ndp #(
   logic [63:0]      bank_known;
   logic             lookup_hit;
   logic [3:0]       late_seq_mask;
+  logic [5:0]       claim_bank;
+  logic [7:0]       rda_act_wait;
 
   logic [WINDOW-1:0]        win_valid;
   logic [WINDOW-1:0][5:0]   win_bank;
@@ -366,6 +381,7 @@ module tianguis_ndp #(
     .own_bank      (own_bank),
     .own_row       (own_row),
     .own_seq       (own_seq),
+    .claim_bank    (claim_bank),
     .t_rcd         (t_rcd),
     .t_rp          (t_rp),
     .t_ras         (t_ras),
@@ -381,6 +397,8 @@ module tianguis_ndp #(
     .t_rfc         (t_rfc),
     .lookup_bank   (win_bank[0]),
     .lookup_row    (win_row[0]),
+    .window_bank   (res_bank),
+    .window_row    (res_row),
     .act_ok        (act_ok),
     .rd_ok         (rd_ok),
     .pre_ok        (pre_ok),
@@ -388,6 +406,8 @@ module tianguis_ndp #(
     .bank_open     (bank_open),
     .bank_known    (bank_known),
     .lookup_hit    (lookup_hit),
+    .window_hit    (window_hit),
+    .rda_act_wait  (rda_act_wait),
     .late_seq_mask (late_seq_mask)
   );
 
@@ -506,6 +526,9 @@ module tianguis_ndp #(
   logic       tag_first;
   logic       tag_last;
 
+  logic [63:0] issue_cmd_out;
+  logic        issue_cmd_claim;
+
   ndp_issue #(
     .NUM_LANES (NUM_LANES),
     .WINDOW    (WINDOW)
@@ -548,6 +571,7 @@ module tianguis_ndp #(
     .bank_known        (bank_known),
     .lookup_hit        (lookup_hit),
     .late_seq_mask     (late_seq_mask),
+    .rda_act_wait      (rda_act_wait),
     .rd_worth          (rd_worth),
     .act_worth         (act_worth),
     .bg_busy           (bg_busy),
@@ -571,6 +595,7 @@ module tianguis_ndp #(
     .act_entry         (act_entry),
     .unopen            (unopen),
     .seq_busy          (seq_busy),
+    .claim_bank        (claim_bank),
     .rd_hold           (rd_hold),
     .rd_flush          (rd_flush),
     .tag_pop           (tag_pop),
@@ -582,8 +607,8 @@ module tianguis_ndp #(
     .tag_first         (tag_first),
     .tag_last          (tag_last),
     .flush_seq_mask    (flush_seq_mask),
-    .cmd_out           (cmd_out),
-    .cmd_claim         (cmd_claim),
+    .cmd_out           (issue_cmd_out),
+    .cmd_claim         (issue_cmd_claim),
     .own_valid         (own_valid),
     .own_act           (own_act),
     .own_rd            (own_rd),
@@ -733,14 +758,23 @@ module tianguis_ndp #(
   );
 
   // RESULT
+  logic [255:0] result_data;
+  logic         result_valid;
+
   ndp_result u_result (
     .clk         (core_clock),
     .rst_n       (core_rst_n),
     .test_enable (test_enable),
     .res_rvalid  (res_rvalid),
     .res_rdata   (res_rdata),
-    .res_data    (res_data),
-    .res_valid   (res_valid)
+    .res_data    (result_data),
+    .res_valid   (result_valid)
   );
+
+  // OUTPUTS DURING RST_N
+  assign cmd_out   = issue_cmd_out | {64{!out_rst_n}};
+  assign cmd_claim = issue_cmd_claim && out_rst_n;
+  assign res_data  = result_data & {256{out_rst_n}};
+  assign res_valid = result_valid && out_rst_n;
 
 endmodule

@@ -76,6 +76,7 @@ module command_harness #(
   logic [2:0][17:0] bt_row;
   logic             res_req;
   logic [6:0]       res_psum_row;
+  logic             window_hit;
 
   ndp_snoop u_snoop (.*);
 
@@ -91,6 +92,13 @@ module command_harness #(
   logic [3:0]  late_seq_mask;
   logic [5:0]  lookup_bank;
   logic [17:0] lookup_row;
+  logic [5:0]  window_bank;
+  logic [17:0] window_row;
+  logic [5:0]  claim_bank;
+  logic [7:0]  rda_act_wait;
+
+  assign window_bank = res_bank;
+  assign window_row  = res_row;
 
   ndp_bank_table u_bank_table (.*);
 

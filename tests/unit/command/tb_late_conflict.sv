@@ -65,11 +65,14 @@ module tb_late_conflict;
   logic [3:0] seq_mask;
   int rd_count;
 
-  // one run: host word in slot act + offset
-  task automatic run(input int bursts, input int offset, input logic [63:0] host_word);
+  // one run: host word in slot act + offset, or RD number anchor_rd + offset
+  task automatic run(input int bursts, input int offset, input logic [63:0] host_word,
+                     input int anchor_rd = -1);
     int act_slot;
+    int anchor_slot;
     start_operation(bursts);
-    act_slot  = -1;
+    act_slot    = -1;
+    anchor_slot = -1;
     conflicts = 0;
     protocols = 0;
     aborts    = 0;
@@ -84,8 +87,14 @@ module tb_late_conflict;
       snp_valid = 1'b0;
       if (cmd_claim && (cmd_out[1:0] == 2'b00) && (act_slot < 0)) begin
         act_slot = now;
+        if (anchor_rd < 0) begin
+          anchor_slot = now;
+        end
       end
       if (cmd_claim && (cmd_out[4:0] == 5'b11101)) begin
+        if (rd_count == anchor_rd) begin
+          anchor_slot = now;
+        end
         rd_count++;
       end
       if (u_harness.conflict_inc) begin
@@ -99,7 +108,7 @@ module tb_late_conflict;
         aborts++;
         cause = u_harness.abort_cause;
       end
-      if ((act_slot >= 0) && (now == act_slot + offset - 5)) begin
+      if ((anchor_slot >= 0) && (now == anchor_slot + offset - 5)) begin
         snp_cmd   = host_word;
         snp_valid = 1'b1;
       end
@@ -128,6 +137,21 @@ module tb_late_conflict;
     run(8, 5, {DESELECT, DESELECT, act(0, GROUP, 3, 18'h77)});
     check(conflicts == 1 && seq_mask == 4'b0001 && cause == 4'b0010, "ACT inside tRRD_L: late conflict");
     u_harness.t_rrd_l = 8'd4;
+
+    // host PREab exactly tRTP after the block's last RD and after tRAS: legal
+    u_harness.t_ras = 8'd16;
+    run(2, 6, {DESELECT, DESELECT, DESELECT, pre_all(0)}, 1);
+    check(conflicts == 0 && aborts == 0, "PREab at tRTP after the RDA: no conflict");
+    check(rd_count == 2, "PREab at tRTP after the RDA: both bursts read");
+
+    // one slot earlier it breaks tRTP
+    run(2, 5, {DESELECT, DESELECT, DESELECT, pre_all(0)}, 1);
+    check(conflicts == 1 && seq_mask == 4'b0001, "PREab inside tRTP of the RDA: late conflict");
+
+    // a PREab on clock 2 of the slot before counts in the tRTP slot
+    run(2, 5, {DESELECT, pre_all(0), DESELECT, DESELECT}, 1);
+    check(conflicts == 0, "PREab on a later clock at tRTP: no conflict");
+    u_harness.t_ras = 8'h1a;
 
     // host RD to the NDP bank: protocol error
     run(8, 30, {DESELECT, DESELECT, rd(0, GROUP, BANK, 9, 1'b0)});

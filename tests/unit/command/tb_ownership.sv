@@ -129,6 +129,20 @@ module tb_ownership;
     check(release_at >= first_pre + 14, "RELEASED no earlier than tRP after the PRE");
     check(release_at <= first_pre + 24, "RELEASED soon after tRP");
 
+    // a host row opened in the released bank neither clears RELEASED nor draws a PRE
+    begin
+      int commands;
+      commands  = seen.size();
+      snp_cmd   = {DESELECT, DESELECT, act(0, GROUP, BANK, 18'h0777)};
+      snp_valid = 1'b1;
+      tick();
+      snp_cmd   = '1;
+      snp_valid = 1'b0;
+      repeat (80) tick();
+      check(seen.size() == commands, "no block command after RELEASED");
+      check(u_harness.released, "RELEASED kept with a host row open");
+    end
+
     // lane reset: hold after the first RDs, flush, abort with cause lane reset
     reset_with(64'h0000_0000_0000_0200, 1'b0);
     ndp_en = 1'b1;

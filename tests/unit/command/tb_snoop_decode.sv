@@ -27,8 +27,48 @@ module tb_snoop_decode;
   logic [2:0][17:0] bt_row;
   logic             res_req;
   logic [6:0]       res_psum_row;
+  logic             window_hit;
 
   ndp_snoop u_snoop (.*);
+
+  // BANK TABLE, HOST COMMANDS ONLY
+
+  logic        own_valid = 1'b0;
+  logic        own_act = 1'b0;
+  logic        own_rd = 1'b0;
+  logic        own_auto = 1'b0;
+  logic        own_pre = 1'b0;
+  logic [5:0]  own_bank = '0;
+  logic [17:0] own_row = '0;
+  logic [1:0]  own_seq = '0;
+  logic [5:0]  claim_bank = '0;
+  logic [7:0]  t_rcd = 8'h0e;
+  logic [7:0]  t_rp = 8'h0e;
+  logic [7:0]  t_ras = 8'h1a;
+  logic [7:0]  t_rtp = 8'h06;
+  logic [7:0]  t_ccd_s = 8'h02;
+  logic [7:0]  t_ccd_l = 8'h04;
+  logic [7:0]  t_rrd_s = 8'h02;
+  logic [7:0]  t_rrd_l = 8'h04;
+  logic [7:0]  t_faw = 8'h08;
+  logic [7:0]  t_wtr_l = 8'h08;
+  logic [7:0]  t_wr = 8'h18;
+  logic [7:0]  t_wtr_s = 8'h02;
+  logic [7:0]  t_rfc = 8'hec;
+  logic [5:0]  lookup_bank = '0;
+  logic [17:0] lookup_row = '0;
+  logic [5:0]  window_bank;
+  logic [17:0] window_row;
+  logic [63:0] act_ok, rd_ok, pre_ok, bank_open, bank_known;
+  logic [1:0][2:0] faw_count;
+  logic        lookup_hit;
+  logic [7:0]  rda_act_wait;
+  logic [3:0]  late_seq_mask;
+
+  assign window_bank = res_bank;
+  assign window_row  = res_row;
+
+  ndp_bank_table u_bank_table (.*);
 
   always #625 clk = !clk;
 
@@ -59,6 +99,10 @@ module tb_snoop_decode;
     snp_valid = 1'b0;
   endtask
 
+  task automatic gap(input int cycles);
+    repeat (cycles) idle();
+  endtask
+
   // the claim and table copies of the word sent two edges earlier
   task automatic settle_two();
     @(posedge clk);
@@ -76,9 +120,9 @@ module tb_snoop_decode;
     #1;
     rst_n = 1'b1;
 
-    // ACT of the result row, then a plain RD of it: result in cycle S+2
+    // ACT of the result row, then a plain RD of it after tRCD: result in cycle S+2
     send({DESELECT, DESELECT, act(1, 5, 2, 18'h2abcd)});
-    idle();
+    gap(14);
     send({DESELECT, DESELECT, rd(1, 5, 2, 7'h11, 1'b0)});
     idle();
     #1;
@@ -104,8 +148,9 @@ module tb_snoop_decode;
     check(bt_pre == 4'b1101 && bt_ref == 4'b0010 && bt_act == 4'b0000, "table copy kinds");
 
     // the PREab above closed the result row: open it again
+    gap(14);
     send({DESELECT, DESELECT, act(1, 5, 2, 18'h2abcd)});
-    idle();
+    gap(14);
 
     // ACT on clocks 0-1, PREpb on 2, RD that starts on clock 3 and ends in the next word
     send({split_rda[15:0], pre_bank(1, 0, 0), act(0, 3, 1, 18'h08d2a)});
@@ -127,6 +172,7 @@ module tb_snoop_decode;
     check(cl_empty, "deselect word is empty");
 
     // first word alone, seen one cycle earlier
+    gap(4);
     send({split_rd[15:0], pre_bank(1, 0, 0), act(0, 3, 1, 18'h08d2a)});
     send({DESELECT, DESELECT, DESELECT, split_rd[31:16]});
     idle();
@@ -147,6 +193,41 @@ module tb_snoop_decode;
     @(posedge clk);
     #1;
     check(cl_cs_error == 4'b0001, "both chip selects low is flagged");
+
+    // window row opened while the window is off, then the window enabled
+    res_en = 1'b0;
+    gap(14);
+    send({DESELECT, DESELECT, act(1, 5, 2, 18'h2abcd)});
+    gap(14);
+    send({DESELECT, DESELECT, rd(1, 5, 2, 7'h21, 1'b0)});
+    idle();
+    @(posedge clk);
+    #1;
+    check(!res_req, "no result read while the window is off");
+    res_en = 1'b1;
+    gap(2);
+    send({DESELECT, DESELECT, rd(1, 5, 2, 7'h22, 1'b0)});
+    idle();
+    @(posedge clk);
+    #1;
+    check(res_req && (res_psum_row == 7'h22), "result read after the enable alone");
+
+    // window moved to a bank whose row is already open
+    send({DESELECT, DESELECT, act(0, 1, 3, 18'h01234)});
+    gap(14);
+    res_bank = 6'd7;                      // rank 0, BG 1, BA 3
+    res_row  = 18'h01234;
+    gap(2);
+    send({DESELECT, DESELECT, rd(0, 1, 3, 7'h23, 1'b0)});
+    idle();
+    @(posedge clk);
+    #1;
+    check(res_req && (res_psum_row == 7'h23), "result read in a window moved onto an open row");
+    send({DESELECT, DESELECT, rd(1, 5, 2, 7'h24, 1'b0)});
+    idle();
+    @(posedge clk);
+    #1;
+    check(!res_req, "no result read from the old window bank");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

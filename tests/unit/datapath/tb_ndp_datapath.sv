@@ -3,7 +3,7 @@ module tb_ndp_datapath #(
   parameter int NUM_LANES = 8
 );
 
-  localparam int PAIRS   = (40 * NUM_LANES + 31) / 32;
+  localparam int PAIRS   = ((36 + 32 / NUM_LANES) * NUM_LANES + 31) / 32;
   localparam int TIMEOUT = 200000;
 
   logic clk;

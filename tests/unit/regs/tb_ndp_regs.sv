@@ -303,7 +303,7 @@ module tb_ndp_regs;
     expect_register(16'h001C, 32'h0000_0000, "REFRESH");
     expect_register(16'h0020, 32'h1A0E_0E0E, "TIMING0");
     expect_register(16'h0024, 32'h0204_0206, "TIMING1");
-    expect_register(16'h0028, 32'h0C08_0804, "TIMING2");
+    expect_register(16'h0028, 32'h1808_0804, "TIMING2");
     expect_register(16'h002C, 32'h00EC_0402, "TIMING3");
     for (int counter = 0; counter < 6; counter++) begin
       expect_register(COUNTER_ADDR[counter], 32'd0, "counter");
@@ -402,6 +402,39 @@ module tb_ndp_regs;
     pending  = 1'b0;
     released = 1'b1;
     expect_register(16'h0008, 32'h0002_080C, "STATUS after lane reset abort");
+
+    // The queue drops BUSY at the edge that raises op_done, and the status
+    // word must change at one edge
+    busy     = 1'b1;
+    released = 1'b0;
+    repeat (2) @(posedge clk);
+    #0.3ns;
+    busy    = 1'b0;
+    op_done = 1'b1;
+    #0.1ns;
+    for (int step = 0; step < 4; step++) begin
+      check(u_dut.status[0] || (u_dut.status[31:16] == 16'd3),
+            $sformatf("STATUS.BUSY and the completed count change together, step %0d: 0x%08h",
+                      step, u_dut.status));
+      @(posedge clk);
+      #0.3ns;
+      op_done = 1'b0;
+    end
+    check(u_dut.status[31:16] == 16'd3 && !u_dut.status[3], "completion counted and ABORTED cleared");
+    busy = 1'b1;
+    repeat (2) @(posedge clk);
+    #0.3ns;
+    busy        = 1'b0;
+    abort_cause = 4'b0100;
+    op_abort    = 1'b1;
+    #0.1ns;
+    for (int step = 0; step < 4; step++) begin
+      check(u_dut.status[0] || u_dut.status[10], $sformatf("STATUS.BUSY falls with the abort cause, step %0d", step));
+      @(posedge clk);
+      #0.3ns;
+      op_abort = 1'b0;
+    end
+    released = 1'b1;
 
     // Counters count, clear on write and saturate
     for (int counter = 0; counter < 6; counter++) begin
