@@ -27,7 +27,7 @@ package ndp_tb_pkg;
 
   localparam logic [31:0] TIMING0_RESET = 32'h1A0E0E0E;
   localparam logic [31:0] TIMING1_RESET = 32'h02040206;
-  localparam logic [31:0] TIMING2_RESET = 32'h0C080804;
+  localparam logic [31:0] TIMING2_RESET = 32'h18080804;
   localparam logic [31:0] TIMING3_RESET = 32'h00EC0402;
 
   localparam logic [15:0] DESELECT = 16'hFFFF;
