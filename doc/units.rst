@@ -149,6 +149,27 @@ conflict, protocol error, lane reset) (pulses); counter increments
 ``uncorr_inc[3:0]``, ``conflict_inc``, ``protocol_inc``, ``cancel_inc``,
 ``burst_inc``.
 
+Later additions
+---------------
+
+- ``claim_bank`` (``ndp_issue`` to ``ndp_bank_table``): the bank of the
+  command being claimed, one cycle ahead, so that the table can register
+  ``rda_act_wait`` (back to ``ndp_issue``): the wait from an RDA to the next
+  ACT of that bank, the later of tRTP and tRAS, plus tRP.
+- ``window_bank``, ``window_row`` (``ndp_regs`` through the top) and
+  ``window_hit`` (``ndp_bank_table`` to ``ndp_snoop``): the bank table keeps
+  every bank's open row, so it tells the snoop when the window bank holds the
+  window row, whatever the enable was when the host opened it.
+- ``u_out_rst_sync`` (top): a second reset synchronizer with a small load
+  that forces ``cmd_claim`` and ``res_valid`` to 0, ``cmd_out`` to all ones and
+  ``res_data`` to 0 two edges after ``rst_n`` falls.
+- A tag stays live from its RD until ``ndp_merge`` returns its credit.
+  ``seq_busy`` and ``flush_seq_mask`` are taken from the live tags, so a
+  sequence number is reused only once no burst of it is left in the read
+  path, and a lane reset aborts every operation with a read anywhere in it.
+- ``rd_hold`` rises in the cycle that either ``lw_rrst`` rises, so the merge
+  starts no burst in that cycle. ``ndp_issue`` takes it through a register.
+
 Result read
 -----------
 
