@@ -113,6 +113,19 @@ module ndp_issue #(
   output logic                      released
 );
 
+  // CHECKS ARMING
+  // The assertions wait until a reset has been seen in simulation, so that a random power-up state
+  // is not judged. The flag only feeds assertions, so synthesis keeps nothing of it.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int ROUND_TRIP   = 36 + 32 / NUM_LANES;  // read round trip R in cycles
   localparam int CREDITS      = (ROUND_TRIP * NUM_LANES + 31) / 32;
   localparam int CREDIT_BITS  = $clog2(CREDITS + 1);
@@ -675,7 +688,7 @@ module ndp_issue #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && !rd_flush) begin
+    if (checks_armed && rst_n && !rd_flush) begin
       assert (!(credit_return && !tag_live_q[tag_retire_q]))
         else $error("issue: credit returned without a live tag");
     end

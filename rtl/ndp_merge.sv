@@ -40,6 +40,19 @@ module ndp_merge #(
   output logic [1:0]              el_seq
 );
 
+  // CHECKS ARMING
+  // The assertions wait until a reset has been seen in simulation, so that a random power-up state
+  // is not judged. The flag only feeds assertions, so synthesis keeps nothing of it.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int STEPS      = 32 / NUM_LANES;   // cycles per burst
   localparam int ROW_STEPS  = 16 / NUM_LANES;   // cycles per psum row
   localparam int STEP_WIDTH = $clog2(STEPS);
@@ -234,7 +247,7 @@ module ndp_merge #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(!busy && buf_ready && !tag_valid && queue_count == 2'd0))
         else $error("merge: burst data without a tag");
       assert (!(rd_flush && busy))

@@ -35,6 +35,19 @@ module ndp_psum #(
   output logic [1:0]              op_written_seq
 );
 
+  // CHECKS ARMING
+  // The assertions wait until a reset has been seen in simulation, so that a random power-up state
+  // is not judged. The flag only feeds assertions, so synthesis keeps nothing of it.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int MACROS    = 8;
   localparam int TAG_WIDTH = 12;
   localparam bit WIDE      = NUM_LANES == 16;   // both halves of a row in one cycle
@@ -352,7 +365,7 @@ module ndp_psum #(
 
     // CHECKS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_armed && rst_n) begin
         assert (!(res_req && acc_read && !stall))
           else $error("psum macro %0d: result read and row read in one cycle", slice);
         if (!WIDE && wen) begin
@@ -364,7 +377,7 @@ module ndp_psum #(
 
     if (WIDE) begin : g_wide_check
       always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (checks_armed && rst_n) begin
           assert (sum_valid[slice] == sum_valid[(slice+MACROS) % NUM_LANES])
             else $error("psum macro %0d: halves out of step", slice);
         end

@@ -33,6 +33,19 @@ module ndp_rdbuf #(
   output logic [3:0]    uncorr_inc
 );
 
+  // CHECKS ARMING
+  // The assertions wait until a reset has been seen in simulation, so that a random power-up state
+  // is not judged. The flag only feeds assertions, so synthesis keeps nothing of it.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A burst is two words a lane, so each lane holds pairs of words.
   localparam int ROUND_TRIP = 36 + 32 / NUM_LANES;  // read round trip R in cycles
   localparam int PAIRS      = (ROUND_TRIP * NUM_LANES + 31) / 32;
@@ -139,7 +152,7 @@ module ndp_rdbuf #(
 
     // CHECKS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_armed && rst_n) begin
         assert (!(lane_valid[lane] && pairs == PAIR_WIDTH'(PAIRS)))
           else $error("read buffer lane %0d overflow", lane);
         assert (!(buf_pop && pairs == '0))

@@ -11,6 +11,19 @@ module ndp_result (
   output logic          res_valid
 );
 
+  // CHECKS ARMING
+  // The assertions wait until a reset has been seen in simulation, so that a random power-up state
+  // is not judged. The flag only feeds assertions, so synthesis keeps nothing of it.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // BEAT TIMING
   logic captured;
   logic beat0_go;
@@ -98,7 +111,7 @@ module ndp_result (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(beat0_go && beat1_go))
         else $error("result reads one cycle apart");
     end
