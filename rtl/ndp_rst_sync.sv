@@ -14,7 +14,13 @@ module ndp_rst_sync (
     sync_q <= meta_q;
   end
 
-  // Scan controls the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : sync_q;
+  // Scan controls the reset straight from the pin. The pin's branch is kept as a gate of its own, so
+  // that test_mode = 0 holds it constant and the raw pin reaches no logic beyond it.
+  (* keep *) logic bypass_rst_n;
+  (* keep *) logic synced_rst_n;
+
+  assign bypass_rst_n = rst_n_in && test_mode;
+  assign synced_rst_n = sync_q && !test_mode;
+  assign rst_n_out    = bypass_rst_n || synced_rst_n;
 
 endmodule
