@@ -1,9 +1,13 @@
 # SYNTHESIS
 SYNTH_TOOL := gatesyn
-SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH = $(PIN) $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_EFFORT := medium
 CELL_COUNT = tclsh tools/cell_count.tcl
 
 # PLACE AND ROUTE
 PNR_TOOL := laypnr
-PNR = $(PNR_TOOL) -exit
+PNR = $(PIN) $(PNR_TOOL) -exit
+
+# SIMULATION
+SIM_RTL = poppy sim
+SIM_GATES = poppy sim -nospecify
