@@ -6,6 +6,9 @@ LEVELS := ndp_rdlane tianguis_ndp
 NUM_LANES ?= 4
 LANE_CHOICES := 4 8 16
 THREADS := 4
+# Each run is pinned to its own cores; a second run side by side takes CPUS=4-7.
+CPUS ?= 0-3
+PIN = taskset -c $(CPUS)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM)/lib/NLDM
 
@@ -35,13 +38,12 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key changed: $@"; fi
 endef
 
-.PHONY: all place synth early pictures lane-choices ci clean FORCE
+.PHONY: all place route gds handoff synth early pictures lane-choices signoff signoff-runs flat-parasitics ci clean FORCE
 all: place
 
-# Both levels through placement, and the early sign-off of each on its placed DEF.
-ci: early
-
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
+route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).gds)
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 
 # SYNTHESIS
@@ -76,7 +78,7 @@ STAGE_VIEWS_tianguis_ndp := $(LANE_VIEWS)
 # level, number, stage, input checkpoint
 define stage_rule
 $(BUILD)/$(1)/$(2)_$(3).key: $(4) $(STAGE_VIEWS_$(1)) FORCE
-	$$(call write_key,$(4) $(STAGE_VIEWS_$(1)) flow/$(3).tcl flow/load.tcl flow/settings/$(1).tcl constraints/$(1).sdc tools/flow.mk,$(1) $(3))
+	$$(call write_key,$(4) $(STAGE_VIEWS_$(1)) flow/$(3).tcl flow/load.tcl flow/report.tcl flow/extract.tcl flow/settings/$(1).tcl constraints/$(1).sdc tools/flow.mk,$(1) $(3))
 
 $(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).key
 	@mkdir -p $(BUILD)/$(1)/reports
@@ -92,31 +94,109 @@ $(call stage_rule,$(1),4,scan_swap,$(BUILD)/$(1)/3_power_grid.odb)
 $(call stage_rule,$(1),5,global_place,$(BUILD)/$(1)/4_scan_swap.odb)
 $(call stage_rule,$(1),6,scan_stitch,$(BUILD)/$(1)/5_global_place.odb)
 $(call stage_rule,$(1),7,detail_place,$(BUILD)/$(1)/6_scan_stitch.odb)
+$(call stage_rule,$(1),8,clock_tree,$(BUILD)/$(1)/7_detail_place.odb)
+$(call stage_rule,$(1),9,timing_repair,$(BUILD)/$(1)/8_clock_tree.odb)
+$(call stage_rule,$(1),10,global_route,$(BUILD)/$(1)/9_timing_repair.odb)
+$(call stage_rule,$(1),11,detail_route,$(BUILD)/$(1)/10_global_route.odb)
+$(call stage_rule,$(1),12,eco,$(BUILD)/$(1)/11_detail_route.odb)
+$(call stage_rule,$(1),13,fill,$(BUILD)/$(1)/12_eco.odb)
+$(call stage_rule,$(1),14,final,$(BUILD)/$(1)/13_fill.odb)
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/7_detail_place.odb
 	@test -f $$@
 
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/14_final.odb
+	@test -f $$@
+
 .PHONY: $(1)
-$(1): $(BUILD)/$(1)/placed.def
+$(1): $(BUILD)/$(1)/$(1).gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # READ LANE VIEWS
-# LEF and Liberty of the placed lane, each corner in a session of its own.
-$(BUILD)/ndp_rdlane/views.key: $(BUILD)/ndp_rdlane/7_detail_place.odb FORCE
-	$(call write_key,$< flow/abstract.tcl flow/load.tcl constraints/ndp_rdlane.sdc,views)
+# LEF and Liberty of the routed lane, each corner in a session of its own, from an SDC without
+# driving cells. The top's stages depend on them.
+$(BUILD)/ndp_rdlane/views.key: $(BUILD)/ndp_rdlane/14_final.odb FORCE
+	$(call write_key,$< flow/abstract.tcl flow/load.tcl flow/extract.tcl constraints/ndp_rdlane.sdc,views)
 
 $(LANE_VIEWS) $(BUILD)/ndp_rdlane/ndp_rdlane_fast.lib $(BUILD)/ndp_rdlane/ndp_rdlane_typical.lib &: $(BUILD)/ndp_rdlane/views.key
 	for corner in SS FF TT; do \
-	    LEVEL=ndp_rdlane BUILD_DIR=$(BUILD)/ndp_rdlane FLOW_CORNER=$$corner STAGE_IN=$(BUILD)/ndp_rdlane/7_detail_place.odb \
+	    LEVEL=ndp_rdlane BUILD_DIR=$(BUILD)/ndp_rdlane FLOW_CORNER=$$corner STAGE_IN=$(BUILD)/ndp_rdlane/14_final.odb \
 	    $(PNR) flow/abstract.tcl 2>&1 | tee $(BUILD)/ndp_rdlane/reports/abstract_$$corner.log || exit 1; \
 	done
 
+# GDS
+# The routed DEF merged with the cells' layouts, the lane's in the top. The SRAM stubs have no
+# layout. Pin shapes are copied onto the drawn layers, so that wires that end on a pin touch metal.
+KLAYOUT_LEFS_ndp_rdlane := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KLAYOUT_LEFS_tianguis_ndp := $(KLAYOUT_LEFS_ndp_rdlane) $(PLATFORM)/lef/fakeregfile_128x64.lef \
+    $(PLATFORM)/lef/fakeram_256x64.lef $(BUILD)/ndp_rdlane/ndp_rdlane.lef
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_IN_ndp_rdlane := $(CELL_GDS)
+GDS_IN_tianguis_ndp := $(CELL_GDS) $(BUILD)/ndp_rdlane/ndp_rdlane.gds
+
+define gds_rule
+$(BUILD)/$(1)/klayout.lyt: $(KLAYOUT_LEFS_$(1))
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	    --output $$@ --lef-files $(abspath $(KLAYOUT_LEFS_$(1))) --reference-dir $(BUILD)/$(1)
+
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/klayout.lyt $(GDS_IN_$(1)) flow/gds_pins.py
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	    -rd in_files="$(GDS_IN_$(1))" -rd seal_file= -rd out_file=$(BUILD)/$(1)/merged.gds -rd tech_file=$(BUILD)/$(1)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$(1)/reports/gds.log
+	klayout -zz -rd in_gds=$(BUILD)/$(1)/merged.gds -rd out_gds=$$@ -rd top=$(1) -r flow/gds_pins.py 2>&1 | tee -a $(BUILD)/$(1)/reports/gds.log
+	rm -f $(BUILD)/$(1)/merged.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode, for both levels.
+HANDOFF := $(BUILD)/handoff
+CORNER_NAMES := slow fast typical
+MODES := func shift
+
+$(BUILD)/tianguis_ndp/views.key: $(BUILD)/tianguis_ndp/14_final.odb FORCE
+	$(call write_key,$< flow/abstract.tcl flow/load.tcl flow/extract.tcl constraints/tianguis_ndp.sdc,views)
+
+$(BUILD)/tianguis_ndp/tianguis_ndp.lef $(foreach corner,$(CORNER_NAMES),$(BUILD)/tianguis_ndp/tianguis_ndp_$(corner).lib) &: \
+        $(BUILD)/tianguis_ndp/views.key
+	for corner in SS FF TT; do \
+	    LEVEL=tianguis_ndp BUILD_DIR=$(BUILD)/tianguis_ndp FLOW_CORNER=$$corner STAGE_IN=$(BUILD)/tianguis_ndp/14_final.odb \
+	    $(PNR) flow/abstract.tcl 2>&1 | tee $(BUILD)/tianguis_ndp/reports/abstract_$$corner.log || exit 1; \
+	done
+
+define handoff_rule
+$(BUILD)/$(1)/handoff_sdc.key: $(BUILD)/$(1)/14_final.odb FORCE
+	$$(call write_key,$$< flow/handoff_sdc.tcl constraints/$(1).sdc,sdc)
+
+$(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) &: $(BUILD)/$(1)/handoff_sdc.key
+	mkdir -p $(HANDOFF)/$(1)
+	for mode in $(MODES); do \
+	    LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SIGNOFF_MODE=$$$$mode STAGE_IN=$(BUILD)/$(1)/14_final.odb \
+	    SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc $(PNR) flow/handoff_sdc.tcl > $(BUILD)/$(1)/reports/sdc_$$$$mode.log 2>&1 \
+	    || exit 1; \
+	done
+
+handoff-$(1): $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNER_NAMES),$(BUILD)/$(1)/$(1)_$(corner).lib) \
+        $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNER_NAMES),$(BUILD)/$(1)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(BUILD)/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
 # PICTURES
-pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_final.png)
 
 runs/%_placed.png: $(BUILD)/%/placed.def flow/picture.tcl
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* PICTURE=$(CURDIR)/$@ $(PICTURE) flow/picture.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* PICTURE_DEF=$< PICTURE=$(CURDIR)/$@ $(PICTURE) flow/picture.tcl
+
+runs/%_final.png: $(BUILD)/%/final.def flow/picture.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* PICTURE_DEF=$< PICTURE=$(CURDIR)/$@ $(PICTURE) flow/picture.tcl
 
 # EARLY SIGN-OFF
 early: $(foreach level,$(LEVELS),early-$(level))
@@ -126,6 +206,32 @@ early-ndp_rdlane: $(BUILD)/ndp_rdlane/placed.def
 
 early-tianguis_ndp: $(BUILD)/tianguis_ndp/placed.def $(LANE_VIEWS)
 	signoff run signoff/tianguis_ndp.toml --early $<
+
+# SIGN-OFF
+# Every level from the checkout to GDS, the lane first, then each level's whole sign-off run, one
+# at a time, then the project's own checks on the routed netlists.
+NETLISTS = $(BUILD)/tianguis_ndp/final.v $(BUILD)/ndp_rdlane/final.v
+SCAN_NETLISTS = $(BUILD)/tianguis_ndp/final.v $(BUILD)/ndp_rdlane/final.v
+SLVT_VIEWS = tianguis_ndp=$(BUILD)/tianguis_ndp/final.def ndp_rdlane=$(BUILD)/ndp_rdlane/final.def
+
+# The flat clock checks take each level's extraction from its sign-off run, named by corner.
+FLAT_TOP_SPEF = $(BUILD)/checks/flat/tianguis_ndp_%.spef
+FLAT_LANE_SPEF = $(BUILD)/checks/flat/ndp_rdlane_%.spef
+
+signoff: signoff-runs
+	$(MAKE) flat-parasitics
+	$(MAKE) checks xcheck-netlist
+
+flat-parasitics:
+	mkdir -p $(BUILD)/checks/flat
+	for level in $(LEVELS); do \
+	    ln -sf $(CURDIR)/$(BUILD)/signoff/$$level/parasitics/SS.spef $(BUILD)/checks/flat/$${level}_slow.spef; \
+	    ln -sf $(CURDIR)/$(BUILD)/signoff/$$level/parasitics/FF.spef $(BUILD)/checks/flat/$${level}_fast.spef; \
+	done
+
+signoff-runs: gds
+	signoff run signoff/ndp_rdlane.toml
+	signoff run signoff/tianguis_ndp.toml
 
 # LANE COUNT
 # Synthesizes the top at each allowed NUM_LANES and prints the cell counts of both levels, buffers
@@ -141,6 +247,11 @@ lane-choices: $(BUILD)/ndp_rdlane/synth.v
 	$(CELL_COUNT) $(BUILD)/ndp_rdlane/synth_cells.txt $(foreach lanes,$(LANE_CHOICES),$(BUILD)/lanes_$(lanes)/synth_cells.txt)
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HANDOFF)
 
 FORCE:
+
+include scripts/checks.mk
+include model/model.mk
+include tools/equiv.mk
+include scripts/ci.mk

@@ -91,8 +91,9 @@ if {$mode eq "func"} {
     set_input_delay -clock rclk1 -max 450 $lane1_inputs
     set_input_delay -clock rclk1 -min 100 $lane1_inputs
 } else {
-    set_input_delay -clock scan_clk -max 2000 [concat $lane0_inputs $lane1_inputs]
-    set_input_delay -clock scan_clk -min 100 [concat $lane0_inputs $lane1_inputs]
+    # In shift mode the tester drives the lane inputs from scan_clk, like every other port.
+    set_input_delay {*}$core_outside -max 2000 [concat $lane0_inputs $lane1_inputs]
+    set_input_delay {*}$core_outside -min 100 [concat $lane0_inputs $lane1_inputs]
 }
 
 # REGISTER PORT, NORTH
@@ -107,8 +108,11 @@ set_max_delay $period -ignore_clock_latency -to $register_outputs
 set_false_path -hold -to $register_outputs
 
 # RESETS
-# rst_n, rrst0_n and rrst1_n are asynchronous and enter through the reset synchronizers.
-set_max_delay $period -ignore_clock_latency -from $async_inputs
+# rst_n, rrst0_n and rrst1_n are asynchronous and enter through the reset synchronizers. In shift
+# mode the synchronizers are bypassed and rst_n clears the outputs directly, so the bound there is
+# the scan period, against which the outputs' budgets are given.
+set reset_bound [expr {$mode eq "func" ? $period : $scan_period}]
+set_max_delay $reset_bound -ignore_clock_latency -from $async_inputs
 # Asynchronous resets have no hold relation to any clock; the bound above stays.
 set_false_path -hold -from $async_inputs
 
@@ -117,7 +121,7 @@ set_false_path -hold -from $async_inputs
 # rclk tree and the odd one on its core_clk tree.
 if {$mode eq "func"} {
     set chain_clocks [list $core_outside $core_outside $core_outside $core_outside \
-        [list -clock rclk0] $core_outside [list -clock rclk1] $core_outside]
+        [at_mean_arrival rclk0] $core_outside [at_mean_arrival rclk1] $core_outside]
     set scan_budget 400
 } else {
     set chain_clocks [lrepeat 8 $core_outside]

@@ -1,8 +1,12 @@
 # Views are timed without the ports' driving cell, which would else be counted into every arc.
+# Each corner is written in a session of its own, since with several loaded every view gets the
+# slow clock-to-output.
 set ::sdc_for_views 1
+set ::clock_tree_built 1
 source flow/load.tcl
 
-estimate_parasitics -placement
+set spef $build/views_$block_corner.spef
+source flow/extract.tcl
 write_timing_model -library_name ${level}_$block_corner $build/${level}_$block_corner.lib
 if {$block_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/$level.lef

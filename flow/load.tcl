@@ -22,18 +22,30 @@ foreach block $block_views {
     read_lef $block.lef
 }
 
-foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+# Stages from the clock tree on set timing_corners before this file, so that repair sees the slow
+# and the fast corner together. The SRAMs have one typical view, read for every corner.
+if {![info exists timing_corners]} {
+    set timing_corners [list $corner]
 }
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
+set corner_names [lmap kit_corner $timing_corners { dict get {SS slow FF fast TT typical} $kit_corner }]
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$corner_names
 }
-foreach block $block_views {
-    read_liberty ${block}_$block_corner.lib
+foreach kit_corner $timing_corners name $corner_names {
+    set scene [expr {[llength $timing_corners] > 1 ? [list -corner $name] : {}}]
+    foreach vt {LVT RVT SLVT} {
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+    }
+    foreach macro $macro_masters {
+        read_liberty {*}$scene $lib_dir/$macro.lib
+    }
+    foreach block $block_views {
+        read_liberty {*}$scene ${block}_$name.lib
+    }
 }
 
 # DESIGN

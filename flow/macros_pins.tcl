@@ -119,6 +119,37 @@ if {$level eq "ndp_rdlane"} {
     puts "macros_pins: $captured capture flip-flops in the bottom $capture_rows rows"
 }
 
+# An SRAM's pins are short M4 stubs on its edge. Where an M5 track crosses one, the router drops a
+# via onto it whose M4 enclosure reaches the SRAM's own supply stripes beside the pins. The SRAM is
+# moved by less than one track, so that every pin stub lies midway between two M5 tracks.
+proc pins_between_tracks {inst} {
+    global dbu core_llx core_urx
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+    set tracks [$grid getGridX]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set stub ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL"} {
+            set stub [$iterm getBBox]
+            break
+        }
+    }
+    if {$stub eq ""} {
+        return
+    }
+    set gap [expr {($pitch - [$stub dx]) / 2}]
+    set shift [expr {(([$stub xMin] - [lindex $tracks 0]) - $gap) % $pitch}]
+    lassign [$inst getLocation] x y
+    if {$x - $shift < round($core_llx * $dbu)} {
+        set shift [expr {$shift - $pitch}]
+    }
+    set orientation [dict get {R0 R0 MY MY MX MX R180 R180} [$inst getOrient]]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list [expr {($x - $shift) / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -orientation $orientation
+}
+
 if {$level eq "tianguis_ndp"} {
     set lanes {}
     set psum_rams {}
@@ -143,14 +174,19 @@ if {$level eq "tianguis_ndp"} {
 
     # DESCRIPTOR SRAM, NORTH-WEST CORNER
     # Mirrored so that its pins, on the west edge of the macro, face east towards the operation queue.
+    # Its bottom edge is snapped down to the row grid, so that the top edge stays inside the core.
+    set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
     foreach ram $desc_rams {
         set height [expr {[[$ram getMaster] getHeight] / double($dbu)}]
-        place_macro -macro_name [$ram getName] -location [list $core_llx [expr {$core_ury - $height}]] -orientation MY
+        set y [expr {$core_lly + floor(($core_ury - $height - $core_lly) / $row_height) * $row_height}]
+        place_macro -macro_name [$ram getName] -location [list $core_llx $y] -orientation MY
+        pins_between_tracks $ram
     }
 
     # PSUM SLICES, EAST HALF
-    # Two rows of four, pins facing west, each with its reduction lane in the channel at its pin
-    # edge; the result registers keep a strip along the east edge.
+    # Two rows of four, each with its reduction lane in the channel at its pin edge; the result
+    # registers keep a strip along the east edge. The merge feeds the band from the west, so pins
+    # face west, but the east column is mirrored to face the result strip, where most of its loads are.
     set ram_width [expr {[[[lindex $psum_rams 0] getMaster] getWidth] / double($dbu)}]
     set ram_height [expr {[[[lindex $psum_rams 0] getMaster] getHeight] / double($dbu)}]
     set lane_top [expr {$core_lly + [[[lindex $lanes 0] getMaster] getHeight] / double($dbu)}]
@@ -161,7 +197,9 @@ if {$level eq "tianguis_ndp"} {
         set column [expr {$index % $psum_columns}]
         set x [expr {$core_urx - $result_room - ($psum_columns - $column) * ($ram_width + $psum_channel) + $psum_channel}]
         set y [expr {$band_bottom + $row * ($ram_height + $psum_row_gap)}]
-        place_macro -macro_name [$ram getName] -location [list $x $y] -orientation R0
+        set orientation [expr {$column == $psum_columns - 1 ? "MY" : "R0"}]
+        place_macro -macro_name [$ram getName] -location [list $x $y] -orientation $orientation
+        pins_between_tracks $ram
     }
 
     # PINS, SOUTH: READ LANES

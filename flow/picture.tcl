@@ -13,7 +13,7 @@ foreach macro $macro_masters {
 foreach block $block_views {
     read_lef $block.lef
 }
-read_def $build/placed.def
+read_def $::env(PICTURE_DEF)
 
 # Cells and macros only: the grid's straps would hide them.
 save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

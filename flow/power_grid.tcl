@@ -101,4 +101,9 @@ foreach master [dict keys $masters] {
 
 pdngen
 
+# SUPPLY CHECK
+# Every strap, macro pin and block pin must reach the grid; an unconnected supply stops the flow here.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $::env(STAGE_OUT)

@@ -4,3 +4,20 @@ lanes_8,tianguis_ndp,synthesis,0.001,0,,,,12773.1,NUM_LANES 8: 74486 cells over 
 lanes_16,tianguis_ndp,synthesis,-0.007,,,,,16004.5,NUM_LANES 16: 92586 cells over both levels
 place_1,ndp_rdlane,detail_place,0.354,0,-0.000,0.097,,1114,ideal clocks; hold by scan_in[1]; early sign-off PARTIAL
 place_1,tianguis_ndp,detail_place,0.109,0,0.009,0.100,,16726,NUM_LANES 4; ideal clocks; early sign-off PARTIAL
+route_1,ndp_rdlane,timing_repair,0.326,0,-0.060,,,1148,capture region of 6 rows full: 407 hold buffers and no room for more; ECO legalization failed
+route_2,ndp_rdlane,fill,0.334,0,0.014,0,0,1160,capture region 12 rows and delay cells for hold; fill stopped on missing SLVT fillers
+route_3,ndp_rdlane,gds,0.334,0,0.014,0,0,1160,first GDS; figures at global route; routed figures were not annotated with the extraction
+route_3,tianguis_ndp,gds,0.102,0,0.010,0,0,,figures at global route; 16043 tracks over at the first route and 0 at the end; lane views without wires
+route_4,ndp_rdlane,gds,0.349,0,0.012,0,0,1160,extraction annotated; port buffers; scan port budgets at the mean arrival
+route_4,tianguis_ndp,gds,0.057,0,0.005,0,0,,routed lane views; rclk reaches the lane pins 75 to 89 ps after the top's pins at SS
+route_5,tianguis_ndp,gds,0.037,0,0.009,0,0,,SLVT clock multiplexers and no root buffer ahead of them: rclk at the lane pins 34 to 42 ps at SS
+route_6,tianguis_ndp,detail_route,0.040,0,0.009,0,697,,new RTL; 697 violations left on M4 at the pin edge of the mirrored psum slices 3 and 7
+route_7,tianguis_ndp,gds,0.063,0,0.008,0,0,17478,SRAM pin stubs midway between M5 tracks; routed clean
+signoff_1,ndp_rdlane,signoff,,,,,,,route_3: failed structure crossings electrical sdc slack bench gatesim mutants record
+signoff_3,ndp_rdlane,signoff,0.359,0,0.011,0,0,1150,route_4: 24 passed; failed gatesim mutants record
+signoff_1,tianguis_ndp,signoff,-1.280,,-0.028,0,0,10325,route_7: 22 passed; failed crossings slack clocks sdc ir mutants levels record
+route_8,tianguis_ndp,gds,0.153,0,0.010,0,0,17501,new RTL; shift-mode reset and lane input constraints; SRAM leaf buffers; M5 straps 1.8 um apart
+signoff_only,tianguis_ndp,signoff,0.159,0,0.010,0,0,,route_8 slack clocks sdc ir electrical routing: all pass but electrical (clock gate test enable slew); IR 1.77%
+route_9,ndp_rdlane,gds,0.350,0,0.012,0,0,1165,new RTL; GDS written without time stamps
+signoff_5,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,route_9: SIGNOFF PASS; recorded
+route_9,tianguis_ndp,gds,0.052,0,0.009,0,0,17448,new RTL; test_mode lifted from case analysis in repair

@@ -3,7 +3,8 @@ design = "designs/ndp_rdlane.json"
 
 [files]
 synth = "build/ndp_rdlane/synth.v"
-def = "build/ndp_rdlane/placed.def"
+def = "build/ndp_rdlane/final.def"
+gds = "build/ndp_rdlane/ndp_rdlane.gds"
 
 [[mode]]
 name = "func"
@@ -22,13 +23,19 @@ reason = "asynchronous resets, each into its domain's reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray_q*", "u_rclk_rst_sync.sync_q*"]
-reason = "Gray write pointer and the rclk side's reset, each through a two-flop synchronizer into core_clk"
+from = ["u_fifo.write_gray_q*"]
+reason = "Gray write pointer, through a two-flop synchronizer into core_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo.storage_q*"]
 reason = "FIFO words, read only after the synchronized write pointer has passed them"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["phy_data[39]", "phy_data[79]", "phy_data[119]", "phy_data[159]"]
+reason = "bit 39 of each 40-bit beat is the spare bit, which the SEC-DED decode ignores and the lane does not capture"
 
 # SCAN
 [[inserted]]

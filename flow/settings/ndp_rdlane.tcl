@@ -5,7 +5,7 @@ set block_views {}
 set block_masters {}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set signal_layers M2-M6
-set clock_layers M4-M6
+set clock_layers M5-M6
 
 # FLOORPLAN
 # The lane is wide and flat: its 161 PHY pins along the south edge, the lane word along the north.
@@ -18,8 +18,8 @@ set pin_layer_south_north M5
 set pin_layer_east_west M4
 set pin_edge_keepout 2.0            ;# um free of pins at each end of an edge
 
-# Capture register in the rows beside the PHY pins.
-set capture_rows 6
+# Capture register in the rows beside the PHY pins, with room for the hold delay on each input.
+set capture_rows 12
 
 # POWER GRID
 # Straps end on M6, which also carries the pins; the top crosses the lane on M7 and drops vias onto them.
@@ -46,3 +46,35 @@ set stitch_band 3.0
 # DETAILED PLACEMENT
 set max_fanout 32
 set setup_margin 0
+
+# CLOCK TREE
+# rclk has 125 ps from the top's pin, about 90 of them inside the lane: SLVT buffers, a root and
+# one leaf level, routed on M5 and M6.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_slew 60
+set clock_max_skew 20
+set clock_mux_ports {}
+set clock_mux_cell AO22x2_ASAP7_75t_SL
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set sram_clock_pins {}
+
+# TIMING REPAIR
+set port_buffer BUFx2_ASAP7_75t_R
+set repair_case_ports {scan_en}
+# Flat timing reads hold inside the lane 4 to 6 ps worse than the lane alone.
+set repair_setup_margin 20
+set repair_hold_margin 12
+# Each PHY input needs about 60 ps of hold delay at SS; the small delay cells give it in less room.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTING
+set route_adjustment 0.25
+set route_iterations 64
+
+# ECO
+set eco_hold_buffer HB1xp67_ASAP7_75t_R
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -5,7 +5,7 @@ set block_views {build/ndp_rdlane/ndp_rdlane}
 set block_masters {ndp_rdlane}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 
 # FLOORPLAN
 set utilization 0.52
@@ -34,7 +34,9 @@ set mux_offset 1.0                  ;# clock multiplexer west of its lane's halo
 # M5 and M6 as in the lane; M7 straps cross the lanes and carry the pins.
 set tap_distance 25
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# M5 straps at a third of the lane's pitch: each SRAM draws its current through the vias where they
+# cross its M4 supply stripes, and at 5.4 um a psum macro met only one or two of each net.
+set m5_strap {width 0.12 spacing 0.072 pitch 1.8 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.416 spacing 0.128 pitch 10.8 offset 2.0}
 set grid_pin_layers M7
@@ -56,3 +58,35 @@ set stitch_band 6.0
 # DETAILED PLACEMENT
 set max_fanout 32
 set setup_margin 0
+
+# CLOCK TREE
+# core_clk drives about 13,500 registers, nine SRAMs and both lanes' core_clk pins within 350 ps.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_leaf_buffer BUFx8_ASAP7_75t_SL
+set clock_max_slew 60
+set clock_max_skew 40
+set clock_mux_ports {core_clk rclk0 rclk1}
+set clock_mux_cell AO22x2_ASAP7_75t_SL
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set sram_clock_pins {clk wclk rclk}
+
+# TIMING REPAIR
+set port_buffer BUFx2_ASAP7_75t_R
+# test_mode also feeds every clock gate's test enable (scan_en | test_mode), 47 pins of which broke
+# the slew limit while its net was held constant in repair.
+set repair_case_ports {scan_en test_mode}
+# The SRAM inputs need about 50 ps of hold at every corner; flat timing takes a few more ps.
+set repair_setup_margin 20
+set repair_hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTING
+set route_adjustment 0.25
+set route_iterations 64
+
+# ECO
+set eco_hold_buffer HB1xp67_ASAP7_75t_R
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
