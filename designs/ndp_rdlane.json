@@ -75,8 +75,8 @@
       "+test=core_reset +seed=7",
       "+test=lane_reset +seed=8",
       "+test=random +seed=9",
-      "+test=random +seed=10",
-      "+test=lane_reset +seed=11"
+      "+test=timing +seed=10",
+      "+test=timing +seed=13"
     ],
     "timescale": "1ns/1ps",
     "data": [

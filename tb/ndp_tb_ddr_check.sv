@@ -31,6 +31,9 @@ module ndp_tb_ddr_check (
   int  errors = 0;
   int  host_errors = 0;
   int  late_expected = 0;
+  int  late_boundary = 0;   // host commands on clocks 1 to 3 that are late only if counted in their own slot
+  int  late_shared = 0;     // late host commands after the first in one host word
+  int  last_late_slot = -1000;
   int  proto_expected = 0;
   int  block_cmds = 0;
   int  block_rds = 0;
@@ -44,6 +47,7 @@ module ndp_tb_ddr_check (
   int   rd_act[int];        // activation id of each block RD
   int   rd_slot[int];
   int   late_slots[$];      // slots of the host commands that were late conflicts
+  int   boundary_slots[$];
   int   act_of_cmd[int];    // activation id of each block ACT, by command id
   int   last_block_act_slot = -1000;
   int   last_block_rd_slot = -1000;
@@ -114,6 +118,26 @@ module ndp_tb_ddr_check (
   function automatic bit late_between(int from, int to);
     foreach (late_slots[i])
       if (late_slots[i] >= from && late_slots[i] <= to)
+        return 1;
+    foreach (boundary_slots[i])
+      if (boundary_slots[i] >= from && boundary_slots[i] <= to)
+        return 1;
+    return 0;
+  endfunction
+
+  // A host command on clock 1 to 3 counts in the next slot. Counted in its own slot instead, it
+  // may break a rule against the block's command by less than a slot; such a command may or may
+  // not be a late conflict.
+  function automatic bit late_if_early(cmd_t c);
+    viol_t v[$];
+    cmd_t e;
+    if (c.clk == 0)
+      return 0;
+    e = c;
+    e.tu = c.slot;
+    st.check(e, v);
+    foreach (v[j])
+      if (v[j].has_early && v[j].early.src == 1 && c.slot > v[j].early.slot + 3 && v[j].early.slot >= reset_cycle)
         return 1;
     return 0;
   endfunction
@@ -228,7 +252,7 @@ module ndp_tb_ddr_check (
       end
       if (c.src == 1)
         block_rules(c, cycle);
-      else if (trace && c.kind != K_RD && c.kind != K_WR && c.kind != K_NOP && c.rank == 1)
+      else if (trace)
         $display("TRACE cycle %0d: %s", cycle, cmd_text(c));
 
       v.delete();
@@ -260,6 +284,15 @@ module ndp_tb_ddr_check (
       if (late && !block_in_reset) begin
         late_expected++;
         late_slots.push_back(c.slot);
+        if (c.slot == last_late_slot) begin
+          late_shared++;
+          $display("NOTE %0t ns second late conflict in the host word of slot %0d", $realtime, c.slot);
+        end
+        last_late_slot = c.slot;
+      end else if (c.src == 0 && !c.proto && !block_in_reset && late_if_early(c)) begin
+        late_boundary++;
+        boundary_slots.push_back(c.slot);
+        last_late_slot = c.slot;
       end
 
       was_open = st.open[b];

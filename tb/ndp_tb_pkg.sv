@@ -260,6 +260,8 @@ package ndp_tb_pkg;
     cmd_t rd_any;
     bit   has_wr_any;
     cmd_t wr_any;
+    bit   has_wr_r[2];
+    cmd_t wr_r[2];
     int   activations;
 
     function new();
@@ -369,8 +371,8 @@ package ndp_tb_pkg;
               add(v, "tCCD_S", 1, rd_any);
             if (has_wr_g[r][c.bg] && c.tu - wr_g[r][c.bg].tu < t_wtr_l)
               add(v, "tWTR_L", 1, wr_g[r][c.bg]);
-            if (has_wr_any && c.tu - wr_any.tu < t_wtr_s)
-              add(v, "tWTR_S", 1, wr_any);
+            if (has_wr_r[r] && c.tu - wr_r[r].tu < t_wtr_s)
+              add(v, "tWTR_S", 1, wr_r[r]);
           end else begin
             if (has_wr_g[r][c.bg] && c.tu - wr_g[r][c.bg].tu < t_ccd_l)
               add(v, "tCCD_L", 1, wr_g[r][c.bg]);
@@ -444,6 +446,8 @@ package ndp_tb_pkg;
             wr_g[r][c.bg] = c;
             has_wr_any = 1;
             wr_any = c;
+            has_wr_r[r] = 1;
+            wr_r[r] = c;
           end
           if (c.ap && open[b]) begin
             at = c.tu + (c.kind == K_RD ? t_rtp : t_wr);

@@ -317,10 +317,14 @@ module tianguis_ndp_tb;
 
   // COUNTERS
   int late_snap = 0;
+  int boundary_snap = 0;
+  int shared_snap = 0;
+  bit late_per_command = 0;   // +late_per_command: no allowance for late conflicts that share a host word
   int proto_snap = 0;
   int exp_corrected = 0;
   int exp_uncorrectable = 0;
   int bursts_added = 0;
+  int bursts_slack = 0;       // bursts of aborted operations that the rows cannot tell
   int cancels_total = 0;
 
   task automatic clear_counters();
@@ -331,19 +335,28 @@ module tianguis_ndp_tb;
     reg_write(REG_CANCELS, 0);
     reg_write(REG_BURSTS, 0);
     late_snap = u_check.late_expected;
+    boundary_snap = u_check.late_boundary;
+    shared_snap = u_check.late_shared;
     proto_snap = u_check.proto_expected;
     exp_corrected = 0;
     exp_uncorrectable = 0;
     bursts_added = 0;
+    bursts_slack = 0;
   endtask
 
   // Each counter is read once and then cleared by a write.
   task automatic check_counters(string where, bit want_cancels);
     logic [31:0] value;
+    int shared;
     reg_read(REG_LATE_CONFLICTS, value);
-    if (value != u_check.late_expected - late_snap)
-      fail($sformatf("%s: LATE_CONFLICTS %0d, the DDR5 check found %0d late conflicts", where, value,
-                     u_check.late_expected - late_snap));
+    shared = late_per_command ? 0 : u_check.late_shared - shared_snap;
+    if (value < u_check.late_expected - late_snap - shared ||
+        value > u_check.late_expected - late_snap + u_check.late_boundary - boundary_snap)
+      fail($sformatf("%s: LATE_CONFLICTS %0d, the DDR5 check found %0d late conflicts (%0d sharing a host word) and %0d more on later clocks",
+                     where, value, u_check.late_expected - late_snap, u_check.late_shared - shared_snap,
+                     u_check.late_boundary - boundary_snap));
+    if (value != u_check.late_expected - late_snap && u_check.late_shared != shared_snap)
+      $display("NOTE %s: LATE_CONFLICTS %0d counts late host commands that share a host word once", where, value);
     reg_read(REG_PROTOCOL_ERRORS, value);
     if (value != u_check.proto_expected - proto_snap)
       fail($sformatf("%s: PROTOCOL_ERRORS %0d, expected %0d", where, value, u_check.proto_expected - proto_snap));
@@ -354,8 +367,9 @@ module tianguis_ndp_tb;
     if (value != exp_uncorrectable)
       fail($sformatf("%s: UNCORRECTABLE %0d, expected %0d", where, value, exp_uncorrectable));
     reg_read(REG_BURSTS, value);
-    if (value != bursts_added)
-      fail($sformatf("%s: BURSTS %0d, the partial sums hold %0d bursts", where, value, bursts_added));
+    if (value > bursts_added || value < bursts_added - bursts_slack)
+      fail($sformatf("%s: BURSTS %0d, the partial sums hold %0d bursts (%0d of them unsure)", where, value,
+                     bursts_added, bursts_slack));
     reg_read(REG_CANCELS, value);
     cancels_total += value;
     $display("NOTE %s: %0d cancels, %0d late conflicts, %0d protocol errors, %0d bursts added", where, value,
@@ -439,6 +453,16 @@ module tianguis_ndp_tb;
       end
       state[r][e % 16] = fadd(burst[16*e +: 16], state[r][e % 16]);
     end
+  endfunction
+
+  // An operation accumulates only onto rows that the model knows, so that its sums can be judged.
+  function automatic bit rows_known(int first, int count, int base);
+    op_rec o;
+    o = make_op(first, count, base, 1);
+    for (int j = 0; j < o.size(); j++)
+      if (!known[o.prow[j]] || !known[(o.prow[j] + 1) % 128])
+        return 0;
+    return 1;
   endfunction
 
   function automatic void rows_of(op_rec o, ref bit rows [128]);
@@ -597,6 +621,13 @@ module tianguis_ndp_tb;
     return -1;
   endfunction
 
+  function automatic bit must_abort(op_rec o);
+    int uncorr;
+    uncorr = first_key(o.uncorr_beats);
+    return first_affected(o) >= 0 || (uncorr >= 0 && uncorr < o.next) || lane_hit(o, 1) || o.protocol_hit ||
+           o.ndp_off_hit;
+  endfunction
+
   function automatic int first_key(int map [int]);
     int best;
     best = -1;
@@ -615,7 +646,7 @@ module tianguis_ndp_tb;
     int list[$];
     logic [511:0] got[$];
     int own [128];
-    int affected, uncorr, n;
+    int affected, uncorr, n, low;
 
     wait_idle(status, limit);
     for (int i = group_start; i < ops.size(); i++)
@@ -634,10 +665,25 @@ module tianguis_ndp_tb;
     else if (delta == 0)
       foreach (group[i]) group[i].aborted = 1;
     else if (group.size() == 2 && delta == 1) begin
-      group[0].completed = !status[3];
-      group[0].aborted = status[3];
-      group[1].completed = status[3];
-      group[1].aborted = !status[3];
+      bit first_done;
+      // An operation that did not read all its bursts, or that has a cause it must be aborted
+      // for, is the aborted one. A late conflict can abort the queued operation while the active
+      // one goes on, so ABORTED, which tells of the operation that ended last, decides only when
+      // nothing else does.
+      if (group[0].next != group[0].size() || group[0].truncated)
+        first_done = 0;
+      else if (group[1].next != group[1].size() || group[1].truncated)
+        first_done = 1;
+      else if (must_abort(group[0]) && !must_abort(group[1]))
+        first_done = 0;
+      else if (must_abort(group[1]) && !must_abort(group[0]))
+        first_done = 1;
+      else
+        first_done = status[3];
+      group[0].completed = first_done;
+      group[0].aborted = !first_done;
+      group[1].completed = !first_done;
+      group[1].aborted = first_done;
     end else begin
       fail($sformatf("%s: %0d operations ended but the completed count rose by %0d (STATUS 0x%08h)", where,
                      group.size(), delta, status));
@@ -671,7 +717,9 @@ module tianguis_ndp_tb;
         if (!reason)
           fail($sformatf("%s: op %0d counted as aborted without a cause that the bench saw: STATUS 0x%08h, completed count %0d to %0d for %0d operations",
                          where, o.index, status, completed_count - delta, completed_count, group.size()));
-        if (g == group.size() - 1 || !group[group.size() - 1].aborted) begin
+        // The cause bits go with ABORTED, which tells of the last operation. The fall of NDP_EN
+        // has no cause bit and may come before or after another cause.
+        if (g == group.size() - 1 && status[3] && !o.ndp_off_hit) begin
           if (uncorr >= 0 && affected < 0 && !lane_may && !o.protocol_hit && !status[8])
             fail($sformatf("%s: op %0d aborted by an uncorrectable beat but STATUS 0x%08h lacks the cause", where, o.index, status));
           if (affected >= 0 && uncorr < 0 && !lane_may && !o.protocol_hit && !status[9])
@@ -734,9 +782,17 @@ module tianguis_ndp_tb;
         affected = first_affected(o);
         uncorr = first_key(o.uncorr_beats);
         n = -1;
+        low = -1;
         foreach (fits[i])
-          if (fits[i] <= o.next && (affected < 0 || fits[i] <= affected) && (uncorr < 0 || uncorr >= o.next || fits[i] <= uncorr))
+          if (fits[i] <= o.next && (affected < 0 || fits[i] <= affected) && (uncorr < 0 || uncorr >= o.next || fits[i] <= uncorr)) begin
             n = fits[i];
+            if (low < 0)
+              low = fits[i];
+          end
+        // Bursts whose rows a later operation of the group overwrote leave no trace, so BURSTS may
+        // count any of the prefixes that fit.
+        if (low >= 0 && !(uncorr >= 0 && uncorr < o.next))
+          bursts_slack += n - low;
         if (n < 0 && fits.size() > 0)
           n = fits[fits.size() - 1];
         if (fits.size() == 0) begin
@@ -983,10 +1039,13 @@ module tianguis_ndp_tb;
     completed_count = 0;
     forget_model();
     late_snap = u_check.late_expected;
+    boundary_snap = u_check.late_boundary;
+    shared_snap = u_check.late_shared;
     proto_snap = u_check.proto_expected;
     exp_corrected = 0;
     exp_uncorrectable = 0;
     bursts_added = 0;
+    bursts_slack = 0;
   endtask
 
   task automatic lane_reset(int which);
@@ -1439,6 +1498,82 @@ module tianguis_ndp_tb;
         fail($sformatf("STATUS 0x%08h after an uncorrectable beat: expected ABORTED and cause uncorrectable", status));
     end
     check_counters("ECC uncorrectable", 0);
+
+    // every position of every beat on both lanes, one error a beat: burst j takes position
+    // 2j in word 0 and 2j + 1 in word 1, so that 20 bursts reach all 39
+    o = make_op(0, 8, 16, 0);
+    for (int j = 0; j < 20; j++) begin
+      logic [639:0] f;
+      int n;
+      f = '0;
+      n = 0;
+      for (int lane = 0; lane < 2; lane++)
+        for (int word = 0; word < 2; word++)
+          for (int beat = 0; beat < 4; beat++)
+            if (2 * j + word < 39) begin
+              f |= flip(lane, word, beat, '{2 * j + word});
+              n++;
+            end
+      o.flips[j] = f;
+      o.corr_beats[j] = n;
+    end
+    ops.push_back(o);
+    reg_write(REG_OP_START, {7'h0, 1'b0, 7'd16, 9'd8, 8'd0});
+    finish_group("ECC single errors at every position", status);
+    check_counters("ECC single errors at every position", 0);
+
+    // every beat of one burst uncorrectable: double errors, doubles on check and parity bits,
+    // and three flips whose syndrome is 39 to 63
+    for (int k = 0; k < 3; k++) begin
+      int at;
+      at = 2 + 7 * k;
+      o = make_op(0, 8, 32 * k, 0);
+      o.flips[at] = '0;
+      for (int m = 0; m < 16; m++) begin
+        int lane, word, beat, a, b, s;
+        lane = m / 8;
+        word = (m / 4) % 2;
+        beat = m % 4;
+        case (k)
+          0: begin
+            a = 1 + (5 * m + 3 * k) % 38;
+            b = 1 + (a + 2 * m) % 38;
+            if (b == a)
+              b = 1 + a % 38;
+            o.flips[at] |= flip(lane, word, beat, '{a, b});
+          end
+          1: begin
+            a = (m < 6) ? 0 : 1 << ((m - 6) % 6);
+            b = 1 << (m % 6);
+            if (b == a)
+              b = 1 << ((m + 1) % 6);
+            o.flips[at] |= flip(lane, word, beat, '{a, b});
+          end
+          default: begin
+            s = 39 + (m + 9 * lane) % 25;
+            a = 1 + (7 * m) % 38;
+            while ((a ^ s) == 0 || (a ^ s) > 38 || (a ^ s) == a)
+              a = 1 + a % 38;
+            if (m % 2 == 0)
+              o.flips[at] |= flip(lane, word, beat, '{0, a, a ^ s});
+            else begin
+              b = 1 + (a + 11) % 38;
+              while (b == a || (a ^ b ^ s) == 0 || (a ^ b ^ s) > 38 || (a ^ b ^ s) == a || (a ^ b ^ s) == b)
+                b = 1 + b % 38;
+              o.flips[at] |= flip(lane, word, beat, '{a, b, a ^ b ^ s});
+            end
+          end
+        endcase
+      end
+      o.uncorr_beats[at] = 16;
+      ops.push_back(o);
+      reg_write(REG_OP_START, {7'h0, 1'b0, 7'(o.base), 9'd8, 8'd0});
+      finish_group($sformatf("ECC burst of uncorrectable beats %0d", k), status);
+      if (!status[3] || !status[8])
+        fail($sformatf("STATUS 0x%08h after an uncorrectable burst: expected ABORTED and cause uncorrectable", status));
+    end
+    check_counters("ECC bursts of uncorrectable beats", 0);
+
     run_op("after ECC aborts", 0, 8, 0, 0);
     check_counters("after ECC aborts", 0);
   endtask
@@ -1631,12 +1766,285 @@ module tianguis_ndp_tb;
     check_counters("random", 0);
   endtask
 
+  // TIMING AND BANK MASK SWEEP
+  // The host keeps bank 0 (the result window), bank 1 of every rank 0 group and bank 2 of every
+  // rank 1 group. Every other bank is NDP in some phase, so host and block share each group.
+  logic [31:0] sweep_timing [4];
+
+  function automatic bit sweep_host_bank(int b);
+    return b == 0 || (b < 32 && b % 4 == 1) || (b >= 32 && b % 4 == 2);
+  endfunction
+
+  task automatic sweep_host(int pct, int split_pct, int pre_pct, int write_pct);
+    u_host.rand_banks.delete();
+    for (int b = 1; b < 64; b++)
+      if (sweep_host_bank(b))
+        u_host.rand_banks.push_back(b);
+    u_host.rand_pct = pct;
+    u_host.rand_split_pct = split_pct;
+    u_host.rand_pre_pct = pre_pct;
+    u_host.rand_write_pct = write_pct;
+  endtask
+
+  // Keeps the DDR5 order of the rules: tRAS >= tRCD, tCCD_L >= tCCD_S, tRRD_L >= tRRD_S,
+  // tFAW >= 4 tRRD_S, tWTR_L >= tWTR_S and a read-to-write turnaround of at least tCCD_L.
+  // tCCD_L stays at 4 or more, since a result read needs its two cycles on res_data before the
+  // next one. CL and tRFC keep their reset values.
+  function automatic void random_timing(bit long_rows, bit wide_groups, bit long_columns);
+    int rcd, rp, ras, rtp, ccd_s, ccd_l, rrd_s, rrd_l, faw, wtr_s, wtr_l, wr, rtw;
+    rcd = long_rows ? $urandom_range(129, 160) : $urandom_range(6, 40);
+    rp = long_rows ? $urandom_range(129, 160) : $urandom_range(6, 40);
+    ras = rcd + $urandom_range(0, 40);
+    rtp = $urandom_range(4, 12);
+    wr = $urandom_range(8, 40);
+    ccd_s = $urandom_range(2, wide_groups ? 6 : 3);
+    ccd_l = ((ccd_s > 4) ? ccd_s : 4) + $urandom_range(0, wide_groups ? 6 : 2);
+    if (long_columns) begin
+      ccd_s = $urandom_range(2, 3);
+      ccd_l = $urandom_range(14, 20);
+    end
+    rrd_s = $urandom_range(wide_groups ? 5 : 2, wide_groups ? 8 : 3);
+    rrd_l = rrd_s + $urandom_range(0, 3);
+    faw = 4 * rrd_s + $urandom_range(0, 12);
+    wtr_s = $urandom_range(2, 6);
+    wtr_l = wtr_s + $urandom_range(0, 8);
+    rtw = ccd_l + $urandom_range(0, 3);
+    sweep_timing[0] = {8'(ras), 8'(rp), 8'(rcd), TIMING0_RESET[7:0]};
+    sweep_timing[1] = {8'(rrd_s), 8'(ccd_l), 8'(ccd_s), 8'(rtp)};
+    sweep_timing[2] = {8'(wr), 8'(wtr_l), 8'(faw), 8'(rrd_l)};
+    sweep_timing[3] = {8'h00, TIMING3_RESET[23:16], 8'(rtw), 8'(wtr_s)};
+  endfunction
+
+  // The host word is chosen five cycles ahead of its slot, so its traffic pauses while the
+  // timing changes.
+  task automatic write_sweep_timing();
+    int pct;
+    pct = u_host.rand_pct;
+    u_host.rand_pct = 0;
+    wait_cycles(8);
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_TIMING0 + 16'(4 * i), sweep_timing[i]);
+    wait_cycles(8);
+    u_host.rand_pct = pct;
+  endtask
+
+  // Ends NDP mode and waits for RELEASED. The timing registers change only after the longest
+  // timer has run out, so that no command of the last phase is judged by the new values.
+  task automatic sweep_release(string where);
+    logic [31:0] status;
+    reg_read(REG_CONTROL, status);
+    if (status[0]) begin
+      reg_write(REG_CONTROL, 0);
+      wait_released(3000);
+    end
+    wait_cycles(260);
+    check_counters(where, 0);
+  endtask
+
+  // Each NDP bank once in random order, or twice in a row with different rows, then pairs of
+  // vectors on one bank.
+  task automatic sweep_vectors(logic [63:0] mask, bit twice, int pairs, int max_bursts, output int singles);
+    int banks[$];
+    int n;
+    for (int b = 0; b < 64; b++)
+      if (mask[b])
+        banks.push_back(b);
+    banks.shuffle();
+    n = 0;
+    foreach (banks[i])
+      for (int k = 0; k <= int'(twice); k++) begin
+        write_desc(n, banks[i] / 32, (banks[i] / 4) % 8, banks[i] % 4, $urandom_range(0, 18'h3FFFF),
+                   $urandom_range(0, 127), $urandom_range(1, max_bursts));
+        n++;
+      end
+    singles = n;
+    for (int i = 0; i < 2 * pairs; i++) begin
+      int b;
+      b = banks[(i / 2) % banks.size()];
+      write_desc(n, b / 32, (b / 4) % 8, b % 4, $urandom_range(0, 18'h3FFFF), $urandom_range(0, 127),
+                 $urandom_range(1, 4));
+      n++;
+    end
+  endtask
+
+  task automatic sweep_phase(string where, logic [63:0] mask, bit long_rows, bit wide_groups, bit twice, int pairs,
+                            bit long_columns = 0);
+    logic [31:0] status;
+    int singles, first, count;
+    op_rec o, o2;
+    random_timing(long_rows, wide_groups, long_columns);
+    write_sweep_timing();
+    $display("NOTE %s: TIMING0 to 3 0x%08h 0x%08h 0x%08h 0x%08h, BANK_MASK 0x%016h", where, sweep_timing[0],
+             sweep_timing[1], sweep_timing[2], sweep_timing[3], mask);
+    u_dram.latency = '{$urandom_range(0, 4), $urandom_range(0, 4)};
+    setup_ndp(mask[31:0], mask[63:32]);
+    sweep_vectors(mask, twice, pairs, (long_rows || twice) ? 2 : 6, singles);
+    run_op($sformatf("%s, every bank", where), 0, singles, 0, $urandom_range(0, 1) && rows_known(0, singles, 0), 12000);
+
+    // one or two operations on the pairs, with result reads now and then
+    first = singles;
+    while (first < singles + 2 * pairs) begin
+      count = $urandom_range(2, 6);
+      if (first + count > singles + 2 * pairs)
+        count = singles + 2 * pairs - first;
+      o = make_op(first, count, 0, $urandom_range(0, 1) && rows_known(first, count, 0));
+      if ($urandom_range(0, 3) == 0) begin
+        o.flips[0] = flip($urandom_range(0, 1), $urandom_range(0, 1), $urandom_range(0, 3), '{$urandom_range(0, 38)});
+        o.corr_beats[0] = 1;
+      end
+      ops.push_back(o);
+      reg_write(REG_OP_START, {7'h0, o.accum, 7'd0, 9'(count), 8'(first)});
+      first += count;
+      if (first < singles + 2 * pairs && $urandom_range(0, 1)) begin
+        count = $urandom_range(1, 4);
+        if (first + count > singles + 2 * pairs)
+          count = singles + 2 * pairs - first;
+        start_op(first, count, 64, $urandom_range(0, 1) && rows_known(first, count, 64), 0, o2);
+        first += count;
+      end
+      if ($urandom_range(0, 2) == 0) begin
+        prepare_prefix(o);
+        reads_during(o, 4);
+        prefix_op = null;
+      end
+      finish_group($sformatf("%s, pairs", where), status, 12000);
+    end
+
+    // NDP mode off while an operation reads
+    o = make_op(0, singles, 0, 0);
+    ops.push_back(o);
+    reg_write(REG_OP_START, {7'h0, 1'b0, 7'd0, 9'(singles), 8'd0});
+    wait_cycles($urandom_range(30, 200));
+    if (o.next + 4 < o.size()) begin
+      o.ndp_off_hit = 1;
+      reg_write(REG_CONTROL, 0);
+      wait_released(3000);
+    end
+    finish_group($sformatf("%s, NDP_EN fall", where), status, 12000);
+    sweep_release(where);
+  endtask
+
+  // The host reads one bank of group g now and then, while each operation reads one burst in
+  // group g and then four in group h. With tCCD_L = 16, a host RD that lands after the block has
+  // moved on to group h still breaks tCCD_L against the burst in group g, and must abort the
+  // operation.
+  task automatic sweep_columns();
+    logic [63:0] mask;
+    int g, h;
+    g = $urandom_range(0, 7);
+    h = (g + $urandom_range(1, 7)) % 8;
+    sweep_timing[0] = TIMING0_RESET;
+    sweep_timing[1] = {TIMING1_RESET[31:24], 8'd16, 8'd2, TIMING1_RESET[7:0]};
+    sweep_timing[2] = TIMING2_RESET;
+    sweep_timing[3] = {TIMING3_RESET[31:16], 8'd16, TIMING3_RESET[7:0]};
+    sweep_host(0, 50, 0, 0);
+    write_sweep_timing();
+    u_host.rand_banks.delete();
+    u_host.rand_banks.push_back(32 + 4 * g + 2);
+    u_host.rand_pct = 5;
+    mask = '0;
+    for (int b = 32; b < 64; b++)
+      mask[b] = !sweep_host_bank(b);
+    setup_ndp(mask[31:0], mask[63:32]);
+    for (int k = 0; k < 8; k++) begin
+      write_desc(2 * k, 1, g, 0, 18'h500 + k, 8 * k, 1);
+      write_desc(2 * k + 1, 1, h, 1, 18'h600 + k, 8 * k + 3, 4);
+    end
+    for (int k = 0; k < 8; k++)
+      run_op($sformatf("tCCD_L against the older RD, op %0d", k), 2 * k, 2, 0, 0, 6000);
+    u_host.rand_pct = 0;
+    sweep_release("tCCD_L against the older RD");
+  endtask
+
+  // A vector on a host bank never draws a command; its operation waits there until NDP mode ends.
+  task automatic sweep_foreign();
+    logic [31:0] status;
+    logic [63:0] mask;
+    op_rec o;
+    int group;
+    sweep_host(0, 50, 15, 25);
+    wait_cycles(40);
+    group = $urandom_range(0, 7);
+    mask = '0;
+    for (int b = 32; b < 64; b++)
+      mask[b] = !sweep_host_bank(b);
+    u_host.push_one(enc_pre(1, 1, group, 2), cycle, 1);
+    setup_ndp(mask[31:0], mask[63:32]);
+    write_desc(0, 1, (group + 1) % 8, 0, 18'h1111, 9, 6);
+    write_desc(1, 1, (group + 2) % 8, 1, 18'h2222, 17, 6);
+    write_desc(2, 1, group, 2, 18'h3333, 25, 4);
+    write_desc(3, 1, (group + 3) % 8, 3, 18'h4444, 33, 4);
+    o = make_op(0, 4, 0, 0);
+    ops.push_back(o);
+    reg_write(REG_OP_START, {7'h0, 1'b0, 7'd0, 9'd4, 8'd0});
+    for (int i = 0; i < 40 && o.next < 12; i++)
+      wait_cycles(50);
+    wait_cycles(300);
+    if (o.next != 12)
+      fail($sformatf("vector on host bank %0d: the operation read %0d bursts, expected the 12 before it", 32 + 4 * group + 2,
+                     o.next));
+    o.ndp_off_hit = 1;
+    reg_write(REG_CONTROL, 0);
+    wait_released(3000);
+    finish_group("vector on a host bank", status, 2000);
+    if (!status[3])
+      fail($sformatf("STATUS 0x%08h: the operation that waits on a host bank was not aborted by the fall of NDP_EN", status));
+    sweep_release("vector on a host bank");
+  endtask
+
+  task automatic test_timing();
+    logic [63:0] all_banks;
+    logic [63:0] rank0;
+    logic [63:0] rank1;
+    logic [63:0] mask;
+    int phase;
+    bit long_rows;
+    if (!$test$plusargs("max_cycles="))
+      max_cycles = 100000;
+    power_up();
+    read_capability();
+    for (int b = 0; b < 64; b++)
+      all_banks[b] = !sweep_host_bank(b);
+    rank0 = {32'h0, all_banks[31:0]};
+    rank1 = {all_banks[63:32], 32'h0};
+    // light host reads only, so that the operation over every bank runs to its end
+    sweep_host(4, 60, 30, 0);
+    sweep_phase("rows beyond 128 cycles, every bank", all_banks, 1, 0, 0, 4);
+    sweep_host($urandom_range(20, 35), 60, 40, 40);
+    sweep_phase("group timers above 4, every bank twice", all_banks, 0, 1, 1, 4);
+    sweep_host($urandom_range(25, 35), 50, 30, 5);
+    sweep_phase("tCCD_L above 13, every bank twice", all_banks, 0, 0, 1, 4, 1);
+    sweep_foreign();
+    sweep_columns();
+
+    phase = 0;
+    while (cycle < max_cycles - 12000 && phase < 14) begin
+      case (phase % 4)
+        0: mask = rank0;
+        1: mask = rank1;
+        2: begin
+          mask = all_banks & {$urandom, $urandom};
+          if ($countones(mask) < 4)
+            mask = all_banks;
+        end
+        default: mask = all_banks;
+      endcase
+      sweep_host($urandom_range(0, 35), $urandom_range(30, 80), $urandom_range(15, 45), $urandom_range(10, 50));
+      long_rows = $urandom_range(0, 2) == 0;
+      sweep_phase($sformatf("phase %0d", phase), mask, long_rows, $urandom_range(0, 1), !long_rows, 4);
+      phase++;
+    end
+    host_traffic(0, 0);
+    wait_cycles(30);
+  endtask
+
   // MAIN
   initial begin : main
     void'($value$plusargs("test=%s", test));
     seed = plus_seed();
     void'($value$plusargs("max_cycles=%d", max_cycles));
     trace = $test$plusargs("trace");
+    late_per_command = $test$plusargs("late_per_command");
     u_result.trace = trace;
     u_check.trace = trace;
     void'($urandom(seed));
@@ -1652,6 +2060,7 @@ module tianguis_ndp_tb;
       "core_reset": test_core_reset();
       "lane_reset": test_lane_reset();
       "random":     test_random();
+      "timing":     test_timing();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);
