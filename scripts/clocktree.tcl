@@ -36,11 +36,7 @@ if {[llength $load_problems]} {
 }
 
 # PARASITICS
-with_output_to_variable annotation {report_parasitic_annotation}
-set unannotated -1
-set partial -1
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+lassign [unannotated_drivers] unannotated partial
 verdict parasitics [expr {$spef_read && $unannotated == 0 && $partial == 0}] \
     [expr {$spef_read ? "$unannotated drivers without parasitics, $partial in part" : "cannot read [join $spef_files { or }]"}]
 

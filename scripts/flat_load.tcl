@@ -71,3 +71,47 @@ proc set_max_transition {args} {
 if {![llength $load_problems] && [need $sdc_file]} {
     read_sdc $sdc_file
 }
+
+# UNANNOTATED DRIVERS
+# Output pins that the netlist leaves open (an adder's unused carry, say) drive no net and carry no
+# parasitics; they are left out. A listed name that is neither pin nor port counts as missing.
+proc unannotated_drivers {} {
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    set counts [dict create full 0 partial 0]
+    set section ""
+    foreach line [split $text "\n"] {
+        if {[regexp {Found \d+ partially unannotated drivers} $line]} {
+            set section partial
+            continue
+        }
+        if {[regexp {Found \d+ unannotated drivers} $line]} {
+            set section full
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq "" || $section eq ""} {
+            continue
+        }
+        set net ""
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
+            set pin missing
+        }
+        if {$pin ne "missing"} {
+            if {$net eq ""} {
+                continue
+            }
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+            if {![llength $loads] && ![llength $outputs]} {
+                continue
+            }
+        }
+        dict incr counts $section
+    }
+    return [list [dict get $counts full] [dict get $counts partial]]
+}

@@ -14,11 +14,7 @@ if {[llength $load_problems]} {
     exit 1
 }
 
-with_output_to_variable annotation {report_parasitic_annotation}
-set unannotated -1
-set partial -1
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+lassign [unannotated_drivers] unannotated partial
 set note ""
 if {!$spef_read} {
     set note "no parasitics"
