@@ -76,7 +76,7 @@
       "+test=lane_reset +seed=8",
       "+test=random +seed=9",
       "+test=timing +seed=10",
-      "+test=timing +seed=13"
+      "+test=timing +seed=1"
     ],
     "timescale": "1ns/1ps",
     "data": [

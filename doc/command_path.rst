@@ -100,8 +100,12 @@ of slot c+2 and the block's command of slot c in cycle c. Host values are
 counted from slot c+2 and block values from slot c, so the load values
 differ by two cycles. A word with any command on clock 1 to 3 adds one more
 cycle to all of its host values, which is the conservative rule for later
-clocks. Where a word holds several commands that set the same timer of one
-bank, the entry takes the largest of their values. For the ACT timer the
+clocks. The ACT timers are the exception, because the tFAW window also
+decides late conflicts. Each host ACT enters the tFAW window with the extra
+cycle only when it is itself on a later clock, and the tRRD timers of a rank
+or bank group take it only when one of their ACTs in the word is. Where a
+word holds several commands that set the same timer of one bank, the entry
+takes the largest of their values. For the ACT timer the
 host value is the largest of tRFC and tRP plus the larger of tRTP and tWR,
 which is exact for the refresh that closes NDP banks and costs nothing
 elsewhere, because the block opens NDP banks only.
@@ -266,7 +270,11 @@ Late conflicts
 
 A host command beyond slot T+3 can still break a rule against a block
 command. The issue unit checks every host command of the claim copy against
-its last two RDs (tCCD_S, tCCD_L, tRTW) and last two ACTs (tRRD_S, tRRD_L).
+its RDs (tCCD_S, tCCD_L, tRTW) and its last two ACTs (tRRD_S, tRRD_L). The
+RDs are kept as wait counts, one per sequence for tCCD_S and tRTW and one
+per bank group for tCCD_L, loaded on each RD with the rule less four slots.
+Block RDs of one bank group are tCCD_L apart, so the newest RD of the group
+is the only one that a host column command can touch.
 The bank table checks host PREs and REFs against banks whose PRE timer the
 block set (tRAS, tRTP), REFs against banks whose ACT timer the block set (tRP
 after its PRE or RDA) or that the block holds open, and host ACTs that would
@@ -274,11 +282,21 @@ be the fifth in a tFAW window holding a block ACT. A host PRE that meets
 tRAS and tRTP is not a conflict, even when it closes a row that the block
 holds open. The timers count from clock 0, so a PRE or REF on a later clock
 of its word is allowed one cycle more. Each hit names the
-sequence number of the block command it touched. The issue unit counts one
-late conflict for each host word with a hit and aborts those sequences.
+sequence number of the block command it touched, and the issue unit aborts
+those sequences at once.
 The table finds its late conflicts from the registered hits, one cycle after
 the table copy, which is still far ahead of the read data of the touched
 command, because that data returns no earlier than CL after the RD.
+
+``LATE_CONFLICTS`` counts host commands, not host words. Both units also
+flag each late host command by its position in the word (``late_command``
+from the table). The table sees a word two cycles after the claim copy, so
+issue delays its own flags by two cycles and merges them with the table's
+before it counts them into ``conflict_inc`` (0 to 4). A flag on clock 3 is
+delayed one cycle more and merged at position 0, because a command that
+starts on clock 3 is a split ACT, RD or WR, which the table copy holds at
+position 0 of the next word. A host ACT that breaks both tRRD and tFAW thus
+counts once.
 
 Protocol errors
 ---------------
@@ -421,6 +439,16 @@ Signals added to or changed from the unit interfaces. All are on
      - issue
      - registered
      - sequences touched by a late conflict
+   * - ``late_command`` [3:0]
+     - bank table
+     - issue
+     - registered, with ``late_seq_mask``
+     - late host commands of the word by position in the table copy
+   * - ``conflict_inc`` [2:0]
+     - issue
+     - regs
+     - registered
+     - late host commands to add to ``LATE_CONFLICTS``
    * - ``rd_worth``, ``act_worth`` [1:0], ``bg_busy`` [15:0],
        ``guard_room`` [1:0][15:0]
      - predictor

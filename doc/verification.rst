@@ -281,7 +281,7 @@ timing runs).
        two operations on disjoint rows, with a single error now and then
        and result reads during accumulation
      - everything above that applies
-   * - ``+test=timing +seed=10`` and ``+seed=13``
+   * - ``+test=timing +seed=10`` and ``+seed=1``
      - phases, each with its own ``TIMING0`` to ``TIMING3`` (written with
        NDP mode off and the banks released) and ``BANK_MASK`` over both
        ranks, every bank but the host's; host traffic on both ranks at
@@ -368,18 +368,20 @@ follows.
 Faults found
 ------------
 
-The timing runs found these departures of the block from the interface
-note. None of them is reached by the sign-off runs.
+The timing runs found three departures of the block from the interface
+note, which are now fixed in the RTL. Each has a directed unit test as well.
 
-- Two late host commands in one host word raise ``LATE_CONFLICTS`` by one.
-  The bench allows for this by default (see Decisions).
-- A host ACT on clock 0 of a word that also carries a command on a later
-  clock keeps its tFAW window one slot too long, so a host ACT exactly
-  tFAW after it is counted as a late conflict and aborts an operation.
-  ``+test=timing +seed=20`` and ``+seed=54`` fail on this.
-- A late conflict against a block ACT (tRRD or tFAW) aborts the operation
-  of sequence 0, whichever operation the ACT served. The bench accepts an
-  abort after any late conflict, so no run fails on this.
+- Two late host commands in one host word raised ``LATE_CONFLICTS`` by one.
+  The count now adds each late command; ``+late_per_command`` makes the
+  bench strict about it, and late seeds 1 to 20 pass with it.
+- A host ACT on clock 0 of a word that also carried a command on a later
+  clock kept its tFAW window one slot too long, so a host ACT exactly tFAW
+  after it was counted as a late conflict (``+test=timing +seed=20`` and
+  ``+seed=54`` failed; timing seeds 1 to 60 now pass).
+- A late conflict against a block ACT aborted the operation of sequence 0,
+  whichever operation the ACT served. The ACT now carries the sequence of
+  its descriptor's operation. The bench still accepts an abort after any
+  late conflict, so this fix rests on the unit bench.
 
 What is not covered: the ``REFRESH`` register and the refresh window, scan
 and test mode (the interface note specifies no behaviour at the ports with

@@ -55,7 +55,8 @@ module ndp_bank_table (
   output logic             lookup_hit,
   output logic             window_hit,     // the host holds the result window row open
   output logic [7:0]       rda_act_wait,   // act timer load of the block's RDA of slot c
-  output logic [3:0]       late_seq_mask
+  output logic [3:0]       late_seq_mask,
+  output logic [3:0]       late_command    // host commands of the late word by position
 );
 
   localparam logic [7:0] TIMER_MAX = 8'hff;
@@ -116,6 +117,10 @@ module ndp_bank_table (
   logic [7:0]  own_rrd_s_value;
   logic [7:0]  own_ccd_s_value;
   logic [7:0]  own_faw_value;
+  host_value_t bg_act_both_value;       // host and block ACT in one bank group
+  host_value_t rank_act_both_value;
+  logic [1:0]  bg_act_long_value;       // host tRRD_L load above 2, by {late, early}
+  logic [1:0]  rank_act_long_value;
 
   always_ff @(posedge clk) begin
     rtp_wr_q              <= larger(t_rtp, t_wr);
@@ -141,6 +146,12 @@ module ndp_bank_table (
     own_rrd_s_value       <= less_one(t_rrd_s);
     own_ccd_s_value       <= less_one(t_ccd_s);
     own_faw_value         <= less_one(t_faw);
+    bg_act_both_value     <= '{early: larger(host_bg_act_value.early, own_rrd_l_value),
+                               late: larger(host_bg_act_value.late, own_rrd_l_value)};
+    rank_act_both_value   <= '{early: larger(host_rank_act_value.early, own_rrd_s_value),
+                               late: larger(host_rank_act_value.late, own_rrd_s_value)};
+    bg_act_long_value     <= {host_bg_act_value.late > 8'd2, host_bg_act_value.early > 8'd2};
+    rank_act_long_value   <= {host_rank_act_value.late > 8'd2, host_rank_act_value.early > 8'd2};
   end
 
   // HOST HITS
@@ -159,6 +170,7 @@ module ndp_bank_table (
   logic [15:0]      group_col_d;
   logic [15:0]      group_write_d;
   logic [15:0]      group_act_d;
+  logic [15:0]      group_act_late_d;      // an ACT of the group on clock 1 to 3
   logic [1:0][3:0]  rank_act_d;
   logic [1:0]       rank_write_d;
 
@@ -185,6 +197,7 @@ module ndp_bank_table (
       group_col_d[g]   = |((bt_rd | bt_wr) & hit);
       group_write_d[g] = |(bt_wr & hit);
       group_act_d[g]   = |(bt_act & hit);
+      group_act_late_d[g] = |(bt_act[3:1] & hit[3:1]);
     end
     for (int r = 0; r < 2; r++) begin
       for (int p = 0; p < 4; p++) begin
@@ -206,11 +219,17 @@ module ndp_bank_table (
   logic [15:0]      group_col_q;
   logic [15:0]      group_write_q;
   logic [15:0]      group_act_q;
+  logic [15:0]      group_act_late_q;
   logic [1:0][3:0]  rank_act_q;
   logic [1:0]       rank_write_q;
   logic             bus_col_q;
   logic             word_late_q;
   logic [17:0]      row_early_q;
+  logic [3:0]       pos_pre_q;             // PRE of any form by position
+  logic [3:0]       pos_ref_q;
+  logic [3:0][1:0]  pos_rank_q;
+  logic [3:0][7:0]  pos_bg_q;
+  logic [3:0][3:0]  pos_ba_q;
   logic [17:0]      row_late_q;
 
   always_ff @(posedge clk) begin
@@ -226,6 +245,7 @@ module ndp_bank_table (
       group_col_q    <= '0;
       group_write_q  <= '0;
       group_act_q    <= '0;
+      group_act_late_q <= '0;
       rank_act_q     <= '0;
       rank_write_q   <= '0;
       bus_col_q      <= 1'b0;
@@ -242,11 +262,28 @@ module ndp_bank_table (
       group_col_q    <= group_col_d;
       group_write_q  <= group_write_d;
       group_act_q    <= group_act_d;
+      group_act_late_q <= group_act_late_d;
       rank_act_q     <= rank_act_d;
       rank_write_q   <= rank_write_d;
       bus_col_q      <= |(bt_rd | bt_wr);
       word_late_q    <= |{bt_act[3:1], bt_rd[3:1], bt_wr[3:1], bt_pre[3:1], bt_ref[3:1]};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pos_pre_q <= '0;
+      pos_ref_q <= '0;
+    end else begin
+      pos_pre_q <= bt_pre;
+      pos_ref_q <= bt_ref;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pos_rank_q <= bt_rank_mask;
+    pos_bg_q   <= bt_bg_mask;
+    pos_ba_q   <= bt_ba_mask;
   end
 
   always_ff @(posedge clk) begin
@@ -263,22 +300,16 @@ module ndp_bank_table (
   logic [7:0] host_pre_load;
   logic [7:0] host_bg_col_load;
   logic [7:0] host_bg_write_load;
-  logic [7:0] host_bg_act_load;
-  logic [7:0] host_rank_act_load;
   logic [7:0] host_rank_write_load;
   logic [7:0] host_bus_load;
-  logic [7:0] host_faw_load;
 
   assign host_act_load        = pick(host_act_value, word_late_q);
   assign host_rd_load         = pick(host_rd_value, word_late_q);
   assign host_pre_load        = pick(host_pre_value, word_late_q);
   assign host_bg_col_load     = pick(host_bg_col_value, word_late_q);
   assign host_bg_write_load   = pick(host_bg_write_value, word_late_q);
-  assign host_bg_act_load     = pick(host_bg_act_value, word_late_q);
-  assign host_rank_act_load   = pick(host_rank_act_value, word_late_q);
   assign host_rank_write_load = pick(host_rank_write_value, word_late_q);
   assign host_bus_load        = pick(host_bus_value, word_late_q);
-  assign host_faw_load        = pick(host_faw_value, word_late_q);
 
   // BLOCK COMMAND
   // A block command touches one bank, so its load is compared once against
@@ -376,6 +407,10 @@ module ndp_bank_table (
   logic [63:0]       rd_ready_d;
   logic [63:0]       pre_ready_d;
   logic [63:0]       late_d;
+  logic [63:0]       late_early_pre;     // late for a host PRE on clock 0
+  logic [63:0]       late_early_ref;
+  logic [63:0]       late_later_pre;     // late for a host PRE on clock 1 to 3
+  logic [63:0]       late_later_ref;
 
   always_comb begin
     for (int b = 0; b < 64; b++) begin
@@ -451,6 +486,12 @@ module ndp_bank_table (
                   (hit_ref_q[b] && pre_by_block_q[b] && open_q[b]) ||
                   (act_by_block_q[b] && ((hit_ref_early_q[b] && (act_timer_q[b] > 8'd2)) ||
                                          (hit_ref_q[b] && (act_timer_q[b] > 8'd3))));
+      late_early_pre[b] = pre_by_block_q[b] && (pre_timer_q[b] > 8'd2);
+      late_later_pre[b] = pre_by_block_q[b] && (pre_timer_q[b] > 8'd3);
+      late_early_ref[b] = late_early_pre[b] || (pre_by_block_q[b] && open_q[b]) ||
+                          (act_by_block_q[b] && (act_timer_q[b] > 8'd2));
+      late_later_ref[b] = late_later_pre[b] || (pre_by_block_q[b] && open_q[b]) ||
+                          (act_by_block_q[b] && (act_timer_q[b] > 8'd3));
 
       // readiness two slots ahead: the next timer is at most 2 when the
       // present one is at most 3 and no larger value is loaded
@@ -500,20 +541,14 @@ module ndp_bank_table (
 
   logic [7:0] col_both_load;
   logic [7:0] write_both_load;
-  logic [7:0] bg_act_both_load;
-  logic [7:0] rank_act_both_load;
   logic [7:0] bus_both_load;
 
   assign col_both_load      = larger(host_bg_col_load, own_ccd_l_value);
   assign write_both_load    = larger(host_bg_write_load, own_ccd_l_value);
-  assign bg_act_both_load   = larger(host_bg_act_load, own_rrd_l_value);
-  assign rank_act_both_load = larger(host_rank_act_load, own_rrd_s_value);
   assign bus_both_load      = larger(host_bus_load, own_ccd_s_value);
 
   logic col_long;
   logic write_long;
-  logic bg_act_long;
-  logic rank_act_long;
   logic rank_write_long;
   logic bus_long;
   logic own_ccd_l_long;
@@ -523,8 +558,6 @@ module ndp_bank_table (
 
   assign col_long        = host_bg_col_load > 8'd2;
   assign write_long      = host_bg_write_load > 8'd2;
-  assign bg_act_long     = host_bg_act_load > 8'd2;
-  assign rank_act_long   = host_rank_act_load > 8'd2;
   assign rank_write_long = host_rank_write_load > 8'd2;
   assign bus_long        = host_bus_load > 8'd2;
   assign own_ccd_l_long  = own_ccd_l_value > 8'd2;
@@ -565,14 +598,15 @@ module ndp_bank_table (
                           !(own_rd_here && own_ccd_l_long);
 
       if (group_act_q[g] && own_act_here) begin
-        act_load = bg_act_both_load;
+        act_load = pick(bg_act_both_value, group_act_late_q[g]);
       end else if (group_act_q[g]) begin
-        act_load = host_bg_act_load;
+        act_load = pick(host_bg_act_value, group_act_late_q[g]);
       end else begin
         act_load = own_rrd_l_value;
       end
       bg_act_timer_d[g] = next_timer(bg_act_timer_q[g], group_act_q[g] || own_act_here, act_load);
-      bg_act_ready[g]   = (bg_act_timer_q[g] <= 8'd3) && !(group_act_q[g] && bg_act_long) &&
+      bg_act_ready[g]   = (bg_act_timer_q[g] <= 8'd3) &&
+                          !(group_act_q[g] && bg_act_long_value[group_act_late_q[g]]) &&
                           !(own_act_here && own_rrd_l_long);
     end
   end
@@ -606,6 +640,7 @@ module ndp_bank_table (
   logic [1:0]           rank_write_ready;
   logic [1:0][2:0]      faw_count_d;
   logic [1:0]           faw_late_d;
+  logic [1:0][3:0]      faw_late_command;
   logic                 bus_ready;
 
   always_comb begin
@@ -619,22 +654,24 @@ module ndp_bank_table (
       logic [7:0] act_load;
       logic [2:0] active_before;
       logic [2:0] active_next;
+      logic       host_act_later;
 
       host_act     = rank_act_q[r];
       host_any_act = |host_act;
       host_write   = rank_write_q[r];
       own_here     = own_valid && own_act && (own_bank[5] == 1'(r));
 
+      host_act_later = |host_act[3:1];
       if (host_any_act && own_here) begin
-        act_load = rank_act_both_load;
+        act_load = pick(rank_act_both_value, host_act_later);
       end else if (host_any_act) begin
-        act_load = host_rank_act_load;
+        act_load = pick(host_rank_act_value, host_act_later);
       end else begin
         act_load = own_rrd_s_value;
       end
       rank_act_timer_d[r]   = next_timer(rank_act_timer_q[r], host_any_act || own_here, act_load);
       rank_write_timer_d[r] = next_timer(rank_write_timer_q[r], host_write, host_rank_write_load);
-      rank_act_ready[r]     = (rank_act_timer_q[r] <= 8'd3) && !(host_any_act && rank_act_long) &&
+      rank_act_ready[r]     = (rank_act_timer_q[r] <= 8'd3) && !(host_any_act && rank_act_long_value[host_act_later]) &&
                               !(own_here && own_rrd_s_long);
       rank_write_ready[r]   = (rank_write_timer_q[r] <= 8'd3) && !(host_write && rank_write_long);
 
@@ -648,8 +685,11 @@ module ndp_bank_table (
             faw_timer_d[r][i] = less_one(faw_timer_q[r][i - j]);
           end
         end
-        if (i < 32'(host_count)) begin
-          faw_timer_d[r][i] = host_faw_load;
+        // only the oldest host ACT of the word can be on clock 0
+        if ((i == 32'(host_count) - 1) && host_act[0]) begin
+          faw_timer_d[r][i] = host_faw_value.early;
+        end else if (i < 32'(host_count)) begin
+          faw_timer_d[r][i] = host_faw_value.late;
         end else if (i < 32'(shift)) begin
           faw_timer_d[r][i] = own_faw_value;
         end
@@ -662,8 +702,9 @@ module ndp_bank_table (
       end
       faw_late_d[r] = 1'b0;
       for (int p = 0; p < 4; p++) begin
-        if (host_act[p] && (active_before >= 3'd4) &&
-            ((own_faw_timer_q[r] > 8'd2) || own_here)) begin
+        faw_late_command[r][p] = host_act[p] && (active_before >= 3'd4) &&
+                                 ((own_faw_timer_q[r] > 8'd2) || own_here);
+        if (faw_late_command[r][p]) begin
           faw_late_d[r] = 1'b1;
         end
         active_before = active_before + 3'(host_act[p]);
@@ -718,6 +759,24 @@ module ndp_bank_table (
   // OUTPUTS
 
   logic [3:0] late_mask_d;
+  logic [3:0] late_command_d;
+
+  // late host commands by position, so that each one is counted
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [63:0] covered;
+      logic [63:0] late_pre;
+      logic [63:0] late_ref;
+      for (int b = 0; b < 64; b++) begin
+        covered[b] = pos_rank_q[p][b / 32] && pos_bg_q[p][(b / 4) % 8] && pos_ba_q[p][b % 4];
+      end
+      late_pre = (p == 0) ? late_early_pre : late_later_pre;
+      late_ref = (p == 0) ? late_early_ref : late_later_ref;
+      late_command_d[p] = (pos_pre_q[p] && |(covered & late_pre)) ||
+                          (pos_ref_q[p] && |(covered & late_ref)) ||
+                          faw_late_command[0][p] || faw_late_command[1][p];
+    end
+  end
 
   always_comb begin
     late_mask_d = '0;
@@ -742,6 +801,7 @@ module ndp_bank_table (
       lookup_hit    <= 1'b0;
       window_hit    <= 1'b0;
       late_seq_mask <= '0;
+      late_command  <= '0;
     end else begin
       for (int b = 0; b < 64; b++) begin
         act_ok[b] <= act_ready_d[b] && bg_act_ready[b / 4] && rank_act_ready[b / 32];
@@ -752,6 +812,7 @@ module ndp_bank_table (
       lookup_hit    <= open_q[lookup_bank] && (row_q[lookup_bank] == lookup_row);
       window_hit    <= open_q[window_bank] && (row_q[window_bank] == window_row);
       late_seq_mask <= late_mask_d;
+      late_command  <= late_command_d;
     end
   end
 

@@ -48,6 +48,7 @@ module ndp_issue #(
   input  logic [63:0]               bank_known,
   input  logic                      lookup_hit,
   input  logic [3:0]                late_seq_mask,
+  input  logic [3:0]                late_command,    // bank table: late host commands by position
   input  logic [7:0]                rda_act_wait,
 
   // predictor
@@ -60,6 +61,7 @@ module ndp_issue #(
   input  logic [WINDOW-1:0]         win_valid,
   input  logic [WINDOW-1:0][5:0]    win_bank,
   input  logic [WINDOW-1:0][17:0]   win_row,
+  input  logic [WINDOW-1:0][1:0]    win_seq,
   input  logic [WINDOW-1:0]         win_opened,
   input  logic [WINDOW-1:0]         win_clash,
   input  logic [WINDOW-1:0][8:0]    win_bursts,
@@ -104,7 +106,7 @@ module ndp_issue #(
   output logic [17:0]               own_row,
   output logic [1:0]                own_seq,
 
-  output logic                      conflict_inc,
+  output logic [2:0]                conflict_inc,
   output logic                      conflict_abort,
   output logic [3:0]                conflict_seq_mask,
   output logic                      protocol_inc,
@@ -513,6 +515,7 @@ module ndp_issue #(
       choice.kind     = KIND_ACT;
       choice.bank     = win_bank[act_pick];
       choice.row      = win_row[act_pick];
+      choice.seq      = win_seq[act_pick];
       choice.entry    = act_pick - ENTRY_BITS'(pop_now);
       choice.faw_used = faw_used[win_bank[act_pick][5]] + 3'd1;
     end
@@ -732,6 +735,53 @@ module ndp_issue #(
   // Host commands of slot c+3 against the block's RDs and ACTs of slot c
   // and before. Distances of 3 should have been cancelled and are checked
   // all the same.
+  //
+  // The block's RDs are kept as wait counts, per sequence for tCCD_S and
+  // tRTW and per bank group for tCCD_L, because a large tCCD_L can reach
+  // past any short list of recent RDs. Block RDs of one bank group are
+  // tCCD_L apart, so only the newest of a group can be touched.
+
+  logic [3:0][7:0]  rd_bus_wait_q;        // per sequence, tCCD_S
+  logic [3:0][7:0]  rd_turn_wait_q;       // per sequence, tRTW
+  logic [15:0][7:0] rd_group_wait_q;      // per {rank, BG}, tCCD_L
+  logic [15:0][1:0] rd_group_seq_q;
+
+  function automatic logic [7:0] count_down(input logic [7:0] a);
+    return (a == 8'd0) ? 8'd0 : a - 8'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_bus_wait_q   <= '0;
+      rd_turn_wait_q  <= '0;
+      rd_group_wait_q <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (own_valid && own_rd && (own_seq == 2'(s))) begin
+          rd_bus_wait_q[s]  <= ccd_s_late;
+          rd_turn_wait_q[s] <= rtw_late;
+        end else begin
+          rd_bus_wait_q[s]  <= count_down(rd_bus_wait_q[s]);
+          rd_turn_wait_q[s] <= count_down(rd_turn_wait_q[s]);
+        end
+      end
+      for (int g = 0; g < 16; g++) begin
+        if (own_valid && own_rd && (own_bank[5:2] == 4'(g))) begin
+          rd_group_wait_q[g] <= ccd_l_late;
+        end else begin
+          rd_group_wait_q[g] <= count_down(rd_group_wait_q[g]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++) begin
+      if (own_valid && own_rd && (own_bank[5:2] == 4'(g))) begin
+        rd_group_seq_q[g] <= own_seq;
+      end
+    end
+  end
 
   typedef struct packed {
     logic       valid;
@@ -740,7 +790,6 @@ module ndp_issue #(
     logic [1:0] seq;
   } history_t;
 
-  history_t [1:0] rd_history_q;
   history_t [1:0] act_history_q;
 
   function automatic history_t history_age(input history_t h);
@@ -752,16 +801,8 @@ module ndp_issue #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_history_q  <= '0;
       act_history_q <= '0;
     end else begin
-      if (own_valid && own_rd) begin
-        rd_history_q[1] <= history_age(rd_history_q[0]);
-        rd_history_q[0] <= '{valid: 1'b1, age: 8'd0, group: own_bank[5:2], seq: own_seq};
-      end else begin
-        rd_history_q[1] <= history_age(rd_history_q[1]);
-        rd_history_q[0] <= history_age(rd_history_q[0]);
-      end
       if (own_valid && own_act) begin
         act_history_q[1] <= history_age(act_history_q[0]);
         act_history_q[0] <= '{valid: 1'b1, age: 8'd0, group: own_bank[5:2], seq: own_seq};
@@ -773,39 +814,78 @@ module ndp_issue #(
   end
 
   logic [3:0] late_mask;
+  logic [3:0] late_here;                 // late host commands of the claim copy by position
 
   always_comb begin
     late_mask = late_seq_mask;
+    late_here = '0;
     for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (cl_col[p] && ((rd_bus_wait_q[s] != 8'd0) || (cl_wr[p] && (rd_turn_wait_q[s] != 8'd0)))) begin
+          late_mask[s] = 1'b1;
+          late_here[p] = 1'b1;
+        end
+      end
+      for (int g = 0; g < 16; g++) begin
+        if (cl_col[p] && cl_rank_mask[p][g / 8] && cl_bg_mask[p][g % 8] && (rd_group_wait_q[g] != 8'd0)) begin
+          late_mask[rd_group_seq_q[g]] = 1'b1;
+          late_here[p] = 1'b1;
+        end
+      end
       for (int i = 0; i < 2; i++) begin
         logic same_rank;
         logic same_group;
-        same_rank  = cl_rank_mask[p][rd_history_q[i].group[3]];
-        same_group = same_rank && cl_bg_mask[p][rd_history_q[i].group[2:0]];
-        if (rd_history_q[i].valid && cl_col[p] &&
-            ((rd_history_q[i].age < ccd_s_late) ||
-             (same_group && (rd_history_q[i].age < ccd_l_late)) ||
-             (cl_wr[p] && (rd_history_q[i].age < rtw_late)))) begin
-          late_mask[rd_history_q[i].seq] = 1'b1;
-        end
         same_rank  = cl_rank_mask[p][act_history_q[i].group[3]];
         same_group = same_rank && cl_bg_mask[p][act_history_q[i].group[2:0]];
         if (act_history_q[i].valid && cl_act[p] && same_rank &&
             ((act_history_q[i].age < rrd_s_late) ||
              (same_group && (act_history_q[i].age < rrd_l_late)))) begin
           late_mask[act_history_q[i].seq] = 1'b1;
+          late_here[p] = 1'b1;
         end
       end
       if (own_valid && own_rd && cl_col[p] &&
           (ccd_s_over[3] || (cl_wr[p] && rtw_over[3]) ||
            (cl_rank_mask[p][own_bank[5]] && cl_bg_mask[p][own_bank[4:2]] && ccd_l_over[3]))) begin
         late_mask[own_seq] = 1'b1;
+        late_here[p] = 1'b1;
       end
       if (own_valid && own_act && cl_act[p] && cl_rank_mask[p][own_bank[5]] &&
           (rrd_s_over[3] || (cl_bg_mask[p][own_bank[4:2]] && rrd_l_over[3]))) begin
         late_mask[own_seq] = 1'b1;
+        late_here[p] = 1'b1;
       end
     end
+  end
+
+  // LATE CONFLICT COUNT
+  // The bank table reports a host word two cycles after the claim copy, so
+  // the flags found here are delayed to meet it and each host command is
+  // counted once. A command on clock 3 is always a split ACT, RD or WR,
+  // which the table copy holds at position 0 of the next word.
+
+  logic [3:0] late_here_q1;
+  logic [3:0] late_here_q2;
+  logic       late_split_q3;
+  logic [3:0] late_word;
+  logic [2:0] late_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_here_q1  <= '0;
+      late_here_q2  <= '0;
+      late_split_q3 <= 1'b0;
+    end else begin
+      late_here_q1  <= late_here;
+      late_here_q2  <= late_here_q1;
+      late_split_q3 <= late_here_q2[3];
+    end
+  end
+
+  always_comb begin
+    late_word    = late_command | {1'b0, late_here_q2[2:0]};
+    late_word[0] = late_word[0] || late_split_q3;
+    late_count   = 3'(late_word[0]) + 3'(late_word[1]) + 3'(late_word[2]) + 3'(late_word[3]);
   end
 
   // PROTOCOL ERRORS
@@ -842,7 +922,7 @@ module ndp_issue #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      conflict_inc      <= 1'b0;
+      conflict_inc      <= '0;
       conflict_abort    <= 1'b0;
       conflict_seq_mask <= '0;
       protocol_inc      <= 1'b0;
@@ -851,7 +931,7 @@ module ndp_issue #(
       release_wait_q    <= '0;
       released          <= 1'b1;
     end else begin
-      conflict_inc      <= |late_mask;
+      conflict_inc      <= late_count;
       conflict_abort    <= |late_mask;
       conflict_seq_mask <= late_mask;
       protocol_inc      <= protocol_d;

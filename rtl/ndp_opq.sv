@@ -40,6 +40,7 @@ module ndp_opq #(
   output logic [WINDOW-1:0]             win_valid,
   output logic [WINDOW-1:0][5:0]        win_bank,
   output logic [WINDOW-1:0][17:0]       win_row,
+  output logic [WINDOW-1:0][1:0]        win_seq,       // operation of each entry
   output logic [WINDOW-1:0]             win_opened,
   output logic [WINDOW-1:0]             win_clash,     // an older entry uses the same bank
   output logic [WINDOW-1:0][8:0]        win_bursts,    // bursts up to and including the entry
@@ -353,6 +354,7 @@ module ndp_opq #(
       win_valid[k]  = entry_q[k].valid;
       win_bank[k]   = entry_q[k].bank;
       win_row[k]    = entry_q[k].row;
+      win_seq[k]    = entry_q[k].seq;
       win_opened[k] = entry_q[k].opened;
       win_clash[k]  = 1'b0;
       for (int j = 0; j < k; j++) begin

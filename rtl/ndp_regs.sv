@@ -60,7 +60,7 @@ module ndp_regs #(
   input  logic [3:0]  abort_cause,
   input  logic [3:0]  corr_inc,
   input  logic [3:0]  uncorr_inc,
-  input  logic        conflict_inc,
+  input  logic [2:0]  conflict_inc,
   input  logic        protocol_inc,
   input  logic        cancel_inc,
   input  logic        burst_inc
@@ -382,7 +382,7 @@ module ndp_regs #(
       uncorrectable_q   <= saturating_add((write_go && command_addr_q == ADDR_UNCORRECTABLE) ? '0 : uncorrectable_q,
                                           uncorr_inc);
       conflicts_q       <= saturating_add((write_go && command_addr_q == ADDR_LATE_CONFLICTS) ? '0 : conflicts_q,
-                                          {3'd0, conflict_inc});
+                                          {1'b0, conflict_inc});
       protocol_errors_q <= saturating_add((write_go && command_addr_q == ADDR_PROTOCOL_ERRORS) ? '0 : protocol_errors_q,
                                           {3'd0, protocol_inc});
       cancels_q         <= saturating_add((write_go && command_addr_q == ADDR_CANCELS) ? '0 : cancels_q,

@@ -185,7 +185,7 @@ module tianguis_ndp #(
   logic [3:0]  abort_cause;
   logic [3:0]  corr_inc;
   logic [3:0]  uncorr_inc;
-  logic        conflict_inc;
+  logic [2:0]  conflict_inc;
   logic        protocol_inc;
   logic        cancel_inc;
   logic        burst_inc;
@@ -349,12 +349,14 @@ module tianguis_ndp #(
   logic [63:0]      bank_known;
   logic             lookup_hit;
   logic [3:0]       late_seq_mask;
+  logic [3:0]       late_command;
   logic [5:0]       claim_bank;
   logic [7:0]       rda_act_wait;
 
   logic [WINDOW-1:0]        win_valid;
   logic [WINDOW-1:0][5:0]   win_bank;
   logic [WINDOW-1:0][17:0]  win_row;
+  logic [WINDOW-1:0][1:0]   win_seq;
   logic [WINDOW-1:0]        win_opened;
   logic [WINDOW-1:0]        win_clash;
   logic [WINDOW-1:0][8:0]   win_bursts;
@@ -408,7 +410,8 @@ module tianguis_ndp #(
     .lookup_hit    (lookup_hit),
     .window_hit    (window_hit),
     .rda_act_wait  (rda_act_wait),
-    .late_seq_mask (late_seq_mask)
+    .late_seq_mask (late_seq_mask),
+    .late_command  (late_command)
   );
 
   // SLOT PREDICTOR
@@ -495,6 +498,7 @@ module tianguis_ndp #(
     .win_valid         (win_valid),
     .win_bank          (win_bank),
     .win_row           (win_row),
+    .win_seq           (win_seq),
     .win_opened        (win_opened),
     .win_clash         (win_clash),
     .win_bursts        (win_bursts),
@@ -571,6 +575,7 @@ module tianguis_ndp #(
     .bank_known        (bank_known),
     .lookup_hit        (lookup_hit),
     .late_seq_mask     (late_seq_mask),
+    .late_command      (late_command),
     .rda_act_wait      (rda_act_wait),
     .rd_worth          (rd_worth),
     .act_worth         (act_worth),
@@ -579,6 +584,7 @@ module tianguis_ndp #(
     .win_valid         (win_valid),
     .win_bank          (win_bank),
     .win_row           (win_row),
+    .win_seq           (win_seq),
     .win_opened        (win_opened),
     .win_clash         (win_clash),
     .win_bursts        (win_bursts),

@@ -90,6 +90,7 @@ module command_harness #(
   logic [1:0][2:0] faw_count;
   logic        lookup_hit;
   logic [3:0]  late_seq_mask;
+  logic [3:0]  late_command;
   logic [5:0]  lookup_bank;
   logic [17:0] lookup_row;
   logic [5:0]  window_bank;
@@ -127,6 +128,7 @@ module command_harness #(
   logic [WINDOW-1:0]    win_valid, win_opened, win_clash;
   logic [WINDOW-1:0][5:0]  win_bank;
   logic [WINDOW-1:0][17:0] win_row;
+  logic [WINDOW-1:0][1:0] win_seq;
   logic [WINDOW-1:0][8:0]  win_bursts;
   logic [6:0]           head_col, head_psum_row;
   logic                 head_last_burst, head_accum, head_first, head_op_last, head_fresh;
@@ -146,7 +148,8 @@ module command_harness #(
   logic        tag_valid, tag_accum, tag_first, tag_last;
   logic [1:0]  tag_seq;
   logic [6:0]  tag_row;
-  logic        conflict_inc, protocol_inc, cancel_inc, released;
+  logic [2:0]  conflict_inc;
+  logic        protocol_inc, cancel_inc, released;
 
   ndp_issue #(.NUM_LANES(NUM_LANES), .WINDOW(WINDOW)) u_issue (.*);
 

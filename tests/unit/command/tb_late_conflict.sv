@@ -35,8 +35,9 @@ module tb_late_conflict;
   localparam int BANK  = 1;
 
   int now;
+  bit spread = 1'b0;                     // four one-burst descriptors in bank groups 2 to 5
 
-  task automatic start_operation(input int bursts);
+  task automatic start_operation(input int bursts, input bit start = 1'b1);
     rst_n = 1'b0;
     ndp_en = 1'b0;
     snp_cmd = '1;
@@ -47,14 +48,22 @@ module tb_late_conflict;
     bank_mask = '0;
     bank_mask[GROUP * 4 + BANK] = 1'b1;
     u_harness.desc_mem[0] = descriptor(0, GROUP, BANK, 18'h1234, 5, bursts);
+    if (spread) begin
+      for (int d = 1; d < 4; d++) begin
+        bank_mask[(GROUP + d) * 4 + BANK] = 1'b1;
+        u_harness.desc_mem[d] = descriptor(0, GROUP + d, BANK, 18'h1234, 5, 1);
+      end
+    end
     ndp_en = 1'b1;
     repeat (300) @(posedge clk);
     #1;
-    u_harness.op_start = 1'b1;
-    u_harness.op_count = 9'd1;
-    @(posedge clk);
-    #1;
-    u_harness.op_start = 1'b0;
+    if (start) begin
+      u_harness.op_start = 1'b1;
+      u_harness.op_count = spread ? 9'd4 : 9'd1;
+      @(posedge clk);
+      #1;
+      u_harness.op_start = 1'b0;
+    end
     now = 0;
   endtask
 
@@ -64,6 +73,8 @@ module tb_late_conflict;
   logic [3:0] cause;
   logic [3:0] seq_mask;
   int rd_count;
+  int block_act_slot;
+  int rd_slots[$];
 
   // one run: host word in slot act + offset, or RD number anchor_rd + offset
   task automatic run(input int bursts, input int offset, input logic [63:0] host_word,
@@ -79,6 +90,7 @@ module tb_late_conflict;
     cause     = '0;
     seq_mask  = '0;
     rd_count  = 0;
+    rd_slots.delete();
     for (int i = 0; i < 160; i++) begin
       @(posedge clk);
       #1;
@@ -92,13 +104,14 @@ module tb_late_conflict;
         end
       end
       if (cmd_claim && (cmd_out[4:0] == 5'b11101)) begin
+        rd_slots.push_back(now);
         if (rd_count == anchor_rd) begin
           anchor_slot = now;
         end
         rd_count++;
       end
-      if (u_harness.conflict_inc) begin
-        conflicts++;
+      conflicts += int'(u_harness.conflict_inc);
+      if (u_harness.conflict_abort) begin
         seq_mask = seq_mask | u_harness.conflict_seq_mask;
       end
       if (u_harness.protocol_inc) begin
@@ -111,6 +124,39 @@ module tb_late_conflict;
       if ((anchor_slot >= 0) && (now == anchor_slot + offset - 5)) begin
         snp_cmd   = host_word;
         snp_valid = 1'b1;
+      end
+    end
+    block_act_slot = act_slot;
+  endtask
+
+  // one run with host words in fixed slots, counted from the start of the
+  // operation, which may lie before it
+  task automatic run_words(input int bursts, input int slots[$], input logic [63:0] words[$]);
+    start_operation(bursts, 1'b0);
+    conflicts = 0;
+    aborts    = 0;
+    block_act_slot = -1;
+    now = -20;
+    for (int i = 0; i < 180; i++) begin
+      @(posedge clk);
+      #1;
+      now++;
+      snp_cmd   = '1;
+      snp_valid = 1'b0;
+      u_harness.op_start = (now == 0);
+      u_harness.op_count = 9'd1;
+      if (cmd_claim && (cmd_out[1:0] == 2'b00) && (block_act_slot < 0)) begin
+        block_act_slot = now;
+      end
+      conflicts += int'(u_harness.conflict_inc);
+      if (u_harness.op_abort) begin
+        aborts++;
+      end
+      foreach (slots[k]) begin
+        if (now == slots[k] - 5) begin
+          snp_cmd   = words[k];
+          snp_valid = 1'b1;
+        end
       end
     end
   endtask
@@ -152,6 +198,44 @@ module tb_late_conflict;
     run(2, 5, {DESELECT, pre_all(0), DESELECT, DESELECT}, 1);
     check(conflicts == 0, "PREab on a later clock at tRTP: no conflict");
     u_harness.t_ras = 8'h1a;
+
+    // two host ACTs of one word inside tRRD_L count twice
+    u_harness.t_rrd_l = 8'd8;
+    run(8, 5, {act(0, GROUP, 2, 18'h78), act(0, GROUP, 3, 18'h77)});
+    check(conflicts == 2 && seq_mask == 4'b0001, "two ACTs of one word inside tRRD_L: two late conflicts");
+    u_harness.t_rrd_l = 8'd4;
+
+    // A host ACT on clock 0 leaves the tFAW window after exactly tFAW, also
+    // when its word has a PRE on clock 2. The block's ACT and two more host
+    // ACTs are in the window, so the ACT at tFAW is the fourth.
+    u_harness.t_faw = 8'd16;
+    run_words(8, {}, {});
+    begin
+      int first;
+      first = block_act_slot - 3;
+      run_words(8, '{first, first + 8, first + 10, first + 16},
+                '{{DESELECT, pre_bank(0, 7, 2), act(0, 5, 0, 18'h11)}, {DESELECT, DESELECT, act(0, 6, 0, 18'h12)},
+                  {DESELECT, DESELECT, act(0, 7, 1, 18'h13)}, {DESELECT, DESELECT, act(0, 4, 0, 18'h14)}});
+      check(block_act_slot == first + 3, "host ACT at tFAW: block ACT in its slot");
+      check(conflicts == 0 && aborts == 0, "host ACT on clock 0 with a later command, ACT at tFAW: no conflict");
+      run_words(8, '{first, first + 8, first + 10, first + 15},
+                '{{DESELECT, pre_bank(0, 7, 2), act(0, 5, 0, 18'h11)}, {DESELECT, DESELECT, act(0, 6, 0, 18'h12)},
+                  {DESELECT, DESELECT, act(0, 7, 1, 18'h13)}, {DESELECT, DESELECT, act(0, 4, 0, 18'h14)}});
+      check(conflicts == 1 && aborts == 1, $sformatf("host ACT one slot inside tFAW: late conflict (%0d conflicts, %0d aborts, block ACT in slot %0d of %0d)", conflicts, aborts, block_act_slot, first + 3));
+    end
+    u_harness.t_faw = 8'd8;
+
+    // A host RD after four block RDs in other bank groups still meets the
+    // oldest of them, which is in its own bank group, inside tCCD_L.
+    u_harness.t_ccd_l = 8'd20;
+    spread = 1'b1;
+    run(1, 5, {DESELECT, DESELECT, rd(0, GROUP, 3, 9, 1'b0)}, 3);
+    check(rd_count == 4 && conflicts == 1 && seq_mask == 4'b0001,
+          $sformatf("host RD inside tCCD_L of the fourth newest block RD: late conflict (%0d RDs, %0d conflicts, RDs in slots %p)", rd_count, conflicts, rd_slots));
+    run(1, 20, {DESELECT, DESELECT, rd(0, GROUP, 3, 9, 1'b0)}, 0);
+    check(rd_count == 4 && conflicts == 0, "host RD at tCCD_L after the block RD of its bank group: no conflict");
+    spread = 1'b0;
+    u_harness.t_ccd_l = 8'd4;
 
     // host RD to the NDP bank: protocol error
     run(8, 30, {DESELECT, DESELECT, rd(0, GROUP, BANK, 9, 1'b0)});

@@ -64,6 +64,7 @@ module tb_snoop_decode;
   logic        lookup_hit;
   logic [7:0]  rda_act_wait;
   logic [3:0]  late_seq_mask;
+  logic [3:0]  late_command;
 
   assign window_bank = res_bank;
   assign window_row  = res_row;

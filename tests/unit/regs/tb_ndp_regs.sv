@@ -57,7 +57,7 @@ module tb_ndp_regs;
   logic [3:0]  abort_cause  = '0;
   logic [3:0]  corr_inc     = '0;
   logic [3:0]  uncorr_inc   = '0;
-  logic        conflict_inc = 1'b0;
+  logic [2:0]  conflict_inc = '0;      // late host commands of one host word
   logic        protocol_inc = 1'b0;
   logic        cancel_inc   = 1'b0;
   logic        burst_inc    = 1'b0;
@@ -248,7 +248,7 @@ module tb_ndp_regs;
     if (counting) begin
       corr_inc     = 4'($urandom_range(8, 0));
       uncorr_inc   = 4'($urandom_range(8, 0));
-      conflict_inc = $urandom_range(1, 0);
+      conflict_inc = 3'($urandom_range(4, 0));
       protocol_inc = $urandom_range(1, 0);
       cancel_inc   = $urandom_range(1, 0);
       burst_inc    = $urandom_range(1, 0);
@@ -261,7 +261,7 @@ module tb_ndp_regs;
     end else begin
       corr_inc     = '0;
       uncorr_inc   = '0;
-      conflict_inc = 1'b0;
+      conflict_inc = '0;
       protocol_inc = 1'b0;
       cancel_inc   = 1'b0;
       burst_inc    = 1'b0;
@@ -453,16 +453,31 @@ module tb_ndp_regs;
     @(negedge clk);
     force u_dut.corrected_q = 32'hFFFF_FFF0;
     force u_dut.bursts_q    = 32'hFFFF_FFFE;
+    force u_dut.conflicts_q = 32'hFFFF_FFF0;
     #0.1ns;
     release u_dut.corrected_q;
     release u_dut.bursts_q;
+    release u_dut.conflicts_q;
     counting = 1'b1;
     repeat (20) @(posedge clk);
     counting = 1'b0;
     expect_register(16'h0040, 32'hFFFF_FFFF, "CORRECTED saturated");
     expect_register(16'h0054, 32'hFFFF_FFFF, "BURSTS saturated");
+    expect_register(16'h0048, 32'hFFFF_FFFF, "LATE_CONFLICTS saturated");
     write_register(16'h0040, 32'd0);
     write_register(16'h0054, 32'd0);
+    write_register(16'h0048, 32'd0);
+
+    // Four late host commands of one word count four
+    @(posedge clk);
+    #0.3ns;
+    conflict_inc = 3'd4;
+    @(posedge clk);
+    #0.3ns;
+    conflict_inc = 3'd0;
+    repeat (2) @(posedge clk);
+    expect_register(16'h0048, 32'd4, "LATE_CONFLICTS of one word with four late commands");
+    write_register(16'h0048, 32'd0);
 
     // Descriptors against queue reads
     for (int index = 0; index < 256; index++) begin
