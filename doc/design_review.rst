@@ -88,7 +88,7 @@ Plan
        buffer, the merge and the tag FIFO are flushed together, the
        credits are restored and the operations with reads in flight are
        aborted. The merge starts a burst only with all four words present.
-     - ``rst_lane`` (minimum length, in each cycle of a burst's transfer,
+     - ``lane_reset`` (minimum length, in each cycle of a burst's transfer,
        with ``rst_n`` released first; sums against the model, credits full
        when idle); slot model
    * - L2
@@ -100,7 +100,7 @@ Plan
      - After ``rst_n`` all timers start at their maximum and all NDP banks
        are unknown until the block has precharged them. ``rst_n`` lasts at
        least one read round trip (64 cycles).
-     - ``rst_core`` with the DDR5 timing checker (host WR then ACT across
+     - ``core_reset`` with the DDR5 timing checker (host WR then ACT across
        the release, a read issued in the last cycle before the reset)
    * - L3
      - In shift, ``scan_clk`` reaches a lane's rclk registers 90 to 146 ps
@@ -129,7 +129,7 @@ Plan
      - medium
      - Each domain's reset asserts and releases on a clock edge
        (``ndp_rst_sync``).
-     - gate-level ``rst_core`` with ``rst_n`` falling at many phases of a
+     - gate-level ``core_reset`` with ``rst_n`` falling at many phases of a
        cycle while a claim is loaded (``cmd_out`` never partly reset while
        ``cmd_claim`` is 1)
    * - B1
@@ -198,7 +198,9 @@ Contract
        tRAS, its reads' tRTP and tRP before the next window. A host that
        breaks the contract causes a late conflict, which is counted and
        aborts the operation.
-     - ``late``; DDR5 timing checker
+     - ``late`` (a host PREab inside tRAS of the block's row is counted and
+       aborts); the refresh-window guard itself has no directed test yet and
+       stays open
    * - C3
      - With one candidate command, the next vector's ACT waits for the
        current vector's last RD: 43 cycles for 8 bursts, 5.4 cycles a burst
@@ -224,4 +226,4 @@ Contract
      - high
      - During a lane reset and the 48-cycle hold only ACT and RD stop, and
        PRE goes on.
-     - ``rst_lane``
+     - ``lane_reset``
