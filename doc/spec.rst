@@ -595,3 +595,15 @@ Timing risks
 - Lane hold. The tree is kept near 125 ps and the capture registers sit at
   the pins, with the input delay budgeted above.
 - Scan. Chains that keep to one clock tree, timed flat in shift mode.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that counts late conflicts per command
+(``9790bd6``, "Late conflicts counted per command, tFAW per clock, ACT aborts
+its own operation"). At that point every bench run passes, the bench covers
+97.2% of the lines and 94.9% of the branches, and it catches 26 of 30 drawn
+mutants and 15 of 20 in control logic (sign-off function checks of the top,
+``build/signoff/func_top2``). After the freeze an RTL change needs a reason
+from a report, a review or a failing test, written in its commit and in the
+run records.
