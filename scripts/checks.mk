@@ -21,8 +21,8 @@ CLOCK_LIMITS := CORE_INSERTION_PS=$(CORE_INSERTION_PS) CORE_SKEW_PS=$(CORE_SKEW_
 
 .PHONY: checks checks-bad xcheck xcheck-netlist xcheck-bad floorplan floorplan-bad slvt slvt-bad \
     clocktree clocktree-bad lanetable lanetable-bad scanshift scanshift-bad
-checks: xcheck floorplan slvt clocktree lanetable scanshift
-checks-bad: xcheck-bad floorplan-bad slvt-bad clocktree-bad lanetable-bad scanshift-bad
+checks: xcheck floorplan slvt clocktree lanetable scanshift flat-timing
+checks-bad: xcheck-bad floorplan-bad slvt-bad clocktree-bad lanetable-bad scanshift-bad flat-timing-bad
 
 # KIT CELL MODELS
 # The kit ships RVT models only; the LVT and SLVT copies are the same models under their own names.
@@ -150,3 +150,21 @@ scanshift-bad: $(CHECKS)/cells/asap7_R.v
 	! $(SIM_GATES) --top scanshift_tb +incdir+$(CHECKS)/bad/scanshift $(CHECK_CASES)/scanshift_bad.v $< \
 	    scripts/scanshift_tb.sv 2>&1 | tee $(CHECKS)/bad/scanshift.log
 	@grep -q 'scanshift: FAIL' $(CHECKS)/bad/scanshift.log
+
+# FLAT TIMING
+# Setup and hold over both levels at once, each lane's netlist and extraction in place, in both modes
+# at the slow and fast corners.
+flat-timing: $(addprefix flat-timing-,$(CLOCK_RUNS))
+
+$(addprefix flat-timing-,$(CLOCK_RUNS)): flat-timing-%:
+	@mkdir -p $(CHECKS)/flat_timing
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) $(call flat_inputs,$(word 2,$(subst -, ,$*))) \
+	    $(STA_SCRIPT) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/flat_timing/$*.log
+	@grep -q '^flat timing $(subst -, ,$*): PASS [0-9]* items' $(CHECKS)/flat_timing/$*.log
+
+flat-timing-bad:
+	@mkdir -p $(CHECKS)/bad
+	! MODE=func CORNER=slow TOP_NETLIST=$(CHECK_CASES)/clocktree_bad_top.v LANE_NETLIST=$(CHECK_CASES)/clocktree_bad_lane.v \
+	    TOP_SPEF=$(CHECK_CASES)/clocktree_bad_top.spef LANE_SPEF=$(CHECK_CASES)/clocktree_bad_lane.spef \
+	    SDC=$(CHECK_CASES)/clocktree_bad.sdc $(STA_SCRIPT) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/bad/flat_timing.log
+	@grep -q '^flat timing func slow: FAIL [0-9]* of' $(CHECKS)/bad/flat_timing.log
