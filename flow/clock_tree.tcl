@@ -6,7 +6,7 @@ set report $build/reports/clock_tree.txt
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks the SRAMs well before the registers
 # and costs hold buffers on every SRAM input. Their clock pins leave the net for the tree build and
-# are hung on the nearest leaf of the register tree afterwards.
+# get leaf buffers of their own on the register tree afterwards.
 set held {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macro_masters} {

@@ -11,7 +11,7 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts "eco: extracted, setup [sta::format_time $setup 3] ps, hold [sta::format_time $hold 3] ps"
 
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || [llength $shift_hold_ports]} {
     # CELLS BEFORE
     set before {}
     foreach inst [$block getInsts] {
@@ -20,6 +20,21 @@ if {$setup < 0 || $hold < 0} {
 
     # REPAIR
     global_route -start_incremental
+
+    # In shift mode scan_clk reaches the lanes' rclk chains through their multiplexers, well ahead
+    # of the core_clk tree that the port budgets count from, so the scan outputs that leave those
+    # chains get one delay cell each. The flow times functional mode only, where they have no
+    # hold to meet.
+    foreach port $shift_hold_ports {
+        set bterm [$block findBTerm $port]
+        set box [$bterm getBBox]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+        set name [string map {[ _ ] {}} $port]
+        insert_buffer -buffer_cell $shift_hold_cell -net [[$bterm getNet] getName] -location [list $x $y] \
+            -buffer_name ${name}_shift_hold -net_name ${name}_shift_hold
+    }
     repair_timing -setup -setup_margin 0
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin 0

@@ -11,7 +11,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 # REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $repair_hold_margin

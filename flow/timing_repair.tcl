@@ -15,7 +15,7 @@ estimate_parasitics -placement
 foreach port $repair_case_ports {
     unset_case_analysis [get_ports $port]
 }
-repair_design
+repair_design -slew_margin $repair_slew_margin
 foreach port $repair_case_ports {
     set_case_analysis 0 [get_ports $port]
 }

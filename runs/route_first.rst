@@ -11,33 +11,32 @@ below is from the flow's own extraction with both corners loaded, unless it name
 Results
 -------
 
+The last runs, route_9 at both levels, on the RTL of the moment:
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - run
      - setup slack (SS)
      - hold slack (FF)
      - router violations
      - cell area
      - utilization
    * - ``ndp_rdlane``
-     - route_4
-     - +349 ps
+     - +350 ps
      - +12 ps
      - 0
-     - 1,160 um2
-     - 63%
+     - 1,165 um2
+     - 64%
    * - ``tianguis_ndp``
-     - route_7
-     - +63 ps
-     - +8 ps
+     - +52 ps
+     - +9 ps
      - 0
-     - 17,478 um2
+     - 17,448 um2
      - 58%
 
-Clock trees, timed flat over both levels from the flow's netlists and SPEF (``scripts/clocktree.tcl``
-with the flow's files in place of sign-off's):
+Clock trees, timed flat over both levels by ``scripts/clocktree.tcl`` and ``scripts/lanetable.tcl``
+on sign-off's netlists and extraction of route_9:
 
 .. list-table::
    :header-rows: 1
@@ -48,20 +47,24 @@ with the flow's files in place of sign-off's):
      - skew SS
      - limit
    * - ``core_clk`` (14,586 sinks, 17 SRAM clock pins)
-     - 324.9 ps
-     - 215.5 ps
-     - 64.6 ps
+     - 302.5 ps
+     - 197.8 ps
+     - 31.8 ps
      - 350 ps, 80 ps
    * - ``rclk0``, from the top's pin (1,423 sinks)
-     - 134.7 ps
-     - 87.0 ps
-     - 5.2 ps
+     - 136.2 ps
+     - 87.8 ps
+     - 6.3 ps
      - 150 ps, 30 ps
    * - ``rclk1``
-     - 135.5 ps
-     - 87.1 ps
-     - 5.2 ps
+     - 133.0 ps
+     - 86.2 ps
+     - 6.3 ps
      - 150 ps, 30 ps
+
+The lane inputs keep +88 ps of hold at SS and +65 ps at FF, and over 530 ps of setup. Of the 230
+delay cells that hold repair put on them, 155 stand in the 12 capture rows and 73 in the row just
+above.
 
 The rclk trees miss the 125 ps target by about 10 ps. Inside the lane the root buffer
 (``BUFx24``, 23 leaves, 81 fF) and the leaf level (``BUFx12f``, 64 registers each) take about 46 ps
@@ -158,6 +161,16 @@ core's west edge, moves 32 nm east), and the route came out clean.
      - SRAM pin stubs between M5 tracks
      - +63 ps
      - +8 ps
+     - 0
+   * - route_8
+     - new RTL; SRAM leaf buffers, M5 straps 1.8 um apart, shift-mode constraints
+     - +153 ps
+     - +10 ps
+     - 0
+   * - route_9
+     - new RTL; ``test_mode`` lifted in repair
+     - +52 ps
+     - +9 ps
      - 0
 
 Other fixes

@@ -21,3 +21,7 @@ signoff_only,tianguis_ndp,signoff,0.159,0,0.010,0,0,,route_8 slack clocks sdc ir
 route_9,ndp_rdlane,gds,0.350,0,0.012,0,0,1165,new RTL; GDS written without time stamps
 signoff_5,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,route_9: SIGNOFF PASS; recorded
 route_9,tianguis_ndp,gds,0.052,0,0.009,0,0,17448,new RTL; test_mode lifted from case analysis in repair
+signoff_2,tianguis_ndp,signoff,0.065,,-0.011,0,0,10295,route_9: 24 passed; failed crossings (configuration) electrical slack (shift hold at scan_out[6]) levels; mutants open; recorded
+route_10,tianguis_ndp,gds,0.077,0,0.011,0,0,,new RTL; repair keeps 10% of slew limits; shift-mode delay cells on scan_out[4] and scan_out[6]
+signoff_6,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,route_9 lane on the RTL of route_10: SIGNOFF PASS
+signoff_only,tianguis_ndp,signoff,,,,,,,route_10 slack electrical crossings: slack and crossings pass; electrical fails on the clock gates' test enable (31 pins, 0.439 ns)

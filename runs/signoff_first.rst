@@ -122,8 +122,48 @@ That net (``scan_en | test_mode``) is constant in both modes, and repair keeps e
 net under case analysis. The flow lifted only ``scan_en`` for repair; the top now lifts
 ``test_mode`` too (route_9).
 
+Second whole run of the top
+---------------------------
+
+The top's whole run on route_9 (recorded in ``runs/signoff.csv``) passed 24 checks, drc, lvs,
+clocks, sdc and ir among them (setup +0.065 ns, 77.6 mW), left mutants open, and failed four::
+
+    fail other/rst_n#2: ... matches no crossing that an earlier entry has not taken
+    fail slew/func/SS: 11 pins over; worst rebuffer74/A 0.329 ns (at most 0.32)
+    fail output_hold/shift/FF: -0.011272 ns (at least 0), u_rdlane1/scan_out[0] to scan_out[6]
+    fail ndp_rdlane: build/signoff/ndp_rdlane/report.json says PASS, but changed since: rtl/ndp_regs.sv, ...
+
+- Crossings. The design team's fix of ``ndp_rst_sync`` (the bypass as a gate of its own) ended
+  the consensus term, and the raw reset no longer reaches the core registers. The configuration
+  then held two entries for the resets into the lanes, and the reset entry still named
+  ``rrst0_n`` and ``rrst1_n``, which reach only the lanes. With one entry for the lanes and
+  ``rst_n`` alone under the reset scheme, ``--only crossings`` on route_9 passed.
+- Slew. Eleven nets came out of routing up to 3% over the 0.32 ns limit. Repair now keeps 10% of
+  each slew limit in hand at the top.
+- Shift-mode hold at ``scan_out[6]``. In shift mode scan_clk reaches the lanes' rclk chains
+  through their multiplexers, well ahead of the core_clk tree that the port budgets count from.
+  The ECO stage now puts one ``HB4xp67`` on each scan output of those chains (``scan_out[4]``
+  and ``scan_out[6]``), which the functional timing of the flow cannot see.
+- Levels. The design team changed five RTL files after the lane's passing run, whose bench covers
+  the whole RTL, so the lane's run has to be made again on the same RTL as the top's.
+
+A run of ``slack,electrical,crossings`` on route_10, with the lane run again on the same RTL
+(SIGNOFF PASS), passed slack and crossings. Electrical failed again on the clock gates' test
+enable, which route_9 had passed::
+
+    fail slew/func/SS: 31 pins over; worst u_result.u_output_gate.u_icg/SE 0.4391 ns (at most 0.32)
+
+Only the timing-repair stage lifts the case analysis on ``test_mode``; the repairs at global
+route and in the ECO run with the net constant and leave its tree short. That stays open.
+
+The project's own clock checks (``make clocktree lanetable``) on route_9's sign-off netlists and
+extraction pass at both corners and in both modes, once they leave open output pins out of their
+parasitics count: ``core_clk`` 302.5 ps of insertion and 31.8 ps of skew at SS over both levels and
+the SRAM pins, each lane's rclk 136.2 ps and 6.3 ps, and input hold +64.7 ps at FF.
+
 Not checked
 -----------
 
-- The top's whole run used the lane views of route_4 and the top of route_7.
+- The first whole run of the top used the lane views of route_4 and the top of route_7, the second
+  those of route_9.
 - Figures resting on the SRAMs' typical-only models (macro power and their timing) are estimates.

@@ -78,22 +78,15 @@ load_ff = 3
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "rrst0_n", "rrst1_n"]
-to = ["u_rdlane0.*", "u_rdlane1.*"]
-modes = ["func"]
-reason = "each read lane takes rst_n and its own rrst_n into its own reset synchronizers, which the lane's run checks"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rrst0_n", "rrst1_n"]
 to = ["u_rdlane0.rst_n", "u_rdlane0.rrst_n", "u_rdlane1.rst_n", "u_rdlane1.rrst_n"]
 modes = ["func"]
 reason = "each read lane takes its resets raw and synchronizes them in its own domains; its own run checks those chains"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "rrst0_n", "rrst1_n"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each into its domain's reset synchronizer"
+reason = "asynchronous core reset, into the top's reset synchronizers; rrst0_n and rrst1_n reach only the lanes"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -62,6 +62,7 @@ set sram_clock_pins {}
 
 # TIMING REPAIR
 set port_buffer BUFx2_ASAP7_75t_R
+set repair_slew_margin 0
 set repair_case_ports {scan_en}
 # Flat timing reads hold inside the lane 4 to 6 ps worse than the lane alone.
 set repair_setup_margin 20
@@ -75,6 +76,8 @@ set route_iterations 64
 
 # ECO
 set eco_hold_buffer HB1xp67_ASAP7_75t_R
+set shift_hold_ports {}  ;# scan outputs of the lanes' rclk chains
+set shift_hold_cell HB4xp67_ASAP7_75t_R
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

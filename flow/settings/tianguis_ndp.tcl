@@ -73,6 +73,9 @@ set sram_clock_pins {clk wclk rclk}
 
 # TIMING REPAIR
 set port_buffer BUFx2_ASAP7_75t_R
+# Routed slews came out up to 3% over what repair left at global route (rebuffer74/A 0.329 ns
+# against 0.32), so repair keeps a tenth of each limit in hand.
+set repair_slew_margin 10
 # test_mode also feeds every clock gate's test enable (scan_en | test_mode), 47 pins of which broke
 # the slew limit while its net was held constant in repair.
 set repair_case_ports {scan_en test_mode}
@@ -87,6 +90,8 @@ set route_iterations 64
 
 # ECO
 set eco_hold_buffer HB1xp67_ASAP7_75t_R
+set shift_hold_ports {scan_out[4] scan_out[6]}  ;# scan outputs of the lanes' rclk chains
+set shift_hold_cell HB4xp67_ASAP7_75t_R
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
