@@ -79,6 +79,7 @@ set repair_slew_margin 10
 # test_mode also feeds every clock gate's test enable (scan_en | test_mode), 47 pins of which broke
 # the slew limit while its net was held constant in repair.
 set repair_case_ports {scan_en test_mode}
+set route_case_ports {scan_en test_mode}
 # The SRAM inputs need about 50 ps of hold at every corner; flat timing takes a few more ps.
 set repair_setup_margin 20
 set repair_hold_margin 10
