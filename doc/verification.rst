@@ -199,8 +199,8 @@ Runs
 ----
 
 The runs are named by their plusargs. The sign-off adds ``+period_ns``
-last. Each run has a cycle watchdog (12,000 cycles by default, 100,000 in the
-timing runs).
+last. Each run has a cycle watchdog (12,000 cycles by default, 24,000 in the
+random run, 100,000 in the timing runs).
 
 .. list-table::
    :header-rows: 1
@@ -279,8 +279,17 @@ timing runs).
      - random mask (rank 1, all or bank groups 0 to 3), host load, PHY
        latencies, tRRD_L and tFAW; 32 random descriptors; groups of one or
        two operations on disjoint rows, with a single error now and then
-       and result reads during accumulation
-     - everything above that applies
+       and result reads during accumulation; then a refresh phase:
+       ``REFRESH`` = 0x03200320 (interval 800 slots, 800 slots from a
+       REFab to the next window), the host's first REFab with the block
+       idle, then a PREab 14 slots (tRP) before and a REFab of rank 1 in the
+       slot of every window, while an operation over all 32 descriptors and
+       then two at once run, with result reads and host traffic on rank 0
+     - everything above that applies; in the refresh phase every PREab
+       and REFab in its slot, at least three windows while operations run,
+       no DDR5 violation, ``LATE_CONFLICTS`` 0 and no late conflict by the
+       checker, no abort in ``STATUS``, every operation completed with
+       exact sums
    * - ``+test=timing +seed=10`` and ``+seed=1``
      - phases, each with its own ``TIMING0`` to ``TIMING3`` (written with
        NDP mode off and the banks released) and ``BANK_MASK`` over both
@@ -305,6 +314,23 @@ port, the register handshake (``reg_ack`` within 400 cycles, no unknown
 ``reg_rdata``), the outputs during ``rst_n`` (``cmd_claim``, ``res_valid``
 and ``reg_ack`` 0 from the third cycle of the reset), and the counters at
 the end of each phase.
+
+Refresh window. The bench reads ``REFRESH`` as follows. The windows of a
+rank come every interval (bits 15 to 0) slots, and a host REFab or REFsb
+sets the next one at the offset (bits 31 to 16) from its own slot, so no
+window is known before the first refresh. A host that keeps the contract
+sends its PREab and REFab no earlier than 16 slots before a window and not
+after it. The bench puts the REFab in the window's slot and the PREab tRP
+before it, so the offset equals the interval. The interval of 800 slots
+(1 us at 1.25 ns) is shorter than DDR5's tREFI, so that a phase of a few
+thousand cycles meets several windows; it leaves room for tRFC (236
+slots), for the block's rows before the window, and for the PREab. The
+host's commands of a window go on clock 0 ahead of its other commands, and
+one that cannot go out in its own slot fails the run. The checker judges
+the PREab and REFab against the block's rows as any host command: a row
+cut off before tRAS, or a read before its tRTP, or a REFab inside tRP of
+the row's precharge, is a late conflict, and a block ACT inside tRFC is a
+violation of the block.
 
 Figures. The workload run prints ``FIGURE lanes`` (NUM_LANES from
 ``CAPABILITY[7:0]``) and ``FIGURE burst_cycles``. The figure is the mean
@@ -383,7 +409,20 @@ note, which are now fixed in the RTL. Each has a directed unit test as well.
   its descriptor's operation. The bench still accepts an abort after any
   late conflict, so this fix rests on the unit bench.
 
-What is not covered: the ``REFRESH`` register and the refresh window, scan
+Open: the refresh phase of ``+test=random +seed=9`` fails. The block reads
+a row too close to a window for the host's PREab: its ACT of rank 1 bank
+group 0 bank 3 in slot 10929, 354 slots before the window, and its last
+read, an RDA in slot 11264, 5 slots before the host's PREab of rank 1 in
+slot 11269 (14 slots before the REFab of the window in slot 11283), which
+breaks tRTP; the REFab then falls inside tRP of that row's precharge. The
+block counts one late conflict where the checker counts two, and aborts
+the operation (``STATUS`` 0x000C0208). The refresh guard of the command
+path note budgets 4 slots a burst for the reads behind an ACT, the rate of
+8 lanes with every slot free; this build has 4 lanes, and host traffic
+takes slots as well.
+
+What is not covered: refresh windows other than those of the random run
+(REFsb, PREsb, a host that refreshes early, refresh of rank 0), scan
 and test mode (the interface note specifies no behaviour at the ports with
 ``test_mode`` = 1), a CL other than its reset value, and descriptor counts
 that wrap past descriptor 255.

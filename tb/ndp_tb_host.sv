@@ -17,6 +17,8 @@ module ndp_tb_host (
 
   ddr_state st = new();
   item_t    script[$];
+  item_t    fixed[$];           // commands due at one exact cycle, on clock 0 (refresh)
+  int       fixed_missed = 0;
   int       errors = 0;
   int       sent = 0;
   int       sent_split = 0;
@@ -72,6 +74,17 @@ module ndp_tb_host (
 
   function automatic void push_one(logic [15:0] first, int not_before, bit checked);
     push(first, DESELECT, 1, not_before, 0, checked);
+  endfunction
+
+  function automatic void push_fixed(logic [15:0] first, int at_cycle);
+    item_t it;
+    it.first = first;
+    it.second = DESELECT;
+    it.clocks = 1;
+    it.not_before = at_cycle;
+    it.position = 0;
+    it.checked = 1;
+    fixed.push_back(it);
   endfunction
 
   function automatic bit idle();
@@ -167,6 +180,17 @@ module ndp_tb_host (
       w[15:0] = carry_second;
       used[0] = 1;
       carry = 0;
+    end
+
+    // fixed command: its own cycle, or it is dropped and counted as missed
+    while (fixed.size() > 0 && cycle >= fixed[0].not_before) begin
+      if (cycle > fixed[0].not_before ||
+          !place(w, used, slot, 0, fixed[0].first, fixed[0].second, fixed[0].clocks, fixed[0].checked)) begin
+        fixed_missed++;
+        $display("ERROR cycle %0d: host command 0x%04h due in cycle %0d not placed on clock 0", cycle,
+                 fixed[0].first, fixed[0].not_before);
+      end
+      void'(fixed.pop_front());
     end
 
     // scripted command

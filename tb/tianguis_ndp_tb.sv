@@ -188,7 +188,7 @@ module tianguis_ndp_tb;
   endfunction
 
   function automatic int all_errors();
-    return errors + u_check.errors + u_check.host_errors + u_reg.errors + u_result.errors;
+    return errors + u_check.errors + u_check.host_errors + u_reg.errors + u_result.errors + u_host.fixed_missed;
   endfunction
 
   task automatic finish();
@@ -345,10 +345,13 @@ module tianguis_ndp_tb;
   endtask
 
   // Each counter is read once and then cleared by a write.
-  task automatic check_counters(string where, bit want_cancels);
+  task automatic check_counters(string where, bit want_cancels, bit want_no_late = 0);
     logic [31:0] value;
     int shared;
     reg_read(REG_LATE_CONFLICTS, value);
+    if (want_no_late && (value != 0 || u_check.late_expected != late_snap || u_check.late_boundary != boundary_snap))
+      fail($sformatf("%s: LATE_CONFLICTS %0d and %0d late conflicts (%0d more on later clocks) by the DDR5 check, expected none",
+                     where, value, u_check.late_expected - late_snap, u_check.late_boundary - boundary_snap));
     shared = late_per_command ? 0 : u_check.late_shared - shared_snap;
     if (value < u_check.late_expected - late_snap - shared ||
         value > u_check.late_expected - late_snap + u_check.late_boundary - boundary_snap)
@@ -961,6 +964,38 @@ module tianguis_ndp_tb;
     hook_kind = 0;
   endfunction
 
+  // REFRESH WINDOW
+  // The host refreshes rank 1 at every window of REFRESH: REFab in the window's slot, after a PREab
+  // tRP earlier (inside the 16 slots the host may be early). A REFab is in a window, so the offset
+  // from it to the next window is the interval.
+  localparam int REF_INTERVAL = 800;
+  bit ref_on = 0;
+  int ref_next = 0;            // snoop cycle of the next REFab
+  int ref_trp = 0;
+  int ref_pre_slot[int];       // slot of each PREab, to its window number
+  int ref_slots[$];            // slots of the REFabs
+  int ref_act_gap = 1 << 30;   // closest block ACT and RD before a PREab, in slots
+  int ref_rd_gap = 1 << 30;
+
+  function automatic void refresh_tick();
+    if (ref_pre_slot.exists(cycle)) begin
+      if (cycle - u_check.last_block_act_slot < ref_act_gap)
+        ref_act_gap = cycle - u_check.last_block_act_slot;
+      if (cycle - u_check.last_block_rd_slot < ref_rd_gap)
+        ref_rd_gap = cycle - u_check.last_block_rd_slot;
+      if (trace)
+        $display("TRACE cycle %0d: PREab of window %0d, last block ACT slot %0d, RD slot %0d", cycle,
+                 ref_pre_slot[cycle], u_check.last_block_act_slot, u_check.last_block_rd_slot);
+    end
+    if (ref_on && cycle == ref_next - ref_trp - 1) begin
+      u_host.push_fixed(enc_pre(1, 0, 0, 0), ref_next - ref_trp);
+      u_host.push_fixed(enc_ref(1, 0, 0), ref_next);
+      ref_pre_slot[ref_next - ref_trp + 5] = ref_slots.size();
+      ref_slots.push_back(ref_next + 5);
+      ref_next += REF_INTERVAL;
+    end
+  endfunction
+
   // CYCLE BY CYCLE
   int  reset_low = 0;
   int  first_results = 0;
@@ -992,6 +1027,7 @@ module tianguis_ndp_tb;
       on_block_cmd(u_check.issued[i], u_check.issued_row[i], u_check.issued_row_known[i]);
       hook(u_check.issued[i]);
     end
+    refresh_tick();
     u_host.tick(cycle);
     u_check.record_host(cycle, u_host.snp_cmd, u_host.snp_valid);
     u_result.tick(cycle, u_host.snp_cmd, u_host.snp_valid);
@@ -1711,7 +1747,12 @@ module tianguis_ndp_tb;
     logic [31:0] t2;
     logic [63:0] mask;
     int groups;
+    int loop_end;
     op_rec o, o2;
+    // the groups keep to the default watchdog less 2,500 cycles, the refresh phase follows
+    loop_end = max_cycles - 2500;
+    if (!$test$plusargs("max_cycles="))
+      max_cycles = 24000;
     power_up();
     read_capability();
     mask = {32'h0000FFFF, 32'h0};
@@ -1730,7 +1771,7 @@ module tianguis_ndp_tb;
     run_op("random, first", 0, 32, 0, 0);
     run_op("random, second", 0, 32, 64, 0);
     groups = 0;
-    while (cycle < max_cycles - 2500 && groups < 12) begin
+    while (cycle < loop_end && groups < 12) begin
       int first, count, base;
       first = $urandom_range(0, 31);
       count = $urandom_range(1, 8);
@@ -1764,6 +1805,57 @@ module tianguis_ndp_tb;
     host_traffic(0, 0);
     wait_cycles(30);
     check_counters("random", 0);
+    refresh_phase();
+  endtask
+
+  // Refresh at every window of REFRESH while operations run, with host traffic on rank 0. The
+  // first REFab comes with the block idle and sets the windows, since none is known before it.
+  task automatic refresh_phase();
+    logic [31:0] status;
+    int first_op, from, to, during, check_errors;
+    op_rec o, o2;
+    host_traffic(12, 0);
+    u_host.rand_split_pct = 0;      // clock 0 of every slot is free for the refresh commands
+    first_op = ops.size();
+    check_errors = u_check.errors;
+    ref_trp = timing[0][23:16];
+    reg_write(REG_REFRESH, {16'(REF_INTERVAL), 16'(REF_INTERVAL)});
+    ref_next = cycle + 40;
+    ref_on = 1;
+    wait_cycles(60);
+    from = cycle;
+    start_op(0, 32, 0, 0, 0, o);
+    finish_group("refresh, all vectors", status, 12000);
+    if (status[3])
+      fail($sformatf("refresh: STATUS 0x%08h shows an abort", status));
+    start_op(0, 16, 0, 1, 0, o);
+    start_op(16, 16, 64, 0, 0, o2);
+    prepare_prefix(o);
+    reads_during(o, 6);
+    prefix_op = null;
+    finish_group("refresh, two operations", status, 12000);
+    if (status[3])
+      fail($sformatf("refresh: STATUS 0x%08h shows an abort", status));
+    to = cycle;
+    ref_on = 0;
+    wait_cycles(ref_trp + 20);
+    reg_write(REG_REFRESH, 0);
+    host_traffic(0, 0);
+    wait_cycles(30);
+    for (int i = first_op; i < ops.size(); i++)
+      if (!ops[i].completed)
+        fail($sformatf("refresh: op %0d did not complete", ops[i].index));
+    during = 0;
+    foreach (ref_slots[i])
+      if (ref_slots[i] > from && ref_slots[i] < to)
+        during++;
+    if (during < 3)
+      fail($sformatf("refresh: only %0d windows while operations ran", during));
+    if (u_check.errors != check_errors)
+      fail($sformatf("refresh: %0d DDR5 violations by the block", u_check.errors - check_errors));
+    $display("NOTE refresh: interval %0d, %0d windows (%0d while operations ran), closest block ACT %0d and RD %0d slots before a PREab",
+             REF_INTERVAL, ref_slots.size(), during, ref_act_gap, ref_rd_gap);
+    check_counters("refresh", 0, 1);
   endtask
 
   // TIMING AND BANK MASK SWEEP
