@@ -25,3 +25,5 @@ signoff_2,tianguis_ndp,signoff,0.065,,-0.011,0,0,10295,route_9: 24 passed; faile
 route_10,tianguis_ndp,gds,0.077,0,0.011,0,0,,new RTL; repair keeps 10% of slew limits; shift-mode delay cells on scan_out[4] and scan_out[6]
 signoff_6,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,route_9 lane on the RTL of route_10: SIGNOFF PASS
 signoff_only,tianguis_ndp,signoff,,,,,,,route_10 slack electrical crossings: slack and crossings pass; electrical fails on the clock gates' test enable (31 pins, 0.439 ns)
+route_11,tianguis_ndp,gds,0.164,0,0.008,0,0,10546,RTL at freeze; test-enable tree repaired after global route with its hold lifted
+signoff_7,tianguis_ndp,signoff,0.164,0,0.008,0,0,10546,route_11 whole run: 24 passed; electrical passes; bench and gatesim fail only on the refresh-window guard run (random seed 9) so coverage and mutants cannot judge; recorded

@@ -16,18 +16,18 @@ ndp_rdlane,timed_endpoints,7878
 ndp_rdlane,wire_length_um,25967.3
 tianguis_ndp,bench_burst_cycles,8
 tianguis_ndp,bench_lanes,4
-tianguis_ndp,cell_area_um2,10295.1
-tianguis_ndp,core_area_um2,30218.2
-tianguis_ndp,die_area_um2,31782.5
-tianguis_ndp,excepted_endpoints,10904
+tianguis_ndp,cell_area_um2,10546.3
+tianguis_ndp,core_area_um2,30814.8
+tianguis_ndp,die_area_um2,32394.3
+tianguis_ndp,excepted_endpoints,11306
 tianguis_ndp,exceptions,10
-tianguis_ndp,hold_slack_ns,-0.011272
+tianguis_ndp,hold_slack_ns,0.007584
 tianguis_ndp,lane_throughput,32
 tianguis_ndp,max_delays_ns,11.25
 tianguis_ndp,outline_aspect,1.6
 tianguis_ndp,period_ns,1.25
-tianguis_ndp,power_mw,77.5779
-tianguis_ndp,setup_slack_ns,0.064923
-tianguis_ndp,synth_cells,57623
-tianguis_ndp,timed_endpoints,57227
-tianguis_ndp,wire_length_um,522087
+tianguis_ndp,power_mw,78.011
+tianguis_ndp,setup_slack_ns,0.164193
+tianguis_ndp,synth_cells,59535
+tianguis_ndp,timed_endpoints,58527
+tianguis_ndp,wire_length_um,545814
