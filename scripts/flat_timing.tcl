@@ -39,7 +39,7 @@ verdict parasitics [expr {$spef_read && $unannotated == 0 && $partial == 0}] \
 # Both levels' registers are timed through their own trees, so paths into and out of each lane,
 # and hold inside it against the top's clock arrival, are seen as they are.
 foreach {kind option} {setup -max hold -min} {
-    set path [lindex [find_timing_paths -path_delay [string trimleft $option -] -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay [string trimleft $option -] -group_path_count 1 -sort_by_slack] 0]
     if {$path eq ""} {
         verdict $kind 0 "no path found"
         continue
