@@ -24,9 +24,9 @@ leaves coverage and mutants unjudged; these items stand in `signoff/pending`.
 |---|---|---|---|
 | setup / hold uncertainty | 35 ps / 8 ps, both modes | in the SDC; sign-off `sdc` passes | `signoff_7` |
 | setup and hold slack | not negative, both modes, slow and fast corners | top: all 36 slack items pass (setup +164 ps, hold +7.6 ps); lane: setup +360 ps, hold +12 ps | `signoff_7`, `signoff_6` |
-| core_clk insertion, skew | at most 350 ps, at most 80 ps (both levels and SRAM pins) | 302.5 ps, 31.8 ps at SS | `make clocktree` on `route_9` |
-| rclk insertion, skew | at most 150 ps, at most 30 ps | rclk0 136.2 ps, 6.3 ps; rclk1 133.0 ps, 6.3 ps at SS (the plan's 125 ps target is missed by about 10 ps) | `make clocktree` on `route_9` |
-| lane input slack | budget 100 to 450 ps after rclk | setup over +530 ps; hold +88 ps at SS, +65 ps at FF | `make lanetable` on `route_9` |
+| core_clk insertion, skew | at most 350 ps, at most 80 ps (both levels and SRAM pins) | 300.9 ps, 23.0 ps at SS | `make clocktree` on `route_11` |
+| rclk insertion, skew | at most 150 ps, at most 30 ps | rclk0 134.9 ps, rclk1 135.3 ps, 6.3 ps skew at SS (the plan's 125 ps design target is missed by about 10 ps) | `make clocktree` on `route_11` |
+| lane input slack | budget 100 to 450 ps after rclk | setup over +530 ps; hold +88 ps at SS, +65 ps at FF (`runs/lane_table.rst`) | `make lanetable` on `route_11` |
 | snoop input / command out / result output delay | 600 / 560 / 500 ps | in the SDC, against the mean clock arrival | `signoff_7` |
 | SLVT share | at most 35% of cells | 1.7% | `make slvt` on `route_9` |
 | outline | 1.6:1, long side south | 227.66 x 142.29 um (1.600) | `signoff_7` |
@@ -45,6 +45,8 @@ Each run is described in `runs/` (`runs/runs.csv` is the table, the `.rst` files
   keeps the contract of `doc/interface.rst` then sees a late conflict and an aborted operation
   (bench `test=random +seed=9`, which stays in as a failing run). The guard budgets 4 slots a
   burst, the 8-lane rate, where 4 lanes take 8 slots and host traffic takes slots too.
+- Flat timing over both levels fails hold on each lane's Gray-pointer crossing, because the flat
+  run applies only the top's SDC and not the lanes' crossing exceptions (`runs/flat_first.rst`).
 - The rest of `signoff/pending` and the review table (`doc/design_review.rst`) give each open
   item with its figure and cause.
 
