@@ -28,3 +28,9 @@ period_ns = 1.25
 name = "scan_clk"                  # enters on both clock pins in shift
 modes = ["shift"]
 period_ns = 10.0
+
+# GOALS
+[[goal]]
+figure = "die_area_um2"            # read lane outline fixed at RTL freeze, 52% starting utilization
+min = 1990.0
+max = 2070.0

@@ -81,3 +81,8 @@ figure = "outline_aspect"          # rectangular outline 1.6:1, long side south
 value = "die_width_um / die_height_um"
 min = 1.59
 max = 1.61
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 227.66 x 142.29 um, 52% starting utilization
+min = 32000.0
+max = 32500.0
