@@ -162,21 +162,76 @@ A deferral by the predictor lasts at most 32 cycles of pending work. The
 issue unit then claims regardless, so a busy host cannot starve an
 operation.
 
-The refresh guard keeps the block's rows away from the host's refresh. Each
-rank has a count of slots to the next window. A host REFab or REFsb loads it
-with ``REFRESH`` bits 31 to 16, and when it runs out it is loaded with the
-interval in bits 15 to 0. The guard holds ``guard_room``, the slots left
-before the last safe ACT:
+The refresh guard keeps the block's commands clear of the host's refresh.
+Each rank has a count of slots to the next window. A host REFab or REFsb
+loads it with ``REFRESH`` bits 31 to 16, and when it runs out it is loaded
+with the interval in bits 15 to 0. Before the first host refresh is seen,
+or with an interval of 0, the guard is open.
 
-.. code-block:: text
+Let W be the slot of the rank's next window, E = 16 the slots by which the
+host may be early, and S = 32 / ``NUM_LANES`` the slots that one burst
+takes at the lanes' rate. A command of the block in slot T needs:
 
-   guard_room = slots to window - (tRAS + tRTP + tRP + 16 + 3)
+.. list-table::
+   :header-rows: 1
 
-The 16 slots are the host's allowed early refresh. An ACT for window entry
-k is allowed only while ``guard_room`` exceeds 4 slots times the bursts of
-entries 0 to k, which is the time its reads can take behind the earlier
-vectors at 8 lanes. Before the first host refresh is seen, or with an
-interval of 0, the guard is open.
+   * - command
+     - allowed only while
+     - why
+   * - RD, RDA
+     - W - T >= tRTP + tRP + E + 3
+     - its read, and the RDA's own precharge, end before the earliest PREab
+       or REF of the window
+   * - PREpb
+     - W - T >= tRP + E + 3
+     - the precharge ends before the earliest REF of the window
+   * - ACT for window entry k
+     - W - T >= tRAS + tRTP + tRP + E + 3 + S * B(k)
+     - tRAS ends before the window, with time for the reads of entries 0
+       to k (B(k) bursts) at the lanes' rate
+
+The 3 slots are the distance from the guard's decision to the command's
+slot (the claim register, the commit and the pin register). In RTL the
+guard holds ``guard_room`` = W - T - (tRAS + tRTP + tRP + E + 3) for the
+next decision, and the flags ``rd_room`` and ``pre_room``.
+
+The RD and PREpb bounds are what make the guard safe. They hold whatever
+share of the slots the host takes. The ACT bound only keeps the block from
+opening rows whose reads it cannot expect to finish, because with a busy
+host the reads behind an ACT can take any number of slots. When the RD
+bound stops a vector part-way, its row stays open. Its ACT lies at least
+tRAS + 3 slots before the earliest window, so the host's PREab or PREsb at
+the start of the window closes it legally. The bank table then shows the
+bank closed, the window entry goes back to unopened, and the block opens
+the row again after the refresh and reads the rest of the vector. No slot
+of the block's own is needed before a window.
+
+With the reset values of ``TIMING0`` and ``TIMING1`` (tRAS 26, tRTP 6, tRP
+14) the bounds are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_LANES``
+     - S
+     - RD
+     - PREpb
+     - ACT, one vector of B bursts
+   * - 4
+     - 8
+     - 39
+     - 33
+     - 65 + 8 B
+   * - 8
+     - 4
+     - 39
+     - 33
+     - 65 + 4 B
+   * - 16
+     - 2
+     - 39
+     - 33
+     - 65 + 2 B
 
 Operation queue and look-ahead
 ------------------------------

@@ -213,10 +213,14 @@ an all-deselect word.
 Host contract. The host keeps to DDR5 timing among its own commands. While
 NDP mode is on, it sends REFab, REFsb, PREab and PREsb only at the refresh
 interval programmed in ``REFRESH`` (at most 16 slots early), and never a
-per-bank command to an NDP bank. The block opens no row that cannot reach
-tRAS and its read's tRTP and tRP before the next refresh window, so that a
-host that keeps the contract never cuts off the restore of a row that the
-block opened.
+per-bank command to an NDP bank. Each refresh window starts with the
+host's PREab (before a REFab) or PREsb (before a REFsb), which closes every
+row that the block left open in the refreshed banks. The block sends no
+ACT, RD or PREpb whose tRAS, tRTP or tRP could reach into the earliest
+slot of the next window, however many slots the host takes before it, so
+that a host that keeps the contract never cuts off the restore of a row
+that the block opened. The block needs no slot of its own before a window.
+A vector that the window interrupts goes on after the refresh.
 
 Read data
 ---------

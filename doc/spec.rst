@@ -44,7 +44,9 @@ Function
 
 The block issues commands only to NDP banks, and only while NDP mode is on.
 The host keeps its refresh and all-bank commands to the programmed refresh
-window, and the block opens no row that cannot be closed before the window.
+window and starts each window with a precharge of the banks it refreshes.
+The block sends no command whose tRAS, tRTP or tRP could reach into the
+window, so the host's precharge closes any row that the block left open.
 A host command beyond the look-ahead that breaks a timing rule against the
 block's commands is a late conflict and aborts the operation whose read it
 touched. A Murphi model of the slot protocol checks these rules, and a

@@ -56,6 +56,8 @@ module ndp_issue #(
   input  logic [1:0]                act_worth,
   input  logic [15:0]               bg_busy,
   input  logic [1:0][15:0]          guard_room,
+  input  logic [1:0]                rd_room,
+  input  logic [1:0]                pre_room,
 
   // operation queue window
   input  logic [WINDOW-1:0]         win_valid,
@@ -130,6 +132,7 @@ module ndp_issue #(
 
   localparam int ROUND_TRIP   = 36 + 32 / NUM_LANES;  // read round trip R in cycles
   localparam int CREDITS      = (ROUND_TRIP * NUM_LANES + 31) / 32;
+  localparam int BURST_SLOTS  = 32 / NUM_LANES;  // slots a burst takes at the lanes' rate
   localparam int CREDIT_BITS  = $clog2(CREDITS + 1);
   localparam int TAG_BITS     = $clog2(CREDITS);
   localparam int ENTRY_BITS   = $clog2(WINDOW);
@@ -461,9 +464,11 @@ module ndp_issue #(
              !(claim_q.valid && (claim_q.bank == win_bank[0]) && (claim_q.kind != KIND_RD)) &&
              !(own_now.valid && (own_now.bank == win_bank[0]) && (own_now.kind != KIND_RD)) &&
              ((rd_worth[head_rank] && !bg_busy[{head_rank, head_group}]) || patient) &&
+             rd_room[head_rank] &&
              !host_next_blocks(KIND_RD, win_bank[0]);
 
     pre_try = may_claim && sweep_valid_q && pre_ok[sweep_bank_q] && !in_flight(sweep_bank_q) &&
+              pre_room[sweep_bank_q[5]] &&
               !host_next_blocks(KIND_PRE, sweep_bank_q);
 
     for (int k = 0; k < WINDOW; k++) begin
@@ -475,7 +480,7 @@ module ndp_issue #(
                    !(own_now.valid && (own_now.kind == KIND_ACT) && (own_now.bank[5] == rank) &&
                      (rrd_s_over[2] || ((own_now.bank[4:2] == win_bank[k][4:2]) && rrd_l_over[2]))) &&
                    faw_room[rank] &&
-                   (guard_room[rank] > {5'b0, win_bursts[k], 2'b00}) &&
+                   (guard_room[rank] > 16'(win_bursts[k] * BURST_SLOTS)) &&
                    (act_worth[rank] || patient) &&
                    !host_next_blocks(KIND_ACT, win_bank[k]);
     end

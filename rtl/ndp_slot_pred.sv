@@ -25,7 +25,9 @@ module ndp_slot_pred #(
   output logic [1:0]       rd_worth,
   output logic [1:0]       act_worth,
   output logic [15:0]      bg_busy,
-  output logic [1:0][15:0] guard_room
+  output logic [1:0][15:0] guard_room,     // slots left for an ACT's row after tRAS, tRTP and tRP
+  output logic [1:0]       rd_room,        // a RD with auto-precharge can finish before the window
+  output logic [1:0]       pre_room        // a PREpb can finish before the window
 );
 
   function automatic logic [7:0] less_one(input logic [7:0] a);
@@ -109,9 +111,16 @@ module ndp_slot_pred #(
   logic [1:0][15:0] to_window_q;
   logic [1:0]       learned_q;
   logic [15:0]      guard_span_q;
+  logic [15:0]      rd_span_q;
+  logic [15:0]      pre_span_q;
 
+  // Each span reaches from the decision to the earliest slot of the next window: the
+  // command's own times, the REFRESH_EARLY slots by which the host may be early, and the
+  // three cycles from the decision to the command's slot.
   always_ff @(posedge clk) begin
     guard_span_q <= 16'(t_ras) + 16'(t_rtp) + 16'(t_rp) + 16'(REFRESH_EARLY) + 16'd3;
+    rd_span_q    <= 16'(t_rtp) + 16'(t_rp) + 16'(REFRESH_EARLY) + 16'd3;
+    pre_span_q   <= 16'(t_rp) + 16'(REFRESH_EARLY) + 16'd3;
   end
 
   always_ff @(posedge clk) begin
@@ -143,16 +152,20 @@ module ndp_slot_pred #(
       act_worth  <= '0;
       bg_busy    <= '0;
       guard_room <= '0;
+      rd_room    <= '0;
+      pre_room   <= '0;
     end else begin
       for (int r = 0; r < 2; r++) begin
         rd_worth[r]  <= write_run_q[r] == 4'd0;
         act_worth[r] <= (last_act_q[r] == 8'd0) || (previous_act_q[r] == 8'd0);
         if (!learned_q[r] || (ref_interval == 16'd0)) begin
           guard_room[r] <= 16'hffff;
-        end else if (to_window_q[r] > guard_span_q) begin
-          guard_room[r] <= to_window_q[r] - guard_span_q;
+          rd_room[r]    <= 1'b1;
+          pre_room[r]   <= 1'b1;
         end else begin
-          guard_room[r] <= '0;
+          guard_room[r] <= (to_window_q[r] > guard_span_q) ? to_window_q[r] - guard_span_q : 16'd0;
+          rd_room[r]    <= to_window_q[r] > rd_span_q;
+          pre_room[r]   <= to_window_q[r] > pre_span_q;
         end
       end
       for (int g = 0; g < 16; g++) begin

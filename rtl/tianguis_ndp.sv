@@ -419,6 +419,8 @@ module tianguis_ndp #(
   logic [1:0]       act_worth;
   logic [15:0]      bg_busy;
   logic [1:0][15:0] guard_room;
+  logic [1:0]       rd_room;
+  logic [1:0]       pre_room;
 
   ndp_slot_pred u_slot_pred (
     .clk          (core_clock),
@@ -438,7 +440,9 @@ module tianguis_ndp #(
     .rd_worth     (rd_worth),
     .act_worth    (act_worth),
     .bg_busy      (bg_busy),
-    .guard_room   (guard_room)
+    .guard_room   (guard_room),
+    .rd_room      (rd_room),
+    .pre_room     (pre_room)
   );
 
   // OPERATION QUEUE
@@ -581,6 +585,8 @@ module tianguis_ndp #(
     .act_worth         (act_worth),
     .bg_busy           (bg_busy),
     .guard_room        (guard_room),
+    .rd_room           (rd_room),
+    .pre_room          (pre_room),
     .win_valid         (win_valid),
     .win_bank          (win_bank),
     .win_row           (win_row),

@@ -108,6 +108,7 @@ module command_harness #(
   logic [1:0]       rd_worth, act_worth;
   logic [15:0]      bg_busy;
   logic [1:0][15:0] guard_room;
+  logic [1:0]       rd_room, pre_room;
 
   ndp_slot_pred u_slot_pred (.*);
 
