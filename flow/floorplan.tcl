@@ -17,14 +17,25 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / 1000.0}]
 set row_height [expr {[$site getHeight] / 1000.0}]
 
-set core_area [expr {$cell_area / $utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set sites [expr {int(ceil($core_aspect * $rows * $row_height / $site_width))}]
-if {[info exists die_aspect]} {
-    # Die width over height is held to die_aspect: the sites follow from the rows.
-    set die_height [expr {$rows * $row_height + 2 * $core_margin}]
-    set sites [expr {int(round(($die_aspect * $die_height - 2 * $core_margin) / $site_width))}]
+if {[info exists die_size]} {
+    # The outline is fixed: rows and sites must fill the core exactly.
+    lassign $die_size die_width die_height
+    set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
+    set sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
+    if {abs($rows * $row_height + 2 * $core_margin - $die_height) > 1e-6 ||
+        abs($sites * $site_width + 2 * $core_margin - $die_width) > 1e-6} {
+        error "floorplan: die $die_width x $die_height um is not whole rows and sites inside a margin of $core_margin um"
+    }
+} else {
+    set core_area [expr {$cell_area / $utilization}]
+    set core_height [expr {sqrt($core_area / $core_aspect)}]
+    set rows [expr {int(ceil($core_height / $row_height))}]
+    set sites [expr {int(ceil($core_aspect * $rows * $row_height / $site_width))}]
+    if {[info exists die_aspect]} {
+        # Die width over height is held to die_aspect: the sites follow from the rows.
+        set die_height [expr {$rows * $row_height + 2 * $core_margin}]
+        set sites [expr {int(round(($die_aspect * $die_height - 2 * $core_margin) / $site_width))}]
+    }
 }
 puts "floorplan: cell area [format %.1f $cell_area] um2, $rows rows of $sites sites"
 

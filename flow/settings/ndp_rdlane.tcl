@@ -11,6 +11,7 @@ set clock_layers M5-M6
 # The lane is wide and flat: its 161 PHY pins along the south edge, the lane word along the north.
 set utilization 0.52
 set core_aspect 2.0                 ;# core width over height
+set die_size {62.640 32.400}         ;# fixed at RTL freeze; utilization is then a result
 set core_margin 1.08
 
 # PINS

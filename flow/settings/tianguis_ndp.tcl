@@ -11,6 +11,7 @@ set clock_layers M5-M7
 set utilization 0.52
 set core_aspect 1.6                 ;# first guess, before the die is held to die_aspect
 set die_aspect 1.6                  ;# die width over height, long side south
+set die_size {227.664 142.290}         ;# fixed at RTL freeze; utilization is then a result
 set core_margin 2.16
 
 # MACROS
