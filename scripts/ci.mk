@@ -17,7 +17,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Function checks of the sign-off at each level, mutants included since the bench passes; misses listed
+# Function checks of the sign-off at each level, coverage and mutants included since the RTL freeze; misses listed
 # in signoff/pending leave the verdict OPEN.
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$*
