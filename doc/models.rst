@@ -101,7 +101,7 @@ Slot ownership model
 --------------------
 
 ``model/slot.m`` steps one slot at a time. In each step the block's command
-for slot c goes out, the host's word for slot c + LOOK arrives, and the
+for slot c goes out, the host's word for slot c + LOOK + 1 arrives, and the
 block may claim that slot. One NDP bank is modelled, with two operations of
 two bursts, two credits and two sequence numbers.
 
@@ -127,7 +127,8 @@ word are covered by the union of their effects, so the kinds are enough:
      - cancels, or is a late conflict
    * - ``W_ALLBANK``
      - PREab, PREsb, REFab, REFsb
-     - closes the NDP bank, conflicts with ACT and RD
+     - closes the NDP bank, cancels a claim of any kind, and is a late
+       conflict for ACT and RD
    * - ``W_NDPBANK``
      - a per-bank command to the NDP bank (protocol error)
      - opens a host row, conflicts with every command, aborts the active
@@ -148,11 +149,129 @@ Checks: two commands in one slot; ACT to an open bank; RD to a row that the
 operation did not open; a misaligned burst, a read touched by a late
 conflict or a lane reset, or a read of another operation added; read buffer
 overflow and a read word without a tag; credits plus tags plus a claimed RD
-equal to the credit count; and, as a liveness property, that from every
-state a state with no operation, tag, claim or hold can be reached.
+equal to the credit count; a bank view that is wrong (the block sees the
+bank closed while it is open, or open for an operation whose row is not the
+open one); and, as a liveness property, that from every state a state with
+no operation, tag, claim or hold can be reached.
 
-Result: 1,794,160 states, 39.7 million rules, 70 s with four threads, no
-error.
+Refresh windows
+~~~~~~~~~~~~~~~
+
+The model runs twice from one file. ``model/model.mk`` sets the constant
+``REFRESH_WINDOWS`` for each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``REFRESH_WINDOWS``
+     - host refresh
+     - faults
+   * - ``slot``
+     - false
+     - ``W_ALLBANK`` in any slot
+     - late conflicts, protocol errors, lane resets, ``rst_n`` and
+       uncorrectable beats
+   * - ``slot_refresh``
+     - true
+     - ``W_ALLBANK`` only in a window that the guard counts to
+     - late conflicts from ``W_CONFLICT``
+
+The ``slot`` run is the block with its guard open, as it is before the
+guard has seen a host refresh after ``rst_n`` and with a refresh interval of
+0. A host PREab or REF after the look-ahead is then a late conflict and
+aborts the operation.
+
+In ``slot_refresh`` the rule "refresh window nears" can fire in any state in
+which no window is pending. It sets ``to_window``, the number of slots from
+the step's host word to the earliest slot of the window, to ``GUARD_SPAN``
+(5), and the count falls by one in every slot until it reaches 0. The host
+may send ``W_ALLBANK`` only from that slot on, and the first one ends the
+window. The host can take any share of the slots before the window, and it
+may send its refresh any number of slots after the earliest one.
+
+Each command has a reach, the number of host words after it in which a
+PREab or REF would cut it off. A host word d slots after the block's
+command cancels the claim for d up to LOOK, and cuts the command for d from
+LOOK + 1 up to the reach. The guard claims a command only while
+``to_window`` is greater than its reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - reach
+     - stands for
+     - claimed only while
+   * - ACT
+     - 4
+     - tRAS
+     - no window is pending (``to_window`` > 5)
+   * - RD
+     - 4
+     - tRTP + tRP of the RDA
+     - ``to_window`` > 4
+   * - PRE
+     - 3
+     - tRP
+     - ``to_window`` > 3
+
+The bounds of the command path note (section "Predictor and refresh guard")
+are abstracted as follows:
+
+- The count runs to W - E, the earliest slot of the window, so E is part of
+  the count.
+- The model decides on the host word of the claimed slot itself, so the 3
+  slots from the guard's decision to the command's slot are 0 in the model.
+- A reach cannot be longer than LOOK + LATE, so tRAS and tRTP + tRP both
+  take that value.
+- The ACT bound closes one slot before the RD bound. Its S x B(k) term only
+  keeps the block from opening rows that it cannot read in time, which the
+  model does not check. The reads behind an ACT can take any number of
+  slots, in the model as with a busy host in the design.
+
+Checks of the refresh run:
+
+- "host refresh inside tRAS, tRTP or tRP of the block's command" is raised
+  when a ``W_ALLBANK`` arrives while one of the block's commands is in the
+  late window within its reach. As long as it is not raised, a host that
+  keeps the contract makes no late conflict with its PREab or REF.
+- The bank view check above holds after every PREab, which leaves the
+  bank closed, so the block never takes the row for open after a window.
+- The rule "faults stop" can fire in any state. No ``W_CONFLICT`` comes
+  after it, and the liveness property must then be met with the faults
+  stopped. Nothing can abort an operation from then on, so every operation
+  has to finish by its own reads, across any number of windows.
+
+A vector that the RD bound stops keeps its row open. The window's
+``W_ALLBANK`` closes the row, the block's view becomes closed, and the block
+opens the row again and reads the remaining burst. The merge checks that
+every burst is added exactly once and that the last one ends the
+operation. We made sure that this case is reached. A copy of the refresh
+run with an error on a ``W_ALLBANK`` that finds the operation's row open
+with one of its two bursts issued stopped after 780 states.
+
+Results of ``make model`` with four threads, on a machine shared with
+other jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``slot``
+     - 1,715,824
+     - 37,954,240
+     - 79 s
+     - no error found
+   * - ``slot_refresh``
+     - 509,192
+     - 5,392,348
+     - 20 s
+     - no error found
 
 Decisions taken in writing the model, beyond the interface note:
 
@@ -160,6 +279,9 @@ Decisions taken in writing the model, beyond the interface note:
   tag is pushed when the RD goes out on ``cmd_out``.
 - A late conflict against the block's ACT (tRRD or tFAW broken) leaves the
   bank's state unknown, so the block precharges it before its next ACT.
+- A host PREab or REF in the look-ahead cancels a claimed PRE as well as an
+  ACT or RD, as the issue unit cancels any command to a bank that a host
+  command covers.
 - The operation aborted by a protocol error is the oldest one in the queue.
 - An aborted operation's reads keep their credits until their data has
   arrived and been discarded. The queue can be empty while credits are
@@ -215,17 +337,40 @@ model; setting it to false brings the counterexample back.
        read buffer (48 cycles cover the round trip)
      - the lane-reset test with reads in flight on the other lane arriving
        after the reset ends; no word arrives after ``rd_flush``
+   * - ``CHECK_REFRESH``
+     - in ``slot_refresh``: after a window the block claims its ACT 6 slots
+       before the next window's earliest slot, which the ACT bound allows,
+       and its RD 3 slots before it. The host's PREab and REFab come in
+       the earliest slot, the first after the RD's look-ahead, and cut the
+       RD's tRTP and tRP. A run of ``slot_refresh`` with the constant
+       false stopped after 508 states, in under a second
+     - RD and PREpb each keep their own room to the window. The ACT bound
+       alone does not protect the reads behind the ACT, because the host
+       can take any share of the slots between them
+     - the refresh guard runs (Tianguis-NDP verification, section
+       "Refresh guard"), with the RD and PREpb cases on both sides of
+       their bounds
 
 We also removed the cancel, the late-conflict abort and the unknown bank
 state after ``rst_n`` from the model one at a time, and each was caught
 (RD to a row that the operation did not open, read touched by a late
-conflict added, ACT to an open bank).
+conflict added, ACT to an open bank). In the refresh run we moved the RD
+and PRE rooms one slot closer to the window and, in another copy, let the
+guard ignore ACT. Both gave the refresh error. Leaving the block's view
+open over the PREab broke the bank view check, and keeping the guard
+closed after the refresh broke the liveness property.
+
+Until the guard has seen a host refresh after ``rst_n``, it is open, and a
+host that keeps the contract can still cut off one of the block's rows or
+reads with its first window. The ``slot`` run shows that this costs only
+the operation, which the late conflict aborts, and never adds wrong data.
+The interface note's host contract does not mention this case.
 
 What the model leaves out:
 
 - the timing of the block's commands against host commands in earlier
   slots, which is the bank table's and is checked by the testbench's DDR5
-  timing checker;
+  timing checker. This includes tRFC after the host's REF;
 - more than one NDP bank, rows, and more than one candidate in flight;
 - the synchronizer delays of ``lw_rrst`` and of the FIFO pointers. A lane
   reset in the model stops the merge at once. In the design ``lw_rrst``
@@ -233,7 +378,24 @@ What the model leaves out:
   write pointer's reset crosses by its own synchronizer. The read lane must
   make sure that no word read from the FIFO after its write side was reset
   reaches the merge before ``lw_rrst`` does;
-- ``NDP_EN`` falling, ``RELEASED`` and the predictor's refresh learning;
+- ``NDP_EN`` falling, ``RELEASED`` and the predictor's histories;
+- the refresh count itself (the ``REFRESH`` register, the first REF that
+  sets the window, and the reload after a window without a refresh). The
+  model's guard counts to every window exactly, and every window ends with
+  the host's refresh, so the model cannot show the count that runs one
+  slot late after a skipped refresh (Tianguis-NDP verification, section
+  "Faults found");
+- in ``slot_refresh``, lane resets, ``rst_n``, uncorrectable beats and
+  protocol errors. A window that meets a lane reset's hold is not checked.
+  A trial of the refresh run with lane resets, on an earlier version of
+  the model with a ``GUARD_SPAN`` of 4, explored 5.1 million states in
+  213 s, too close to the limit to keep;
+- the change from the open guard to a known window at the first refresh.
+  The ``slot`` run never learns a window, and ``slot_refresh`` knows it
+  from the start;
+- in the ``slot`` run, a liveness check that rules out aborts. A protocol
+  error can abort any operation there, so the property holds even for an
+  operation that could not finish on its own;
 - the counters, which are updated at the points the model marks but are
   not checked.
 

@@ -6,8 +6,9 @@ MODEL_CFLAGS := -O2 -mcx16
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 
-# The psum model runs once for each adder depth under consideration
-MODEL_RUNS := slot psum_depth2 psum_depth3
+# The slot model runs without and with refresh windows, the psum model once
+# for each adder depth under consideration
+MODEL_RUNS := slot slot_refresh psum_depth2 psum_depth3
 
 .PHONY: model model-unit model-cases
 
@@ -16,6 +17,11 @@ model: $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(run).log)
 $(MODEL_BUILD)/slot.m: $(MODEL_DIR)/slot.m
 	mkdir -p $(@D)
 	cp $< $@
+
+$(MODEL_BUILD)/slot_refresh.m: $(MODEL_DIR)/slot.m
+	mkdir -p $(@D)
+	sed 's/^  REFRESH_WINDOWS: false;/  REFRESH_WINDOWS: true;/' $< > $@
+	grep -q '^  REFRESH_WINDOWS: true;' $@
 
 $(MODEL_BUILD)/psum_depth%.m: $(MODEL_DIR)/psum.m
 	mkdir -p $(@D)

@@ -1,6 +1,6 @@
 -- The model steps slot by slot. In each step the block's command for slot c
--- goes out, the host's word for slot c + LOOK arrives at the snoop pins, and
--- the block may claim that slot. One NDP bank, one candidate at a time.
+-- goes out, the host's word for slot c + LOOK + 1 arrives at the snoop pins,
+-- and the block may claim that slot. One NDP bank, one candidate at a time.
 
 const
   LOOK: 2;                  -- host slots beyond T seen when T is committed
@@ -11,11 +11,23 @@ const
   QUEUE: 2;                 -- active and waiting operation
   IDS: 4;                   -- identities of reads and operations (checks only)
 
+  -- False: the host refreshes in any slot, as before the guard has seen a
+  -- refresh. True: the guard knows the window and the host keeps to it, and
+  -- late conflicts from W_CONFLICT are the only faults left.
+  REFRESH_WINDOWS: false;
+
+  -- Host words after a command in which a host PREab or REFab would cut it
+  ACT_REACH: 4;             -- tRAS
+  RD_REACH: 4;              -- tRTP and tRP of a RDA
+  PRE_REACH: 3;             -- tRP
+  GUARD_SPAN: 5;            -- slots without ACT before the window's earliest slot
+
   -- Each rule that the model forced; false brings its counterexample back
   CHECK_CARRY: true;        -- a claim needs no two-clock command carried in
   MERGE_HOLDS: true;        -- the merge adds nothing from lane reset to flush
   SEQ_GUARD: true;          -- a sequence number is reused only when free
   FLUSH_AFTER_DRAIN: true;  -- the flush waits until every read has arrived
+  CHECK_REFRESH: true;      -- RD and PRE keep their own room to the refresh window
 
 type
   Kind: enum { K_ACT, K_RD, K_PRE };
@@ -68,6 +80,11 @@ var
   flight: array [Lane] of array [0..CREDITS-1] of Id;
   flight_count: array [Lane] of Depth;
 
+  -- refresh window
+  near: boolean;            -- the guard is closing, the window follows
+  to_window: 0..GUARD_SPAN; -- slots from this step's host word to the window's earliest slot
+  calm: boolean;            -- no faults from here on (liveness only)
+
   -- resets
   core_rst: boolean;
   lane_rst: array [Lane] of boolean;
@@ -95,9 +112,21 @@ var
 function conflicts(w: Word; k: Kind): boolean;
 begin
   if k = K_PRE then
-    return w = W_NDPBANK;
+    return w = W_ALLBANK | w = W_NDPBANK;
   end;
   return w = W_CONFLICT | w = W_ALLBANK | w = W_NDPBANK;
+end;
+
+function reach(k: Kind): 0..LOOK+LATE;
+begin
+  switch k
+  case K_ACT:
+    return ACT_REACH;
+  case K_RD:
+    return RD_REACH;
+  else
+    return PRE_REACH;
+  end;
 end;
 
 function read_count_in_history(): 0..LATE;
@@ -318,10 +347,27 @@ begin
   end;
 end;
 
--- THE HOST WORD FOR SLOT c + LOOK
+-- THE HOST WORD FOR SLOT c + LOOK + 1
+
+-- A refresh in the look-ahead only cancels the claim
+procedure check_refresh();
+begin
+  for i: 1..LATE do
+    if history[i].valid & LOOK + i <= reach(history[i].sent.kind) then
+      error "host refresh inside tRAS, tRTP or tRP of the block's command";
+    end;
+  end;
+end;
 
 procedure host_word(w: Word);
 begin
+  -- refresh window
+  if REFRESH_WINDOWS & w = W_ALLBANK then
+    check_refresh();
+    near := false;
+    undefine to_window;
+  end;
+
   -- DRAM and bank table
   if w = W_ALLBANK then
     truth := B_CLOSED;
@@ -395,6 +441,11 @@ begin
   if hold & k != K_PRE then
     return;
   end;
+
+  -- refresh guard
+  if near & (k = K_ACT | (CHECK_REFRESH & to_window <= reach(k))) then
+    return;
+  end;
   if k = K_RD then
     if credits = 0 then
       return;
@@ -430,12 +481,18 @@ begin
   core_rst := false;
   next_op := 0;
   next_read := 0;
+  near := false;
+  undefine to_window;
+  calm := false;
   reset_block();
 end;
 
 ruleset w: Word; carry_out: boolean; take: boolean do
   rule "slot"
     !(w = W_EMPTY & carry_out)
+    & !(REFRESH_WINDOWS & w = W_ALLBANK & !(near & to_window = 0))
+    & !(REFRESH_WINDOWS & w = W_NDPBANK)
+    & !(calm & w = W_CONFLICT)
   ==>
   var sent_valid: boolean;
   var sent: Sent;
@@ -452,7 +509,26 @@ ruleset w: Word; carry_out: boolean; take: boolean do
       try_claim(w, carried);
     end;
     carry := carry_out;
+    if near & to_window > 0 then
+      to_window := to_window - 1;
+    end;
   end;
+end;
+
+-- The window may come at any time, and the guard counts to it exactly
+rule "refresh window nears"
+  REFRESH_WINDOWS & !near
+==>
+begin
+  near := true;
+  to_window := GUARD_SPAN;
+end;
+
+rule "faults stop"
+  REFRESH_WINDOWS & !calm
+==>
+begin
+  calm := true;
 end;
 
 rule "OP_START"
@@ -505,7 +581,7 @@ ruleset l: Lane do
   end;
 
   rule "lane reset"
-    !lane_rst[l]
+    !lane_rst[l] & !REFRESH_WINDOWS
   ==>
   begin
     lane_rst[l] := true;
@@ -547,7 +623,7 @@ end;
 ruleset uncorrectable: boolean do
   rule "merge"
     !core_rst & tag_count > 0 & buffer_count[0] > 0 & buffer_count[1] > 0
-    & !(MERGE_HOLDS & hold)
+    & !(MERGE_HOLDS & hold) & !(REFRESH_WINDOWS & uncorrectable)
   ==>
   var t: Tag;
   var index: 0..QUEUE;
@@ -580,7 +656,7 @@ ruleset uncorrectable: boolean do
 end;
 
 rule "rst_n"
-  !core_rst
+  !core_rst & !REFRESH_WINDOWS
 ==>
 begin
   core_rst := true;
@@ -612,5 +688,11 @@ invariant "no read word without its tag"
       flight_count[l] + buffer_count[l] + read_count_in_history() <= tag_count
     end;
 
+invariant "the bank view is never wrong"
+  (view = B_CLOSED -> truth = B_CLOSED)
+  & (view = B_OURS -> truth = B_OURS & truth_op = view_op);
+
+-- With refresh windows the faults can stop in any state, and no operation
+-- can be aborted after that
 liveness "every operation can finish"
-  queue_count = 0 & tag_count = 0 & !claim_valid & !hold & !core_rst;
+  (calm | !REFRESH_WINDOWS) & queue_count = 0 & tag_count = 0 & !claim_valid & !hold & !core_rst;
