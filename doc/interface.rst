@@ -203,7 +203,8 @@ an all-deselect word.
 - A host command in slot T + 4 or later that breaks a timing rule against
   one of the block's commands (tFAW, tRRD, tCCD, data-bus turnaround, a
   PREab, PREsb, REFab or REFsb inside tRAS, tRTP or tRCD of the block's own
-  commands) is a late conflict. It is counted in ``LATE_CONFLICTS``, and
+  commands, a REFab or REFsb inside tRP of the block's PREpb or of an RDA's
+  precharge) is a late conflict. It is counted in ``LATE_CONFLICTS``, and
   the operation whose read it affects is aborted, so that no affected data
   is added.
 - A host per-bank command (ACT, RD, WR, PREpb) to an NDP bank while NDP
@@ -221,6 +222,12 @@ slot of the next window, however many slots the host takes before it, so
 that a host that keeps the contract never cuts off the restore of a row
 that the block opened. The block needs no slot of its own before a window.
 A vector that the window interrupts goes on after the refresh.
+
+The block learns a rank's windows from the first host REFab or REFsb to
+that rank after ``rst_n``. Until then, and while the refresh interval is 0,
+it guards nothing. The host must therefore refresh each rank once before
+it starts the first operation after a reset, and must not refresh while an
+operation runs with an interval of 0.
 
 Read data
 ---------
