@@ -137,7 +137,7 @@ module ndp_slot_pred #(
         to_window_q[r] <= ref_offset;
         learned_q[r]   <= 1'b1;
       end else if (to_window_q[r] == 16'd0) begin
-        to_window_q[r] <= ref_interval;
+        to_window_q[r] <= ref_interval - 16'd1;   // the zero slot counts as one of the interval
       end else begin
         to_window_q[r] <= to_window_q[r] - 16'd1;
       end

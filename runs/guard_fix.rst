@@ -78,3 +78,41 @@ build folder; it reads its cases relative to the checkout.
 Not yet covered here: a directed test at the bounds with the host at its
 worst load, and the same at 8 lanes in the unit bench. The layout and
 sign-off of this RTL follow in the next runs.
+
+Window count after a skipped refresh
+------------------------------------
+
+The second RTL change after the freeze. Its reason is the failing bench run
+``+test=refresh_skip +seed=16``, in which the host leaves out the refresh of
+one window before each case. The block then took the next window to come
+one slot late::
+
+    RD in slot 5111, 38 slots before the window in slot 5149 (bound 39)
+    ACT of a 4-burst vector in slot 8049, 96 slots before the window in slot 8145 (bound 97)
+
+When the count of slots to the window ran out, it was loaded with the
+interval, so a window without a host REF lasted the interval plus the slot
+at zero. It is now loaded with the interval less one. A window that follows
+a host REF was exact before and is unchanged. The slot model's refresh run
+does not see this, because its count is exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before (71147a8)
+     - after
+   * - ``+test=refresh_skip +seed=16``
+     - FAIL, RD at W - 38, ACT at W - 96
+     - PASS
+   * - ``+test=refresh_guard +seed=15``
+     - PASS
+     - PASS
+   * - ``+test=random +seed=9``
+     - PASS
+     - PASS
+
+Route_12 was built and signed off on the RTL before this change (top: every
+check passes but ``levels``, which passes once the read lane's own run is
+in place; read lane: SIGNOFF PASS). The release run rebuilds both levels
+on the changed RTL.
