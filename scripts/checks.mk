@@ -21,8 +21,8 @@ CLOCK_LIMITS := CORE_INSERTION_PS=$(CORE_INSERTION_PS) CORE_SKEW_PS=$(CORE_SKEW_
 
 .PHONY: checks checks-bad xcheck xcheck-netlist xcheck-bad floorplan floorplan-bad slvt slvt-bad \
     clocktree clocktree-bad lanetable lanetable-bad scanshift scanshift-bad
-checks: xcheck floorplan slvt clocktree lanetable scanshift flat-timing
-checks-bad: xcheck-bad floorplan-bad slvt-bad clocktree-bad lanetable-bad scanshift-bad flat-timing-bad
+checks: xcheck floorplan slvt clocktree lanetable scanshift flat-timing hold-report
+checks-bad: xcheck-bad floorplan-bad slvt-bad clocktree-bad lanetable-bad scanshift-bad flat-timing-bad hold-report-bad
 
 # KIT CELL MODELS
 # The kit ships RVT models only; the LVT and SLVT copies are the same models under their own names.
@@ -83,14 +83,26 @@ slvt-bad:
 	! $(PYTHON) scripts/slvt.py --limit $(SLVT_LIMIT_PCT) ndp_rdlane=$(CHECK_CASES)/slvt_bad.v
 
 # FLAT CLOCK TIMING
-# Both levels' routed netlists and parasitics from sign-off's runs, timed flat with the top's SDC.
+# Both levels' routed netlists and parasitics from sign-off's runs, timed flat with the top's SDC at
+# the top and the lane's exceptions on each lane instance.
 FLAT_TOP_NETLIST ?= $(BUILD)/signoff/tianguis_ndp/layout/final.v
 FLAT_LANE_NETLIST ?= $(BUILD)/signoff/ndp_rdlane/layout/final.v
-FLAT_TOP_SPEF ?= $(BUILD)/signoff/tianguis_ndp/parasitics/%.spef
-FLAT_LANE_SPEF ?= $(BUILD)/signoff/ndp_rdlane/parasitics/%.spef
+# The corner (slow or fast) stands for %. make flat-parasitics links sign-off's SS and FF extractions
+# under these names.
+FLAT_TOP_SPEF ?= $(BUILD)/checks/flat/tianguis_ndp_%.spef
+FLAT_LANE_SPEF ?= $(BUILD)/checks/flat/ndp_rdlane_%.spef
 FLAT_SDC ?= constraints/tianguis_ndp.sdc
-flat_inputs = TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) SDC=$(FLAT_SDC) \
+FLAT_LANE_SDC ?= constraints/ndp_rdlane.sdc
+# Flat slack is timed by the layout tool. In shift mode the standalone timer drops the clock behind
+# every clock gate whose test enable is held at 1 by case analysis, and with it the scan paths that
+# start there. The clock-tree and lane checks stay on the standalone timer, because the shared sink
+# search asks for the clock role of hierarchical pins, which the layout tool refuses.
+FLAT_TIMER = $(TIMER)
+flat_inputs = TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) SDC=$(FLAT_SDC) LANE_SDC=$(FLAT_LANE_SDC) \
     TOP_SPEF=$(subst %,$(1),$(FLAT_TOP_SPEF)) LANE_SPEF=$(subst %,$(1),$(FLAT_LANE_SPEF))
+bad_inputs := TOP_NETLIST=$(CHECK_CASES)/clocktree_bad_top.v LANE_NETLIST=$(CHECK_CASES)/clocktree_bad_lane.v \
+    TOP_SPEF=$(CHECK_CASES)/clocktree_bad_top.spef LANE_SPEF=$(CHECK_CASES)/clocktree_bad_lane.spef \
+    SDC=$(CHECK_CASES)/clocktree_bad.sdc LANE_SDC=$(CHECK_CASES)/clocktree_bad_lane.sdc
 
 CLOCK_RUNS := func-slow func-fast shift-slow shift-fast
 clocktree: $(addprefix clocktree-,$(CLOCK_RUNS))
@@ -103,9 +115,7 @@ $(addprefix clocktree-,$(CLOCK_RUNS)): clocktree-%:
 
 clocktree-bad:
 	@mkdir -p $(CHECKS)/bad
-	! MODE=func CORNER=slow TOP_NETLIST=$(CHECK_CASES)/clocktree_bad_top.v LANE_NETLIST=$(CHECK_CASES)/clocktree_bad_lane.v \
-	    TOP_SPEF=$(CHECK_CASES)/clocktree_bad_top.spef LANE_SPEF=$(CHECK_CASES)/clocktree_bad_lane.spef \
-	    SDC=$(CHECK_CASES)/clocktree_bad.sdc $(CLOCK_LIMITS) $(STA_SCRIPT) scripts/clocktree.tcl 2>&1 \
+	! MODE=func CORNER=slow $(bad_inputs) $(CLOCK_LIMITS) $(STA_SCRIPT) scripts/clocktree.tcl 2>&1 \
 	    | tee $(CHECKS)/bad/clocktree.log
 	@grep -q '^clocktree func slow: FAIL [0-9]* of' $(CHECKS)/bad/clocktree.log
 
@@ -123,9 +133,7 @@ $(CHECKS)/lanetable/%.tsv: FORCE
 lanetable-bad:
 	@mkdir -p $(CHECKS)/bad
 	for corner in slow fast; do \
-	    MODE=func CORNER=$$corner FIGURES=$(CHECKS)/bad/lanetable_$$corner.tsv SDC=$(CHECK_CASES)/clocktree_bad.sdc \
-	    TOP_NETLIST=$(CHECK_CASES)/clocktree_bad_top.v LANE_NETLIST=$(CHECK_CASES)/clocktree_bad_lane.v \
-	    TOP_SPEF=$(CHECK_CASES)/clocktree_bad_top.spef LANE_SPEF=$(CHECK_CASES)/clocktree_bad_lane.spef \
+	    MODE=func CORNER=$$corner FIGURES=$(CHECKS)/bad/lanetable_$$corner.tsv $(bad_inputs) \
 	    $(STA_SCRIPT) scripts/lanetable.tcl > $(CHECKS)/bad/lanetable_$$corner.log 2>&1 || exit 1; \
 	done
 	! $(PYTHON) scripts/lanetable.py --insertion $(LANE_INSERTION_PS) --skew $(LANE_SKEW_PS) $(CHECKS)/bad/lane_table.rst \
@@ -153,18 +161,47 @@ scanshift-bad: $(CHECKS)/cells/asap7_R.v
 
 # FLAT TIMING
 # Setup and hold over both levels at once, each lane's netlist and extraction in place, in both modes
-# at the slow and fast corners.
+# at the slow and fast corners. The lane's exceptions as placed on the instances are kept beside the log.
+.PHONY: flat-timing flat-timing-bad $(addprefix flat-timing-,$(CLOCK_RUNS))
 flat-timing: $(addprefix flat-timing-,$(CLOCK_RUNS))
 
 $(addprefix flat-timing-,$(CLOCK_RUNS)): flat-timing-%:
 	@mkdir -p $(CHECKS)/flat_timing
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) $(call flat_inputs,$(word 2,$(subst -, ,$*))) \
-	    $(STA_SCRIPT) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/flat_timing/$*.log
+	    LANE_RECORD=$(CHECKS)/flat_timing/$*_lane.sdc $(FLAT_TIMER) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/flat_timing/$*.log
 	@grep -q '^flat timing $(subst -, ,$*): PASS [0-9]* items' $(CHECKS)/flat_timing/$*.log
 
+# Three bad inputs: hold broken by the top's skew; a lane SDC that leaves a lane input untimed,
+# which the top times; a lane constraint that has no flat equivalent.
 flat-timing-bad:
 	@mkdir -p $(CHECKS)/bad
-	! MODE=func CORNER=slow TOP_NETLIST=$(CHECK_CASES)/clocktree_bad_top.v LANE_NETLIST=$(CHECK_CASES)/clocktree_bad_lane.v \
-	    TOP_SPEF=$(CHECK_CASES)/clocktree_bad_top.spef LANE_SPEF=$(CHECK_CASES)/clocktree_bad_lane.spef \
-	    SDC=$(CHECK_CASES)/clocktree_bad.sdc $(STA_SCRIPT) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/bad/flat_timing.log
-	@grep -q '^flat timing func slow: FAIL [0-9]* of' $(CHECKS)/bad/flat_timing.log
+	! MODE=func CORNER=slow $(bad_inputs) $(FLAT_TIMER) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/bad/flat_timing.log
+	@grep -q '^flat timing func slow: FAIL hold: ' $(CHECKS)/bad/flat_timing.log
+	! MODE=func CORNER=slow $(bad_inputs) LANE_SDC=$(CHECK_CASES)/flat_timing_bad_untimed.sdc $(FLAT_TIMER) \
+	    scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/bad/flat_timing_untimed.log
+	@grep -q '^flat timing func slow: FAIL lane checks u_rdlane0: ' $(CHECKS)/bad/flat_timing_untimed.log
+	! MODE=func CORNER=slow $(bad_inputs) LANE_SDC=$(CHECK_CASES)/flat_timing_bad_groups.sdc $(FLAT_TIMER) \
+	    scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/bad/flat_timing_groups.log
+	@grep -q "^flat timing func slow: FAIL inputs: lane SDC line 'set_clock_groups" $(CHECKS)/bad/flat_timing_groups.log
+
+# HOLD REPORT
+# Hold cells on each lane's PHY inputs and the worst hold paths that end at the top, from the flat
+# run, in both modes at the slow and fast corners. The record of hold paths takes its figures from
+# here.
+HOLD_PATHS ?= 10
+
+.PHONY: hold-report hold-report-bad $(addprefix hold-report-,$(CLOCK_RUNS))
+hold-report: $(addprefix hold-report-,$(CLOCK_RUNS))
+
+$(addprefix hold-report-,$(CLOCK_RUNS)): hold-report-%:
+	@mkdir -p $(CHECKS)/hold_report/$*
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) $(call flat_inputs,$(word 2,$(subst -, ,$*))) \
+	    HOLD_OUT=$(CHECKS)/hold_report/$* HOLD_PATHS=$(HOLD_PATHS) $(FLAT_TIMER) scripts/hold_report.tcl 2>&1 \
+	    | tee $(CHECKS)/hold_report/$*.log
+	@grep -q '^hold report $(subst -, ,$*): PASS [0-9]* items' $(CHECKS)/hold_report/$*.log
+
+hold-report-bad:
+	@mkdir -p $(CHECKS)/bad/hold_report
+	! MODE=func CORNER=fast $(bad_inputs) HOLD_OUT=$(CHECKS)/bad/hold_report HOLD_PATHS=$(HOLD_PATHS) $(FLAT_TIMER) \
+	    scripts/hold_report.tcl 2>&1 | tee $(CHECKS)/bad/hold_report.log
+	@grep -q '^hold report func fast: FAIL top hold: ' $(CHECKS)/bad/hold_report.log
