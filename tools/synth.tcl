@@ -12,6 +12,12 @@ foreach lib $::env(SYNTH_LIBS) {
 set_dont_use $::env(SYNTH_DONT_USE)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
+# HIERARCHY
+# Only the unit count keeps modules apart, so that their cells can be counted.
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+    set_keep_hierarchy $::env(SYNTH_KEEP)
+}
+
 # SOURCES
 set options [list -top $top]
 foreach parameter $::env(SYNTH_PARAMETERS) {
