@@ -57,7 +57,10 @@ if {[llength $typical_only]} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Views for the chip are written without drivers, since a driving cell would be counted into every arc.
+if {![info exists ::sdc_for_views] || !$::sdc_for_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [all_outputs]
 
 source /opt/signoff/sdc.tcl
