@@ -91,8 +91,14 @@
       "+test=core_reset +seed=7",
       "+test=lane_reset +seed=8",
       "+test=random +seed=9",
+      "+test=random +seed=11",
+      "+test=random +seed=12",
+      "+test=random +seed=13",
+      "+test=random +seed=14",
       "+test=timing +seed=10",
-      "+test=timing +seed=1"
+      "+test=timing +seed=1",
+      "+test=refresh_guard +seed=15",
+      "+test=refresh_skip +seed=16"
     ],
     "timescale": "1ns/1ps"
   },

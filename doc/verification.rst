@@ -66,6 +66,13 @@ the next word, sends idle words with ``snp_valid`` low and noise on
 0x000AA). Scripted commands (result reads, refresh, precharge, protocol
 errors) have priority.
 
+Fill. In the refresh guard runs the host takes every slot of a stretch, as
+a host at its worst load would. Each word carries random traffic on rank 0,
+and a NOP on rank 0 where it would otherwise be empty. Only the slots that
+the test names stay free. Within 8 slots of a free slot the host sends NOPs
+alone, so that no host command there cancels or delays the block's, and a
+free slot that carries a host word fails the run.
+
 DDR5 checker. The host part of slot T is the snoop word of cycle T - 5, the
 block part is ``cmd_out`` of cycle T. The checker rebuilds the merged
 stream, decodes it and checks every command against the timing registers
@@ -200,7 +207,7 @@ Runs
 
 The runs are named by their plusargs. The sign-off adds ``+period_ns``
 last. Each run has a cycle watchdog (12,000 cycles by default, 24,000 in the
-random run, 100,000 in the timing runs).
+random run, 20,000 in the refresh guard runs, 100,000 in the timing runs).
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +282,7 @@ random run, 100,000 in the timing runs).
        operation had an RD in the 12 cycles before the reset, no abort when
        it had none in the 45 cycles before it, prefix sums, full rate
        afterwards (within 0.25 cycles a burst)
-   * - ``+test=random +seed=9``
+   * - ``+test=random +seed=9`` and ``+seed=11`` to ``+seed=14``
      - random mask (rank 1, all or bank groups 0 to 3), host load, PHY
        latencies, tRRD_L and tFAW; 32 random descriptors; groups of one or
        two operations on disjoint rows, with a single error now and then
@@ -308,6 +315,21 @@ random run, 100,000 in the timing runs).
        whose operation stops after the 12 bursts before it and is aborted
        by the fall of NDP_EN; an operation whose burst in group g a host
        RD spoils after the block has moved on to group h is aborted
+   * - ``+test=refresh_guard +seed=15``
+     - ``REFRESH`` = 0x03E803E8 (1000 slots); the host refreshes rank 1 in
+       every window at its earliest and fills every slot up to the REF but
+       the free slots of the case; one case of the refresh guard in each
+       window (below)
+     - the block's command in each free slot, on both sides of the RD,
+       PREpb and ACT bounds; no DDR5 violation, ``LATE_CONFLICTS`` 0 and no
+       late conflict by the checker, no abort, every vector that a window
+       cut off opened again after the REF and completed with exact sums
+   * - ``+test=refresh_skip +seed=16``
+     - as ``refresh_guard``, but the host sends no PREab and REFab in the
+       window before each case's, so the case's window is one interval
+       after the skipped one
+     - the RD bound on both sides and the ACT bound past it, with the
+       checks of ``refresh_guard``
 
 Common checks in every run: the DDR5 checker and slot rules, the result
 port, the register handshake (``reg_ack`` within 400 cycles, no unknown
@@ -320,8 +342,11 @@ rank come every interval (bits 15 to 0) slots, and a host REFab or REFsb
 sets the next one at the offset (bits 31 to 16) from its own slot, so no
 window is known before the first refresh. A host that keeps the contract
 sends its PREab and REFab no earlier than 16 slots before a window and not
-after it. The bench puts the REFab in the window's slot and the PREab tRP
-before it, so the offset equals the interval. The interval of 800 slots
+after it. In the random run the bench puts the REFab in the window's slot
+and the PREab tRP before it, so the offset equals the interval. The
+refresh guard runs put the PREab (or PREsb) 16 slots before the window and
+the REFab (or REFsb) tRP after it, the earliest that the contract allows,
+so the next window follows that REF by the offset. The interval of 800 slots
 (1 us at 1.25 ns) is shorter than DDR5's tREFI, so that a phase of a few
 thousand cycles meets several windows; it leaves room for tRFC (236
 slots), for the block's rows before the window, and for the PREab. The
@@ -339,6 +364,327 @@ spacing of the block's RD commands on ``cmd_out`` from the 33rd to the
 credit for each read until its burst is consumed, so in the steady stream
 the RD spacing equals the reduction rate. The first 32 reads are left out
 because the read buffer fills at the bus rate before the credits run out.
+
+Refresh guard
+-------------
+
+The refresh guard runs hold the block to the bounds of the command path
+note (section "Predictor and refresh guard") slot by slot. The bench
+derives each bound from the timing registers, E = 16, the 3 slots of the
+decision and S = 32 / NUM_LANES, with NUM_LANES from ``CAPABILITY``. W is
+the slot of rank 1's next window and T the slot of the block's command.
+
+Each case has a window of its own. The host fills every slot from the start
+of the case to the window's REF except the free slots of the case, so the
+block can only issue there. A case leaves either one free slot on the bound,
+where the command must go out, or every slot from one past the bound up to
+the REF, where the block must issue nothing. The command under test is
+pending before the first free slot, so the first refused slot is also the
+first that the block could have taken. The PREab at W - 16 closes the rows
+that the block left open, and the host goes idle after the REF. The bench
+then waits for the operation, reads its rows back and compares them with
+the model.
+
+The cases at 4 lanes (S = 8) with the reset timing, free slots given as
+W - T:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - vectors (bursts)
+     - free slots
+     - required
+   * - PREpb on its bound
+     - none; NDP bank 33 unknown, swept on the rise of NDP_EN
+     - 33
+     - PREpb in the free slot
+   * - PREpb past its bound
+     - none; NDP bank 37 unknown
+     - 32 to 3
+     - no PREpb before the REFsb, one after it
+   * - ACT on its bound
+     - 4
+     - 97
+     - ACT
+   * - ACT past its bound
+     - 4
+     - 96 to 3
+     - no command before the REF
+   * - ACT of entry 1 on its bound
+     - 2, 3
+     - 109, 105
+     - ACT of entry 0, then of entry 1 while entry 0 waits for tRCD
+       (B(1) = 5)
+   * - ACT of entry 1 past its bound
+     - 2, 3
+     - 108, 104
+     - ACT of entry 0, slot 104 unclaimed
+   * - RD on its bound
+     - 4
+     - 200, 39
+     - ACT, RD of burst 0; bursts 1 to 3 after the refresh
+   * - RD past its bound
+     - 4
+     - 200, 80, 38 to 3
+     - ACT, RD of burst 0, no command before the REF
+   * - RDA on its bound
+     - 1
+     - 200, 39
+     - ACT, RDA
+
+The PREpb cases come first, in windows whose refresh is a PREsb and REFsb of
+bank 0, so that bank 1 of every group stays unknown to the block. Every case
+also requires ``LATE_CONFLICTS`` 0 and no late conflict by the checker, no
+abort in ``STATUS``, and that each vector that the window cut off is opened
+again after the REF. In ``refresh_skip`` the host leaves out the refresh of
+one window before each case, whose window then lies one interval after the
+skipped one. It runs the RD cases and the ACT case past its bound.
+
+Each case prints ``FIGURE guard_NAME`` with W - T of the slot that it
+measured. The figures of ``+test=refresh_guard +seed=15`` and
+``+test=refresh_skip +seed=16``, in Verilator as the sign-off builds the
+bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - W - T
+     - bound
+     - result
+   * - ``guard_pre_last_allowed``, ``guard_pre_first_refused``
+     - 33, 32
+     - 33
+     - pass
+   * - ``guard_act_last_allowed``, ``guard_act_first_refused``
+     - 97, 96
+     - 65 + 8 x 4
+     - pass
+   * - ``guard_act1_last_allowed``, ``guard_act1_first_refused``
+     - 105, 104
+     - 65 + 8 x 5
+     - pass
+   * - ``guard_rd_last_allowed``, ``guard_rd_first_refused``
+     - 39, 38
+     - 39
+     - pass
+   * - ``guard_rda_last_allowed``
+     - 39
+     - 39
+     - pass
+   * - ``guard_skip_rd_last_allowed``
+     - 39
+     - 39
+     - pass
+   * - ``guard_skip_rd_first_refused``
+     - 38
+     - 39
+     - pass
+   * - ``guard_skip_act_first_refused``
+     - 96
+     - 65 + 8 x 4
+     - pass
+
+Unit benches
+------------
+
+Every unit bench under ``tests/unit`` runs in the simulator from its own
+file list with ``make unit`` (``tests/unit/unit.mk``), or alone with ``make
+unit-NAME``. A bench passes only if the simulator exits 0 within 600 s,
+the last line of its log that counts passes reads N passed and 0 failed
+with N above 0, and no line says FAIL. ``make unit`` runs all 14 benches and ends with a line of the
+same form for them.
+
+``tb_refresh_guard`` holds the command path units, in the unit harness at 8
+lanes (S = 4), to the ACT and RD bounds. Its host sends a NOP in every slot
+but the free ones, a first PREab and REFab that set the window, and a PREab
+16 slots before W and a REFab tRP after it. The cases are those of the top
+bench without the PREpb and RDA cases, with the ACT bounds at 65 + 4 B.
+The bench prints one ``FIGURE`` line for each bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - W - T
+     - result
+   * - ACT on its bound, past it (4 bursts)
+     - 81 claimed, 80 and every free slot after it unclaimed
+     - pass
+   * - ACT of entry 1 on its bound, past it (2 and 3 bursts)
+     - 85 claimed, 84 unclaimed
+     - pass
+   * - RD on its bound, past it
+     - 39 claimed, 38 and every free slot after it unclaimed
+     - pass
+
+The command checker of the unit benches now closes the banks that a host
+PRE or REF covers, and holds the block's ACT to tRFC after a host REF.
+
+Checks seen to fail
+-------------------
+
+Each new check was run once on a bad input, the top bench in Verilator and
+the unit benches in the simulator. ``+guard_shift=N`` moves every bound that
+the top bench expects by N slots, and ``+shift=N`` does the same in
+``tb_refresh_guard``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bad input
+     - result
+   * - ``+test=refresh_guard +seed=15 +guard_shift=1``
+     - every bound one slot too high
+     - BENCH FAIL: a command in the first refused slot of each past-bound
+       case (PREpb at W - 33, ACT at W - 97, ACT of entry 1 at W - 105, RD
+       at W - 39)
+   * - ``+test=refresh_guard +seed=15 +guard_shift=-1``
+     - every bound one slot too low
+     - BENCH FAIL: each on-bound case finds its free slot unclaimed
+   * - ``+test=refresh_guard +seed=15 +guard_shift=-17``
+     - the PREpb probe on the slot of the host's PREsb
+     - BENCH FAIL: the free slot carries a host word
+   * - ``+test=refresh_skip +seed=16 +guard_shift=1``, ``+guard_shift=-1``
+     - every bound one slot too high, or too low
+     - BENCH FAIL: 2 errors (RD at W - 39, ACT at W - 97 in the refused
+       runs), or 1 error (the RD slot W - 38 unclaimed)
+   * - ``tb_refresh_guard +shift=1``, ``+shift=-1``
+     - as above
+     - 27 passed, 3 failed each: the three past-bound cases, or the three
+       on-bound cases
+   * - ``tb_refresh_guard +t_rfc=100``
+     - the block programmed with a tRFC shorter than the checker's
+     - 29 passed, 1 failed: the checker reports ACT inside tRFC
+   * - ``make unit UNIT_ARGS=+shift=1``
+     - one failing bench
+     - ``unit: 13 passed, 1 failed``, make exits with an error
+   * - ``make unit-regs UNIT_FILES_regs="-f tests/unit/regs/missing.f"``
+     - a missing file list
+     - ``regs: fail, no closing line``, make exits with an error
+   * - ``make unit-lane_rdlane UNIT_SECONDS=0.2``
+     - a time-out
+     - ``lane_rdlane: fail, no closing line``, make exits with an error
+
+Results
+-------
+
+The sign-off list in Verilator, built as the sign-off builds the bench and
+run from the work tree on one core each, with ``+period_ns=1.25``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - cycles
+     - seconds
+   * - ``+test=workload``
+     - pass
+     - 3,036
+     - 0.11
+   * - ``+test=host1n +seed=1``
+     - pass
+     - 4,964
+     - 0.14
+   * - ``+test=cancel +seed=2``
+     - pass
+     - 4,137
+     - 0.12
+   * - ``+test=late +seed=3``
+     - pass
+     - 3,496
+     - 0.10
+   * - ``+test=ownership +seed=4``
+     - pass
+     - 2,339
+     - 0.07
+   * - ``+test=results +seed=5``
+     - pass
+     - 4,917
+     - 0.14
+   * - ``+test=ecc +seed=6``
+     - pass
+     - 3,544
+     - 0.10
+   * - ``+test=core_reset +seed=7``
+     - pass
+     - 4,682
+     - 0.12
+   * - ``+test=lane_reset +seed=8``
+     - pass
+     - 6,215
+     - 0.16
+   * - ``+test=random +seed=9``
+     - pass
+     - 18,726
+     - 0.48
+   * - ``+test=random +seed=11``
+     - pass
+     - 20,763
+     - 0.53
+   * - ``+test=random +seed=12``
+     - pass
+     - 19,200
+     - 0.49
+   * - ``+test=random +seed=13``
+     - pass
+     - 18,209
+     - 0.46
+   * - ``+test=random +seed=14``
+     - pass
+     - 19,079
+     - 0.48
+   * - ``+test=timing +seed=10``
+     - pass
+     - 61,248
+     - 1.48
+   * - ``+test=timing +seed=1``
+     - pass
+     - 65,066
+     - 1.55
+   * - ``+test=refresh_guard +seed=15``
+     - pass
+     - 15,334
+     - 0.38
+   * - ``+test=refresh_skip +seed=16``
+     - pass
+     - 8,688
+     - 0.22
+
+The refresh phase of each random run, from its ``NOTE refresh`` line. The
+PREab comes 14 slots before the window, so an RD 25 slots before the PREab
+lies on the RD bound of 39.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows (while operations ran)
+     - closest block ACT before a PREab
+     - closest block RD before a PREab
+   * - ``+test=random +seed=9``
+     - 11 (10)
+     - 89
+     - 29
+   * - ``+test=random +seed=11``
+     - 12 (11)
+     - 132
+     - 25
+   * - ``+test=random +seed=12``
+     - 11 (10)
+     - 115
+     - 25
+   * - ``+test=random +seed=13``
+     - 11 (10)
+     - 129
+     - 26
+   * - ``+test=random +seed=14``
+     - 11 (10)
+     - 102
+     - 25
 
 Decisions
 ---------
@@ -390,12 +736,19 @@ follows.
 - Between phases of a timing run, the timing registers change only after
   NDP mode is off, the banks are released and 260 cycles have passed, so
   that no command is judged by values written after it.
+- A ``CONTROL`` write that sets NDP_EN ends the check of no block command
+  after ``RELEASED`` from the start of its handshake, since the block may
+  take NDP_EN before the handshake ends. The refresh guard run meets this
+  when its sweep precharges unknown banks at once.
 
 Faults found
 ------------
 
 The timing runs found three departures of the block from the interface
-note, which are now fixed in the RTL. Each has a directed unit test as well.
+note, the refresh phase of the random run a fourth and the refresh guard
+runs a fifth. All five are now fixed in the RTL. The first three have a
+directed unit test as well, and the last two rest on the refresh guard
+runs and ``tb_refresh_guard``.
 
 - Two late host commands in one host word raised ``LATE_CONFLICTS`` by one.
   The count now adds each late command; ``+late_per_command`` makes the
@@ -408,21 +761,40 @@ note, which are now fixed in the RTL. Each has a directed unit test as well.
   whichever operation the ACT served. The ACT now carries the sequence of
   its descriptor's operation. The bench still accepts an abort after any
   late conflict, so this fix rests on the unit bench.
+- The refresh guard budgeted 4 slots a burst for the reads behind an ACT,
+  the rate of 8 lanes with every slot free, and had no bound for RD or
+  PREpb. In the refresh phase of ``+test=random +seed=9`` the block's ACT of
+  rank 1 bank group 0 bank 3 went out in slot 10929, 354 slots before the
+  window, and its last read, an RDA in slot 11264, 5 slots before the host's
+  PREab in slot 11269, which broke tRTP. The REFab in slot 11283 then fell
+  inside tRP of that row's precharge, and the operation was aborted
+  (``STATUS`` 0x000C0208). The guard now keeps the RD, PREpb and ACT bounds
+  of the command path note, and seed 9 passes. Seeds 11 to 14 also reach
+  the refresh phase and pass (see Results).
+- After a window in which the host did not refresh, the block counted the
+  next window one slot late, where the command path note has the windows
+  follow every interval (``REFRESH`` bits 15 to 0) until a REF comes. On
+  the RTL before the fix, ``+test=refresh_skip +seed=16`` failed in
+  Verilator: the block issued an RD in slot 5110, 38 slots before the
+  window in slot 5148, where the bound is 39, and the ACT of a 4-burst
+  vector in slot 7050, 96 slots before the window in slot 7146, where the
+  bound is 97. In the simulator the same run with ``+guard_shift=-1``
+  passed on that RTL (an RD on W - 38, none from W - 37, no ACT from
+  W - 95), so the block acted as if the window came one slot later. Windows
+  that follow a host REF were exact. No DDR5 rule broke and the checker saw
+  no late conflict. The count now takes the slot in which it runs out as
+  the first of the interval, and the run passes.
 
-Open: the refresh phase of ``+test=random +seed=9`` fails. The block reads
-a row too close to a window for the host's PREab: its ACT of rank 1 bank
-group 0 bank 3 in slot 10929, 354 slots before the window, and its last
-read, an RDA in slot 11264, 5 slots before the host's PREab of rank 1 in
-slot 11269 (14 slots before the REFab of the window in slot 11283), which
-breaks tRTP; the REFab then falls inside tRP of that row's precharge. The
-block counts one late conflict where the checker counts two, and aborts
-the operation (``STATUS`` 0x000C0208). The refresh guard of the command
-path note budgets 4 slots a burst for the reads behind an ACT, the rate of
-8 lanes with every slot free; this build has 4 lanes, and host traffic
-takes slots as well.
+What is not covered:
 
-What is not covered: refresh windows other than those of the random run
-(REFsb, PREsb, a host that refreshes early, refresh of rank 0), scan
-and test mode (the interface note specifies no behaviour at the ports with
-``test_mode`` = 1), a CL other than its reset value, and descriptor counts
-that wrap past descriptor 255.
+- refresh of rank 0, and REFsb windows while the block holds rows (the
+  REFsb windows meet only the PREpb cases)
+- the ACT bound of window entries 2 and 3, and of entry 1 while entry 0
+  reads, where the bursts still to be read change from one slot to the next
+- two or more skipped windows in a row
+- the refresh guard with timing values other than the reset ones, and at 16
+  lanes (the top bench runs at 4 lanes, ``tb_refresh_guard`` at 8)
+- scan and test mode (the interface note specifies no behaviour at the
+  ports with ``test_mode`` = 1)
+- a CL other than its reset value
+- descriptor counts that wrap past descriptor 255

@@ -34,6 +34,14 @@ module ndp_tb_host (
   int rand_other_pct = 4;
   int rand_split_pct = 50;      // two-clock command on clock 3 runs into the next word
 
+  // slot fill: every host slot from fill_from to fill_to carries a command, except the free ones
+  int fill_from = 0;
+  int fill_to = -1;
+  bit free_slot[int];
+  int fill_sent = 0;
+  int fill_errors = 0;
+  localparam int QUIET = 8;     // slots on either side of a free slot without random or scripted commands
+
   bit          carry;
   logic [15:0] carry_second;
 
@@ -89,6 +97,25 @@ module ndp_tb_host (
 
   function automatic bit idle();
     return script.size() == 0;
+  endfunction
+
+  function automatic void fill(int from, int to);
+    fill_from = from;
+    fill_to = to;
+    free_slot.delete();
+  endfunction
+
+  function automatic bit filled(int slot);
+    return slot >= fill_from && slot <= fill_to && !free_slot.exists(slot);
+  endfunction
+
+  function automatic bit quiet(int slot);
+    if (slot < fill_from - QUIET || slot > fill_to + QUIET)
+      return 0;
+    for (int d = -QUIET; d <= QUIET; d++)
+      if (free_slot.exists(slot + d))
+        return 1;
+    return 0;
   endfunction
 
   function automatic bit legal(cmd_t c);
@@ -194,7 +221,7 @@ module ndp_tb_host (
     end
 
     // scripted command
-    if (script.size() > 0 && cycle >= script[0].not_before) begin
+    if (script.size() > 0 && cycle >= script[0].not_before && !quiet(slot)) begin
       placed = 0;
       if (script[0].position >= 0)
         placed = place(w, used, slot, script[0].position, script[0].first, script[0].second,
@@ -213,10 +240,20 @@ module ndp_tb_host (
     end
 
     // random traffic
-    if (rand_pct > 0)
+    if (rand_pct > 0 && !quiet(slot))
       for (int k = 0; k < 4; k++)
         if (!used[k] && $urandom_range(0, 99) < rand_pct)
           void'(random_command(w, used, slot, k));
+
+    // A NOP takes any slot of the fill that is still empty. Near a free slot it is the only
+    // command, so that no host command there bears on the block's.
+    if (filled(slot) && used == '0)
+      if (place(w, used, slot, 0, enc_nop(0), DESELECT, 1, 1))
+        fill_sent++;
+    if (free_slot.exists(slot) && used != '0) begin
+      fill_errors++;
+      $display("ERROR cycle %0d: free slot %0d of the fill carries host word 0x%016h", cycle, slot, w);
+    end
 
     count = 0;
     for (int k = 0; k < 4; k++)

@@ -188,7 +188,7 @@ module tianguis_ndp_tb;
   endfunction
 
   function automatic int all_errors();
-    return errors + u_check.errors + u_check.host_errors + u_reg.errors + u_result.errors + u_host.fixed_missed;
+    return errors + u_check.errors + u_check.host_errors + u_reg.errors + u_result.errors + u_host.fixed_missed + u_host.fill_errors;
   endfunction
 
   task automatic finish();
@@ -278,6 +278,9 @@ module tianguis_ndp_tb;
       wait (rs_go);
       rs_go = 0;
       u_reg.quick = rs_quick;
+      // the block may take NDP_EN before the handshake ends, so RELEASED no longer holds from the start
+      if (rs_we && rs_addr == REG_CONTROL && rs_wdata[0])
+        u_check.released_seen = 0;
       u_reg.access(rs_we, rs_addr, rs_wdata, rs_rdata, rs_ok);
       if (!rs_ok)
         fail($sformatf("register %s 0x%04h cut short", rs_we ? "write" : "read", rs_addr));
@@ -996,6 +999,9 @@ module tianguis_ndp_tb;
     end
   endfunction
 
+  bit   guard_on = 0;             // refresh guard test: the block's commands are kept
+  cmd_t guard_cmds[$];
+
   // CYCLE BY CYCLE
   int  reset_low = 0;
   int  first_results = 0;
@@ -1026,8 +1032,11 @@ module tianguis_ndp_tb;
     for (int i = 0; i < u_check.issued.size(); i++) begin
       on_block_cmd(u_check.issued[i], u_check.issued_row[i], u_check.issued_row_known[i]);
       hook(u_check.issued[i]);
+      if (guard_on)
+        guard_cmds.push_back(u_check.issued[i]);
     end
     refresh_tick();
+    guard_tick();
     u_host.tick(cycle);
     u_check.record_host(cycle, u_host.snp_cmd, u_host.snp_valid);
     u_result.tick(cycle, u_host.snp_cmd, u_host.snp_valid);
@@ -1858,6 +1867,395 @@ module tianguis_ndp_tb;
     check_counters("refresh", 0, 1);
   endtask
 
+  // REFRESH GUARD AT ITS BOUNDS
+  // The host refreshes rank 1 in every window as early as it may: PREab (or PREsb) 16 slots
+  // before the window's slot W and REFab (or REFsb) tRP after it. The next window is that REF's
+  // slot plus the offset, or W plus the interval when the host skips a window.
+  localparam int GUARD_OFFSET = 1000;
+  localparam int GUARD_EARLY = 16;     // E
+  localparam int GUARD_DECISION = 3;   // claim register, commit and pin register
+
+  typedef struct {
+    int pre_slot;
+    int ref_slot;
+  } guard_refresh_t;
+
+  typedef struct {
+    int    offset;    // slot relative to W
+    kind_t kind;      // K_NONE: the slot must stay unclaimed
+    int    vector;
+    string figure;
+  } guard_probe_t;
+
+  bit             guard_same_bank = 0;   // PREsb and REFsb of bank 0 in every group
+  int             guard_next = 0;        // W of rank 1's next window
+  bit             guard_skip[int];       // windows in which the host does not refresh
+  guard_refresh_t guard_done[$];
+  int             guard_shift = 0;       // +guard_shift=N moves every bound that the bench expects by N slots
+  int             guard_cases = 0;
+
+  // the case under way
+  int             case_banks[$];
+  int             case_bursts[$];
+  guard_probe_t   case_probes[$];
+  bit             case_has_run = 0;      // free slots from W + case_run_from up to the REF
+  int             case_run_from = 0;
+  string          case_run_figure;
+  bit             case_skip = 0;         // the host skips the window before the case's own
+
+  function automatic int guard_t_rp();
+    return timing[0][23:16];
+  endfunction
+
+  function automatic void guard_tick();
+    guard_refresh_t r;
+    if (!guard_on || cycle != guard_next - GUARD_EARLY - 7)
+      return;
+    if (guard_skip.exists(guard_next)) begin
+      guard_next += GUARD_OFFSET;
+      return;
+    end
+    r.pre_slot = guard_next - GUARD_EARLY;
+    r.ref_slot = r.pre_slot + guard_t_rp();
+    u_host.push_fixed(guard_same_bank ? enc_pre(1, 2, 0, 0) : enc_pre(1, 0, 0, 0), r.pre_slot - 5);
+    u_host.push_fixed(enc_ref(1, guard_same_bank, 0), r.ref_slot - 5);
+    guard_done.push_back(r);
+    guard_next = r.ref_slot + GUARD_OFFSET;
+  endfunction
+
+  // the first window at least lead slots ahead, with the host refreshing in the one before
+  function automatic int guard_target(int lead);
+    int w;
+    w = guard_next;
+    if (w - GUARD_EARLY - 7 - cycle < lead)
+      w = w - GUARD_EARLY + guard_t_rp() + GUARD_OFFSET;
+    return w;
+  endfunction
+
+  function automatic void case_reset();
+    case_banks.delete();
+    case_bursts.delete();
+    case_probes.delete();
+    case_has_run = 0;
+    case_skip = 0;
+  endfunction
+
+  function automatic void case_vector(int bank, int bursts);
+    case_banks.push_back(bank);
+    case_bursts.push_back(bursts);
+  endfunction
+
+  function automatic void case_probe(int offset, kind_t kind, int vector, string figure = "");
+    guard_probe_t p;
+    p.offset = offset;
+    p.kind = kind;
+    p.vector = vector;
+    p.figure = figure;
+    case_probes.push_back(p);
+  endfunction
+
+  function automatic void case_free_run(int from, string figure);
+    case_has_run = 1;
+    case_run_from = from;
+    case_run_figure = figure;
+  endfunction
+
+  function automatic int guard_find(int first, int slot);
+    for (int i = first; i < guard_cmds.size(); i++)
+      if (guard_cmds[i].slot == slot)
+        return i;
+    return -1;
+  endfunction
+
+  // The block's command in each free slot of a case: the expected one at a probe, none in a
+  // refused run.
+  function automatic void guard_judge(string where, int first, int w, int ref_slot);
+    int i, b, t;
+    cmd_t c;
+    foreach (case_probes[p]) begin
+      t = w + case_probes[p].offset;
+      i = guard_find(first, t);
+      b = case_banks[case_probes[p].vector];
+      if (case_probes[p].kind == K_NONE) begin
+        if (i >= 0)
+          fail($sformatf("%s: slot %0d (W - %0d) carries %s, which the guard must refuse", where, t, w - t,
+                         cmd_text(guard_cmds[i])));
+        else if (case_probes[p].figure != "")
+          $display("FIGURE %s %0d", case_probes[p].figure, w - t);
+      end else if (i < 0)
+        fail($sformatf("%s: no block command in free slot %0d (W - %0d), expected %s of bank %0d", where, t, w - t,
+                       kind_name(case_probes[p].kind), b));
+      else begin
+        c = guard_cmds[i];
+        if (c.kind != case_probes[p].kind || bank_of(c.rank, c.bg, c.ba) != b)
+          fail($sformatf("%s: slot %0d (W - %0d) carries %s, expected %s of bank %0d", where, t, w - t, cmd_text(c),
+                         kind_name(case_probes[p].kind), b));
+        else if (c.kind == K_RD && case_bursts[case_probes[p].vector] == 1 && !c.ap)
+          fail($sformatf("%s: slot %0d (W - %0d) carries %s, expected an RDA", where, t, w - t, cmd_text(c)));
+        else if (case_probes[p].figure != "")
+          $display("FIGURE %s %0d", case_probes[p].figure, w - t);
+      end
+    end
+    if (case_has_run) begin
+      b = 0;
+      for (i = first; i < guard_cmds.size(); i++)
+        if (guard_cmds[i].slot >= w + case_run_from && guard_cmds[i].slot <= ref_slot) begin
+          if (b == 0)
+            c = guard_cmds[i];
+          b++;
+        end
+      if (b == 0)
+        $display("FIGURE %s %0d", case_run_figure, -case_run_from);
+      else
+        fail($sformatf("%s: %s in slot %0d (W - %0d), inside the refused run from W - %0d (%0d block commands in the run)",
+                       where, cmd_text(c), c.slot, w - c.slot, -case_run_from, b));
+    end
+  endfunction
+
+  // One case in one window: the host fills every slot from now to the window's REF but the
+  // case's free slots, then goes idle while the block finishes.
+  task automatic guard_case(string where);
+    logic [31:0] status;
+    op_rec o;
+    int w, pre_slot, ref_slot, first, acts, reads, reopen;
+    cmd_t c;
+    w = guard_target(500);
+    if (case_skip) begin
+      guard_skip[w] = 1;
+      w += GUARD_OFFSET;
+    end
+    pre_slot = w - GUARD_EARLY;
+    ref_slot = pre_slot + guard_t_rp();
+    foreach (case_banks[i])
+      write_desc(i, case_banks[i] / 32, (case_banks[i] / 4) % 8, case_banks[i] % 4, 18'h1000 + 64 * guard_cases + i,
+                 (13 * guard_cases + 5 * i) % 128, case_bursts[i]);
+    u_host.fill(cycle + 12, ref_slot);
+    u_host.rand_pct = 30;
+    foreach (case_probes[p])
+      u_host.free_slot[w + case_probes[p].offset] = 1;
+    if (case_has_run)
+      for (int t = w + case_run_from; t < ref_slot; t++)
+        if (t != pre_slot)
+          u_host.free_slot[t] = 1;
+    wait_cycles(12);
+    first = guard_cmds.size();
+    start_op(0, case_banks.size(), 0, 0, 0, o);
+    wait_cycles(ref_slot + 2 - cycle);
+    u_host.fill(0, -1);
+    u_host.rand_pct = 0;
+    finish_group(where, status, 4000);
+    if (status[3] || !o.completed)
+      fail($sformatf("%s: STATUS 0x%08h, the operation did not complete", where, status));
+    guard_judge(where, first, w, ref_slot);
+
+    // A vector that the window cut off is opened again after the refresh.
+    foreach (case_banks[v]) begin
+      acts = 0;
+      reads = 0;
+      reopen = 0;
+      for (int i = first; i < guard_cmds.size(); i++) begin
+        c = guard_cmds[i];
+        if (bank_of(c.rank, c.bg, c.ba) != case_banks[v])
+          continue;
+        if (c.kind == K_RD && c.slot < pre_slot)
+          reads++;
+        if (c.kind == K_ACT) begin
+          acts++;
+          if (c.slot > ref_slot && reopen == 0)
+            reopen = c.slot;
+        end
+      end
+      if (reads < case_bursts[v] && reopen == 0)
+        fail($sformatf("%s: vector %0d read %0d of %0d bursts before the window and was not opened again after it", where,
+                       v, reads, case_bursts[v]));
+      $display("NOTE %s: W %0d, vector %0d (bank %0d, %0d bursts): %0d read before the window, %0d ACTs%s", where, w, v,
+               case_banks[v], case_bursts[v], reads, acts,
+               reopen > 0 ? $sformatf(", opened again %0d slots after the REF", reopen - ref_slot) : "");
+    end
+    check_counters(where, 0, 1);
+    guard_cases++;
+  endtask
+
+  // The sweep's PREpb of one unknown NDP bank, pending from NDP_EN on: in the one free slot
+  // on the bound, or refused in every free slot past it up to the window.
+  task automatic guard_sweep(string where, logic [31:0] mask_hi, bit on_bound, int pre);
+    logic [31:0] status;
+    int w, pre_slot, ref_slot, first, at_probe, past_window;
+    cmd_t c;
+    reg_read(REG_CONTROL, status);
+    if (status[0]) begin
+      reg_write(REG_CONTROL, 0);
+      wait_released(400);
+    end
+    reg_write(REG_BANK_MASK_LO, 32'h0);
+    reg_write(REG_BANK_MASK_HI, mask_hi);
+    w = guard_target(300);
+    pre_slot = w - GUARD_EARLY;
+    ref_slot = pre_slot + guard_t_rp();
+    u_host.fill(cycle + 12, ref_slot);
+    u_host.rand_pct = 30;
+    if (on_bound)
+      u_host.free_slot[w - pre] = 1;
+    else
+      for (int t = w - pre + 1; t < ref_slot; t++)
+        if (t != pre_slot)
+          u_host.free_slot[t] = 1;
+    wait_cycles(12);
+    first = guard_cmds.size();
+    reg_write(REG_CONTROL, 1);
+    wait_cycles(ref_slot + 60 - cycle);
+    u_host.fill(0, -1);
+    u_host.rand_pct = 0;
+    at_probe = 0;
+    past_window = 0;
+    for (int i = first; i < guard_cmds.size(); i++) begin
+      c = guard_cmds[i];
+      if (c.kind != K_PREPB)
+        fail($sformatf("%s: %s, expected only the sweep's PREpb", where, cmd_text(c)));
+      else if (on_bound && c.slot == w - pre)
+        at_probe++;
+      else if (c.slot > ref_slot)
+        past_window++;
+      else
+        fail($sformatf("%s: %s in slot %0d (W - %0d), %s", where, cmd_text(c), c.slot, w - c.slot,
+                       on_bound ? "outside the free slot" : "inside the refused run"));
+    end
+    if (on_bound && at_probe != 1)
+      fail($sformatf("%s: no PREpb in free slot %0d (W - %0d)", where, w - pre, pre));
+    else if (!on_bound && past_window != 1)
+      fail($sformatf("%s: %0d PREpb after the REFsb, expected one", where, past_window));
+    else if (on_bound)
+      $display("FIGURE guard_pre_last_allowed %0d", pre);
+    else
+      $display("FIGURE guard_pre_first_refused %0d", pre - 1);
+    $display("NOTE %s: W %0d, REFsb in slot %0d, %0d PREpb in the free slot, %0d after the REFsb", where, w, ref_slot,
+             at_probe, past_window);
+    check_counters(where, 0, 1);
+  endtask
+
+  task automatic test_refresh_guard(bit skipped);
+    int s, rd, pre, act;
+    if (!$test$plusargs("max_cycles="))
+      max_cycles = 20000;
+    void'($value$plusargs("guard_shift=%d", guard_shift));
+    power_up();
+    read_capability();
+    s = 32 / lanes;
+    rd = timing[1][7:0] + timing[0][23:16] + GUARD_EARLY + GUARD_DECISION + guard_shift;
+    pre = timing[0][23:16] + GUARD_EARLY + GUARD_DECISION + guard_shift;
+    act = timing[0][31:24] + timing[1][7:0] + timing[0][23:16] + GUARD_EARLY + GUARD_DECISION + guard_shift;
+    $display("NOTE refresh guard: %0d lanes, S %0d, bounds RD %0d, PREpb %0d, ACT %0d + %0d B (bench shift %0d)", lanes,
+             s, rd, pre, act, s, guard_shift);
+    host_traffic(30, 0);
+    u_host.rand_pct = 0;
+    u_host.rand_split_pct = 0;
+    guard_on = 1;
+    reg_write(REG_REFRESH, {16'(GUARD_OFFSET), 16'(GUARD_OFFSET)});
+    if (skipped) begin
+      guard_skipped(rd, act, s);
+      return;
+    end
+
+    // PREpb: the first refresh comes with NDP mode off and sets the windows. It and the next two
+    // are PREsb and REFsb of bank 0, so that bank 1 of every group stays unknown, and the sweep
+    // must precharge the NDP banks among them once NDP_EN rises.
+    guard_same_bank = 1;
+    guard_next = cycle + 60;
+    wait (guard_done.size() == 1);
+    wait_cycles(guard_done[0].ref_slot + 2 - cycle);
+    reg_write(REG_RESULT_WINDOW, {1'b1, 7'h0, 18'(WINDOW_ROW), 6'd0});
+    clear_counters();
+    guard_sweep("refresh guard, PREpb on its bound", 32'h00000002, 1, pre);
+    guard_sweep("refresh guard, PREpb past its bound", 32'h00000020, 0, pre);
+    guard_same_bank = 0;
+
+    // the cases' banks: bank 0 and 1 of every group of rank 1
+    reg_write(REG_CONTROL, 0);
+    wait_released(400);
+    reg_write(REG_BANK_MASK_HI, 32'h33333333);
+    reg_write(REG_CONTROL, 1);
+    wait_cycles(80);
+
+    // ACT of window entry 0
+    case_reset();
+    case_vector(bank_of(1, 0, 0), 4);
+    case_probe(-(act + 4 * s), K_ACT, 0, "guard_act_last_allowed");
+    guard_case("refresh guard, ACT on its bound");
+    case_reset();
+    case_vector(bank_of(1, 1, 0), 4);
+    case_free_run(-(act + 4 * s) + 1, "guard_act_first_refused");
+    guard_case("refresh guard, ACT past its bound");
+
+    // ACT of window entry 1, while entry 0 waits for tRCD
+    case_reset();
+    case_vector(bank_of(1, 2, 0), 2);
+    case_vector(bank_of(1, 3, 0), 3);
+    case_probe(-(act + 5 * s) - 4, K_ACT, 0);
+    case_probe(-(act + 5 * s), K_ACT, 1, "guard_act1_last_allowed");
+    guard_case("refresh guard, ACT of entry 1 on its bound");
+    case_reset();
+    case_vector(bank_of(1, 4, 0), 2);
+    case_vector(bank_of(1, 5, 0), 3);
+    case_probe(-(act + 5 * s) - 3, K_ACT, 0);
+    case_probe(-(act + 5 * s) + 1, K_NONE, 1, "guard_act1_first_refused");
+    guard_case("refresh guard, ACT of entry 1 past its bound");
+
+    // RD and RDA
+    case_reset();
+    case_vector(bank_of(1, 6, 0), 4);
+    case_probe(-200, K_ACT, 0);
+    case_probe(-rd, K_RD, 0, "guard_rd_last_allowed");
+    guard_case("refresh guard, RD on its bound");
+    case_reset();
+    case_vector(bank_of(1, 7, 0), 4);
+    case_probe(-200, K_ACT, 0);
+    case_probe(-80, K_RD, 0);
+    case_free_run(-rd + 1, "guard_rd_first_refused");
+    guard_case("refresh guard, RD past its bound");
+    case_reset();
+    case_vector(bank_of(1, 0, 1), 1);
+    case_probe(-200, K_ACT, 0);
+    case_probe(-rd, K_RD, 0, "guard_rda_last_allowed");
+    guard_case("refresh guard, RDA on its bound");
+
+    guard_end();
+  endtask
+
+  task automatic guard_end();
+    guard_on = 0;
+    u_host.rand_pct = 0;
+    wait_cycles(40);
+    $display("NOTE refresh guard: %0d cases, %0d refreshes, %0d host fill NOPs", guard_cases, guard_done.size(),
+             u_host.fill_sent);
+  endtask
+
+  // After a window in which the host does not refresh, the next window is one interval later.
+  task automatic guard_skipped(int rd, int act, int s);
+    guard_next = cycle + 60;
+    wait (guard_done.size() == 1);
+    wait_cycles(guard_done[0].ref_slot + 2 - cycle);
+    setup_ndp(32'h0, 32'h33333333);
+    wait_cycles(40);
+    case_reset();
+    case_vector(bank_of(1, 1, 1), 4);
+    case_skip = 1;
+    case_probe(-200, K_ACT, 0);
+    case_probe(-rd, K_RD, 0, "guard_skip_rd_last_allowed");
+    guard_case("refresh guard, RD on its bound after a skipped refresh");
+    case_reset();
+    case_vector(bank_of(1, 2, 1), 4);
+    case_skip = 1;
+    case_probe(-200, K_ACT, 0);
+    case_free_run(-rd + 1, "guard_skip_rd_first_refused");
+    guard_case("refresh guard, RD past its bound after a skipped refresh");
+    case_reset();
+    case_vector(bank_of(1, 3, 1), 4);
+    case_skip = 1;
+    case_free_run(-(act + 4 * s) + 1, "guard_skip_act_first_refused");
+    guard_case("refresh guard, ACT past its bound after a skipped refresh");
+    guard_end();
+  endtask
+
   // TIMING AND BANK MASK SWEEP
   // The host keeps bank 0 (the result window), bank 1 of every rank 0 group and bank 2 of every
   // rank 1 group. Every other bank is NDP in some phase, so host and block share each group.
@@ -2153,6 +2551,8 @@ module tianguis_ndp_tb;
       "lane_reset": test_lane_reset();
       "random":     test_random();
       "timing":     test_timing();
+      "refresh_guard": test_refresh_guard(0);
+      "refresh_skip": test_refresh_guard(1);
       default:      fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);

@@ -7,7 +7,8 @@ module command_checker #(
   parameter int T_CCD_S = 2,
   parameter int T_CCD_L = 4,
   parameter int T_RRD_S = 2,
-  parameter int T_RRD_L = 4
+  parameter int T_RRD_L = 4,
+  parameter int T_RFC   = 236
 ) (
   input logic        clk,
   input logic        rst_n,
@@ -25,6 +26,7 @@ module command_checker #(
   int last_act  [64];
   int last_rd   [64];
   int last_pre  [64];
+  int last_ref  [64];
   int bank_open [64];
   int group_rd  [16];
   int group_act [16];
@@ -36,6 +38,7 @@ module command_checker #(
       last_act[b]  = -1000;
       last_rd[b]   = -1000;
       last_pre[b]  = -1000;
+      last_ref[b]  = -1000;
       bank_open[b] = 0;
     end
     for (int g = 0; g < 16; g++) begin
@@ -67,10 +70,42 @@ module command_checker #(
     end
   end
 
+  // HOST PRE AND REF
+  // A host PRE or REF closes the banks it covers, and the block's next ACT after a REF is judged
+  // against tRFC. A command on clock 1 to 3 counts in the next slot.
+  task automatic host_closes(input logic [63:0] word, input logic [63:0] previous);
+    logic [15:0] w;
+    int          r;
+    logic        second;
+    second = starts_two_clock(previous[63:48]);
+    for (int k = 0; k < 4; k++) begin
+      w = word[16*k +: 16];
+      if (second) begin
+        second = 1'b0;
+      end else if (w[15] != w[14]) begin
+        r = (w[14] == 1'b0) ? 0 : 1;
+        if ((w[4:0] == 5'b11011) || (w[4:0] == 5'b10011)) begin
+          for (int b = 32 * r; b < 32 * r + 32; b++) begin
+            if (!w[5] || (w[4:0] == 5'b11011 && !w[11] && (b % 32 == int'(w[10:6]))) ||
+                ((w[4:0] == 5'b10011 || w[11]) && (b % 4 == int'(w[7:6])))) begin
+              bank_open[b] = 0;
+              if (w[4:0] == 5'b10011) begin
+                last_ref[b] = cycle + ((k > 0) ? 1 : 0);
+              end
+            end
+          end
+        end
+        second = starts_two_clock(w);
+      end
+    end
+  endtask
+
   // host word at the pins in cycle S is slot S+5; cmd_out in cycle T is slot T
   always @(posedge clk) begin
     if (rst_n) begin
       host_slot[cycle + 5] = snp_valid ? snp_cmd : '1;
+      host_closes(host_slot.exists(cycle) ? host_slot[cycle] : '1,
+                  host_slot.exists(cycle - 1) ? host_slot[cycle - 1] : '1);
       if (cmd_claim) begin
         logic [63:0] host;
         logic [63:0] previous;
@@ -113,6 +148,10 @@ module command_checker #(
       end
       if (cycle - last_pre[b] < T_RP) begin
         $display("%0d: ACT to bank %0d inside tRP", cycle, b);
+        errors++;
+      end
+      if (cycle - last_ref[b] < T_RFC) begin
+        $display("%0d: ACT to bank %0d inside tRFC", cycle, b);
         errors++;
       end
       if ((cycle - rank_act[r] < T_RRD_S) || (cycle - group_act[g] < T_RRD_L)) begin

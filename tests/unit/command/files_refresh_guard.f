@@ -1,0 +1,9 @@
+../../../rtl/ndp_snoop.sv
+../../../rtl/ndp_bank_table.sv
+../../../rtl/ndp_slot_pred.sv
+../../../rtl/ndp_opq.sv
+../../../rtl/ndp_issue.sv
+command_words.sv
+command_harness.sv
+command_checker.sv
+tb_refresh_guard.sv
