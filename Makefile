@@ -38,7 +38,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key changed: $@"; fi
 endef
 
-.PHONY: all place route gds handoff synth early pictures lane-choices signoff signoff-runs flat-parasitics ci clean FORCE
+.PHONY: all place route gds handoff synth early pictures lane-choices unit-counts signoff signoff-runs flat-parasitics ci clean FORCE
 all: place
 
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
@@ -117,7 +117,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # LEF and Liberty of the routed lane, each corner in a session of its own, from an SDC without
 # driving cells. The top's stages depend on them.
 $(BUILD)/ndp_rdlane/views.key: $(BUILD)/ndp_rdlane/14_final.odb FORCE
-	$(call write_key,$< flow/abstract.tcl flow/load.tcl flow/extract.tcl constraints/ndp_rdlane.sdc,views)
+	$(call write_key,$< flow/abstract.tcl flow/load.tcl flow/extract.tcl flow/settings/ndp_rdlane.tcl constraints/ndp_rdlane.sdc,views)
 
 $(LANE_VIEWS) $(BUILD)/ndp_rdlane/ndp_rdlane_fast.lib $(BUILD)/ndp_rdlane/ndp_rdlane_typical.lib &: $(BUILD)/ndp_rdlane/views.key
 	for corner in SS FF TT; do \
@@ -170,29 +170,50 @@ early-tianguis_ndp: $(BUILD)/tianguis_ndp/placed.def $(LANE_VIEWS)
 
 # SIGN-OFF
 # Every level from the checkout to GDS, the lane first, then each level's whole sign-off run, one
-# at a time, then the project's own checks on the routed netlists.
-NETLISTS = $(BUILD)/tianguis_ndp/final.v $(BUILD)/ndp_rdlane/final.v
-SCAN_NETLISTS = $(BUILD)/tianguis_ndp/final.v $(BUILD)/ndp_rdlane/final.v
-SLVT_VIEWS = tianguis_ndp=$(BUILD)/tianguis_ndp/final.def ndp_rdlane=$(BUILD)/ndp_rdlane/final.def
+# at a time, then the project's own checks on the netlists and extractions that those runs read.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+SIGNED_TOP := $(BUILD)/signoff/tianguis_ndp/layout/final.v
+SIGNED_LANE := $(BUILD)/signoff/ndp_rdlane/layout/final.v
+SIGNED_VIEWS := NETLISTS="$(SIGNED_TOP) $(SIGNED_LANE)" SCAN_NETLISTS="$(SIGNED_TOP) $(SIGNED_LANE)" \
+    FLAT_TOP_NETLIST=$(SIGNED_TOP) FLAT_LANE_NETLIST=$(SIGNED_LANE) \
+    SLVT_VIEWS="tianguis_ndp=$(BUILD)/tianguis_ndp/final.def ndp_rdlane=$(BUILD)/ndp_rdlane/final.def"
 
 # The flat clock checks take each level's extraction from its sign-off run, named by corner.
 FLAT_TOP_SPEF = $(BUILD)/checks/flat/tianguis_ndp_%.spef
 FLAT_LANE_SPEF = $(BUILD)/checks/flat/ndp_rdlane_%.spef
 
+# Each group of own checks runs even when one before it fails; the last line counts them.
+OWN_CHECKS := checks xcheck-netlist checks-bad unit
+
 signoff: signoff-runs
 	$(MAKE) flat-parasitics
-	$(MAKE) checks xcheck-netlist
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory -k $$step $(SIGNED_VIEWS); then \
+	        passed=$$((passed + 1)); echo "=== own check $$step: PASS"; \
+	    else \
+	        failed=$$((failed + 1)); echo "=== own check $$step: FAIL"; \
+	    fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+	$(MAKE) pictures
 
 flat-parasitics:
 	mkdir -p $(BUILD)/checks/flat
 	for level in $(LEVELS); do \
+	    test -f $(BUILD)/signoff/$$level/parasitics/SS.spef && test -f $(BUILD)/signoff/$$level/parasitics/FF.spef || exit 1; \
 	    ln -sf $(CURDIR)/$(BUILD)/signoff/$$level/parasitics/SS.spef $(BUILD)/checks/flat/$${level}_slow.spef; \
 	    ln -sf $(CURDIR)/$(BUILD)/signoff/$$level/parasitics/FF.spef $(BUILD)/checks/flat/$${level}_fast.spef; \
 	done
 
+# A level whose run does not end in SIGNOFF PASS stops the target, but the top still runs after
+# the lane, so that one run shows both verdicts.
 signoff-runs: gds
-	signoff run signoff/ndp_rdlane.toml
-	signoff run signoff/tianguis_ndp.toml
+	signoff run signoff/ndp_rdlane.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_ndp_rdlane.log; \
+	signoff run signoff/tianguis_ndp.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_tianguis_ndp.log; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_ndp_rdlane.log && grep -q '^SIGNOFF PASS' $(BUILD)/signoff_tianguis_ndp.log
 
 # LANE COUNT
 # Synthesizes the top at each allowed NUM_LANES and prints the cell counts of both levels, buffers
@@ -207,6 +228,20 @@ lane-choices: $(BUILD)/ndp_rdlane/synth.v
 	done
 	$(CELL_COUNT) $(BUILD)/ndp_rdlane/synth_cells.txt $(foreach lanes,$(LANE_CHOICES),$(BUILD)/lanes_$(lanes)/synth_cells.txt)
 
+# UNIT COUNTS
+# The top synthesized once more with its units kept as modules, for the size table of the
+# specification. The flow's own synthesis stays flat.
+UNIT_MODULES := ndp_psum ndp_reduce ndp_issue ndp_opq ndp_bank_table ndp_rdbuf ndp_result ndp_regs \
+    ndp_snoop ndp_merge ndp_slot_pred
+
+unit-counts:
+	mkdir -p $(BUILD)/unit_counts
+	SYNTH_TOP=tianguis_ndp SYNTH_OUT_DIR=$(BUILD)/unit_counts SYNTH_SDC=constraints/tianguis_ndp.sdc \
+	SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_PARAMETERS="NUM_LANES=$(NUM_LANES)" SYNTH_BLACKBOXES=ndp_rdlane \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_KEEP="$(UNIT_MODULES)" $(SYNTH) > $(BUILD)/unit_counts/synth.log 2>&1
+	python3 scripts/count_units.py $(BUILD)/unit_counts/synth_cells.txt | tee $(BUILD)/unit_counts/units.txt
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HANDOFF)
 
@@ -214,6 +249,7 @@ FORCE:
 
 include flow/handoff.mk
 include scripts/checks.mk
+include tests/unit/unit.mk
 include model/model.mk
 include tools/equiv.mk
 include scripts/ci.mk
