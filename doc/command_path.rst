@@ -165,7 +165,9 @@ operation.
 The refresh guard keeps the block's commands clear of the host's refresh.
 Each rank has a count of slots to the next window. A host REFab or REFsb
 loads it with ``REFRESH`` bits 31 to 16, and when it runs out it is loaded
-with the interval in bits 15 to 0. Before the first host refresh is seen,
+with the interval in bits 15 to 0 less one, since the slot at zero is the
+first of the next interval. Windows without a host REF then follow exactly
+every interval. Before the first host refresh is seen,
 or with an interval of 0, the guard is open.
 
 Let W be the slot of the rank's next window, E = 16 the slots by which the
