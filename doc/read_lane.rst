@@ -134,8 +134,9 @@ of the ``rclk`` reset.
 Size
 ~~~~
 
-Synthesis of ``ndp_rdlane`` alone at the slow corner (SS, RVT cells only,
-the lane constraints):
+Synthesis of ``ndp_rdlane`` alone at the slow corner, with the lane
+constraints and the libraries of the top, gives the netlist that signoff_6
+checked with route_9 of the lane:
 
 .. list-table::
    :header-rows: 1
@@ -143,17 +144,11 @@ the lane constraints):
    * - figure
      - value
    * - cells
-     - 4,997
+     - 4,964, all RVT but 18 SLVT cells and 2 LVT tie cells
    * - registers
      - 1,899 (1,423 on ``rclk``)
-   * - worst setup slack, ``rclk``
-     - 578 ps
-   * - worst setup slack, ``core_clk``
-     - 405 ps
-   * - worst slack by the layout estimate
-     - 85 ps, capture valid to the FIFO entry enables (fan-out 156)
-   * - ``rclk`` to ``core_clk`` data, against one period
-     - 940 ps
+
+The routed lane's slack is that of its own sign-off run.
 
 The two high fan-out nets, the write enables of the entries and the read
 selects, are left for placement to buffer.
