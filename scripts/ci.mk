@@ -1,14 +1,23 @@
 # CONTINUOUS INTEGRATION
-# Each step runs on its own, so that one miss does not hide the others; the closing line counts them.
-CI_STEPS := model-unit ci-function-ndp_rdlane ci-function-tianguis_ndp place equiv \
-    early floorplan
+# Two queues run side by side: the top's function checks, which take longest, and the rest in order.
+# Each step runs on its own, so that one miss does not hide the others; its log is printed when the
+# queues are done, and the closing line counts the steps.
+CI_LOGS := $(BUILD)/ci
+CI_QUEUE_1 := ci-function-tianguis_ndp
+CI_QUEUE_2 := model-unit ci-function-ndp_rdlane place equiv early floorplan
+CI_STEPS := $(CI_QUEUE_2) $(CI_QUEUE_1)
 
-.PHONY: ci $(filter ci-%,$(CI_STEPS))
+.PHONY: ci ci-queue-1 ci-queue-2 $(filter ci-%,$(CI_STEPS))
 ci:
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory ci-queue-1 > $(CI_LOGS)/queue_1.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-queue-2 > $(CI_LOGS)/queue_2.log 2>&1; \
+	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== ci step $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    cat $(CI_LOGS)/$$step.log; \
+	    if grep -qx PASS $(CI_LOGS)/$$step.result; then \
 	        passed=$$((passed + 1)); echo "=== ci step $$step: PASS"; \
 	    else \
 	        failed=$$((failed + 1)); echo "=== ci step $$step: FAIL"; \
@@ -17,7 +26,16 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Function checks of the sign-off at each level, coverage and mutants included since the RTL freeze; misses listed
-# in signoff/pending leave the verdict OPEN.
+ci-queue-%:
+	@for step in $(CI_QUEUE_$*); do \
+	    if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	        echo PASS > $(CI_LOGS)/$$step.result; \
+	    else \
+	        echo FAIL > $(CI_LOGS)/$$step.result; \
+	    fi; \
+	done
+
+# Function checks of the sign-off at each level, coverage and mutants included since the RTL freeze;
+# misses listed in signoff/pending leave the verdict OPEN.
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$*
