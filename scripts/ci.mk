@@ -7,7 +7,7 @@ CI_QUEUE_1 := ci-function-tianguis_ndp
 CI_QUEUE_2 := model-unit ci-function-ndp_rdlane place equiv early floorplan
 CI_STEPS := $(CI_QUEUE_2) $(CI_QUEUE_1)
 
-.PHONY: ci ci-queue-1 ci-queue-2 $(filter ci-%,$(CI_STEPS))
+.PHONY: ci ci-queue-1 ci-queue-2
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory ci-queue-1 > $(CI_LOGS)/queue_1.log 2>&1 & \
@@ -26,14 +26,17 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-queue-%:
-	@for step in $(CI_QUEUE_$*); do \
-	    if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
-	        echo PASS > $(CI_LOGS)/$$step.result; \
+define ci_queue
+ci-queue-$(1):
+	@for step in $$(CI_QUEUE_$(1)); do \
+	    if $$(MAKE) --no-print-directory $$$$step > $$(CI_LOGS)/$$$$step.log 2>&1; then \
+	        echo PASS > $$(CI_LOGS)/$$$$step.result; \
 	    else \
-	        echo FAIL > $(CI_LOGS)/$$step.result; \
+	        echo FAIL > $$(CI_LOGS)/$$$$step.result; \
 	    fi; \
 	done
+endef
+$(foreach queue,1 2,$(eval $(call ci_queue,$(queue))))
 
 # Function checks of the sign-off at each level, coverage and mutants included since the RTL freeze;
 # misses listed in signoff/pending leave the verdict OPEN.
