@@ -187,6 +187,8 @@ if {$level eq "tianguis_ndp"} {
     # Two rows of four, each with its reduction lane in the channel at its pin edge; the result
     # registers keep a strip along the east edge. The merge feeds the band from the west, so pins
     # face west, but the east column is mirrored to face the result strip, where most of its loads are.
+    # It stands back to back with the column west of it, since a channel there would face no pins
+    # and draw that column's loads away from its own pin edge.
     set ram_width [expr {[[[lindex $psum_rams 0] getMaster] getWidth] / double($dbu)}]
     set ram_height [expr {[[[lindex $psum_rams 0] getMaster] getHeight] / double($dbu)}]
     set lane_top [expr {$core_lly + [[[lindex $lanes 0] getMaster] getHeight] / double($dbu)}]
@@ -195,7 +197,12 @@ if {$level eq "tianguis_ndp"} {
         regexp {(\d+)} [$ram getName] -> index
         set row [expr {$index / $psum_columns}]
         set column [expr {$index % $psum_columns}]
-        set x [expr {$core_urx - $result_room - ($psum_columns - $column) * ($ram_width + $psum_channel) + $psum_channel}]
+        set east_x [expr {$core_urx - $result_room - $ram_width}]
+        if {$column == $psum_columns - 1} {
+            set x $east_x
+        } else {
+            set x [expr {$east_x - 2 * $macro_halo - $ram_width - ($psum_columns - 2 - $column) * ($ram_width + $psum_channel)}]
+        }
         set y [expr {$band_bottom + $row * ($ram_height + $psum_row_gap)}]
         set orientation [expr {$column == $psum_columns - 1 ? "MY" : "R0"}]
         place_macro -macro_name [$ram getName] -location [list $x $y] -orientation $orientation
