@@ -82,23 +82,17 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=host1n +seed=1",
-      "+test=cancel +seed=2",
-      "+test=late +seed=3",
-      "+test=ownership +seed=4",
-      "+test=results +seed=5",
-      "+test=ecc +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=lane_reset +seed=8",
+      "+test=host1n,cancel +seed=1",
+      "+test=late,ownership +seed=3",
+      "+test=results,ecc +seed=5",
+      "+test=core_reset,lane_reset +seed=7",
       "+test=random +seed=9",
-      "+test=random +seed=11",
-      "+test=random +seed=12",
-      "+test=random +seed=13",
-      "+test=random +seed=14",
+      "+test=random,random,random,random +seed=11",
       "+test=timing +seed=10",
       "+test=timing +seed=1",
       "+test=refresh_guard +seed=15",
-      "+test=refresh_skip +seed=16"
+      "+test=refresh_skip +seed=16",
+      "+test=released,late_banks,late_group,predictor,held_half +seed=17"
     ],
     "timescale": "1ns/1ps"
   },

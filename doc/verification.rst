@@ -205,8 +205,29 @@ for bit, and it also computes the same sums itself.
 Runs
 ----
 
-The runs are named by their plusargs. The sign-off adds ``+period_ns``
-last. Each run has a cycle watchdog (12,000 cycles by default, 24,000 in the
+The tests are named by their plusargs. The sign-off takes at most 12 runs,
+so a run may chain tests, separated by commas (``+test=host1n,cancel
++seed=1``). Each test of a chain starts from its own reset, and the n-th
+test of a chain takes the run's seed plus n - 1, so that each test keeps
+the random stream that it had as a run of its own. The phases of the
+clocks follow the run's seed, so a chained test runs at the phases of the
+chain's first seed. The sign-off list has 11 runs:
+
+.. code-block:: text
+
+   +test=workload
+   +test=host1n,cancel +seed=1
+   +test=late,ownership +seed=3
+   +test=results,ecc +seed=5
+   +test=core_reset,lane_reset +seed=7
+   +test=random +seed=9
+   +test=random,random,random,random +seed=11
+   +test=timing +seed=10
+   +test=timing +seed=1
+   +test=refresh_guard,refresh_skip +seed=15
+   +test=late_banks,late_group,released,predictor,held_half +seed=17
+
+The sign-off adds ``+period_ns`` last. Each run has a cycle watchdog (12,000 cycles by default, 24,000 in the
 random run, 20,000 in the refresh guard runs, 100,000 in the timing runs).
 
 .. list-table::
@@ -567,6 +588,106 @@ the top bench expects by N slots, and ``+shift=N`` does the same in
    * - ``make unit-lane_rdlane UNIT_SECONDS=0.2``
      - a time-out
      - ``lane_rdlane: fail, no closing line``, make exits with an error
+
+Directed runs
+-------------
+
+These runs close gaps that the mutant check of the top left open. Each one
+is written from a rule of the interface note or the command path and
+datapath notes, and each fails on the RTL change that it was aimed at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks beyond the common ones
+     - survivor caught
+   * - ``+test=late_banks +seed=17``
+     - tRTP 12, tRFC 32; every bank but bank 0 is NDP, in random order,
+       each twice in a row with a one-burst operation; a PREab of the
+       bank's rank 6 slots after the block's RDA
+     - one late conflict per operation by the checker, every operation
+       aborted with cause late conflict, nothing added
+     - ``ndp_bank_table.sv:479``, the entry's sequence number of bank 35
+       taken from every block command
+   * - ``+test=late_group +seed=18``
+     - tCCD_L 20, tRRD_L 18, read-to-write 20; NDP banks 0 to 2 of every
+       rank 1 group; per group, op A reads bank 0, op B activates bank 1
+       after A's read, and a host RD on bank 3 of the group follows B's
+       ACT while still inside tCCD_L of A's read
+     - op A aborted, op B completed with exact sums
+     - ``ndp_issue.sv:785``, the group's sequence number taken from any
+       block command
+   * - ``+test=released +seed=19``
+     - every bank but bank 0 read once with an RDA, NDP_EN cleared, then
+       REFsb of every bank of rank 0 and REFab of rank 1 with all rows
+       closed; NDP_EN set again and an operation on the refreshed banks
+     - ``LATE_CONFLICTS`` 0 and no late conflict by the checker after the
+       refresh, tRFC kept by the next ACTs
+     - ``ndp_bank_table.sv:491``, a REF counted late on bank 46 when the
+       block's row there is closed
+   * - ``+test=predictor +seed=20``
+     - NDP banks of bank groups 4 to 7 of both ranks; a host WR in group 0
+       of each rank 6 slots after a block RD; then tRRD_S 1, tRAS 14 and
+       tRP 8, and a host word with two ACTs of the rank 4 slots before the
+       block's next ACT, on each rank
+     - no block RD of the rank in the 8 slots after the WR, no block ACT
+       of the rank in the tFAW - 1 slots after the two ACTs
+       (*Command path*, "Predictor and refresh guard")
+     - ``ndp_slot_pred.sv:41``, the write run of rank 0 cut to 4 cycles;
+       ``ndp_slot_pred.sv:73``, a word with two host ACTs not counted
+   * - ``+test=held_half +seed=21``
+     - tCCD_L 9 and read-to-write 9; per case, op A with a 4-burst vector
+       on base r, then op B (ACCUMULATE) with a 1-burst vector in the same
+       bank group on base r + 7
+     - exact sums of rows r to r + 8
+     - ``ndp_psum.sv:350``, the held half of macro 4 not following a write
+       of its row
+
+At 4 lanes the RD spacing of 9 cycles in ``held_half`` makes op B read row
+r + 7 five cycles after op A did, so that A's write of the row lands
+between B's read and B's use of the held half (*Tianguis-NDP datapath*,
+"Partial-sum loop"). At 8 or 16 lanes the run still checks exact sums but
+does not reach that case.
+
+The two ACTs of ``predictor`` share one host word only with tRRD_S of 1
+cycle, because their clocks count one slot apart. With any tRRD_S of 2 or
+more the host cannot put two ACTs of a rank into one word, and that branch
+of the predictor is never taken.
+
+Survivors without a test
+------------------------
+
+Three survivors change nothing at the ports under any use that the
+interface note allows. In the ``late``, ``results``, ``random``,
+``timing`` and ``held_half`` runs the block's commands and every register
+value read were the same, cycle by cycle, as with the unchanged RTL, and
+the result port passed its checks.
+
+- ``ndp_bank_table.sv:75``, bit 4 of ``own_ccd_l_value`` inverted where it
+  is the smaller operand of ``write_both_load``. The host operand is tCCD_L
+  or tWTR_L plus 1 or 2 and the block operand is tCCD_L less 1, so the
+  host operand is always the larger and the inverted value is never
+  selected. The two differ only for the cycle after a write of
+  ``TIMING1``, when the load pipelines disagree, and a timing register may
+  be written only while NDP mode is off, when no block RD is issued. The
+  change is equivalent.
+- ``ndp_issue.sv:266``, any block command taken as in flight for
+  ``unopen``. A window entry whose row the host closed is marked unopened
+  only in a cycle without a block command, which delays the mark by the
+  length of a run of block commands. The entry's new ACT must wait for the
+  ACT timer that the host's PREab or REF loaded (tRFC, or tRP plus the
+  larger of tRTP and tWR), which outlasts any such run at the reset values.
+  With very small timing values the ACT may come a few cycles later, which
+  is still a legal schedule, and *Command path*, "Predictor and refresh
+  guard", gives no slot for it. A test would need a specified time from the
+  host's close to the block's new ACT.
+- ``ndp_psum.sv:240``, macro 0 also read in step 1 at 4 lanes. The extra
+  read is of the same row one cycle later. Its data only reloads the held
+  half of macro 0 with the same value, because a write in between is taken
+  from the write stage, and it is stalled by a result read exactly as the
+  step 0 read of the other macros is. The change is equivalent.
 
 Results
 -------

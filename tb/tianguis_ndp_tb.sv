@@ -21,6 +21,7 @@ module tianguis_ndp_tb;
   int    cycle = 0;
   real   cycle_start = 0.0;
   int    max_cycles = 12000;
+  int    cycle_base = 0;       // cycle at which the running test of a chain started
   bit    trace = 0;
 
   function automatic real plus_period();
@@ -1047,7 +1048,7 @@ module tianguis_ndp_tb;
       first_results++;
     end
 
-    if (cycle > max_cycles) begin
+    if (cycle - cycle_base > max_cycles) begin
       fail($sformatf("watchdog: %0d cycles", max_cycles));
       finish();
     end
@@ -1136,6 +1137,7 @@ module tianguis_ndp_tb;
     rrst1_n = 0;
     shadow_reset();
     forget_model();
+    completed_count = 0;
     wait_cycles(RESET_CYCLES + 6);
     #(real'($urandom_range(10, 90)) / 100.0 * period);
     rst_n = 1;
@@ -1759,7 +1761,7 @@ module tianguis_ndp_tb;
     int loop_end;
     op_rec o, o2;
     // the groups keep to the default watchdog less 2,500 cycles, the refresh phase follows
-    loop_end = max_cycles - 2500;
+    loop_end = cycle_base + max_cycles - 2500;
     if (!$test$plusargs("max_cycles="))
       max_cycles = 24000;
     power_up();
@@ -2508,7 +2510,7 @@ module tianguis_ndp_tb;
     sweep_columns();
 
     phase = 0;
-    while (cycle < max_cycles - 12000 && phase < 14) begin
+    while (cycle - cycle_base < max_cycles - 12000 && phase < 14) begin
       case (phase % 4)
         0: mask = rank0;
         1: mask = rank1;
@@ -2528,18 +2530,11 @@ module tianguis_ndp_tb;
     wait_cycles(30);
   endtask
 
+  `include "tb/ndp_tb_directed.sv"
+
   // MAIN
-  initial begin : main
-    void'($value$plusargs("test=%s", test));
-    seed = plus_seed();
-    void'($value$plusargs("max_cycles=%d", max_cycles));
-    trace = $test$plusargs("trace");
-    late_per_command = $test$plusargs("late_per_command");
-    u_result.trace = trace;
-    u_check.trace = trace;
-    void'($urandom(seed));
-    $display("NOTE test %s, seed %0d, period %0.3f ns", test, seed, plus_period());
-    case (test)
+  task automatic run_test(string name);
+    case (name)
       "workload":   test_workload();
       "host1n":     test_host1n();
       "cancel":     test_cancel();
@@ -2553,8 +2548,48 @@ module tianguis_ndp_tb;
       "timing":     test_timing();
       "refresh_guard": test_refresh_guard(0);
       "refresh_skip": test_refresh_guard(1);
-      default:      fail($sformatf("unknown test %s", test));
+      "late_banks": test_late_banks();
+      "late_group": test_late_group();
+      "released":   test_released();
+      "predictor":  test_predictor();
+      "held_half":  test_held_half();
+      default:      fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Sign-off takes a limited number of runs, so one run may chain tests, separated by commas.
+  // Each test after the first starts from its own reset and takes the next seed.
+  initial begin : main
+    string tests [$];
+    int    start;
+    void'($value$plusargs("test=%s", test));
+    seed = plus_seed();
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    trace = $test$plusargs("trace");
+    late_per_command = $test$plusargs("late_per_command");
+    u_result.trace = trace;
+    u_check.trace = trace;
+    start = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        tests.push_back(test.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (tests[k]) begin
+      // the bench's view of the block starts afresh, as after a reset in a test
+      if (k > 0) begin
+        core_reset(1);
+        wait_cycles(20);
+      end
+      max_cycles = 12000;
+      void'($value$plusargs("max_cycles=%d", max_cycles));
+      cycle_base = cycle;
+      seed = plus_seed() + k;
+      void'($urandom(seed));
+      $display("NOTE test %s, seed %0d, period %0.3f ns", tests[k], seed, plus_period());
+      run_test(tests[k]);
+    end
     wait_cycles(20);
     finish();
   end
