@@ -615,7 +615,7 @@ datapath notes, and each fails on the RTL change that it was aimed at.
      - drives
      - checks beyond the common ones
      - survivor caught
-   * - ``+test=late_banks +seed=17``
+   * - ``+test=late_banks`` (seed 18)
      - tRTP 12, tRFC 32; every bank but bank 0 is NDP, in random order,
        each twice in a row with a one-burst operation; a PREab of the
        bank's rank 6 slots after the block's RDA
@@ -623,7 +623,7 @@ datapath notes, and each fails on the RTL change that it was aimed at.
        aborted with cause late conflict, nothing added
      - ``ndp_bank_table.sv:479``, the entry's sequence number of bank 35
        taken from every block command
-   * - ``+test=late_group +seed=18``
+   * - ``+test=late_group`` (seed 19)
      - tCCD_L 20, tRRD_L 18, read-to-write 20; NDP banks 0 to 2 of every
        rank 1 group; per group, op A reads bank 0, op B activates bank 1
        after A's read, and a host RD on bank 3 of the group follows B's
@@ -631,7 +631,7 @@ datapath notes, and each fails on the RTL change that it was aimed at.
      - op A aborted, op B completed with exact sums
      - ``ndp_issue.sv:785``, the group's sequence number taken from any
        block command
-   * - ``+test=released +seed=19``
+   * - ``+test=released`` (seed 17)
      - every bank but bank 0 read once with an RDA, NDP_EN cleared, then
        REFsb of every bank of rank 0 and REFab of rank 1 with all rows
        closed; NDP_EN set again and an operation on the refreshed banks
@@ -639,7 +639,7 @@ datapath notes, and each fails on the RTL change that it was aimed at.
        refresh, tRFC kept by the next ACTs
      - ``ndp_bank_table.sv:491``, a REF counted late on bank 46 when the
        block's row there is closed
-   * - ``+test=predictor +seed=20``
+   * - ``+test=predictor`` (seed 20)
      - NDP banks of bank groups 4 to 7 of both ranks; a host WR in group 0
        of each rank 6 slots after a block RD; then tRRD_S 1, tRAS 14 and
        tRP 8, and a host word with two ACTs of the rank 4 slots before the
@@ -649,7 +649,7 @@ datapath notes, and each fails on the RTL change that it was aimed at.
        (*Command path*, "Predictor and refresh guard")
      - ``ndp_slot_pred.sv:41``, the write run of rank 0 cut to 4 cycles;
        ``ndp_slot_pred.sv:73``, a word with two host ACTs not counted
-   * - ``+test=held_half +seed=21``
+   * - ``+test=held_half`` (seed 21)
      - tCCD_L 9 and read-to-write 9; per case, op A with a 4-burst vector
        on base r, then op B (ACCUMULATE) with a 1-burst vector in the same
        bank group on base r + 7
