@@ -26,4 +26,8 @@ route_10,tianguis_ndp,gds,0.077,0,0.011,0,0,,new RTL; repair keeps 10% of slew l
 signoff_6,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,route_9 lane on the RTL of route_10: SIGNOFF PASS
 signoff_only,tianguis_ndp,signoff,,,,,,,route_10 slack electrical crossings: slack and crossings pass; electrical fails on the clock gates' test enable (31 pins, 0.439 ns)
 route_11,tianguis_ndp,gds,0.164,0,0.008,0,0,10546,RTL at freeze; test-enable tree repaired after global route with its hold lifted
-signoff_7,tianguis_ndp,signoff,0.164,0,0.008,0,0,10546,route_11 whole run: 24 passed; electrical passes; bench and gatesim fail only on the refresh-window guard run (random seed 9) so coverage and mutants cannot judge; recorded
+signoff_7,tianguis_ndp,signoff,0.164,0,0.008,0,0,10546,route_11 whole run: 24 passed; electrical's items all pass but the check failed on a pending row with nothing under it; bench and gatesim fail only on the refresh-window guard run (random seed 9) so coverage and mutants cannot judge; recorded
+route_12,ndp_rdlane,gds,0.350,0,0.012,0,0,1155,lane rebuilt with the fixed outline; DEF and netlist identical to route_9
+route_12,tianguis_ndp,gds,0.105,0,0.011,185,0,10571,refresh-guard RTL (71147a8); global route left 185 edges one track over, detailed route clean
+signoff_8,tianguis_ndp,signoff,0.118,0,0.011,,0,10571,route_12 whole run: 28 passed; levels failed only because the lane's own run was not yet in place (passes in --only levels after signoff_9); recorded
+signoff_9,ndp_rdlane,signoff,0.360,0,0.012,,0,1155,route_12 lane: SIGNOFF PASS; recorded
