@@ -29,7 +29,7 @@ ended in "No error found":
      - 0
 
 ``slot_refresh`` is new in this run: the slot model with refresh windows
-and the guard's bounds (*Tianguis-NDP models*, section on the slot model).
+and the guard's bounds (*Models*, section on the slot model).
 With ``CHECK_REFRESH`` false it stops after about 500 states on a host
 refresh inside the reach of a block RD, as the models note records. The
 models run outside CI and outside sign-off.
