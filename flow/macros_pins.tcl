@@ -201,7 +201,7 @@ if {$level eq "tianguis_ndp"} {
         if {$column == $psum_columns - 1} {
             set x $east_x
         } else {
-            set x [expr {$east_x - 2 * $macro_halo - $ram_width - ($psum_columns - 2 - $column) * ($ram_width + $psum_channel)}]
+            set x [expr {$east_x - $psum_back_gap - $ram_width - ($psum_columns - 2 - $column) * ($ram_width + $psum_channel)}]
         }
         set y [expr {$band_bottom + $row * ($ram_height + $psum_row_gap)}]
         set orientation [expr {$column == $psum_columns - 1 ? "MY" : "R0"}]

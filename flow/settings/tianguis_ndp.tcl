@@ -19,6 +19,10 @@ set lane_gap 12.0                   ;# between the two read lanes: clock, reset 
 set merge_room 14.0                 ;# read buffer and merge between the lanes and the psum band
 set psum_columns 4
 set psum_channel 14.0               ;# reduction lane at each macro's pin edge
+# The east column stands this far behind its neighbour. The other columns move east by the channel
+# less this gap, 10.8 um or two M6 strap pitches, so that their pins keep their place against the
+# straps' vias: moved by 10 um, a pin of two macros came too close to a supply via on M4.
+set psum_back_gap 3.2
 set psum_row_gap 10.0
 set result_room 14.0                ;# result registers along the east edge
 set macro_halo 2.0
