@@ -62,24 +62,140 @@ Levels and size
      - module
      - instances
      - planned cells
+     - cells in lanes_4
    * - top
      - ``tianguis_ndp``
      - 1
      - about 40,000
+     - 55,893
    * - read lane (hardened)
      - ``ndp_rdlane``
      - 2 (``u_rdlane0``, ``u_rdlane1``)
      - about 5,000 each
+     - 4,946 each
 
 The read lane holds everything on a forwarded clock, so each rclk tree is
 built inside one small block next to its pins. It does not depend on
 ``NUM_LANES``.
 
 ``NUM_LANES`` is 4, 8 or 16, the divisors of a psum row's 16 elements, so
-that each reduction lane stays with one macro. It is planned at 8 and set
-after the first synthesis to the value whose cell count over both levels
-(buffers and ties aside) comes nearest 50,000. The estimate is about
-37,000 cells at 4 lanes, 45,000 at 8 and 61,000 at 16.
+that each reduction lane stays with one macro. It was planned at 8 and set
+to 4 after the first synthesis, as the value whose cell count over both
+levels (buffers and ties aside) comes nearest 50,000. The plan estimated
+about 37,000 cells at 4 lanes, 45,000 at 8 and 61,000 at 16.
+
+Synthesized size
+~~~~~~~~~~~~~~~~
+
+At ``NUM_LANES`` = 4 the design has 65,785 cells over both levels, the top
+and two lanes, buffers and ties aside (run lanes_4 of *Reduction lanes from
+the first synthesis*, with 74,486 at 8 lanes and 92,586 at 16). That is 32%
+above the planned 50,000. The count is what synthesis gives. No logic was
+added or removed to bring it nearer the plan.
+
+The RTL grew after that run. The synthesis of the release run gives
+@SYNTHTOP@ cells at the top (sign-off's count, without the nine macros
+and the two lane instances) and 4,964 in each lane.
+
+The flow synthesizes the top flat, so the split by unit below comes from a
+second synthesis for counting only (``make unit-counts``), with the flow's
+libraries, dont-use list, constraints and ``NUM_LANES`` = 4, that keeps
+each unit as a module. It ran on the RTL of the release run. Its top has
+60,657 cells and 13,978 flip-flops, counted as synthesis reports them, buffers,
+ties and macros included. Across the kept unit borders nothing is
+optimized, so the sum lies a few hundred cells above the flat netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - cells
+     - flip-flops
+     - share of the top's cells
+   * - ``u_bank_table``
+     - ``ndp_bank_table``
+     - 28,486
+     - 4,656
+     - 47.0%
+   * - ``u_psum``
+     - ``ndp_psum`` (8 psum macros)
+     - 6,575
+     - 1,679
+     - 10.8%
+   * - ``u_issue``
+     - ``ndp_issue``
+     - 5,636
+     - 706
+     - 9.3%
+   * - ``u_rdbuf``
+     - ``ndp_rdbuf``
+     - 4,907
+     - 3,132
+     - 8.1%
+   * - ``u_reduce``
+     - ``ndp_reduce`` (4 adders)
+     - 4,871
+     - 933
+     - 8.0%
+   * - ``u_regs``
+     - ``ndp_regs`` (descriptor macro)
+     - 2,793
+     - 653
+     - 4.6%
+   * - ``u_result``
+     - ``ndp_result``
+     - 1,811
+     - 1,028
+     - 3.0%
+   * - ``u_opq``
+     - ``ndp_opq``
+     - 1,565
+     - 334
+     - 2.6%
+   * - ``u_merge``
+     - ``ndp_merge``
+     - 1,554
+     - 281
+     - 2.6%
+   * - ``u_slot_pred``
+     - ``ndp_slot_pred``
+     - 1,114
+     - 242
+     - 1.8%
+   * - ``u_snoop``
+     - ``ndp_snoop``
+     - 982
+     - 330
+     - 1.6%
+   * - rest of the top
+     - clock multiplexers, reset synchronizers, the two lane instances
+     - 363
+     - 4
+     - 0.6%
+   * - top
+     - ``tianguis_ndp``
+     - 60,657
+     - 13,978
+     - 100%
+   * - ``u_rdlane0``, ``u_rdlane1``
+     - ``ndp_rdlane``
+     - 4,964 each
+     - 1,899 each
+     - second level
+
+The lane's figures are those of its own synthesis, as signoff_6 checked it.
+
+The lanes came out at their planned 5,000 cells, and the excess of about
+20,000 cells lies in the top. The bank table alone holds 47% of the top's
+cells. Each of the 64 banks keeps its open row (18 bits) and three 8-bit
+timers, which any of four host commands and one block command can update in
+a cycle, and every bank carries its own compare and select logic for that.
+The read buffer holds
+the most flip-flops after it (12 words of 129 bits for each lane), and the
+four adders of ``ndp_reduce`` take 4,871 cells and grow with
+``NUM_LANES``. Registers kept under their RTL names for sign-off add about
+5% overall.
 
 Outline
 ~~~~~~~
@@ -565,10 +681,12 @@ write port has a 32-bit half mask. At 8 lanes reduction lane i works on
 macro i. At 16 lanes lanes i and i + 8 share macro i, and at 4 lanes lane
 i works on macros i and i + 4. Each macro sees at most one row per cycle.
 
-Both macros have all signal pins on their west edge (M4) and typical timing
-only, so they are timed with a 10% derate and the power figures that rest
-on them are estimates. The kit's model of ``fakeregfile_128x64`` has the
-wrong ports, so the project writes its own.
+Both macros have all signal pins on their west edge (M4) and a single
+typical Liberty view, used at every corner, so they are timed with a 10%
+derate. The slack of the paths into and out of the macros, the power
+figures and the IR drop that rest on them are estimates. The kit's model
+of ``fakeregfile_128x64`` has the wrong ports, so the project writes its
+own.
 
 Power, IR drop and threshold voltages
 -------------------------------------
@@ -576,9 +694,15 @@ Power, IR drop and threshold voltages
 Static IR drop is at most 3% per rail, and the drops of the two levels add.
 We give 2% to the top, from the supply feed points to each cell and macro
 and to the read lanes' supply pins, and 1% to the read lane inside. At
-0.63 V that is 12.6 mV and 6.3 mV. For the analysis each two-port macro
-draws 2.0 mW and the single-port 1.5 mW, 17.5 mW together. The cells'
-power comes from the workload's activity.
+0.63 V that is 12.6 mV and 6.3 mV. The plan took 2.0 mW for each two-port
+macro and 1.5 mW for the single-port one, 17.5 mW together. Sign-off takes
+the macros' power from their typical view instead, about 4.5 mW for each
+psum macro and 2.3 mW for the descriptor macro in signoff_7 (37.9 mW
+together, from the run's list of instances), so its static IR drop at the
+top (1.72% against 2%) is an estimate. The same run's summary puts 61.5 mW
+of its 78.0 mW into the macro group, more than these nine macros and the
+two lanes (3.05 mW each) add up to, and the difference has not been traced.
+The cells' power comes from the workload's activity.
 
 SLVT cells are at most 35% of the cells of each level. They are used for
 the rclk clock buffers and on paths that do not close in LVT (the psum
@@ -609,3 +733,22 @@ mutants and 15 of 20 in control logic (sign-off function checks of the top,
 ``build/signoff/func_top2``). After the freeze an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and in the
 run records.
+
+Changes after the freeze, each with its failing run as its reason
+(*Refresh-window guard after the freeze*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``71147a8``
+     - The refresh guard gains RD and PREpb bounds, and its ACT budget
+       takes 32 / ``NUM_LANES`` slots a burst.
+     - ``+test=random +seed=9`` failed: an RDA 5 slots before the host's
+       PREab.
+   * - ``83ddda4``
+     - A window without a host REF lasts exactly the interval.
+     - ``+test=refresh_skip +seed=16`` failed: the window counted one slot
+       late after a skipped refresh.
