@@ -1,5 +1,17 @@
 name,figure,value
 ndp_rdlane,bench_burst_cycles,8
+ndp_rdlane,bench_guard_act1_first_refused,104
+ndp_rdlane,bench_guard_act1_last_allowed,105
+ndp_rdlane,bench_guard_act_first_refused,96
+ndp_rdlane,bench_guard_act_last_allowed,97
+ndp_rdlane,bench_guard_pre_first_refused,32
+ndp_rdlane,bench_guard_pre_last_allowed,33
+ndp_rdlane,bench_guard_rd_first_refused,38
+ndp_rdlane,bench_guard_rd_last_allowed,39
+ndp_rdlane,bench_guard_rda_last_allowed,39
+ndp_rdlane,bench_guard_skip_act_first_refused,96
+ndp_rdlane,bench_guard_skip_rd_first_refused,38
+ndp_rdlane,bench_guard_skip_rd_last_allowed,39
 ndp_rdlane,bench_lanes,4
 ndp_rdlane,cell_area_um2,1154.65
 ndp_rdlane,core_area_um2,1828.92
@@ -15,19 +27,31 @@ ndp_rdlane,synth_cells,4964
 ndp_rdlane,timed_endpoints,7878
 ndp_rdlane,wire_length_um,25967.3
 tianguis_ndp,bench_burst_cycles,8
+tianguis_ndp,bench_guard_act1_first_refused,104
+tianguis_ndp,bench_guard_act1_last_allowed,105
+tianguis_ndp,bench_guard_act_first_refused,96
+tianguis_ndp,bench_guard_act_last_allowed,97
+tianguis_ndp,bench_guard_pre_first_refused,32
+tianguis_ndp,bench_guard_pre_last_allowed,33
+tianguis_ndp,bench_guard_rd_first_refused,38
+tianguis_ndp,bench_guard_rd_last_allowed,39
+tianguis_ndp,bench_guard_rda_last_allowed,39
+tianguis_ndp,bench_guard_skip_act_first_refused,96
+tianguis_ndp,bench_guard_skip_rd_first_refused,38
+tianguis_ndp,bench_guard_skip_rd_last_allowed,39
 tianguis_ndp,bench_lanes,4
-tianguis_ndp,cell_area_um2,10546.3
+tianguis_ndp,cell_area_um2,10627.1
 tianguis_ndp,core_area_um2,30814.8
 tianguis_ndp,die_area_um2,32394.3
-tianguis_ndp,excepted_endpoints,11306
+tianguis_ndp,excepted_endpoints,11314
 tianguis_ndp,exceptions,10
-tianguis_ndp,hold_slack_ns,0.007584
+tianguis_ndp,hold_slack_ns,0.011008
 tianguis_ndp,lane_throughput,32
 tianguis_ndp,max_delays_ns,11.25
 tianguis_ndp,outline_aspect,1.6
 tianguis_ndp,period_ns,1.25
-tianguis_ndp,power_mw,78.011
-tianguis_ndp,setup_slack_ns,0.164193
-tianguis_ndp,synth_cells,59535
-tianguis_ndp,timed_endpoints,58527
-tianguis_ndp,wire_length_um,545814
+tianguis_ndp,power_mw,78.1694
+tianguis_ndp,setup_slack_ns,0.115296
+tianguis_ndp,synth_cells,59658
+tianguis_ndp,timed_endpoints,58645
+tianguis_ndp,wire_length_um,531929
