@@ -225,3 +225,36 @@ Open points
   runs in functional mode only.
 - The report counts hold cells on the PHY inputs only. Hold cells elsewhere in the lane (2 more
   HB cells) and at the top are not broken down.
+
+On release_1
+------------
+
+The hold report of the release run (``make hold-report`` inside
+``make signoff``) gives the same hold cells on each lane's PHY inputs, 356
+on 161 inputs (1 on 57 inputs, 2 on 33, 3 on 35, 4 on 32). The top's worst
+hold paths have the same two kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst hold
+     - path
+   * - func, FF
+     - +11.1 ps
+     - scan hop inside ``u_rdbuf`` (QN to the next SI, no hold cell); the
+       next nine within 1 ps of it, all scan hops
+   * - func, SS
+     - +27.2 ps
+     - scan hop from ``u_opq`` to ``u_regs``
+   * - shift, FF
+     - +5.8 ps
+     - ``snp_cmd[34]`` to its snoop register, two hold cells; the next four
+       are ``snp_cmd`` bits within 2.1 ps
+   * - shift, SS
+     - +27.2 ps
+     - the same scan hop as func at SS
+
+Sign-off reads the shift FF port paths at +11.0 ps. The flat figure is
+lower for the reason given above: the lanes' registers move the reference
+arrival of the port budgets.

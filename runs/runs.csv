@@ -31,3 +31,5 @@ route_12,ndp_rdlane,gds,0.350,0,0.012,0,0,1155,lane rebuilt with the fixed outli
 route_12,tianguis_ndp,gds,0.105,0,0.011,185,0,10571,refresh-guard RTL (71147a8); global route left 185 edges one track over, detailed route clean
 signoff_8,tianguis_ndp,signoff,0.118,0,0.011,,0,10571,route_12 whole run: 28 passed; levels failed only because the lane's own run was not yet in place (passes in --only levels after signoff_9); recorded
 signoff_9,ndp_rdlane,signoff,0.360,0,0.012,,0,1155,route_12 lane: SIGNOFF PASS; recorded
+release_1,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff from a clean checkout of e731d84: SIGNOFF PASS; lane layout identical to route_9
+release_1,tianguis_ndp,signoff,0.115,0,0.011,107,0,10627,make signoff from a clean checkout of e731d84: SIGNOFF PASS, every own check passes; global route left 107 edges one track over, detailed route clean; recorded
