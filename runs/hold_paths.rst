@@ -255,6 +255,6 @@ hold paths have the same two kinds:
      - +27.2 ps
      - the same scan hop as func at SS
 
-Sign-off reads the shift FF port paths at +11.0 ps. The flat figure is
+Sign-off's worst hold in shift mode at FF is +11.0 ps. The flat figure is
 lower for the reason given above: the lanes' registers move the reference
 arrival of the port budgets.
