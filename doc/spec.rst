@@ -93,9 +93,10 @@ the first synthesis*, with 74,486 at 8 lanes and 92,586 at 16). That is 32%
 above the planned 50,000. The count is what synthesis gives. No logic was
 added or removed to bring it nearer the plan.
 
-The RTL grew after that run. The synthesis of the release run gives
-@SYNTHTOP@ cells at the top (sign-off's count, without the nine macros
-and the two lane instances) and 4,964 in each lane.
+The RTL grew after that run. The synthesis of the release run release_1
+gives 59,658 cells at the top (sign-off's count, without the nine macros
+and the two lane instances) and 4,964 in each lane, 69,505 over both
+levels by sign-off's own count.
 
 The flow synthesizes the top flat, so the split by unit below comes from a
 second synthesis for counting only (``make unit-counts``), with the flow's
@@ -103,7 +104,8 @@ libraries, dont-use list, constraints and ``NUM_LANES`` = 4, that keeps
 each unit as a module. It ran on the RTL of the release run. Its top has
 60,657 cells and 13,978 flip-flops, counted as synthesis reports them, buffers,
 ties and macros included. Across the kept unit borders nothing is
-optimized, so the sum lies a few hundred cells above the flat netlist.
+optimized, so that, the 11 macro and lane instances aside, it lies 988
+cells above the flat netlist of release_1.
 
 .. list-table::
    :header-rows: 1
