@@ -20,3 +20,4 @@ sums that the host reads back.
    models
    design_review
    integration
+   release

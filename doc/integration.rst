@@ -1,45 +1,87 @@
 Tianguis-NDP integration notes
 ==============================
 
-The DIMM buffer chip carries two identical Tianguis-NDP blocks, one per
-DDR5 subchannel, and each serves the two ranks of its subchannel. A block
-sits between its subchannel's command path (west), the result data path
-(east), its subchannel's PHY read lanes (south) and the chip's register
-bus (north). The port list, command formats, registers and resets are
-defined in *Tianguis-NDP interface*. Below is what the chip must provide to
-each block and what it gets back.
+The DIMM buffer chip carries two Tianguis-NDP blocks, one for each DDR5
+subchannel. Each block is one hard macro, ``tianguis_ndp``, with its two
+read lanes (``ndp_rdlane``, placed as ``u_rdlane0`` and ``u_rdlane1``)
+and nine SRAMs inside. It sits between its subchannel's command path
+(west), the result data path (east), the subchannel's PHY read lanes
+(south) and the chip's register bus (north). These notes give what the
+chip must provide to each copy and what it gets back. Ports, command
+formats, registers and resets are defined in *Tianguis-NDP interface*.
 
-Pins by edge
-------------
+The figures in these notes come from the release run release_1, which ran
+``make signoff`` at commit e731d84 (*Release run release_1*), and from the
+hand-off package built from it. A figure marked route_11 was measured on
+that older layout and was not measured again on release_1.
+
+Outline and pins
+----------------
+
+The outline is 227.664 x 142.29 um (release_1, the top's sign-off
+report), with the long side south.
+The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at the slow
+corner (SS, 100 C), 0.70 V at the typical corner (TT, 25 C) and 0.77 V at
+the fast corner (FF, 0 C). Pins on the west and east edges are on M4,
+those on the north and south edges on M5, and no pin lies within 4 um of a
+corner. Positions below are the span of each group along its edge in the
+release LEF (the package's ``tianguis_ndp.lef`` from release_1), as x on
+the south and north edges and y on the west and east edges, from the
+south-west corner of the outline. They are pin centres.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - layer
      - pins
+     - from (um)
+     - to (um)
      - connects to
    * - west
-     - ``snp_cmd[63:0]``, ``snp_valid``, ``cmd_out[63:0]``, ``cmd_claim``
-       (130, M4)
+     - M4
+     - ``snp_cmd[63:0]``, ``snp_valid``, ``cmd_claim``, ``cmd_out[63:0]``
+       (130)
+     - 6.16
+     - 94.14
      - the subchannel's command path
    * - east
-     - ``res_data[255:0]``, ``res_valid`` (257, M4)
+     - M4
+     - ``res_data[255:0]``, ``res_valid`` (257)
+     - 6.16
+     - 136.14
      - the read data path towards the host
-   * - south
-     - ``rd0_data[159:0]``, ``rd0_valid``, ``rclk0``, ``rrst0_n`` under
-       read lane 0 (west of the middle), the same for lane 1 (east of it)
-       (2 x 163, M5)
-     - the subchannel's PHY
-   * - south, between the lanes
-     - ``core_clk``, ``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``,
-       ``scan_in[7:0]``, ``scan_out[7:0]`` (21, M5)
+   * - south, lane 0
+     - M5
+     - ``rclk0``, ``rrst0_n``, ``rd0_data[159:0]``, ``rd0_valid`` (163)
+     - 48.30
+     - 104.80
+     - PHY read lane 0 (bytes 0 to 31 of a burst)
+   * - south, middle
+     - M5
+     - ``core_clk``, ``rst_n``, ``scan_clk``, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode`` (21)
+     - 108.83
+     - 118.81
      - clock, reset and test control
+   * - south, lane 1
+     - M5
+     - ``rclk1``, ``rrst1_n``, ``rd1_data[159:0]``, ``rd1_valid`` (163)
+     - 122.94
+     - 179.44
+     - PHY read lane 1 (bytes 32 to 63)
    * - north
-     - ``reg_*`` (83, M5)
-     - register bus
+     - M5
+     - ``reg_ack``, ``reg_addr[15:0]``, ``reg_rdata[31:0]``, ``reg_req``,
+       ``reg_wdata[31:0]``, ``reg_we`` (83)
+     - 80.32
+     - 147.32
+     - the register bus
 
-Pin positions are in the LEF. The outline is about 196 x 122 um until
-the first synthesis fixes it.
+Each lane's pins stand straight below the matching pins of its read lane.
+Bit 39
+of each 40-bit beat (``rdN_data`` bits 39, 79, 119 and 159) is a spare bit
+that the block does not read.
 
 Clocks
 ------
@@ -49,41 +91,99 @@ Clocks
 
    * - pin
      - source
-     - frequency
+     - period
      - relation
    * - ``core_clk``
      - chip PLL, a quarter of the DRAM clock
-     - 800 MHz
+     - 1.25 ns
      - the command path's and the result path's clock
    * - ``rclk0``, ``rclk1``
-     - the PHY, forwarded with the lane's data (lane 0 carries bytes 0 to
-       31 of a burst, lane 1 bytes 32 to 63)
-     - 800 MHz
+     - the PHY, forwarded with the lane's data
+     - 1.25 ns
      - same source as ``core_clk``, drifting phase, asynchronous to it and
        to each other
    * - ``scan_clk``
      - chip test control
-     - 100 MHz
+     - 10 ns
      - used only with ``test_mode`` = 1
 
-The clock multiplexers for test sit inside the block next to each clock pin.
-The chip ties ``test_mode`` and ``scan_en`` to 0 in functional use and
-drives both to 1 for scan shift. The block has eight scan chains, each on
-one clock tree: ``scan_in`` bits 0 to 3 through the top's ``core_clk``
-registers, bits 4 and 5 through read lane 0 (rclk, then ``core_clk``
-registers) and bits 6 and 7 through read lane 1. The chains hold no lockup
-latch, so the chip puts a ``DLLx1`` lockup latch wherever it joins two
-chains of different trees.
+``core_clk``, ``rclk0`` and ``rclk1`` each feed a clock multiplexer beside
+their pin inside the block, which passes ``scan_clk`` when ``test_mode``
+is 1. The only crossings between
+the clocks are inside the block (the lane FIFOs, the lane reset flags and
+the register port), so the chip needs no timing relation between
+``core_clk`` and either ``rclkN``.
 
-The block's ``core_clk`` insertion is at most 350 ps with at most 80 ps of
-skew, over all ``core_clk`` registers of both levels and the SRAM clock
-pins. Its Liberty carries the insertion, so that the chip's tree can
-balance the block against its PHY and command-path neighbours. Each
-``rclkN`` reaches its lane's registers within 150 ps of the pin, with 30 ps
-of skew inside the lane.
+The chip balances ``core_clk`` of each block against its PHY and
+command-path neighbours. The Liberty views carry the block's tree as
+clock tree arcs, but these read short against flat timing of both levels
+with the package's parasitics (the Liberty check below finds the same
+gap on the output arcs). We therefore give both figures and recommend
+balancing against the flat one.
 
-Resets
-------
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - Liberty, earliest to latest (ps)
+     - flat, earliest to latest (ps)
+     - limit (ps)
+   * - ``core_clk``
+     - SS
+     - 224.22 to 261.76
+     - 283.5 to 309.9
+     - insertion 350, skew 80
+   * - ``core_clk``
+     - FF
+     - 149.06 to 178.89
+     - 181.8 to 205.5
+     - insertion 350, skew 80
+   * - ``rclk0``
+     - SS
+     - 107.37 to 122.71
+     - 128.5 to 134.8
+     - insertion 150, skew 30
+   * - ``rclk1``
+     - SS
+     - 108.77 to 124.08
+     - 130.9 to 137.2
+     - insertion 150, skew 30
+   * - ``rclk0``
+     - FF
+     - 69.15 to 80.65
+     - 80.1 to 87.1
+     - insertion 150, skew 30
+   * - ``rclk1``
+     - FF
+     - 70.07 to 81.58
+     - 81.4 to 88.4
+     - insertion 150, skew 30
+
+The Liberty columns are the rising minimum and maximum clock tree arcs
+of the package's slow and fast views from release_1, at zero input slew.
+The flat columns come from the clock-tree check of release_1
+(``build/checks/clocktree``) over the registers and SRAM clock pins of
+both levels, with sign-off's extraction. The ``core_clk`` figures cover
+the sinks of both levels, 14,947 of them in release_1 with 17 SRAM clock
+pins among them, and the ``rclkN`` figures are counted from the block's
+``rclkN`` pin to the 1,423 registers of the lane.
+
+In shift mode ``scan_clk`` reaches the lanes' rclk registers through the
+rclk multiplexers and the lane trees, and their ``core_clk`` registers
+through the whole ``core_clk`` tree, so it reaches a lane's ``core_clk``
+pin later than its ``rclk`` pin. The lane's shift constraints
+(``constraints/ndp_rdlane.sdc`` at e731d84) take that gap as 131 ps at SS,
+104 ps at TT and 91 ps at FF. The views are written
+for the functional mode only, so no Liberty figure of ``scan_clk`` is
+given.
+
+Resets and power-up
+-------------------
+
+All three resets are asynchronous and active low. Each clock domain has
+its own two-flip-flop reset synchronizer, which asserts and releases the
+reset on a clock edge and is bypassed while ``test_mode`` is 1.
 
 .. list-table::
    :header-rows: 1
@@ -91,83 +191,125 @@ Resets
    * - pin
      - source
      - minimum length
+     - clears
    * - ``rst_n``
      - chip reset
-     - 64 ``core_clk`` cycles with ``core_clk``, ``rclk0`` and ``rclk1``
+     - 64 ``core_clk`` cycles, with ``core_clk``, ``rclk0`` and ``rclk1``
        running
+     - everything, both lanes included; the bank states become unknown
    * - ``rrst0_n``, ``rrst1_n``
      - the PHY, when it retrains the lane
      - 16 cycles of that lane's ``rclkN``, with it and ``core_clk``
        running
+     - that lane's capture register and FIFO
 
-All three are asynchronous, active low, and synchronized inside. A lane
-reset alone aborts the operations that had reads in flight and stops the
-block's ACT and RD for 48 cycles after both lanes are out of reset. The
-block's PRE commands go on meanwhile.
+The read lane synchronizes ``rrst_n & rst_n`` into its rclk domain, so a
+lane is in reset while either pin is low. While either lane is in reset,
+and for 48 ``core_clk`` cycles after both are out of it, the block sends
+no ACT and no RD. Its PRE commands go on, and operations that had reads in
+flight are aborted with cause lane reset.
 
-After ``rst_n`` the block knows nothing of the bank states. It precharges
-its NDP banks before it opens any, when NDP mode is next turned on.
-``STATUS.RELEASED`` reads 1 from reset. If ``rst_n`` came while NDP mode
-was on, rows that the block had opened can still be open, so the host's
-controller must precharge the NDP banks (PREpb or PREab) before it uses
-them.
+At power-up we expect this order:
+
+#. Bring up ``VDD`` with ``rst_n``, ``rrst0_n`` and ``rrst1_n`` low and
+   ``test_mode`` and ``scan_en`` at 0.
+#. Start ``core_clk``, ``rclk0`` and ``rclk1``. The PHY must forward its
+   read clocks while ``rst_n`` is low, or the lanes' rclk sides stay
+   unreset.
+#. Hold ``rst_n`` low for at least 64 ``core_clk`` cycles with all three
+   clocks running, then release it. The lane resets may be released with
+   ``rst_n`` or later, once the PHY has trained its lanes.
+#. A register request may rise in the first cycle after ``rst_n`` rises.
+   ``STATUS.RELEASED`` reads 1 and ``CONTROL.NDP_EN`` is 0, so the NDP
+   banks belong to the host until it turns NDP mode on.
+
+After an ``rst_n`` pulse while NDP mode was on, rows that the block opened
+can still be open. The host must then precharge the banks of the old mask
+(PREab or PREpb) before it uses them, or set ``NDP_EN`` again, which makes
+the block precharge them.
+
+Register port
+-------------
+
+The register port is an asynchronous four-phase handshake
+(*Tianguis-NDP interface*, section Registers):
+
+#. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises
+   ``reg_req``.
+#. The block raises ``reg_ack`` once the access is done. ``reg_rdata`` is
+   valid for a read while ``reg_ack`` is 1.
+#. The host lowers ``reg_req``, and the block then lowers ``reg_ack``.
+#. The host changes the request signals only while ``reg_req`` and
+   ``reg_ack`` are both 0.
+
+``reg_req`` passes a two-flip-flop synchronizer, and the address, data and
+direction are loaded only after the synchronized request has been seen.
+An access takes at least 6 ``core_clk`` cycles from the rise of
+``reg_req`` to the rise of ``reg_ack`` (6.0 to 7.0 in the testbench, up to
+9.0 while the operation queue reads the descriptor memory). A descriptor
+is two writes, so the port takes at most one descriptor every 12 cycles.
+``reg_ack`` is gated with the ``rst_n`` pin and stays 0 while it is low.
+
+The constraints bound the paths from the ``reg_*`` inputs to their first
+register, and from the output registers to ``reg_ack`` and ``reg_rdata``,
+to one ``core_clk`` period (1.25 ns) without hold checks. The chip must
+therefore deliver ``reg_we``, ``reg_addr`` and ``reg_wdata`` to the pins
+no later than ``reg_req``, and the host must take ``reg_ack`` through its
+own synchronizer and read ``reg_rdata`` only after it.
 
 Host contract
 -------------
 
 The block relies on the host's controller and on the buffer's command path
-for the following.
+for the following, as *Tianguis-NDP interface* states it (section Slots,
+the host contract, and section Registers, bank ownership).
 
 - Command path. The host's word at the snoop pins in cycle S is the host's
   part of slot S + 5. The buffer sends the DRAM the block's word
   (``cmd_out``) where ``cmd_claim`` is 1 and the host's word otherwise.
-  The 5-cycle delay is part of the contract and must not change.
+  This 5-cycle delay is part of the contract.
 - DRAM timing. The host keeps DDR5 timing among its own commands. The
-  block checks its commands against the host's by the ``TIMING``
-  registers. Their reset values are DDR5-6400 at CL 56, and they may be
-  rewritten for the DIMM's speed bin only while NDP mode is off.
-- Refresh windows. While NDP mode is on, the host sends REFab, REFsb,
-  PREab and PREsb only at the interval programmed in ``REFRESH``, at most
-  16 slots early. The block opens no row that cannot be closed before the
-  next window. A command outside the window that breaks timing against the
-  block's commands is counted as a late conflict and aborts an operation.
+  ``TIMING`` registers reset to DDR5-6400 at CL 56 and may be rewritten
+  for the DIMM's speed bin only while NDP mode is off.
+- Refresh windows. While NDP mode is on, the host sends REFab, REFsb, PREab
+  and PREsb only at the interval programmed in ``REFRESH``, at most 16
+  slots early. Each window starts with the host's PREab (before a REFab)
+  or PREsb (before a REFsb), which closes every row that the block left
+  open in the refreshed banks. The block sends no ACT, RD or PREpb whose
+  tRAS, tRTP or tRP could reach into the earliest slot of the next window,
+  however many slots the host takes before it. The block needs no slot of
+  its own before a window, and a vector that the window interrupts goes on
+  after the refresh.
 - Bank ownership. The host writes ``BANK_MASK`` only while
   ``STATUS.RELEASED`` is 1, then sets ``CONTROL.NDP_EN``. From then on it
-  sends no ACT, RD, WR or PREpb to an NDP bank. Such a command is a
-  protocol error that is counted and aborts the active operation.
-- Release. To take the banks back, the host clears NDP_EN and waits for
+  sends no ACT, RD, WR or PREpb to an NDP bank. Such a command is counted
+  as a protocol error and aborts the active operation.
+- Release. To take the banks back, the host clears ``NDP_EN`` and waits for
   ``STATUS.RELEASED``. The block has then closed its rows and tRP has
-  passed.
-- Result reads. The result window (``RESULT_WINDOW``) names a bank that is
-  not an NDP bank and a row that the host holds open there. A host RD to it
-  returns the psum row on ``res_data`` 6 and 7 cycles after the RD was at
-  the snoop pins, which is the host's programmed read latency. The buffer
-  takes ``res_data`` where ``res_valid`` is 1.
+  passed since its last PRE.
+- Result reads. ``RESULT_WINDOW`` names a bank that is not an NDP bank and
+  a row that the host holds open there. A host RD to it returns the psum
+  row on ``res_data`` 6 and 7 cycles after the RD was at the snoop pins,
+  which is the host's programmed read latency. The buffer takes
+  ``res_data`` where ``res_valid`` is 1.
 - Read data. The PHY returns read data in RD order, CL cycles after the
-  RD's slot plus at most 4 cycles, two words per lane on consecutive
+  RD's slot plus at most 4 cycles, two words for each lane on consecutive
   ``rclkN`` cycles, and resets a lane with ``rrstN_n`` when it retrains it.
 
-Register port
--------------
-
-The port is an asynchronous four-phase handshake, synchronized inside
-(*Tianguis-NDP interface*, section Registers). The host sets ``reg_we``,
-``reg_addr`` and ``reg_wdata``, raises ``reg_req``, waits for ``reg_ack``,
-lowers ``reg_req`` and waits for ``reg_ack`` to fall. It changes the
-request signals only while ``reg_req`` and ``reg_ack`` are both 0. An
-access takes at least 6 ``core_clk`` cycles to ``reg_ack``, and
-``reg_rdata`` is valid while ``reg_ack`` is 1. During ``rst_n``,
-``reg_ack`` stays 0. A descriptor is two writes (``DESC_LO``, then
-``DESC_HI``), so the port delivers at most one descriptor every 12 cycles.
-The chip needs no timing relation between the register bus and
-``core_clk``.
+When the block commits slot T it has seen the host's commands up to slot
+T + 3. A host command in slot T + 4 or later that breaks timing against
+the block's command is counted as a late conflict and aborts the
+operation whose read it affects. A host that keeps the contract causes
+none.
 
 Port timing
 -----------
 
 The budgets count from the mean ``core_clk`` arrival at the block's port
-registers, and from ``rclkN`` at the pin for the lanes. Setup uncertainty
-is 35 ps and hold uncertainty 8 ps.
+registers, and from the ``rclkN`` edge at the block's pin for the lanes.
+Setup uncertainty is 35 ps and hold uncertainty 8 ps. The package's SDC
+holds these budgets against a reference register of the block (its
+``-reference_pin``), chosen at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -175,101 +317,450 @@ is 35 ps and hold uncertainty 8 ps.
    * - ports
      - the chip provides or expects
    * - ``snp_cmd``, ``snp_valid``
-     - input delay 0 to 600 ps: stable from 600 ps after the edge until
+     - input delay 0 to 600 ps, stable from 600 ps after the edge until
        the next edge
    * - ``cmd_out``, ``cmd_claim``
-     - output delay 560 ps: valid at the pins by 690 ps after the edge
+     - output delay 560 ps, valid at the pins by 690 ps after the edge
    * - ``res_data``, ``res_valid``
-     - output delay 500 ps: valid at the pins by 750 ps after the edge
+     - output delay 500 ps, valid at the pins by 750 ps after the edge
    * - ``rdN_data``, ``rdN_valid``
      - change no earlier than 100 ps after the ``rclkN`` edge at the pin
-       and are settled by 450 ps, captured on the next edge
+       and settled by 450 ps, captured on the next edge
    * - ``reg_*``, ``rst_n``, ``rrstN_n``
-     - asynchronous, no timing relation
+     - asynchronous, see above
+   * - ``scan_in``, ``scan_out``
+     - 400 ps input and output delay in functional mode, 2 ns in shift
 
-Hand-off views
---------------
-
-The Makefile's hand-off target (``make handoff``) builds these views of
-the top level from the routed database. The read lanes are inside the top's
-GDS and netlist.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - content
-   * - GDS
-     - the merged layout of the top with both read lanes
-   * - LEF
-     - the outline, pins, blockages and supply pins
-   * - Liberty
-     - one timing view per corner (SS, TT, FF), written for the functional
-       mode
-   * - netlist
-     - the routed Verilog netlist, the top with the read lane as a module
-   * - SPEF
-     - parasitics per corner for the top and for the read lane
-   * - SDC
-     - the constraints of each mode, ``func`` and ``shift``
-
-Per-lane clock table
---------------------
-
-Exit criterion 2 asks for each lane's forwarded-clock insertion and skew
-and its input setup and hold slack at both corners. Insertion is measured
-from the top's ``rclkN`` pin to the lane's registers. The figures will
-come from the flat ``func`` timing of both levels in the full pass to GDS
-(``make signoff``), after the read lane's clock-tree run. That pass has not
-run, so no figure is measured yet.
+The per-lane clock table is part of the package. Its release_1 figures
+(``tianguis_ndp/lane_table.rst``), from flat functional timing of both
+levels with sign-off's extraction, are:
 
 .. list-table::
    :header-rows: 1
 
    * - lane
      - corner
-     - insertion (ps)
+     - rclk insertion (ps)
      - skew (ps)
      - input setup slack (ps)
      - input hold slack (ps)
-   * - budget
-     - both
-     - <= 150 (target 125)
-     - <= 30
-     - >= 0
-     - >= 0
-   * - 0
+   * - limit
+     -
+     - 150
+     - 30
+     - 0
+     - 0
+   * - ``u_rdlane0``
      - SS
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - 0
-     - FF
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - 1
+     - 134.8
+     - 6.3
+     - 565.0
+     - 88.4
+   * - ``u_rdlane1``
      - SS
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - 1
+     - 137.2
+     - 6.3
+     - 538.7
+     - 89.0
+   * - ``u_rdlane0``
      - FF
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 87.1
+     - 7.0
+     - 676.5
+     - 64.8
+   * - ``u_rdlane1``
+     - FF
+     - 88.4
+     - 7.0
+     - 667.0
+     - 65.0
+
+Scan
+----
+
+The block has eight scan chains of the kit's scan flip-flops, stitched by
+location. Each chain stays on one clock tree, so no chain inside the block
+needs a lockup latch. Where the chip joins chains of different trees, a
+lockup latch (``DLLx1``) goes between them. In the RTL ``scan_out`` is
+tied to 0, so only the routed netlist carries the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock tree
+     - flip-flops (release_1)
+     - scan out
+   * - 0
+     - top ``core_clk``
+     - 3,494
+     - not inverted
+   * - 1
+     - top ``core_clk``
+     - 3,495
+     - inverted
+   * - 2
+     - top ``core_clk``
+     - 3,494
+     - not inverted
+   * - 3
+     - top ``core_clk``
+     - 3,495
+     - inverted
+   * - 4
+     - ``u_rdlane0`` rclk
+     - 1,423
+     - inverted
+   * - 5
+     - ``u_rdlane0`` ``core_clk``
+     - 476
+     - not inverted
+   * - 6
+     - ``u_rdlane1`` rclk
+     - 1,423
+     - inverted
+   * - 7
+     - ``u_rdlane1`` ``core_clk``
+     - 476
+     - not inverted
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. "Inverted" means
+that ``scan_out`` gives the complement of the bit shifted in at
+``scan_in``. The lengths and inversions are those that the scan shift
+check of release_1 found on the routed netlist, where every chain shifted
+256 bits after its length without a wrong bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - ``core_clk``, ``rclk0``, ``rclk1``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` on all three multiplexers, 10 ns
+   * - capture
+     - 1
+     - 0
+     - ``scan_clk``, 10 ns; not a sign-off mode
+
+``scan_en`` and ``test_mode`` are static in each mode and are held by case
+analysis in both SDC files. In shift mode every clock gate is open and the
+reset synchronizers are bypassed, so ``rst_n`` acts on the registers
+directly. The lanes' rclk chains end in delay cells before ``scan_out[4]``
+and ``scan_out[6]``, for shift-mode hold at the top's pins.
 
 Power
 -----
 
-All power figures are estimates, because both SRAMs have typical-only
-models. For IR analysis each psum macro draws 2.0 mW and the descriptor
-macro 1.5 mW, 17.5 mW a block and 35 mW for the chip's two. The cells'
-power will come from the workload's activity in the full pass, which has
-not run. Static IR drop stays within 3% per rail for the block as a whole
-(2% at the top, 1% inside each read lane), measured from the block's supply
-pins, so the chip's grid must deliver the supply at those pins.
+The supply pins are the block's M7 straps in the release LEF, 21 for each
+rail, 0.416 um wide and 10.8 um apart, from y = 2.151 to 140.139 um. ``VDD`` straps are
+centred at x = 4.704 + 10.8 k um and ``VSS`` straps at x = 4.160 + 10.8 k
+um, for k = 0 to 20. The IR analysis fed the block where the chip's M8
+straps, 40 um apart, cross these straps: four rows of feed points at y =
+10, 50, 90 and 130 um on every strap, 84 for each rail. The chip's M8
+straps should lie on those rows, with vias to every M7 strap, or the
+block's figures below do not apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - budget
+     - release_1 (estimate)
+   * - static IR drop, top, from the feed points
+     - 2%
+     - 1.94% (13.6 mV, on VSS)
+   * - static IR drop, read lane, from its M6 pins
+     - 1%
+     - 0.46% (3.2 mV, on VSS)
+   * - block, both levels added
+     - 3%
+     - 2.40%
+   * - power at TT with the workload
+     -
+     - 78.2 mW
+
+The two levels' drops add, so a cell in a lane sees at most the top's drop
+at the lane's pins plus the lane's own. Of its 3% the block uses 2.40% in
+release_1 and leaves 0.60% unused. The top's worst drop lies at the SRAM
+``u_psum.g_slice[6].u_ram.u_macro`` and the lane's at its rclk root buffer
+(sign-off's reports of release_1). The chip's drop from its bumps to the
+feed points is outside the block's share and is the chip's to budget.
+The top's drop, the sum and the power are estimates, because the SRAMs
+have typical-only views. The power counts each read lane with the
+3.053 mW of its own sign-off. The lane's drop comes from a static analysis
+with ideal supplies at its M6 pins, and we give it as an estimate too.
+
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - top
+     - read lane
+   * - M1
+     - cell rails
+     - cell rails
+   * - M2, M3
+     - signals
+     - signals
+   * - M4
+     - signals, pins on the west and east edges
+     - signals
+   * - M5
+     - signals, clocks, supply straps, pins on the north and south edges
+     - signals, clocks, supply straps, all signal pins
+   * - M6
+     - signals, clocks, supply straps
+     - signals, clocks, supply straps and pins
+   * - M7
+     - signals, clocks, supply straps and pins
+     - not used
+   * - M8, M9
+     - not used
+     - not used
+
+The LEF blocks M1 to M7 over the whole outline. The chip may route over the
+block on M8 and M9 only, and its M8 supply straps must follow the feed
+rows above. The top crosses each read lane on M7 and drops vias onto the
+lane's M6 straps. The block asks for no halo, and its rows start 2.16 um
+inside the outline.
+
+Hand-off package
+----------------
+
+``make handoff`` builds the package in ``build/handoff`` from the routed
+databases and from each level's sign-off extraction, so it follows
+``make signoff``. It checks that each SDC reads alone and that the top's
+GDS holds both read lanes, then writes the manifest. The package of
+release 1.0 is built from commit ``e731d84`` (release_1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tianguis_ndp/tianguis_ndp.gds``
+     - the top's layout, with both read lanes merged in
+   * - ``tianguis_ndp/tianguis_ndp.lef``
+     - outline, pins, supply pins and blockages of the top
+   * - ``tianguis_ndp/tianguis_ndp_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``
+     - the top's timing views for the functional mode, one for each corner
+   * - ``tianguis_ndp/tianguis_ndp.v``
+     - the top's routed netlist, with the read lanes as ``ndp_rdlane``
+       instances
+   * - ``tianguis_ndp/tianguis_ndp_slow.spef``, ``_typical.spef``,
+       ``_fast.spef``
+     - the top's parasitics, the read lanes left out
+   * - ``tianguis_ndp/tianguis_ndp_func.sdc``, ``_shift.sdc``
+     - the top's constraints of each mode, resolved, in ps and fF
+   * - ``tianguis_ndp/lane_table.rst``
+     - the per-lane clock table
+   * - ``ndp_rdlane/ndp_rdlane.gds``, ``.lef``, ``_slow.lib``,
+       ``_typical.lib``, ``_fast.lib``, ``.v``, ``_slow.spef``,
+       ``_typical.spef``, ``_fast.spef``, ``_func.sdc``, ``_shift.sdc``
+     - the same views of the read lane
+   * - ``MANIFEST``
+     - the commit, whether the checkout had changes, and each file's SHA-256
+       and size
+
+The manifest also says whether tracked files of the checkout differed
+from its commit. In the release_1 package it reads ``tree 4 tracked files
+changed since the commit``: these are the sign-off record
+(``runs/signoff.csv``) and three layout pictures, which ``make signoff``
+itself rewrites, and no source, constraint or script (*Tianguis-NDP release
+1.0*, section Open items). To check a copy of the package against it::
+
+    awk '!/^#/ && NF == 3 {print $1 "  " $3}' MANIFEST | sha256sum -c
+
+The SDC files need neither the sign-off tool nor the project's settings.
+Each was written at the slow corner from the project's constraints, with
+the clock tree built, and reads in a bare timer with the package's netlist
+and the kit's Liberty alone. The lane's shift-mode file carries the slow
+corner's 131 ps between its two clock pins, and the other corners take the
+values given under Clocks.
+
+In release_1 the package's GDS of both levels and the read lane's LEF
+and three Liberty files have the SHA-256 that the top's sign-off recorded
+for its inputs (``report.json`` of the top), so the package holds the
+layout that sign-off judged.
+
+``make handoff-check-bad`` and ``make handoff-libcheck-bad`` run the
+package checks and the Liberty check on broken copies in the build folder
+and pass only when the checks fail there.
+
+Liberty check
+~~~~~~~~~~~~~
+
+``make handoff-libcheck`` compares the top's slow Liberty with flat timing
+of both netlists and their package parasitics at the slow corner, in the
+functional mode and without the driving cells, which a view must not
+count. For
+each port it reads the Liberty's table at the slews and the load that flat
+timing saw. A difference is the Liberty's value less the flat one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - check
+     - largest difference (ps)
+     - at
+     - Liberty (ps)
+     - flat (ps)
+   * - ``snp_*``
+     - setup
+     - +14.9
+     - ``snp_cmd[49]`` fall
+     - -13.1
+     - -28.0
+   * - ``snp_*``
+     - hold
+     - -15.9
+     - ``snp_cmd[49]`` fall
+     - 101.8
+     - 117.7
+   * - ``cmd_*``
+     - latest output
+     - -39.7
+     - ``cmd_out[21]`` rise
+     - 608.4
+     - 648.1
+   * - ``cmd_*``
+     - earliest output
+     - +19.5
+     - ``cmd_out[22]`` rise
+     - 429.8
+     - 410.3
+   * - ``res_*``
+     - latest output
+     - -50.8
+     - ``res_data[3]`` rise
+     - 621.3
+     - 672.1
+   * - ``res_*``
+     - earliest output
+     - +25.3
+     - ``res_data[134]`` fall
+     - 489.3
+     - 464.0
+   * - ``rd0_*``
+     - setup
+     - -10.7
+     - ``rd0_data[102]`` rise
+     - 120.5
+     - 131.1
+   * - ``rd0_*``
+     - hold
+     - -10.4
+     - ``rd0_data[94]`` rise
+     - -84.8
+     - -74.4
+   * - ``rd1_*``
+     - setup
+     - +9.9
+     - ``rd1_data[50]`` rise
+     - 146.5
+     - 136.6
+   * - ``rd1_*``
+     - hold
+     - -9.7
+     - ``rd1_data[50]`` rise
+     - -79.4
+     - -69.7
+
+The table is the check's result on the release_1 package. Its largest
+difference is -50.8 ps, at ``res_data[3]`` (latest output, rising). The
+check compared 2,804 arcs of 709 ports and passed. The eight spare lane
+inputs have no timed path in either. At route_11 the largest difference
+was -47.4 ps, at ``cmd_claim``.
+
+We repeated the check on release_1 with other inputs to find the causes.
+``LIBCHECK_TOP_SPEF`` and ``LIBCHECK_LANE_SPEF`` put the views' own
+extraction (``views_slow.spef`` of each level) in place of the package's,
+and ``LIBCHECK_DROP='set_driving_cell|set_timing_derate'`` also takes the
+top's derates (5% on cells and nets, 10% on the SRAMs) out of the flat
+run. Each variant needs its own ``LIBCHECK_FLAT`` file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat run
+     - ``snp_*`` setup, hold
+     - ``cmd_*`` latest, earliest
+     - ``res_*`` latest, earliest
+     - ``rd0_*`` setup, hold
+     - ``rd1_*`` setup, hold
+   * - package SPEF, derates (the check)
+     - +14.9, -15.9
+     - -39.7, +19.5
+     - -50.8, +25.3
+     - -10.7, -10.4
+     - +9.9, -9.7
+   * - views' extraction, derates
+     - +0.2, -1.6
+     - -39.8, +23.6
+     - -44.9, +25.0
+     - -0.3, -0.7
+     - -0.4, -0.6
+   * - views' extraction, no derates
+     - +25.9, +20.8
+     - -9.3, -1.0
+     - -13.5, -1.2
+     - +6.1, +5.7
+     - +6.9, +6.8
+
+Two causes account for most of the differences, as they did at route_11.
+
+- Extraction. The views are timed on the flow's own extraction, and the
+  package's SPEF is sign-off's. On the views' extraction the input arcs
+  agree within 1.6 ps, while the largest output differences change by at
+  most 5.9 ps. At
+  route_11 we traced this to the clock trees, which sign-off's extraction
+  gave about 11 ps more latency at the port registers. We did not measure
+  that latency again on release_1.
+- Derates. The setup and hold arcs carry the constraints' derates, but the
+  clock-to-output arcs do not. Without derates in the flat run the output
+  arcs agree within 13.5 ps and the input arcs no longer do.
+
+The remaining -13.5 ps on the latest output arcs is not explained. The
+read lane's views are written the same way, so the lane's ``lw_*``
+clock-to-output arcs lack the derates too. Until the views are mended, the
+chip should add 50.8 ps to the block's latest output times, take 25.3 ps
+from its earliest, add 10.7 ps to each input's setup requirement and
+15.9 ps to its hold requirement, or time the block flat from the package.
+
+What was not checked
+--------------------
+
+- The SRAMs have typical-only views, used at every corner with a 10%
+  derate. Slack into and out of them, power and IR drop are estimates.
+- The kit's SRAMs have no layout, so the nine SRAM cells in the GDS are
+  empty.
+- The kit has one set of extraction rules, so a level's three SPEF files
+  hold the same extraction. The corners differ only in their Liberty.
+- The Liberty's output arcs, clock tree arcs and input hold arcs read
+  optimistic against flat timing, and so do the setup arcs of ``rd0_*``
+  (section Liberty check).
+- The top's constraints set a driving cell on every input also when the
+  views are written. On route_11 the top's Liberty came out the same with
+  and without those lines. We did not repeat that comparison on release_1.
+  The constraints should leave them out for the views as the lane's do.
+- Flat timing over both levels in release_1 applies each lane's
+  exceptions and derates and passes in both modes at SS and FF. Its
+  thinnest margin is the shift-mode hold at FF, +5.8 ps at
+  ``snp_cmd[34]``, where the top's sign-off reads +11.0 ps, because flat
+  timing takes the port budgets against a reference that includes the
+  lanes' registers (*Flat timing with each level's constraints*).
+- The chip's M8 straps, the vias down to M7 and the chip's own IR drop
+  were not modelled.
