@@ -229,7 +229,7 @@ test runs at the phases of the chain's first seed. The sign-off list has
    +test=timing +seed=1
    +test=refresh_guard +seed=15
    +test=refresh_skip +seed=16
-   +test=released,late_banks,late_group,predictor,held_half +seed=17
+   +test=released,late_banks,late_group,predictor,held_half,capture_mode +seed=17
 
 Two chains did not work and were split or reordered, which is a known
 weakness of the chaining. ``refresh_skip`` after ``refresh_guard`` ran into
@@ -700,6 +700,62 @@ the result port passed its checks.
   half of macro 0 with the same value, because a write in between is taken
   from the write stage, and it is stalled by a result read exactly as the
   step 0 read of the other macros is. The change is equivalent.
+
+Read lane survivors
+-------------------
+
+The read lane's mutant check left five survivors in release_1, four in the
+reset synchronizers' test-mode bypass, which no run entered, and one in
+the FIFO's read enable during the lane-reset hold. ``capture_mode``,
+chained last onto the directed run, enters capture (``test_mode`` = 1,
+``scan_en`` = 0, ``scan_clk`` on every clock multiplexer, *Tianguis-NDP
+specification*, sections Resets and Modes and scan) with ``rst_n`` low,
+holds it for 72 ``scan_clk`` cycles and drives the lane pins itself, one
+word a ``scan_clk`` cycle with one flipped code bit in every beat. It then
+reads ``CORRECTED``:
+
+- 4 words at lane 0 and 1 at lane 1 give ``CORRECTED`` 20.
+- ``rst_n`` low for one ``scan_clk`` edge right after 8 words at lane 0
+  gives 0, since the bypassed reset acts in that edge.
+- 2 words at lane 0 and 1 at lane 1 then give 12, since the lanes run again
+  at once.
+
+Lane 1 gets at most one word between resets, because the merge asserts that
+a whole burst of both lanes never comes without a tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - under the mutant
+   * - ``ndp_rst_sync.sv:24``, the core side's bypass inverted in the OR
+     - ``CORRECTED 0, expected 20``, BENCH FAIL
+   * - ``ndp_rst_sync.sv:22``, the rclk side's ``rst_n_in`` stuck at 0 in
+       the bypass
+     - ``CORRECTED 0, expected 20``, BENCH FAIL
+   * - ``ndp_rst_sync.sv:22``, the core side's ``rst_n_in`` stuck at 1 in
+       the bypass
+     - ``rst_n for one edge behind 8 words at lane 0: CORRECTED 8,
+       expected 0``, BENCH FAIL
+   * - ``ndp_rst_sync.sv:22``, the core side's bypass inverted
+     - ``CORRECTED 0, expected 20``, BENCH FAIL
+   * - ``ndp_rdlane_fifo.sv:89``, ``!rd_hold`` stuck at 1 in the read enable
+     - not caught
+
+The two inverted bypasses made no difference in functional mode, because
+the read side is also held from the lane's read-reset synchronizer, whose
+two flip-flops on ``core_clk`` give the same two-edge delay. The third
+caught mutant shows only with a reset shorter than three ``scan_clk``
+edges, below the 64-cycle minimum of a functional reset. The one-edge
+pulse is a capture-mode use of the bypass, which drives the reset straight
+from the pin.
+
+The FIFO survivor cannot be seen at the ports. During the hold the read
+pointer, the read select and the read valid bit are cleared first, so only
+the read data register can load, and the valid bit rises only after an
+edge at which that register loads again outside the hold. Every valid word
+therefore carries the same data as without the mutant, and lane outputs
+with valid at 0 reach nothing.
 
 Results
 -------

@@ -316,3 +316,118 @@
     end
     check_counters("held half", 0);
   endtask
+
+  // CAPTURE MODE
+  // test_mode = 1 and scan_en = 0: scan_clk runs all three domains and every reset synchronizer is
+  // bypassed, so rst_n takes effect in the scan_clk edge that samples it low and ends in the edge
+  // that samples it high. The lane pins are driven here, one word a scan_clk cycle, and the
+  // corrected beats that reach CORRECTED show which words each lane delivered. Lane 1 gets at most
+  // one word between resets: the merge checks that a whole burst of both lanes never comes
+  // without a tag.
+  localparam int CAPTURE_RESET_CYCLES = 72;
+
+  logic [159:0] capture_data[2];
+  logic         capture_valid[2];
+
+  // Lane word whose four beats each carry one flipped code bit
+  function automatic logic [159:0] capture_word(int index);
+    logic [159:0] w;
+    for (int k = 0; k < 4; k++)
+      w[40*k +: 40] = {1'b0, ecc_encode($urandom) ^ (39'd1 << (1 + (index * 4 + k) % 38))};
+    return w;
+  endfunction
+
+  task automatic capture_cycles(int n);
+    repeat (n)
+      @(negedge scan_clk);
+  endtask
+
+  // words at lane 0's pins, one a scan_clk cycle, and lane1_words of them at lane 1's too
+  task automatic capture_stream(int words, int lane1_words);
+    for (int w = 0; w < words; w++) begin
+      @(negedge scan_clk);
+      for (int lane = 0; lane < 2; lane++)
+        capture_data[lane] = capture_word(2 * w + lane);
+      capture_valid[0] = 1;
+      capture_valid[1] = w < lane1_words;
+    end
+  endtask
+
+  task automatic capture_idle();
+    capture_valid[0] = 0;
+    capture_valid[1] = 0;
+  endtask
+
+  task automatic capture_counters(string where, int corrected);
+    logic [31:0] value;
+    reg_read(REG_CORRECTED, value);
+    if (value != 32'(corrected))
+      fail($sformatf("capture mode, %s: CORRECTED %0d, expected %0d", where, value, corrected));
+    reg_read(REG_UNCORRECTABLE, value);
+    if (value != 0)
+      fail($sformatf("capture mode, %s: UNCORRECTABLE %0d, expected 0", where, value));
+  endtask
+
+  task automatic test_capture_mode();
+    logic [31:0] value;
+    power_up();
+    read_capability();
+
+    // enter capture with rst_n low
+    @(negedge core_clk);
+    rst_n = 0;
+    u_check.block_in_reset = 1;
+    u_result.checking = 0;
+    wait_cycles(4);
+    capture_idle();
+    force rd0_data = capture_data[0];
+    force rd0_valid = capture_valid[0];
+    force rd1_data = capture_data[1];
+    force rd1_valid = capture_valid[1];
+    scan_en = 0;
+    test_mode = 1;
+    capture_cycles(CAPTURE_RESET_CYCLES);
+    rst_n = 1;
+    u_check.block_in_reset = 0;
+    capture_cycles(2);
+
+    // both lanes deliver every word
+    reg_read(REG_STATUS, value);
+    if (value != 32'h4)
+      fail($sformatf("capture mode: STATUS 0x%08h after rst_n, expected the reset value 0x4", value));
+    capture_stream(4, 1);
+    @(negedge scan_clk);
+    capture_idle();
+    capture_cycles(16);
+    capture_counters("4 words at lane 0 and 1 at lane 1", 20);
+
+    // rst_n low for one scan_clk edge right behind a stream of words: lane 0 is held in that
+    // edge, so none of the words reaches the core after it
+    capture_stream(8, 0);
+    @(negedge scan_clk);
+    capture_idle();
+    rst_n = 0;
+    @(negedge scan_clk);
+    rst_n = 1;
+    capture_cycles(64);
+    capture_counters("rst_n for one edge behind 8 words at lane 0", 0);
+
+    // the lanes run again after it
+    capture_stream(2, 1);
+    @(negedge scan_clk);
+    capture_idle();
+    capture_cycles(16);
+    capture_counters("2 words at lane 0 and 1 at lane 1 after the short reset", 12);
+
+    // back to functional mode through rst_n
+    @(negedge scan_clk);
+    rst_n = 0;
+    capture_cycles(4);
+    test_mode = 0;
+    release rd0_data;
+    release rd0_valid;
+    release rd1_data;
+    release rd1_valid;
+    power_up();
+    read_capability();
+  endtask

@@ -2553,6 +2553,7 @@ module tianguis_ndp_tb;
       "released":   test_released();
       "predictor":  test_predictor();
       "held_half":  test_held_half();
+      "capture_mode": test_capture_mode();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
