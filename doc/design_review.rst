@@ -12,7 +12,7 @@ Status
 ------
 
 Every finding below names its covering run as of the release run
-release_1, one ``make signoff`` from a clean checkout of e731d84. Both
+release_2, one ``make signoff`` from a clean checkout of b6e239b. Both
 levels have SIGNOFF PASS in it, and every project check passes: the
 four-state check, the floorplan and scan targets, the SLVT share, the
 clock trees and the per-lane table, the scan shift through all eight
@@ -55,7 +55,7 @@ Plan
        clocks are deselects.
      - ``host1n`` (two commands in one word, commands starting on clock 3,
        bank table against the reference model each cycle)
-     - Passes in release_1, at RTL and gate level.
+     - Passes in release_2, at RTL and gate level.
    * - O2
      - The host opens bank B, reads it and precharges it on its tRAS timer.
        A block RD to B placed between the host's RD and PRE, with the PRE
@@ -69,7 +69,7 @@ Plan
        committed. A later conflict is detected, counted, and aborts the
        operation whose read it touched.
      - slot model; ``late`` and ``random`` with the DDR5 timing checker
-     - ``late`` and the five ``random`` runs pass in release_1, at RTL and gate
+     - ``late`` and the five ``random`` runs pass in release_2, at RTL and gate
        level. The slot model passes in models_1.
    * - O3
      - A 64-bit descriptor takes two register writes of at least 6 cycles
@@ -80,7 +80,7 @@ Plan
        bursts or more sustain 8 lanes, and the workload uses 8.
      - ``workload``, refilling descriptors through the register port
        while it measures ``burst_cycles``
-     - Passes in release_1, with ``burst_cycles`` 8.0 at 4 lanes (at most 32 /
+     - Passes in release_2, with ``burst_cycles`` 8.0 at 4 lanes (at most 32 /
        ``NUM_LANES``).
    * - O4
      - At 10 lanes one cycle carries elements 10 to 19, so macros 2 and 3
@@ -89,7 +89,7 @@ Plan
      - ``NUM_LANES`` is 4, 8 or 16 only.
      - assertion in ``ndp_psum`` that each macro sees one row a cycle,
        in ``workload`` and ``random`` at 4, 8 and 16 lanes
-     - In release_1, at 4 lanes, ``workload`` and the ``random`` runs pass. No
+     - In release_2, at 4 lanes, ``workload`` and the ``random`` runs pass. No
        run at 8 or 16 lanes is recorded, so the assertion is checked at
        4 lanes only.
    * - O5
@@ -102,7 +102,7 @@ Plan
        free cycle.
      - ``workload`` with result reads keeps ``burst_cycles`` at 4.0 at 8
        lanes; ``results``; psum model (held half against forwarding)
-     - In release_1, at 4 lanes, ``workload`` (8.0 cycles a burst) and
+     - In release_2, at 4 lanes, ``workload`` (8.0 cycles a burst) and
        ``results`` pass, and the psum model passes in models_1. The
        8-lane figure has no recorded run.
    * - L1
@@ -120,7 +120,7 @@ Plan
      - ``lane_reset`` (minimum length, in each cycle of a burst's transfer,
        with ``rst_n`` released first; sums against the model, credits full
        when idle); slot model
-     - ``lane_reset`` passes in release_1, at RTL and gate level, and the slot
+     - ``lane_reset`` passes in release_2, at RTL and gate level, and the slot
        model in models_1.
    * - L2
      - A host WR to bank group 0 comes one cycle before ``rst_n`` is
@@ -133,7 +133,7 @@ Plan
        least one read round trip (64 cycles).
      - ``core_reset`` with the DDR5 timing checker (host WR then ACT across
        the release, a read issued in the last cycle before the reset)
-     - Passes in release_1, at RTL and gate level.
+     - Passes in release_2, at RTL and gate level.
    * - L3
      - In shift, ``scan_clk`` reaches a lane's rclk registers 90 to 146 ps
        after the top pin and its ``core_clk`` registers 135 to 300 ps after.
@@ -147,7 +147,7 @@ Plan
        constraints.
      - flat shift-mode timing at SS and FF over both levels; scan shift
        simulation through every chain
-     - Closed in release_1. Flat shift-mode timing over both levels, with each
+     - Closed in release_2. Flat shift-mode timing over both levels, with each
        lane's own exceptions, passes at SS (hold +27.2 ps) and FF (hold
        +5.8 ps), and the scan shift simulation passes through all eight
        chains. The flat check times the lanes' two shift-mode trees from
@@ -159,7 +159,7 @@ Plan
      - Each gate's enable includes its domain's reset.
      - four-state simulation from X with ``rst_n`` at its minimum length
        and no traffic; gate-level simulation from all ones
-     - In release_1 the four-state check passes on the RTL and on both routed
+     - In release_2 the four-state check passes on the RTL and on both routed
        netlists (0 unknown control samples of 1,368), and gate-level
        simulation from all ones passes in every run.
    * - L5
@@ -172,7 +172,7 @@ Plan
      - gate-level ``core_reset`` with ``rst_n`` falling at many phases of a
        cycle while a claim is loaded (``cmd_out`` never partly reset while
        ``cmd_claim`` is 1)
-     - Passes in release_1, on the synthesized and the routed netlist.
+     - Passes in release_2, on the synthesized and the routed netlist.
    * - B1
      - A lane tree of about 1,450 registers with a 60 ps slew limit needs
        the multiplexer (AO22), a root buffer and 14 leaf buffers, 146 ps at
@@ -183,11 +183,11 @@ Plan
        and above, and the input hold delay budgeted and placed in the lane.
      - clock-tree run of the read lane, then the per-lane clock table of
        *First flat timing of both levels*
-     - Within the limit, design target missed by about 12 ps. In release_1 at
+     - Within the limit, design target missed by about 12 ps. In release_2 at
        SS rclk0 has 134.8 ps of insertion and rclk1 137.2 ps, with 6.3
        ps of skew, and lane input hold is +88.4 and +89.0 ps (+64.8 and
        +65.0 ps at FF). The read lane passes its own sign-off in
-       release_1.
+       release_2.
    * - B2
      - Claim, CL, burst, PHY, the lane and the merge come to about 36
        cycles, so 16 words a lane (8 credits) give one burst per 4.4
@@ -198,7 +198,7 @@ Plan
        Read round trip and the read buffer: 20 at 8 lanes.
      - ``workload`` at CL 56 and the longest PHY latency keeps
        ``burst_cycles`` at 32 / ``NUM_LANES``
-     - Passes in release_1, with 8.0 cycles a burst at 4 lanes (12 words a
+     - Passes in release_2, with 8.0 cycles a burst at 4 lanes (12 words a
        lane).
    * - B3
      - The same shift-mode paths as L3, seen as a budget: the 45 to 155 ps
@@ -208,7 +208,7 @@ Plan
      - As L3. The lane's shift constraints carry the difference, and the
        top's clock-tree run refreshes it.
      - flat shift-mode timing
-     - Closed in release_1, as L3. The lane's shift constraints carry the
+     - Closed in release_2, as L3. The lane's shift constraints carry the
        measured difference (131, 104 and 91 ps at SS, TT and FF, from
        route_7), the lane's shift mode passes in its own sign-off, and the
        flat shift-mode timing over both levels passes at SS and FF.
@@ -216,7 +216,7 @@ Plan
 Also checked at the review and found within budget: the outline and pin
 pitch per edge, the one-cycle cancel, the psum loop, the result path, the
 port budgets and the ``core_clk`` tree. The review estimated 230 to 300 ps
-for that tree at SS, and release_1 gives 309.9 ps over both levels and the
+for that tree at SS, and release_2 gives 309.9 ps over both levels and the
 SRAM clock pins, within the 350 ps limit.
 
 The cell count was not within budget. The review counted about 45,000
@@ -225,7 +225,7 @@ chosen 4, over both levels. *Tianguis-NDP specification*, section Levels
 and size, splits the count by unit.
 
 Static IR drop was not judged at the review, because it depends on the feed
-points. release_1 measures 1.94% at the top against 2%, and 0.46% inside
+points. release_2 measures 1.94% at the top against 2%, and 0.46% inside
 the lane against 1%. The top's figure is an estimate, because the SRAMs'
 power comes from their typical view.
 
@@ -252,7 +252,7 @@ Contract
        untouched row takes +0 as its operand.
      - ``workload`` (operation A from zero, operation B accumulating);
        ``random`` (later operations reuse rows)
-     - ``workload`` and the ``random`` runs pass in release_1.
+     - ``workload`` and the ``random`` runs pass in release_2.
    * - C2
      - A host PREab, PREsb, REFab or REFsb after the look-ahead can cut off
        the restore of a row that the block has just opened.
@@ -267,7 +267,7 @@ Contract
      - ``late`` (a host PREab inside tRAS of the block's row is counted and
        aborts); a directed test of the refresh-window guard; the refresh
        phase of ``random``
-     - Closed in release_1. ``late``, ``refresh_guard`` (every bound met
+     - Closed in release_2. ``late``, ``refresh_guard`` (every bound met
        exactly on both sides at 4 lanes), ``refresh_skip`` and
        ``+test=random +seed=9`` pass, and the unit bench holds the
        bounds at 8 lanes.
@@ -281,7 +281,7 @@ Contract
        16 lanes would need alternating bank groups.
      - ``workload`` prints ``FIGURE burst_cycles``; goal ``lane_throughput``
        = ``burst_cycles`` x lanes <= 32
-     - The goal passes in release_1 (8.0 x 4 = 32).
+     - The goal passes in release_2 (8.0 x 4 = 32).
    * - C4
      - When NDP mode was turned off, the banks went back to the host with
        the block's rows still open.
@@ -291,7 +291,7 @@ Contract
        NDP_EN rises, the block precharges every NDP bank whose state it
        does not know (all of them after ``rst_n``) before opening any.
      - ``ownership`` with the DDR5 timing checker
-     - Passes in release_1, at RTL and gate level.
+     - Passes in release_2, at RTL and gate level.
    * - C5
      - A lane reset also stopped the block's PRE commands, so a row stayed
        open into the host's next refresh.
@@ -299,4 +299,4 @@ Contract
      - During a lane reset and the 48-cycle hold only ACT and RD stop, and
        PRE goes on.
      - ``lane_reset``
-     - Passes in release_1, at RTL and gate level.
+     - Passes in release_2, at RTL and gate level.

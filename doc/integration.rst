@@ -10,22 +10,22 @@ and nine SRAMs inside. It sits between its subchannel's command path
 chip must provide to each copy and what it gets back. Ports, command
 formats, registers and resets are defined in *Tianguis-NDP interface*.
 
-The figures in these notes come from the release run release_1, which ran
-``make signoff`` at commit e731d84 (*Release run release_1*), and from the
+The figures in these notes come from the release run release_2, which ran
+``make signoff`` at commit b6e239b (*Release run release_2*), and from the
 hand-off package built from it. A figure marked route_11 was measured on
-that older layout and was not measured again on release_1.
+that older layout and was not measured again on release_2.
 
 Outline and pins
 ----------------
 
-The outline is 227.664 x 142.29 um (release_1, the top's sign-off
+The outline is 227.664 x 142.29 um (release_2, the top's sign-off
 report), with the long side south.
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at the slow
 corner (SS, 100 C), 0.70 V at the typical corner (TT, 25 C) and 0.77 V at
 the fast corner (FF, 0 C). Pins on the west and east edges are on M4,
 those on the north and south edges on M5, and no pin lies within 4 um of a
 corner. Positions below are the span of each group along its edge in the
-release LEF (the package's ``tianguis_ndp.lef`` from release_1), as x on
+release LEF (the package's ``tianguis_ndp.lef`` from release_2), as x on
 the south and north edges and y on the west and east edges, from the
 south-west corner of the outline. They are pin centres.
 
@@ -161,11 +161,11 @@ balancing against the flat one.
      - insertion 150, skew 30
 
 The Liberty columns are the rising minimum and maximum clock tree arcs
-of the package's slow and fast views from release_1, at zero input slew.
-The flat columns come from the clock-tree check of release_1
+of the package's slow and fast views from release_2, at zero input slew.
+The flat columns come from the clock-tree check of release_2
 (``build/checks/clocktree``) over the registers and SRAM clock pins of
 both levels, with sign-off's extraction. The ``core_clk`` figures cover
-the sinks of both levels, 14,947 of them in release_1 with 17 SRAM clock
+the sinks of both levels, 14,947 of them in release_2 with 17 SRAM clock
 pins among them, and the ``rclkN`` figures are counted from the block's
 ``rclkN`` pin to the 1,423 registers of the lane.
 
@@ -173,7 +173,7 @@ In shift mode ``scan_clk`` reaches the lanes' rclk registers through the
 rclk multiplexers and the lane trees, and their ``core_clk`` registers
 through the whole ``core_clk`` tree, so it reaches a lane's ``core_clk``
 pin later than its ``rclk`` pin. The lane's shift constraints
-(``constraints/ndp_rdlane.sdc`` at e731d84) take that gap as 131 ps at SS,
+(``constraints/ndp_rdlane.sdc`` at b6e239b) take that gap as 131 ps at SS,
 104 ps at TT and 91 ps at FF. The views are written
 for the functional mode only, so no Liberty figure of ``scan_clk`` is
 given.
@@ -331,7 +331,7 @@ holds these budgets against a reference register of the block (its
    * - ``scan_in``, ``scan_out``
      - 400 ps input and output delay in functional mode, 2 ns in shift
 
-The per-lane clock table is part of the package. Its release_1 figures
+The per-lane clock table is part of the package. Its release_2 figures
 (``tianguis_ndp/lane_table.rst``), from flat functional timing of both
 levels with sign-off's extraction, are:
 
@@ -389,7 +389,7 @@ tied to 0, so only the routed netlist carries the chains.
 
    * - chain
      - clock tree
-     - flip-flops (release_1)
+     - flip-flops (release_2)
      - scan out
    * - 0
      - top ``core_clk``
@@ -427,7 +427,7 @@ tied to 0, so only the routed netlist carries the chains.
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. "Inverted" means
 that ``scan_out`` gives the complement of the bit shifted in at
 ``scan_in``. The lengths and inversions are those that the scan shift
-check of release_1 found on the routed netlist, where every chain shifted
+check of release_2 found on the routed netlist, where every chain shifted
 256 bits after its length without a wrong bit.
 
 .. list-table::
@@ -473,7 +473,7 @@ block's figures below do not apply.
 
    * - figure
      - budget
-     - release_1 (estimate)
+     - release_2 (estimate)
    * - static IR drop, top, from the feed points
      - 2%
      - 1.94% (13.6 mV, on VSS)
@@ -489,9 +489,9 @@ block's figures below do not apply.
 
 The two levels' drops add, so a cell in a lane sees at most the top's drop
 at the lane's pins plus the lane's own. Of its 3% the block uses 2.40% in
-release_1 and leaves 0.60% unused. The top's worst drop lies at the SRAM
+release_2 and leaves 0.60% unused. The top's worst drop lies at the SRAM
 ``u_psum.g_slice[6].u_ram.u_macro`` and the lane's at its rclk root buffer
-(sign-off's reports of release_1). The chip's drop from its bumps to the
+(sign-off's reports of release_2). The chip's drop from its bumps to the
 feed points is outside the block's share and is the chip's to budget.
 The top's drop, the sum and the power are estimates, because the SRAMs
 have typical-only views. The power counts each read lane with the
@@ -542,7 +542,7 @@ Hand-off package
 databases and from each level's sign-off extraction, so it follows
 ``make signoff``. It checks that each SDC reads alone and that the top's
 GDS holds both read lanes, then writes the manifest. The package of
-release 1.0 is built from commit ``e731d84`` (release_1).
+release 1.0 is built from commit ``b6e239b`` (release_2).
 
 .. list-table::
    :header-rows: 1
@@ -575,11 +575,8 @@ release 1.0 is built from commit ``e731d84`` (release_1).
        and size
 
 The manifest also says whether tracked files of the checkout differed
-from its commit. In the release_1 package it reads ``tree 4 tracked files
-changed since the commit``: these are the sign-off record
-(``runs/signoff.csv``) and three layout pictures, which ``make signoff``
-itself rewrites, and no source, constraint or script (*Tianguis-NDP release
-1.0*, section Open items). To check a copy of the package against it::
+from its commit. In the release_2 package it reads ``tree clean``. To
+check a copy of the package against it::
 
     awk '!/^#/ && NF == 3 {print $1 "  " $3}' MANIFEST | sha256sum -c
 
@@ -590,7 +587,7 @@ and the kit's Liberty alone. The lane's shift-mode file carries the slow
 corner's 131 ps between its two clock pins, and the other corners take the
 values given under Clocks.
 
-In release_1 the package's GDS of both levels and the read lane's LEF
+In release_2 the package's GDS of both levels and the read lane's LEF
 and three Liberty files have the SHA-256 that the top's sign-off recorded
 for its inputs (``report.json`` of the top), so the package holds the
 layout that sign-off judged.
@@ -679,13 +676,13 @@ timing saw. A difference is the Liberty's value less the flat one.
      - -79.4
      - -69.7
 
-The table is the check's result on the release_1 package. Its largest
+The table is the check's result on the release_2 package. Its largest
 difference is -50.8 ps, at ``res_data[3]`` (latest output, rising). The
 check compared 2,804 arcs of 709 ports and passed. The eight spare lane
 inputs have no timed path in either. At route_11 the largest difference
 was -47.4 ps, at ``cmd_claim``.
 
-We repeated the check on release_1 with other inputs to find the causes.
+We repeated the check on release_2 with other inputs to find the causes.
 ``LIBCHECK_TOP_SPEF`` and ``LIBCHECK_LANE_SPEF`` put the views' own
 extraction (``views_slow.spef`` of each level) in place of the package's,
 and ``LIBCHECK_DROP='set_driving_cell|set_timing_derate'`` also takes the
@@ -728,7 +725,7 @@ Two causes account for most of the differences, as they did at route_11.
   most 5.9 ps. At
   route_11 we traced this to the clock trees, which sign-off's extraction
   gave about 11 ps more latency at the port registers. We did not measure
-  that latency again on release_1.
+  that latency again on release_2.
 - Derates. The setup and hold arcs carry the constraints' derates, but the
   clock-to-output arcs do not. Without derates in the flat run the output
   arcs agree within 13.5 ps and the input arcs no longer do.
@@ -754,9 +751,9 @@ What was not checked
   (section Liberty check).
 - The top's constraints set a driving cell on every input also when the
   views are written. On route_11 the top's Liberty came out the same with
-  and without those lines. We did not repeat that comparison on release_1.
+  and without those lines. We did not repeat that comparison on release_2.
   The constraints should leave them out for the views as the lane's do.
-- Flat timing over both levels in release_1 applies each lane's
+- Flat timing over both levels in release_2 applies each lane's
   exceptions and derates and passes in both modes at SS and FF. Its
   thinnest margin is the shift-mode hold at FF, +5.8 ps at
   ``snp_cmd[34]``, where the top's sign-off reads +11.0 ps, because flat

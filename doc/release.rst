@@ -4,8 +4,8 @@ Tianguis-NDP release 1.0
 Release 1.0 is the first hand-off of Tianguis-NDP to the chip: the top
 ``tianguis_ndp`` with its two read lanes ``ndp_rdlane`` (``u_rdlane0``,
 ``u_rdlane1``), in ASAP7 at 800 MHz, ``NUM_LANES`` = 4. It is built from
-commit ``e731d84`` by ``make signoff`` and then ``make handoff``, in the
-release run release_1 (*Release run release_1*). How to place and feed
+commit ``b6e239b`` by ``make signoff`` and then ``make handoff``, in the
+release run release_2 (*Release run release_2*). How to place and feed
 the block is given in *Tianguis-NDP integration notes*.
 
 Sign-off
@@ -19,12 +19,12 @@ Sign-off
      - run
    * - ``ndp_rdlane``
      - ``SIGNOFF PASS``, 27 passed
-     - release_1
+     - release_2
    * - ``tianguis_ndp``
      - ``SIGNOFF PASS``, 29 passed
-     - release_1
+     - release_2
 
-Every own check of the project passed in release_1 as well (4 passed,
+Every own check of the project passed in release_2 as well (4 passed,
 0 failed). Sign-off ran with ``--record`` and without ``--release``, so
 the release bars were not applied, and each ``report.json`` reads
 ``"release": false``.
@@ -63,13 +63,12 @@ and SHA-256 stand in ``MANIFEST``, together with the commit.
      - ``lane_table.rst``
      -
 
-The ``MANIFEST`` of release_1 names commit
-``e731d8448043499e9b7ad2e8fdaeb7044474367d`` and reads ``tree 4 tracked
-files changed since the commit`` (section Open items). The package checks
-that ``make handoff`` runs before it writes the manifest passed in
-release_1: each of the four SDC files reads alone with the package's
-netlist, and the top's GDS holds both read lanes. The manifest lists
-these files:
+The ``MANIFEST`` of release_2 names commit
+``b6e239bc8f3e995de580265d3125538f56ea59d2`` and reads ``tree clean``. The
+package checks that ``make handoff`` runs before it writes the manifest
+passed in release_2: each of the four SDC files reads alone with the
+package's netlist, and the top's GDS holds both read lanes. The manifest
+lists these files:
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +149,7 @@ Figures
      -
      - -50.8 ps at ``res_data[3]``, latest output, rising
 
-All figures are of release_1. The slack comes from each level's
+All figures are of release_2. The slack comes from each level's
 ``report.json``, the clock figures from the clock-tree check
 (``build/checks/clocktree``), the IR drops from sign-off's IR check, and
 the Liberty difference from ``make handoff-libcheck`` on the package,
@@ -210,37 +209,29 @@ are the top's slacks on paths into and out of the SRAMs.
 Open items
 ----------
 
-The sign-off pending list (``signoff/pending``) is empty in release_1, so
+The sign-off pending list (``signoff/pending``) is empty in release_2, so
 nothing is pending. We list the release's known weaknesses with their
 figures.
 
-- Manifest. The ``MANIFEST`` reads ``tree 4 tracked files changed since
-  the commit``. The four files are ``runs/signoff.csv``, which sign-off's
-  ``--record`` writes, and the pictures ``runs/tianguis_ndp_final.png``,
-  ``runs/tianguis_ndp_placed.png`` and ``runs/ndp_rdlane_placed.png``,
-  which ``make signoff`` draws (the lane's routed picture came out the
-  same). No source, constraint or script differed from e731d84, and the
-  four files were committed after the run. The manifest does not name the
-  changed files itself.
 - rclk tree. The design target of 125 ps (*Tianguis-NDP specification*,
   section rclk tree) is missed by about 12 ps: ``u_rdlane1`` reaches
   137.2 ps and ``u_rdlane0`` 134.8 ps at SS. The limit of 150 ps is met.
 - Lanes. Only ``NUM_LANES`` = 4 was laid out and signed off. The 8 and
   16 lane variants were synthesized only, in runs lanes_8 and lanes_16
   (*Reduction lanes from the first synthesis*).
-- Mutants. The mutant check left three survivors at the top and five in
+- Mutants. The mutant check left three survivors at the top and one in
   the read lane. At the top these are one legal change of the schedule and
-  two without effect at the ports (*Release run release_1*, and
+  two without effect at the ports (*Release run release_2*, and
   *Tianguis-NDP verification*, section Survivors without a test). In the
-  read lane four of them lie in the reset synchronizers' test-mode bypass,
-  which the bench never enters, and
-  the fifth is ``'!rd_hold'`` stuck at 1 in the FIFO's read enable
-  (``ndp_rdlane_fifo.sv:89``). The top caught 96.7% of its mutants and 90%
-  of its control mutants, the read lane 90% and 90%.
+  read lane it is ``'!rd_hold'`` stuck at 1 in the FIFO's read enable
+  (``ndp_rdlane_fifo.sv:89``), which changes only a register whose valid
+  bit is 0 (*Tianguis-NDP verification*, section Read lane survivors). The
+  top caught 96.7% of its mutants and 90% of its control mutants, the read
+  lane 100% and 95%.
 - Estimates. The SRAMs have typical-only views, so the top's IR drop of
   1.94% against its 2% limit, the power of 78.2 mW at TT and the slack of
   paths into and out of the SRAMs are estimates.
-- Flat hold. Flat timing of both levels in release_1 reads the shift-mode
+- Flat hold. Flat timing of both levels in release_2 reads the shift-mode
   hold at FF as +5.8 ps at ``snp_cmd[34]``, where the top's sign-off reads
   +11.0 ps (*Flat timing with each level's constraints*).
 

@@ -93,7 +93,7 @@ the first synthesis*, with 74,486 at 8 lanes and 92,586 at 16). That is 32%
 above the planned 50,000. The count is what synthesis gives. No logic was
 added or removed to bring it nearer the plan.
 
-The RTL grew after that run. The synthesis of the release run release_1
+The RTL grew after that run. The synthesis of the release run release_2
 gives 59,658 cells at the top (sign-off's count, without the nine macros
 and the two lane instances) and 4,964 in each lane, 69,505 over both
 levels by sign-off's own count.
@@ -105,7 +105,7 @@ each unit as a module. It ran on the RTL of the release run. Its top has
 60,657 cells and 13,978 flip-flops, counted as synthesis reports them, buffers,
 ties and macros included. Across the kept unit borders nothing is
 optimized, so that, the 11 macro and lane instances aside, it lies 988
-cells above the flat netlist of release_1.
+cells above the flat netlist of release_2.
 
 .. list-table::
    :header-rows: 1

@@ -750,6 +750,9 @@ edges, below the 64-cycle minimum of a functional reset. The one-edge
 pulse is a capture-mode use of the bypass, which drives the reset straight
 from the pin.
 
+In release_2, with ``capture_mode`` in the run list, the read lane's
+check catches 30 of 30 drawn mutants and 19 of 20 control mutants.
+
 The FIFO survivor cannot be seen at the ports. During the hold the read
 pointer, the read select and the read valid bit are cleared first, so only
 the read data register can load, and the valid bit rises only after an

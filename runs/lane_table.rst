@@ -1,4 +1,4 @@
-The per-lane clock table of release_1, from the flat timing of both levels with sign-off's
+The per-lane clock table of release_1 and release_2 (the same layout), from the flat timing of both levels with sign-off's
 extraction (``make lanetable``, written by ``scripts/lanetable.py``).
 
 =========  ======  ===================  =========  ======================  =====================  ======

@@ -33,3 +33,5 @@ signoff_8,tianguis_ndp,signoff,0.118,0,0.011,,0,10571,route_12 whole run: 28 pas
 signoff_9,ndp_rdlane,signoff,0.360,0,0.012,,0,1155,route_12 lane: SIGNOFF PASS; recorded
 release_1,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff from a clean checkout of e731d84: SIGNOFF PASS; lane layout identical to route_9
 release_1,tianguis_ndp,signoff,0.115,0,0.011,107,0,10627,make signoff from a clean checkout of e731d84: SIGNOFF PASS, every own check passes; global route left 107 edges one track over, detailed route clean; recorded
+release_2,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff from a clean checkout of b6e239b: SIGNOFF PASS; mutants 100% / 95% with capture_mode
+release_2,tianguis_ndp,signoff,0.115,0,0.011,107,0,10627,make signoff from a clean checkout of b6e239b: SIGNOFF PASS, every own check passes; layout identical to release_1

@@ -13,14 +13,14 @@ count comes nearest the planned 50,000.
 <img src="runs/tianguis_ndp_final.png" alt="Top level, routed" width="480">
 
 **Release 1.0.** Both levels are signed off: one `make signoff` gives SIGNOFF PASS at `ndp_rdlane` and at `tianguis_ndp`, and every check of the project's own passes. Every figure below comes from the release run
-`release_1`, one `make signoff` from a clean checkout of commit `e731d84` (record:
-`runs/release_1.rst`). The commits after it change only documents and records.
+`release_2`, one `make signoff` from a clean checkout of commit `b6e239b` (record:
+`runs/release_2.rst`). The commits after it change only documents and records.
 The release note is `doc/release.rst`, and the integration notes for the chip are
 `doc/integration.rst`.
 
 ## Targets and results
 
-| target | specification | result (`release_1`) |
+| target | specification | result (`release_2`) |
 |---|---|---|
 | setup / hold uncertainty | 35 ps / 8 ps, both modes | in the SDC; sign-off `sdc` passes |
 | setup and hold slack | not negative, both modes, slow and fast corners | top: setup +115 ps (func SS), hold +11.0 ps (FF); read lane: setup +360 ps, hold +12.0 ps |
@@ -38,7 +38,7 @@ The release note is `doc/release.rst`, and the integration notes for the chip ar
 | burst rate | at most 32 / NUM_LANES = 8 core cycles a burst | 8.000 |
 | refresh guard bounds (4 lanes) | RD 39, PREpb 33, ACT 65 + 8 B slots before the window | met exactly on both sides: RD 39/38, PREpb 33/32, ACT 97/96 (B = 4), 105/104 (B = 5) |
 | coverage | 90% lines and branches | top 98.0% lines, 96.1% branches; lane 100%, 100% |
-| mutants | 85% drawn, 70% control | top 96.7%, 90%; lane 90%, 90% |
+| mutants | 85% drawn, 70% control | top 96.7%, 90%; lane 100%, 95% |
 | cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 69,505 over both levels, 59,658 at the top (sign-off's count); 65,785 at the first synthesis; split by unit in the specification |
 | DRC, LVS | no class beyond a stock block's | 0 router violations; drc and lvs pass at both levels |
 
@@ -56,16 +56,16 @@ document named:
   beyond the command-path unit benches, and 16 lanes would also need RDs alternated across
   bank groups, which is not built (`doc/design_review.rst`, O4, C3).
 - The mutant check leaves three survivors at the top: two change nothing at the ports and one
-  only delays a legal re-ACT, for which the documents give no slot. It leaves five in the read
-  lane, four of them in the reset synchronizers' test-mode bypass, which the bench never
-  enters (`doc/verification.rst`).
+  only delays a legal re-ACT, for which the documents give no slot. It leaves one in the read
+  lane, in the FIFO's read enable during the lane-reset hold, which changes only a register
+  whose valid bit is 0 (`doc/verification.rst`).
 - Figures that rest on the SRAMs' typical-only views are estimates: the slack of the SRAM
   paths, the power and the IR drop, which at 1.94% lies close to the 2% limit.
 - Flat hold in shift mode at FF is +5.8 ps on `snp_cmd[34]`; sign-off reads +11.0 ps, because
   its port budgets take a reference arrival without the lanes' registers (`runs/hold_paths.rst`).
   Shift-mode hold has no repair of its own, since the flow repairs the functional mode.
 - The top's Liberty for the chip reads optimistic against flat timing on output and clock-tree
-  arcs, by up to 50.8 ps at `res_data[3]` (latest output) in `release_1`; the integration notes
+  arcs, by up to 50.8 ps at `res_data[3]` (latest output) in `release_2`; the integration notes
   give the margins to add (`doc/integration.rst`, section Liberty check).
 - The clock-tree check measures insertion and skew in the functional mode only; in shift mode
   the standalone timer sees no clock behind a test-enabled clock gate (`tools/README.rst`).
@@ -111,11 +111,11 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   lane and then of the top, then the project's own checks on the views that sign-off read, and
   draws the layout pictures. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
  
-  In `release_1` it took 35 minutes on this machine (15 cores).
+  In `release_2` it took 35 minutes on this machine (15 cores).
 - `make handoff`, after `make signoff`, writes the package for the chip to `build/handoff/`:
   GDS, LEF, Liberty per corner, netlists, SPEF per corner and the SDC of both modes for both levels,
   the per-lane clock table and a manifest.
-  After `release_1` it took 4 minutes; `make handoff-libcheck` compares the top's slow Liberty
+  After `release_2` it took 4 minutes; `make handoff-libcheck` compares the top's slow Liberty
   with flat timing of the same ports.
 - `make place`, `make route` and `make gds` build both levels step by step; `make unit` runs the
   unit benches and `make model` the protocol models (Murphi, Debian package `rumur`), which are not
