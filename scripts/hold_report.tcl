@@ -5,38 +5,7 @@ set path_count [expr {[info exists ::env(HOLD_PATHS)] ? $::env(HOLD_PATHS) : 10}
 set phy_patterns [expr {[info exists ::env(PHY_INPUTS)] ? $::env(PHY_INPUTS) : "phy_data* phy_valid"}]
 set out_dir $::env(HOLD_OUT)
 file mkdir $out_dir
-set failures 0
-set items 0
-
-proc verdict {name pass text} {
-    global failures items label
-    incr items
-    puts "$label: [expr {$pass ? "PASS" : "FAIL"}] $name: $text"
-    if {!$pass} {
-        incr failures
-    }
-}
-
-proc finish {} {
-    global failures items label
-    if {$failures || !$items} {
-        puts "$label: FAIL $failures of $items items"
-        exit 1
-    }
-    puts "$label: PASS $items items"
-    exit 0
-}
-
-if {[llength $load_problems]} {
-    foreach problem $load_problems {
-        verdict inputs 0 $problem
-    }
-    finish
-}
-
-lassign [unannotated_drivers] unannotated partial
-verdict parasitics [expr {$spef_read && $unannotated == 0 && $partial == 0}] \
-    [expr {$spef_read ? "$unannotated drivers without parasitics, $partial in part" : "cannot read [join $spef_files { or }]"}]
+source scripts/flat_verdict.tcl
 
 # HOLD CELLS ON THE LANE'S PHY INPUTS
 # From the lane's port net through every buffer to the first register or gate. HB cells are the
