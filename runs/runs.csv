@@ -31,6 +31,11 @@ route_12,ndp_rdlane,gds,0.350,0,0.012,0,0,1155,lane rebuilt with the fixed outli
 route_12,tianguis_ndp,gds,0.105,0,0.011,185,0,10571,refresh-guard RTL (71147a8); global route left 185 edges one track over, detailed route clean
 signoff_8,tianguis_ndp,signoff,0.118,0,0.011,,0,10571,route_12 whole run: 28 passed; levels failed only because the lane's own run was not yet in place (passes in --only levels after signoff_9); recorded
 signoff_9,ndp_rdlane,signoff,0.360,0,0.012,,0,1155,route_12 lane: SIGNOFF PASS; recorded
+place_13,tianguis_ndp,placement,,,,,,,third psum column mirrored: floorplan check fails the second column (5743 against 4878 um); runs/psum_columns.rst
+release_0,tianguis_ndp,route,,,,,6,,make signoff at c2cf6db stopped in detailed routing: 6 M4 violations at the pins of two psum macros moved 10 um against the straps; runs/psum_columns.rst
+route_14,tianguis_ndp,gds,0.107,0,0.011,,0,,psum columns moved 10.8 um (e731d84): routed clean, floorplan check 59 items; runs/psum_columns.rst
+bench_chain_1,tianguis_ndp,bench,,,,,,,first chained run list: 7 of 17 bench items fail on bench state left by the test before; verification plan, section Runs
+bench_chain_2,tianguis_ndp,bench,,,,,,,chains start after a bench reset: refresh_guard then refresh_skip and the directed chain still fail, split and reordered; 12 runs pass
 release_1,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff from a clean checkout of e731d84: SIGNOFF PASS; lane layout identical to route_9
 release_1,tianguis_ndp,signoff,0.115,0,0.011,107,0,10627,make signoff from a clean checkout of e731d84: SIGNOFF PASS, every own check passes; global route left 107 edges one track over, detailed route clean; recorded
 release_2,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff from a clean checkout of b6e239b: SIGNOFF PASS; mutants 100% / 95% with capture_mode
