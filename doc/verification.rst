@@ -763,8 +763,10 @@ with valid at 0 reach nothing.
 Results
 -------
 
-The sign-off list in Verilator, built as the sign-off builds the bench and
-run from the work tree on one core each, with ``+period_ns=1.25``:
+The sign-off list in the bench check of release_2 (Verilator, as the
+sign-off builds the bench, with ``+period_ns=1.25``). Every run printed
+BENCH PASS. The cycles are those of the whole run, chained tests
+together, and the seconds its wall time, 13.4 s over all twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -776,106 +778,86 @@ run from the work tree on one core each, with ``+period_ns=1.25``:
    * - ``+test=workload``
      - pass
      - 3,036
-     - 0.11
-   * - ``+test=host1n +seed=1``
+     - 0.13
+   * - ``+test=host1n,cancel +seed=1``
      - pass
-     - 4,964
-     - 0.14
-   * - ``+test=cancel +seed=2``
+     - 8,937
+     - 0.46
+   * - ``+test=late,ownership +seed=3``
      - pass
-     - 4,137
-     - 0.12
-   * - ``+test=late +seed=3``
+     - 5,904
+     - 0.30
+   * - ``+test=results,ecc +seed=5``
      - pass
-     - 3,496
-     - 0.10
-   * - ``+test=ownership +seed=4``
+     - 8,574
+     - 0.29
+   * - ``+test=core_reset,lane_reset +seed=7``
      - pass
-     - 2,339
-     - 0.07
-   * - ``+test=results +seed=5``
-     - pass
-     - 4,917
-     - 0.14
-   * - ``+test=ecc +seed=6``
-     - pass
-     - 3,544
-     - 0.10
-   * - ``+test=core_reset +seed=7``
-     - pass
-     - 4,682
-     - 0.12
-   * - ``+test=lane_reset +seed=8``
-     - pass
-     - 6,215
-     - 0.16
+     - 10,848
+     - 0.38
    * - ``+test=random +seed=9``
      - pass
      - 18,726
-     - 0.48
-   * - ``+test=random +seed=11``
+     - 1.09
+   * - ``+test=random,random,random,random +seed=11``
      - pass
-     - 20,763
-     - 0.53
-   * - ``+test=random +seed=12``
-     - pass
-     - 19,200
-     - 0.49
-   * - ``+test=random +seed=13``
-     - pass
-     - 18,209
-     - 0.46
-   * - ``+test=random +seed=14``
-     - pass
-     - 19,079
-     - 0.48
+     - 76,016
+     - 3.59
    * - ``+test=timing +seed=10``
      - pass
      - 61,248
-     - 1.48
+     - 3.09
    * - ``+test=timing +seed=1``
      - pass
      - 65,066
-     - 1.55
+     - 2.20
    * - ``+test=refresh_guard +seed=15``
      - pass
      - 15,334
-     - 0.38
+     - 0.64
    * - ``+test=refresh_skip +seed=16``
      - pass
      - 8,688
-     - 0.22
+     - 0.50
+   * - ``+test=released,late_banks,late_group,predictor,held_half,capture_mode +seed=17``
+     - pass
+     - 26,726
+     - 0.77
 
-The refresh phase of each random run, from its ``NOTE refresh`` line. The
-PREab comes 14 slots before the window, so an RD 25 slots before the PREab
-lies on the RD bound of 39.
+The refresh phase of each random test in release_2, from its ``NOTE
+refresh`` line. The PREab comes 14 slots before the window, so an RD 25
+slots before the PREab lies on the RD bound of 39. In the chained run of
+seeds 11 to 14 the bench's refresh counts run on over the chain: the
+windows are counted from the run's start, and the closest ACT and RD are
+the closest so far, so the later rows are not figures of their own test.
+This is a weakness of the chaining.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - test
      - windows (while operations ran)
      - closest block ACT before a PREab
      - closest block RD before a PREab
-   * - ``+test=random +seed=9``
+   * - ``random``, seed 9
      - 11 (10)
      - 89
      - 29
-   * - ``+test=random +seed=11``
+   * - ``random``, seed 11
      - 12 (11)
      - 132
      - 25
-   * - ``+test=random +seed=12``
-     - 11 (10)
-     - 115
+   * - ``random``, seed 12, second in its chain
+     - 24 in the run (11)
+     - 107
      - 25
-   * - ``+test=random +seed=13``
-     - 11 (10)
-     - 129
-     - 26
-   * - ``+test=random +seed=14``
-     - 11 (10)
-     - 102
+   * - ``random``, seed 13, third
+     - 34 in the run (9)
+     - 107
+     - 25
+   * - ``random``, seed 14, fourth
+     - 43 in the run (8)
+     - 84
      - 25
 
 Decisions
