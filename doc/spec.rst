@@ -99,7 +99,7 @@ and the two lane instances) and 4,964 in each lane, 69,505 over both
 levels by sign-off's own count.
 
 The flow synthesizes the top flat, so the split by unit below comes from a
-second synthesis for counting only (``make unit-counts``), with the flow's
+second synthesis for counting only (``make unit-counts``, run unit_counts_1), with the flow's
 libraries, dont-use list, constraints and ``NUM_LANES`` = 4, that keeps
 each unit as a module. It ran on the RTL of the release run. Its top has
 60,657 cells and 13,978 flip-flops, counted as synthesis reports them, buffers,

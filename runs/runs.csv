@@ -40,3 +40,4 @@ release_1,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff from a clean ch
 release_1,tianguis_ndp,signoff,0.115,0,0.011,107,0,10627,make signoff from a clean checkout of e731d84: SIGNOFF PASS, every own check passes; global route left 107 edges one track over, detailed route clean; recorded
 release_2,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff from a clean checkout of b6e239b: SIGNOFF PASS; mutants 100% / 95% with capture_mode
 release_2,tianguis_ndp,signoff,0.115,0,0.011,107,0,10627,make signoff from a clean checkout of b6e239b: SIGNOFF PASS, every own check passes; layout identical to release_1
+unit_counts_1,tianguis_ndp,synthesis,,,,,,,make unit-counts on the RTL of 83ddda4 (the release RTL): 60657 cells and 13978 flip-flops with the units kept; table in the specification
