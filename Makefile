@@ -71,7 +71,8 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 # LAYOUT STAGES
 # Each stage reads the checkpoint of the one before and writes its own; its key holds the script,
 # the settings, the constraints and that checkpoint.
-LANE_VIEWS := $(BUILD)/ndp_rdlane/ndp_rdlane.lef $(BUILD)/ndp_rdlane/ndp_rdlane_slow.lib
+LANE_VIEWS := $(BUILD)/ndp_rdlane/ndp_rdlane.lef $(BUILD)/ndp_rdlane/ndp_rdlane_slow.lib \
+    $(BUILD)/ndp_rdlane/ndp_rdlane_fast.lib
 STAGE_VIEWS_ndp_rdlane :=
 STAGE_VIEWS_tianguis_ndp := $(LANE_VIEWS)
 
@@ -113,17 +114,49 @@ $(1): $(BUILD)/$(1)/$(1).gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# READ LANE VIEWS
-# LEF and Liberty of the routed lane, each corner in a session of its own, from an SDC without
-# driving cells. The top's stages depend on them.
-$(BUILD)/ndp_rdlane/views.key: $(BUILD)/ndp_rdlane/14_final.odb FORCE
-	$(call write_key,$< flow/abstract.tcl flow/load.tcl flow/extract.tcl flow/settings/ndp_rdlane.tcl constraints/ndp_rdlane.sdc,views)
+# VIEWS
+# LEF and Liberty of a routed level, each corner in a session of its own, from an SDC without
+# driving cells: the lane's for the top's flow and sign-off, both for the chip. The model writer
+# leaves out the derates and has a delay calculation of its own, so the sign-off timer sweeps the
+# same ports with sign-off's extraction, and its figures replace the port and clock-tree tables.
+VIEW_CORNERS := SS:slow TT:typical FF:fast
+VIEW_SLEWS := 0 5 10 20 40 80 160 320
+VIEW_LOADS := 0 1.44 2.88 5.76 11.52 23.04 46.08 92.16
+VIEW_SCRIPTS := flow/abstract.tcl flow/load.tcl flow/views_extract.tcl flow/views_timing.tcl flow/views_liberty.py
+VIEWS_TIMED_ndp_rdlane = NETLIST=$(BUILD)/ndp_rdlane/final.v SPEF=$(BUILD)/ndp_rdlane/views/extracted.spef \
+    SDC=constraints/ndp_rdlane.sdc
+VIEWS_TIMED_tianguis_ndp = TOP_NETLIST=$(BUILD)/tianguis_ndp/final.v LANE_NETLIST=$(BUILD)/ndp_rdlane/final.v \
+    TOP_SPEF=$(BUILD)/tianguis_ndp/views/extracted.spef LANE_SPEF=$(BUILD)/ndp_rdlane/views/extracted.spef \
+    SDC=constraints/tianguis_ndp.sdc MODE=func
 
-$(LANE_VIEWS) $(BUILD)/ndp_rdlane/ndp_rdlane_fast.lib $(BUILD)/ndp_rdlane/ndp_rdlane_typical.lib &: $(BUILD)/ndp_rdlane/views.key
-	for corner in SS FF TT; do \
-	    LEVEL=ndp_rdlane BUILD_DIR=$(BUILD)/ndp_rdlane FLOW_CORNER=$$corner STAGE_IN=$(BUILD)/ndp_rdlane/14_final.odb \
-	    $(PNR) flow/abstract.tcl 2>&1 | tee $(BUILD)/ndp_rdlane/reports/abstract_$$corner.log || exit 1; \
+# level, views, key
+define views_rule
+$(2) &: $(3)
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/views
+	LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def SPEF=$(BUILD)/$(1)/views/extracted.spef \
+	    $$(PIN) $$(OPENROAD_SCRIPT) flow/views_extract.tcl > $(BUILD)/$(1)/reports/views_extract.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/reports/views_extract.log; exit 1; }
+	for pair in $(VIEW_CORNERS); do \
+	    corner=$$$${pair%%:*}; name=$$$${pair##*:}; written=$(BUILD)/$(1)/views/$(1)_$$$$name.written.lib; \
+	    LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_CORNER=$$$$corner STAGE_IN=$(BUILD)/$(1)/14_final.odb \
+	    VIEWS_SPEF=$(BUILD)/$(1)/views/extracted.spef VIEWS_LIB=$$$$written \
+	    $(PNR) flow/abstract.tcl > $(BUILD)/$(1)/reports/abstract_$$$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/reports/abstract_$$$$corner.log; exit 1; }; \
+	    $$(PYTHON) flow/views_liberty.py plan $$$$written --out $(BUILD)/$(1)/views/plan_$$$$name.tsv || exit 1; \
+	    LEVEL=$(1) CORNER=$$$$name $(VIEWS_TIMED_$(1)) PLAN=$(BUILD)/$(1)/views/plan_$$$$name.tsv \
+	    FIGURES=$(BUILD)/$(1)/views/figures_$$$$name.tsv $$(PIN) $$(STA_SCRIPT) flow/views_timing.tcl \
+	    > $(BUILD)/$(1)/reports/views_timing_$$$$corner.log 2>&1 \
+	    || { grep -v '^Warning' $(BUILD)/$(1)/reports/views_timing_$$$$corner.log | tail -20; exit 1; }; \
+	    grep '^views timing' $(BUILD)/$(1)/reports/views_timing_$$$$corner.log; \
+	    $$(PYTHON) flow/views_liberty.py write $$$$written $(BUILD)/$(1)/views/figures_$$$$name.tsv \
+	        --slews "$(VIEW_SLEWS)" --loads "$(VIEW_LOADS)" --out $(BUILD)/$(1)/$(1)_$$$$name.lib || exit 1; \
 	done
+endef
+
+$(BUILD)/ndp_rdlane/views.key: $(BUILD)/ndp_rdlane/14_final.odb FORCE
+	$(call write_key,$< $(VIEW_SCRIPTS) flow/settings/ndp_rdlane.tcl constraints/ndp_rdlane.sdc,views $(VIEW_CORNERS) $(VIEW_SLEWS) $(VIEW_LOADS))
+
+$(eval $(call views_rule,ndp_rdlane,$(LANE_VIEWS) $(BUILD)/ndp_rdlane/ndp_rdlane_typical.lib,$(BUILD)/ndp_rdlane/views.key))
 
 # GDS
 # The routed DEF merged with the cells' layouts, the lane's in the top. The SRAM stubs have no

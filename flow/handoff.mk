@@ -21,22 +21,17 @@ HANDOFF_CHANGES ?=
     $(foreach level,$(LEVELS),handoff-$(level))
 
 # TOP VIEWS
-# As the read lane's: one session a corner, LEF at the slow one. The top's Liberty nests the lane's,
-# so the lane's views are part of the key.
+# As the read lane's, timed flat with the lanes' netlists and extraction. The top's Liberty nests
+# the lane's, so the lane's views are part of the key.
 TOP_VIEW_SOURCES := $(BUILD)/tianguis_ndp/14_final.odb $(BUILD)/ndp_rdlane/ndp_rdlane.lef \
     $(foreach corner,$(CORNER_NAMES),$(BUILD)/ndp_rdlane/ndp_rdlane_$(corner).lib)
 
 $(BUILD)/tianguis_ndp/views.key: $(TOP_VIEW_SOURCES) FORCE
-	$(call write_key,$(TOP_VIEW_SOURCES) flow/abstract.tcl flow/load.tcl flow/extract.tcl \
-	    flow/settings/tianguis_ndp.tcl constraints/tianguis_ndp.sdc,views)
+	$(call write_key,$(TOP_VIEW_SOURCES) $(VIEW_SCRIPTS) scripts/flat_load.tcl flow/settings/tianguis_ndp.tcl \
+	    constraints/tianguis_ndp.sdc constraints/ndp_rdlane.sdc,views $(VIEW_CORNERS) $(VIEW_SLEWS) $(VIEW_LOADS))
 
-$(BUILD)/tianguis_ndp/tianguis_ndp.lef $(foreach corner,$(CORNER_NAMES),$(BUILD)/tianguis_ndp/tianguis_ndp_$(corner).lib) &: \
-        $(BUILD)/tianguis_ndp/views.key
-	@mkdir -p $(BUILD)/tianguis_ndp/reports
-	for corner in SS TT FF; do \
-	    LEVEL=tianguis_ndp BUILD_DIR=$(BUILD)/tianguis_ndp FLOW_CORNER=$$corner STAGE_IN=$(BUILD)/tianguis_ndp/14_final.odb \
-	    $(PNR) flow/abstract.tcl 2>&1 | tee $(BUILD)/tianguis_ndp/reports/abstract_$$corner.log || exit 1; \
-	done
+$(eval $(call views_rule,tianguis_ndp,$(BUILD)/tianguis_ndp/tianguis_ndp.lef \
+    $(foreach corner,$(CORNER_NAMES),$(BUILD)/tianguis_ndp/tianguis_ndp_$(corner).lib),$(BUILD)/tianguis_ndp/views.key))
 
 # SDC
 # One session a mode, on the routed database at the slow corner, so that every port budget is
