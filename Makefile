@@ -75,16 +75,22 @@ LANE_VIEWS := $(BUILD)/ndp_rdlane/ndp_rdlane.lef $(BUILD)/ndp_rdlane/ndp_rdlane_
     $(BUILD)/ndp_rdlane/ndp_rdlane_fast.lib
 STAGE_VIEWS_ndp_rdlane :=
 STAGE_VIEWS_tianguis_ndp := $(LANE_VIEWS)
+# Modes whose ECO runs after the functional one, on its result.
+ECO_MODES_ndp_rdlane :=
+ECO_MODES_tianguis_ndp := shift
 
 # level, number, stage, input checkpoint
 define stage_rule
 $(BUILD)/$(1)/$(2)_$(3).key: $(4) $(STAGE_VIEWS_$(1)) FORCE
-	$$(call write_key,$(4) $(STAGE_VIEWS_$(1)) flow/$(3).tcl flow/load.tcl flow/report.tcl flow/extract.tcl flow/settings/$(1).tcl constraints/$(1).sdc tools/flow.mk,$(1) $(3))
+	$$(call write_key,$(4) $(STAGE_VIEWS_$(1)) flow/$(3).tcl flow/load.tcl flow/report.tcl flow/extract.tcl flow/settings/$(1).tcl constraints/$(1).sdc tools/flow.mk,$(strip $(1) $(3) $(if $(filter eco,$(3)),$(ECO_MODES_$(1)))))
 
 $(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).key
 	@mkdir -p $(BUILD)/$(1)/reports
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(if $(filter floorplan,$(3)),,STAGE_IN=$(4)) STAGE_OUT=$$@ \
 	STAGE_DEF=$(BUILD)/$(1)/placed.def $(PNR) flow/$(3).tcl 2>&1 | tee $(BUILD)/$(1)/reports/$(3).log
+	$(if $(filter eco,$(3)),$(foreach mode,$(ECO_MODES_$(1)),\
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SIGNOFF_MODE=$(mode) STAGE_IN=$$@ STAGE_OUT=$$@ \
+	STAGE_DEF=$(BUILD)/$(1)/placed.def $(PNR) flow/$(3).tcl 2>&1 | tee $(BUILD)/$(1)/reports/$(3)_$(mode).log &&) true)
 endef
 
 define level_rules

@@ -2,16 +2,23 @@ set timing_corners {SS FF}
 set ::clock_tree_built 1
 source flow/load.tcl
 set block [ord::get_db_block]
-set report $build/reports/eco.txt
-set spef $build/eco.spef
+
+# The stage runs once a mode. Functional mode mends what is left and pads the listed scan outputs;
+# shift mode pads the hold that the functional repair cannot see.
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
+set report $build/reports/eco$suffix.txt
+set spef $build/eco$suffix.spef
+set hold_margin [expr {$mode eq "shift" ? $shift_hold_margin : 0}]
+set hand_ports [expr {$mode eq "func" ? $shift_hold_ports : {}}]
 
 # TIMING ON EXTRACTED WIRES
 source flow/extract.tcl
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-puts "eco: extracted, setup [sta::format_time $setup 3] ps, hold [sta::format_time $hold 3] ps"
+puts "eco $mode: extracted, setup [sta::format_time $setup 3] ps, hold [sta::format_time $hold 3] ps"
 
-if {$setup < 0 || $hold < 0 || [llength $shift_hold_ports]} {
+if {$setup < 0 || [sta::format_time $hold 3] < $hold_margin || [llength $hand_ports]} {
     # CELLS BEFORE
     set before {}
     foreach inst [$block getInsts] {
@@ -23,9 +30,8 @@ if {$setup < 0 || $hold < 0 || [llength $shift_hold_ports]} {
 
     # In shift mode scan_clk reaches the lanes' rclk chains through their multiplexers, well ahead
     # of the core_clk tree that the port budgets count from, so the scan outputs that leave those
-    # chains get one delay cell each. The flow times functional mode only, where they have no
-    # hold to meet.
-    foreach port $shift_hold_ports {
+    # chains get one delay cell each in the functional run, where they have no hold to meet.
+    foreach port $hand_ports {
         set bterm [$block findBTerm $port]
         set box [$bterm getBBox]
         set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -37,7 +43,7 @@ if {$setup < 0 || $hold < 0 || [llength $shift_hold_ports]} {
     }
     repair_timing -setup -setup_margin 0
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $hold_margin
 
     # Ends that hold repair leaves get one delay cell each in front of the capturing pin.
     set index 0
@@ -47,7 +53,7 @@ if {$setup < 0 || $hold < 0 || [llength $shift_hold_ports]} {
             -buffer_name eco_hold_$index -net_name eco_hold_net_$index
         incr index
     }
-    puts "eco: $index delay cells by hand"
+    puts "eco $mode: $index delay cells by hand"
     detailed_placement
 
     # Nets of new, moved or resized cells lose their wires and are routed again.
@@ -69,15 +75,15 @@ if {$setup < 0 || $hold < 0 || [llength $shift_hold_ports]} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: [dict size $touched] nets to route again"
+    puts "eco $mode: [dict size $touched] nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-    set channel [open $build/reports/eco_drc.rpt]
+    detailed_route -output_drc $build/reports/eco${suffix}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    set channel [open $build/reports/eco${suffix}_drc.rpt]
     set violations [regexp -all -line {^violation type} [read $channel]]
     close $channel
     if {$violations > 0} {
-        write_db $build/eco_failed.odb
-        error "eco: $violations routing violations left, see $build/reports/eco_drc.rpt"
+        write_db $build/eco${suffix}_failed.odb
+        error "eco $mode: $violations routing violations left, see $build/reports/eco${suffix}_drc.rpt"
     }
 
     source flow/extract.tcl

@@ -98,6 +98,9 @@ set route_iterations 64
 set eco_hold_buffer HB1xp67_ASAP7_75t_R
 set shift_hold_ports {scan_out[4] scan_out[6]}  ;# scan outputs of the lanes' rclk chains
 set shift_hold_cell HB4xp67_ASAP7_75t_R
+# Flat timing read shift-mode hold at the snoop inputs up to 10.3 ps below the top alone, since its
+# port reference also counts the lanes' registers, which scan_clk reaches early.
+set shift_hold_margin 15
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
