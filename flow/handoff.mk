@@ -112,9 +112,18 @@ sdc_check = (cd $(HANDOFF_CHECKS)/empty && env -i PATH="$$PATH" HOME="$$HOME" \
     LIBS="$(abspath $(SLOW_LIBS) $(MACRO_LIBS) $(SDC_CHECK_VIEWS_$(1)))" NETLISTS="$(abspath $(3))" TOP=$(1) \
     SDC=$(abspath $(2)) $(STA_SCRIPT) $(abspath scripts/handoff_sdc.tcl))
 
+# The views were timed with the flow's own copy of sign-off's extraction; the package ships
+# sign-off's, and the two must be the same file but for its date.
+same_parasitics = { cmp -s <(grep -v '^\*DATE' $(1)) <(grep -v '^\*DATE' $(2)) \
+    && echo "handoff parasitics: PASS $(2) is the extraction that the views were timed with" \
+    || { echo "handoff parasitics: FAIL $(2) is not the extraction $(1)"; false; }; }
+
 handoff-check: $(PACKAGE_FILES)
 	@rm -f $(HANDOFF)/MANIFEST
 	@mkdir -p $(HANDOFF_CHECKS)/empty
+	$(foreach level,$(LEVELS),$(foreach corner,$(CORNER_NAMES),\
+	    $(call same_parasitics,$(BUILD)/$(level)/views/extracted.spef,$(HANDOFF)/$(level)/$(level)_$(corner).spef) \
+	    | tee $(HANDOFF_CHECKS)/parasitics_$(level)_$(corner).log &&)) true
 	$(foreach level,$(LEVELS),$(foreach mode,$(MODES),\
 	    $(call sdc_check,$(level),$(HANDOFF)/$(level)/$(level)_$(mode).sdc,$(HANDOFF)/$(level)/$(level).v) \
 	    | tee $(HANDOFF_CHECKS)/sdc_$(level)_$(mode).log &&)) true
@@ -135,38 +144,102 @@ handoff-check-bad: $(HANDOFF)/tianguis_ndp/tianguis_ndp_func.sdc $(HANDOFF)/ndp_
 	! $(PYTHON_EXE) scripts/handoff_gds.py --top tianguis_ndp --block ndp_rdlane --copies 2 \
 	    $(HANDOFF)/ndp_rdlane/ndp_rdlane.gds | tee $(HANDOFF_CHECKS)/bad/gds.log
 	@grep -q '^handoff gds: FAIL' $(HANDOFF_CHECKS)/bad/gds.log
+	! $(call same_parasitics,$(BUILD)/ndp_rdlane/views/extracted.spef,$(HANDOFF)/tianguis_ndp/tianguis_ndp_slow.spef) \
+	    | tee $(HANDOFF_CHECKS)/bad/parasitics.log
+	@grep -q '^handoff parasitics: FAIL' $(HANDOFF_CHECKS)/bad/parasitics.log
 
 # LIBERTY AGAINST FLAT TIMING
-# The top's slow Liberty against both levels timed flat from the package at the slow corner, with
-# the functional constraints as the views read them, without driving cells. The parasitics and the
-# lines left out of the constraints can be changed to find the cause of a difference.
+# Each level's Liberty at each corner against both levels timed flat from the package at that
+# corner, in the functional mode with the constraints as the views read them: the top's ports at
+# the top, the lane's pins at both instances inside it. The package files are named without their
+# rules, so that another package (HANDOFF=...) is read as it stands; each corner's key of inputs
+# decides when its flat session runs again. CORNER in a parasitics file name stands for the corner,
+# and the parasitics and the lines left out of the constraints can be changed to find the cause of
+# a difference.
 LIBCHECK_PORTS := snp_* cmd_* res_* rd0_* rd1_*
-LIBCHECK_LIB := $(HANDOFF)/tianguis_ndp/tianguis_ndp_slow.lib
-LIBCHECK_TOP_SPEF ?= $(HANDOFF)/tianguis_ndp/tianguis_ndp_slow.spef
-LIBCHECK_LANE_SPEF ?= $(HANDOFF)/ndp_rdlane/ndp_rdlane_slow.spef
+LIBCHECK_LANE_PINS := phy_* lw_*
+LIBCHECK_LANES := u_rdlane0 u_rdlane1
+LIBCHECK_MARGIN_PS := 2
+# 5% of the 1250 ps period
+LIBCHECK_PESSIMISM_NOTE_PS := 62.5
+LIBCHECK_TOP_SPEF ?= $(HANDOFF)/tianguis_ndp/tianguis_ndp_CORNER.spef
+LIBCHECK_LANE_SPEF ?= $(HANDOFF)/ndp_rdlane/ndp_rdlane_CORNER.spef
 LIBCHECK_DROP ?= set_driving_cell
-LIBCHECK_FLAT ?= $(HANDOFF_CHECKS)/libcheck_flat.tsv
+LIBCHECK_FLAT := $(HANDOFF_CHECKS)/libcheck_flat
+LIBCHECK_LEVELS := tianguis_ndp ndp_rdlane
+LIBCHECK_FIGURES_tianguis_ndp := top
+LIBCHECK_FIGURES_ndp_rdlane := lane
+LIBCHECK_OPTIONS_tianguis_ndp = --ports "$(LIBCHECK_PORTS)"
+LIBCHECK_OPTIONS_ndp_rdlane = --ports "$(LIBCHECK_LANE_PINS)" --instances "$(LIBCHECK_LANES)"
 
-$(LIBCHECK_FLAT): $(HANDOFF)/tianguis_ndp/tianguis_ndp.v $(HANDOFF)/ndp_rdlane/ndp_rdlane.v \
-        $(LIBCHECK_TOP_SPEF) $(LIBCHECK_LANE_SPEF) constraints/tianguis_ndp.sdc scripts/libcheck.tcl scripts/flat_load.tcl
+# corner
+libcheck_inputs = $(HANDOFF)/tianguis_ndp/tianguis_ndp.v $(HANDOFF)/ndp_rdlane/ndp_rdlane.v \
+    $(subst CORNER,$(1),$(LIBCHECK_TOP_SPEF)) $(subst CORNER,$(1),$(LIBCHECK_LANE_SPEF))
+
+.PRECIOUS: $(LIBCHECK_FLAT)_%.key
+$(LIBCHECK_FLAT)_%.key: FORCE
+	$(call write_key,$(call libcheck_inputs,$*) constraints/tianguis_ndp.sdc constraints/ndp_rdlane.sdc \
+	    scripts/libcheck.tcl scripts/flat_load.tcl,libcheck $* $(call libcheck_inputs,$*) $(LIBCHECK_DROP) \
+	    $(LIBCHECK_PORTS) $(LIBCHECK_LANE_PINS) $(LIBCHECK_LANES))
+
+# A session that fails leaves no figures, which the comparison then reports as a FAIL of its own.
+$(LIBCHECK_FLAT)_%_top.tsv $(LIBCHECK_FLAT)_%_lane.tsv: $(LIBCHECK_FLAT)_%.key
 	@mkdir -p $(@D)
-	sed -E '/$(LIBCHECK_DROP)/d' constraints/tianguis_ndp.sdc > $(basename $@).sdc
-	MODE=func CORNER=slow TOP_NETLIST=$(word 1,$^) LANE_NETLIST=$(word 2,$^) TOP_SPEF=$(word 3,$^) LANE_SPEF=$(word 4,$^) \
-	    SDC=$(basename $@).sdc PORTS="$(LIBCHECK_PORTS)" FIGURES=$@.new \
-	    $(STA_SCRIPT) scripts/libcheck.tcl 2>&1 | tee $(basename $@).log
-	mv $@.new $@
+	@rm -f $(LIBCHECK_FLAT)_$*_top.tsv $(LIBCHECK_FLAT)_$*_lane.tsv
+	sed -E '/$(LIBCHECK_DROP)/d' constraints/tianguis_ndp.sdc > $(LIBCHECK_FLAT)_$*.sdc
+	MODE=func CORNER=$* TOP_NETLIST=$(word 1,$(call libcheck_inputs,$*)) LANE_NETLIST=$(word 2,$(call libcheck_inputs,$*)) \
+	    TOP_SPEF=$(word 3,$(call libcheck_inputs,$*)) LANE_SPEF=$(word 4,$(call libcheck_inputs,$*)) \
+	    SDC=$(LIBCHECK_FLAT)_$*.sdc PORTS="$(LIBCHECK_PORTS)" LANE_PINS="$(LIBCHECK_LANE_PINS)" LANES="$(LIBCHECK_LANES)" \
+	    FIGURES=$(LIBCHECK_FLAT)_$*_top.tsv LANE_FIGURES=$(LIBCHECK_FLAT)_$*_lane.tsv \
+	    $(PIN) $(STA_SCRIPT) scripts/libcheck.tcl > $(LIBCHECK_FLAT)_$*.log 2>&1 \
+	    || { grep ': FAIL' $(LIBCHECK_FLAT)_$*.log || tail -5 $(LIBCHECK_FLAT)_$*.log; }
 
-handoff-libcheck: $(LIBCHECK_LIB) $(LIBCHECK_FLAT)
-	$(PYTHON) scripts/libcheck.py --ports "$(LIBCHECK_PORTS)" $^ | tee $(basename $(LIBCHECK_FLAT))_compared.log
+# level, corner, Liberty
+libcheck_compare = $(PYTHON) scripts/libcheck.py --label "$(1) $(2)" --margin $(LIBCHECK_MARGIN_PS) \
+    --pessimism-note $(LIBCHECK_PESSIMISM_NOTE_PS) $(LIBCHECK_OPTIONS_$(1)) $(3) \
+    $(LIBCHECK_FLAT)_$(2)_$(LIBCHECK_FIGURES_$(1)).tsv
 
-# One port renamed, then a table cut short.
-handoff-libcheck-bad: $(LIBCHECK_LIB) $(LIBCHECK_FLAT)
+# Every level and corner is compared before the verdict, one summary line each.
+handoff-libcheck: $(foreach corner,$(CORNER_NAMES),$(LIBCHECK_FLAT)_$(corner)_top.tsv $(LIBCHECK_FLAT)_$(corner)_lane.tsv)
+	@failed=0; \
+	$(foreach level,$(LIBCHECK_LEVELS),$(foreach corner,$(CORNER_NAMES),\
+	    $(call libcheck_compare,$(level),$(corner),$(HANDOFF)/$(level)/$(level)_$(corner).lib) \
+	        > $(HANDOFF_CHECKS)/libcheck_$(level)_$(corner).log || failed=1;)) \
+	$(foreach level,$(LIBCHECK_LEVELS),$(foreach corner,$(CORNER_NAMES),\
+	    tail -1 $(HANDOFF_CHECKS)/libcheck_$(level)_$(corner).log; \
+	    grep -h ': note: pessimism' $(HANDOFF_CHECKS)/libcheck_$(level)_$(corner).log;)) \
+	test $$failed -eq 0
+
+# On the package's slow Liberty of the top: one port renamed, then a table cut short. On a small
+# Liberty that matches its figures exactly, and passes as it is: one output arc 10 ps early, one
+# hold time 10 ps short, one clock insertion 3 ps short, then a figures line cut short. Last, the
+# output arc 70 ps late, which must pass with its note.
+LIBCHECK_CASE := tests/cases/libcheck_match
+LIBCHECK_BAD := $(HANDOFF_CHECKS)/bad/libcheck
+
+# case name, Liberty, figures, options
+libcheck_bad = $(PYTHON) scripts/libcheck.py --label "bad $(1)" $(4) $(2) $(3) > $(LIBCHECK_BAD)_$(1).log; \
+    test $$? -eq 1 || { cat $(LIBCHECK_BAD)_$(1).log; exit 1; }; \
+    tail -1 $(LIBCHECK_BAD)_$(1).log; grep -q '^libcheck bad $(1): FAIL' $(LIBCHECK_BAD)_$(1).log
+
+handoff-libcheck-bad: $(LIBCHECK_FLAT)_slow_top.tsv
 	@mkdir -p $(HANDOFF_CHECKS)/bad
-	sed 's/pin("res_data\[7\]")/pin("res_dat[7]")/' $< > $(HANDOFF_CHECKS)/bad/renamed.lib
-	! $(PYTHON) scripts/libcheck.py --ports "$(LIBCHECK_PORTS)" $(HANDOFF_CHECKS)/bad/renamed.lib $(LIBCHECK_FLAT) \
-	    | tee $(HANDOFF_CHECKS)/bad/libcheck_renamed.log
-	@grep -q '^libcheck: FAIL' $(HANDOFF_CHECKS)/bad/libcheck_renamed.log
-	awk '/values\(/ && !done { sub(/values\("[^,]*,/, "values(\""); done = 1 } { print }' $< > $(HANDOFF_CHECKS)/bad/short.lib
-	! $(PYTHON) scripts/libcheck.py --ports "$(LIBCHECK_PORTS)" $(HANDOFF_CHECKS)/bad/short.lib $(LIBCHECK_FLAT) \
-	    | tee $(HANDOFF_CHECKS)/bad/libcheck_short.log
-	@grep -q '^libcheck: FAIL' $(HANDOFF_CHECKS)/bad/libcheck_short.log
+	sed 's/pin("res_data\[7\]")/pin("res_dat[7]")/' $(HANDOFF)/tianguis_ndp/tianguis_ndp_slow.lib > $(LIBCHECK_BAD)_renamed.lib
+	$(call libcheck_bad,renamed,$(LIBCHECK_BAD)_renamed.lib,$<,$(LIBCHECK_OPTIONS_tianguis_ndp))
+	awk '/values\(/ && !done { sub(/values\("[^,]*,/, "values(\""); done = 1 } { print }' \
+	    $(HANDOFF)/tianguis_ndp/tianguis_ndp_slow.lib > $(LIBCHECK_BAD)_short.lib
+	$(call libcheck_bad,short,$(LIBCHECK_BAD)_short.lib,$<,$(LIBCHECK_OPTIONS_tianguis_ndp))
+	$(PYTHON) scripts/libcheck.py --label "match" --ports "din dout" $(LIBCHECK_CASE).lib $(LIBCHECK_CASE).tsv \
+	    > $(LIBCHECK_BAD)_match.log || { cat $(LIBCHECK_BAD)_match.log; exit 1; }; tail -1 $(LIBCHECK_BAD)_match.log
+	sed 's/values("420,440", "430,450")/values("410,430", "420,440")/' $(LIBCHECK_CASE).lib > $(LIBCHECK_BAD)_early.lib
+	$(call libcheck_bad,early,$(LIBCHECK_BAD)_early.lib,$(LIBCHECK_CASE).tsv,--ports "din dout")
+	sed 's/values("40,44", "48,52")/values("30,34", "38,42")/' $(LIBCHECK_CASE).lib > $(LIBCHECK_BAD)_hold.lib
+	$(call libcheck_bad,hold,$(LIBCHECK_BAD)_hold.lib,$(LIBCHECK_CASE).tsv,--ports "din dout")
+	sed 's/values("130,150")/values("127,147")/' $(LIBCHECK_CASE).lib > $(LIBCHECK_BAD)_insertion.lib
+	$(call libcheck_bad,insertion,$(LIBCHECK_BAD)_insertion.lib,$(LIBCHECK_CASE).tsv,--ports "din dout")
+	sed '$$s/\t[^\t]*$$//' $(LIBCHECK_CASE).tsv > $(LIBCHECK_BAD)_cut.tsv
+	$(call libcheck_bad,cut,$(LIBCHECK_CASE).lib,$(LIBCHECK_BAD)_cut.tsv,--ports "din dout")
+	sed 's/values("420,440", "430,450")/values("490,510", "500,520")/' $(LIBCHECK_CASE).lib > $(LIBCHECK_BAD)_late.lib
+	$(PYTHON) scripts/libcheck.py --label "late" --ports "din dout" $(LIBCHECK_BAD)_late.lib $(LIBCHECK_CASE).tsv \
+	    > $(LIBCHECK_BAD)_late.log || { cat $(LIBCHECK_BAD)_late.log; exit 1; }
+	grep ': note: pessimism' $(LIBCHECK_BAD)_late.log && tail -1 $(LIBCHECK_BAD)_late.log

@@ -167,6 +167,13 @@ def interpolate(index, values, x):
 
 
 # LIBERTY ARCS
+CHECKS = {"setup_rising": ["setup"], "hold_rising": ["hold"],
+          "min_clock_tree_path": ["insertion_min"], "max_clock_tree_path": ["insertion_max"]}
+# Which way an arc errs for the chip: +1 where a larger Liberty value is the safe side.
+SAFE_SIDE = {"setup": 1, "hold": 1, "max": 1, "min": -1}
+CHECK_NAMES = {"setup": "setup", "hold": "hold", "max": "latest output", "min": "earliest output"}
+
+
 def arcs(path):
     with open(path) as source:
         library = parse(source.read())
@@ -193,10 +200,10 @@ def arcs(path):
                 continue
             tables = {table.kind: Table(table, templates) for table in timing.groups if table.kind in TABLES}
             kind = timing.attributes.get("timing_type", "combinational")
-            related = timing.attributes.get("related_pin", "")
+            # A clock tree arc has no related pin; it belongs to the clock pin that holds it.
+            related = timing.attributes.get("related_pin", name)
             early = "sdf_cond" in timing.attributes
-            checks = {"setup_rising": ["setup"], "hold_rising": ["hold"],
-                      "rising_edge": ["min"] if early else ["max", "min"]}.get(kind, [])
+            checks = CHECKS.get(kind) or {"rising_edge": ["min"] if early else ["max", "min"]}.get(kind, [])
             for check in checks:
                 for edge in ("rise", "fall"):
                     table = tables.get(f"{edge}_constraint" if check in ("setup", "hold") else f"cell_{edge}")
@@ -210,11 +217,16 @@ def arcs(path):
                         continue
                     else:
                         found.setdefault(key, []).append(table)
-    return pins, found
+    clocks = {name for name, pin in pins.items() if pin.attributes.get("clock") == "true"}
+    directions = {name: pin.attributes.get("direction", "") for name, pin in pins.items()}
+    return directions, clocks, found
 
 
 # FLAT FIGURES
-def figures(path):
+FIELDS = 10
+
+
+def figures(path, instances):
     rows = []
     ports = {}
     with open(path) as source:
@@ -222,10 +234,15 @@ def figures(path):
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 9:
-                raise LibertyError(f"{path} line {number}: {len(fields)} fields, not 9")
-            port, direction, check, edge, value, related, related_slew, port_slew, load = fields
-            ports[port] = direction
+            if len(fields) != FIELDS:
+                raise LibertyError(f"{path} line {number}: {len(fields)} fields, not {FIELDS}")
+            port, direction, check, edge, value, related, related_slew, port_slew, load, register = fields
+            instance = ""
+            if instances:
+                instance, _, port = port.partition("/")
+                if instance not in instances or not port:
+                    raise LibertyError(f"{path} line {number}: {fields[0]} is not a pin of {' or '.join(instances)}")
+            ports.setdefault(instance, {})[port] = direction
             if check == "-":
                 continue
             try:
@@ -234,97 +251,232 @@ def figures(path):
                 point["load"] = float(load) if load != "-" else None
             except ValueError:
                 raise LibertyError(f"{path} line {number}: a figure is not a number")
-            rows.append((port, direction, check, edge, related, point))
+            rows.append((instance, port, check, edge, related, point, register))
+    for instance in instances:
+        if instance not in ports:
+            raise LibertyError(f"{path}: no pin of {instance}")
     return ports, rows
+
+
+def lookup(tables, check, point):
+    where = {"related_pin_transition": point["related_slew"], "input_net_transition": point["related_slew"]}
+    if point["port_slew"] is not None:
+        where["constrained_pin_transition"] = point["port_slew"]
+    if point["load"] is not None:
+        where["total_output_net_capacitance"] = point["load"]
+    values = [table.lookup(where) for table in tables]
+    return min(values) if check in ("min", "insertion_min") else max(values)
+
+
+def signed(value):
+    return f"{round(value, 1) + 0.0:+.1f}"
+
+
+def where(instance, port):
+    return f"{instance}/{port}" if instance else port
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--label", required=True, help="level and corner, for the report")
     parser.add_argument("--ports", required=True, help="port groups, as glob patterns")
+    parser.add_argument("--instances", default="", help="instances of the Liberty's cell in the flat figures")
+    parser.add_argument("--margin", type=float, default=2.0, help="optimism allowed, ps")
+    parser.add_argument("--pessimism-note", type=float, default=62.5, help="pessimism noted above this, ps")
+    parser.add_argument("--listed", type=int, default=8, help="failing arcs listed per group")
     parser.add_argument("liberty")
     parser.add_argument("flat", help="figures from libcheck.tcl")
     options = parser.parse_args()
     patterns = options.ports.split()
+    instances = options.instances.split()
+    label = f"libcheck {options.label}"
 
     try:
-        pins, found = arcs(options.liberty)
-        ports, rows = figures(options.flat)
+        directions, clocks, found = arcs(options.liberty)
+        ports, rows = figures(options.flat, instances)
     except (LibertyError, OSError) as error:
-        print(f"libcheck: FAIL cannot read: {error}")
+        print(f"{label}: FAIL cannot read: {error}")
         return 1
 
+    def grouped(port):
+        return next((pattern for pattern in patterns if fnmatch.fnmatchcase(port, pattern)), None)
+
+    # NAMES
+    # Every pin of the flat design must be in the Liberty with its direction, and the other way round.
     problems = []
-    groups = {pattern: sorted(port for port in ports if fnmatch.fnmatchcase(port, pattern)) for pattern in patterns}
-    for pattern, members in groups.items():
-        if not members:
+    notes = []
+    for pattern in patterns:
+        if not any(fnmatch.fnmatchcase(port, pattern) for members in ports.values() for port in members):
             problems.append(f"no port of the flat timing matches {pattern}")
-        for name in sorted(pin for pin in pins if fnmatch.fnmatchcase(pin, pattern)):
-            if name not in ports:
-                problems.append(f"{name} is in the Liberty but not in the flat timing")
-    for port in sorted(ports):
-        if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns) and port not in pins:
-            problems.append(f"cannot find port {port} in the Liberty")
+    for instance, members in sorted(ports.items()):
+        for port in sorted(members):
+            if port not in directions:
+                problems.append(f"cannot find port {where(instance, port)} in the Liberty")
+            elif directions[port] != members[port]:
+                problems.append(f"{where(instance, port)} is {members[port]} in flat timing, "
+                                f"{directions[port]} in the Liberty")
+        for port in sorted(set(directions) - set(members)):
+            problems.append(f"{port} is in the Liberty but not in the flat timing{' of ' + instance if instance else ''}")
 
     # COMPARISON
-    # The difference is the Liberty's value less the flat one, with each table read at the slews
-    # and the load that flat timing saw.
+    # A difference is the Liberty's value less the flat one, with each table read at the slews and
+    # the load that flat timing saw. Optimism is that difference taken the chip's unsafe way.
     compared = set()
-    worst = {}
-    for port, direction, check, edge, related, point in rows:
-        if port not in pins:
+    results = []
+    insertions = {}
+    for instance, port, check, edge, related, point, register in rows:
+        if port not in directions:
             continue
-        pattern = next(pattern for pattern in patterns if fnmatch.fnmatchcase(port, pattern))
-        tables = found.get((port, check, edge, related))
+        if check.startswith("own_"):
+            insertions.setdefault((instance, port, check[4:], edge), {})["own"] = (point["value"], register)
+            continue
+        if check.startswith("insertion_"):
+            if port not in clocks:
+                problems.append(f"{where(instance, port)} carries a clock in flat timing, the Liberty no clock pin")
+            key = (port, check, edge, port)
+            tables = found.get(key)
+            if not tables:
+                problems.append(f"{where(instance, port)}: flat timing has {check} {edge}, the Liberty no such arc")
+                continue
+            compared.add((instance,) + key)
+            try:
+                value = lookup(tables, check, point)
+            except LibertyError as error:
+                problems.append(f"{where(instance, port)} {check} {edge}: {error}")
+                continue
+            insertions.setdefault((instance, port, check, edge), {}).update(
+                liberty=value, flat=point["value"], register=register)
+            continue
+        pattern = grouped(port)
+        if pattern is None:
+            continue
+        key = (port, check, edge, related)
+        tables = found.get(key)
         if not tables:
-            problems.append(f"{port}: flat timing has {check} {edge} from {related}, the Liberty no such arc")
+            problems.append(f"{where(instance, port)}: flat timing has {check} {edge} from {related}, "
+                            f"the Liberty no such arc")
             continue
-        compared.add((port, check, edge, related))
-        where = {"related_pin_transition": point["related_slew"], "input_net_transition": point["related_slew"]}
-        if point["port_slew"] is not None:
-            where["constrained_pin_transition"] = point["port_slew"]
-        if point["load"] is not None:
-            where["total_output_net_capacitance"] = point["load"]
+        compared.add((instance,) + key)
         try:
-            values = [table.lookup(where) for table in tables]
+            value = lookup(tables, check, point)
         except LibertyError as error:
-            problems.append(f"{port} {check} {edge}: {error}")
+            problems.append(f"{where(instance, port)} {check} {edge}: {error}")
             continue
-        value = min(values) if check == "min" else max(values)
-        difference = value - point["value"]
-        key = (pattern, check)
-        if key not in worst or abs(difference) > abs(worst[key][0]):
-            worst[key] = (difference, port, edge, value, point["value"])
-    for key in sorted(found):
-        port, check, edge, related = key
-        if port in ports and any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns) and key not in compared:
-            problems.append(f"{port}: the Liberty has {check} {edge} from {related}, flat timing no such path")
+        optimism = (point["value"] - value) * SAFE_SIDE[check]
+        results.append((pattern, check, optimism, instance, port, edge, value, point["value"], register))
 
-    untimed = [port for port, direction in ports.items()
-               if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)
-               and not any(row[0] == port for row in rows)
-               and not any(key[0] == port for key in found)]
+    # Within the top every arc meets the same constraints as flat timing. A lane's arc can be left
+    # untimed by the top around it, so there it is only noted.
+    uncovered = []
+    for instance in sorted(ports):
+        for key in sorted(found):
+            port, check, edge, related = key
+            if port not in ports[instance] or (instance,) + key in compared:
+                continue
+            if check.startswith("insertion_"):
+                problems.append(f"the Liberty has {check} {edge} at {port}, flat timing no register behind "
+                                f"{where(instance, port)}")
+            elif grouped(port):
+                uncovered.append(f"{where(instance, port)} {check} {edge} from {related}")
+    if instances:
+        if uncovered:
+            notes.append(f"{len(uncovered)} Liberty arcs without a timed path in the top: {' '.join(uncovered[:8])}"
+                         f"{' ...' if len(uncovered) > 8 else ''}")
+    else:
+        problems += [f"the Liberty has {arc}, flat timing no such path" for arc in uncovered]
+
+    untimed = sorted(where(instance, port) for instance, members in ports.items() for port in members
+                     if grouped(port)
+                     and not any(row[0] == instance and row[1] == port for row in rows)
+                     and not any(key[0] == port for key in found))
 
     # REPORT
-    overall = None
+    failing = [result for result in results if result[2] > options.margin]
     for pattern in patterns:
-        checks = [key for key in worst if key[0] == pattern]
-        for key in sorted(checks, key=lambda key: ("setup", "hold", "max", "min").index(key[1])):
-            difference, port, edge, value, flat = worst[key]
-            print(f"libcheck {pattern} {key[1]}: largest difference {difference:+.1f} ps at {port} {edge} "
-                  f"(Liberty {value:.1f} ps, flat {flat:.1f} ps)")
-            if overall is None or abs(difference) > abs(overall[0]):
-                overall = (difference, port, key[1], edge)
+        for check in ("setup", "hold", "max", "min"):
+            group = [result for result in results if result[0] == pattern and result[1] == check]
+            if not group:
+                continue
+            worst = max(group, key=lambda result: result[2])
+            best = min(group, key=lambda result: result[2])
+            bad = sorted((result for result in group if result[2] > options.margin), key=lambda result: -result[2])
+            # Where every arc errs the same way, the other end of the range is the smallest error.
+            for name, result in (("optimism", worst), ("pessimism", best)):
+                _, _, optimism, instance, port, edge, value, flat, register = result
+                amount = optimism if name == "optimism" else -optimism
+                if amount < 0:
+                    name, amount = f"smallest {'pessimism' if name == 'optimism' else 'optimism'}", -amount
+                else:
+                    name = f"largest {name}"
+                print(f"{label}: {pattern} {CHECK_NAMES[check]}: {name} {amount:.1f} ps at "
+                      f"{where(instance, port)} {edge} (Liberty {value:.1f} ps, flat {flat:.1f} ps)")
+            if bad:
+                print(f"{label}: {pattern} {CHECK_NAMES[check]}: {len(bad)} of {len(group)} arcs optimistic "
+                      f"by more than {options.margin:.1f} ps")
+            for _, _, optimism, instance, port, edge, value, flat, register in bad[:options.listed]:
+                print(f"{label}:     {where(instance, port)} {edge}: Liberty {value:.1f} ps, flat {flat:.1f} ps, "
+                      f"optimistic by {optimism:.1f} ps ({register})")
+
+    # INSERTION
+    # The chip balances its tree against the insertion that includes the lanes' registers, so that
+    # is the one compared; the top's own registers are shown beside it.
+    insertion_failing = []
+    insertion_worst = None
+    for key in sorted(insertions):
+        instance, port, check, edge = key
+        figures_at = insertions[key]
+        if "liberty" not in figures_at:
+            continue
+        difference = figures_at["liberty"] - figures_at["flat"]
+        if instances:
+            scope = "over the lane's registers"
+        elif "own" in figures_at:
+            scope = f"over all registers, the lanes' included (compared); {figures_at['own'][0]:.1f} ps over its own"
+        else:
+            scope = "over all registers, the lanes' included (compared); none of its own"
+        verdict = "off by more than" if abs(difference) > options.margin else "within"
+        print(f"{label}: insertion {where(instance, port)} {check[10:]} {edge}: Liberty {figures_at['liberty']:.1f} ps, "
+              f"flat {figures_at['flat']:.1f} ps {scope}; {signed(difference)} ps, {verdict} "
+              f"{options.margin:.1f} ps ({figures_at['register']})")
+        if abs(difference) > options.margin:
+            insertion_failing.append(key)
+        if insertion_worst is None or abs(difference) > abs(insertion_worst[0]):
+            insertion_worst = (difference, key, figures_at)
+
     if untimed:
-        print(f"libcheck: note: {len(untimed)} ports without any timed path, in flat timing and in the Liberty alike: "
-              f"{' '.join(sorted(untimed))}")
+        notes.append(f"{len(untimed)} ports without any timed path, in flat timing and in the Liberty alike: "
+                     f"{' '.join(untimed)}")
+    pessimism = min(results, key=lambda result: result[2]) if results else None
+    if pessimism is not None and -pessimism[2] > options.pessimism_note:
+        notes.append(f"pessimism {-pessimism[2]:.1f} ps at {where(pessimism[3], pessimism[4])} {pessimism[1]} "
+                     f"{pessimism[5]}, more than {options.pessimism_note:.1f} ps")
+    for note in notes:
+        print(f"{label}: note: {note}")
     for problem in problems:
-        print(f"libcheck: {problem}")
-    if problems or overall is None:
-        print(f"libcheck: FAIL {len(problems)} problems")
-        return 1
-    print(f"libcheck: largest difference {overall[0]:+.1f} ps at {overall[1]} ({overall[2]} {overall[3]})")
-    print(f"libcheck: PASS {len(compared)} arcs of {len(ports)} ports")
-    return 0
+        print(f"{label}: {problem}")
+    if not results:
+        problems.append("no arc compared")
+    if insertion_worst is None:
+        problems.append("no clock insertion compared")
+
+    # SUMMARY
+    summary = [f"{len(results)} arcs compared", f"{len(failing)} optimistic by more than {options.margin:.1f} ps"]
+    if results:
+        worst = max(results, key=lambda result: result[2])
+        summary.append(f"worst optimism {signed(worst[2])} ps at {where(worst[3], worst[4])} {worst[1]} {worst[5]}")
+        summary.append(f"worst pessimism {signed(-pessimism[2])} ps at {where(pessimism[3], pessimism[4])} "
+                       f"{pessimism[1]} {pessimism[5]}")
+    if insertion_worst is not None:
+        difference, (instance, port, check, edge), figures_at = insertion_worst
+        summary.append(f"insertion {len(insertion_failing)} of {sum('liberty' in value for value in insertions.values())} "
+                       f"off by more than {options.margin:.1f} ps, worst {signed(difference)} ps at "
+                       f"{where(instance, port)} {check[10:]} {edge} (Liberty {figures_at['liberty']:.1f}, "
+                       f"flat {figures_at['flat']:.1f})")
+    if problems:
+        summary.append(f"{len(problems)} problems")
+    verdict = "FAIL" if problems or failing or insertion_failing else "PASS"
+    print(f"{label}: {verdict} {', '.join(summary)}")
+    return 0 if verdict == "PASS" else 1
 
 
 if __name__ == "__main__":
