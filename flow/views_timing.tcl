@@ -103,7 +103,7 @@ foreach item $plan {
 set slews {0 5 10 20 40 80 160 320}
 set loads {0 1.44 2.88 5.76 11.52 23.04 46.08 92.16}
 set clock_ports [lmap {name clock} $clock_of_port { get_ports $name }]
-set data_inputs [lmap item $single { if {[lindex $item 1] eq "input" && [lindex $item 2] ni [dict keys $clock_of_port]} { lindex $item 3 } else continue }]
+set data_inputs [lmap item $single { if {[lindex $item 1] eq "input" && [lindex $item 0] ni [dict keys $clock_of_port]} { lindex $item 3 } else continue }]
 set data_outputs [lmap item $single { if {[lindex $item 1] eq "output"} { lindex $item 3 } else continue }]
 
 set figures [open $::env(FIGURES) w]
