@@ -289,6 +289,7 @@ FORCE:
 include flow/handoff.mk
 include scripts/checks.mk
 include tests/unit/unit.mk
+include tests/bench/chains.mk
 include model/model.mk
 include tools/equiv.mk
 include scripts/ci.mk

@@ -431,3 +431,74 @@
     power_up();
     read_capability();
   endtask
+
+  // LATE REFRESH INSIDE tRP OF THE SWEEP
+  // Three operations on rank 0 take the sequence numbers round to 3. The host then opens rows in
+  // bank group 0 of rank 1 with NDP mode off, every bank but the window's becomes NDP, and op A
+  // (sequence 3) and op B (sequence 0) are queued behind NDP_EN while the sweep precharges the
+  // banks in ascending order. A host REFab of rank 1 7 slots after the sweep's PREpb of the
+  // host's row in bank 35 falls inside its tRP. Banks 36 to 63 are still unknown then, so
+  // neither operation has opened a row and no read is affected. The interface note has the late
+  // conflict abort the active operation A, with cause late conflict, while B completes.
+  task automatic test_sweep_refresh();
+    logic [31:0] status;
+    int late_before, armed, pre_slot, ref_slot;
+    op_rec a, b;
+    power_up();
+    read_capability();
+    setup_ndp(32'h00000F00, 32'h0);
+    for (int k = 0; k < 3; k++) begin
+      write_desc(k, 0, 2, k, 18'h1200 + k, 9 * k, 2);
+      run_op($sformatf("sweep refresh, sequence %0d", k), k, 1, 16 * k, 0);
+    end
+    ndp_off();
+    check_counters("sweep refresh, first operations", 0);
+
+    // The host's own view keeps these rows open, so its REFab is sent unchecked.
+    for (int ba = 0; ba < 4; ba++)
+      u_host.push_act(1, 0, ba, 18'h3A000 + ba, cycle);
+    wait_script(200);
+    write_desc(3, 1, 1, 2, 18'h2340, 21, 2);
+    write_desc(4, 1, 6, 1, 18'h2350, 40, 2);
+    reg_write(REG_BANK_MASK_LO, ALL_BUT_WINDOW[31:0]);
+    reg_write(REG_BANK_MASK_HI, ALL_BUT_WINDOW[63:32]);
+    late_before = u_check.late_expected;
+    reg_write(REG_CONTROL, 1);
+    start_op(3, 1, 0, 0, 0, a);
+    start_op(4, 1, 32, 0, 0, b);
+    armed = cycle;
+    hook_seen = 0;
+    hook_at = 1;
+    hook_bank = bank_of(1, 0, 3);
+    hook_fired_cycle = -1;
+    hook_kind = 6;
+    while (hook_fired_cycle < 0 && cycle - armed < 400)
+      @(negedge core_clk);
+    if (hook_fired_cycle < 0) begin
+      hook_kind = 0;
+      fail($sformatf("sweep refresh: no PREpb of bank %0d after both OP_START writes", hook_bank));
+      finish_group("sweep refresh", status);
+      return;
+    end
+    pre_slot = hook_fired_cycle;
+    wait_script(40);
+    ref_slot = script_slot();
+    if (ref_slot - pre_slot < 4 || ref_slot - pre_slot >= guard_t_rp())
+      fail($sformatf("sweep refresh: REFab in slot %0d, %0d slots after the PREpb in slot %0d, outside tRP", ref_slot,
+                     ref_slot - pre_slot, pre_slot));
+    wait_cycles(40);
+    reg_read(REG_STATUS, status);
+    if (!status[3] || !status[9])
+      fail($sformatf("sweep refresh: STATUS 0x%08h after the REFab, expected an abort with cause late conflict", status));
+    finish_group("sweep refresh", status);
+    if (u_check.late_expected != late_before + 1)
+      fail($sformatf("sweep refresh: the DDR5 check found %0d late conflicts, expected 1", u_check.late_expected - late_before));
+    if (a.rd_cycle.size() != 0 || !a.aborted || !b.completed)
+      fail($sformatf("sweep refresh: op %0d (sequence 3) read %0d bursts and was %s, op %0d (sequence 0) was %s; expected the active op aborted and the queued one completed",
+                     a.index, a.rd_cycle.size(), a.aborted ? "aborted" : "completed", b.index,
+                     b.aborted ? "aborted" : "completed"));
+    $display("NOTE sweep refresh: PREpb in slot %0d, REFab in slot %0d, OP_START writes done in cycle %0d, op %0d %s, op %0d %s",
+             pre_slot, ref_slot, armed, a.index, a.aborted ? "aborted" : "completed", b.index,
+             b.aborted ? "aborted" : "completed");
+    check_counters("sweep refresh", 0);
+  endtask

@@ -931,16 +931,20 @@ module tianguis_ndp_tb;
   endfunction
 
   // TEST HOOKS
-  int hook_kind = 0;     // 1 PREab in tRAS, 2 PREab in tRTP, 3 REFab over a new row, 4 tFAW, 5 lane reset
+  int hook_kind = 0;     // 1 PREab in tRAS, 2 PREab in tRTP, 3 REFab over a new row, 4 tFAW, 5 lane reset, 6 REFab in tRP
   int hook_at = 0;
   int hook_seen = 0;
   int hook_lane = 1;
+  int hook_bank = 0;     // bank of the PREpb for kind 6
   int hook_delay = 0;
   int hook_fired_cycle = -1;
 
   function automatic void hook(cmd_t c);
     bit match;
-    match = (hook_kind == 3 || hook_kind == 4) ? c.kind == K_ACT : c.kind == K_RD;
+    if (hook_kind == 6)
+      match = c.kind == K_PREPB && bank_of(c.rank, c.bg, c.ba) == hook_bank;
+    else
+      match = (hook_kind == 3 || hook_kind == 4) ? c.kind == K_ACT : c.kind == K_RD;
     if (hook_kind == 0 || !match)
       return;
     hook_seen++;
@@ -963,6 +967,7 @@ module tianguis_ndp_tb;
         lane_reset_request = hook_lane;
         lane_reset_delay = period * (real'(hook_delay) + real'($urandom_range(1, 99)) / 100.0);
       end
+      6: u_host.push_one(enc_ref(1, 0, 0), cycle + 2, 0);
       default: ;
     endcase
     hook_kind = 0;
@@ -2532,6 +2537,58 @@ module tianguis_ndp_tb;
 
   `include "tb/ndp_tb_directed.sv"
 
+  // TEST START
+  // The refresh records, the guard's windows, the hooks and the host's settings belong to one
+  // test, and the cycle process draws from the test's own seed again.
+  task automatic test_start();
+    ref_on = 0;
+    ref_next = 0;
+    ref_pre_slot.delete();
+    ref_slots.delete();
+    ref_act_gap = 1 << 30;
+    ref_rd_gap = 1 << 30;
+    guard_on = 0;
+    guard_same_bank = 0;
+    guard_next = 0;
+    guard_skip.delete();
+    guard_done.delete();
+    guard_cmds.delete();
+    guard_cases = 0;
+    case_reset();
+    hook_kind = 0;
+    hook_seen = 0;
+    hook_fired_cycle = -1;
+    arm_reset_rd = -1;
+    prefix_op = null;
+    lane_events.delete();
+    u_dram.latency = '{0, 0};
+    u_host.rand_banks.delete();
+    u_host.rand_pct = 0;
+    u_host.rand_write_pct = 25;
+    u_host.rand_act_pct = 30;
+    u_host.rand_pre_pct = 15;
+    u_host.rand_other_pct = 4;
+    u_host.rand_split_pct = 50;
+    u_host.fill(0, -1);
+    u_host.fixed.delete();
+    tick_seeded = 0;
+  endtask
+
+  // The DRAM keeps its rows across rst_n, and so does the host's own bank state. A test expects
+  // every bank closed and every timing of earlier commands run out, as after power-up, so the
+  // host stops its random traffic, closes both ranks and waits out the longest timing field
+  // before the next test.
+  task automatic close_banks(string next);
+    u_host.rand_pct = 0;
+    u_host.push_one(enc_pre(0, 0, 0, 0), cycle, 1);
+    u_host.push_one(enc_pre(1, 0, 0, 0), cycle, 1);
+    window_open = 0;
+    wait_script(400);
+    if (!u_host.idle())
+      fail($sformatf("the host could not close its rows before test %s", next));
+    wait_cycles(256);
+  endtask
+
   // MAIN
   task automatic run_test(string name);
     case (name)
@@ -2554,6 +2611,7 @@ module tianguis_ndp_tb;
       "predictor":  test_predictor();
       "held_half":  test_held_half();
       "capture_mode": test_capture_mode();
+      "sweep_refresh": test_sweep_refresh();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2582,12 +2640,14 @@ module tianguis_ndp_tb;
       if (k > 0) begin
         core_reset(1);
         wait_cycles(20);
+        close_banks(tests[k]);
       end
       max_cycles = 12000;
       void'($value$plusargs("max_cycles=%d", max_cycles));
       cycle_base = cycle;
       seed = plus_seed() + k;
       void'($urandom(seed));
+      test_start();
       $display("NOTE test %s, seed %0d, period %0.3f ns", tests[k], seed, plus_period());
       run_test(tests[k]);
     end

@@ -1,0 +1,69 @@
+# TOP-LEVEL BENCH RUNS
+# The top-level testbench in the simulator, one run per target. A run passes only when the
+# simulator exits 0 within the time limit, the last line of the log is the bench's BENCH PASS, and
+# no line says FAIL or ERROR.
+BENCH_DIR ?= $(BUILD)/chains
+BENCH_SECONDS ?= 120
+BENCH_PERIOD ?= 1.25
+BENCH_ARGS ?=
+BENCH_TOP := tianguis_ndp_tb
+BENCH_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+    asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+BENCH_FILES = $(RTL_FILES) $(wildcard tb/models/*.sv) $(BENCH_CELLS) $(shell grep -v '^\s*\#' tb/bench.f)
+
+# chains that once failed, in their first order
+BENCH_PLUSARGS_chain_refresh := +test=refresh_guard,refresh_skip +seed=15
+BENCH_PLUSARGS_chain_released := +test=late_banks,late_group,released +seed=17
+BENCH_CHAINS := chain_refresh chain_released
+
+# a late REFab inside tRP of the sweep's PREpb
+BENCH_PLUSARGS_sweep_refresh := +test=sweep_refresh +seed=23
+
+# the sign-off list of design.json, run by its index
+BENCH_LIST_SIZE := $(shell python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_LIST := $(addprefix list_,$(shell seq 1 $(BENCH_LIST_SIZE)))
+BENCH_LIST_ENTRY = python3 -c 'import json, sys; print(json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1]) - 1])'
+$(foreach run,$(BENCH_LIST),$(eval BENCH_PLUSARGS_$(run) = $$(shell $(BENCH_LIST_ENTRY) $(patsubst list_%,%,$(run)))))
+
+# bad inputs for the pass rule, each of which must fail
+BENCH_BAD := bad_error_line bad_exit bad_hang
+$(foreach run,$(BENCH_BAD),$(eval BENCH_TOP_$(run) := bench_bad))
+$(foreach run,$(BENCH_BAD),$(eval BENCH_FILES_$(run) := tests/unit/checks/bench_bad.sv))
+$(foreach run,$(BENCH_BAD),$(eval BENCH_PLUSARGS_$(run) := +fault=$(patsubst bad_%,%,$(run))))
+BENCH_SECONDS_bad_hang := 10
+
+BENCH_RUNS := $(BENCH_CHAINS) sweep_refresh $(BENCH_LIST)
+
+.PHONY: bench-chains bench-list bench-bad bench-force $(addprefix bench-,$(BENCH_RUNS))
+bench-force:
+
+# A run always leaves its log and a status of pass or fail, so that every run of a group runs.
+$(BENCH_DIR)/%.status: bench-force
+	@mkdir -p $(@D)
+	@echo "$(BENCH_PLUSARGS_$*) +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS)" > $(BENCH_DIR)/$*.plusargs
+	@if timeout $(or $(BENCH_SECONDS_$*),$(BENCH_SECONDS)) $(PIN) $(SIM_RTL) --top $(or $(BENCH_TOP_$*),$(BENCH_TOP)) \
+	        $(or $(BENCH_FILES_$*),$(BENCH_FILES)) $(BENCH_PLUSARGS_$*) \
+	        +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS) > $(BENCH_DIR)/$*.log 2>&1 && \
+	    tail -1 $(BENCH_DIR)/$*.log | grep -qx 'BENCH PASS' && ! grep -Eq 'FAIL|ERROR' $(BENCH_DIR)/$*.log; \
+	    then echo pass > $@; else echo fail > $@; fi
+	@line=$$(grep -Eh '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$*.log | tail -1); \
+	    echo "$*: $$(cat $@), $${line:-no closing line} ($(BENCH_PLUSARGS_$*))"
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/%.status
+	@test "$$(cat $<)" = pass
+
+define bench_group
+	@pass=$$(grep -lx pass $(1) | wc -l); fail=$$(grep -Lx pass $(1) | wc -l); \
+	    grep -Lx pass $(1) | sed 's|.*/\(.*\)\.status|failed: \1|'; \
+	    echo "$(2): $$pass passed, $$fail failed"; test $$fail -eq 0
+endef
+
+bench-chains: $(addprefix $(BENCH_DIR)/,$(addsuffix .status,$(BENCH_CHAINS)))
+	$(call bench_group,$^,bench-chains)
+
+bench-list: $(addprefix $(BENCH_DIR)/,$(addsuffix .status,$(BENCH_LIST)))
+	$(call bench_group,$^,bench-list)
+
+bench-bad: $(addprefix $(BENCH_DIR)/,$(addsuffix .status,$(BENCH_BAD)))
+	@fail=$$(grep -lx fail $^ | wc -l); echo "bench-bad: $$fail of $(words $^) bad inputs failed"; \
+	    test $$fail -eq $(words $^)
