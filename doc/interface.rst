@@ -229,6 +229,17 @@ it guards nothing. The host must therefore refresh each rank once before
 it starts the first operation after a reset, and must not refresh while an
 operation runs with an interval of 0.
 
+A host REFab or REFsb inside tRP of the block's PREpb breaks the contract.
+The block sends a PREpb only to close an NDP bank that no operation reads
+(an unknown bank, or a row that no window entry holds), so no read is
+affected, but the precharge may be cut short in a bank that an operation
+opens next. The block cannot tell whether an unknown bank was open, so it
+takes every such REF as a late conflict. It is counted in
+``LATE_CONFLICTS``, and the operation that was active when the block sent
+the PREpb is aborted with cause late conflict, if it has not ended by
+then. With no operation active at the PREpb, the next operation queued is
+the one named. A queued operation behind the named one goes on.
+
 Read data
 ---------
 

@@ -207,14 +207,28 @@ Runs
 
 The tests are named by their plusargs. The sign-off takes at most 12 runs,
 so a run may chain tests, separated by commas (``+test=host1n,cancel
-+seed=1``). Each test of a chain starts from its own reset, and the n-th
-test of a chain takes the run's seed plus n - 1, so that each test keeps
-the random stream that it had as a run of its own. Before each test after
-the first, the bench resets the block and its own view of it as a reset
-inside a test does (``core_reset``), and the watchdog counts from the
-test's start. The phases of the clocks follow the run's seed, so a chained
-test runs at the phases of the chain's first seed. The sign-off list has
-12 runs:
++seed=1``). Each test of a chain starts from its own reset and from the
+bank state of a power-up, and the n-th test of a chain takes the run's
+seed plus n - 1. Before each
+test after the first, the bench does three things:
+
+- It resets the block and its own view of it as a reset inside a test does
+  (``core_reset``).
+- The host closes both ranks with a PREab each, and the bench then waits
+  256 cycles, longer than any timing field. The DRAM and the host's own
+  bank state keep their rows and timings across ``rst_n``, and every test
+  expects the banks of a power-up.
+- It clears what belongs to one test: the refresh records of the random
+  run, the windows and cases of the refresh guard runs, the test hooks,
+  the host's traffic settings and fixed commands, and the PHY latencies.
+
+At each test's start the main process and the cycle process, which draws
+the host's traffic, are seeded from the test's seed. The DRAM model and
+the register port draw from streams of their own that run on over the
+chain, and the phases of the clocks follow the run's seed, so a chained
+test runs at the phases of the chain's first seed and is not exactly the
+run of its own. The watchdog counts from the test's start. The sign-off
+list has 12 runs:
 
 .. code-block:: text
 
@@ -231,12 +245,11 @@ test runs at the phases of the chain's first seed. The sign-off list has
    +test=refresh_skip +seed=16
    +test=released,late_banks,late_group,predictor,held_half,capture_mode +seed=17
 
-Two chains did not work and were split or reordered, which is a known
-weakness of the chaining. ``refresh_skip`` after ``refresh_guard`` ran into
-its watchdog (cycle 35,398, in a test of 20,000 cycles), and ``released``
-after ``late_banks`` and ``late_group`` found its result reads unanswered
-and its partial sums empty. Neither was traced further. In the directed
-chain ``released`` therefore comes first, and the directed tests take the
+Two chains once failed and were split or reordered: ``refresh_skip``
+after ``refresh_guard``, and ``released`` after ``late_banks`` and
+``late_group``. Both were faults of the bench, and both chains now pass in
+their first order (see Chained runs). The sign-off list still has
+``released`` first in the directed chain, and the directed tests take the
 seeds 17 to 21 in the order of the chain.
 
 The sign-off adds ``+period_ns`` last. Each run has a cycle watchdog (12,000 cycles by default, 24,000 in the
@@ -518,6 +531,113 @@ bench:
      - 96
      - 65 + 8 x 4
      - pass
+
+Chained runs
+------------
+
+``tests/bench/chains.mk`` runs the top-level testbench in the simulator, one
+run a target, and leaves a log and a status of pass or fail in
+``build/chains``. A run passes only if the simulator exits 0 within 120 s,
+the last line of its log is BENCH PASS, and no line says FAIL or ERROR. A
+group target runs all of its runs and ends with a line of N passed and N
+failed. Every run gets ``+period_ns=1.25`` last, as in the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+   * - ``make bench-chains``
+     - ``chain_refresh``: ``+test=refresh_guard,refresh_skip +seed=15``;
+       ``chain_released``: ``+test=late_banks,late_group,released
+       +seed=17``, the orders that once failed
+   * - ``make bench-sweep_refresh``
+     - ``+test=sweep_refresh +seed=23`` (see Faults found)
+   * - ``make bench-list``
+     - the 12 runs of the sign-off list, read from ``design.json``
+   * - ``make bench-bad``
+     - the pass rule on ``tests/unit/checks/bench_bad.sv``, which prints
+       BENCH PASS after an ERROR line, after a failed ``$error``, or never
+
+The whole sign-off list took 10 s with ``make -j4`` on four cores, and a
+chain of two or three tests 1 to 2 s.
+
+``refresh_guard`` then ``refresh_skip``. The bench keeps the host's
+refreshes of a guard run in ``guard_done`` and the case count in
+``guard_cases``. Nothing cleared them at a test's start, and
+``core_reset`` resets only the bench's view of the block, so
+``refresh_skip`` began with the 16 refreshes of ``refresh_guard`` in the
+list. Its ``guard_skipped`` waits for the first refresh of its own test
+with ``wait (guard_done.size() == 1)``, which could no longer come true.
+The test started in cycle 15,400, waited from cycle 15,494, and its
+watchdog ended the run in cycle 35,401 (35,398 in Verilator in the
+earlier record).
+
+``late_banks``, ``late_group`` then ``released``. ``late_group`` opens a
+host row in bank 3 of every rank 1 group (banks 35 to 63 in steps of 4)
+for its host RDs and leaves them open. The DRAM keeps those rows across
+``rst_n``, and so does the host's own bank state (``u_host.st.open``).
+``released`` makes every bank but the window NDP, so the block's sweep
+closes the rows, and the checker sees them closed. The host's state, which
+sees only the host's own commands, still held them open, so the host took
+the REFab of rank 1 in ``released`` for a REF with an open bank and never
+sent it (due in cycle 17,243). Every later scripted command queued behind
+it: the window row was never opened, the four result reads after the
+refresh never went out (``result reads did not return (0 of 4)`` in cycle
+18,561), and ``BURSTS`` 16 was judged against rows that the bench never read
+back. ``late_group`` then ``released`` alone fails the same way at seed 18.
+``late_banks`` leaves no host row open and does not.
+
+Both were faults of the bench, not of the block. The probes of
+``guard_done`` and ``u_host.st.open`` were put into a copy of the bench
+outside the repository. With either half of the fix taken out of such a
+copy, its own chain fails again and the other passes. The fix is the start
+of a chained test described in Runs: ``test_start`` clears the bench's
+state of one test, and ``close_banks`` has the host close both ranks and
+waits out every timing. The RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - earlier bench
+     - bench now
+   * - ``chain_refresh``
+     - BENCH FAIL, ``watchdog: 20000 cycles`` in cycle 35,401
+     - BENCH PASS, 24,351 cycles
+   * - ``chain_released``
+     - BENCH FAIL, result reads unanswered and ``BURSTS 16, the partial
+       sums hold 0 bursts``
+     - BENCH PASS, 18,518 cycles
+   * - sign-off list in the simulator
+     - all 12 pass
+     - all 12 pass (``make bench-list``: ``bench-list: 12 passed, 0
+       failed``)
+
+The pass rule was seen to fail on these inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bad input
+     - result
+   * - ``make bench-chains`` on the earlier bench
+     - the two chains above
+     - ``bench-chains: 0 passed, 2 failed``, make exits with an error
+   * - ``make bench-chain_refresh BENCH_SECONDS=0.2``
+     - a time-out
+     - ``chain_refresh: fail, no closing line``
+   * - ``make bench-chain_released BENCH_FILES=tb/missing.sv``
+     - a missing file
+     - ``chain_released: fail, no closing line``
+   * - ``make bench-chains BENCH_ARGS=+max_cycles=2000``
+     - a watchdog in each chain
+     - ``bench-chains: 0 passed, 2 failed``
+   * - ``make bench-bad``
+     - BENCH PASS after an ERROR line, after ``$error``, and a run that
+       never ends (10 s limit)
+     - ``bench-bad: 3 of 3 bad inputs failed``
 
 Unit benches
 ------------
@@ -826,11 +946,10 @@ together, and the seconds its wall time, 13.4 s over all twelve runs.
 
 The refresh phase of each random test in release_2, from its ``NOTE
 refresh`` line. The PREab comes 14 slots before the window, so an RD 25
-slots before the PREab lies on the RD bound of 39. In the chained run of
-seeds 11 to 14 the bench's refresh counts run on over the chain: the
-windows are counted from the run's start, and the closest ACT and RD are
-the closest so far, so the later rows are not figures of their own test.
-This is a weakness of the chaining.
+slots before the PREab lies on the RD bound of 39. In that bench the
+refresh counts ran on over the chain of seeds 11 to 14: the windows were
+counted from the run's start, and the closest ACT and RD were the closest
+so far, so the rows of seeds 12 to 14 are not figures of their own test.
 
 .. list-table::
    :header-rows: 1
@@ -858,6 +977,42 @@ This is a weakness of the chaining.
    * - ``random``, seed 14, fourth
      - 43 in the run (8)
      - 84
+     - 25
+
+The bench now clears these records at each test's start. The same runs in
+the simulator after that change, from ``make bench-list`` (logs
+``build/chains/list_6.log`` and ``build/chains/list_7.log``), give each
+test its own figures. They cannot be compared row by row with release_2,
+which ran in Verilator on the earlier bench: the two simulators draw
+different random streams, and a chained test now draws the host's traffic
+from its own seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - windows (while operations ran)
+     - closest block ACT before a PREab
+     - closest block RD before a PREab
+   * - ``random``, seed 9
+     - 11 (10)
+     - 181
+     - 30
+   * - ``random``, seed 11
+     - 9 (8)
+     - 150
+     - 25
+   * - ``random``, seed 12, second in its chain
+     - 11 (10)
+     - 166
+     - 25
+   * - ``random``, seed 13, third
+     - 11 (10)
+     - 122
+     - 26
+   * - ``random``, seed 14, fourth
+     - 12 (11)
+     - 163
      - 25
 
 Decisions
@@ -959,6 +1114,49 @@ runs and ``tb_refresh_guard``.
   no late conflict. The count now takes the slot in which it runs out as
   the first of the interval, and the run passes.
 
+A sixth departure was found by reading the RTL, and the RTL does not yet
+have the fix. The block sends a PREpb only from its precharge sweep, and
+the choice of a PRE in ``ndp_issue`` sets no sequence number, so the
+command goes out with ``claim_q.seq`` and ``own_seq`` at 0, and the bank
+table keeps 0 in that bank's ``seq_q``. A host REFab or REFsb inside tRP
+of the PREpb is a late conflict (*Tianguis-NDP interface*, section Slots),
+and it sets bit 0 of ``late_seq_mask``. The abort therefore goes to
+whichever started operation has sequence 0, or to none, and never to the
+active operation unless that one has sequence 0.
+
+``+test=sweep_refresh`` shows it. Three operations on rank 0 take the
+sequence numbers round to 3. The host opens rows in bank group 0 of rank 1
+with NDP mode off, every bank but the window's is made NDP, and op A
+(sequence 3) and op B (sequence 0) are queued behind NDP_EN while the sweep
+precharges the banks in ascending order. A host REFab of rank 1 7 slots
+after the sweep's PREpb of bank 35 breaks tRP, while banks 36 to 63 are
+still unknown, so no operation has opened a row. The run checks that the
+checker counts one late conflict, ``LATE_CONFLICTS`` 1, ``STATUS``
+ABORTED with the late conflict cause after the REFab, op A aborted before
+any read and op B completed with exact sums. On the RTL as it is, seeds 1
+to 10 and 23 fail in the same way (seed 23, ``build/chains/sweep_refresh.log``):
+
+.. code-block:: text
+
+   ERROR 2049375 ns cycle 1639: sweep refresh: op 3 (sequence 3) read 2 bursts and was completed, op 4 (sequence 0) was aborted; expected the active op aborted and the queued one completed
+   NOTE sweep refresh: PREpb in slot 1287, REFab in slot 1294, OP_START writes done in cycle 1220, op 3 completed, op 4 aborted
+
+The change that the RTL needs adds an output ``active_seq`` to
+``ndp_opq``, the sequence of ``op_q[0]``, or ``next_seq_q`` when no
+operation is active, and makes it the sequence of the sweep's PRE in
+``ndp_issue``. The registers that change are ``claim_q.seq`` and
+``own_seq`` of a PRE in ``ndp_issue`` and ``seq_q`` of the precharged bank
+in ``ndp_bank_table``, and no register is added. On a copy of the RTL with
+the change, ``sweep_refresh`` passes on seeds 1 to 10 and 23, the sign-off
+list and both chains pass in the simulator, and the six command unit
+benches pass. Their harness already declares ``active_seq``, which its
+``.*`` connections need once the port exists. Until the change is made,
+``make bench-sweep_refresh`` fails, and the run is not in the sign-off
+list.
+
+The bench accepts an abort after any late conflict (see Decisions), so no
+run before this one could tell which operation the abort named.
+
 What is not covered:
 
 - refresh of rank 0, and REFsb windows while the block holds rows (the
@@ -972,3 +1170,17 @@ What is not covered:
   ports with ``test_mode`` = 1)
 - a CL other than its reset value
 - descriptor counts that wrap past descriptor 255
+- in a chain, the random streams of the DRAM model and the register port,
+  which run on from the test before, and the clock phases, which follow the
+  chain's first seed
+- a late REF inside tRP of a PREpb when the active operation ends between
+  the PREpb and the REF, or when the PREpb closes a row after NDP_EN falls
+- a late REF inside tRP of the sweep's PREpb to a bank that was already
+  closed. The block counts it, as the interface note has it, but the
+  checker holds tRP only after a PRE that closed a row, as DDR5 treats a
+  PRE to a precharged bank, so it finds no late conflict and the bench
+  would fail such a run. ``sweep_refresh`` places its REFab after the
+  PREpb of a bank that the host had open
+- the two chains and ``sweep_refresh`` in the sign-off, whose list is full
+  at 12 runs (they run with ``make bench-chains`` and ``make
+  bench-sweep_refresh``)
