@@ -170,22 +170,25 @@ LIBCHECK_LEVELS := tianguis_ndp ndp_rdlane
 LIBCHECK_FIGURES_tianguis_ndp := top
 LIBCHECK_FIGURES_ndp_rdlane := lane
 LIBCHECK_OPTIONS_tianguis_ndp = --ports "$(LIBCHECK_PORTS)"
-LIBCHECK_OPTIONS_ndp_rdlane = --ports "$(LIBCHECK_LANE_PINS)" --instances "$(LIBCHECK_LANES)"
+LIBCHECK_OPTIONS_ndp_rdlane = --ports "$(LIBCHECK_LANE_PINS)" --instances "$(LIBCHECK_LANES)" \
+    --used $(LIBCHECK_FLAT)_$(2)_used.tsv
 
 # corner
 libcheck_inputs = $(HANDOFF)/tianguis_ndp/tianguis_ndp.v $(HANDOFF)/ndp_rdlane/ndp_rdlane.v \
-    $(subst CORNER,$(1),$(LIBCHECK_TOP_SPEF)) $(subst CORNER,$(1),$(LIBCHECK_LANE_SPEF))
+    $(subst CORNER,$(1),$(LIBCHECK_TOP_SPEF)) $(subst CORNER,$(1),$(LIBCHECK_LANE_SPEF)) \
+    $(HANDOFF)/ndp_rdlane/ndp_rdlane_$(1).lib
 
 .PRECIOUS: $(LIBCHECK_FLAT)_%.key
 $(LIBCHECK_FLAT)_%.key: FORCE
 	$(call write_key,$(call libcheck_inputs,$*) constraints/tianguis_ndp.sdc constraints/ndp_rdlane.sdc \
-	    scripts/libcheck.tcl scripts/flat_load.tcl,libcheck $* $(call libcheck_inputs,$*) $(LIBCHECK_DROP) \
+	    scripts/libcheck.tcl scripts/libcheck_used.tcl scripts/flat_load.tcl,libcheck $* $(call libcheck_inputs,$*) $(LIBCHECK_DROP) \
 	    $(LIBCHECK_PORTS) $(LIBCHECK_LANE_PINS) $(LIBCHECK_LANES))
 
 # A session that fails leaves no figures, which the comparison then reports as a FAIL of its own.
-$(LIBCHECK_FLAT)_%_top.tsv $(LIBCHECK_FLAT)_%_lane.tsv: $(LIBCHECK_FLAT)_%.key
+# The second session times the top on the lane's Liberty for the lane's outputs and clock pins.
+$(LIBCHECK_FLAT)_%_top.tsv $(LIBCHECK_FLAT)_%_lane.tsv $(LIBCHECK_FLAT)_%_used.tsv: $(LIBCHECK_FLAT)_%.key
 	@mkdir -p $(@D)
-	@rm -f $(LIBCHECK_FLAT)_$*_top.tsv $(LIBCHECK_FLAT)_$*_lane.tsv
+	@rm -f $(LIBCHECK_FLAT)_$*_top.tsv $(LIBCHECK_FLAT)_$*_lane.tsv $(LIBCHECK_FLAT)_$*_used.tsv
 	sed -E '/$(LIBCHECK_DROP)/d' constraints/tianguis_ndp.sdc > $(LIBCHECK_FLAT)_$*.sdc
 	MODE=func CORNER=$* TOP_NETLIST=$(word 1,$(call libcheck_inputs,$*)) LANE_NETLIST=$(word 2,$(call libcheck_inputs,$*)) \
 	    TOP_SPEF=$(word 3,$(call libcheck_inputs,$*)) LANE_SPEF=$(word 4,$(call libcheck_inputs,$*)) \
@@ -193,6 +196,10 @@ $(LIBCHECK_FLAT)_%_top.tsv $(LIBCHECK_FLAT)_%_lane.tsv: $(LIBCHECK_FLAT)_%.key
 	    FIGURES=$(LIBCHECK_FLAT)_$*_top.tsv LANE_FIGURES=$(LIBCHECK_FLAT)_$*_lane.tsv \
 	    $(PIN) $(STA_SCRIPT) scripts/libcheck.tcl > $(LIBCHECK_FLAT)_$*.log 2>&1 \
 	    || { grep ': FAIL' $(LIBCHECK_FLAT)_$*.log || tail -5 $(LIBCHECK_FLAT)_$*.log; }
+	CORNER=$* TOP_NETLIST=$(word 1,$(call libcheck_inputs,$*)) TOP_SPEF=$(word 3,$(call libcheck_inputs,$*)) \
+	    LANE_LIB=$(word 5,$(call libcheck_inputs,$*)) SDC=$(LIBCHECK_FLAT)_$*.sdc LANES="$(LIBCHECK_LANES)" \
+	    USED=$(LIBCHECK_FLAT)_$*_used.tsv $(PIN) $(STA_SCRIPT) scripts/libcheck_used.tcl > $(LIBCHECK_FLAT)_$*_used.log 2>&1 \
+	    || { grep ': FAIL' $(LIBCHECK_FLAT)_$*_used.log || tail -5 $(LIBCHECK_FLAT)_$*_used.log; }
 
 # level, corner, Liberty
 libcheck_compare = $(PYTHON) scripts/libcheck.py --label "$(1) $(2)" --margin $(LIBCHECK_MARGIN_PS) \

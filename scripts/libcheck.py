@@ -284,6 +284,7 @@ def main():
     parser.add_argument("--margin", type=float, default=2.0, help="optimism allowed, ps")
     parser.add_argument("--pessimism-note", type=float, default=62.5, help="pessimism noted above this, ps")
     parser.add_argument("--listed", type=int, default=8, help="failing arcs listed per group")
+    parser.add_argument("--used", help="figures of the top timed on this Liberty, from libcheck_used.tcl")
     parser.add_argument("liberty")
     parser.add_argument("flat", help="figures from libcheck.tcl")
     options = parser.parse_args()
@@ -294,6 +295,12 @@ def main():
     try:
         directions, clocks, found = arcs(options.liberty)
         ports, rows = figures(options.flat, instances)
+        used = {}
+        if options.used:
+            for instance, port, check, edge, related, point, register in figures(options.used, instances)[1]:
+                used[(instance, port, check, edge)] = point
+            if not used:
+                raise LibertyError(f"{options.used} holds no figures")
     except (LibertyError, OSError) as error:
         print(f"{label}: FAIL cannot read: {error}")
         return 1
@@ -327,6 +334,35 @@ def main():
     for instance, port, check, edge, related, point, register in rows:
         if port not in directions:
             continue
+        # With the top timed on the Liberty, a lane output is judged by its arrival at the top's loads,
+        # since a table read at the net's whole capacitance would leave out the wire's resistance, and
+        # the lane's insertion is counted from the arrival at its clock pin.
+        if used and (check in ("max", "min") or check.startswith("insertion_")):
+            continue
+        if used and check.startswith("load_"):
+            side = check[5:]
+            other = used.get((instance, port, check, edge))
+            if other is None:
+                problems.append(f"{where(instance, port)} {side} {edge}: no arrival at the top's loads with the Liberty")
+                continue
+            pattern = grouped(port)
+            if pattern is None:
+                continue
+            for key in found:
+                if key[0] == port and key[1] == side and key[2] == edge:
+                    compared.add((instance,) + key)
+            optimism = (point["value"] - other["value"]) * SAFE_SIDE[side]
+            results.append((pattern, side, optimism, instance, port, edge, other["value"], point["value"], register))
+            continue
+        if used and check.startswith("sink_"):
+            side = check[5:]
+            at_pin = used.get((instance, port, f"pin_{side}", edge))
+            if at_pin is None:
+                problems.append(f"{where(instance, port)}: no {side} {edge} arrival at the clock pin with the Liberty")
+                continue
+            check = f"insertion_{side}"
+            point = {"value": point["value"] - at_pin["value"], "related_slew": at_pin["related_slew"],
+                     "port_slew": None, "load": None}
         if check.startswith("own_"):
             insertions.setdefault((instance, port, check[4:], edge), {})["own"] = (point["value"], register)
             continue

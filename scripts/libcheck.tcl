@@ -311,6 +311,8 @@ proc lane_insertion {lane} {
                 row $lane_figures [get_full_name $pin] input insertion_$side $transition \
                     [number [expr {[lindex $best 0] - $at_pin}]] [get_name $pin] [number [slew $load $transition $side]] \
                     - - [lindex $best 1]
+                row $lane_figures [get_full_name $pin] input sink_$side $transition [number [lindex $best 0]] \
+                    [get_name $pin] 0 - - [lindex $best 1]
             }
         }
     }
@@ -439,6 +441,30 @@ proc lane_output_load {lane pin side} {
     sta::capacitance_sta_ui $load
 }
 
+# The latest and earliest arrival at the top's loads of a lane output, to compare with the top
+# timed on the lane's Liberty, where the timer takes the wire as it does for any cell.
+proc load_arrivals {lane pin channel} {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "is_hierarchical == 0 && direction == input"]
+    set loads [lmap load $loads { if {[inside [get_full_name $load] $lane]} continue else { set load } }]
+    foreach edge {rise fall} {
+        foreach side {max min} {
+            set worst ""
+            foreach load $loads {
+                set time [get_property $load arrival_${side}_$edge]
+                if {abs($time) > 1e20} {
+                    continue
+                }
+                if {$worst eq "" || ($side eq "max" ? $time > [lindex $worst 0] : $time < [lindex $worst 0])} {
+                    set worst [list $time [get_full_name $load]]
+                }
+            }
+            if {$worst ne ""} {
+                row $channel [get_full_name $pin] output load_$side $edge [number [lindex $worst 0]] - 0 - - [lindex $worst 1]
+            }
+        }
+    }
+}
+
 proc lane_output_figures {lane pin} {
     global lane_figures problems
     set name [get_full_name $pin]
@@ -542,6 +568,7 @@ foreach lane $lanes {
                     set found [lane_input_figures $lane $pin]
                 } elseif {$direction eq "output"} {
                     set found [lane_output_figures $lane $pin]
+                    load_arrivals $lane $pin $lane_figures
                 } else {
                     lappend problems "[get_full_name $pin] is $direction"
                 }
