@@ -562,6 +562,13 @@ failed. Every run gets ``+period_ns=1.25`` last, as in the sign-off.
 The whole sign-off list took 10 s with ``make -j4`` on four cores, and a
 chain of two or three tests 1 to 2 s.
 
+In Verilator, through the sign-off's bench check, the first version of
+this change failed ``+test=host1n,cancel +seed=1`` with ``the host could
+not close its rows before test cancel`` (cycle 5,428): the random traffic
+of ``host1n`` kept the host's scheduler from placing its PREab. The host
+now stops its random traffic before it closes the ranks, and all 12
+sign-off runs pass in Verilator (run bench_chk2, and release_3).
+
 ``refresh_guard`` then ``refresh_skip``. The bench keeps the host's
 refreshes of a guard run in ``guard_done`` and the case count in
 ``guard_cases``. Nothing cleared them at a test's start, and
@@ -1149,13 +1156,21 @@ operation is active, and makes it the sequence of the sweep's PRE in
 in ``ndp_bank_table``, and no register is added. On a copy of the RTL with
 the change, ``sweep_refresh`` passes on seeds 1 to 10 and 23, the sign-off
 list and both chains pass in the simulator, and the six command unit
-benches pass. Their harness already declares ``active_seq``, which its
-``.*`` connections need once the port exists. Until the change is made,
+benches pass once their harness declares ``active_seq``, which its
+``.*`` connections need when the port exists. Until the change is made,
 ``make bench-sweep_refresh`` fails, and the run is not in the sign-off
 list.
 
 The bench accepts an abort after any late conflict (see Decisions), so no
-run before this one could tell which operation the abort named.
+run before this one could tell which operation the abort named. Two edges
+of the case stay open:
+
+- When the sweep's PREpb closes a bank that was already closed, a late REF
+  after it is still a late conflict for the block, while the checker takes
+  that PRE as a no-op, as DDR5 does, so such a run fails the bench.
+  ``sweep_refresh`` uses a bank that the host had open.
+- The rule names the operation active when the PREpb was sent, not when
+  the REF arrives.
 
 What is not covered:
 
