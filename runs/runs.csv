@@ -41,3 +41,17 @@ release_1,tianguis_ndp,signoff,0.115,0,0.011,107,0,10627,make signoff from a cle
 release_2,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff from a clean checkout of b6e239b: SIGNOFF PASS; mutants 100% / 95% with capture_mode
 release_2,tianguis_ndp,signoff,0.115,0,0.011,107,0,10627,make signoff from a clean checkout of b6e239b: SIGNOFF PASS, every own check passes; layout identical to release_1
 unit_counts_1,tianguis_ndp,synthesis,,,,,,,make unit-counts on the RTL of 83ddda4 (the release RTL): 60657 cells and 13978 flip-flops with the units kept; table in the specification
+views_1,tianguis_ndp,views,,,,,,,views of release_2 retimed in sta with sign-off's extraction: top's slow Liberty within 0.4 ps of release_2's flat figures (was -50.8 ps); runs/liberty_views.rst
+route_15,tianguis_ndp,signoff,0.059,0,0.005,,,,top rebuilt on the retimed lane views with the lane's derate set to 1.0: sign-off sdc fails (derate under 5% on ndp_rdlane); taken back
+route_16,tianguis_ndp,signoff,0.144,0,0.007,,,,top rebuilt on the retimed lane views: sign-off slack passes; flat shift-mode hold at FF -3.3 ps at snp_cmd[7]
+route_17,tianguis_ndp,signoff,0.144,0,0.016,,,,ECO stage run again in shift mode with 15 ps of hold margin (4178 nets rerouted): flat shift FF hold +8.1 ps
+libcheck_1,both,handoff,,,,,,,new Liberty check on the release 1.0 package: all six level and corner comparisons fail (top SS +50.8 ps at res_data[3])
+libcheck_2,both,handoff,,,,,,,new check on route_17: top passes at every corner; lane setup 45.4 ps optimistic (the sweep left data inputs at 0 ps)
+route_18,tianguis_ndp,signoff,0.149,0,0.015,,,,top rebuilt after the sweep fix (a09522c): flat hold +14.1 ps; layout equal to release_3
+libcheck_3,both,handoff,,,,,,,check on route_18: lane outputs read at the net's whole capacitance 15.8 ps optimistic, lane insertion +2.4 ps
+libcheck_4,both,handoff,,,,,,,check with the top timed on the lane's Liberty for lane outputs and clock pins: top passes at SS TT FF within 0.4 ps; lane 29 earliest outputs up to 7.5 ps late at SS; pending
+bench_chk_1,tianguis_ndp,bench,,,,,,,sign-off bench on the new chain start: host1n then cancel fails (host could not close its rows); random traffic stopped first
+bench_chk_2,tianguis_ndp,bench,,,,,,,sign-off bench after that fix: 18 of 18 items pass in Verilator
+record_3,tianguis_ndp,signoff,0.149,0,0.015,0,0,10684,signoff --record of the top on a clean checkout of e2e65be: SIGNOFF PASS 29 passed; runs/signoff.csv renewed
+release_3,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 31a7513: SIGNOFF PASS 28 passed with the release bars; lane layout that of release_2
+release_3,tianguis_ndp,signoff,0.149,0,0.015,0,0,10684,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 31a7513: SIGNOFF PASS 30 passed with the release bars, every own check passes (4 of 4), 45 minutes; runs/release_3.rst
