@@ -12,8 +12,9 @@ Status
 ------
 
 Every finding below names its covering run as of the release run
-release_2, one ``make signoff`` from a clean checkout of b6e239b. Both
-levels have SIGNOFF PASS in it, and every project check passes: the
+release_3, one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of 31a7513. Both levels have SIGNOFF PASS in it, with the release
+bars, and every project check passes: the
 four-state check, the floorplan and scan targets, the SLVT share, the
 clock trees and the per-lane table, the scan shift through all eight
 chains, flat timing over both levels in both modes at SS and FF, and the
@@ -55,7 +56,7 @@ Plan
        clocks are deselects.
      - ``host1n`` (two commands in one word, commands starting on clock 3,
        bank table against the reference model each cycle)
-     - Passes in release_2, at RTL and gate level.
+     - Passes in release_3, at RTL and gate level.
    * - O2
      - The host opens bank B, reads it and precharges it on its tRAS timer.
        A block RD to B placed between the host's RD and PRE, with the PRE
@@ -69,7 +70,7 @@ Plan
        committed. A later conflict is detected, counted, and aborts the
        operation whose read it touched.
      - slot model; ``late`` and ``random`` with the DDR5 timing checker
-     - ``late`` and the five ``random`` runs pass in release_2, at RTL and gate
+     - ``late`` and the five ``random`` runs pass in release_3, at RTL and gate
        level. The slot model passes in models_1.
    * - O3
      - A 64-bit descriptor takes two register writes of at least 6 cycles
@@ -80,7 +81,7 @@ Plan
        bursts or more sustain 8 lanes, and the workload uses 8.
      - ``workload``, refilling descriptors through the register port
        while it measures ``burst_cycles``
-     - Passes in release_2, with ``burst_cycles`` 8.0 at 4 lanes (at most 32 /
+     - Passes in release_3, with ``burst_cycles`` 8.0 at 4 lanes (at most 32 /
        ``NUM_LANES``).
    * - O4
      - At 10 lanes one cycle carries elements 10 to 19, so macros 2 and 3
@@ -89,7 +90,7 @@ Plan
      - ``NUM_LANES`` is 4, 8 or 16 only.
      - assertion in ``ndp_psum`` that each macro sees one row a cycle,
        in ``workload`` and ``random`` at 4, 8 and 16 lanes
-     - In release_2, at 4 lanes, ``workload`` and the ``random`` runs pass. No
+     - In release_3, at 4 lanes, ``workload`` and the ``random`` runs pass. No
        run at 8 or 16 lanes is recorded, so the assertion is checked at
        4 lanes only.
    * - O5
@@ -102,7 +103,7 @@ Plan
        free cycle.
      - ``workload`` with result reads keeps ``burst_cycles`` at 4.0 at 8
        lanes; ``results``; psum model (held half against forwarding)
-     - In release_2, at 4 lanes, ``workload`` (8.0 cycles a burst) and
+     - In release_3, at 4 lanes, ``workload`` (8.0 cycles a burst) and
        ``results`` pass, and the psum model passes in models_1. The
        8-lane figure has no recorded run.
    * - L1
@@ -120,7 +121,7 @@ Plan
      - ``lane_reset`` (minimum length, in each cycle of a burst's transfer,
        with ``rst_n`` released first; sums against the model, credits full
        when idle); slot model
-     - ``lane_reset`` passes in release_2, at RTL and gate level, and the slot
+     - ``lane_reset`` passes in release_3, at RTL and gate level, and the slot
        model in models_1.
    * - L2
      - A host WR to bank group 0 comes one cycle before ``rst_n`` is
@@ -133,7 +134,7 @@ Plan
        least one read round trip (64 cycles).
      - ``core_reset`` with the DDR5 timing checker (host WR then ACT across
        the release, a read issued in the last cycle before the reset)
-     - Passes in release_2, at RTL and gate level.
+     - Passes in release_3, at RTL and gate level.
    * - L3
      - In shift, ``scan_clk`` reaches a lane's rclk registers 90 to 146 ps
        after the top pin and its ``core_clk`` registers 135 to 300 ps after.
@@ -147,9 +148,9 @@ Plan
        constraints.
      - flat shift-mode timing at SS and FF over both levels; scan shift
        simulation through every chain
-     - Closed in release_2. Flat shift-mode timing over both levels, with each
-       lane's own exceptions, passes at SS (hold +27.2 ps) and FF (hold
-       +5.8 ps), and the scan shift simulation passes through all eight
+     - Closed in release_3. Flat shift-mode timing over both levels, with each
+       lane's own exceptions, passes at SS (hold +37.1 ps) and FF (hold
+       +14.1 ps), and the scan shift simulation passes through all eight
        chains. The flat check times the lanes' two shift-mode trees from
        the top's pin.
    * - L4
@@ -159,7 +160,7 @@ Plan
      - Each gate's enable includes its domain's reset.
      - four-state simulation from X with ``rst_n`` at its minimum length
        and no traffic; gate-level simulation from all ones
-     - In release_2 the four-state check passes on the RTL and on both routed
+     - In release_3 the four-state check passes on the RTL and on both routed
        netlists (0 unknown control samples of 1,368), and gate-level
        simulation from all ones passes in every run.
    * - L5
@@ -172,7 +173,7 @@ Plan
      - gate-level ``core_reset`` with ``rst_n`` falling at many phases of a
        cycle while a claim is loaded (``cmd_out`` never partly reset while
        ``cmd_claim`` is 1)
-     - Passes in release_2, on the synthesized and the routed netlist.
+     - Passes in release_3, on the synthesized and the routed netlist.
    * - B1
      - A lane tree of about 1,450 registers with a 60 ps slew limit needs
        the multiplexer (AO22), a root buffer and 14 leaf buffers, 146 ps at
@@ -183,11 +184,11 @@ Plan
        and above, and the input hold delay budgeted and placed in the lane.
      - clock-tree run of the read lane, then the per-lane clock table of
        *First flat timing of both levels*
-     - Within the limit, design target missed by about 12 ps. In release_2 at
-       SS rclk0 has 134.8 ps of insertion and rclk1 137.2 ps, with 6.3
-       ps of skew, and lane input hold is +88.4 and +89.0 ps (+64.8 and
-       +65.0 ps at FF). The read lane passes its own sign-off in
-       release_2.
+     - Within the limit, design target missed by about 11 ps. In release_3 at
+       SS rclk0 has 134.9 ps of insertion and rclk1 135.8 ps, with 6.3
+       ps of skew, and lane input hold is +88.4 and +89.4 ps (+64.9 and
+       +65.3 ps at FF). The read lane passes its own sign-off in
+       release_3.
    * - B2
      - Claim, CL, burst, PHY, the lane and the merge come to about 36
        cycles, so 16 words a lane (8 credits) give one burst per 4.4
@@ -198,7 +199,7 @@ Plan
        Read round trip and the read buffer: 20 at 8 lanes.
      - ``workload`` at CL 56 and the longest PHY latency keeps
        ``burst_cycles`` at 32 / ``NUM_LANES``
-     - Passes in release_2, with 8.0 cycles a burst at 4 lanes (12 words a
+     - Passes in release_3, with 8.0 cycles a burst at 4 lanes (12 words a
        lane).
    * - B3
      - The same shift-mode paths as L3, seen as a budget: the 45 to 155 ps
@@ -208,7 +209,7 @@ Plan
      - As L3. The lane's shift constraints carry the difference, and the
        top's clock-tree run refreshes it.
      - flat shift-mode timing
-     - Closed in release_2, as L3. The lane's shift constraints carry the
+     - Closed in release_3, as L3. The lane's shift constraints carry the
        measured difference (131, 104 and 91 ps at SS, TT and FF, from
        route_7), the lane's shift mode passes in its own sign-off, and the
        flat shift-mode timing over both levels passes at SS and FF.
@@ -216,7 +217,7 @@ Plan
 Also checked at the review and found within budget: the outline and pin
 pitch per edge, the one-cycle cancel, the psum loop, the result path, the
 port budgets and the ``core_clk`` tree. The review estimated 230 to 300 ps
-for that tree at SS, and release_2 gives 309.9 ps over both levels and the
+for that tree at SS, and release_3 gives 301.0 ps over both levels and the
 SRAM clock pins, within the 350 ps limit.
 
 The cell count was not within budget. The review counted about 45,000
@@ -225,7 +226,7 @@ chosen 4, over both levels. *Tianguis-NDP specification*, section Levels
 and size, splits the count by unit.
 
 Static IR drop was not judged at the review, because it depends on the feed
-points. release_2 measures 1.94% at the top against 2%, and 0.46% inside
+points. release_3 measures 1.94% at the top against 2%, and 0.46% inside
 the lane against 1%. The top's figure is an estimate, because the SRAMs'
 power comes from their typical view.
 
@@ -252,7 +253,7 @@ Contract
        untouched row takes +0 as its operand.
      - ``workload`` (operation A from zero, operation B accumulating);
        ``random`` (later operations reuse rows)
-     - ``workload`` and the ``random`` runs pass in release_2.
+     - ``workload`` and the ``random`` runs pass in release_3.
    * - C2
      - A host PREab, PREsb, REFab or REFsb after the look-ahead can cut off
        the restore of a row that the block has just opened.
@@ -267,7 +268,7 @@ Contract
      - ``late`` (a host PREab inside tRAS of the block's row is counted and
        aborts); a directed test of the refresh-window guard; the refresh
        phase of ``random``
-     - Closed in release_2. ``late``, ``refresh_guard`` (every bound met
+     - Closed in release_3. ``late``, ``refresh_guard`` (every bound met
        exactly on both sides at 4 lanes), ``refresh_skip`` and
        ``+test=random +seed=9`` pass, and the unit bench holds the
        bounds at 8 lanes.
@@ -281,7 +282,7 @@ Contract
        16 lanes would need alternating bank groups.
      - ``workload`` prints ``FIGURE burst_cycles``; goal ``lane_throughput``
        = ``burst_cycles`` x lanes <= 32
-     - The goal passes in release_2 (8.0 x 4 = 32).
+     - The goal passes in release_3 (8.0 x 4 = 32).
    * - C4
      - When NDP mode was turned off, the banks went back to the host with
        the block's rows still open.
@@ -291,7 +292,7 @@ Contract
        NDP_EN rises, the block precharges every NDP bank whose state it
        does not know (all of them after ``rst_n``) before opening any.
      - ``ownership`` with the DDR5 timing checker
-     - Passes in release_2, at RTL and gate level.
+     - Passes in release_3, at RTL and gate level.
    * - C5
      - A lane reset also stopped the block's PRE commands, so a row stayed
        open into the host's next refresh.
@@ -299,4 +300,79 @@ Contract
      - During a lane reset and the 48-cycle hold only ACT and RD stop, and
        PRE goes on.
      - ``lane_reset``
-     - Passes in release_2, at RTL and gate level.
+     - Passes in release_3, at RTL and gate level.
+Hand-off
+--------
+
+The hand-off package of release 1.0 was read as the chip's integrator
+would, and the bench's chained runs and one contract breach were worked
+through by hand. Each finding below changed the flow, the bench or the
+documents for release 1.1 (release run release_3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 18 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - result
+   * - H1
+     - The top's slow Liberty read up to 50.8 ps optimistic against flat
+       timing (latest ``res_data[3]``), and its ``core_clk`` insertion
+       24.2 ps short. The model writer leaves out the derates, and the
+       views were timed on the flow's own extraction and delay
+       calculation.
+     - high
+     - Views extracted as sign-off extracts, and their port and clock tree
+       tables timed again in sta with the level's constraints
+       (*Liberty views timed again by the sign-off timer*).
+     - ``make handoff-libcheck``, the top at SS, TT and FF
+     - Passes in release_3 at SS, TT and FF: within 0.4 ps, insertion 0.0 ps.
+   * - H2
+     - The read lane's Liberty, which the top's flow and sign-off read,
+       had the same causes: its earliest outputs read up to 28.3 ps late
+       inside the top at SS.
+     - high
+     - As H1, and the check times the top on the lane's Liberty for the
+       lane's outputs and clock pins.
+     - ``make handoff-libcheck``, the lane at SS, TT and FF
+     - Open in release_3: inputs within 1.9 ps and insertion within 0.7 ps, but 29 of 552 earliest outputs up to 7.5 ps late at SS; in the pending list.
+   * - H3
+     - Flat shift-mode hold at the snoop inputs read -3.3 ps at FF on the
+       rebuilt top, because the flow repaired hold in the functional mode
+       only.
+     - high
+     - The ECO stage runs once more in shift mode and pads hold to 15 ps.
+     - flat timing, shift mode, FF
+     - Flat hold +14.1 ps at FF in both modes in release_3.
+   * - H4
+     - ``refresh_skip`` after ``refresh_guard``, and ``released`` after
+       ``late_banks`` and ``late_group``, failed when chained. The bench
+       kept the guard's refresh list and the host's open rows across
+       ``rst_n``, and its refresh counts ran on over the chain.
+     - medium
+     - Each chained test starts from a power-up bank state and clears the
+       bench's records of one test.
+     - ``make bench-chains`` (CI), the sign-off bench
+     - Both chains pass in their first order; the 12 sign-off runs pass in release_3.
+   * - H5
+     - A host REFab inside tRP of the block's PREpb aborts the operation
+       with sequence 0, since the PREpb carries no sequence.
+     - medium
+     - The interface now states that the operation active at the PREpb
+       is aborted. The RTL change is a post-freeze functional change and
+       waits for its ECO, so the miss stays listed in the pending list.
+     - ``make bench-sweep_refresh``
+     - Fails on the RTL of release 1.1 (op 4, sequence 0, aborted; op 3
+       completed).
+   * - H6
+     - Release 1.0 ran sign-off without ``--release``, so the release bars
+       were not applied.
+     - low
+     - The release run passes ``--release`` at both levels, after a run
+       that records the figures (sign-off refuses both in one run).
+     - release_3
+     - SIGNOFF PASS at both levels with the release bars in release_3.

@@ -10,22 +10,22 @@ and nine SRAMs inside. It sits between its subchannel's command path
 chip must provide to each copy and what it gets back. Ports, command
 formats, registers and resets are defined in *Tianguis-NDP interface*.
 
-The figures in these notes come from the release run release_2, which ran
-``make signoff`` at commit b6e239b (*Release run release_2*), and from the
-hand-off package built from it. A figure marked route_11 was measured on
-that older layout and was not measured again on release_2.
+The figures in these notes come from the release run release_3, which ran
+``make signoff SIGNOFF_FLAGS=--release`` at commit 31a7513 (*Release run
+release_3*), and from the hand-off package built from it.
 
 Outline and pins
 ----------------
 
-The outline is 227.664 x 142.29 um (release_2, the top's sign-off
+The outline is 227.664 x 142.29 um (release_3, the top's sign-off
 report), with the long side south.
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at the slow
 corner (SS, 100 C), 0.70 V at the typical corner (TT, 25 C) and 0.77 V at
 the fast corner (FF, 0 C). Pins on the west and east edges are on M4,
 those on the north and south edges on M5, and no pin lies within 4 um of a
 corner. Positions below are the span of each group along its edge in the
-release LEF (the package's ``tianguis_ndp.lef`` from release_2), as x on
+release LEF (the package's ``tianguis_ndp.lef`` from release_3, the same
+file as release 1.0's), as x on
 the south and north edges and y on the west and east edges, from the
 south-west corner of the outline. They are pin centres.
 
@@ -116,64 +116,69 @@ the register port), so the chip needs no timing relation between
 
 The chip balances ``core_clk`` of each block against its PHY and
 command-path neighbours. The Liberty views carry the block's tree as
-clock tree arcs, but these read short against flat timing of both levels
-with the package's parasitics (the Liberty check below finds the same
-gap on the output arcs). We therefore give both figures and recommend
-balancing against the flat one.
+clock tree arcs, from the clock pin to the registers and SRAM clock pins of
+both levels, with zero slew at the pin and no driving cell. They agree with
+flat timing of both levels to the figures of the Liberty check below.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - corner
-     - Liberty, earliest to latest (ps)
-     - flat, earliest to latest (ps)
+     - Liberty, earliest to latest, rising (ps)
+     - flat, earliest to latest, rising (ps)
      - limit (ps)
    * - ``core_clk``
      - SS
-     - 224.22 to 261.76
-     - 283.5 to 309.9
+     - 212.6 to 274.8
+     - 212.6 to 274.8
      - insertion 350, skew 80
    * - ``core_clk``
      - FF
-     - 149.06 to 178.89
-     - 181.8 to 205.5
+     - 141.4 to 181.3
+     - 141.5 to 181.3
      - insertion 350, skew 80
    * - ``rclk0``
      - SS
-     - 107.37 to 122.71
-     - 128.5 to 134.8
+     - 101.8 to 129.3
+     - 101.8 to 129.3
      - insertion 150, skew 30
    * - ``rclk1``
      - SS
-     - 108.77 to 124.08
-     - 130.9 to 137.2
+     - 101.1 to 128.4
+     - 101.1 to 128.4
      - insertion 150, skew 30
    * - ``rclk0``
      - FF
-     - 69.15 to 80.65
-     - 80.1 to 87.1
+     - 65.4 to 84.7
+     - 65.4 to 84.7
      - insertion 150, skew 30
    * - ``rclk1``
      - FF
-     - 70.07 to 81.58
-     - 81.4 to 88.4
+     - 65.1 to 84.4
+     - 65.1 to 84.4
      - insertion 150, skew 30
 
-The Liberty columns are the rising minimum and maximum clock tree arcs
-of the package's slow and fast views from release_2, at zero input slew.
-The flat columns come from the clock-tree check of release_2
-(``build/checks/clocktree``) over the registers and SRAM clock pins of
-both levels, with sign-off's extraction. The ``core_clk`` figures cover
-the sinks of both levels, 14,947 of them in release_2 with 17 SRAM clock
-pins among them, and the ``rclkN`` figures are counted from the block's
-``rclkN`` pin to the 1,423 registers of the lane.
+These are the rising minimum and maximum clock tree arcs of the package's
+slow and fast views from release_3, at zero input slew, and the earliest
+early and latest late arrival over the same sinks in flat timing of both
+levels from the Liberty check of release_3. The early figures carry the
+0.95 derate and the late ones 1.05, so their difference is not the
+skew.
+
+The clock-tree check of the release run (``build/checks/clocktree``)
+reads higher figures for the same trees, since it times them as sign-off
+does, with a BUFx4 driving each clock pin, and reads the latest arrival at
+each sink: ``core_clk`` 272.1 to 301.0 ps at SS (skew 28.9 ps) and 174.0
+to 191.5 ps at FF (17.5 ps) over 14,947 sinks with 17 SRAM clock pins among
+them, ``rclk0`` 128.6 to 134.9 ps and ``rclk1`` 129.5 to 135.8 ps at SS
+(6.3 ps each) over the 1,423 registers of each lane.
 
 In shift mode ``scan_clk`` reaches the lanes' rclk registers through the
 rclk multiplexers and the lane trees, and their ``core_clk`` registers
 through the whole ``core_clk`` tree, so it reaches a lane's ``core_clk``
 pin later than its ``rclk`` pin. The lane's shift constraints
-(``constraints/ndp_rdlane.sdc`` at b6e239b) take that gap as 131 ps at SS,
+(``constraints/ndp_rdlane.sdc`` at 31a7513) take that gap as 131 ps at SS,
 104 ps at TT and 91 ps at FF. The views are written
 for the functional mode only, so no Liberty figure of ``scan_clk`` is
 given.
@@ -331,7 +336,7 @@ holds these budgets against a reference register of the block (its
    * - ``scan_in``, ``scan_out``
      - 400 ps input and output delay in functional mode, 2 ns in shift
 
-The per-lane clock table is part of the package. Its release_2 figures
+The per-lane clock table is part of the package. Its release_3 figures
 (``tianguis_ndp/lane_table.rst``), from flat functional timing of both
 levels with sign-off's extraction, are:
 
@@ -352,28 +357,28 @@ levels with sign-off's extraction, are:
      - 0
    * - ``u_rdlane0``
      - SS
-     - 134.8
+     - 134.9
      - 6.3
-     - 565.0
+     - 551.6
      - 88.4
    * - ``u_rdlane1``
      - SS
-     - 137.2
+     - 135.8
      - 6.3
-     - 538.7
-     - 89.0
+     - 555.7
+     - 89.4
    * - ``u_rdlane0``
      - FF
      - 87.1
      - 7.0
-     - 676.5
-     - 64.8
+     - 679.8
+     - 64.9
    * - ``u_rdlane1``
      - FF
-     - 88.4
+     - 87.4
      - 7.0
-     - 667.0
-     - 65.0
+     - 680.8
+     - 65.3
 
 Scan
 ----
@@ -389,7 +394,7 @@ tied to 0, so only the routed netlist carries the chains.
 
    * - chain
      - clock tree
-     - flip-flops (release_2)
+     - flip-flops (release_3)
      - scan out
    * - 0
      - top ``core_clk``
@@ -427,7 +432,7 @@ tied to 0, so only the routed netlist carries the chains.
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. "Inverted" means
 that ``scan_out`` gives the complement of the bit shifted in at
 ``scan_in``. The lengths and inversions are those that the scan shift
-check of release_2 found on the routed netlist, where every chain shifted
+check of release_3 found on the routed netlist, where every chain shifted
 256 bits after its length without a wrong bit.
 
 .. list-table::
@@ -473,7 +478,7 @@ block's figures below do not apply.
 
    * - figure
      - budget
-     - release_2 (estimate)
+     - release_3 (estimate)
    * - static IR drop, top, from the feed points
      - 2%
      - 1.94% (13.6 mV, on VSS)
@@ -485,13 +490,13 @@ block's figures below do not apply.
      - 2.40%
    * - power at TT with the workload
      -
-     - 78.2 mW
+     - 78.1 mW
 
 The two levels' drops add, so a cell in a lane sees at most the top's drop
 at the lane's pins plus the lane's own. Of its 3% the block uses 2.40% in
-release_2 and leaves 0.60% unused. The top's worst drop lies at the SRAM
+release_3 and leaves 0.60% unused. The top's worst drop lies at the SRAM
 ``u_psum.g_slice[6].u_ram.u_macro`` and the lane's at its rclk root buffer
-(sign-off's reports of release_2). The chip's drop from its bumps to the
+(sign-off's reports of release_3). The chip's drop from its bumps to the
 feed points is outside the block's share and is the chip's to budget.
 The top's drop, the sum and the power are estimates, because the SRAMs
 have typical-only views. The power counts each read lane with the
@@ -542,7 +547,8 @@ Hand-off package
 databases and from each level's sign-off extraction, so it follows
 ``make signoff``. It checks that each SDC reads alone and that the top's
 GDS holds both read lanes, then writes the manifest. The package of
-release 1.0 is built from commit ``b6e239b`` (release_2).
+release 1.1 is built from commit ``31a7513`` (release_3), and that of
+release 1.0 from ``b6e239b`` (release_2).
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +581,10 @@ release 1.0 is built from commit ``b6e239b`` (release_2).
        and size
 
 The manifest also says whether tracked files of the checkout differed
-from its commit. In the release_2 package it reads ``tree clean``. To
+from its commit. In the release_3 package it reads ``tree 2 tracked
+files changed since the commit``: the two layout pictures under ``runs/``,
+which ``make signoff`` draws again and which were committed after the run.
+To
 check a copy of the package against it::
 
     awk '!/^#/ && NF == 3 {print $1 "  " $3}' MANIFEST | sha256sum -c
@@ -587,7 +596,7 @@ and the kit's Liberty alone. The lane's shift-mode file carries the slow
 corner's 131 ps between its two clock pins, and the other corners take the
 values given under Clocks.
 
-In release_2 the package's GDS of both levels and the read lane's LEF
+In release_3 the package's GDS of both levels and the read lane's LEF
 and three Liberty files have the SHA-256 that the top's sign-off recorded
 for its inputs (``report.json`` of the top), so the package holds the
 layout that sign-off judged.
@@ -599,143 +608,90 @@ and pass only when the checks fail there.
 Liberty check
 ~~~~~~~~~~~~~
 
-``make handoff-libcheck`` compares the top's slow Liberty with flat timing
-of both netlists and their package parasitics at the slow corner, in the
-functional mode and without the driving cells, which a view must not
-count. For
-each port it reads the Liberty's table at the slews and the load that flat
-timing saw. A difference is the Liberty's value less the flat one.
+Each level's Liberty is written a corner at a time. The place-and-route
+tool writes the model's pins, arcs, capacitances and limits with sign-off's
+extraction read in. sta then times every port arc and clock tree arc of the
+level again, with the same extraction and the level's constraints, and
+their tables are replaced (*Liberty views timed again by the sign-off
+timer*). The top is timed flat for this, with both lanes' netlists,
+extraction and exceptions, and the lane alone. The views therefore hold
+the block's own 5% derates. A chip that derates every cell again times the
+block about 5% pessimistic on these arcs, and the top's own sign-off does
+so on the lanes, since it asks for the derates on every cell.
+
+``make handoff-libcheck`` compares each level's Liberty at SS, TT and FF
+with flat timing of both netlists and the package parasitics at that
+corner, in the functional mode and without the driving cells, which a view
+must not count. At the top, each port's table is read at the slews and the
+load that flat timing saw. At the read lane, the inputs are read the same
+way at both instances, and the outputs and clock pins are judged with the
+top timed on the lane's Liberty, which takes the top's wires as a timer
+does for any cell. An arc fails where the Liberty is more than 2 ps
+optimistic, and an insertion where it is more than 2 ps off.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - check
-     - largest difference (ps)
-     - at
-     - Liberty (ps)
-     - flat (ps)
-   * - ``snp_*``
-     - setup
-     - +14.9
-     - ``snp_cmd[49]`` fall
-     - -13.1
-     - -28.0
-   * - ``snp_*``
-     - hold
-     - -15.9
-     - ``snp_cmd[49]`` fall
-     - 101.8
-     - 117.7
-   * - ``cmd_*``
-     - latest output
-     - -39.7
-     - ``cmd_out[21]`` rise
-     - 608.4
-     - 648.1
-   * - ``cmd_*``
-     - earliest output
-     - +19.5
-     - ``cmd_out[22]`` rise
-     - 429.8
-     - 410.3
-   * - ``res_*``
-     - latest output
-     - -50.8
-     - ``res_data[3]`` rise
-     - 621.3
-     - 672.1
-   * - ``res_*``
-     - earliest output
-     - +25.3
-     - ``res_data[134]`` fall
-     - 489.3
-     - 464.0
-   * - ``rd0_*``
-     - setup
-     - -10.7
-     - ``rd0_data[102]`` rise
-     - 120.5
-     - 131.1
-   * - ``rd0_*``
-     - hold
-     - -10.4
-     - ``rd0_data[94]`` rise
-     - -84.8
-     - -74.4
-   * - ``rd1_*``
-     - setup
-     - +9.9
-     - ``rd1_data[50]`` rise
-     - 146.5
-     - 136.6
-   * - ``rd1_*``
-     - hold
-     - -9.7
-     - ``rd1_data[50]`` rise
-     - -79.4
-     - -69.7
+   * - level
+     - corner
+     - arcs
+     - worst the chip's wrong way (ps)
+     - largest pessimism (ps)
+     - insertion, largest difference (ps)
+     - verdict
+   * - top
+     - SS
+     - 2,804
+     - +0.3, ``res_data[53]`` earliest
+     - 0.4
+     - 0.0
+     - PASS
+   * - top
+     - TT
+     - 2,804
+     - +0.2
+     - 0.2
+     - 0.0
+     - PASS
+   * - top
+     - FF
+     - 2,804
+     - +0.1
+     - 0.2
+     - 0.0
+     - PASS
+   * - read lane
+     - SS
+     - 2,360
+     - +7.5, ``u_rdlane1/lw_data[74]`` earliest
+     - 7.7
+     - +0.7
+     - FAIL, 29 arcs over 2 ps
+   * - read lane
+     - TT
+     - 2,360
+     - +4.6
+     - 4.7
+     - +0.6
+     - FAIL, 22 arcs
+   * - read lane
+     - FF
+     - 2,360
+     - +3.2
+     - 3.3
+     - +0.6
+     - FAIL, 11 arcs
 
-The table is the check's result on the release_2 package. Its largest
-difference is -50.8 ps, at ``res_data[3]`` (latest output, rising). The
-check compared 2,804 arcs of 709 ports and passed. The eight spare lane
-inputs have no timed path in either. At route_11 the largest difference
-was -47.4 ps, at ``cmd_claim``.
-
-We repeated the check on release_2 with other inputs to find the causes.
-``LIBCHECK_TOP_SPEF`` and ``LIBCHECK_LANE_SPEF`` put the views' own
-extraction (``views_slow.spef`` of each level) in place of the package's,
-and ``LIBCHECK_DROP='set_driving_cell|set_timing_derate'`` also takes the
-top's derates (5% on cells and nets, 10% on the SRAMs) out of the flat
-run. Each variant needs its own ``LIBCHECK_FLAT`` file.
-
-.. list-table::
-   :header-rows: 1
-
-   * - flat run
-     - ``snp_*`` setup, hold
-     - ``cmd_*`` latest, earliest
-     - ``res_*`` latest, earliest
-     - ``rd0_*`` setup, hold
-     - ``rd1_*`` setup, hold
-   * - package SPEF, derates (the check)
-     - +14.9, -15.9
-     - -39.7, +19.5
-     - -50.8, +25.3
-     - -10.7, -10.4
-     - +9.9, -9.7
-   * - views' extraction, derates
-     - +0.2, -1.6
-     - -39.8, +23.6
-     - -44.9, +25.0
-     - -0.3, -0.7
-     - -0.4, -0.6
-   * - views' extraction, no derates
-     - +25.9, +20.8
-     - -9.3, -1.0
-     - -13.5, -1.2
-     - +6.1, +5.7
-     - +6.9, +6.8
-
-Two causes account for most of the differences, as they did at route_11.
-
-- Extraction. The views are timed on the flow's own extraction, and the
-  package's SPEF is sign-off's. On the views' extraction the input arcs
-  agree within 1.6 ps, while the largest output differences change by at
-  most 5.9 ps. At
-  route_11 we traced this to the clock trees, which sign-off's extraction
-  gave about 11 ps more latency at the port registers. We did not measure
-  that latency again on release_2.
-- Derates. The setup and hold arcs carry the constraints' derates, but the
-  clock-to-output arcs do not. Without derates in the flat run the output
-  arcs agree within 13.5 ps and the input arcs no longer do.
-
-The remaining -13.5 ps on the latest output arcs is not explained. The
-read lane's views are written the same way, so the lane's ``lw_*``
-clock-to-output arcs lack the derates too. Until the views are mended, the
-chip should add 50.8 ps to the block's latest output times, take 25.3 ps
-from its earliest, add 10.7 ps to each input's setup requirement and
-15.9 ps to its hold requirement, or time the block flat from the package.
+The table is the check's result on the release_3 package. The top's view
+holds within 0.4 ps at every corner, and its insertion equals flat
+timing's. The read lane's inputs hold within 1.9 ps and its insertion
+within 0.7 ps, but with the top timed on the lane's Liberty, the earliest
+arrivals at the top's loads of a few long lane outputs come out late
+(29 of 552 arcs at SS). Hold at the top's registers behind these outputs
+is met in flat timing of both levels, which the chip can repeat from the
+package. The check on the release 1.0 package failed at every level and
+corner, by up to 50.8 ps at the top (*Liberty views timed again by the
+sign-off timer*).
 
 What was not checked
 --------------------
@@ -746,18 +702,23 @@ What was not checked
   empty.
 - The kit has one set of extraction rules, so a level's three SPEF files
   hold the same extraction. The corners differ only in their Liberty.
-- The Liberty's output arcs, clock tree arcs and input hold arcs read
-  optimistic against flat timing, and so do the setup arcs of ``rd0_*``
-  (section Liberty check).
-- The top's constraints set a driving cell on every input also when the
-  views are written. On route_11 the top's Liberty came out the same with
-  and without those lines. We did not repeat that comparison on release_2.
-  The constraints should leave them out for the views as the lane's do.
-- Flat timing over both levels in release_2 applies each lane's
+- The Liberty's arcs of ports that reach several clocks (``rst_n``,
+  ``rrst0_n``, ``rrst1_n`` and the combinational arc to ``reg_ack``, in
+  the lane ``rst_n`` and ``rrst_n``), the hold tables of the register port,
+  which the constraints leave out of hold, and the pulse-width and period
+  checks are the model writer's, without derates. The Liberty check does
+  not compare them.
+- The read lane's Liberty, as a timer reads it in the top, places 29 of
+  its 552 earliest outputs up to 7.5 ps late at SS (4.6 ps at TT, 3.2 ps
+  at FF), on long nets of the top that a table model does not follow
+  (section Liberty check). The chip times the lanes only through the top's
+  Liberty, which holds them flat.
+- Flat timing over both levels in release_3 applies each lane's
   exceptions and derates and passes in both modes at SS and FF. Its
-  thinnest margin is the shift-mode hold at FF, +5.8 ps at
-  ``snp_cmd[34]``, where the top's sign-off reads +11.0 ps, because flat
-  timing takes the port budgets against a reference that includes the
-  lanes' registers (*Flat timing with each level's constraints*).
+  thinnest margin is the hold at FF, +14.1 ps on a scan hop in
+  ``u_rdlane1``. Flat timing takes the port budgets against a reference
+  that includes the lanes' registers, which reads the snoop inputs' hold in
+  shift mode about 10 ps below the top alone (*Flat timing with each
+  level's constraints*), so the flow pads that hold to 15 ps.
 - The chip's M8 straps, the vias down to M7 and the chip's own IR drop
   were not modelled.

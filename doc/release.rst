@@ -1,12 +1,42 @@
-Tianguis-NDP release 1.0
+Tianguis-NDP release 1.1
 ========================
 
-Release 1.0 is the first hand-off of Tianguis-NDP to the chip: the top
+Release 1.1 is the second hand-off of Tianguis-NDP to the chip: the top
 ``tianguis_ndp`` with its two read lanes ``ndp_rdlane`` (``u_rdlane0``,
 ``u_rdlane1``), in ASAP7 at 800 MHz, ``NUM_LANES`` = 4. It is built from
-commit ``b6e239b`` by ``make signoff`` and then ``make handoff``, in the
-release run release_2 (*Release run release_2*). How to place and feed
-the block is given in *Tianguis-NDP integration notes*.
+commit ``31a7513`` by ``make signoff SIGNOFF_FLAGS=--release`` and then
+``make handoff``, in the release run release_3 (*Release run release_3*).
+How to place and feed the block is given in *Tianguis-NDP integration
+notes*. The RTL, the outline, the floorplan and the locked limits are
+those of release 1.0.
+
+Changes from release 1.0
+------------------------
+
+- Timing views. The Liberty of both levels read optimistic against flat
+  timing, by up to 50.8 ps at the top (latest ``res_data[3]``), because the
+  model writer leaves out the derates and the views were timed on the
+  flow's own extraction and delay calculation. The views are now extracted
+  as sign-off extracts and their port and clock tree tables are timed
+  again in sta (*Liberty views timed again by the sign-off timer*). The
+  read lane's new views changed what the top's flow reads, so the top was
+  laid out again from its floorplan, with the same scripts and settings.
+- Shift-mode hold. The top's ECO stage runs a second time in shift mode
+  and pads hold there to 15 ps, since flat timing read -3.3 ps at the
+  snoop inputs on the new layout.
+- Liberty check. ``make handoff-libcheck`` compares both levels at SS, TT
+  and FF and fails on an arc more than 2 ps optimistic. ``make
+  handoff-check`` also holds each package SPEF to the extraction that the
+  views were timed on.
+- Bench. The two test chains that had failed were bench faults, now fixed
+  at their cause, and run again in CI (``make bench-chains``). A new test,
+  ``sweep_refresh``, shows a late host REF inside tRP of the block's PREpb
+  aborting the wrong operation, which the RTL of this release still does.
+- Release bars. Sign-off ran with ``--release`` at both levels, after a
+  run of the top that recorded its new figures.
+
+Release 1.0 is commit ``b6e239b``. A clean checkout of it, then
+``make signoff`` and ``make handoff``, rebuilds its layout and package.
 
 Sign-off
 --------
@@ -18,16 +48,17 @@ Sign-off
      - verdict
      - run
    * - ``ndp_rdlane``
-     - ``SIGNOFF PASS``, 27 passed
-     - release_2
+     - ``SIGNOFF PASS``, 28 passed
+     - release_3
    * - ``tianguis_ndp``
-     - ``SIGNOFF PASS``, 29 passed
-     - release_2
+     - ``SIGNOFF PASS``, 30 passed
+     - release_3
 
-Every own check of the project passed in release_2 as well (4 passed,
-0 failed). Sign-off ran with ``--record`` and without ``--release``, so
-the release bars were not applied, and each ``report.json`` reads
-``"release": false``.
+Both runs applied the release bars (``--release``), and each
+``report.json`` reads ``"release": true``. The record check compared the
+figures with ``runs/signoff.csv``, which the top's run record_3 had
+renewed for the new layout. Every own check that ``make signoff`` runs
+passed in release_3 as well (4 passed, 0 failed).
 
 Contents
 --------
@@ -63,12 +94,14 @@ and SHA-256 stand in ``MANIFEST``, together with the commit.
      - ``lane_table.rst``
      -
 
-The ``MANIFEST`` of release_2 names commit
-``b6e239bc8f3e995de580265d3125538f56ea59d2`` and reads ``tree clean``. The
-package checks that ``make handoff`` runs before it writes the manifest
-passed in release_2: each of the four SDC files reads alone with the
-package's netlist, and the top's GDS holds both read lanes. The manifest
-lists these files:
+The ``MANIFEST`` of release_3 names commit
+``31a75133ed7093a2c7815bf4850cda85eb34f05a`` and reads ``tree 2 tracked
+files changed since the commit``, which are the two layout pictures under
+``runs/`` that ``make signoff`` draws again. The package checks that
+``make handoff`` runs before it writes the manifest passed in release_3:
+each of the four SDC files reads alone with the package's netlist, the
+top's GDS holds both read lanes, and each of the six SPEF files is the
+extraction that the views were timed with. The manifest lists these files:
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +115,7 @@ lists these files:
    * - ``ndp_rdlane/ndp_rdlane.v``
      - 1,704,118
    * - ``ndp_rdlane/ndp_rdlane_fast.lib``
-     - 794,136
+     - 914,600
    * - ``ndp_rdlane/ndp_rdlane_fast.spef``
      - 9,075,388
    * - ``ndp_rdlane/ndp_rdlane_func.sdc``
@@ -90,37 +123,37 @@ lists these files:
    * - ``ndp_rdlane/ndp_rdlane_shift.sdc``
      - 111,647
    * - ``ndp_rdlane/ndp_rdlane_slow.lib``
-     - 843,512
+     - 968,296
    * - ``ndp_rdlane/ndp_rdlane_slow.spef``
      - 9,075,388
    * - ``ndp_rdlane/ndp_rdlane_typical.lib``
-     - 805,296
+     - 943,238
    * - ``ndp_rdlane/ndp_rdlane_typical.spef``
      - 9,075,388
    * - ``tianguis_ndp/lane_table.rst``
      - 828
    * - ``tianguis_ndp/tianguis_ndp.gds``
-     - 141,345,082
+     - 141,500,014
    * - ``tianguis_ndp/tianguis_ndp.lef``
      - 127,729
    * - ``tianguis_ndp/tianguis_ndp.v``
-     - 24,991,145
+     - 24,979,544
    * - ``tianguis_ndp/tianguis_ndp_fast.lib``
-     - 1,961,465
+     - 2,383,254
    * - ``tianguis_ndp/tianguis_ndp_fast.spef``
-     - 139,845,037
+     - 140,041,621
    * - ``tianguis_ndp/tianguis_ndp_func.sdc``
-     - 287,015
+     - 288,611
    * - ``tianguis_ndp/tianguis_ndp_shift.sdc``
-     - 332,404
+     - 335,304
    * - ``tianguis_ndp/tianguis_ndp_slow.lib``
-     - 2,109,465
+     - 2,519,648
    * - ``tianguis_ndp/tianguis_ndp_slow.spef``
-     - 139,845,037
+     - 140,041,621
    * - ``tianguis_ndp/tianguis_ndp_typical.lib``
-     - 1,983,285
+     - 2,430,925
    * - ``tianguis_ndp/tianguis_ndp_typical.spef``
-     - 139,845,037
+     - 140,041,621
 
 Figures
 -------
@@ -130,110 +163,82 @@ Figures
 
    * - figure
      - limit
-     - release
-   * - setup and hold slack, both modes, SS and FF
+     - release 1.0 (release_2)
+     - release 1.1 (release_3)
+   * - setup slack, top (func SS)
      - 0 or more
-     - 11.0 ps or more (table below)
+     - +115.3 ps
+     - +148.7 ps
+   * - hold slack, top (FF, both modes)
+     - 0 or more
+     - +11.0 ps
+     - +15.2 ps
+   * - setup and hold slack, read lane
+     - 0 or more
+     - +359.8 ps, +12.0 ps
+     - +359.8 ps, +12.0 ps
+   * - flat timing of both levels, worst hold
+     - 0 or more
+     - +5.8 ps (shift FF)
+     - +14.1 ps (FF, both modes)
    * - ``core_clk`` insertion and skew, both levels
      - 350 ps, 80 ps
-     - 309.9 ps and 26.5 ps at SS, 205.5 ps and 23.7 ps at FF
+     - 309.9 ps, 26.5 ps at SS
+     - 301.0 ps, 28.9 ps at SS; 191.5 ps, 17.5 ps at FF
    * - rclk insertion and skew in each lane
      - 150 ps, 30 ps
-     - ``u_rdlane0`` 134.8 ps and 6.3 ps, ``u_rdlane1`` 137.2 ps and
-       6.3 ps at SS, ``u_rdlane0`` 87.1 ps and 7.0 ps, ``u_rdlane1``
-       88.4 ps and 7.0 ps at FF
+     - 137.2 ps, 6.3 ps at SS
+     - ``u_rdlane0`` 134.9 ps, ``u_rdlane1`` 135.8 ps, 6.3 ps at SS;
+       87.1 and 87.4 ps, 7.0 ps at FF
    * - static IR drop, top and read lane
      - 2%, 1%
-     - 1.94% and 0.46%, estimates
-   * - largest difference of the top's slow Liberty from flat timing
-     -
-     - -50.8 ps at ``res_data[3]``, latest output, rising
+     - 1.94%, 0.46% (estimates)
+     - 1.94%, 0.46% (estimates)
+   * - Liberty against flat timing, worst arc the chip's wrong way
+     - 2 ps
+     - top +50.8 ps (``res_data[3]``), unchecked at TT and FF and in the
+       lane
+     - top +0.3 ps at SS, TT and FF; lane +7.5 ps at SS (pending)
 
-All figures are of release_2. The slack comes from each level's
-``report.json``, the clock figures from the clock-tree check
-(``build/checks/clocktree``), the IR drops from sign-off's IR check, and
-the Liberty difference from ``make handoff-libcheck`` on the package,
-which compared 2,804 arcs of 709 ports and passed. At route_11 the
-largest difference was -47.4 ps, at ``cmd_claim``. The IR drops rest on the SRAMs' typical-only views and are estimates, as
-are the top's slacks on paths into and out of the SRAMs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - mode
-     - corner
-     - setup slack (ps)
-     - hold slack (ps)
-   * - ``tianguis_ndp``
-     - functional
-     - SS
-     - +115.3
-     - +27.1
-   * - ``tianguis_ndp``
-     - functional
-     - FF
-     - +426.3
-     - +11.0
-   * - ``tianguis_ndp``
-     - shift
-     - SS
-     - +885.7
-     - +27.1
-   * - ``tianguis_ndp``
-     - shift
-     - FF
-     - +1091.8
-     - +11.0
-   * - ``ndp_rdlane``
-     - functional
-     - SS
-     - +359.8
-     - +39.4
-   * - ``ndp_rdlane``
-     - functional
-     - FF
-     - +442.0
-     - +12.0
-   * - ``ndp_rdlane``
-     - shift
-     - SS
-     - +806.7
-     - +39.4
-   * - ``ndp_rdlane``
-     - shift
-     - FF
-     - +1028.5
-     - +12.0
+The release 1.1 figures come from each level's ``report.json``, the clock
+figures from the clock-tree check (``build/checks/clocktree``), the flat
+hold from the flat timing check, and the Liberty figures from ``make
+handoff-libcheck`` on the package (*Tianguis-NDP integration notes*,
+section Liberty check). The IR drops and the slack on paths into and out
+of the SRAMs rest on the SRAMs' typical-only views and are estimates.
 
 Open items
 ----------
 
-The sign-off pending list (``signoff/pending``) is empty in release_2, so
-nothing is pending. We list the release's known weaknesses with their
-figures.
+The sign-off pending list (``signoff/pending``) holds two rows of the
+project's own tests, and no sign-off item:
+
+- ``bench-sweep_refresh``. A host REFab inside tRP of the block's PREpb
+  aborts the operation with sequence 0 rather than the one that was
+  active at the PREpb, which *Tianguis-NDP interface* names. The RTL change
+  is known and checked on a copy of the RTL, but it is a post-freeze
+  functional change and needs an ECO on the routed database, which this
+  release does not carry. A host that keeps the refresh contract never
+  meets the case.
+- ``handoff-libcheck``. The read lane's Liberty, as a timer reads it in
+  the top, places 29 of its 552 earliest outputs up to 7.5 ps late at SS
+  (*Liberty views timed again by the sign-off timer*). The chip does not
+  read this view; the top's, which it reads, passes.
+
+We also list the release's known weaknesses:
 
 - rclk tree. The design target of 125 ps (*Tianguis-NDP specification*,
-  section rclk tree) is missed by about 12 ps: ``u_rdlane1`` reaches
-  137.2 ps and ``u_rdlane0`` 134.8 ps at SS. The limit of 150 ps is met.
-- Lanes. Only ``NUM_LANES`` = 4 was laid out and signed off. The 8 and
-  16 lane variants were synthesized only, in runs lanes_8 and lanes_16
-  (*Reduction lanes from the first synthesis*).
-- Mutants. The mutant check left three survivors at the top and one in
-  the read lane. At the top these are one legal change of the schedule and
-  two without effect at the ports (*Release run release_2*, and
-  *Tianguis-NDP verification*, section Survivors without a test). In the
-  read lane it is ``'!rd_hold'`` stuck at 1 in the FIFO's read enable
-  (``ndp_rdlane_fifo.sv:89``), which changes only a register whose valid
-  bit is 0 (*Tianguis-NDP verification*, section Read lane survivors). The
-  top caught 96.7% of its mutants and 90% of its control mutants, the read
-  lane 100% and 95%.
+  section rclk tree) is missed by about 11 ps: ``u_rdlane1`` reaches
+  135.8 ps at SS. The limit of 150 ps is met.
+- Lanes. Only ``NUM_LANES`` = 4 was laid out and signed off.
+- Mutants. The mutant check left three survivors at the top and one in the
+  read lane, as in release 1.0 (*Tianguis-NDP verification*).
 - Estimates. The SRAMs have typical-only views, so the top's IR drop of
-  1.94% against its 2% limit, the power of 78.2 mW at TT and the slack of
+  1.94% against its 2% limit, the power of 78.1 mW at TT and the slack of
   paths into and out of the SRAMs are estimates.
-- Flat hold. Flat timing of both levels in release_2 reads the shift-mode
-  hold at FF as +5.8 ps at ``snp_cmd[34]``, where the top's sign-off reads
-  +11.0 ps (*Flat timing with each level's constraints*).
+- Views. The views hold the block's own derates, and the top's sign-off
+  derates the lanes' arcs once more, so the top is timed about 5%
+  pessimistic on them.
 
 Known limits of the package
 ---------------------------
@@ -242,8 +247,11 @@ Known limits of the package
   GDS are empty and the power and IR figures are estimates.
 - The three SPEF files of a level hold the same extraction, since the kit
   has one set of extraction rules.
-- The top's Liberty reads optimistic against flat timing on its output,
-  clock tree and input hold arcs, and by up to 10.7 ps on the setup arcs
-  of ``rd0_*`` (*Tianguis-NDP integration notes*, section Liberty check).
+- The views hold the block's own derates. A chip that derates every cell
+  again times the block about 5% pessimistic on its arcs.
+- The arcs of the ports that reach several clocks, the hold tables of the
+  register port and the pulse-width and period checks are the model
+  writer's, without derates (*Tianguis-NDP integration notes*, section
+  What was not checked).
 - The SDC files are written at the slow corner. The lane's shift-mode file
   holds the slow corner's latency between its two clock pins.

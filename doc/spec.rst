@@ -754,3 +754,13 @@ Changes after the freeze, each with its failing run as its reason
      - A window without a host REF lasts exactly the interval.
      - ``+test=refresh_skip +seed=16`` failed: the window counted one slot
        late after a skipped refresh.
+
+A third change is asked for and not made. ``+test=sweep_refresh +seed=23``
+fails: a host REFab inside tRP of the sweep's PREpb aborts the operation
+with sequence 0, since the PREpb carries none, where *Tianguis-NDP
+interface* (section Slots) names the operation that was active at the
+PREpb. The change gives the sweep's PRE the active operation's sequence
+(``ndp_opq`` and ``ndp_issue``, with the signal wired through the top). It
+is a functional change after the freeze and must go onto the routed
+database as an ECO. Release 1.1 does not carry it, and the test stays in
+the pending list.

@@ -12,46 +12,59 @@ count comes nearest the planned 50,000.
 
 <img src="runs/tianguis_ndp_final.png" alt="Top level, routed" width="480">
 
-**Release 1.0.** Both levels are signed off: one `make signoff` gives SIGNOFF PASS at `ndp_rdlane` and at `tianguis_ndp`, and every check of the project's own passes. Every figure below comes from the release run
-`release_2`, one `make signoff` from a clean checkout of commit `b6e239b` (record:
-`runs/release_2.rst`). The commits after it change only documents and records.
-The release note is `doc/release.rst`, and the integration notes for the chip are
-`doc/integration.rst`.
+**Release 1.1.** Both levels are signed off with the release bars: one `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout gives SIGNOFF PASS at `ndp_rdlane` and at `tianguis_ndp`, and every check of the
+project's own that it runs passes. Every figure below comes from the release run `release_3` on
+commit `31a7513` (record: `runs/release_3.rst`); the commits after it change only documents and
+records. Release 1.1 changes the timing views, the top's layout and the bench of release 1.0, and keeps
+its RTL, outline, floorplan and limits (release note: `doc/release.rst`, integration notes for the chip:
+`doc/integration.rst`). Release 1.0 is commit `b6e239b`, and a clean checkout of it with `make signoff`
+and `make handoff` rebuilds it.
 
 ## Targets and results
 
-| target | specification | result (`release_2`) |
+| target | specification | result (`release_3`) |
 |---|---|---|
 | setup / hold uncertainty | 35 ps / 8 ps, both modes | in the SDC; sign-off `sdc` passes |
-| setup and hold slack | not negative, both modes, slow and fast corners | top: setup +115 ps (func SS), hold +11.0 ps (FF); read lane: setup +360 ps, hold +12.0 ps |
-| flat timing over both levels | not negative, both modes, SS and FF | worst setup +114.2 ps (func SS), worst hold +5.8 ps (shift FF, `snp_cmd[34]`) |
-| core_clk insertion, skew | at most 350 ps, at most 80 ps (both levels and SRAM pins) | 309.9 ps, 26.5 ps at SS; 205.5 ps, 23.7 ps at FF |
-| rclk insertion, skew | at most 150 ps, at most 30 ps | rclk0 134.8 ps, rclk1 137.2 ps, 6.3 ps skew at SS (the plan's 125 ps design target is missed by about 12 ps) |
-| lane input slack | budget 100 to 450 ps after rclk | setup +538.7 ps or more; hold +88.4 ps at SS, +64.8 ps at FF (`runs/lane_table.rst`) |
+| setup and hold slack | not negative, both modes, slow and fast corners | top: setup +148.7 ps (func SS), hold +15.2 ps (FF); read lane: setup +360 ps, hold +12.0 ps |
+| flat timing over both levels | not negative, both modes, SS and FF | worst setup +148.6 ps (func SS), worst hold +14.1 ps (FF in both modes, a scan hop in `u_rdlane1`) |
+| core_clk insertion, skew | at most 350 ps, at most 80 ps (both levels and SRAM pins) | 301.0 ps, 28.9 ps at SS; 191.5 ps, 17.5 ps at FF |
+| rclk insertion, skew | at most 150 ps, at most 30 ps | rclk0 134.9 ps, rclk1 135.8 ps, 6.3 ps skew at SS (the plan's 125 ps design target is missed by about 11 ps) |
+| lane input slack | budget 100 to 450 ps after rclk | setup +551.6 ps or more; hold +88.4 ps at SS, +64.9 ps at FF (`runs/lane_table.rst`) |
 | snoop input / command out / result output delay | 600 / 560 / 500 ps | in the SDC, against the mean clock arrival; sign-off `slack` passes |
 | SLVT share | at most 35% of cells | 2.1% over both levels (2.4% top, 0.5% lane) |
 | outline | 1.6:1, long side south; area fixed at freeze | 227.664 x 142.29 um (1.600, 32,394 um2); lane 62.64 x 32.4 um (2,030 um2) |
 | starting utilization | 52% | 51.3% (top), 51.2% (lane) |
 | signal layers | M1 to M7 | M2 to M7 |
 | static IR drop | 2% top, 1% lane | 1.94% top, 0.46% lane (estimates) |
-| power (workload) | none | 78.2 mW top with both lanes (estimate) |
+| power (workload) | none | 78.1 mW top with both lanes (estimate) |
 | burst rate | at most 32 / NUM_LANES = 8 core cycles a burst | 8.000 |
 | refresh guard bounds (4 lanes) | RD 39, PREpb 33, ACT 65 + 8 B slots before the window | met exactly on both sides: RD 39/38, PREpb 33/32, ACT 97/96 (B = 4), 105/104 (B = 5) |
 | coverage | 90% lines and branches | top 98.0% lines, 96.1% branches; lane 100%, 100% |
 | mutants | 85% drawn, 70% control | top 96.7%, 90%; lane 100%, 95% |
-| cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 69,505 over both levels, 59,658 at the top (sign-off's count); 65,785 at the first synthesis; split by unit in the specification |
+| cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 69,505 over both levels, 59,658 at the top (sign-off's count); split by unit in the specification |
 | DRC, LVS | no class beyond a stock block's | 0 router violations; drc and lvs pass at both levels |
+| timing views against flat timing | not optimistic by more than 2 ps | top: within 0.4 ps at SS, TT and FF, insertion exact; read lane: 29 of 552 earliest outputs up to 7.5 ps late at SS (pending) |
 
 Figures that rest on the SRAMs' typical-only views are estimates: the slack of
 the paths into and out of the SRAMs, the power and the IR drop.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. These weaknesses remain, each written down in the
-document named:
+`signoff/pending` lists two misses of the project's own tests. Neither is a sign-off item, so both
+levels pass with the release bars:
 
-- The plan's design target of 125 ps for rclk insertion is missed by about 12 ps (137.2 ps
-  at SS); the specification's limit of 150 ps is met (`doc/read_lane.rst`, `runs/lane_table.rst`).
+- `bench-sweep_refresh`: a host REFab inside tRP of the block's PREpb aborts the operation with
+  sequence 0, not the one that the interface names, since the PREpb carries no sequence. The fix is a
+  post-freeze functional change and waits for its ECO (`doc/verification.rst`).
+- `handoff-libcheck`: the read lane's Liberty, as the top's timer reads it, places 29 of its 552
+  earliest outputs up to 7.5 ps late at SS on long top nets (`runs/liberty_views.rst`). The top's
+  Liberty passes at every corner.
+
+These weaknesses remain, each written down in the document named:
+
+- The plan's design target of 125 ps for rclk insertion is missed by about 11 ps (135.8 ps at SS); the specification's
+  limit of 150 ps is met (`doc/read_lane.rst`, `runs/lane_table.rst`).
 - Only `NUM_LANES` = 4 is built and signed off. No bench run at 8 or 16 lanes is recorded
   beyond the command-path unit benches, and 16 lanes would also need RDs alternated across
   bank groups, which is not built (`doc/design_review.rst`, O4, C3).
@@ -61,22 +74,19 @@ document named:
   whose valid bit is 0 (`doc/verification.rst`).
 - Figures that rest on the SRAMs' typical-only views are estimates: the slack of the SRAM
   paths, the power and the IR drop, which at 1.94% lies close to the 2% limit.
-- Flat hold in shift mode at FF is +5.8 ps on `snp_cmd[34]`; sign-off reads +11.0 ps, because
-  its port budgets take a reference arrival without the lanes' registers (`runs/hold_paths.rst`).
-  Shift-mode hold has no repair of its own, since the flow repairs the functional mode.
-- The top's Liberty for the chip reads optimistic against flat timing on output and clock-tree
-  arcs, by up to 50.8 ps at `res_data[3]` (latest output) in `release_2`; the integration notes
-  give the margins to add (`doc/integration.rst`, section Liberty check).
+- The views hold the block's own derates, and the top's sign-off, which asks for the derates on every
+  cell, derates the lane's arcs once more, about 5% pessimistic there. The arcs of ports that reach
+  several clocks, the register port's hold tables and the pulse-width and period checks keep the model
+  writer's nominal values (`doc/integration.rst`, section What was not checked).
 - The clock-tree check measures insertion and skew in the functional mode only; in shift mode
   the standalone timer sees no clock behind a test-enabled clock gate (`tools/README.rst`).
-- Sign-off allows twelve bench runs, so runs chain tests; two chains failed and were split or
-  reordered without the cause being traced (`doc/verification.rst`, Runs).
+- Chained bench tests share the DRAM model's and the register port's random streams and the clock
+  phases of the chain's first seed, so a chained test is not exactly its run alone
+  (`doc/verification.rst`, Runs).
 - The slot model's refresh run leaves out lane resets, `rst_n`, uncorrectable data and protocol
   errors, and the first refresh after reset (`doc/models.rst`). Before the block has seen the
   first host refresh after `rst_n`, the guard is open, which the host contract covers
   (`doc/interface.rst`).
-- Until this release, CI's function steps ran nothing, while counting as passed
-  (`runs/ci_steps.rst`).
 
 ## Layout of the repository
 
@@ -102,21 +112,28 @@ document named:
 The tools that the project needs are listed in `tools/README.rst`, together with the machine's
 `signoff` command, which is the project's sign-off. The ASAP7 platform is taken from `$FLOW_HOME`.
 
-- `bash .ci/run` (which runs `make ci`) is the test command: the model's tests, sign-off's function
-  checks at both levels (lock, design, bench, coverage, mutants), the flow of both levels through
-  placement with the equivalence check of the top's stitched netlist against its RTL, the early
-  sign-off of both levels, and the floorplan and scan check. It took 8 minutes on this machine, in
-  two queues side by side.
+- `bash .ci/run` (which runs `make ci`) is the test command: the model's tests, the two bench chains,
+  sign-off's function checks at both levels (lock, design, bench, coverage, mutants), the flow of both
+  levels through placement with the equivalence check of the top's stitched netlist against its RTL,
+  the early sign-off of both levels, and the floorplan and scan check. On commit 31a7513 it took
+  11 minutes on this machine in a clean clone with an empty HOME, in two queues side by side, while
+  the release run went on beside it.
 - `make signoff` rebuilds every level from the checkout to GDS, runs the whole sign-off of the read
   lane and then of the top, then the project's own checks on the views that sign-off read, and
-  draws the layout pictures. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
- 
-  In `release_2` it took 35 minutes on this machine (15 cores).
+  draws the layout pictures. `make signoff SIGNOFF_FLAGS=--release` applies the release bars, which
+  compare the figures with `runs/signoff.csv`; after a change that moves them, a run of its own with
+  `SIGNOFF_FLAGS=--record` renews that file first, since sign-off refuses both in one run.
+  `make signoff SIGNOFF_FLAGS=--release` took 45 minutes in `release_3` on this machine (15 cores,
+  layout steps pinned to cores 0 to 3). In release 1.0, `make -j2 signoff SIGNOFF_FLAGS=--record CPUS=0-7`
+  took 35 minutes, and a plain `make signoff` 50.
 - `make handoff`, after `make signoff`, writes the package for the chip to `build/handoff/`:
   GDS, LEF, Liberty per corner, netlists, SPEF per corner and the SDC of both modes for both levels,
-  the per-lane clock table and a manifest.
-  After `release_2` it took 4 minutes; `make handoff-libcheck` compares the top's slow Liberty
-  with flat timing of the same ports.
+  the per-lane clock table and a manifest. In `release_3` it took 4 minutes, with the top's views (14
+  minutes) built before it. `make handoff-libcheck` then compares both levels' Liberty with flat timing
+  at SS, TT and FF (14 minutes with `make -j3` in `release_3`).
+- `make bench-chains` runs the two test chains that once failed in the simulator, and is part of CI;
+  `make bench-list` runs the sign-off's twelve bench runs there, and `make bench-sweep_refresh` the
+  late-REF test that fails on the RTL as it is.
 - `make place`, `make route` and `make gds` build both levels step by step; `make unit` runs the
   unit benches and `make model` the protocol models (Murphi, Debian package `rumur`), which are not
   part of CI.
