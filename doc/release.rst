@@ -36,7 +36,8 @@ Changes from release 1.0
   run of the top that recorded its new figures.
 
 Release 1.0 is commit ``b6e239b``. A clean checkout of it, then
-``make signoff`` and ``make handoff``, rebuilds its layout and package.
+``make signoff`` and ``make handoff``, rebuilds its layout and package, as
+its release run release_2 did. That was not repeated for release 1.1.
 
 Sign-off
 --------

@@ -18,8 +18,8 @@ project's own that it runs passes. Every figure below comes from the release run
 commit `31a7513` (record: `runs/release_3.rst`); the commits after it change only documents and
 records. Release 1.1 changes the timing views, the top's layout and the bench of release 1.0, and keeps
 its RTL, outline, floorplan and limits (release note: `doc/release.rst`, integration notes for the chip:
-`doc/integration.rst`). Release 1.0 is commit `b6e239b`, and a clean checkout of it with `make signoff`
-and `make handoff` rebuilds it.
+`doc/integration.rst`). Release 1.0 is commit `b6e239b`: a clean checkout of it with `make signoff`
+and `make handoff` rebuilds it, as its release run `release_2` did (not repeated since).
 
 ## Targets and results
 
