@@ -71,6 +71,7 @@ module ndp_issue #(
   input  logic                      head_last_burst,
   input  logic [6:0]                head_psum_row,
   input  logic [1:0]                head_seq,
+  input  logic [1:0]                active_seq,
   input  logic                      head_accum,
   input  logic                      head_first,
   input  logic                      head_op_last,
@@ -515,6 +516,7 @@ module ndp_issue #(
       choice.valid = 1'b1;
       choice.kind  = KIND_PRE;
       choice.bank  = sweep_bank_q;
+      choice.seq   = active_seq;          // a late REF inside its tRP aborts the active operation
     end else if (act_any) begin
       choice.valid    = 1'b1;
       choice.kind     = KIND_ACT;

@@ -49,6 +49,7 @@ module ndp_opq #(
   output logic                          head_last_burst,
   output logic [6:0]                    head_psum_row,
   output logic [1:0]                    head_seq,
+  output logic [1:0]                    active_seq,    // active operation, else the next one queued
   output logic                          head_accum,
   output logic                          head_first,
   output logic                          head_op_last,
@@ -381,6 +382,8 @@ module ndp_opq #(
   assign head_accum      = entry_q[0].accum;
   assign head_first      = entry_q[0].op_first && (entry_q[0].burst == 4'd0);
   assign head_op_last    = entry_q[0].op_last && head_last_burst;
+
+  assign active_seq = op_q[0].valid ? op_q[0].seq : next_seq_q;
 
   assign busy     = op_q[0].valid;
   assign pending  = op_q[1].valid;

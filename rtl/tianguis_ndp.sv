@@ -456,6 +456,7 @@ module tianguis_ndp #(
   logic                      head_last_burst;
   logic [6:0]                head_psum_row;
   logic [1:0]                head_seq;
+  logic [1:0]                active_seq;
   logic                      head_accum;
   logic                      head_first;
   logic                      head_op_last;
@@ -510,6 +511,7 @@ module tianguis_ndp #(
     .head_last_burst   (head_last_burst),
     .head_psum_row     (head_psum_row),
     .head_seq          (head_seq),
+    .active_seq        (active_seq),
     .head_accum        (head_accum),
     .head_first        (head_first),
     .head_op_last      (head_op_last),
@@ -598,6 +600,7 @@ module tianguis_ndp #(
     .head_last_burst   (head_last_burst),
     .head_psum_row     (head_psum_row),
     .head_seq          (head_seq),
+    .active_seq        (active_seq),
     .head_accum        (head_accum),
     .head_first        (head_first),
     .head_op_last      (head_op_last),

@@ -134,6 +134,7 @@ module command_harness #(
   logic [6:0]           head_col, head_psum_row;
   logic                 head_last_burst, head_accum, head_first, head_op_last, head_fresh;
   logic [1:0]           head_seq;
+  logic [1:0]           active_seq;
   logic                 busy, pending, op_done, op_abort;
   logic [3:0]           abort_cause, seq_dead;
 
