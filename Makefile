@@ -30,6 +30,21 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 RTL_FILES := $(if $(wildcard rtl/files.f),$(shell grep -v '^\s*\#' rtl/files.f),$(wildcard rtl/*.sv))
 LANE_RTL := $(addprefix rtl/,ndp_sync.sv ndp_rst_sync.sv ndp_secded_dec.sv ndp_rdlane_fifo.sv ndp_rdlane.sv)
 
+# FUNCTIONAL ECOS
+# rtl/ holds the design with every change made after the release. The release's layout is built
+# from the RTL with those changes taken back, in the build folder, and the routed top then takes
+# them as a functional ECO, so that the rest of its layout stays that of the release.
+ECO_PATCHES := eco/prepb_seq.patch
+RELEASE_RTL_DIR := $(BUILD)/release_rtl
+RELEASE_RTL := $(addprefix $(RELEASE_RTL_DIR)/,$(RTL_FILES))
+RELEASE_LANE_RTL := $(addprefix $(RELEASE_RTL_DIR)/,$(LANE_RTL))
+
+$(RELEASE_RTL) &: $(RTL_FILES) $(ECO_PATCHES)
+	rm -rf $(RELEASE_RTL_DIR)
+	mkdir -p $(RELEASE_RTL_DIR)
+	cp --parents $(RTL_FILES) $(RELEASE_RTL_DIR)
+	for patch in $(ECO_PATCHES); do patch -R -p1 -s -d $(RELEASE_RTL_DIR) < $$patch || exit 1; done
+
 # Writes a key file only when the hash of its inputs changes, so that a stage reruns on content.
 define write_key
 	@mkdir -p $(@D)
@@ -52,21 +67,24 @@ SYNTH_BOXES_ndp_rdlane :=
 SYNTH_BOXES_tianguis_ndp := ndp_rdlane
 SYNTH_PARAMS_ndp_rdlane :=
 SYNTH_PARAMS_tianguis_ndp := NUM_LANES=$(NUM_LANES)
-SYNTH_RTL_ndp_rdlane := $(LANE_RTL)
-SYNTH_RTL_tianguis_ndp := $(RTL_FILES)
+SYNTH_RTL_ndp_rdlane := $(RELEASE_LANE_RTL)
+SYNTH_RTL_tianguis_ndp := $(RELEASE_RTL)
 
+# output folder, level, RTL
 define synth_rule
-$(BUILD)/$(1)/synth.key: FORCE
-	$$(call write_key,$(SYNTH_RTL_$(1)) constraints/$(1).sdc tools/synth.tcl tools/flow.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SYNTH_PARAMS_$(1)) $(SYNTH_BOXES_$(1)))
+$(BUILD)/$(1)/synth.key: $(3) FORCE
+	$$(call write_key,$(3) constraints/$(2).sdc tools/synth.tcl tools/flow.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SYNTH_PARAMS_$(2)) $(SYNTH_BOXES_$(2)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
 	@mkdir -p $(BUILD)/$(1)/reports
-	SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(BUILD)/$(1) SYNTH_SDC=constraints/$(1).sdc SYNTH_THREADS=$(THREADS) \
+	SYNTH_TOP=$(2) SYNTH_OUT_DIR=$(BUILD)/$(1) SYNTH_SDC=constraints/$(2).sdc SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_PARAMETERS="$(SYNTH_PARAMS_$(1))" SYNTH_BLACKBOXES="$(SYNTH_BOXES_$(1))" SYNTH_FILES="$(SYNTH_RTL_$(1))" \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMS_$(2))" SYNTH_BLACKBOXES="$(SYNTH_BOXES_$(2))" SYNTH_FILES="$(3)" \
 	$(SYNTH) 2>&1 | tee $(BUILD)/$(1)/reports/synth.log
 endef
-$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level),$(level),$(SYNTH_RTL_$(level)))))
+# The top's RTL as it stands, for the equivalence of the layout after its functional ECO.
+$(eval $(call synth_rule,tianguis_ndp/eco,tianguis_ndp,$(RTL_FILES)))
 
 # LAYOUT STAGES
 # Each stage reads the checkpoint of the one before and writes its own; its key holds the script,
@@ -112,12 +130,19 @@ $(call stage_rule,$(1),14,final,$(BUILD)/$(1)/13_fill.odb)
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/7_detail_place.odb
 	@test -f $$@
 
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/14_final.odb
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(LAST_ODB_$(1))
 	@test -f $$@
 
 .PHONY: $(1)
 $(1): $(BUILD)/$(1)/$(1).gds
 endef
+# The top's functional ECO on the routed release database; the final stage then writes the
+# layout's DEF, netlist and parasitics again, over those of the release.
+$(eval $(call stage_rule,tianguis_ndp,15,function_eco,$(BUILD)/tianguis_ndp/14_final.odb))
+$(eval $(call stage_rule,tianguis_ndp,16,final,$(BUILD)/tianguis_ndp/15_function_eco.odb))
+LAST_ODB_ndp_rdlane := $(BUILD)/ndp_rdlane/14_final.odb
+LAST_ODB_tianguis_ndp := $(BUILD)/tianguis_ndp/16_final.odb
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # VIEWS
@@ -144,7 +169,7 @@ $(2) &: $(3)
 	    || { tail -20 $(BUILD)/$(1)/reports/views_extract.log; exit 1; }
 	for pair in $(VIEW_CORNERS); do \
 	    corner=$$$${pair%%:*}; name=$$$${pair##*:}; written=$(BUILD)/$(1)/views/$(1)_$$$$name.written.lib; \
-	    LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_CORNER=$$$$corner STAGE_IN=$(BUILD)/$(1)/14_final.odb \
+	    LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_CORNER=$$$$corner STAGE_IN=$(LAST_ODB_$(1)) \
 	    VIEWS_SPEF=$(BUILD)/$(1)/views/extracted.spef VIEWS_LIB=$$$$written \
 	    $(PNR) flow/abstract.tcl > $(BUILD)/$(1)/reports/abstract_$$$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/reports/abstract_$$$$corner.log; exit 1; }; \
@@ -159,7 +184,7 @@ $(2) &: $(3)
 	done
 endef
 
-$(BUILD)/ndp_rdlane/views.key: $(BUILD)/ndp_rdlane/14_final.odb FORCE
+$(BUILD)/ndp_rdlane/views.key: $(LAST_ODB_ndp_rdlane) FORCE
 	$(call write_key,$< $(VIEW_SCRIPTS) flow/settings/ndp_rdlane.tcl constraints/ndp_rdlane.sdc,views $(VIEW_CORNERS) $(VIEW_SLEWS) $(VIEW_LOADS))
 
 $(eval $(call views_rule,ndp_rdlane,$(LANE_VIEWS) $(BUILD)/ndp_rdlane/ndp_rdlane_typical.lib,$(BUILD)/ndp_rdlane/views.key))
