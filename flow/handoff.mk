@@ -23,7 +23,7 @@ HANDOFF_CHANGES ?=
 # TOP VIEWS
 # As the read lane's, timed flat with the lanes' netlists and extraction. The top's Liberty nests
 # the lane's, so the lane's views are part of the key.
-TOP_VIEW_SOURCES := $(BUILD)/tianguis_ndp/14_final.odb $(BUILD)/ndp_rdlane/ndp_rdlane.lef \
+TOP_VIEW_SOURCES := $(LAST_ODB_tianguis_ndp) $(BUILD)/ndp_rdlane/ndp_rdlane.lef \
     $(foreach corner,$(CORNER_NAMES),$(BUILD)/ndp_rdlane/ndp_rdlane_$(corner).lib)
 
 $(BUILD)/tianguis_ndp/views.key: $(TOP_VIEW_SOURCES) FORCE
@@ -37,14 +37,14 @@ $(eval $(call views_rule,tianguis_ndp,$(BUILD)/tianguis_ndp/tianguis_ndp.lef \
 # One session a mode, on the routed database at the slow corner, so that every port budget is
 # written against its reference register.
 define sdc_rule
-$(BUILD)/$(1)/handoff_sdc.key: $(BUILD)/$(1)/14_final.odb $(STAGE_VIEWS_$(1)) FORCE
-	$$(call write_key,$(BUILD)/$(1)/14_final.odb $(STAGE_VIEWS_$(1)) flow/handoff_sdc.tcl flow/load.tcl \
+$(BUILD)/$(1)/handoff_sdc.key: $(LAST_ODB_$(1)) $(STAGE_VIEWS_$(1)) FORCE
+	$$(call write_key,$(LAST_ODB_$(1)) $(STAGE_VIEWS_$(1)) flow/handoff_sdc.tcl flow/load.tcl \
 	    flow/settings/$(1).tcl constraints/$(1).sdc,sdc)
 
 $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) &: $(BUILD)/$(1)/handoff_sdc.key
 	@mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/reports
 	for mode in $(MODES); do \
-	    LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SIGNOFF_MODE=$$$$mode STAGE_IN=$(BUILD)/$(1)/14_final.odb \
+	    LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SIGNOFF_MODE=$$$$mode STAGE_IN=$(LAST_ODB_$(1)) \
 	    SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc $(PNR) flow/handoff_sdc.tcl > $(BUILD)/$(1)/reports/sdc_$$$$mode.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/reports/sdc_$$$$mode.log; exit 1; }; \
 	done
