@@ -26,11 +26,17 @@ BENCH_LIST_ENTRY = python3 -c 'import json, sys; print(json.load(open("design.js
 $(foreach run,$(BENCH_LIST),$(eval BENCH_PLUSARGS_$(run) = $$(shell $(BENCH_LIST_ENTRY) $(patsubst list_%,%,$(run)))))
 
 # bad inputs for the pass rule, each of which must fail
-BENCH_BAD := bad_error_line bad_exit bad_hang
-$(foreach run,$(BENCH_BAD),$(eval BENCH_TOP_$(run) := bench_bad))
-$(foreach run,$(BENCH_BAD),$(eval BENCH_FILES_$(run) := tests/unit/checks/bench_bad.sv))
-$(foreach run,$(BENCH_BAD),$(eval BENCH_PLUSARGS_$(run) := +fault=$(patsubst bad_%,%,$(run))))
+BENCH_BAD_RULE := bad_error_line bad_exit bad_hang
+$(foreach run,$(BENCH_BAD_RULE),$(eval BENCH_TOP_$(run) := bench_bad))
+$(foreach run,$(BENCH_BAD_RULE),$(eval BENCH_FILES_$(run) := tests/unit/checks/bench_bad.sv))
+$(foreach run,$(BENCH_BAD_RULE),$(eval BENCH_PLUSARGS_$(run) := +fault=$(patsubst bad_%,%,$(run))))
 BENCH_SECONDS_bad_hang := 10
+# the directed test on the release's RTL, before the functional ECO, which must fail
+BENCH_FILES_sweep_refresh_release = $(RELEASE_RTL) $(wildcard tb/models/*.sv) $(BENCH_CELLS) \
+    $(shell grep -v '^\s*\#' tb/bench.f)
+BENCH_PLUSARGS_sweep_refresh_release := $(BENCH_PLUSARGS_sweep_refresh)
+$(BENCH_DIR)/sweep_refresh_release.status: $(RELEASE_RTL)
+BENCH_BAD := $(BENCH_BAD_RULE) sweep_refresh_release
 
 BENCH_RUNS := $(BENCH_CHAINS) sweep_refresh $(BENCH_LIST)
 
