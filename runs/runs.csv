@@ -55,3 +55,7 @@ bench_chk_2,tianguis_ndp,bench,,,,,,,sign-off bench after that fix: 18 of 18 ite
 record_3,tianguis_ndp,signoff,0.149,0,0.015,0,0,10684,signoff --record of the top on a clean checkout of e2e65be: SIGNOFF PASS 29 passed; runs/signoff.csv renewed
 release_3,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 31a7513: SIGNOFF PASS 28 passed with the release bars; lane layout that of release_2
 release_3,tianguis_ndp,signoff,0.149,0,0.015,0,0,10684,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 31a7513: SIGNOFF PASS 30 passed with the release bars, every own check passes (4 of 4), 45 minutes; runs/release_3.rst
+function_eco_1,tianguis_ndp,function_eco,0.140,0,0.016,0,0,,functional ECO on the routed top of release 1.1 (flow timing): 5 cells added with every other cell locked, 284 fillers taken out and the gaps filled, 13 nets routed again with 0 violations; the changed endpoints claim_q seq +225.3/+244.5 ps setup, +68.1/+63.3 ps hold; runs/function_eco.rst
+eco_logic_1,tianguis_ndp,signoff,,,,,,,signoff --only logic on the ECO layout: equiv and rtl pass against the changed RTL; frozen failed only on an except entry (FILLER_*) that matched no change, which was then taken out
+eco_equiv_1,tianguis_ndp,equivalence,,,,,,,eqcheck of the routed netlist after the ECO against the changed RTL: INCONCLUSIVE after 12 minutes (no register relation found); not kept, sign-off's equiv and rtl stand
+record_4,tianguis_ndp,signoff,0.149,0,0.015,0,0,10685,signoff --record of the top with the functional ECO on 0531187: 29 passed, frozen 5 cells added 0 removed 0 moved 13 nets; levels failed only because the lane's report predates the RTL change; runs/signoff.csv renewed
