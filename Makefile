@@ -93,6 +93,10 @@ LANE_VIEWS := $(BUILD)/ndp_rdlane/ndp_rdlane.lef $(BUILD)/ndp_rdlane/ndp_rdlane_
     $(BUILD)/ndp_rdlane/ndp_rdlane_fast.lib
 STAGE_VIEWS_ndp_rdlane :=
 STAGE_VIEWS_tianguis_ndp := $(LANE_VIEWS)
+# Scripts that a stage sources besides the common ones.
+STAGE_SOURCES_detail_route := flow/reroute.tcl
+STAGE_SOURCES_eco := flow/reroute.tcl
+STAGE_SOURCES_function_eco := flow/reroute.tcl
 # Modes whose ECO runs after the functional one, on its result.
 ECO_MODES_ndp_rdlane :=
 ECO_MODES_tianguis_ndp := shift
@@ -100,7 +104,7 @@ ECO_MODES_tianguis_ndp := shift
 # level, number, stage, input checkpoint
 define stage_rule
 $(BUILD)/$(1)/$(2)_$(3).key: $(4) $(STAGE_VIEWS_$(1)) FORCE
-	$$(call write_key,$(4) $(STAGE_VIEWS_$(1)) flow/$(3).tcl flow/load.tcl flow/report.tcl flow/extract.tcl flow/settings/$(1).tcl constraints/$(1).sdc tools/flow.mk,$(strip $(1) $(3) $(if $(filter eco,$(3)),$(ECO_MODES_$(1)))))
+	$$(call write_key,$(4) $(STAGE_VIEWS_$(1)) flow/$(3).tcl $(STAGE_SOURCES_$(3)) flow/load.tcl flow/report.tcl flow/extract.tcl flow/settings/$(1).tcl constraints/$(1).sdc tools/flow.mk,$(strip $(1) $(3) $(if $(filter eco,$(3)),$(ECO_MODES_$(1)))))
 
 $(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).key
 	@mkdir -p $(BUILD)/$(1)/reports

@@ -1,6 +1,7 @@
 set timing_corners {SS FF}
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/reroute.tcl
 set block [ord::get_db_block]
 
 # The stage runs once a mode. Functional mode mends what is left and pads the listed scan outputs;
@@ -20,10 +21,7 @@ puts "eco $mode: extracted, setup [sta::format_time $setup 3] ps, hold [sta::for
 
 if {$setup < 0 || [sta::format_time $hold 3] < $hold_margin || [llength $hand_ports]} {
     # CELLS BEFORE
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
+    set before [cell_places $block]
 
     # REPAIR
     global_route -start_incremental
@@ -57,34 +55,11 @@ if {$setup < 0 || [sta::format_time $hold 3] < $hold_margin || [llength $hand_po
     detailed_placement
 
     # Nets of new, moved or resized cells lose their wires and are routed again.
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    set touched [touched_nets $block $before]
+    destroy_wires $touched
     puts "eco $mode: [dict size $touched] nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $build/reports/eco${suffix}_drc.rpt -droute_end_iter $route_iterations -verbose 1
-    set channel [open $build/reports/eco${suffix}_drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $channel]]
-    close $channel
-    if {$violations > 0} {
-        write_db $build/eco${suffix}_failed.odb
-        error "eco $mode: $violations routing violations left, see $build/reports/eco${suffix}_drc.rpt"
-    }
+    route_clean "eco $mode" $build/reports/eco${suffix}_drc.rpt $build/eco${suffix}_failed.odb $route_iterations
 
     source flow/extract.tcl
 }

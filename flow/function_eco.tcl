@@ -15,6 +15,7 @@ set eco_merge AO21x1_ASAP7_75t_R
 set timing_corners {SS FF}
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/reroute.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set report $build/reports/function_eco.txt
@@ -52,10 +53,7 @@ set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 puts "function eco: release, setup [sta::format_time $setup_before 3] ps, hold [sta::format_time $hold_before 3] ps"
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [cell_places $block]
 
 # NEW CELLS
 # Each goes first to the register that it feeds; legalising moves it to the nearest free sites.
@@ -157,37 +155,11 @@ puts "function eco: [llength $new_cells] cells added, $freed fillers taken out a
 
 # ROUTING
 # Nets of new cells and nets whose pins changed lose their wires and are routed again.
-set touched {}
-foreach net $changed_nets {
-    dict set touched [$net getName] $net
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+set touched [touched_nets $block $before $changed_nets]
+destroy_wires $touched
 puts "function eco: [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
 global_route -end_incremental
-detailed_route -output_drc $build/reports/function_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-set channel [open $build/reports/function_eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
-if {$violations > 0} {
-    write_db $build/function_eco_failed.odb
-    error "function eco: $violations routing violations left, see $build/reports/function_eco_drc.rpt"
-}
+route_clean "function eco" $build/reports/function_eco_drc.rpt $build/function_eco_failed.odb $route_iterations
 
 # Cells that the router's legalisation or the fill moved, for the record.
 set moved 0
