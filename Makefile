@@ -104,7 +104,7 @@ ECO_MODES_tianguis_ndp := shift
 # level, number, stage, input checkpoint
 define stage_rule
 $(BUILD)/$(1)/$(2)_$(3).key: $(4) $(STAGE_VIEWS_$(1)) FORCE
-	$$(call write_key,$(4) $(STAGE_VIEWS_$(1)) flow/$(3).tcl $(STAGE_SOURCES_$(3)) flow/load.tcl flow/report.tcl flow/extract.tcl flow/settings/$(1).tcl constraints/$(1).sdc tools/flow.mk,$(strip $(1) $(3) $(if $(filter eco,$(3)),$(ECO_MODES_$(1)))))
+	$$(call write_key,$(4) $(STAGE_VIEWS_$(1)) flow/$(3).tcl $(STAGE_SOURCES_$(3)) flow/load.tcl flow/kit.tcl flow/report.tcl flow/extract.tcl flow/settings/$(1).tcl constraints/$(1).sdc tools/flow.mk,$(strip $(1) $(3) $(if $(filter eco,$(3)),$(ECO_MODES_$(1)))))
 
 $(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).key
 	@mkdir -p $(BUILD)/$(1)/reports
@@ -157,7 +157,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 VIEW_CORNERS := SS:slow TT:typical FF:fast
 VIEW_SLEWS := 0 5 10 20 40 80 160 320
 VIEW_LOADS := 0 1.44 2.88 5.76 11.52 23.04 46.08 92.16
-VIEW_SCRIPTS := flow/abstract.tcl flow/load.tcl flow/views_extract.tcl flow/views_timing.tcl flow/views_liberty.py
+VIEW_SCRIPTS := flow/abstract.tcl flow/load.tcl flow/kit.tcl flow/views_extract.tcl flow/views_timing.tcl flow/views_liberty.py
 VIEWS_TIMED_ndp_rdlane = NETLIST=$(BUILD)/ndp_rdlane/final.v SPEF=$(BUILD)/ndp_rdlane/views/extracted.spef \
     SDC=constraints/ndp_rdlane.sdc
 VIEWS_TIMED_tianguis_ndp = TOP_NETLIST=$(BUILD)/tianguis_ndp/final.v LANE_NETLIST=$(BUILD)/ndp_rdlane/final.v \
@@ -221,10 +221,10 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
 # PICTURES
 pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_final.png)
 
-runs/%_placed.png: $(BUILD)/%/placed.def flow/picture.tcl
+runs/%_placed.png: $(BUILD)/%/placed.def flow/picture.tcl flow/kit.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* PICTURE_DEF=$< PICTURE=$(CURDIR)/$@ $(PICTURE) flow/picture.tcl
 
-runs/%_final.png: $(BUILD)/%/final.def flow/picture.tcl
+runs/%_final.png: $(BUILD)/%/final.def flow/picture.tcl flow/kit.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* PICTURE_DEF=$< PICTURE=$(CURDIR)/$@ $(PICTURE) flow/picture.tcl
 
 # EARLY SIGN-OFF

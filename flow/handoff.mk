@@ -38,7 +38,7 @@ $(eval $(call views_rule,tianguis_ndp,$(BUILD)/tianguis_ndp/tianguis_ndp.lef \
 # written against its reference register.
 define sdc_rule
 $(BUILD)/$(1)/handoff_sdc.key: $(LAST_ODB_$(1)) $(STAGE_VIEWS_$(1)) FORCE
-	$$(call write_key,$(LAST_ODB_$(1)) $(STAGE_VIEWS_$(1)) flow/handoff_sdc.tcl flow/load.tcl \
+	$$(call write_key,$(LAST_ODB_$(1)) $(STAGE_VIEWS_$(1)) flow/handoff_sdc.tcl flow/load.tcl flow/kit.tcl \
 	    flow/settings/$(1).tcl constraints/$(1).sdc,sdc)
 
 $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) &: $(BUILD)/$(1)/handoff_sdc.key
@@ -181,7 +181,7 @@ libcheck_inputs = $(HANDOFF)/tianguis_ndp/tianguis_ndp.v $(HANDOFF)/ndp_rdlane/n
 .PRECIOUS: $(LIBCHECK_FLAT)_%.key
 $(LIBCHECK_FLAT)_%.key: FORCE
 	$(call write_key,$(call libcheck_inputs,$*) constraints/tianguis_ndp.sdc constraints/ndp_rdlane.sdc \
-	    scripts/libcheck.tcl scripts/libcheck_used.tcl scripts/flat_load.tcl,libcheck $* $(call libcheck_inputs,$*) $(LIBCHECK_DROP) \
+	    scripts/libcheck.tcl scripts/libcheck_used.tcl scripts/libcheck_common.tcl scripts/flat_load.tcl flow/kit.tcl,libcheck $* $(call libcheck_inputs,$*) $(LIBCHECK_DROP) \
 	    $(LIBCHECK_PORTS) $(LIBCHECK_LANE_PINS) $(LIBCHECK_LANES))
 
 # A session that fails leaves no figures, which the comparison then reports as a FAIL of its own.

@@ -11,16 +11,8 @@ set block_corner [dict get {SS slow FF fast TT typical} $corner]
 source flow/settings/$level.tcl
 
 # LIBRARIES
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-    read_lef $platform/lef/$macro.lef
-}
-foreach block $block_views {
-    read_lef $block.lef
-}
+source flow/kit.tcl
+read_kit_lefs $platform $macro_masters $block_views
 
 # Stages from the clock tree on set timing_corners before this file, so that repair sees the slow
 # and the fast corner together. The SRAMs have one typical view, read for every corner.
@@ -33,13 +25,7 @@ if {[llength $timing_corners] > 1} {
 }
 foreach kit_corner $timing_corners name $corner_names {
     set scene [expr {[llength $timing_corners] > 1 ? [list -corner $name] : {}}]
-    foreach vt {LVT RVT SLVT} {
-        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-        read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-        read_liberty {*}$scene $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-        read_liberty {*}$scene $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-    }
+    read_kit_liberty $lib_dir $kit_corner {*}$scene
     foreach macro $macro_masters {
         read_liberty {*}$scene $lib_dir/$macro.lib
     }

@@ -3,16 +3,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/settings/$level.tcl
 
 # LAYOUT
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-    read_lef $platform/lef/$macro.lef
-}
-foreach block $block_views {
-    read_lef $block.lef
-}
+source flow/kit.tcl
+read_kit_lefs $platform $macro_masters $block_views
 read_def $::env(DEF)
 
 # EXTRACTION

@@ -37,13 +37,8 @@ if {$level eq "tianguis_ndp"} {
 } else {
     set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
     set kit_corner [dict get {slow SS fast FF typical TT} $corner]
-    foreach vt {LVT RVT SLVT} {
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-    }
+    source flow/kit.tcl
+    read_kit_liberty $lib_dir $kit_corner
     read_verilog $::env(NETLIST)
     link_design $level
     read_spef $::env(SPEF)

@@ -20,13 +20,8 @@ proc need {file} {
 
 # LIBRARIES
 set kit_corner [dict get {slow SS fast FF typical TT} $corner]
-foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-}
+source flow/kit.tcl
+read_kit_liberty $lib_dir $kit_corner
 # The SRAMs have one typical view, used at every corner.
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $lib_dir/fakeram_256x64.lib
