@@ -329,6 +329,19 @@ def main():
     # A difference is the Liberty's value less the flat one, with each table read at the slews and
     # the load that flat timing saw. Optimism is that difference taken the chip's unsafe way.
     compared = set()
+
+    def liberty_value(key, arc, check, edge, point, instance, port):
+        """The Liberty's value at a flat point of the arc, or None with the problem noted."""
+        tables = found.get(key)
+        if not tables:
+            problems.append(f"{where(instance, port)}: flat timing has {arc}, the Liberty no such arc")
+            return None
+        compared.add((instance,) + key)
+        try:
+            return lookup(tables, check, point)
+        except LibertyError as error:
+            problems.append(f"{where(instance, port)} {check} {edge}: {error}")
+            return None
     results = []
     insertions = {}
     for instance, port, check, edge, related, point, register in rows:
@@ -369,16 +382,8 @@ def main():
         if check.startswith("insertion_"):
             if port not in clocks:
                 problems.append(f"{where(instance, port)} carries a clock in flat timing, the Liberty no clock pin")
-            key = (port, check, edge, port)
-            tables = found.get(key)
-            if not tables:
-                problems.append(f"{where(instance, port)}: flat timing has {check} {edge}, the Liberty no such arc")
-                continue
-            compared.add((instance,) + key)
-            try:
-                value = lookup(tables, check, point)
-            except LibertyError as error:
-                problems.append(f"{where(instance, port)} {check} {edge}: {error}")
+            value = liberty_value((port, check, edge, port), f"{check} {edge}", check, edge, point, instance, port)
+            if value is None:
                 continue
             insertions.setdefault((instance, port, check, edge), {}).update(
                 liberty=value, flat=point["value"], register=register)
@@ -386,17 +391,9 @@ def main():
         pattern = grouped(port)
         if pattern is None:
             continue
-        key = (port, check, edge, related)
-        tables = found.get(key)
-        if not tables:
-            problems.append(f"{where(instance, port)}: flat timing has {check} {edge} from {related}, "
-                            f"the Liberty no such arc")
-            continue
-        compared.add((instance,) + key)
-        try:
-            value = lookup(tables, check, point)
-        except LibertyError as error:
-            problems.append(f"{where(instance, port)} {check} {edge}: {error}")
+        value = liberty_value((port, check, edge, related), f"{check} {edge} from {related}", check, edge, point,
+                              instance, port)
+        if value is None:
             continue
         optimism = (point["value"] - value) * SAFE_SIDE[check]
         results.append((pattern, check, optimism, instance, port, edge, value, point["value"], register))

@@ -9,13 +9,7 @@ puts $figures $columns
 set lane_figures [open $::env(LANE_FIGURES).new w]
 puts $lane_figures $columns
 
-proc stop {problems} {
-    global label
-    foreach problem $problems {
-        puts "$label: FAIL $problem"
-    }
-    exit 1
-}
+source scripts/libcheck_common.tcl
 
 if {[llength $load_problems]} {
     stop $load_problems
@@ -41,14 +35,6 @@ proc slew {pin edge side} {
 
 proc other {side} {
     expr {$side eq "max" ? "min" : "max"}
-}
-
-proc row {channel args} {
-    puts $channel [join $args "\t"]
-}
-
-proc number {value {digits 3}} {
-    format %.${digits}f $value
 }
 
 proc inside {name lane} {
@@ -446,23 +432,7 @@ proc lane_output_load {lane pin side} {
 proc load_arrivals {lane pin channel} {
     set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "is_hierarchical == 0 && direction == input"]
     set loads [lmap load $loads { if {[inside [get_full_name $load] $lane]} continue else { set load } }]
-    foreach edge {rise fall} {
-        foreach side {max min} {
-            set worst ""
-            foreach load $loads {
-                set time [get_property $load arrival_${side}_$edge]
-                if {abs($time) > 1e20} {
-                    continue
-                }
-                if {$worst eq "" || ($side eq "max" ? $time > [lindex $worst 0] : $time < [lindex $worst 0])} {
-                    set worst [list $time [get_full_name $load]]
-                }
-            }
-            if {$worst ne ""} {
-                row $channel [get_full_name $pin] output load_$side $edge [number [lindex $worst 0]] - 0 - - [lindex $worst 1]
-            }
-        }
-    }
+    load_rows $channel $pin $loads
 }
 
 proc lane_output_figures {lane pin} {

@@ -4,21 +4,7 @@ set lanes $::env(LANES)
 set label "libcheck used $corner"
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-proc stop {problems} {
-    global label
-    foreach problem $problems {
-        puts "$label: FAIL $problem"
-    }
-    exit 1
-}
-
-proc row {channel args} {
-    puts $channel [join $args "\t"]
-}
-
-proc number {value} {
-    format %.3f $value
-}
+source scripts/libcheck_common.tcl
 
 # DESIGN
 # The top with the lane's Liberty in place of its netlist, as the top's own flow and sign-off time
@@ -28,13 +14,8 @@ foreach file [list $::env(LANE_LIB) $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(
         stop [list "cannot read '$file'"]
     }
 }
-foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-}
+source flow/kit.tcl
+read_kit_liberty $lib_dir $kit_corner
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $::env(LANE_LIB)
@@ -73,25 +54,7 @@ foreach lane $lanes {
     foreach pin [get_pins $lane/*] {
         set direction [get_property $pin direction]
         if {$direction eq "output"} {
-            set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
-            foreach edge {rise fall} {
-                foreach side {max min} {
-                    set worst ""
-                    foreach load $loads {
-                        set time [get_property $load arrival_${side}_$edge]
-                        if {abs($time) > 1e20} {
-                            continue
-                        }
-                        if {$worst eq "" || ($side eq "max" ? $time > [lindex $worst 0] : $time < [lindex $worst 0])} {
-                            set worst [list $time [get_full_name $load]]
-                        }
-                    }
-                    if {$worst ne ""} {
-                        row $used [get_full_name $pin] output load_$side $edge [number [lindex $worst 0]] - 0 - - \
-                            [lindex $worst 1]
-                    }
-                }
-            }
+            load_rows $used $pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
             incr outputs
         } elseif {$direction eq "input" && [sta::is_clock $pin]} {
             set clocks [get_property $pin clocks]
