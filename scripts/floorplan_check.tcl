@@ -54,20 +54,14 @@ if {$top_layer eq ""} {
 }
 
 # LAYOUT
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-    read_lef $platform/lef/$macro.lef
-}
 foreach view $block_views {
     if {![file readable $view.lef]} {
         verdict inputs 0 "cannot read $view.lef"
         finish
     }
-    read_lef $view.lef
 }
+source flow/kit.tcl
+read_kit_lefs $platform $macro_masters $block_views
 if {[catch {read_def $def_file} message]} {
     verdict inputs 0 "cannot read $def_file: $message"
     finish
