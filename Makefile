@@ -277,8 +277,9 @@ flat-parasitics:
 	done
 
 # A level whose run does not end in SIGNOFF PASS stops the target, but the top still runs after
-# the lane, so that one run shows both verdicts.
-signoff-runs: gds
+# the lane, so that one run shows both verdicts. The top's sign-off also reads the synthesis of the
+# RTL as it stands, for its equivalence after the functional ECO.
+signoff-runs: gds $(BUILD)/tianguis_ndp/eco/synth.v
 	signoff run signoff/ndp_rdlane.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_ndp_rdlane.log; \
 	signoff run signoff/tianguis_ndp.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_tianguis_ndp.log; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_ndp_rdlane.log && grep -q '^SIGNOFF PASS' $(BUILD)/signoff_tianguis_ndp.log
