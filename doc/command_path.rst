@@ -13,7 +13,7 @@ Pipeline
 
 A host word at the snoop pins in cycle S is slot S+5. The block's word for
 slot T is at the ``cmd_out`` pins in cycle T, so it is decided in cycle T-1.
-We count every stage from the slot it works on.
+Every stage is counted from the slot it works on.
 
 .. list-table::
    :header-rows: 1

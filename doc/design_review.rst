@@ -13,8 +13,11 @@ Status
 
 Every finding below names its covering run as of the release run
 release_3, one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of 31a7513. Both levels have SIGNOFF PASS in it, with the release
-bars, and every project check passes: the
+checkout of 31a7513 (release 1.1). Release 1.2's run release_4 repeated
+every check on the same layout with the functional ECO, with the same
+verdicts and the figures named in *Release run release_4*. Both levels
+have SIGNOFF PASS in each, with the release bars, and every project check
+passes: the
 four-state check, the floorplan and scan targets, the SLVT share, the
 clock trees and the per-lane table, the scan shift through all eight
 chains, flat timing over both levels in both modes at SS and FF, and the
@@ -307,7 +310,8 @@ Hand-off
 The hand-off package of release 1.0 was read as the chip's integrator
 would, and the bench's chained runs and one contract breach were worked
 through by hand. Each finding below changed the flow, the bench or the
-documents for release 1.1 (release run release_3).
+documents for release 1.1 (release run release_3); H5 was closed in
+release 1.2 (release run release_4).
 
 .. list-table::
    :header-rows: 1
@@ -363,11 +367,15 @@ documents for release 1.1 (release run release_3).
        with sequence 0, since the PREpb carries no sequence.
      - medium
      - The interface now states that the operation active at the PREpb
-       is aborted. The RTL change is a post-freeze functional change and
-       waits for its ECO, so the miss stays listed in the pending list.
-     - ``make bench-sweep_refresh``
+       is aborted. The PREpb takes the active operation's sequence
+       (``eco/prepb_seq.patch``), a post-freeze change made as a functional
+       ECO on the routed top of release 1.1 (*Functional ECO on the routed
+       top*): 5 cells added, none moved, 13 nets routed again.
+     - ``make bench-sweep_refresh``; ``make bench-bad`` on the release RTL;
+       sign-off's frozen, equiv and rtl checks
      - Fails on the RTL of release 1.1 (op 4, sequence 0, aborted; op 3
-       completed).
+       completed); passes on the changed RTL at seeds 1 to 10 and 23, and
+       the top signs off with the ECO in release_4.
    * - H6
      - Release 1.0 ran sign-off without ``--release``, so the release bars
        were not applied.

@@ -12,7 +12,11 @@ formats, registers and resets are defined in *Tianguis-NDP interface*.
 
 The figures in these notes come from the release run release_3, which ran
 ``make signoff SIGNOFF_FLAGS=--release`` at commit 31a7513 (*Release run
-release_3*), and from the hand-off package built from it.
+release_3*), and from the hand-off package built from it, unless they name
+release_4. Release 1.2 (release_4, commit 3b8aaee) is that layout with one
+functional ECO of 5 cells at the top (*Functional ECO on the routed top*);
+its run repeated every check, and its figures, where they differ, are in
+*Release run release_4* and in section Liberty check.
 
 Outline and pins
 ----------------
@@ -214,7 +218,7 @@ and for 48 ``core_clk`` cycles after both are out of it, the block sends
 no ACT and no RD. Its PRE commands go on, and operations that had reads in
 flight are aborted with cause lane reset.
 
-At power-up we expect this order:
+At power-up the block expects this order:
 
 #. Bring up ``VDD`` with ``rst_n``, ``rrst0_n`` and ``rrst1_n`` low and
    ``test_mode`` and ``scan_en`` at 0.
@@ -501,7 +505,7 @@ feed points is outside the block's share and is the chip's to budget.
 The top's drop, the sum and the power are estimates, because the SRAMs
 have typical-only views. The power counts each read lane with the
 3.053 mW of its own sign-off. The lane's drop comes from a static analysis
-with ideal supplies at its M6 pins, and we give it as an estimate too.
+with ideal supplies at its M6 pins, and is an estimate too.
 
 Layers and keep-outs
 --------------------
@@ -547,8 +551,9 @@ Hand-off package
 databases and from each level's sign-off extraction, so it follows
 ``make signoff``. It checks that each SDC reads alone and that the top's
 GDS holds both read lanes, then writes the manifest. The package of
-release 1.1 is built from commit ``31a7513`` (release_3), and that of
-release 1.0 from ``b6e239b`` (release_2).
+release 1.2 is built from commit ``3b8aaee`` (release_4), that of release
+1.1 from ``31a7513`` (release_3), and that of release 1.0 from ``b6e239b``
+(release_2).
 
 .. list-table::
    :header-rows: 1
@@ -581,9 +586,9 @@ release 1.0 from ``b6e239b`` (release_2).
        and size
 
 The manifest also says whether tracked files of the checkout differed
-from its commit. In the release_3 package it reads ``tree 2 tracked
-files changed since the commit``: the two layout pictures under ``runs/``,
-which ``make signoff`` draws again and which were committed after the run.
+from its commit. In the release_4 package it reads ``tree 1 tracked
+files changed since the commit``: the top's layout picture under ``runs/``,
+which ``make signoff`` draws again and which was committed after the run.
 To
 check a copy of the package against it::
 
@@ -596,7 +601,7 @@ and the kit's Liberty alone. The lane's shift-mode file carries the slow
 corner's 131 ps between its two clock pins, and the other corners take the
 values given under Clocks.
 
-In release_3 the package's GDS of both levels and the read lane's LEF
+In release_4, as in release_3, the package's GDS of both levels and the read lane's LEF
 and three Liberty files have the SHA-256 that the top's sign-off recorded
 for its inputs (``report.json`` of the top), so the package holds the
 layout that sign-off judged.
@@ -682,7 +687,8 @@ optimistic, and an insertion where it is more than 2 ps off.
      - +0.6
      - FAIL, 11 arcs
 
-The table is the check's result on the release_3 package. The top's view
+The table is the check's result on the release_3 package; on the
+release_4 package every figure of the table is the same. The top's view
 holds within 0.4 ps at every corner, and its insertion equals flat
 timing's. The read lane's inputs hold within 1.9 ps and its insertion
 within 0.7 ps, but with the top timed on the lane's Liberty, the earliest

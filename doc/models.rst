@@ -36,7 +36,7 @@ the interface note's sections "Read data" and "Elements and partial sums":
 - ``dram_element`` and ``burst_lane_words`` give the DRAM content of the
   workload and its lane words (spare bit random).
 
-We made the following decisions where the interface note leaves room:
+The models take the following decisions where the interface note leaves room:
 
 - The data of an uncorrectable beat is the uncorrected data field. The
   design may return anything there, and the vectors mark it don't-care.
@@ -247,7 +247,7 @@ A vector that the RD bound stops keeps its row open. The window's
 ``W_ALLBANK`` closes the row, the block's view becomes closed, and the block
 opens the row again and reads the remaining burst. The merge checks that
 every burst is added exactly once and that the last one ends the
-operation. We made sure that this case is reached. A copy of the refresh
+operation. The run is seen to reach this case. A copy of the refresh
 run with an error on a ``W_ALLBANK`` that finds the operation's row open
 with one of its two bursts issued stopped after 780 states.
 
@@ -351,12 +351,12 @@ model; setting it to false brings the counterexample back.
        "Refresh guard"), with the RD and PREpb cases on both sides of
        their bounds
 
-We also removed the cancel, the late-conflict abort and the unknown bank
-state after ``rst_n`` from the model one at a time, and each was caught
+The cancel, the late-conflict abort and the unknown bank
+state after ``rst_n`` were each taken out of the model in turn, and each was caught
 (RD to a row that the operation did not open, read touched by a late
-conflict added, ACT to an open bank). In the refresh run we moved the RD
-and PRE rooms one slot closer to the window and, in another copy, let the
-guard ignore ACT. Both gave the refresh error. Leaving the block's view
+conflict added, ACT to an open bank). In the refresh run the RD
+and PRE rooms were moved one slot closer to the window and, in another copy, the
+guard was made to ignore ACT. Both gave the refresh error. Leaving the block's view
 open over the PREab broke the bank view check, and keeping the guard
 closed after the refresh broke the liveness property.
 

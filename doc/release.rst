@@ -1,17 +1,44 @@
-Tianguis-NDP release 1.1
+Tianguis-NDP release 1.2
 ========================
 
-Release 1.1 is the second hand-off of Tianguis-NDP to the chip: the top
+Release 1.2 is the third hand-off of Tianguis-NDP to the chip: the top
 ``tianguis_ndp`` with its two read lanes ``ndp_rdlane`` (``u_rdlane0``,
 ``u_rdlane1``), in ASAP7 at 800 MHz, ``NUM_LANES`` = 4. It is built from
-commit ``31a7513`` by ``make signoff SIGNOFF_FLAGS=--release`` and then
-``make handoff``, in the release run release_3 (*Release run release_3*).
+commit ``3b8aaee`` by ``make signoff SIGNOFF_FLAGS=--release`` and then
+``make handoff``, in the release run release_4 (*Release run release_4*).
 How to place and feed the block is given in *Tianguis-NDP integration
-notes*. The RTL, the outline, the floorplan and the locked limits are
-those of release 1.0.
+notes*. It is release 1.1 with one functional ECO; the outline, the
+floorplan, the read lane and the locked limits are those of release 1.1.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
+
+- Functional ECO. A host REFab inside tRP of the block's own PREpb aborted
+  the operation with sequence 0, not the one that was active at the PREpb,
+  which *Tianguis-NDP interface* (section Slots) names
+  (``+test=sweep_refresh +seed=23``). The PREpb now takes the active
+  operation's sequence. The change stands in ``rtl/`` and as
+  ``eco/prepb_seq.patch``. The flow rebuilds release 1.1's layout from the
+  RTL with the patch taken back (in release_4 the rebuilt top's DEF equals
+  release_3's line for line, and the lane's DEF is the same file), and a
+  scripted stage then makes the change on the routed top: 5 cells added,
+  none removed, resized or moved, 13 nets routed again (*Functional ECO on
+  the routed top*). Sign-off compares the layout with the release database
+  (its frozen check) and proves it against the changed RTL (equiv and rtl).
+- Bench. ``sweep_refresh`` passes, and runs in CI; ``make bench-bad``
+  requires it to fail on the release RTL.
+- Scripts. The ECO stages and detailed routing share their routing
+  procedures, every session reads the kit's views through one file, and
+  the Liberty check's two timing sessions share theirs. Every database of
+  both levels came out byte-identical after each of these changes.
+
+Release 1.1 is commit ``31a7513`` (release run release_3) and release 1.0
+commit ``b6e239b`` (release_2). A clean checkout of either, then ``make
+signoff`` and ``make handoff``, rebuilds its layout and package, as its
+release run did. That was not repeated for release 1.2.
+
+Release 1.1: changes from release 1.0
+-------------------------------------
 
 - Timing views. The Liberty of both levels read optimistic against flat
   timing, by up to 50.8 ps at the top (latest ``res_data[3]``), because the
@@ -35,10 +62,6 @@ Changes from release 1.0
 - Release bars. Sign-off ran with ``--release`` at both levels, after a
   run of the top that recorded its new figures.
 
-Release 1.0 is commit ``b6e239b``. A clean checkout of it, then
-``make signoff`` and ``make handoff``, rebuilds its layout and package, as
-its release run release_2 did. That was not repeated for release 1.1.
-
 Sign-off
 --------
 
@@ -50,16 +73,16 @@ Sign-off
      - run
    * - ``ndp_rdlane``
      - ``SIGNOFF PASS``, 28 passed
-     - release_3
+     - release_4
    * - ``tianguis_ndp``
-     - ``SIGNOFF PASS``, 30 passed
-     - release_3
+     - ``SIGNOFF PASS``, 31 passed (with the frozen check)
+     - release_4
 
 Both runs applied the release bars (``--release``), and each
 ``report.json`` reads ``"release": true``. The record check compared the
-figures with ``runs/signoff.csv``, which the top's run record_3 had
-renewed for the new layout. Every own check that ``make signoff`` runs
-passed in release_3 as well (4 passed, 0 failed).
+figures with ``runs/signoff.csv``, which the top's run record_4 had
+renewed for the layout with its ECO. Every own check that ``make signoff``
+runs passed in release_4 as well (4 passed, 0 failed).
 
 Contents
 --------
@@ -95,11 +118,11 @@ and SHA-256 stand in ``MANIFEST``, together with the commit.
      - ``lane_table.rst``
      -
 
-The ``MANIFEST`` of release_3 names commit
-``31a75133ed7093a2c7815bf4850cda85eb34f05a`` and reads ``tree 2 tracked
-files changed since the commit``, which are the two layout pictures under
+The ``MANIFEST`` of release_4 names commit
+``3b8aaeeffc0fc4f1b45d4c32a680c1ef64c8fff5`` and reads ``tree 1 tracked
+files changed since the commit``, which is the top's layout picture under
 ``runs/`` that ``make signoff`` draws again. The package checks that
-``make handoff`` runs before it writes the manifest passed in release_3:
+``make handoff`` runs before it writes the manifest passed in release_4:
 each of the four SDC files reads alone with the package's netlist, the
 top's GDS holds both read lanes, and each of the six SPEF files is the
 extraction that the views were timed with. The manifest lists these files:
@@ -134,27 +157,27 @@ extraction that the views were timed with. The manifest lists these files:
    * - ``tianguis_ndp/lane_table.rst``
      - 828
    * - ``tianguis_ndp/tianguis_ndp.gds``
-     - 141,500,014
+     - 141,513,490
    * - ``tianguis_ndp/tianguis_ndp.lef``
      - 127,729
    * - ``tianguis_ndp/tianguis_ndp.v``
-     - 24,979,544
+     - 24,979,758
    * - ``tianguis_ndp/tianguis_ndp_fast.lib``
-     - 2,383,254
+     - 2,383,256
    * - ``tianguis_ndp/tianguis_ndp_fast.spef``
-     - 140,041,621
+     - 140,062,658
    * - ``tianguis_ndp/tianguis_ndp_func.sdc``
      - 288,611
    * - ``tianguis_ndp/tianguis_ndp_shift.sdc``
      - 335,304
    * - ``tianguis_ndp/tianguis_ndp_slow.lib``
-     - 2,519,648
+     - 2,519,646
    * - ``tianguis_ndp/tianguis_ndp_slow.spef``
-     - 140,041,621
+     - 140,062,658
    * - ``tianguis_ndp/tianguis_ndp_typical.lib``
-     - 2,430,925
+     - 2,430,914
    * - ``tianguis_ndp/tianguis_ndp_typical.spef``
-     - 140,041,621
+     - 140,062,658
 
 Figures
 -------
@@ -166,33 +189,41 @@ Figures
      - limit
      - release 1.0 (release_2)
      - release 1.1 (release_3)
+     - release 1.2 (release_4)
    * - setup slack, top (func SS)
      - 0 or more
      - +115.3 ps
+     - +148.7 ps
      - +148.7 ps
    * - hold slack, top (FF, both modes)
      - 0 or more
      - +11.0 ps
      - +15.2 ps
+     - +15.2 ps
    * - setup and hold slack, read lane
      - 0 or more
+     - +359.8 ps, +12.0 ps
      - +359.8 ps, +12.0 ps
      - +359.8 ps, +12.0 ps
    * - flat timing of both levels, worst hold
      - 0 or more
      - +5.8 ps (shift FF)
      - +14.1 ps (FF, both modes)
+     - +14.1 ps (FF, both modes)
    * - ``core_clk`` insertion and skew, both levels
      - 350 ps, 80 ps
      - 309.9 ps, 26.5 ps at SS
      - 301.0 ps, 28.9 ps at SS; 191.5 ps, 17.5 ps at FF
+     - 301.0 ps, 28.8 ps at SS; 191.5 ps, 17.5 ps at FF
    * - rclk insertion and skew in each lane
      - 150 ps, 30 ps
      - 137.2 ps, 6.3 ps at SS
      - ``u_rdlane0`` 134.9 ps, ``u_rdlane1`` 135.8 ps, 6.3 ps at SS;
        87.1 and 87.4 ps, 7.0 ps at FF
+     - as release 1.1
    * - static IR drop, top and read lane
      - 2%, 1%
+     - 1.94%, 0.46% (estimates)
      - 1.94%, 0.46% (estimates)
      - 1.94%, 0.46% (estimates)
    * - Liberty against flat timing, worst arc the chip's wrong way
@@ -200,8 +231,10 @@ Figures
      - top +50.8 ps (``res_data[3]``), unchecked at TT and FF and in the
        lane
      - top +0.3 ps at SS, TT and FF; lane +7.5 ps at SS (pending)
+     - as release 1.1: top +0.3 ps at SS, TT and FF; lane +7.5 ps at SS
+       (pending)
 
-The release 1.1 figures come from each level's ``report.json``, the clock
+The release 1.1 and 1.2 figures come from each level's ``report.json``, the clock
 figures from the clock-tree check (``build/checks/clocktree``), the flat
 hold from the flat timing check, and the Liberty figures from ``make
 handoff-libcheck`` on the package (*Tianguis-NDP integration notes*,
@@ -211,22 +244,17 @@ of the SRAMs rest on the SRAMs' typical-only views and are estimates.
 Open items
 ----------
 
-The sign-off pending list (``signoff/pending``) holds two rows of the
+The sign-off pending list (``signoff/pending``) holds one row of the
 project's own tests, and no sign-off item:
 
-- ``bench-sweep_refresh``. A host REFab inside tRP of the block's PREpb
-  aborts the operation with sequence 0 rather than the one that was
-  active at the PREpb, which *Tianguis-NDP interface* names. The RTL change
-  is known and checked on a copy of the RTL, but it is a post-freeze
-  functional change and needs an ECO on the routed database, which this
-  release does not carry. A host that keeps the refresh contract never
-  meets the case.
 - ``handoff-libcheck``. The read lane's Liberty, as a timer reads it in
   the top, places 29 of its 552 earliest outputs up to 7.5 ps late at SS
   (*Liberty views timed again by the sign-off timer*). The chip does not
-  read this view; the top's, which it reads, passes.
+  read this view; the top's, which it reads, passes. Three versions of the
+  views did not close it, and a new one would lay the top out anew, which
+  the functional ECO on release 1.1's database rules out.
 
-We also list the release's known weaknesses:
+The release's known weaknesses:
 
 - rclk tree. The design target of 125 ps (*Tianguis-NDP specification*,
   section rclk tree) is missed by about 11 ps: ``u_rdlane1`` reaches
@@ -234,6 +262,10 @@ We also list the release's known weaknesses:
 - Lanes. Only ``NUM_LANES`` = 4 was laid out and signed off.
 - Mutants. The mutant check left three survivors at the top and one in the
   read lane, as in release 1.0 (*Tianguis-NDP verification*).
+- ECO. The functional ECO's edit is written for this one change and rests
+  on the release netlist giving a PREpb candidate sequence 0; sign-off's
+  equiv and rtl checks prove the result, and eqcheck on the routed netlist
+  gave no answer (*Functional ECO on the routed top*).
 - Estimates. The SRAMs have typical-only views, so the top's IR drop of
   1.94% against its 2% limit, the power of 78.1 mW at TT and the slack of
   paths into and out of the SRAMs are estimates.

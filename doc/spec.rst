@@ -96,7 +96,9 @@ added or removed to bring it nearer the plan.
 The RTL grew after that run. The synthesis of the release run release_2
 gives 59,658 cells at the top (sign-off's count, without the nine macros
 and the two lane instances) and 4,964 in each lane, 69,505 over both
-levels by sign-off's own count.
+levels by sign-off's own count. Release 1.2 keeps that layout and adds the
+functional ECO's 5 cells at the top; sign-off's count now reads a new
+synthesis of the changed RTL, which gives 59,816 at the top (record_4).
 
 The flow synthesizes the top flat, so the split by unit below comes from a
 second synthesis for counting only (``make unit-counts``, run unit_counts_1), with the flow's
@@ -210,8 +212,8 @@ utilization over the cells of both levels and the macros:
    A = (N * a + A_macros) / 0.52        core area, um2
    H = sqrt(A / 1.6),  W = 1.6 * H
 
-``N`` is the cell count of both levels and ``a`` the mean cell area. We
-take ``a`` = 0.19 um2 until synthesis gives it. That assumes about 35%
+``N`` is the cell count of both levels and ``a`` the mean cell area,
+taken as ``a`` = 0.19 um2 until synthesis gives it. That assumes about 35%
 scan flip-flops (``SDFHx1``, 0.36 um2), because the read buffer, the lane
 FIFOs and the bank table are register-heavy, and the rest near 0.09 um2.
 The macros take 8 x 8.36 x 33.6 + 16.72 x 42 = 2,950 um2.
@@ -332,7 +334,7 @@ rclk tree
 ~~~~~~~~~
 
 The limit is 150 ps of insertion from the top's ``rclkN`` pin to the lane's
-registers, with at most 30 ps of skew inside the lane. Our target is 125 ps.
+registers, with at most 30 ps of skew inside the lane. The design target is 125 ps.
 Each lane tree drives about 1,450 registers (161 capture and 1,288 FIFO
 storage bits, plus pointers and the reset synchronizer). With the 60 ps
 clock slew limit it needs the multiplexer (``AO22``, the kit has no
@@ -340,7 +342,7 @@ clock slew limit it needs the multiplexer (``AO22``, the kit has no
 comes to about 125 ps at SS with SLVT clock buffers routed on M5 and
 above, and about 146 ps with LVT.
 
-We split the budget between the levels as follows. These are allocations,
+The budget is split between the levels as follows. These are allocations,
 to be replaced by the lane's clock-tree run.
 
 .. list-table::
@@ -376,7 +378,7 @@ with the corner and ``L`` does. At SS with ``L`` = 125 ps and ``th`` near
 25 ps, ``d`` must be at least 58 ps, and 83 ps at the 150 ps limit. At FF
 ``L`` is about half and almost no delay is needed.
 
-We budget about 60 ps of delay at the fast corner on each of the 322 lane
+The budget is about 60 ps of delay at the fast corner on each of the 322 lane
 inputs (160 data bits and valid, per lane), between the pin and its capture
 register. The kit's buffers are about 1.9 times slower at SS than at FF, so
 the same cells give about 115 ps at SS, which holds even at the 150 ps
@@ -394,7 +396,7 @@ its registers, the nine macros and the two lanes' ``core_clk`` pins.
 Each lane's ``core_clk`` tree (FIFO read side, synchronizers, decoders,
 about 700 registers) is built in the lane run, and its insertion comes to
 the top through the lane's Liberty, so that the top's tree reaches the lane
-pin that much earlier. Our target is 300 ps (230 to 300 ps was estimated at
+pin that much earlier. The design target is 300 ps (230 to 300 ps was estimated at
 SS). The sign-off's clock figures count only the top's registers, so a
 project script measures insertion and skew over both levels from the flat
 timing.
@@ -445,8 +447,8 @@ A credit is taken when ``ndp_issue`` claims a slot for a RD, given back on
 a cancel, and otherwise returned when the merge has consumed or discarded
 the burst. The read round trip ``R`` is that loop, counted from the claim
 of slot T in cycle T - 5 (when the host's word for slot T is at the snoop
-pins) to the cycle in which the returned credit can be claimed again. We
-take CL 56 (14 core cycles), the longest PHY latency (4 cycles) and the
+pins) to the cycle in which the returned credit can be claimed again. It
+takes CL 56 (14 core cycles), the longest PHY latency (4 cycles) and the
 planned 8 lanes.
 
 .. list-table::
@@ -694,7 +696,7 @@ Power, IR drop and threshold voltages
 -------------------------------------
 
 Static IR drop is at most 3% per rail, and the drops of the two levels add.
-We give 2% to the top, from the supply feed points to each cell and macro
+The top gets 2%, from the supply feed points to each cell and macro
 and to the read lanes' supply pins, and 1% to the read lane inside. At
 0.63 V that is 12.6 mV and 6.3 mV. The plan took 2.0 mW for each two-port
 macro and 1.5 mW for the single-port one, 17.5 mW together. Sign-off takes
@@ -715,7 +717,7 @@ Timing risks
 ------------
 
 - Snoop fan-out. Up to four decoded commands reach 64 bank entries and
-  the cancel in one cycle. We keep two register copies of the decode, a
+  the cancel in one cycle. The design keeps two register copies of the decode, a
   registered bank decode, and the bank table between the snoop pins and
   the issue logic.
 - Read-add-write loop. It stays within each slice, and the forwarding
@@ -754,13 +756,18 @@ Changes after the freeze, each with its failing run as its reason
      - A window without a host REF lasts exactly the interval.
      - ``+test=refresh_skip +seed=16`` failed: the window counted one slot
        late after a skipped refresh.
+   * - ``020e71e``
+     - The sweep's PRE takes the active operation's sequence: ``ndp_opq``
+       gives ``active_seq`` (the sequence of ``op_q[0]``, else
+       ``next_seq_q``), and ``ndp_issue`` sets it on the PRE candidate.
+     - ``+test=sweep_refresh +seed=23`` failed: a host REFab inside tRP
+       of the sweep's PREpb aborted the operation with sequence 0, where
+       *Tianguis-NDP interface* (section Slots) names the operation that
+       was active at the PREpb.
 
-A third change is asked for and not made. ``+test=sweep_refresh +seed=23``
-fails: a host REFab inside tRP of the sweep's PREpb aborts the operation
-with sequence 0, since the PREpb carries none, where *Tianguis-NDP
-interface* (section Slots) names the operation that was active at the
-PREpb. The change gives the sweep's PRE the active operation's sequence
-(``ndp_opq`` and ``ndp_issue``, with the signal wired through the top). It
-is a functional change after the freeze and must go onto the routed
-database as an ECO. Release 1.1 does not carry it, and the test stays in
-the pending list.
+The third change came after release 1.1, whose layout it would otherwise
+have to replace. It stands in ``rtl/`` and as the patch
+``eco/prepb_seq.patch``; the flow rebuilds the release layout from the RTL
+with the patch taken back and then makes the change on the routed top as a
+functional ECO (*Functional ECO on the routed top*), which sign-off compares
+with the release database. Release 1.2 carries it.

@@ -552,12 +552,14 @@ failed. Every run gets ``+period_ns=1.25`` last, as in the sign-off.
        ``chain_released``: ``+test=late_banks,late_group,released
        +seed=17``, the orders that once failed
    * - ``make bench-sweep_refresh``
-     - ``+test=sweep_refresh +seed=23`` (see Faults found)
+     - ``+test=sweep_refresh +seed=23`` (see Faults found), in CI
    * - ``make bench-list``
      - the 12 runs of the sign-off list, read from ``design.json``
    * - ``make bench-bad``
      - the pass rule on ``tests/unit/checks/bench_bad.sv``, which prints
-       BENCH PASS after an ERROR line, after a failed ``$error``, or never
+       BENCH PASS after an ERROR line, after a failed ``$error``, or never;
+       and ``sweep_refresh`` on the release RTL, before the functional ECO.
+       Each must fail; the target is in CI
 
 The whole sign-off list took 10 s with ``make -j4`` on four cores, and a
 chain of two or three tests 1 to 2 s.
@@ -642,9 +644,10 @@ The pass rule was seen to fail on these inputs:
      - a watchdog in each chain
      - ``bench-chains: 0 passed, 2 failed``
    * - ``make bench-bad``
-     - BENCH PASS after an ERROR line, after ``$error``, and a run that
-       never ends (10 s limit)
-     - ``bench-bad: 3 of 3 bad inputs failed``
+     - BENCH PASS after an ERROR line, after ``$error``, a run that never
+       ends (10 s limit), and ``sweep_refresh`` on the release RTL
+     - ``bench-bad: 4 of 4 bad inputs failed``; the last ends ``BENCH FAIL
+       (1 errors)``, op 4 (sequence 0) aborted
 
 Unit benches
 ------------
@@ -1121,8 +1124,8 @@ runs and ``tb_refresh_guard``.
   no late conflict. The count now takes the slot in which it runs out as
   the first of the interval, and the run passes.
 
-A sixth departure was found by reading the RTL, and the RTL does not yet
-have the fix. The block sends a PREpb only from its precharge sweep, and
+A sixth departure was found by reading the RTL, and fixed after release
+1.1 by a functional ECO. The block sends a PREpb only from its precharge sweep, and
 the choice of a PRE in ``ndp_issue`` sets no sequence number, so the
 command goes out with ``claim_q.seq`` and ``own_seq`` at 0, and the bank
 table keeps 0 in that bank's ``seq_q``. A host REFab or REFsb inside tRP
@@ -1148,18 +1151,19 @@ to 10 and 23 fail in the same way (seed 23, ``build/chains/sweep_refresh.log``):
    ERROR 2049375 ns cycle 1639: sweep refresh: op 3 (sequence 3) read 2 bursts and was completed, op 4 (sequence 0) was aborted; expected the active op aborted and the queued one completed
    NOTE sweep refresh: PREpb in slot 1287, REFab in slot 1294, OP_START writes done in cycle 1220, op 3 completed, op 4 aborted
 
-The change that the RTL needs adds an output ``active_seq`` to
-``ndp_opq``, the sequence of ``op_q[0]``, or ``next_seq_q`` when no
-operation is active, and makes it the sequence of the sweep's PRE in
-``ndp_issue``. The registers that change are ``claim_q.seq`` and
-``own_seq`` of a PRE in ``ndp_issue`` and ``seq_q`` of the precharged bank
-in ``ndp_bank_table``, and no register is added. On a copy of the RTL with
-the change, ``sweep_refresh`` passes on seeds 1 to 10 and 23, the sign-off
-list and both chains pass in the simulator, and the six command unit
-benches pass once their harness declares ``active_seq``, which its
-``.*`` connections need when the port exists. Until the change is made,
-``make bench-sweep_refresh`` fails, and the run is not in the sign-off
-list.
+The change (``020e71e``, ``eco/prepb_seq.patch``) adds an output
+``active_seq`` to ``ndp_opq``, the sequence of ``op_q[0]``, or
+``next_seq_q`` when no operation is active, and makes it the sequence of
+the sweep's PRE in ``ndp_issue``. The registers whose next state changes
+are ``claim_q.seq`` of a PRE in ``ndp_issue``, and through it ``own_seq``
+and ``seq_q`` of the precharged bank in ``ndp_bank_table``; no register is
+added. With it, ``sweep_refresh`` passes on seeds 1 to 10 and 23, both
+chains and the sign-off list pass, and the six command unit benches pass
+once their harness declares ``active_seq``, which its ``.*`` connections
+need. On the release RTL (the patch taken back) the test still fails, and
+``make bench-bad`` requires that it does. The layout takes the change as
+a functional ECO on the routed top (*Functional ECO on the routed top*),
+and the run is still not in the sign-off list, whose 12 runs are taken.
 
 The bench accepts an abort after any late conflict (see Decisions), so no
 run before this one could tell which operation the abort named. Two edges

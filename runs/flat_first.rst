@@ -1,7 +1,7 @@
 First flat timing of both levels
 ================================
 
-We timed the top's and both lanes' routed netlists together on route_11, each with the
+The top's and both lanes' routed netlists were timed together on route_11, each with the
 extraction of its own sign-off run (``make flat-parasitics clocktree lanetable flat-timing``).
 
 Clock trees and lanes

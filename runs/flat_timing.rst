@@ -62,8 +62,8 @@ Timer
 
 Flat slack and the hold report now run in the layout tool (``FLAT_TIMER`` in
 ``scripts/checks.mk``). In shift mode the standalone timer gave no clock arrival behind any clock
-gate whose test enable is held at 1, so the scan paths launched there were not timed at all. We
-counted the register inputs with a hold check in shift mode at SS:
+gate whose test enable is held at 1, so the scan paths launched there were not timed at all. These
+are the register inputs with a hold check in shift mode at SS:
 
 ================================  ================  ===========
 top register inputs               standalone timer  layout tool

@@ -38,7 +38,7 @@ and ties aside, comes nearest 50,000. The read lane counts twice, since it is pl
      - 24,034
      - 16,005
 
-We take ``NUM_LANES`` = 4. Every value lies above the planned size. The design review counted
+``NUM_LANES`` = 4 is taken. Every value lies above the planned size. The design review counted
 about 37,000 cells at 4 lanes, and registers kept under their RTL names (so that sign-off can pair
 them) add about 5%. The top at 4 lanes stays under its limit of 80,000 cells. The RTL's default of
 ``NUM_LANES`` is 4 too, the value that the Makefile passes to synthesis (``NUM_LANES ?= 4``), so

@@ -1,5 +1,5 @@
-The per-lane clock table of release_3, from the flat timing of both levels with sign-off's
-extraction (``make lanetable``, written by ``scripts/lanetable.py``).
+The per-lane clock table of release_4, the same figures as release_3's, from the flat timing of
+both levels with sign-off's extraction (``make lanetable``, written by ``scripts/lanetable.py``).
 
 =========  ======  ===================  =========  ======================  =====================  ======
 lane       corner  rclk insertion (ps)  skew (ps)  input setup slack (ps)  input hold slack (ps)  budget

@@ -4,7 +4,7 @@ Liberty views timed again by the sign-off timer
 The Liberty check of release 1.0 (release_2 package) found the top's slow
 view up to 50.8 ps optimistic against flat timing of the same ports, at
 ``res_data[3]`` (latest output), with its ``core_clk`` clock tree arcs
-short by a similar amount. We took the arcs apart on the release_2
+short by a similar amount. The arcs were taken apart on the release_2
 databases, one difference at a time, at the slow corner.
 
 Causes
@@ -173,7 +173,7 @@ The read lane's earliest outputs on a few long nets of the top come out up
 to 7.5 ps late at SS when the top is timed on the lane's Liberty
 (``lw_data[74]``, ``lw_data[78]`` and ``lw_data[91]`` lead, each driving
 one repair buffer far away). Latest and earliest arcs err by the same
-amount, so the timer places the whole edge late. We take this for the
+amount, so the timer places the whole edge late. This is taken for the
 limit of a table model, which has only a delay and a slew for each load,
 on a long resistive net; it was not traced further. The views' three versions (release_2's, the sweep with the input
 slews fixed, and the same judged in use) brought this from 28.3 to 7.5 ps;

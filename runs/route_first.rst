@@ -87,8 +87,8 @@ The first run left hold unrepaired on most PHY inputs::
 
 The capture register filled its six rows, and the hold delay of about 60 ps at SS that each
 input needs found no room beside it. The ECO's legalization then failed inside the same region
-(``DPL-0038 ... 86 sites short``). We gave the capture region 12 rows and freed the kit's delay
-cells (``HB1xp67`` to ``HB4xp67``) for hold repair alone, since they give that delay in a quarter of
+(``DPL-0038 ... 86 sites short``). The capture region got 12 rows, and the kit's delay
+cells (``HB1xp67`` to ``HB4xp67``) were freed for hold repair alone, since they give that delay in a quarter of
 the area of a buffer chain. Hold repair then needed 160 cells and left +15 ps.
 
 Extraction was not timed

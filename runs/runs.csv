@@ -59,3 +59,8 @@ function_eco_1,tianguis_ndp,function_eco,0.140,0,0.016,0,0,,functional ECO on th
 eco_logic_1,tianguis_ndp,signoff,,,,,,,signoff --only logic on the ECO layout: equiv and rtl pass against the changed RTL; frozen failed only on an except entry (FILLER_*) that matched no change, which was then taken out
 eco_equiv_1,tianguis_ndp,equivalence,,,,,,,eqcheck of the routed netlist after the ECO against the changed RTL: INCONCLUSIVE after 12 minutes (no register relation found); not kept, sign-off's equiv and rtl stand
 record_4,tianguis_ndp,signoff,0.149,0,0.015,0,0,10685,signoff --record of the top with the functional ECO on 0531187: 29 passed, frozen 5 cells added 0 removed 0 moved 13 nets; levels failed only because the lane's report predates the RTL change; runs/signoff.csv renewed
+release_4_try1,tianguis_ndp,signoff,,,,,,,make signoff SIGNOFF_FLAGS=--release on acff0db: stopped after 4 minutes, but its sign-off went on in the background; top failed size/equiv/gatesim/record for a missing eco/synth.v (no rule built it; fixed in 3b8aaee)
+release_4_try2,tianguis_ndp,signoff,,,,,,,make signoff SIGNOFF_FLAGS=--release on b07158d: lane SIGNOFF PASS; top SIGNOFF ERROR since the stray run had written into its sign-off folder
+release_4,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 3b8aaee: SIGNOFF PASS 28 passed with the release bars; final DEF the same file as release_3's
+release_4,tianguis_ndp,signoff,0.149,0,0.015,0,0,10685,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 3b8aaee: SIGNOFF PASS 31 passed with the release bars (frozen: 5 cells added 0 moved 13 nets), own checks 4 of 4, 34 minutes; release base DEF equals release_3's; runs/release_4.rst
+libcheck_5,tianguis_ndp,handoff,,,,,,,make -j3 handoff-libcheck on the release_4 package: top PASS at SS/TT/FF (+0.3/+0.2/+0.1 ps, insertion 0.0); lane FAIL 29/22/11 arcs (+7.5/+4.6/+3.2 ps), as in release_3; 17 minutes

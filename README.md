@@ -12,18 +12,23 @@ count comes nearest the planned 50,000.
 
 <img src="runs/tianguis_ndp_final.png" alt="Top level, routed" width="480">
 
-**Release 1.1.** Both levels are signed off with the release bars: one `make signoff SIGNOFF_FLAGS=--release`
+**Release 1.2.** Both levels are signed off with the release bars: one `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout gives SIGNOFF PASS at `ndp_rdlane` and at `tianguis_ndp`, and every check of the
-project's own that it runs passes. Every figure below comes from the release run `release_3` on
-commit `31a7513` (record: `runs/release_3.rst`); the commits after it change only documents and
-records. Release 1.1 changes the timing views, the top's layout and the bench of release 1.0, and keeps
-its RTL, outline, floorplan and limits (release note: `doc/release.rst`, integration notes for the chip:
-`doc/integration.rst`). Release 1.0 is commit `b6e239b`: a clean checkout of it with `make signoff`
-and `make handoff` rebuilds it, as its release run `release_2` did (not repeated since).
+project's own that it runs passes. Every figure below comes from the release run `release_4` on
+commit `3b8aaee` (record: `runs/release_4.rst`); the commits after it change only documents and
+records. Release 1.2 is release 1.1 with one functional ECO: the sweep's PREpb takes the active
+operation's sequence, so that a late host REF inside its tRP aborts the operation that the interface
+names. The change stands in `rtl/` and as the patch `eco/prepb_seq.patch`; the flow rebuilds release
+1.1's layout from the RTL with the patch taken back, and a scripted stage then makes the change on the
+routed top: 5 cells added, none moved, 13 nets routed again (`runs/function_eco.rst`). The outline,
+floorplan, lane and limits are release 1.1's (release note: `doc/release.rst`, integration notes for the
+chip: `doc/integration.rst`). Release 1.1 is commit `31a7513` and release 1.0 commit `b6e239b`: a clean
+checkout of either with `make signoff` and `make handoff` rebuilds it, as its release run (`release_3`,
+`release_2`) did (not repeated since).
 
 ## Targets and results
 
-| target | specification | result (`release_3`) |
+| target | specification | result (`release_4`) |
 |---|---|---|
 | setup / hold uncertainty | 35 ps / 8 ps, both modes | in the SDC; sign-off `sdc` passes |
 | setup and hold slack | not negative, both modes, slow and fast corners | top: setup +148.7 ps (func SS), hold +15.2 ps (FF); read lane: setup +360 ps, hold +12.0 ps |
@@ -42,7 +47,7 @@ and `make handoff` rebuilds it, as its release run `release_2` did (not repeated
 | refresh guard bounds (4 lanes) | RD 39, PREpb 33, ACT 65 + 8 B slots before the window | met exactly on both sides: RD 39/38, PREpb 33/32, ACT 97/96 (B = 4), 105/104 (B = 5) |
 | coverage | 90% lines and branches | top 98.0% lines, 96.1% branches; lane 100%, 100% |
 | mutants | 85% drawn, 70% control | top 96.7%, 90%; lane 100%, 95% |
-| cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 69,505 over both levels, 59,658 at the top (sign-off's count); split by unit in the specification |
+| cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 69,640 over both levels, 59,816 at the top (sign-off's count, which reads a new synthesis of the changed RTL; the layout holds release 1.1's 59,658 and the ECO's 5); split by unit in the specification |
 | DRC, LVS | no class beyond a stock block's | 0 router violations; drc and lvs pass at both levels |
 | timing views against flat timing | not optimistic by more than 2 ps | top: within 0.4 ps at SS, TT and FF, insertion exact; read lane: 29 of 552 earliest outputs up to 7.5 ps late at SS (pending) |
 
@@ -51,15 +56,13 @@ the paths into and out of the SRAMs, the power and the IR drop.
 
 ## Open items
 
-`signoff/pending` lists two misses of the project's own tests. Neither is a sign-off item, so both
+`signoff/pending` lists one miss of the project's own tests. It is not a sign-off item, so both
 levels pass with the release bars:
 
-- `bench-sweep_refresh`: a host REFab inside tRP of the block's PREpb aborts the operation with
-  sequence 0, not the one that the interface names, since the PREpb carries no sequence. The fix is a
-  post-freeze functional change and waits for its ECO (`doc/verification.rst`).
 - `handoff-libcheck`: the read lane's Liberty, as the top's timer reads it, places 29 of its 552
-  earliest outputs up to 7.5 ps late at SS on long top nets (`runs/liberty_views.rst`). The top's
-  Liberty passes at every corner.
+  earliest outputs up to 7.5 ps late at SS on long top nets (`runs/liberty_views.rst`). Three
+  versions of the views brought it down from 28.3 ps; a table model does not follow those nets.
+  The top's Liberty, which the chip reads, passes at every corner.
 
 These weaknesses remain, each written down in the document named:
 
@@ -92,6 +95,8 @@ These weaknesses remain, each written down in the document named:
 
 - `rtl/`: the RTL, one module per file (`rtl/files.f` in compile order). The RTL is frozen; the
   specification's last section lists the changes made after the freeze and their reasons.
+- `eco/`: the RTL changes made after a release as patches, which the flow takes back to rebuild the
+  release layout before its functional ECO stage.
 - `tb/`: the self-checking testbench and the SRAM models; `tests/unit/`: unit benches
   (`make unit`).
 - `model/`: the bit-exact reference model (it writes `tests/cases/`) and the protocol models.
@@ -113,27 +118,31 @@ The tools that the project needs are listed in `tools/README.rst`, together with
 `signoff` command, which is the project's sign-off. The ASAP7 platform is taken from `$FLOW_HOME`.
 
 - `bash .ci/run` (which runs `make ci`) is the test command: the model's tests, the two bench chains,
-  sign-off's function checks at both levels (lock, design, bench, coverage, mutants), the flow of both
-  levels through placement with the equivalence check of the top's stitched netlist against its RTL,
-  the early sign-off of both levels, and the floorplan and scan check. On commit 31a7513 it took
-  11 minutes on this machine in a clean clone with an empty HOME, in two queues side by side, while
-  the release run went on beside it.
+  the late-REF test and the bench's bad inputs, sign-off's function checks at both levels (lock,
+  design, bench, coverage, mutants), the flow of both levels through placement with the equivalence
+  check of the top's stitched netlist against the release RTL, the early sign-off of both levels, and
+  the floorplan and scan check. On commit acff0db it took 11 minutes on this machine in a clean clone
+  with an empty HOME, in two queues side by side.
 - `make signoff` rebuilds every level from the checkout to GDS, runs the whole sign-off of the read
   lane and then of the top, then the project's own checks on the views that sign-off read, and
   draws the layout pictures. `make signoff SIGNOFF_FLAGS=--release` applies the release bars, which
   compare the figures with `runs/signoff.csv`; after a change that moves them, a run of its own with
   `SIGNOFF_FLAGS=--record` renews that file first, since sign-off refuses both in one run.
-  `make signoff SIGNOFF_FLAGS=--release` took 45 minutes in `release_3` on this machine (15 cores,
-  layout steps pinned to cores 0 to 3). In release 1.0, `make -j2 signoff SIGNOFF_FLAGS=--record CPUS=0-7`
-  took 35 minutes, and a plain `make signoff` 50.
+  `make signoff SIGNOFF_FLAGS=--release` took 34 minutes in `release_4` on this machine (15 cores,
+  layout steps pinned to cores 0 to 3), and 45 in `release_3`. In release 1.0,
+  `make -j2 signoff SIGNOFF_FLAGS=--record CPUS=0-7` took 35 minutes, and a plain `make signoff` 50.
 - `make handoff`, after `make signoff`, writes the package for the chip to `build/handoff/`:
   GDS, LEF, Liberty per corner, netlists, SPEF per corner and the SDC of both modes for both levels,
-  the per-lane clock table and a manifest. In `release_3` it took 4 minutes, with the top's views (14
-  minutes) built before it. `make handoff-libcheck` then compares both levels' Liberty with flat timing
-  at SS, TT and FF (14 minutes with `make -j3` in `release_3`).
-- `make bench-chains` runs the two test chains that once failed in the simulator, and is part of CI;
-  `make bench-list` runs the sign-off's twelve bench runs there, and `make bench-sweep_refresh` the
-  late-REF test that fails on the RTL as it is.
+  the per-lane clock table and a manifest. In `release_4` it took 3 minutes, with the top's views (10
+  minutes, `make build/tianguis_ndp/tianguis_ndp_slow.lib`) built beside the sign-off runs.
+  `make handoff-libcheck` then compares both levels' Liberty with flat timing at SS, TT and FF
+  (17 minutes with `make -j3` in `release_4`).
+- `make bench-chains` runs the two test chains that once failed in the simulator, and
+  `make bench-sweep_refresh` the late-REF test that the functional ECO fixed; `make bench-bad` runs the
+  bench's bad inputs, which must fail, the late-REF test on the release RTL among them. All three are
+  part of CI. `make bench-list` runs the sign-off's twelve bench runs in the simulator.
+- `make equiv` proves the top's stitched netlist against the RTL that it was built from. The routed
+  top's equivalence with the RTL as it stands is sign-off's (equiv and rtl checks).
 - `make place`, `make route` and `make gds` build both levels step by step; `make unit` runs the
   unit benches and `make model` the protocol models (Murphi, Debian package `rumur`), which are not
   part of CI.
