@@ -304,6 +304,7 @@ Contract
        PRE goes on.
      - ``lane_reset``
      - Passes in release_3, at RTL and gate level.
+
 Hand-off
 --------
 
