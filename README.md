@@ -33,7 +33,7 @@ checkout of either with `make signoff` and `make handoff` rebuilds it, as its re
 | setup / hold uncertainty | 35 ps / 8 ps, both modes | in the SDC; sign-off `sdc` passes |
 | setup and hold slack | not negative, both modes, slow and fast corners | top: setup +148.7 ps (func SS), hold +15.2 ps (FF); read lane: setup +360 ps, hold +12.0 ps |
 | flat timing over both levels | not negative, both modes, SS and FF | worst setup +148.6 ps (func SS), worst hold +14.1 ps (FF in both modes, a scan hop in `u_rdlane1`) |
-| core_clk insertion, skew | at most 350 ps, at most 80 ps (both levels and SRAM pins) | 301.0 ps, 28.9 ps at SS; 191.5 ps, 17.5 ps at FF |
+| core_clk insertion, skew | at most 350 ps, at most 80 ps (both levels and SRAM pins) | 301.0 ps, 28.8 ps at SS; 191.5 ps, 17.5 ps at FF |
 | rclk insertion, skew | at most 150 ps, at most 30 ps | rclk0 134.9 ps, rclk1 135.8 ps, 6.3 ps skew at SS (the plan's 125 ps design target is missed by about 11 ps) |
 | lane input slack | budget 100 to 450 ps after rclk | setup +551.6 ps or more; hold +88.4 ps at SS, +64.9 ps at FF (`runs/lane_table.rst`) |
 | snoop input / command out / result output delay | 600 / 560 / 500 ps | in the SDC, against the mean clock arrival; sign-off `slack` passes |
@@ -45,7 +45,7 @@ checkout of either with `make signoff` and `make handoff` rebuilds it, as its re
 | power (workload) | none | 78.1 mW top with both lanes (estimate) |
 | burst rate | at most 32 / NUM_LANES = 8 core cycles a burst | 8.000 |
 | refresh guard bounds (4 lanes) | RD 39, PREpb 33, ACT 65 + 8 B slots before the window | met exactly on both sides: RD 39/38, PREpb 33/32, ACT 97/96 (B = 4), 105/104 (B = 5) |
-| coverage | 90% lines and branches | top 98.0% lines, 96.1% branches; lane 100%, 100% |
+| coverage | 90% lines and branches | top 98.0% lines, 96.2% branches; lane 100%, 100% |
 | mutants | 85% drawn, 70% control | top 96.7%, 90%; lane 100%, 95% |
 | cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 69,640 over both levels, 59,816 at the top (sign-off's count, which reads a new synthesis of the changed RTL; the layout holds release 1.1's 59,658 and the ECO's 5); split by unit in the specification |
 | DRC, LVS | no class beyond a stock block's | 0 router violations; drc and lvs pass at both levels |
@@ -75,6 +75,9 @@ These weaknesses remain, each written down in the document named:
   only delays a legal re-ACT, for which the documents give no slot. It leaves one in the read
   lane, in the FIFO's read enable during the lane-reset hold, which changes only a register
   whose valid bit is 0 (`doc/verification.rst`).
+- The functional ECO's edit is written for its one change and rests on the release netlist giving a
+  PREpb candidate sequence 0; sign-off's equiv and rtl checks prove the result, while eqcheck on the
+  routed netlist gave no answer in 12 minutes (`runs/function_eco.rst`, `tools/README.rst`).
 - Figures that rest on the SRAMs' typical-only views are estimates: the slack of the SRAM
   paths, the power and the IR drop, which at 1.94% lies close to the 2% limit.
 - The views hold the block's own derates, and the top's sign-off, which asks for the derates on every
