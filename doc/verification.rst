@@ -1143,8 +1143,9 @@ after the sweep's PREpb of bank 35 breaks tRP, while banks 36 to 63 are
 still unknown, so no operation has opened a row. The run checks that the
 checker counts one late conflict, ``LATE_CONFLICTS`` 1, ``STATUS``
 ABORTED with the late conflict cause after the REFab, op A aborted before
-any read and op B completed with exact sums. On the RTL as it is, seeds 1
-to 10 and 23 fail in the same way (seed 23, ``build/chains/sweep_refresh.log``):
+any read and op B completed with exact sums. On the release RTL, before the
+fix, seeds 1 to 10 and 23 fail in the same way (seed 23,
+``build/chains/sweep_refresh_release.log`` of ``make bench-bad``):
 
 .. code-block:: text
 
