@@ -58,7 +58,9 @@ set before [cell_places $block]
 # NEW CELLS
 # Each goes first to the register that it feeds; legalising moves it to the nearest free sites.
 global_route -start_incremental
+set new_cells {}
 proc new_cell {master name near} {
+    global new_cells
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     if {$inst eq "NULL"} {
         error "function eco: $name ($master) not created"
@@ -66,6 +68,7 @@ proc new_cell {master name near} {
     set location [$near getLocation]
     $inst setLocation [lindex $location 0] [lindex $location 1]
     $inst setPlacementStatus PLACED
+    lappend new_cells $inst
     return $inst
 }
 proc new_net {name} {
@@ -109,13 +112,6 @@ global_connect
 
 # PLACEMENT
 # Fillers give way around the new cells only; every other cell is locked while they are legalised.
-set new_cells [list $inverter]
-foreach inst [$block getInsts] {
-    if {[string match eco_prepb_seq_* [$inst getName]]} {
-        lappend new_cells $inst
-    }
-}
-set new_cells [lsort -unique $new_cells]
 set x_window [expr {int(3.0 * $dbu)}]
 set y_window [expr {int(0.6 * $dbu)}]
 set spots [lmap cell $new_cells {$cell getLocation}]

@@ -330,8 +330,10 @@ def main():
     # the load that flat timing saw. Optimism is that difference taken the chip's unsafe way.
     compared = set()
 
-    def liberty_value(key, arc, check, edge, point, instance, port):
-        """The Liberty's value at a flat point of the arc, or None with the problem noted."""
+    def liberty_value(key, arc, point, instance):
+        """The Liberty's value at a flat point of the arc (port, check, edge, related pin), or None
+        with the problem noted."""
+        port, check, edge = key[:3]
         tables = found.get(key)
         if not tables:
             problems.append(f"{where(instance, port)}: flat timing has {arc}, the Liberty no such arc")
@@ -382,7 +384,7 @@ def main():
         if check.startswith("insertion_"):
             if port not in clocks:
                 problems.append(f"{where(instance, port)} carries a clock in flat timing, the Liberty no clock pin")
-            value = liberty_value((port, check, edge, port), f"{check} {edge}", check, edge, point, instance, port)
+            value = liberty_value((port, check, edge, port), f"{check} {edge}", point, instance)
             if value is None:
                 continue
             insertions.setdefault((instance, port, check, edge), {}).update(
@@ -391,8 +393,7 @@ def main():
         pattern = grouped(port)
         if pattern is None:
             continue
-        value = liberty_value((port, check, edge, related), f"{check} {edge} from {related}", check, edge, point,
-                              instance, port)
+        value = liberty_value((port, check, edge, related), f"{check} {edge} from {related}", point, instance)
         if value is None:
             continue
         optimism = (point["value"] - value) * SAFE_SIDE[check]

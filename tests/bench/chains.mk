@@ -32,8 +32,7 @@ $(foreach run,$(BENCH_BAD_RULE),$(eval BENCH_FILES_$(run) := tests/unit/checks/b
 $(foreach run,$(BENCH_BAD_RULE),$(eval BENCH_PLUSARGS_$(run) := +fault=$(patsubst bad_%,%,$(run))))
 BENCH_SECONDS_bad_hang := 10
 # the directed test on the release's RTL, before the functional ECO, which must fail
-BENCH_FILES_sweep_refresh_release = $(RELEASE_RTL) $(wildcard tb/models/*.sv) $(BENCH_CELLS) \
-    $(shell grep -v '^\s*\#' tb/bench.f)
+BENCH_FILES_sweep_refresh_release = $(RELEASE_RTL) $(filter-out $(RTL_FILES),$(BENCH_FILES))
 BENCH_PLUSARGS_sweep_refresh_release := $(BENCH_PLUSARGS_sweep_refresh)
 $(BENCH_DIR)/sweep_refresh_release.status: $(RELEASE_RTL)
 BENCH_BAD := $(BENCH_BAD_RULE) sweep_refresh_release
