@@ -15,8 +15,9 @@ count comes nearest the planned 50,000.
 **Release 1.2.** Both levels are signed off with the release bars: one `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout gives SIGNOFF PASS at `ndp_rdlane` and at `tianguis_ndp`, and every check of the
 project's own that it runs passes. Every figure below comes from the release run `release_4` on
-commit `3b8aaee` (record: `runs/release_4.rst`); the commits after it change only documents and
-records. Release 1.2 is release 1.1 with one functional ECO: the sweep's PREpb takes the active
+commit `3b8aaee` (record: `runs/release_4.rst`); the commits after it change documents and records,
+and one clean-up of three scripts (`b5078fd`: the ECO stage, the bench's release-RTL run, the Liberty
+check's lookup) whose results were checked byte-identical or unchanged against the release run's. Release 1.2 is release 1.1 with one functional ECO: the sweep's PREpb takes the active
 operation's sequence, so that a late host REF inside its tRP aborts the operation that the interface
 names. The change stands in `rtl/` and as the patch `eco/prepb_seq.patch`; the flow rebuilds release
 1.1's layout from the RTL with the patch taken back, and a scripted stage then makes the change on the
@@ -56,11 +57,15 @@ the paths into and out of the SRAMs, the power and the IR drop.
 
 ## Open items
 
+Closed in release 1.2: the late host REF inside tRP of the block's PREpb, which aborted the operation
+with sequence 0 (`bench-sweep_refresh` passes and left the pending list; `runs/function_eco.rst`).
+
 `signoff/pending` lists one miss of the project's own tests. It is not a sign-off item, so both
 levels pass with the release bars:
 
 - `handoff-libcheck`: the read lane's Liberty, as the top's timer reads it, places 29 of its 552
-  earliest outputs up to 7.5 ps late at SS on long top nets (`runs/liberty_views.rst`). Three
+  earliest outputs up to 7.5 ps late at SS on long top nets (`release_4`, the same as `release_3`;
+  `runs/liberty_views.rst`). Three
   versions of the views brought it down from 28.3 ps; a table model does not follow those nets.
   The top's Liberty, which the chip reads, passes at every corner.
 
@@ -93,6 +98,9 @@ These weaknesses remain, each written down in the document named:
   errors, and the first refresh after reset (`doc/models.rst`). Before the block has seen the
   first host refresh after `rst_n`, the guard is open, which the host contract covers
   (`doc/interface.rst`).
+- A late REF after the sweep's PREpb to a bank that was already closed is a late conflict for the
+  block, while the bench's checker takes such a PRE as a no-op, so the bench would fail such a run;
+  `sweep_refresh` uses a bank that the host had open (`doc/verification.rst`).
 
 ## Layout of the repository
 
