@@ -64,3 +64,10 @@ release_4_try2,tianguis_ndp,signoff,,,,,,,make signoff SIGNOFF_FLAGS=--release o
 release_4,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 3b8aaee: SIGNOFF PASS 28 passed with the release bars; final DEF the same file as release_3's
 release_4,tianguis_ndp,signoff,0.149,0,0.015,0,0,10685,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 3b8aaee: SIGNOFF PASS 31 passed with the release bars (frozen: 5 cells added 0 moved 13 nets), own checks 4 of 4, 34 minutes; release base DEF equals release_3's; runs/release_4.rst
 libcheck_5,tianguis_ndp,handoff,,,,,,,make -j3 handoff-libcheck on the release_4 package: top PASS at SS/TT/FF (+0.3/+0.2/+0.1 ps, insertion 0.0); lane FAIL 29/22/11 arcs (+7.5/+4.6/+3.2 ps), as in release_3; 17 minutes
+bench_eco_1,tianguis_ndp,bench,,,,,,,changed RTL in the simulator: sweep_refresh passes at seeds 1 to 10 and 23, both chains pass; bench-bad 4 of 4 bad inputs fail (sweep_refresh on the release RTL ends BENCH FAIL); runs/function_eco.rst
+equiv_release_1,tianguis_ndp,equivalence,,,,,,,make equiv: stitched netlist against the release RTL (patch taken back) EQUIVALENT in 4 minutes
+refactor_1,both,layout,,,,,,,shared routing procedures (flow/reroute.tcl): stages 11 12 15 of both levels ran again; every database byte-identical
+refactor_2,both,layout,,,,,,,kit views read through flow/kit.tcl: both levels from the floorplan and the lane views ran again; every database and view byte-identical; flat timing func fast passes; the Liberty check's fast-corner figure files on the release_3 package identical
+ci_acff0db,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on acff0db: 10 of 10 steps pass, 11 minutes
+ci_cdd6d55,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on cdd6d55: 10 of 10 steps pass, 8 minutes
+refactor_3,tianguis_ndp,layout,,,,,,,clean-up b5078fd: stage 15 byte-identical, bench-bad 4 of 4 fail, Liberty comparison logs on the release_4 package identical, handoff-libcheck-bad fails every bad input
