@@ -39,4 +39,4 @@ results byte for byte with those before it.
 refactor_1 and refactor_2 came before the release run release_4, which
 built from them; refactor_3 came after it. CI passed in a clean clone with
 an empty HOME on acff0db (10 of 10 steps, 11 minutes) and on cdd6d55 (10
-of 10, 8 minutes).
+of 10, 8 minutes), and after refactor_3 on 316b0f5 (10 of 10, 9 minutes).

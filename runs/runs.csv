@@ -71,3 +71,4 @@ refactor_2,both,layout,,,,,,,kit views read through flow/kit.tcl: both levels fr
 ci_acff0db,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on acff0db: 10 of 10 steps pass, 11 minutes
 ci_cdd6d55,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on cdd6d55: 10 of 10 steps pass, 8 minutes
 refactor_3,tianguis_ndp,layout,,,,,,,clean-up b5078fd: stage 15 byte-identical, bench-bad 4 of 4 fail, Liberty comparison logs on the release_4 package identical, handoff-libcheck-bad fails every bad input
+ci_316b0f5,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 316b0f5 (after the clean-up b5078fd): 10 of 10 steps pass, 9 minutes

@@ -132,7 +132,7 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   the late-REF test and the bench's bad inputs, sign-off's function checks at both levels (lock,
   design, bench, coverage, mutants), the flow of both levels through placement with the equivalence
   check of the top's stitched netlist against the release RTL, the early sign-off of both levels, and
-  the floorplan and scan check. On commit cdd6d55 it took 8 minutes on this machine in a clean clone
+  the floorplan and scan check. On commit 316b0f5 it took 9 minutes on this machine in a clean clone
   with an empty HOME, in two queues side by side.
 - `make signoff` rebuilds every level from the checkout to GDS, runs the whole sign-off of the read
   lane and then of the top, then the project's own checks on the views that sign-off read, and
