@@ -30,21 +30,6 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 RTL_FILES := $(if $(wildcard rtl/files.f),$(shell grep -v '^\s*\#' rtl/files.f),$(wildcard rtl/*.sv))
 LANE_RTL := $(addprefix rtl/,ndp_sync.sv ndp_rst_sync.sv ndp_secded_dec.sv ndp_rdlane_fifo.sv ndp_rdlane.sv)
 
-# FUNCTIONAL ECOS
-# rtl/ holds the design with every change made after the release. The release's layout is built
-# from the RTL with those changes taken back, in the build folder, and the routed top then takes
-# them as a functional ECO, so that the rest of its layout stays that of the release.
-ECO_PATCHES := eco/prepb_seq.patch
-RELEASE_RTL_DIR := $(BUILD)/release_rtl
-RELEASE_RTL := $(addprefix $(RELEASE_RTL_DIR)/,$(RTL_FILES))
-RELEASE_LANE_RTL := $(addprefix $(RELEASE_RTL_DIR)/,$(LANE_RTL))
-
-$(RELEASE_RTL) &: $(RTL_FILES) $(ECO_PATCHES)
-	rm -rf $(RELEASE_RTL_DIR)
-	mkdir -p $(RELEASE_RTL_DIR)
-	cp --parents $(RTL_FILES) $(RELEASE_RTL_DIR)
-	for patch in $(ECO_PATCHES); do patch -R -p1 -s -d $(RELEASE_RTL_DIR) < $$patch || exit 1; done
-
 # Writes a key file only when the hash of its inputs changes, so that a stage reruns on content.
 define write_key
 	@mkdir -p $(@D)
@@ -67,8 +52,8 @@ SYNTH_BOXES_ndp_rdlane :=
 SYNTH_BOXES_tianguis_ndp := ndp_rdlane
 SYNTH_PARAMS_ndp_rdlane :=
 SYNTH_PARAMS_tianguis_ndp := NUM_LANES=$(NUM_LANES)
-SYNTH_RTL_ndp_rdlane := $(RELEASE_LANE_RTL)
-SYNTH_RTL_tianguis_ndp := $(RELEASE_RTL)
+SYNTH_RTL_ndp_rdlane := $(LANE_RTL)
+SYNTH_RTL_tianguis_ndp := $(RTL_FILES)
 
 # output folder, level, RTL
 define synth_rule
@@ -83,8 +68,6 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
 	$(SYNTH) 2>&1 | tee $(BUILD)/$(1)/reports/synth.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level),$(level),$(SYNTH_RTL_$(level)))))
-# The top's RTL as it stands, for the equivalence of the layout after its functional ECO.
-$(eval $(call synth_rule,tianguis_ndp/eco,tianguis_ndp,$(RTL_FILES)))
 
 # LAYOUT STAGES
 # Each stage reads the checkpoint of the one before and writes its own; its key holds the script,
@@ -96,8 +79,7 @@ STAGE_VIEWS_tianguis_ndp := $(LANE_VIEWS)
 # Scripts that a stage sources besides the common ones.
 STAGE_SOURCES_detail_route := flow/reroute.tcl
 STAGE_SOURCES_eco := flow/reroute.tcl
-STAGE_SOURCES_function_eco := flow/reroute.tcl
-# Modes whose ECO runs after the functional one, on its result.
+# Modes whose ECO runs again after the func mode's, on its result.
 ECO_MODES_ndp_rdlane :=
 ECO_MODES_tianguis_ndp := shift
 
@@ -140,13 +122,7 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(LAST_O
 .PHONY: $(1)
 $(1): $(BUILD)/$(1)/$(1).gds
 endef
-# The top's functional ECO on the routed release database; the final stage then writes the
-# layout's DEF, netlist and parasitics again, over those of the release.
-$(eval $(call stage_rule,tianguis_ndp,15,function_eco,$(BUILD)/tianguis_ndp/14_final.odb))
-$(eval $(call stage_rule,tianguis_ndp,16,final,$(BUILD)/tianguis_ndp/15_function_eco.odb))
-LAST_ODB_ndp_rdlane := $(BUILD)/ndp_rdlane/14_final.odb
-LAST_ODB_tianguis_ndp := $(BUILD)/tianguis_ndp/16_final.odb
-
+$(foreach level,$(LEVELS),$(eval LAST_ODB_$(level) := $(BUILD)/$(level)/14_final.odb))
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # VIEWS
@@ -277,9 +253,8 @@ flat-parasitics:
 	done
 
 # A level whose run does not end in SIGNOFF PASS stops the target, but the top still runs after
-# the lane, so that one run shows both verdicts. The top's sign-off also reads the synthesis of the
-# RTL as it stands, for its equivalence after the functional ECO.
-signoff-runs: gds $(BUILD)/tianguis_ndp/eco/synth.v
+# the lane, so that one run shows both verdicts.
+signoff-runs: gds
 	signoff run signoff/ndp_rdlane.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_ndp_rdlane.log; \
 	signoff run signoff/tianguis_ndp.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_tianguis_ndp.log; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_ndp_rdlane.log && grep -q '^SIGNOFF PASS' $(BUILD)/signoff_tianguis_ndp.log

@@ -6,16 +6,9 @@ patience = 3
 lane = "build/ndp_rdlane"
 
 [files]
-synth = "build/tianguis_ndp/eco/synth.v"
+synth = "build/tianguis_ndp/synth.v"
 def = "build/tianguis_ndp/final.def"
 gds = "build/tianguis_ndp/tianguis_ndp.gds"
-
-# FUNCTIONAL ECO
-# The layout is release 1.1's routed database with the functional ECO of flow/function_eco.tcl,
-# compared with that database; files.synth is the RTL as it stands, synthesized anew.
-[frozen]
-start = "build/tianguis_ndp/release_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[mode]]
 name = "func"

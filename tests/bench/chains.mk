@@ -31,11 +31,18 @@ $(foreach run,$(BENCH_BAD_RULE),$(eval BENCH_TOP_$(run) := bench_bad))
 $(foreach run,$(BENCH_BAD_RULE),$(eval BENCH_FILES_$(run) := tests/unit/checks/bench_bad.sv))
 $(foreach run,$(BENCH_BAD_RULE),$(eval BENCH_PLUSARGS_$(run) := +fault=$(patsubst bad_%,%,$(run))))
 BENCH_SECONDS_bad_hang := 10
-# the directed test on the release's RTL, before the functional ECO, which must fail
-BENCH_FILES_sweep_refresh_release = $(RELEASE_RTL) $(filter-out $(RTL_FILES),$(BENCH_FILES))
-BENCH_PLUSARGS_sweep_refresh_release := $(BENCH_PLUSARGS_sweep_refresh)
-$(BENCH_DIR)/sweep_refresh_release.status: $(RELEASE_RTL)
-BENCH_BAD := $(BENCH_BAD_RULE) sweep_refresh_release
+# the directed test on the RTL without the PREpb sequence change, which must fail
+PREPB_BEFORE_DIR := $(BUILD)/prepb_before
+PREPB_BEFORE_RTL := $(addprefix $(PREPB_BEFORE_DIR)/,$(RTL_FILES))
+$(PREPB_BEFORE_RTL) &: $(RTL_FILES) tests/cases/prepb_seq.patch
+	rm -rf $(PREPB_BEFORE_DIR)
+	mkdir -p $(PREPB_BEFORE_DIR)
+	cp --parents $(RTL_FILES) $(PREPB_BEFORE_DIR)
+	patch -R -p1 -s -d $(PREPB_BEFORE_DIR) < tests/cases/prepb_seq.patch
+BENCH_FILES_sweep_refresh_before = $(PREPB_BEFORE_RTL) $(filter-out $(RTL_FILES),$(BENCH_FILES))
+BENCH_PLUSARGS_sweep_refresh_before := $(BENCH_PLUSARGS_sweep_refresh)
+$(BENCH_DIR)/sweep_refresh_before.status: $(PREPB_BEFORE_RTL)
+BENCH_BAD := $(BENCH_BAD_RULE) sweep_refresh_before
 
 BENCH_RUNS := $(BENCH_CHAINS) sweep_refresh $(BENCH_LIST)
 
