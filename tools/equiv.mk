@@ -1,6 +1,5 @@
 # EQUIVALENCE
-# The top's stitched netlist against the RTL that it was built from (the release's, with the functional
-# ECOs taken back), scan held off and the read lanes compared at their pins.
+# The top's stitched netlist against the RTL, scan held off and the read lanes compared at their pins.
 # The checker refuses paths through a link, so it runs in the build folder's real path.
 EQCHECK_TOOL := eqcheck
 EQUIV_DIR = $(realpath $(BUILD))/tianguis_ndp/equiv
@@ -8,12 +7,12 @@ EQUIV_CLOCKS := core_clk rclk0 rclk1 scan_clk
 EQUIV_NETLIST := $(BUILD)/tianguis_ndp/scan_stitch.v
 
 .PHONY: equiv
-equiv: $(BUILD)/tianguis_ndp/6_scan_stitch.odb $(RELEASE_RTL)
+equiv: $(BUILD)/tianguis_ndp/6_scan_stitch.odb $(RTL_FILES)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top tianguis_ndp $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --blackbox ndp_rdlane \
 	    -G NUM_LANES=$(NUM_LANES) --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt \
-	    -o $(EQUIV_DIR)/in/ref.v $(RELEASE_RTL)
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	python3 scripts/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v tianguis_ndp scan_out
 	cp -r $(BUILD)/tianguis_ndp/stages $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
