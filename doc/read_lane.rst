@@ -20,8 +20,10 @@ Data path
   capture flip-flops (156 code bits and the valid bit).
 - FIFO write. A captured valid word is written the next ``rclk`` cycle into
   the entry that a one-hot write select points at. The storage is plain
-  flip-flops without reset (8 x 156). The binary write pointer and its Gray
-  copy advance with the write.
+  flip-flops without reset (8 x 156, ``u_fifo.g_entry[N].word_q``), and each
+  entry is clocked through its own ``ndp_clk_gate``, enabled in the cycle
+  that writes it and held open by ``scan_en | test_mode`` in test. The
+  binary write pointer and its Gray copy advance with the write.
 - Crossing. The 4-bit Gray write pointer passes ``u_write_ptr_sync``
   (``ndp_sync``, two stages) into ``core_clk``. An entry is read only when
   the synchronized pointer has moved past it, so each FIFO word is a
@@ -39,6 +41,109 @@ Data path
 
 The decoder follows the "Read data" section of the interface document. The
 data of an uncorrectable beat is passed as received.
+
+rclk tree
+~~~~~~~~~
+
+Every ``rclk`` register of a lane sits the same number of stages below the
+top's ``rclk0``/``rclk1`` pin, so that the lane's skew stays small and the
+storage never trails the capture register by much. The tree is built by
+``flow/rclk_tree.tcl`` from this structure, not by the tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - storage (ps, SS / FF)
+     - capture (ps, SS / FF)
+     - pointers (ps, SS / FF)
+   * - top pin and multiplexer
+     - ``ndp_clk_mux`` (AO22x2, SLVT), beside the lane's ``rclk`` pin
+     - 37.7 / 21.5
+     - 37.7 / 21.5
+     - 37.7 / 21.5
+   * - lane root
+     - two BUFx16f (SLVT) beside the pin, each with four gates and one branch
+     - 28.6 / 17.3
+     - 28.6 / 17.3
+     - 28.4 / 17.1
+   * - gate or branch, with the root net
+     - one ICGx8DC (SLVT) for each entry, at the centre of its leaves; a
+       BUFx12f branch for capture, a BUFx8 branch for the pointers and the
+       reset synchronizer
+     - 38.4 / 30.1
+     - 35.0 / 26.9
+     - 39.6 / 30.8
+   * - leaf and its wires
+     - BUFx12f (SLVT), 39 or 40 registers each: 4 for each entry, 4 for
+       capture, 1 for the 18 other registers
+     - 33.6 / 22.6
+     - 27.4 / 17.8
+     - 19.8 / 12.8
+   * - latest arrival
+     -
+     - 138.4 / 91.4
+     - 128.7 / 83.5
+     - 125.5 / 82.2
+
+The figures are the latest arrivals, with the 5% late derate, of flat timing
+on the layouts of lane run ``tree_6`` and top run ``route_20`` (flow
+extraction), for the latest register of each group of ``u_rdlane0``.
+
+The structure follows from four facts of the kit and the floorplan:
+
+- The multiplexer is the kit's AO22x2, the strongest AND-OR cell, and it
+  costs about 2.2 ps for each fF that it drives at SS. Its net is kept to
+  the two root inputs beside the pin (4.7 fF), about 35 ps at SS.
+- ``rclk`` enters at the west end of the south edge, and every entry is
+  spread over the whole lane, because its 156 bits follow the PHY pins
+  from west to east. The root nets carry the gates' clock pins (5.9 fF
+  each) some 30 um to the middle of the lane, which at SS costs over 20 ps
+  of wire on one root and about 12 ps on each of two.
+- The wrapper's ICGx2 (RVT) needs 31 to 46 ps at SS and more than 60 ps of
+  slew to drive four leaves, so the tree stage swaps each gate for the
+  kit's ICGx8DC in SLVT, the same function with the same pins. The wrapper
+  and the RTL keep ICGx2, and ``ICG*`` stays out of synthesis and repair.
+- A gate cannot drive its 156 clock pins directly within the 60 ps clock
+  slew, so each entry needs a leaf level, and the capture and pointer
+  registers get a branch buffer where the storage has its gate.
+
+Four stages from the top's pin at 25 to 40 ps each, with the wire from the
+corner, give about 138 ps at SS. This meets the specification's limit of
+150 ps and misses the plan's design target of 125 ps. A first build with one
+root (``tree_2``) reached 126 ps lane alone, about 159 ps from the top's pin,
+and one with the gates beside the root and their leaves spread from there
+(``tree_1b``) 143 ps lane alone on placement wires. Two roots of BUFx24
+(``tree_3``) gave 145 ps from the top's pin (``route_19``), and the
+BUFx16f roots of ``tree_4`` took 3 ps off.
+
+Capture, storage and hold:
+
+- The PHY inputs need hold delay in proportion to how late the capture
+  register is clocked. Capture would need to be at about 75 ps at SS, lane
+  alone, for its inputs to need none. With the storage at about 108 ps there
+  (lane alone), the 30 ps skew limit puts capture no earlier than about
+  80 ps, and a build without the capture branch (``tree_5``) reached 41 ps of
+  skew. Capture therefore takes a branch like the storage, and its inputs
+  each keep one delay cell (section Timing of the PHY inputs).
+- Storage clocked earlier than capture costs nothing, since the path from
+  storage to the read side crosses to ``core_clk`` and has a whole cycle.
+- Storage clocked later than capture eats the hold margin of the bare
+  capture-to-storage wires. Each such path is a capture register's QN and
+  the inverter after it, 55.7 ps at FF (``tree_6``, lane alone), against
+  the storage register's hold of 1.9 ps, 8 ps of uncertainty and the 12 ps
+  repair margin. With the derates the storage may trail the capture
+  register by up to about 34 ps at FF before hold cells appear on the 156
+  capture outputs. It trails by 7.9 ps at FF in ``route_20`` (19.0 ps
+  between the derated arrivals of the worst path, lane alone), and no hold
+  cell stands on those paths.
+
+Scan chain 0 takes the storage entries one after another, then the capture
+register, then the pointers, so that the chain changes subtree only between
+groups and always from a later-clocked group to an earlier one. Stitched by
+place alone, with hops between entries on every row, the chain took 1,116
+hold cells (``tree_6a``).
 
 Why eight entries
 ~~~~~~~~~~~~~~~~~
