@@ -28,7 +28,7 @@ MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 RTL_FILES := $(if $(wildcard rtl/files.f),$(shell grep -v '^\s*\#' rtl/files.f),$(wildcard rtl/*.sv))
-LANE_RTL := $(addprefix rtl/,ndp_sync.sv ndp_rst_sync.sv ndp_secded_dec.sv ndp_rdlane_fifo.sv ndp_rdlane.sv)
+LANE_RTL := $(addprefix rtl/,ndp_clk_gate.sv ndp_sync.sv ndp_rst_sync.sv ndp_secded_dec.sv ndp_rdlane_fifo.sv ndp_rdlane.sv)
 
 # Writes a key file only when the hash of its inputs changes, so that a stage reruns on content.
 define write_key

@@ -1,6 +1,7 @@
 {
   "top": "ndp_rdlane",
   "files": [
+    "rtl/ndp_clk_gate.sv",
     "rtl/ndp_sync.sv",
     "rtl/ndp_rst_sync.sv",
     "rtl/ndp_secded_dec.sv",
@@ -36,7 +37,6 @@
     "top": "tianguis_ndp_tb",
     "files": [
       "rtl/ndp_clk_mux.sv",
-      "rtl/ndp_clk_gate.sv",
       "rtl/ndp_desc_ram.sv",
       "rtl/ndp_regs.sv",
       "rtl/ndp_snoop.sv",

@@ -765,9 +765,24 @@ Changes after the freeze, each with its failing run as its reason
        *Tianguis-NDP interface* (section Slots) names the operation that
        was active at the PREpb.
 
+   * - (release 1.3)
+     - The read lane's FIFO storage is clocked entry by entry through
+       ``ndp_clk_gate``, enabled in the cycle that writes the entry, with
+       ``scan_en | test_mode`` as test enable; the recirculating hold of
+       each storage flip-flop goes. ``ndp_rdlane`` gains the wrapper among
+       its files.
+     - A power and area review of release 1.2: 1,248 storage clock pins
+       toggled on every ``rclk`` edge (1.00 toggle per ``rclk`` toggle in
+       the lane's power run of ``release_4``) behind 1,248 AO22 cells,
+       although at most one entry is written in a cycle.
+
 The third change came after release 1.1, whose layout it would otherwise
-have to replace. It stands in ``rtl/`` and as the patch
-``eco/prepb_seq.patch``; the flow rebuilds the release layout from the RTL
-with the patch taken back and then makes the change on the routed top as a
-functional ECO (*Functional ECO on the routed top*), which sign-off compares
-with the release database. Release 1.2 carries it.
+have to replace. Release 1.2 kept it in ``rtl/`` and as a patch, rebuilt
+release 1.1's layout from the RTL with the patch taken back, and made the
+change on the routed top as a functional ECO (*Functional ECO on the routed
+top*). Its top's own sign-off configuration was that of the ECO, with a
+``[frozen]`` table. Release 1.3 lays the top out anew from the RTL as it
+stands, so it has no ECO stage. A later ECO on release 1.3 keeps the
+released RTL and scripts as they are, puts its change as a patch in
+``eco/`` that make applies to a copy, and has a sign-off configuration of
+its own with the same limits, a ``[frozen]`` table and its own targets.

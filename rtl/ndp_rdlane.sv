@@ -5,9 +5,9 @@ module ndp_rdlane (
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         test_mode,
-  // verilator lint_off UNUSEDSIGNAL
-  // Scan ports wait for chain stitching after synthesis
   input  logic         scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  // Scan inputs wait for chain stitching after synthesis
   input  logic [1:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [1:0]   scan_out,
@@ -62,9 +62,12 @@ module ndp_rdlane (
   assign lane_hold = !core_rst_n || !rclk_run_sync;
 
   // CAPTURE AND FIFO
+  logic                        test_enable;
   logic [BEATS*CODE_WIDTH-1:0] phy_code;
   logic [BEATS*CODE_WIDTH-1:0] fifo_code;
   logic                        fifo_valid;
+
+  assign test_enable = scan_en | test_mode;
 
   for (genvar beat = 0; beat < BEATS; beat++) begin : g_code
     assign phy_code[beat*CODE_WIDTH +: CODE_WIDTH] = phy_data[beat*BEAT_WIDTH +: CODE_WIDTH];
@@ -73,14 +76,15 @@ module ndp_rdlane (
   ndp_rdlane_fifo #(
     .WIDTH (BEATS * CODE_WIDTH)
   ) u_fifo (
-    .rclk     (rclk),
-    .wr_rst_n (rclk_rst_n),
-    .wr_data  (phy_code),
-    .wr_valid (phy_valid),
-    .core_clk (core_clk),
-    .rd_hold  (lane_hold),
-    .rd_data  (fifo_code),
-    .rd_valid (fifo_valid)
+    .rclk        (rclk),
+    .wr_rst_n    (rclk_rst_n),
+    .wr_data     (phy_code),
+    .wr_valid    (phy_valid),
+    .test_enable (test_enable),
+    .core_clk    (core_clk),
+    .rd_hold     (lane_hold),
+    .rd_data     (fifo_code),
+    .rd_valid    (fifo_valid)
   );
 
   // DECODE

@@ -6,6 +6,7 @@ module ndp_rdlane_fifo #(
   input  logic             wr_rst_n,        // rclk domain reset, synchronized
   input  logic [WIDTH-1:0] wr_data,
   input  logic             wr_valid,
+  input  logic             test_enable,     // opens every entry's clock gate in test
 
   input  logic             core_clk,
   input  logic             rd_hold,         // holds the read pointer at 0
@@ -28,7 +29,7 @@ module ndp_rdlane_fifo #(
   end
 
   // WRITE SIDE
-  logic [WIDTH-1:0] storage_q [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage_q;
   logic [PTR-1:0]   write_bin_q;
   logic [PTR-1:0]   write_bin_next;
   logic [PTR-1:0]   write_gray_q;
@@ -50,15 +51,28 @@ module ndp_rdlane_fifo #(
     end
   end
 
-  // The one-hot select keeps the decode off the enable of 156 flip-flops per
-  // entry. The entry is written in reset too, which the cleared pointer hides,
-  // so that the reset stays off this fan-out.
-  always_ff @(posedge rclk) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (capture_valid_q && write_select_q[entry]) begin
-        storage_q[entry] <= capture_data_q;
-      end
+  // Each entry is clocked through its own gate, open only in the cycle that writes it. The one-hot
+  // select keeps the decode off the gate enables. The entry is written in reset too, which the
+  // cleared pointer hides, so that the reset stays off the enables.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             write;
+    logic             entry_clk;
+    logic [WIDTH-1:0] word_q;
+
+    assign write = capture_valid_q && write_select_q[entry];
+
+    ndp_clk_gate u_gate (
+      .clk         (rclk),
+      .enable      (write),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word_q <= capture_data_q;
     end
+
+    assign storage_q[entry] = word_q;
   end
 
   // POINTER CROSSING

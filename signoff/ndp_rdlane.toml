@@ -28,7 +28,7 @@ reason = "Gray write pointer, through a two-flop synchronizer into core_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.storage_q*"]
+from = ["u_fifo.g_entry*.word_q*"]
 reason = "FIFO words, read only after the synchronized write pointer has passed them"
 
 # UNREAD INPUTS

@@ -1,3 +1,5 @@
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+rtl/ndp_clk_gate.sv
 tests/unit/lane/ndp_sync_late.sv
 rtl/ndp_rst_sync.sv
 rtl/ndp_secded_dec.sv
