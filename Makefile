@@ -77,6 +77,7 @@ LANE_VIEWS := $(BUILD)/ndp_rdlane/ndp_rdlane.lef $(BUILD)/ndp_rdlane/ndp_rdlane_
 STAGE_VIEWS_ndp_rdlane :=
 STAGE_VIEWS_tianguis_ndp := $(LANE_VIEWS)
 # Scripts that a stage sources besides the common ones.
+STAGE_SOURCES_clock_tree := flow/rclk_tree.tcl
 STAGE_SOURCES_detail_route := flow/reroute.tcl
 STAGE_SOURCES_eco := flow/reroute.tcl
 # Modes whose ECO runs again after the func mode's, on its result.

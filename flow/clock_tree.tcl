@@ -38,10 +38,25 @@ foreach port $clock_mux_ports {
 }
 
 # TREES
+# A clock named in designed_tree_clock gets the tree of flow/rclk_tree.tcl and the builder takes
+# the others, listed by their nets. Without such a clock no list is given, since with one the
+# builder leaves nets behind clock gates without a tree of their own.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer \
-    -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
+set net_option {}
+if {[info exists designed_tree_clock]} {
+    source flow/rclk_tree.tcl
+    set built_nets {}
+    foreach clock [all_clocks] {
+        set port [get_full_name [lindex [get_property $clock sources] 0]]
+        if {$port ne $designed_tree_clock} {
+            lappend built_nets [[[$block findBTerm $port] getNet] getName]
+        }
+    }
+    set net_option [list -clk_nets $built_nets]
+}
+clock_tree_synthesis {*}$net_option -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_buffer $clock_leaf_buffer -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # The tree builder puts a root buffer between a clock pin and its multiplexer, a few um away. It only
@@ -166,7 +181,7 @@ dict for {name entries} $by_sram {
     puts "clock_tree: $name on sram_clock_leaf_$index, beside [$leaf_driver getName] on [[[$leaf_driver findITerm A] getNet] getName]"
     incr index
 }
-if {$index > 0} {
+if {$index > 0 || [info exists designed_tree_clock]} {
     global_connect
     detailed_placement
 }

@@ -85,10 +85,37 @@ proc chain_order {flops} {
     return $order
 }
 
+# CLOCK SUBTREES
+# Where the settings name stitch_groups, the registers of each group (by name, in the order given,
+# the last group taking the rest) run one after the other, each group by location. A chain then
+# changes subtree only between groups, and from a later-clocked group to an earlier one. Names are
+# matched without the escapes that the database keeps before brackets.
+proc grouped_order {flops} {
+    global stitch_groups
+    if {![info exists stitch_groups]} {
+        return [chain_order $flops]
+    }
+    set order {}
+    foreach pattern $stitch_groups {
+        set group {}
+        set rest {}
+        foreach inst $flops {
+            if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+                lappend group $inst
+            } else {
+                lappend rest $inst
+            }
+        }
+        set order [concat $order [chain_order $group]]
+        set flops $rest
+    }
+    return [concat $order [chain_order $flops]]
+}
+
 # STITCH
 dict for {clock flops} $by_clock {
     set chains [lsearch -all -inline -index 2 $scan_chains $clock]
-    set order [chain_order $flops]
+    set order [grouped_order $flops]
     set count [llength $chains]
     set start 0
     set part 0

@@ -43,14 +43,31 @@ set scan_chains {
     {scan_in[1] scan_out[1] core_clk}
 }
 set stitch_band 3.0
+# The rclk chain takes the storage entries one at a time, then the capture register, then the
+# pointers, the order of their clock arrival from latest to earliest in the rclk tree.
+set stitch_groups {}
+for {set entry 0} {$entry < 8} {incr entry} {
+    lappend stitch_groups "u_fifo.g_entry\\\[$entry\\\].*"
+}
+lappend stitch_groups u_fifo.capture_*
 
 # DETAILED PLACEMENT
 set max_fanout 32
 set setup_margin 0
 
 # CLOCK TREE
-# rclk has 125 ps from the top's pin, about 90 of them inside the lane: SLVT buffers, a root and
-# one leaf level, routed on M5 and M6.
+# rclk is built as the read lane document designs it: two roots beside the pin, then a clock gate for
+# each storage entry or a branch buffer for capture and pointers, then leaf buffers, all SLVT and
+# routed on M5 and M6. core_clk is left to the tree builder.
+set designed_tree_clock rclk
+set tree_capture_pattern u_fifo.capture_*
+set tree_root_cell BUFx16f_ASAP7_75t_SL
+set tree_roots 2
+set tree_gate_cell ICGx8DC_ASAP7_75t_SL
+set tree_branch_cells {capture BUFx12f_ASAP7_75t_SL other BUFx8_ASAP7_75t_SL}
+set tree_leaf_cell BUFx12f_ASAP7_75t_SL
+set tree_leaf_sinks 40
+set tree_branch_leaf_sinks {capture 40 other 40}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
