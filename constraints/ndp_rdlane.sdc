@@ -67,14 +67,19 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # RCLK: PHY CAPTURE
-# Data changes 100 to 450 ps after rclk at the top's pins. The top's clock multiplexer delays rclk
-# by up to 30 ps before this pin, so hold is timed from 70 ps here.
+# Data changes 100 to 450 ps after rclk at the top's pins. At the top, the earliest data reaches
+# this pin through the top's port buffer at least 33.8 ps (SS) and 16.1 ps (FF) after the top's pin,
+# and rclk reaches it through the top's clock multiplexer at most 40.0 ps (SS) and 24.0 ps (FF)
+# after (top run route_19). Hold is timed from the smaller of 100 + 33.8 - 40.0 = 93.8 and
+# 100 + 16.1 - 24.0 = 92.1, less 10 ps for a change of the top's paths, which make phy-budget checks
+# on each new top.
+set phy_min_delay 82
 if {$mode eq "func"} {
     set_input_delay -clock rclk -max 450 $data_inputs
-    set_input_delay -clock rclk -min 70 $data_inputs
+    set_input_delay -clock rclk -min $phy_min_delay $data_inputs
 } else {
     set_input_delay -clock scan_clk -max 2000 $data_inputs
-    set_input_delay -clock scan_clk -min 70 $data_inputs
+    set_input_delay -clock scan_clk -min $phy_min_delay $data_inputs
 }
 
 # CORE_CLK: LANE WORD

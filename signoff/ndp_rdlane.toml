@@ -52,10 +52,11 @@ period_ns = 10.0
 
 # PORT BUDGETS
 # The lane's share of the top's budgets: PHY data from its rclk pin, the lane word to the read buffer.
+# The earliest PHY input is the lane SDC's minimum, derived there from the top's measured paths.
 [[timing.port]]
 name = "phy_*"
 modes = ["func"]
-input_ns = [0.070, 0.450]
+input_ns = [0.082, 0.450]
 against = "pin"
 
 [[timing.port]]
@@ -71,7 +72,7 @@ output_ns = [0.0, 0.400]
 [[timing.port]]
 name = "phy_*"
 modes = ["shift"]
-input_ns = [0.070, 2.0]
+input_ns = [0.082, 2.0]
 against = "pin"
 
 [[timing.port]]
