@@ -79,7 +79,7 @@ STAGE_VIEWS_tianguis_ndp := $(LANE_VIEWS)
 # Scripts that a stage sources besides the common ones.
 STAGE_SOURCES_clock_tree := flow/rclk_tree.tcl
 STAGE_SOURCES_detail_route := flow/reroute.tcl
-STAGE_SOURCES_eco := flow/reroute.tcl
+STAGE_SOURCES_eco := flow/reroute.tcl flow/phy_hold.tcl
 # Modes whose ECO runs again after the func mode's, on its result.
 ECO_MODES_ndp_rdlane :=
 ECO_MODES_tianguis_ndp := shift

@@ -64,6 +64,64 @@ if {$setup < 0 || [sta::format_time $hold 3] < $hold_margin || [llength $hand_po
     source flow/extract.tcl
 }
 
+# PHY INPUT HOLD RECOVERY
+# Repair pads hold in several stages, each on its own estimate of the wires. On the extracted wires,
+# each hold-delay cell between a PHY input and its capture register is taken out, or made smaller,
+# where the capture pin keeps the repair margin at both corners, and the touched nets are routed
+# again. A second round sees the new wires.
+if {$mode eq "func" && [info exists recovery_inputs]} {
+    source flow/phy_hold.tcl
+    for {set round 1} {$round <= 2} {incr round} {
+        set before [cell_places $block]
+        global_route -start_incremental
+        set removed 0
+        set shrunk 0
+        foreach port [lsort -dictionary [lmap port [get_ports $recovery_inputs] { get_full_name $port }]] {
+            lassign [phy_chain $port] cells pin
+            if {$pin eq ""} {
+                continue
+            }
+            foreach cell [lreverse [lrange $cells 1 end]] {
+                if {[is_hold_cell $cell] && [spare_cell $cell 0 $pin $repair_hold_margin $port_buffer] eq "removable"} {
+                    remove_buffers [get_full_name $cell]
+                    incr removed
+                }
+            }
+            lassign [phy_chain $port] cells pin
+            foreach cell $cells {
+                set first [expr {$cell eq [lindex $cells 0]}]
+                while {[is_hold_cell $cell]} {
+                    set master [get_property $cell ref_name]
+                    set smaller [smaller_cell $cell $first $port_buffer]
+                    if {$smaller eq ""} {
+                        break
+                    }
+                    replace_cell [get_full_name $cell] $smaller
+                    if {![meets [corner_slacks $pin] $repair_hold_margin]} {
+                        replace_cell [get_full_name $cell] $master
+                        break
+                    }
+                    incr shrunk
+                }
+            }
+        }
+        puts "eco recovery round $round: $removed hold cells taken out, $shrunk made smaller"
+        detailed_placement
+        set touched [touched_nets $block $before]
+        destroy_wires $touched
+        global_route -end_incremental
+        route_clean "eco recovery" $build/reports/eco_recovery_drc.rpt $build/eco_recovery_failed.odb $route_iterations
+        source flow/extract.tcl
+        if {$removed + $shrunk == 0} {
+            break
+        }
+    }
+    set hold [sta::worst_slack_cmd min]
+    if {$hold < 0} {
+        error "eco recovery: hold [sta::format_time $hold 3] ps after recovery"
+    }
+}
+
 # REPORTS
 source flow/report.tcl
 

@@ -19,10 +19,12 @@ LEAF_FANOUT := 64
 CLOCK_LIMITS := CORE_INSERTION_PS=$(CORE_INSERTION_PS) CORE_SKEW_PS=$(CORE_SKEW_PS) \
     LANE_INSERTION_PS=$(LANE_INSERTION_PS) LANE_SKEW_PS=$(LANE_SKEW_PS) LEAF_FANOUT=$(LEAF_FANOUT)
 
+.PHONY: phy-budget phy-budget-bad phy-hold phy-hold-bad
 .PHONY: checks checks-bad xcheck xcheck-netlist xcheck-bad floorplan floorplan-bad slvt slvt-bad \
     clocktree clocktree-bad lanetable lanetable-bad scanshift scanshift-bad
-checks: xcheck floorplan slvt clocktree lanetable scanshift flat-timing hold-report
-checks-bad: xcheck-bad floorplan-bad slvt-bad clocktree-bad lanetable-bad scanshift-bad flat-timing-bad hold-report-bad
+checks: xcheck floorplan slvt clocktree lanetable scanshift flat-timing hold-report phy-budget phy-hold
+checks-bad: xcheck-bad floorplan-bad slvt-bad clocktree-bad lanetable-bad scanshift-bad flat-timing-bad hold-report-bad \
+    phy-budget-bad phy-hold-bad
 
 # KIT CELL MODELS
 # The kit ships RVT models only; the LVT and SLVT copies are the same models under their own names.
@@ -205,3 +207,50 @@ hold-report-bad:
 	! MODE=func CORNER=fast $(bad_inputs) HOLD_OUT=$(CHECKS)/bad/hold_report HOLD_PATHS=$(HOLD_PATHS) $(FLAT_TIMER) \
 	    scripts/hold_report.tcl 2>&1 | tee $(CHECKS)/bad/hold_report.log
 	@grep -q '^hold report func fast: FAIL top hold: ' $(CHECKS)/bad/hold_report.log
+
+# PHY INPUT BUDGET
+# The lane's minimum input delay against the top's measured paths: earliest data from the top's
+# rd*_data pins to each lane's pins, latest rclk from the top's pin to the lane's, at SS and FF.
+# The lane's SDC keeps PHY_BUDGET_MARGIN for a change of the top's paths.
+PHY_MIN_DELAY := $(shell sed -n 's/^set phy_min_delay \([0-9.]*\)$$/\1/p' constraints/ndp_rdlane.sdc)
+PHY_BUDGET_MARGIN := 10
+PHY_BUDGET_RUNS := func-slow func-fast
+
+phy-budget: $(addprefix phy-budget-,$(PHY_BUDGET_RUNS))
+
+$(addprefix phy-budget-,$(PHY_BUDGET_RUNS)): phy-budget-%:
+	@mkdir -p $(CHECKS)/phy_budget
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) $(call flat_inputs,$(word 2,$(subst -, ,$*))) \
+	    LANE_MIN_DELAY=$(PHY_MIN_DELAY) MARGIN=$(PHY_BUDGET_MARGIN) $(FLAT_TIMER) scripts/phy_budget.tcl 2>&1 \
+	    | tee $(CHECKS)/phy_budget/$*.log
+	@grep -q '^phy budget $(subst -, ,$*): PASS' $(CHECKS)/phy_budget/$*.log
+
+# A lane minimum 20 ps above what the top gives must fail.
+phy-budget-bad:
+	@mkdir -p $(CHECKS)/bad
+	! MODE=func CORNER=fast $(call flat_inputs,fast) LANE_MIN_DELAY=$$(( $(PHY_MIN_DELAY) + 20 )) MARGIN=$(PHY_BUDGET_MARGIN) \
+	    $(FLAT_TIMER) scripts/phy_budget.tcl 2>&1 | tee $(CHECKS)/bad/phy_budget.log
+	@grep -q '^phy budget func fast: FAIL u_rdlane0 earliest data' $(CHECKS)/bad/phy_budget.log
+
+# PHY INPUT HOLD, LANE ALONE
+# Every hold-delay cell on a PHY input, the port buffers sized to one among them, against the lane's
+# own budget and repair margin in both modes, on sign-off's netlist and extraction of the lane.
+PHY_HOLD_MARGIN := $(shell sed -n 's/^set repair_hold_margin \([0-9.]*\).*/\1/p' flow/settings/ndp_rdlane.tcl)
+PHY_PORT_BUFFER := $(shell sed -n 's/^set port_buffer \([A-Za-z0-9_]*\).*/\1/p' flow/settings/ndp_rdlane.tcl)
+phy_hold_inputs = NETLIST=$(FLAT_LANE_NETLIST) SPEF=$(subst %,slow,$(FLAT_LANE_SPEF)) SDC=$(FLAT_LANE_SDC) \
+    PORT_BUFFER=$(PHY_PORT_BUFFER)
+
+phy-hold: phy-hold-func phy-hold-shift
+
+phy-hold-func phy-hold-shift: phy-hold-%:
+	@mkdir -p $(CHECKS)/phy_hold
+	MODE=$* HOLD_MARGIN=$(PHY_HOLD_MARGIN) $(phy_hold_inputs) HOLD_OUT=$(CHECKS)/phy_hold $(TIMER) scripts/phy_hold_check.tcl 2>&1 \
+	    | tee $(CHECKS)/phy_hold/$*.log
+	@grep -q '^phy hold $*: PASS' $(CHECKS)/phy_hold/$*.log
+
+# With no margin to keep, the cells that the margin needs become spare, and the check must fail.
+phy-hold-bad:
+	@mkdir -p $(CHECKS)/bad
+	! MODE=func HOLD_MARGIN=0 $(phy_hold_inputs) HOLD_OUT=$(CHECKS)/bad/phy_hold $(TIMER) scripts/phy_hold_check.tcl 2>&1 \
+	    | tee $(CHECKS)/bad/phy_hold.log
+	@grep -q '^phy hold func: FAIL' $(CHECKS)/bad/phy_hold.log

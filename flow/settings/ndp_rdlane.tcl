@@ -93,6 +93,8 @@ set route_adjustment 0.25
 set route_iterations 64
 
 # ECO
+# Hold-delay cells on the PHY inputs that the margin does not need are taken out again.
+set recovery_inputs {phy_data* phy_valid}
 set eco_hold_buffer HB1xp67_ASAP7_75t_R
 set shift_hold_ports {}  ;# scan outputs of the lanes' rclk chains
 set shift_hold_cell HB4xp67_ASAP7_75t_R
