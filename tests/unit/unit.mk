@@ -53,3 +53,30 @@ unit: $(UNIT_STATUS)
 	@pass=$$(grep -lx pass $^ | wc -l); fail=$$(grep -Lx pass $^ | wc -l); \
 	    grep -Lx pass $^ | sed 's|.*/\(.*\)\.status|failed: \1|'; \
 	    echo "unit: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# BAD INPUTS
+# The read lane bench on FIFOs patched from rtl/ so that a clock gate opens when its entry is not
+# written. A run counts as failed only when the entry hold check reports it, since an always open
+# gate also loses words, which the delivery checks catch on their own.
+UNIT_BAD_LANE := rdlane_gate_open rdlane_gate_idle
+UNIT_BAD_DIR := $(UNIT_DIR)/bad
+UNIT_BAD_FIFOS := $(addprefix $(UNIT_BAD_DIR)/,$(addsuffix /ndp_rdlane_fifo.sv,$(UNIT_BAD_LANE)))
+UNIT_BAD_STATUS := $(addprefix $(UNIT_BAD_DIR)/,$(addsuffix .status,$(UNIT_BAD_LANE)))
+
+$(UNIT_BAD_FIFOS): $(UNIT_BAD_DIR)/%/ndp_rdlane_fifo.sv: rtl/ndp_rdlane_fifo.sv tests/unit/checks/%.patch
+	@mkdir -p $(@D)
+	patch -s -r - -o - rtl/ndp_rdlane_fifo.sv < tests/unit/checks/$*.patch > $@.new && mv $@.new $@
+	sed 's|^rtl/ndp_rdlane_fifo.sv$$|$@|' tests/unit/lane/files.f > $(@D)/files.f
+	@grep -qx '$@' $(@D)/files.f
+
+$(UNIT_BAD_STATUS): $(UNIT_BAD_DIR)/%.status: $(UNIT_BAD_DIR)/%/ndp_rdlane_fifo.sv unit-force
+	@if ! timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top tb_ndp_rdlane -f $(UNIT_BAD_DIR)/$*/files.f \
+	        > $(UNIT_BAD_DIR)/$*.log 2>&1 && grep -q 'FAIL [0-9]* FIFO entries changed' $(UNIT_BAD_DIR)/$*.log; \
+	    then echo fail > $@; else echo pass > $@; fi
+	@line=$$(grep -m1 -o 'FAIL [0-9]* FIFO entries changed.*' $(UNIT_BAD_DIR)/$*.log); \
+	    echo "$*: $$(cat $@), $${line:-no entry hold failure}"
+
+.PHONY: unit-bad
+unit-bad: $(UNIT_BAD_STATUS)
+	@fail=$$(grep -lx fail $^ | wc -l); echo "unit-bad: $$fail of $(words $^) bad inputs failed"; \
+	    test $$fail -eq $(words $^)

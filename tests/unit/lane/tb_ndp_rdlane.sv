@@ -274,6 +274,45 @@ module tb_ndp_rdlane;
     end
   end
 
+  // FIFO ENTRY HOLD
+  // An entry may change only at the rclk edge after a valid capture, and then alone: every other
+  // entry keeps its word while one is written and while the lane is idle. In reset the capture
+  // still writes entry 0, which this allows.
+  localparam int DEPTH = 8;
+
+  logic [155:0] entry_before [DEPTH];
+  bit           capture_held = 1'b0;
+  int           write_edges  = 0;
+  int           idle_edges   = 0;
+
+  always @(posedge rclk) begin
+    bit valid_at_edge;
+    int changed;
+    valid_at_edge = (phy_valid === 1'b1);
+    #0.05ns;
+    changed = 0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (u_dut.u_fifo.storage_q[entry] !== entry_before[entry]) begin
+        changed++;
+      end
+    end
+    if (rclk_edges > 4) begin
+      if (changed > (capture_held ? 1 : 0)) begin
+        fail($sformatf("%0d FIFO entries changed at rclk edge %0d, %s", changed, rclk_edges,
+                       capture_held ? "after a valid capture" : "with no valid capture"));
+      end
+      if (capture_held) begin
+        write_edges++;
+      end else begin
+        idle_edges++;
+      end
+    end
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      entry_before[entry] = u_dut.u_fifo.storage_q[entry];
+    end
+    capture_held = valid_at_edge;
+  end
+
   // STIMULUS
   task automatic wait_rclk(int cycles);
     repeat (cycles) @(posedge rclk);
@@ -376,9 +415,13 @@ module tb_ndp_rdlane;
     if (delivered < 10000) begin
       fail($sformatf("only %0d words delivered", delivered));
     end
+    if (write_edges < 10000 || idle_edges < 1000) begin
+      fail($sformatf("entry hold checked at only %0d write and %0d idle edges", write_edges, idle_edges));
+    end
 
     $display("tb_ndp_rdlane: %0d words sent, %0d delivered", sent_count, delivered);
     $display("tb_ndp_rdlane: capture edge to lw_valid edge %.3f to %.3f ns", latency_min, latency_max);
+    $display("tb_ndp_rdlane: entry hold checked at %0d write and %0d idle rclk edges", write_edges, idle_edges);
     $display("tb_ndp_rdlane: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("read lane checks failed");
