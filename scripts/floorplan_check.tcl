@@ -119,9 +119,14 @@ close $channel
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set start_pct [expr {100.0 * $cell_area / $core_area}]
 set target_pct [expr {100.0 * $utilization}]
-verdict utilization [expr {$counted > 0 && abs($start_pct - $target_pct) <= 1.5}] \
-    [format "%.1f%% at the floorplan stage (%d instances, %.1f um2 in %.1f um2 of core), target %.0f%% within 1.5 points" \
-        $start_pct $counted $cell_area $core_area $target_pct]
+set start_text [format "%.1f%% at the floorplan stage (%d instances, %.1f um2 in %.1f um2 of core)" \
+    $start_pct $counted $cell_area $core_area]
+if {[info exists utilization_judged] && !$utilization_judged} {
+    verdict utilization_counted [expr {$counted > 0}] "$start_text, a result of the outline that the top's floorplan gives"
+} else {
+    verdict utilization [expr {$counted > 0 && abs($start_pct - $target_pct) <= 1.5}] \
+        [format "%s, target %.0f%% within 1.5 points" $start_text $target_pct]
+}
 
 set placed_area 0.0
 foreach inst [$block getInsts] {

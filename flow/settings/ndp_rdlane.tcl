@@ -12,6 +12,9 @@ set clock_layers M5-M6
 set utilization 0.52
 set core_aspect 2.0                 ;# core width over height
 set die_size {62.640 32.400}         ;# fixed at RTL freeze; utilization is then a result
+# The 52% starting utilization is the block's and is judged at the top. The lane's outline follows
+# the top's floorplan, so the floorplan check states the lane's figure without judging it.
+set utilization_judged 0
 set core_margin 1.08
 
 # PINS
