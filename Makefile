@@ -248,9 +248,10 @@ signoff: signoff-runs
 flat-parasitics:
 	mkdir -p $(BUILD)/checks/flat
 	for level in $(LEVELS); do \
-	    test -f $(BUILD)/signoff/$$level/parasitics/SS.spef && test -f $(BUILD)/signoff/$$level/parasitics/FF.spef || exit 1; \
-	    ln -sf $(CURDIR)/$(BUILD)/signoff/$$level/parasitics/SS.spef $(BUILD)/checks/flat/$${level}_slow.spef; \
-	    ln -sf $(CURDIR)/$(BUILD)/signoff/$$level/parasitics/FF.spef $(BUILD)/checks/flat/$${level}_fast.spef; \
+	    for pair in SS:slow TT:typical FF:fast; do \
+	        test -f $(BUILD)/signoff/$$level/parasitics/$${pair%%:*}.spef || exit 1; \
+	        ln -sf $(CURDIR)/$(BUILD)/signoff/$$level/parasitics/$${pair%%:*}.spef $(BUILD)/checks/flat/$${level}_$${pair##*:}.spef; \
+	    done; \
 	done
 
 # A level whose run does not end in SIGNOFF PASS stops the target, but the top still runs after

@@ -20,8 +20,9 @@ if {$mode eq "func"} {
 
     # scan_clk reaches the core_clk pin through the top's core_clk tree later than it reaches the rclk
     # pin through the rclk multiplexer. The gap is the mean of both lanes, measured at the top for each
-    # corner; one value a corner keeps the port checks of one tree free of a spread between its edges.
-    set latency_gap [dict create SS 131 TT 104 FF 91]
+    # corner (make shift-gap, top run route_20); one value a corner keeps the port checks of one tree
+    # free of a spread between its edges.
+    set latency_gap [dict create SS 136 TT 112 FF 99]
     set gap_corner SS
     foreach variable {SIGNOFF_CORNER FLOW_CORNER} {
         if {[info exists ::env($variable)]} {

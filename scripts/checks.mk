@@ -254,3 +254,14 @@ phy-hold-bad:
 	! MODE=func HOLD_MARGIN=0 $(phy_hold_inputs) HOLD_OUT=$(CHECKS)/bad/phy_hold $(TIMER) scripts/phy_hold_check.tcl 2>&1 \
 	    | tee $(CHECKS)/bad/phy_hold.log
 	@grep -q '^phy hold func: FAIL' $(CHECKS)/bad/phy_hold.log
+
+# SHIFT-MODE GAP
+# Where scan_clk reaches each lane's core_clk pin later than its rclk pin, at SS, TT and FF, for the
+# lane's shift-mode constraints. A measurement for the SDC, not a check.
+.PHONY: shift-gap
+shift-gap:
+	@mkdir -p $(CHECKS)/shift_gap
+	for corner in slow typical fast; do \
+	    CORNER=$$corner $(call flat_inputs,$$corner) $(FLAT_TIMER) scripts/shift_gap.tcl 2>&1 \
+	        | tee $(CHECKS)/shift_gap/$$corner.log | grep '^shift gap' || exit 1; \
+	done
