@@ -265,3 +265,14 @@ shift-gap:
 	    CORNER=$$corner $(call flat_inputs,$$corner) $(FLAT_TIMER) scripts/shift_gap.tcl 2>&1 \
 	        | tee $(CHECKS)/shift_gap/$$corner.log | grep '^shift gap' || exit 1; \
 	done
+
+# POWER AND AREA OF THE LANE
+# Cells, area, rclk tree, hold cells, leakage and power of each lane and the top, from a build's
+# sign-off results and each release's own activity, with the power again at SS. POWER_RELEASES adds
+# earlier releases' build folders as NAME=FOLDER. A measurement, not a check.
+POWER_RELEASES ?=
+.PHONY: lane-power
+lane-power:
+	@mkdir -p $(CHECKS)/lane_power
+	$(PIN) $(PYTHON) scripts/lane_power.py --timer "$(STA_SCRIPT) -no_init" --logs $(CHECKS)/lane_power \
+	    $(POWER_RELEASES) this=$(BUILD) 2>&1 | tee $(CHECKS)/lane_power/table.txt

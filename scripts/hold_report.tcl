@@ -7,6 +7,10 @@ set out_dir $::env(HOLD_OUT)
 file mkdir $out_dir
 source scripts/flat_verdict.tcl
 
+proc to_ps {seconds} {
+    format %.1f [expr {$seconds * 1e12}]
+}
+
 # HOLD CELLS ON THE LANE'S PHY INPUTS
 # From the lane's port net through every buffer to the first register or gate. HB cells are the
 # kit's hold-delay cells, and the repair names each buffer that it adds holdN, whatever its size.
@@ -75,13 +79,14 @@ dict for {port direction} $lane_ports {
 }
 set phy_inputs [lsort -dictionary $phy_inputs]
 set phy_table [open $out_dir/phy_inputs.tsv w]
-puts $phy_table "# lane\tinput\tbuffers\thold_delay_cells\trepair_buffers\tcells\tends\ttop_buffers\ttop_hold_cells"
+puts $phy_table "# lane\tinput\tbuffers\thold_delay_cells\trepair_buffers\tcells\tends\ttop_buffers\ttop_hold_cells\thold_slack_ps"
 foreach lane $lanes {
     set totals [dict create delay 0 repair 0]
     set spread [dict create]
     set untraced {}
     set unused {}
     set top_hold 0
+    set slacks {}
     foreach port $phy_inputs {
         set net [get_nets -quiet $lane/$port]
         if {$net eq ""} {
@@ -114,9 +119,14 @@ foreach lane $lanes {
             }
         }
         incr top_hold $outside_hold
+        set slack ""
+        if {[llength $ends]} {
+            set slack [format %.1f [get_property [get_pins [lindex [lindex $ends 0] 0]] slack_min]]
+            lappend slacks [list $slack $port]
+        }
         puts $phy_table [join [list $lane $port [llength $cells] [dict get $counts delay] [dict get $counts repair] \
             [join [lmap cell $cells { format "%s(%s)" [get_name $cell] [get_property $cell ref_name] }] " "] \
-            [join $ends " "] [llength $outside] $outside_hold] "\t"]
+            [join $ends " "] [llength $outside] $outside_hold $slack] "\t"]
     }
     set summary [join [lmap count [lsort -integer [dict keys $spread]] { format "%d on %d" $count [dict get $spread $count] }] ", "]
     verdict "phy inputs $lane" [expr {[llength $phy_inputs] && ![llength $untraced]}] [format \
@@ -124,6 +134,11 @@ foreach lane $lanes {
         [llength $phy_inputs] $phy_patterns [dict get $totals delay] [dict get $totals repair] $summary $top_hold \
         [expr {[llength $unused] ? "; unused in the lane: [join $unused { }]" : ""}] \
         [expr {[llength $untraced] ? "; not traced to a register: [join $untraced { }]" : ""}]]
+    if {[llength $slacks]} {
+        set sorted [lsort -real -index 0 $slacks]
+        puts [format "%s: note: phy inputs %s hold slack %s ps at %s to %s ps at %s" $label $lane \
+            {*}[lindex $sorted 0] {*}[lindex $sorted end]]
+    }
 }
 close $phy_table
 
@@ -151,9 +166,6 @@ proc kind_of {pin {with_pin 0}} {
     return [expr {$with_pin ? "register $module/[get_property $pin lib_pin_name]" : "register $module"}]
 }
 
-proc to_ps {seconds} {
-    format %.1f [expr {$seconds * 1e12}]
-}
 
 set candidates [find_timing_paths -path_delay min -group_path_count [expr {$path_count * 50}] -endpoint_path_count 1 -sort_by_slack]
 set chosen {}
