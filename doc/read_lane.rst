@@ -236,12 +236,30 @@ A lane reset alone (``rrst_n`` low, ``rst_n`` high) goes as follows:
 The core reset ``rst_n`` resets both sides of both lanes, since it is part
 of the ``rclk`` reset.
 
+Timing of the PHY inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's constraints time hold on ``phy_data`` and ``phy_valid`` from
+82 ps after ``rclk`` at the lane's pins. At the top the earliest data
+reaches a lane pin through the top's port buffer at least 33.8 ps (SS) and
+16.1 ps (FF) after the top's pin, and ``rclk`` reaches the lane's pin through
+the multiplexer at most 40.0 ps (SS) and 24.0 ps (FF) after its own pin
+(top run ``route_19``). The smaller of 100 + 33.8 - 40.0 = 93.8 ps and
+100 + 16.1 - 24.0 = 92.1 ps, less 10 ps for a change of the top's paths,
+gives the 82 ps. ``make phy-budget`` measures the two paths on each new top
+and fails if the 10 ps are gone.
+
+The repair gives each input what the lane alone needs at SS with the 12 ps
+repair margin, and the ECO stage then takes out, or makes smaller, every
+hold-delay cell that the margin does not need. Each PHY input keeps one
+delay cell, its port buffer sized to HB1 or HB2 (run record *PHY input
+hold in release 1.3*).
+
 Size
 ~~~~
 
 Synthesis of ``ndp_rdlane`` alone at the slow corner, with the lane
-constraints and the libraries of the top, gives the netlist that signoff_6
-checked with route_9 of the lane:
+constraints and the libraries of the top:
 
 .. list-table::
    :header-rows: 1
@@ -249,14 +267,17 @@ checked with route_9 of the lane:
    * - figure
      - value
    * - cells
-     - 4,964, all RVT but 18 SLVT cells and 2 LVT tie cells
+     - 3,831 (4,964 before the storage was gated, since each storage
+       flip-flop lost its AO22)
    * - registers
      - 1,899 (1,423 on ``rclk``)
+   * - clock gates
+     - 8, one for each FIFO entry
 
 The routed lane's slack is that of its own sign-off run.
 
-The two high fan-out nets, the write enables of the entries and the read
-selects, are left for placement to buffer.
+The read selects, which drive the read multiplexer, are left for placement
+to buffer.
 
 Register port
 -------------
@@ -349,7 +370,8 @@ Clock wrappers
        ``test_mode`` is 0, ``scan_clk`` when it is 1
    * - ``ndp_clk_gate``
      - ``ICGx2_ASAP7_75t_R`` with ``ENA`` = ``enable`` and ``SE`` =
-       ``test_enable``
+       ``test_enable``; in the read lane the clock-tree stage swaps it for
+       ``ICGx8DC_ASAP7_75t_SL``, the same function with the same pins
    * - ``ndp_sync``
      - two flip-flops without reset, ``WIDTH`` bits
    * - ``ndp_rst_sync``
@@ -378,7 +400,10 @@ Tests
        reverse, equal periods at ten phases, data changing 100 ps after the
        edge and settled by 450 ps, single and double errors, lane resets at
        their minimum length swept over an ``rclk`` cycle, core resets, and
-       both together, and the order, loss and duplication of every word
+       both together, the order, loss and duplication of every word, and
+       that no FIFO entry changes at an ``rclk`` edge except the one that
+       a valid capture writes (``make unit-bad`` gives it two FIFOs whose
+       gates open when their entry is not written, and both must fail)
    * - ``tb_ndp_regs``
      - every register's reset value and access type, the host with random
        delays, counters with random increments, clearing and saturation,

@@ -334,31 +334,33 @@ rclk tree
 ~~~~~~~~~
 
 The limit is 150 ps of insertion from the top's ``rclkN`` pin to the lane's
-registers, with at most 30 ps of skew inside the lane. The design target is 125 ps.
-Each lane tree drives about 1,450 registers (161 capture and 1,288 FIFO
-storage bits, plus pointers and the reset synchronizer). With the 60 ps
-clock slew limit it needs the multiplexer (``AO22``, the kit has no
-``MUX2``), one root buffer and one leaf level of about 14 buffers. That
-comes to about 125 ps at SS with SLVT clock buffers routed on M5 and
-above, and about 146 ps with LVT.
-
-The budget is split between the levels as follows. These are allocations,
-to be replaced by the lane's clock-tree run.
+registers, with at most 30 ps of skew inside the lane. The plan's design
+target is 125 ps. Each lane tree drives 1,423 registers: 157 capture
+flip-flops, 1,248 FIFO storage flip-flops behind 8 clock gates (one for each
+entry), and 18 pointer and reset-synchronizer flip-flops. Every one of them
+lies three stages below the lane's pin, after the top's multiplexer
+(``AO22``, the kit has no ``MUX2``): a root buffer, a clock gate or a branch
+buffer, and a leaf buffer, all SLVT and routed on M5 and M6.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - target at SS
-   * - top pin, multiplexer, wire to the lane's ``rclk`` pin
-     - 35 ps
-   * - lane pin to registers (root buffer, leaves, wire)
-     - 90 ps
-   * - total (limit 150 ps)
-     - 125 ps
+     - at SS (release 1.3)
+   * - top pin, multiplexer, wire to the lane's root
+     - 38 ps
+   * - lane root
+     - 29 ps
+   * - gate or branch with the root net
+     - 35 to 40 ps
+   * - leaf and its wires
+     - 20 to 34 ps
+   * - latest register
+     - 138 to 141 ps
 
-The 25 ps between target and limit absorbs detours of the route and the
-difference between the two lanes' positions.
+The structure, the figure of each stage at SS and FF and why the tree does
+not reach 125 ps stand in *Read lane, register port and clock wrappers*,
+section rclk tree. Release 1.2's tree had no gates and measured 134.9 ps.
 
 Lane input hold
 ~~~~~~~~~~~~~~~
@@ -374,17 +376,15 @@ path delay ``d`` and the capture register's hold time ``th``:
    setup slack = 1250 + L - (450 + d + tsu + 35)
 
 Hold binds at the slow corner, because the 100 ps window does not scale
-with the corner and ``L`` does. At SS with ``L`` = 125 ps and ``th`` near
-25 ps, ``d`` must be at least 58 ps, and 83 ps at the 150 ps limit. At FF
-``L`` is about half and almost no delay is needed.
-
-The budget is about 60 ps of delay at the fast corner on each of the 322 lane
-inputs (160 data bits and valid, per lane), between the pin and its capture
-register. The kit's buffers are about 1.9 times slower at SS than at FF, so
-the same cells give about 115 ps at SS, which holds even at the 150 ps
-limit. Setup has about 700 ps to spare at SS with that delay. The delay is
-placed as part of the lane (small buffers in the rows between the pins and
-the capture registers) and timed by the lane's runs at both corners.
+with the corner and ``L`` does. The top's port buffer and wires give ``d``
+a part outside the lane (at least 33.8 ps at SS and 16.1 ps at FF), and the
+top's multiplexer a part of ``L`` (at most 40.0 and 24.0 ps). The lane is
+therefore timed alone from 82 ps after ``rclk`` at its own pins, the
+smaller of the two corners' figures less 10 ps for a change of the top
+(*Read lane, register port and clock wrappers*, section Timing of the PHY
+inputs). Against that budget and its 12 ps repair margin each of the 157
+lane inputs that carry data needs one delay cell at SS, its port buffer
+sized to a hold-delay cell. Setup has about 550 ps to spare at SS.
 
 core_clk tree
 ~~~~~~~~~~~~~
