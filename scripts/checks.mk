@@ -19,12 +19,12 @@ LEAF_FANOUT := 64
 CLOCK_LIMITS := CORE_INSERTION_PS=$(CORE_INSERTION_PS) CORE_SKEW_PS=$(CORE_SKEW_PS) \
     LANE_INSERTION_PS=$(LANE_INSERTION_PS) LANE_SKEW_PS=$(LANE_SKEW_PS) LEAF_FANOUT=$(LEAF_FANOUT)
 
-.PHONY: phy-budget phy-budget-bad phy-hold phy-hold-bad
+.PHONY: phy-budget phy-budget-bad phy-hold phy-hold-bad gate-enables gate-enables-bad
 .PHONY: checks checks-bad xcheck xcheck-netlist xcheck-bad floorplan floorplan-bad slvt slvt-bad \
     clocktree clocktree-bad lanetable lanetable-bad scanshift scanshift-bad
-checks: xcheck floorplan slvt clocktree lanetable scanshift flat-timing hold-report phy-budget phy-hold
+checks: xcheck floorplan slvt clocktree lanetable scanshift flat-timing hold-report phy-budget phy-hold gate-enables
 checks-bad: xcheck-bad floorplan-bad slvt-bad clocktree-bad lanetable-bad scanshift-bad flat-timing-bad hold-report-bad \
-    phy-budget-bad phy-hold-bad unit-bad
+    phy-budget-bad phy-hold-bad gate-enables-bad unit-bad
 
 # KIT CELL MODELS
 # The kit ships RVT models only; the LVT and SLVT copies are the same models under their own names.
@@ -247,6 +247,21 @@ phy-hold-func phy-hold-shift: phy-hold-%:
 	MODE=$* HOLD_MARGIN=$(PHY_HOLD_MARGIN) $(phy_hold_inputs) HOLD_OUT=$(CHECKS)/phy_hold $(TIMER) scripts/phy_hold_check.tcl 2>&1 \
 	    | tee $(CHECKS)/phy_hold/$*.log
 	@grep -q '^phy hold $*: PASS' $(CHECKS)/phy_hold/$*.log
+
+# CLOCK GATE ENABLES, LANE ALONE
+# Setup and hold of each storage gate's enable at SS and FF in functional mode. In shift mode the test
+# enable holds the gates open, so these checks cannot fail there and are not run.
+gate-enables:
+	@mkdir -p $(CHECKS)/gate_enables
+	$(phy_hold_inputs) $(TIMER) scripts/gate_enables.tcl 2>&1 | tee $(CHECKS)/gate_enables/func.log
+	@grep -q '^gate enables: PASS' $(CHECKS)/gate_enables/func.log
+
+# A lane netlist without clock gates must fail.
+gate-enables-bad:
+	@mkdir -p $(CHECKS)/bad
+	! NETLIST=$(CHECK_CASES)/clocktree_bad_lane.v SPEF=$(CHECK_CASES)/clocktree_bad_lane.spef \
+	    SDC=$(CHECK_CASES)/clocktree_bad_lane.sdc $(TIMER) scripts/gate_enables.tcl 2>&1 | tee $(CHECKS)/bad/gate_enables.log
+	@grep -q '^gate enables: FAIL no clock gate' $(CHECKS)/bad/gate_enables.log
 
 # With no margin to keep, the cells that the margin needs become spare, and the check must fail.
 phy-hold-bad:
