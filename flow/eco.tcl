@@ -52,6 +52,10 @@ if {$setup < 0 || [sta::format_time $hold 3] < $hold_margin || [llength $hand_po
         incr index
     }
     puts "eco $mode: $index delay cells by hand"
+
+    # A delay cell that drives a long net can break the slew limit; electrical repair mends that
+    # last, and its buffers stand behind the delay cells.
+    repair_design -slew_margin 0
     detailed_placement
 
     # Nets of new, moved or resized cells lose their wires and are routed again.
