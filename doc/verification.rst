@@ -730,6 +730,12 @@ the top bench expects by N slots, and ``+shift=N`` does the same in
    * - ``make unit-lane_rdlane UNIT_SECONDS=0.2``
      - a time-out
      - ``lane_rdlane: fail, no closing line``, make exits with an error
+   * - ``make unit-bad`` (``rdlane_gate_open``)
+     - a FIFO whose entry 3 gate is always open
+     - ``FAIL 1 FIFO entries changed at rclk edge 5, with no valid capture``
+   * - ``make unit-bad`` (``rdlane_gate_idle``)
+     - a FIFO whose gates leave out the valid bit
+     - the same failure; the release 1.2 bench passes this input
 
 Directed runs
 -------------
@@ -869,7 +875,8 @@ a whole burst of both lanes never comes without a tag.
        expected 0``, BENCH FAIL
    * - ``ndp_rst_sync.sv:22``, the core side's bypass inverted
      - ``CORRECTED 0, expected 20``, BENCH FAIL
-   * - ``ndp_rdlane_fifo.sv:89``, ``!rd_hold`` stuck at 1 in the read enable
+   * - ``ndp_rdlane_fifo.sv:89`` (``:103`` since release 1.3), ``!rd_hold``
+       stuck at 1 in the read enable
      - not caught
 
 The two inverted bypasses made no difference in functional mode, because
@@ -889,6 +896,54 @@ the read data register can load, and the valid bit rises only after an
 edge at which that register loads again outside the hold. Every valid word
 therefore carries the same data as without the mutant, and lane outputs
 with valid at 0 reach nothing.
+
+Clock-gated FIFO storage
+------------------------
+
+Since release 1.3 each of the read lane's eight FIFO entries is clocked
+through its own gate, enabled when the entry is written (capture valid and
+the one-hot write select) and held open by ``scan_en | test_mode``. The
+lane's mutant check in release_5 catches 30 of 30 drawn mutants and 19 of
+20 in control logic, and its only survivor is the read enable above. It
+drew these on the gates, all caught by the workload run: a gate's test
+enable inverted, an enable stuck at 1, an entry's write inverted, a write
+select stuck at 0 in an enable, and the valid bit inverted in an enable.
+
+Eight more changes to the gate enables were run by hand, each on the lane's
+unit bench with and without its entry hold check and on the twelve sign-off
+runs of the top bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - valid inverted, select inverted, select stuck at 1, enable stuck at
+       0, test enable stuck at 1
+     - caught by the unit bench without the new check and by all twelve
+       sign-off runs
+   * - valid bit dropped from the enable
+     - caught only by the entry hold check (20 failures); the lane's ports
+       are the same, cycle by cycle, over 23,846 cycles of the unit bench
+   * - test enable without ``test_mode``, or without ``scan_en``
+     - not caught; no difference at any port in any run
+
+Dropping the valid bit only rewrites the entry under the write pointer,
+which no read reaches before a valid write, so that mutant is equivalent
+at the ports; the entry hold check is what shows the lost gating. The test
+enable's two terms differ only with ``scan_en`` at 1 and ``test_mode`` at 0,
+which is no mode of the block, or in capture mode (``test_mode`` 1,
+``scan_en`` 0), where the storage then takes a word only when it is written,
+as in functional mode. No test holds capture mode to the open gates; the
+scan shift simulation runs shift mode, where ``test_mode`` alone opens
+them.
+
+The entries' words are registers of their own generate blocks. Written as
+one unpacked array with eight write clocks, the storage is a memory that
+the sign-off's synthesis for mutant proofs refuses to map, and the proof of
+every survivor then fails: in a trial of that form the top's check fell to
+26 of 30, exactly its bar, with four survivors that release_4 had proved
+equivalent.
 
 Results
 -------
