@@ -72,3 +72,19 @@ ci_acff0db,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on acf
 ci_cdd6d55,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on cdd6d55: 10 of 10 steps pass, 8 minutes
 refactor_3,tianguis_ndp,layout,,,,,,,clean-up b5078fd: stage 15 byte-identical, bench-bad 4 of 4 fail, Liberty comparison logs on the release_4 package identical, handoff-libcheck-bad fails every bad input
 ci_316b0f5,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 316b0f5 (after the clean-up b5078fd): 10 of 10 steps pass, 9 minutes
+tree_1,ndp_rdlane,clock_tree,,,,,,,gated storage; one BUFx24 root at the pin and each entry's gate at the centre of its leaves (ICGx4 then ICGx8DC): storage 121 to 128 ps at SS on placement wires; root net 27 ps of wire; runs/lane_tree.rst
+tree_1b,ndp_rdlane,clock_tree,,,,,,,gates beside the root and 8 leaves of 20 each: storage 107 to 143 ps at SS on placement wires; taken back
+tree_2,ndp_rdlane,gds,0.350,0,0.010,0,0,,one root with BUFx8 branches for capture and pointers: storage 116 to 121 and capture 123 to 126 ps at SS routed (lane alone); about 159 ps from the top's pin
+tree_3,ndp_rdlane,gds,0.350,0,,0,0,,two BUFx24 roots: storage 108 to 113 ps at SS routed (lane alone); 145.4 ps from the top's pin in route_19
+tree_4,ndp_rdlane,gds,0.350,0,,0,0,,BUFx16f roots and a BUFx8 pointer branch: storage 103 to 110 ps at SS routed (lane alone); chosen
+tree_5,ndp_rdlane,gds,0.350,0,0.013,0,0,,capture leaves on a root without branch: capture 73 to 84 ps but 41 ps of skew and 43 hold cells on capture-to-storage inverters; taken back
+tree_6a,ndp_rdlane,gds,0.350,0,0.010,0,0,,tree_4 with the 82 ps PHY minimum, chain stitched by place: 1116 hold cells on storage scan inputs; runs/lane_tree.rst
+tree_6,ndp_rdlane,gds,0.350,0,0.008,0,0,956,chain stitched by subtree (2 hold cells on storage scan inputs) and PHY hold recovery in the ECO stage (217 cells taken out and 33 made smaller): 157 hold-delay cells on the PHY inputs; runs/phy_hold.rst
+route_19,tianguis_ndp,gds,0.025,0,0.018,0,0,,top laid out anew on the tree_3 lane: rclk 145.4 and 144.4 ps at SS; core_clk worst setup 73 ps; PHY budget 92.1 ps at FF (lane 1)
+route_20,tianguis_ndp,gds,0.055,0,0.018,0,0,,top on the tree_6 lane: rclk 139.1 and 141.0 ps at SS, skew 12.8 ps; shift-mode gap 136.0 / 111.8 / 99.2 ps; PHY budget 95.9 ps at FF
+record_5,ndp_rdlane,signoff,0.358,0,0.007,0,0,956,make signoff SIGNOFF_FLAGS=--record on 98913fc: SIGNOFF PASS 27 passed; power 1.646 mW
+record_5,tianguis_ndp,signoff,0.069,0,0.017,0,0,10704,make signoff SIGNOFF_FLAGS=--record on 98913fc: SIGNOFF FAIL electrical: hold10477/Y (HB1 on two psum macros' write address) 382.7 ps of slew against 320
+route_21,tianguis_ndp,eco,0.055,0,0.008,,,,ECO stage with electrical repair after its hold repair (scratch copy of route_20): the HB1 resized, slew clean, func hold 10.1 to 8.4 ps before the shift-mode pass
+ci_624f675,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 624f675: 11 of 11 steps pass, 8.7 minutes
+record_6,ndp_rdlane,signoff,0.358,0,0.007,0,0,956,make signoff SIGNOFF_FLAGS=--record on c478be4: SIGNOFF PASS 27 passed; power 1.646 mW; lane layout that of tree_6
+record_6,tianguis_ndp,signoff,0.069,0,0.016,0,0,10704,make signoff SIGNOFF_FLAGS=--record on c478be4: SIGNOFF PASS 29 passed; own checks 4 of 4; rclk 140.1 / 141.6 ps at SS; runs/signoff.csv renewed
