@@ -9,22 +9,7 @@ proc fail {reason} {
 # Both levels flat in shift mode, where scan_clk reaches each lane's rclk pin through the rclk
 # multiplexer and its core_clk pin through the top's core_clk tree.
 set env(MODE) shift
-foreach variable {CORNER TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF} {
-    if {![info exists ::env($variable)]} {
-        fail "$variable is not set"
-    }
-}
-foreach file [list $::env(TOP_SPEF) $::env(LANE_SPEF)] {
-    if {![file readable $file]} {
-        fail "cannot read '$file'"
-    }
-}
-if {[catch {source scripts/flat_load.tcl} message]} {
-    fail "flat load: $message"
-}
-if {[llength $load_problems]} {
-    fail [join $load_problems ", "]
-}
+source scripts/flat_checked.tcl
 
 # ARRIVALS AT THE LANE PINS
 # A lane pin has no timing point of its own, so each pin's arrival is the latest at the first
