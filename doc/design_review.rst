@@ -385,3 +385,146 @@ release 1.2 (release run release_4).
        that records the figures (sign-off refuses both in one run).
      - release_3
      - SIGNOFF PASS at both levels with the release bars in release_3.
+
+Release 1.3
+-----------
+
+The plan of release 1.3 (read-lane power and clock recovery) was reviewed
+against the requirements and release 1.2 before its RTL was written. The
+first five rows are the faults that the review found; the rest are the
+release's own items. Results are those of the release run release_5 unless
+a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 18 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - result
+   * - R1
+     - The storage gates were not in the ``rclk`` budget: the wrapper's
+       ICGx2 (RVT) takes 31 to 46 ps at SS and cannot drive 156 clock
+       pins, so gates hung under release 1.2's tree would put the storage
+       over 150 ps and 50 ps after capture, and capture-to-storage hold
+       cells on all 156 capture outputs.
+     - high
+     - The tree was designed first (*Read lane, register port and clock
+       wrappers*, section rclk tree): two roots beside the pin, each gate
+       swapped to ICGx8DC (SLVT) at the centre of its four leaves, branch
+       buffers for capture and the pointers, so that every register sits
+       three stages below the lane's pin. Storage may trail capture by up
+       to about 34 ps at FF.
+     - ``make clocktree``, ``make lanetable``, ``make phy-hold``
+     - rclk0 140.1 ps, rclk1 141.6 ps at SS, skew 12.8 ps over all 1,423
+       registers (92.8 / 93.2 ps and 9.6 ps at FF); storage trails capture
+       by 7.9 ps at FF; no hold cell on a capture-to-storage path.
+   * - R2
+     - The floorplan check required the lane's netlist to fill 52% of its
+       fixed core; without the 1,248 AO22 cells it fills about 42%.
+     - medium
+     - The 52% is the block's and is judged at the top; the check states
+       the lane's figure as a result of its outline. No cell is added.
+     - ``make floorplan``
+     - Passes: the top 51.3% within 1.5 points of 52%; the lane stated at
+       41.7%, as a result of its outline.
+   * - R3
+     - "No removable hold cell" could not hold with a repair margin: flat
+       timing reads 4 to 6 ps worse inside the lane, and one netlist
+       serves two lanes with different slack.
+     - medium
+     - Removability is judged on the lane alone against its own budget
+       and the 12 ps repair margin, port buffers sized to delay cells
+       counted. The ECO stage takes out or shrinks what the margin does
+       not need.
+     - ``make phy-hold``, ``make phy-hold-bad``
+     - No PHY input keeps a spare cell in either mode (157 delay cells, one
+       on each input); with no margin to keep the check fails, as it
+       must.
+   * - R4
+     - The lane's sign-off configuration held ``phy_*`` to an earliest
+       input of 70 ps, so a derived SDC minimum above it would fail
+       sign-off's sdc check.
+     - medium
+     - The configuration takes the SDC's 82 ps in both modes.
+     - sign-off ``sdc`` of the lane
+     - The lane's sign-off ``sdc`` check passes with 82 ps in the SDC and
+       the configuration.
+   * - R5
+     - One activity set laid on both releases' netlists, or a vectorless
+       estimate, has the storage clock pins toggling on every edge in both
+       and hides what the gating saves.
+     - medium
+     - Each release's power comes from the workload run on its own final
+       netlist (sign-off's activity of its own run), and the storage
+       clock pins' toggle rate stands in the table.
+     - ``scripts/lane_power.py`` on release_4 and release_5
+     - Storage clock pins toggle 0.021 times per ``rclk`` toggle in
+       release_5 against 1.000 in release_4; the lane's power is 1.646 mW
+       against 3.053 mW at TT.
+   * - I1
+     - The ``rclk`` tree was the stock builder's, 134.9 ps at SS against
+       the plan's 125 ps.
+     - medium
+     - The designed tree of R1, built by ``flow/rclk_tree.tcl``.
+     - ``make clocktree``, ``make lanetable``
+     - Limit met, design target of 125 ps missed by about 16 ps (seven tree
+       builds, ``runs/lane_tree.rst``).
+   * - I2
+     - The 1,248 storage flip-flops took every ``rclk`` edge behind a
+       recirculating AO22.
+     - medium
+     - A gate per entry (post-freeze RTL change). A mutant that drops the
+       valid bit from an entry's enable only rewrites the entry under the
+       write pointer, which no read reaches before a valid write: it is
+       equivalent at the ports if it survives. In shift mode the test
+       enable holds every gate open, so the gates' enable checks cannot
+       fail there.
+     - the unit bench's entry hold check and ``make unit-bad``; sign-off
+       bench, equiv, coverage, mutants and slack (gating); ``make
+       scanshift``
+     - Unit bench passes and fails both bad FIFOs; sign-off's bench,
+       equiv, coverage (100% / 100%) and mutants (30 of 30, 19 of 20) pass
+       at the lane; the enables meet setup and hold at SS and FF (``make
+       gate-enables``); the scan shift passes through all eight chains.
+   * - I3
+     - 356 hold-delay cells on each lane's PHY inputs, with +88.4 / +64.9 ps
+       of flat hold slack.
+     - medium
+     - The lane's minimum input delay derived from the top's paths (82 ps),
+       and hold repair taken back to the margin (R3).
+     - ``make phy-budget``, ``make phy-hold``, ``make hold-report``
+     - On the new top the earliest bit comes 95.1 ps after ``rclk`` at FF,
+       13.1 ps above the lane's 82 ps (10 needed); 157 hold-delay
+       cells on each lane's PHY inputs, 0 on capture-to-storage paths, 3
+       elsewhere in the lane; flat PHY hold +45.1 to +157.5 ps, above the
+       margin plus one delay cell (open, README).
+   * - I4
+     - No before-and-after figures of power and area existed for the lane.
+     - low
+     - One table of both releases in the release record, each from its own
+       run (R5).
+     - ``scripts/lane_power.py``
+     - Table in *Release run release_5*.
+   * - I5
+     - Release 1.2's top was release 1.1's layout with a functional ECO and
+       a ``[frozen]`` table.
+     - low
+     - The top is laid out anew from the RTL as it stands, without an ECO
+       stage; the shift-mode gap between the lane's clock pins is measured
+       again (136, 112 and 99 ps at SS, TT and FF on the flow's extraction
+       of route_20, 141, 116 and 104 ps on sign-off's).
+     - ``make shift-gap``; the top's sign-off
+     - The top signs off without ``[frozen]``; its setup slack fell from
+       +148.7 to +69.3 ps, with the cause in *Release run release_5*.
+   * - I6
+     - A release needs one run of ``make signoff SIGNOFF_FLAGS=--release``
+       from a clean checkout after a run that records the figures.
+     - low
+     - record_5, then release_5, then ``make handoff`` and ``make
+       handoff-libcheck`` in the same clone.
+     - release_5
+     - SIGNOFF PASS at both levels with the release bars in release_5.

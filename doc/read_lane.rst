@@ -89,7 +89,10 @@ storage never trails the capture register by much. The tree is built by
 
 The figures are the latest arrivals, with the 5% late derate, of flat timing
 on the layouts of lane run ``tree_6`` and top run ``route_20`` (flow
-extraction), for the latest register of each group of ``u_rdlane0``.
+extraction), for the latest register of each group of ``u_rdlane0``. On
+sign-off's extraction of the release layout (release_5) the clock-tree check
+reads 140.1 and 141.6 ps at SS for the two lanes, with 12.8 ps of skew, and
+92.8 and 93.2 ps at FF.
 
 The structure follows from four facts of the kit and the floorplan:
 

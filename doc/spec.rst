@@ -356,7 +356,7 @@ buffer, and a leaf buffer, all SLVT and routed on M5 and M6.
    * - leaf and its wires
      - 20 to 34 ps
    * - latest register
-     - 138 to 141 ps
+     - 140.1 ps (``rclk0``), 141.6 ps (``rclk1``), release_5
 
 The structure, the figure of each stage at SS and FF and why the tree does
 not reach 125 ps stand in *Read lane, register port and clock wrappers*,
