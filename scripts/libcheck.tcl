@@ -119,29 +119,36 @@ proc sink_extreme {clock edge side prefix {excluded {}}} {
 }
 
 # LANE CLOCK PINS
-# A lane pin whose first load inside carries a clock is a clock pin of the lane. Each clock may
-# enter an instance through one pin only, so that every lane arc has one related pin.
+# A lane pin whose loads inside all carry a clock is a clock pin of the lane; the read lane's rclk
+# pin drives two root buffers. Each clock may enter an instance through one pin only, so that every
+# lane arc has one related pin.
 set problems {}
 set lane_clock_pins [dict create]
 foreach lane $lanes {
     foreach pin [get_pins $lane/*] {
         set loads [get_pins -quiet -of_objects [get_nets -quiet $lane/[get_name $pin]] -filter "is_hierarchical == 0"]
         set loads [lmap load $loads { if {[inside [get_full_name $load] $lane]} { set load } else continue }]
-        if {[get_property $pin direction] ne "input" || [llength $loads] != 1 || ![sta::is_clock [lindex $loads 0]]} {
+        set clocked [lmap load $loads { if {[sta::is_clock $load]} { set load } else continue }]
+        if {[get_property $pin direction] ne "input" || ![llength $loads] || [llength $clocked] != [llength $loads]} {
             continue
         }
-        set arrivals [clock_arrivals [lindex $loads 0]]
-        dict for {key value} $arrivals {
-            set clock [lindex $key 0]
-            if {[dict exists $lane_clock_pins $lane $clock] && [lindex [dict get $lane_clock_pins $lane $clock] 0] ne $pin} {
-                lappend problems "$clock enters $lane through [get_full_name $pin] and [get_full_name [lindex [dict get $lane_clock_pins $lane $clock] 0]]"
+        foreach load $loads {
+            set arrivals [clock_arrivals $load]
+            dict for {key value} $arrivals {
+                set clock [lindex $key 0]
+                if {[dict exists $lane_clock_pins $lane $clock]
+                    && [lindex [dict get $lane_clock_pins $lane $clock] 0 0] ne $pin} {
+                    lappend problems "$clock enters $lane through [get_full_name $pin] and [get_full_name [lindex [dict get $lane_clock_pins $lane $clock] 0 0]]"
+                }
+                if {[lindex $key 1] ne [lindex $value 1]} {
+                    lappend problems "the [lindex $key 1] edge of $clock reaches [get_full_name $pin] inverted"
+                }
             }
-            if {[lindex $key 1] ne [lindex $value 1]} {
-                lappend problems "the [lindex $key 1] edge of $clock reaches [get_full_name $pin] inverted"
+            foreach clock [lsort -unique [lmap key [dict keys $arrivals] { lindex $key 0 }]] {
+                set entries [expr {[dict exists $lane_clock_pins $lane $clock] ? [dict get $lane_clock_pins $lane $clock] : {}}]
+                lappend entries [list $pin $load $arrivals]
+                dict set lane_clock_pins $lane $clock $entries
             }
-        }
-        foreach clock [lsort -unique [lmap key [dict keys $arrivals] { lindex $key 0 }]] {
-            dict set lane_clock_pins $lane $clock [list $pin [lindex $loads 0] $arrivals]
         }
     }
 }
@@ -159,9 +166,11 @@ proc lane_clock {lane clock_path} {
         return ""
     }
     set names [lmap pin [$clock_path pins] { get_full_name $pin }]
-    dict for {clock entry} [dict get $lane_clock_pins $lane] {
-        if {[get_full_name [lindex $entry 1]] in $names} {
-            return $entry
+    dict for {clock entries} [dict get $lane_clock_pins $lane] {
+        foreach entry $entries {
+            if {[get_full_name [lindex $entry 1]] in $names} {
+                return $entry
+            }
         }
     }
     return ""
@@ -275,20 +284,28 @@ proc top_insertion {} {
     }
 }
 
-# Inside a lane, from the arrival at the load that its clock pin drives.
+# Inside a lane, from the arrival at the loads that its clock pin drives, the earliest of them.
 proc lane_insertion {lane} {
     global lane_figures lane_clock_pins
     if {![dict exists $lane_clock_pins $lane]} {
         return
     }
-    dict for {clock entry} [dict get $lane_clock_pins $lane] {
-        lassign $entry pin load arrivals
+    dict for {clock entries} [dict get $lane_clock_pins $lane] {
         foreach edge {rise fall} {
             foreach side {min max} {
                 set key [list $clock $edge $side]
-                if {![dict exists $arrivals $key]} {
+                set first ""
+                foreach entry $entries {
+                    set arrivals [lindex $entry 2]
+                    if {[dict exists $arrivals $key]
+                        && ($first eq "" || [lindex [dict get $arrivals $key] 0] < [lindex [dict get [lindex $first 2] $key] 0])} {
+                        set first $entry
+                    }
+                }
+                if {$first eq ""} {
                     continue
                 }
+                lassign $first pin load arrivals
                 lassign [dict get $arrivals $key] at_pin transition
                 set best [sink_extreme $clock $edge $side $lane/]
                 if {$best eq ""} {
