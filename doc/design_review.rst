@@ -369,10 +369,14 @@ release 1.2 (release run release_4).
      - medium
      - The interface now states that the operation active at the PREpb
        is aborted. The PREpb takes the active operation's sequence
-       (``eco/prepb_seq.patch``), a post-freeze change made as a functional
-       ECO on the routed top of release 1.1 (*Functional ECO on the routed
-       top*): 5 cells added, none moved, 13 nets routed again.
-     - ``make bench-sweep_refresh``; ``make bench-bad`` on the release RTL;
+       (``eco/prepb_seq.patch`` in release 1.2), a post-freeze change made
+       as a functional ECO on the routed top of release 1.1 (*Functional ECO
+       on the routed top*): 5 cells added, none moved, 13 nets routed again.
+       Release 1.3 lays the top out from the RTL with the change, and the
+       patch stands in ``tests/cases`` as the bad input of ``make
+       bench-bad``.
+     - ``make bench-sweep_refresh``; ``make bench-bad`` on the RTL without
+       the change;
        sign-off's frozen, equiv and rtl checks
      - Fails on the RTL of release 1.1 (op 4, sequence 0, aborted; op 3
        completed); passes on the changed RTL at seeds 1 to 10 and 23, and

@@ -10,28 +10,31 @@ and nine SRAMs inside. It sits between its subchannel's command path
 chip must provide to each copy and what it gets back. Ports, command
 formats, registers and resets are defined in *Tianguis-NDP interface*.
 
-The figures in these notes come from the release run release_3, which ran
-``make signoff SIGNOFF_FLAGS=--release`` at commit 31a7513 (*Release run
-release_3*), and from the hand-off package built from it, unless they name
-release_4. Release 1.2 (release_4, commit 3b8aaee) is that layout with one
-functional ECO of 5 cells at the top (*Functional ECO on the routed top*);
-its run repeated every check, and its figures, where they differ, are in
-*Release run release_4* and in section Liberty check.
+The figures in these notes come from the release run release_5 of release
+1.3, which ran ``make signoff SIGNOFF_FLAGS="--release -j 8"`` in a clean
+clone of commit 6500804 (*Release run release_5*), and from the hand-off
+package that ``make handoff`` built from it in the same clone. Release 1.3
+lays both levels out anew from the RTL as it stands. Its read lane clocks
+the FIFO storage entry by entry through clock gates, on an rclk tree built
+stage by stage, and keeps one hold-delay cell on each PHY input. The
+outline, the pins and the floorplan are those of release 1.2, and the chip
+provides the block with the same clocks, resets and port timing as before.
 
 Outline and pins
 ----------------
 
-The outline is 227.664 x 142.29 um (release_3, the top's sign-off
+The outline is 227.664 x 142.29 um (release_5, the top's sign-off
 report), with the long side south.
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at the slow
 corner (SS, 100 C), 0.70 V at the typical corner (TT, 25 C) and 0.77 V at
 the fast corner (FF, 0 C). Pins on the west and east edges are on M4,
 those on the north and south edges on M5, and no pin lies within 4 um of a
 corner. Positions below are the span of each group along its edge in the
-release LEF (the package's ``tianguis_ndp.lef`` from release_3, the same
-file as release 1.0's), as x on
+release LEF (the package's ``tianguis_ndp.lef`` from release_5), as x on
 the south and north edges and y on the west and east edges, from the
-south-west corner of the outline. They are pin centres.
+south-west corner of the outline. They are pin centres. Release 1.3 leaves
+the outline and the pins unchanged, and the LEF of both levels is the same
+file as in release 1.2's package (release_4), byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -134,58 +137,124 @@ flat timing of both levels to the figures of the Liberty check below.
      - limit (ps)
    * - ``core_clk``
      - SS
-     - 212.6 to 274.8
-     - 212.6 to 274.8
+     - 203.4 to 270.7
+     - 203.4 to 270.7
      - insertion 350, skew 80
    * - ``core_clk``
      - FF
-     - 141.4 to 181.3
-     - 141.5 to 181.3
+     - 140.2 to 183.7
+     - 140.2 to 183.7
      - insertion 350, skew 80
    * - ``rclk0``
      - SS
-     - 101.8 to 129.3
-     - 101.8 to 129.3
+     - 97.3 to 134.4
+     - 97.3 to 134.4
      - insertion 150, skew 30
    * - ``rclk1``
      - SS
-     - 101.1 to 128.4
-     - 101.1 to 128.4
+     - 97.2 to 134.3
+     - 97.2 to 134.3
      - insertion 150, skew 30
    * - ``rclk0``
      - FF
-     - 65.4 to 84.7
-     - 65.4 to 84.7
+     - 64.6 to 90.4
+     - 64.6 to 90.4
      - insertion 150, skew 30
    * - ``rclk1``
      - FF
-     - 65.1 to 84.4
-     - 65.1 to 84.4
+     - 64.5 to 90.2
+     - 64.5 to 90.2
      - insertion 150, skew 30
 
 These are the rising minimum and maximum clock tree arcs of the package's
-slow and fast views from release_3, at zero input slew, and the earliest
+slow and fast views from release_5, at zero input slew, and the earliest
 early and latest late arrival over the same sinks in flat timing of both
-levels from the Liberty check of release_3. The early figures carry the
+levels from the Liberty check of release_5. The early figures carry the
 0.95 derate and the late ones 1.05, so their difference is not the
 skew.
 
 The clock-tree check of the release run (``build/checks/clocktree``)
 reads higher figures for the same trees, since it times them as sign-off
 does, with a BUFx4 driving each clock pin, and reads the latest arrival at
-each sink: ``core_clk`` 272.1 to 301.0 ps at SS (skew 28.9 ps) and 174.0
-to 191.5 ps at FF (17.5 ps) over 14,947 sinks with 17 SRAM clock pins among
-them, ``rclk0`` 128.6 to 134.9 ps and ``rclk1`` 129.5 to 135.8 ps at SS
-(6.3 ps each) over the 1,423 registers of each lane.
+each sink. Its release_5 figures are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - earliest to latest (ps)
+     - skew (ps)
+     - limit (ps)
+   * - ``core_clk``
+     - SS
+     - 14,947, 17 SRAM clock pins among them
+     - 265.6 to 297.5
+     - 32.0
+     - insertion 350, skew 80
+   * - ``core_clk``
+     - FF
+     - 14,947
+     - 174.1 to 194.2
+     - 20.0
+     - insertion 350, skew 80
+   * - ``rclk0``
+     - SS
+     - 1,423 (``u_rdlane0``)
+     - 127.3 to 140.1
+     - 12.8
+     - insertion 150, skew 30
+   * - ``rclk1``
+     - SS
+     - 1,423 (``u_rdlane1``)
+     - 128.8 to 141.6
+     - 12.8
+     - insertion 150, skew 30
+   * - ``rclk0``
+     - FF
+     - 1,423 (``u_rdlane0``)
+     - 83.2 to 92.8
+     - 9.6
+     - insertion 150, skew 30
+   * - ``rclk1``
+     - FF
+     - 1,423 (``u_rdlane1``)
+     - 83.7 to 93.2
+     - 9.6
+     - insertion 150, skew 30
+
+The latest register of each lane is a FIFO storage flip-flop, the earliest
+one of its write selects.
+
+Each lane's rclk tree is built to a fixed structure (``flow/rclk_tree.tcl``)
+and not by the tree builder. After the top's clock multiplexer, which stands
+beside the top's ``rclkN`` pin, every rclk register of the lane lies three
+stages below the lane's pin:
+
+#. a root, one of two BUFx16f beside the lane's pin,
+#. a clock gate (ICGx8DC) for each of the eight FIFO entries, or a branch
+   buffer for the capture register (BUFx12f) and one for the pointers and
+   the reset synchronizer (BUFx8),
+#. a leaf buffer (BUFx12f) for up to 40 registers.
+
+An entry's 156 storage flip-flops (``u_fifo.g_entry[N].word_q``) take a
+clock edge only in the cycle that writes the entry. All tree cells are SLVT
+and routed on M5 and M6. The structure and the delay of each stage are given
+in *Read lane, register port and clock wrappers*, section rclk tree. The
+tree meets the limit of 150 ps and misses the design target of 125 ps
+(*Tianguis-NDP specification*, section rclk tree) by about 16 ps, with
+``u_rdlane1`` at 141.6 ps at SS in release_5.
 
 In shift mode ``scan_clk`` reaches the lanes' rclk registers through the
 rclk multiplexers and the lane trees, and their ``core_clk`` registers
 through the whole ``core_clk`` tree, so it reaches a lane's ``core_clk``
 pin later than its ``rclk`` pin. The lane's shift constraints
-(``constraints/ndp_rdlane.sdc`` at 31a7513) take that gap as 131 ps at SS,
-104 ps at TT and 91 ps at FF. The views are written
-for the functional mode only, so no Liberty figure of ``scan_clk`` is
-given.
+(``constraints/ndp_rdlane.sdc`` at 6500804) take that gap as 136 ps at SS,
+112 ps at TT and 99 ps at FF, the mean of both lanes as ``make shift-gap``
+measured it on the new top (top run route_20). Release 1.2 took 131, 104
+and 91 ps. The views are written for the functional mode only, so no
+Liberty figure of ``scan_clk`` is given.
 
 Resets and power-up
 -------------------
@@ -340,7 +409,19 @@ holds these budgets against a reference register of the block (its
    * - ``scan_in``, ``scan_out``
      - 400 ps input and output delay in functional mode, 2 ns in shift
 
-The per-lane clock table is part of the package. Its release_3 figures
+The budgets at the top's pins are those of release 1.2. Inside the block
+the lane's own constraints time hold on its PHY inputs from 82 ps after
+``rclk`` at the lane's pins, in place of 70 ps. The 82 ps are the top's
+100 ps, plus the earliest data path through the top's port buffers, less
+the latest ``rclk`` path through the top's multiplexer, at the worse
+corner, less 10 ps kept for a change of the top's paths (*Read lane,
+register port and clock wrappers*, section Timing of the PHY inputs). In
+release_5 the earliest bit reaches ``u_rdlane0`` 95.1 ps after ``rclk`` at
+its pins at FF, 13.1 ps above the 82 ps (``make phy-budget``). Against
+that budget and the 12 ps repair margin each PHY input keeps one
+hold-delay cell, 157 in each lane where release 1.2 had 356 (release_4).
+
+The per-lane clock table is part of the package. Its release_5 figures
 (``tianguis_ndp/lane_table.rst``), from flat functional timing of both
 levels with sign-off's extraction, are:
 
@@ -361,44 +442,48 @@ levels with sign-off's extraction, are:
      - 0
    * - ``u_rdlane0``
      - SS
-     - 134.9
-     - 6.3
-     - 551.6
-     - 88.4
+     - 140.1
+     - 12.8
+     - 600.9
+     - 50.5
    * - ``u_rdlane1``
      - SS
-     - 135.8
-     - 6.3
-     - 555.7
-     - 89.4
+     - 141.6
+     - 12.8
+     - 608.1
+     - 52.4
    * - ``u_rdlane0``
      - FF
-     - 87.1
-     - 7.0
-     - 679.8
-     - 64.9
+     - 92.8
+     - 9.6
+     - 700.4
+     - 44.7
    * - ``u_rdlane1``
      - FF
-     - 87.4
-     - 7.0
-     - 680.8
-     - 65.3
+     - 93.2
+     - 9.6
+     - 706.1
+     - 45.8
+
+The input hold slack is smaller than release 1.2's (88.4 ps at SS in
+release_4), since the hold-delay cells that the margin does not need were
+taken out. It stays above the 12 ps margin plus one delay cell.
 
 Scan
 ----
 
-The block has eight scan chains of the kit's scan flip-flops, stitched by
-location. Each chain stays on one clock tree, so no chain inside the block
-needs a lockup latch. Where the chip joins chains of different trees, a
-lockup latch (``DLLx1``) goes between them. In the RTL ``scan_out`` is
-tied to 0, so only the routed netlist carries the chains.
+The block has eight scan chains of the kit's scan flip-flops. Each chain
+stays on one clock tree, so no chain inside the block needs a lockup
+latch. Where the chip joins chains of different trees, a lockup latch
+(``DLLx1``) goes between them. In the RTL ``scan_out`` is tied to 0, so
+only the routed netlist carries the chains.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock tree
-     - flip-flops (release_3)
+     - flip-flops (release_5)
      - scan out
    * - 0
      - top ``core_clk``
@@ -436,8 +521,17 @@ tied to 0, so only the routed netlist carries the chains.
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. "Inverted" means
 that ``scan_out`` gives the complement of the bit shifted in at
 ``scan_in``. The lengths and inversions are those that the scan shift
-check of release_3 found on the routed netlist, where every chain shifted
-256 bits after its length without a wrong bit.
+check of release_5 found on the routed netlist, where every chain shifted
+256 bits after its length without a wrong bit. They are the same as in
+release 1.2 (release_4).
+
+The top's chains (0 to 3) are stitched by location. A lane's rclk chain
+(4 and 6) runs through the FIFO storage entry by entry, from entry 0 to
+entry 7 (156 flip-flops each), then through the capture register (157),
+then through the 18 pointer and reset-synchronizer flip-flops. It therefore
+changes subtree only between groups, and always from a later-clocked group
+to an earlier one. The lane's ``core_clk`` chain (5 and 7) is stitched by
+location.
 
 .. list-table::
    :header-rows: 1
@@ -460,10 +554,12 @@ check of release_3 found on the routed netlist, where every chain shifted
      - ``scan_clk``, 10 ns; not a sign-off mode
 
 ``scan_en`` and ``test_mode`` are static in each mode and are held by case
-analysis in both SDC files. In shift mode every clock gate is open and the
-reset synchronizers are bypassed, so ``rst_n`` acts on the registers
-directly. The lanes' rclk chains end in delay cells before ``scan_out[4]``
-and ``scan_out[6]``, for shift-mode hold at the top's pins.
+analysis in both SDC files. In shift mode every clock gate is open, the
+lanes' storage gates included (their test enable is ``scan_en |
+test_mode``), and the reset synchronizers are bypassed, so ``rst_n`` acts
+on the registers directly. The lanes' rclk chains end in delay cells
+before ``scan_out[4]`` and ``scan_out[6]``, for shift-mode hold at the
+top's pins.
 
 Power
 -----
@@ -482,30 +578,35 @@ block's figures below do not apply.
 
    * - figure
      - budget
-     - release_3 (estimate)
+     - release_5 (estimate)
    * - static IR drop, top, from the feed points
      - 2%
-     - 1.94% (13.6 mV, on VSS)
+     - 1.92% (13.5 mV, on VSS)
    * - static IR drop, read lane, from its M6 pins
      - 1%
-     - 0.46% (3.2 mV, on VSS)
+     - 0.35% (2.4 mV, on VDD)
    * - block, both levels added
      - 3%
-     - 2.40%
-   * - power at TT with the workload
+     - 2.27%
+   * - power at TT with the workload, top with both lanes
      -
-     - 78.1 mW
+     - 75.2 mW
+   * - power at TT with the workload, each read lane
+     -
+     - 1.646 mW
 
 The two levels' drops add, so a cell in a lane sees at most the top's drop
-at the lane's pins plus the lane's own. Of its 3% the block uses 2.40% in
-release_3 and leaves 0.60% unused. The top's worst drop lies at the SRAM
-``u_psum.g_slice[6].u_ram.u_macro`` and the lane's at its rclk root buffer
-(sign-off's reports of release_3). The chip's drop from its bumps to the
-feed points is outside the block's share and is the chip's to budget.
-The top's drop, the sum and the power are estimates, because the SRAMs
-have typical-only views. The power counts each read lane with the
-3.053 mW of its own sign-off. The lane's drop comes from a static analysis
-with ideal supplies at its M6 pins, and is an estimate too.
+at the lane's pins plus the lane's own. Of its 3% the block uses 2.27% in
+release_5 and leaves 0.73% unused. The top's worst drop lies at the SRAM
+``u_psum.g_slice[6].u_ram.u_macro`` and the lane's at one of its two rclk
+root buffers (sign-off's reports of release_5). The chip's drop from its
+bumps to the feed points is outside the block's share and is the chip's to
+budget. The top's drop, the sum and the power are estimates, because the
+SRAMs have typical-only views. The power counts each read lane with the
+1.646 mW of its own sign-off, where release 1.2's lane took 3.053 mW
+(release_4), since its storage flip-flops no longer take every ``rclk``
+edge. The lane's drop comes from a static analysis with ideal supplies at
+its M6 pins, and is an estimate too.
 
 Layers and keep-outs
 --------------------
@@ -551,9 +652,9 @@ Hand-off package
 databases and from each level's sign-off extraction, so it follows
 ``make signoff``. It checks that each SDC reads alone and that the top's
 GDS holds both read lanes, then writes the manifest. The package of
-release 1.2 is built from commit ``3b8aaee`` (release_4), that of release
-1.1 from ``31a7513`` (release_3), and that of release 1.0 from ``b6e239b``
-(release_2).
+release 1.3 is built from commit ``6500804`` (release_5), that of release
+1.2 from ``3b8aaee`` (release_4), that of release 1.1 from ``31a7513``
+(release_3), and that of release 1.0 from ``b6e239b`` (release_2).
 
 .. list-table::
    :header-rows: 1
@@ -586,11 +687,10 @@ release 1.2 is built from commit ``3b8aaee`` (release_4), that of release
        and size
 
 The manifest also says whether tracked files of the checkout differed
-from its commit. In the release_4 package it reads ``tree 1 tracked
-files changed since the commit``: the top's layout picture under ``runs/``,
-which ``make signoff`` draws again and which was committed after the run.
-To
-check a copy of the package against it::
+from its commit. In the release_5 package it names commit
+``65008048511ce9f2a9247727856224eed660527c`` and reads ``tree clean``,
+since the layout pictures that ``make signoff`` draws again came out the
+same as the committed ones. To check a copy of the package against it::
 
     awk '!/^#/ && NF == 3 {print $1 "  " $3}' MANIFEST | sha256sum -c
 
@@ -598,13 +698,13 @@ The SDC files need neither the sign-off tool nor the project's settings.
 Each was written at the slow corner from the project's constraints, with
 the clock tree built, and reads in a bare timer with the package's netlist
 and the kit's Liberty alone. The lane's shift-mode file carries the slow
-corner's 131 ps between its two clock pins, and the other corners take the
+corner's 136 ps between its two clock pins, and the other corners take the
 values given under Clocks.
 
-In release_4, as in release_3, the package's GDS of both levels and the read lane's LEF
-and three Liberty files have the SHA-256 that the top's sign-off recorded
-for its inputs (``report.json`` of the top), so the package holds the
-layout that sign-off judged.
+In release_5 the package's GDS of both levels and the read lane's LEF and
+three Liberty files have the SHA-256 that the top's sign-off recorded for
+its inputs (``report.json`` of the top), so the package holds the layout
+that sign-off judged.
 
 ``make handoff-check-bad`` and ``make handoff-libcheck-bad`` run the
 package checks and the Liberty check on broken copies in the build folder
@@ -647,7 +747,7 @@ optimistic, and an insertion where it is more than 2 ps off.
    * - top
      - SS
      - 2,804
-     - +0.3, ``res_data[53]`` earliest
+     - +0.3, ``res_data[167]`` earliest
      - 0.4
      - 0.0
      - PASS
@@ -668,36 +768,39 @@ optimistic, and an insertion where it is more than 2 ps off.
    * - read lane
      - SS
      - 2,360
-     - +7.5, ``u_rdlane1/lw_data[74]`` earliest
-     - 7.7
-     - +0.7
-     - FAIL, 29 arcs over 2 ps
+     - +6.9, ``u_rdlane1/lw_data[67]`` earliest
+     - 7.0
+     - +0.2
+     - FAIL, 46 arcs over 2 ps
    * - read lane
      - TT
      - 2,360
-     - +4.6
-     - 4.7
-     - +0.6
-     - FAIL, 22 arcs
+     - +4.2
+     - 4.3
+     - +0.2
+     - FAIL, 30 arcs
    * - read lane
      - FF
      - 2,360
-     - +3.2
-     - 3.3
-     - +0.6
-     - FAIL, 11 arcs
+     - +2.9
+     - 2.9
+     - +0.2
+     - FAIL, 12 arcs
 
-The table is the check's result on the release_3 package; on the
-release_4 package every figure of the table is the same. The top's view
-holds within 0.4 ps at every corner, and its insertion equals flat
-timing's. The read lane's inputs hold within 1.9 ps and its insertion
-within 0.7 ps, but with the top timed on the lane's Liberty, the earliest
-arrivals at the top's loads of a few long lane outputs come out late
-(29 of 552 arcs at SS). Hold at the top's registers behind these outputs
-is met in flat timing of both levels, which the chip can repeat from the
-package. The check on the release 1.0 package failed at every level and
-corner, by up to 50.8 ps at the top (*Liberty views timed again by the
-sign-off timer*).
+The table is the check's result on the release_5 package, with the check
+as commit b66dd8a has it, where a lane clock pin may drive several loads
+(the lane's ``rclk`` pin drives its two roots). The top's view holds
+within 0.4 ps at every corner, and its insertion equals flat timing's. The
+read lane's inputs hold within 0.7 ps and its insertion within 0.2 ps.
+With the top timed on the lane's Liberty, the earliest arrivals at the
+top's loads of a few long lane outputs still come out late (46 of 552 arcs
+at SS), on long nets of the top that a table model does not follow.
+Release 1.2's lane failed the same way, with 29 arcs and up to 7.5 ps at
+SS (release_4). Hold at the top's registers behind these outputs is met in
+flat timing of both levels, which the chip can repeat from the package.
+The check on the release 1.0 package failed at every level and corner, by
+up to 50.8 ps at the top (*Liberty views timed again by the sign-off
+timer*).
 
 What was not checked
 --------------------
@@ -714,17 +817,27 @@ What was not checked
   which the constraints leave out of hold, and the pulse-width and period
   checks are the model writer's, without derates. The Liberty check does
   not compare them.
-- The read lane's Liberty, as a timer reads it in the top, places 29 of
-  its 552 earliest outputs up to 7.5 ps late at SS (4.6 ps at TT, 3.2 ps
+- The read lane's Liberty, as a timer reads it in the top, places 46 of
+  its 552 earliest outputs up to 6.9 ps late at SS (4.2 ps at TT, 2.9 ps
   at FF), on long nets of the top that a table model does not follow
   (section Liberty check). The chip times the lanes only through the top's
   Liberty, which holds them flat.
-- Flat timing over both levels in release_3 applies each lane's
+- Flat timing over both levels in release_5 applies each lane's
   exceptions and derates and passes in both modes at SS and FF. Its
-  thinnest margin is the hold at FF, +14.1 ps on a scan hop in
-  ``u_rdlane1``. Flat timing takes the port budgets against a reference
-  that includes the lanes' registers, which reads the snoop inputs' hold in
-  shift mode about 10 ps below the top alone (*Flat timing with each
-  level's constraints*), so the flow pads that hold to 15 ps.
+  thinnest margin is the hold of ``snp_cmd[31]`` at FF in shift mode,
+  +9.1 ps, where the top alone reads +16.4 ps. Flat timing takes the port
+  budgets against a reference that includes the lanes' registers, which
+  reads the snoop inputs' hold in shift mode lower than the top alone
+  (*Flat timing with each level's constraints*), so the flow pads that hold
+  to 15 ps. Inside the lanes the thinnest hold is +11.3 ps at FF, on a scan
+  hop between two storage entries of ``u_rdlane0``.
+- The clock-tree check judges insertion and skew in the functional mode
+  only. In shift mode every clock gate's test enable is held at 1, and the
+  check's timer gives no clock arrival behind such a gate. Flat timing,
+  which times the shift mode with the gates open, passes.
+- No test checks that the lanes' storage gates stay open in capture mode,
+  where ``test_mode`` alone holds them open. The scan shift simulation runs
+  the shift mode only (*Tianguis-NDP verification*, section Clock-gated
+  FIFO storage).
 - The chip's M8 straps, the vias down to M7 and the chip's own IR drop
   were not modelled.

@@ -1,66 +1,87 @@
-Tianguis-NDP release 1.2
+Tianguis-NDP release 1.3
 ========================
 
-Release 1.2 is the third hand-off of Tianguis-NDP to the chip: the top
+Release 1.3 is the fourth hand-off of Tianguis-NDP to the chip: the top
 ``tianguis_ndp`` with its two read lanes ``ndp_rdlane`` (``u_rdlane0``,
 ``u_rdlane1``), in ASAP7 at 800 MHz, ``NUM_LANES`` = 4. It is built from
-commit ``3b8aaee`` by ``make signoff SIGNOFF_FLAGS=--release`` and then
-``make handoff``, in the release run release_4 (*Release run release_4*).
-How to place and feed the block is given in *Tianguis-NDP integration
-notes*. It is release 1.1 with one functional ECO; the outline, the
-floorplan, the read lane and the locked limits are those of release 1.1.
+commit ``6500804`` in the release run release_5 (*Release run release_5*),
+in a clean clone with an empty build folder, by these commands:
 
-Changes from release 1.1
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=0-7
+   make handoff
+
+Sign-off took 50 minutes and the package 13, the top's views included.
+``make handoff-libcheck`` then compared the package's Liberty with flat
+timing (section Sign-off). How to place and feed the block is given in
+*Tianguis-NDP integration notes*. Both levels are laid out anew from the
+RTL as it stands. The read lane's FIFO storage is clocked entry by entry
+through clock gates, on an rclk tree built stage by stage, and its PHY
+inputs keep only the hold-delay cells that the repair margin needs. The
+outline, the pins, the floorplan and the locked limits are those of
+release 1.2.
+
+Changes from release 1.2
 ------------------------
 
-- Functional ECO. A host REFab inside tRP of the block's own PREpb aborted
-  the operation with sequence 0, not the one that was active at the PREpb,
-  which *Tianguis-NDP interface* (section Slots) names
-  (``+test=sweep_refresh +seed=23``). The PREpb now takes the active
-  operation's sequence. The change stands in ``rtl/`` and as
-  ``eco/prepb_seq.patch``. The flow rebuilds release 1.1's layout from the
-  RTL with the patch taken back (in release_4 the rebuilt top's DEF equals
-  release_3's line for line, and the lane's DEF is the same file), and a
-  scripted stage then makes the change on the routed top: 5 cells added,
-  none removed, resized or moved, 13 nets routed again (*Functional ECO on
-  the routed top*). Sign-off compares the layout with the release database
-  (its frozen check) and proves it against the changed RTL (equiv and rtl).
-- Bench. ``sweep_refresh`` passes, and runs in CI; ``make bench-bad``
-  requires it to fail on the release RTL.
-- Scripts. The ECO stages and detailed routing share their routing
-  procedures, every session reads the kit's views through one file, and
-  the Liberty check's two timing sessions share theirs. Every database of
-  both levels came out byte-identical after each of these changes.
-
-Release 1.1 is commit ``31a7513`` (release run release_3) and release 1.0
-commit ``b6e239b`` (release_2). A clean checkout of either, then ``make
-signoff`` and ``make handoff``, rebuilds its layout and package, as its
-release run did. That was not repeated for release 1.2.
-
-Release 1.1: changes from release 1.0
--------------------------------------
-
-- Timing views. The Liberty of both levels read optimistic against flat
-  timing, by up to 50.8 ps at the top (latest ``res_data[3]``), because the
-  model writer leaves out the derates and the views were timed on the
-  flow's own extraction and delay calculation. The views are now extracted
-  as sign-off extracts and their port and clock tree tables are timed
-  again in sta (*Liberty views timed again by the sign-off timer*). The
-  read lane's new views changed what the top's flow reads, so the top was
-  laid out again from its floorplan, with the same scripts and settings.
-- Shift-mode hold. The top's ECO stage runs a second time in shift mode
-  and pads hold there to 15 ps, since flat timing read -3.3 ps at the
-  snoop inputs on the new layout.
-- Liberty check. ``make handoff-libcheck`` compares both levels at SS, TT
-  and FF and fails on an arc more than 2 ps optimistic. ``make
-  handoff-check`` also holds each package SPEF to the extraction that the
-  views were timed on.
-- Bench. The two test chains that had failed were bench faults, now fixed
-  at their cause, and run again in CI (``make bench-chains``). A new test,
-  ``sweep_refresh``, shows a late host REF inside tRP of the block's PREpb
-  aborting the wrong operation, which the RTL of this release still does.
-- Release bars. Sign-off ran with ``--release`` at both levels, after a
-  run of the top that recorded its new figures.
+- Gated FIFO storage. A power and area review of release 1.2 found the
+  lane's 1,248 storage flip-flops taking every ``rclk`` edge behind 1,248
+  recirculating AO22 cells (1.000 clock-pin toggle per ``rclk`` toggle in
+  release_4), although at most one entry is written in a cycle. Each of the
+  eight entries (156 flip-flops, ``u_fifo.g_entry[N].word_q``) is now
+  clocked through its own ``ndp_clk_gate``, enabled in the cycle that
+  writes it and held open by ``scan_en | test_mode`` in test. This is a
+  change after the freeze (*Tianguis-NDP specification*, section RTL
+  freeze). The storage clock pins toggle 0.021 times per ``rclk``
+  toggle in release_5. The lane's power falls from 3.053 to 1.646 mW and
+  its cell area from 1,154.65 to 955.72 um2 (sign-off's figures of release_4
+  and release_5 at TT, each from the workload on its own netlist). The
+  lane's unit bench now checks that no entry changes unless its own gate is
+  meant to open, and ``make unit-bad`` requires it to fail on two FIFOs
+  with broken gates.
+- rclk tree. The wrapper's ICGx2 cannot drive an entry's 156 clock pins,
+  and gates hung under release 1.2's tree would have put the storage over
+  the 150 ps limit. The lane's tree is therefore built to a fixed
+  structure, with every register three stages below the lane's pin: two
+  BUFx16f roots beside the pin, an ICGx8DC gate for each entry in place of
+  the wrapper's ICGx2, branch buffers for capture and for the pointers, and
+  BUFx12f leaves (*Read lane, register port and clock wrappers*, section
+  rclk tree, and *rclk tree with gated storage*). In release_5 the lanes
+  reach 140.1 and 141.6 ps at SS with 12.8 ps of skew, and no hold-delay
+  cell stands on a capture-to-storage path.
+- PHY input budget. Release 1.2 carried 356 hold-delay cells on each lane's
+  PHY inputs, with +88.4 ps of flat hold slack at SS. The lane's minimum
+  input delay is now derived from the top's paths, 82 ps in place of 70,
+  and the lane's sign-off configuration holds ``phy_*`` to the same 82 ps.
+  The ECO stage then takes out, or makes smaller, every hold-delay cell on
+  a PHY input that the 12 ps repair margin does not need (*PHY input hold
+  in release 1.3*). In release_5 each lane keeps 157, one on each input,
+  and the earliest bit reaches ``u_rdlane0`` 95.1 ps after ``rclk`` at FF,
+  13.1 ps above the 82 ps. ``make phy-budget`` and ``make phy-hold`` check
+  both on each new layout.
+- Shift-mode gap. The lane's shift constraints take the gap between its
+  two clock pins as 136, 112 and 99 ps at SS, TT and FF, in place of 131,
+  104 and 91 ps, measured again on the new top with ``make shift-gap``
+  (top run route_20).
+- New top layout. The lane's new views change what the top's flow reads,
+  so the top is laid out anew from the RTL as it stands, which carries
+  release 1.2's PREpb change. The flow has no functional-ECO stage, and the
+  top's sign-off configuration has no ``[frozen]`` table. The outline, the
+  pins and the floorplan are unchanged, and the top's LEF is the same file
+  as in release 1.2's package. The top's setup slack falls from +148.7 to
+  +69.3 ps, because the sizing pass of the global-route stage that had
+  given release 1.1's layout most of its slack found no violation on this
+  one (*Release run release_5*).
+- ECO stage. It now runs electrical repair after its hold repair. The first
+  recording run (record_5) failed the top's electrical check on a delay
+  cell that hold repair had put on two SRAMs' write address, with 382.7 ps
+  of slew against 320 ps.
+- Checks. ``make signoff`` also runs the lane's PHY input budget, its hold
+  cells against its own budget (``make phy-hold``) and the storage gates'
+  enables at SS and FF (``make gate-enables``), each with a bad input that
+  must fail. The floorplan check states the lane's utilization (41.7%) as a
+  result of its outline and judges the block's 52% at the top.
 
 Sign-off
 --------
@@ -73,22 +94,35 @@ Sign-off
      - run
    * - ``ndp_rdlane``
      - ``SIGNOFF PASS``, 28 passed
-     - release_4
+     - release_5
    * - ``tianguis_ndp``
-     - ``SIGNOFF PASS``, 31 passed (with the frozen check)
-     - release_4
+     - ``SIGNOFF PASS``, 30 passed
+     - release_5
 
 Both runs applied the release bars (``--release``), and each
 ``report.json`` reads ``"release": true``. The record check compared the
-figures with ``runs/signoff.csv``, which the top's run record_4 had
-renewed for the layout with its ECO. Every own check that ``make signoff``
-runs passed in release_4 as well (4 passed, 0 failed).
+figures with ``runs/signoff.csv``, which the recording run record_6 had
+renewed for this layout, and found every one within its bar (29 items at
+the lane, 31 at the top). The top has no frozen check in this release.
+Every own check that ``make signoff`` runs passed in release_5 as well
+(4 passed, 0 failed). Both levels' sign-off inputs, the GDS and DEF among
+them, have the SHA-256 that record_6 recorded, so release_5 rebuilt
+record_6's layout exactly.
+
+``make handoff-libcheck`` passes at the top at SS, TT and FF and fails at
+the read lane, as in release 1.2 (section Open items). It ran on the
+release_5 package with the check as commit ``b66dd8a`` has it. At
+``6500804`` the check took a lane pin as a clock pin only where the pin
+drove one load, and the lane's ``rclk`` pin now drives its two roots, so
+every PHY input of the lane failed for want of a clock. The change to the
+check touches no view and no layout.
 
 Contents
 --------
 
 ``make handoff`` writes the package to ``build/handoff``. Each file's size
-and SHA-256 stand in ``MANIFEST``, together with the commit.
+and SHA-256 stand in ``MANIFEST``, together with the commit. The package
+holds the same files as release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -118,65 +152,92 @@ and SHA-256 stand in ``MANIFEST``, together with the commit.
      - ``lane_table.rst``
      -
 
-The ``MANIFEST`` of release_4 names commit
-``3b8aaeeffc0fc4f1b45d4c32a680c1ef64c8fff5`` and reads ``tree 1 tracked
-files changed since the commit``, which is the top's layout picture under
-``runs/`` that ``make signoff`` draws again. The package checks that
-``make handoff`` runs before it writes the manifest passed in release_4:
-each of the four SDC files reads alone with the package's netlist, the
-top's GDS holds both read lanes, and each of the six SPEF files is the
-extraction that the views were timed with. The manifest lists these files:
+The ``MANIFEST`` of release_5 names commit
+``65008048511ce9f2a9247727856224eed660527c`` and reads ``tree clean``. The
+layout pictures under ``runs/`` that ``make signoff`` draws again came out
+the same as the committed ones. The package checks that ``make handoff``
+runs before it writes the manifest passed in release_5: each of the four
+SDC files reads alone with the package's netlist, the top's GDS holds both
+read lanes, and each of the six SPEF files is the extraction that the views
+were timed with. The package's GDS of both levels and the read lane's LEF
+and three Liberty files have the SHA-256 that the top's sign-off recorded
+for its inputs. Both LEF files are the same as release 1.2's. The manifest
+lists these files:
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - bytes
+     - bytes, release 1.3 (release_5)
+     - bytes, release 1.2 (release_4)
    * - ``ndp_rdlane/ndp_rdlane.gds``
+     - 8,085,938
      - 9,166,766
    * - ``ndp_rdlane/ndp_rdlane.lef``
      - 47,761
+     - 47,761
    * - ``ndp_rdlane/ndp_rdlane.v``
+     - 1,772,338
      - 1,704,118
    * - ``ndp_rdlane/ndp_rdlane_fast.lib``
+     - 907,659
      - 914,600
    * - ``ndp_rdlane/ndp_rdlane_fast.spef``
+     - 6,967,577
      - 9,075,388
    * - ``ndp_rdlane/ndp_rdlane_func.sdc``
+     - 108,670
      - 108,658
    * - ``ndp_rdlane/ndp_rdlane_shift.sdc``
+     - 111,659
      - 111,647
    * - ``ndp_rdlane/ndp_rdlane_slow.lib``
+     - 930,528
      - 968,296
    * - ``ndp_rdlane/ndp_rdlane_slow.spef``
+     - 6,967,577
      - 9,075,388
    * - ``ndp_rdlane/ndp_rdlane_typical.lib``
+     - 923,145
      - 943,238
    * - ``ndp_rdlane/ndp_rdlane_typical.spef``
+     - 6,967,577
      - 9,075,388
    * - ``tianguis_ndp/lane_table.rst``
      - 828
+     - 828
    * - ``tianguis_ndp/tianguis_ndp.gds``
+     - 140,482,098
      - 141,513,490
    * - ``tianguis_ndp/tianguis_ndp.lef``
      - 127,729
+     - 127,729
    * - ``tianguis_ndp/tianguis_ndp.v``
+     - 24,974,991
      - 24,979,758
    * - ``tianguis_ndp/tianguis_ndp_fast.lib``
+     - 2,358,922
      - 2,383,256
    * - ``tianguis_ndp/tianguis_ndp_fast.spef``
+     - 140,445,447
      - 140,062,658
    * - ``tianguis_ndp/tianguis_ndp_func.sdc``
+     - 287,015
      - 288,611
    * - ``tianguis_ndp/tianguis_ndp_shift.sdc``
+     - 332,404
      - 335,304
    * - ``tianguis_ndp/tianguis_ndp_slow.lib``
+     - 2,461,261
      - 2,519,646
    * - ``tianguis_ndp/tianguis_ndp_slow.spef``
+     - 140,445,447
      - 140,062,658
    * - ``tianguis_ndp/tianguis_ndp_typical.lib``
+     - 2,376,800
      - 2,430,914
    * - ``tianguis_ndp/tianguis_ndp_typical.spef``
+     - 140,445,447
      - 140,062,658
 
 Figures
@@ -190,42 +251,63 @@ Figures
      - release 1.0 (release_2)
      - release 1.1 (release_3)
      - release 1.2 (release_4)
+     - release 1.3 (release_5)
    * - setup slack, top (func SS)
      - 0 or more
      - +115.3 ps
      - +148.7 ps
      - +148.7 ps
+     - +69.3 ps
    * - hold slack, top (FF, both modes)
      - 0 or more
      - +11.0 ps
      - +15.2 ps
      - +15.2 ps
+     - +16.4 ps (shift)
    * - setup and hold slack, read lane
      - 0 or more
      - +359.8 ps, +12.0 ps
      - +359.8 ps, +12.0 ps
      - +359.8 ps, +12.0 ps
+     - +358.1 ps, +7.0 ps
    * - flat timing of both levels, worst hold
      - 0 or more
      - +5.8 ps (shift FF)
      - +14.1 ps (FF, both modes)
      - +14.1 ps (FF, both modes)
+     - +9.1 ps (shift FF, ``snp_cmd[31]``)
    * - ``core_clk`` insertion and skew, both levels
      - 350 ps, 80 ps
      - 309.9 ps, 26.5 ps at SS
      - 301.0 ps, 28.9 ps at SS; 191.5 ps, 17.5 ps at FF
      - 301.0 ps, 28.8 ps at SS; 191.5 ps, 17.5 ps at FF
+     - 297.5 ps, 32.0 ps at SS; 194.2 ps, 20.0 ps at FF
    * - rclk insertion and skew in each lane
      - 150 ps, 30 ps
      - 137.2 ps, 6.3 ps at SS
      - ``u_rdlane0`` 134.9 ps, ``u_rdlane1`` 135.8 ps, 6.3 ps at SS;
        87.1 and 87.4 ps, 7.0 ps at FF
      - as release 1.1
+     - ``u_rdlane0`` 140.1 ps, ``u_rdlane1`` 141.6 ps, 12.8 ps at SS;
+       92.8 and 93.2 ps, 9.6 ps at FF
+   * - hold-delay cells on each lane's PHY inputs
+     -
+     -
+     -
+     - 356
+     - 157
    * - static IR drop, top and read lane
      - 2%, 1%
      - 1.94%, 0.46% (estimates)
      - 1.94%, 0.46% (estimates)
      - 1.94%, 0.46% (estimates)
+     - 1.92%, 0.35% (estimates)
+   * - power at TT with the workload, top with both lanes and read lane
+     -
+     - 78.2 mW
+     - 78.1 mW, 3.053 mW
+     - 78.1 mW, 3.053 mW
+     - 75.2 mW, 1.646 mW
    * - Liberty against flat timing, worst arc the chip's wrong way
      - 2 ps
      - top +50.8 ps (``res_data[3]``), unchecked at TT and FF and in the
@@ -233,13 +315,15 @@ Figures
      - top +0.3 ps at SS, TT and FF; lane +7.5 ps at SS (pending)
      - as release 1.1: top +0.3 ps at SS, TT and FF; lane +7.5 ps at SS
        (pending)
+     - top +0.3 ps at SS, TT and FF; lane +6.9 ps at SS (pending)
 
-The release 1.1 and 1.2 figures come from each level's ``report.json``, the clock
-figures from the clock-tree check (``build/checks/clocktree``), the flat
-hold from the flat timing check, and the Liberty figures from ``make
-handoff-libcheck`` on the package (*Tianguis-NDP integration notes*,
-section Liberty check). The IR drops and the slack on paths into and out
-of the SRAMs rest on the SRAMs' typical-only views and are estimates.
+The figures from release 1.1 on come from each level's ``report.json``,
+the clock figures from the clock-tree check (``build/checks/clocktree``),
+the flat hold from the flat timing check, the hold-delay cells from the
+hold report, and the Liberty figures from ``make handoff-libcheck`` on the
+package (*Tianguis-NDP integration notes*, section Liberty check). The IR
+drops, the power and the slack on paths into and out of the SRAMs rest on
+the SRAMs' typical-only views and are estimates.
 
 Open items
 ----------
@@ -248,26 +332,38 @@ The sign-off pending list (``signoff/pending``) holds one row of the
 project's own tests, and no sign-off item:
 
 - ``handoff-libcheck``. The read lane's Liberty, as a timer reads it in
-  the top, places 29 of its 552 earliest outputs up to 7.5 ps late at SS
-  (*Liberty views timed again by the sign-off timer*). The chip does not
-  read this view; the top's, which it reads, passes. Three versions of the
-  views did not close it, and a new one would lay the top out anew, which
-  the functional ECO on release 1.1's database rules out.
+  the top, places 46 of its 552 earliest outputs up to 6.9 ps late at SS
+  (4.2 ps at TT, 2.9 ps at FF, ``u_rdlane1/lw_data[67]``), on long nets of
+  the top that a table model does not follow. The chip does not read this
+  view. The top's, which it reads, passes within 0.3 ps at every corner.
+  The row gives release 1.3's figures since commit ``b66dd8a``, and at the
+  release commit it still gave release 1.2's (29 arcs, 7.5 ps).
 
 The release's known weaknesses:
 
 - rclk tree. The design target of 125 ps (*Tianguis-NDP specification*,
-  section rclk tree) is missed by about 11 ps: ``u_rdlane1`` reaches
-  135.8 ps at SS. The limit of 150 ps is met.
+  section rclk tree) is missed by about 16 ps, with ``u_rdlane1`` at
+  141.6 ps at SS. The limit of 150 ps is met. With a gate for each storage
+  entry every register lies four stages below the top's pin, and the pin
+  stands at one corner of a lane whose entries spread over its whole width
+  (*rclk tree with gated storage*).
+- PHY input hold. Flat, each PHY input keeps +45.1 to +157.5 ps of hold
+  slack, above the repair margin plus one delay cell that the plan asked
+  for. The lane alone needs its one cell at SS, where its 82 ps budget lies
+  about 20 ps below what the top gives, and the top's routes to the lane's
+  pins differ by about 100 ps from bit to bit (*PHY input hold in release
+  1.3*). The top's own repair sized 15 of its port buffers on ``rd*_data``
+  to delay cells, which flat timing does not need.
+- Setup slack. The top's setup slack fell from +148.7 to +69.3 ps with the
+  new layout. It stays above the repair's 20 ps margin, and no setting was
+  changed to win it back (*Release run release_5*).
 - Lanes. Only ``NUM_LANES`` = 4 was laid out and signed off.
 - Mutants. The mutant check left three survivors at the top and one in the
-  read lane, as in release 1.0 (*Tianguis-NDP verification*).
-- ECO. The functional ECO's edit is written for this one change and rests
-  on the release netlist giving a PREpb candidate sequence 0; sign-off's
-  equiv and rtl checks prove the result, and eqcheck on the routed netlist
-  gave no answer (*Functional ECO on the routed top*).
+  read lane, as in release 1.2. No test tells the storage gates' test
+  enable (``scan_en | test_mode``) from either term alone
+  (*Tianguis-NDP verification*, section Clock-gated FIFO storage).
 - Estimates. The SRAMs have typical-only views, so the top's IR drop of
-  1.94% against its 2% limit, the power of 78.1 mW at TT and the slack of
+  1.92% against its 2% limit, the power of 75.2 mW at TT and the slack of
   paths into and out of the SRAMs are estimates.
 - Views. The views hold the block's own derates, and the top's sign-off
   derates the lanes' arcs once more, so the top is timed about 5%
@@ -287,4 +383,105 @@ Known limits of the package
   writer's, without derates (*Tianguis-NDP integration notes*, section
   What was not checked).
 - The SDC files are written at the slow corner. The lane's shift-mode file
-  holds the slow corner's latency between its two clock pins.
+  holds the slow corner's 136 ps between its two clock pins.
+
+Rebuilding earlier releases
+---------------------------
+
+Release 1.2 is commit ``3b8aaee``. A clean checkout of it with ``make
+signoff SIGNOFF_FLAGS=--release`` rebuilds release 1.1's layout, makes its
+functional ECO as a scripted stage and signs it off against its own
+``[frozen]`` table, as its release run release_4 did. ``make handoff`` then
+writes its package. Release 1.1 is commit ``31a7513`` (release_3) and
+release 1.0 commit ``b6e239b`` (release_2). A clean checkout of either,
+then ``make signoff`` and ``make handoff``, rebuilds its layout and
+package, as its release run did. These rebuilds were not repeated for
+release 1.3.
+
+Release 1.2
+-----------
+
+Release 1.2 was the third hand-off, built from commit ``3b8aaee`` by
+``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff``, in the
+release run release_4 (*Release run release_4*). It was release 1.1 with
+one functional ECO. The outline, the floorplan, the read lane and the
+locked limits were those of release 1.1.
+
+Release 1.2 kept its change in ``rtl/``, and the top's own sign-off
+configuration was that of the ECO, with a ``[frozen]`` table that compared
+the layout with release 1.1's rebuilt database. A later ECO on release 1.3
+instead keeps the released RTL and scripts as they are, puts its change as
+a patch in ``eco/`` that make applies to a copy, and has its own sign-off
+configuration with the same limits, a ``[frozen]`` table and its own
+targets.
+
+Its changes from release 1.1:
+
+- Functional ECO. A host REFab inside tRP of the block's own PREpb aborted
+  the operation with sequence 0, not the one that was active at the PREpb,
+  which *Tianguis-NDP interface* (section Slots) names
+  (``+test=sweep_refresh +seed=23``). The PREpb now takes the active
+  operation's sequence. The change stood in ``rtl/`` and as
+  ``eco/prepb_seq.patch``. The flow rebuilt release 1.1's layout from the
+  RTL with the patch taken back (in release_4 the rebuilt top's DEF equals
+  release_3's line for line, and the lane's DEF is the same file), and a
+  scripted stage then made the change on the routed top: 5 cells added,
+  none removed, resized or moved, 13 nets routed again (*Functional ECO on
+  the routed top*). Sign-off compared the layout with the release database
+  (its frozen check) and proved it against the changed RTL (equiv and rtl).
+  Since release 1.3 the patch serves only the bench's bad inputs, as
+  ``tests/cases/prepb_seq.patch``.
+- Bench. ``sweep_refresh`` passes, and runs in CI. ``make bench-bad``
+  requires it to fail on the RTL without the change.
+- Scripts. The ECO stages and detailed routing share their routing
+  procedures, every session reads the kit's views through one file, and
+  the Liberty check's two timing sessions share theirs. Every database of
+  both levels came out byte-identical after each of these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - run
+   * - ``ndp_rdlane``
+     - ``SIGNOFF PASS``, 28 passed
+     - release_4
+   * - ``tianguis_ndp``
+     - ``SIGNOFF PASS``, 31 passed (with the frozen check)
+     - release_4
+
+Both runs of release_4 applied the release bars, and every own check that
+``make signoff`` ran passed (4 passed, 0 failed). The ``MANIFEST`` of
+release_4 names commit ``3b8aaeeffc0fc4f1b45d4c32a680c1ef64c8fff5`` and
+reads ``tree 1 tracked files changed since the commit``, which is the top's
+layout picture under ``runs/`` that ``make signoff`` draws again. Its file
+sizes stand beside release 1.3's in section Contents. The read lane's
+Liberty check failed at every corner, by up to 7.5 ps at SS, as in release
+1.1, and stood as the one row of the pending list. The design target of
+125 ps for rclk was missed by about 11 ps.
+
+Release 1.1: changes from release 1.0
+-------------------------------------
+
+- Timing views. The Liberty of both levels read optimistic against flat
+  timing, by up to 50.8 ps at the top (latest ``res_data[3]``), because the
+  model writer leaves out the derates and the views were timed on the
+  flow's own extraction and delay calculation. The views are now extracted
+  as sign-off extracts and their port and clock tree tables are timed
+  again in sta (*Liberty views timed again by the sign-off timer*). The
+  read lane's new views changed what the top's flow reads, so the top was
+  laid out again from its floorplan, with the same scripts and settings.
+- Shift-mode hold. The top's ECO stage runs a second time in shift mode
+  and pads hold there to 15 ps, since flat timing read -3.3 ps at the
+  snoop inputs on the new layout.
+- Liberty check. ``make handoff-libcheck`` compares both levels at SS, TT
+  and FF and fails on an arc more than 2 ps optimistic. ``make
+  handoff-check`` also holds each package SPEF to the extraction that the
+  views were timed on.
+- Bench. The two test chains that had failed were bench faults, now fixed
+  at their cause, and run again in CI (``make bench-chains``). A new test,
+  ``sweep_refresh``, shows a late host REF inside tRP of the block's PREpb
+  aborting the wrong operation, which the RTL of this release still does.
+- Release bars. Sign-off ran with ``--release`` at both levels, after a
+  run of the top that recorded its new figures.

@@ -558,7 +558,8 @@ failed. Every run gets ``+period_ns=1.25`` last, as in the sign-off.
    * - ``make bench-bad``
      - the pass rule on ``tests/unit/checks/bench_bad.sv``, which prints
        BENCH PASS after an ERROR line, after a failed ``$error``, or never;
-       and ``sweep_refresh`` on the release RTL, before the functional ECO.
+       and ``sweep_refresh`` on a copy of the RTL with the PREpb sequence
+       change taken back (``tests/cases/prepb_seq.patch``).
        Each must fail; the target is in CI
 
 The whole sign-off list took 10 s with ``make -j4`` on four cores, and a
@@ -645,7 +646,8 @@ The pass rule was seen to fail on these inputs:
      - ``bench-chains: 0 passed, 2 failed``
    * - ``make bench-bad``
      - BENCH PASS after an ERROR line, after ``$error``, a run that never
-       ends (10 s limit), and ``sweep_refresh`` on the release RTL
+       ends (10 s limit), and ``sweep_refresh`` on the RTL without the
+       PREpb sequence change
      - ``bench-bad: 4 of 4 bad inputs failed``; the last ends ``BENCH FAIL
        (1 errors)``, op 4 (sequence 0) aborted
 
@@ -1207,7 +1209,8 @@ fix, seeds 1 to 10 and 23 fail in the same way (seed 23,
    ERROR 2049375 ns cycle 1639: sweep refresh: op 3 (sequence 3) read 2 bursts and was completed, op 4 (sequence 0) was aborted; expected the active op aborted and the queued one completed
    NOTE sweep refresh: PREpb in slot 1287, REFab in slot 1294, OP_START writes done in cycle 1220, op 3 completed, op 4 aborted
 
-The change (``020e71e``, ``eco/prepb_seq.patch``) adds an output
+The change (``020e71e``; as a patch ``tests/cases/prepb_seq.patch``, in
+``eco/`` in release 1.2) adds an output
 ``active_seq`` to ``ndp_opq``, the sequence of ``op_q[0]``, or
 ``next_seq_q`` when no operation is active, and makes it the sequence of
 the sweep's PRE in ``ndp_issue``. The registers whose next state changes

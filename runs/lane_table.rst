@@ -1,11 +1,13 @@
-The per-lane clock table of release_4, the same figures as release_3's, from the flat timing of
-both levels with sign-off's extraction (``make lanetable``, written by ``scripts/lanetable.py``).
+The per-lane clock table of release_5, from the flat timing of both levels with sign-off's
+extraction (``make lanetable``, written by ``scripts/lanetable.py``). Release 1.2's (release_4) read
+134.9 / 135.8 ps of insertion, 6.3 ps of skew, and +88.4 / +64.9 ps of input hold slack at SS / FF
+for ``u_rdlane0``.
 
 =========  ======  ===================  =========  ======================  =====================  ======
 lane       corner  rclk insertion (ps)  skew (ps)  input setup slack (ps)  input hold slack (ps)  budget
 =========  ======  ===================  =========  ======================  =====================  ======
-u_rdlane0  slow    134.9                6.3        551.6                   88.4                   met
-u_rdlane1  slow    135.8                6.3        555.7                   89.4                   met
-u_rdlane0  fast    87.1                 7.0        679.8                   64.9                   met
-u_rdlane1  fast    87.4                 7.0        680.8                   65.3                   met
+u_rdlane0  slow    140.1                12.8       600.9                   50.5                   met
+u_rdlane1  slow    141.6                12.8       608.1                   52.4                   met
+u_rdlane0  fast    92.8                 9.6        700.4                   44.7                   met
+u_rdlane1  fast    93.2                 9.6        706.1                   45.8                   met
 =========  ======  ===================  =========  ======================  =====================  ======

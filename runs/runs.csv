@@ -88,3 +88,9 @@ route_21,tianguis_ndp,eco,0.055,0,0.008,,,,ECO stage with electrical repair afte
 ci_624f675,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 624f675: 11 of 11 steps pass, 8.7 minutes
 record_6,ndp_rdlane,signoff,0.358,0,0.007,0,0,956,make signoff SIGNOFF_FLAGS=--record on c478be4: SIGNOFF PASS 27 passed; power 1.646 mW; lane layout that of tree_6
 record_6,tianguis_ndp,signoff,0.069,0,0.016,0,0,10704,make signoff SIGNOFF_FLAGS=--record on c478be4: SIGNOFF PASS 29 passed; own checks 4 of 4; rclk 140.1 / 141.6 ps at SS; runs/signoff.csv renewed
+release_5_try1,ndp_rdlane,signoff,,,,,,,make signoff SIGNOFF_FLAGS=--release on 769d3c3 in a clone outside the folder of the locked files: lane SIGNOFF PASS 27 with lock not applicable; stopped and started again beside the checkout
+release_5,ndp_rdlane,signoff,0.358,0,0.007,0,0,956,make signoff SIGNOFF_FLAGS="--release -j 8" from a clean checkout of 6500804: SIGNOFF PASS 28 passed with the release bars; layout and figures those of record_6
+release_5,tianguis_ndp,signoff,0.069,0,0.016,0,0,10704,make signoff SIGNOFF_FLAGS="--release -j 8" from a clean checkout of 6500804: SIGNOFF PASS 30 passed with the release bars; own checks 4 of 4; 50 minutes; make handoff 13 minutes (manifest 6500804 tree clean)
+libcheck_5,both,handoff,,,,,,,make handoff-libcheck on record_6's package with the check of 6500804: every PHY input of both lanes fails with no lane entry (the check took a clock pin with one load only)
+libcheck_6,both,handoff,,,,,,,the same with the mended check (b66dd8a): top PASS at SS TT FF (worst +0.3 ps); read lane FAIL 46 / 30 / 12 arcs up to +6.9 / +4.2 / +2.9 ps (u_rdlane1/lw_data[67])
+libcheck_7,both,handoff,,,,,,,make -j3 handoff-libcheck with the mended check on release_5's package: figures of libcheck_6 (top PASS, worst +0.3 ps; read lane FAIL 46 / 30 / 12 arcs, +6.9 / +4.2 / +2.9 ps); 13 minutes
