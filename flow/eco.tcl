@@ -94,17 +94,7 @@ if {$mode eq "func" && [info exists recovery_inputs]} {
             lassign [phy_chain $port] cells pin
             foreach cell $cells {
                 set first [expr {$cell eq [lindex $cells 0]}]
-                while {[is_hold_cell $cell]} {
-                    set master [get_property $cell ref_name]
-                    set smaller [smaller_cell $cell $first $port_buffer]
-                    if {$smaller eq ""} {
-                        break
-                    }
-                    replace_cell [get_full_name $cell] $smaller
-                    if {![meets [corner_slacks $pin] $repair_hold_margin]} {
-                        replace_cell [get_full_name $cell] $master
-                        break
-                    }
+                while {[is_hold_cell $cell] && [shrink $cell $first $pin $repair_hold_margin $port_buffer]} {
                     incr shrunk
                 }
             }

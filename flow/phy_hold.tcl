@@ -91,20 +91,34 @@ proc smaller_cell {cell first port_buffer} {
     return [expr {$first ? $port_buffer : ""}]
 }
 
-# Whether the cell could go, or shrink, with the end still at the margin at every corner. The
-# shrink is tried on the timer and taken back.
+# Puts the next smaller cell in place and keeps it if the end still meets the margin at every
+# corner; else the cell goes back.
+proc shrink {cell first pin margin port_buffer} {
+    set smaller [smaller_cell $cell $first $port_buffer]
+    if {$smaller eq ""} {
+        return 0
+    }
+    set master [get_property $cell ref_name]
+    replace_cell [get_full_name $cell] $smaller
+    if {[meets [corner_slacks $pin] $margin]} {
+        return 1
+    }
+    replace_cell [get_full_name $cell] $master
+    return 0
+}
+
+# Whether the cell could go, or shrink, with the end still at the margin at every corner. A shrink
+# that fits is taken back.
 proc spare_cell {cell first pin margin port_buffer} {
     set slacks [corner_slacks $pin]
     if {!$first && [meets [slacks_without $slacks [cell_delays $cell $pin]] $margin]} {
         return removable
     }
-    set smaller [smaller_cell $cell $first $port_buffer]
-    if {$smaller eq ""} {
+    set master [get_property $cell ref_name]
+    if {![shrink $cell $first $pin $margin $port_buffer]} {
         return ""
     }
-    set master [get_property $cell ref_name]
-    replace_cell [get_full_name $cell] $smaller
-    set fits [meets [corner_slacks $pin] $margin]
+    set smaller [get_property $cell ref_name]
     replace_cell [get_full_name $cell] $master
-    return [expr {$fits ? "smaller ($smaller)" : ""}]
+    return "smaller ($smaller)"
 }
