@@ -528,7 +528,7 @@ a row names another run.
      - A release needs one run of ``make signoff SIGNOFF_FLAGS=--release``
        from a clean checkout after a run that records the figures.
      - low
-     - record_5, then release_5, then ``make handoff`` and ``make
+     - record_6, then release_5, then ``make handoff`` and ``make
        handoff-libcheck`` in the same clone.
      - release_5
      - SIGNOFF PASS at both levels with the release bars in release_5.

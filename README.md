@@ -16,8 +16,9 @@ count comes nearest the planned 50,000.
 from a clean checkout gives SIGNOFF PASS at `ndp_rdlane` and at `tianguis_ndp`, and every check of the
 project's own that it runs passes. Every figure below comes from the release run `release_5` on commit
 `6500804` (record: `runs/release_5.rst`) unless it names another run. The commits after it change documents
-and records, and one check of the hand-off package: the Liberty check had taken a lane clock pin with one load
-only, and the lane's `rclk` pin now drives two roots (b66dd8a); it ran on the release package with that change.
+and records, one check of the hand-off package (the Liberty check had taken a lane clock pin with one load only,
+and the lane's `rclk` pin now drives two roots; b66dd8a, run on the release package with that change), and one
+clean-up of the ECO stage's recovery, after which the lane came out byte-identical (3d11272).
 Release 1.3 is a new layout of both levels from the RTL as it stands:
 
 - The read lane's FIFO storage (8 entries of 156 flip-flops) is clocked entry by entry through a clock
