@@ -151,9 +151,10 @@ can go or shrink against the lane's own budget and margin in either mode:
 With no margin to keep (``make phy-hold-bad``) the check fails, on inputs whose HB2 would do as an
 HB1 (``phy_data[10]: input277 smaller (HB1xp67_ASAP7_75t_R)``).
 
-Flat, on the layouts of ``tree_6`` and ``route_20``, every PHY input's hold slack is positive:
-54.7 to 156.1 ps at SS and 46.9 to 107.5 ps at FF (``u_rdlane0``; ``u_rdlane1`` 56.7 to 150.1 and
-47.7 to 107.5). That is well above the margin plus one delay cell (12 ps and an HB1 of about
+Flat, with sign-off's extraction of the release layout (release_5, ``make hold-report``), every PHY
+input's hold slack is positive: 51.3 to 157.5 ps at SS and 45.1 to 110.1 ps at FF (``u_rdlane0``;
+``u_rdlane1`` 53.1 to 148.6 and 46.0 to 106.2) in functional mode, and above 176 ps in shift
+mode. That is well above the margin plus one delay cell (12 ps and an HB1 of about
 25 ps at SS), which the target asks for. The lane alone needs its one cell at SS, where the 82 ps
 budget is 20 ps below what the top gives, and the top's routes from its pins to the lane's pins
 differ by about 100 ps from bit to bit. One budget for all bits of both lanes at both corners
