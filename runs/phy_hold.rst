@@ -66,7 +66,7 @@ sign-off's netlists and extraction of ``release_4`` (ps, func mode):
      - 65.2
      - 35.5
 
-The laypnr timer of the flat checks reads 89.2 where the lane table's sta run reads 88.4, from a
+The timer of the flat checks reads 89.2 where the lane table's sta run reads 88.4, from a
 0.8 ps later clock at the multiplexer's output.
 
 - The lane's 70 ps against the top's 100 ps gives 30 ps. The top's port buffer adds 35.8 ps (16.7
