@@ -96,3 +96,4 @@ libcheck_6,both,handoff,,,,,,,the same with the mended check (b66dd8a): top PASS
 libcheck_7,both,handoff,,,,,,,make -j3 handoff-libcheck with the mended check on release_5's package: figures of libcheck_6 (top PASS, worst +0.3 ps; read lane FAIL 46 / 30 / 12 arcs, +6.9 / +4.2 / +2.9 ps); 13 minutes
 refactor_4,ndp_rdlane,layout,,,,,,,clean-up 3d11272 (one shrink procedure for recovery and check): lane rebuilt from its ECO stage, final DEF byte-identical to release_5; phy-hold passes, phy-hold-bad fails on the same 21 inputs
 ci_d673cd2,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on d673cd2: 11 of 11 steps pass, 8.0 minutes
+ci_bb57e91,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on bb57e91: 11 of 11 steps pass, 8.7 minutes; the commits after it change only runs/phy_hold.rst and runs.csv

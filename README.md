@@ -155,7 +155,7 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   the late-REF test and the bench's and the lane unit bench's bad inputs, sign-off's function checks
   at both levels (lock, design, bench, coverage, mutants), the flow of both levels through placement
   with the equivalence check of the top's stitched netlist against the RTL, the early sign-off of both
-  levels, and the floorplan and scan check. On commit 624f675 it took 8.7 minutes on this machine in a
+  levels, and the floorplan and scan check. On commit bb57e91 it took 8.7 minutes on this machine in a
   clean clone with an empty HOME, in two queues side by side.
 - `make signoff` rebuilds every level from the checkout to GDS, runs the whole sign-off of the read
   lane and then of the top, then the project's own checks on the views that sign-off read, and
