@@ -237,14 +237,14 @@ phy-budget-bad:
 # own budget and repair margin in both modes, on sign-off's netlist and extraction of the lane.
 PHY_HOLD_MARGIN := $(shell sed -n 's/^set repair_hold_margin \([0-9.]*\).*/\1/p' flow/settings/ndp_rdlane.tcl)
 PHY_PORT_BUFFER := $(shell sed -n 's/^set port_buffer \([A-Za-z0-9_]*\).*/\1/p' flow/settings/ndp_rdlane.tcl)
-phy_hold_inputs = NETLIST=$(FLAT_LANE_NETLIST) SPEF=$(subst %,slow,$(FLAT_LANE_SPEF)) SDC=$(FLAT_LANE_SDC) \
+lane_alone_inputs = NETLIST=$(FLAT_LANE_NETLIST) SPEF=$(subst %,slow,$(FLAT_LANE_SPEF)) SDC=$(FLAT_LANE_SDC) \
     PORT_BUFFER=$(PHY_PORT_BUFFER)
 
 phy-hold: phy-hold-func phy-hold-shift
 
 phy-hold-func phy-hold-shift: phy-hold-%:
 	@mkdir -p $(CHECKS)/phy_hold
-	MODE=$* HOLD_MARGIN=$(PHY_HOLD_MARGIN) $(phy_hold_inputs) HOLD_OUT=$(CHECKS)/phy_hold $(TIMER) scripts/phy_hold_check.tcl 2>&1 \
+	MODE=$* HOLD_MARGIN=$(PHY_HOLD_MARGIN) $(lane_alone_inputs) HOLD_OUT=$(CHECKS)/phy_hold $(TIMER) scripts/phy_hold_check.tcl 2>&1 \
 	    | tee $(CHECKS)/phy_hold/$*.log
 	@grep -q '^phy hold $*: PASS' $(CHECKS)/phy_hold/$*.log
 
@@ -253,7 +253,7 @@ phy-hold-func phy-hold-shift: phy-hold-%:
 # enable holds the gates open, so these checks cannot fail there and are not run.
 gate-enables:
 	@mkdir -p $(CHECKS)/gate_enables
-	$(phy_hold_inputs) $(TIMER) scripts/gate_enables.tcl 2>&1 | tee $(CHECKS)/gate_enables/func.log
+	$(lane_alone_inputs) $(TIMER) scripts/gate_enables.tcl 2>&1 | tee $(CHECKS)/gate_enables/func.log
 	@grep -q '^gate enables: PASS' $(CHECKS)/gate_enables/func.log
 
 # A lane netlist without clock gates must fail.
@@ -266,7 +266,7 @@ gate-enables-bad:
 # With no margin to keep, the cells that the margin needs become spare, and the check must fail.
 phy-hold-bad:
 	@mkdir -p $(CHECKS)/bad
-	! MODE=func HOLD_MARGIN=0 $(phy_hold_inputs) HOLD_OUT=$(CHECKS)/bad/phy_hold $(TIMER) scripts/phy_hold_check.tcl 2>&1 \
+	! MODE=func HOLD_MARGIN=0 $(lane_alone_inputs) HOLD_OUT=$(CHECKS)/bad/phy_hold $(TIMER) scripts/phy_hold_check.tcl 2>&1 \
 	    | tee $(CHECKS)/bad/phy_hold.log
 	@grep -q '^phy hold func: FAIL' $(CHECKS)/bad/phy_hold.log
 
