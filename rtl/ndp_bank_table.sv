@@ -2,6 +2,7 @@
 module ndp_bank_table (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,       // holds the unit's clock gates open: scan_en | test_mode
 
   // host commands of slot c+3 in cycle c, taken into the table in cycle c+1
   input  logic [3:0]       bt_act,

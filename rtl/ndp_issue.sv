@@ -5,6 +5,7 @@ module ndp_issue #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,       // holds the unit's clock gates open: scan_en | test_mode
 
   input  logic                      ndp_en,
   input  logic [63:0]               bank_mask,

@@ -4,6 +4,7 @@ module ndp_merge #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,       // holds the unit's clock gates open: scan_en | test_mode
 
   // Read buffer
   input  logic                    buf_ready,

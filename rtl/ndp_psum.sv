@@ -4,6 +4,7 @@ module ndp_psum #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,       // holds the unit's clock gates open: scan_en | test_mode
 
   // Elements from the merge
   input  logic                    el_valid,

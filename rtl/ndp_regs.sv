@@ -4,6 +4,7 @@ module ndp_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,            // core reset, synchronized
+  input  logic        test_enable,       // holds the unit's clock gates open: scan_en | test_mode
   input  logic        rst_n_pin,        // core reset straight from its pin
 
   // REGISTER PORT

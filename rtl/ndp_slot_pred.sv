@@ -6,6 +6,7 @@ module ndp_slot_pred #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,       // holds the unit's clock gates open: scan_en | test_mode
 
   // claim copy of slot c+3 in cycle c
   input  logic [3:0]       cl_act,

@@ -2,6 +2,7 @@
 module ndp_snoop (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,       // holds the unit's clock gates open: scan_en | test_mode
 
   input  logic [63:0]      snp_cmd,
   input  logic             snp_valid,

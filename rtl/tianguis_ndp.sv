@@ -195,6 +195,7 @@ module tianguis_ndp #(
   ) u_regs (
     .clk          (core_clock),
     .rst_n        (core_rst_n),
+    .test_enable  (test_enable),
     .rst_n_pin    (rst_n),
     .reg_req      (reg_req),
     .reg_we       (reg_we),
@@ -292,6 +293,7 @@ module tianguis_ndp #(
   ndp_snoop u_snoop (
     .clk           (core_clock),
     .rst_n         (core_rst_n),
+    .test_enable   (test_enable),
     .snp_cmd       (snp_cmd),
     .snp_valid     (snp_valid),
     .res_en        (res_en),
@@ -365,6 +367,7 @@ module tianguis_ndp #(
   ndp_bank_table u_bank_table (
     .clk           (core_clock),
     .rst_n         (core_rst_n),
+    .test_enable   (test_enable),
     .bt_act        (bt_act),
     .bt_rd         (bt_rd),
     .bt_wr         (bt_wr),
@@ -425,6 +428,7 @@ module tianguis_ndp #(
   ndp_slot_pred u_slot_pred (
     .clk          (core_clock),
     .rst_n        (core_rst_n),
+    .test_enable  (test_enable),
     .cl_act       (cl_act),
     .cl_col       (cl_col),
     .cl_wr        (cl_wr),
@@ -477,6 +481,7 @@ module tianguis_ndp #(
   ) u_opq (
     .clk               (core_clock),
     .rst_n             (core_rst_n),
+    .test_enable       (test_enable),
     .ndp_en            (ndp_en),
     .op_start          (op_start),
     .op_first          (op_first),
@@ -545,6 +550,7 @@ module tianguis_ndp #(
   ) u_issue (
     .clk               (core_clock),
     .rst_n             (core_rst_n),
+    .test_enable       (test_enable),
     .ndp_en            (ndp_en),
     .bank_mask         (bank_mask),
     .t_ccd_s           (t_ccd_s),
@@ -687,6 +693,7 @@ module tianguis_ndp #(
   ) u_merge (
     .clk           (core_clock),
     .rst_n         (core_rst_n),
+    .test_enable   (test_enable),
     .buf_ready     (buf_ready),
     .buf_data      (buf_data),
     .buf_uncorr    (buf_uncorr),
@@ -733,6 +740,7 @@ module tianguis_ndp #(
   ) u_psum (
     .clk            (core_clock),
     .rst_n          (core_rst_n),
+    .test_enable    (test_enable),
     .el_valid       (el_valid),
     .el_data        (el_data),
     .el_row         (el_row),
