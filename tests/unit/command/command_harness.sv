@@ -15,6 +15,8 @@ module command_harness #(
   output logic        cmd_claim
 );
 
+  logic test_enable = 1'b0;                // gates follow their enables, as in functional mode
+
   // TIMING, RESET VALUES OF THE REGISTERS
 
   logic [7:0] t_rcd   = 8'h0e;

@@ -4,6 +4,7 @@ module tb_snoop_decode;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        test_enable = 1'b0;
   logic [63:0] snp_cmd = '1;
   logic        snp_valid = 1'b0;
   logic        res_en = 1'b1;

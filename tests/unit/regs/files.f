@@ -1,3 +1,5 @@
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+rtl/ndp_clk_gate.sv
 rtl/ndp_sync.sv
 rtl/ndp_rst_sync.sv
 tb/models/fakeram_256x64.sv

@@ -67,6 +67,7 @@ module tb_ndp_regs;
   ) u_dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (1'b0),
     .rst_n_pin    (rst_n_pin),
     .reg_req      (reg_req),
     .reg_we       (reg_we),
