@@ -529,11 +529,37 @@ module ndp_issue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A candidate needs a free slot and window or sweep work, and an empty one is all zeros, so the
+  // gate stays closed while neither the register nor its next value holds a candidate.
+  logic claim_work;
+  logic claim_clk;
+
+  assign claim_work = may_claim && (sweep_valid_q || (ndp_en && !hold_q && (|win_valid)));
+
+  ndp_clk_gate u_claim_gate (
+    .clk         (clk),
+    .enable      (!rst_n || claim_q.valid || claim_work),
+    .test_enable (test_enable),
+    .gclk        (claim_clk)
+  );
+
+  always_ff @(posedge claim_clk) begin
     if (!rst_n) begin
       claim_q <= '0;
     end else begin
       claim_q <= choice;
+    end
+  end
+
+  // Candidates of the last three cycles, for the gates of the command registers. The ones after
+  // reset hold those gates open while the registers without reset take the cleared candidate.
+  logic [2:0] claim_trail_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_trail_q <= '1;
+    end else begin
+      claim_trail_q <= {claim_trail_q[1:0], claim_q.valid};
     end
   end
 
@@ -614,35 +640,60 @@ module ndp_issue #(
     return {16'hffff, 16'hffff, second, first};
   endfunction
 
-  always_ff @(posedge clk) begin
+  // The command registers follow the candidate one cycle late and the history two and three
+  // cycles late, so each changes only within that many cycles of a candidate.
+  logic command_clk;
+  logic history_clk;
+
+  ndp_clk_gate u_command_gate (
+    .clk         (clk),
+    .enable      (!rst_n || claim_q.valid || claim_trail_q[0]),
+    .test_enable (test_enable),
+    .gclk        (command_clk)
+  );
+
+  ndp_clk_gate u_history_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (|claim_trail_q)),
+    .test_enable (test_enable),
+    .gclk        (history_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (!rst_n) begin
-      cmd_out     <= '1;
-      cmd_claim   <= 1'b0;
-      own_valid   <= 1'b0;
-      own_act     <= 1'b0;
-      own_rd      <= 1'b0;
-      own_auto    <= 1'b0;
-      own_pre     <= 1'b0;
-      own_prev1_q <= '0;
-      own_prev2_q <= '0;
+      cmd_out   <= '1;
+      cmd_claim <= 1'b0;
+      own_valid <= 1'b0;
+      own_act   <= 1'b0;
+      own_rd    <= 1'b0;
+      own_auto  <= 1'b0;
+      own_pre   <= 1'b0;
     end else begin
-      cmd_out     <= commit ? encode(claim_q.kind, claim_q.bank, claim_q.row, claim_q.col,
-                                     claim_q.auto_pre) : '1;
-      cmd_claim   <= commit;
-      own_valid   <= commit;
-      own_act     <= commit && (claim_q.kind == KIND_ACT);
-      own_rd      <= commit && (claim_q.kind == KIND_RD);
-      own_auto    <= commit && (claim_q.kind == KIND_RD) && claim_q.auto_pre;
-      own_pre     <= commit && (claim_q.kind == KIND_PRE);
-      own_prev1_q <= '{valid: own_valid, bank: own_bank};
-      own_prev2_q <= own_prev1_q;
+      cmd_out   <= commit ? encode(claim_q.kind, claim_q.bank, claim_q.row, claim_q.col,
+                                   claim_q.auto_pre) : '1;
+      cmd_claim <= commit;
+      own_valid <= commit;
+      own_act   <= commit && (claim_q.kind == KIND_ACT);
+      own_rd    <= commit && (claim_q.kind == KIND_RD);
+      own_auto  <= commit && (claim_q.kind == KIND_RD) && claim_q.auto_pre;
+      own_pre   <= commit && (claim_q.kind == KIND_PRE);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge command_clk) begin
     own_bank <= claim_q.bank;
     own_row  <= claim_q.row;
     own_seq  <= claim_q.seq;
+  end
+
+  always_ff @(posedge history_clk) begin
+    if (!rst_n) begin
+      own_prev1_q <= '0;
+      own_prev2_q <= '0;
+    end else begin
+      own_prev1_q <= '{valid: own_valid, bank: own_bank};
+      own_prev2_q <= own_prev1_q;
+    end
   end
 
   // TAG FIFO AND CREDITS
@@ -650,7 +701,7 @@ module ndp_issue #(
   // A tag stays live from its RD until the merge returns its credit, so that
   // a flush names every read whose data the merge has not consumed. Credits
   // come back in tag order and no entry is rewritten before its credit.
-  logic [CREDITS-1:0][11:0]  tag_mem_q;
+  logic [CREDITS-1:0][11:0]  tag_mem;
   logic [CREDITS-1:0]        tag_live_q;
   logic [TAG_BITS-1:0]       tag_write_q;
   logic [TAG_BITS-1:0]       tag_read_q;
@@ -666,14 +717,41 @@ module ndp_issue #(
     return (32'(p) == CREDITS - 1) ? '0 : p + TAG_BITS'(1);
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (tag_push) begin
-      tag_mem_q[tag_write_q] <= {claim_q.seq, claim_q.psum_row, claim_q.accum, claim_q.first,
-                                 claim_q.last};
+  // An RD candidate stands for the late commit in the gate enables
+  logic rd_claimed;
+
+  assign rd_claimed = claim_q.valid && (claim_q.kind == KIND_RD);
+
+  for (genvar entry = 0; entry < CREDITS; entry++) begin : g_tag
+    logic        tag_clk;
+    logic [11:0] tag_word;
+
+    ndp_clk_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (rd_claimed && (tag_write_q == TAG_BITS'(entry)))),
+      .test_enable (test_enable),
+      .gclk        (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      if (tag_push && (tag_write_q == TAG_BITS'(entry))) begin
+        tag_word <= {claim_q.seq, claim_q.psum_row, claim_q.accum, claim_q.first, claim_q.last};
+      end
     end
+
+    assign tag_mem[entry] = tag_word;
   end
 
-  always_ff @(posedge clk) begin
+  logic tag_state_clk;
+
+  ndp_clk_gate u_tag_state_gate (
+    .clk         (clk),
+    .enable      (!rst_n || rd_flush || rd_claimed || tag_pop || credit_return),
+    .test_enable (test_enable),
+    .gclk        (tag_state_clk)
+  );
+
+  always_ff @(posedge tag_state_clk) begin
     if (!rst_n || rd_flush) begin
       tag_write_q  <= '0;
       tag_read_q   <= '0;
@@ -711,7 +789,7 @@ module ndp_issue #(
     tag_head = '0;
     for (int i = 0; i < CREDITS; i++) begin
       if (tag_read_q == TAG_BITS'(i)) begin
-        tag_head = tag_mem_q[i];
+        tag_head = tag_mem[i];
       end
     end
   end
@@ -724,7 +802,7 @@ module ndp_issue #(
     live_seq = '0;
     for (int i = 0; i < CREDITS; i++) begin
       if (tag_live_q[i]) begin
-        live_seq[tag_mem_q[i][11:10]] = 1'b1;
+        live_seq[tag_mem[i][11:10]] = 1'b1;
       end
     end
     if (claim_q.valid && (claim_q.kind == KIND_RD)) begin
@@ -758,37 +836,73 @@ module ndp_issue #(
     return (a == 8'd0) ? 8'd0 : a - 8'd1;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rd_bus_wait_q   <= '0;
-      rd_turn_wait_q  <= '0;
-      rd_group_wait_q <= '0;
-    end else begin
-      for (int s = 0; s < 4; s++) begin
-        if (own_valid && own_rd && (own_seq == 2'(s))) begin
-          rd_bus_wait_q[s]  <= ccd_s_late;
-          rd_turn_wait_q[s] <= rtw_late;
-        end else begin
-          rd_bus_wait_q[s]  <= count_down(rd_bus_wait_q[s]);
-          rd_turn_wait_q[s] <= count_down(rd_turn_wait_q[s]);
-        end
-      end
-      for (int g = 0; g < 16; g++) begin
-        if (own_valid && own_rd && (own_bank[5:2] == 4'(g))) begin
-          rd_group_wait_q[g] <= ccd_l_late;
-        end else begin
-          rd_group_wait_q[g] <= count_down(rd_group_wait_q[g]);
-        end
+  // Each sequence and each bank group has a gate of its own, open for its RD and while its count
+  // runs down.
+  for (genvar s = 0; s < 4; s++) begin : g_seq_wait
+    logic       wait_clk;
+    logic       seq_rd;
+    logic [7:0] bus_wait;
+    logic [7:0] turn_wait;
+
+    assign seq_rd = own_valid && own_rd && (own_seq == 2'(s));
+
+    ndp_clk_gate u_wait_gate (
+      .clk         (clk),
+      .enable      (!rst_n || seq_rd || (bus_wait != 8'd0) || (turn_wait != 8'd0)),
+      .test_enable (test_enable),
+      .gclk        (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
+      if (!rst_n) begin
+        bus_wait  <= '0;
+        turn_wait <= '0;
+      end else if (seq_rd) begin
+        bus_wait  <= ccd_s_late;
+        turn_wait <= rtw_late;
+      end else begin
+        bus_wait  <= count_down(bus_wait);
+        turn_wait <= count_down(turn_wait);
       end
     end
+
+    assign rd_bus_wait_q[s]  = bus_wait;
+    assign rd_turn_wait_q[s] = turn_wait;
   end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 16; g++) begin
-      if (own_valid && own_rd && (own_bank[5:2] == 4'(g))) begin
-        rd_group_seq_q[g] <= own_seq;
+  for (genvar g = 0; g < 16; g++) begin : g_group_wait
+    logic       wait_clk;
+    logic       group_rd;
+    logic [7:0] group_wait;
+    logic [1:0] group_seq;
+
+    assign group_rd = own_valid && own_rd && (own_bank[5:2] == 4'(g));
+
+    ndp_clk_gate u_wait_gate (
+      .clk         (clk),
+      .enable      (!rst_n || group_rd || (group_wait != 8'd0)),
+      .test_enable (test_enable),
+      .gclk        (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
+      if (!rst_n) begin
+        group_wait <= '0;
+      end else if (group_rd) begin
+        group_wait <= ccd_l_late;
+      end else begin
+        group_wait <= count_down(group_wait);
       end
     end
+
+    always_ff @(posedge wait_clk) begin
+      if (group_rd) begin
+        group_seq <= own_seq;
+      end
+    end
+
+    assign rd_group_wait_q[g] = group_wait;
+    assign rd_group_seq_q[g]  = group_seq;
   end
 
   typedef struct packed {

@@ -317,15 +317,59 @@ module ndp_opq #(
     end
   end
 
+  // CLOCK GATES
+  // Without an abort input, a completion, a start or a fetch the slots stay as they are. The window
+  // also moves only on a command, a reopen or a fetched descriptor. Its empty entries are zeros, so
+  // compaction alone changes nothing.
+  logic abort_event;
+  logic slot_clk;
+  logic window_change;
+  logic window_clk;
+
+  assign abort_event   = uncorr_abort || conflict_abort || (|flush_seq_mask) || protocol_abort || kill_all;
+  assign window_change = fetch_q.valid || rd_commit || act_commit || (|unopen) || abort_event;
+
+  ndp_clk_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (!rst_n || op_start || fetch_try || op_written || abort_event),
+    .test_enable (test_enable),
+    .gclk        (slot_clk)
+  );
+
+  ndp_clk_gate u_window_gate (
+    .clk         (clk),
+    .enable      (!rst_n || window_change),
+    .test_enable (test_enable),
+    .gclk        (window_clk)
+  );
+
   // REGISTERS
+
+  always_ff @(posedge slot_clk) begin
+    if (!rst_n) begin
+      op_q       <= '0;
+      next_seq_q <= '0;
+      seq_dead_q <= '0;
+    end else begin
+      op_q       <= op_d;
+      seq_dead_q <= seq_dead_d;
+      if (op_start && !op_q[1].valid) begin
+        next_seq_q <= next_seq_q + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    if (!rst_n) begin
+      entry_q <= '0;
+    end else begin
+      entry_q <= entry_d;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_q           <= '0;
-      entry_q        <= '0;
       fetch_q        <= '0;
-      next_seq_q     <= '0;
-      seq_dead_q     <= '0;
       ndp_en_q       <= 1'b0;
       ndp_en_delay_q <= 1'b0;
       head_fresh     <= 1'b1;
@@ -333,19 +377,13 @@ module ndp_opq #(
       op_abort       <= 1'b0;
       abort_cause    <= '0;
     end else begin
-      op_q           <= op_d;
-      entry_q        <= entry_d;
       fetch_q        <= fetch_d;
-      seq_dead_q     <= seq_dead_d;
       ndp_en_q       <= ndp_en;
       ndp_en_delay_q <= ndp_en_q;
       head_fresh     <= !kept_entry[0] || !entry_q[0].valid;
       op_done        <= |slot_done;
       op_abort       <= |slot_abort;
       abort_cause    <= cause_d;
-      if (op_start && !op_q[1].valid) begin
-        next_seq_q <= next_seq_q + 2'd1;
-      end
     end
   end
 
@@ -366,7 +404,27 @@ module ndp_opq #(
   end
 
   // bursts ahead of each entry, one cycle late, for the refresh guard
+  // The gate follows the window's one cycle late. It is open after reset, so that the sums of the
+  // cleared window are loaded.
+  logic window_moved_q;
+  logic bursts_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_moved_q <= 1'b1;
+    end else begin
+      window_moved_q <= window_change;
+    end
+  end
+
+  ndp_clk_gate u_bursts_gate (
+    .clk         (clk),
+    .enable      (!rst_n || window_moved_q),
+    .test_enable (test_enable),
+    .gclk        (bursts_clk)
+  );
+
+  always_ff @(posedge bursts_clk) begin
     logic [8:0] total;
     total = 9'(entry_q[0].last) - 9'(entry_q[0].burst) + 9'd1;
     win_bursts[0] <= total;

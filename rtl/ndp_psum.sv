@@ -216,13 +216,29 @@ module ndp_psum #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic                 adder_clk;
+    logic [15:0]          adder_element;
+    logic [31:0]          adder_operand;
+    logic [TAG_WIDTH-1:0] adder_tag;
+
+    ndp_clk_gate u_adder_gate (
+      .clk         (clk),
+      .enable      (!rst_n || s1_valid),
+      .test_enable (test_enable),
+      .gclk        (adder_clk)
+    );
+
+    always_ff @(posedge adder_clk) begin
       if (s1_valid) begin
-        add_element[lane*16 +: 16]            <= s1_element;
-        add_operand[lane*32 +: 32]            <= operand;
-        add_tag[lane*TAG_WIDTH +: TAG_WIDTH] <= {s1_seq, s1_last, s1_group, s1_half, s1_row};
+        adder_element <= s1_element;
+        adder_operand <= operand;
+        adder_tag     <= {s1_seq, s1_last, s1_group, s1_half, s1_row};
       end
     end
+
+    assign add_element[lane*16 +: 16]           = adder_element;
+    assign add_operand[lane*32 +: 32]           = adder_operand;
+    assign add_tag[lane*TAG_WIDTH +: TAG_WIDTH] = adder_tag;
   end
 
   // SLICES
@@ -276,7 +292,16 @@ module ndp_psum #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic hold_clk;
+
+    ndp_clk_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (!rst_n || to_hold),
+      .test_enable (test_enable),
+      .gclk        (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
       if (to_hold) begin
         hold_row  <= result_tag[6:0];
         hold_data <= sum[LANE*32 +: 32];
@@ -307,7 +332,16 @@ module ndp_psum #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic w1_clk;
+
+    ndp_clk_gate u_w1_gate (
+      .clk         (clk),
+      .enable      (!rst_n || wen),
+      .test_enable (test_enable),
+      .gclk        (w1_clk)
+    );
+
+    always_ff @(posedge w1_clk) begin
       if (wen) begin
         w1_row  <= waddr;
         w1_data <= wdata;
@@ -333,13 +367,23 @@ module ndp_psum #(
 
       assign capture_row = g_lane[LANE].s1_row;
 
-      always_ff @(posedge clk) begin
+      // Any row write opens the gate, so that the row compare stays off its enable
+      logic held_clk;
+
+      ndp_clk_gate u_held_gate (
+        .clk         (clk),
+        .enable      (!rst_n || capture || (NARROW && wen)),
+        .test_enable (test_enable),
+        .gclk        (held_clk)
+      );
+
+      always_ff @(posedge held_clk) begin
         if (capture) begin
           held_row <= capture_row;
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge held_clk) begin
         if (capture) begin
           if (wen && waddr == capture_row) begin
             held_high <= wdata[63:32];

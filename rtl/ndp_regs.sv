@@ -140,7 +140,16 @@ module ndp_regs #(
   assign command_take = (port_state_q == IDLE) && request;
 
   // Address, data and direction are stable once the synchronized request is seen
-  always_ff @(posedge clk) begin
+  logic command_clk;
+
+  ndp_clk_gate u_command_gate (
+    .clk         (clk),
+    .enable      (!rst_n || command_take),
+    .test_enable (test_enable),
+    .gclk        (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (command_take) begin
       command_we_q    <= reg_we;
       command_addr_q  <= reg_addr;
@@ -213,6 +222,23 @@ module ndp_regs #(
   assign write_op_start = write_go && command_addr_q == ADDR_OP_START;
   assign write_desc_hi  = memory_go && command_we_q;
 
+  // The access states, without the descriptor port's arbitration, open the gates of every register
+  // that a write or a read loads.
+  logic write_access;
+  logic read_access;
+
+  assign write_access = (port_state_q == ACCESS) && !access_done_q && command_we_q;
+  assign read_access  = (port_state_q == ACCESS) && !access_done_q && !command_we_q;
+
+  logic write_clk;
+
+  ndp_clk_gate u_write_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_access),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
+
   // CONTROL AND CONFIGURATION
   logic [31:0] bank_mask_lo_q;
   logic [31:0] bank_mask_hi_q;
@@ -224,7 +250,7 @@ module ndp_regs #(
   logic [23:0] timing3_q;
   logic        ndp_en_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       ndp_en_q        <= 1'b0;
       bank_mask_lo_q  <= '0;
@@ -286,7 +312,7 @@ module ndp_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (write_op_start) begin
       op_fields_q <= command_wdata_q[24:0];
     end
@@ -321,7 +347,16 @@ module ndp_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic status_clk;
+
+  ndp_clk_gate u_status_gate (
+    .clk         (clk),
+    .enable      (!rst_n || op_abort || op_done),
+    .test_enable (test_enable),
+    .gclk        (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       aborted_q     <= 1'b0;
       abort_cause_q <= '0;
@@ -344,7 +379,7 @@ module ndp_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       completed_q <= '0;
     end else if (op_done) begin
@@ -362,6 +397,7 @@ module ndp_regs #(
     return sum[32] ? '1 : sum[31:0];
   endfunction
 
+  // Each counter has its own gate, open for an increment or a write access.
   logic [31:0] corrected_q;
   logic [31:0] uncorrectable_q;
   logic [31:0] conflicts_q;
@@ -369,27 +405,111 @@ module ndp_regs #(
   logic [31:0] cancels_q;
   logic [31:0] bursts_q;
 
-  always_ff @(posedge clk) begin
+  logic corrected_clk;
+
+  ndp_clk_gate u_corrected_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (corr_inc != 4'd0) || write_access),
+    .test_enable (test_enable),
+    .gclk        (corrected_clk)
+  );
+
+  always_ff @(posedge corrected_clk) begin
     if (!rst_n) begin
-      corrected_q       <= '0;
-      uncorrectable_q   <= '0;
-      conflicts_q       <= '0;
-      protocol_errors_q <= '0;
-      cancels_q         <= '0;
-      bursts_q          <= '0;
+      corrected_q <= '0;
     end else begin
-      corrected_q       <= saturating_add((write_go && command_addr_q == ADDR_CORRECTED) ? '0 : corrected_q,
-                                          corr_inc);
-      uncorrectable_q   <= saturating_add((write_go && command_addr_q == ADDR_UNCORRECTABLE) ? '0 : uncorrectable_q,
-                                          uncorr_inc);
-      conflicts_q       <= saturating_add((write_go && command_addr_q == ADDR_LATE_CONFLICTS) ? '0 : conflicts_q,
-                                          {1'b0, conflict_inc});
+      corrected_q <= saturating_add((write_go && command_addr_q == ADDR_CORRECTED) ? '0 : corrected_q,
+                                    corr_inc);
+    end
+  end
+
+  logic uncorrectable_clk;
+
+  ndp_clk_gate u_uncorrectable_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (uncorr_inc != 4'd0) || write_access),
+    .test_enable (test_enable),
+    .gclk        (uncorrectable_clk)
+  );
+
+  always_ff @(posedge uncorrectable_clk) begin
+    if (!rst_n) begin
+      uncorrectable_q <= '0;
+    end else begin
+      uncorrectable_q <= saturating_add((write_go && command_addr_q == ADDR_UNCORRECTABLE) ? '0 : uncorrectable_q,
+                                        uncorr_inc);
+    end
+  end
+
+  logic conflicts_clk;
+
+  ndp_clk_gate u_conflicts_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (conflict_inc != 3'd0) || write_access),
+    .test_enable (test_enable),
+    .gclk        (conflicts_clk)
+  );
+
+  always_ff @(posedge conflicts_clk) begin
+    if (!rst_n) begin
+      conflicts_q <= '0;
+    end else begin
+      conflicts_q <= saturating_add((write_go && command_addr_q == ADDR_LATE_CONFLICTS) ? '0 : conflicts_q,
+                                    {1'b0, conflict_inc});
+    end
+  end
+
+  logic protocol_errors_clk;
+
+  ndp_clk_gate u_protocol_errors_gate (
+    .clk         (clk),
+    .enable      (!rst_n || protocol_inc || write_access),
+    .test_enable (test_enable),
+    .gclk        (protocol_errors_clk)
+  );
+
+  always_ff @(posedge protocol_errors_clk) begin
+    if (!rst_n) begin
+      protocol_errors_q <= '0;
+    end else begin
       protocol_errors_q <= saturating_add((write_go && command_addr_q == ADDR_PROTOCOL_ERRORS) ? '0 : protocol_errors_q,
                                           {3'd0, protocol_inc});
-      cancels_q         <= saturating_add((write_go && command_addr_q == ADDR_CANCELS) ? '0 : cancels_q,
-                                          {3'd0, cancel_inc});
-      bursts_q          <= saturating_add((write_go && command_addr_q == ADDR_BURSTS) ? '0 : bursts_q,
-                                          {3'd0, burst_inc});
+    end
+  end
+
+  logic cancels_clk;
+
+  ndp_clk_gate u_cancels_gate (
+    .clk         (clk),
+    .enable      (!rst_n || cancel_inc || write_access),
+    .test_enable (test_enable),
+    .gclk        (cancels_clk)
+  );
+
+  always_ff @(posedge cancels_clk) begin
+    if (!rst_n) begin
+      cancels_q <= '0;
+    end else begin
+      cancels_q <= saturating_add((write_go && command_addr_q == ADDR_CANCELS) ? '0 : cancels_q,
+                                  {3'd0, cancel_inc});
+    end
+  end
+
+  logic bursts_clk;
+
+  ndp_clk_gate u_bursts_gate (
+    .clk         (clk),
+    .enable      (!rst_n || burst_inc || write_access),
+    .test_enable (test_enable),
+    .gclk        (bursts_clk)
+  );
+
+  always_ff @(posedge bursts_clk) begin
+    if (!rst_n) begin
+      bursts_q <= '0;
+    end else begin
+      bursts_q <= saturating_add((write_go && command_addr_q == ADDR_BURSTS) ? '0 : bursts_q,
+                                 {3'd0, burst_inc});
     end
   end
 
@@ -399,7 +519,7 @@ module ndp_regs #(
   logic [31:0] desc_hi_read_q;
   logic [63:0] memory_rdata;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       desc_index_q <= '0;
     end else if (write_desc_hi) begin
@@ -409,7 +529,7 @@ module ndp_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       desc_lo_q <= '0;
     end else if (write_go && command_addr_q == ADDR_DESC_LO) begin
@@ -417,7 +537,17 @@ module ndp_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // READ GATE
+  logic read_clk;
+
+  ndp_clk_gate u_read_gate (
+    .clk         (clk),
+    .enable      (!rst_n || memory_read_q || read_access),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       desc_hi_read_q <= '0;
     end else if (memory_read_q) begin
@@ -466,7 +596,7 @@ module ndp_regs #(
 
   logic [31:0] rdata_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       rdata_q <= '0;
     end else if (memory_read_q) begin
