@@ -233,7 +233,30 @@ module ndp_bank_table (
   logic [3:0][3:0]  pos_ba_q;
   logic [17:0]      row_late_q;
 
+  // Every hit register loads zero from a word without a command, so the gate opens for a word
+  // with one and for the cycle after it, which clears them.
+  logic host_word;
+  logic host_word_q;
+  logic hit_clk;
+
+  assign host_word = |{bt_act, bt_rd, bt_wr, bt_auto, bt_pre, bt_ref};
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_word_q <= 1'b0;
+    end else begin
+      host_word_q <= host_word;
+    end
+  end
+
+  ndp_clk_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || host_word || host_word_q),
+    .test_enable (test_enable),
+    .gclk        (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
     if (!rst_n) begin
       hit_act_q      <= '0;
       hit_col_q      <= '0;
@@ -271,7 +294,7 @@ module ndp_bank_table (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hit_clk) begin
     if (!rst_n) begin
       pos_pre_q <= '0;
       pos_ref_q <= '0;
@@ -505,29 +528,80 @@ module ndp_bank_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      open_q         <= '0;
-      known_q        <= '0;
-      act_timer_q    <= {64{TIMER_MAX}};
-      rd_timer_q     <= {64{TIMER_MAX}};
-      pre_timer_q    <= {64{TIMER_MAX}};
-      act_by_block_q <= '0;
-      pre_by_block_q <= '0;
-    end else begin
-      open_q         <= open_d;
-      known_q        <= known_d;
-      act_timer_q    <= act_timer_d;
-      rd_timer_q     <= rd_timer_d;
-      pre_timer_q    <= pre_timer_d;
-      act_by_block_q <= act_by_block_d;
-      pre_by_block_q <= pre_by_block_d;
-    end
-  end
+  // Each bank has two gates. The state gate opens only for a command of the bank, the timer gate
+  // also while any of its timers is above zero, since a timer at zero stays there.
+  for (genvar b = 0; b < 64; b++) begin : g_bank
+    logic        touched;
+    logic        counting;
+    logic        state_clk;
+    logic        timer_clk;
+    logic        open;
+    logic        known;
+    logic        act_by_block;
+    logic        pre_by_block;
+    logic [17:0] row;
+    logic [1:0]  seq;
+    logic [7:0]  act_timer;
+    logic [7:0]  rd_timer;
+    logic [7:0]  pre_timer;
 
-  always_ff @(posedge clk) begin
-    row_q <= row_d;
-    seq_q <= seq_d;
+    assign touched  = hit_act_q[b] || hit_col_q[b] || hit_close_q[b] || own_hit[b];
+    assign counting = (act_timer != 8'd0) || (rd_timer != 8'd0) || (pre_timer != 8'd0);
+
+    ndp_clk_gate u_state_gate (
+      .clk         (clk),
+      .enable      (!rst_n || touched),
+      .test_enable (test_enable),
+      .gclk        (state_clk)
+    );
+
+    ndp_clk_gate u_timer_gate (
+      .clk         (clk),
+      .enable      (!rst_n || touched || counting),
+      .test_enable (test_enable),
+      .gclk        (timer_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      if (!rst_n) begin
+        open         <= 1'b0;
+        known        <= 1'b0;
+        act_by_block <= 1'b0;
+        pre_by_block <= 1'b0;
+      end else begin
+        open         <= open_d[b];
+        known        <= known_d[b];
+        act_by_block <= act_by_block_d[b];
+        pre_by_block <= pre_by_block_d[b];
+      end
+    end
+
+    always_ff @(posedge state_clk) begin
+      row <= row_d[b];
+      seq <= seq_d[b];
+    end
+
+    always_ff @(posedge timer_clk) begin
+      if (!rst_n) begin
+        act_timer <= TIMER_MAX;
+        rd_timer  <= TIMER_MAX;
+        pre_timer <= TIMER_MAX;
+      end else begin
+        act_timer <= act_timer_d[b];
+        rd_timer  <= rd_timer_d[b];
+        pre_timer <= pre_timer_d[b];
+      end
+    end
+
+    assign open_q[b]         = open;
+    assign known_q[b]        = known;
+    assign act_by_block_q[b] = act_by_block;
+    assign pre_by_block_q[b] = pre_by_block;
+    assign row_q[b]          = row;
+    assign seq_q[b]          = seq;
+    assign act_timer_q[b]    = act_timer;
+    assign rd_timer_q[b]     = rd_timer;
+    assign pre_timer_q[b]    = pre_timer;
   end
 
   // SHARED TIMERS
@@ -612,14 +686,35 @@ module ndp_bank_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bg_col_timer_q <= {16{TIMER_MAX}};
-      bg_act_timer_q <= {16{TIMER_MAX}};
-    end else begin
-      bg_col_timer_q <= bg_col_timer_d;
-      bg_act_timer_q <= bg_act_timer_d;
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    logic       touched;
+    logic       counting;
+    logic       group_clk;
+    logic [7:0] col_timer;
+    logic [7:0] act_timer;
+
+    assign touched  = group_col_q[g] || group_act_q[g] || (own_valid && (own_bank[5:2] == 4'(g)));
+    assign counting = (col_timer != 8'd0) || (act_timer != 8'd0);
+
+    ndp_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || touched || counting),
+      .test_enable (test_enable),
+      .gclk        (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        col_timer <= TIMER_MAX;
+        act_timer <= TIMER_MAX;
+      end else begin
+        col_timer <= bg_col_timer_d[g];
+        act_timer <= bg_act_timer_d[g];
+      end
     end
+
+    assign bg_col_timer_q[g] = col_timer;
+    assign bg_act_timer_q[g] = act_timer;
   end
 
   // RANK TIMERS (tRRD_S, tWTR_S, tFAW) AND DATA BUS (tCCD_S)
@@ -737,24 +832,66 @@ module ndp_bank_table (
     bus_ready   = (bus_timer_q <= 8'd3) && !(bus_col_q && bus_long) && !(own_rd_now && own_ccd_s_long);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rank_act_timer_q   <= {2{TIMER_MAX}};
-      rank_write_timer_q <= {2{TIMER_MAX}};
-      faw_timer_q        <= {8{TIMER_MAX}};
-      own_faw_timer_q    <= '0;
-      bus_timer_q        <= TIMER_MAX;
-    end else begin
-      rank_act_timer_q   <= rank_act_timer_d;
-      rank_write_timer_q <= rank_write_timer_d;
-      faw_timer_q        <= faw_timer_d;
-      own_faw_timer_q    <= own_faw_timer_d;
-      bus_timer_q        <= bus_timer_d;
+  for (genvar r = 0; r < 2; r++) begin : g_rank
+    logic            touched;
+    logic            counting;
+    logic            rank_clk;
+    logic [7:0]      act_timer;
+    logic [7:0]      write_timer;
+    logic [3:0][7:0] faw_timer;
+    logic [7:0]      own_faw_timer;
+    logic [1:0]      own_act_seq;
+
+    assign touched  = (|rank_act_q[r]) || rank_write_q[r] || (own_valid && own_act && (own_bank[5] == 1'(r)));
+    assign counting = (act_timer != 8'd0) || (write_timer != 8'd0) || (|faw_timer) || (own_faw_timer != 8'd0);
+
+    ndp_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || touched || counting),
+      .test_enable (test_enable),
+      .gclk        (rank_clk)
+    );
+
+    always_ff @(posedge rank_clk) begin
+      if (!rst_n) begin
+        act_timer     <= TIMER_MAX;
+        write_timer   <= TIMER_MAX;
+        faw_timer     <= {4{TIMER_MAX}};
+        own_faw_timer <= '0;
+      end else begin
+        act_timer     <= rank_act_timer_d[r];
+        write_timer   <= rank_write_timer_d[r];
+        faw_timer     <= faw_timer_d[r];
+        own_faw_timer <= own_faw_timer_d[r];
+      end
     end
+
+    always_ff @(posedge rank_clk) begin
+      own_act_seq <= own_act_seq_d[r];
+    end
+
+    assign rank_act_timer_q[r]   = act_timer;
+    assign rank_write_timer_q[r] = write_timer;
+    assign faw_timer_q[r]        = faw_timer;
+    assign own_faw_timer_q[r]    = own_faw_timer;
+    assign own_act_seq_q[r]      = own_act_seq;
   end
 
-  always_ff @(posedge clk) begin
-    own_act_seq_q <= own_act_seq_d;
+  logic bus_clk;
+
+  ndp_clk_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (!rst_n || bus_col_q || (own_valid && own_rd) || (bus_timer_q != 8'd0)),
+    .test_enable (test_enable),
+    .gclk        (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    if (!rst_n) begin
+      bus_timer_q <= TIMER_MAX;
+    end else begin
+      bus_timer_q <= bus_timer_d;
+    end
   end
 
   // OUTPUTS

@@ -85,19 +85,6 @@ module ndp_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      queue[0] <= queue[1];
-    end
-    if (tag_pop) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && consume)) begin
-        queue[0] <= '{seq: tag_seq, row: tag_row, accum: tag_accum, first: tag_first, last: tag_last};
-      end else begin
-        queue[1] <= '{seq: tag_seq, row: tag_row, accum: tag_accum, first: tag_first, last: tag_last};
-      end
-    end
-  end
-
   // START DECISION
   logic                  busy;
   logic [STEP_WIDTH-1:0] step;
@@ -116,6 +103,50 @@ module ndp_merge #(
   assign discard  = offered && (dead || buf_uncorr);
   assign start    = offered && !dead && !buf_uncorr && !conflict;
   assign consume  = discard || start;
+
+  // CLOCK GATES
+  // A burst can only start or be discarded while the unit waits with a tag and buffered data. That
+  // term stands in for start and consume, which sit behind the row conflict compare.
+  logic waiting;
+  logic queue_clk;
+  logic burst_clk;
+  logic element_clk;
+
+  assign waiting = !busy && queue_count != 2'd0 && buf_ready;
+
+  ndp_clk_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (tag_valid && queue_count != 2'd2) || waiting),
+    .test_enable (test_enable),
+    .gclk        (queue_clk)
+  );
+
+  ndp_clk_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (!rst_n || waiting),
+    .test_enable (test_enable),
+    .gclk        (burst_clk)
+  );
+
+  ndp_clk_gate u_element_gate (
+    .clk         (clk),
+    .enable      (!rst_n || busy || waiting),
+    .test_enable (test_enable),
+    .gclk        (element_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    if (consume) begin
+      queue[0] <= queue[1];
+    end
+    if (tag_pop) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && consume)) begin
+        queue[0] <= '{seq: tag_seq, row: tag_row, accum: tag_accum, first: tag_first, last: tag_last};
+      end else begin
+        queue[1] <= '{seq: tag_seq, row: tag_row, accum: tag_accum, first: tag_first, last: tag_last};
+      end
+    end
+  end
 
   // Row reads of the last cycles, for the minimum spacing of two reads of one row
   logic [SPACING-2:0]      recent_valid;
@@ -153,7 +184,7 @@ module ndp_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge burst_clk) begin
     if (start) begin
       burst_row   <= head.row;
       burst_last  <= head.last;
@@ -164,7 +195,7 @@ module ndp_merge #(
   end
 
   // Touched rows of the running operation and sequences killed here
-  always_ff @(posedge clk) begin
+  always_ff @(posedge burst_clk) begin
     if (!rst_n) begin
       touched    <= '0;
       local_dead <= 4'd0;
@@ -206,7 +237,7 @@ module ndp_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge element_clk) begin
     if (emit) begin
       el_data <= buf_data[32'(emit_step)*NUM_LANES*16 +: NUM_LANES*16];
       el_row  <= emit_row;

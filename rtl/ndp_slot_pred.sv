@@ -35,11 +35,22 @@ module ndp_slot_pred #(
     return (a == 8'd0) ? 8'd0 : a - 8'd1;
   endfunction
 
+  // RUN COUNTER GATE
+
+  logic [1:0][3:0]  write_run_q;
+  logic [15:0][3:0] column_run_q;
+  logic             run_clk;
+
+  ndp_clk_gate u_run_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (|{cl_col, cl_wr}) || (|write_run_q) || (|column_run_q)),
+    .test_enable (test_enable),
+    .gclk        (run_clk)
+  );
+
   // HOST WRITE BURSTS
 
-  logic [1:0][3:0] write_run_q;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     for (int r = 0; r < 2; r++) begin
       logic host_write;
       host_write = 1'b0;
@@ -60,8 +71,16 @@ module ndp_slot_pred #(
 
   logic [1:0][7:0] last_act_q;
   logic [1:0][7:0] previous_act_q;
+  logic            act_clk;
 
-  always_ff @(posedge clk) begin
+  ndp_clk_gate u_act_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (|cl_act) || (|last_act_q) || (|previous_act_q)),
+    .test_enable (test_enable),
+    .gclk        (act_clk)
+  );
+
+  always_ff @(posedge act_clk) begin
     for (int r = 0; r < 2; r++) begin
       logic [2:0] host_acts;
       host_acts = '0;
@@ -86,9 +105,7 @@ module ndp_slot_pred #(
 
   // HOST COLUMN STREAMS PER BANK GROUP
 
-  logic [15:0][3:0] column_run_q;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     for (int g = 0; g < 16; g++) begin
       logic host_column;
       host_column = 1'b0;

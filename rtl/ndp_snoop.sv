@@ -53,12 +53,34 @@ module ndp_snoop (
 );
 
   // PORT REGISTER
+  // An idle word is all ones, so the port register is clocked for a word that is not and for the
+  // cycle after one, which loads the ones back.
 
   logic [63:0] word_q;
   logic        carry_q;                 // a two-clock command started on clock 3
   logic [15:0] carry_clock_q;           // its first clock
+  logic        word_active;
+  logic        word_active_q;           // word_q is not all ones
+  logic        word_clk;
+
+  assign word_active = snp_valid && (snp_cmd != '1);
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_active_q <= 1'b0;
+    end else begin
+      word_active_q <= word_active;
+    end
+  end
+
+  ndp_clk_gate u_word_gate (
+    .clk         (clk),
+    .enable      (!rst_n || word_active || word_active_q),
+    .test_enable (test_enable),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (!rst_n) begin
       word_q <= '1;
     end else if (snp_valid) begin
@@ -67,6 +89,29 @@ module ndp_snoop (
       word_q <= '1;
     end
   end
+
+  // DECODE GATE
+  // The registers below follow word_q, carry_q and carry_clock_q (the result inputs count only
+  // with a RD), and take their idle values from the second idle word in a row, so the gate closes
+  // from the third. Reset fills the history, so that a reset of one cycle still reaches the
+  // registers without reset.
+  logic [1:0] active_history_q;         // word_active_q one and two cycles back
+  logic       decode_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_history_q <= '1;
+    end else begin
+      active_history_q <= {active_history_q[0], word_active_q};
+    end
+  end
+
+  ndp_clk_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (!rst_n || word_active_q || (|active_history_q)),
+    .test_enable (test_enable),
+    .gclk        (decode_clk)
+  );
 
   // CLOCK DECODE
 
@@ -175,7 +220,7 @@ module ndp_snoop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     if (!rst_n) begin
       cl_empty    <= 1'b1;
       cl_act      <= '0;
@@ -199,7 +244,7 @@ module ndp_snoop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     for (int k = 0; k < 4; k++) begin
       cl_bank[k]      <= claim_first[k].bank;
       cl_rank_mask[k] <= raw_rank_mask[k];
@@ -235,7 +280,7 @@ module ndp_snoop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     if (!rst_n) begin
       carry_q <= 1'b0;
     end else begin
@@ -243,11 +288,11 @@ module ndp_snoop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     carry_clock_q <= clock_word[3];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     if (!rst_n) begin
       bt_act  <= '0;
       bt_rd   <= '0;
@@ -267,7 +312,7 @@ module ndp_snoop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     for (int k = 0; k < 4; k++) begin
       bt_rank_mask[k] <= table_first[k].rank_mask;
       bt_bg_mask[k]   <= table_first[k].bg_mask;
@@ -304,7 +349,7 @@ module ndp_snoop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     if (!rst_n) begin
       res_req      <= 1'b0;
       res_psum_row <= '0;
