@@ -89,6 +89,7 @@ module tb_ndp_datapath #(
   ndp_merge #(.NUM_LANES(NUM_LANES)) u_merge (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (1'b0),
     .buf_ready     (buf_ready),
     .buf_data      (buf_data),
     .buf_uncorr    (buf_uncorr),
@@ -427,12 +428,14 @@ module tb_ndp_datapath #(
   end
 
   // ISSUE, TAGS AND LANES
-  assign tag_valid = tags.size() > 0;
-  assign tag_seq   = tags.size() > 0 ? tags[0].seq : 2'd0;
-  assign tag_row   = tags.size() > 0 ? tags[0].row : 7'd0;
-  assign tag_accum = tags.size() > 0 ? tags[0].accum : 1'b0;
-  assign tag_first = tags.size() > 0 ? tags[0].first : 1'b0;
-  assign tag_last  = tags.size() > 0 ? tags[0].last : 1'b0;
+  // The queue is popped on the clock edge, so its head reaches the merge a time step later, as a
+  // register's output would. Without the delay a register behind a clock gate takes the new head.
+  assign #1 tag_valid = tags.size() > 0;
+  assign #1 tag_seq   = tags.size() > 0 ? tags[0].seq : 2'd0;
+  assign #1 tag_row   = tags.size() > 0 ? tags[0].row : 7'd0;
+  assign #1 tag_accum = tags.size() > 0 ? tags[0].accum : 1'b0;
+  assign #1 tag_first = tags.size() > 0 ? tags[0].first : 1'b0;
+  assign #1 tag_last  = tags.size() > 0 ? tags[0].last : 1'b0;
 
   // A sequence number goes to a new operation once the old one has ended, aborts included
   function automatic bit seq_free(input int op);
