@@ -295,6 +295,7 @@ FORCE:
 
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/power.mk
 include tests/unit/unit.mk
 include tests/bench/chains.mk
 include model/model.mk

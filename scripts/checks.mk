@@ -24,7 +24,7 @@ CLOCK_LIMITS := CORE_INSERTION_PS=$(CORE_INSERTION_PS) CORE_SKEW_PS=$(CORE_SKEW_
     clocktree clocktree-bad lanetable lanetable-bad scanshift scanshift-bad
 checks: xcheck floorplan slvt clocktree lanetable scanshift flat-timing hold-report phy-budget phy-hold gate-enables
 checks-bad: xcheck-bad floorplan-bad slvt-bad clocktree-bad lanetable-bad scanshift-bad flat-timing-bad hold-report-bad \
-    phy-budget-bad phy-hold-bad gate-enables-bad unit-bad
+    phy-budget-bad phy-hold-bad gate-enables-bad unit-bad power-trace-bad
 
 # KIT CELL MODELS
 # The kit ships RVT models only; the LVT and SLVT copies are the same models under their own names.
