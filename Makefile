@@ -77,9 +77,9 @@ LANE_VIEWS := $(BUILD)/ndp_rdlane/ndp_rdlane.lef $(BUILD)/ndp_rdlane/ndp_rdlane_
 STAGE_VIEWS_ndp_rdlane :=
 STAGE_VIEWS_tianguis_ndp := $(LANE_VIEWS)
 # Scripts that a stage sources besides the common ones.
-STAGE_SOURCES_clock_tree := flow/rclk_tree.tcl
+STAGE_SOURCES_clock_tree := flow/rclk_tree.tcl flow/sram_clock.tcl flow/core_gates.tcl
 STAGE_SOURCES_detail_route := flow/reroute.tcl
-STAGE_SOURCES_eco := flow/reroute.tcl flow/phy_hold.tcl
+STAGE_SOURCES_eco := flow/reroute.tcl flow/phy_hold.tcl scripts/top_hold_check.tcl
 # Modes whose ECO runs again after the func mode's, on its result.
 ECO_MODES_ndp_rdlane :=
 ECO_MODES_tianguis_ndp := shift
@@ -296,6 +296,8 @@ FORCE:
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/hold.mk
+include scripts/gates.mk
 include tests/unit/unit.mk
 include tests/bench/chains.mk
 include model/model.mk

@@ -4,24 +4,8 @@ set block [ord::get_db_block]
 set report $build/reports/clock_tree.txt
 
 # SRAM CLOCK PINS
-# The tree builder gives macros a tree of their own, which clocks the SRAMs well before the registers
-# and costs hold buffers on every SRAM input. Their clock pins leave the net for the tree build and
-# get leaf buffers of their own on the register tree afterwards.
-set held {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $macro_masters} {
-        continue
-    }
-    foreach pin $sram_clock_pins {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        lappend held [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
-    }
-}
-puts "clock_tree: [llength $held] SRAM clock pins held back"
+source flow/sram_clock.tcl
+set held [hold_sram_clock_pins $block]
 
 # CLOCK MULTIPLEXERS
 # The multiplexer beside each clock pin is the first stage of its tree: SLVT, so that it costs the
@@ -55,9 +39,20 @@ if {[info exists designed_tree_clock]} {
     }
     set net_option [list -clk_nets $built_nets]
 }
+
+# CLOCK GATES
+# Stronger gates and their leaf buffers go in before the build, and every gated net is checked after it.
+if {[info exists core_gate_cell]} {
+    source flow/core_gates.tcl
+    swap_core_gates
+}
+
 clock_tree_synthesis {*}$net_option -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_buffer $clock_leaf_buffer -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 set_propagated_clock [all_clocks]
+if {[info exists core_gate_cell]} {
+    mend_gated_nets
+}
 
 # The tree builder puts a root buffer between a clock pin and its multiplexer, a few um away. It only
 # adds delay, so the multiplexer takes the pin's net again.
@@ -88,100 +83,8 @@ dict for {port mux} $muxes {
 }
 
 # SRAM CLOCK PINS, AGAIN
-# A leaf qualifies if buffers alone lead back from it to the pin's old net, so that no clock gate
-# or inverter lies between.
-proc root_through_buffers {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return [$net getName]
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return [$net getName]
-}
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
-        continue
-    }
-    set driver ""
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-            incr registers
-        }
-    }
-    if {$driver ne "" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]]} {
-        lappend leaves [list $net $driver [root_through_buffers $net]]
-    }
-}
-# Each SRAM gets a leaf buffer of its own, a copy of the nearest register leaf's buffer on the same
-# parent net, beside its clock pins. Its two clock pins load a register leaf like a hundred
-# flip-flops, which broke the 60 ps clock slew on the register pins of that leaf.
-set by_sram {}
-foreach entry $held {
-    lassign $entry iterm old_name
-    dict lappend by_sram [[$iterm getInst] getName] $entry
-}
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set index 0
-dict for {name entries} $by_sram {
-    set sram [$block findInst $name]
-    lassign [lindex $entries 0] first old_name
-    set box [$first getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance 1e30
-    foreach leaf $leaves {
-        lassign $leaf net driver root
-        if {$root ne $old_name} {
-            continue
-        }
-        lassign [$driver getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        # No register leaf under this net: the pins go back where they were.
-        foreach entry $entries {
-            [lindex $entry 0] connect [$block findNet $old_name]
-        }
-        continue
-    }
-    lassign $best leaf_net leaf_driver
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_leaf_$index]
-    set net [odb::dbNet_create $block sram_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    foreach entry $entries {
-        [lindex $entry 0] connect $net
-    }
-    set sram_box [$sram getBBox]
-    set halo [expr {round(($macro_halo + 0.5) * $dbu)}]
-    if {$x - [$sram_box xMin] < [$sram_box xMax] - $x} {
-        set buffer_x [expr {[$sram_box xMin] - $halo - [[$buffer getMaster] getWidth]}]
-    } else {
-        set buffer_x [expr {[$sram_box xMax] + $halo}]
-    }
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
-    puts "clock_tree: $name on sram_clock_leaf_$index, beside [$leaf_driver getName] on [[[$leaf_driver findITerm A] getNet] getName]"
-    incr index
-}
-if {$index > 0 || [info exists designed_tree_clock]} {
+set hung [hang_sram_clock_pins $block $held]
+if {$hung > 0 || [info exists designed_tree_clock]} {
     global_connect
     detailed_placement
 }

@@ -10,11 +10,17 @@ set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func
 set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
 set report $build/reports/eco$suffix.txt
 set spef $build/eco$suffix.spef
-set hold_margin [expr {$mode eq "shift" ? $shift_hold_margin : 0}]
+# Shift mode repairs to the functional margin and pads only the paths from input ports to the shift
+# margin by hand, since the two modes time every register-to-register path alike.
+set hold_margin [expr {$mode eq "shift" ? $repair_hold_margin : 0}]
 set hand_ports [expr {$mode eq "func" ? $shift_hold_ports : {}}]
 
 # TIMING ON EXTRACTED WIRES
 source flow/extract.tcl
+set earlier_hold_cells [dict create]   ;# hold cells from before this mode's repair
+foreach cell [get_cells -quiet -filter "ref_name =~ HB*"] {
+    dict set earlier_hold_cells [get_full_name $cell] 1
+}
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts "eco $mode: extracted, setup [sta::format_time $setup 3] ps, hold [sta::format_time $hold 3] ps"
@@ -43,12 +49,18 @@ if {$setup < 0 || [sta::format_time $hold 3] < $hold_margin || [llength $hand_po
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin
 
-    # Ends that hold repair leaves get one delay cell each in front of the capturing pin.
+    # Ends that hold repair leaves get one delay cell each in front of the capturing pin, and so do
+    # the ends of shift-mode paths from input ports under the shift margin.
+    set short_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+    if {$mode eq "shift"} {
+        lappend short_ends {*}[find_timing_paths -path_delay min -from [all_inputs] -slack_max $shift_hold_margin \
+            -group_path_count 200 -endpoint_path_count 1]
+    }
+    set pins [lsort -unique [lmap path_end $short_ends { get_full_name [get_property $path_end endpoint] }]]
     set index 0
-    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-        set pin [get_full_name [get_property $path_end endpoint]]
+    foreach pin $pins {
         insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list $pin] \
-            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+            -buffer_name eco_hold${suffix}_$index -net_name eco_hold${suffix}_net_$index
         incr index
     }
     puts "eco $mode: $index delay cells by hand"
@@ -113,6 +125,117 @@ if {$mode eq "func" && [info exists recovery_inputs]} {
     set hold [sta::worst_slack_cmd min]
     if {$hold < 0} {
         error "eco recovery: hold [sta::format_time $hold 3] ps after recovery"
+    }
+}
+
+# HOLD CELL RECOVERY
+# Each stage of repair pads hold on its own estimate of the wires. On the extracted wires each
+# hold-delay cell is taken out, or made smaller, where every path through it keeps the margin at
+# both corners (the shift margin on shift-mode paths from input ports), and the touched nets are
+# routed again. Functional mode has kept only what it needs, so shift mode judges the cells that its
+# own repair added and, of the others, only those between two registers: there both modes time the
+# same paths, and a cell that shift mode's new cells make spare is spare in functional mode too.
+if {[info exists recover_hold_cells] && $recover_hold_cells} {
+    source flow/phy_hold.tcl
+    set port_margin [expr {$mode eq "shift" ? $shift_hold_margin : $repair_hold_margin}]
+    for {set round 1} {$round <= 2} {incr round} {
+        set before [cell_places $block]
+        global_route -start_incremental
+        set removed 0
+        set shrunk 0
+        foreach name [lsort [lmap cell [get_cells -quiet -filter "ref_name =~ HB*"] { get_full_name $cell }]] {
+            if {$mode eq "shift" && [dict exists $earlier_hold_cells $name] && ![between_registers [get_cells $name]]} {
+                continue
+            }
+            set verdict [spare_hold_cell [get_cells $name] $repair_hold_margin $port_margin $port_buffer]
+            if {$verdict eq "removable"} {
+                remove_buffers $name
+                incr removed
+                continue
+            }
+            while {[regexp {^smaller \((.*)\)$} $verdict -> smaller]} {
+                replace_cell $name $smaller
+                incr shrunk
+                if {![string match HB* $smaller]} {
+                    break
+                }
+                set verdict [spare_hold_cell [get_cells $name] $repair_hold_margin $port_margin $port_buffer]
+                if {$verdict eq "removable"} {
+                    break
+                }
+            }
+        }
+        puts "eco $mode hold recovery round $round: $removed hold cells taken out, $shrunk made smaller"
+        detailed_placement
+        set touched [touched_nets $block $before]
+        destroy_wires $touched
+        global_route -end_incremental
+        route_clean "eco hold recovery" $build/reports/eco${suffix}_recovery_drc.rpt $build/eco${suffix}_recovery_failed.odb \
+            $route_iterations
+        source flow/extract.tcl
+        if {$removed + $shrunk == 0} {
+            break
+        }
+    }
+    # BOTH MODES
+    # A functional cell on a path from or to a port can be made spare by the cells that shift mode
+    # added after it. A functional-mode session on this layout and extraction judges every cell, and
+    # where both modes could do without one it goes, or shrinks, once on each path.
+    if {$mode eq "shift"} {
+        set check_dir $build/eco_modes
+        file mkdir $check_dir
+        write_verilog $check_dir/eco_shift.v
+        set check_env [list MODE=func NETLIST=$check_dir/eco_shift.v SPEF_SLOW=$spef SPEF_FAST=$spef \
+            SDC=constraints/$level.sdc LANE_VIEWS=[lindex $block_views 0] HOLD_MARGIN=$repair_hold_margin \
+            PORT_MARGIN=$shift_hold_margin PORT_BUFFER=$port_buffer HOLD_OUT=$check_dir]
+        exec env {*}$check_env [info nameofexecutable] -exit scripts/top_hold_check.tcl > $check_dir/func.log 2>@1
+        set func_verdicts [dict create]
+        set table [open $check_dir/top_hold_func.tsv]
+        foreach line [lrange [split [read $table] \n] 1 end] {
+            lassign [split $line \t] name master port verdict
+            if {$verdict ne ""} {
+                dict set func_verdicts $name $verdict
+            }
+        }
+        close $table
+        set before [cell_places $block]
+        global_route -start_incremental
+        set ends {}
+        set changed 0
+        dict for {name func_verdict} $func_verdicts {
+            set cell [get_cells -quiet $name]
+            if {$cell eq ""} {
+                continue
+            }
+            set path [lindex [find_timing_paths -path_delay min -through [get_pins -of_objects $cell -filter "direction == output"]] 0]
+            set end [expr {$path eq "" ? "" : [get_full_name [get_property $path endpoint]]}]
+            if {$end ne "" && $end in $ends} {
+                continue
+            }
+            set shift_verdict [spare_hold_cell $cell $repair_hold_margin $port_margin $port_buffer]
+            if {$shift_verdict eq ""} {
+                continue
+            }
+            lappend ends $end
+            incr changed
+            if {$shift_verdict eq "removable" && $func_verdict eq "removable"} {
+                remove_buffers $name
+            } else {
+                replace_cell $name [smaller_cell $cell [is_port_buffer $cell] $port_buffer]
+            }
+        }
+        puts "eco $mode: [dict size $func_verdicts] cells spare in functional mode, $changed of them taken out or made smaller"
+        detailed_placement
+        set touched [touched_nets $block $before]
+        destroy_wires $touched
+        global_route -end_incremental
+        route_clean "eco modes" $build/reports/eco_modes_drc.rpt $build/eco_modes_failed.odb $route_iterations
+        source flow/extract.tcl
+    }
+    set hold [sta::worst_slack_cmd min]
+    puts "eco $mode: hold [sta::format_time $hold 3] ps after recovery"
+    if {$hold < 0} {
+        error "eco hold recovery: hold [sta::format_time $hold 3] ps after recovery"
     }
 }
 

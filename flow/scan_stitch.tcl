@@ -112,22 +112,123 @@ proc grouped_order {flops} {
     return [concat $order [chain_order $flops]]
 }
 
-# STITCH
-dict for {clock flops} $by_clock {
-    set chains [lsearch -all -inline -index 2 $scan_chains $clock]
-    set order [grouped_order $flops]
-    set count [llength $chains]
+# GATE GROUPS
+# Where the settings set stitch_by_gate, each clock gate's registers run one after the other by
+# location, and the group goes into the location order of the ungated registers at its centre, never
+# between the stages of a synchronizer. A chain then changes gate branch only on the way into and out
+# of a group, which keeps the hops that the tree clocks far apart, and their hold cells, few.
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
+proc band_key {x y} {
+    global stitch_band dbu
+    set band [expr {int($y / ($stitch_band * $dbu))}]
+    return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
+proc key_before {first second} {
+    lassign $first first_band first_x
+    lassign $second second_band second_x
+    return [expr {$first_band < $second_band || ($first_band == $second_band && $first_x < $second_x)}]
+}
+
+proc gate_order {flops} {
+    set groups {}
+    set free {}
+    foreach inst $flops {
+        set gate [gate_of $inst]
+        if {$gate eq ""} {
+            lappend free $inst
+        } else {
+            dict lappend groups $gate $inst
+        }
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set key [band_key [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        lappend keyed [list $key [chain_order $members]]
+    }
+    set keyed [lsort -integer -index {0 0} [lsort -real -index {0 1} $keyed]]
+    set order {}
+    set next 0
+    set previous ""
+    foreach inst [chain_order $free] {
+        lassign [$inst getLocation] x y
+        set key [band_key $x $y]
+        while {$next < [llength $keyed] && [key_before [lindex $keyed $next 0] $key]
+                && ![string match *meta_q* $previous]} {
+            lappend order {*}[lindex $keyed $next 1]
+            incr next
+        }
+        lappend order $inst
+        set previous [$inst getName]
+    }
+    foreach entry [lrange $keyed $next end] {
+        lappend order {*}[lindex $entry 1]
+    }
+    return $order
+}
+
+# The order cut into count chains of even length, none ending on a synchronizer's first stage.
+proc chain_segments {order count} {
+    set segments {}
     set start 0
-    set part 0
-    foreach chain $chains {
-        lassign $chain scan_in scan_out
-        incr part
+    for {set part 1} {$part <= $count} {incr part} {
         set end [expr {$part * [llength $order] / $count - 1}]
         while {$end < [llength $order] - 1 && [string match *meta_q* [[lindex $order $end] getName]]} {
             incr end
         }
-        set segment [lrange $order $start $end]
+        lappend segments [lrange $order $start $end]
         set start [expr {$end + 1}]
+    }
+    return $segments
+}
+
+# Hops whose two registers sit behind different gates, or one behind a gate and one not.
+proc branch_hops {segments} {
+    set hops 0
+    foreach segment $segments {
+        set previous [gate_of [lindex $segment 0]]
+        foreach inst [lrange $segment 1 end] {
+            set gate [gate_of $inst]
+            if {$gate ne $previous} {
+                incr hops
+            }
+            set previous $gate
+        }
+    }
+    return $hops
+}
+
+# STITCH
+dict for {clock flops} $by_clock {
+    set chains [lsearch -all -inline -index 2 $scan_chains $clock]
+    set count [llength $chains]
+    if {[info exists stitch_by_gate] && $stitch_by_gate} {
+        set segments [chain_segments [gate_order $flops] $count]
+        set gates [lsort -unique [lmap inst $flops { gate_of $inst }]]
+        set gates [llength [lsearch -all -inline -not -exact $gates ""]]
+        puts "scan_stitch: [branch_hops $segments] hops on $clock change gate branch, over $gates gates\
+            ([branch_hops [chain_segments [chain_order $flops] $count]] in location order alone)"
+    } else {
+        set segments [chain_segments [grouped_order $flops] $count]
+    }
+    foreach chain $chains segment $segments {
+        lassign $chain scan_in scan_out
 
         set previous [port_net $scan_in]
         foreach inst $segment {

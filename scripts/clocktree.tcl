@@ -40,6 +40,31 @@ foreach pin $sinks {
 verdict "tree built" [expr {$widest > 0 && $widest <= $leaf_fanout_limit}] \
     "widest clock net $widest_net drives $widest pins (limit $leaf_fanout_limit)"
 
+# GATED NETS
+# Every clock gate drives buffers of a tree, never a register or macro pin directly, which sign-off
+# takes for a clock without a tree.
+set gate_count 0
+set bare {}
+foreach cell [get_cells -hierarchical *] {
+    if {![string match ICG* [get_property $cell ref_name]]} {
+        continue
+    }
+    incr gate_count
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        if {[get_property $load is_hierarchical]} {
+            continue
+        }
+        set ref [get_property [get_cells -of_objects $load] ref_name]
+        if {![string match BUF* $ref] && ![string match INV* $ref]} {
+            lappend bare [get_full_name $cell]
+            break
+        }
+    }
+}
+verdict "gated nets" [expr {![llength $bare]}] \
+    "[llength $bare] of $gate_count clock gates drive a register or macro pin directly[expr {[llength $bare] ? ": [join [lrange $bare 0 4] {, }]" : ""}]"
+
 proc measure {name pins clock insertion_limit skew_limit} {
     if {![llength $pins]} {
         verdict "$name insertion" 0 "no sinks found"

@@ -59,6 +59,8 @@ set scan_chains {
     {scan_in[3] scan_out[3] core_clk}
 }
 set stitch_band 6.0
+# Each clock gate's registers stay together, so that few hops cross from one gate branch to another.
+set stitch_by_gate 1
 
 # DETAILED PLACEMENT
 set max_fanout 32
@@ -66,6 +68,8 @@ set setup_margin 0
 
 # CLOCK TREE
 # core_clk drives about 13,500 registers, nine SRAMs and both lanes' core_clk pins within 350 ps.
+# The builder takes the gated branches too. Each ndp_clk_gate's ICGx2 becomes an ICGx8DC (SLVT), as
+# in the lane, and a gate of up to 40 registers gets a leaf buffer of its own before the build.
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_leaf_buffer BUFx8_ASAP7_75t_SL
@@ -75,6 +79,15 @@ set clock_mux_ports {core_clk rclk0 rclk1}
 set clock_mux_cell AO22x2_ASAP7_75t_SL
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_clock_pins {clk wclk rclk}
+# Each SRAM's leaf hangs up to three nets above the register leaf, as early as its inputs' hold asks.
+# It may lead the registers' latest arrival by at most 55 ps at this stage: the skew limit is 80 ps,
+# the routed wires put an SRAM clock up to 12 ps earlier than the placement estimate, and sign-off's
+# extraction is left about 10 ps.
+set sram_clock_levels 4
+set sram_skew_limit 55
+set core_gate_wrapper_cell ICGx2_ASAP7_75t_R
+set core_gate_cell ICGx8DC_ASAP7_75t_SL
+set core_gate_leaf_sinks 40
 
 # TIMING REPAIR
 set port_buffer BUFx2_ASAP7_75t_R
@@ -99,8 +112,10 @@ set eco_hold_buffer HB1xp67_ASAP7_75t_R
 set shift_hold_ports {scan_out[4] scan_out[6]}  ;# scan outputs of the lanes' rclk chains
 set shift_hold_cell HB4xp67_ASAP7_75t_R
 # Flat timing read shift-mode hold at the snoop inputs up to 10.3 ps below the top alone, since its
-# port reference also counts the lanes' registers, which scan_clk reaches early.
+# port reference also counts the lanes' registers, which scan_clk reaches early. The margin is kept
+# on shift-mode paths from input ports only; elsewhere both modes time the same paths alike.
 set shift_hold_margin 15
+set recover_hold_cells 1            ;# hold-delay cells that the margins do not need go in the ECO
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,6 @@
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+set clock_port [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]
+create_clock -name $clock_port -period 1250 [get_ports core_clk]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_input_delay -clock $clock_port 60 [get_ports d_in]
+set_output_delay -clock $clock_port 0 [get_ports q_out]
