@@ -80,3 +80,104 @@ $(UNIT_BAD_STATUS): $(UNIT_BAD_DIR)/%.status: $(UNIT_BAD_DIR)/%/ndp_rdlane_fifo.
 unit-bad: $(UNIT_BAD_STATUS)
 	@fail=$$(grep -lx fail $^ | wc -l); echo "unit-bad: $$fail of $(words $^) bad inputs failed"; \
 	    test $$fail -eq $(words $^)
+
+# CLOCK GATES AGAINST RELEASE 1.3
+# Each gated unit beside release 1.3's copy of it, both fed the same random inputs, resets and test
+# enable, every output compared every cycle. The bench is written from the two headers for each run.
+# Registers start at 0, because a flip-flop behind a gate whose enable is x loads on the x edge where
+# release 1.3's hold multiplexer keeps its value. The start from x is left to the reset check.
+GATING_DIR ?= $(UNIT_DIR)/gating
+GATING_CYCLES ?= 20000
+GATING_SEED ?= 1
+GATING_ARGS ?=
+# a unit file that replaces its rtl/ namesake, for the bad inputs and the enable mutants
+GATING_SOURCE ?=
+GATING_REFERENCE := tests/unit/gating/release13
+GATING_UNITS := ndp_bank_table ndp_snoop ndp_slot_pred ndp_opq ndp_issue ndp_merge ndp_psum ndp_regs
+GATING_LANE_UNITS := ndp_issue ndp_merge ndp_psum ndp_regs
+GATING_KIT_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+    asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+GATING_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(notdir $(GATING_SOURCE))),$(GATING_SOURCE),$(file))) \
+    $(wildcard $(GATING_REFERENCE)/*.sv) $(wildcard tb/models/*.sv) $(GATING_KIT_CELLS) tests/unit/gating/gate_activity.sv
+
+# one run for each unit at the top's parameters, and the lane units again at the other lane counts
+$(foreach unit,$(GATING_UNITS),$(eval GATING_UNIT_$(unit) := $(unit)))
+$(foreach unit,$(GATING_UNITS),$(eval GATING_PARAMS_$(unit) := \
+    $(if $(filter $(unit),$(GATING_LANE_UNITS)),NUM_LANES=$(NUM_LANES)) $(if $(filter ndp_opq ndp_issue,$(unit)),WINDOW=4)))
+GATING_OTHER_LANES := $(filter-out $(NUM_LANES),$(LANE_CHOICES))
+$(foreach lanes,$(GATING_OTHER_LANES),$(foreach unit,$(GATING_LANE_UNITS),\
+    $(eval GATING_UNIT_$(unit)_lanes$(lanes) := $(unit))\
+    $(eval GATING_PARAMS_$(unit)_lanes$(lanes) := NUM_LANES=$(lanes) $(if $(filter ndp_issue,$(unit)),WINDOW=4))))
+GATING_RUNS := $(GATING_UNITS) $(foreach lanes,$(GATING_OTHER_LANES),$(addsuffix _lanes$(lanes),$(GATING_LANE_UNITS)))
+GATING_STATUS := $(addprefix $(GATING_DIR)/,$(addsuffix .status,$(GATING_RUNS)))
+
+$(GATING_DIR)/%.status: unit-force
+	@mkdir -p $(@D)
+	@if python3 tests/unit/gating/make_bench.py $(GATING_UNIT_$*) \
+	        --current $(or $(filter %/$(GATING_UNIT_$*).sv,$(GATING_SOURCE)),rtl/$(GATING_UNIT_$*).sv) \
+	        --reference $(GATING_REFERENCE)/$(GATING_UNIT_$*)_rel13.sv $(addprefix --param ,$(GATING_PARAMS_$*)) \
+	        --cycles $(GATING_CYCLES) --out $(GATING_DIR)/tb_$*.sv > $(GATING_DIR)/$*.log 2>&1 && \
+	    timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top tb_gating --seed $(GATING_SEED) --x-initial 0 $(GATING_FILES) \
+	        $(GATING_DIR)/tb_$*.sv $(GATING_ARGS) >> $(GATING_DIR)/$*.log 2>&1 && \
+	    grep -E 'passed, [0-9]+ failed' $(GATING_DIR)/$*.log | tail -1 | grep -Eq '^([A-Za-z_0-9]+: )?[1-9][0-9]* passed, 0 failed$$' && \
+	    ! grep -q 'FAIL' $(GATING_DIR)/$*.log; then echo pass > $@; else echo fail > $@; fi
+	@line=$$(grep -Eh 'passed, [0-9]+ failed' $(GATING_DIR)/$*.log | tail -1); \
+	    echo "gating $*: $$(cat $@), $${line:-no closing line}$(if $(GATING_SOURCE), on $(GATING_SOURCE))"
+
+.PHONY: unit-gating unit-gating-bad
+unit-gating: $(GATING_STATUS)
+	@pass=$$(grep -lx pass $^ | wc -l); fail=$$(grep -Lx pass $^ | wc -l); \
+	    grep -Lx pass $^ | sed 's|.*/\(.*\)\.status|failed: \1|'; \
+	    echo "unit-gating: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# The gating benches count among the unit benches.
+unit: $(GATING_STATUS)
+
+# Bad inputs: a unit patched from rtl/ so that one gate's enable loses a term. Each must fail with
+# a difference from release 1.3 reported by the comparison, not by a crash or a missing file.
+GATING_BAD := psum_adder_gate
+GATING_BAD_UNIT_psum_adder_gate := ndp_psum
+GATING_BAD_DIR := $(UNIT_DIR)/gating_bad
+GATING_BAD_STATUS := $(addprefix $(GATING_BAD_DIR)/,$(addsuffix .status,$(GATING_BAD)))
+
+# bad input name, unit
+define gating_bad_rule
+$(GATING_BAD_DIR)/$(1)/$(2).sv: rtl/$(2).sv tests/unit/gating/$(1).patch
+	@mkdir -p $$(@D)
+	patch -s -r - -o - rtl/$(2).sv < tests/unit/gating/$(1).patch > $$@.new && mv $$@.new $$@
+	@! cmp -s rtl/$(2).sv $$@
+
+$(GATING_BAD_DIR)/$(1).status: $(GATING_BAD_DIR)/$(1)/$(2).sv unit-force
+	@$$(MAKE) --no-print-directory GATING_DIR=$(GATING_BAD_DIR)/$(1) GATING_SOURCE=$(GATING_BAD_DIR)/$(1)/$(2).sv \
+	    $(GATING_BAD_DIR)/$(1)/$(2).status > /dev/null
+	@if grep -qx fail $(GATING_BAD_DIR)/$(1)/$(2).status && \
+	    grep -Eq '^[A-Za-z_0-9]+: [0-9]+ passed, [1-9][0-9]* failed$$$$' $(GATING_BAD_DIR)/$(1)/$(2).log && \
+	    grep -q '^FAIL cycle' $(GATING_BAD_DIR)/$(1)/$(2).log; then echo fail > $$@; else echo pass > $$@; fi
+	@line=$$$$(grep -Eh 'passed, [0-9]+ failed' $(GATING_BAD_DIR)/$(1)/$(2).log | tail -1); \
+	    echo "$(1): $$$$(cat $$@), $$$${line:-no closing line}"
+endef
+$(foreach bad,$(GATING_BAD),$(eval $(call gating_bad_rule,$(bad),$(GATING_BAD_UNIT_$(bad)))))
+
+# The gating bad inputs count among the unit bad inputs.
+unit-bad: $(GATING_BAD_STATUS)
+
+unit-gating-bad: $(GATING_BAD_STATUS)
+	@fail=$$(grep -lx fail $^ | wc -l); echo "unit-gating-bad: $$fail of $(words $^) bad inputs failed"; \
+	    test $$fail -eq $(words $^)
+
+# ENABLE MUTANTS
+# Every clock gate of the gated units with each term of its enable dropped in turn, and with the
+# enable tied to its reset term alone, run on the unit comparison and on the top-level bench's
+# sign-off list. A table, not a check: it fails only when a run cannot reach a verdict.
+# GATE_MUTANT_RUNS picks entries of the list by number (all when empty), since a mutant that
+# survives runs every entry.
+GATE_MUTANTS_DIR = $(BUILD)/checks/gate_mutants
+GATE_MUTANT_RUNS ?=
+
+.PHONY: gate-mutants
+gate-mutants:
+	@mkdir -p $(BUILD)/checks
+	rm -rf $(GATE_MUTANTS_DIR)
+	python3 tests/unit/gating/gate_mutants.py --build $(BUILD) --work $(GATE_MUTANTS_DIR) --cpus $(CPUS) \
+	    --cycles $(GATING_CYCLES) --make "$(MAKE)" --runs "$(GATE_MUTANT_RUNS)" \
+	    --out $(BUILD)/checks/gate_mutants.txt $(GATING_UNITS)
