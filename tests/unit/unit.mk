@@ -35,6 +35,11 @@ UNIT_TOP_regs := tb_ndp_regs
 
 UNIT_STATUS := $(addprefix $(UNIT_DIR)/,$(addsuffix .status,$(UNIT_BENCHES)))
 
+# each bench with its top and file list, one a line, for the enable mutants
+.PHONY: unit-list
+unit-list:
+	@$(foreach bench,$(UNIT_BENCHES),echo '$(bench) $(UNIT_TOP_$(bench)) $(UNIT_FILES_$(bench))';)
+
 .PHONY: unit unit-force $(addprefix unit-,$(UNIT_BENCHES))
 unit-force:
 
@@ -170,9 +175,14 @@ unit-gating-bad: $(GATING_BAD_STATUS)
 # enable tied to its reset term alone, run on the unit comparison and on the top-level bench's
 # sign-off list. A table, not a check: it fails only when a run cannot reach a verdict.
 # GATE_MUTANT_RUNS picks entries of the list by number (all when empty), since a mutant that
-# survives runs every entry.
+# survives runs every entry. Every unit bench whose file list names the mutated unit runs on the
+# mutant too. GATE_MUTANTS picks mutants by name (m107 m132), and GATE_MUTANT_BENCH=no leaves the
+# top-level bench out of such a rerun.
 GATE_MUTANTS_DIR = $(BUILD)/checks/gate_mutants
 GATE_MUTANT_RUNS ?=
+GATE_MUTANTS ?=
+GATE_MUTANT_BENCH ?= yes
+GATE_MUTANT_SECONDS ?= 120
 
 .PHONY: gate-mutants
 gate-mutants:
@@ -180,4 +190,5 @@ gate-mutants:
 	rm -rf $(GATE_MUTANTS_DIR)
 	python3 tests/unit/gating/gate_mutants.py --build $(BUILD) --work $(GATE_MUTANTS_DIR) --cpus $(CPUS) \
 	    --cycles $(GATING_CYCLES) --make "$(MAKE)" --runs "$(GATE_MUTANT_RUNS)" \
-	    --out $(BUILD)/checks/gate_mutants.txt $(GATING_UNITS)
+	    --mutants "$(GATE_MUTANTS)" $(if $(filter no,$(GATE_MUTANT_BENCH)),--no-bench) \
+	    --unit-seconds $(GATE_MUTANT_SECONDS) --out $(BUILD)/checks/gate_mutants.txt $(GATING_UNITS)

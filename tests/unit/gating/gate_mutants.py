@@ -124,6 +124,68 @@ def run_bench(options, cpu, rtl_files, runs, work):
     return "survived", f"{len(runs)} runs passed"
 
 
+def unit_benches(options):
+    """Each unit bench: its name, top, list option and list, from the make include."""
+    listing = subprocess.run(options.make + [f"BUILD={options.build}", "unit-list"], capture_output=True, text=True)
+    if listing.returncode != 0:
+        sys.exit(f"gate_mutants: make unit-list failed: {listing.stderr.strip()}")
+    benches = []
+    for line in listing.stdout.splitlines():
+        fields = line.split()
+        if len(fields) != 4 or fields[2] not in ("-f", "-F"):
+            sys.exit(f"gate_mutants: cannot read the unit bench line: {line}")
+        benches.append({"name": fields[0], "top": fields[1], "option": fields[2], "list": pathlib.Path(fields[3])})
+    if not benches:
+        sys.exit("gate_mutants: make unit-list named no bench")
+    return benches
+
+
+def bench_list(bench, unit, source):
+    """The bench's file list with the mutant in place of rtl/<unit>.sv, or None where it has no such line."""
+    lines, found = [], False
+    for line in bench["list"].read_text().splitlines():
+        entry = line.strip()
+        if entry and not entry.startswith(("+", "-", "$", "#", "/")) and bench["option"] == "-F":
+            entry = str((bench["list"].parent / entry).resolve().relative_to(pathlib.Path.cwd()))
+        if entry == f"rtl/{unit}.sv":
+            entry, found = str(pathlib.Path(source).resolve()), True
+        lines.append(entry)
+    return "\n".join(lines) + "\n" if found else None
+
+
+def run_unit_benches(options, cpu, benches, unit, source, work):
+    """Every unit bench that reads the unit, on the mutant: caught, survived or error."""
+    work.mkdir(parents=True, exist_ok=True)
+    caught, passed, errors = [], [], []
+    for bench in benches:
+        text = bench_list(bench, unit, source)
+        if text is None:
+            continue
+        files = work / f"{bench['name']}.f"
+        files.write_text(text)
+        status = work / f"{bench['name']}.status"
+        make(options.make + [f"BUILD={options.build}", f"CPUS={cpu}", f"UNIT_DIR={work}",
+                             f"UNIT_SECONDS={options.unit_seconds}", f"UNIT_FILES_{bench['name']}=-f {files}",
+                             str(status)], work / f"{bench['name']}.make.log")
+        log = work / f"{bench['name']}.log"
+        line = closing(log, r"passed, [0-9]+ failed")
+        if not status.exists() or line == "no closing line":
+            errors.append(f"{bench['name']}: no closing line")
+        elif status.read_text().strip() == "pass":
+            passed.append(bench["name"])
+        elif re.search(r"passed, [1-9][0-9]* failed$", line):
+            caught.append(f"{bench['name']}: {line}")
+        else:
+            errors.append(f"{bench['name']}: {line}")
+    if caught:
+        return "caught", "; ".join(caught + errors)
+    if errors:
+        return "error", "; ".join(errors)
+    if not passed:
+        return "none", "no unit bench reads the unit"
+    return "survived", f"{len(passed)} benches passed"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("units", nargs="+")
@@ -134,6 +196,9 @@ def main():
     parser.add_argument("--cycles", default="20000")
     parser.add_argument("--make", default="make")
     parser.add_argument("--runs", default="", help="entries of the sign-off list by number, all when empty")
+    parser.add_argument("--mutants", default="", help="mutants by name (m07 m107), all when empty")
+    parser.add_argument("--no-bench", action="store_true", help="leave the top-level bench out")
+    parser.add_argument("--unit-seconds", default="120", help="time limit of a unit bench on a mutant")
     args = parser.parse_args()
     args.make = args.make.split() + ["--no-print-directory"]
     work = pathlib.Path(args.work)
@@ -156,6 +221,11 @@ def main():
         table += mutants(unit, pathlib.Path(f"rtl/{unit}.sv").read_text())
     if not any(entry["text"] for entry in table):
         sys.exit("gate_mutants: no clock gate found in the units")
+    benches = unit_benches(args)
+    chosen = args.mutants.replace(",", " ").split()
+    known = [f"m{number:02d}" for number in range(1, len(table) + 1)]
+    if any(name not in known for name in chosen):
+        sys.exit(f"gate_mutants: no mutant named {' '.join(name for name in chosen if name not in known)}")
 
     # MUTANT SOURCES
     for number, entry in enumerate(table, 1):
@@ -173,19 +243,26 @@ def main():
     # The unmodified units first: a baseline that fails makes every verdict void.
     def baseline(cpu):
         results = [run_unit(args, cpu, unit, None, work / "baseline" / "unit") for unit in args.units]
-        results.append(run_bench(args, cpu, rtl_files, runs, work / "baseline" / "bench"))
+        results.append(run_bench(args, cpu, rtl_files, runs, work / "baseline" / "bench")
+                       if not args.no_bench else ("survived", "not run"))
+        for unit in args.units:
+            results.append(run_unit_benches(args, cpu, benches, unit, f"rtl/{unit}.sv",
+                                            work / "baseline" / "benches" / unit))
         return results
 
     def one(entry, cpu):
         folder = work / entry["name"]
         entry["unit_result"] = run_unit(args, cpu, entry["unit"], entry["source"], folder / "unit")
-        entry["bench_result"] = run_bench(args, cpu, entry["rtl"], runs, folder / "bench")
+        entry["bench_result"] = (run_bench(args, cpu, entry["rtl"], runs, folder / "bench")
+                                 if not args.no_bench else ("not run", "left out"))
+        entry["benches_result"] = run_unit_benches(args, cpu, benches, entry["unit"], entry["source"],
+                                                   folder / "benches")
         return entry
 
     base = baseline(cpus[0])
-    base_ok = all(result[0] == "survived" for result in base)
+    base_ok = all(result[0] in ("survived", "none") for result in base)
 
-    pending = [entry for entry in table if entry["text"] is not None]
+    pending = [entry for entry in table if entry["text"] is not None and (not chosen or entry["name"] in chosen)]
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(cpus)) as pool:
         futures = []
         for index, entry in enumerate(pending):
@@ -193,47 +270,52 @@ def main():
         for future in futures:
             entry = future.result()
             print(f"{entry['name']} {entry['unit']} {entry['gate']} {entry['change']}: unit {entry['unit_result'][0]}, "
-                  f"bench {entry['bench_result'][0]}", flush=True)
+                  f"bench {entry['bench_result'][0]}, unit benches {entry['benches_result'][0]}", flush=True)
 
     # TABLE
-    lines = ["Clock gate enable mutants against release 1.3 (unit comparison) and the top-level bench",
+    lines = ["Clock gate enable mutants against release 1.3 (unit comparison), the top-level bench",
              f"(sign-off list entries {' '.join(run[5:] for run in runs)} of {len(plusargs)}, stopped at the "
-             "first failure).", ""]
+             "first failure" + (", left out" if args.no_bench else "") + ") and the unit benches that read the unit.",
+             "Mutants run: " + (" ".join(chosen) if chosen else "all") + ".", ""]
     lines.append("baseline, no mutant: " + ("every run passes" if base_ok else "FAIL, verdicts void"))
-    for unit, result in zip(args.units + ["bench"], base):
+    for unit, result in zip(args.units + ["bench"] + [f"{unit} unit benches" for unit in args.units], base):
         lines.append(f"  {unit}: {result[1]}")
     lines.append("")
-    header = ("mutant", "unit", "gate", "enable", "change", "unit comparison", "top-level bench")
+    header = ("mutant", "unit", "gate", "enable", "change", "unit comparison", "top-level bench", "unit benches")
     rows = []
     for entry in table:
         if entry["text"] is None:
             rows.append((entry["name"], entry["unit"], entry["gate"], entry["enable"], entry["change"],
-                         "not made: no reset term", "not made"))
+                         "not made: no reset term", "not made", "not made"))
             continue
-        unit_result, bench_result = entry["unit_result"], entry["bench_result"]
-        rows.append((entry["name"], entry["unit"], entry["gate"], entry["enable"], entry["change"],
-                     f"{unit_result[0]} ({unit_result[1]})", f"{bench_result[0]} ({bench_result[1]})"))
+        if "unit_result" not in entry:
+            continue
+        results = (entry["unit_result"], entry["bench_result"], entry["benches_result"])
+        rows.append((entry["name"], entry["unit"], entry["gate"], entry["enable"], entry["change"])
+                    + tuple(f"{result[0]} ({result[1]})" for result in results))
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
     for row in [header, tuple("-" * width for width in widths)] + rows:
         lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
     lines.append("")
 
-    made = [entry for entry in table if entry["text"] is not None]
-    errors = [entry for entry in made if "error" in (entry["unit_result"][0], entry["bench_result"][0])]
+    made = [entry for entry in table if "unit_result" in entry]
+    kinds = ("unit_result", "bench_result", "benches_result")
+    errors = [entry for entry in made if any(entry[kind][0] == "error" for kind in kinds)]
     unit_caught = sum(entry["unit_result"][0] == "caught" for entry in made)
     bench_caught = sum(entry["bench_result"][0] == "caught" for entry in made)
-    survivors = [entry for entry in made
-                 if entry["unit_result"][0] == "survived" and entry["bench_result"][0] == "survived"]
+    benches_caught = sum(entry["benches_result"][0] == "caught" for entry in made)
+    survivors = [entry for entry in made if not any(entry[kind][0] in ("caught", "error") for kind in kinds)]
     unit_only = [entry for entry in made
                  if entry["unit_result"][0] == "caught" and entry["bench_result"][0] == "survived"]
     for entry in survivors:
-        lines.append(f"SURVIVED both: {entry['name']} {entry['unit']} {entry['gate']} {entry['change']}")
+        lines.append(f"SURVIVED all: {entry['name']} {entry['unit']} {entry['gate']} {entry['change']}")
     for entry in unit_only:
         lines.append(f"unit comparison only: {entry['name']} {entry['unit']} {entry['gate']} {entry['change']}")
     for entry in errors:
         lines.append(f"ERROR: {entry['name']} did not run to a verdict")
     lines.append(f"gate-mutants: {len(made)} mutants, {unit_caught} caught by the unit comparison, "
-                 f"{bench_caught} by the top-level bench, {len(survivors)} survived both, {len(errors)} errors")
+                 f"{bench_caught} by the top-level bench, {benches_caught} by the unit benches, "
+                 f"{len(survivors)} survived all, {len(errors)} errors")
     pathlib.Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -553,6 +553,28 @@ module tb_ndp_regs;
     rst_n_pin = 1'b1;
     expect_register(16'h0000, 32'h0014_0108, "CAPABILITY after reset during reg_ack");
 
+    // Counters cleared by a reset without a register access
+    for (int counter = 0; counter < 6; counter++) begin
+      sums[counter] = 0;
+    end
+    counting = 1'b1;
+    repeat (40) @(posedge clk);
+    counting = 1'b0;
+    repeat (2) @(posedge clk);
+    for (int counter = 0; counter < 6; counter++) begin
+      check(sums[counter] > 0, $sformatf("counter %0d drew no increment", counter));
+      expect_register(COUNTER_ADDR[counter], 32'(sums[counter]), "counter sum before reset");
+    end
+    repeat (4) @(posedge clk);
+    #0.4ns;
+    rst_n_pin = 1'b0;
+    repeat (64) @(posedge clk);
+    #0.3ns;
+    rst_n_pin = 1'b1;
+    for (int counter = 0; counter < 6; counter++) begin
+      expect_register(COUNTER_ADDR[counter], 32'd0, "counter after a reset without access");
+    end
+
     $display("tb_ndp_regs: %0d accesses, reg_req to reg_ack %.2f to %.2f core cycles (%.2f without descriptor reads)",
              accesses, cycles_min, cycles_max, cycles_max_free);
     $display("tb_ndp_regs: %0d passed, %0d failed", passed, failed);
