@@ -1243,15 +1243,18 @@ def trace(options):
             for bit in range(width):
                 key = f"u_bank_table.{base}[{bank * width + bit}]"
                 if key not in by_base:
+                    # Release 1.4 keeps each bank's state in a generate block of its own.
+                    field = base.removesuffix("_q")
+                    key = f"u_bank_table.g_bank[{bank}].{field}" + (f"[{bit}]" if width > 1 else "")
+                if key not in by_base:
                     raise Failure(f"no register {key} for bank {bank}")
                 names.append(by_base[key])
         bank_flops[bank] = names
         changes = [output_changes(name) for name in names]
-        timers = [output_changes(by_base[f"u_bank_table.{base}[{bank * 8}]"])
-                  for base in ("act_timer_q", "rd_timer_q", "pre_timer_q")]
+        timers = [output_changes(names[index * 8]) for index in range(3)]
         # A timer that counts down flips bit 0 in every cycle in which any of its bits changes, so
         # bit 0 stands for the whole timer; only a load can change it without bit 0.
-        others = [change for name, change in zip(names, changes) if "_timer_q[" not in name]
+        others = changes[24:]
         bank_rows.append({"low": max(changes), "middle": min(1.0, sum(timers) + sum(others)), "high": min(1.0, sum(changes)),
                           "timers": timers, "clock_mw": mw(sum(clock_pins[name] for name in names))})
     low = statistics.mean(row["low"] for row in bank_rows)
@@ -1282,7 +1285,9 @@ def trace(options):
         if pattern.startswith("enable:"):
             chosen = [found for name, found in enables.items() if re.match(pattern.split(":", 1)[1], name)]
             if not chosen:
-                raise Failure(f"no enable register for {label}")
+                # A netlist whose registers are already gated has no such enable; the row says so.
+                rows_out.append((unit, label, "none", "-", "-", "not in this netlist"))
+                continue
             arrival = max(net_arrival(found["net"]) if found["net"] else max(net_arrival(net) for net in found["support"])
                           for found in chosen)
         elif pattern.startswith("port:"):
@@ -1293,7 +1298,8 @@ def trace(options):
         else:
             values = [max(value) for key, value in arrivals.items() if re.match(pattern, key)]
             if not values:
-                raise Failure(f"{files['arrivals']}: no pin for {label}")
+                rows_out.append((unit, label, "none", "-", "-", "not in this netlist"))
+                continue
             arrival = max(values)
         members = [name for name in registers if units[name] == unit]
         clock = bank_clock if unit == "u_bank_table" else min(clock_arrival(name) for name in members)
