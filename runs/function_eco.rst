@@ -88,7 +88,7 @@ Checks
   requires it to fail (``BENCH FAIL (1 errors)``, op 4 aborted). Both
   chains, the sign-off's 12 bench runs and the six command unit benches
   pass on the changed RTL.
-- eqcheck of the routed netlist against the changed RTL ended
+- The equivalence checker, on the routed netlist against the changed RTL, ended
   inconclusive after 12 minutes (eco_equiv_1, ``tools/README.rst``), so
   that target was not kept. ``make equiv`` still proves the stitched
   netlist against the release RTL.
