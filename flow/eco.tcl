@@ -135,9 +135,13 @@ if {$mode eq "func" && [info exists recovery_inputs]} {
 # routed again. Functional mode has kept only what it needs, so shift mode judges the cells that its
 # own repair added and, of the others, only those between two registers: there both modes time the
 # same paths, and a cell that shift mode's new cells make spare is spare in functional mode too.
+# Cells are judged against the margins less the extraction allowance, so that none stays that
+# sign-off's extraction would find spare.
 if {[info exists recover_hold_cells] && $recover_hold_cells} {
     source flow/phy_hold.tcl
-    set port_margin [expr {$mode eq "shift" ? $shift_hold_margin : $repair_hold_margin}]
+    set recovery_margin [expr {$repair_hold_margin - $hold_recovery_allowance}]
+    set recovery_shift_margin [expr {$shift_hold_margin - $hold_recovery_allowance}]
+    set port_margin [expr {$mode eq "shift" ? $recovery_shift_margin : $recovery_margin}]
     for {set round 1} {$round <= 2} {incr round} {
         set before [cell_places $block]
         global_route -start_incremental
@@ -147,7 +151,7 @@ if {[info exists recover_hold_cells] && $recover_hold_cells} {
             if {$mode eq "shift" && [dict exists $earlier_hold_cells $name] && ![between_registers [get_cells $name]]} {
                 continue
             }
-            set verdict [spare_hold_cell [get_cells $name] $repair_hold_margin $port_margin $port_buffer]
+            set verdict [spare_hold_cell [get_cells $name] $recovery_margin $port_margin $port_buffer]
             if {$verdict eq "removable"} {
                 remove_buffers $name
                 incr removed
@@ -159,7 +163,7 @@ if {[info exists recover_hold_cells] && $recover_hold_cells} {
                 if {![string match HB* $smaller]} {
                     break
                 }
-                set verdict [spare_hold_cell [get_cells $name] $repair_hold_margin $port_margin $port_buffer]
+                set verdict [spare_hold_cell [get_cells $name] $recovery_margin $port_margin $port_buffer]
                 if {$verdict eq "removable"} {
                     break
                 }
@@ -186,8 +190,8 @@ if {[info exists recover_hold_cells] && $recover_hold_cells} {
         file mkdir $check_dir
         write_verilog $check_dir/eco_shift.v
         set check_env [list MODE=func NETLIST=$check_dir/eco_shift.v SPEF_SLOW=$spef SPEF_FAST=$spef \
-            SDC=constraints/$level.sdc LANE_VIEWS=[lindex $block_views 0] HOLD_MARGIN=$repair_hold_margin \
-            PORT_MARGIN=$shift_hold_margin PORT_BUFFER=$port_buffer HOLD_OUT=$check_dir]
+            SDC=constraints/$level.sdc LANE_VIEWS=[lindex $block_views 0] HOLD_MARGIN=$recovery_margin \
+            PORT_MARGIN=$recovery_shift_margin PORT_BUFFER=$port_buffer HOLD_OUT=$check_dir]
         exec env {*}$check_env [info nameofexecutable] -exit scripts/top_hold_check.tcl > $check_dir/func.log 2>@1
         set func_verdicts [dict create]
         set table [open $check_dir/top_hold_func.tsv]
@@ -212,7 +216,7 @@ if {[info exists recover_hold_cells] && $recover_hold_cells} {
             if {$end ne "" && $end in $ends} {
                 continue
             }
-            set shift_verdict [spare_hold_cell $cell $repair_hold_margin $port_margin $port_buffer]
+            set shift_verdict [spare_hold_cell $cell $recovery_margin $port_margin $port_buffer]
             if {$shift_verdict eq ""} {
                 continue
             }
