@@ -6,7 +6,7 @@ UNIT_SECONDS ?= 600
 UNIT_ARGS ?=
 
 UNIT_COMMAND := backoff cancel late_conflict ownership rate refresh_guard
-UNIT_BENCHES := $(addprefix command_,$(UNIT_COMMAND)) command_snoop datapath_fadd datapath \
+UNIT_BENCHES := $(addprefix command_,$(UNIT_COMMAND)) command_snoop datapath_fadd datapath datapath_lanes16 \
     lane_secded lane_rdlane lane_rdlane_late lane_cells regs
 
 # command benches list their files relative to the list
@@ -19,6 +19,11 @@ UNIT_FILES_datapath_fadd := -f tests/unit/datapath/fadd.f
 UNIT_TOP_datapath_fadd := tb_ndp_fadd
 UNIT_FILES_datapath := -f tests/unit/datapath/datapath.f
 UNIT_TOP_datapath := tb_ndp_datapath
+# At 16 lanes every step reads a whole row, so a stall can hold the first row of a burst in S0
+# while the merge already offers the second.
+UNIT_FILES_datapath_lanes16 := -f tests/unit/datapath/datapath.f
+UNIT_TOP_datapath_lanes16 := tb_ndp_datapath
+UNIT_PARAMS_datapath_lanes16 := -G NUM_LANES=16
 
 UNIT_FILES_lane_secded := -f tests/unit/lane/files.f
 UNIT_TOP_lane_secded := tb_ndp_secded_dec
@@ -46,7 +51,7 @@ unit-force:
 # A bench always leaves its log and a status of pass or fail, so that every bench runs.
 $(UNIT_DIR)/%.status: unit-force
 	@mkdir -p $(@D)
-	@if timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top $(UNIT_TOP_$*) $(UNIT_FILES_$*) $(UNIT_ARGS) > $(UNIT_DIR)/$*.log 2>&1 && \
+	@if timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top $(UNIT_TOP_$*) $(UNIT_FILES_$*) $(UNIT_PARAMS_$*) $(UNIT_ARGS) > $(UNIT_DIR)/$*.log 2>&1 && \
 	    grep -E 'passed, [0-9]+ failed' $(UNIT_DIR)/$*.log | tail -1 | grep -Eq '^([A-Za-z_0-9]+: )?[1-9][0-9]* passed, 0 failed$$' && \
 	    ! grep -q 'FAIL' $(UNIT_DIR)/$*.log; then echo pass > $@; else echo fail > $@; fi
 	@line=$$(grep -Eh 'passed, [0-9]+ failed' $(UNIT_DIR)/$*.log | tail -1); echo "$*: $$(cat $@), $${line:-no closing line}"
@@ -192,3 +197,53 @@ gate-mutants:
 	    --cycles $(GATING_CYCLES) --make "$(MAKE)" --runs "$(GATE_MUTANT_RUNS)" \
 	    --mutants "$(GATE_MUTANTS)" $(if $(filter no,$(GATE_MUTANT_BENCH)),--no-bench) \
 	    --unit-seconds $(GATE_MUTANT_SECONDS) --out $(BUILD)/checks/gate_mutants.txt $(GATING_UNITS)
+
+# SURVIVORS OF THE TOP'S MUTANT CHECK
+# Each survivor that a unit bench catches, patched from rtl/ and run on that bench alone. A run
+# counts as failed only with the closing line's failure count and the bench's own failure line.
+SURVIVOR_BAD := survivor_status_hold survivor_refresh_rank survivor_bank_sequence survivor_s0_row
+SURVIVOR_BAD_DIR := $(UNIT_DIR)/survivors_bad
+
+SURVIVOR_UNIT_survivor_status_hold := ndp_regs
+SURVIVOR_BENCH_survivor_status_hold := regs
+SURVIVOR_FAIL_survivor_status_hold := FAIL STATUS keeps the abort cause with the gates open
+SURVIVOR_UNIT_survivor_refresh_rank := ndp_slot_pred
+SURVIVOR_BENCH_survivor_refresh_rank := command_snoop
+SURVIVOR_FAIL_survivor_refresh_rank := FAIL REFab of rank 0 on clock 1
+SURVIVOR_UNIT_survivor_bank_sequence := ndp_bank_table
+SURVIVOR_BENCH_survivor_bank_sequence := command_snoop
+SURVIVOR_FAIL_survivor_bank_sequence := FAIL gates held open: late PREab charged to sequence 1 alone
+SURVIVOR_UNIT_survivor_s0_row := ndp_psum
+SURVIVOR_BENCH_survivor_s0_row := datapath_lanes16
+SURVIVOR_FAIL_survivor_s0_row := FAIL cycle [0-9]*: result beat
+
+# bad input name, unit, bench; a -F list is rewritten from the root, since the copy lies elsewhere
+define survivor_bad_rule
+$(SURVIVOR_BAD_DIR)/$(1)/$(2).sv: rtl/$(2).sv tests/unit/checks/$(1).patch
+	@mkdir -p $$(@D)
+	patch -s -r - -o - rtl/$(2).sv < tests/unit/checks/$(1).patch > $$@.new && mv $$@.new $$@
+	@! cmp -s rtl/$(2).sv $$@
+	$$(if $$(filter -F,$$(firstword $$(UNIT_FILES_$(3)))), \
+	    sed -e 's|^\(\.\./\)*rtl/|rtl/|' -e '/^[-+$$$$/]/!{/^rtl\//!s|^|$$(dir $$(lastword $$(UNIT_FILES_$(3))))|}', \
+	    cat) $$(lastword $$(UNIT_FILES_$(3))) | sed 's|^rtl/$(2)\.sv$$$$|$$@|' > $$(@D)/files.f
+	@grep -qx '$$@' $$(@D)/files.f
+
+$(SURVIVOR_BAD_DIR)/$(1).status: $(SURVIVOR_BAD_DIR)/$(1)/$(2).sv unit-force
+	@timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top $(UNIT_TOP_$(3)) -f $(SURVIVOR_BAD_DIR)/$(1)/files.f \
+	    $(UNIT_PARAMS_$(3)) > $(SURVIVOR_BAD_DIR)/$(1).log 2>&1; \
+	if grep -Eq '^([A-Za-z_0-9]+: )?[0-9]+ passed, [1-9][0-9]* failed$$$$' $(SURVIVOR_BAD_DIR)/$(1).log && \
+	    grep -q '$(SURVIVOR_FAIL_$(1))' $(SURVIVOR_BAD_DIR)/$(1).log; then echo fail > $$@; else echo pass > $$@; fi
+	@line=$$$$(grep -m1 -o '$(SURVIVOR_FAIL_$(1)).*' $(SURVIVOR_BAD_DIR)/$(1).log); \
+	    echo "$(1): $$$$(cat $$@), $$$${line:-no failure line}"
+endef
+$(foreach bad,$(SURVIVOR_BAD),$(eval $(call survivor_bad_rule,$(bad),$(SURVIVOR_UNIT_$(bad)),$(SURVIVOR_BENCH_$(bad)))))
+
+SURVIVOR_BAD_STATUS := $(addprefix $(SURVIVOR_BAD_DIR)/,$(addsuffix .status,$(SURVIVOR_BAD)))
+
+.PHONY: unit-survivors-bad
+unit-survivors-bad: $(SURVIVOR_BAD_STATUS)
+	@fail=$$(grep -lx fail $^ | wc -l); echo "unit-survivors-bad: $$fail of $(words $^) bad inputs failed"; \
+	    test $$fail -eq $(words $^)
+
+# The survivor bad inputs count among the unit bad inputs.
+unit-bad: $(SURVIVOR_BAD_STATUS)

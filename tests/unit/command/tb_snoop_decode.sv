@@ -1,4 +1,4 @@
-// Snoop decode of full words, split commands and result reads.
+// Snoop decode of full words, split commands and result reads, and the host state kept from them.
 module tb_snoop_decode;
   import command_words::*;
 
@@ -72,6 +72,17 @@ module tb_snoop_decode;
 
   ndp_bank_table u_bank_table (.*);
 
+  // PREDICTOR
+
+  logic [15:0]      ref_interval = 16'd600;
+  logic [15:0]      ref_offset = 16'd600;
+  logic [1:0]       rd_worth, act_worth;
+  logic [15:0]      bg_busy;
+  logic [1:0][15:0] guard_room;
+  logic [1:0]       rd_room, pre_room;
+
+  ndp_slot_pred u_slot_pred (.*);
+
   always #625 clk = !clk;
 
   int passed = 0;
@@ -110,6 +121,46 @@ module tb_snoop_decode;
     @(posedge clk);
     @(posedge clk);
     #2;
+  endtask
+
+  task automatic restart();
+    @(posedge clk);
+    #1;
+    rst_n     = 1'b0;
+    snp_cmd   = '1;
+    snp_valid = 1'b0;
+    own_valid = 1'b0;
+    gap(4);
+    rst_n = 1'b1;
+  endtask
+
+  // Block ACT of bank 35 for sequence 1, block ACT of bank 12 for sequence 2, then a host PREab
+  // of rank 1 inside tRAS of the first. Only sequence 1 is late.
+  task automatic late_pre(input string name);
+    logic [3:0] mask;
+    restart();
+    @(posedge clk);
+    #1;
+    own_valid = 1'b1;
+    own_act   = 1'b1;
+    own_bank  = 6'd35;
+    own_row   = 18'h00123;
+    own_seq   = 2'd1;
+    gap(2);
+    own_valid = 1'b1;
+    own_bank  = 6'd12;
+    own_seq   = 2'd2;
+    gap(1);
+    own_valid = 1'b0;
+    own_act   = 1'b0;
+    gap(3);
+    send({DESELECT, DESELECT, DESELECT, pre_all(1)});
+    mask = '0;
+    repeat (10) begin
+      idle();
+      mask = mask | late_seq_mask;
+    end
+    check(mask == 4'b0010, $sformatf("%s: late PREab charged to sequence 1 alone (mask %b)", name, mask));
   endtask
 
   logic [31:0] split_rda;
@@ -230,6 +281,31 @@ module tb_snoop_decode;
     @(posedge clk);
     #1;
     check(!res_req, "no result read from the old window bank");
+
+    // REFRESH WINDOW BY RANK
+    // A REFab of one rank on any clock of the word starts that rank's window only.
+    for (int rank = 0; rank < 2; rank++) begin
+      for (int position = 0; position < 4; position++) begin
+        logic [63:0] word;
+        restart();
+        word = '1;
+        word[16 * position +: 16] = ref_all(rank);
+        send(word);
+        gap(6);
+        check(guard_room[rank] != 16'hffff && guard_room[1 - rank] == 16'hffff &&
+              rd_room[1 - rank] && pre_room[1 - rank],
+              $sformatf("REFab of rank %0d on clock %0d: guard room %0d and %0d by rank", rank, position,
+                        guard_room[0], guard_room[1]));
+      end
+    end
+
+    // SEQUENCE OF A LATE CONFLICT
+    // With the gates held open (capture mode) every bank's state clocks each cycle, so the
+    // sequence of a bank must be kept by its own hold while other banks take block commands.
+    late_pre("gates following their enables");
+    test_enable = 1'b1;
+    late_pre("gates held open");
+    test_enable = 1'b0;
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -39,6 +39,7 @@ module tb_ndp_regs;
   logic [6:0]  op_base;
   logic        op_accum;
   logic        overrun_mode = 1'b0;
+  logic        test_enable  = 1'b0;
 
   logic        ndp_en;
   logic [63:0] bank_mask;
@@ -67,7 +68,7 @@ module tb_ndp_regs;
   ) u_dut (
     .clk          (clk),
     .rst_n        (rst_n),
-    .test_enable  (1'b0),
+    .test_enable  (test_enable),
     .rst_n_pin    (rst_n_pin),
     .reg_req      (reg_req),
     .reg_we       (reg_we),
@@ -436,6 +437,16 @@ module tb_ndp_regs;
       op_abort = 1'b0;
     end
     released = 1'b1;
+
+    // Status held with the gates open
+    // In capture mode the status gate clocks every cycle, so the abort cause must be kept by the
+    // register's own hold and not by the gate.
+    test_enable = 1'b1;
+    repeat (4) @(posedge clk);
+    expect_register(16'h0008, 32'h0003_040C, "STATUS keeps the abort cause with the gates open");
+    pulse(op_done);
+    expect_register(16'h0008, 32'h0004_0004, "STATUS after a completion with the gates open");
+    test_enable = 1'b0;
 
     // Counters count, clear on write and saturate
     for (int counter = 0; counter < 6; counter++) begin
