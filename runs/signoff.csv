@@ -40,18 +40,18 @@ tianguis_ndp,bench_guard_skip_act_first_refused,96
 tianguis_ndp,bench_guard_skip_rd_first_refused,38
 tianguis_ndp,bench_guard_skip_rd_last_allowed,39
 tianguis_ndp,bench_lanes,4
-tianguis_ndp,cell_area_um2,10704.1
+tianguis_ndp,cell_area_um2,10667.5
 tianguis_ndp,core_area_um2,30814.8
 tianguis_ndp,die_area_um2,32394.3
-tianguis_ndp,excepted_endpoints,11314
+tianguis_ndp,excepted_endpoints,11782
 tianguis_ndp,exceptions,10
-tianguis_ndp,hold_slack_ns,0.016371
+tianguis_ndp,hold_slack_ns,0.004547
 tianguis_ndp,lane_throughput,32
 tianguis_ndp,max_delays_ns,11.25
 tianguis_ndp,outline_aspect,1.6
 tianguis_ndp,period_ns,1.25
-tianguis_ndp,power_mw,75.1846
-tianguis_ndp,setup_slack_ns,0.069308
-tianguis_ndp,synth_cells,59816
-tianguis_ndp,timed_endpoints,58645
-tianguis_ndp,wire_length_um,536238
+tianguis_ndp,power_mw,68.732
+tianguis_ndp,setup_slack_ns,0.14475
+tianguis_ndp,synth_cells,60121
+tianguis_ndp,timed_endpoints,59129
+tianguis_ndp,wire_length_um,579996
