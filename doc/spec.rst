@@ -325,10 +325,22 @@ register port. Each root clock passes one ``ndp_clk_mux`` at the top, next
 to its pin, where ``test_mode`` selects ``scan_clk``. The read lane's
 ``rclk`` and ``core_clk`` pins take the multiplexed clocks.
 
-Clock gates (``ndp_clk_gate``) sit on the reduction lanes, the read buffer
-entries and the result registers. Their test enable is ``scan_en |
-test_mode``, and each enable includes its domain's reset so that the
-synchronous reset reaches the registers behind the gate.
+Clock gates (``ndp_clk_gate``) sit on the register banks of the top's
+``core_clk`` units and on the lanes' FIFO storage. At the top, 257 gates
+clock 12,635 of the 13,986 registers: each bank's state and its timers,
+the bank group, rank and bus timers and the registered host hits of the
+bank table, the snoop's port and decode registers, the slot predictor's
+counters, the merge's queue, burst and element registers, the psum
+slices' hold, write and capture registers and the adder inputs, the
+issue logic's claim, command, tag and wait registers, the register
+file's configuration, status and counters, the operation queue, the
+reduction lanes, the read buffer entries and the result registers. A
+gate's enable covers every cycle in which a register behind it can
+change, so every register keeps its own next-state logic. Their test
+enable is ``scan_en | test_mode``, and each enable includes its domain's
+reset so that the synchronous reset reaches the registers behind the
+gate. The gated groups and those left on the free clock, with their
+reasons, are listed in *Clock gates of the top's register banks*.
 
 rclk tree
 ~~~~~~~~~
@@ -389,17 +401,207 @@ sized to a hold-delay cell. Setup has about 550 ps to spare at SS.
 core_clk tree
 ~~~~~~~~~~~~~
 
-The limits are 350 ps of insertion and 80 ps of skew, counted over all
-``core_clk`` sinks of both levels and the SRAMs' clock pins, so that the
-block matches its PHY and command-path neighbours. The top's tree drives
-its registers, the nine macros and the two lanes' ``core_clk`` pins.
-Each lane's ``core_clk`` tree (FIFO read side, synchronizers, decoders,
-about 700 registers) is built in the lane run, and its insertion comes to
-the top through the lane's Liberty, so that the top's tree reaches the lane
-pin that much earlier. The design target is 300 ps (230 to 300 ps was estimated at
-SS). The sign-off's clock figures count only the top's registers, so a
-project script measures insertion and skew over both levels from the flat
-timing.
+The limits are 350 ps of insertion and 80 ps of skew at SS, counted over
+all ``core_clk`` sinks of both levels and the SRAMs' clock pins, so that
+the block matches its PHY and command-path neighbours. The design target
+is 330 ps. The sign-off's clock figures count only the top's registers, so
+a project script (``make clocktree``) measures insertion and skew over both
+levels from flat timing.
+
+The top's tree drives 13,986 registers, the nine SRAMs (17 clock pins) and
+the two lanes' ``core_clk`` pins. In release 1.4, 12,635 of the registers
+sit behind 257 clock gates (``ndp_clk_gate``), which drive 8 to 596
+registers each, and 199 of the gates drive 40 registers or fewer. Each
+lane's ``core_clk`` tree (FIFO read side, synchronizers, decoders, 476
+registers) is built in the lane run, and its insertion comes to the top
+through the lane's Liberty, so that the top's tree reaches the lane pin
+that much earlier (194.2 ps at SS).
+
+Structure
+^^^^^^^^^
+
+The latest gated registers lie eight stages below the pin: the
+multiplexer, the root, four buffer levels, the gate and a leaf buffer. The
+latest ungated registers lie seven stages below it, and their leaf drives
+more pins, which takes up most of the gate's delay. Gated registers near
+the root, or behind the large result and reduction-lane gates, also lie
+seven stages down. Every clock cell is SLVT and routed on M5 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - gated (ps, SS / FF)
+     - ungated (ps, SS / FF)
+   * - top pin and port wire
+     - the SDC's BUFx4 driver at ``core_clk``
+     - 23.6 / 12.1
+     - 23.6 / 12.1
+   * - multiplexer
+     - ``ndp_clk_mux`` (AO22x2, SLVT) beside the pin
+     - 29.3 / 17.0
+     - 29.3 / 17.0
+   * - root
+     - BUFx24 and its net
+     - 25.9 / 16.2
+     - 25.9 / 16.2
+   * - branches
+     - three levels of BUFx16f and BUFx12f, with their nets
+     - 130.3 / 94.3
+     - 126.1 / 89.2
+   * - last branch
+     - BUFx6f, beside the gate or the leaves
+     - 31.2 / 21.8
+     - 38.8 / 24.7
+   * - gate
+     - ICGx8DC (SLVT) with its clock net
+     - 20.7 / 11.9
+     - none
+   * - leaf
+     - BUFx8 with its nets, up to about 40 registers
+     - 30.3 / 20.2
+     - 46.7 / 29.0
+   * - latest register
+     -
+     - 291.3 / 193.5
+     - 290.4 / 188.2
+
+The rows follow the latest gated register at SS (``u_psum.g_lane[3]``
+behind its adder gate) and the latest ungated one
+(``u_psum.g_lane[2].s0_row``) of run ``core_tree_3``, timed at the top
+with the flow's extraction and the SDC's derates. The earliest top register
+is at 257.1 ps at SS and 163.4 ps at FF, so the top's registers alone span
+34.2 ps at SS. The SRAM clock pins lie between 214.7 and 290.9 ps at SS
+(139.9 and 189.0 ps at FF), because the clock-tree stage hangs each SRAM's
+leaf up to three levels above the register leaves for the hold of its
+inputs.
+
+Eight stages at 20 to 45 ps each, with the pin and the wires of a
+228 um by 142 um die, give about 290 ps, which leaves 40 ps to the design
+target. The skew of the registers alone is about 35 ps. The SRAMs' early
+leaves widen it: in ``core_tree_3`` each SRAM could lead the registers'
+latest arrival by 65 ps at the clock-tree stage, and the skew came to
+76.7 ps at SS on the flow's extraction, 3 ps inside the limit, since the
+routed wires put one SRAM clock 8 to 12 ps earlier than the stage's
+estimate. The lead is therefore held to 55 ps, which keeps about 10 ps for
+sign-off's extraction.
+
+Flat over both levels on sign-off's extraction (``make clocktree``, run
+release_6), the tree measures:
+
+======  =========  =======  ======================
+corner  insertion  skew     sinks
+======  =========  =======  ======================
+SS      295.9 ps   49.6 ps  14,955 (17 macro pins)
+FF      191.9 ps   34.6 ps  14,955 (17 macro pins)
+======  =========  =======  ======================
+
+The earliest sink at SS is a psum SRAM's write clock (246.2 ps), the
+latest a bank timer behind its gate (295.9 ps). Release 1.3, with 31
+gates, measured 297.5 ps and 32.0 ps at SS and 194.2 ps and 20.0 ps at
+FF.
+
+How the tree is built
+^^^^^^^^^^^^^^^^^^^^^
+
+The tree builder takes the whole tree, the gated branches included, and
+no net list is given to it, because with one it leaves the nets behind
+the gates without a tree and does not balance them. Before the build, the
+clock-tree stage does two things:
+
+- Every ``ndp_clk_gate`` cell is swapped from the wrapper's ICGx2 (RVT) to
+  the kit's ICGx8DC (SLVT), the same function with the same pins, as the
+  read lane does. The RTL and the wrapper keep ICGx2, and ``ICG*`` stays
+  out of synthesis and repair.
+- Every gate of up to 40 registers gets a BUFx8 leaf buffer of its own
+  between the gate and its registers.
+
+After the build, every gate's output net must drive buffers only.
+Registers left on a gate's net get a leaf buffer of their own, and a gate
+whose net still drives a register or macro pin directly stops the stage
+with an error and a non-zero exit. ``make clocktree`` checks the same on
+the routed netlists, and ``make gated-nets`` on a top database. On
+``core_tree_3`` no gated net needed a buffer after the build.
+
+The gate cell was chosen by its delay into a light load, since each gate
+drives one leaf buffer or a few branch buffers. At SS, with 40 ps of input
+slew (ps):
+
+=====================  ==========  ====  =====  =====  ==============
+gate cell              clock pin   5 fF  10 fF  20 fF  slew at 20 fF
+=====================  ==========  ====  =====  =====  ==============
+ICGx2 (RVT), wrapper   2.0 fF      43.6  60.0   92.1   146.0
+ICGx4 (SLVT)           2.1 fF      25.4  31.3   42.5   55.4
+ICGx4DC (SLVT)         5.9 fF      18.9  24.6   35.6   54.0
+ICGx8DC (SLVT)         5.9 fF      17.5  20.5   26.3   29.8
+=====================  ==========  ====  =====  =====  ==============
+
+Four trial builds on the partly gated RTL (182 gates, 5,241 ungated
+registers, one placement) decided the steps. The figures are from
+placement wires at SS over the top's registers and SRAM pins:
+
+- ``trial_1``, the builder alone with the wrapper's ICGx2: 261 to 318 ps.
+  The latest registers were behind the ``u_psum`` adder gates (57 and 60
+  registers), whose ICGx2 drove one leaf in 43 ps.
+- ``trial_2``, ICGx4DC gates: the builder left 27 gates of 8 to 24
+  registers driving their registers directly. A leaf buffer added after
+  the build put those registers at 304 to 312 ps, against 274 to 301 ps
+  for the rest.
+- ``trial_3``, ICGx4DC gates with the leaf given before the build: 284 to
+  312 ps, and no gate left without a tree.
+- ``trial_4``, ICGx8DC gates with the leaf before the build: 272 to
+  295 ps. This is the flow's build.
+
+A tree designed by hand, as in the read lane, was not needed. The
+builder's spread with the gates in it stayed within the 40 ps that
+``clock_max_skew`` asks, and the lane's reason for its own tree, a 150 ps
+limit over four stages, does not apply here.
+
+Clock gates and their enables
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A gate's clock pin comes a gate and a leaf (about 50 ps at SS) ahead of
+its registers, which shortens the setup window of its enable by that much
+and widens its hold window. Each enable must meet setup and hold at SS and
+FF in functional mode, timed flat over both levels (``make
+gate-enables-top``). Flat timing is used because the enables of the 24
+read buffer gates start on the lanes' ``decode_valid_q`` registers, which
+sit on each lane's own tree, and because the lanes' registers take part in
+the top's tree. On ``core_tree_3`` the worst enable setup slack is
+197.9 ps at SS (``u_snoop.u_word_gate``) and the worst hold slack 63.7 ps
+at FF (``u_opq.u_bursts_gate``). A gate whose enable is held constant has
+no enable check, and the check fails on it.
+
+Scan chains and the gates
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The four top chains are stitched after the first global placement, before
+any tree exists. Each gate's registers run one after the other by
+location, and the group goes into the location order of the ungated
+registers at its centre. A chain then changes gate branch only on the way
+into and out of a group, where the tree can clock the two registers of a
+hop furthest apart. The chains keep their even lengths (3,496 and 3,497
+flip-flops).
+
+The placement of ``core_tree_3`` was also stitched by location alone and
+taken through the same flow. Figures are from ``make scan-hops`` on the
+global-route and the final database of each:
+
+=======================  =========  ===================  ===================
+order                    hops that  hold-delay cells on  hold-delay cells on
+                         change     them, global route   other hops, global
+                         branch     / final              route / final
+=======================  =========  ===================  ===================
+by location alone        7,435      2,727 / 1,937        68 / 44
+by gate group            336        10 / 4               40 / 32
+=======================  =========  ===================  ===================
+
+Traced through the routed tree, the order by location has 7,384 such hops.
+Stitched by location alone, the worst functional hold after the ECO stage
+was 1.3 ps in the flow's own report, against 9.6 ps by gate group. Flat
+timing of ``core_tree_3`` gives 10.9 ps at FF, on a scan hop inside
+``u_snoop`` (``carry_q`` to ``cl_rank_mask[0]``).
 
 Ports
 -----
@@ -643,7 +845,8 @@ Capture with ``test_mode`` = 1 and ``scan_en`` = 0 runs at the scan clock's
 10 ns and is not a sign-off mode.
 
 Flip-flops become the kit's scan flip-flops after synthesis, and the chains
-are stitched by location. A chain stays on one clock tree, so no chain
+are stitched after the first global placement, by location within each
+clock gate's group of registers, so that few hops change gate branch. A chain stays on one clock tree, so no chain
 inside the block needs a lockup latch, and it never ends on a
 synchronizer's first stage. There are eight chains: four through the
 top's ``core_clk`` registers and two in each lane, one for its rclk
@@ -700,12 +903,18 @@ The top gets 2%, from the supply feed points to each cell and macro
 and to the read lanes' supply pins, and 1% to the read lane inside. At
 0.63 V that is 12.6 mV and 6.3 mV. The plan took 2.0 mW for each two-port
 macro and 1.5 mW for the single-port one, 17.5 mW together. Sign-off takes
-the macros' power from their typical view instead, about 4.5 mW for each
-psum macro and 2.3 mW for the descriptor macro in signoff_7 (37.9 mW
-together, from the run's list of instances), so its static IR drop at the
-top (1.72% against 2%) is an estimate. The same run's summary puts 61.5 mW
-of its 78.0 mW into the macro group, more than these nine macros and the
-two lanes (3.05 mW each) add up to, and the difference has not been traced.
+the macros' power from their typical view, about 4.5 mW for each psum
+macro and 2.3 mW for the descriptor macro (37.9 mW together, from the
+run's list of instances), and adds to each copy the plan's figure, which
+the top's limits give as ``macro_mw``. The macro group of its summary is
+therefore the nine macros' views, the plan's 17.5 mW and the two lanes at
+their own run's power: 37.9, 17.5 and 6.1 mW of 61.5 mW in signoff_7, and
+37.9, 17.5 and 3.3 mW of 58.7 mW in release_5 (*Power trace of release
+1.3's top*). The SRAMs are counted twice, and the static IR drop at the
+top (1.92% against 2% in release_5) is computed at that power, so it is a
+pessimistic estimate. In release_5 the top's own cells draw 16.5 mW, of
+which 9.1 mW is the internal power at the registers' clock pins and 3.9 mW
+the clock tree.
 The cells' power comes from the workload's activity.
 
 SLVT cells are at most 35% of the cells of each level. They are used for
@@ -775,6 +984,21 @@ Changes after the freeze, each with its failing run as its reason
        toggled on every ``rclk`` edge (1.00 toggle per ``rclk`` toggle in
        the lane's power run of ``release_4``) behind 1,248 AO22 cells,
        although at most one entry is written in a cycle.
+   * - (release 1.4)
+     - The register banks of ``ndp_bank_table``, ``ndp_snoop``,
+       ``ndp_slot_pred``, ``ndp_merge``, ``ndp_psum``, ``ndp_issue``,
+       ``ndp_regs`` and ``ndp_opq`` are clocked through 226 more
+       ``ndp_clk_gate`` instances, each enable covering every cycle in
+       which a register behind it can change, with the core reset in it
+       and ``scan_en | test_mode`` as test enable. Every register keeps its
+       own next-state logic; four flip-flops are added that keep gates open
+       for one to three cycles after an event. The units gain a
+       ``test_enable`` port.
+     - The power trace of release 1.3's top (``release_5``, workload run):
+       9.08 mW of the cells' 16.49 mW went to the registers' clock pins, and
+       the registers of these units toggled on every edge although most
+       hold their value in most cycles (a bank's state changes in under 1%
+       of cycles, its timers run in about 10%).
 
 The third change came after release 1.1, whose layout it would otherwise
 have to replace. Release 1.2 kept it in ``rtl/`` and as a patch, rebuilt

@@ -658,7 +658,8 @@ Every unit bench under ``tests/unit`` runs in the simulator from its own
 file list with ``make unit`` (``tests/unit/unit.mk``), or alone with ``make
 unit-NAME``. A bench passes only if the simulator exits 0 within 600 s,
 the last line of its log that counts passes reads N passed and 0 failed
-with N above 0, and no line says FAIL. ``make unit`` runs all 14 benches and ends with a line of the
+with N above 0, and no line says FAIL. ``make unit`` runs all 30 benches (14 unit benches and the
+16 runs of the gated units against release 1.3) and ends with a line of the
 same form for them.
 
 ``tb_refresh_guard`` holds the command path units, in the unit harness at 8
@@ -946,6 +947,135 @@ the sign-off's synthesis for mutant proofs refuses to map, and the proof of
 every survivor then fails: in a trial of that form the top's check fell to
 26 of 30, exactly its bar, with four survivors that release_4 had proved
 equivalent.
+
+Clock-gated register banks at the top
+-------------------------------------
+
+Release 1.4 adds 226 clock gates to eight top units (*Clock gates of the
+top's register banks*). Equivalence of the netlist with the changed RTL
+cannot see a wrong enable, since both carry it, so the gates are checked
+against release 1.3's RTL:
+
+- ``make unit-gating`` runs each gated unit beside a generated copy of its
+  release 1.3 RTL (``tests/unit/gating/make_reference.py``), on the same
+  random inputs every cycle, with random resets and test enable and bit
+  densities that change every 256 cycles, idle stretches included. Every
+  output is compared every cycle for 20,000 cycles: 16 runs, the eight
+  units at 4 lanes and issue, merge, psum and regs at 8 and 16. A monitor
+  bound into every gate counts the cycles in which it was closed. ``make
+  unit-gating-bad`` (in ``unit-bad``) runs psum with the adder gate's
+  enable term dropped, which must fail (18,752 of 20,000 cycles fail).
+- ``make equiv-gates-units`` proves each gated unit, synthesized alone,
+  against its release 1.3 RTL with the clock gates read as enables and
+  scan held off. Six units are proved. The bank table and issue end
+  undecided within their time budget, and so does the whole top
+  (``make equiv-gates``), because release 1.3's copies hold arrays such as
+  the 64 rows as one wide register that release 1.4 splits into generate
+  blocks (``tools/README.rst``). Those two units rest on the unit
+  comparison and the benches.
+- ``make gate-mutants`` draws enable mutants (each term of an enable
+  dropped in turn, and each enable cut to its reset term) and runs the unit
+  comparison, four of the sign-off runs of the locked bench and every
+  unit bench of the mutated unit on each. Of 134 mutants, 25 survive
+  every bench and one ends without a verdict; the table and the reasons
+  are in ``tests/unit/gating/README.rst``.
+- The reset tests ran again over the new gates: ``make xcheck`` (four
+  states, from X, at the shortest reset) and ``make xcheck-netlist`` (the
+  routed netlists from all ones) pass, and the scan shift simulation shifts
+  all eight chains through the gated registers.
+
+Sign-off's own mutant check draws its mutants over the whole design; its
+figures for release 1.4 are in the results below.
+
+Release 1.4 survivors
+---------------------
+
+The mutant check of sign-off run record_8 met both bars (93.3% of the
+mutants drawn over all modules caught, 75% of the control mutants) and left
+seven survivors in the top's RTL. Four of them change the unit's ports
+under inputs that the locked testbench never applies, and a unit bench now
+catches each of them. Three are the release 1.3 survivors of *Survivors
+without a test* at new line numbers, and their arguments still hold.
+
+Three of the four caught survivors show only while the clock gates are held
+open or at a lane count other than the top's. In capture mode
+(``test_mode`` = 1) every gate of the core is open, so a register that
+relies on its gate to hold a value loses it. The locked testbench enters
+capture mode only to check the read lanes, with no operation running.
+
+- ``ndp_regs.sv:366``, ``op_done`` stuck at 1 where it clears the abort
+  cause. The status gate opens only for an abort or a completion, so the
+  mutant clears ``ABORTED`` and ``ABORT_CAUSE`` only with the gate held
+  open. The register bench now holds ``test_enable`` for four cycles after
+  an abort and reads ``STATUS``.
+- ``ndp_slot_pred.sv:149``, bit 1 of the rank mask of clock 1 stuck at 1
+  for a refresh. A REFab of rank 0 on clock 1 also starts the refresh
+  window of rank 1, which then limits the block's ACTs and RDs in rank 1.
+  The snoop bench now carries the predictor, sends a REFab of each rank on
+  each clock after a reset, and checks that only that rank's guard room is
+  limited.
+- ``ndp_bank_table.sv:503``, the own-command hit of bank 35 stuck at 1 in
+  the sequence register. A bank's state is clocked by its host and block
+  hits, and on each of them the mutant takes the sequence of whatever block
+  command is current. In functional mode the only such clock without a block
+  command to the bank is a host command that is a conflict or a protocol
+  error in itself. With the gates held open the bank takes the sequence of
+  every block command. The snoop bench now issues a block ACT to bank 35
+  for sequence 1 and one to bank 12 for sequence 2, then a host PREab of
+  rank 1 inside tRAS, and expects the late conflict on sequence 1 alone,
+  with the gates following their enables and held open.
+- ``ndp_psum.sv:127``, the stall term of lane 3's S0 row enable stuck at 0.
+  During a stall the merge holds its element registers, so S0 takes the
+  row of the next element. At 4 and 8 lanes a stall needs a first-half step
+  in S0, whose next element is in the same row, so the change is
+  equivalent at the top's 4 lanes. At 16 lanes every step reads a whole row
+  and the second step of a burst is in the next row. The datapath bench now
+  also runs at 16 lanes (``datapath_lanes16``), where the mutant gives
+  wrong result beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - bench
+     - under the mutant
+   * - ``ndp_regs.sv:366``
+     - ``regs``
+     - ``STATUS keeps the abort cause with the gates open reads 00030004,
+       want 0003040c``
+   * - ``ndp_slot_pred.sv:149``
+     - ``command_snoop``
+     - ``REFab of rank 0 on clock 1: guard room 533 and 533 by rank``
+   * - ``ndp_bank_table.sv:503``
+     - ``command_snoop``
+     - ``gates held open: late PREab charged to sequence 1 alone (mask
+       0100)``
+   * - ``ndp_psum.sv:127``
+     - ``datapath_lanes16``
+     - ``cycle 32: result beat ...``, 620 of 5789 checks failed
+
+Each row is a bad input of ``make unit-survivors-bad``, which patches a
+copy of the unit and expects the bench's own failure line. The unit benches
+pass on the unchanged RTL (``make unit``, 31 of 31).
+
+Three survivors have no test:
+
+- ``ndp_bank_table.sv:76``, bit 4 of ``own_ccd_l_value`` inverted where it
+  is the smaller operand of ``write_both_load``. This is the release 1.3
+  survivor at line 75, equivalent for the reason given there.
+- ``ndp_issue.sv:268``, any block command taken as in flight for
+  ``unopen``. This is the release 1.3 survivor at line 266. It delays the
+  unopened mark, which gives a later but legal ACT, and no slot is
+  specified for that ACT.
+- ``ndp_psum.sv:257``, the macro group test of slice 0's row read stuck at
+  1. At 4 lanes macro 0 is also read in step 1, which is the release 1.3
+  survivor at line 240 and equivalent for the reason given there. At 8 and
+  16 lanes the group test is always true, so the mutant changes nothing.
+
+Other registers may still rely on their gate to hold a value in capture
+mode, since only these two were looked for. The new tests are unit benches,
+which the top's mutant check does not run, so its figures are unchanged
+from record_8.
 
 Results
 -------

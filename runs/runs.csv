@@ -97,3 +97,16 @@ libcheck_7,both,handoff,,,,,,,make -j3 handoff-libcheck with the mended check on
 refactor_4,ndp_rdlane,layout,,,,,,,clean-up 3d11272 (one shrink procedure for recovery and check): lane rebuilt from its ECO stage, final DEF byte-identical to release_5; phy-hold passes, phy-hold-bad fails on the same 21 inputs
 ci_d673cd2,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on d673cd2: 11 of 11 steps pass, 8.0 minutes
 ci_bb57e91,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on bb57e91: 11 of 11 steps pass, 8.7 minutes; the commits after it change only runs/phy_hold.rst and runs.csv
+trial_1,tianguis_ndp,clock_tree,,,,,,,gated RTL with 182 gates: the tree builder alone with the wrapper's ICGx2; latest registers 261 to 318 ps at SS on placement wires
+trial_2,tianguis_ndp,clock_tree,,,,,,,ICGx4DC gates: 27 gates of 8 to 24 registers left without a tree; a leaf added after the build put them at 304 to 312 ps
+trial_3,tianguis_ndp,clock_tree,,,,,,,ICGx4DC gates with a leaf buffer before the build: 284 to 312 ps; no gate without a tree
+trial_4,tianguis_ndp,clock_tree,,,,,,,ICGx8DC gates with a leaf buffer before the build: 272 to 295 ps; the flow's build
+core_tree_1,tianguis_ndp,layout,,,,,,,257 gates in the tree, each SRAM on a leaf beside the register leaves: core_clk 290.2 / 34.2 ps at SS (185.7 / 23.1 at FF) on the flow's extraction
+core_tree_3,tianguis_ndp,layout,0.139,0,0.010,0,0,,257 gates, scan by gate group (336 hops change branch against 7435 in location order), SRAM leaves up to 65 ps ahead: core_clk 292.3 / 76.7 ps at SS on the flow's extraction; gate enables PASS (worst +197.9 ps setup SS)
+hold_base,tianguis_ndp,layout,,,,,,,gated RTL, scan by gate group, release 1.3's hold handling: 1354 hold-delay cells at the top
+hold_1,tianguis_ndp,layout,,,,,,,shift margin on input ports only, recovery on the top's cells, SRAM clock schedule: 253 cells; top-hold FAIL 3
+hold_2,tianguis_ndp,layout,,,,,,,hold_1 with the functional-mode session on the shift layout: 259 cells; top-hold PASS; core_clk skew 76.7 ps (10 ps kept for the SRAM leaves)
+hold_3,tianguis_ndp,layout,0.081,0,0.005,0,0,,15 ps kept for the SRAM leaves: 299 cells, top-hold PASS; flat hold +10.9 ps func FF, +5.1 ps shift FF; core_clk skew 73.9 ps at SS (flow's extraction)
+record_7,both,signoff,0.145,0,0.005,0,0,10670,make signoff SIGNOFF_FLAGS="--record -j 8" on 1bc279b: SIGNOFF PASS at both levels (27 and 29); own checks 3 of 4: top-hold FAIL 2 of 356 cells spare on sign-off's extraction (snoop inputs hold11331 and hold11349)
+record_8,both,signoff,0.145,0,0.005,0,0,10668,make signoff SIGNOFF_FLAGS="--record -j 8" on 950d5dd: SIGNOFF PASS at both levels (27 and 29); own checks 4 of 4; 315 hold-delay cells at the top; 66 minutes
+ci_950d5dd,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 950d5dd: 12 of 12 steps pass, 13.2 minutes (beside a sign-off run)
