@@ -532,3 +532,140 @@ a row names another run.
        handoff-libcheck`` in the same clone.
      - release_5
      - SIGNOFF PASS at both levels with the release bars in release_5.
+
+Release 1.4
+-----------
+
+The plan of release 1.4 (the top's power and area recovery: its register
+banks clock-gated and its hold-delay cells traced and cut) was reviewed
+against the requirements and release 1.3 before any change. The first five
+rows are the faults that the review found; the rest are the release's own
+items. Results are those of the release run release_6 unless a row names
+another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 18 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - result
+   * - P1
+     - The top's power figure counted the SRAMs twice: sign-off adds the
+       plan's 17.5 mW to SRAM rows that already carry 37.9 mW from their
+       views, so a saving stated against the top's 71.9 mW would hide
+       what the cells, 16.5 mW of it, save.
+     - medium
+     - The trace splits the power into the cells, the SRAMs' rows and the
+       added macro power; the target counts the cells alone, and the
+       specification's power section is corrected.
+     - ``make power-trace`` on release_5 and release_6
+     - Cells 16.49 mW in release_5, 10.04 mW in release_6
+       (39.2% lower); SRAM rows and added power reported apart.
+   * - P2
+     - Gate enables on the critical paths had no budget. A gate's clock
+       pin comes a gate and a leaf ahead of its registers, and the largest
+       groups take their enables from the snoop fan-out and the psum
+       loop, which close only with SLVT.
+     - high
+     - Each group's budget from release 1.3's paths (clock arrival less
+       gate, tree below it, the gate's setup and the 20 ps margin), and
+       enables formed from registers; every top gate's enable timed flat
+       at SS and FF.
+     - ``make power-trace`` (budgets), ``make gate-enables-top``
+     - No enable term missed its budget on release_5 (least 110 ps);
+       release_6: worst enable setup +202.6 ps at SS, hold +63.8 ps at
+       FF over 257 gates.
+   * - P3
+     - The tree builder may leave a clock of ten registers or fewer with
+       no tree, which sign-off fails, and 199 of the new gates drive 40
+       registers or fewer.
+     - medium
+     - Every gate of up to 40 registers gets a leaf buffer before the
+       build; the clock-tree stage stops with an error on a gated net that
+       drives a register or macro pin directly.
+     - the clock-tree stage, ``make gated-nets``, ``make
+       gated-nets-bad``, ``make clocktree``
+     - 257 gated nets with a tree, 0 mended after the build; the check
+       fails on the placed database, as it must.
+   * - P4
+     - Equivalence against the changed RTL cannot see a wrong enable,
+       since netlist and RTL carry the same one.
+     - high
+     - Each gated unit against its release 1.3 RTL in simulation, the
+       netlist against release 1.3's RTL with the gates read as enables
+       where the checker decides it, and enable mutants.
+     - ``make unit-gating``, ``make equiv-gates-units``, ``make
+       gate-mutants``
+     - 16 of 16 unit runs pass; 6 of 8 units proved, the bank table,
+       issue and the whole top undecided (open); 25 enable mutants
+       survive every bench (listed, open).
+   * - P5
+     - Gating moves scan hops onto gate branches, where the tree can
+       clock launch and capture far apart, while the chains are stitched
+       before any tree exists.
+     - medium
+     - The stitch orders each chain by gate group, so that a chain
+       changes branch only on entering and leaving a group; the hops
+       that change branch and the cells on them are counted.
+     - the scan-stitch stage, ``make scan-hops``
+     - 336 hops change gate branch against 7,435 in location order;
+       4 hold-delay cells on them.
+   * - I1
+     - The top's power and its hold-delay cells had not been traced.
+     - medium
+     - Power by part, cell group and unit with each enable group's
+       activity and budget; every hold-delay cell by end, mode, corner
+       and cause; the expected savings stated before the change.
+     - *Power trace of release 1.3's top*, *Hold-delay cells at the
+       top*
+     - 9.08 of the cells' 16.49 mW at the registers' clock pins; 5,411
+       hold-delay cells, 3,946 of them on scan hops that change gate
+       branch.
+   * - I2
+     - About 8,900 registers on ``core_clk`` were clocked every cycle.
+     - medium
+     - 226 gates on the register banks of eight units, each enable with
+       the core reset; the groups left ungated listed with reasons.
+     - *Clock gates of the top's register banks*; sign-off's bench,
+       equiv, rtl, mutants; ``make xcheck``, ``make xcheck-netlist``,
+       ``make scanshift``
+     - 12,635 of 13,986 registers behind 257 gates; clock-pin toggles
+       0.690 to 0.220 per ``core_clk`` toggle.
+   * - I3
+     - The ``core_clk`` tree had no stage budget with gates in it.
+     - medium
+     - The tree designed stage by stage in the specification: ICGx8DC
+       gates, leaves before the build, SRAM leaves at most 55 ps ahead.
+     - ``make clocktree``
+     - 295.9 ps insertion and 49.6 ps skew at SS, 191.9 and
+       34.6 ps at FF, over all 14,955 sinks.
+   * - I4
+     - Design target: the top's cells at least 20% below release 1.3 at
+       TT on the workload.
+     - medium
+     - The gates above; each release's power from its own workload run.
+     - sign-off power, ``make power-trace``
+     - 10.04 against 16.49 mW (39.2% lower).
+   * - I5
+     - Design target: at most half of release 1.3's 5,411 hold-delay
+       cells at the top, with none that the margins can do without.
+     - medium
+     - Scan chains by gate group, SRAM clock leaves scheduled for their
+       inputs' hold, the shift-mode margin on input ports only, and
+       recovery of spare cells with a 2 ps extraction allowance.
+     - ``make top-hold``, ``make top-hold-bad``, ``make hold-classes``
+     - 315 hold-delay cells; top-hold passes on sign-off's
+       extraction; record_7 failed it on two cells (cause in *Release run
+       release_6*).
+   * - I6
+     - A release needs one run of ``make signoff SIGNOFF_FLAGS=--release``
+       from a clean checkout after a run that records the figures.
+     - low
+     - record_8, then release_6, then ``make handoff`` and ``make
+       handoff-libcheck`` in the same clone.
+     - release_6
+     - SIGNOFF PASS at both levels with the release bars in release_6.

@@ -172,8 +172,12 @@ Checks
   ``make bench-sweep_refresh``) and in sign-off's build (design 14 of 14, bench 18 of 18).
 - ``make unit-gating``: each gated unit against its release 1.3 copy, the same random inputs,
   resets and test enable every cycle, every output compared (*Tianguis-NDP verification plan*).
-- ``make equiv`` proves the stitched netlist against the changed RTL; ``make equiv-gates`` proves
-  it against release 1.3's RTL with the gates read as enables.
+- ``make equiv`` proves the stitched netlist against the changed RTL (first trial and every build
+  since), and sign-off's equiv and rtl checks pass in record_7 and record_8 (6 of 6 items each), so
+  all three follow the chosen form, gates instantiated in the RTL.
+- ``make equiv-gates-units`` proves six of the eight units against release 1.3's RTL with the gates
+  read as enables; the bank table and issue end undecided, and so does the whole top (``make
+  equiv-gates``), as *Tianguis-NDP verification* says.
 - The enable mutants (``make gate-mutants``) and their results are in the verification plan.
 
 Not measured: the duty of the issue and register-file enables other than those named; the gated

@@ -110,3 +110,6 @@ hold_3,tianguis_ndp,layout,0.081,0,0.005,0,0,,15 ps kept for the SRAM leaves: 29
 record_7,both,signoff,0.145,0,0.005,0,0,10670,make signoff SIGNOFF_FLAGS="--record -j 8" on 1bc279b: SIGNOFF PASS at both levels (27 and 29); own checks 3 of 4: top-hold FAIL 2 of 356 cells spare on sign-off's extraction (snoop inputs hold11331 and hold11349)
 record_8,both,signoff,0.145,0,0.005,0,0,10668,make signoff SIGNOFF_FLAGS="--record -j 8" on 950d5dd: SIGNOFF PASS at both levels (27 and 29); own checks 4 of 4; 315 hold-delay cells at the top; 66 minutes
 ci_950d5dd,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 950d5dd: 12 of 12 steps pass, 13.2 minutes (beside a sign-off run)
+release_6,ndp_rdlane,signoff,0.358,0,0.007,0,0,956,make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=8-14 from a clean checkout of 47fb6ab: SIGNOFF PASS 28 passed with the release bars; the layout of release_5 and record_8 (same DEF)
+release_6,tianguis_ndp,signoff,0.145,0,0.005,0,0,10668,make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=8-14 from a clean checkout of 47fb6ab: SIGNOFF PASS 30 passed with the release bars; own checks 4 of 4; 67 minutes; layout and figures those of record_8
+ci_c2aa81f,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on c2aa81f: 12 of 12 steps pass, 10.0 minutes
