@@ -10,31 +10,46 @@ and nine SRAMs inside. It sits between its subchannel's command path
 chip must provide to each copy and what it gets back. Ports, command
 formats, registers and resets are defined in *Tianguis-NDP interface*.
 
-The figures in these notes come from the release run release_5 of release
-1.3, which ran ``make signoff SIGNOFF_FLAGS="--release -j 8"`` in a clean
-clone of commit 6500804 (*Release run release_5*), and from the hand-off
+The figures in these notes come from the release run release_6 of release
+1.4, which ran ``make signoff SIGNOFF_FLAGS="--release -j 8"`` in a clean
+clone of commit 47fb6ab (*Release run release_6*), and from the hand-off
 package that ``make handoff`` built from it in the same clone. Release 1.3
-lays both levels out anew from the RTL as it stands. Its read lane clocks
-the FIFO storage entry by entry through clock gates, on an rclk tree built
-stage by stage, and keeps one hold-delay cell on each PHY input. The
-outline, the pins and the floorplan are those of release 1.2, and the chip
-provides the block with the same clocks, resets and port timing as before.
+remains buildable from commit 6500804.
+
+Release 1.4 changes the top only:
+
+- 226 more clock gates on the top's register banks, 257 in all, so that
+  12,635 of its 13,986 registers take a ``core_clk`` edge only when their
+  group can change (*Clock gates of the top's register banks*),
+- a ``core_clk`` tree built with the gates in it, each gate (ICGx8DC)
+  driving leaf buffers of its own, and the SRAMs' clock leaves hung
+  earlier in the tree for the hold of their inputs (*Tianguis-NDP
+  specification*, section core_clk tree),
+- scan chains stitched by gate group,
+- 315 hold-delay cells at the top where release 1.3 had 5,411 (*Hold-delay
+  cells at the top*).
+
+The read lane keeps release 1.3's layout, and its GDS, LEF, Liberty and
+netlist are the same files. The outline, the pins, the floorplan and the
+top's constraints are those of release 1.3, and the chip provides the
+block with the same clocks, resets and port timing as before.
 
 Outline and pins
 ----------------
 
-The outline is 227.664 x 142.29 um (release_5, the top's sign-off
+The outline is 227.664 x 142.29 um (release_6, the top's sign-off
 report), with the long side south.
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at the slow
 corner (SS, 100 C), 0.70 V at the typical corner (TT, 25 C) and 0.77 V at
 the fast corner (FF, 0 C). Pins on the west and east edges are on M4,
 those on the north and south edges on M5, and no pin lies within 4 um of a
 corner. Positions below are the span of each group along its edge in the
-release LEF (the package's ``tianguis_ndp.lef`` from release_5), as x on
+release LEF (the package's ``tianguis_ndp.lef``), as x on
 the south and north edges and y on the west and east edges, from the
-south-west corner of the outline. They are pin centres. Release 1.3 leaves
-the outline and the pins unchanged, and the LEF of both levels is the same
-file as in release 1.2's package (release_4), byte for byte.
+south-west corner of the outline. They are pin centres. Release 1.4 leaves
+the outline and the pins unchanged. The LEF of both levels that the flow
+wrote for release_6 is the same file as in release 1.3's package
+(release_5), byte for byte, and so is the package's copy.
 
 .. list-table::
    :header-rows: 1
@@ -137,46 +152,50 @@ flat timing of both levels to the figures of the Liberty check below.
      - limit (ps)
    * - ``core_clk``
      - SS
-     - 203.4 to 270.7
-     - 203.4 to 270.7
+     - 188.5 to 269.3
+     - 188.5 to 269.3
      - insertion 350, skew 80
    * - ``core_clk``
      - FF
-     - 140.2 to 183.7
-     - 140.2 to 183.7
+     - 128.0 to 181.4
+     - 128.0 to 181.4
      - insertion 350, skew 80
    * - ``rclk0``
      - SS
-     - 97.3 to 134.4
-     - 97.3 to 134.4
+     - 97.0 to 133.9
+     - 97.0 to 133.9
      - insertion 150, skew 30
    * - ``rclk1``
      - SS
-     - 97.2 to 134.3
-     - 97.2 to 134.3
+     - 96.6 to 133.5
+     - 96.6 to 133.5
      - insertion 150, skew 30
    * - ``rclk0``
      - FF
-     - 64.6 to 90.4
-     - 64.6 to 90.4
+     - 64.4 to 90.1
+     - 64.4 to 90.1
      - insertion 150, skew 30
    * - ``rclk1``
      - FF
-     - 64.5 to 90.2
-     - 64.5 to 90.2
+     - 64.2 to 89.9
+     - 64.3 to 89.9
      - insertion 150, skew 30
 
 These are the rising minimum and maximum clock tree arcs of the package's
-slow and fast views from release_5, at zero input slew, and the earliest
-early and latest late arrival over the same sinks in flat timing of both
-levels from the Liberty check of release_5. The early figures carry the
-0.95 derate and the late ones 1.05, so their difference is not the
-skew.
+slow and fast views, at zero input slew, and the earliest early and latest
+late arrival over the same sinks in flat timing of both levels from the
+Liberty check. The early figures carry the 0.95 derate and the late ones
+1.05, so their difference is not the skew. The figures are release_6's
+package and Liberty check. Release 1.4's ``core_clk`` tree has an SRAM
+clock pin at its early end (the descriptor SRAM at SS), 15 ps earlier than
+release 1.3's earliest sink (203.4 ps), and its latest end 1.4 ps earlier
+(270.7 ps in release 1.3). The ``rclkN`` rows move only with the top's
+clock multiplexers and port wires, since the lane trees are unchanged.
 
 The clock-tree check of the release run (``build/checks/clocktree``)
 reads higher figures for the same trees, since it times them as sign-off
 does, with a BUFx4 driving each clock pin, and reads the latest arrival at
-each sink. Its release_5 figures are these:
+each sink. Its release_6 figures are these:
 
 .. list-table::
    :header-rows: 1
@@ -189,43 +208,48 @@ each sink. Its release_5 figures are these:
      - limit (ps)
    * - ``core_clk``
      - SS
-     - 14,947, 17 SRAM clock pins among them
-     - 265.6 to 297.5
-     - 32.0
+     - 14,955, 17 SRAM clock pins among them
+     - 246.2 to 295.9
+     - 49.6
      - insertion 350, skew 80
    * - ``core_clk``
      - FF
-     - 14,947
-     - 174.1 to 194.2
-     - 20.0
+     - 14,955
+     - 157.2 to 191.9
+     - 34.6
      - insertion 350, skew 80
    * - ``rclk0``
      - SS
      - 1,423 (``u_rdlane0``)
-     - 127.3 to 140.1
+     - 126.6 to 139.4
      - 12.8
      - insertion 150, skew 30
    * - ``rclk1``
      - SS
      - 1,423 (``u_rdlane1``)
-     - 128.8 to 141.6
+     - 127.2 to 140.0
      - 12.8
      - insertion 150, skew 30
    * - ``rclk0``
      - FF
      - 1,423 (``u_rdlane0``)
-     - 83.2 to 92.8
+     - 82.8 to 92.4
      - 9.6
      - insertion 150, skew 30
    * - ``rclk1``
      - FF
      - 1,423 (``u_rdlane1``)
-     - 83.7 to 93.2
+     - 83.0 to 92.5
      - 9.6
      - insertion 150, skew 30
 
-The latest register of each lane is a FIFO storage flip-flop, the earliest
-one of its write selects.
+The earliest ``core_clk`` sink at both corners is the write clock of
+``u_psum.g_slice[0].u_ram.u_macro``. The clock-tree stage hangs each
+SRAM's leaf up to three nets above the register leaves for the hold of its
+inputs, so the SRAMs now set the early end of the skew, which was 32.0 ps
+at SS in release_5. The latest sink is a register (a bank-table timer at
+SS, a psum adder register at FF). The latest register of each lane is a
+FIFO storage flip-flop, the earliest one of its write selects.
 
 Each lane's rclk tree is built to a fixed structure (``flow/rclk_tree.tcl``)
 and not by the tree builder. After the top's clock multiplexer, which stands
@@ -243,18 +267,21 @@ clock edge only in the cycle that writes the entry. All tree cells are SLVT
 and routed on M5 and M6. The structure and the delay of each stage are given
 in *Read lane, register port and clock wrappers*, section rclk tree. The
 tree meets the limit of 150 ps and misses the design target of 125 ps
-(*Tianguis-NDP specification*, section rclk tree) by about 16 ps, with
-``u_rdlane1`` at 141.6 ps at SS in release_5.
+(*Tianguis-NDP specification*, section rclk tree) by about 15 ps, with
+``u_rdlane1`` at 140.0 ps at SS in release_6.
 
 In shift mode ``scan_clk`` reaches the lanes' rclk registers through the
 rclk multiplexers and the lane trees, and their ``core_clk`` registers
 through the whole ``core_clk`` tree, so it reaches a lane's ``core_clk``
 pin later than its ``rclk`` pin. The lane's shift constraints
-(``constraints/ndp_rdlane.sdc`` at 6500804) take that gap as 136 ps at SS,
-112 ps at TT and 99 ps at FF, the mean of both lanes as ``make shift-gap``
-measured it on the new top (top run route_20). Release 1.2 took 131, 104
-and 91 ps. The views are written for the functional mode only, so no
-Liberty figure of ``scan_clk`` is given.
+(``constraints/ndp_rdlane.sdc``, the same file in release 1.3 and 1.4)
+take that gap as 136 ps at SS, 112 ps at TT and 99 ps at FF, the mean of
+both lanes as ``make shift-gap`` measured it on release 1.3's top (top run
+route_20, the flow's extraction). On release_6 with sign-off's extraction
+the same measurement gives 144.7, 116.0 and 101.3 ps (lane 0 134.9 ps,
+lane 1 154.6 ps at SS), against 141.2, 116.3 and 103.5 ps on release_5,
+and the lane's shift-mode checks pass with either. The views are written for the
+functional mode only, so no Liberty figure of ``scan_clk`` is given.
 
 Resets and power-up
 -------------------
@@ -409,21 +436,27 @@ holds these budgets against a reference register of the block (its
    * - ``scan_in``, ``scan_out``
      - 400 ps input and output delay in functional mode, 2 ns in shift
 
-The budgets at the top's pins are those of release 1.2. Inside the block
-the lane's own constraints time hold on its PHY inputs from 82 ps after
-``rclk`` at the lane's pins, in place of 70 ps. The 82 ps are the top's
-100 ps, plus the earliest data path through the top's port buffers, less
-the latest ``rclk`` path through the top's multiplexer, at the worse
+The budgets at the top's pins are those of release 1.2 and 1.3. Inside the
+block the lane's own constraints time hold on its PHY inputs from 82 ps
+after ``rclk`` at the lane's pins, in place of 70 ps. The 82 ps are the
+top's 100 ps, plus the earliest data path through the top's port buffers,
+less the latest ``rclk`` path through the top's multiplexer, at the worse
 corner, less 10 ps kept for a change of the top's paths (*Read lane,
 register port and clock wrappers*, section Timing of the PHY inputs). In
-release_5 the earliest bit reaches ``u_rdlane0`` 95.1 ps after ``rclk`` at
-its pins at FF, 13.1 ps above the 82 ps (``make phy-budget``). Against
-that budget and the 12 ps repair margin each PHY input keeps one
-hold-delay cell, 157 in each lane where release 1.2 had 356 (release_4).
+release_6 the earliest bit reaches ``u_rdlane1`` 92.0 ps after ``rclk`` at
+its pins at FF (``phy_data[0]``), 10.0 ps above the 82 ps (``make
+phy-budget``), where release_5 had 95.1 ps at ``u_rdlane0``. The check asks
+for at least 10 ps, so release 1.4's top meets it with nothing to spare. A
+later top whose port paths to a lane come out earlier will fail the check,
+and the lane's 82 ps would then have to be lowered in a new lane layout.
+Against that budget and the 12 ps repair margin each PHY input keeps one
+hold-delay cell, 157 in each lane as in release 1.3, where release 1.2 had
+356 (release_4).
 
-The per-lane clock table is part of the package. Its release_5 figures
-(``tianguis_ndp/lane_table.rst``), from flat functional timing of both
-levels with sign-off's extraction, are:
+The per-lane clock table is part of the package
+(``tianguis_ndp/lane_table.rst``). ``make lanetable`` writes it from flat
+functional timing of both levels with sign-off's extraction, and its
+release_6 figures are these (the package's copy is the same file):
 
 .. list-table::
    :header-rows: 1
@@ -442,32 +475,33 @@ levels with sign-off's extraction, are:
      - 0
    * - ``u_rdlane0``
      - SS
-     - 140.1
+     - 139.4
      - 12.8
-     - 600.9
-     - 50.5
+     - 601.1
+     - 46.3
    * - ``u_rdlane1``
      - SS
-     - 141.6
+     - 140.0
      - 12.8
-     - 608.1
-     - 52.4
+     - 614.0
+     - 34.8
    * - ``u_rdlane0``
      - FF
-     - 92.8
+     - 92.4
      - 9.6
      - 700.4
-     - 44.7
+     - 42.0
    * - ``u_rdlane1``
      - FF
-     - 93.2
+     - 92.5
      - 9.6
-     - 706.1
-     - 45.8
+     - 704.8
+     - 39.2
 
-The input hold slack is smaller than release 1.2's (88.4 ps at SS in
-release_4), since the hold-delay cells that the margin does not need were
-taken out. It stays above the 12 ps margin plus one delay cell.
+The lane is the same layout as in release 1.3, so these figures moved only
+with the top's paths to the lane pins. The input hold slack of
+``u_rdlane1`` at SS fell from 52.4 ps (release_5) to 34.8 ps, on
+``rd1_valid``. It stays above the 12 ps margin plus one delay cell.
 
 Scan
 ----
@@ -483,23 +517,23 @@ only the routed netlist carries the chains.
 
    * - chain
      - clock tree
-     - flip-flops (release_5)
+     - flip-flops (release_6)
      - scan out
    * - 0
      - top ``core_clk``
-     - 3,494
+     - 3,496
      - not inverted
    * - 1
      - top ``core_clk``
-     - 3,495
+     - 3,497
      - inverted
    * - 2
      - top ``core_clk``
-     - 3,494
+     - 3,496
      - not inverted
    * - 3
      - top ``core_clk``
-     - 3,495
+     - 3,497
      - inverted
    * - 4
      - ``u_rdlane0`` rclk
@@ -521,11 +555,21 @@ only the routed netlist carries the chains.
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. "Inverted" means
 that ``scan_out`` gives the complement of the bit shifted in at
 ``scan_in``. The lengths and inversions are those that the scan shift
-check of release_5 found on the routed netlist, where every chain shifted
-256 bits after its length without a wrong bit. They are the same as in
-release 1.2 (release_4).
+check of release_6 found on the routed netlist, where every chain shifted
+256 bits after its length without a wrong bit. The lanes' chains are those
+of release 1.3. Each top chain holds two more flip-flops than in release
+1.3 (release_5), since release 1.4 adds eight flip-flops that keep clock
+gates open for a few cycles after an event, and the inversions are
+unchanged.
 
-The top's chains (0 to 3) are stitched by location. A lane's rclk chain
+The top's chains (0 to 3) are stitched after the first global placement.
+Each clock gate's registers run one after the other by location, and the
+group goes into the location order of the ungated registers at its
+centre. A chain then changes gate branch only on the way into and out of
+a group (336 hops in release_6, against 7,435 when stitched by location
+alone), which keeps most scan hops off the skew between gate branches
+(*Tianguis-NDP specification*, section Scan chains and the gates). A
+lane's rclk chain
 (4 and 6) runs through the FIFO storage entry by entry, from entry 0 to
 entry 7 (156 flip-flops each), then through the capture register (157),
 then through the 18 pointer and reset-synchronizer flip-flops. It therefore
@@ -555,11 +599,11 @@ location.
 
 ``scan_en`` and ``test_mode`` are static in each mode and are held by case
 analysis in both SDC files. In shift mode every clock gate is open, the
-lanes' storage gates included (their test enable is ``scan_en |
-test_mode``), and the reset synchronizers are bypassed, so ``rst_n`` acts
-on the registers directly. The lanes' rclk chains end in delay cells
-before ``scan_out[4]`` and ``scan_out[6]``, for shift-mode hold at the
-top's pins.
+top's 257 gates and the lanes' storage gates alike (at both levels their
+test enable is ``scan_en | test_mode``), and the reset synchronizers are
+bypassed, so ``rst_n`` acts on the registers directly. The lanes' rclk
+chains end in delay cells before ``scan_out[4]`` and ``scan_out[6]``, for
+shift-mode hold at the top's pins.
 
 Power
 -----
@@ -578,35 +622,38 @@ block's figures below do not apply.
 
    * - figure
      - budget
-     - release_5 (estimate)
+     - release_6 (estimate)
    * - static IR drop, top, from the feed points
      - 2%
-     - 1.92% (13.5 mV, on VSS)
+     - 1.93% (13.5 mV, on VSS)
    * - static IR drop, read lane, from its M6 pins
      - 1%
      - 0.35% (2.4 mV, on VDD)
    * - block, both levels added
      - 3%
-     - 2.27%
+     - 2.28%
    * - power at TT with the workload, top with both lanes
      -
-     - 75.2 mW
+     - 68.7 mW
    * - power at TT with the workload, each read lane
      -
      - 1.646 mW
 
 The two levels' drops add, so a cell in a lane sees at most the top's drop
-at the lane's pins plus the lane's own. Of its 3% the block uses 2.27% in
-release_5 and leaves 0.73% unused. The top's worst drop lies at the SRAM
-``u_psum.g_slice[6].u_ram.u_macro`` and the lane's at one of its two rclk
-root buffers (sign-off's reports of release_5). The chip's drop from its
-bumps to the feed points is outside the block's share and is the chip's to
-budget. The top's drop, the sum and the power are estimates, because the
-SRAMs have typical-only views. The power counts each read lane with the
-1.646 mW of its own sign-off, where release 1.2's lane took 3.053 mW
-(release_4), since its storage flip-flops no longer take every ``rclk``
-edge. The lane's drop comes from a static analysis with ideal supplies at
-its M6 pins, and is an estimate too.
+at the lane's pins plus the lane's own. Of its 3% the block uses 2.28% in
+release_6 and leaves 0.72% unused. The top's worst drop lies at the SRAM
+``u_psum.g_slice[6].u_ram.u_macro``, as in release 1.3, and the lane's at
+one of its two rclk root buffers (sign-off's reports of release_6). The
+chip's drop from its bumps to the feed points is outside the block's share
+and is the chip's to budget. The top's drop, the sum and the power are
+estimates, because the SRAMs have typical-only views. The power counts each
+read lane with the 1.646 mW of its own sign-off, the same as in release
+1.3. The top with both lanes takes 68.7 mW where release 1.3 took 75.2 mW
+(release_5), because the gated registers no longer take every ``core_clk``
+edge. The internal power at the top registers' clock pins fell from 9.08 to
+2.88 mW, and the 257 gates draw 0.51 mW of their own (*Release run
+release_6*). The lane's drop comes from a static analysis with ideal
+supplies at its M6 pins, and is an estimate too.
 
 Layers and keep-outs
 --------------------
@@ -652,9 +699,10 @@ Hand-off package
 databases and from each level's sign-off extraction, so it follows
 ``make signoff``. It checks that each SDC reads alone and that the top's
 GDS holds both read lanes, then writes the manifest. The package of
-release 1.3 is built from commit ``6500804`` (release_5), that of release
-1.2 from ``3b8aaee`` (release_4), that of release 1.1 from ``31a7513``
-(release_3), and that of release 1.0 from ``b6e239b`` (release_2).
+release 1.4 is built from commit ``47fb6ab`` (release_6), that of release
+1.3 from ``6500804`` (release_5), that of release 1.2 from ``3b8aaee``
+(release_4), that of release 1.1 from ``31a7513`` (release_3), and that of
+release 1.0 from ``b6e239b`` (release_2).
 
 .. list-table::
    :header-rows: 1
@@ -687,10 +735,16 @@ release 1.3 is built from commit ``6500804`` (release_5), that of release
        and size
 
 The manifest also says whether tracked files of the checkout differed
-from its commit. In the release_5 package it names commit
-``65008048511ce9f2a9247727856224eed660527c`` and reads ``tree clean``,
-since the layout pictures that ``make signoff`` draws again came out the
-same as the committed ones. To check a copy of the package against it::
+from its commit. In the release_6 package it names commit ``47fb6ab``
+and reads ``2 tracked files changed since the commit``: the two layout
+pictures of the top (``runs/tianguis_ndp_*.png``), which ``make signoff``
+draws again from the new layout and which were committed after the run
+with the same bytes (cb3d473); no input of the package differs from the
+commit. The release_5 package names
+``65008048511ce9f2a9247727856224eed660527c`` and reads ``tree clean`` as
+well, since the layout pictures that ``make signoff`` draws again came
+out the same as the committed ones. To check a copy of the package
+against it::
 
     awk '!/^#/ && NF == 3 {print $1 "  " $3}' MANIFEST | sha256sum -c
 
@@ -701,10 +755,11 @@ and the kit's Liberty alone. The lane's shift-mode file carries the slow
 corner's 136 ps between its two clock pins, and the other corners take the
 values given under Clocks.
 
-In release_5 the package's GDS of both levels and the read lane's LEF and
+In release_6 the package's GDS of both levels and the read lane's LEF and
 three Liberty files have the SHA-256 that the top's sign-off recorded for
 its inputs (``report.json`` of the top), so the package holds the layout
-that sign-off judged.
+that sign-off judged. The read lane's entries in that
+record are the same as in release_5.
 
 ``make handoff-check-bad`` and ``make handoff-libcheck-bad`` run the
 package checks and the Liberty check on broken copies in the build folder
@@ -747,7 +802,7 @@ optimistic, and an insertion where it is more than 2 ps off.
    * - top
      - SS
      - 2,804
-     - +0.3, ``res_data[167]`` earliest
+     - +0.3, ``res_data[155]`` earliest
      - 0.4
      - 0.0
      - PASS
@@ -768,39 +823,41 @@ optimistic, and an insertion where it is more than 2 ps off.
    * - read lane
      - SS
      - 2,360
-     - +6.9, ``u_rdlane1/lw_data[67]`` earliest
-     - 7.0
+     - +8.0, ``u_rdlane1/lw_data[59]`` earliest
+     - 8.3
      - +0.2
-     - FAIL, 46 arcs over 2 ps
+     - FAIL, 37 arcs over 2 ps
    * - read lane
      - TT
      - 2,360
-     - +4.2
-     - 4.3
+     - +5.0
+     - 5.1
      - +0.2
-     - FAIL, 30 arcs
+     - FAIL, 32 arcs
    * - read lane
      - FF
      - 2,360
-     - +2.9
-     - 2.9
-     - +0.2
-     - FAIL, 12 arcs
+     - +3.4
+     - 3.5
+     - +0.3
+     - FAIL, 21 arcs
 
-The table is the check's result on the release_5 package, with the check
-as commit b66dd8a has it, where a lane clock pin may drive several loads
-(the lane's ``rclk`` pin drives its two roots). The top's view holds
-within 0.4 ps at every corner, and its insertion equals flat timing's. The
-read lane's inputs hold within 0.7 ps and its insertion within 0.2 ps.
-With the top timed on the lane's Liberty, the earliest arrivals at the
-top's loads of a few long lane outputs still come out late (46 of 552 arcs
-at SS), on long nets of the top that a table model does not follow.
-Release 1.2's lane failed the same way, with 29 arcs and up to 7.5 ps at
-SS (release_4). Hold at the top's registers behind these outputs is met in
-flat timing of both levels, which the chip can repeat from the package.
-The check on the release 1.0 package failed at every level and corner, by
-up to 50.8 ps at the top (*Liberty views timed again by the sign-off
-timer*).
+The table is the check's result on the release_6 package (``make -j3
+handoff-libcheck``, 14 minutes). The top's view holds within 0.4 ps at
+every corner, and its insertion equals flat timing's. The read lane's
+insertion holds within 0.3 ps. With the top timed on the lane's Liberty,
+the earliest arrivals at the top's loads of a few long lane outputs still
+come out late (37 of 552 arcs at SS, up to 8.0 ps), on long nets of the
+top that a table model does not follow. The lane's views are release
+1.3's, and the figure moves with the new top's wires to its pins: release
+1.3's package gave 46 arcs and up to 6.9 ps at SS (release_5), release
+1.2's 29 arcs and up to 7.5 ps (release_4). Hold at the top's registers behind these outputs is
+met in flat timing of both levels, which the chip can repeat from the
+package. The check on the release 1.0 package failed at every level and
+corner, by up to 50.8 ps at the top (*Liberty views timed again by the
+sign-off timer*). In release 1.4 the top's views are new, and the lane's
+views are the same files but are judged on the new top's wires, so every
+row can move.
 
 What was not checked
 --------------------
@@ -817,27 +874,42 @@ What was not checked
   which the constraints leave out of hold, and the pulse-width and period
   checks are the model writer's, without derates. The Liberty check does
   not compare them.
-- The read lane's Liberty, as a timer reads it in the top, places 46 of
-  its 552 earliest outputs up to 6.9 ps late at SS (4.2 ps at TT, 2.9 ps
+- The read lane's Liberty, as a timer reads it in the top, places 37 of
+  its 552 earliest outputs up to 8.0 ps late at SS (5.0 ps at TT, 3.4 ps
   at FF), on long nets of the top that a table model does not follow
-  (section Liberty check). The chip times the lanes only through the top's
-  Liberty, which holds them flat.
-- Flat timing over both levels in release_5 applies each lane's
+  (section Liberty check). The chip
+  times the lanes only through the top's Liberty, which holds them flat.
+- Flat timing over both levels in release_6 applies each lane's
   exceptions and derates and passes in both modes at SS and FF. Its
-  thinnest margin is the hold of ``snp_cmd[31]`` at FF in shift mode,
-  +9.1 ps, where the top alone reads +16.4 ps. Flat timing takes the port
+  thinnest margin is the hold of ``snp_cmd[49]`` at FF in shift mode,
+  +6.8 ps (release_5 had +9.1 ps on ``snp_cmd[31]``), where the top alone
+  reads +18.0 ps (``make hold-classes``). Flat timing takes the port
   budgets against a reference that includes the lanes' registers, which
   reads the snoop inputs' hold in shift mode lower than the top alone
   (*Flat timing with each level's constraints*), so the flow pads that hold
-  to 15 ps. Inside the lanes the thinnest hold is +11.3 ps at FF, on a scan
-  hop between two storage entries of ``u_rdlane0``.
+  to 20 ps in the top alone, where release 1.3 padded it to 15 ps. The
+  thinnest hold of the top's own sign-off is +4.5 ps, from ``scan_in[6]``
+  to lane 1's scan input at FF in functional mode, timed on the lane's
+  Liberty. Flat timing reads no hold below +9.3 ps in functional mode at
+  FF. Inside the lanes the thinnest hold is +11.4 ps at FF, on a scan hop
+  between two storage entries, the same in both lanes.
 - The clock-tree check judges insertion and skew in the functional mode
   only. In shift mode every clock gate's test enable is held at 1, and the
-  check's timer gives no clock arrival behind such a gate. Flat timing,
-  which times the shift mode with the gates open, passes.
-- No test checks that the lanes' storage gates stay open in capture mode,
-  where ``test_mode`` alone holds them open. The scan shift simulation runs
-  the shift mode only (*Tianguis-NDP verification*, section Clock-gated
-  FIFO storage).
+  check's timer gives no clock arrival behind such a gate. In release 1.4
+  that leaves 12,635 of the top's registers without a shift-mode clock
+  figure, besides the lanes' storage. Flat timing, which times the shift
+  mode with the gates open, passes.
+- The lane's shift-mode gap between its ``core_clk`` and ``rclk`` pins
+  (section Clocks) stays as measured on release 1.3's top; release_6
+  reads it 3.5 ps wider at SS and 2.2 ps narrower at FF. It bears on the
+  lane's own sign-off only. Flat timing of both levels takes the clock
+  arrivals from the layout, not from these values, and passes in shift
+  mode.
+- No test checks that the clock gates stay open in capture mode, where
+  ``test_mode`` alone holds them open, the lanes' storage gates and the
+  top's 257 gates alike. The scan shift simulation runs the shift mode
+  only (*Tianguis-NDP verification*, section Clock-gated FIFO storage),
+  and the unit tests of the gated top units drive the gates' test enable
+  directly.
 - The chip's M8 straps, the vias down to M7 and the chip's own IR drop
   were not modelled.

@@ -1,29 +1,427 @@
-Tianguis-NDP release 1.3
+Tianguis-NDP release 1.4
 ========================
 
-Release 1.3 is the fourth hand-off of Tianguis-NDP to the chip: the top
+Release 1.4 is the fifth hand-off of Tianguis-NDP to the chip: the top
 ``tianguis_ndp`` with its two read lanes ``ndp_rdlane`` (``u_rdlane0``,
 ``u_rdlane1``), in ASAP7 at 800 MHz, ``NUM_LANES`` = 4. It is built from
-commit ``6500804`` in the release run release_5 (*Release run release_5*),
+commit ``47fb6ab`` in the release run release_6 (*Release run release_6*),
 in a clean clone with an empty build folder, by these commands:
 
 .. code-block:: text
 
-   make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=0-7
+   make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=8-14
    make handoff
 
-Sign-off took 50 minutes and the package 13, the top's views included.
-``make handoff-libcheck`` then compared the package's Liberty with flat
-timing (section Sign-off). How to place and feed the block is given in
-*Tianguis-NDP integration notes*. Both levels are laid out anew from the
-RTL as it stands. The read lane's FIFO storage is clocked entry by entry
-through clock gates, on an rclk tree built stage by stage, and its PHY
-inputs keep only the hold-delay cells that the repair margin needs. The
-outline, the pins, the floorplan and the locked limits are those of
-release 1.2.
+Sign-off took 67 minutes and the package 13. ``make
+handoff-libcheck`` then compared the package's Liberty with flat timing
+(section Sign-off). How to place and feed the block is given in
+*Tianguis-NDP integration notes*. Release 1.4 recovers the top's power
+and area: its register banks are clock-gated, its ``core_clk`` tree is
+designed with the gates in it, and its hold-delay cells are cut at their
+causes. The top is laid out anew from the RTL as it stands. The read lane
+keeps release 1.3's layout and views byte for byte, and the outline, the
+pins, the floorplan and the locked limits are those of release 1.2.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
+
+- Clock gates on the register banks. The power trace of release 1.3
+  (*Power trace of release 1.3's top*) found 9.08 of the top cells'
+  16.49 mW at the registers' clock pins, with only the 5,054 registers
+  behind its 31 gates taking fewer than every edge. 226 ``ndp_clk_gate``
+  instances now clock the register banks of the bank table, snoop, slot
+  predictor, merge, psum, issue logic, register file and operation queue,
+  so that 12,635 of the top's 13,986 registers sit behind a gate (*Clock
+  gates of the top's register banks*). Each enable covers every cycle in
+  which a register behind it can change and includes the core reset; the
+  test enable is ``scan_en | test_mode``. This is a change after the
+  freeze (*Tianguis-NDP specification*, section RTL freeze). The
+  registers' clock pins toggle 0.220 times per ``core_clk`` toggle (0.690
+  in release_5), and the top's cells draw 10.04 mW at TT against 16.49 mW,
+  39.2% less (sign-off's figures, each from the workload on its own
+  netlist; the SRAMs and the lanes apart). The top with both lanes draws
+  68.7 mW against 75.2 mW.
+- ``core_clk`` tree. Each gate becomes an ICGx8DC (SLVT) in the clock-tree
+  stage, a gate of up to 40 registers gets a leaf buffer of its own before
+  the build, and the stage stops on a gated net that drives a register or
+  macro pin directly. The tree is designed stage by stage in the
+  specification (section core_clk tree): 295.9 ps of insertion and 49.6 ps
+  of skew at SS over every sink of both levels, the SRAM clock pins
+  included.
+- Hold-delay cells. Release 1.3's 5,411 delay cells at the top were traced
+  by end, mode, corner and cause (*Hold-delay cells at the top*). 3,946
+  stood on scan hops between gate branches, so the chains are now stitched
+  by gate group; 558 stood on SRAM inputs, so each SRAM's clock leaf hangs
+  as early as its inputs' hold asks, at most 55 ps ahead of the registers;
+  the shift-mode margin now applies to paths from input ports only, and
+  the ECO stage takes back every cell that the margins do not need. The
+  top carries 315, and ``make top-hold`` finds none that could go or
+  shrink.
+- Checks. ``make signoff`` also runs the enables of every top gate at SS
+  and FF (``make gate-enables-top``), the gated nets (``make
+  gated-nets``) and the top's hold-delay cells (``make top-hold``), each
+  with a bad input that must fail. ``make unit`` runs each gated unit
+  against its release 1.3 RTL (``make unit-gating``).
+- Specification. Its power section now says that sign-off counts the SRAMs
+  twice, once from their views (37.9 mW) and once from the plan's 17.5 mW.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - run
+   * - ``ndp_rdlane``
+     - ``SIGNOFF PASS``, 28 passed
+     - release_6
+   * - ``tianguis_ndp``
+     - ``SIGNOFF PASS``, 30 passed
+     - release_6
+
+Both runs applied the release bars (``--release``), and each
+``report.json`` reads ``"release": true``. The record check compared the
+figures with ``runs/signoff.csv``, which the recording run record_8 had
+renewed for this layout. Every own check that ``make signoff`` runs passed
+in release_6 as well (4 passed, 0 failed). Every figure of both reports
+equals record_8's (29 items at the lane, 31 at the top), and both levels'
+final DEFs have the same SHA-256 as record_8's, so release_6 rebuilt
+record_8's layout exactly. The read lane's DEF is also release_5's.
+
+``make handoff-libcheck`` passes at the top at SS, TT and FF (worst optimism +0.3,
++0.2 and +0.1 ps over 2,804 arcs) and fails at the read lane, as in
+release 1.3 (section Open items): with the top timed on the lane's
+Liberty, 37, 32 and 21 of its earliest outputs reach the top's loads more
+than 2 ps later than in flat timing, up to 8.0, 5.0 and 3.4 ps
+(``u_rdlane1/lw_data[59]``). The lane's views are release 1.3's; the
+figure moves with the new top's wires to the lane's pins (46 arcs and
+6.9 ps at SS in release_5).
+
+Contents
+--------
+
+``make handoff`` writes the package to ``build/handoff``. Each file's size
+and SHA-256 stand in ``MANIFEST``, together with the commit. The package
+holds the same files as release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``tianguis_ndp/``
+     - ``ndp_rdlane/``
+   * - GDS
+     - ``tianguis_ndp.gds``, both read lanes merged in
+     - ``ndp_rdlane.gds``
+   * - LEF
+     - ``tianguis_ndp.lef``
+     - ``ndp_rdlane.lef``
+   * - Liberty, SS, TT and FF
+     - ``tianguis_ndp_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``ndp_rdlane_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - routed netlist
+     - ``tianguis_ndp.v``
+     - ``ndp_rdlane.v``
+   * - SPEF, SS, TT and FF
+     - ``tianguis_ndp_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - ``ndp_rdlane_slow.spef``, ``_typical.spef``, ``_fast.spef``
+   * - SDC, functional and shift modes
+     - ``tianguis_ndp_func.sdc``, ``_shift.sdc``
+     - ``ndp_rdlane_func.sdc``, ``_shift.sdc``
+   * - per-lane clock table
+     - ``lane_table.rst``
+     -
+
+The ``MANIFEST`` of release_6 names commit
+``47fb6ab3a8168aac2fe2a984cf72f0c5263609d6`` and reads ``2 tracked files
+changed since the commit``. The two files are the top's layout pictures
+under ``runs/``, which ``make signoff`` draws again from the new layout;
+they were committed after the run with the same bytes (cb3d473), and no
+input of the package differs from the commit. The package checks that
+``make handoff`` runs before it writes the manifest passed in release_6:
+each of the four SDC files reads alone with the package's netlist, the
+top's GDS holds both read lanes, and each of the six SPEF files is the
+extraction that the views were timed with. The package's GDS of both
+levels and the read lane's LEF and three Liberty files have the SHA-256
+that the top's sign-off recorded for its inputs. Both LEF files and the
+read lane's GDS, netlist, Liberty and SDC files are the same as release
+1.3's; the lane's SPEF files differ only in their date line. The manifest
+lists these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes, release 1.4 (release_6)
+     - bytes, release 1.3 (release_5)
+   * - ``ndp_rdlane/ndp_rdlane.gds``
+     - 8,085,938
+     - 8,085,938
+   * - ``ndp_rdlane/ndp_rdlane.lef``
+     - 47,761
+     - 47,761
+   * - ``ndp_rdlane/ndp_rdlane.v``
+     - 1,772,338
+     - 1,772,338
+   * - ``ndp_rdlane/ndp_rdlane_fast.lib``
+     - 907,659
+     - 907,659
+   * - ``ndp_rdlane/ndp_rdlane_fast.spef``
+     - 6,967,577
+     - 6,967,577
+   * - ``ndp_rdlane/ndp_rdlane_func.sdc``
+     - 108,670
+     - 108,670
+   * - ``ndp_rdlane/ndp_rdlane_shift.sdc``
+     - 111,659
+     - 111,659
+   * - ``ndp_rdlane/ndp_rdlane_slow.lib``
+     - 930,528
+     - 930,528
+   * - ``ndp_rdlane/ndp_rdlane_slow.spef``
+     - 6,967,577
+     - 6,967,577
+   * - ``ndp_rdlane/ndp_rdlane_typical.lib``
+     - 923,145
+     - 923,145
+   * - ``ndp_rdlane/ndp_rdlane_typical.spef``
+     - 6,967,577
+     - 6,967,577
+   * - ``tianguis_ndp/lane_table.rst``
+     - 828
+     - 828
+   * - ``tianguis_ndp/tianguis_ndp.gds``
+     - 143,501,454
+     - 140,482,098
+   * - ``tianguis_ndp/tianguis_ndp.lef``
+     - 127,729
+     - 127,729
+   * - ``tianguis_ndp/tianguis_ndp.v``
+     - 24,754,746
+     - 24,974,991
+   * - ``tianguis_ndp/tianguis_ndp_fast.lib``
+     - 2,357,315
+     - 2,358,922
+   * - ``tianguis_ndp/tianguis_ndp_fast.spef``
+     - 146,802,714
+     - 140,445,447
+   * - ``tianguis_ndp/tianguis_ndp_func.sdc``
+     - 295,793
+     - 287,015
+   * - ``tianguis_ndp/tianguis_ndp_shift.sdc``
+     - 348,354
+     - 332,404
+   * - ``tianguis_ndp/tianguis_ndp_slow.lib``
+     - 2,438,548
+     - 2,461,261
+   * - ``tianguis_ndp/tianguis_ndp_slow.spef``
+     - 146,802,714
+     - 140,445,447
+   * - ``tianguis_ndp/tianguis_ndp_typical.lib``
+     - 2,378,890
+     - 2,376,800
+   * - ``tianguis_ndp/tianguis_ndp_typical.spef``
+     - 146,802,714
+     - 140,445,447
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.0 (release_2)
+     - release 1.1 (release_3)
+     - release 1.2 (release_4)
+     - release 1.3 (release_5)
+     - release 1.4 (release_6)
+   * - setup slack, top (func SS)
+     - 0 or more
+     - +115.3 ps
+     - +148.7 ps
+     - +148.7 ps
+     - +69.3 ps
+     - +144.8 ps
+   * - hold slack, top (FF, both modes)
+     - 0 or more
+     - +11.0 ps
+     - +15.2 ps
+     - +15.2 ps
+     - +16.4 ps (shift)
+     - +4.5 ps (func, ``scan_in[6]``)
+   * - setup and hold slack, read lane
+     - 0 or more
+     - +359.8 ps, +12.0 ps
+     - +359.8 ps, +12.0 ps
+     - +359.8 ps, +12.0 ps
+     - +358.1 ps, +7.0 ps
+     - +358.1 ps, +7.0 ps
+   * - flat timing of both levels, worst hold
+     - 0 or more
+     - +5.8 ps (shift FF)
+     - +14.1 ps (FF, both modes)
+     - +14.1 ps (FF, both modes)
+     - +9.1 ps (shift FF, ``snp_cmd[31]``)
+     - +6.8 ps (shift FF, ``snp_cmd[49]``)
+   * - ``core_clk`` insertion and skew, both levels
+     - 350 ps, 80 ps
+     - 309.9 ps, 26.5 ps at SS
+     - 301.0 ps, 28.9 ps at SS; 191.5 ps, 17.5 ps at FF
+     - 301.0 ps, 28.8 ps at SS; 191.5 ps, 17.5 ps at FF
+     - 297.5 ps, 32.0 ps at SS; 194.2 ps, 20.0 ps at FF
+     - 295.9 ps, 49.6 ps at SS; 191.9 ps, 34.6 ps at FF
+   * - rclk insertion and skew in each lane
+     - 150 ps, 30 ps
+     - 137.2 ps, 6.3 ps at SS
+     - ``u_rdlane0`` 134.9 ps, ``u_rdlane1`` 135.8 ps, 6.3 ps at SS;
+       87.1 and 87.4 ps, 7.0 ps at FF
+     - as release 1.1
+     - ``u_rdlane0`` 140.1 ps, ``u_rdlane1`` 141.6 ps, 12.8 ps at SS;
+       92.8 and 93.2 ps, 9.6 ps at FF
+     - ``u_rdlane0`` 139.4 ps, ``u_rdlane1`` 140.0 ps, 12.8 ps at SS;
+       92.4 and 92.5 ps, 9.6 ps at FF
+   * - hold-delay cells on each lane's PHY inputs
+     -
+     -
+     -
+     - 356
+     - 157
+     - 157
+   * - hold-delay cells at the top, outside the lanes' PHY inputs
+     -
+     -
+     -
+     -
+     - 5,411
+     - 315
+   * - static IR drop, top and read lane
+     - 2%, 1%
+     - 1.94%, 0.46% (estimates)
+     - 1.94%, 0.46% (estimates)
+     - 1.94%, 0.46% (estimates)
+     - 1.92%, 0.35% (estimates)
+     - 1.93%, 0.35% (estimates)
+   * - power at TT with the workload, top with both lanes and read lane
+     -
+     - 78.2 mW
+     - 78.1 mW, 3.053 mW
+     - 78.1 mW, 3.053 mW
+     - 75.2 mW, 1.646 mW
+     - 68.7 mW, 1.646 mW
+   * - Liberty against flat timing, worst arc the chip's wrong way
+     - 2 ps
+     - top +50.8 ps (``res_data[3]``), unchecked at TT and FF and in the
+       lane
+     - top +0.3 ps at SS, TT and FF; lane +7.5 ps at SS (pending)
+     - as release 1.1: top +0.3 ps at SS, TT and FF; lane +7.5 ps at SS
+       (pending)
+     - top +0.3 ps at SS, TT and FF; lane +6.9 ps at SS (pending)
+     - top +0.3 ps at SS, TT and FF; lane +8.0 ps at SS (pending)
+
+The figures from release 1.1 on come from each level's ``report.json``,
+the clock figures from the clock-tree check (``build/checks/clocktree``),
+the flat hold from the flat timing check, the hold-delay cells from the
+hold report, and the Liberty figures from ``make handoff-libcheck`` on the
+package (*Tianguis-NDP integration notes*, section Liberty check). The IR
+drops, the power and the slack on paths into and out of the SRAMs rest on
+the SRAMs' typical-only views and are estimates.
+
+Open items
+----------
+
+The sign-off pending list (``signoff/pending``) holds one row of the
+project's own tests, and no sign-off item:
+
+- ``handoff-libcheck``. The read lane's Liberty, as a timer reads it in
+  the top, places some of its earliest outputs later than flat timing does
+  (37 of its 552 earliest outputs up to 8.0 ps late at SS, 5.0 ps at TT and 3.4 ps at FF, ``u_rdlane1/lw_data[59]``; 46 and 6.9 ps in release 1.3), on long nets of the top that a table model does not follow.
+  The chip does not read this view. The top's, which it reads, passes within 0.3 ps at every corner.
+
+The release's known weaknesses:
+
+- Gates against release 1.3. Six of the eight gated units are proved
+  against their release 1.3 RTL with the gates read as enables. For the
+  bank table, the issue logic and the whole top the equivalence checker
+  ends undecided within its budget, and those rest on the unit comparison
+  against release 1.3 in simulation and on the benches (*Tianguis-NDP
+  verification*, section Clock-gated register banks at the top).
+- Enable mutants. 25 of 134 drawn enable mutants survive every bench and
+  one ends without a verdict (``tests/unit/gating/README.rst``): the bank
+  table's bus-timer gate without the block's RD and the issue logic's
+  sequence waits show only with tCCD_S or tRTW above their reset values,
+  the slot predictor's ACT gate without its previous-ACT term needs tFAW
+  lowered during a run, and 14 drop only the reset term.
+- Sign-off's mutants. The check drew anew over the changed RTL and passes
+  at 93.3% drawn and 75% in control logic (85% and 70% needed), with seven
+  survivors at the top. Four now have a unit test, two are equivalent and
+  one delays a legal ACT, as in release 1.3.
+- Hold margin. The top's worst hold is +4.5 ps (``scan_in[6]`` to lane 1's
+  scan input, functional mode at FF), since spare delay cells are taken
+  back down to 2 ps under the 10 ps repair margin on the flow's
+  extraction; flat, the snoop inputs keep +6.8 ps in shift mode at FF.
+- rclk tree. The design target of 125 ps (*Tianguis-NDP specification*,
+  section rclk tree) is missed by about 15 ps, with ``u_rdlane1`` at
+  140.0 ps at SS. The limit of 150 ps is met (*rclk tree with gated
+  storage*).
+- PHY input hold. Flat, each PHY input keeps more hold slack than the
+  repair margin plus one delay cell, since the lane's single 82 ps budget
+  lies about 20 ps below what the top gives and the top's routes to the
+  lane's pins differ by about 100 ps from bit to bit (*PHY input hold in
+  release 1.3*).
+- Lanes. Only ``NUM_LANES`` = 4 was laid out and signed off.
+- Estimates. The SRAMs have typical-only views, so the top's IR drop of
+  1.93% against its 2% limit, the power of 68.7 mW at TT and the slack of
+  paths into and out of the SRAMs are estimates. Sign-off counts the SRAMs'
+  power twice (37.9 mW from their views and the plan's 17.5 mW), so the
+  power and the IR drop are on the high side.
+- Views. The views hold the block's own derates, and the top's sign-off
+  derates the lanes' arcs once more, so the top is timed about 5%
+  pessimistic on them.
+
+Known limits of the package
+---------------------------
+
+- The SRAMs have typical-only views and no layout, so their cells in the
+  GDS are empty and the power and IR figures are estimates.
+- The three SPEF files of a level hold the same extraction, since the kit
+  has one set of extraction rules.
+- The views hold the block's own derates. A chip that derates every cell
+  again times the block about 5% pessimistic on its arcs.
+- The arcs of the ports that reach several clocks, the hold tables of the
+  register port and the pulse-width and period checks are the model
+  writer's, without derates (*Tianguis-NDP integration notes*, section
+  What was not checked).
+- The SDC files are written at the slow corner. The lane's shift-mode file
+  holds the slow corner's 136 ps between its two clock pins.
+
+Rebuilding earlier releases
+---------------------------
+
+Release 1.3 is commit ``6500804``. A clean checkout of it with ``make
+signoff SIGNOFF_FLAGS=--release`` rebuilds its layout of both levels and
+signs it off, as its release run release_5 did; ``make handoff`` then
+writes its package. Release 1.2 is commit ``3b8aaee``. A clean checkout of
+it with ``make signoff SIGNOFF_FLAGS=--release`` rebuilds release 1.1's
+layout, makes its functional ECO as a scripted stage and signs it off
+against its own ``[frozen]`` table, as its release run release_4 did.
+Release 1.1 is commit ``31a7513`` (release_3) and release 1.0 commit
+``b6e239b`` (release_2). A clean checkout of any of them, then ``make
+signoff`` and ``make handoff``, rebuilds its layout and package, as its
+release run did. These rebuilds were not repeated for release 1.4.
+
+Release 1.3
+-----------
+
+Release 1.3 was the fourth hand-off, built from commit ``6500804`` in the
+release run release_5 (*Release run release_5*). Both levels were laid out
+anew from the RTL, the read lane's FIFO storage was clocked entry by entry
+through clock gates on an rclk tree built stage by stage, and its PHY inputs
+kept only the hold-delay cells that the repair margin needed. Its changes
+from release 1.2:
 
 - Gated FIFO storage. A power and area review of release 1.2 found the
   lane's 1,248 storage flip-flops taking every ``rclk`` edge behind 1,248
@@ -82,321 +480,6 @@ Changes from release 1.2
   enables at SS and FF (``make gate-enables``), each with a bad input that
   must fail. The floorplan check states the lane's utilization (41.7%) as a
   result of its outline and judges the block's 52% at the top.
-
-Sign-off
---------
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - verdict
-     - run
-   * - ``ndp_rdlane``
-     - ``SIGNOFF PASS``, 28 passed
-     - release_5
-   * - ``tianguis_ndp``
-     - ``SIGNOFF PASS``, 30 passed
-     - release_5
-
-Both runs applied the release bars (``--release``), and each
-``report.json`` reads ``"release": true``. The record check compared the
-figures with ``runs/signoff.csv``, which the recording run record_6 had
-renewed for this layout, and found every one within its bar (29 items at
-the lane, 31 at the top). The top has no frozen check in this release.
-Every own check that ``make signoff`` runs passed in release_5 as well
-(4 passed, 0 failed). Both levels' sign-off inputs, the GDS and DEF among
-them, have the SHA-256 that record_6 recorded, so release_5 rebuilt
-record_6's layout exactly.
-
-``make handoff-libcheck`` passes at the top at SS, TT and FF and fails at
-the read lane, as in release 1.2 (section Open items). It ran on the
-release_5 package with the check as commit ``b66dd8a`` has it. At
-``6500804`` the check took a lane pin as a clock pin only where the pin
-drove one load, and the lane's ``rclk`` pin now drives its two roots, so
-every PHY input of the lane failed for want of a clock. The change to the
-check touches no view and no layout.
-
-Contents
---------
-
-``make handoff`` writes the package to ``build/handoff``. Each file's size
-and SHA-256 stand in ``MANIFEST``, together with the commit. The package
-holds the same files as release 1.2's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - ``tianguis_ndp/``
-     - ``ndp_rdlane/``
-   * - GDS
-     - ``tianguis_ndp.gds``, both read lanes merged in
-     - ``ndp_rdlane.gds``
-   * - LEF
-     - ``tianguis_ndp.lef``
-     - ``ndp_rdlane.lef``
-   * - Liberty, SS, TT and FF
-     - ``tianguis_ndp_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``ndp_rdlane_slow.lib``, ``_typical.lib``, ``_fast.lib``
-   * - routed netlist
-     - ``tianguis_ndp.v``
-     - ``ndp_rdlane.v``
-   * - SPEF, SS, TT and FF
-     - ``tianguis_ndp_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - ``ndp_rdlane_slow.spef``, ``_typical.spef``, ``_fast.spef``
-   * - SDC, functional and shift modes
-     - ``tianguis_ndp_func.sdc``, ``_shift.sdc``
-     - ``ndp_rdlane_func.sdc``, ``_shift.sdc``
-   * - per-lane clock table
-     - ``lane_table.rst``
-     -
-
-The ``MANIFEST`` of release_5 names commit
-``65008048511ce9f2a9247727856224eed660527c`` and reads ``tree clean``. The
-layout pictures under ``runs/`` that ``make signoff`` draws again came out
-the same as the committed ones. The package checks that ``make handoff``
-runs before it writes the manifest passed in release_5: each of the four
-SDC files reads alone with the package's netlist, the top's GDS holds both
-read lanes, and each of the six SPEF files is the extraction that the views
-were timed with. The package's GDS of both levels and the read lane's LEF
-and three Liberty files have the SHA-256 that the top's sign-off recorded
-for its inputs. Both LEF files are the same as release 1.2's. The manifest
-lists these files:
-
-.. list-table::
-   :header-rows: 1
-
-   * - file
-     - bytes, release 1.3 (release_5)
-     - bytes, release 1.2 (release_4)
-   * - ``ndp_rdlane/ndp_rdlane.gds``
-     - 8,085,938
-     - 9,166,766
-   * - ``ndp_rdlane/ndp_rdlane.lef``
-     - 47,761
-     - 47,761
-   * - ``ndp_rdlane/ndp_rdlane.v``
-     - 1,772,338
-     - 1,704,118
-   * - ``ndp_rdlane/ndp_rdlane_fast.lib``
-     - 907,659
-     - 914,600
-   * - ``ndp_rdlane/ndp_rdlane_fast.spef``
-     - 6,967,577
-     - 9,075,388
-   * - ``ndp_rdlane/ndp_rdlane_func.sdc``
-     - 108,670
-     - 108,658
-   * - ``ndp_rdlane/ndp_rdlane_shift.sdc``
-     - 111,659
-     - 111,647
-   * - ``ndp_rdlane/ndp_rdlane_slow.lib``
-     - 930,528
-     - 968,296
-   * - ``ndp_rdlane/ndp_rdlane_slow.spef``
-     - 6,967,577
-     - 9,075,388
-   * - ``ndp_rdlane/ndp_rdlane_typical.lib``
-     - 923,145
-     - 943,238
-   * - ``ndp_rdlane/ndp_rdlane_typical.spef``
-     - 6,967,577
-     - 9,075,388
-   * - ``tianguis_ndp/lane_table.rst``
-     - 828
-     - 828
-   * - ``tianguis_ndp/tianguis_ndp.gds``
-     - 140,482,098
-     - 141,513,490
-   * - ``tianguis_ndp/tianguis_ndp.lef``
-     - 127,729
-     - 127,729
-   * - ``tianguis_ndp/tianguis_ndp.v``
-     - 24,974,991
-     - 24,979,758
-   * - ``tianguis_ndp/tianguis_ndp_fast.lib``
-     - 2,358,922
-     - 2,383,256
-   * - ``tianguis_ndp/tianguis_ndp_fast.spef``
-     - 140,445,447
-     - 140,062,658
-   * - ``tianguis_ndp/tianguis_ndp_func.sdc``
-     - 287,015
-     - 288,611
-   * - ``tianguis_ndp/tianguis_ndp_shift.sdc``
-     - 332,404
-     - 335,304
-   * - ``tianguis_ndp/tianguis_ndp_slow.lib``
-     - 2,461,261
-     - 2,519,646
-   * - ``tianguis_ndp/tianguis_ndp_slow.spef``
-     - 140,445,447
-     - 140,062,658
-   * - ``tianguis_ndp/tianguis_ndp_typical.lib``
-     - 2,376,800
-     - 2,430,914
-   * - ``tianguis_ndp/tianguis_ndp_typical.spef``
-     - 140,445,447
-     - 140,062,658
-
-Figures
--------
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - limit
-     - release 1.0 (release_2)
-     - release 1.1 (release_3)
-     - release 1.2 (release_4)
-     - release 1.3 (release_5)
-   * - setup slack, top (func SS)
-     - 0 or more
-     - +115.3 ps
-     - +148.7 ps
-     - +148.7 ps
-     - +69.3 ps
-   * - hold slack, top (FF, both modes)
-     - 0 or more
-     - +11.0 ps
-     - +15.2 ps
-     - +15.2 ps
-     - +16.4 ps (shift)
-   * - setup and hold slack, read lane
-     - 0 or more
-     - +359.8 ps, +12.0 ps
-     - +359.8 ps, +12.0 ps
-     - +359.8 ps, +12.0 ps
-     - +358.1 ps, +7.0 ps
-   * - flat timing of both levels, worst hold
-     - 0 or more
-     - +5.8 ps (shift FF)
-     - +14.1 ps (FF, both modes)
-     - +14.1 ps (FF, both modes)
-     - +9.1 ps (shift FF, ``snp_cmd[31]``)
-   * - ``core_clk`` insertion and skew, both levels
-     - 350 ps, 80 ps
-     - 309.9 ps, 26.5 ps at SS
-     - 301.0 ps, 28.9 ps at SS; 191.5 ps, 17.5 ps at FF
-     - 301.0 ps, 28.8 ps at SS; 191.5 ps, 17.5 ps at FF
-     - 297.5 ps, 32.0 ps at SS; 194.2 ps, 20.0 ps at FF
-   * - rclk insertion and skew in each lane
-     - 150 ps, 30 ps
-     - 137.2 ps, 6.3 ps at SS
-     - ``u_rdlane0`` 134.9 ps, ``u_rdlane1`` 135.8 ps, 6.3 ps at SS;
-       87.1 and 87.4 ps, 7.0 ps at FF
-     - as release 1.1
-     - ``u_rdlane0`` 140.1 ps, ``u_rdlane1`` 141.6 ps, 12.8 ps at SS;
-       92.8 and 93.2 ps, 9.6 ps at FF
-   * - hold-delay cells on each lane's PHY inputs
-     -
-     -
-     -
-     - 356
-     - 157
-   * - static IR drop, top and read lane
-     - 2%, 1%
-     - 1.94%, 0.46% (estimates)
-     - 1.94%, 0.46% (estimates)
-     - 1.94%, 0.46% (estimates)
-     - 1.92%, 0.35% (estimates)
-   * - power at TT with the workload, top with both lanes and read lane
-     -
-     - 78.2 mW
-     - 78.1 mW, 3.053 mW
-     - 78.1 mW, 3.053 mW
-     - 75.2 mW, 1.646 mW
-   * - Liberty against flat timing, worst arc the chip's wrong way
-     - 2 ps
-     - top +50.8 ps (``res_data[3]``), unchecked at TT and FF and in the
-       lane
-     - top +0.3 ps at SS, TT and FF; lane +7.5 ps at SS (pending)
-     - as release 1.1: top +0.3 ps at SS, TT and FF; lane +7.5 ps at SS
-       (pending)
-     - top +0.3 ps at SS, TT and FF; lane +6.9 ps at SS (pending)
-
-The figures from release 1.1 on come from each level's ``report.json``,
-the clock figures from the clock-tree check (``build/checks/clocktree``),
-the flat hold from the flat timing check, the hold-delay cells from the
-hold report, and the Liberty figures from ``make handoff-libcheck`` on the
-package (*Tianguis-NDP integration notes*, section Liberty check). The IR
-drops, the power and the slack on paths into and out of the SRAMs rest on
-the SRAMs' typical-only views and are estimates.
-
-Open items
-----------
-
-The sign-off pending list (``signoff/pending``) holds one row of the
-project's own tests, and no sign-off item:
-
-- ``handoff-libcheck``. The read lane's Liberty, as a timer reads it in
-  the top, places 46 of its 552 earliest outputs up to 6.9 ps late at SS
-  (4.2 ps at TT, 2.9 ps at FF, ``u_rdlane1/lw_data[67]``), on long nets of
-  the top that a table model does not follow. The chip does not read this
-  view. The top's, which it reads, passes within 0.3 ps at every corner.
-  The row gives release 1.3's figures since commit ``b66dd8a``, and at the
-  release commit it still gave release 1.2's (29 arcs, 7.5 ps).
-
-The release's known weaknesses:
-
-- rclk tree. The design target of 125 ps (*Tianguis-NDP specification*,
-  section rclk tree) is missed by about 16 ps, with ``u_rdlane1`` at
-  141.6 ps at SS. The limit of 150 ps is met. With a gate for each storage
-  entry every register lies four stages below the top's pin, and the pin
-  stands at one corner of a lane whose entries spread over its whole width
-  (*rclk tree with gated storage*).
-- PHY input hold. Flat, each PHY input keeps +45.1 to +157.5 ps of hold
-  slack, above the repair margin plus one delay cell that the plan asked
-  for. The lane alone needs its one cell at SS, where its 82 ps budget lies
-  about 20 ps below what the top gives, and the top's routes to the lane's
-  pins differ by about 100 ps from bit to bit (*PHY input hold in release
-  1.3*). The top's own repair sized 15 of its port buffers on ``rd*_data``
-  to delay cells, which flat timing does not need.
-- Setup slack. The top's setup slack fell from +148.7 to +69.3 ps with the
-  new layout. It stays above the repair's 20 ps margin, and no setting was
-  changed to win it back (*Release run release_5*).
-- Lanes. Only ``NUM_LANES`` = 4 was laid out and signed off.
-- Mutants. The mutant check left three survivors at the top and one in the
-  read lane, as in release 1.2. No test tells the storage gates' test
-  enable (``scan_en | test_mode``) from either term alone
-  (*Tianguis-NDP verification*, section Clock-gated FIFO storage).
-- Estimates. The SRAMs have typical-only views, so the top's IR drop of
-  1.92% against its 2% limit, the power of 75.2 mW at TT and the slack of
-  paths into and out of the SRAMs are estimates.
-- Views. The views hold the block's own derates, and the top's sign-off
-  derates the lanes' arcs once more, so the top is timed about 5%
-  pessimistic on them.
-
-Known limits of the package
----------------------------
-
-- The SRAMs have typical-only views and no layout, so their cells in the
-  GDS are empty and the power and IR figures are estimates.
-- The three SPEF files of a level hold the same extraction, since the kit
-  has one set of extraction rules.
-- The views hold the block's own derates. A chip that derates every cell
-  again times the block about 5% pessimistic on its arcs.
-- The arcs of the ports that reach several clocks, the hold tables of the
-  register port and the pulse-width and period checks are the model
-  writer's, without derates (*Tianguis-NDP integration notes*, section
-  What was not checked).
-- The SDC files are written at the slow corner. The lane's shift-mode file
-  holds the slow corner's 136 ps between its two clock pins.
-
-Rebuilding earlier releases
----------------------------
-
-Release 1.2 is commit ``3b8aaee``. A clean checkout of it with ``make
-signoff SIGNOFF_FLAGS=--release`` rebuilds release 1.1's layout, makes its
-functional ECO as a scripted stage and signs it off against its own
-``[frozen]`` table, as its release run release_4 did. ``make handoff`` then
-writes its package. Release 1.1 is commit ``31a7513`` (release_3) and
-release 1.0 commit ``b6e239b`` (release_2). A clean checkout of either,
-then ``make signoff`` and ``make handoff``, rebuilds its layout and
-package, as its release run did. These rebuilds were not repeated for
-release 1.3.
 
 Release 1.2
 -----------

@@ -484,7 +484,7 @@ leaves widen it: in ``core_tree_3`` each SRAM could lead the registers'
 latest arrival by 65 ps at the clock-tree stage, and the skew came to
 76.7 ps at SS on the flow's extraction, 3 ps inside the limit, since the
 routed wires put one SRAM clock 8 to 12 ps earlier than the stage's
-estimate. The lead is therefore held to 55 ps, which keeps about 10 ps for
+estimate. Each SRAM is therefore held to at most 55 ps ahead, which keeps about 10 ps for
 sign-off's extraction.
 
 Flat over both levels on sign-off's extraction (``make clocktree``, run

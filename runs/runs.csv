@@ -57,7 +57,7 @@ release_3,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff SIGNOFF_FLAGS=-
 release_3,tianguis_ndp,signoff,0.149,0,0.015,0,0,10684,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 31a7513: SIGNOFF PASS 30 passed with the release bars, every own check passes (4 of 4), 45 minutes; runs/release_3.rst
 function_eco_1,tianguis_ndp,function_eco,0.140,0,0.016,0,0,,functional ECO on the routed top of release 1.1 (flow timing): 5 cells added with every other cell locked, 284 fillers taken out and the gaps filled, 13 nets routed again with 0 violations; the changed endpoints claim_q seq +225.3/+244.5 ps setup, +68.1/+63.3 ps hold; runs/function_eco.rst
 eco_logic_1,tianguis_ndp,signoff,,,,,,,signoff --only logic on the ECO layout: equiv and rtl pass against the changed RTL; frozen failed only on an except entry (FILLER_*) that matched no change, which was then taken out
-eco_equiv_1,tianguis_ndp,equivalence,,,,,,,eqcheck of the routed netlist after the ECO against the changed RTL: INCONCLUSIVE after 12 minutes (no register relation found); not kept, sign-off's equiv and rtl stand
+eco_equiv_1,tianguis_ndp,equivalence,,,,,,,the equivalence checker on the routed netlist after the ECO against the changed RTL: INCONCLUSIVE after 12 minutes (no register relation found); not kept, sign-off's equiv and rtl stand
 record_4,tianguis_ndp,signoff,0.149,0,0.015,0,0,10685,signoff --record of the top with the functional ECO on 0531187: 29 passed, frozen 5 cells added 0 removed 0 moved 13 nets; levels failed only because the lane's report predates the RTL change; runs/signoff.csv renewed
 release_4_try1,tianguis_ndp,signoff,,,,,,,make signoff SIGNOFF_FLAGS=--release on acff0db: stopped after 4 minutes, but its sign-off went on in the background; top failed size/equiv/gatesim/record for a missing eco/synth.v (no rule built it; fixed in 3b8aaee)
 release_4_try2,tianguis_ndp,signoff,,,,,,,make signoff SIGNOFF_FLAGS=--release on b07158d: lane SIGNOFF PASS; top SIGNOFF ERROR since the stray run had written into its sign-off folder
@@ -113,3 +113,6 @@ ci_950d5dd,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 950
 release_6,ndp_rdlane,signoff,0.358,0,0.007,0,0,956,make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=8-14 from a clean checkout of 47fb6ab: SIGNOFF PASS 28 passed with the release bars; the layout of release_5 and record_8 (same DEF)
 release_6,tianguis_ndp,signoff,0.145,0,0.005,0,0,10668,make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=8-14 from a clean checkout of 47fb6ab: SIGNOFF PASS 30 passed with the release bars; own checks 4 of 4; 67 minutes; layout and figures those of record_8
 ci_c2aa81f,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on c2aa81f: 12 of 12 steps pass, 10.0 minutes
+handoff_6,both,handoff,,,,,,,make handoff on release_6's build in the same clone: 13 minutes; every package check passes; manifest 47fb6ab with 2 tracked files changed (the top's two layout pictures that make signoff redraws, committed after with the same bytes in cb3d473)
+libcheck_8,both,handoff,,,,,,,make -j3 handoff-libcheck on release_6's package: top PASS at SS TT FF (worst +0.3 ps); read lane FAIL 37 / 32 / 21 arcs up to +8.0 / +5.0 / +3.4 ps (u_rdlane1/lw_data[59]); 14 minutes
+shift_gap_6,both,measurement,,,,,,,make shift-gap on record_8's layout with sign-off's extraction: 144.7 / 116.0 / 101.3 ps at SS TT FF (lane 0 134.9, lane 1 154.6 at SS); the lane's SDC keeps route_20's 136 / 112 / 99

@@ -12,58 +12,56 @@ count comes nearest the planned 50,000.
 
 <img src="runs/tianguis_ndp_final.png" alt="Top level, routed" width="480">
 
-**Release 1.3.** Both levels are signed off with the release bars: one `make signoff SIGNOFF_FLAGS=--release`
+**Release 1.4.** Both levels are signed off with the release bars: one `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout gives SIGNOFF PASS at `ndp_rdlane` and at `tianguis_ndp`, and every check of the
-project's own that it runs passes. Every figure below comes from the release run `release_5` on commit
-`6500804` (record: `runs/release_5.rst`) unless it names another run. The commits after it change documents
-and records, one check of the hand-off package (the Liberty check had taken a lane clock pin with one load only,
-and the lane's `rclk` pin now drives two roots; b66dd8a, run on the release package with that change), and one
-clean-up of the ECO stage's recovery, after which the lane came out byte-identical (3d11272).
-Release 1.3 is a new layout of both levels from the RTL as it stands:
+project's own that it runs passes. Every figure below comes from the release run `release_6` on commit
+`47fb6ab` (record: `runs/release_6.rst`) unless it names another run. Release 1.4 is a new layout of the top
+from the RTL as it stands, for its power and area; the read lane keeps release 1.3's layout, byte for byte:
 
-- The read lane's FIFO storage (8 entries of 156 flip-flops) is clocked entry by entry through a clock
-  gate that opens only in the cycle that writes the entry; the recirculating AO22 cell in front of each
-  storage flip-flop is gone. The lane's power falls from 3.053 to 1.646 mW (sign-off's estimate at TT,
-  each release's own workload run) and its cell area from 1,154.6 to 955.7 um2.
-- Its `rclk` tree is built as the read-lane document designs it: two roots beside the pin, one gate per
-  entry, a branch buffer for capture and the pointers, then leaf buffers, so that every register sits
-  three stages below the lane's pin (`doc/read_lane.rst`, section rclk tree; `runs/lane_tree.rst`).
-- The lane's earliest PHY input is derived from the top's measured paths (82 ps in place of 70), and the
-  ECO stage takes back every hold-delay cell on a PHY input that the repair margin does not need: one
-  delay cell per input, 157 in place of 356 (`runs/phy_hold.rst`).
-- The top is laid out anew from the RTL with release 1.2's PREpb change, with no functional-ECO stage and
-  no `[frozen]` table.
+- The register banks of eight top units are clocked through 226 more clock gates, so that 12,635 of the
+  top's 13,986 registers sit behind one of 257 gates; each enable covers every cycle in which a register
+  behind it can change and includes the core reset (`runs/gating.rst`). The registers' clock pins toggle
+  0.220 times per `core_clk` toggle (0.690 in release 1.3), and the top's cells draw 10.04 mW at TT
+  against 16.49 mW (39.2% lower; sign-off's estimate from each release's own workload run, the SRAMs apart).
+- The `core_clk` tree takes the gates stage by stage, as the specification designs it: each gate an
+  ICGx8DC with a leaf buffer of its own, and each SRAM's leaf hung as early as its inputs' hold asks.
+- The top's hold-delay cells were traced by class and cause (`runs/hold_trace.rst`) and cut at their causes:
+  scan chains ordered by gate group, the SRAM clocks scheduled against their inputs' hold, the shift-mode
+  margin kept on input ports only, and spare cells taken back. The top carries 315 of them, against 5,411.
+- The power trace (`runs/power_trace.rst`) shows that sign-off counts the SRAMs twice, once from their views
+  and once from the plan's 17.5 mW; the specification's power section says so.
 
 The outline, the lane's outline and pins and the locked limits are release 1.2's (release note:
-`doc/release.rst`, integration notes for the chip: `doc/integration.rst`). Release 1.2 is commit `3b8aaee`:
-a clean checkout of it with `make signoff SIGNOFF_FLAGS=--release` rebuilds release 1.1's layout, makes its
-functional ECO as a scripted stage and signs it off against its own `[frozen]` table, as its release run
-`release_4` did; release 1.1 is `31a7513` and release 1.0 `b6e239b` (not repeated since).
+`doc/release.rst`, integration notes for the chip: `doc/integration.rst`). Release 1.3 is commit `6500804`:
+a clean checkout of it with `make signoff SIGNOFF_FLAGS=--release` rebuilds its layout and signs it off, as
+its release run `release_5` did. Release 1.2 is `3b8aaee` (release 1.1's layout with its functional ECO,
+`release_4`), release 1.1 `31a7513` and release 1.0 `b6e239b` (not repeated since).
 
 ## Targets and results
 
-| target | specification | result (`release_5`) |
+| target | specification | result (`release_6`) |
 |---|---|---|
 | setup / hold uncertainty | 35 ps / 8 ps, both modes | in the SDC; sign-off `sdc` passes |
-| setup and hold slack | not negative, both modes, slow and fast corners | top: setup +69.3 ps (func SS), hold +16.4 ps (shift FF); read lane: setup +358 ps, hold +7.0 ps |
-| flat timing over both levels | not negative, both modes, SS and FF | worst setup +63.8 ps (func SS), worst hold +9.1 ps (shift FF, `snp_cmd[31]`) |
-| core_clk insertion, skew | at most 350 ps, at most 80 ps (both levels and SRAM pins) | 297.5 ps, 32.0 ps at SS; 194.2 ps, 20.0 ps at FF |
-| rclk insertion, skew | at most 150 ps, at most 30 ps | rclk0 140.1 ps, rclk1 141.6 ps, 12.8 ps skew at SS, over all 1,423 rclk registers, the gated storage included (the plan's 125 ps design target is missed by about 16 ps) |
-| lane input slack | budget 100 to 450 ps after rclk | setup +600.9 ps or more; hold +50.5 ps at SS, +44.7 ps at FF (`runs/lane_table.rst`) |
+| setup and hold slack | not negative, both modes, slow and fast corners | top: setup +144.8 ps (func SS), hold +4.5 ps (func FF, `scan_in[6]` to lane 1's scan input); read lane: setup +358 ps, hold +7.0 ps |
+| flat timing over both levels | not negative, both modes, SS and FF | worst setup +144.7 ps (func SS), worst hold +6.8 ps (shift FF, `snp_cmd[49]`) |
+| core_clk insertion, skew | at most 350 ps, at most 80 ps (both levels and SRAM pins); design target 330 ps | 295.9 ps, 49.6 ps at SS; 191.9 ps, 34.6 ps at FF, with 257 clock gates in the tree |
+| rclk insertion, skew | at most 150 ps, at most 30 ps | rclk0 139.4 ps, rclk1 140.0 ps, 12.8 ps skew at SS, over all 1,423 rclk registers, the gated storage included (the plan's 125 ps design target is missed by about 15 ps) |
+| lane input slack | budget 100 to 450 ps after rclk | setup +601.1 ps or more; hold +34.8 ps at SS, +39.2 ps at FF (`make lanetable`) |
 | snoop input / command out / result output delay | 600 / 560 / 500 ps | in the SDC, against the mean clock arrival; sign-off `slack` passes |
-| SLVT share | at most 35% of cells | 2.3% over both levels (2.4% top, 1.4% lane) |
+| SLVT share | at most 35% of cells | 3.7% over both levels (4.0% top, 1.4% lane) |
 | outline | 1.6:1, long side south; area fixed at freeze | 227.664 x 142.29 um (1.600, 32,394 um2); lane 62.64 x 32.4 um (2,030 um2) |
 | starting utilization | 52% | 51.3% (top); the lane's 41.7% is a result of the outline that the top's floorplan gives |
 | signal layers | M1 to M7 | M2 to M7 |
-| static IR drop | 2% top, 1% lane | 1.92% top, 0.35% lane (estimates) |
-| power (workload) | none | 75.2 mW top with both lanes, 1.646 mW a lane (3.053 in release 1.2; estimates) |
+| static IR drop | 2% top, 1% lane | 1.93% top, 0.35% lane (estimates) |
+| power (workload) | none; design target for release 1.4: the top's cells at least 20% below release 1.3 | 68.7 mW top with both lanes (75.2 in release 1.3), of which the top's cells 10.04 mW (16.49, 39.2% lower), the SRAMs 37.9 + 17.5 mW and the lanes 1.646 mW each (estimates) |
+| hold-delay cells at the top | design target for release 1.4: at most half of release 1.3's 5,411, none that the margins can do without | 315; `make top-hold` passes at SS and FF in both modes (`runs/hold_trace.rst`) |
 | burst rate | at most 32 / NUM_LANES = 8 core cycles a burst | 8.000 |
 | refresh guard bounds (4 lanes) | RD 39, PREpb 33, ACT 65 + 8 B slots before the window | met exactly on both sides: RD 39/38, PREpb 33/32, ACT 97/96 (B = 4), 105/104 (B = 5) |
-| coverage | 90% lines and branches | top 98.0% lines, 96.1% branches; lane 100%, 100% |
-| mutants | 85% drawn, 70% control | top 96.7%, 90%; lane 100%, 95% |
-| cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 67,374 over both levels, 59,816 at the top, 3,829 a lane (sign-off's count); split by unit in the specification |
+| coverage | 90% lines and branches | top 98.0% lines, 96.3% branches; lane 100%, 100% |
+| mutants | 85% drawn, 70% control | top 93.3%, 75%; lane 100%, 95% |
+| cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 67,709 over both levels, 60,121 at the top, 3,829 a lane (sign-off's count); split by unit in the specification |
 | DRC, LVS | no class beyond a stock block's | 0 router violations; drc and lvs pass at both levels |
-| timing views against flat timing | not optimistic by more than 2 ps | top: within 0.3 ps at SS, TT and FF, insertion exact; read lane: 46 of 552 earliest outputs up to 6.9 ps late at SS (pending) |
+| timing views against flat timing | not optimistic by more than 2 ps | top: within 0.3 ps at SS, TT and FF, insertion exact; read lane: 37 of 552 earliest outputs up to 8.0 ps late at SS (pending) |
 
 Figures that rest on the SRAMs' typical-only views are estimates: the slack of
 the paths into and out of the SRAMs, the power and the IR drop.
@@ -73,15 +71,39 @@ the paths into and out of the SRAMs, the power and the IR drop.
 `signoff/pending` lists one miss of the project's own tests. It is not a sign-off item, so both
 levels pass with the release bars:
 
-- `handoff-libcheck`: the read lane's Liberty, as the top's timer reads it, places 46 of its 552
-  earliest outputs up to 6.9 ps late at SS (4.2 ps TT, 2.9 ps FF) on long top nets (`release_5`;
-  29 outputs and 7.5 ps in release 1.2; `runs/liberty_views.rst`). Three versions of the views
+- `handoff-libcheck`: the read lane's Liberty, as the top's timer reads it, places 37 of its 552
+  earliest outputs up to 8.0 ps late at SS (5.0 ps TT, 3.4 ps FF) on long top nets (`release_6`;
+  46 outputs and 6.9 ps in release 1.3 with the same lane views; `runs/liberty_views.rst`). Three versions of the views
   brought it down from 28.3 ps; a table model does not follow those nets. The top's Liberty, which
   the chip reads, passes at every corner.
 
 These weaknesses remain, each written down in the document named:
 
-- The plan's design target of 125 ps for rclk insertion is missed by about 16 ps (141.6 ps at SS);
+- The clock gates of release 1.4 are proved against release 1.3's RTL, with the gates read as enables, in six
+  of the eight gated units. For the bank table, the issue logic and the whole top the equivalence checker ends
+  undecided within its budget, since release 1.3 holds arrays such as the 64 rows as one register that
+  release 1.4 splits into generate blocks; those rest on the unit comparison against release 1.3 in
+  simulation and on the benches (`tools/README.rst`, `doc/verification.rst`).
+- 25 of 134 drawn enable mutants survive every bench, and one ends without a verdict
+  (`tests/unit/gating/README.rst`): the bank table's bus-timer gate without the block's RD and the issue
+  logic's sequence waits only show with tCCD_S or tRTW above their reset values, which no bench programs;
+  the slot predictor's ACT gate without its previous-ACT term needs tFAW lowered during a run; 14 drop only
+  the reset term and are neither proved nor argued one by one; the ownership bench runs away on the tag
+  state gate without its reset term instead of failing a check.
+- Some ungated groups could still take gates: the 348 load values derived from the timing fields would
+  need a write strobe from the register file, and the issue logic's `release_wait_q` was left out
+  unmeasured (`runs/gating.rst`).
+- The top's worst hold is +4.5 ps (`scan_in[6]` to lane 1's scan input, functional mode at FF), and
+  flat hold +6.8 ps (snoop inputs, shift mode at FF): spare delay cells are taken back down to 2 ps
+  under the 10 ps repair margin on the flow's extraction, since sign-off's extraction reads up to
+  1.6 ps more room and would otherwise find cells spare (`runs/release_6.rst`).
+- The earliest PHY bit reaches lane 1 92.0 ps after `rclk1` at FF, exactly the 10 ps above the lane's
+  82 ps minimum input delay that `make phy-budget` asks (13.1 ps in release 1.3); a later top change
+  that makes a lane's input earlier would fail it (`doc/integration.rst`).
+- The `core_clk` skew rose from 32.0 to 49.6 ps at SS, within the 80 ps limit, because each SRAM's
+  clock leaf is hung up to 55 ps ahead of the registers for its inputs' hold (the specification,
+  section core_clk tree).
+- The plan's design target of 125 ps for rclk insertion is missed by about 15 ps (140.0 ps at SS in release_6);
   the specification's limit of 150 ps is met. With one gate for each storage entry, every register
   sits four stages below the top's pin (the multiplexer, a root, a gate or branch, a leaf), each 20 to
   40 ps at SS, and the pin stands at one corner of a lane whose entries spread over its whole width.
@@ -90,22 +112,18 @@ These weaknesses remain, each written down in the document named:
   that the release plan asked for. The lane alone needs its one cell at SS, where its budget of
   82 ps (the earliest bit of either lane at either corner, less 10 ps) is about 20 ps below what the
   top gives, and the top's routes to the lane pins differ by about 100 ps from bit to bit
-  (`runs/phy_hold.rst`). The top's own repair sized 15 of its port buffers on `rd*_data` to delay cells,
-  which flat timing does not need.
-- The top's setup slack fell from +148.7 ps (release 1.2) to +69.3 ps. The top was laid out anew;
-  release 1.1's layout owed most of its slack to a sizing pass of the global-route stage that started
-  2 ps above its 20 ps margin and resized 1,452 cells, and on this layout that stage found no
-  violation (+42 ps) and gave its sizing back (`runs/release_5.rst`).
+  (`runs/phy_hold.rst`).
 - Only `NUM_LANES` = 4 is built and signed off. No bench run at 8 or 16 lanes is recorded
   beyond the command-path unit benches, and 16 lanes would also need RDs alternated across
   bank groups, which is not built (`doc/design_review.rst`, O4, C3).
-- The mutant check leaves three survivors at the top: two change nothing at the ports and one
-  only delays a legal re-ACT, for which the documents give no slot. It leaves one in the read
-  lane, in the FIFO's read enable during the lane-reset hold, which changes only a register
+- Sign-off's mutant check drew anew over the gated RTL and leaves seven survivors at the top: four
+  now have a unit test, two change nothing at the ports and one only delays a legal re-ACT, for
+  which the documents give no slot. It leaves one in the read lane, in the FIFO's read enable during the lane-reset hold, which changes only a register
   whose valid bit is 0. No test tells the storage gates' test enable (`scan_en | test_mode`) from
   either term alone (`doc/verification.rst`).
 - Figures that rest on the SRAMs' typical-only views are estimates: the slack of the SRAM
-  paths, the power and the IR drop, which at 1.92% lies close to the 2% limit.
+  paths, the power and the IR drop, which at 1.93% lies close to the 2% limit. Sign-off counts the
+  SRAMs' power twice, once from their views and once from the plan's 17.5 mW (`runs/power_trace.rst`).
 - The views hold the block's own derates, and the top's sign-off, which asks for the derates on every
   cell, derates the lane's arcs once more, about 5% pessimistic there. The arcs of ports that reach
   several clocks, the register port's hold tables and the pulse-width and period checks keep the model
@@ -137,8 +155,9 @@ These weaknesses remain, each written down in the document named:
   hand-off rules (`flow/handoff.mk`).
 - `scripts/`: the project's own checks (X after reset, floorplan and scan targets, SLVT, clock trees,
   the per-lane clock table, scan shift, flat timing, hold report, the lane's PHY input budget and hold
-  cells, the storage gates' enables, hand-off checks, unit counts) and measurements (power table,
-  shift-mode gap).
+  cells, the storage gates' and the top gates' enables, the top's gated nets and hold-delay cells,
+  hand-off checks, unit counts) and measurements (power table, power trace, hold-delay cells by class,
+  scan hops by gate branch, shift-mode gap).
 - `signoff/`: the sign-off configuration of each level, the locked limits and the pending list.
 - `doc/`: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the design notes,
   the verification plan, the review table, the integration notes and the release note.
@@ -155,20 +174,21 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   the late-REF test and the bench's and the lane unit bench's bad inputs, sign-off's function checks
   at both levels (lock, design, bench, coverage, mutants), the flow of both levels through placement
   with the equivalence check of the top's stitched netlist against the RTL, the early sign-off of both
-  levels, and the floorplan and scan check. On commit bb57e91 it took 8.7 minutes on this machine in a
-  clean clone with an empty HOME, in two queues side by side.
+  levels, the gated units against release 1.3, and the floorplan and scan check. On commit 950d5dd it
+  took 13.2 minutes on this machine in a clean clone with an empty HOME, in two queues side by side,
+  beside a sign-off run.
 - `make signoff` rebuilds every level from the checkout to GDS, runs the whole sign-off of the read
   lane and then of the top, then the project's own checks on the views that sign-off read, and
   draws the layout pictures. `make signoff SIGNOFF_FLAGS=--release` applies the release bars, which
   compare the figures with `runs/signoff.csv`; after a change that moves them, a run of its own with
   `SIGNOFF_FLAGS=--record` renews that file first, since sign-off refuses both in one run.
-  `make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=0-7` took 50 minutes in `release_5` on this
-  machine (15 cores), and the same with `--record` 48 minutes in `record_6`.
+  `make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=8-14` took 67 minutes in `release_6` on this
+  machine (15 cores), and the same with `--record` 66 minutes in `record_8`.
 - `make handoff`, after `make signoff`, writes the package for the chip to `build/handoff/`:
   GDS, LEF, Liberty per corner, netlists, SPEF per corner and the SDC of both modes for both levels,
-  the per-lane clock table and a manifest. In `release_5` it took 13 minutes, the top's views
+  the per-lane clock table and a manifest. In `release_6` it took 13 minutes, the top's views
   included. `make handoff-libcheck` then compares both levels' Liberty with flat timing at SS, TT and
-  FF (13 minutes with `make -j3` in `release_5`).
+  FF (14 minutes with `make -j3` in `release_6`).
 - `make bench-chains` runs the two test chains that once failed in the simulator, and
   `make bench-sweep_refresh` the late-REF test; `make bench-bad` runs the bench's bad inputs, which
   must fail, the late-REF test on the RTL without the PREpb sequence change among them. All three are
@@ -176,8 +196,12 @@ The tools that the project needs are listed in `tools/README.rst`, together with
 - `make equiv` proves the top's stitched netlist against the RTL. The routed top's equivalence with
   the RTL is sign-off's (equiv and rtl checks).
 - `make lane-power` writes the power and area table of both levels from a build's sign-off results
-  (`POWER_RELEASES=NAME=FOLDER` adds an earlier release's build); `make shift-gap` measures the
-  shift-mode gap between each lane's clock pins for the lane's constraints.
+  (`POWER_RELEASES=NAME=FOLDER` adds an earlier release's build); `make power-trace` splits the top's
+  power by part, cell group and unit and lists its enable groups; `make hold-classes` and `make
+  scan-hops` count the top's hold-delay cells by class and by gate branch; `make shift-gap` measures
+  the shift-mode gap between each lane's clock pins for the lane's constraints.
+- `make unit-gating` compares each gated unit with its release 1.3 RTL, `make gate-mutants` runs the
+  enable mutants, and `make equiv-gates-units` proves the gated units against release 1.3's RTL.
 - `make place`, `make route` and `make gds` build both levels step by step; `make unit` runs the
   unit benches and `make model` the protocol models (Murphi, Debian package `rumur`), which are not
   part of CI.
