@@ -15,7 +15,9 @@ count comes nearest the planned 50,000.
 **Release 1.4.** Both levels are signed off with the release bars: one `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout gives SIGNOFF PASS at `ndp_rdlane` and at `tianguis_ndp`, and every check of the
 project's own that it runs passes. Every figure below comes from the release run `release_6` on commit
-`47fb6ab` (record: `runs/release_6.rst`) unless it names another run. Release 1.4 is a new layout of the top
+`47fb6ab` (record: `runs/release_6.rst`) unless it names another run. The commits after it change only
+documents, run records, the pending row's figures and the top's layout pictures (the bytes that the release
+run drew). Release 1.4 is a new layout of the top
 from the RTL as it stands, for its power and area; the read lane keeps release 1.3's layout, byte for byte:
 
 - The register banks of eight top units are clocked through 226 more clock gates, so that 12,635 of the
