@@ -116,3 +116,4 @@ ci_c2aa81f,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on c2a
 handoff_6,both,handoff,,,,,,,make handoff on release_6's build in the same clone: 13 minutes; every package check passes; manifest 47fb6ab with 2 tracked files changed (the top's two layout pictures that make signoff redraws, committed after with the same bytes in cb3d473)
 libcheck_8,both,handoff,,,,,,,make -j3 handoff-libcheck on release_6's package: top PASS at SS TT FF (worst +0.3 ps); read lane FAIL 37 / 32 / 21 arcs up to +8.0 / +5.0 / +3.4 ps (u_rdlane1/lw_data[59]); 14 minutes
 shift_gap_6,both,measurement,,,,,,,make shift-gap on record_8's layout with sign-off's extraction: 144.7 / 116.0 / 101.3 ps at SS TT FF (lane 0 134.9, lane 1 154.6 at SS); the lane's SDC keeps route_20's 136 / 112 / 99
+ci_3c179f0,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 3c179f0: 12 of 12 steps pass, 9.5 minutes; the commits after it change only the README
