@@ -18,8 +18,9 @@ snoop's ``word_active_q`` and its two history flags); the ones that reset to 1 h
 open during reset, so that the registers without reset take their cleared inputs as before.
 
 The duty is the share of cycles in which the enable is high in the bench's ``workload`` run, by a
-monitor bound into the RTL (not part of the project). The enable slack is from the clock-tree stage
-of the first trial (placement parasitics, SS, before repair).
+monitor bound into the RTL (run gating_duty_1; the monitor is not part of the project). The enable
+slack is from the clock-tree stage of the first trials (gating_trial_1 and gating_trial_2,
+placement parasitics, SS, before repair).
 
 Gated groups
 ------------
@@ -114,7 +115,7 @@ Gated groups
      - 2.5% to 39%
 
 226 gates were added to the 31 of release 1.3. With them 12,635 of the top's 13,986 registers sit
-behind a gate. The worst enable setup slack on the trial was +208 ps at SS (the snoop's word gate,
+behind a gate. The worst enable setup slack in gating_trial_1 was +208 ps at SS (the snoop's word gate,
 from the ``snp_cmd`` pins), the worst enable hold slack +63.7 ps at FF.
 
 Groups left on the free clock
@@ -178,7 +179,10 @@ Checks
 - ``make equiv-gates-units`` proves six of the eight units against release 1.3's RTL with the gates
   read as enables; the bank table and issue end undecided, and so does the whole top (``make
   equiv-gates``), as *Tianguis-NDP verification* says.
-- The enable mutants (``make gate-mutants``) and their results are in the verification plan.
+- The enable mutants (``make gate-mutants``, runs gate_mutants_1 and gate_mutants_2): of 134, 25
+  survive every bench and one ends without a verdict (``tests/unit/gating/README.rst``, and a row
+  in ``signoff/pending``). Sign-off's own mutant check drew seven survivors in record_8, four of
+  which now have unit tests (survivors_1, *Tianguis-NDP verification*).
 
 Not measured: the duty of the issue and register-file enables other than those named; the gated
 groups' saving one by one (the release record gives the power of the whole top).

@@ -237,10 +237,10 @@ record_7, the first recording run on the integrated flow, passed sign-off at bot
 one own check: ``top-hold`` found two delay cells on snoop inputs spare on sign-off's extraction
 (``hold11331``, ``hold11349``), which the flow's extraction had kept by 0.05 and 0.2 ps under the
 shift margin. Over all 356 cells sign-off's extraction left up to 1.6 ps more room at a cell's
-binding corner than the flow's did. The ECO stage now takes a cell out down to 2 ps under each
+binding corner than the flow's did (extraction_probe_1). The ECO stage now takes a cell out down to 2 ps under each
 margin, and the shift margin on paths from input ports rose from 15 to 20 ps, since flat timing
 read those paths 12.4 ps below the top alone (2.6 ps flat). On the next layout, with sign-off's
-parasitics (``signoff run --only parasitics``), ``top-hold`` passed over 315 cells and flat shift
+parasitics (``signoff run --only parasitics``, parasitics_probe_1), ``top-hold`` passed over 315 cells and flat shift
 hold at FF read +6.8 ps; record_8 then recorded the figures.
 
 The shift-mode gap between each lane's clock pins, measured again on this layout with sign-off's

@@ -57,7 +57,7 @@ release_3,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff SIGNOFF_FLAGS=-
 release_3,tianguis_ndp,signoff,0.149,0,0.015,0,0,10684,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 31a7513: SIGNOFF PASS 30 passed with the release bars, every own check passes (4 of 4), 45 minutes; runs/release_3.rst
 function_eco_1,tianguis_ndp,function_eco,0.140,0,0.016,0,0,,functional ECO on the routed top of release 1.1 (flow timing): 5 cells added with every other cell locked, 284 fillers taken out and the gaps filled, 13 nets routed again with 0 violations; the changed endpoints claim_q seq +225.3/+244.5 ps setup, +68.1/+63.3 ps hold; runs/function_eco.rst
 eco_logic_1,tianguis_ndp,signoff,,,,,,,signoff --only logic on the ECO layout: equiv and rtl pass against the changed RTL; frozen failed only on an except entry (FILLER_*) that matched no change, which was then taken out
-eco_equiv_1,tianguis_ndp,equivalence,,,,,,,the equivalence checker on the routed netlist after the ECO against the changed RTL: INCONCLUSIVE after 12 minutes (no register relation found); not kept, sign-off's equiv and rtl stand
+eco_equiv_1,tianguis_ndp,equivalence,,,,,,,the equivalence checker on the routed netlist after the ECO against the changed RTL: undecided after 12 minutes (no register relation found); not kept, sign-off's equiv and rtl stand
 record_4,tianguis_ndp,signoff,0.149,0,0.015,0,0,10685,signoff --record of the top with the functional ECO on 0531187: 29 passed, frozen 5 cells added 0 removed 0 moved 13 nets; levels failed only because the lane's report predates the RTL change; runs/signoff.csv renewed
 release_4_try1,tianguis_ndp,signoff,,,,,,,make signoff SIGNOFF_FLAGS=--release on acff0db: stopped after 4 minutes, but its sign-off went on in the background; top failed size/equiv/gatesim/record for a missing eco/synth.v (no rule built it; fixed in 3b8aaee)
 release_4_try2,tianguis_ndp,signoff,,,,,,,make signoff SIGNOFF_FLAGS=--release on b07158d: lane SIGNOFF PASS; top SIGNOFF ERROR since the stray run had written into its sign-off folder
@@ -65,7 +65,7 @@ release_4,ndp_rdlane,signoff,0.360,0,0.012,0,0,1155,make signoff SIGNOFF_FLAGS=-
 release_4,tianguis_ndp,signoff,0.149,0,0.015,0,0,10685,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 3b8aaee: SIGNOFF PASS 31 passed with the release bars (frozen: 5 cells added 0 moved 13 nets), own checks 4 of 4, 34 minutes; release base DEF equals release_3's; runs/release_4.rst
 libcheck_5,tianguis_ndp,handoff,,,,,,,make -j3 handoff-libcheck on the release_4 package: top PASS at SS/TT/FF (+0.3/+0.2/+0.1 ps, insertion 0.0); lane FAIL 29/22/11 arcs (+7.5/+4.6/+3.2 ps), as in release_3; 17 minutes
 bench_eco_1,tianguis_ndp,bench,,,,,,,changed RTL in the simulator: sweep_refresh passes at seeds 1 to 10 and 23, both chains pass; bench-bad 4 of 4 bad inputs fail (sweep_refresh on the release RTL ends BENCH FAIL); runs/function_eco.rst
-equiv_release_1,tianguis_ndp,equivalence,,,,,,,make equiv: stitched netlist against the release RTL (patch taken back) EQUIVALENT in 4 minutes
+equiv_release_1,tianguis_ndp,equivalence,,,,,,,make equiv: stitched netlist against the release RTL (patch taken back) proved equivalent in 4 minutes
 refactor_1,both,layout,,,,,,,shared routing procedures (flow/reroute.tcl): stages 11 12 15 of both levels ran again; every database byte-identical
 refactor_2,both,layout,,,,,,,kit views read through flow/kit.tcl: both levels from the floorplan and the lane views ran again; every database and view byte-identical; flat timing func fast passes; the Liberty check's fast-corner figure files on the release_3 package identical
 ci_acff0db,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on acff0db: 10 of 10 steps pass, 11 minutes
@@ -117,3 +117,19 @@ handoff_6,both,handoff,,,,,,,make handoff on release_6's build in the same clone
 libcheck_8,both,handoff,,,,,,,make -j3 handoff-libcheck on release_6's package: top PASS at SS TT FF (worst +0.3 ps); read lane FAIL 37 / 32 / 21 arcs up to +8.0 / +5.0 / +3.4 ps (u_rdlane1/lw_data[59]); 14 minutes
 shift_gap_6,both,measurement,,,,,,,make shift-gap on record_8's layout with sign-off's extraction: 144.7 / 116.0 / 101.3 ps at SS TT FF (lane 0 134.9, lane 1 154.6 at SS); the lane's SDC keeps route_20's 136 / 112 / 99
 ci_3c179f0,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 3c179f0: 12 of 12 steps pass, 9.5 minutes; the commits after it change only the README
+gated_base,tianguis_ndp,layout,0.091,0,0.017,0,0,,the gated RTL on release 1.3's flow, location-order scan and release 1.3's hold handling: 5691 hold-delay cells at the top; the flow changes of 1bc279b follow from it
+gating_duty_1,tianguis_ndp,simulation,,,,,,,the bench's workload run on the gated RTL with a monitor bound into each unit (not part of the project): duty of each new gate's enable (runs/gating.rst)
+gating_trial_1,tianguis_ndp,clock_tree,,,,,,,the bank table snoop slot predictor and merge gates to the clock-tree stage: worst enable setup +208.1 ps at SS (snp_cmd[10] to the snoop word gate; +215.4 from the reset synchronizer in the bank table), hold +66.0 ps at FF
+gating_trial_2,tianguis_ndp,clock_tree,,,,,,,the psum issue regs and opq gates to the clock-tree stage: worst enable setup +263.4 ps at SS (opq window gate), hold +69.4 ps at FF; design setup +55.8 ps against +50.7 for release 1.3 at the same stage
+power_trace_1,tianguis_ndp,measurement,,,,,,,make power-trace on release_5: cells 16.493 mW of 75.185; SRAM rows 37.899 and added macro power 17.500 (counted twice); 9.076 mW at register clock pins; no enable term misses its budget (least +110.0 ps)
+power_trace_2,tianguis_ndp,measurement,,,,,,,make power-trace on record_8 (= release_6): cells 10.035 mW of 68.732; register clock pins 2.876 mW; 0.220 clock-pin toggles per core_clk toggle
+hold_classes_1,tianguis_ndp,measurement,,,,,,,make hold-classes on release_5: 5411 hold-delay cells, 3946 on scan hops that change gate branch (runs/hold_trace.rst)
+hold_classes_2,tianguis_ndp,measurement,,,,,,,make hold-classes on record_8 (= release_6) beside release_5: 315 cells, 4 on scan hops that change gate branch, 191 on SRAM inputs, 97 on snp_cmd
+unit_gating_1,tianguis_ndp,unit,,,,,,,make unit-gating on the gated RTL: 16 of 16 runs pass; unit-gating-bad fails (psum adder gate without s1_valid: 18752 of 20000 checks fail)
+gate_mutants_1,tianguis_ndp,unit,,,,,,,make gate-mutants GATE_MUTANT_RUNS="1 5 6 12": 134 mutants, 80 caught by the unit comparison, 71 by the locked bench, 40 survive both
+gate_mutants_2,tianguis_ndp,unit,,,,,,,make gate-mutants on the 40 survivors with every unit bench of the unit: 14 caught (the register bench's new reset check catches 4), 25 survive all, 1 without a verdict (m64)
+equiv_gates_1,tianguis_ndp,equivalence,,,,,,,make equiv-gates: the stitched top against release 1.3's RTL with the gates read as enables, resets held 8 cycles: undecided after 1657 s, 8144 registers without a partner
+equiv_gates_units_1,tianguis_ndp,equivalence,,,,,,,make equiv-gates-units: 6 of 8 units proved (6 to 18 s each); bank table (892 s) and issue (485 s) undecided
+survivors_1,tianguis_ndp,unit,,,,,,,unit tests for record_8's mutant survivors: 4 of 7 caught by new tests (regs STATUS with gates open, snoop refresh by rank and late sequence, datapath at 16 lanes); unit-survivors-bad 4 of 4 fail; 2 equivalent, 1 delays a legal ACT
+parasitics_probe_1,tianguis_ndp,signoff,,,,,,,signoff run --only parasitics on the layout of 950d5dd, then make top-hold and flat timing on its extraction: top-hold PASS over 315 cells, flat shift hold +6.8 ps at FF
+extraction_probe_1,tianguis_ndp,measurement,,,,,,,record_7's 356 hold-delay cells timed without each cell on the flow's and on sign-off's extraction: sign-off's leaves -4.4 to +0.6 ps (func) and -3.4 to +1.6 ps (shift) more room at the binding corner; hold11331 and hold11349 straddle the 15 ps shift margin from input ports; basis of the 2 ps allowance
