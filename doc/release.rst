@@ -333,8 +333,10 @@ the SRAMs' typical-only views and are estimates.
 Open items
 ----------
 
-The sign-off pending list (``signoff/pending``) holds one row of the
-project's own tests, and no sign-off item:
+The sign-off pending list (``signoff/pending``) holds four rows of the
+project's own tests, and no sign-off item: the one below, and
+``equiv-gates``, ``equiv-gates-units`` and ``gate-mutants``, which the
+weaknesses below describe.
 
 - ``handoff-libcheck``. The read lane's Liberty, as a timer reads it in
   the top, places some of its earliest outputs later than flat timing does

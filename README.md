@@ -70,7 +70,7 @@ the paths into and out of the SRAMs, the power and the IR drop.
 
 ## Open items
 
-`signoff/pending` lists one miss of the project's own tests. It is not a sign-off item, so both
+`signoff/pending` lists four misses of the project's own tests. None is a sign-off item, so both
 levels pass with the release bars:
 
 - `handoff-libcheck`: the read lane's Liberty, as the top's timer reads it, places 37 of its 552
@@ -78,6 +78,11 @@ levels pass with the release bars:
   46 outputs and 6.9 ps in release 1.3 with the same lane views; `runs/liberty_views.rst`). Three versions of the views
   brought it down from 28.3 ps; a table model does not follow those nets. The top's Liberty, which
   the chip reads, passes at every corner.
+- `equiv-gates` and `equiv-gates-units`: the gated netlist against release 1.3's RTL, with the gates
+  read as enables, ends undecided for the whole top, the bank table and the issue logic (six of eight
+  units proved); see the first item below.
+- `gate-mutants`: 25 of 134 enable mutants survive every bench and one ends without a verdict; see
+  below.
 
 These weaknesses remain, each written down in the document named:
 
