@@ -6,6 +6,29 @@ EQUIV_DIR = $(realpath $(BUILD))/tianguis_ndp/equiv
 EQUIV_CLOCKS := core_clk rclk0 rclk1 scan_clk
 EQUIV_NETLIST := $(BUILD)/tianguis_ndp/scan_stitch.v
 
+# JOB FILE
+# golden top, candidate top, the name of a variable with the job's own lines (clocks to budget)
+define eqcheck_job
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(1)'"; \
+  echo "verilog_design2_top: '$(2)'"; \
+  echo "liberty_files: [$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)]" | sed 's/,]/]/'; \
+  echo "mode: replace"; \
+  echo "golden_x: dont_care"; \
+  echo "coarse_cells: true"; \
+  $($(3)) \
+  echo "threads: $(THREADS)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'eqcheck.log'"; }
+endef
+
+EQUIV_JOB_TOP = echo "clock: [$(foreach clock,$(EQUIV_CLOCKS),'$(clock)',)]" | sed 's/,]/]/'; \
+    echo "control_rule: off";
+EQUIV_JOB_equiv = $(EQUIV_JOB_TOP) echo "constants: {scan_en: 0, test_mode: 0}"; echo "hints: ['in/stages']"; \
+    echo "budget_wall_s: 1200";
+
 .PHONY: equiv
 equiv: $(BUILD)/tianguis_ndp/6_scan_stitch.odb $(RTL_FILES)
 	rm -rf $(EQUIV_DIR)
@@ -15,23 +38,7 @@ equiv: $(BUILD)/tianguis_ndp/6_scan_stitch.odb $(RTL_FILES)
 	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	python3 scripts/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v tianguis_ndp scan_out
 	cp -r $(BUILD)/tianguis_ndp/stages $(EQUIV_DIR)/in/stages
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'tianguis_ndp'"; \
-	  echo "verilog_design2_top: 'tianguis_ndp'"; \
-	  echo "liberty_files: [$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)]" | sed 's/,]/]/'; \
-	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [$(foreach clock,$(EQUIV_CLOCKS),'$(clock)',)]" | sed 's/,]/]/'; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "budget_wall_s: 1200"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
+	$(call eqcheck_job,tianguis_ndp,tianguis_ndp,EQUIV_JOB_equiv) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQCHECK_TOOL) --config job.yaml 2>&1 | tail -3
 
 # CLOCK GATES AGAINST RELEASE 1.3
@@ -46,6 +53,9 @@ EQUIV_GATES_REFERENCE := $(wildcard tests/unit/gating/release13/*.sv)
 # longer than the reset synchronizers take.
 EQUIV_GATES_RESET := {rst_n: 0, rrst0_n: 0, rrst1_n: 0}
 EQUIV_GATES_RESET_CYCLES := 8
+EQUIV_JOB_gates = $(EQUIV_JOB_TOP) echo "clock_gates: as_enables"; echo "reset: $(EQUIV_GATES_RESET)"; \
+    echo "reset_cycles: $(EQUIV_GATES_RESET_CYCLES)"; echo "constants: {scan_en: 0, test_mode: 0}"; \
+    echo "hints: ['in/stages']"; echo "budget_wall_s: 1800";
 EQUIV_GATES_GOLDEN = $(filter-out $(addprefix rtl/,$(patsubst %_rel13.sv,%.sv,$(notdir $(EQUIV_GATES_REFERENCE)))),$(RTL_FILES)) \
     $(EQUIV_GATES_REFERENCE)
 
@@ -58,26 +68,7 @@ equiv-gates: $(BUILD)/tianguis_ndp/6_scan_stitch.odb $(RTL_FILES) $(EQUIV_GATES_
 	    -o $(EQUIV_GATES_DIR)/in/ref.v $(EQUIV_GATES_GOLDEN)
 	python3 scripts/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_GATES_DIR)/in/net.v tianguis_ndp scan_out
 	cp -r $(BUILD)/tianguis_ndp/stages $(EQUIV_GATES_DIR)/in/stages
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'tianguis_ndp_rel13'"; \
-	  echo "verilog_design2_top: 'tianguis_ndp'"; \
-	  echo "liberty_files: [$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)]" | sed 's/,]/]/'; \
-	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [$(foreach clock,$(EQUIV_CLOCKS),'$(clock)',)]" | sed 's/,]/]/'; \
-	  echo "control_rule: off"; \
-	  echo "clock_gates: as_enables"; \
-	  echo "reset: $(EQUIV_GATES_RESET)"; \
-	  echo "reset_cycles: $(EQUIV_GATES_RESET_CYCLES)"; \
-	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "budget_wall_s: 1800"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_GATES_DIR)/job.yaml
+	$(call eqcheck_job,tianguis_ndp_rel13,tianguis_ndp,EQUIV_JOB_gates) > $(EQUIV_GATES_DIR)/job.yaml
 	cd $(EQUIV_GATES_DIR) && $(PIN) $(EQCHECK_TOOL) --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -3 run.log; echo "equiv-gates: exit $$status"; exit $$status
 
@@ -86,6 +77,8 @@ equiv-gates: $(BUILD)/tianguis_ndp/6_scan_stitch.odb $(RTL_FILES) $(EQUIV_GATES_
 # when the whole top does not close. Release 1.3's units have no test enable, so their reference
 # takes one as an unused input, and both hold it at 0.
 EQUIV_UNITS_DIR = $(realpath $(BUILD))/equiv_gates_units
+EQUIV_JOB_units = echo "clock: ['clk']"; echo "clock_gates: as_enables"; echo "constants: {test_enable: 0}"; \
+    echo "reset: {rst_n: 0}"; echo "reset_cycles: 4"; echo "hints: ['in/stages']"; echo "budget_wall_s: 900";
 EQUIV_UNITS_STATUS = $(addprefix $(EQUIV_UNITS_DIR)/,$(addsuffix .status,$(GATING_UNITS)))
 
 $(EQUIV_UNITS_DIR)/%.status: FORCE
@@ -101,25 +94,7 @@ $(EQUIV_UNITS_DIR)/%.status: FORCE
 	@grep -q '^  input test_enable;$$' $(EQUIV_UNITS_DIR)/$*/in/ref.v || { echo "$*: no test enable added"; echo fail > $@; exit 0; }
 	@cp $(EQUIV_UNITS_DIR)/$*/synth/synth.v $(EQUIV_UNITS_DIR)/$*/in/net.v
 	@cp -r $(EQUIV_UNITS_DIR)/$*/synth/stages $(EQUIV_UNITS_DIR)/$*/in/stages
-	@{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$*_rel13'"; \
-	  echo "verilog_design2_top: '$*'"; \
-	  echo "liberty_files: [$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)]" | sed 's/,]/]/'; \
-	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
-	  echo "clock_gates: as_enables"; \
-	  echo "constants: {test_enable: 0}"; \
-	  echo "reset: {rst_n: 0}"; \
-	  echo "reset_cycles: 4"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "budget_wall_s: 900"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_UNITS_DIR)/$*/job.yaml
+	@$(call eqcheck_job,$*_rel13,$*,EQUIV_JOB_units) > $(EQUIV_UNITS_DIR)/$*/job.yaml
 	@cd $(EQUIV_UNITS_DIR)/$* && $(PIN) $(EQCHECK_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ]; then echo pass > $@; else echo fail > $@; fi; \
 	    echo "$*: exit $$status, $$(grep -o 'Verdict: .*' run.log | tail -1 | cut -c1-160)"
