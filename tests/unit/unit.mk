@@ -39,6 +39,9 @@ UNIT_FILES_regs := -f tests/unit/regs/files.f
 UNIT_TOP_regs := tb_ndp_regs
 
 UNIT_STATUS := $(addprefix $(UNIT_DIR)/,$(addsuffix .status,$(UNIT_BENCHES)))
+# the pass rule above, on one log
+unit_passes = grep -E 'passed, [0-9]+ failed' $(1) | tail -1 | grep -Eq '^([A-Za-z_0-9]+: )?[1-9][0-9]* passed, 0 failed$$' && \
+    ! grep -q 'FAIL' $(1)
 
 # each bench with its top and file list, one a line, for the enable mutants
 .PHONY: unit-list
@@ -52,8 +55,7 @@ unit-force:
 $(UNIT_DIR)/%.status: unit-force
 	@mkdir -p $(@D)
 	@if timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top $(UNIT_TOP_$*) $(UNIT_FILES_$*) $(UNIT_PARAMS_$*) $(UNIT_ARGS) > $(UNIT_DIR)/$*.log 2>&1 && \
-	    grep -E 'passed, [0-9]+ failed' $(UNIT_DIR)/$*.log | tail -1 | grep -Eq '^([A-Za-z_0-9]+: )?[1-9][0-9]* passed, 0 failed$$' && \
-	    ! grep -q 'FAIL' $(UNIT_DIR)/$*.log; then echo pass > $@; else echo fail > $@; fi
+	    $(call unit_passes,$(UNIT_DIR)/$*.log); then echo pass > $@; else echo fail > $@; fi
 	@line=$$(grep -Eh 'passed, [0-9]+ failed' $(UNIT_DIR)/$*.log | tail -1); echo "$*: $$(cat $@), $${line:-no closing line}"
 
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%: $(UNIT_DIR)/%.status
@@ -129,8 +131,7 @@ $(GATING_DIR)/%.status: unit-force
 	        --cycles $(GATING_CYCLES) --out $(GATING_DIR)/tb_$*.sv > $(GATING_DIR)/$*.log 2>&1 && \
 	    timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top tb_gating --seed $(GATING_SEED) --x-initial 0 $(GATING_FILES) \
 	        $(GATING_DIR)/tb_$*.sv $(GATING_ARGS) >> $(GATING_DIR)/$*.log 2>&1 && \
-	    grep -E 'passed, [0-9]+ failed' $(GATING_DIR)/$*.log | tail -1 | grep -Eq '^([A-Za-z_0-9]+: )?[1-9][0-9]* passed, 0 failed$$' && \
-	    ! grep -q 'FAIL' $(GATING_DIR)/$*.log; then echo pass > $@; else echo fail > $@; fi
+	    $(call unit_passes,$(GATING_DIR)/$*.log); then echo pass > $@; else echo fail > $@; fi
 	@line=$$(grep -Eh 'passed, [0-9]+ failed' $(GATING_DIR)/$*.log | tail -1); \
 	    echo "gating $*: $$(cat $@), $${line:-no closing line}$(if $(GATING_SOURCE), on $(GATING_SOURCE))"
 
