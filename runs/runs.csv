@@ -133,3 +133,4 @@ equiv_gates_units_1,tianguis_ndp,equivalence,,,,,,,make equiv-gates-units: 6 of 
 survivors_1,tianguis_ndp,unit,,,,,,,unit tests for record_8's mutant survivors: 4 of 7 caught by new tests (regs STATUS with gates open, snoop refresh by rank and late sequence, datapath at 16 lanes); unit-survivors-bad 4 of 4 fail; 2 equivalent, 1 delays a legal ACT
 parasitics_probe_1,tianguis_ndp,signoff,,,,,,,signoff run --only parasitics on the layout of 950d5dd, then make top-hold and flat timing on its extraction: top-hold PASS over 315 cells, flat shift hold +6.8 ps at FF
 extraction_probe_1,tianguis_ndp,measurement,,,,,,,record_7's 356 hold-delay cells timed without each cell on the flow's and on sign-off's extraction: sign-off's leaves -4.4 to +0.6 ps (func) and -3.4 to +1.6 ps (shift) more room at the binding corner; hold11331 and hold11349 straddle the 15 ps shift margin from input ports; basis of the 2 ps allowance
+ci_f3d57bf,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on f3d57bf (after the clean-up of the job files and the unit pass rule): 12 of 12 steps pass, 8.7 minutes
