@@ -38,6 +38,7 @@
     "files": [
       "rtl/ndp_clk_mux.sv",
       "rtl/ndp_desc_ram.sv",
+      "rtl/ndp_metal_rev.sv",
       "rtl/ndp_regs.sv",
       "rtl/ndp_snoop.sv",
       "rtl/ndp_bank_table.sv",

@@ -6,6 +6,7 @@ rtl/ndp_secded_dec.sv
 rtl/ndp_rdlane_fifo.sv
 rtl/ndp_rdlane.sv
 rtl/ndp_desc_ram.sv
+rtl/ndp_metal_rev.sv
 rtl/ndp_regs.sv
 rtl/ndp_snoop.sv
 rtl/ndp_bank_table.sv

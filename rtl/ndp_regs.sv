@@ -98,7 +98,7 @@ module ndp_regs #(
 
   localparam int          ROUND_TRIP   = 36 + 32 / NUM_LANES;
   localparam int          BUFFER_WORDS = 2 * ((ROUND_TRIP * NUM_LANES + 31) / 32);
-  localparam logic [31:0] CAPABILITY   = {8'd0, 8'(BUFFER_WORDS), 8'd1, 8'(NUM_LANES)};
+  localparam logic [23:0] CAPABILITY   = {8'(BUFFER_WORDS), 8'd1, 8'(NUM_LANES)};
 
   // Minimum core cycles from the first command register to reg_ack, which
   // gives the port its six cycles from reg_req to reg_ack.
@@ -566,12 +566,19 @@ module ndp_regs #(
 
   assign desc_rdata = memory_rdata;
 
+  // METAL REVISION
+  logic [7:0] metal_revision;
+
+  ndp_metal_rev u_metal_rev (
+    .revision (metal_revision)
+  );
+
   // READ DATA
   logic [31:0] read_value;
 
   always_comb begin
     case (command_addr_q)
-      ADDR_CAPABILITY:      read_value = CAPABILITY;
+      ADDR_CAPABILITY:      read_value = {metal_revision, CAPABILITY};
       ADDR_CONTROL:         read_value = {31'd0, ndp_en_q};
       ADDR_STATUS:          read_value = status;
       ADDR_BANK_MASK_LO:    read_value = bank_mask_lo_q;

@@ -8,7 +8,7 @@ BENCH_PERIOD ?= 1.25
 BENCH_ARGS ?=
 BENCH_TOP := tianguis_ndp_tb
 BENCH_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
-    asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+    asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 BENCH_FILES = $(RTL_FILES) $(wildcard tb/models/*.sv) $(BENCH_CELLS) $(shell grep -v '^\s*\#' tb/bench.f)
 
 # chains that once failed, in their first order

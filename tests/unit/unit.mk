@@ -7,7 +7,7 @@ UNIT_ARGS ?=
 
 UNIT_COMMAND := backoff cancel late_conflict ownership rate refresh_guard
 UNIT_BENCHES := $(addprefix command_,$(UNIT_COMMAND)) command_snoop datapath_fadd datapath datapath_lanes16 \
-    lane_secded lane_rdlane lane_rdlane_late lane_cells regs
+    lane_secded lane_rdlane lane_rdlane_late lane_cells regs regs_rev01
 
 # command benches list their files relative to the list
 $(foreach bench,$(UNIT_COMMAND),$(eval UNIT_FILES_command_$(bench) := -F tests/unit/command/files_$(bench).f))
@@ -37,6 +37,11 @@ UNIT_TOP_lane_cells := tb_ndp_clk_cells
 
 UNIT_FILES_regs := -f tests/unit/regs/files.f
 UNIT_TOP_regs := tb_ndp_regs
+# The simulator sets parameters of the tops alone, so a second top holds the defparam that moves
+# the revision's ties, and the bench is told the value to expect.
+UNIT_FILES_regs_rev01 := -f tests/unit/regs/files_rev01.f
+UNIT_TOP_regs_rev01 := tb_ndp_regs
+UNIT_PARAMS_regs_rev01 := --top tb_ndp_regs_rev01 -G METAL_REVISION=1
 
 UNIT_STATUS := $(addprefix $(UNIT_DIR)/,$(addsuffix .status,$(UNIT_BENCHES)))
 # the pass rule above, on one log
@@ -108,7 +113,7 @@ GATING_REFERENCE := tests/unit/gating/release13
 GATING_UNITS := ndp_bank_table ndp_snoop ndp_slot_pred ndp_opq ndp_issue ndp_merge ndp_psum ndp_regs
 GATING_LANE_UNITS := ndp_issue ndp_merge ndp_psum ndp_regs
 GATING_KIT_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
-    asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+    asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 GATING_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(notdir $(GATING_SOURCE))),$(GATING_SOURCE),$(file))) \
     $(wildcard $(GATING_REFERENCE)/*.sv) $(wildcard tb/models/*.sv) $(GATING_KIT_CELLS) tests/unit/gating/gate_activity.sv
 
@@ -248,3 +253,32 @@ unit-survivors-bad: $(SURVIVOR_BAD_STATUS)
 
 # The survivor bad inputs count among the unit bad inputs.
 unit-bad: $(SURVIVOR_BAD_STATUS)
+
+# METAL REVISION BAD INPUT
+# The revision's ties patched from rtl/ so that bit 0 reads 1 at revision 00. The register bench
+# must fail on the field itself, with the closing line's failure count and the bench's own line.
+REGS_BAD_DIR := $(UNIT_DIR)/regs_bad
+REGS_BAD_SOURCE := $(REGS_BAD_DIR)/metal_rev_bit0/ndp_metal_rev.sv
+REGS_BAD_FAIL := FAIL CAPABILITY metal revision reads 01, want 00
+
+$(REGS_BAD_SOURCE): rtl/ndp_metal_rev.sv tests/unit/regs/metal_rev_bit0.patch
+	@mkdir -p $(@D)
+	patch -s -r - -o - rtl/ndp_metal_rev.sv < tests/unit/regs/metal_rev_bit0.patch > $@.new && mv $@.new $@
+	@! cmp -s rtl/ndp_metal_rev.sv $@
+	sed 's|^rtl/ndp_metal_rev\.sv$$|$@|' tests/unit/regs/files.f > $(@D)/files.f
+	@grep -qx '$@' $(@D)/files.f
+
+$(REGS_BAD_DIR)/metal_rev_bit0.status: $(REGS_BAD_SOURCE) unit-force
+	@timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top tb_ndp_regs -f $(<D)/files.f > $(REGS_BAD_DIR)/metal_rev_bit0.log 2>&1; \
+	if grep -Eq '^([A-Za-z_0-9]+: )?[0-9]+ passed, [1-9][0-9]* failed$$' $(REGS_BAD_DIR)/metal_rev_bit0.log && \
+	    grep -q '$(REGS_BAD_FAIL)' $(REGS_BAD_DIR)/metal_rev_bit0.log; then echo fail > $@; else echo pass > $@; fi
+	@line=$$(grep -m1 -o '$(REGS_BAD_FAIL).*' $(REGS_BAD_DIR)/metal_rev_bit0.log); \
+	    echo "metal_rev_bit0: $$(cat $@), $${line:-no failure line}"
+
+.PHONY: unit-regs-bad
+unit-regs-bad: $(REGS_BAD_DIR)/metal_rev_bit0.status
+	@fail=$$(grep -lx fail $^ | wc -l); echo "unit-regs-bad: $$fail of $(words $^) bad inputs failed"; \
+	    test $$fail -eq $(words $^)
+
+# The metal revision's bad input counts among the unit bad inputs.
+unit-bad: $(REGS_BAD_DIR)/metal_rev_bit0.status

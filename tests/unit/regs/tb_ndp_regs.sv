@@ -1,11 +1,15 @@
 // Register block testbench: asynchronous four-phase host with random delays against the register table.
-module tb_ndp_regs;
+module tb_ndp_regs #(
+  parameter logic [7:0] METAL_REVISION = 8'h00  // what the revision ties must read
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime CORE_PERIOD = 1.25ns;
-  localparam int      NUM_LANES   = 8;
+  localparam realtime     CORE_PERIOD     = 1.25ns;
+  localparam int          NUM_LANES       = 8;
+  localparam logic [23:0] CAPABILITY_LOW  = 24'h14_0108;
+  localparam logic [31:0] CAPABILITY_WORD = {METAL_REVISION, CAPABILITY_LOW};
 
   // CLOCK AND RESET
   logic clk       = 1'b0;
@@ -295,7 +299,7 @@ module tb_ndp_regs;
     // A request in the first cycle after reset is served
     @(posedge clk);
     #0.1ns;
-    expect_register(16'h0000, 32'h0014_0108, "CAPABILITY");
+    expect_register(16'h0000, CAPABILITY_WORD, "CAPABILITY");
     expect_register(16'h0004, 32'h0000_0000, "CONTROL");
     expect_register(16'h0008, 32'h0000_0004, "STATUS");
     expect_register(16'h000C, 32'h0000_0000, "BANK_MASK_LO");
@@ -313,6 +317,19 @@ module tb_ndp_regs;
     expect_register(16'h0100, 32'h0000_0000, "DESC_ADDR");
     expect_register(16'h0108, 32'h0000_0000, "DESC_HI");
     check(timing[0] == 8'h0E && timing[3] == 8'h1A && timing[14] == 8'hEC, "timing outputs at reset");
+
+    // Metal revision
+    host_access(1'b0, 16'h0000, 32'd0, value);
+    check(value[31:24] === METAL_REVISION,
+          $sformatf("CAPABILITY metal revision reads %h, want %h", value[31:24], METAL_REVISION));
+    check(value[23:0] === CAPABILITY_LOW,
+          $sformatf("CAPABILITY below the metal revision reads %h, want %h", value[23:0], CAPABILITY_LOW));
+    for (int index = 0; index < 8; index++) begin
+      check(u_dut.metal_revision[index] === METAL_REVISION[index],
+            $sformatf("metal revision bit %0d is %b at the tie, want %b", index, u_dut.metal_revision[index],
+                      METAL_REVISION[index]));
+    end
+    $display("tb_ndp_regs: CAPABILITY reads %h, metal revision %h", value, value[31:24]);
 
     // Read and write registers
     for (int round = 0; round < 20; round++) begin
@@ -350,7 +367,7 @@ module tb_ndp_regs;
 
     // Read-only and unlisted addresses
     write_register(16'h0000, 32'hFFFF_FFFF);
-    expect_register(16'h0000, 32'h0014_0108, "CAPABILITY after write");
+    expect_register(16'h0000, CAPABILITY_WORD, "CAPABILITY after write");
     write_register(16'h0004, 32'd0);
     write_register(16'h0008, 32'hFFFF_FFFF);
     expect_register(16'h0008, 32'h0000_0004, "STATUS after write");
@@ -562,7 +579,7 @@ module tb_ndp_regs;
     repeat (64) @(posedge clk);
     #0.7ns;
     rst_n_pin = 1'b1;
-    expect_register(16'h0000, 32'h0014_0108, "CAPABILITY after reset during reg_ack");
+    expect_register(16'h0000, CAPABILITY_WORD, "CAPABILITY after reset during reg_ack");
 
     // Counters cleared by a reset without a register access
     for (int counter = 0; counter < 6; counter++) begin
