@@ -35,6 +35,18 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# KEPT CELLS AND NETS
+# Cells and nets named here stay as written, with no constant folded through them.
+if {[info exists ::env(SYNTH_DONT_TOUCH)] && $::env(SYNTH_DONT_TOUCH) ne ""} {
+    foreach pattern $::env(SYNTH_DONT_TOUCH) {
+        set found [concat [get_cells -quiet $pattern] [get_nets -quiet $pattern]]
+        if {[llength $found] == 0} {
+            error "synthesis: nothing matches $pattern to keep"
+        }
+        set_dont_touch $found
+    }
+}
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
 
