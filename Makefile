@@ -52,20 +52,23 @@ SYNTH_BOXES_ndp_rdlane :=
 SYNTH_BOXES_tianguis_ndp := ndp_rdlane
 SYNTH_PARAMS_ndp_rdlane :=
 SYNTH_PARAMS_tianguis_ndp := NUM_LANES=$(NUM_LANES)
+# The metal revision's ties stay cells, and each bit's net reads its own tie.
+SYNTH_KEPT_ndp_rdlane :=
+SYNTH_KEPT_tianguis_ndp := u_regs.u_metal_rev.g_bit* u_regs.metal_revision*
 SYNTH_RTL_ndp_rdlane := $(LANE_RTL)
 SYNTH_RTL_tianguis_ndp := $(RTL_FILES)
 
 # output folder, level, RTL
 define synth_rule
 $(BUILD)/$(1)/synth.key: $(3) FORCE
-	$$(call write_key,$(3) constraints/$(2).sdc tools/synth.tcl tools/flow.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SYNTH_PARAMS_$(2)) $(SYNTH_BOXES_$(2)))
+	$$(call write_key,$(3) constraints/$(2).sdc tools/synth.tcl tools/flow.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SYNTH_PARAMS_$(2)) $(SYNTH_BOXES_$(2)) $(SYNTH_KEPT_$(2)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
 	@mkdir -p $(BUILD)/$(1)/reports
 	SYNTH_TOP=$(2) SYNTH_OUT_DIR=$(BUILD)/$(1) SYNTH_SDC=constraints/$(2).sdc SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_PARAMETERS="$(SYNTH_PARAMS_$(2))" SYNTH_BLACKBOXES="$(SYNTH_BOXES_$(2))" SYNTH_FILES="$(3)" \
-	$(SYNTH) 2>&1 | tee $(BUILD)/$(1)/reports/synth.log
+	SYNTH_DONT_TOUCH="$(SYNTH_KEPT_$(2))" $(SYNTH) 2>&1 | tee $(BUILD)/$(1)/reports/synth.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level),$(level),$(SYNTH_RTL_$(level)))))
 
@@ -78,7 +81,8 @@ STAGE_VIEWS_ndp_rdlane :=
 STAGE_VIEWS_tianguis_ndp := $(LANE_VIEWS)
 # Scripts that a stage sources besides the common ones.
 STAGE_SOURCES_clock_tree := flow/rclk_tree.tcl flow/sram_clock.tcl flow/core_gates.tcl
-STAGE_SOURCES_detail_route := flow/reroute.tcl
+STAGE_SOURCES_scan_stitch := flow/spares.tcl
+STAGE_SOURCES_detail_route := flow/reroute.tcl flow/spares.tcl flow/decap.tcl
 STAGE_SOURCES_eco := flow/reroute.tcl flow/phy_hold.tcl scripts/top_hold_check.tcl
 # Modes whose ECO runs again after the func mode's, on its result.
 ECO_MODES_ndp_rdlane :=

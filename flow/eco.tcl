@@ -238,6 +238,25 @@ if {[info exists recover_hold_cells] && $recover_hold_cells} {
     }
     set hold [sta::worst_slack_cmd min]
     puts "eco $mode: hold [sta::format_time $hold 3] ps after recovery"
+
+    # A path that the new wires of the last round leave short gets one more repair to the recovery
+    # margin, on those wires.
+    if {$hold < 0} {
+        report_checks -path_delay min -group_path_count 5 -digits 3
+        set before [cell_places $block]
+        global_route -start_incremental
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $recovery_margin
+        detailed_placement
+        set touched [touched_nets $block $before]
+        destroy_wires $touched
+        global_route -end_incremental
+        route_clean "eco hold recovery" $build/reports/eco${suffix}_recovery_drc.rpt $build/eco${suffix}_recovery_failed.odb \
+            $route_iterations
+        source flow/extract.tcl
+        set hold [sta::worst_slack_cmd min]
+        puts "eco $mode: hold [sta::format_time $hold 3] ps after a last repair of [dict size $touched] nets"
+    }
     if {$hold < 0} {
         error "eco hold recovery: hold [sta::format_time $hold 3] ps after recovery"
     }

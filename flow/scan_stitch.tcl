@@ -22,6 +22,20 @@ proc port_net {name} {
     return $net
 }
 
+# SPARE CELLS
+# Added before the chains are ordered, so that the spare flip-flops take their place in them.
+if {[info exists spare_cells]} {
+    source flow/spares.tcl
+    set centres [spare_centres $block [concat [phy_band_boxes $block] [capture_boxes $block]]]
+    set clock_net [ungated_clock_net $block $spare_clock]
+    set spare_flops [create_spare_groups $block $centres $clock_net [port_net scan_en]]
+    puts "scan_stitch: [llength $centres] spare groups, [llength $spare_flops] spare flip-flops on [$clock_net getName]"
+}
+if {[info exists paired_ties]} {
+    source flow/spares.tcl
+    puts "scan_stitch: [place_tie_pairs $block $paired_ties] unused ties placed beside their pairs"
+}
+
 # REGISTERS BY CLOCK
 # Every chain stays on the tree of one clock, so no chain needs a lockup latch.
 set by_clock {}
@@ -117,7 +131,12 @@ proc grouped_order {flops} {
 # location, and the group goes into the location order of the ungated registers at its centre, never
 # between the stages of a synchronizer. A chain then changes gate branch only on the way into and out
 # of a group, which keeps the hops that the tree clocks far apart, and their hold cells, few.
+# The spare flip-flops form a group of their own, so that the hops between them stay on the ungated
+# leaves and only the hops into and out of the group change branch.
 proc gate_of {inst} {
+    if {[string match spare_* [$inst getName]]} {
+        return spare
+    }
     set net [[$inst findITerm CLK] getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -221,7 +240,7 @@ dict for {clock flops} $by_clock {
     if {[info exists stitch_by_gate] && $stitch_by_gate} {
         set segments [chain_segments [gate_order $flops] $count]
         set gates [lsort -unique [lmap inst $flops { gate_of $inst }]]
-        set gates [llength [lsearch -all -inline -not -exact $gates ""]]
+        set gates [llength [lsearch -all -inline -not -regexp $gates {^$|^spare$}]]
         puts "scan_stitch: [branch_hops $segments] hops on $clock change gate branch, over $gates gates\
             ([branch_hops [chain_segments [chain_order $flops] $count]] in location order alone)"
     } else {

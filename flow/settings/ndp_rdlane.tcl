@@ -54,6 +54,24 @@ for {set entry 0} {$entry < 8} {incr entry} {
 }
 lappend stitch_groups u_fifo.capture_*
 
+# SPARE CELLS
+# A smaller group than the top's, none in the capture rows.
+set spare_cells {
+    INVx2_ASAP7_75t_L inv 2
+    NAND2x1_ASAP7_75t_L nand2 1
+    NOR2x1_ASAP7_75t_L nor2 1
+    AND2x2_ASAP7_75t_L and2 1
+    AO21x1_ASAP7_75t_L ao21 1
+    AOI22x1_ASAP7_75t_L aoi22 1
+    SDFHx1_ASAP7_75t_L flop 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_clock core_clk
+set spare_spacing 14.0
+set spare_reach 12.0
+set spare_pitch 12.0
+set spare_row_width 3.0
+
 # DETAILED PLACEMENT
 set max_fanout 32
 set setup_margin 0
@@ -90,6 +108,20 @@ set repair_setup_margin 20
 set repair_hold_margin 12
 # Each PHY input needs about 60 ps of hold delay at SS; the small delay cells give it in less room.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# DECAP
+# As at the top; the ECO zones are the capture rows, 3 um along the core's edges and 2 um around
+# each clock gate.
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2b_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+set decap_cap_ff {DECAPx10_ASAP7_75t_R 5.359 DECAPx6_ASAP7_75t_R 3.248 DECAPx4_ASAP7_75t_R 2.191 DECAPx2b_ASAP7_75t_R 1.175 DECAPx1_ASAP7_75t_R 0.560}
+set decap_target_ff 4100
+set decap_weights {clock 2.98 gate 1.98 register 0.278 other 0.05}
+set decap_macro_weight {}
+set decap_tile 10.0
+set decap_gap_keep 0.4
+set eco_zone_edge 3.0
+set eco_zone_macro 0.0
+set eco_zone_gate 2.0
 
 # ROUTING
 set route_adjustment 0.25

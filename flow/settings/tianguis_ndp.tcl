@@ -62,6 +62,38 @@ set stitch_band 6.0
 # Each clock gate's registers stay together, so that few hops cross from one gate branch to another.
 set stitch_by_gate 1
 
+# SPARE CELLS
+# A group holds what release 1.2's PREpb change (INV, AOI22, AO21) and the register file's write rule
+# (AND2, NOR2, INV) would take, and the usual gates beside them; AO22 and AOI22 stand in for the
+# kit's missing MUX2. Groups start on a grid of spare_pitch and are added until every sample of the
+# rows lies within spare_reach, which leaves legalization 2 um of the specification's spacing.
+set spare_cells {
+    INVx2_ASAP7_75t_L inv 2
+    BUFx2_ASAP7_75t_L buf 1
+    NAND2x1_ASAP7_75t_L nand2 2
+    NOR2x1_ASAP7_75t_L nor2 2
+    AND2x2_ASAP7_75t_L and2 2
+    OR2x2_ASAP7_75t_L or2 1
+    AO21x1_ASAP7_75t_L ao21 2
+    AOI22x1_ASAP7_75t_L aoi22 2
+    AO22x1_ASAP7_75t_L ao22 1
+    OAI21x1_ASAP7_75t_L oai21 1
+    XOR2x1_ASAP7_75t_L xor2 1
+    SDFHx1_ASAP7_75t_L flop 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_clock core_clk
+set spare_spacing 20.0
+set spare_reach 18.0
+set spare_pitch 18.0
+set spare_row_width 4.0
+# The metal revision's ties, in pairs.
+set paired_ties {u_regs.u_metal_rev.g_bit*}
+# No new cell goes between the south PHY ports and the lanes' pins: rows up to 12 um above the south
+# edge, 12 um either side of each lane, where the PHY ports' buffers stand.
+set phy_band_height 12.0
+set phy_band_side 12.0
+
 # DETAILED PLACEMENT
 set max_fanout 32
 set setup_margin 0
@@ -102,6 +134,22 @@ set route_case_ports {scan_en test_mode}
 set repair_setup_margin 20
 set repair_hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# DECAP
+# Placed before detailed routing and FIRM, outside the zones where the ECO stage places hold-delay
+# cells and port buffers: 8 um along the core's edges, 10 um around the SRAMs and lanes, 3 um around
+# each clock gate, and the PHY band. Tiles of 10 um share the total by the power trace's switching
+# (uW a cell at TT, release 1.4); each SRAM's weight goes to the tiles along its edges.
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2b_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+set decap_cap_ff {DECAPx10_ASAP7_75t_R 5.359 DECAPx6_ASAP7_75t_R 3.248 DECAPx4_ASAP7_75t_R 2.191 DECAPx2b_ASAP7_75t_R 1.175 DECAPx1_ASAP7_75t_R 0.560}
+set decap_target_ff 22400
+set decap_weights {clock 2.98 gate 1.98 register 0.278 other 0.05}
+set decap_macro_weight {fakeregfile_128x64 2000 fakeram_256x64 1500}
+set decap_tile 10.0
+set decap_gap_keep 0.4
+set eco_zone_edge 8.0
+set eco_zone_macro 10.0
+set eco_zone_gate 1.0
 
 # ROUTING
 set route_adjustment 0.25
