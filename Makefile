@@ -299,6 +299,9 @@ FORCE:
 
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/decap.mk
+include scripts/write_rule.mk
+include scripts/spares.mk
 include scripts/power.mk
 include scripts/hold.mk
 include scripts/gates.mk
