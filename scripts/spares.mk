@@ -69,3 +69,13 @@ decaps-bad:
 	    grep -q -E -f $(DECAP_CHECKS)/bad/$$case.expect $(DECAP_CHECKS)/bad/$$case.log || exit 1; \
 	    rm -f $(DECAP_CHECKS)/bad/$$case.def; \
 	done
+
+# SPARE REACH
+# A measurement for the specification's wire budget, not a check: the delay that a spare NOR2 adds
+# between a register and its load, both about the spacing away, at SS on placement parasitics.
+.PHONY: spare-reach
+spare-reach:
+	@mkdir -p $(SPARE_CHECKS)
+	LEVEL=tianguis_ndp BUILD_DIR=$(BUILD)/tianguis_ndp STAGE_IN=$(LAST_ODB_tianguis_ndp) REPORT=$(SPARE_CHECKS)/reach.tsv \
+	    $(PNR) scripts/spare_reach.tcl > $(SPARE_CHECKS)/reach.log 2>&1 || { tail -5 $(SPARE_CHECKS)/reach.log; exit 1; }
+	@grep '^spare reach:' $(SPARE_CHECKS)/reach.log
