@@ -298,6 +298,7 @@ clean:
 FORCE:
 
 include flow/handoff.mk
+include flow/metal_eco.mk
 include scripts/checks.mk
 include scripts/decap.mk
 include scripts/write_rule.mk
