@@ -82,6 +82,7 @@ STAGE_VIEWS_tianguis_ndp := $(LANE_VIEWS)
 # Scripts that a stage sources besides the common ones.
 STAGE_SOURCES_clock_tree := flow/rclk_tree.tcl flow/sram_clock.tcl flow/core_gates.tcl
 STAGE_SOURCES_scan_stitch := flow/spares.tcl
+STAGE_SOURCES_detail_place := flow/spares.tcl
 STAGE_SOURCES_detail_route := flow/reroute.tcl flow/spares.tcl flow/decap.tcl
 STAGE_SOURCES_eco := flow/reroute.tcl flow/phy_hold.tcl scripts/top_hold_check.tcl
 # Modes whose ECO runs again after the func mode's, on its result.

@@ -16,6 +16,10 @@ repair_timing -setup -setup_margin $setup_margin
 # LEGALIZATION
 detailed_placement
 improve_placement
+if {[info exists paired_ties]} {
+    source flow/spares.tcl
+    puts "detail_place: [fix_tie_pairs [ord::get_db_block] $paired_ties] tie pairs fixed side by side"
+}
 check_placement -verbose
 
 # REPORTS

@@ -331,3 +331,82 @@ proc tie_output {inst} {
     }
     error "spares: [$inst getName] has no output"
 }
+
+# After the first legalization each unused tie moves to the free sites nearest its pair, on the
+# pair's row or the next, and both become FIRM, so that no later legalization parts them.
+proc fix_tie_pairs {block patterns} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {2 * $dbu}]
+    set taken [dict create]
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] $row
+    }
+    foreach inst [$block getInsts] {
+        lassign [inst_box $inst] x0 y0 x1 y1
+        dict lappend taken $y0 [list $x0 $x1 $inst]
+    }
+    set fixed 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set paired 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set paired 1
+            }
+        }
+        if {!$paired || [read_output $inst]} {
+            continue
+        }
+        set partner [$block findInst [string map {u_high u_low u_low u_high} [$inst getName]]]
+        lassign [inst_box $partner] px0 py0 px1 py1
+        set width [[$inst getMaster] getWidth]
+        set height [expr {$py1 - $py0}]
+        set best {}
+        set best_distance inf
+        foreach y [list $py0 [expr {$py0 + $height}] [expr {$py0 - $height}]] {
+            foreach row [value_of $rows $y] {
+                set box [$row getBBox]
+                set site [[$row getSite] getWidth]
+                for {set x [expr {$px0 - $reach}]} {$x <= $px1 + $reach} {incr x $site} {
+                    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+                    if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+                        continue
+                    }
+                    set free 1
+                    foreach span [value_of $taken $y] {
+                        lassign $span a b other
+                        if {$other ne $inst && $a < $x + $width && $b > $x} {
+                            set free 0
+                            break
+                        }
+                    }
+                    set distance [expr {abs($x - $px0) + abs($y - $py0)}]
+                    if {$free && $distance < $best_distance} {
+                        set best [list $x $y $row]
+                        set best_distance $distance
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "spares: no free site within 2 um of [$partner getName] for its pair"
+        }
+        lassign $best x y row
+        $inst setLocation $x $y
+        $inst setOrient [$row getOrient]
+        $inst setPlacementStatus FIRM
+        $partner setPlacementStatus FIRM
+        dict lappend taken $y [list $x [expr {$x + $width}] $inst]
+        incr fixed
+    }
+    return $fixed
+}
+
+proc value_of {values key} {
+    if {[dict exists $values $key]} {
+        return [dict get $values $key]
+    }
+    return {}
+}
