@@ -69,12 +69,13 @@ source /opt/signoff/sdc.tcl
 
 # RCLK: PHY CAPTURE
 # Data changes 100 to 450 ps after rclk at the top's pins. At the top, the earliest data reaches
-# this pin through the top's port buffer at least 33.8 ps (SS) and 16.1 ps (FF) after the top's pin,
-# and rclk reaches it through the top's clock multiplexer at most 40.0 ps (SS) and 24.0 ps (FF)
-# after (top run route_19). Hold is timed from the smaller of 100 + 33.8 - 40.0 = 93.8 and
-# 100 + 16.1 - 24.0 = 92.1, less 10 ps for a change of the top's paths, which make phy-budget checks
-# on each new top.
-set phy_min_delay 82
+# this pin through the top's port buffer at least 15.6 ps (FF) after the top's pin, and rclk
+# reaches it through the top's clock multiplexer at most 24.4 ps (FF) after, so that the earliest
+# data comes 100 + 15.6 - 24.4 = 91.2 ps after rclk at the lane's pin (phy_valid, lane 1, on
+# sign-off's extraction of the top of record_9; 92.0 ps in release_6). Hold is timed from that,
+# less the 10 ps that make phy-budget keeps for a change of the top's paths, rounded down by 1.2 ps
+# to 80 ps, since the spare cells and decap of both levels moved it by 0.8 ps.
+set phy_min_delay 80
 if {$mode eq "func"} {
     set_input_delay -clock rclk -max 450 $data_inputs
     set_input_delay -clock rclk -min $phy_min_delay $data_inputs
