@@ -795,9 +795,15 @@ module tianguis_ndp #(
   );
 
   // OUTPUTS DURING RST_N
-  assign cmd_out   = issue_cmd_out | {64{!out_rst_n}};
-  assign cmd_claim = issue_cmd_claim && out_rst_n;
-  assign res_data  = result_data & {256{out_rst_n}};
-  assign res_valid = result_valid && out_rst_n;
+  // The output synchronizer holds the outputs clear until two edges after rst_n rises, but clears
+  // them only two edges after it falls. rst_n itself clears them at once, so that from power-up no
+  // claim or result leaves the block in those first edges.
+  logic outputs_on;
+
+  assign outputs_on = out_rst_n && rst_n;
+  assign cmd_out   = issue_cmd_out | {64{!outputs_on}};
+  assign cmd_claim = issue_cmd_claim && outputs_on;
+  assign res_data  = result_data & {256{outputs_on}};
+  assign res_valid = result_valid && outputs_on;
 
 endmodule
