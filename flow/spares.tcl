@@ -307,8 +307,8 @@ proc place_tie_pairs {block patterns} {
             error "spares: no partner for the tie $name"
         }
         lassign [$partner getLocation] x y
-        $inst setLocation [expr {$x + [[$partner getMaster] getWidth]}] $y
         $inst setOrient [$partner getOrient]
+        $inst setLocation [expr {$x + [[$partner getMaster] getWidth]}] $y
         $inst setPlacementStatus PLACED
         $inst setDoNotTouch 1
         $partner setDoNotTouch 1
@@ -394,8 +394,8 @@ proc fix_tie_pairs {block patterns} {
             error "spares: no free site within 2 um of [$partner getName] for its pair"
         }
         lassign $best x y row
-        $inst setLocation $x $y
         $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         $partner setPlacementStatus FIRM
         dict lappend taken $y [list $x [expr {$x + $width}] $inst]
