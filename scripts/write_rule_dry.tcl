@@ -403,12 +403,14 @@ foreach {register address_name condition} $guarded {
             }
         }
         set found 0
+        set decoded 0
         foreach input [signal_inputs $root_inst] {
             set net [$input getNet]
             set active [address_value $net $address 0]
             if {$active eq ""} {
                 continue
             }
+            set decoded 1
             set unique 1
             dict for {other other_address} $addresses {
                 if {$other ne $address_name && [address_value $net $other_address 0] eq $active} {
@@ -432,7 +434,11 @@ foreach {register address_name condition} $guarded {
             note [format "%-15s write term %s/%s on %s, active %s" $register [plain [$root_inst getName]] $pin \
                 [plain [[[$root_inst findITerm $pin] getNet] getName]] $pin_active]
         }
-        if {!$found} {
+        # A root that reads no decode of this register's address, such as one that several registers
+        # share for the reset, carries no write and stays as it is.
+        if {!$decoded} {
+            note [format "%-15s root %s reads no decode of 0x%04X: left alone" $register [plain [$root getName]] $address]
+        } elseif {!$found} {
             problem "$register: root [plain [$root getName]] has no input decoded from ADDR_$address_name alone"
         }
     }
