@@ -13,19 +13,19 @@ ndp_rdlane,bench_guard_skip_act_first_refused,96
 ndp_rdlane,bench_guard_skip_rd_first_refused,38
 ndp_rdlane,bench_guard_skip_rd_last_allowed,39
 ndp_rdlane,bench_lanes,4
-ndp_rdlane,cell_area_um2,955.719
+ndp_rdlane,cell_area_um2,981.511
 ndp_rdlane,core_area_um2,1828.92
 ndp_rdlane,die_area_um2,2029.54
 ndp_rdlane,excepted_endpoints,1032
 ndp_rdlane,exceptions,10
-ndp_rdlane,hold_slack_ns,0.006971
+ndp_rdlane,hold_slack_ns,0.008481
 ndp_rdlane,max_delays_ns,1.25
 ndp_rdlane,period_ns,1.25
-ndp_rdlane,power_mw,1.64631
-ndp_rdlane,setup_slack_ns,0.35809
+ndp_rdlane,power_mw,1.72065
+ndp_rdlane,setup_slack_ns,0.3578
 ndp_rdlane,synth_cells,3831
-ndp_rdlane,timed_endpoints,7894
-ndp_rdlane,wire_length_um,20969
+ndp_rdlane,timed_endpoints,7930
+ndp_rdlane,wire_length_um,21549.5
 tianguis_ndp,bench_burst_cycles,8
 tianguis_ndp,bench_guard_act1_first_refused,104
 tianguis_ndp,bench_guard_act1_last_allowed,105
@@ -40,18 +40,18 @@ tianguis_ndp,bench_guard_skip_act_first_refused,96
 tianguis_ndp,bench_guard_skip_rd_first_refused,38
 tianguis_ndp,bench_guard_skip_rd_last_allowed,39
 tianguis_ndp,bench_lanes,4
-tianguis_ndp,cell_area_um2,10667.5
+tianguis_ndp,cell_area_um2,10886.2
 tianguis_ndp,core_area_um2,30814.8
 tianguis_ndp,die_area_um2,32394.3
-tianguis_ndp,excepted_endpoints,11782
+tianguis_ndp,excepted_endpoints,12426
 tianguis_ndp,exceptions,10
-tianguis_ndp,hold_slack_ns,0.004547
+tianguis_ndp,hold_slack_ns,0.006046
 tianguis_ndp,lane_throughput,32
 tianguis_ndp,max_delays_ns,11.25
 tianguis_ndp,outline_aspect,1.6
 tianguis_ndp,period_ns,1.25
-tianguis_ndp,power_mw,68.732
-tianguis_ndp,setup_slack_ns,0.14475
-tianguis_ndp,synth_cells,60121
-tianguis_ndp,timed_endpoints,59129
-tianguis_ndp,wire_length_um,579996
+tianguis_ndp,power_mw,69.2206
+tianguis_ndp,setup_slack_ns,0.150175
+tianguis_ndp,synth_cells,60462
+tianguis_ndp,timed_endpoints,59323
+tianguis_ndp,wire_length_um,605382
