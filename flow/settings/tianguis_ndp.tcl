@@ -159,11 +159,11 @@ set route_iterations 64
 set eco_hold_buffer HB1xp67_ASAP7_75t_R
 set shift_hold_ports {scan_out[4] scan_out[6]}  ;# scan outputs of the lanes' rclk chains
 set shift_hold_cell HB4xp67_ASAP7_75t_R
-# Flat timing read shift-mode hold at the snoop inputs up to 12.4 ps below the top alone in record_7
-# (snp_cmd[44], 2.6 ps flat against 15 alone), since its port reference also counts the lanes'
-# registers, which scan_clk reaches early. The margin is kept on shift-mode paths from input ports
-# only; elsewhere both modes time the same paths alike.
-set shift_hold_margin 20
+# Flat timing reads shift-mode hold at the snoop inputs below the top alone, since its port
+# reference also counts the lanes' registers, which scan_clk reaches early: 12.4 ps in record_7,
+# 21.8 ps in record_10 (snp_cmd[51], -1.8 ps flat against 20 alone). The margin is kept on
+# shift-mode paths from input ports only; elsewhere both modes time the same paths alike.
+set shift_hold_margin 30
 set recover_hold_cells 1            ;# hold-delay cells that the margins do not need go in the ECO
 # Recovery judges each cell on the flow's extraction. Over record_7's 356 cells, sign-off's
 # extraction left up to 1.6 ps more room without a cell at its binding corner, which made two snoop
