@@ -371,7 +371,8 @@ unlisted address return 0, and writes there are ignored.
      - RO
      - ``0x0014_0108`` at 8 lanes
      - [7:0] NUM_LANES, [15:8] version (1), [23:16] read buffer words per
-       lane
+       lane, [31:24] metal revision (0 in release 1.5; a metal-only
+       change of the layout sets it)
    * - 0x0004
      - ``CONTROL``
      - RW

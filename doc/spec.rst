@@ -389,12 +389,11 @@ path delay ``d`` and the capture register's hold time ``th``:
 
 Hold binds at the slow corner, because the 100 ps window does not scale
 with the corner and ``L`` does. The top's port buffer and wires give ``d``
-a part outside the lane (at least 33.8 ps at SS and 16.1 ps at FF), and the
-top's multiplexer a part of ``L`` (at most 40.0 and 24.0 ps). The lane is
-therefore timed alone from 82 ps after ``rclk`` at its own pins, the
-smaller of the two corners' figures less 10 ps for a change of the top
-(*Read lane, register port and clock wrappers*, section Timing of the PHY
-inputs). Against that budget and its 12 ps repair margin each of the 157
+a part outside the lane (at least 15.6 ps at FF in record_9), and the
+top's multiplexer a part of ``L`` (at most 24.4 ps). The lane is therefore
+timed alone from 80 ps after ``rclk`` at its own pins, the binding corner's
+91.2 ps less 10 ps for a change of the top and 1.2 ps more (*Read lane,
+register port and clock wrappers*, section Timing of the PHY inputs). Against that budget and its 12 ps repair margin each of the 157
 lane inputs that carry data needs one delay cell at SS, its port buffer
 sized to a hold-delay cell. Setup has about 550 ps to spare at SS.
 
@@ -795,6 +794,13 @@ pin.
        path after the hold
      - 16 ``rclkN`` cycles, ``rclkN`` and ``core_clk`` running
 
+The output synchronizer clears ``cmd_claim``, ``cmd_out``, ``res_valid``
+and ``res_data`` two edges after ``rst_n`` falls and releases them two
+edges after it rises. ``rst_n`` also clears them directly, so that no
+claim or result leaves the block in the first edges after power-up, while
+the registers still hold their start values. The release stays on the
+synchronizer.
+
 ``rst_n``. A RD that is already in the ``cmd_out`` register when
 ``rst_n`` falls can reach the pins up to 3 cycles later, and its second
 word is at the lane pins 19 cycles after that. The lanes drop it because
@@ -922,6 +928,206 @@ the rclk clock buffers and on paths that do not close in LVT (the psum
 loop, the snoop fan-out to the bank entries, the decoders). A project
 script counts the share on the routed netlists.
 
+Spare cells, decap and the metal revision
+-----------------------------------------
+
+Both levels are built as a base for metal-only changes. A fix found after
+the base masks are made must then cost only metal masks, so each level
+carries spare cells spread over its rows, decap in the free sites, and the
+top a metal revision field that such a change sets.
+
+Spare cells
+~~~~~~~~~~~
+
+A group holds what the fixes that we can foresee would take. Release 1.2's
+PREpb change needed one INV, two AOI22 and two AO21. The register file's
+write rule (below) takes two AND2, or NOR2 and NAND2 where synthesis
+builds its selects the other way. The kit has no MUX2, so
+AO22 and AOI22 stand in for one, and XOR2 serves a compare or a parity
+bit. One spare flip-flop per group lets a fix add a pipeline register or a
+state bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell (LVT)
+     - top, per group
+     - read lane, per group
+   * - ``inv``
+     - INVx2
+     - 2
+     - 2
+   * - ``buf``
+     - BUFx2
+     - 1
+     -
+   * - ``nand2``
+     - NAND2x1
+     - 2
+     - 1
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - 1
+   * - ``and2``
+     - AND2x2
+     - 2
+     - 1
+   * - ``or2``
+     - OR2x2
+     - 1
+     -
+   * - ``ao21``
+     - AO21x1
+     - 2
+     - 1
+   * - ``aoi22``
+     - AOI22x1
+     - 2
+     - 1
+   * - ``ao22``
+     - AO22x1
+     - 1
+     -
+   * - ``oai21``
+     - OAI21x1
+     - 1
+     -
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     -
+   * - ``flop``
+     - SDFHx1
+     - 1
+     - 1
+   * - tie
+     - TIELOx1
+     - 1
+     - 1
+
+Cells are named ``spare_<group>_<kind>_<n>`` and the group's tie
+``spare_<group>_tie``. They are LVT, the flavour of most of the logic
+around them: a path that takes a spare must meet timing with it, and SLVT
+would leak about four times as much for every spare that is never used.
+
+A spare gate has every input on its group's tie and its output unread. The
+gates and the tie are ``dont_touch`` in the layout database, so no repair
+stage sizes, buffers or removes them. A spare flip-flop must work in both
+modes once a fix takes it, so it has a rule of its own: its data input is
+on the tie, its clock on a leaf of ``core_clk`` below no clock gate, and
+its scan pins on a chain. The flip-flops are left free for the tree
+builder, which takes them as sinks of the ungated branch. A fix then
+changes no cell or sink of the tree and loses no shift coverage. The
+groups are added at the start of the stitch stage, right after global
+placement, so that the chains order the spare flip-flops with the rest.
+They run as a group of their own in the chains, so that only the hops into
+and out of that group change clock branch.
+
+No standard-cell site may lie farther than 20 um (Manhattan) from the
+centre of a complete group at the top, 14 um in the lane. The flow starts
+the groups on a grid of 18 um (12 um in the lane) and adds one where a row
+sample still lies farther than 18 um (12 um), which leaves legalization
+2 um. The spacing follows from a wire budget: a spare NOR2 taken between
+a register and its load, each 16 to 20 um from the spare, adds at most
+78.2 ps at SS (``make spare-reach``, seven samples on the placement
+parasitics of record_10), so a path with 80 ps to spare can take any
+spare within the spacing. The register file's paths that the write rule
+touches have 494.8 ps or more. The top's groups avoid the band
+between the south PHY ports and the lanes' pins (12 um either side of each
+lane, up to 12 um above the south edge), where the PHY ports' buffers
+stand. The lane's groups avoid its capture rows.
+
+In record_10 this gives 97 groups at the top, 1,843 cells and 203.7 um2
+or 1.87% of the top's standard-cell area (10,886 um2, fill, decap and taps
+aside), and 18 groups in the lane, 162 cells and 18.4 um2 or 1.87% of its
+area. The share is set by the spacing, which the floorplan's SRAM columns
+and lanes break into many small regions: a grid alone would need about 75
+groups at the top. ``make spares`` checks every spare against its kind's
+rule and every site against the spacing (worst site 18.3 um from a group
+at the top, 12.6 um in the lane).
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's DECAP cells have no Liberty view, so sign-off's power and IR
+figures count them as nothing. Their capacitance and leakage come from the
+kit's extracted SPICE netlists and device models in ngspice (``make
+decap-spice``, ``runs/decap_cells.tsv``): the AC admittance between the
+rails at 1 GHz and the devices' leakage currents, at TT (0.70 V, 25 C) and
+SS (0.63 V, 100 C). These are estimates from the kit's models. We use the
+RVT cells, which give within 2% of SLVT's capacitance per um2 for half
+its leakage: DECAPx10 gives 5.36 fF at TT (4.65 fF at SS) and leaks
+0.016 nW (0.020 nW at SS).
+
+The amount is one cycle's switched capacitance of the top's cells. The
+power trace of release 1.4 puts 8.8 mW of switching power in the top's
+cells at TT, 15.7 pC a cycle at 0.7 V and 800 MHz, or 22.4 pF. The lane's
+1.6 mW gives 4.1 pF. Each level is cut into tiles of 10 um, and each tile
+takes a share in proportion to its switching: per cell 2.98 uW for a clock
+buffer, 1.98 uW for a clock gate, 0.28 uW for a register and 0.05 uW for
+other logic (the trace's means), and each SRAM's power under the plan
+(2.0 or 1.5 mW) spread over the tiles along its edges. What finds no room
+in its tile goes in a second pass to the tiles with room left, by the same
+weights. In record_10 the top takes 8,881 decap cells, 1,272.8 um2 and
+19.1 pF at TT (85% of the plan; 16.6 pF at SS), and the lane 1,511 cells,
+240.3 um2 and 3.67 pF (90%). The rest finds no room outside the ECO zones
+with 40% of every gap kept free. The top's decap leaks 57 nW at TT and
+68 nW at SS, the lane's 11 and 13 nW, under 0.01% of the top's leakage.
+The layout tool's own decap command places by a static IR map,
+which does not follow the switching, so the flow places decap by this pass
+of its own. No tool here computes dynamic drop, so we claim no figure for
+it.
+
+The ECO stage still places hold-delay cells and port buffers after
+detailed routing, and legalizes several times. Decap placed after it would
+need the wires under it routed again. So decap goes in at the start of the
+detailed route stage, before routing, and is FIRM, so that every later
+legalization works around it and the router sees it. None goes into the
+zones where the ECO stage places cells: 8 um along the core's edges (port
+buffers, the south-edge scan ports and the snoop inputs' registers), 10 um
+around each SRAM (its input pins) and each lane (the lane pins), 1 um
+around each clock gate, the PHY band above, and in the lane its capture
+rows, 3 um along its edges and 2 um around its gates. Those zones keep
+every free site. Elsewhere each gap between cells keeps at least 40% of
+its width free. ``make decaps`` shows that no decap moved between the
+detailed route stage and the final database, and that no routed wire on
+M1 or V1 touches one.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``CAPABILITY`` [31:24] reads the metal revision, 0 in this release. Each
+bit is driven by a TIELO cell of its own in ``ndp_metal_rev``, with a TIEHI
+beside it whose output is unread. Synthesis keeps both as cells and keeps
+each bit's net, so that the read multiplexer reads the bit from its tie and
+no constant is folded into it. The flow places the unused tie beside the
+one that drives after the first legalization, and keeps both
+``dont_touch`` and fixed, within 3 um of each other (0.16 to 0.27 um in
+record_10). A metal-only change sets a bit by moving its net to the other
+tie.
+
+The write rule as a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file takes a write of ``TIMING0`` to ``TIMING3`` while
+``CONTROL.NDP_EN`` is 1, and of ``BANK_MASK_LO``/``_HI`` while
+``STATUS.RELEASED`` is 0, which *Tianguis-NDP interface* (section
+Registers) does not allow. The fix is planned as the first metal-only
+change on this base. Each of the six registers loads through one select
+cell whose inputs are a shared write term, its address decode and the
+reset term. Gating the write term once for each condition takes two spare
+AND2 cells in record_10: one between the shared write term and the four
+timing registers' selects, with ``NDP_EN``'s complement, and one for the
+two bank masks, with ``RELEASED``. Gating each decode would take six, and
+the write gate's enable carries no address, so a change there takes at
+least five. ``make write-rule-dry`` finds the nets, assigns the nearest
+free spares (``spare_43_and2_1`` and ``spare_44_and2_0``, 14.9 and 13.5 um
+from their loads) and times the change in a scratch session at SS: it
+adds at most 42.0 ps to paths with 494.8 ps or more to spare, and leaves
+the write gate's enable as it is.
+
 Timing risks
 ------------
 
@@ -999,6 +1205,22 @@ Changes after the freeze, each with its failing run as its reason
        the registers of these units toggled on every edge although most
        hold their value in most cycles (a bank's state changes in under 1%
        of cycles, its timers run in about 10%).
+   * - (release 1.5)
+     - ``CAPABILITY`` [31:24] reads the metal revision from
+       ``ndp_metal_rev``: one TIELO cell a bit, with a TIEHI beside it,
+       kept as cells by synthesis and the flow. The field reads 0.
+     - The hand-off: the chip's integration needs each metal-only change
+       of the block to be told apart by software, and the base must let
+       such a change set any bit of the field without a new base mask.
+   * - ``5d47613`` (release 1.5)
+     - ``rst_n`` clears ``cmd_claim``, ``cmd_out``, ``res_valid`` and
+       ``res_data`` directly, beside the output synchronizer, which still
+       releases them.
+     - Sign-off's gate-level runs of record_9 failed on the synthesized
+       netlist from one random start: one edge after power-up, with
+       ``rst_n`` low, ``cmd_claim`` was 1 with the command register's start
+       value on ``cmd_out``, against *Tianguis-NDP interface* (section
+       Resets).
 
 The third change came after release 1.1, whose layout it would otherwise
 have to replace. Release 1.2 kept it in ``rtl/`` and as a patch, rebuilt

@@ -658,9 +658,12 @@ Every unit bench under ``tests/unit`` runs in the simulator from its own
 file list with ``make unit`` (``tests/unit/unit.mk``), or alone with ``make
 unit-NAME``. A bench passes only if the simulator exits 0 within 600 s,
 the last line of its log that counts passes reads N passed and 0 failed
-with N above 0, and no line says FAIL. ``make unit`` runs all 30 benches (14 unit benches and the
+with N above 0, and no line says FAIL. ``make unit`` runs all 32 benches (16 unit benches and the
 16 runs of the gated units against release 1.3) and ends with a line of the
-same form for them.
+same form for them. The register bench reads ``CAPABILITY`` field by field,
+the metal revision in [31:24] at 00, and runs a second time (``regs_rev01``)
+with the revision's ties moved by a parameter to 01, so that the field is
+seen to follow the ties.
 
 ``tb_refresh_guard`` holds the command path units, in the unit harness at 8
 lanes (S = 4), to the ACT and RD bounds. Its host sends a NOP in every slot
@@ -726,7 +729,8 @@ the top bench expects by N slots, and ``+shift=N`` does the same in
      - 29 passed, 1 failed: the checker reports ACT inside tRFC
    * - ``make unit UNIT_ARGS=+shift=1``
      - one failing bench
-     - ``unit: 13 passed, 1 failed``, make exits with an error
+     - ``unit: 13 passed, 1 failed``, make exits with an error (run when
+       the unit list held 14 benches)
    * - ``make unit-regs UNIT_FILES_regs="-f tests/unit/regs/missing.f"``
      - a missing file list
      - ``regs: fail, no closing line``, make exits with an error
@@ -739,6 +743,56 @@ the top bench expects by N slots, and ``+shift=N`` does the same in
    * - ``make unit-bad`` (``rdlane_gate_idle``)
      - a FIFO whose gates leave out the valid bit
      - the same failure; the release 1.2 bench passes this input
+
+Spare cells, decap and the metal revision
+-----------------------------------------
+
+Release 1.5's own checks read each level's final DEF and database. Each was
+seen to fail on a bad input that its make target builds from the built
+layout (``make checks-bad``, ``make unit-bad``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it judges
+     - bad input and result
+   * - ``make spares``
+     - every spare gate's inputs on its group's tie and its output unread;
+       every spare flip-flop's data on the tie, clock on a ``core_clk``
+       leaf below no clock gate, scan enable on ``scan_en``'s tree and scan
+       pins on a chain; every row site within the specification's spacing
+       of a complete group; each metal revision bit read from its own tie,
+       the other tie within 3 um
+     - a lane spare with one input off its tie fails on that input; the top
+       without the group nearest the core's lower left corner fails on the
+       sites beyond the spacing
+   * - ``make decaps``
+     - every decap cell of the detailed route stage's DEF in the final DEF
+       with the same master, place, orientation and fixed status, none new,
+       and no M1 or V1 shape of a signal or clock net touching one
+     - the lane's first decap moved three sites, and an M1 wire laid over
+       it, each fail for that reason
+   * - ``make write-rule-dry``
+     - the register file's write rule planned on spares within the spacing
+       and timed in a scratch edit with no path negative
+     - the top before the spares, a spacing of 0.5 um and a margin of a
+       whole period each fail
+   * - ``make decap-spice``
+     - a measurement: every decap cell's capacitance and leakage at TT and
+       SS in ngspice
+     - a cell that the netlist lacks, a folder without model cards and
+       empty model cards each stop the script before it writes the table
+   * - the register bench (``regs``, ``regs_rev01``)
+     - ``CAPABILITY`` [31:24] at 00, and at 01 with bit 0's ties moved
+     - ``metal_rev_bit0`` (bit 0 on its high tie at revision 00) fails with
+       ``FAIL CAPABILITY metal revision reads 01, want 00``
+   * - ``make metal-eco-frozen-bad``
+     - sign-off's frozen check on the rehearsal's masks
+     - one M5 wire of another net moved by a track fails ``layer/M5``
+
+``make spare-reach`` is a measurement too: the delay that a spare NOR2
+adds between a register and its load, each about the spacing away, at SS.
 
 Directed runs
 -------------

@@ -134,3 +134,14 @@ survivors_1,tianguis_ndp,unit,,,,,,,unit tests for record_8's mutant survivors: 
 parasitics_probe_1,tianguis_ndp,signoff,,,,,,,signoff run --only parasitics on the layout of 950d5dd, then make top-hold and flat timing on its extraction: top-hold PASS over 315 cells, flat shift hold +6.8 ps at FF
 extraction_probe_1,tianguis_ndp,measurement,,,,,,,record_7's 356 hold-delay cells timed without each cell on the flow's and on sign-off's extraction: sign-off's leaves -4.4 to +0.6 ps (func) and -3.4 to +1.6 ps (shift) more room at the binding corner; hold11331 and hold11349 straddle the 15 ps shift margin from input ports; basis of the 2 ps allowance
 ci_f3d57bf,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on f3d57bf (after the clean-up of the job files and the unit pass rule): 12 of 12 steps pass, 8.7 minutes
+base_trial_1,tianguis_ndp,route,0.114,0,0.008,,0,,the metal revision field alone on release 1.4's flow: flow final setup +113.6 ps hold +7.7 ps; synthesis keeps the 16 ties and each bit's net
+base_trial_2,both,route,0.063,0,0.007,,0,,spare groups at the stitch stage and decap before detailed routing with placeholder capacitances: 87 groups at the top (sampling by row object missed the east of lane 1); 15 in the lane
+base_trial_3,both,route,0.063,0,0.007,,0,,decap at the ngspice capacitances: top 7189 cells 14.8 of 22.4 pF planned; lane 1358 cells 3.1 of 4.1 pF
+base_trial_4,tianguis_ndp,eco,,,-0.006,,,,row sampling by row line: 97 groups; the ECO stage stopped: hold -6.1 ps after recovery (scan_in[0] to a spare flip-flop); a last hold repair added to the stage
+base_trial_5,tianguis_ndp,route,0.057,0,0.009,,0,,the last hold repair took func hold to +10.4 ps over 1167 nets; 466 hold-delay cells (spare flip-flops between gate groups); a tie pair 3 rows apart
+base_trial_6,both,route,0.095,0,0.007,,0,,one spare flip-flop a group and the spares a chain group of their own: 342 hops change branch, 358 hold-delay cells; decap 15.6 pF; PHY budget on the flow's extraction 92.4 ps (lane 0) and 93.9 ps (lane 1) above rclk
+base_trial_7,tianguis_ndp,route,0.095,0,0.007,,0,,clock-gate decap zone 3 -> 1 um: decap 19.4 of 22.4 pF; make spares PASS (97 groups 1.87%) with a 3 um tie-pair rule; write-rule-dry PASS; spare-reach 80.7 ps worst over 8 samples
+mutants_probe_1,tianguis_ndp,signoff,,,,,,,signoff run --only lock,design,bench,coverage,mutants on the RTL with the metal revision field: mutants 93.3% / 75%, the seven survivors of release 1.4
+rehearsal_trial_1,tianguis_ndp,signoff,,,,,,,metal-only ECO rehearsal on base_trial_1's layout: frozen equiv rtl timing routing drc lvs pass (14 checks); needed a third edit for a tie clone that the flow's repair had made, since the revision nets were not yet dont_touch in the layout
+record_9,both,signoff,0.085,0,0.001,,0,,make signoff --record: ndp_rdlane PASS; tianguis_ndp FAIL gatesim (12 synthesized-netlist runs from random start seed3: cmd_claim 1 one edge after power-up); own checks FAIL phy-budget (91.2 ps, 0.8 under 82 + 10) and spares (tie pair 3.13 um)
+base_trial_8,tianguis_ndp,signoff,,,,,,,rst_n clears the outputs directly, on record_9's lane: signoff --only crossings rtl slack constrained exceptions sdc pass; gatesim's synthesized-netlist runs from seed3 pass (run stopped before its verdict)
