@@ -40,7 +40,7 @@ tianguis_ndp,bench_guard_skip_act_first_refused,96
 tianguis_ndp,bench_guard_skip_rd_first_refused,38
 tianguis_ndp,bench_guard_skip_rd_last_allowed,39
 tianguis_ndp,bench_lanes,4
-tianguis_ndp,cell_area_um2,10886.2
+tianguis_ndp,cell_area_um2,10889.2
 tianguis_ndp,core_area_um2,30814.8
 tianguis_ndp,die_area_um2,32394.3
 tianguis_ndp,excepted_endpoints,12426
@@ -50,8 +50,8 @@ tianguis_ndp,lane_throughput,32
 tianguis_ndp,max_delays_ns,11.25
 tianguis_ndp,outline_aspect,1.6
 tianguis_ndp,period_ns,1.25
-tianguis_ndp,power_mw,69.2206
+tianguis_ndp,power_mw,69.2207
 tianguis_ndp,setup_slack_ns,0.150175
 tianguis_ndp,synth_cells,60462
 tianguis_ndp,timed_endpoints,59323
-tianguis_ndp,wire_length_um,605382
+tianguis_ndp,wire_length_um,605410
