@@ -437,21 +437,21 @@ holds these budgets against a reference register of the block (its
      - 400 ps input and output delay in functional mode, 2 ns in shift
 
 The budgets at the top's pins are those of release 1.2 and 1.3. Inside the
-block the lane's own constraints time hold on its PHY inputs from 82 ps
-after ``rclk`` at the lane's pins, in place of 70 ps. The 82 ps are the
+block the lane's own constraints time hold on its PHY inputs from 80 ps
+after ``rclk`` at the lane's pins, in place of 70 ps. The 80 ps are the
 top's 100 ps, plus the earliest data path through the top's port buffers,
 less the latest ``rclk`` path through the top's multiplexer, at the worse
-corner, less 10 ps kept for a change of the top's paths (*Read lane,
-register port and clock wrappers*, section Timing of the PHY inputs). In
-release_6 the earliest bit reaches ``u_rdlane1`` 92.0 ps after ``rclk`` at
-its pins at FF (``phy_data[0]``), 10.0 ps above the 82 ps (``make
-phy-budget``), where release_5 had 95.1 ps at ``u_rdlane0``. The check asks
-for at least 10 ps, so release 1.4's top meets it with nothing to spare. A
-later top whose port paths to a lane come out earlier will fail the check,
-and the lane's 82 ps would then have to be lowered in a new lane layout.
-Against that budget and the 12 ps repair margin each PHY input keeps one
-hold-delay cell, 157 in each lane as in release 1.3, where release 1.2 had
-356 (release_4).
+corner, less 10 ps kept for a change of the top's paths, and 1.2 ps lower
+still (*Read lane, register port and clock wrappers*, section Timing of the
+PHY inputs). Release 1.4's lane had 82 ps. With release 1.5's spares and
+decap in both levels the earliest bit reached lane 1 91.2 ps after
+``rclk`` in record_9, 0.8 ps too early for 82 ps, so the budget moved
+before the lane's new layout. In release_8 the earliest bit reaches each
+lane 92.0 ps after ``rclk`` at its pins at FF (``make phy-budget``),
+12.0 ps above the 80 ps. Against that budget and the 12 ps repair
+margin the PHY inputs of each lane keep 157 hold-delay cells, as in
+releases 1.3 and 1.4 (356 in release_4); the lane has 167 hold-delay
+cells in all, against 160 in release 1.4.
 
 The per-lane clock table is part of the package
 (``tianguis_ndp/lane_table.rst``). ``make lanetable`` writes it from flat

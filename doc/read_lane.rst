@@ -243,14 +243,16 @@ Timing of the PHY inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lane's constraints time hold on ``phy_data`` and ``phy_valid`` from
-82 ps after ``rclk`` at the lane's pins. At the top the earliest data
-reaches a lane pin through the top's port buffer at least 33.8 ps (SS) and
-16.1 ps (FF) after the top's pin, and ``rclk`` reaches the lane's pin through
-the multiplexer at most 40.0 ps (SS) and 24.0 ps (FF) after its own pin
-(top run ``route_19``). The smaller of 100 + 33.8 - 40.0 = 93.8 ps and
-100 + 16.1 - 24.0 = 92.1 ps, less 10 ps for a change of the top's paths,
-gives the 82 ps. ``make phy-budget`` measures the two paths on each new top
-and fails if the 10 ps are gone.
+80 ps after ``rclk`` at the lane's pins. At the top the earliest data
+reaches a lane pin through the top's port buffer at least 15.6 ps after the
+top's pin at FF, and ``rclk`` reaches the lane's pin through the
+multiplexer at most 24.4 ps after its own pin (sign-off's extraction of
+record_9), so that the earliest data comes 100 + 15.6 - 24.4 = 91.2 ps
+after ``rclk`` at the lane's pin (``phy_valid``). Less 10 ps for a change of
+the top's paths, and 1.2 ps lower still, that gives the 80 ps. Release 1.4's
+82 ps, from the top run ``route_19``, left nothing once both levels took
+their spare cells and decap. ``make phy-budget`` measures the two paths on
+each new top and fails if the 10 ps are gone.
 
 The repair gives each input what the lane alone needs at SS with the 12 ps
 repair margin, and the ECO stage then takes out, or makes smaller, every

@@ -145,3 +145,11 @@ mutants_probe_1,tianguis_ndp,signoff,,,,,,,signoff run --only lock,design,bench,
 rehearsal_trial_1,tianguis_ndp,signoff,,,,,,,metal-only ECO rehearsal on base_trial_1's layout: frozen equiv rtl timing routing drc lvs pass (14 checks); needed a third edit for a tie clone that the flow's repair had made, since the revision nets were not yet dont_touch in the layout
 record_9,both,signoff,0.085,0,0.001,,0,,make signoff --record: ndp_rdlane PASS; tianguis_ndp FAIL gatesim (12 synthesized-netlist runs from random start seed3: cmd_claim 1 one edge after power-up); own checks FAIL phy-budget (91.2 ps, 0.8 under 82 + 10) and spares (tie pair 3.13 um)
 base_trial_8,tianguis_ndp,signoff,,,,,,,rst_n clears the outputs directly, on record_9's lane: signoff --only crossings rtl slack constrained exceptions sdc pass; gatesim's synthesized-netlist runs from seed3 pass (run stopped before its verdict)
+record_10,both,signoff,0.150,0,0.006,,0,,make signoff --record on the reset clamp and the 80 ps lane budget: SIGNOFF PASS ndp_rdlane (27) and tianguis_ndp (29); own checks FAIL flat timing shift FF hold -1.8 ps (snp_cmd[51]; five snoop inputs under 0; 21.8 ps below the top alone); phy-budget PASS 92.0 ps (12.0 above 80); spares decaps write-rule-dry top-hold PASS
+write_rule_dry_1,tianguis_ndp,measurement,,,,,,,make write-rule-dry on record_10: first FAIL (a reset root shared by the six registers taken for a select), then PASS 25 items: two spare AND2, 33.1 to 42.0 ps added against budgets of 494.8 ps or more
+spare_reach_1,tianguis_ndp,measurement,,,,,,,make spare-reach on record_10: 7 samples, a spare NOR2 16 to 20 um from a register and from its load adds at most 78.2 ps at SS
+rehearsal_1,tianguis_ndp,signoff,0.150,0,0.006,,0,,metal-only rehearsal on record_10's top (bit 0 to its TIEHI): stage 30.4 s; signoff frozen equiv rtl timing routing drc lvs 14 passed (33 min); 1 net rerouted, 0 cells changed; metal-eco-frozen-bad fails layer/M5 as it must
+release_7,both,signoff,,,,,,,release run on b3fda34 (record_10's figures), stopped during the lane's sign-off when record_10's own flat timing check failed
+ci_ad47b92,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on ad47b92: 12 of 12 steps pass (equiv of the stitched netlist with the spare cells included), 12.0 minutes beside two sign-off runs
+record_11,both,signoff,0.150,0,0.006,,0,,make signoff --record with the 30 ps shift margin on input ports: SIGNOFF PASS ndp_rdlane (27) and tianguis_ndp (29); top 320 hold-delay cells, lane 167
+rehearsal_2,tianguis_ndp,signoff,0.150,0,0.006,,0,,metal-only rehearsal on record_11's top: stage 18.2 s (routing 6.1 s, 69523 nets held); signoff 14 passed (33 min); GDS against the base: one M2 polygon and one VIA12 moved, V2 and up unchanged; metal-eco-frozen-bad fails layer/M5
