@@ -1,10 +1,10 @@
-Tianguis-NDP release 1.4
+Tianguis-NDP release 1.5
 ========================
 
-Release 1.4 is the fifth hand-off of Tianguis-NDP to the chip: the top
+Release 1.5 is the sixth hand-off of Tianguis-NDP to the chip: the top
 ``tianguis_ndp`` with its two read lanes ``ndp_rdlane`` (``u_rdlane0``,
 ``u_rdlane1``), in ASAP7 at 800 MHz, ``NUM_LANES`` = 4. It is built from
-commit ``47fb6ab`` in the release run release_6 (*Release run release_6*),
+commit ``e14b658`` in the release run release_8 (*Release run release_8*),
 in a clean clone with an empty build folder, by these commands:
 
 .. code-block:: text
@@ -12,58 +12,52 @@ in a clean clone with an empty build folder, by these commands:
    make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=8-14
    make handoff
 
-Sign-off took 67 minutes and the package 13. ``make
+Sign-off took 67 minutes and the package 13.5. ``make
 handoff-libcheck`` then compared the package's Liberty with flat timing
 (section Sign-off). How to place and feed the block is given in
-*Tianguis-NDP integration notes*. Release 1.4 recovers the top's power
-and area: its register banks are clock-gated, its ``core_clk`` tree is
-designed with the gates in it, and its hold-delay cells are cut at their
-causes. The top is laid out anew from the RTL as it stands. The read lane
-keeps release 1.3's layout and views byte for byte, and the outline, the
-pins, the floorplan and the locked limits are those of release 1.2.
+*Tianguis-NDP integration notes*. Release 1.5 is a base for metal-only
+changes: both levels are laid out anew with spare cells and decap, and the
+top reads a metal revision that such a change sets. The outline, the pins,
+the floorplan and the locked limits are those of release 1.2.
 
-Changes from release 1.3
+Changes from release 1.4
 ------------------------
 
-- Clock gates on the register banks. The power trace of release 1.3
-  (*Power trace of release 1.3's top*) found 9.08 of the top cells'
-  16.49 mW at the registers' clock pins, with only the 5,054 registers
-  behind its 31 gates taking fewer than every edge. 226 ``ndp_clk_gate``
-  instances now clock the register banks of the bank table, snoop, slot
-  predictor, merge, psum, issue logic, register file and operation queue,
-  so that 12,635 of the top's 13,986 registers sit behind a gate (*Clock
-  gates of the top's register banks*). Each enable covers every cycle in
-  which a register behind it can change and includes the core reset; the
-  test enable is ``scan_en | test_mode``. This is a change after the
-  freeze (*Tianguis-NDP specification*, section RTL freeze). The
-  registers' clock pins toggle 0.220 times per ``core_clk`` toggle (0.690
-  in release_5), and the top's cells draw 10.04 mW at TT against 16.49 mW,
-  39.2% less (sign-off's figures, each from the workload on its own
-  netlist; the SRAMs and the lanes apart). The top with both lanes draws
-  68.7 mW against 75.2 mW.
-- ``core_clk`` tree. Each gate becomes an ICGx8DC (SLVT) in the clock-tree
-  stage, a gate of up to 40 registers gets a leaf buffer of its own before
-  the build, and the stage stops on a gated net that drives a register or
-  macro pin directly. The tree is designed stage by stage in the
-  specification (section core_clk tree): 295.9 ps of insertion and 49.6 ps
-  of skew at SS over every sink of both levels, the SRAM clock pins
-  included.
-- Hold-delay cells. Release 1.3's 5,411 delay cells at the top were traced
-  by end, mode, corner and cause (*Hold-delay cells at the top*). 3,946
-  stood on scan hops between gate branches, so the chains are now stitched
-  by gate group; 558 stood on SRAM inputs, so each SRAM's clock leaf hangs
-  as early as its inputs' hold asks, at most 55 ps ahead of the registers;
-  the shift-mode margin now applies to paths from input ports only, and
-  the ECO stage takes back every cell that the margins do not need. The
-  top carries 315, and ``make top-hold`` finds none that could go or
-  shrink.
-- Checks. ``make signoff`` also runs the enables of every top gate at SS
-  and FF (``make gate-enables-top``), the gated nets (``make
-  gated-nets``) and the top's hold-delay cells (``make top-hold``), each
-  with a bad input that must fail. ``make unit`` runs each gated unit
-  against its release 1.3 RTL (``make unit-gating``).
-- Specification. Its power section now says that sign-off counts the SRAMs
-  twice, once from their views (37.9 mW) and once from the plan's 17.5 mW.
+- Spare cells. Each level carries groups of spare gates, a spare scan
+  flip-flop and a tie (*Tianguis-NDP specification*, section Spare cells,
+  decap and the metal revision): 97 groups at the top, 18 in the lane,
+  1.87% of each level's cell area, none farther than 20 um (14 um in the
+  lane) from any row site. Release 1.2's PREpb change needed five new
+  cells on the routed top; a fix of that size now takes spares. The
+  register file's write rule, which the base leaves unfixed (section Open
+  items), takes two spare AND2 and at most 42.0 ps of paths with 494.8 ps
+  to spare (``make write-rule-dry``).
+- Decap. Both levels take decap before detailed routing, outside the
+  zones where the ECO stage places cells, in tiles weighted by the power
+  trace's switching: 19.1 pF at the top and 3.67 pF in the lane at TT,
+  85% and 90% of one cycle's switched capacitance, for 57 and 11 nW of
+  leakage. The figures are estimates from the kit's SPICE netlists
+  (``runs/decap_cells.tsv``), since the kit's decap cells have no Liberty
+  view and sign-off counts them as nothing.
+- Metal revision. ``CAPABILITY`` [31:24] reads the metal revision, 0 in
+  this release, from one tie cell a bit with a tie of the other value
+  beside it. This is a change after the freeze, made for the hand-off.
+- Metal-only ECO stage. ``flow/metal_eco.tcl`` reconnects spares and ties
+  on the routed top, holds every other net as special wiring, routes only
+  the changed nets and splices their wiring back. Its rehearsal, which sets
+  revision bit 0 on a scratch copy of this release's top, passes
+  sign-off's frozen, equiv, rtl, timing, routing, drc and lvs checks
+  (section Sign-off).
+- Outputs during ``rst_n``. ``rst_n`` clears ``cmd_claim``, ``cmd_out``,
+  ``res_valid`` and ``res_data`` directly as well as through the output
+  synchronizer. Sign-off's gate-level runs of the recording run record_9
+  found ``cmd_claim`` at 1 one edge after power-up, with ``rst_n`` low.
+- The lane times its PHY inputs' hold from 80 ps after ``rclk``, not 82,
+  since the new layouts brought the earliest bit 0.8 ps too close in
+  record_9 (*Tianguis-NDP integration notes*).
+- The top's ECO stage keeps 30 ps of shift-mode hold, not 20, on paths from
+  input ports, since flat timing read the snoop inputs 21.8 ps below the
+  top alone in record_10.
 
 Sign-off
 --------
@@ -76,35 +70,38 @@ Sign-off
      - run
    * - ``ndp_rdlane``
      - ``SIGNOFF PASS``, 28 passed
-     - release_6
+     - release_8
    * - ``tianguis_ndp``
      - ``SIGNOFF PASS``, 30 passed
-     - release_6
+     - release_8
+   * - ``tianguis_ndp-metal_eco`` (the rehearsal, not released)
+     - ``SIGNOFF PARTIAL``, 14 of 14 checks passed (frozen, equiv, rtl,
+       timing, routing, drc, lvs)
+     - rehearsal_2, on record_11's top
 
 Both runs applied the release bars (``--release``), and each
 ``report.json`` reads ``"release": true``. The record check compared the
-figures with ``runs/signoff.csv``, which the recording run record_8 had
+figures with ``runs/signoff.csv``, which the recording run record_11 had
 renewed for this layout. Every own check that ``make signoff`` runs passed
-in release_6 as well (4 passed, 0 failed). Every figure of both reports
-equals record_8's (29 items at the lane, 31 at the top), and both levels'
-final DEFs have the same SHA-256 as record_8's, so release_6 rebuilt
-record_8's layout exactly. The read lane's DEF is also release_5's.
+in release_8 as well (4 passed, 0 failed). Every figure of both reports equals record_11's
+(29 items at the lane, 31 at the top), and both levels' final DEFs have the
+same SHA-256 as record_11's, so release_8 rebuilt record_11's layout
+exactly. The rehearsal's base is that same top.
 
-``make handoff-libcheck`` passes at the top at SS, TT and FF (worst optimism +0.3,
-+0.2 and +0.1 ps over 2,804 arcs) and fails at the read lane, as in
-release 1.3 (section Open items): with the top timed on the lane's
-Liberty, 37, 32 and 21 of its earliest outputs reach the top's loads more
-than 2 ps later than in flat timing, up to 8.0, 5.0 and 3.4 ps
-(``u_rdlane1/lw_data[59]``). The lane's views are release 1.3's; the
-figure moves with the new top's wires to the lane's pins (46 arcs and
-6.9 ps at SS in release_5).
+``make handoff-libcheck`` passes at the top at SS, TT and FF (worst optimism
++0.3, +0.2 and +0.1 ps over 2,804 arcs) and fails at the read lane, as in
+release 1.4 (section Open items): with the top timed on the lane's
+Liberty, 16, 10 and 8 of its 2,360 arcs reach the top's loads more than
+2 ps later than in flat timing, up to 8.0, 5.0 and 3.4 ps
+(``u_rdlane1/lw_data[74]``). The lane's views are written from its new
+layout. The check took 14.7 minutes.
 
 Contents
 --------
 
 ``make handoff`` writes the package to ``build/handoff``. Each file's size
 and SHA-256 stand in ``MANIFEST``, together with the commit. The package
-holds the same files as release 1.3's.
+holds the same files as release 1.4's.
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +236,7 @@ Figures
      - release 1.2 (release_4)
      - release 1.3 (release_5)
      - release 1.4 (release_6)
+     - release 1.5 (release_8)
    * - setup slack, top (func SS)
      - 0 or more
      - +115.3 ps
@@ -246,6 +244,7 @@ Figures
      - +148.7 ps
      - +69.3 ps
      - +144.8 ps
+     - +150.2 ps
    * - hold slack, top (FF, both modes)
      - 0 or more
      - +11.0 ps
@@ -253,6 +252,7 @@ Figures
      - +15.2 ps
      - +16.4 ps (shift)
      - +4.5 ps (func, ``scan_in[6]``)
+     - +6.0 ps (func), +8.6 ps (shift)
    * - setup and hold slack, read lane
      - 0 or more
      - +359.8 ps, +12.0 ps
@@ -260,6 +260,7 @@ Figures
      - +359.8 ps, +12.0 ps
      - +358.1 ps, +7.0 ps
      - +358.1 ps, +7.0 ps
+     - +357.8 ps, +8.5 ps
    * - flat timing of both levels, worst hold
      - 0 or more
      - +5.8 ps (shift FF)
@@ -267,6 +268,7 @@ Figures
      - +14.1 ps (FF, both modes)
      - +9.1 ps (shift FF, ``snp_cmd[31]``)
      - +6.8 ps (shift FF, ``snp_cmd[49]``)
+     - +7.4 ps (shift FF, ``snp_cmd[50]``)
    * - ``core_clk`` insertion and skew, both levels
      - 350 ps, 80 ps
      - 309.9 ps, 26.5 ps at SS
@@ -274,6 +276,7 @@ Figures
      - 301.0 ps, 28.8 ps at SS; 191.5 ps, 17.5 ps at FF
      - 297.5 ps, 32.0 ps at SS; 194.2 ps, 20.0 ps at FF
      - 295.9 ps, 49.6 ps at SS; 191.9 ps, 34.6 ps at FF
+     - 309.3 ps, 51.4 ps at SS; 201.8 ps, 35.5 ps at FF
    * - rclk insertion and skew in each lane
      - 150 ps, 30 ps
      - 137.2 ps, 6.3 ps at SS
@@ -284,11 +287,14 @@ Figures
        92.8 and 93.2 ps, 9.6 ps at FF
      - ``u_rdlane0`` 139.4 ps, ``u_rdlane1`` 140.0 ps, 12.8 ps at SS;
        92.4 and 92.5 ps, 9.6 ps at FF
+     - ``u_rdlane0`` 142.0 ps, ``u_rdlane1`` 141.4 ps, 14.8 ps at SS;
+       94.3 and 93.9 ps, 11.9 ps at FF
    * - hold-delay cells on each lane's PHY inputs
      -
      -
      -
      - 356
+     - 157
      - 157
      - 157
    * - hold-delay cells at the top, outside the lanes' PHY inputs
@@ -298,6 +304,7 @@ Figures
      -
      - 5,411
      - 315
+     - 320
    * - static IR drop, top and read lane
      - 2%, 1%
      - 1.94%, 0.46% (estimates)
@@ -305,6 +312,7 @@ Figures
      - 1.94%, 0.46% (estimates)
      - 1.92%, 0.35% (estimates)
      - 1.93%, 0.35% (estimates)
+     - 1.91%, 0.36% (estimates)
    * - power at TT with the workload, top with both lanes and read lane
      -
      - 78.2 mW
@@ -312,6 +320,7 @@ Figures
      - 78.1 mW, 3.053 mW
      - 75.2 mW, 1.646 mW
      - 68.7 mW, 1.646 mW
+     - 69.2 mW, 1.721 mW
    * - Liberty against flat timing, worst arc the chip's wrong way
      - 2 ps
      - top +50.8 ps (``res_data[3]``), unchecked at TT and FF and in the
@@ -320,6 +329,7 @@ Figures
      - as release 1.1: top +0.3 ps at SS, TT and FF; lane +7.5 ps at SS
        (pending)
      - top +0.3 ps at SS, TT and FF; lane +6.9 ps at SS (pending)
+     - top +0.3 ps at SS, TT and FF; lane +8.0 ps at SS (pending)
      - top +0.3 ps at SS, TT and FF; lane +8.0 ps at SS (pending)
 
 The figures from release 1.1 on come from each level's ``report.json``,
@@ -335,51 +345,55 @@ Open items
 
 The sign-off pending list (``signoff/pending``) holds four rows of the
 project's own tests, and no sign-off item: the one below, and
-``equiv-gates``, ``equiv-gates-units`` and ``gate-mutants``, which the
-weaknesses below describe.
+``equiv-gates``, ``equiv-gates-units`` and ``gate-mutants``, which release
+1.4 opened and the weaknesses below describe.
 
 - ``handoff-libcheck``. The read lane's Liberty, as a timer reads it in
   the top, places some of its earliest outputs later than flat timing does
-  (37 of its 552 earliest outputs up to 8.0 ps late at SS, 5.0 ps at TT and 3.4 ps at FF, ``u_rdlane1/lw_data[59]``; 46 and 6.9 ps in release 1.3), on long nets of the top that a table model does not follow.
-  The chip does not read this view. The top's, which it reads, passes within 0.3 ps at every corner.
+  (16 of 2,360 lane arcs more than 2 ps late at SS, up to 8.0 ps, 10 and 5.0 ps at TT, 8 and 3.4 ps at FF, ``u_rdlane1/lw_data[74]``; 37 arcs and 8.0 ps in release 1.4), on long nets of the top that a table model does not
+  follow. The chip does not read this view. The top's, which it reads,
+  passes within 0.3 ps at every corner.
+
+The base leaves one fault of the register file unfixed, to be fixed as
+the first metal-only change on it: a write of ``TIMING0`` to ``TIMING3``
+is taken while ``CONTROL.NDP_EN`` is 1, and of ``BANK_MASK_LO`` and
+``_HI`` while ``STATUS.RELEASED`` is 0, although the interface allows
+neither (*Tianguis-NDP interface*, section Registers). ``ndp_issue`` and
+``ndp_bank_table`` read both live, so a driver fault can lower tFAW while
+the block issues ACTs, or take a bank with an open row out of the mask,
+which the block then never closes. The dry count plans the fix on two
+spare AND2 cells.
 
 The release's known weaknesses:
 
 - Gates against release 1.3. Six of the eight gated units are proved
-  against their release 1.3 RTL with the gates read as enables. For the
-  bank table, the issue logic and the whole top the equivalence checker
-  ends undecided within its budget, and those rest on the unit comparison
-  against release 1.3 in simulation and on the benches (*Tianguis-NDP
-  verification*, section Clock-gated register banks at the top).
+  against their release 1.3 RTL with the gates read as enables; the bank
+  table, the issue logic and the whole top end undecided and rest on the
+  unit comparison in simulation and on the benches.
 - Enable mutants. 25 of 134 drawn enable mutants survive every bench and
-  one ends without a verdict (``tests/unit/gating/README.rst``): the bank
-  table's bus-timer gate without the block's RD and the issue logic's
-  sequence waits show only with tCCD_S or tRTW above their reset values,
-  the slot predictor's ACT gate without its previous-ACT term needs tFAW
-  lowered during a run, and 14 drop only the reset term.
-- Sign-off's mutants. The check drew anew over the changed RTL and passes
-  at 93.3% drawn and 75% in control logic (85% and 70% needed), with seven
-  survivors at the top. Four now have a unit test, two are equivalent and
-  one delays a legal ACT, as in release 1.3.
-- Hold margin. The top's worst hold is +4.5 ps (``scan_in[6]`` to lane 1's
-  scan input, functional mode at FF), since spare delay cells are taken
-  back down to 2 ps under the 10 ps repair margin on the flow's
-  extraction; flat, the snoop inputs keep +6.8 ps in shift mode at FF.
-- rclk tree. The design target of 125 ps (*Tianguis-NDP specification*,
-  section rclk tree) is missed by about 15 ps, with ``u_rdlane1`` at
-  140.0 ps at SS. The limit of 150 ps is met (*rclk tree with gated
-  storage*).
-- PHY input hold. Flat, each PHY input keeps more hold slack than the
-  repair margin plus one delay cell, since the lane's single 82 ps budget
-  lies about 20 ps below what the top gives and the top's routes to the
-  lane's pins differ by about 100 ps from bit to bit (*PHY input hold in
-  release 1.3*).
+  one ends without a verdict (``tests/unit/gating/README.rst``).
+- Sign-off's mutants. 93.3% drawn and 75% in control logic (85% and 70%
+  needed), the seven survivors of release 1.4.
+- Spare flip-flops. They run as one chain group over the whole die, so
+  their hops are the longest of the chains, and the worst functional hold
+  in flat timing at FF is one of them (+8.6 ps, spare_54_flop_0 to spare_55_flop_0).
+- Decap. 85% of the planned capacitance at the top and 90% in the lane
+  found room outside the ECO zones; the rest was not placed. Its figures
+  are estimates from the kit's SPICE netlists, and no tool here computes
+  dynamic drop.
+- The metal revision's rehearsal ran on a scratch copy and is not
+  released; a real metal-only change needs its own edit list, sign-off
+  configuration and release.
+- ``core_clk`` insertion rose to 309.3 ps at SS (295.9 ps in release 1.4):
+  the spare flip-flops spread the ungated branch over the whole die. It
+  stays under the 350 ps limit and the 330 ps design target.
+- rclk tree. The design target of 125 ps is missed by about 17 ps
+  (142.0 ps at SS). The limit of 150 ps is met.
 - Lanes. Only ``NUM_LANES`` = 4 was laid out and signed off.
 - Estimates. The SRAMs have typical-only views, so the top's IR drop of
-  1.93% against its 2% limit, the power of 68.7 mW at TT and the slack of
-  paths into and out of the SRAMs are estimates. Sign-off counts the SRAMs'
-  power twice (37.9 mW from their views and the plan's 17.5 mW), so the
-  power and the IR drop are on the high side.
+  1.91% against its 2% limit, the power of 69.2 mW at TT and the slack of
+  paths into and out of the SRAMs are estimates. Sign-off counts the
+  SRAMs' power twice, so the power and the IR drop are on the high side.
 - Views. The views hold the block's own derates, and the top's sign-off
   derates the lanes' arcs once more, so the top is timed about 5%
   pessimistic on them.
@@ -403,17 +417,83 @@ Known limits of the package
 Rebuilding earlier releases
 ---------------------------
 
-Release 1.3 is commit ``6500804``. A clean checkout of it with ``make
+Release 1.4 is commit ``47fb6ab``. A clean checkout of it with ``make
 signoff SIGNOFF_FLAGS=--release`` rebuilds its layout of both levels and
-signs it off, as its release run release_5 did; ``make handoff`` then
-writes its package. Release 1.2 is commit ``3b8aaee``. A clean checkout of
-it with ``make signoff SIGNOFF_FLAGS=--release`` rebuilds release 1.1's
-layout, makes its functional ECO as a scripted stage and signs it off
-against its own ``[frozen]`` table, as its release run release_4 did.
-Release 1.1 is commit ``31a7513`` (release_3) and release 1.0 commit
-``b6e239b`` (release_2). A clean checkout of any of them, then ``make
-signoff`` and ``make handoff``, rebuilds its layout and package, as its
-release run did. These rebuilds were not repeated for release 1.4.
+signs it off, as its release run release_6 did; ``make handoff`` then
+writes its package. Release 1.3 is commit ``6500804`` (release_5).
+Release 1.2 is commit ``3b8aaee``: a clean checkout of it rebuilds release
+1.1's layout, makes its functional ECO as a scripted stage and signs it off
+against its own ``[frozen]`` table, as release_4 did. Release 1.1 is
+commit ``31a7513`` (release_3) and release 1.0 commit ``b6e239b``
+(release_2). These rebuilds were not repeated for release 1.5.
+
+Release 1.4
+-----------
+
+Release 1.4 is the fifth hand-off of Tianguis-NDP to the chip: the top
+``tianguis_ndp`` with its two read lanes ``ndp_rdlane`` (``u_rdlane0``,
+``u_rdlane1``), in ASAP7 at 800 MHz, ``NUM_LANES`` = 4. It is built from
+commit ``47fb6ab`` in the release run release_6 (*Release run release_6*),
+in a clean clone with an empty build folder, by these commands:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=8-14
+   make handoff
+
+Sign-off took 67 minutes and the package 13. ``make
+handoff-libcheck`` then compared the package's Liberty with flat timing
+(section Sign-off). How to place and feed the block is given in
+*Tianguis-NDP integration notes*. Release 1.4 recovers the top's power
+and area: its register banks are clock-gated, its ``core_clk`` tree is
+designed with the gates in it, and its hold-delay cells are cut at their
+causes. The top is laid out anew from the RTL as it stands. The read lane
+keeps release 1.3's layout and views byte for byte, and the outline, the
+pins, the floorplan and the locked limits are those of release 1.2.
+
+Changes from release 1.3:
+
+
+- Clock gates on the register banks. The power trace of release 1.3
+  (*Power trace of release 1.3's top*) found 9.08 of the top cells'
+  16.49 mW at the registers' clock pins, with only the 5,054 registers
+  behind its 31 gates taking fewer than every edge. 226 ``ndp_clk_gate``
+  instances now clock the register banks of the bank table, snoop, slot
+  predictor, merge, psum, issue logic, register file and operation queue,
+  so that 12,635 of the top's 13,986 registers sit behind a gate (*Clock
+  gates of the top's register banks*). Each enable covers every cycle in
+  which a register behind it can change and includes the core reset; the
+  test enable is ``scan_en | test_mode``. This is a change after the
+  freeze (*Tianguis-NDP specification*, section RTL freeze). The
+  registers' clock pins toggle 0.220 times per ``core_clk`` toggle (0.690
+  in release_5), and the top's cells draw 10.04 mW at TT against 16.49 mW,
+  39.2% less (sign-off's figures, each from the workload on its own
+  netlist; the SRAMs and the lanes apart). The top with both lanes draws
+  68.7 mW against 75.2 mW.
+- ``core_clk`` tree. Each gate becomes an ICGx8DC (SLVT) in the clock-tree
+  stage, a gate of up to 40 registers gets a leaf buffer of its own before
+  the build, and the stage stops on a gated net that drives a register or
+  macro pin directly. The tree is designed stage by stage in the
+  specification (section core_clk tree): 295.9 ps of insertion and 49.6 ps
+  of skew at SS over every sink of both levels, the SRAM clock pins
+  included.
+- Hold-delay cells. Release 1.3's 5,411 delay cells at the top were traced
+  by end, mode, corner and cause (*Hold-delay cells at the top*). 3,946
+  stood on scan hops between gate branches, so the chains are now stitched
+  by gate group; 558 stood on SRAM inputs, so each SRAM's clock leaf hangs
+  as early as its inputs' hold asks, at most 55 ps ahead of the registers;
+  the shift-mode margin now applies to paths from input ports only, and
+  the ECO stage takes back every cell that the margins do not need. The
+  top carries 315, and ``make top-hold`` finds none that could go or
+  shrink.
+- Checks. ``make signoff`` also runs the enables of every top gate at SS
+  and FF (``make gate-enables-top``), the gated nets (``make
+  gated-nets``) and the top's hold-delay cells (``make top-hold``), each
+  with a bad input that must fail. ``make unit`` runs each gated unit
+  against its release 1.3 RTL (``make unit-gating``).
+- Specification. Its power section now says that sign-off counts the SRAMs
+  twice, once from their views (37.9 mW) and once from the plan's 17.5 mW.
+
 
 Release 1.3
 -----------

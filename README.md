@@ -12,58 +12,67 @@ count comes nearest the planned 50,000.
 
 <img src="runs/tianguis_ndp_final.png" alt="Top level, routed" width="480">
 
-**Release 1.4.** Both levels are signed off with the release bars: one `make signoff SIGNOFF_FLAGS=--release`
+**Release 1.5.** Both levels are signed off with the release bars: one `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout gives SIGNOFF PASS at `ndp_rdlane` and at `tianguis_ndp`, and every check of the
-project's own that it runs passes. Every figure below comes from the release run `release_6` on commit
-`47fb6ab` (record: `runs/release_6.rst`) unless it names another run. The commits after it change only
-documents, run records, the pending row's figures and the top's layout pictures (the bytes that the release
-run drew). Release 1.4 is a new layout of the top
-from the RTL as it stands, for its power and area; the read lane keeps release 1.3's layout, byte for byte:
+project's own that it runs passes. Every figure below comes from the release run `release_8` on commit
+`e14b658` (record: `runs/release_8.rst`) unless it names another run. The commits after it change only
+documents, run records, the pending row's figures and the top's layout pictures. Release 1.5 is a new
+base-layer layout of both levels, built so that a fix found after the base masks are made costs only
+metal masks:
 
-- The register banks of eight top units are clocked through 226 more clock gates, so that 12,635 of the
-  top's 13,986 registers sit behind one of 257 gates; each enable covers every cycle in which a register
-  behind it can change and includes the core reset (`runs/gating.rst`). The registers' clock pins toggle
-  0.220 times per `core_clk` toggle (0.690 in release 1.3), and the top's cells draw 10.04 mW at TT
-  against 16.49 mW (39.2% lower; sign-off's estimate from each release's own workload run, the SRAMs apart).
-- The `core_clk` tree takes the gates stage by stage, as the specification designs it: each gate an
-  ICGx8DC with a leaf buffer of its own, and each SRAM's leaf hung as early as its inputs' hold asks.
-- The top's hold-delay cells were traced by class and cause (`runs/hold_trace.rst`) and cut at their causes:
-  scan chains ordered by gate group, the SRAM clocks scheduled against their inputs' hold, the shift-mode
-  margin kept on input ports only, and spare cells taken back. The top carries 315 of them, against 5,411.
-- The power trace (`runs/power_trace.rst`) shows that sign-off counts the SRAMs twice, once from their views
-  and once from the plan's 17.5 mW; the specification's power section says so.
+- Spare cells at both levels: 97 groups at the top and 18 in the lane, each of gates (INV, BUF, NAND2,
+  NOR2, AND2, OR2, AO21, AOI22, AO22, OAI21, XOR2 at the top), a spare scan flip-flop and a tie, 1.87%
+  of each level's cell area; no row site lies farther than 20 um from a group at the top, 14 um in the
+  lane. The gates' inputs are tied and their outputs unread; the flip-flops hang on ungated `core_clk`
+  leaves and run in the scan chains (specification, section Spare cells, decap and the metal revision).
+- Decap at both levels, placed before detailed routing outside the zones where the ECO stage places
+  cells and weighted by the power trace's switching: 19.1 pF at the top and 3.67 pF in the lane at TT,
+  estimates from the kit's SPICE netlists (`runs/decap_cells.tsv`), which sign-off counts as nothing.
+- `CAPABILITY` [31:24] reads the metal revision, 0, from one tie cell a bit with a tie of the other value
+  beside it, kept as cells by synthesis and the flow (`rtl/ndp_metal_rev.sv`).
+- The metal-only ECO stage (`flow/metal_eco.tcl`) holds every other net as special wiring, routes only
+  the changed nets and splices their wiring back. Its rehearsal on a scratch copy of this release's top,
+  which sets revision bit 0, passes sign-off's frozen, equiv, rtl, timing, routing, drc and lvs checks,
+  with every mask from V2 up unchanged (`make metal-eco-signoff`).
+- `rst_n` now clears the command and result outputs directly as well as through the output
+  synchronizer, since sign-off's gate-level runs found `cmd_claim` at 1 one edge after power-up
+  (record_9). The lane times its PHY inputs' hold from 80 ps, not 82.
 
 The outline, the lane's outline and pins and the locked limits are release 1.2's (release note:
-`doc/release.rst`, integration notes for the chip: `doc/integration.rst`). Release 1.3 is commit `6500804`:
-a clean checkout of it with `make signoff SIGNOFF_FLAGS=--release` rebuilds its layout and signs it off, as
-its release run `release_5` did. Release 1.2 is `3b8aaee` (release 1.1's layout with its functional ECO,
-`release_4`), release 1.1 `31a7513` and release 1.0 `b6e239b` (not repeated since).
+`doc/release.rst`, integration notes for the chip: `doc/integration.rst`). Release 1.4 is commit
+`47fb6ab`: a clean checkout of it with `make signoff SIGNOFF_FLAGS=--release` rebuilds its layout and
+signs it off, as its release run `release_6` did. Release 1.3 is `6500804` (`release_5`), release 1.2
+`3b8aaee` (release 1.1's layout with its functional ECO, `release_4`), release 1.1 `31a7513` and release
+1.0 `b6e239b` (not repeated since).
 
 ## Targets and results
 
-| target | specification | result (`release_6`) |
+| target | specification | result (`release_8`) |
 |---|---|---|
 | setup / hold uncertainty | 35 ps / 8 ps, both modes | in the SDC; sign-off `sdc` passes |
-| setup and hold slack | not negative, both modes, slow and fast corners | top: setup +144.8 ps (func SS), hold +4.5 ps (func FF, `scan_in[6]` to lane 1's scan input); read lane: setup +358 ps, hold +7.0 ps |
-| flat timing over both levels | not negative, both modes, SS and FF | worst setup +144.7 ps (func SS), worst hold +6.8 ps (shift FF, `snp_cmd[49]`) |
-| core_clk insertion, skew | at most 350 ps, at most 80 ps (both levels and SRAM pins); design target 330 ps | 295.9 ps, 49.6 ps at SS; 191.9 ps, 34.6 ps at FF, with 257 clock gates in the tree |
-| rclk insertion, skew | at most 150 ps, at most 30 ps | rclk0 139.4 ps, rclk1 140.0 ps, 12.8 ps skew at SS, over all 1,423 rclk registers, the gated storage included (the plan's 125 ps design target is missed by about 15 ps) |
-| lane input slack | budget 100 to 450 ps after rclk | setup +601.1 ps or more; hold +34.8 ps at SS, +39.2 ps at FF (`make lanetable`) |
+| setup and hold slack | not negative, both modes, slow and fast corners | top: setup +150.2 ps (func SS), hold +6.0 ps (func FF); read lane: setup +357.8 ps, hold +8.5 ps (FF) |
+| flat timing over both levels | not negative, both modes, SS and FF | worst setup +147.5 ps (func SS), worst hold +7.4 ps (shift FF, `snp_cmd[50]`), +8.6 ps in functional mode (a spare flip-flop's scan hop) |
+| core_clk insertion, skew | at most 350 ps, at most 80 ps (both levels and SRAM pins); design target 330 ps | 309.3 ps, 51.4 ps at SS; 201.8 ps, 35.5 ps at FF, over 15,088 sinks with the spare flip-flops |
+| rclk insertion, skew | at most 150 ps, at most 30 ps | rclk0 142.0 ps, rclk1 141.4 ps, 14.8 ps skew at SS, over all 1,423 rclk registers (the plan's 125 ps design target is missed by about 17 ps) |
+| lane input slack | budget 100 to 450 ps after rclk | setup +592.3 ps or more; hold +46.7 ps at SS, +42.1 ps at FF (`make lanetable`) |
 | snoop input / command out / result output delay | 600 / 560 / 500 ps | in the SDC, against the mean clock arrival; sign-off `slack` passes |
-| SLVT share | at most 35% of cells | 3.7% over both levels (4.0% top, 1.4% lane) |
+| SLVT share | at most 35% of cells | 4.0% over both levels (4.4% top, 1.3% lane) |
 | outline | 1.6:1, long side south; area fixed at freeze | 227.664 x 142.29 um (1.600, 32,394 um2); lane 62.64 x 32.4 um (2,030 um2) |
-| starting utilization | 52% | 51.3% (top); the lane's 41.7% is a result of the outline that the top's floorplan gives |
+| starting utilization | 52% | 51.7% (top); the lane's 41.7% is a result of the outline that the top's floorplan gives |
 | signal layers | M1 to M7 | M2 to M7 |
-| static IR drop | 2% top, 1% lane | 1.93% top, 0.35% lane (estimates) |
-| power (workload) | none; design target for release 1.4: the top's cells at least 20% below release 1.3 | 68.7 mW top with both lanes (75.2 in release 1.3), of which the top's cells 10.04 mW (16.49, 39.2% lower), the SRAMs 37.9 + 17.5 mW and the lanes 1.646 mW each (estimates) |
-| hold-delay cells at the top | design target for release 1.4: at most half of release 1.3's 5,411, none that the margins can do without | 315; `make top-hold` passes at SS and FF in both modes (`runs/hold_trace.rst`) |
+| static IR drop | 2% top, 1% lane | 1.91% top, 0.36% lane (estimates; decap not counted) |
+| power (workload) | none | 69.2 mW top with both lanes, of which the top's cells 10.37 mW, the SRAMs 37.9 + 17.5 mW and the lanes 1.721 mW each (estimates) |
+| spare cells | design target for release 1.5: about 1 to 2% of each level's cell area, no site farther than the plan's spacing | top 97 groups, 1.87%, worst site 18.3 um (20 um); lane 18 groups, 1.87%, 12.6 um (14 um) (`make spares`) |
+| decap | design target for release 1.5: one cycle's switched capacitance, outside the ECO zones | top 19.1 of 22.4 pF, lane 3.67 of 4.1 pF at TT (estimates from the kit's SPICE netlists); none moved or under a wire (`make decaps`) |
+| metal revision | `CAPABILITY` [31:24] from tie pairs | reads 0; each bit from its own TIELO, a TIEHI within 0.27 um; rehearsal of bit 0 passes 14 sign-off checks |
+| hold-delay cells at the top | none that the margins can do without | 320; `make top-hold` passes at SS and FF in both modes |
 | burst rate | at most 32 / NUM_LANES = 8 core cycles a burst | 8.000 |
 | refresh guard bounds (4 lanes) | RD 39, PREpb 33, ACT 65 + 8 B slots before the window | met exactly on both sides: RD 39/38, PREpb 33/32, ACT 97/96 (B = 4), 105/104 (B = 5) |
 | coverage | 90% lines and branches | top 98.0% lines, 96.3% branches; lane 100%, 100% |
 | mutants | 85% drawn, 70% control | top 93.3%, 75%; lane 100%, 95% |
-| cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 67,709 over both levels, 60,121 at the top, 3,829 a lane (sign-off's count); split by unit in the specification |
+| cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 68,011 over both levels, 60,462 at the top, 3,829 a lane (sign-off's count of the synthesized netlists); split by unit in the specification |
 | DRC, LVS | no class beyond a stock block's | 0 router violations; drc and lvs pass at both levels |
-| timing views against flat timing | not optimistic by more than 2 ps | top: within 0.3 ps at SS, TT and FF, insertion exact; read lane: 37 of 552 earliest outputs up to 8.0 ps late at SS (pending) |
+| timing views against flat timing | not optimistic by more than 2 ps | top: within 0.3 ps at SS, TT and FF, insertion exact; read lane: 16 of 2,360 arcs up to 8.0 ps late at SS (pending) |
 
 Figures that rest on the SRAMs' typical-only views are estimates: the slack of
 the paths into and out of the SRAMs, the power and the IR drop.
@@ -73,11 +82,11 @@ the paths into and out of the SRAMs, the power and the IR drop.
 `signoff/pending` lists four misses of the project's own tests. None is a sign-off item, so both
 levels pass with the release bars:
 
-- `handoff-libcheck`: the read lane's Liberty, as the top's timer reads it, places 37 of its 552
-  earliest outputs up to 8.0 ps late at SS (5.0 ps TT, 3.4 ps FF) on long top nets (`release_6`;
-  46 outputs and 6.9 ps in release 1.3 with the same lane views; `runs/liberty_views.rst`). Three versions of the views
-  brought it down from 28.3 ps; a table model does not follow those nets. The top's Liberty, which
-  the chip reads, passes at every corner.
+- `handoff-libcheck`: the read lane's Liberty, as the top's timer reads it, places 16 of its 2,360
+  arcs up to 8.0 ps late at SS (5.0 ps TT, 3.4 ps FF) on long top nets (`release_8`; 37 outputs and
+  8.0 ps in release 1.4; `runs/liberty_views.rst`). Three versions of the views brought it down from
+  28.3 ps; a table model does not follow those nets. The top's Liberty, which the chip reads, passes
+  at every corner.
 - `equiv-gates` and `equiv-gates-units`: the gated netlist against release 1.3's RTL, with the gates
   read as enables, ends undecided for the whole top, the bank table and the issue logic (six of eight
   units proved); see the first item below.
@@ -86,6 +95,13 @@ levels pass with the release bars:
 
 These weaknesses remain, each written down in the document named:
 
+- The register file takes a write of `TIMING0` to `TIMING3` while `CONTROL.NDP_EN` is 1, and of
+  `BANK_MASK_LO` and `BANK_MASK_HI` while `STATUS.RELEASED` is 0, although the interface allows neither
+  (*Tianguis-NDP interface*, section Registers). `ndp_issue` and `ndp_bank_table` read both live, so a
+  driver fault can lower tFAW while the block issues ACTs on the host's bus, or take a bank whose row
+  the block opened out of the mask, so that the block never closes it and raises `RELEASED` with the
+  row open. Release 1.5 does not fix it: the base goes to the chip first, and the fix is planned as
+  the first metal-only change on it, on the spare cells (the dry count is in the specification).
 - The clock gates of release 1.4 are proved against release 1.3's RTL, with the gates read as enables, in six
   of the eight gated units. For the bank table, the issue logic and the whole top the equivalence checker ends
   undecided within its budget, since release 1.3 holds arrays such as the 64 rows as one register that
@@ -100,29 +116,42 @@ These weaknesses remain, each written down in the document named:
 - Some ungated groups could still take gates: the 348 load values derived from the timing fields would
   need a write strobe from the register file, and the issue logic's `release_wait_q` was left out
   unmeasured (`runs/gating.rst`).
-- The top's worst hold is +4.5 ps (`scan_in[6]` to lane 1's scan input, functional mode at FF), and
-  flat hold +6.8 ps (snoop inputs, shift mode at FF): spare delay cells are taken back down to 2 ps
-  under the 10 ps repair margin on the flow's extraction, since sign-off's extraction reads up to
-  1.6 ps more room and would otherwise find cells spare (`runs/release_6.rst`).
-- The earliest PHY bit reaches lane 1 92.0 ps after `rclk1` at FF, exactly the 10 ps above the lane's
-  82 ps minimum input delay that `make phy-budget` asks (13.1 ps in release 1.3); a later top change
-  that makes a lane's input earlier would fail it (`doc/integration.rst`).
-- The `core_clk` skew rose from 32.0 to 49.6 ps at SS, within the 80 ps limit, because each SRAM's
-  clock leaf is hung up to 55 ps ahead of the registers for its inputs' hold (the specification,
-  section core_clk tree).
-- The plan's design target of 125 ps for rclk insertion is missed by about 15 ps (140.0 ps at SS in release_6);
+- The top's worst hold is +6.0 ps (functional mode at FF), and flat hold +7.4 ps (snoop inputs, shift
+  mode at FF) and +8.6 ps (a spare flip-flop's scan hop, functional mode at FF): spare delay cells are
+  taken back down to 2 ps under the repair margins on the flow's extraction. Flat timing read the
+  snoop inputs 21.8 ps below the top alone in record_10, against 12.4 ps in record_7, so the top keeps
+  30 ps on shift-mode paths from input ports; the gap moves from layout to layout
+  (`runs/release_8.rst`).
+- The spare flip-flops run as one chain group over the whole die, so their scan hops are the longest
+  of the chains; they also spread the ungated `core_clk` branch, whose insertion rose from 295.9 to
+  309.3 ps at SS (limit 350 ps, design target 330 ps).
+- Decap: 85% of the planned capacitance at the top and 90% in the lane found room outside the ECO
+  zones with 40% of each gap kept free; the rest was not placed. Its figures are estimates from the
+  kit's SPICE netlists, and no tool here computes dynamic drop.
+- The earliest PHY bit reaches both lanes 92.0 ps after their `rclk` at FF, 12.0 ps above the lane's
+  80 ps minimum input delay that `make phy-budget` asks (release 1.4's lane had 82 ps and 10.0 ps); a
+  later top change that makes a lane's input 2 ps earlier would fail it (`doc/integration.rst`).
+- The `core_clk` skew is 51.4 ps at SS, within the 80 ps limit, because each SRAM's clock leaf is hung
+  up to 55 ps ahead of the registers for its inputs' hold (the specification, section core_clk tree).
+- The plan's design target of 125 ps for rclk insertion is missed by about 17 ps (142.0 ps at SS in release_8);
   the specification's limit of 150 ps is met. With one gate for each storage entry, every register
   sits four stages below the top's pin (the multiplexer, a root, a gate or branch, a leaf), each 20 to
   40 ps at SS, and the pin stands at one corner of a lane whose entries spread over its whole width.
   Seven tree builds are recorded; none came nearer (`doc/read_lane.rst`, `runs/lane_tree.rst`).
 - Flat, each PHY input's hold slack is +45 to +158 ps, above the repair margin plus one delay cell
   that the release plan asked for. The lane alone needs its one cell at SS, where its budget of
-  82 ps (the earliest bit of either lane at either corner, less 10 ps) is about 20 ps below what the
+  80 ps (the earliest bit of either lane at either corner, less 10 ps and 1.2 ps more) is about 20 ps below what the
   top gives, and the top's routes to the lane pins differ by about 100 ps from bit to bit
   (`runs/phy_hold.rst`).
 - Only `NUM_LANES` = 4 is built and signed off. No bench run at 8 or 16 lanes is recorded
   beyond the command-path unit benches, and 16 lanes would also need RDs alternated across
   bank groups, which is not built (`doc/design_review.rst`, O4, C3).
+- The top's settings name the lane's views under `build/ndp_rdlane`, so a top built with another
+  `BUILD` folder reads the main build's lane views while its stage keys hash its own; the trial builds
+  of release 1.5 ran so, and the metal-only stage takes the lane's views from its own build folder.
+- The metal-only rehearsal ran on a scratch copy of the top and is not released; a real metal-only
+  change needs its own edit list, sign-off configuration and release. The spare gates' function in a
+  fix is not simulated: the dry count times a scratch edit and checks its blocking by case analysis.
 - Sign-off's mutant check drew anew over the gated RTL and leaves seven survivors at the top: four
   now have a unit test, two change nothing at the ports and one only delays a legal re-ACT, for
   which the documents give no slot. It leaves one in the read lane, in the FIFO's read enable during the lane-reset hold, which changes only a register
@@ -153,18 +182,20 @@ These weaknesses remain, each written down in the document named:
 - `rtl/`: the RTL, one module per file (`rtl/files.f` in compile order). The RTL is frozen; the
   specification's last section lists the changes made after the freeze and their reasons. A
   functional ECO on a released layout keeps `rtl/` and the flow as released and puts its change as a
-  patch in `eco/`, which make applies to a copy; release 1.3 has none.
+  patch in `eco/`, which make applies to a copy. `eco/` also holds the edit lists of metal-only
+  changes; release 1.5's is the rehearsal that sets metal revision bit 0, which is not released.
 - `tb/`: the self-checking testbench and the SRAM models; `tests/unit/`: unit benches
   (`make unit`).
 - `model/`: the bit-exact reference model (it writes `tests/cases/`) and the protocol models.
 - `constraints/`: SDC by level, for the modes `func` and `shift`.
-- `flow/`: one Tcl script per stage, with the settings by level in `flow/settings/`, and the
-  hand-off rules (`flow/handoff.mk`).
+- `flow/`: one Tcl script per stage, with the settings by level in `flow/settings/`, the hand-off
+  rules (`flow/handoff.mk`) and the metal-only ECO stage (`flow/metal_eco.tcl`, `flow/metal_eco.mk`).
 - `scripts/`: the project's own checks (X after reset, floorplan and scan targets, SLVT, clock trees,
   the per-lane clock table, scan shift, flat timing, hold report, the lane's PHY input budget and hold
   cells, the storage gates' and the top gates' enables, the top's gated nets and hold-delay cells,
-  hand-off checks, unit counts) and measurements (power table, power trace, hold-delay cells by class,
-  scan hops by gate branch, shift-mode gap).
+  hand-off checks, unit counts, spare cells, decap, the write rule's dry count) and measurements (power
+  table, power trace, hold-delay cells by class, scan hops by gate branch, shift-mode gap, spare reach,
+  the decap cells' capacitance and leakage in ngspice).
 - `signoff/`: the sign-off configuration of each level, the locked limits and the pending list.
 - `doc/`: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the design notes,
   the verification plan, the review table, the integration notes and the release note.
@@ -181,20 +212,21 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   the late-REF test and the bench's and the lane unit bench's bad inputs, sign-off's function checks
   at both levels (lock, design, bench, coverage, mutants), the flow of both levels through placement
   with the equivalence check of the top's stitched netlist against the RTL, the early sign-off of both
-  levels, the gated units against release 1.3, and the floorplan and scan check. On commit f3d57bf it
-  took 8.7 minutes on this machine in a clean clone with an empty HOME, in two queues side by side.
+  levels, the gated units against release 1.3, and the floorplan and scan check. On commit ad47b92 it
+  took 12.0 minutes on this machine in a clean clone with an empty HOME, in two queues side by side,
+  beside two sign-off runs.
 - `make signoff` rebuilds every level from the checkout to GDS, runs the whole sign-off of the read
   lane and then of the top, then the project's own checks on the views that sign-off read, and
   draws the layout pictures. `make signoff SIGNOFF_FLAGS=--release` applies the release bars, which
   compare the figures with `runs/signoff.csv`; after a change that moves them, a run of its own with
   `SIGNOFF_FLAGS=--record` renews that file first, since sign-off refuses both in one run.
-  `make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=8-14` took 67 minutes in `release_6` on this
-  machine (15 cores), and the same with `--record` 66 minutes in `record_8`.
+  `make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=8-14` took 67 minutes in `release_8` on this
+  machine (15 cores).
 - `make handoff`, after `make signoff`, writes the package for the chip to `build/handoff/`:
   GDS, LEF, Liberty per corner, netlists, SPEF per corner and the SDC of both modes for both levels,
-  the per-lane clock table and a manifest. In `release_6` it took 13 minutes, the top's views
+  the per-lane clock table and a manifest. In `release_8` it took 13.5 minutes, the top's views
   included. `make handoff-libcheck` then compares both levels' Liberty with flat timing at SS, TT and
-  FF (14 minutes with `make -j3` in `release_6`).
+  FF (14.7 minutes with `make -j3` in `release_8`).
 - `make bench-chains` runs the two test chains that once failed in the simulator, and
   `make bench-sweep_refresh` the late-REF test; `make bench-bad` runs the bench's bad inputs, which
   must fail, the late-REF test on the RTL without the PREpb sequence change among them. All three are
@@ -206,6 +238,15 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   power by part, cell group and unit and lists its enable groups; `make hold-classes` and `make
   scan-hops` count the top's hold-delay cells by class and by gate branch; `make shift-gap` measures
   the shift-mode gap between each lane's clock pins for the lane's constraints.
+- `make spares` and `make decaps` check each level's spare cells and decap against their rules (both
+  run in `make signoff`); `make write-rule-dry` plans the register file's write rule on the spares and
+  times it in a scratch edit; `make spare-reach` measures the delay that a spare adds from the
+  spacing's distance; `make decap-spice` writes `runs/decap_cells.tsv` from the kit's SPICE netlists
+  (ngspice).
+- `make metal-eco-rehearsal` applies `eco/metal_rev_bit0.txt` to a copy of the routed top in
+  `build/metal_eco/` with the metal-only ECO stage, `make metal-eco-signoff` runs sign-off's frozen,
+  equiv, rtl, timing, routing, drc and lvs checks on it (`signoff/tianguis_ndp_metal_eco.toml`), and
+  `make metal-eco-frozen-bad` shows the frozen check failing on a copy with one held wire moved.
 - `make unit-gating` compares each gated unit with its release 1.3 RTL, `make gate-mutants` runs the
   enable mutants, and `make equiv-gates-units` proves the gated units against release 1.3's RTL.
 - `make place`, `make route` and `make gds` build both levels step by step; `make unit` runs the
