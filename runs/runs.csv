@@ -153,3 +153,6 @@ release_7,both,signoff,,,,,,,release run on b3fda34 (record_10's figures), stopp
 ci_ad47b92,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on ad47b92: 12 of 12 steps pass (equiv of the stitched netlist with the spare cells included), 12.0 minutes beside two sign-off runs
 record_11,both,signoff,0.150,0,0.006,,0,,make signoff --record with the 30 ps shift margin on input ports: SIGNOFF PASS ndp_rdlane (27) and tianguis_ndp (29); top 320 hold-delay cells, lane 167
 rehearsal_2,tianguis_ndp,signoff,0.150,0,0.006,,0,,metal-only rehearsal on record_11's top: stage 18.2 s (routing 6.1 s, 69523 nets held); signoff 14 passed (33 min); GDS against the base: one M2 polygon and one VIA12 moved, V2 and up unchanged; metal-eco-frozen-bad fails layer/M5
+release_8,both,signoff,0.150,0,0.006,,0,,make signoff --release -j 8 in a clean clone of e14b658: SIGNOFF PASS ndp_rdlane (28) and tianguis_ndp (30) with the release bars, own checks 4 of 4, 67 minutes; every figure and both final DEFs equal record_11's
+handoff_8,both,handoff,,,,,,,make handoff in release_8's clone: 13.5 minutes; manifest e14b658, 4 tracked files changed (the layout pictures, committed after with the same bytes)
+libcheck_10,both,handoff,,,,,,,make -j3 handoff-libcheck on release_8's package: top PASS at SS TT FF (+0.3/+0.2/+0.1 ps over 2804 arcs); lane FAIL 16/10/8 of 2360 arcs up to +8.0/+5.0/+3.4 ps (u_rdlane1/lw_data[74]), the pending row; 14.7 minutes
