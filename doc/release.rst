@@ -343,10 +343,11 @@ the SRAMs' typical-only views and are estimates.
 Open items
 ----------
 
-The sign-off pending list (``signoff/pending``) holds four rows of the
-project's own tests, and no sign-off item: the one below, and
-``equiv-gates``, ``equiv-gates-units`` and ``gate-mutants``, which release
-1.4 opened and the weaknesses below describe.
+The sign-off pending list (``signoff/pending``) holds six rows of the
+project's own tests and design targets, and no sign-off item: the one
+below; ``equiv-gates``, ``equiv-gates-units`` and ``gate-mutants``, which
+release 1.4 opened; and ``decap-plan`` and ``rclk-design-target``, which
+the weaknesses below describe.
 
 - ``handoff-libcheck``. The read lane's Liberty, as a timer reads it in
   the top, places some of its earliest outputs later than flat timing does

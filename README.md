@@ -79,8 +79,8 @@ the paths into and out of the SRAMs, the power and the IR drop.
 
 ## Open items
 
-`signoff/pending` lists four misses of the project's own tests. None is a sign-off item, so both
-levels pass with the release bars:
+`signoff/pending` lists six misses of the project's own tests and design targets. None is a sign-off
+item, so both levels pass with the release bars:
 
 - `handoff-libcheck`: the read lane's Liberty, as the top's timer reads it, places 16 of its 2,360
   arcs up to 8.0 ps late at SS (5.0 ps TT, 3.4 ps FF) on long top nets (`release_8`; 37 outputs and
@@ -92,6 +92,10 @@ levels pass with the release bars:
   units proved); see the first item below.
 - `gate-mutants`: 25 of 134 enable mutants survive every bench and one ends without a verdict; see
   below.
+- `decap-plan`: 19.1 of the planned 22.4 pF at the top and 3.67 of 4.1 pF in the lane were placed
+  (`release_8`); the rest finds no room outside the ECO zones; see below.
+- `rclk-design-target`: the plan's 125 ps of rclk insertion is missed by about 17 ps (142.0 ps at SS,
+  `release_8`); the limit of 150 ps is met; see below.
 
 These weaknesses remain, each written down in the document named:
 
