@@ -168,13 +168,6 @@ proc fill_tile {block masters gaps target} {
     return [list $tile_cap $left]
 }
 
-proc value_or {values key default} {
-    if {[dict exists $values $key]} {
-        return [dict get $values $key]
-    }
-    return $default
-}
-
 proc tile_of {x y core tile} {
     set column [expr {max(0, ($x - [$core xMin]) / $tile)}]
     set row [expr {max(0, ($y - [$core yMin]) / $tile)}]

@@ -366,7 +366,7 @@ proc fix_tie_pairs {block patterns} {
         set best {}
         set best_distance inf
         foreach y [list $py0 [expr {$py0 + $height}] [expr {$py0 - $height}]] {
-            foreach row [value_of $rows $y] {
+            foreach row [value_or $rows $y {}] {
                 set box [$row getBBox]
                 set site [[$row getSite] getWidth]
                 for {set x [expr {$px0 - $reach}]} {$x <= $px1 + $reach} {incr x $site} {
@@ -375,7 +375,7 @@ proc fix_tie_pairs {block patterns} {
                         continue
                     }
                     set free 1
-                    foreach span [value_of $taken $y] {
+                    foreach span [value_or $taken $y {}] {
                         lassign $span a b other
                         if {$other ne $inst && $a < $x + $width && $b > $x} {
                             set free 0
@@ -404,9 +404,9 @@ proc fix_tie_pairs {block patterns} {
     return $fixed
 }
 
-proc value_of {values key} {
+proc value_or {values key default} {
     if {[dict exists $values $key]} {
         return [dict get $values $key]
     }
-    return {}
+    return $default
 }
