@@ -16,7 +16,8 @@ count comes nearest the planned 50,000.
 from a clean checkout gives SIGNOFF PASS at `ndp_rdlane` and at `tianguis_ndp`, and every check of the
 project's own that it runs passes. Every figure below comes from the release run `release_8` on commit
 `e14b658` (record: `runs/release_8.rst`) unless it names another run. The commits after it change only
-documents, run records, the pending row's figures and the top's layout pictures. Release 1.5 is a new
+documents, run records, the pending rows and the layout pictures, and merge two lookup procedures of
+the flow, after which both levels rebuild byte for byte. Release 1.5 is a new
 base-layer layout of both levels, built so that a fix found after the base masks are made costs only
 metal masks:
 
@@ -216,9 +217,8 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   the late-REF test and the bench's and the lane unit bench's bad inputs, sign-off's function checks
   at both levels (lock, design, bench, coverage, mutants), the flow of both levels through placement
   with the equivalence check of the top's stitched netlist against the RTL, the early sign-off of both
-  levels, the gated units against release 1.3, and the floorplan and scan check. On commit ad47b92 it
-  took 12.0 minutes on this machine in a clean clone with an empty HOME, in two queues side by side,
-  beside two sign-off runs.
+  levels, the gated units against release 1.3, and the floorplan and scan check. On commit d61b4ff it
+  took 9.6 minutes on this machine in a clean clone with an empty HOME, in two queues side by side.
 - `make signoff` rebuilds every level from the checkout to GDS, runs the whole sign-off of the read
   lane and then of the top, then the project's own checks on the views that sign-off read, and
   draws the layout pictures. `make signoff SIGNOFF_FLAGS=--release` applies the release bars, which
