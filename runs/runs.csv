@@ -158,3 +158,4 @@ handoff_8,both,handoff,,,,,,,make handoff in release_8's clone: 13.5 minutes; ma
 libcheck_10,both,handoff,,,,,,,make -j3 handoff-libcheck on release_8's package: top PASS at SS TT FF (+0.3/+0.2/+0.1 ps over 2804 arcs); lane FAIL 16/10/8 of 2360 arcs up to +8.0/+5.0/+3.4 ps (u_rdlane1/lw_data[74]), the pending row; 14.7 minutes
 ci_d61b4ff,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on d61b4ff (the release's documents landed): 12 of 12 steps pass, 9.6 minutes
 lookup_rebuild_1,both,route,,,,,,,both levels rebuilt from the stitch stage after the flow's two lookup procedures became one: every checkpoint from the stitch on hashes as before, final DEFs byte-identical to release_8's
+ci_e61052c,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on e61052c (after the lookup merge and the new pending rows): 12 of 12 steps pass, 10.0 minutes

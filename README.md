@@ -217,8 +217,8 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   the late-REF test and the bench's and the lane unit bench's bad inputs, sign-off's function checks
   at both levels (lock, design, bench, coverage, mutants), the flow of both levels through placement
   with the equivalence check of the top's stitched netlist against the RTL, the early sign-off of both
-  levels, the gated units against release 1.3, and the floorplan and scan check. On commit d61b4ff it
-  took 9.6 minutes on this machine in a clean clone with an empty HOME, in two queues side by side.
+  levels, the gated units against release 1.3, and the floorplan and scan check. On commit e61052c it
+  took 10.0 minutes on this machine in a clean clone with an empty HOME, in two queues side by side.
 - `make signoff` rebuilds every level from the checkout to GDS, runs the whole sign-off of the read
   lane and then of the top, then the project's own checks on the views that sign-off read, and
   draws the layout pictures. `make signoff SIGNOFF_FLAGS=--release` applies the release bars, which
