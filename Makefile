@@ -2,6 +2,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 BUILD := build
+# for the flow scripts, which read the lane's views from the same folder
+export FLOW_BUILD = $(BUILD)
 LEVELS := ndp_rdlane tianguis_ndp
 NUM_LANES ?= 4
 LANE_CHOICES := 4 8 16

@@ -1,7 +1,8 @@
 # COMMON
 set threads 4
 set macro_masters {fakeregfile_128x64 fakeram_256x64}
-set block_views {build/ndp_rdlane/ndp_rdlane}
+# The lane's views come from the build folder that builds the top, which make passes down.
+set block_views [list $::env(FLOW_BUILD)/ndp_rdlane/ndp_rdlane]
 set block_masters {ndp_rdlane}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set signal_layers M2-M7
