@@ -18,7 +18,7 @@ metal-eco-rehearsal: $(METAL_ECO)/final.def $(METAL_ECO)/tianguis_ndp.gds $(META
 
 # STAGE
 $(METAL_ECO)/metal_eco.key: FORCE
-	$(call write_key,$(METAL_ECO_BASE)/final.def $(BUILD)/ndp_rdlane/ndp_rdlane.lef $(METAL_ECO_EDITS) flow/metal_eco.tcl \
+	$(call write_key,$(METAL_ECO_BASE)/final.def $(BUILD)/ndp_rdlane/ndp_rdlane.lef $(METAL_ECO_EDITS) flow/metal_eco.tcl flow/metal_eco_prune.py \
 	    flow/kit.tcl flow/settings/tianguis_ndp.tcl tools/flow.mk,$(METAL_ECO_LAYERS) $(METAL_ECO_KEPT))
 
 $(METAL_ECO)/final.def $(METAL_ECO)/final.v $(METAL_ECO)/final.spef &: $(METAL_ECO)/metal_eco.key
