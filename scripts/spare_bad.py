@@ -42,7 +42,8 @@ def open_input(groups):
     sys.exit(f"spare_bad: group {group} has no spare gate")
 
 
-def rewrite(path, out, drop_components, drop_pairs, drop_nets):
+def rewrite(path, out, drop_components, drop_pairs, drop_nets, add_pairs=None):
+    add_pairs = add_pairs or {}
     removed_pairs = 0
     with open(path) as source, open(out, "w") as sink:
         section = None
@@ -59,8 +60,9 @@ def rewrite(path, out, drop_components, drop_pairs, drop_nets):
                 if stripped.split()[1] in drop_components:
                     continue
             elif section == "NETS":
-                if stripped.startswith("- "):
-                    dropping = stripped.split()[1] in drop_nets
+                net = stripped.split()[1] if stripped.startswith("- ") else None
+                if net:
+                    dropping = net in drop_nets
                 if dropping:
                     if stripped.endswith(";"):
                         dropping = False
@@ -73,19 +75,37 @@ def rewrite(path, out, drop_components, drop_pairs, drop_nets):
                             return ""
                         return match.group(0)
                     line = PAIR.sub(keep, line)
+                if net in add_pairs:
+                    start = line.index(net) + len(net)
+                    line = line[:start] + "".join(f" ( {instance} {pin} )" for instance, pin in add_pairs[net]) + line[start:]
             sink.write(line)
     return removed_pairs
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["open-input", "no-group"])
+    parser.add_argument("case", choices=["open-input", "no-group", "taken-wiring"])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--expect", required=True, help="written with the pattern that the check's log must hold")
+    parser.add_argument("--edits", help="edit list of the DEF, for taken-wiring")
     options = parser.parse_args()
     groups, corner = spare_components(options.def_path)
+
+    if options.case == "taken-wiring":
+        if not options.edits:
+            sys.exit("spare_bad: taken-wiring needs --edits")
+        name, pin, net = taken_input(options.edits)
+        group = SPARE.match(name).group(1)
+        tie_net = f"spare_{group}_tie_net"
+        removed = rewrite(options.def_path, options.out, set(), {(name, pin)}, set(), {tie_net: [(name, pin)]})
+        if removed != 1:
+            sys.exit(f"spare_bad: {name}/{pin} not found on {net}")
+        print(f"spare_bad: {name}/{pin} moved from {net} back to {tie_net}")
+        with open(options.expect, "w") as sink:
+            sink.write(f"^spares {options.level}: FAIL {name}: {pin} on {tie_net}, the edit list gives {re.escape(net)}$\n")
+        return 0
 
     if options.case == "open-input":
         name, group = open_input(groups)
@@ -113,6 +133,17 @@ def main():
     with open(options.expect, "w") as sink:
         sink.write(f"^spares {options.level}: FAIL .*[0-9,]+ sites farther than spare_spacing from a complete group\n")
     return 0
+
+
+def taken_input(path):
+    # The first input of a taken spare gate in the list. ASAP7 gates drive Y.
+    with open(path) as source:
+        for line in source:
+            words = line.split("#", 1)[0].split()
+            if len(words) == 3 and SPARE.match(words[0]) and "_flop_" not in words[0] \
+                    and not words[0].endswith("_tie") and words[1] != "Y" and words[2] != "-":
+                return words
+    sys.exit(f"spare_bad: {path} takes no spare gate input")
 
 
 def first_tie_pin(path, net, instance):

@@ -414,10 +414,12 @@ class Netlist:
         return f"{pair[0]}/{pair[1]} ({self.layout.components[pair[0]].master})"
 
 
-def check_gate(netlist, name, tie_net):
+def check_gate(netlist, name, tie_net, edited=()):
     faults = []
     macro = netlist.master(name)
     for pin in macro.inputs():
+        if pin in edited:
+            continue
         net = netlist.layout.pin_net.get((name, pin))
         if net is None:
             faults.append(f"input {pin} open")
@@ -425,7 +427,7 @@ def check_gate(netlist, name, tie_net):
             faults.append(f"input {pin} on {net}, not {tie_net}")
     for pin in macro.outputs():
         net = netlist.layout.pin_net.get((name, pin))
-        if net is not None:
+        if net is not None and pin not in edited:
             faults.append(f"output {pin} on net {net}")
     return faults
 
@@ -459,7 +461,7 @@ def is_scan_input(netlist, instance, pin, flop):
     return pin == "SI" and "QN" in macro.pins
 
 
-def check_flop(netlist, name, group, tie_net, clock, clock_mux):
+def check_flop(netlist, name, group, tie_net, clock, clock_mux, edited=()):
     faults = []
     pin_net = netlist.layout.pin_net
     macro = netlist.master(name)
@@ -468,12 +470,14 @@ def check_flop(netlist, name, group, tie_net, clock, clock_mux):
             return [f"master {macro.name} has no pin {pin}"]
 
     # DATA
-    if pin_net.get((name, "D")) != tie_net:
+    if "D" not in edited and pin_net.get((name, "D")) != tie_net:
         faults.append(f"D on {pin_net.get((name, 'D')) or 'no net'}, not {tie_net}")
 
     # CLOCK
     net = pin_net.get((name, "CLK"))
-    if net is None:
+    if "CLK" in edited:
+        pass
+    elif net is None:
         faults.append("CLK open")
     else:
         source, _ = netlist.trace_back(net, CLOCK_BUFFER)
@@ -483,7 +487,9 @@ def check_flop(netlist, name, group, tie_net, clock, clock_mux):
 
     # SCAN ENABLE
     net = pin_net.get((name, "SE"))
-    if net is None:
+    if "SE" in edited:
+        pass
+    elif net is None:
         faults.append("SE open")
     else:
         source, inversions = netlist.trace_back(net, SCAN_BUFFER)
@@ -495,12 +501,16 @@ def check_flop(netlist, name, group, tie_net, clock, clock_mux):
     # SCAN CHAIN
     net = pin_net.get((name, "SI"))
     source = netlist.trace_back(net, SCAN_BUFFER)[0] if net else None
-    if net is None:
+    if "SI" in edited:
+        pass
+    elif net is None:
         faults.append("SI open")
     elif not scan_output(netlist, source, name):
         faults.append(f"SI on {net}, driven from {netlist.describe(source)}, not a scan output")
     net = pin_net.get((name, "QN"))
-    if net is None:
+    if "QN" in edited:
+        pass
+    elif net is None:
         faults.append("QN open")
     elif not netlist.reaches_forward(net, lambda instance, pin: is_scan_input(netlist, instance, pin, name)):
         faults.append(f"QN on {net} reaches no scan input or scan_out port")
@@ -588,6 +598,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--dont-touch", required=True, help="instance and flag per line, from the database")
     parser.add_argument("--metal-revision", type=int, default=0, help="bits of the metal revision field")
+    parser.add_argument("--edits", help="metal-only edit list, instance, pin and net per line")
     options = parser.parse_args()
     try:
         return run(options)
@@ -610,6 +621,50 @@ def read_dont_touch(path):
     return flags
 
 
+# EDIT LIST
+def read_edits(path):
+    edits = {}
+    try:
+        source = open(path)
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+    with source:
+        for number, line in enumerate(source, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 3:
+                raise CheckError(f"{path} line {number}: cannot read '{line.strip()}'")
+            instance, pin, net = words
+            if (instance, pin) in edits:
+                raise CheckError(f"{path} line {number}: {instance}/{pin} is named twice")
+            edits[(instance, pin)] = None if net == "-" else net
+    if not edits:
+        raise CheckError(f"{path} names no pin")
+    return edits
+
+
+def check_edits(layout, library, edits):
+    # The list spells names without DEF escapes, and each pin must be on exactly the net that it gives.
+    names = {name.replace("\\", ""): name for name in layout.components}
+    faults = collections.defaultdict(list)
+    edited = collections.defaultdict(set)
+    for (instance, pin), net in edits.items():
+        name = names.get(instance)
+        if name is None:
+            faults[instance].append(f"named by the edit list, not in {layout.path}")
+            continue
+        edited[name].add(pin)
+        if pin not in library.macros[layout.components[name].master].pins:
+            faults[name].append(f"{layout.components[name].master} has no pin {pin}, which the edit list names")
+            continue
+        found = layout.pin_net.get((name, pin))
+        found = found.replace("\\", "") if found else None
+        if found != net:
+            faults[name].append(f"{pin} on {found or 'no net'}, the edit list gives {net or 'no net'}")
+    return edited, faults
+
+
 def run(options):
     level = options.level
     kinds, tie_master, spacing, clock = read_settings(options.settings)
@@ -625,6 +680,8 @@ def run(options):
             raise CheckError(f"{options.def_path}: master {component.master} of {component.name} is in no LEF read")
     netlist = Netlist(layout, library)
     dbu = layout.dbu
+    edits = read_edits(options.edits) if options.edits else {}
+    edited, edit_faults = check_edits(layout, library, edits) if edits else ({}, {})
 
     # GROUPS
     groups = collections.defaultdict(dict)
@@ -655,25 +712,38 @@ def run(options):
             faults[name].append(f"master {layout.components[name].master}, spare_cells asks for {expected}")
 
     # RULES
+    # A taken spare is judged by the edit list on the pins that it names and by its kind's rule on the
+    # rest. Its dont_touch flag is not judged, because the metal-only stage may clear it.
+    taken = {name for cells in groups.values() for (kind, _), name in cells.items() if kind != "tie" and name in edited}
     for group, cells in groups.items():
         tie_net = f"spare_{group}_tie_net"
         for (kind, _), name in cells.items():
             if faults[name]:
                 continue
+            pins = edited.get(name, set())
             if kind == "tie":
                 faults[name].extend(check_tie(netlist, name, group, tie_net))
             elif kind == "flop":
-                faults[name].extend(check_flop(netlist, name, group, tie_net, clock, clock_mux))
+                faults[name].extend(check_flop(netlist, name, group, tie_net, clock, clock_mux, pins))
             else:
-                faults[name].extend(check_gate(netlist, name, tie_net))
-            if kind != "flop":
+                faults[name].extend(check_gate(netlist, name, tie_net, pins))
+            if kind != "flop" and name not in taken:
                 if name not in dont_touch:
                     faults[name].append("not in the database")
                 elif not dont_touch[name]:
                     faults[name].append("not dont_touch in the database")
+    spare_set = {name for cells in groups.values() for name in cells.values()}
+    other_faults = {}
+    for name, texts in edit_faults.items():
+        if name in spare_set:
+            faults[name].extend(texts)
+        else:
+            other_faults[name] = texts
 
     # COMPLETE GROUPS
+    # A group with a taken cell is no longer complete. It still counts for the spacing before the change.
     complete = {}
+    changed = {}
     missing = {}
     wanted = [("tie", 0)] + [(kind, index) for kind, (_, count) in kinds.items() for index in range(count)]
     for group in sorted(groups):
@@ -687,7 +757,11 @@ def run(options):
         for name in cells.values():
             left, bottom, right, top = layout.box(layout.components[name], library)
             centres.append(((left + right) / 2.0, (bottom + top) / 2.0))
-        complete[group] = tuple(sum(values) / len(values) for values in zip(*centres))
+        centre = tuple(sum(values) / len(values) for values in zip(*centres))
+        if any(name in taken for name in cells.values()):
+            changed[group] = centre
+        else:
+            complete[group] = centre
 
     # REPORT
     spare_names = [name for cells in groups.values() for name in cells.values()]
@@ -707,6 +781,15 @@ def run(options):
         print(f"spares {level}: FAIL group {group} incomplete: {text}")
     if missing:
         failures.append(f"{len(missing)} of {len(groups)} groups incomplete")
+    for name in sorted(other_faults):
+        for fault in other_faults[name]:
+            print(f"spares {level}: FAIL {name}: {fault}")
+    if other_faults:
+        failures.append(f"{len(other_faults)} edited cells other than spares not as the edit list gives them")
+    if edits:
+        changed_text = ", ".join(str(group) for group in sorted(changed)) or "none"
+        print(f"spares {level}: note: edit list {options.edits}: {len(edits)} pins, {len(taken)} spare cells taken, "
+              f"groups changed: {changed_text}")
     kinds_text = ", ".join(f"{kind} {by_kind[kind]}" for kind in list(kinds) + ["tie"])
     print(f"spares {level}: note: {len(groups)} groups, {len(complete)} complete; cells by kind: {kinds_text}")
     share = 100.0 * spare_area / cell_area if cell_area else 0.0
@@ -715,27 +798,42 @@ def run(options):
 
     # METAL REVISION
     if options.metal_revision:
-        faulty = check_metal_revision(netlist, options.metal_revision, level)
+        faulty = check_metal_revision(netlist, options.metal_revision, level, edits)
         if faulty:
             failures.append(f"{faulty} of {options.metal_revision} metal revision bits without their tie pair")
 
     if not groups:
         failures.insert(0, "no spare group")
         worst = None
-    elif not complete:
+    elif not complete and not changed:
         failures.append("no complete spare group")
         worst = None
     else:
-        (distance, site_x, site_y), sites, beyond = worst_site(layout, library, list(complete.values()), spacing * dbu)
+        before = list(complete.values()) + list(changed.values())
+        (distance, site_x, site_y), sites, beyond = worst_site(layout, library, before, spacing * dbu)
         distance /= dbu
         worst = f"worst site {distance:.1f} um from a group (limit {spacing:g} um) at ({site_x / dbu:.3f}, {site_y / dbu:.3f})"
+        if edits:
+            worst = f"{worst} before the change"
         print(f"spares {level}: note: {sites:,} sites, {beyond:,} of them beyond spare_spacing")
         if distance > spacing:
             failures.append(f"{beyond:,} sites farther than spare_spacing from a complete group, {worst}")
+
+    # SPACING AFTER THE CHANGE
+    # A figure for the record, never a failure: the groups left complete against every site.
+    if edits and complete:
+        (distance, site_x, site_y), _, beyond = worst_site(layout, library, list(complete.values()), spacing * dbu)
+        distance /= dbu
+        verdict = "met" if distance <= spacing else f"not met at {beyond:,} sites"
+        print(f"spares {level}: figure: spacing after the change: worst {distance:.1f} um at ({site_x / dbu:.3f}, "
+              f"{site_y / dbu:.3f}), {len(complete)} of {len(groups)} groups complete; spare_spacing {spacing:g} um {verdict}")
+    elif edits:
+        print(f"spares {level}: figure: spacing after the change: no complete group left, of {len(groups)}")
     if failures:
         print(f"spares {level}: FAIL {'; '.join(failures)}")
         return 1
-    print(f"spares {level}: PASS {len(complete)} groups, {len(spare_names):,} spare cells, {worst}")
+    taken_text = f", {len(taken)} taken by the edit list" if edits else ""
+    print(f"spares {level}: PASS {len(complete)} groups, {len(spare_names):,} spare cells{taken_text}, {worst}")
     return 0
 
 
@@ -753,7 +851,7 @@ def area(layout, library, name):
     return macro.width * macro.height
 
 
-def check_metal_revision(netlist, bits, level):
+def check_metal_revision(netlist, bits, level, edits):
     layout = netlist.layout
     ties = collections.defaultdict(list)
     for name in layout.components:
@@ -765,15 +863,26 @@ def check_metal_revision(netlist, bits, level):
         match = METAL_NET.match(net.replace("\\", ""))
         if match:
             nets[int(match.group(1))] = net
+    # A bit whose net the edit list names must be driven from the pin that the list puts on it.
+    listed = {}
+    for (instance, pin), net in edits.items():
+        match = METAL_NET.match(net or "")
+        if match and METAL_TIE.match(instance):
+            listed[int(match.group(1))] = (instance, pin)
     row_height = round(next(iter(netlist.library.sites.values()))[1] * layout.dbu)
     faulty = 0
+    value = 0
     for bit in range(bits):
-        text = metal_bit(netlist, bit, nets.get(bit), ties[bit], row_height)
+        text, high = metal_bit(netlist, bit, nets.get(bit), ties[bit], row_height, listed.get(bit))
+        value |= high << bit
         if text.startswith("bit"):
             print(f"spares {level}: note: metal revision {text}")
         else:
             faulty += 1
             print(f"spares {level}: FAIL metal revision bit {bit}: {text}")
+    if edits and not faulty:
+        print(f"spares {level}: note: metal revision reads 0x{value:0{(bits + 3) // 4}X}, "
+              f"bits named by the edit list: {', '.join(str(bit) for bit in sorted(listed)) or 'none'}")
     return faulty
 
 
@@ -782,23 +891,25 @@ def check_metal_revision(netlist, bits, level):
 TIE_PAIR_UM = 3.0
 
 
-def metal_bit(netlist, bit, net, ties, row_height):
+def metal_bit(netlist, bit, net, ties, row_height, listed=None):
     layout = netlist.layout
     tie_kind = {"low": "TIELO", "high": "TIEHI"}
     if net is None:
-        return f"no net u_regs.metal_revision[{bit}]"
+        return f"no net u_regs.metal_revision[{bit}]", 0
     driver = netlist.driver(net)
     match = METAL_TIE.match(driver[0].replace("\\", "")) if driver and driver[0] != "PIN" else None
     if match is None or int(match.group(1)) != bit:
-        return f"{net} driven from {netlist.describe(driver)}"
+        return f"{net} driven from {netlist.describe(driver)}", 0
+    if listed and (driver[0].replace("\\", ""), driver[1]) != listed:
+        return f"{net} driven from {netlist.describe(driver)}, the edit list gives {listed[0]}/{listed[1]}", 0
     used = match.group(3)
     other = "high" if used == "low" else "low"
     if not layout.components[driver[0]].master.startswith(tie_kind[used]):
-        return f"{driver[0]} is a {layout.components[driver[0]].master}"
+        return f"{driver[0]} is a {layout.components[driver[0]].master}", 0
     partners = [name for name in ties if name != driver[0]
                 and layout.components[name].master.startswith(tie_kind[other])]
     if len(partners) != 1:
-        return f"{len(partners)} {tie_kind[other]} cells in g_bit[{bit}], not one"
+        return f"{len(partners)} {tie_kind[other]} cells in g_bit[{bit}], not one", 0
     first = layout.box(layout.components[driver[0]], netlist.library)
     second = layout.box(layout.components[partners[0]], netlist.library)
     rows_apart = round(abs(first[1] - second[1]) / row_height)
@@ -806,8 +917,8 @@ def metal_bit(netlist, bit, net, ties, row_height):
                 + abs(first[1] + first[3] - second[1] - second[3])) / 2.0 / layout.dbu
     text = f"u_{used} to u_{other} {distance:.2f} um between centres, {rows_apart} rows apart"
     if distance > TIE_PAIR_UM:
-        return f"{text} (limit {TIE_PAIR_UM:g} um)"
-    return f"bit {bit}: {text}"
+        return f"{text} (limit {TIE_PAIR_UM:g} um)", 0
+    return f"bit {bit}: {text}", int(used == "high")
 
 
 if __name__ == "__main__":

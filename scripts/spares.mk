@@ -6,9 +6,16 @@ METAL_REVISION_BITS := 8
 SPARE_OPTIONS_ndp_rdlane :=
 SPARE_OPTIONS_tianguis_ndp := --metal-revision $(METAL_REVISION_BITS)
 
-# level, DEF, flags file
+# A metal-only release judges the edited top's DEF with its edit list: the spares that the list takes
+# by the list, and the spacing after the change as a figure only. The lane takes no edit.
+SPARE_DEF_ndp_rdlane ?= $(BUILD)/ndp_rdlane/final.def
+SPARE_DEF_tianguis_ndp ?= $(BUILD)/tianguis_ndp/final.def
+SPARE_EDITS_ndp_rdlane ?=
+SPARE_EDITS_tianguis_ndp ?=
+
+# level, DEF, flags file, edit list or nothing
 spare_check = $(PIN) $(PYTHON) scripts/spare_check.py --level $(1) --def $(2) --settings flow/settings/$(1).tcl \
-    $(addprefix --lef ,$(KLAYOUT_LEFS_$(1))) --dont-touch $(3) $(SPARE_OPTIONS_$(1))
+    $(addprefix --lef ,$(KLAYOUT_LEFS_$(1))) --dont-touch $(3) $(SPARE_OPTIONS_$(1)) $(addprefix --edits ,$(4))
 
 # level, flags file. A database that cannot be read leaves no flags file, and the check then fails on it.
 spare_flags = rm -f $(2); STAGE_IN=$(LAST_ODB_$(1)) SPARE_FLAGS=$(2) $(PNR) scripts/spare_flags.tcl \
@@ -20,14 +27,16 @@ spares: $(addprefix spares-,$(LEVELS))
 $(addprefix spares-,$(LEVELS)): spares-%:
 	@mkdir -p $(SPARE_CHECKS)
 	@$(call spare_flags,$*,$(SPARE_CHECKS)/$*_flags.txt)
-	$(call spare_check,$*,$(BUILD)/$*/final.def,$(SPARE_CHECKS)/$*_flags.txt) 2>&1 | tee $(SPARE_CHECKS)/$*.log
+	$(call spare_check,$*,$(SPARE_DEF_$*),$(SPARE_CHECKS)/$*_flags.txt,$(SPARE_EDITS_$*)) 2>&1 | tee $(SPARE_CHECKS)/$*.log
 	@grep -q '^spares $*: PASS [0-9,]* groups' $(SPARE_CHECKS)/$*.log
 
-# Two copies of the built DEFs, made on the fly: a spare gate of the lane with one input taken off its
-# tie net, and the top without the group nearest the core's lower left corner. Each must fail for
-# that reason.
+# Three copies of the built DEFs, made on the fly: a spare gate of the lane with one input taken off
+# its tie net, the top without the group nearest the core's lower left corner, and the edited top
+# with the first input that the edit list gives a spare gate moved back to its tie net. Each must
+# fail for that reason. The third needs the edit list, and the target fails without it.
 spares-bad:
 	@mkdir -p $(SPARE_CHECKS)/bad
+	@test -n "$(SPARE_EDITS_tianguis_ndp)" || { echo "spares-bad: FAIL no edit list in SPARE_EDITS_tianguis_ndp"; exit 1; }
 	@$(call spare_flags,ndp_rdlane,$(SPARE_CHECKS)/bad/ndp_rdlane_flags.txt)
 	$(PYTHON) scripts/spare_bad.py open-input --level ndp_rdlane --def $(BUILD)/ndp_rdlane/final.def \
 	    --out $(SPARE_CHECKS)/bad/open_input.def --expect $(SPARE_CHECKS)/bad/open_input.expect
@@ -40,12 +49,21 @@ spares-bad:
 	! $(call spare_check,tianguis_ndp,$(SPARE_CHECKS)/bad/no_group.def,$(SPARE_CHECKS)/bad/tianguis_ndp_flags.txt) 2>&1 \
 	    | tee $(SPARE_CHECKS)/bad/no_group.log
 	@grep -q -E -f $(SPARE_CHECKS)/bad/no_group.expect $(SPARE_CHECKS)/bad/no_group.log
-	rm -f $(SPARE_CHECKS)/bad/open_input.def $(SPARE_CHECKS)/bad/no_group.def
+	$(PYTHON) scripts/spare_bad.py taken-wiring --level tianguis_ndp --def $(SPARE_DEF_tianguis_ndp) \
+	    --edits $(SPARE_EDITS_tianguis_ndp) --out $(SPARE_CHECKS)/bad/taken_wiring.def --expect $(SPARE_CHECKS)/bad/taken_wiring.expect
+	! $(call spare_check,tianguis_ndp,$(SPARE_CHECKS)/bad/taken_wiring.def,$(SPARE_CHECKS)/bad/tianguis_ndp_flags.txt,$(SPARE_EDITS_tianguis_ndp)) \
+	    2>&1 | tee $(SPARE_CHECKS)/bad/taken_wiring.log
+	@grep -q -E -f $(SPARE_CHECKS)/bad/taken_wiring.expect $(SPARE_CHECKS)/bad/taken_wiring.log
+	rm -f $(SPARE_CHECKS)/bad/open_input.def $(SPARE_CHECKS)/bad/no_group.def $(SPARE_CHECKS)/bad/taken_wiring.def
 
 # DECAP
 # Each level's decap in the routed DEF of the detailed route stage against its final DEF, and the
 # final DEF's M1 and V1 shapes of signal and clock nets against every decap's box.
 DECAP_CHECKS := $(CHECKS)/decaps
+# A metal-only release sets the edited top's DEF here, because its new M1 and V1 shapes must keep off
+# every decap too.
+DECAP_DEF_ndp_rdlane ?= $(BUILD)/ndp_rdlane/final.def
+DECAP_DEF_tianguis_ndp ?= $(BUILD)/tianguis_ndp/final.def
 
 decap_check = $(PIN) $(PYTHON) scripts/decap_check.py --level $(1) --routed $(BUILD)/$(1)/routed.def --final $(2) \
     $(addprefix --lef ,$(KLAYOUT_LEFS_$(1)))
@@ -54,7 +72,7 @@ decaps: $(addprefix decaps-,$(LEVELS))
 
 $(addprefix decaps-,$(LEVELS)): decaps-%:
 	@mkdir -p $(DECAP_CHECKS)
-	$(call decap_check,$*,$(BUILD)/$*/final.def) 2>&1 | tee $(DECAP_CHECKS)/$*.log
+	$(call decap_check,$*,$(DECAP_DEF_$*)) 2>&1 | tee $(DECAP_CHECKS)/$*.log
 	@grep -q '^decaps $*: PASS [0-9,]* decap cells' $(DECAP_CHECKS)/$*.log
 
 # Two copies of the lane's final DEF, made on the fly: its first decap moved three sites east, and an

@@ -41,13 +41,25 @@ if {[info exists ::env(SPARE_SPACING)]} {
 }
 set slack_margin [expr {[info exists ::env(MARGIN)] ? $::env(MARGIN) : 0}]
 
+# RULE
+# A write of TIMING0-3 or BANK_MASK_LO/HI is taken only while STATUS.RELEASED is 1. Each guard names
+# the register that holds it and the value at which it blocks the write.
+set rule "writes of TIMING0-3 and BANK_MASK_LO/HI are taken only while STATUS.RELEASED is 1"
+set guards {
+    released {^u_issue\.released(\$|$)} 0
+}
+set guard_blocking [dict create]
+foreach {condition pattern blocking} $guards {
+    dict set guard_blocking $condition $blocking
+}
+
 # REGISTERS AND ADDRESSES
-# Each guarded register with its address name and the condition under which a write must be dropped.
+# Each guarded register with its address name and its guard.
 set guarded {
-    timing0_q      TIMING0      ndp_en
-    timing1_q      TIMING1      ndp_en
-    timing2_q      TIMING2      ndp_en
-    timing3_q      TIMING3      ndp_en
+    timing0_q      TIMING0      released
+    timing1_q      TIMING1      released
+    timing2_q      TIMING2      released
+    timing3_q      TIMING3      released
     bank_mask_lo_q BANK_MASK_LO released
     bank_mask_hi_q BANK_MASK_HI released
 }
@@ -245,6 +257,7 @@ proc fanin_cone {nets depth_limit} {
 
 # SELECT NETS
 note "Write rule dry count on $::env(STAGE_IN)"
+note "Rule: $rule"
 note ""
 note "SELECT NETS"
 
@@ -530,7 +543,7 @@ proc signal_nets {inst polarity} {
 note ""
 note "GUARD SIGNALS"
 set guard_nets [dict create]
-foreach {condition pattern} {ndp_en {^u_regs\.ndp_en_q(\$|$)} released {^u_issue\.released(\$|$)}} {
+foreach {condition pattern blocking} $guards {
     incr items
     set source ""
     foreach inst [$block getInsts] {
@@ -748,8 +761,8 @@ if {!$complete} {
 
 # PLAN
 # Each fix drives the moved pins with A AND B, or its complement, where A is its source active and
-# B the condition's allow signal (ndp_en low, or released high). The cheapest spare master is taken,
-# with a spare inverter for a polarity that no net carries and for the output.
+# B the guard's allow signal (released high). The cheapest spare master is taken, with a spare
+# inverter for a polarity that no net carries and for the output.
 proc input_pins {master} {
     set pins {}
     foreach port [get_lib_pins -quiet */$master/*] {
@@ -832,7 +845,7 @@ proc fix_carriers {fix guard_nets} {
         lassign $item net parity
         dict lappend carriers [expr {([dict get $fix source_active] ^ $parity) ? "a" : "!a"}] $net
     }
-    set allow_high [expr {[dict get $fix condition] eq "released"}]
+    set allow_high [expr {[dict get $::guard_blocking [dict get $fix condition]] == 0}]
     foreach item [dict get $guard_nets [dict get $fix condition] nets] {
         lassign $item net value
         dict lappend carriers [expr {$value == $allow_high ? "b" : "!b"}] $net
@@ -964,8 +977,8 @@ foreach {group names} {timing {TIMING0 TIMING1 TIMING2 TIMING3} bank {BANK_MASK_
         note "write gate alternative: [plain [$shared getName]] ([master_of [[driver_of $shared] getInst]]) decodes the $group group"
     }
 }
-# Each group's decode and its condition, the two groups together, and the write term.
-set gate_alternative [expr {$group_gates + 2 + 1 + 1}]
+# The two groups' decodes together, the guard, and the write term.
+set gate_alternative [expr {$group_gates + 1 + 1 + 1}]
 note "write gate alternative: $gate_alternative two-input gates at least, against [llength $decode_fixes] for the decodes and [llength $write_fixes] for the write terms"
 
 # CHOICE AND SPARES
@@ -987,6 +1000,7 @@ if {$approach eq ""} {
     set chosen {}
 } else {
     note "planned: the $approach form, [dict get $costs $approach] spare cells"
+    note "not planned: STATUS.REFUSED, set by a dropped write, and its read path"
     set chosen [set ${approach}_plan]
 }
 
@@ -1215,8 +1229,7 @@ foreach step $plan {
     set source [dict get $guard_nets $condition source]
     set guard_pin [sta_pin [output_iterm $source]]
     set guard_polarity [expr {[[[output_iterm $source] getMTerm] getName] eq "QN" ? 0 : 1}]
-    # ndp_en at 1 or released at 0 blocks the write
-    set blocking [expr {$condition eq "ndp_en" ? 1 : 0}]
+    set blocking [dict get $guard_blocking $condition]
     foreach held [list $blocking [expr {1 - $blocking}]] {
         set_case_analysis [expr {$held == $guard_polarity}] $guard_pin
         set active [dict get $step want]
@@ -1231,6 +1244,6 @@ foreach step $plan {
         unset_case_analysis $guard_pin
     }
 }
-note "blocking: [llength $plan] fixes checked by case analysis on the guard registers"
+note "blocking: [llength $plan] fixes checked by case analysis on the guard registers, writes blocked at [join [lmap {name pattern value} $guards { format "%s %d" $name $value }] {, }]"
 
 verdict
