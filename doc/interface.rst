@@ -371,8 +371,8 @@ unlisted address return 0, and writes there are ignored.
      - RO
      - ``0x0014_0108`` at 8 lanes
      - [7:0] NUM_LANES, [15:8] version (1), [23:16] read buffer words per
-       lane, [31:24] metal revision (0 in release 1.5; a metal-only
-       change of the layout sets it)
+       lane, [31:24] metal revision (1 in release 1.5.1, 0 in release 1.5;
+       each metal-only change of the layout sets it anew)
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -386,7 +386,8 @@ unlisted address return 0, and writes there are ignored.
        [2] RELEASED (NDP mode off and every NDP bank precharged for tRP),
        [3] ABORTED (the last operation ended by abort), [4] OVERRUN (an
        ``OP_START`` write was dropped; cleared by writing ``CONTROL``),
-       [8] abort cause uncorrectable, [9] late conflict, [10] protocol
+       [5] REFUSED (a write of a timing or bank mask register was dropped;
+       cleared by writing ``CONTROL``), [8] abort cause uncorrectable, [9] late conflict, [10] protocol
        error, [11] lane reset, [31:16] operations completed (wraps)
    * - 0x000C
      - ``BANK_MASK_LO``
@@ -485,8 +486,15 @@ unlisted address return 0, and writes there are ignored.
        descriptor that the last ``DESC_LO`` read returned
 
 All timing fields are in core cycles; their reset values are the DDR5-6400
-figures at CL 56 (``TIMING0`` to ``TIMING3`` as listed). A timing register
-may be written only while NDP mode is off.
+figures at CL 56 (``TIMING0`` to ``TIMING3`` as listed).
+
+Guarded registers. A write of ``TIMING0`` to ``TIMING3``, ``BANK_MASK_LO``
+or ``BANK_MASK_HI`` is taken only while ``STATUS.RELEASED`` is 1. At any
+other time it is dropped, the register keeps its value and
+``STATUS.REFUSED`` is set; a write of ``CONTROL`` or ``rst_n`` clears it.
+A read of these registers always returns what they hold. Release 1.5 took
+such writes at any time, against this rule; a host that waits for
+``RELEASED`` before it writes them sees no difference.
 
 Descriptors. A descriptor names one embedding vector: [17:0] row, [20:18]
 bank group, [22:21] bank, [23] rank, [30:24] first column C[10:4],
@@ -513,7 +521,8 @@ bank whose state it does not know (all of them after ``rst_n``) with PREpb
 before it opens any. On the fall of NDP_EN, the active and queued
 operations are aborted, the block closes its open rows and sets
 ``RELEASED`` once tRP has passed after its last PRE; only then may the host
-use those banks. ``BANK_MASK`` may be changed only while ``RELEASED`` is 1.
+use those banks. ``BANK_MASK`` can be changed only while ``RELEASED`` is 1
+(see Guarded registers).
 An ``rst_n`` pulse in NDP mode can leave rows open that the block had
 opened: after it, the host precharges the banks of the old mask (PREab or
 PREpb) before it uses them, or sets NDP_EN again, which makes the block

@@ -1098,7 +1098,8 @@ M1 or V1 touches one.
 Metal revision
 ~~~~~~~~~~~~~~
 
-``CAPABILITY`` [31:24] reads the metal revision, 0 in this release. Each
+``CAPABILITY`` [31:24] reads the metal revision, 0 in release 1.5 and 1 in
+release 1.5.1. Each
 bit is driven by a TIELO cell of its own in ``ndp_metal_rev``, with a TIEHI
 beside it whose output is unread. Synthesis keeps both as cells and keeps
 each bit's net, so that the read multiplexer reads the bit from its tie and
@@ -1111,22 +1112,65 @@ tie.
 The write rule as a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register file takes a write of ``TIMING0`` to ``TIMING3`` while
-``CONTROL.NDP_EN`` is 1, and of ``BANK_MASK_LO``/``_HI`` while
-``STATUS.RELEASED`` is 0, which *Tianguis-NDP interface* (section
-Registers) does not allow. The fix is planned as the first metal-only
-change on this base. Each of the six registers loads through one select
-cell whose inputs are a shared write term, its address decode and the
-reset term. Gating the write term once for each condition takes two spare
-AND2 cells in record_10: one between the shared write term and the four
-timing registers' selects, with ``NDP_EN``'s complement, and one for the
-two bank masks, with ``RELEASED``. Gating each decode would take six, and
-the write gate's enable carries no address, so a change there takes at
-least five. ``make write-rule-dry`` finds the nets, assigns the nearest
-free spares (``spare_43_and2_1`` and ``spare_44_and2_0``, 14.9 and 13.5 um
-from their loads) and times the change in a scratch session at SS: it
-adds at most 42.0 ps to paths with 494.8 ps or more to spare, and leaves
-the write gate's enable as it is.
+Release 1.5's register file takes a write of ``TIMING0`` to ``TIMING3``
+and ``BANK_MASK_LO``/``_HI`` at any time, which *Tianguis-NDP interface*
+(section Registers) does not allow, and ``ndp_issue`` and
+``ndp_bank_table`` read both live. Release 1.5.1 mends it as a metal-only
+change on release 1.5's base layers.
+
+The rule has one condition for both groups: a write is taken only while
+``STATUS.RELEASED`` is 1, and is otherwise dropped and sets
+``STATUS.REFUSED`` [5]. "Only while NDP mode is off" would not be enough.
+After ``NDP_EN`` falls the block still closes its rows on its tRAS, tRTP
+and tWR timers and raises ``RELEASED`` tRP after its last PRE, so a timing
+write taken in that wind-down could shorten tRP and let the host into a
+bank too early, and a mask write could take a bank with an open row out of
+the mask.
+
+The function is release 1.5's RTL with ``eco/write_rule.patch``, which
+also carries the bench's part of the change; ``rtl/`` and ``tb/`` stay
+release 1.5's so that make rebuilds the base. The edit list
+``eco/write_rule.txt`` maps the patch onto spare cells of groups 43 and 44,
+beside the register file, and moves revision bit 0 to its high tie:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cells
+     - nets tapped
+   * - write term AND ``RELEASED``, in place of the write term at the six
+       registers' load selects
+     - ``spare_44_and2_0``
+     - ``_026667_`` (write term), ``_024474_`` (``RELEASED``)
+   * - any of the six addresses (NOR of the decodes in pairs, AND, NAND)
+     - ``spare_44_nor2_1``, ``spare_43_nor2_0``, ``spare_43_nor2_1``,
+       ``spare_43_and2_0``, ``spare_43_nand2_0``
+     - the six address decodes
+   * - write term AND NOT ``RELEASED``
+     - ``spare_44_and2_1``
+     - ``_026667_``, ``_013570_``
+   * - ``REFUSED`` register and its next state, (``REFUSED`` or a refused
+       write) and not (a ``CONTROL`` write or reset)
+     - ``spare_44_flop_0``, ``spare_44_inv_0``, ``spare_44_aoi22_0``,
+       ``spare_44_ao21_0``, ``spare_44_nor2_0``
+     - the flip-flop's scan output, the ``CONTROL`` decode ``_036726_``,
+       the reset term ``net3854``
+   * - ``STATUS`` bit 5 in the read data's inverted product
+     - ``spare_43_oai21_0``, ``spare_43_inv_0``
+     - the ``STATUS`` decode ``_026074_``, the product term ``_043563_``
+
+The spare flip-flop has no reset pin and only QN, so ``rst_n`` acts
+through its data, as every register of ``ndp_regs`` does, and the state is
+read through an inverter. Its clock stays on the ungated ``core_clk`` leaf
+where it was placed, beside ``RELEASED``'s own register, and its scan pins
+stay as stitched. The next state gives the clear priority over the set, as
+the patched RTL does; the two never meet, since one access has one
+address. A cut net loses only the wiring that served the cut pin, on M1
+to M3; the metal-only stage keeps every changed net's other wiring and
+routes only the new branches on M2 and M3 (``flow/metal_eco.tcl``).
+``make write-rule-dry`` plans the blocking part on
+the base alone, as the planning step.
 
 Timing risks
 ------------
@@ -1221,6 +1265,16 @@ Changes after the freeze, each with its failing run as its reason
        ``rst_n`` low, ``cmd_claim`` was 1 with the command register's start
        value on ``cmd_out``, against *Tianguis-NDP interface* (section
        Resets).
+   * - (release 1.5.1, ``eco/write_rule.patch``)
+     - A write of ``TIMING0`` to ``TIMING3``, ``BANK_MASK_LO`` or
+       ``BANK_MASK_HI`` is taken only while ``RELEASED`` is 1, and is
+       otherwise dropped and sets ``STATUS.REFUSED`` [5], which a
+       ``CONTROL`` write and ``rst_n`` clear. ``CAPABILITY`` [31:24] reads
+       1. Made on the routed top as a metal-only change; ``rtl/`` keeps
+       release 1.5's function.
+     - Release 1.5's open fault: the register file took these writes while
+       the block held the DRAM, against *Tianguis-NDP interface* (section
+       Registers), and ``ndp_issue`` and ``ndp_bank_table`` read them live.
 
 The third change came after release 1.1, whose layout it would otherwise
 have to replace. Release 1.2 kept it in ``rtl/`` and as a patch, rebuilt

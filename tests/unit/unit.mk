@@ -282,3 +282,45 @@ unit-regs-bad: $(REGS_BAD_DIR)/metal_rev_bit0.status
 
 # The metal revision's bad input counts among the unit bad inputs.
 unit-bad: $(REGS_BAD_DIR)/metal_rev_bit0.status
+
+# METAL-ONLY ECO BENCHES
+# Release 1.5.1's register write rule, on the patched RTL in METAL_ECO_SRC. These benches stay out
+# of UNIT_BENCHES, which run on rtl/. Their file lists name rtl/ like the others, and the rule
+# points those lines at the patched tree, so that no file of release 1.5 stands in for a missing one.
+UNIT_ECO_DIR := $(UNIT_DIR)/eco
+UNIT_ECO_BENCHES := regs_released
+UNIT_ECO_LIST_regs_released := tests/unit/regs/files_released.f
+UNIT_ECO_TOP_regs_released := tb_ndp_regs_released
+UNIT_ECO_STATUS := $(addprefix $(UNIT_ECO_DIR)/,$(addsuffix .status,$(UNIT_ECO_BENCHES)))
+
+$(UNIT_ECO_STATUS): $(UNIT_ECO_DIR)/%.status: unit-force $(METAL_ECO_SRC)/patched
+	@mkdir -p $(@D)
+	@sed 's|^rtl/|$(METAL_ECO_SRC)/rtl/|' $(UNIT_ECO_LIST_$*) > $(UNIT_ECO_DIR)/$*.f
+	@if timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top $(UNIT_ECO_TOP_$*) -f $(UNIT_ECO_DIR)/$*.f $(UNIT_ARGS) \
+	        > $(UNIT_ECO_DIR)/$*.log 2>&1 && \
+	    $(call unit_passes,$(UNIT_ECO_DIR)/$*.log); then echo pass > $@; else echo fail > $@; fi
+	@line=$$(grep -Eh 'passed, [0-9]+ failed' $(UNIT_ECO_DIR)/$*.log | tail -1); \
+	    echo "$*: $$(cat $@), $${line:-no closing line} (RTL in $(METAL_ECO_SRC)/rtl)"
+
+.PHONY: unit-eco unit-eco-bad
+unit-eco: $(UNIT_ECO_STATUS)
+	@pass=$$(grep -lx pass $^ | wc -l); fail=$$(grep -Lx pass $^ | wc -l); \
+	    grep -Lx pass $^ | sed 's|.*/\(.*\)\.status|failed: \1|'; \
+	    echo "unit-eco: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# The write rule bench on rtl/, release 1.5's RTL, which takes every write. It must fail on the rule
+# itself, with the closing line's failure count and the bench's own REFUSED line.
+UNIT_ECO_BAD_FAIL := FAIL NDP_EN 1, after TIMING0: STATUS [0-9a-f]*, REFUSED 0, want 1
+
+$(UNIT_ECO_DIR)/regs_released_rel15.status: unit-force
+	@mkdir -p $(@D)
+	@timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top tb_ndp_regs_released -f tests/unit/regs/files_released.f \
+	    > $(UNIT_ECO_DIR)/regs_released_rel15.log 2>&1; \
+	if grep -Eq '^([A-Za-z_0-9]+: )?[0-9]+ passed, [1-9][0-9]* failed$$' $(UNIT_ECO_DIR)/regs_released_rel15.log && \
+	    grep -q '$(UNIT_ECO_BAD_FAIL)' $(UNIT_ECO_DIR)/regs_released_rel15.log; then echo fail > $@; else echo pass > $@; fi
+	@line=$$(grep -m1 -o '$(UNIT_ECO_BAD_FAIL).*' $(UNIT_ECO_DIR)/regs_released_rel15.log); \
+	    echo "regs_released_rel15: $$(cat $@), $${line:-no failure line}"
+
+unit-eco-bad: $(UNIT_ECO_DIR)/regs_released_rel15.status
+	@fail=$$(grep -lx fail $^ | wc -l); echo "unit-eco-bad: $$fail of $(words $^) bad inputs failed"; \
+	    test $$fail -eq $(words $^)
