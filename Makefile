@@ -245,7 +245,7 @@ FLAT_LANE_SPEF = $(BUILD)/checks/flat/ndp_rdlane_%.spef
 OWN_CHECKS := checks xcheck-netlist checks-bad unit metal-eco-checks metal-eco-checks-bad
 
 signoff: signoff-runs
-	$(MAKE) flat-parasitics
+	$(MAKE) flat-parasitics $(HANDOFF_TOP_ODB)
 	@passed=0; failed=0; \
 	for step in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory -k $$step $(SIGNED_VIEWS); then \
@@ -304,6 +304,14 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HANDOFF)
 
 FORCE:
+
+# RELEASE 1.5.1
+# The top that is released is the metal-only change's, so the hand-off takes its layout, its
+# database read from its DEF and its sign-off run.
+HANDOFF_TOP_ODB := $(BUILD)/metal_eco/final.odb
+HANDOFF_TOP_LAYOUT := $(BUILD)/metal_eco
+HANDOFF_TOP_VIEWS := $(BUILD)/metal_eco
+HANDOFF_TOP_SIGNOFF := $(BUILD)/signoff/tianguis_ndp-metal_eco
 
 include flow/handoff.mk
 include flow/metal_eco.mk

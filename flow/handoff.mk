@@ -1,52 +1,140 @@
 # HAND-OFF PACKAGE
 # Both levels' views for the chip, the per-lane clock table and a manifest, built from the routed
 # databases and from each level's sign-off extraction.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_CHECKS := $(BUILD)/checks/handoff
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_CHECKS ?= $(BUILD)/checks/handoff
 CORNER_NAMES := slow typical fast
 KIT_CORNER_slow := SS
 KIT_CORNER_typical := TT
 KIT_CORNER_fast := FF
 MODES := func shift
 
+# TOP LAYOUT
+# The top's parts can come from a layout other than the flow's own, such as the metal-only change's
+# in $(METAL_ECO): its database, the folder with its final.def, final.v and GDS, its sign-off run,
+# and a folder of its own for the views, so that release 1.5's views stay as they are.
+HANDOFF_TOP_ODB ?= $(LAST_ODB_tianguis_ndp)
+HANDOFF_TOP_LAYOUT ?= $(BUILD)/tianguis_ndp
+HANDOFF_TOP_VIEWS ?= $(BUILD)/tianguis_ndp
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/tianguis_ndp
+
+HANDOFF_ODB_ndp_rdlane := $(LAST_ODB_ndp_rdlane)
+HANDOFF_ODB_tianguis_ndp := $(HANDOFF_TOP_ODB)
+HANDOFF_LAYOUT_ndp_rdlane := $(BUILD)/ndp_rdlane
+HANDOFF_LAYOUT_tianguis_ndp := $(HANDOFF_TOP_LAYOUT)
+HANDOFF_VIEWS_ndp_rdlane := $(BUILD)/ndp_rdlane
+HANDOFF_VIEWS_tianguis_ndp := $(HANDOFF_TOP_VIEWS)
+HANDOFF_SIGNOFF_ndp_rdlane := $(BUILD)/signoff/ndp_rdlane
+HANDOFF_SIGNOFF_tianguis_ndp := $(HANDOFF_TOP_SIGNOFF)
+
 # Sign-off extracts each routed DEF afresh, once a corner; the package takes that extraction.
-PARASITICS_ndp_rdlane ?= $(BUILD)/signoff/ndp_rdlane/parasitics
-PARASITICS_tianguis_ndp ?= $(BUILD)/signoff/tianguis_ndp/parasitics
+PARASITICS_ndp_rdlane ?= $(HANDOFF_SIGNOFF_ndp_rdlane)/parasitics
+PARASITICS_tianguis_ndp ?= $(HANDOFF_SIGNOFF_tianguis_ndp)/parasitics
+
+# Every file of the top in the package is written again when the top's layout changes, even to an
+# older one, so that a package never mixes the parts of two layouts. The manifest goes at once, since
+# it no longer describes the files beside it.
+HANDOFF_TOP_KEY := $(HANDOFF_CHECKS)/top_layout.key
+HANDOFF_KEY_tianguis_ndp := $(HANDOFF_TOP_KEY)
+
+$(HANDOFF_TOP_KEY): FORCE
+	$(call write_key,/dev/null,$(abspath $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_VIEWS) $(PARASITICS_tianguis_ndp)))
+	@test $@ -ot $(HANDOFF)/MANIFEST || rm -f $(HANDOFF)/MANIFEST
 
 # Empty: asked of the checkout when the manifest is written.
 HANDOFF_COMMIT ?=
 HANDOFF_CHANGES ?=
 
-.PHONY: handoff handoff-check handoff-check-bad handoff-libcheck handoff-libcheck-bad \
+.PHONY: handoff handoff-check handoff-check-bad handoff-libcheck handoff-libcheck-bad handoff-db-bad \
     $(foreach level,$(LEVELS),handoff-$(level))
 
+# DATABASE OF A DEF-ONLY TOP
+# The metal-only change writes DEF only, and the views and SDC sessions read a database. It is read
+# from that DEF with the LEFs of the layout stages, as final.odb beside it, then read back in a
+# session of its own and its cells, pins and nets counted against the DEF's sections. A failed
+# count removes the database.
+HANDOFF_DEF_DB := $(HANDOFF_TOP_LAYOUT)/final.odb
+HANDOFF_DB_BAD := $(HANDOFF_CHECKS)/bad/eco_db
+
+ifeq ($(HANDOFF_TOP_ODB),$(HANDOFF_DEF_DB))
+$(HANDOFF_TOP_LAYOUT)/final_odb.key: FORCE
+	$(call write_key,$(HANDOFF_TOP_LAYOUT)/final.def $(BUILD)/ndp_rdlane/ndp_rdlane.lef flow/eco_db.tcl flow/eco_db_check.tcl \
+	    flow/kit.tcl flow/settings/tianguis_ndp.tcl tools/flow.mk,eco db)
+
+$(HANDOFF_DEF_DB): $(HANDOFF_TOP_LAYOUT)/final_odb.key $(HANDOFF_TOP_LAYOUT)/final.def
+	@mkdir -p $(HANDOFF_TOP_VIEWS)/reports
+	LEVEL=tianguis_ndp DEF=$(HANDOFF_TOP_LAYOUT)/final.def ODB=$@ $(PNR) flow/eco_db.tcl \
+	    > $(HANDOFF_TOP_VIEWS)/reports/eco_db.log 2>&1 || { tail -20 $(HANDOFF_TOP_VIEWS)/reports/eco_db.log; exit 1; }
+	DEF=$(HANDOFF_TOP_LAYOUT)/final.def ODB=$@ $(PNR) flow/eco_db_check.tcl 2>&1 \
+	    | tee $(HANDOFF_TOP_VIEWS)/reports/eco_db_check.log || { rm -f $@; exit 1; }
+	@grep -q '^eco db .*: PASS' $(HANDOFF_TOP_VIEWS)/reports/eco_db_check.log || { rm -f $@; exit 1; }
+
+# Release 1.5's database taken for the edited DEF, which has more nets, then a DEF whose sections
+# claim one net more than the database holds.
+handoff-db-bad: $(HANDOFF_DEF_DB)
+	@mkdir -p $(HANDOFF_CHECKS)/bad
+	! DEF=$(HANDOFF_TOP_LAYOUT)/final.def ODB=$(LAST_ODB_tianguis_ndp) $(PNR) flow/eco_db_check.tcl 2>&1 \
+	    | tee $(HANDOFF_DB_BAD)_stale.log
+	@grep -q '^eco db .*: FAIL' $(HANDOFF_DB_BAD)_stale.log
+	grep -E '^(COMPONENTS|PINS|SPECIALNETS|NETS) [0-9]+ ;' $(HANDOFF_TOP_LAYOUT)/final.def \
+	    | awk '$$1 == "NETS" { $$2 += 1 } { print }' > $(HANDOFF_DB_BAD)_extra_net.def
+	! DEF=$(HANDOFF_DB_BAD)_extra_net.def ODB=$(HANDOFF_DEF_DB) $(PNR) flow/eco_db_check.tcl 2>&1 \
+	    | tee $(HANDOFF_DB_BAD)_extra_net.log
+	@grep -q '^eco db .*: FAIL' $(HANDOFF_DB_BAD)_extra_net.log
+else
+handoff-db-bad:
+	@echo "handoff-db-bad: FAIL no DEF-only top; set HANDOFF_TOP_ODB to $(HANDOFF_DEF_DB)"; exit 1
+endif
+
 # TOP VIEWS
-# As the read lane's, timed flat with the lanes' netlists and extraction. The top's Liberty nests
-# the lane's, so the lane's views are part of the key.
-TOP_VIEW_SOURCES := $(LAST_ODB_tianguis_ndp) $(BUILD)/ndp_rdlane/ndp_rdlane.lef \
+# As the read lane's (views_rule), timed flat with the lanes' netlists and extraction, but from the
+# top's layout and into its views folder. The top's Liberty nests the lane's, so the lane's views
+# are part of the key. The database stands for the DEF and netlist that were written with it.
+TOP_VIEWS := $(HANDOFF_TOP_VIEWS)
+TOP_VIEW_SOURCES := $(HANDOFF_TOP_ODB) $(BUILD)/ndp_rdlane/ndp_rdlane.lef \
     $(foreach corner,$(CORNER_NAMES),$(BUILD)/ndp_rdlane/ndp_rdlane_$(corner).lib)
 
-$(BUILD)/tianguis_ndp/views.key: $(TOP_VIEW_SOURCES) FORCE
+$(TOP_VIEWS)/views.key: $(TOP_VIEW_SOURCES) FORCE
 	$(call write_key,$(TOP_VIEW_SOURCES) $(VIEW_SCRIPTS) scripts/flat_load.tcl flow/settings/tianguis_ndp.tcl \
 	    constraints/tianguis_ndp.sdc constraints/ndp_rdlane.sdc,views $(VIEW_CORNERS) $(VIEW_SLEWS) $(VIEW_LOADS))
 
-$(eval $(call views_rule,tianguis_ndp,$(BUILD)/tianguis_ndp/tianguis_ndp.lef \
-    $(foreach corner,$(CORNER_NAMES),$(BUILD)/tianguis_ndp/tianguis_ndp_$(corner).lib),$(BUILD)/tianguis_ndp/views.key))
+$(TOP_VIEWS)/tianguis_ndp.lef $(foreach corner,$(CORNER_NAMES),$(TOP_VIEWS)/tianguis_ndp_$(corner).lib) &: $(TOP_VIEWS)/views.key
+	@mkdir -p $(TOP_VIEWS)/reports $(TOP_VIEWS)/views
+	LEVEL=tianguis_ndp DEF=$(HANDOFF_TOP_LAYOUT)/final.def SPEF=$(TOP_VIEWS)/views/extracted.spef \
+	    $(PIN) $(OPENROAD_SCRIPT) flow/views_extract.tcl > $(TOP_VIEWS)/reports/views_extract.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS)/reports/views_extract.log; exit 1; }
+	for pair in $(VIEW_CORNERS); do \
+	    corner=$${pair%%:*}; name=$${pair##*:}; written=$(TOP_VIEWS)/views/tianguis_ndp_$$name.written.lib; \
+	    LEVEL=tianguis_ndp BUILD_DIR=$(TOP_VIEWS) FLOW_CORNER=$$corner STAGE_IN=$(HANDOFF_TOP_ODB) \
+	    VIEWS_SPEF=$(TOP_VIEWS)/views/extracted.spef VIEWS_LIB=$$written \
+	    $(PNR) flow/abstract.tcl > $(TOP_VIEWS)/reports/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS)/reports/abstract_$$corner.log; exit 1; }; \
+	    $(PYTHON) flow/views_liberty.py plan $$written --out $(TOP_VIEWS)/views/plan_$$name.tsv || exit 1; \
+	    LEVEL=tianguis_ndp CORNER=$$name TOP_NETLIST=$(HANDOFF_TOP_LAYOUT)/final.v LANE_NETLIST=$(BUILD)/ndp_rdlane/final.v \
+	    TOP_SPEF=$(TOP_VIEWS)/views/extracted.spef LANE_SPEF=$(BUILD)/ndp_rdlane/views/extracted.spef \
+	    SDC=constraints/tianguis_ndp.sdc MODE=func PLAN=$(TOP_VIEWS)/views/plan_$$name.tsv \
+	    FIGURES=$(TOP_VIEWS)/views/figures_$$name.tsv $(PIN) $(STA_SCRIPT) flow/views_timing.tcl \
+	    > $(TOP_VIEWS)/reports/views_timing_$$corner.log 2>&1 \
+	    || { grep -v '^Warning' $(TOP_VIEWS)/reports/views_timing_$$corner.log | tail -20; exit 1; }; \
+	    grep '^views timing' $(TOP_VIEWS)/reports/views_timing_$$corner.log; \
+	    $(PYTHON) flow/views_liberty.py write $$written $(TOP_VIEWS)/views/figures_$$name.tsv \
+	        --slews "$(VIEW_SLEWS)" --loads "$(VIEW_LOADS)" --out $(TOP_VIEWS)/tianguis_ndp_$$name.lib || exit 1; \
+	done
 
 # SDC
 # One session a mode, on the routed database at the slow corner, so that every port budget is
 # written against its reference register.
 define sdc_rule
-$(BUILD)/$(1)/handoff_sdc.key: $(LAST_ODB_$(1)) $(STAGE_VIEWS_$(1)) FORCE
-	$$(call write_key,$(LAST_ODB_$(1)) $(STAGE_VIEWS_$(1)) flow/handoff_sdc.tcl flow/load.tcl flow/kit.tcl \
+$(HANDOFF_VIEWS_$(1))/handoff_sdc.key: $(HANDOFF_ODB_$(1)) $(STAGE_VIEWS_$(1)) FORCE
+	$$(call write_key,$(HANDOFF_ODB_$(1)) $(STAGE_VIEWS_$(1)) flow/handoff_sdc.tcl flow/load.tcl flow/kit.tcl \
 	    flow/settings/$(1).tcl constraints/$(1).sdc,sdc)
 
-$(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) &: $(BUILD)/$(1)/handoff_sdc.key
-	@mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/reports
+$(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) &: $(HANDOFF_VIEWS_$(1))/handoff_sdc.key $(HANDOFF_KEY_$(1))
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_VIEWS_$(1))/reports
 	for mode in $(MODES); do \
-	    LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SIGNOFF_MODE=$$$$mode STAGE_IN=$(LAST_ODB_$(1)) \
-	    SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc $(PNR) flow/handoff_sdc.tcl > $(BUILD)/$(1)/reports/sdc_$$$$mode.log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/reports/sdc_$$$$mode.log; exit 1; }; \
+	    LEVEL=$(1) BUILD_DIR=$(HANDOFF_VIEWS_$(1)) SIGNOFF_MODE=$$$$mode STAGE_IN=$(HANDOFF_ODB_$(1)) \
+	    SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc $(PNR) flow/handoff_sdc.tcl > $(HANDOFF_VIEWS_$(1))/reports/sdc_$$$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_VIEWS_$(1))/reports/sdc_$$$$mode.log; exit 1; }; \
 	done
 endef
 $(foreach level,$(LEVELS),$(eval $(call sdc_rule,$(level))))
@@ -56,7 +144,7 @@ PACKAGE_FILES :=
 
 # level, file in the package, source
 define package_file
-$(HANDOFF)/$(1)/$(2): $(3)
+$(HANDOFF)/$(1)/$(2): $(3) $(HANDOFF_KEY_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 PACKAGE_FILES += $(HANDOFF)/$(1)/$(2)
@@ -65,20 +153,20 @@ endef
 # The extraction must be newer than the DEF that sign-off read, or it belongs to an earlier layout.
 # level, corner
 define package_spef
-$(HANDOFF)/$(1)/$(1)_$(2).spef: $(PARASITICS_$(1))/$(KIT_CORNER_$(2)).spef $(BUILD)/$(1)/final.def
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(PARASITICS_$(1))/$(KIT_CORNER_$(2)).spef $(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_KEY_$(1))
 	@mkdir -p $$(@D)
-	@test $$< -nt $(BUILD)/$(1)/final.def || \
-	    { echo "$$<: older than $(BUILD)/$(1)/final.def; run the sign-off of $(1) first"; exit 1; }
+	@test $$< -nt $(HANDOFF_LAYOUT_$(1))/final.def || \
+	    { echo "$$<: older than $(HANDOFF_LAYOUT_$(1))/final.def; run the sign-off of $(1) first"; exit 1; }
 	cp $$< $$@
 PACKAGE_FILES += $(HANDOFF)/$(1)/$(1)_$(2).spef
 endef
 
 define level_package
-$(call package_file,$(1),$(1).gds,$(BUILD)/$(1)/$(1).gds)
-$(call package_file,$(1),$(1).lef,$(BUILD)/$(1)/$(1).lef)
-$(foreach corner,$(CORNER_NAMES),$(call package_file,$(1),$(1)_$(corner).lib,$(BUILD)/$(1)/$(1)_$(corner).lib)
+$(call package_file,$(1),$(1).gds,$(HANDOFF_LAYOUT_$(1))/$(1).gds)
+$(call package_file,$(1),$(1).lef,$(HANDOFF_VIEWS_$(1))/$(1).lef)
+$(foreach corner,$(CORNER_NAMES),$(call package_file,$(1),$(1)_$(corner).lib,$(HANDOFF_VIEWS_$(1))/$(1)_$(corner).lib)
 )
-$(call package_file,$(1),$(1).v,$(BUILD)/$(1)/final.v)
+$(call package_file,$(1),$(1).v,$(HANDOFF_LAYOUT_$(1))/final.v)
 $(foreach corner,$(CORNER_NAMES),$(call package_spef,$(1),$(corner))
 )
 PACKAGE_FILES += $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
@@ -88,18 +176,29 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_package,$(level))))
 
 # LANE TABLE
-# Rerun for every package, since it reads sign-off's netlists and extraction, not the build's.
+# Rerun for every package, since it reads sign-off's netlists and extraction, not the build's. Each
+# level's extraction is linked under the names that the flat checks take, beside the package checks.
+HANDOFF_FLAT := $(HANDOFF_CHECKS)/flat
+
 $(HANDOFF)/tianguis_ndp/lane_table.rst: FORCE
-	$(MAKE) --no-print-directory flat-parasitics lanetable
-	@mkdir -p $(@D)
-	cp $(LANE_TABLE) $@
+	@mkdir -p $(HANDOFF_FLAT) $(@D)
+	$(foreach level,$(LEVELS),$(foreach corner,slow fast,test -f $(PARASITICS_$(level))/$(KIT_CORNER_$(corner)).spef && \
+	    ln -sf $(abspath $(PARASITICS_$(level))/$(KIT_CORNER_$(corner)).spef) $(HANDOFF_FLAT)/$(level)_$(corner).spef &&)) true
+	$(MAKE) --no-print-directory lanetable CHECKS=$(HANDOFF_CHECKS) \
+	    FLAT_TOP_NETLIST=$(HANDOFF_SIGNOFF_tianguis_ndp)/layout/final.v FLAT_LANE_NETLIST=$(HANDOFF_SIGNOFF_ndp_rdlane)/layout/final.v \
+	    FLAT_TOP_SPEF=$(HANDOFF_FLAT)/tianguis_ndp_%.spef FLAT_LANE_SPEF=$(HANDOFF_FLAT)/ndp_rdlane_%.spef
+	cp $(HANDOFF_CHECKS)/lane_table.rst $@
 PACKAGE_FILES += $(HANDOFF)/tianguis_ndp/lane_table.rst
 
 # MANIFEST
-# Written only once the package checks pass.
+# Written only once the package checks pass. A top from another layout than the flow's own is named
+# by its DEF, which release 1.5's manifest did not need.
+HANDOFF_LAYOUT_NOTE := $(if $(filter-out $(abspath $(BUILD)/tianguis_ndp),$(abspath $(HANDOFF_TOP_LAYOUT))),\
+    --layout tianguis_ndp=$(HANDOFF_TOP_LAYOUT)/final.def)
+
 $(HANDOFF)/MANIFEST: $(PACKAGE_FILES) handoff-check FORCE
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --commit "$(HANDOFF_COMMIT)" --changes "$(HANDOFF_CHANGES)" \
-	    --out $@ $(PACKAGE_FILES)
+	    $(HANDOFF_LAYOUT_NOTE) --out $@ $(PACKAGE_FILES)
 
 handoff: $(HANDOFF)/MANIFEST
 
@@ -122,7 +221,7 @@ handoff-check: $(PACKAGE_FILES)
 	@rm -f $(HANDOFF)/MANIFEST
 	@mkdir -p $(HANDOFF_CHECKS)/empty
 	$(foreach level,$(LEVELS),$(foreach corner,$(CORNER_NAMES),\
-	    $(call same_parasitics,$(BUILD)/$(level)/views/extracted.spef,$(HANDOFF)/$(level)/$(level)_$(corner).spef) \
+	    $(call same_parasitics,$(HANDOFF_VIEWS_$(level))/views/extracted.spef,$(HANDOFF)/$(level)/$(level)_$(corner).spef) \
 	    | tee $(HANDOFF_CHECKS)/parasitics_$(level)_$(corner).log &&)) true
 	$(foreach level,$(LEVELS),$(foreach mode,$(MODES),\
 	    $(call sdc_check,$(level),$(HANDOFF)/$(level)/$(level)_$(mode).sdc,$(HANDOFF)/$(level)/$(level).v) \
@@ -144,7 +243,7 @@ handoff-check-bad: $(HANDOFF)/tianguis_ndp/tianguis_ndp_func.sdc $(HANDOFF)/ndp_
 	! $(PYTHON_EXE) scripts/handoff_gds.py --top tianguis_ndp --block ndp_rdlane --copies 2 \
 	    $(HANDOFF)/ndp_rdlane/ndp_rdlane.gds | tee $(HANDOFF_CHECKS)/bad/gds.log
 	@grep -q '^handoff gds: FAIL' $(HANDOFF_CHECKS)/bad/gds.log
-	! $(call same_parasitics,$(BUILD)/ndp_rdlane/views/extracted.spef,$(HANDOFF)/tianguis_ndp/tianguis_ndp_slow.spef) \
+	! $(call same_parasitics,$(HANDOFF_VIEWS_ndp_rdlane)/views/extracted.spef,$(HANDOFF)/tianguis_ndp/tianguis_ndp_slow.spef) \
 	    | tee $(HANDOFF_CHECKS)/bad/parasitics.log
 	@grep -q '^handoff parasitics: FAIL' $(HANDOFF_CHECKS)/bad/parasitics.log
 
@@ -206,8 +305,16 @@ libcheck_compare = $(PYTHON) scripts/libcheck.py --label "$(1) $(2)" --margin $(
     --pessimism-note $(LIBCHECK_PESSIMISM_NOTE_PS) $(LIBCHECK_OPTIONS_$(1)) $(3) \
     $(LIBCHECK_FLAT)_$(2)_$(LIBCHECK_FIGURES_$(1)).tsv
 
+# The package must hold the top of HANDOFF_TOP_LAYOUT, or the verdict would be on another layout's
+# netlist and extraction. To judge another package as it stands, give its layout as well.
+# layout folder
+libcheck_top = { cmp -s $(HANDOFF)/tianguis_ndp/tianguis_ndp.v $(1)/final.v \
+    && echo "libcheck top: PASS $(HANDOFF)/tianguis_ndp/tianguis_ndp.v is $(1)/final.v" \
+    || { echo "libcheck top: FAIL $(HANDOFF)/tianguis_ndp/tianguis_ndp.v is not $(1)/final.v"; false; }; }
+
 # Every level and corner is compared before the verdict, one summary line each.
 handoff-libcheck: $(foreach corner,$(CORNER_NAMES),$(LIBCHECK_FLAT)_$(corner)_top.tsv $(LIBCHECK_FLAT)_$(corner)_lane.tsv)
+	@$(call libcheck_top,$(HANDOFF_TOP_LAYOUT))
 	@failed=0; \
 	$(foreach level,$(LIBCHECK_LEVELS),$(foreach corner,$(CORNER_NAMES),\
 	    $(call libcheck_compare,$(level),$(corner),$(HANDOFF)/$(level)/$(level)_$(corner).lib) \
@@ -217,10 +324,10 @@ handoff-libcheck: $(foreach corner,$(CORNER_NAMES),$(LIBCHECK_FLAT)_$(corner)_to
 	    grep -h ': note: pessimism' $(HANDOFF_CHECKS)/libcheck_$(level)_$(corner).log;)) \
 	test $$failed -eq 0
 
-# On the package's slow Liberty of the top: one port renamed, then a table cut short. On a small
-# Liberty that matches its figures exactly, and passes as it is: one output arc 10 ps early, one
-# hold time 10 ps short, one clock insertion 3 ps short, then a figures line cut short. Last, the
-# output arc 70 ps late, which must pass with its note.
+# The lane's netlist taken for the top's layout. On the package's slow Liberty of the top: one port
+# renamed, then a table cut short. On a small Liberty that matches its figures exactly, and passes
+# as it is: one output arc 10 ps early, one hold time 10 ps short, one clock insertion 3 ps short,
+# then a figures line cut short. Last, the output arc 70 ps late, which must pass with its note.
 LIBCHECK_CASE := tests/cases/libcheck_match
 LIBCHECK_BAD := $(HANDOFF_CHECKS)/bad/libcheck
 
@@ -231,6 +338,8 @@ libcheck_bad = $(PYTHON) scripts/libcheck.py --label "bad $(1)" $(4) $(2) $(3) >
 
 handoff-libcheck-bad: $(LIBCHECK_FLAT)_slow_top.tsv
 	@mkdir -p $(HANDOFF_CHECKS)/bad
+	! $(call libcheck_top,$(BUILD)/ndp_rdlane) | tee $(LIBCHECK_BAD)_top.log
+	@grep -q '^libcheck top: FAIL' $(LIBCHECK_BAD)_top.log
 	sed 's/pin("res_data\[7\]")/pin("res_dat[7]")/' $(HANDOFF)/tianguis_ndp/tianguis_ndp_slow.lib > $(LIBCHECK_BAD)_renamed.lib
 	$(call libcheck_bad,renamed,$(LIBCHECK_BAD)_renamed.lib,$<,$(LIBCHECK_OPTIONS_tianguis_ndp))
 	awk '/values\(/ && !done { sub(/values\("[^,]*,/, "values(\""); done = 1 } { print }' \

@@ -28,6 +28,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--commit", default="", help="commit of the checkout; asked of git when empty")
     parser.add_argument("--changes", default="", help="tracked files changed since it; asked of git when empty")
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=DEF",
+                        help="a level whose files come from another layout than the flow's own")
     parser.add_argument("files", nargs="+")
     options = parser.parse_args()
 
@@ -45,6 +47,14 @@ def main():
         return 1
 
     # Every file named must be in the package and hold something, and nothing else may lie there.
+    layouts = []
+    for item in options.layout:
+        level, _, path = item.partition("=")
+        if not level or not os.path.isfile(path) or os.path.getsize(path) == 0:
+            print(f"manifest: FAIL layout '{item}' is no level and DEF")
+            return 1
+        layouts.append((level, path))
+
     root = os.path.normpath(options.root)
     listed = {}
     for path in options.files:
@@ -71,8 +81,11 @@ def main():
         "# Tianguis-NDP hand-off package",
         f"commit {commit}",
         "tree clean" if changes == 0 else f"tree {changes} tracked files changed since the commit",
-        "# sha256, bytes, file",
     ]
+    for level, path in layouts:
+        name = os.path.join(os.path.basename(os.path.dirname(os.path.abspath(path))), os.path.basename(path))
+        lines.append(f"layout {level} {name} {digest(path)}  {os.path.getsize(path)}")
+    lines.append("# sha256, bytes, file")
     for name in sorted(listed):
         path = listed[name]
         lines.append(f"{digest(path)}  {os.path.getsize(path)}  {name}")
