@@ -55,3 +55,32 @@ tianguis_ndp,setup_slack_ns,0.150175
 tianguis_ndp,synth_cells,60462
 tianguis_ndp,timed_endpoints,59323
 tianguis_ndp,wire_length_um,605410
+tianguis_ndp-metal_eco,bench_burst_cycles,8
+tianguis_ndp-metal_eco,bench_guard_act1_first_refused,104
+tianguis_ndp-metal_eco,bench_guard_act1_last_allowed,105
+tianguis_ndp-metal_eco,bench_guard_act_first_refused,96
+tianguis_ndp-metal_eco,bench_guard_act_last_allowed,97
+tianguis_ndp-metal_eco,bench_guard_pre_first_refused,32
+tianguis_ndp-metal_eco,bench_guard_pre_last_allowed,33
+tianguis_ndp-metal_eco,bench_guard_rd_first_refused,38
+tianguis_ndp-metal_eco,bench_guard_rd_last_allowed,39
+tianguis_ndp-metal_eco,bench_guard_rda_last_allowed,39
+tianguis_ndp-metal_eco,bench_guard_skip_act_first_refused,96
+tianguis_ndp-metal_eco,bench_guard_skip_rd_first_refused,38
+tianguis_ndp-metal_eco,bench_guard_skip_rd_last_allowed,39
+tianguis_ndp-metal_eco,bench_lanes,4
+tianguis_ndp-metal_eco,cell_area_um2,10889.2
+tianguis_ndp-metal_eco,core_area_um2,30814.8
+tianguis_ndp-metal_eco,die_area_um2,32394.3
+tianguis_ndp-metal_eco,excepted_endpoints,12428
+tianguis_ndp-metal_eco,exceptions,10
+tianguis_ndp-metal_eco,hold_slack_ns,0.006046
+tianguis_ndp-metal_eco,lane_throughput,32
+tianguis_ndp-metal_eco,max_delays_ns,11.25
+tianguis_ndp-metal_eco,outline_aspect,1.6
+tianguis_ndp-metal_eco,period_ns,1.25
+tianguis_ndp-metal_eco,power_mw,69.2209
+tianguis_ndp-metal_eco,setup_slack_ns,0.150175
+tianguis_ndp-metal_eco,synth_cells,60159
+tianguis_ndp-metal_eco,timed_endpoints,59325
+tianguis_ndp-metal_eco,wire_length_um,605653
