@@ -40,7 +40,8 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key changed: $@"; fi
 endef
 
-.PHONY: all place route gds handoff synth early pictures lane-choices unit-counts signoff signoff-runs flat-parasitics ci clean FORCE
+.PHONY: all place route gds handoff synth early pictures lane-choices unit-counts signoff signoff-runs own-checks flat-parasitics ci \
+    clean FORCE
 all: place
 
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
@@ -245,6 +246,10 @@ FLAT_LANE_SPEF = $(BUILD)/checks/flat/ndp_rdlane_%.spef
 OWN_CHECKS := checks xcheck-netlist checks-bad unit metal-eco-checks metal-eco-checks-bad
 
 signoff: signoff-runs
+	$(MAKE) own-checks
+	$(MAKE) pictures
+
+own-checks:
 	$(MAKE) flat-parasitics $(HANDOFF_TOP_ODB)
 	@passed=0; failed=0; \
 	for step in $(OWN_CHECKS); do \
@@ -256,7 +261,6 @@ signoff: signoff-runs
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-	$(MAKE) pictures
 
 flat-parasitics:
 	mkdir -p $(BUILD)/checks/flat

@@ -107,17 +107,27 @@ $(METAL_ECO)/reports/gds_compare.txt: $(METAL_ECO)/tianguis_ndp.gds $(METAL_ECO)
 
 metal-eco-gds: $(METAL_ECO)/reports/gds_compare.txt
 
-# The same comparison must fail on the GDS of the frozen check's bad copy, whose M5 wire moved.
+# The same comparison must fail on the GDS of the frozen check's bad copy, whose M5 wire moved, and
+# on M5 alone. The copy is streamed from a folder beside the top's, where the LEF paths of
+# klayout.lyt resolve.
+METAL_ECO_GDS_BAD := $(BUILD)/metal_eco_gds_bad
+
 metal-eco-gds-bad: metal-eco-frozen-bad
-	GDS_ALLOW_EMPTY='fake.*' $(PIN) klayout -zz -rd design_name=tianguis_ndp -rd in_def=$(METAL_ECO_BAD)/final.def \
-	    -rd in_files="$(GDS_IN_tianguis_ndp)" -rd seal_file= -rd out_file=$(METAL_ECO_BAD)/bad.gds \
+	rm -rf $(METAL_ECO_GDS_BAD)
+	mkdir -p $(METAL_ECO_GDS_BAD)
+	cp $(METAL_ECO_BAD)/final.def $(METAL_ECO_GDS_BAD)/final.def
+	GDS_ALLOW_EMPTY='fake.*' $(PIN) klayout -zz -rd design_name=tianguis_ndp -rd in_def=$(METAL_ECO_GDS_BAD)/final.def \
+	    -rd in_files="$(GDS_IN_tianguis_ndp)" -rd seal_file= -rd out_file=$(METAL_ECO_GDS_BAD)/merged.gds \
 	    -rd tech_file=$(METAL_ECO_BASE)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	    > $(METAL_ECO_BAD)/gds.log 2>&1
-	! $(PIN) $(PYTHON_EXE) scripts/gds_compare.py $(METAL_ECO_BASE)/tianguis_ndp.gds $(METAL_ECO_BAD)/bad.gds \
-	    --top tianguis_ndp --allow $(METAL_ECO_MASKS) > $(METAL_ECO_BAD)/gds_compare.txt 2>&1
-	tail -2 $(METAL_ECO_BAD)/gds_compare.txt
-	grep -q '^gds compare: FAIL masks changed outside .*: M5$$' $(METAL_ECO_BAD)/gds_compare.txt
-	rm -f $(METAL_ECO_BAD)/bad.gds
+	    > $(METAL_ECO_GDS_BAD)/gds.log 2>&1
+	! grep '^Warning' $(METAL_ECO_GDS_BAD)/gds.log | grep -v 'DEF UNITS does not match reader DBU'
+	$(PIN) klayout -zz -rd in_gds=$(METAL_ECO_GDS_BAD)/merged.gds -rd out_gds=$(METAL_ECO_GDS_BAD)/bad.gds -rd top=tianguis_ndp \
+	    -r flow/gds_pins.py >> $(METAL_ECO_GDS_BAD)/gds.log 2>&1
+	! $(PIN) $(PYTHON_EXE) scripts/gds_compare.py $(METAL_ECO_BASE)/tianguis_ndp.gds $(METAL_ECO_GDS_BAD)/bad.gds \
+	    --top tianguis_ndp --allow $(METAL_ECO_MASKS) > $(METAL_ECO_GDS_BAD)/gds_compare.txt 2>&1
+	tail -2 $(METAL_ECO_GDS_BAD)/gds_compare.txt
+	grep -q '^gds compare: FAIL masks changed outside .*: M5 (' $(METAL_ECO_GDS_BAD)/gds_compare.txt
+	rm -rf $(METAL_ECO_GDS_BAD)
 
 # SIGN-OFF
 metal-eco-signoff: metal-eco

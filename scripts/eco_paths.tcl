@@ -68,8 +68,8 @@ foreach net_name $nets {
         }
         set path [lindex $paths 0]
         set slack [expr {[get_property $path slack]}]
-        set start [get_full_name [get_property [get_property $path startpoint] pin]]
-        set end [get_full_name [get_property [get_property $path endpoint] pin]]
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
         puts $report [format "%s\t%s\t%s\t%s\t%.1f\t%s\t%s" $net_name $mode $corner $check $slack $start $end]
         if {$slack < $margin} {
             incr misses
