@@ -804,3 +804,135 @@ a row names another run.
      - release_8
      - SIGNOFF PASS at both levels with the release bars in release_8;
        both final DEFs equal record_11's.
+
+Release 1.5.1
+-------------
+
+The plan of release 1.5.1 (the register file's write rule as the first
+metal-only change on release 1.5's base) was reviewed before any change.
+The first four rows are the faults that the review found; the rest are the
+release's own items. Results are those of the release run release_9
+unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 18 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - result
+   * - N1
+     - The metal-only stage routes a changed net afresh on M2 and M3, which
+       would move the upper-layer wiring of long nets such as ``RELEASED``
+       and the shared write term, and the scan hop of the taken spare
+       flip-flop.
+     - high
+     - The stage keeps every changed net's DEF record, prunes only what
+       served a cut pin on M1 to M3, and routes only the new branches to
+       the net's nearest free M2 or M3 wire end; it fails on any changed
+       shape of a changed net on V3 and above. Nets that the edits create,
+       or whose whole wiring a cut removes (two, on M2 alone), are routed
+       afresh.
+     - the stage's net table, sign-off ``frozen``, ``make metal-eco-gds``
+     - 15 base nets keep their wiring and gain 13 branches, 16 nets are
+       routed afresh; the write term ``_026667_`` keeps its M4 to M7 wiring
+       and six short stubs under its V3 vias; only M1, V1, M2, V2 and M3
+       changed; frozen passes with every mask from V3 up held.
+   * - N2
+     - A bench changed in place while ``rtl/`` stays release 1.5's would fail
+       the read lane's and CI's runs, and a top configuration that only adds
+       ``[frozen]`` would judge the edited netlist against release 1.5's
+       function.
+     - high
+     - One patch (``eco/write_rule.patch``) applied to a copy; the edited
+       top's configuration reads the patched design description and a
+       ``files.synth`` synthesized from the patched RTL; the base, the lane
+       and CI's present runs stay on ``rtl/`` and ``tb/``.
+     - sign-off ``equiv``, ``rtl``, ``bench``, ``gatesim`` of the edited
+       top; CI
+     - equiv and rtl pass against the patched RTL; the lane's sign-off and
+       CI's base runs pass unchanged.
+   * - N3
+     - The own checks read the base, or fail on every taken spare, and the
+       dry count checks the old rule.
+     - medium
+     - The layout checks read the edited top's DEF, netlist and extraction;
+       the spare check reads the edit list; the dry count plans the
+       ``RELEASED`` rule on the base alone.
+     - ``make own-checks``
+     - Every own check passes on the edited top; the spare check judges 14
+       taken spares by the list and fails on one wired otherwise.
+   * - N4
+     - Nothing ties the base that the release run rebuilds to release 1.5's
+       masks.
+     - high
+     - ``eco/release_1.5.sha256`` holds release_8's SHA-256 of both levels'
+       final DEF and GDS (the GDS writer repeats them byte for byte); the
+       stage waits for the comparison.
+     - ``build/metal_eco/base.ok``, ``make metal-eco-base-bad``
+     - The rebuilt base equals release 1.5's in all four files; a DEF with
+       one changed line fails on that file alone.
+   * - K1
+     - The rule: one condition, ``RELEASED``, for both groups, with
+       ``REFUSED`` and revision 1.
+     - high
+     - ``eco/write_rule.patch``; interface and specification give the rule
+       and why ``NDP_EN`` alone does not cover the wind-down.
+     - ``guarded_writes``, ``regs_released``
+     - The directed test passes on the edited top's RTL and final netlist
+       (sign-off ``bench`` and ``gatesim``) and fails on release 1.5's RTL
+       (118 errors, guarded_rel15_1); the unit bench passes 707 checks and fails on release
+       1.5's RTL.
+   * - K2
+     - Where the change lives, and its tests.
+     - medium
+     - Patch in ``eco/``, applied by make; the edited top's configuration;
+       CI runs its design and bench checks on the patched copy. A probe
+       counted the writes that the rule drops in all twelve runs on release
+       1.5: none of 299 (probe_writes_1).
+     - sign-off ``design``, ``bench``, ``coverage``, ``mutants`` of the edited
+       top; ``ci-function-metal_eco``
+     - Coverage 98.0% lines and 96.4% branches, mutants 93.3% and 75% of
+       control, as the bars ask.
+   * - K3
+     - The metal-only change: spares, branches, masks and timing.
+     - high
+     - ``eco/write_rule.txt``: 14 spares of groups 43 and 44 and bit 0's tie
+       pair; new wiring on M2 and M3 only; no cell added, removed, moved or
+       resized.
+     - sign-off ``frozen``, ``make metal-eco-gds``, ``make metal-eco-paths``
+     - 0 cells added, moved, removed or resized, 30 nets rerouted; masks
+       M1, V1, M2, V2, M3 changed; every changed path meets setup and hold in
+       both modes at SS and FF.
+   * - K4
+     - The base is release 1.5's, and each build reads its own lane views.
+     - high
+     - Hashes as N4; the top's settings take the lane's views from the
+       build folder that make passes down.
+     - ``base.ok``; the main build rebuilt with the new settings
+     - Both levels' final DEF and GDS equal release_8's.
+   * - K5
+     - The own checks on the edited top, the spare check with the edit list,
+       the dry count with the new rule.
+     - medium
+     - As N3.
+     - ``make own-checks``
+     - As N3.
+   * - K6
+     - Release 1.5 against release 1.5.1, measured.
+     - medium
+     - The table of the run record.
+     - release_9
+     - Every figure is in *Release run release_9*; those that changed have
+       their cause beside them.
+   * - K7
+     - A recording run, then one release run from a clean checkout, then the
+       hand-off and its Liberty check in the same clone.
+     - low
+     - record_12, then release_9, ``make handoff`` and ``make
+       handoff-libcheck``.
+     - release_9
+     - SIGNOFF PASS at both levels with the release bars.

@@ -16,6 +16,19 @@ clone of commit 47fb6ab (*Release run release_6*), and from the hand-off
 package that ``make handoff`` built from it in the same clone. Release 1.3
 remains buildable from commit 6500804.
 
+Release 1.5.1 (release run release_9) changes the top's M1, V1, M2, V2 and
+M3 masks only: 14 spare cells beside the register file carry the write
+rule of the timing and bank mask registers, and the metal revision reads
+1. A chip built on release 1.5's base masks takes it as new masks of those
+five layers; the outline, pins, LEF abstract, power grid and every layer
+from V3 up are release 1.5's. The top's Liberty, SPEF, netlist and GDS in
+the package come from the edited layout. For software, a write of
+``TIMING0`` to ``TIMING3`` or of the bank masks is taken only while
+``STATUS.RELEASED`` is 1, and a refused one sets ``STATUS.REFUSED``
+(*Tianguis-NDP interface*, section Registers); a driver that already
+waits for ``RELEASED``, as the interface asked of release 1.5's, needs no
+change.
+
 Release 1.4 changes the top only:
 
 - 226 more clock gates on the top's register banks, 257 in all, so that

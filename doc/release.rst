@@ -1,3 +1,68 @@
+Tianguis-NDP release 1.5.1
+==========================
+
+Release 1.5.1 is the seventh hand-off of Tianguis-NDP to the chip, and
+the first metal-only change: release 1.5's base layers with the register
+file's write rule made on spare cells. It is built from commit
+``178e69e`` in the release run release_9 (*Release run release_9*), in a
+clean clone with an empty build folder, by these commands:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=8-14
+   make handoff
+
+The first command rebuilds release 1.5's layout of both levels from
+``rtl/``, stops unless both levels' final DEF and GDS equal release 1.5's
+(``eco/release_1.5.sha256``), applies ``eco/write_rule.txt`` to a copy of
+the routed top with the metal-only stage, and signs off the read lane and
+the edited top. The package's top is the edited layout's.
+
+Changes from release 1.5
+------------------------
+
+- A write of ``TIMING0`` to ``TIMING3``, ``BANK_MASK_LO`` or
+  ``BANK_MASK_HI`` is taken only while ``STATUS.RELEASED`` is 1. At any
+  other time it is dropped and sets ``STATUS.REFUSED`` [5], which a write
+  of ``CONTROL`` and ``rst_n`` clear (*Tianguis-NDP interface*, section
+  Registers). Release 1.5 took these writes at any time, and the issue
+  logic and the bank table read them live. One condition serves both
+  groups, because the block still closes rows for tRP after ``NDP_EN``
+  falls (*Tianguis-NDP specification*, section The write rule as a
+  metal-only fix).
+- ``CAPABILITY`` [31:24] reads 1.
+- Every cell, fill and decap cell stands where release 1.5 put it. 14 spare
+  cells of groups 43 and 44 and one tie pair are rewired; the masks that
+  change are M1, V1, M2, V2 and M3, and every mask from V3 up is release
+  1.5's. A chip whose base masks are release 1.5's takes release 1.5.1 by
+  new masks of those layers alone.
+- The read lane is unchanged.
+
+The function is ``rtl/`` with ``eco/write_rule.patch``; ``rtl/`` and
+``tb/`` stay release 1.5's. Release 1.5 stays buildable from its commit
+``e14b658``.
+
+Sign-off
+--------
+
+Sign-off took 79 minutes, the package 16.7. Both levels have SIGNOFF PASS
+with the release bars: ``ndp_rdlane`` 28 checks, the edited top
+``tianguis_ndp-metal_eco`` 31, ``frozen`` among them (no cell added,
+moved, removed or resized, 30 nets rerouted, every mask from V3 up held),
+and every own check passes (6 of 6 groups). Every figure equals the
+recording run record_12's. The rebuilt base matched release 1.5's hashes
+in all four files. ``make handoff-libcheck`` passes at the top at SS, TT
+and FF (worst optimism +0.3 ps) and fails at the read lane with release
+1.5's figures (16 of 2,360 arcs up to 8.0 ps late at SS), the pending
+row.
+
+Open items
+----------
+
+As in release 1.5, less the write-rule fault, which this release closes
+(the README's open items). The six rows of ``signoff/pending`` stand as
+they were, with ``handoff-libcheck`` at this release's figures.
+
 Tianguis-NDP release 1.5
 ========================
 

@@ -794,6 +794,76 @@ layout (``make checks-bad``, ``make unit-bad``).
 ``make spare-reach`` is a measurement too: the delay that a spare NOR2
 adds between a register and its load, each about the spacing away, at SS.
 
+The register write rule of release 1.5.1
+----------------------------------------
+
+Release 1.5.1's function is release 1.5's RTL and bench with
+``eco/write_rule.patch``, which make applies to a copy in
+``build/metal_eco/src``. The locked bench in ``tb/`` and the RTL in
+``rtl/`` stay release 1.5's, and so do the read lane's runs, the base's
+runs and CI's runs of the base. The edited top's sign-off configuration
+reads the patched design description, whose last bench run
+(``+test=released,...,guarded_writes +seed=17``) gains the directed test
+``guarded_writes``, so the list stays at twelve runs. CI runs the edited
+top's design and bench checks on the patched copy.
+
+Before the change, a probe (run probe_writes_1) on release 1.5's register block counted over
+all twelve runs of the list, in the simulator and in Verilator, the writes
+of the six guarded registers made while ``RELEASED`` was 0. None of the 299
+writes was, because every test writes these registers after reset or after
+it has read ``RELEASED`` as 1. The rule changes no existing run, and only
+``guarded_writes`` makes writes that it drops.
+
+In the patched bench the register model takes the rule: a write of the six
+registers is dropped and sets ``REFUSED`` unless a ``STATUS`` read has shown
+``RELEASED`` since ``NDP_EN`` last rose, ``rst_n`` and ``CONTROL`` writes clear
+it, every ``STATUS`` read is checked on bit 5, and ``CAPABILITY`` [31:24]
+must read 1. ``guarded_writes`` programs slow timings legally, writes fast
+values to each of the six registers with ``NDP_EN`` at 1 and again in the
+wind-down (``STATUS`` read before the last write shows ``RELEASED`` still 0),
+runs traffic that the DDR5 checker judges against the slow values, checks
+``REFUSED`` set and cleared by a ``CONTROL`` write, and ends with legal
+writes that are taken and an operation on the fast timings. A write made
+after ``RELEASED`` rose but before the bench has read it would be predicted
+as refused; no test makes one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it judges
+     - bad input and result
+   * - ``guarded_writes`` in the bench
+     - the rule at the top, against the bench's model and the DDR5 checker
+     - on release 1.5's RTL the run gives ``BENCH FAIL (118 errors)``
+       (guarded_rel15_1): the timing read back changed, ``REFUSED 0, expected 1``, ACTs breaking
+       tRRD_S and RDs breaking tRCD on the fast values, a PREpb outside the
+       mask
+   * - unit bench ``regs_released`` (``make unit-eco``)
+     - each guarded register refused with ``NDP_EN`` 1 and in the wind-down,
+       taken with ``RELEASED`` 1, ``REFUSED`` cleared by ``CONTROL`` and by
+       ``rst_n``, untouched by a legal write, ``CAPABILITY`` [31:24] at 1
+     - on release 1.5's RTL (``make unit-eco-bad``) it fails with ``FAIL NDP_EN
+       1, after TIMING0: STATUS 00000000, REFUSED 0, want 1``
+   * - ``make spares`` with the edit list
+     - each taken spare wired as the list says, the others by their kind's
+       rule, the revision ties against the list; the spacing left as a figure
+     - a taken spare's input moved back to its tie fails on that pin
+   * - ``make metal-eco-gds``
+     - the edited top's GDS against release 1.5's, mask by mask: only M1,
+       V1, M2, V2 and M3 may change
+     - the frozen check's bad copy (one M5 wire moved) fails on M5
+   * - ``make metal-eco-paths``
+     - setup and hold through every net of the edit list, both modes, SS and
+       FF, on sign-off's netlist and extraction
+     - a margin of a whole period fails
+   * - the base's hashes (``build/metal_eco/base.ok``)
+     - both levels' final DEF and GDS as release 1.5's release run wrote them
+     - the top's DEF with one line changed fails on that file alone
+       (``make metal-eco-base-bad``)
+
+The register benches ``regs`` and ``regs_rev01`` stay on ``rtl/``.
+
 Directed runs
 -------------
 

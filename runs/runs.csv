@@ -159,3 +159,16 @@ libcheck_10,both,handoff,,,,,,,make -j3 handoff-libcheck on release_8's package:
 ci_d61b4ff,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on d61b4ff (the release's documents landed): 12 of 12 steps pass, 9.6 minutes
 lookup_rebuild_1,both,route,,,,,,,both levels rebuilt from the stitch stage after the flow's two lookup procedures became one: every checkpoint from the stitch on hashes as before, final DEFs byte-identical to release_8's
 ci_e61052c,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on e61052c (after the lookup merge and the new pending rows): 12 of 12 steps pass, 10.0 minutes
+eco_trial_1,tianguis_ndp,metal_eco,,,,,,,write-rule edit list on release 1.5's top with the stage rerouting every changed net on M2-M3 (scratch): routed clean; sign-off equiv and rtl pass against the patched RTL; not usable: the long nets' M4 to M7 wiring went
+eco_trial_2,tianguis_ndp,metal_eco,,,,,,,the same list with the stage keeping changed nets' wiring (scratch): first runs failed on a branch target beside a kept pin and a via onto a kept M2 pin; after the fixes routed clean in 24 s; sign-off frozen equiv lvs electrical slack routing pass; GDS changes M1 V1 M2 V2 M3 only
+bench_trial_1,tianguis_ndp,function,,,,,,,sign-off design and bench of the edited top on the patched copy (scratch): 18 of 18 bench items pass in Verilator
+rebuild_lane_views_1,tianguis_ndp,route,,,,,,,main build rebuilt from the floorplan after the top's settings took the lane's views from FLOW_BUILD: both levels' final DEF and GDS equal release_8's SHA-256
+record_12,both,signoff,0.150175,0,0.006046,,0,10889.2,make signoff --record on acbe690: SIGNOFF PASS ndp_rdlane 27 and tianguis_ndp-metal_eco 30 (frozen among them); own checks 3 of 6 (path report, missing database, bad GDS streamed too deep); 75 minutes
+own_12,both,checks,,,,,,,make own-checks on record_12's build after 178e69e: 6 of 6 groups pass
+ci_178e69e,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 178e69e: 14 of 14 steps pass (unit-eco and ci-function-metal_eco new), 14.5 minutes beside release_9
+release_9,both,signoff,0.150175,0,0.006046,,0,10889.2,make signoff --release -j 8 in a clean clone of 178e69e: base equals release 1.5's hashes; SIGNOFF PASS ndp_rdlane 28 and tianguis_ndp-metal_eco 31; own checks 6 of 6; every figure and the edited DEF and GDS equal record_12's; 79 minutes
+probe_writes_1,tianguis_ndp,function,,,,,,,a probe bound into release 1.5's register block over all twelve bench runs in the simulator and Verilator: none of 299 writes of the six guarded registers made while RELEASED was 0 (the chain runs: none of 25)
+handoff_trial_1,tianguis_ndp,handoff,,,,,,,make handoff and handoff-libcheck from a trial edited top (scratch): top Liberty passes at SS TT FF as release 1.5's; with the defaults the package equals release_8's in all 24 files
+guarded_rel15_1,tianguis_ndp,function,,,,,,,the patched bench's run of test released (with guarded_writes) on release 1.5's RTL in the simulator and Verilator: BENCH FAIL (118 errors); the other eleven runs fail only on the metal revision (0 for 1)
+handoff_9,both,handoff,,,,,,,make handoff in release_9's clone: 16.7 minutes; manifest 178e69e, tree clean, the top's parts from the edited layout (metal_eco/final.def named with its digest)
+libcheck_11,both,handoff,,,,,,,make -j3 handoff-libcheck on release_9's package: top PASS at SS TT FF (+0.3/+0.2/+0.1 ps over 2804 arcs, the package's netlist is the edited layout's); lane FAIL 16/10/8 of 2360 arcs up to +8.0/+5.0/+3.4 ps (u_rdlane1/lw_data[74]), the pending row; 16.6 minutes

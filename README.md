@@ -10,16 +10,31 @@ It is built in ASAP7 for an 800 MHz core clock at the slow corner (SS, 0.63 V,
 `ndp_rdlane`, placed twice. `NUM_LANES` is 4, the allowed value whose cell
 count comes nearest the planned 50,000.
 
-<img src="runs/tianguis_ndp_final.png" alt="Top level, routed" width="480">
+<img src="runs/tianguis_ndp_final.png" alt="Top level, routed (release 1.5's base layers; the metal-only change does not show at this scale)" width="480">
 
-**Release 1.5.** Both levels are signed off with the release bars: one `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout gives SIGNOFF PASS at `ndp_rdlane` and at `tianguis_ndp`, and every check of the
-project's own that it runs passes. Every figure below comes from the release run `release_8` on commit
-`e14b658` (record: `runs/release_8.rst`) unless it names another run. The commits after it change only
-documents, run records, the pending rows and the layout pictures, and merge two lookup procedures of
-the flow, after which both levels rebuild byte for byte. Release 1.5 is a new
-base-layer layout of both levels, built so that a fix found after the base masks are made costs only
-metal masks:
+**Release 1.5.1.** The top is release 1.5's layout with one metal-only change: the register file now
+takes a write of `TIMING0` to `TIMING3`, `BANK_MASK_LO` or `BANK_MASK_HI` only while `STATUS.RELEASED`
+is 1, drops it otherwise and sets the new `STATUS.REFUSED` bit [5], which a `CONTROL` write clears, and
+`CAPABILITY` [31:24] reads 1. Every cell, fill and decap cell stands where release 1.5 put it; 14 spare
+cells of two groups beside the register file and one tie pair are rewired on M1 to M3 and the vias
+between them, and every mask from V3 up is release 1.5's. One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout rebuilds release 1.5's base from `rtl/`, checks both levels' final DEF and GDS
+against the hashes of release 1.5's release run (`eco/release_1.5.sha256`), applies the metal-only
+stage, and gives SIGNOFF PASS at `ndp_rdlane` and at the edited top (`signoff/tianguis_ndp_metal_eco.toml`,
+with sign-off's `frozen` check against release 1.5's layout); every own check passes. Figures below come
+from the release run `release_9` on commit 178e69e (record: `runs/release_9.rst`) unless they
+name another run.
+
+Release 1.5.1's function is `rtl/` with `eco/write_rule.patch`, which also carries the bench's part of
+the change; make applies it to a copy in `build/metal_eco/src/`, from which the edited top's design
+description, synthesis (`files.synth`), bench and unit bench `regs_released` are taken. `rtl/` and `tb/`
+stay release 1.5's, so that make rebuilds the base and the read lane's and CI's present runs stay as
+they were. Why `RELEASED` and not `NDP_EN`: after `NDP_EN` falls the block still closes its rows on its
+timers and raises `RELEASED` tRP after its last PRE, so a timing write taken in that wind-down could
+shorten tRP (specification, section The write rule as a metal-only fix).
+
+**Release 1.5** (commit `e14b658`, release run `release_8`) is the base: a new base-layer layout of both
+levels, built so that a fix found after the base masks are made costs only metal masks:
 
 - Spare cells at both levels: 97 groups at the top and 18 in the lane, each of gates (INV, BUF, NAND2,
   NOR2, AND2, OR2, AO21, AOI22, AO22, OAI21, XOR2 at the top), a spare scan flip-flop and a tie, 1.87%
@@ -29,15 +44,13 @@ metal masks:
 - Decap at both levels, placed before detailed routing outside the zones where the ECO stage places
   cells and weighted by the power trace's switching: 19.1 pF at the top and 3.67 pF in the lane at TT,
   estimates from the kit's SPICE netlists (`runs/decap_cells.tsv`), which sign-off counts as nothing.
-- `CAPABILITY` [31:24] reads the metal revision, 0, from one tie cell a bit with a tie of the other value
+- `CAPABILITY` [31:24] reads the metal revision from one tie cell a bit with a tie of the other value
   beside it, kept as cells by synthesis and the flow (`rtl/ndp_metal_rev.sv`).
-- The metal-only ECO stage (`flow/metal_eco.tcl`) holds every other net as special wiring, routes only
-  the changed nets and splices their wiring back. Its rehearsal on a scratch copy of this release's top,
-  which sets revision bit 0, passes sign-off's frozen, equiv, rtl, timing, routing, drc and lvs checks,
-  with every mask from V2 up unchanged (`make metal-eco-signoff`).
-- `rst_n` now clears the command and result outputs directly as well as through the output
-  synchronizer, since sign-off's gate-level runs found `cmd_claim` at 1 one edge after power-up
-  (record_9). The lane times its PHY inputs' hold from 80 ps, not 82.
+- `rst_n` clears the command and result outputs directly as well as through the output synchronizer.
+
+Release 1.5 stays buildable from its commit: a clean checkout of `e14b658` with
+`make signoff SIGNOFF_FLAGS=--release` rebuilds its layout and signs it off, as `release_8` did, and the
+release 1.5.1 run rebuilds the same bytes before it applies the change.
 
 The outline, the lane's outline and pins and the locked limits are release 1.2's (release note:
 `doc/release.rst`, integration notes for the chip: `doc/integration.rst`). Release 1.4 is commit
@@ -48,12 +61,12 @@ signs it off, as its release run `release_6` did. Release 1.3 is `6500804` (`rel
 
 ## Targets and results
 
-| target | specification | result (`release_8`) |
+| target | specification | result (`release_9`) |
 |---|---|---|
 | setup / hold uncertainty | 35 ps / 8 ps, both modes | in the SDC; sign-off `sdc` passes |
 | setup and hold slack | not negative, both modes, slow and fast corners | top: setup +150.2 ps (func SS), hold +6.0 ps (func FF); read lane: setup +357.8 ps, hold +8.5 ps (FF) |
 | flat timing over both levels | not negative, both modes, SS and FF | worst setup +147.5 ps (func SS), worst hold +7.4 ps (shift FF, `snp_cmd[50]`), +8.6 ps in functional mode (a spare flip-flop's scan hop) |
-| core_clk insertion, skew | at most 350 ps, at most 80 ps (both levels and SRAM pins); design target 330 ps | 309.3 ps, 51.4 ps at SS; 201.8 ps, 35.5 ps at FF, over 15,088 sinks with the spare flip-flops |
+| core_clk insertion, skew | at most 350 ps, at most 80 ps (both levels and SRAM pins); design target 330 ps | 309.3 ps, 51.4 ps at SS; 201.8 ps, 35.5 ps at FF, over 15,088 sinks with the spare flip-flops (as release 1.5: no cell or sink of the tree changed) |
 | rclk insertion, skew | at most 150 ps, at most 30 ps | rclk0 142.0 ps, rclk1 141.4 ps, 14.8 ps skew at SS, over all 1,423 rclk registers (the plan's 125 ps design target is missed by about 17 ps) |
 | lane input slack | budget 100 to 450 ps after rclk | setup +592.3 ps or more; hold +46.7 ps at SS, +42.1 ps at FF (`make lanetable`) |
 | snoop input / command out / result output delay | 600 / 560 / 500 ps | in the SDC, against the mean clock arrival; sign-off `slack` passes |
@@ -62,18 +75,19 @@ signs it off, as its release run `release_6` did. Release 1.3 is `6500804` (`rel
 | starting utilization | 52% | 51.7% (top); the lane's 41.7% is a result of the outline that the top's floorplan gives |
 | signal layers | M1 to M7 | M2 to M7 |
 | static IR drop | 2% top, 1% lane | 1.91% top, 0.36% lane (estimates; decap not counted) |
-| power (workload) | none | 69.2 mW top with both lanes, of which the top's cells 10.37 mW, the SRAMs 37.9 + 17.5 mW and the lanes 1.721 mW each (estimates) |
-| spare cells | design target for release 1.5: about 1 to 2% of each level's cell area, no site farther than the plan's spacing | top 97 groups, 1.87%, worst site 18.3 um (20 um); lane 18 groups, 1.87%, 12.6 um (14 um) (`make spares`) |
+| power (workload) | none | 69.2 mW top with both lanes, of which the top's cells 10.37 mW (0.1 uW more than release 1.5), the SRAMs 37.9 + 17.5 mW and the lanes 1.721 mW each (estimates) |
+| spare cells | design target for release 1.5: about 1 to 2% of each level's cell area, no site farther than the plan's spacing | top 97 groups, 1.87%, worst site 18.3 um (20 um) in the base; release 1.5.1 takes 14 spares of groups 43 and 44, and with 95 complete groups left the worst site lies 27.1 um from one; lane 18 groups, 1.87%, 12.6 um (14 um) (`make spares`) |
 | decap | design target for release 1.5: one cycle's switched capacitance, outside the ECO zones | top 19.1 of 22.4 pF, lane 3.67 of 4.1 pF at TT (estimates from the kit's SPICE netlists); none moved or under a wire (`make decaps`) |
-| metal revision | `CAPABILITY` [31:24] from tie pairs | reads 0; each bit from its own TIELO, a TIEHI within 0.27 um; rehearsal of bit 0 passes 14 sign-off checks |
+| metal revision | `CAPABILITY` [31:24] from tie pairs | reads 1 (bit 0 from its TIEHI, the other bits from their TIELO, each pair within 0.27 um) |
+| metal-only change | every cell, fill and decap cell where release 1.5 put it; masks from V3 up unchanged | 0 cells added, moved, removed or resized; 30 nets rerouted, 242.9 um of new wiring; masks changed: M1, V1, M2, V2, M3 (`make metal-eco-gds`); sign-off `frozen` passes; every path through a changed net meets setup (+195.5 ps at SS) and hold (+20.8 ps at FF) in both modes (`make metal-eco-paths`) |
 | hold-delay cells at the top | none that the margins can do without | 320; `make top-hold` passes at SS and FF in both modes |
 | burst rate | at most 32 / NUM_LANES = 8 core cycles a burst | 8.000 |
 | refresh guard bounds (4 lanes) | RD 39, PREpb 33, ACT 65 + 8 B slots before the window | met exactly on both sides: RD 39/38, PREpb 33/32, ACT 97/96 (B = 4), 105/104 (B = 5) |
-| coverage | 90% lines and branches | top 98.0% lines, 96.3% branches; lane 100%, 100% |
+| coverage | 90% lines and branches | top 98.0% lines, 96.4% branches (the patched RTL); lane 100%, 100% |
 | mutants | 85% drawn, 70% control | top 93.3%, 75%; lane 100%, 95% |
-| cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 68,011 over both levels, 60,462 at the top, 3,829 a lane (sign-off's count of the synthesized netlists); split by unit in the specification |
+| cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 68,011 over both levels, 60,462 at the top, 3,829 a lane (sign-off's count of release 1.5's synthesized netlists, `release_8`); the patched RTL's synthesis, which the edited top's sign-off reads as `files.synth`, counts 60,159 at the top; split by unit in the specification |
 | DRC, LVS | no class beyond a stock block's | 0 router violations; drc and lvs pass at both levels |
-| timing views against flat timing | not optimistic by more than 2 ps | top: within 0.3 ps at SS, TT and FF, insertion exact; read lane: 16 of 2,360 arcs up to 8.0 ps late at SS (pending) |
+| timing views against flat timing | not optimistic by more than 2 ps | top (from the edited layout): within 0.3 ps at SS, TT and FF, insertion exact; read lane: 16 of 2,360 arcs up to 8.0 ps late at SS (pending) |
 
 Figures that rest on the SRAMs' typical-only views are estimates: the slack of
 the paths into and out of the SRAMs, the power and the IR drop.
@@ -84,13 +98,13 @@ the paths into and out of the SRAMs, the power and the IR drop.
 item, so both levels pass with the release bars:
 
 - `handoff-libcheck`: the read lane's Liberty, as the top's timer reads it, places 16 of its 2,360
-  arcs up to 8.0 ps late at SS (5.0 ps TT, 3.4 ps FF) on long top nets (`release_8`; 37 outputs and
+  arcs up to 8.0 ps late at SS (5.0 ps TT, 3.4 ps FF) on long top nets (`release_9`, as in `release_8`; 37 outputs and
   8.0 ps in release 1.4; `runs/liberty_views.rst`). Three versions of the views brought it down from
   28.3 ps; a table model does not follow those nets. The top's Liberty, which the chip reads, passes
   at every corner.
 - `equiv-gates` and `equiv-gates-units`: the gated netlist against release 1.3's RTL, with the gates
   read as enables, ends undecided for the whole top, the bank table and the issue logic (six of eight
-  units proved); see the first item below.
+  units proved); see below.
 - `gate-mutants`: 25 of 134 enable mutants survive every bench and one ends without a verdict; see
   below.
 - `decap-plan`: 19.1 of the planned 22.4 pF at the top and 3.67 of 4.1 pF in the lane were placed
@@ -100,13 +114,19 @@ item, so both levels pass with the release bars:
 
 These weaknesses remain, each written down in the document named:
 
-- The register file takes a write of `TIMING0` to `TIMING3` while `CONTROL.NDP_EN` is 1, and of
-  `BANK_MASK_LO` and `BANK_MASK_HI` while `STATUS.RELEASED` is 0, although the interface allows neither
-  (*Tianguis-NDP interface*, section Registers). `ndp_issue` and `ndp_bank_table` read both live, so a
-  driver fault can lower tFAW while the block issues ACTs on the host's bus, or take a bank whose row
-  the block opened out of the mask, so that the block never closes it and raises `RELEASED` with the
-  row open. Release 1.5 does not fix it: the base goes to the chip first, and the fix is planned as
-  the first metal-only change on it, on the spare cells (the dry count is in the specification).
+- Release 1.5's register file took a write of `TIMING0` to `TIMING3` and of the bank masks at any time,
+  against the interface; release 1.5.1 closes it on the spare cells. The change leaves six stubs of
+  the shared write term (`_026667_`, up to 0.2 um of M3 and M4 under its V3 vias) where a cut branch
+  could not be pruned without touching V3; the stage lets the router's dead-end reports through on
+  those stubs alone and fails on any other fault (`runs/release_9.rst`).
+- Groups 43 and 44 are no longer complete, so a site near the register file lies up to 27.1 um from a
+  complete group (20 um before); a second change there would reach farther.
+- The bench's register model takes the wind-down as "`RELEASED` 0" until a `STATUS` read shows
+  `RELEASED`, so a legal write made after `RELEASED` rose but before the bench read it would be
+  predicted as refused; no test makes one. `REFRESH` also drives the block's refresh timing and is not
+  among the guarded registers, which the interface does not ask for (`doc/verification.rst`).
+- The metal-only stage's DEF work (`flow/metal_eco_prune.py`) needs Python's networkx, which the
+  machine's python3 has and the other interpreters lack (`tools/README.rst`).
 - The clock gates of release 1.4 are proved against release 1.3's RTL, with the gates read as enables, in six
   of the eight gated units. For the bank table, the issue logic and the whole top the equivalence checker ends
   undecided within its budget, since release 1.3 holds arrays such as the 64 rows as one register that
@@ -151,12 +171,9 @@ These weaknesses remain, each written down in the document named:
 - Only `NUM_LANES` = 4 is built and signed off. No bench run at 8 or 16 lanes is recorded
   beyond the command-path unit benches, and 16 lanes would also need RDs alternated across
   bank groups, which is not built (`doc/design_review.rst`, O4, C3).
-- The top's settings name the lane's views under `build/ndp_rdlane`, so a top built with another
-  `BUILD` folder reads the main build's lane views while its stage keys hash its own; the trial builds
-  of release 1.5 ran so, and the metal-only stage takes the lane's views from its own build folder.
-- The metal-only rehearsal ran on a scratch copy of the top and is not released; a real metal-only
-  change needs its own edit list, sign-off configuration and release. The spare gates' function in a
-  fix is not simulated: the dry count times a scratch edit and checks its blocking by case analysis.
+- The metal revision's two tie nets carry constants and have no timed path; `make metal-eco-paths`
+  lists them as such. The edited top's database, read from its DEF for the views and SDC, is checked
+  by its counts of cells, pins and nets only; its LEF lists VDD and VSS ahead of the signal pins.
 - Sign-off's mutant check drew anew over the gated RTL and leaves seven survivors at the top: four
   now have a unit test, two change nothing at the ports and one only delays a legal re-ACT, for
   which the documents give no slot. It leaves one in the read lane, in the FIFO's read enable during the lane-reset hold, which changes only a register
@@ -186,9 +203,11 @@ These weaknesses remain, each written down in the document named:
 
 - `rtl/`: the RTL, one module per file (`rtl/files.f` in compile order). The RTL is frozen; the
   specification's last section lists the changes made after the freeze and their reasons. A
-  functional ECO on a released layout keeps `rtl/` and the flow as released and puts its change as a
-  patch in `eco/`, which make applies to a copy. `eco/` also holds the edit lists of metal-only
-  changes; release 1.5's is the rehearsal that sets metal revision bit 0, which is not released.
+  functional or metal-only ECO on a released layout keeps `rtl/`, `tb/` and the flow as released and
+  puts its change as a patch in `eco/`, which make applies to a copy. `eco/` holds release 1.5.1's
+  patch (`write_rule.patch`), its edit list for the metal-only stage (`write_rule.txt`), the hashes of
+  release 1.5's layouts that the stage starts from (`release_1.5.sha256`), and release 1.5's rehearsal
+  list that sets revision bit 0 alone (`metal_rev_bit0.txt`).
 - `tb/`: the self-checking testbench and the SRAM models; `tests/unit/`: unit benches
   (`make unit`).
 - `model/`: the bit-exact reference model (it writes `tests/cases/`) and the protocol models.
@@ -217,20 +236,24 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   the late-REF test and the bench's and the lane unit bench's bad inputs, sign-off's function checks
   at both levels (lock, design, bench, coverage, mutants), the flow of both levels through placement
   with the equivalence check of the top's stitched netlist against the RTL, the early sign-off of both
-  levels, the gated units against release 1.3, and the floorplan and scan check. On commit e61052c it
-  took 10.0 minutes on this machine in a clean clone with an empty HOME, in two queues side by side.
-- `make signoff` rebuilds every level from the checkout to GDS, runs the whole sign-off of the read
-  lane and then of the top, then the project's own checks on the views that sign-off read, and
-  draws the layout pictures. `make signoff SIGNOFF_FLAGS=--release` applies the release bars, which
+  levels, the gated units against release 1.3, the floorplan and scan check, and for release 1.5.1 the
+  unit bench `regs_released` and the edited top's design and bench checks on the patched copy.
+  On commit 178e69e it passed 14 of 14 steps in 14.5 minutes on this machine in a clean clone with an
+  empty HOME, in two queues side by side, beside the release run.
+- `make signoff` rebuilds every level from the checkout to GDS, checks release 1.5's base against
+  `eco/release_1.5.sha256`, applies the metal-only stage (`build/metal_eco/`), runs the whole sign-off
+  of the read lane and then of the edited top, then the project's own checks on the views that
+  sign-off read (`make own-checks` runs them alone), and draws the layout pictures. `make signoff SIGNOFF_FLAGS=--release` applies the release bars, which
   compare the figures with `runs/signoff.csv`; after a change that moves them, a run of its own with
   `SIGNOFF_FLAGS=--record` renews that file first, since sign-off refuses both in one run.
-  `make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=8-14` took 67 minutes in `release_8` on this
-  machine (15 cores).
+  `make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=8-14` took 79 minutes in `release_9` on
+  this machine (15 cores).
 - `make handoff`, after `make signoff`, writes the package for the chip to `build/handoff/`:
   GDS, LEF, Liberty per corner, netlists, SPEF per corner and the SDC of both modes for both levels,
-  the per-lane clock table and a manifest. In `release_8` it took 13.5 minutes, the top's views
+  the per-lane clock table and a manifest; the top's parts come from the edited layout
+  (`HANDOFF_TOP_*` in the Makefile). In `release_9` it took 16.7 minutes, the top's views
   included. `make handoff-libcheck` then compares both levels' Liberty with flat timing at SS, TT and
-  FF (14.7 minutes with `make -j3` in `release_8`).
+  FF (16.6 minutes with `make -j3` in `release_9`).
 - `make bench-chains` runs the two test chains that once failed in the simulator, and
   `make bench-sweep_refresh` the late-REF test; `make bench-bad` runs the bench's bad inputs, which
   must fail, the late-REF test on the RTL without the PREpb sequence change among them. All three are
@@ -247,9 +270,13 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   times it in a scratch edit; `make spare-reach` measures the delay that a spare adds from the
   spacing's distance; `make decap-spice` writes `runs/decap_cells.tsv` from the kit's SPICE netlists
   (ngspice).
-- `make metal-eco-rehearsal` applies `eco/metal_rev_bit0.txt` to a copy of the routed top in
-  `build/metal_eco/` with the metal-only ECO stage, `make metal-eco-signoff` runs sign-off's frozen,
-  equiv, rtl, timing, routing, drc and lvs checks on it (`signoff/tianguis_ndp_metal_eco.toml`), and
+- `make metal-eco` applies `eco/write_rule.txt` to a copy of the routed top in `build/metal_eco/` with
+  the metal-only stage, after the base's hash check, and writes its GDS, the patched copy of the
+  source and the patched RTL's netlist; `make metal-eco-signoff` runs sign-off's frozen, equiv, rtl,
+  timing, routing, drc and lvs checks on it alone (`signoff/tianguis_ndp_metal_eco.toml`).
+  `make metal-eco-gds` compares its GDS with release 1.5's mask by mask, `make metal-eco-paths` times
+  every path through a changed net, and `make unit-eco` runs the unit bench `regs_released` on the
+  patched RTL; each has a bad input (`metal-eco-checks-bad`, `unit-eco-bad`), and
   `make metal-eco-frozen-bad` shows the frozen check failing on a copy with one held wire moved.
 - `make unit-gating` compares each gated unit with its release 1.3 RTL, `make gate-mutants` runs the
   enable mutants, and `make equiv-gates-units` proves the gated units against release 1.3's RTL.
