@@ -781,7 +781,7 @@ a row names another run.
      - high
      - ``flow/metal_eco.tcl``, rehearsed on a scratch copy of the release's
        routed top with metal revision bit 0 set.
-     - ``make metal-eco-rehearsal``, ``make metal-eco-signoff``
+     - ``make metal-eco-rehearsal`` (``make metal-eco`` since release 1.5.1), ``make metal-eco-signoff``
      - On release 1.5's top: the stage took 18.2 s; frozen, equiv, rtl,
        timing, routing, drc and lvs pass (14 checks); one net rerouted,
        no cell changed, one M2 polygon and one VIA12 moved, V2 and up
