@@ -864,6 +864,29 @@ as refused; no test makes one.
 
 The register benches ``regs`` and ``regs_rev01`` stay on ``rtl/``.
 
+In release 1.5.1's run the own checks read these layouts (``make own-checks``,
+variables in the Makefile's ``SIGNED_VIEWS``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - checks
+   * - the edited top: its DEF, its database read from the DEF, and its
+       sign-off run's netlist and extraction; the lane's sign-off run
+     - scan shift, flat timing, the top's hold-delay cells, the clock
+       trees and the per-lane table, the PHY budget, the gate enables of
+       the top, the gated nets, SLVT, spares (with the edit list), decaps,
+       the four-state check on the netlists, the GDS comparison and the
+       changed paths
+   * - release 1.5's base top (``build/tianguis_ndp``)
+     - floorplan (placement, which the change keeps), the write rule's dry
+       count (the planning step), and the reference of the GDS comparison
+   * - the read lane's own layout and sign-off run
+     - the lane's PHY hold cells and gate enables, its spares and decaps
+   * - no layout
+     - the unit benches and the bad inputs made from fixed cases
+
 Directed runs
 -------------
 

@@ -150,6 +150,11 @@ Every path through a changed net, on sign-off's netlist and extraction of the ed
     changed paths shift SS: PASS 29 nets, worst setup 8945.5 ps, hold 64.9 ps
     changed paths shift FF: PASS 29 nets, worst setup 9412.2 ps, hold 20.8 ps
 
+The directed test ``guarded_writes`` passes in sign-off's bench and gate-level runs on the edited
+top's synthesized and final netlists. The same patched bench run on release 1.5's RTL gives ``BENCH
+FAIL (118 errors)`` (guarded_rel15_1), and the unit bench ``regs_released`` fails there too
+(``make unit-eco-bad`` in the own checks).
+
 The worst changed hold path in functional mode at FF is ``u_issue.released/QN`` to the next scan
 flip-flop's SI through ``_013570_``, which gained the AND2 of the refused write as a load (20.8 ps);
 the taken flip-flop's own scan hop to ``spare_43_flop_0/SI`` keeps 41.0 ps at FF with its two new
