@@ -172,3 +172,4 @@ handoff_trial_1,tianguis_ndp,handoff,,,,,,,make handoff and handoff-libcheck fro
 guarded_rel15_1,tianguis_ndp,function,,,,,,,the patched bench's run of test released (with guarded_writes) on release 1.5's RTL in the simulator and Verilator: BENCH FAIL (118 errors); the other eleven runs fail only on the metal revision (0 for 1)
 handoff_9,both,handoff,,,,,,,make handoff in release_9's clone: 16.7 minutes; manifest 178e69e, tree clean, the top's parts from the edited layout (metal_eco/final.def named with its digest)
 libcheck_11,both,handoff,,,,,,,make -j3 handoff-libcheck on release_9's package: top PASS at SS TT FF (+0.3/+0.2/+0.1 ps over 2804 arcs, the package's netlist is the edited layout's); lane FAIL 16/10/8 of 2360 arcs up to +8.0/+5.0/+3.4 ps (u_rdlane1/lw_data[74]), the pending row; 16.6 minutes
+ci_7000413,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 7000413 (release 1.5.1's documents landed): 14 of 14 steps pass, 11.9 minutes
