@@ -145,38 +145,40 @@ VIEW_LOADS := 0 1.44 2.88 5.76 11.52 23.04 46.08 92.16
 VIEW_SCRIPTS := flow/abstract.tcl flow/load.tcl flow/kit.tcl flow/views_extract.tcl flow/views_timing.tcl flow/views_liberty.py
 VIEWS_TIMED_ndp_rdlane = NETLIST=$(BUILD)/ndp_rdlane/final.v SPEF=$(BUILD)/ndp_rdlane/views/extracted.spef \
     SDC=constraints/ndp_rdlane.sdc
-VIEWS_TIMED_tianguis_ndp = TOP_NETLIST=$(BUILD)/tianguis_ndp/final.v LANE_NETLIST=$(BUILD)/ndp_rdlane/final.v \
-    TOP_SPEF=$(BUILD)/tianguis_ndp/views/extracted.spef LANE_SPEF=$(BUILD)/ndp_rdlane/views/extracted.spef \
+# The top's views are the hand-off's, from the layout that flow/handoff.mk names.
+VIEWS_TIMED_tianguis_ndp = TOP_NETLIST=$(HANDOFF_TOP_LAYOUT)/final.v LANE_NETLIST=$(BUILD)/ndp_rdlane/final.v \
+    TOP_SPEF=$(HANDOFF_TOP_VIEWS)/views/extracted.spef LANE_SPEF=$(BUILD)/ndp_rdlane/views/extracted.spef \
     SDC=constraints/tianguis_ndp.sdc MODE=func
 
-# level, views, key
+# level, views, key, views folder, layout folder (final.def), database
 define views_rule
 $(2) &: $(3)
-	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/views
-	LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def SPEF=$(BUILD)/$(1)/views/extracted.spef \
-	    $$(PIN) $$(OPENROAD_SCRIPT) flow/views_extract.tcl > $(BUILD)/$(1)/reports/views_extract.log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/reports/views_extract.log; exit 1; }
+	@mkdir -p $(4)/reports $(4)/views
+	LEVEL=$(1) DEF=$(5)/final.def SPEF=$(4)/views/extracted.spef \
+	    $$(PIN) $$(OPENROAD_SCRIPT) flow/views_extract.tcl > $(4)/reports/views_extract.log 2>&1 \
+	    || { tail -20 $(4)/reports/views_extract.log; exit 1; }
 	for pair in $(VIEW_CORNERS); do \
-	    corner=$$$${pair%%:*}; name=$$$${pair##*:}; written=$(BUILD)/$(1)/views/$(1)_$$$$name.written.lib; \
-	    LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_CORNER=$$$$corner STAGE_IN=$(LAST_ODB_$(1)) \
-	    VIEWS_SPEF=$(BUILD)/$(1)/views/extracted.spef VIEWS_LIB=$$$$written \
-	    $(PNR) flow/abstract.tcl > $(BUILD)/$(1)/reports/abstract_$$$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/reports/abstract_$$$$corner.log; exit 1; }; \
-	    $$(PYTHON) flow/views_liberty.py plan $$$$written --out $(BUILD)/$(1)/views/plan_$$$$name.tsv || exit 1; \
-	    LEVEL=$(1) CORNER=$$$$name $(VIEWS_TIMED_$(1)) PLAN=$(BUILD)/$(1)/views/plan_$$$$name.tsv \
-	    FIGURES=$(BUILD)/$(1)/views/figures_$$$$name.tsv $$(PIN) $$(STA_SCRIPT) flow/views_timing.tcl \
-	    > $(BUILD)/$(1)/reports/views_timing_$$$$corner.log 2>&1 \
-	    || { grep -v '^Warning' $(BUILD)/$(1)/reports/views_timing_$$$$corner.log | tail -20; exit 1; }; \
-	    grep '^views timing' $(BUILD)/$(1)/reports/views_timing_$$$$corner.log; \
-	    $$(PYTHON) flow/views_liberty.py write $$$$written $(BUILD)/$(1)/views/figures_$$$$name.tsv \
-	        --slews "$(VIEW_SLEWS)" --loads "$(VIEW_LOADS)" --out $(BUILD)/$(1)/$(1)_$$$$name.lib || exit 1; \
+	    corner=$$$${pair%%:*}; name=$$$${pair##*:}; written=$(4)/views/$(1)_$$$$name.written.lib; \
+	    LEVEL=$(1) BUILD_DIR=$(4) FLOW_CORNER=$$$$corner STAGE_IN=$(6) \
+	    VIEWS_SPEF=$(4)/views/extracted.spef VIEWS_LIB=$$$$written \
+	    $(PNR) flow/abstract.tcl > $(4)/reports/abstract_$$$$corner.log 2>&1 \
+	    || { tail -20 $(4)/reports/abstract_$$$$corner.log; exit 1; }; \
+	    $$(PYTHON) flow/views_liberty.py plan $$$$written --out $(4)/views/plan_$$$$name.tsv || exit 1; \
+	    LEVEL=$(1) CORNER=$$$$name $(VIEWS_TIMED_$(1)) PLAN=$(4)/views/plan_$$$$name.tsv \
+	    FIGURES=$(4)/views/figures_$$$$name.tsv $$(PIN) $$(STA_SCRIPT) flow/views_timing.tcl \
+	    > $(4)/reports/views_timing_$$$$corner.log 2>&1 \
+	    || { grep -v '^Warning' $(4)/reports/views_timing_$$$$corner.log | tail -20; exit 1; }; \
+	    grep '^views timing' $(4)/reports/views_timing_$$$$corner.log; \
+	    $$(PYTHON) flow/views_liberty.py write $$$$written $(4)/views/figures_$$$$name.tsv \
+	        --slews "$(VIEW_SLEWS)" --loads "$(VIEW_LOADS)" --out $(4)/$(1)_$$$$name.lib || exit 1; \
 	done
 endef
 
 $(BUILD)/ndp_rdlane/views.key: $(LAST_ODB_ndp_rdlane) FORCE
 	$(call write_key,$< $(VIEW_SCRIPTS) flow/settings/ndp_rdlane.tcl constraints/ndp_rdlane.sdc,views $(VIEW_CORNERS) $(VIEW_SLEWS) $(VIEW_LOADS))
 
-$(eval $(call views_rule,ndp_rdlane,$(LANE_VIEWS) $(BUILD)/ndp_rdlane/ndp_rdlane_typical.lib,$(BUILD)/ndp_rdlane/views.key))
+LANE_VIEWS_DIR := $(BUILD)/ndp_rdlane
+$(eval $(call views_rule,ndp_rdlane,$(LANE_VIEWS) $(LANE_VIEWS_DIR)/ndp_rdlane_typical.lib,$(LANE_VIEWS_DIR)/views.key,$(LANE_VIEWS_DIR),$(LANE_VIEWS_DIR),$(LAST_ODB_ndp_rdlane)))
 
 # GDS
 # The routed DEF merged with the cells' layouts, the lane's in the top. The SRAM stubs have no

@@ -98,28 +98,8 @@ $(TOP_VIEWS)/views.key: $(TOP_VIEW_SOURCES) FORCE
 	$(call write_key,$(TOP_VIEW_SOURCES) $(VIEW_SCRIPTS) scripts/flat_load.tcl flow/settings/tianguis_ndp.tcl \
 	    constraints/tianguis_ndp.sdc constraints/ndp_rdlane.sdc,views $(VIEW_CORNERS) $(VIEW_SLEWS) $(VIEW_LOADS))
 
-$(TOP_VIEWS)/tianguis_ndp.lef $(foreach corner,$(CORNER_NAMES),$(TOP_VIEWS)/tianguis_ndp_$(corner).lib) &: $(TOP_VIEWS)/views.key
-	@mkdir -p $(TOP_VIEWS)/reports $(TOP_VIEWS)/views
-	LEVEL=tianguis_ndp DEF=$(HANDOFF_TOP_LAYOUT)/final.def SPEF=$(TOP_VIEWS)/views/extracted.spef \
-	    $(PIN) $(OPENROAD_SCRIPT) flow/views_extract.tcl > $(TOP_VIEWS)/reports/views_extract.log 2>&1 \
-	    || { tail -20 $(TOP_VIEWS)/reports/views_extract.log; exit 1; }
-	for pair in $(VIEW_CORNERS); do \
-	    corner=$${pair%%:*}; name=$${pair##*:}; written=$(TOP_VIEWS)/views/tianguis_ndp_$$name.written.lib; \
-	    LEVEL=tianguis_ndp BUILD_DIR=$(TOP_VIEWS) FLOW_CORNER=$$corner STAGE_IN=$(HANDOFF_TOP_ODB) \
-	    VIEWS_SPEF=$(TOP_VIEWS)/views/extracted.spef VIEWS_LIB=$$written \
-	    $(PNR) flow/abstract.tcl > $(TOP_VIEWS)/reports/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(TOP_VIEWS)/reports/abstract_$$corner.log; exit 1; }; \
-	    $(PYTHON) flow/views_liberty.py plan $$written --out $(TOP_VIEWS)/views/plan_$$name.tsv || exit 1; \
-	    LEVEL=tianguis_ndp CORNER=$$name TOP_NETLIST=$(HANDOFF_TOP_LAYOUT)/final.v LANE_NETLIST=$(BUILD)/ndp_rdlane/final.v \
-	    TOP_SPEF=$(TOP_VIEWS)/views/extracted.spef LANE_SPEF=$(BUILD)/ndp_rdlane/views/extracted.spef \
-	    SDC=constraints/tianguis_ndp.sdc MODE=func PLAN=$(TOP_VIEWS)/views/plan_$$name.tsv \
-	    FIGURES=$(TOP_VIEWS)/views/figures_$$name.tsv $(PIN) $(STA_SCRIPT) flow/views_timing.tcl \
-	    > $(TOP_VIEWS)/reports/views_timing_$$corner.log 2>&1 \
-	    || { grep -v '^Warning' $(TOP_VIEWS)/reports/views_timing_$$corner.log | tail -20; exit 1; }; \
-	    grep '^views timing' $(TOP_VIEWS)/reports/views_timing_$$corner.log; \
-	    $(PYTHON) flow/views_liberty.py write $$written $(TOP_VIEWS)/views/figures_$$name.tsv \
-	        --slews "$(VIEW_SLEWS)" --loads "$(VIEW_LOADS)" --out $(TOP_VIEWS)/tianguis_ndp_$$name.lib || exit 1; \
-	done
+$(eval $(call views_rule,tianguis_ndp,$(TOP_VIEWS)/tianguis_ndp.lef $(foreach corner,$(CORNER_NAMES),$(TOP_VIEWS)/tianguis_ndp_$(corner).lib),\
+    $(TOP_VIEWS)/views.key,$(TOP_VIEWS),$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_ODB)))
 
 # SDC
 # One session a mode, on the routed database at the slow corner, so that every port budget is

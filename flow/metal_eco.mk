@@ -88,15 +88,17 @@ $(METAL_ECO)/final.def $(METAL_ECO)/final.v $(METAL_ECO)/final.spef &: $(METAL_E
 # DEF's folder, which stands beside the top's, so they resolve alike. A LEF that is not found only
 # warns, and leaves a GDS without vias or with an empty lane, so any warning but the DEF units' stops
 # the target.
+# DEF, GDS, log
+metal_eco_stream = GDS_ALLOW_EMPTY='fake.*' $(PIN) klayout -zz -rd design_name=tianguis_ndp -rd in_def=$(1) \
+    -rd in_files="$(GDS_IN_tianguis_ndp)" -rd seal_file= -rd out_file=$(dir $(2))merged.gds \
+    -rd tech_file=$(METAL_ECO_BASE)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(3) 2>&1 && \
+    ! grep '^Warning' $(3) | grep -v 'DEF UNITS does not match reader DBU' && \
+    $(PIN) klayout -zz -rd in_gds=$(dir $(2))merged.gds -rd out_gds=$(2) -rd top=tianguis_ndp -r flow/gds_pins.py \
+    >> $(3) 2>&1 && rm -f $(dir $(2))merged.gds
+
 $(METAL_ECO)/tianguis_ndp.gds: $(METAL_ECO)/final.def flow/gds_pins.py
-	GDS_ALLOW_EMPTY='fake.*' $(PIN) klayout -zz -rd design_name=tianguis_ndp -rd in_def=$(METAL_ECO)/final.def \
-	    -rd in_files="$(GDS_IN_tianguis_ndp)" -rd seal_file= -rd out_file=$(METAL_ECO)/merged.gds \
-	    -rd tech_file=$(METAL_ECO_BASE)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 \
-	    | tee $(METAL_ECO)/reports/gds.log
-	! grep '^Warning' $(METAL_ECO)/reports/gds.log | grep -v 'DEF UNITS does not match reader DBU'
-	$(PIN) klayout -zz -rd in_gds=$(METAL_ECO)/merged.gds -rd out_gds=$@ -rd top=tianguis_ndp -r flow/gds_pins.py 2>&1 \
-	    | tee -a $(METAL_ECO)/reports/gds.log
-	rm -f $(METAL_ECO)/merged.gds
+	$(call metal_eco_stream,$<,$@,$(METAL_ECO)/reports/gds.log) || { tail -5 $(METAL_ECO)/reports/gds.log; exit 1; }
+	tail -1 $(METAL_ECO)/reports/gds.log
 
 # MASKS AGAINST RELEASE 1.5
 # Layer by layer, the shapes of the top cell, the cells and the placed vias and cells: only the
@@ -116,13 +118,7 @@ metal-eco-gds-bad: metal-eco-frozen-bad
 	rm -rf $(METAL_ECO_GDS_BAD)
 	mkdir -p $(METAL_ECO_GDS_BAD)
 	cp $(METAL_ECO_BAD)/final.def $(METAL_ECO_GDS_BAD)/final.def
-	GDS_ALLOW_EMPTY='fake.*' $(PIN) klayout -zz -rd design_name=tianguis_ndp -rd in_def=$(METAL_ECO_GDS_BAD)/final.def \
-	    -rd in_files="$(GDS_IN_tianguis_ndp)" -rd seal_file= -rd out_file=$(METAL_ECO_GDS_BAD)/merged.gds \
-	    -rd tech_file=$(METAL_ECO_BASE)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	    > $(METAL_ECO_GDS_BAD)/gds.log 2>&1
-	! grep '^Warning' $(METAL_ECO_GDS_BAD)/gds.log | grep -v 'DEF UNITS does not match reader DBU'
-	$(PIN) klayout -zz -rd in_gds=$(METAL_ECO_GDS_BAD)/merged.gds -rd out_gds=$(METAL_ECO_GDS_BAD)/bad.gds -rd top=tianguis_ndp \
-	    -r flow/gds_pins.py >> $(METAL_ECO_GDS_BAD)/gds.log 2>&1
+	$(call metal_eco_stream,$(METAL_ECO_GDS_BAD)/final.def,$(METAL_ECO_GDS_BAD)/bad.gds,$(METAL_ECO_GDS_BAD)/gds.log)
 	! $(PIN) $(PYTHON_EXE) scripts/gds_compare.py $(METAL_ECO_BASE)/tianguis_ndp.gds $(METAL_ECO_GDS_BAD)/bad.gds \
 	    --top tianguis_ndp --allow $(METAL_ECO_MASKS) > $(METAL_ECO_GDS_BAD)/gds_compare.txt 2>&1
 	tail -2 $(METAL_ECO_GDS_BAD)/gds_compare.txt
