@@ -173,3 +173,5 @@ guarded_rel15_1,tianguis_ndp,function,,,,,,,the patched bench's run of test rele
 handoff_9,both,handoff,,,,,,,make handoff in release_9's clone: 16.7 minutes; manifest 178e69e, tree clean, the top's parts from the edited layout (metal_eco/final.def named with its digest)
 libcheck_11,both,handoff,,,,,,,make -j3 handoff-libcheck on release_9's package: top PASS at SS TT FF (+0.3/+0.2/+0.1 ps over 2804 arcs, the package's netlist is the edited layout's); lane FAIL 16/10/8 of 2360 arcs up to +8.0/+5.0/+3.4 ps (u_rdlane1/lw_data[74]), the pending row; 16.6 minutes
 ci_7000413,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 7000413 (release 1.5.1's documents landed): 14 of 14 steps pass, 11.9 minutes
+mend_gds_1,tianguis_ndp,metal_eco,,,,,,,after the views rule and the GDS stream recipe were made one each (58ad66e): the edited top's GDS rebuilt with release_9's SHA-256; metal-eco-gds PASS and metal-eco-gds-bad FAIL on M5 alone as before
+ci_58ad66e,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 58ad66e: 14 of 14 steps pass, 10.7 minutes

@@ -238,7 +238,7 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   with the equivalence check of the top's stitched netlist against the RTL, the early sign-off of both
   levels, the gated units against release 1.3, the floorplan and scan check, and for release 1.5.1 the
   unit bench `regs_released` and the edited top's design and bench checks on the patched copy.
-  On commit 7000413 it passed 14 of 14 steps in 11.9 minutes on this machine in a clean clone with an
+  On commit 58ad66e it passed 14 of 14 steps in 10.7 minutes on this machine in a clean clone with an
   empty HOME, in two queues side by side (and on 178e69e, the release's commit, in 14.5 minutes beside
   the release run).
 - `make signoff` rebuilds every level from the checkout to GDS, checks release 1.5's base against
