@@ -23,7 +23,9 @@ against the hashes of release 1.5's release run (`eco/release_1.5.sha256`), appl
 stage, and gives SIGNOFF PASS at `ndp_rdlane` and at the edited top (`signoff/tianguis_ndp_metal_eco.toml`,
 with sign-off's `frozen` check against release 1.5's layout); every own check passes. Figures below come
 from the release run `release_9` on commit 178e69e (record: `runs/release_9.rst`) unless they
-name another run.
+name another run. The commits after it change documents and run records, and make one rule each of
+the views and of the edited top's GDS stream where two copies stood; the GDS rebuilt with the merged
+rule has release_9's bytes (mend_gds_1).
 
 Release 1.5.1's function is `rtl/` with `eco/write_rule.patch`, which also carries the bench's part of
 the change; make applies it to a copy in `build/metal_eco/src/`, from which the edited top's design
