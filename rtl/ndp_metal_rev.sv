@@ -1,6 +1,6 @@
 // Metal revision field, read from one tie cell a bit with a tie of the other value beside it.
 module ndp_metal_rev #(
-  parameter logic [7:0] REVISION = 8'd0
+  parameter logic [7:0] REVISION = 8'd1
 ) (
   output logic [7:0] revision
 );

@@ -217,8 +217,15 @@ module ndp_regs #(
   logic write_control;
   logic write_op_start;
   logic write_desc_hi;
+  logic write_guarded;
 
   assign write_control  = write_go && command_addr_q == ADDR_CONTROL;
+  // The timing and bank mask registers take a write only while the host holds the DRAM
+  // (STATUS.RELEASED), so that no timer or mask changes under a row that the block still closes.
+  assign write_guarded  = write_go && (command_addr_q == ADDR_TIMING0 || command_addr_q == ADDR_TIMING1 ||
+                                       command_addr_q == ADDR_TIMING2 || command_addr_q == ADDR_TIMING3 ||
+                                       command_addr_q == ADDR_BANK_MASK_LO ||
+                                       command_addr_q == ADDR_BANK_MASK_HI);
   assign write_op_start = write_go && command_addr_q == ADDR_OP_START;
   assign write_desc_hi  = memory_go && command_we_q;
 
@@ -264,14 +271,14 @@ module ndp_regs #(
     end else if (write_go) begin
       case (command_addr_q)
         ADDR_CONTROL:       ndp_en_q        <= command_wdata_q[0];
-        ADDR_BANK_MASK_LO:  bank_mask_lo_q  <= command_wdata_q;
-        ADDR_BANK_MASK_HI:  bank_mask_hi_q  <= command_wdata_q;
+        ADDR_BANK_MASK_LO:  if (released) bank_mask_lo_q <= command_wdata_q;
+        ADDR_BANK_MASK_HI:  if (released) bank_mask_hi_q <= command_wdata_q;
         ADDR_RESULT_WINDOW: result_window_q <= {command_wdata_q[31], 7'd0, command_wdata_q[23:0]};
         ADDR_REFRESH:       refresh_q       <= command_wdata_q;
-        ADDR_TIMING0:       timing0_q       <= command_wdata_q;
-        ADDR_TIMING1:       timing1_q       <= command_wdata_q;
-        ADDR_TIMING2:       timing2_q       <= command_wdata_q;
-        ADDR_TIMING3:       timing3_q       <= command_wdata_q[23:0];
+        ADDR_TIMING0:       if (released) timing0_q <= command_wdata_q;
+        ADDR_TIMING1:       if (released) timing1_q <= command_wdata_q;
+        ADDR_TIMING2:       if (released) timing2_q <= command_wdata_q;
+        ADDR_TIMING3:       if (released) timing3_q <= command_wdata_q[23:0];
         default:            ;
       endcase
     end
@@ -379,6 +386,20 @@ module ndp_regs #(
     end
   end
 
+  // REFUSED: a guarded write dropped while RELEASED is 0. A write of CONTROL clears it, as it
+  // clears OVERRUN.
+  logic refused_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused_q <= 1'b0;
+    end else if (write_control) begin
+      refused_q <= 1'b0;
+    end else if (write_guarded && !released) begin
+      refused_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       completed_q <= '0;
@@ -387,7 +408,8 @@ module ndp_regs #(
     end
   end
 
-  assign status = {completed_q, 4'd0, abort_cause_q, 3'd0, overrun_q, aborted_q, released, pending_q, busy_q};
+  assign status = {completed_q, 4'd0, abort_cause_q, 2'd0, refused_q, overrun_q, aborted_q, released, pending_q,
+                   busy_q};
 
   // COUNTERS
   // A write clears a counter and the same cycle's increment is still counted.

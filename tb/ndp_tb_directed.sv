@@ -502,3 +502,107 @@
              b.aborted ? "aborted" : "completed");
     check_counters("sweep refresh", 0);
   endtask
+
+  // WRITE RULE OF THE TIMING AND BANK MASK REGISTERS
+  // The slow values are taken first, and the fast ones are written while the block holds the
+  // DRAM, so that a write taken against the rule shows in the read-back and in the DDR5 check's
+  // slow rules on the next commands. tRP 150 keeps the wind-down open for the six writes.
+  localparam logic [15:0] GUARDED_REGS [6] = '{REG_TIMING0, REG_TIMING1, REG_TIMING2, REG_TIMING3,
+                                                REG_BANK_MASK_LO, REG_BANK_MASK_HI};
+
+  // The reads are judged against the shadow, and the shadow against the values that the test expects.
+  task automatic check_guarded(string where, logic [31:0] want [6], bit want_refused);
+    logic [31:0] value;
+    foreach (GUARDED_REGS[i]) begin
+      reg_read(GUARDED_REGS[i], value);
+      if (shadow_value(GUARDED_REGS[i]) != want[i])
+        fail($sformatf("%s: the bench holds 0x%08h for register 0x%04h, expected 0x%08h", where,
+                       shadow_value(GUARDED_REGS[i]), GUARDED_REGS[i], want[i]));
+    end
+    reg_read(REG_STATUS, value);
+    if (refused != want_refused)
+      fail($sformatf("%s: the bench expects REFUSED %0d, the test %0d", where, refused, want_refused));
+  endtask
+
+  task automatic test_guarded_writes();
+    logic [31:0] slow [6];
+    logic [31:0] fast [6];
+    logic [31:0] want [6];
+    logic [31:0] status;
+    logic [31:0] unused;
+    int slot, off_cycle;
+    op_rec o;
+    power_up();
+    read_capability();
+    slow = '{{8'd165, 8'd150, 8'd130, TIMING0_RESET[7:0]}, {8'd6, 8'd10, 8'd6, 8'd12}, {8'd40, 8'd14, 8'd32, 8'd8},
+             {8'h00, TIMING3_RESET[23:16], 8'd13, 8'd6}, 32'h0000_0000, 32'hFFFF_FFFF};
+    fast = '{{8'd8, 8'd6, 8'd6, TIMING0_RESET[7:0]}, {8'd2, 8'd4, 8'd2, 8'd4}, {8'd8, 8'd2, 8'd8, 8'd2},
+             {8'h00, TIMING3_RESET[23:16], 8'd4, 8'd2}, 32'hFFFF_FFFE, 32'h0000_FFFF};
+
+    // taken while RELEASED
+    foreach (GUARDED_REGS[i])
+      reg_write(GUARDED_REGS[i], slow[i]);
+    check_guarded("after power-up", slow, 0);
+
+    // refused with NDP_EN 1, each alone
+    setup_ndp(slow[4], slow[5]);
+    write_vectors(0, 8, 4, 8, 18'h7100);
+    run_op("guarded writes, slow timing", 0, 8, 0, 0);
+    foreach (GUARDED_REGS[i]) begin
+      reg_write(GUARDED_REGS[i], fast[i]);
+      check_guarded($sformatf("write of 0x%04h with NDP_EN 1", GUARDED_REGS[i]), slow, 1);
+      reg_write(REG_CONTROL, 1);
+      reg_read(REG_STATUS, status);
+      if (status[5] || status[2])
+        fail($sformatf("STATUS 0x%08h after a CONTROL write with NDP_EN 1, expected REFUSED and RELEASED 0", status));
+    end
+    $display("NOTE guarded writes: six writes refused with NDP_EN 1, TIMING0 0x%08h, BANK_MASK_HI 0x%08h kept",
+             timing[0], u_check.ndp_mask[63:32]);
+    write_vectors(0, 8, 4, 8, 18'h7200);
+    run_op("guarded writes, after the writes refused with NDP_EN 1", 0, 8, 32, 0);
+
+    // refused in the wind-down, with the block's rows still open
+    reg_write(REG_CONTROL, 1);
+    write_vectors(0, 12, 8, 8, 18'h7300);
+    start_op(0, 12, 64, 0, 0, o);
+    wait_first_rd(o, 1000, slot);
+    if (slot < 0)
+      fail("guarded writes: no block RD before NDP_EN fell");
+    o.ndp_off_hit = 1;
+    reg_write(REG_CONTROL, 0);
+    off_cycle = cycle;
+    foreach (GUARDED_REGS[i])
+      reg_access(1, GUARDED_REGS[i], fast[i], 1, unused);
+    reg_read(REG_STATUS, status);
+    if (status[2])
+      fail($sformatf("STATUS 0x%08h: RELEASED before the last write of the wind-down, which may have been taken", status));
+    if (!status[5])
+      fail($sformatf("STATUS 0x%08h: REFUSED not set by writes in the wind-down", status));
+    $display("NOTE guarded writes: six writes in the wind-down from cycle %0d, STATUS 0x%08h at cycle %0d", off_cycle,
+             status, cycle);
+    wait_released(1000);
+    $display("NOTE guarded writes: RELEASED read at cycle %0d, %0d cycles after the last close (tRP %0d)", cycle,
+             cycle - u_check.ndp_last_close(), u_check.st.t_rp);
+    finish_group("guarded writes, NDP_EN fall", status);
+    check_guarded("writes in the wind-down", slow, 1);
+
+    // taken after RELEASED: REFUSED stays as it was until a CONTROL write
+    foreach (GUARDED_REGS[i])
+      reg_write(GUARDED_REGS[i], fast[i]);
+    check_guarded("writes after RELEASED with REFUSED set", fast, 1);
+    reg_write(REG_CONTROL, 0);
+    reg_write(REG_BANK_MASK_LO, slow[4]);
+    reg_write(REG_BANK_MASK_HI, slow[5]);
+    want = fast;
+    want[4] = slow[4];
+    want[5] = slow[5];
+    check_guarded("writes after RELEASED with REFUSED clear", want, 0);
+
+    // the fast timing is in force
+    reg_write(REG_CONTROL, 1);
+    write_vectors(0, 8, 4, 8, 18'h7400);
+    run_op("guarded writes, fast timing", 0, 8, 96, 0);
+    ndp_off();
+    check_counters("guarded writes", 0);
+    $display("NOTE guarded writes: fast timing taken after RELEASED, TIMING0 0x%08h", timing[0]);
+  endtask

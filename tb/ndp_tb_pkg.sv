@@ -30,6 +30,8 @@ package ndp_tb_pkg;
   localparam logic [31:0] TIMING2_RESET = 32'h18080804;
   localparam logic [31:0] TIMING3_RESET = 32'h00EC0402;
 
+  localparam logic [7:0]  METAL_REVISION = 8'd1;   // CAPABILITY[31:24]
+
   localparam logic [15:0] DESELECT = 16'hFFFF;
 
   // COMMANDS

@@ -214,6 +214,12 @@ module tianguis_ndp_tb;
   logic [31:0] timing [4];
   int          lanes = 8;
   bit          ndp_en = 0;
+  bit          host_owns = 1;   // RELEASED known to be 1
+  bit          refused = 0;     // STATUS.REFUSED
+
+  function automatic bit guarded(logic [15:0] addr);
+    return addr inside {REG_TIMING0, REG_TIMING1, REG_TIMING2, REG_TIMING3, REG_BANK_MASK_LO, REG_BANK_MASK_HI};
+  endfunction
 
   function automatic void shadow_reset();
     desc_ptr = 0;
@@ -226,18 +232,30 @@ module tianguis_ndp_tb;
     if (ndp_en)
       u_check.ndp_off_cycle = cycle;
     ndp_en = 0;
+    host_owns = 1;
+    refused = 0;
     u_check.ndp_en = 0;
     u_check.ndp_mask = '0;
     u_result.window_en = 0;
   endfunction
 
+  // A write of the timing or bank mask registers is dropped until a read of STATUS shows RELEASED.
+  // The wind-down after NDP_EN falls counts as held, so the bench writes them only after
+  // wait_released, except where a test means the write to be refused.
   function automatic void shadow_write(logic [15:0] addr, logic [31:0] data);
+    if (guarded(addr) && !host_owns) begin
+      refused = 1;
+      return;
+    end
     case (addr)
       REG_CONTROL: begin
         if (ndp_en && !data[0])
           u_check.ndp_off_cycle = cycle;
-        if (data[0])
+        if (data[0]) begin
           u_check.released_seen = 0;
+          host_owns = 0;
+        end
+        refused = 0;
         ndp_en = data[0];
         u_check.ndp_en = data[0];
       end
@@ -261,6 +279,25 @@ module tianguis_ndp_tb;
       end
       default: ;
     endcase
+  endfunction
+
+  function automatic logic [31:0] shadow_value(logic [15:0] addr);
+    case (addr)
+      REG_BANK_MASK_LO: return u_check.ndp_mask[31:0];
+      REG_BANK_MASK_HI: return u_check.ndp_mask[63:32];
+      REG_TIMING3:      return {8'd0, timing[3][23:0]};
+      default:          return timing[(addr - REG_TIMING0) / 4];
+    endcase
+  endfunction
+
+  function automatic void shadow_read(logic [15:0] addr, logic [31:0] data);
+    if (addr == REG_STATUS) begin
+      if (data[2] && !ndp_en)
+        host_owns = 1;
+      if (data[5] != refused)
+        fail($sformatf("STATUS 0x%08h: REFUSED %0d, expected %0d", data, data[5], refused));
+    end else if (guarded(addr) && data != shadow_value(addr))
+      fail($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h", addr, data, shadow_value(addr)));
   endfunction
 
   // REGISTER ACCESS
@@ -287,6 +324,8 @@ module tianguis_ndp_tb;
         fail($sformatf("register %s 0x%04h cut short", rs_we ? "write" : "read", rs_addr));
       else if (rs_we)
         shadow_write(rs_addr, rs_wdata);
+      else
+        shadow_read(rs_addr, rs_rdata);
       if (trace)
         $display("TRACE cycle %0d: register %s 0x%04h = 0x%08h", cycle, rs_we ? "write" : "read", rs_addr,
                  rs_we ? rs_wdata : rs_rdata);
@@ -1160,6 +1199,8 @@ module tianguis_ndp_tb;
     lanes = cap[7:0];
     if (cap[15:8] != 8'd1)
       fail($sformatf("CAPABILITY 0x%08h: version %0d, expected 1", cap, cap[15:8]));
+    if (cap[31:24] != METAL_REVISION)
+      fail($sformatf("CAPABILITY 0x%08h: metal revision %0d, expected %0d", cap, cap[31:24], METAL_REVISION));
     if (lanes != 4 && lanes != 8 && lanes != 16) begin
       fail($sformatf("CAPABILITY 0x%08h: NUM_LANES %0d is not 4, 8 or 16", cap, lanes));
       lanes = 8;
@@ -2535,7 +2576,7 @@ module tianguis_ndp_tb;
     wait_cycles(30);
   endtask
 
-  `include "tb/ndp_tb_directed.sv"
+  `include "ndp_tb_directed.sv"
 
   // TEST START
   // The refresh records, the guard's windows, the hooks and the host's settings belong to one
@@ -2612,6 +2653,7 @@ module tianguis_ndp_tb;
       "held_half":  test_held_half();
       "capture_mode": test_capture_mode();
       "sweep_refresh": test_sweep_refresh();
+      "guarded_writes": test_guarded_writes();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
