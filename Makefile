@@ -224,28 +224,24 @@ early-tianguis_ndp: $(BUILD)/tianguis_ndp/placed.def $(LANE_VIEWS)
 	signoff run signoff/tianguis_ndp.toml --early $<
 
 # SIGN-OFF
-# Every level from the checkout to GDS, the lane first, then release 1.5's base checked against its
-# recorded hashes and the metal-only change applied to it, then the whole sign-off of the lane and of
-# the edited top, one at a time, then the project's own checks on the netlists and extractions that
-# those runs read. The base top's layout is built but not signed off again: release 1.5 was.
+# Every level from the checkout to GDS, the lane first, then each level's whole sign-off run, one
+# at a time, then the project's own checks on the netlists and extractions that those runs read.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN_ndp_rdlane = $(BUILD)/signoff/ndp_rdlane
-SIGNOFF_RUN_tianguis_ndp = $(METAL_ECO_SIGNOFF)
+SIGNOFF_RUN_tianguis_ndp = $(BUILD)/signoff/tianguis_ndp
 SIGNED_TOP = $(SIGNOFF_RUN_tianguis_ndp)/layout/final.v
 SIGNED_LANE = $(SIGNOFF_RUN_ndp_rdlane)/layout/final.v
 SIGNED_VIEWS = NETLISTS="$(SIGNED_TOP) $(SIGNED_LANE)" SCAN_NETLISTS="$(SIGNED_TOP) $(SIGNED_LANE)" \
     FLAT_TOP_NETLIST=$(SIGNED_TOP) FLAT_LANE_NETLIST=$(SIGNED_LANE) \
-    SLVT_VIEWS="tianguis_ndp=$(METAL_ECO)/final.def ndp_rdlane=$(BUILD)/ndp_rdlane/final.def" \
-    SPARE_DEF_tianguis_ndp=$(METAL_ECO)/final.def SPARE_EDITS_tianguis_ndp=$(METAL_ECO_EDITS) \
-    DECAP_DEF_tianguis_ndp=$(METAL_ECO)/final.def GATED_NETS_DB=$(METAL_ECO)/final.odb
+    SLVT_VIEWS="tianguis_ndp=$(BUILD)/tianguis_ndp/final.def ndp_rdlane=$(BUILD)/ndp_rdlane/final.def"
 
 # The flat clock checks take each level's extraction from its sign-off run, named by corner.
 FLAT_TOP_SPEF = $(BUILD)/checks/flat/tianguis_ndp_%.spef
 FLAT_LANE_SPEF = $(BUILD)/checks/flat/ndp_rdlane_%.spef
 
 # Each group of own checks runs even when one before it fails; the last line counts them.
-OWN_CHECKS := checks xcheck-netlist checks-bad unit metal-eco-checks metal-eco-checks-bad
+OWN_CHECKS := checks xcheck-netlist checks-bad unit
 
 signoff: signoff-runs
 	$(MAKE) own-checks
@@ -273,11 +269,10 @@ flat-parasitics:
 
 # A level whose run does not end in SIGNOFF PASS stops the target, but the top still runs after
 # the lane, so that one run shows both verdicts.
-signoff-runs: gds metal-eco
+signoff-runs: gds
 	signoff run signoff/ndp_rdlane.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_ndp_rdlane.log; \
-	signoff run signoff/tianguis_ndp_metal_eco.toml $(METAL_ECO_VARS) -D eco=$(METAL_ECO) $(SIGNOFF_FLAGS) 2>&1 \
-	    | tee $(BUILD)/signoff_tianguis_ndp_metal_eco.log; \
-	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_ndp_rdlane.log && grep -q '^SIGNOFF PASS' $(BUILD)/signoff_tianguis_ndp_metal_eco.log
+	signoff run signoff/tianguis_ndp.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_tianguis_ndp.log; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_ndp_rdlane.log && grep -q '^SIGNOFF PASS' $(BUILD)/signoff_tianguis_ndp.log
 
 # LANE COUNT
 # Synthesizes the top at each allowed NUM_LANES and prints the cell counts of both levels, buffers
@@ -311,19 +306,9 @@ clean:
 
 FORCE:
 
-# RELEASE 1.5.1
-# The top that is released is the metal-only change's, so the hand-off takes its layout, its
-# database read from its DEF and its sign-off run.
-HANDOFF_TOP_ODB := $(BUILD)/metal_eco/final.odb
-HANDOFF_TOP_LAYOUT := $(BUILD)/metal_eco
-HANDOFF_TOP_VIEWS := $(BUILD)/metal_eco
-HANDOFF_TOP_SIGNOFF := $(BUILD)/signoff/tianguis_ndp-metal_eco
-
 include flow/handoff.mk
-include flow/metal_eco.mk
 include scripts/checks.mk
 include scripts/decap.mk
-include scripts/write_rule.mk
 include scripts/spares.mk
 include scripts/power.mk
 include scripts/hold.mk

@@ -10,9 +10,9 @@ KIT_CORNER_fast := FF
 MODES := func shift
 
 # TOP LAYOUT
-# The top's parts can come from a layout other than the flow's own, such as the metal-only change's
-# in $(METAL_ECO): its database, the folder with its final.def, final.v and GDS, its sign-off run,
-# and a folder of its own for the views, so that release 1.5's views stay as they are.
+# The top's parts can come from a layout other than the flow's own, such as a metal-only change's:
+# its database, the folder with its final.def, final.v and GDS, its sign-off run, and a folder of its
+# own for the views, so that the base layout's views stay as they are.
 HANDOFF_TOP_ODB ?= $(LAST_ODB_tianguis_ndp)
 HANDOFF_TOP_LAYOUT ?= $(BUILD)/tianguis_ndp
 HANDOFF_TOP_VIEWS ?= $(BUILD)/tianguis_ndp

@@ -23,10 +23,10 @@ CLOCK_LIMITS := CORE_INSERTION_PS=$(CORE_INSERTION_PS) CORE_SKEW_PS=$(CORE_SKEW_
 .PHONY: checks checks-bad xcheck xcheck-netlist xcheck-bad floorplan floorplan-bad slvt slvt-bad \
     clocktree clocktree-bad lanetable lanetable-bad scanshift scanshift-bad
 checks: xcheck floorplan slvt clocktree lanetable scanshift flat-timing hold-report phy-budget phy-hold gate-enables \
-    gate-enables-top gated-nets top-hold spares decaps write-rule-dry
+    gate-enables-top gated-nets top-hold spares decaps
 checks-bad: xcheck-bad floorplan-bad slvt-bad clocktree-bad lanetable-bad scanshift-bad flat-timing-bad hold-report-bad \
     phy-budget-bad phy-hold-bad gate-enables-bad unit-bad power-trace-bad gate-enables-top-bad gated-nets-bad \
-    top-hold-bad spares-bad decaps-bad write-rule-dry-bad decap-spice-bad
+    top-hold-bad spares-bad decaps-bad decap-spice-bad
 
 # KIT CELL MODELS
 # The kit ships RVT models only; the LVT and SLVT copies are the same models under their own names.

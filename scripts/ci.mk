@@ -4,7 +4,7 @@
 # queues are done, and the closing line counts the steps.
 CI_LOGS := $(BUILD)/ci
 CI_QUEUE_1 := ci-function-tianguis_ndp
-CI_QUEUE_2 := model-unit bench-chains bench-sweep_refresh bench-bad unit-bad unit-gating unit-eco ci-function-metal_eco \
+CI_QUEUE_2 := model-unit bench-chains bench-sweep_refresh bench-bad unit-bad unit-gating \
     ci-function-ndp_rdlane place equiv early floorplan
 CI_STEPS := $(CI_QUEUE_2) $(CI_QUEUE_1)
 
@@ -43,9 +43,3 @@ $(foreach queue,1 2,$(eval $(call ci_queue,$(queue))))
 # misses listed in signoff/pending leave the verdict OPEN.
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$*
-
-# The edited top's design description and bench, on the patched copy of the RTL and bench; its
-# coverage and mutants run in the release's sign-off.
-ci-function-metal_eco: $(METAL_ECO)/design.json
-	signoff run signoff/tianguis_ndp_metal_eco.toml $(METAL_ECO_VARS) -D eco=$(METAL_ECO) --only design,bench \
-	    --out $(BUILD)/signoff/ci_metal_eco

@@ -30,13 +30,12 @@ $(addprefix spares-,$(LEVELS)): spares-%:
 	$(call spare_check,$*,$(SPARE_DEF_$*),$(SPARE_CHECKS)/$*_flags.txt,$(SPARE_EDITS_$*)) 2>&1 | tee $(SPARE_CHECKS)/$*.log
 	@grep -q '^spares $*: PASS [0-9,]* groups' $(SPARE_CHECKS)/$*.log
 
-# Three copies of the built DEFs, made on the fly: a spare gate of the lane with one input taken off
-# its tie net, the top without the group nearest the core's lower left corner, and the edited top
-# with the first input that the edit list gives a spare gate moved back to its tie net. Each must
-# fail for that reason. The third needs the edit list, and the target fails without it.
+# Copies of the built DEFs, made on the fly: a spare gate of the lane with one input taken off its
+# tie net, the top without the group nearest the core's lower left corner, and, for a metal-only
+# change, the edited top with the first input that the edit list gives a spare gate moved back to its
+# tie net. Each must fail for that reason.
 spares-bad:
 	@mkdir -p $(SPARE_CHECKS)/bad
-	@test -n "$(SPARE_EDITS_tianguis_ndp)" || { echo "spares-bad: FAIL no edit list in SPARE_EDITS_tianguis_ndp"; exit 1; }
 	@$(call spare_flags,ndp_rdlane,$(SPARE_CHECKS)/bad/ndp_rdlane_flags.txt)
 	$(PYTHON) scripts/spare_bad.py open-input --level ndp_rdlane --def $(BUILD)/ndp_rdlane/final.def \
 	    --out $(SPARE_CHECKS)/bad/open_input.def --expect $(SPARE_CHECKS)/bad/open_input.expect
@@ -49,12 +48,16 @@ spares-bad:
 	! $(call spare_check,tianguis_ndp,$(SPARE_CHECKS)/bad/no_group.def,$(SPARE_CHECKS)/bad/tianguis_ndp_flags.txt) 2>&1 \
 	    | tee $(SPARE_CHECKS)/bad/no_group.log
 	@grep -q -E -f $(SPARE_CHECKS)/bad/no_group.expect $(SPARE_CHECKS)/bad/no_group.log
-	$(PYTHON) scripts/spare_bad.py taken-wiring --level tianguis_ndp --def $(SPARE_DEF_tianguis_ndp) \
+	$(if $(SPARE_EDITS_tianguis_ndp),$(call spares_bad_taken))
+	rm -f $(SPARE_CHECKS)/bad/open_input.def $(SPARE_CHECKS)/bad/no_group.def $(SPARE_CHECKS)/bad/taken_wiring.def
+
+define spares_bad_taken
+$(PYTHON) scripts/spare_bad.py taken-wiring --level tianguis_ndp --def $(SPARE_DEF_tianguis_ndp) \
 	    --edits $(SPARE_EDITS_tianguis_ndp) --out $(SPARE_CHECKS)/bad/taken_wiring.def --expect $(SPARE_CHECKS)/bad/taken_wiring.expect
 	! $(call spare_check,tianguis_ndp,$(SPARE_CHECKS)/bad/taken_wiring.def,$(SPARE_CHECKS)/bad/tianguis_ndp_flags.txt,$(SPARE_EDITS_tianguis_ndp)) \
 	    2>&1 | tee $(SPARE_CHECKS)/bad/taken_wiring.log
-	@grep -q -E -f $(SPARE_CHECKS)/bad/taken_wiring.expect $(SPARE_CHECKS)/bad/taken_wiring.log
-	rm -f $(SPARE_CHECKS)/bad/open_input.def $(SPARE_CHECKS)/bad/no_group.def $(SPARE_CHECKS)/bad/taken_wiring.def
+	grep -q -E -f $(SPARE_CHECKS)/bad/taken_wiring.expect $(SPARE_CHECKS)/bad/taken_wiring.log
+endef
 
 # DECAP
 # Each level's decap in the routed DEF of the detailed route stage against its final DEF, and the
