@@ -56,7 +56,7 @@ period_ns = 10.0
 [[timing.port]]
 name = "phy_*"
 modes = ["func"]
-input_ns = [0.082, 0.450]
+input_ns = [0.080, 0.450]
 against = "pin"
 
 [[timing.port]]
@@ -72,7 +72,7 @@ output_ns = [0.0, 0.400]
 [[timing.port]]
 name = "phy_*"
 modes = ["shift"]
-input_ns = [0.082, 2.0]
+input_ns = [0.080, 2.0]
 against = "pin"
 
 [[timing.port]]
