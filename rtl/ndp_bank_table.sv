@@ -15,6 +15,7 @@ module ndp_bank_table (
   input  logic [3:0][7:0]  bt_bg_mask,
   input  logic [3:0][3:0]  bt_ba_mask,
   input  logic [2:0][17:0] bt_row,
+  input  logic [3:0]       cl_act,          // claim copy of slot c+3, only clock 3 is read
 
   // block command of slot c in cycle c
   input  logic             own_valid,
@@ -55,24 +56,35 @@ module ndp_bank_table (
   output logic [63:0]      bank_known,
   output logic             lookup_hit,
   output logic             window_hit,     // the host holds the result window row open
-  output logic [7:0]       rda_act_wait,   // act timer load of the block's RDA of slot c
+  output logic [7:0]       rda_act_wait,   // act timer load of the block's RDA of slot c, 255 at most
   output logic [3:0]       late_seq_mask,
   output logic [3:0]       late_command    // host commands of the late word by position
 );
 
-  localparam logic [7:0] TIMER_MAX = 8'hff;
+  // Every load that the 8-bit fields can give is kept. A field plus 2 needs 9 bits, and the ACT
+  // timer of a bank takes the host's tRP plus tWR plus 2, which needs 10.
+  typedef logic [8:0] timer_t;
+  typedef logic [9:0] act_timer_t;
 
-  function automatic logic [7:0] add_sat(input logic [7:0] a, input logic [7:0] b);
-    logic [8:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return sum[8] ? TIMER_MAX : sum[7:0];
-  endfunction
+  localparam timer_t TIMER_RESET = 9'd255;
 
   function automatic logic [7:0] less_one(input logic [7:0] a);
     return (a == 8'd0) ? 8'd0 : a - 8'd1;
   endfunction
 
   function automatic logic [7:0] larger(input logic [7:0] a, input logic [7:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic timer_t count_down(input timer_t a);
+    return (a == '0) ? '0 : a - 9'd1;
+  endfunction
+
+  function automatic act_timer_t act_count_down(input act_timer_t a);
+    return (a == '0) ? '0 : a - 10'd1;
+  endfunction
+
+  function automatic timer_t later(input timer_t a, input timer_t b);
     return (a > b) ? a : b;
   endfunction
 
@@ -84,51 +96,57 @@ module ndp_bank_table (
   // sum of fields limits the clock.
 
   typedef struct packed {
-    logic [7:0] early;                  // host command on clock 0
-    logic [7:0] late;                   // host command on a later clock
+    timer_t early;                      // host command on clock 0
+    timer_t late;                       // host command on a later clock
   } host_value_t;
+
+  typedef struct packed {
+    act_timer_t early;
+    act_timer_t late;
+  } host_act_value_t;
 
   function automatic host_value_t host_value(input logic [7:0] t);
     host_value_t v;
-    v.early = add_sat(t, 8'd1);
-    v.late  = add_sat(t, 8'd2);
+    v.early = timer_t'(t) + 9'd1;
+    v.late  = timer_t'(t) + 9'd2;
     return v;
   endfunction
 
-  logic [7:0]  rtp_wr_q;
-  logic [7:0]  act_base_q;
-  logic [7:0]  pre_base_q;
-  logic [7:0]  bg_write_base_q;
-  host_value_t host_act_value;
-  host_value_t host_rd_value;
-  host_value_t host_pre_value;
-  host_value_t host_bg_col_value;
-  host_value_t host_bg_write_value;
-  host_value_t host_bg_act_value;
-  host_value_t host_rank_act_value;
-  host_value_t host_rank_write_value;
-  host_value_t host_bus_value;
-  host_value_t host_faw_value;
-  logic [7:0]  own_pre_act_value;       // act timer after PRE
-  logic [7:0]  own_rcd_value;
-  logic [7:0]  own_ras_value;
-  logic [7:0]  own_rtp_value;
-  logic [7:0]  own_ccd_l_value;
-  logic [7:0]  own_rrd_l_value;
-  logic [7:0]  own_rrd_s_value;
-  logic [7:0]  own_ccd_s_value;
-  logic [7:0]  own_faw_value;
-  host_value_t bg_act_both_value;       // host and block ACT in one bank group
-  host_value_t rank_act_both_value;
-  logic [1:0]  bg_act_long_value;       // host tRRD_L load above 2, by {late, early}
-  logic [1:0]  rank_act_long_value;
+  logic [7:0]      rtp_wr_q;
+  timer_t          act_base_q;
+  logic [7:0]      pre_base_q;
+  logic [7:0]      bg_write_base_q;
+  host_act_value_t host_act_value;
+  host_value_t     host_rd_value;
+  host_value_t     host_pre_value;
+  host_value_t     host_bg_col_value;
+  host_value_t     host_bg_write_value;
+  host_value_t     host_bg_act_value;
+  host_value_t     host_rank_act_value;
+  host_value_t     host_rank_write_value;
+  host_value_t     host_bus_value;
+  timer_t          host_faw_value;       // an ACT that starts in its own slot
+  logic [7:0]      own_pre_act_value;    // act timer after PRE
+  logic [7:0]      own_rcd_value;
+  logic [7:0]      own_ras_value;
+  logic [7:0]      own_rtp_value;
+  logic [7:0]      own_ccd_l_value;
+  logic [7:0]      own_rrd_l_value;
+  logic [7:0]      own_rrd_s_value;
+  logic [7:0]      own_ccd_s_value;
+  logic [7:0]      own_faw_value;
+  host_value_t     bg_act_both_value;    // host and block ACT in one bank group
+  host_value_t     rank_act_both_value;
+  logic [1:0]      bg_act_long_value;    // host tRRD_L load above 2, by {late, early}
+  logic [1:0]      rank_act_long_value;
 
   always_ff @(posedge clk) begin
     rtp_wr_q              <= larger(t_rtp, t_wr);
-    act_base_q            <= larger(t_rfc, add_sat(t_rp, rtp_wr_q));
+    act_base_q            <= later(timer_t'(t_rfc), timer_t'(t_rp) + timer_t'(rtp_wr_q));
     pre_base_q            <= larger(t_ras, rtp_wr_q);
     bg_write_base_q       <= larger(t_ccd_l, t_wtr_l);
-    host_act_value        <= host_value(act_base_q);
+    host_act_value        <= '{early: act_timer_t'(act_base_q) + 10'd1,
+                               late: act_timer_t'(act_base_q) + 10'd2};
     host_rd_value         <= host_value(t_rcd);
     host_pre_value        <= host_value(pre_base_q);
     host_bg_col_value     <= host_value(t_ccd_l);
@@ -137,7 +155,7 @@ module ndp_bank_table (
     host_rank_act_value   <= host_value(t_rrd_s);
     host_rank_write_value <= host_value(t_wtr_s);
     host_bus_value        <= host_value(t_ccd_s);
-    host_faw_value        <= host_value(t_faw);
+    host_faw_value        <= timer_t'(t_faw) + 9'd1;
     own_pre_act_value     <= less_one(t_rp);
     own_rcd_value         <= less_one(t_rcd);
     own_ras_value         <= less_one(t_ras);
@@ -147,12 +165,12 @@ module ndp_bank_table (
     own_rrd_s_value       <= less_one(t_rrd_s);
     own_ccd_s_value       <= less_one(t_ccd_s);
     own_faw_value         <= less_one(t_faw);
-    bg_act_both_value     <= '{early: larger(host_bg_act_value.early, own_rrd_l_value),
-                               late: larger(host_bg_act_value.late, own_rrd_l_value)};
-    rank_act_both_value   <= '{early: larger(host_rank_act_value.early, own_rrd_s_value),
-                               late: larger(host_rank_act_value.late, own_rrd_s_value)};
-    bg_act_long_value     <= {host_bg_act_value.late > 8'd2, host_bg_act_value.early > 8'd2};
-    rank_act_long_value   <= {host_rank_act_value.late > 8'd2, host_rank_act_value.early > 8'd2};
+    bg_act_both_value     <= '{early: later(host_bg_act_value.early, timer_t'(own_rrd_l_value)),
+                               late: later(host_bg_act_value.late, timer_t'(own_rrd_l_value))};
+    rank_act_both_value   <= '{early: later(host_rank_act_value.early, timer_t'(own_rrd_s_value)),
+                               late: later(host_rank_act_value.late, timer_t'(own_rrd_s_value))};
+    bg_act_long_value     <= {host_bg_act_value.late > 9'd2, host_bg_act_value.early > 9'd2};
+    rank_act_long_value   <= {host_rank_act_value.late > 9'd2, host_rank_act_value.early > 9'd2};
   end
 
   // HOST HITS
@@ -165,9 +183,7 @@ module ndp_bank_table (
   logic [63:0]      hit_close_d;
   logic [63:0]      hit_pre_ref_d;
   logic [63:0]      hit_ref_d;
-  logic [63:0]      hit_pre_ref_early_d;   // on clock 0, a slot ahead of later clocks
-  logic [63:0]      hit_ref_early_d;
-  logic [63:0]      hit_late_row_d;
+  logic [63:0]      hit_late_row_d;        // an ACT on clock 1 or 2
   logic [15:0]      group_col_d;
   logic [15:0]      group_write_d;
   logic [15:0]      group_act_d;
@@ -186,9 +202,7 @@ module ndp_bank_table (
       hit_close_d[b]    = |((bt_pre | bt_ref | bt_auto) & hit);
       hit_pre_ref_d[b]  = |((bt_pre | bt_ref) & hit);
       hit_ref_d[b]      = |(bt_ref & hit);
-      hit_pre_ref_early_d[b] = (bt_pre[0] || bt_ref[0]) && hit[0];
-      hit_ref_early_d[b]     = bt_ref[0] && hit[0];
-      hit_late_row_d[b] = bt_act[2] && hit[2];
+      hit_late_row_d[b] = |(bt_act[2:1] & hit[2:1]);
     end
     for (int g = 0; g < 16; g++) begin
       logic [3:0] hit;
@@ -214,8 +228,6 @@ module ndp_bank_table (
   logic [63:0]      hit_close_q;
   logic [63:0]      hit_pre_ref_q;
   logic [63:0]      hit_ref_q;
-  logic [63:0]      hit_pre_ref_early_q;
-  logic [63:0]      hit_ref_early_q;
   logic [63:0]      hit_late_row_q;
   logic [15:0]      group_col_q;
   logic [15:0]      group_write_q;
@@ -225,6 +237,7 @@ module ndp_bank_table (
   logic [1:0]       rank_write_q;
   logic             bus_col_q;
   logic             word_late_q;
+  logic             act_carried_q;         // the ACT at position 0 started on clock 3 of the slot before
   logic [17:0]      row_early_q;
   logic [3:0]       pos_pre_q;             // PRE of any form by position
   logic [3:0]       pos_ref_q;
@@ -237,6 +250,7 @@ module ndp_bank_table (
   // with one and for the cycle after it, which clears them.
   logic host_word;
   logic host_word_q;
+  logic carry_act_q;                       // the next word's position 0 is a carried ACT
   logic hit_clk;
 
   assign host_word = |{bt_act, bt_rd, bt_wr, bt_auto, bt_pre, bt_ref};
@@ -244,8 +258,10 @@ module ndp_bank_table (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_word_q <= 1'b0;
+      carry_act_q <= 1'b0;
     end else begin
       host_word_q <= host_word;
+      carry_act_q <= cl_act[3];
     end
   end
 
@@ -263,8 +279,6 @@ module ndp_bank_table (
       hit_close_q    <= '0;
       hit_pre_ref_q  <= '0;
       hit_ref_q      <= '0;
-      hit_pre_ref_early_q <= '0;
-      hit_ref_early_q     <= '0;
       hit_late_row_q <= '0;
       group_col_q    <= '0;
       group_write_q  <= '0;
@@ -274,14 +288,13 @@ module ndp_bank_table (
       rank_write_q   <= '0;
       bus_col_q      <= 1'b0;
       word_late_q    <= 1'b0;
+      act_carried_q  <= 1'b0;
     end else begin
       hit_act_q      <= hit_act_d;
       hit_col_q      <= hit_col_d;
       hit_close_q    <= hit_close_d;
       hit_pre_ref_q  <= hit_pre_ref_d;
       hit_ref_q      <= hit_ref_d;
-      hit_pre_ref_early_q <= hit_pre_ref_early_d;
-      hit_ref_early_q     <= hit_ref_early_d;
       hit_late_row_q <= hit_late_row_d;
       group_col_q    <= group_col_d;
       group_write_q  <= group_write_d;
@@ -291,6 +304,7 @@ module ndp_bank_table (
       rank_write_q   <= rank_write_d;
       bus_col_q      <= |(bt_rd | bt_wr);
       word_late_q    <= |{bt_act[3:1], bt_rd[3:1], bt_wr[3:1], bt_pre[3:1], bt_ref[3:1]};
+      act_carried_q  <= bt_act[0] && carry_act_q;
     end
   end
 
@@ -310,24 +324,26 @@ module ndp_bank_table (
     pos_ba_q   <= bt_ba_mask;
   end
 
+  // A carried ACT at position 0 can share its word with an ACT on clock 1, but
+  // an ACT on clock 1 leaves no start on clock 2.
   always_ff @(posedge clk) begin
-    row_early_q <= bt_act[0] ? bt_row[0] : bt_row[1];
-    row_late_q  <= bt_row[2];
+    row_early_q <= bt_row[0];
+    row_late_q  <= bt_act[1] ? bt_row[1] : bt_row[2];
   end
 
-  function automatic logic [7:0] pick(input host_value_t v, input logic late);
+  function automatic timer_t pick(input host_value_t v, input logic late);
     return late ? v.late : v.early;
   endfunction
 
-  logic [7:0] host_act_load;
-  logic [7:0] host_rd_load;
-  logic [7:0] host_pre_load;
-  logic [7:0] host_bg_col_load;
-  logic [7:0] host_bg_write_load;
-  logic [7:0] host_rank_write_load;
-  logic [7:0] host_bus_load;
+  act_timer_t host_act_load;
+  timer_t     host_rd_load;
+  timer_t     host_pre_load;
+  timer_t     host_bg_col_load;
+  timer_t     host_bg_write_load;
+  timer_t     host_rank_write_load;
+  timer_t     host_bus_load;
 
-  assign host_act_load        = pick(host_act_value, word_late_q);
+  assign host_act_load        = word_late_q ? host_act_value.late : host_act_value.early;
   assign host_rd_load         = pick(host_rd_value, word_late_q);
   assign host_pre_load        = pick(host_pre_value, word_late_q);
   assign host_bg_col_load     = pick(host_bg_col_value, word_late_q);
@@ -343,31 +359,34 @@ module ndp_bank_table (
   logic [63:0] own_hit;
   logic        own_close_cmd;
   logic        own_pre_cmd;
-  logic [7:0]  own_act_load;               // act timer after PRE or RDA
+  timer_t      own_act_load;               // act timer after PRE or RDA
   logic [7:0]  own_pre_load;               // pre timer after ACT or RD
-  logic [7:0]  own_act_timer;
-  logic [7:0]  own_pre_timer;
+  act_timer_t  own_act_timer;
+  timer_t      own_pre_timer;
   logic        own_act_takes;
   logic        own_pre_takes;
   logic        host_act_wins;              // the host's act load is the larger
   logic        host_pre_wins;
-  logic [7:0]  rda_act_value_q;          // act timer after RDA
+  timer_t      rda_act_value_q;            // act timer after RDA
 
   assign own_close_cmd = own_pre || own_auto;
   assign own_pre_cmd   = own_act || own_rd;
-  assign own_act_load  = own_auto ? rda_act_value_q : own_pre_act_value;
+  assign own_act_load  = own_auto ? rda_act_value_q : timer_t'(own_pre_act_value);
   assign own_pre_load  = own_act ? own_ras_value : own_rtp_value;
-  assign host_act_wins = host_act_load >= own_act_load;
-  assign host_pre_wins = host_pre_load >= own_pre_load;
+  assign host_act_wins = host_act_load >= act_timer_t'(own_act_load);
+  assign host_pre_wins = host_pre_load >= timer_t'(own_pre_load);
 
-  logic [63:0][7:0]  act_timer_q;
-  logic [63:0][7:0]  rd_timer_q;
-  logic [63:0][7:0]  pre_timer_q;
+  act_timer_t [63:0] act_timer_q;
+  timer_t [63:0]     rd_timer_q;
+  timer_t [63:0]     pre_timer_q;
 
   // The precharge of an RDA waits for tRAS as well as tRTP. The wait is taken
   // from the bank's pre timer one cycle ahead, through the claim's bank, so
   // that the lookup stays out of the load path.
-  logic [7:0] claim_pre_timer;
+  timer_t claim_pre_timer;
+  timer_t rtp_limit_q;                     // a pre timer above this outlasts tRTP
+  timer_t rtp_rp_q;                        // tRTP plus tRP, less one
+  timer_t rp_step_q;                       // tRP less two, modulo 512
 
   always_comb begin
     claim_pre_timer = '0;
@@ -379,21 +398,29 @@ module ndp_bank_table (
   end
 
   always_ff @(posedge clk) begin
-    rda_act_value_q <= add_sat(larger(less_one(claim_pre_timer), t_rtp), own_pre_act_value);
+    rtp_limit_q <= timer_t'(t_rtp) + 9'd1;
+    rtp_rp_q    <= timer_t'(t_rtp) + timer_t'(own_pre_act_value);
+    rp_step_q   <= timer_t'(own_pre_act_value) - 9'd1;
   end
 
-  assign rda_act_wait = rda_act_value_q;
+  // The load is the larger of the pre timer less one and tRTP, plus tRP less one. The add runs
+  // beside the compare. With tRP at 0 or 1, rp_step_q is 511 and takes one off a timer of 2 or more.
+  always_ff @(posedge clk) begin
+    rda_act_value_q <= (claim_pre_timer > rtp_limit_q) ? claim_pre_timer + rp_step_q : rtp_rp_q;
+  end
+
+  assign rda_act_wait = rda_act_value_q[8] ? 8'hff : rda_act_value_q[7:0];
 
   always_comb begin
     own_act_timer = '0;
     own_pre_timer = '0;
     for (int b = 0; b < 64; b++) begin
       own_hit[b]    = own_valid && (own_bank == 6'(b));
-      own_act_timer = own_act_timer | ({8{own_hit[b]}} & act_timer_q[b]);
-      own_pre_timer = own_pre_timer | ({8{own_hit[b]}} & pre_timer_q[b]);
+      own_act_timer = own_act_timer | ({10{own_hit[b]}} & act_timer_q[b]);
+      own_pre_timer = own_pre_timer | ({9{own_hit[b]}} & pre_timer_q[b]);
     end
-    own_act_takes = own_act_load >= own_act_timer;
-    own_pre_takes = own_pre_load >= own_pre_timer;
+    own_act_takes = act_timer_t'(own_act_load) >= own_act_timer;
+    own_pre_takes = timer_t'(own_pre_load) >= own_pre_timer;
   end
 
   // loads above 2 keep a timer from being ready two slots ahead
@@ -403,9 +430,9 @@ module ndp_bank_table (
   logic own_pre_long;
   logic own_rcd_long;
 
-  assign host_act_long = host_act_load > 8'd2;
-  assign host_pre_long = host_pre_load > 8'd2;
-  assign own_act_long  = own_act_load > 8'd2;
+  assign host_act_long = host_act_load > 10'd2;
+  assign host_pre_long = host_pre_load > 9'd2;
+  assign own_act_long  = own_act_load > 9'd2;
   assign own_pre_long  = own_pre_load > 8'd2;
   assign own_rcd_long  = own_rcd_value > 8'd2;
 
@@ -414,16 +441,16 @@ module ndp_bank_table (
   logic [63:0]       open_q;
   logic [63:0]       known_q;
   logic [63:0][17:0] row_q;
-  logic [63:0]       act_by_block_q;     // act timer last set by the block
+  logic [63:0]       act_by_block_q;     // closed by the block, rd timer counting its tRP
   logic [63:0]       pre_by_block_q;     // pre timer last set by the block
   logic [63:0][1:0]  seq_q;
 
   logic [63:0]       open_d;
   logic [63:0]       known_d;
   logic [63:0][17:0] row_d;
-  logic [63:0][7:0]  act_timer_d;
-  logic [63:0][7:0]  rd_timer_d;
-  logic [63:0][7:0]  pre_timer_d;
+  act_timer_t [63:0] act_timer_d;
+  timer_t [63:0]     rd_timer_d;
+  timer_t [63:0]     pre_timer_d;
   logic [63:0]       act_by_block_d;
   logic [63:0]       pre_by_block_d;
   logic [63:0][1:0]  seq_d;
@@ -431,10 +458,8 @@ module ndp_bank_table (
   logic [63:0]       rd_ready_d;
   logic [63:0]       pre_ready_d;
   logic [63:0]       late_d;
-  logic [63:0]       late_early_pre;     // late for a host PRE on clock 0
-  logic [63:0]       late_early_ref;
-  logic [63:0]       late_later_pre;     // late for a host PRE on clock 1 to 3
-  logic [63:0]       late_later_ref;
+  logic [63:0]       late_pre;           // late for a host PRE
+  logic [63:0]       late_ref;
 
   always_comb begin
     for (int b = 0; b < 64; b++) begin
@@ -462,18 +487,22 @@ module ndp_bank_table (
       if (take_host) begin
         act_timer_d[b] = host_act_load;
       end else if (take_own) begin
-        act_timer_d[b] = own_act_load;
+        act_timer_d[b] = act_timer_t'(own_act_load);
       end else begin
-        act_timer_d[b] = less_one(act_timer_q[b]);
+        act_timer_d[b] = act_count_down(act_timer_q[b]);
       end
 
-      // rd timer: tRCD
+      // rd timer: tRCD, or tRP of the block's own PRE or RDA
+      // A bank closed by the block has no use for tRCD, so its rd timer counts the block's own
+      // precharge alone for the late REF check. A host PRE in between moves the act timer only.
       if (host_act) begin
         rd_timer_d[b] = host_rd_load;
       end else if (own_act_hit) begin
-        rd_timer_d[b] = own_rcd_value;
+        rd_timer_d[b] = timer_t'(own_rcd_value);
+      end else if (own_close) begin
+        rd_timer_d[b] = own_act_load;
       end else begin
-        rd_timer_d[b] = less_one(rd_timer_q[b]);
+        rd_timer_d[b] = count_down(rd_timer_q[b]);
       end
 
       // pre timer: tRAS, tRTP, tWR
@@ -482,9 +511,9 @@ module ndp_bank_table (
       if (take_host) begin
         pre_timer_d[b] = host_pre_load;
       end else if (take_own) begin
-        pre_timer_d[b] = own_pre_load;
+        pre_timer_d[b] = timer_t'(own_pre_load);
       end else begin
-        pre_timer_d[b] = less_one(pre_timer_q[b]);
+        pre_timer_d[b] = count_down(pre_timer_q[b]);
       end
 
       open_d[b]  = host_act || own_act_hit || (open_q[b] && !host_close && !own_close);
@@ -498,32 +527,27 @@ module ndp_bank_table (
         row_d[b] = row_q[b];
       end
 
-      act_by_block_d[b] = own_close || (act_by_block_q[b] && !host_close);
+      act_by_block_d[b] = !host_act && !own_act_hit && (own_close || act_by_block_q[b]);
       pre_by_block_d[b] = own_pre_set || (pre_by_block_q[b] && !host_act && !host_col && !host_close);
       seq_d[b]          = own_hit[b] ? own_seq : seq_q[b];
 
       // a host PRE or REF inside tRAS or tRTP of the block's commands, a REF
       // of a row the block holds open, or a REF inside tRP of its PRE or RDA
-      // A command on a later clock counts in the next slot and may come one cycle closer.
-      late_d[b] = (pre_by_block_q[b] && ((hit_pre_ref_early_q[b] && (pre_timer_q[b] > 8'd2)) ||
-                                         (hit_pre_ref_q[b] && (pre_timer_q[b] > 8'd3)))) ||
-                  (hit_ref_q[b] && pre_by_block_q[b] && open_q[b]) ||
-                  (act_by_block_q[b] && ((hit_ref_early_q[b] && (act_timer_q[b] > 8'd2)) ||
-                                         (hit_ref_q[b] && (act_timer_q[b] > 8'd3))));
-      late_early_pre[b] = pre_by_block_q[b] && (pre_timer_q[b] > 8'd2);
-      late_later_pre[b] = pre_by_block_q[b] && (pre_timer_q[b] > 8'd3);
-      late_early_ref[b] = late_early_pre[b] || (pre_by_block_q[b] && open_q[b]) ||
-                          (act_by_block_q[b] && (act_timer_q[b] > 8'd2));
-      late_later_ref[b] = late_later_pre[b] || (pre_by_block_q[b] && open_q[b]) ||
-                          (act_by_block_q[b] && (act_timer_q[b] > 8'd3));
+      // A host command on clock k of slot H follows the block's command of slot T by 4(H - T) + k
+      // DRAM clocks. It breaks a rule of whole slots exactly when one on clock 0 of slot H would,
+      // so every position of the word takes the same bound.
+      late_pre[b] = pre_by_block_q[b] && (pre_timer_q[b] > 9'd2);
+      late_ref[b] = late_pre[b] || (pre_by_block_q[b] && open_q[b]) ||
+                    (act_by_block_q[b] && (rd_timer_q[b] > 9'd2));
+      late_d[b]   = (hit_pre_ref_q[b] && late_pre[b]) || (hit_ref_q[b] && late_ref[b]);
 
       // readiness two slots ahead: the next timer is at most 2 when the
       // present one is at most 3 and no larger value is loaded
-      act_ready_d[b] = !open_d[b] && known_d[b] && (act_timer_q[b] <= 8'd3) &&
+      act_ready_d[b] = !open_d[b] && known_d[b] && (act_timer_q[b] <= 10'd3) &&
                        !(host_close && host_act_long) && !(own_close && own_act_long);
-      rd_ready_d[b]  = open_d[b] && (rd_timer_q[b] <= 8'd3) && !host_act &&
+      rd_ready_d[b]  = open_d[b] && (rd_timer_q[b] <= 9'd3) && !host_act &&
                        !(own_act_hit && own_rcd_long);
-      pre_ready_d[b] = (pre_timer_q[b] <= 8'd3) &&
+      pre_ready_d[b] = (pre_timer_q[b] <= 9'd3) &&
                        !(host_pre_set && host_pre_long) && !(own_pre_set && own_pre_long);
     end
   end
@@ -541,12 +565,12 @@ module ndp_bank_table (
     logic        pre_by_block;
     logic [17:0] row;
     logic [1:0]  seq;
-    logic [7:0]  act_timer;
-    logic [7:0]  rd_timer;
-    logic [7:0]  pre_timer;
+    act_timer_t  act_timer;
+    timer_t      rd_timer;
+    timer_t      pre_timer;
 
     assign touched  = hit_act_q[b] || hit_col_q[b] || hit_close_q[b] || own_hit[b];
-    assign counting = (act_timer != 8'd0) || (rd_timer != 8'd0) || (pre_timer != 8'd0);
+    assign counting = (act_timer != '0) || (rd_timer != '0) || (pre_timer != '0);
 
     ndp_clk_gate u_state_gate (
       .clk         (clk),
@@ -583,9 +607,9 @@ module ndp_bank_table (
 
     always_ff @(posedge timer_clk) begin
       if (!rst_n) begin
-        act_timer <= TIMER_MAX;
-        rd_timer  <= TIMER_MAX;
-        pre_timer <= TIMER_MAX;
+        act_timer <= act_timer_t'(TIMER_RESET);
+        rd_timer  <= TIMER_RESET;
+        pre_timer <= TIMER_RESET;
       end else begin
         act_timer <= act_timer_d[b];
         rd_timer  <= rd_timer_d[b];
@@ -609,18 +633,17 @@ module ndp_bank_table (
   // decremented value and the loads of this cycle. The candidate loads are
   // compared with each other once, outside the timers.
 
-  function automatic logic [7:0] next_timer(input logic [7:0] timer, input logic loaded,
-                                            input logic [7:0] load);
-    return (loaded && (load >= timer)) ? load : less_one(timer);
+  function automatic timer_t next_timer(input timer_t timer, input logic loaded, input timer_t load);
+    return (loaded && (load >= timer)) ? load : count_down(timer);
   endfunction
 
-  logic [7:0] col_both_load;
-  logic [7:0] write_both_load;
-  logic [7:0] bus_both_load;
+  timer_t col_both_load;
+  timer_t write_both_load;
+  timer_t bus_both_load;
 
-  assign col_both_load      = larger(host_bg_col_load, own_ccd_l_value);
-  assign write_both_load    = larger(host_bg_write_load, own_ccd_l_value);
-  assign bus_both_load      = larger(host_bus_load, own_ccd_s_value);
+  assign col_both_load      = later(host_bg_col_load, timer_t'(own_ccd_l_value));
+  assign write_both_load    = later(host_bg_write_load, timer_t'(own_ccd_l_value));
+  assign bus_both_load      = later(host_bus_load, timer_t'(own_ccd_s_value));
 
   logic col_long;
   logic write_long;
@@ -631,10 +654,10 @@ module ndp_bank_table (
   logic own_rrd_s_long;
   logic own_ccd_s_long;
 
-  assign col_long        = host_bg_col_load > 8'd2;
-  assign write_long      = host_bg_write_load > 8'd2;
-  assign rank_write_long = host_rank_write_load > 8'd2;
-  assign bus_long        = host_bus_load > 8'd2;
+  assign col_long        = host_bg_col_load > 9'd2;
+  assign write_long      = host_bg_write_load > 9'd2;
+  assign rank_write_long = host_rank_write_load > 9'd2;
+  assign bus_long        = host_bus_load > 9'd2;
   assign own_ccd_l_long  = own_ccd_l_value > 8'd2;
   assign own_rrd_l_long  = own_rrd_l_value > 8'd2;
   assign own_rrd_s_long  = own_rrd_s_value > 8'd2;
@@ -642,20 +665,20 @@ module ndp_bank_table (
 
   // BANK GROUP TIMERS (tCCD_L, tWTR_L, tRRD_L)
 
-  logic [15:0][7:0] bg_col_timer_q;
-  logic [15:0][7:0] bg_act_timer_q;
-  logic [15:0][7:0] bg_col_timer_d;
-  logic [15:0][7:0] bg_act_timer_d;
-  logic [15:0]      bg_col_ready;
-  logic [15:0]      bg_act_ready;
+  timer_t [15:0] bg_col_timer_q;
+  timer_t [15:0] bg_act_timer_q;
+  timer_t [15:0] bg_col_timer_d;
+  timer_t [15:0] bg_act_timer_d;
+  logic [15:0]   bg_col_ready;
+  logic [15:0]   bg_act_ready;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic       own_rd_here;
-      logic       own_act_here;
-      logic [7:0] col_load;
-      logic [7:0] act_load;
-      logic       col_long_here;
+      logic   own_rd_here;
+      logic   own_act_here;
+      timer_t col_load;
+      timer_t act_load;
+      logic   col_long_here;
 
       own_rd_here  = own_valid && own_rd && (own_bank[5:2] == 4'(g));
       own_act_here = own_valid && own_act && (own_bank[5:2] == 4'(g));
@@ -665,11 +688,11 @@ module ndp_bank_table (
       end else if (group_col_q[g]) begin
         col_load = group_write_q[g] ? host_bg_write_load : host_bg_col_load;
       end else begin
-        col_load = own_ccd_l_value;
+        col_load = timer_t'(own_ccd_l_value);
       end
       col_long_here     = group_write_q[g] ? write_long : col_long;
       bg_col_timer_d[g] = next_timer(bg_col_timer_q[g], group_col_q[g] || own_rd_here, col_load);
-      bg_col_ready[g]   = (bg_col_timer_q[g] <= 8'd3) && !(group_col_q[g] && col_long_here) &&
+      bg_col_ready[g]   = (bg_col_timer_q[g] <= 9'd3) && !(group_col_q[g] && col_long_here) &&
                           !(own_rd_here && own_ccd_l_long);
 
       if (group_act_q[g] && own_act_here) begin
@@ -677,10 +700,10 @@ module ndp_bank_table (
       end else if (group_act_q[g]) begin
         act_load = pick(host_bg_act_value, group_act_late_q[g]);
       end else begin
-        act_load = own_rrd_l_value;
+        act_load = timer_t'(own_rrd_l_value);
       end
       bg_act_timer_d[g] = next_timer(bg_act_timer_q[g], group_act_q[g] || own_act_here, act_load);
-      bg_act_ready[g]   = (bg_act_timer_q[g] <= 8'd3) &&
+      bg_act_ready[g]   = (bg_act_timer_q[g] <= 9'd3) &&
                           !(group_act_q[g] && bg_act_long_value[group_act_late_q[g]]) &&
                           !(own_act_here && own_rrd_l_long);
     end
@@ -690,11 +713,11 @@ module ndp_bank_table (
     logic       touched;
     logic       counting;
     logic       group_clk;
-    logic [7:0] col_timer;
-    logic [7:0] act_timer;
+    timer_t     col_timer;
+    timer_t     act_timer;
 
     assign touched  = group_col_q[g] || group_act_q[g] || (own_valid && (own_bank[5:2] == 4'(g)));
-    assign counting = (col_timer != 8'd0) || (act_timer != 8'd0);
+    assign counting = (col_timer != '0) || (act_timer != '0);
 
     ndp_clk_gate u_gate (
       .clk         (clk),
@@ -705,8 +728,8 @@ module ndp_bank_table (
 
     always_ff @(posedge group_clk) begin
       if (!rst_n) begin
-        col_timer <= TIMER_MAX;
-        act_timer <= TIMER_MAX;
+        col_timer <= TIMER_RESET;
+        act_timer <= TIMER_RESET;
       end else begin
         col_timer <= bg_col_timer_d[g];
         act_timer <= bg_act_timer_d[g];
@@ -719,25 +742,33 @@ module ndp_bank_table (
 
   // RANK TIMERS (tRRD_S, tWTR_S, tFAW) AND DATA BUS (tCCD_S)
 
-  logic [1:0][7:0]      rank_act_timer_q;
-  logic [1:0][7:0]      rank_write_timer_q;
-  logic [1:0][3:0][7:0] faw_timer_q;          // newest first
+  timer_t [1:0]         rank_act_timer_q;
+  timer_t [1:0]         rank_write_timer_q;
+  timer_t [1:0][3:0]    faw_timer_q;          // newest first
+  logic [1:0][3:0][1:0] faw_clock_q;          // DRAM clock that each ACT started on
   logic [1:0][7:0]      own_faw_timer_q;      // last block ACT still in the window
   logic [1:0][1:0]      own_act_seq_q;
-  logic [7:0]           bus_timer_q;
+  timer_t               bus_timer_q;
 
-  logic [1:0][7:0]      rank_act_timer_d;
-  logic [1:0][7:0]      rank_write_timer_d;
-  logic [1:0][3:0][7:0] faw_timer_d;
+  timer_t [1:0]         rank_act_timer_d;
+  timer_t [1:0]         rank_write_timer_d;
+  timer_t [1:0][3:0]    faw_timer_d;
+  logic [1:0][3:0][1:0] faw_clock_d;
   logic [1:0][7:0]      own_faw_timer_d;
   logic [1:0][1:0]      own_act_seq_d;
-  logic [7:0]           bus_timer_d;
+  timer_t               bus_timer_d;
   logic [1:0]           rank_act_ready;
   logic [1:0]           rank_write_ready;
   logic [1:0][2:0]      faw_count_d;
   logic [1:0]           faw_late_d;
   logic [1:0][3:0]      faw_late_command;
   logic                 bus_ready;
+
+  // An ACT of the window is inside tFAW of an ACT two slots on while its timer is above 2, and at
+  // 2 only when it started on a later clock than that ACT (a carried ACT starts before clock 0).
+  function automatic logic inside_faw(input timer_t timer, input logic started_later);
+    return (timer > 9'd2) || ((timer == 9'd2) && started_later);
+  endfunction
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -747,10 +778,16 @@ module ndp_bank_table (
       logic       own_here;
       logic [1:0] host_count;
       logic [1:0] shift;
-      logic [7:0] act_load;
+      logic [1:0] oldest;
+      logic [1:0] newest;
+      logic [1:0] position;
+      logic       carried;
+      timer_t     act_load;
       logic [2:0] active_before;
       logic [2:0] active_next;
       logic       host_act_later;
+      logic       started_before;
+      logic       own_inside;
 
       host_act     = rank_act_q[r];
       host_any_act = |host_act;
@@ -763,87 +800,100 @@ module ndp_bank_table (
       end else if (host_any_act) begin
         act_load = pick(host_rank_act_value, host_act_later);
       end else begin
-        act_load = own_rrd_s_value;
+        act_load = timer_t'(own_rrd_s_value);
       end
       rank_act_timer_d[r]   = next_timer(rank_act_timer_q[r], host_any_act || own_here, act_load);
       rank_write_timer_d[r] = next_timer(rank_write_timer_q[r], host_write, host_rank_write_load);
-      rank_act_ready[r]     = (rank_act_timer_q[r] <= 8'd3) && !(host_any_act && rank_act_long_value[host_act_later]) &&
+      rank_act_ready[r]     = (rank_act_timer_q[r] <= 9'd3) && !(host_any_act && rank_act_long_value[host_act_later]) &&
                               !(own_here && own_rrd_s_long);
-      rank_write_ready[r]   = (rank_write_timer_q[r] <= 8'd3) && !(host_write && rank_write_long);
+      rank_write_ready[r]   = (rank_write_timer_q[r] <= 9'd3) && !(host_write && rank_write_long);
 
       // four-activate window: shift the new ACTs in, newest first
+      // A word holds two host ACTs at most, and a carried ACT is counted from its own slot.
       host_count = 2'(host_act[0]) + 2'(host_act[1]) + 2'(host_act[2]) + 2'(host_act[3]);
       shift      = host_count + 2'(own_here);
+      oldest     = host_act[0] ? 2'd0 : (host_act[1] ? 2'd1 : 2'd2);
+      newest     = host_act[2] ? 2'd2 : (host_act[1] ? 2'd1 : 2'd0);
+      carried    = host_act[0] && act_carried_q;
       for (int i = 0; i < 4; i++) begin
-        faw_timer_d[r][i] = less_one(faw_timer_q[r][i]);
+        faw_timer_d[r][i] = count_down(faw_timer_q[r][i]);
+        faw_clock_d[r][i] = faw_clock_q[r][i];
         for (int j = 1; j <= i; j++) begin
           if (32'(shift) == j) begin
-            faw_timer_d[r][i] = less_one(faw_timer_q[r][i - j]);
+            faw_timer_d[r][i] = count_down(faw_timer_q[r][i - j]);
+            faw_clock_d[r][i] = faw_clock_q[r][i - j];
           end
         end
-        // only the oldest host ACT of the word can be on clock 0
-        if ((i == 32'(host_count) - 1) && host_act[0]) begin
-          faw_timer_d[r][i] = host_faw_value.early;
-        end else if (i < 32'(host_count)) begin
-          faw_timer_d[r][i] = host_faw_value.late;
+        position = (i == 32'(host_count) - 1) ? oldest : newest;
+        if (i < 32'(host_count)) begin
+          faw_timer_d[r][i] = (carried && (position == 2'd0)) ? timer_t'(t_faw) : host_faw_value;
+          faw_clock_d[r][i] = (carried && (position == 2'd0)) ? 2'd3 : position;
         end else if (i < 32'(shift)) begin
-          faw_timer_d[r][i] = own_faw_value;
+          faw_timer_d[r][i] = timer_t'(own_faw_value);
+          faw_clock_d[r][i] = 2'd0;
         end
       end
 
       // a host ACT that is the fifth in a window holding a block ACT
-      active_before = 3'(own_here);
-      for (int i = 0; i < 4; i++) begin
-        active_before = active_before + 3'(faw_timer_q[r][i] > 8'd2);
-      end
       faw_late_d[r] = 1'b0;
       for (int p = 0; p < 4; p++) begin
-        faw_late_command[r][p] = host_act[p] && (active_before >= 3'd4) &&
-                                 ((own_faw_timer_q[r] > 8'd2) || own_here);
+        started_before = (p == 0) && carried;
+        active_before  = 3'(own_here && inside_faw(timer_t'(t_faw), started_before));
+        for (int i = 0; i < 4; i++) begin
+          active_before = active_before +
+                          3'(inside_faw(faw_timer_q[r][i], started_before || (faw_clock_q[r][i] > 2'(p))));
+        end
+        for (int q = 0; q < p; q++) begin
+          active_before = active_before + 3'(host_act[q]);
+        end
+        own_inside = own_here ? inside_faw(timer_t'(t_faw), started_before) :
+                                inside_faw(timer_t'(own_faw_timer_q[r]), started_before);
+        faw_late_command[r][p] = host_act[p] && (active_before >= 3'd4) && own_inside;
         if (faw_late_command[r][p]) begin
           faw_late_d[r] = 1'b1;
         end
-        active_before = active_before + 3'(host_act[p]);
       end
 
       own_faw_timer_d[r] = own_here ? own_faw_value : less_one(own_faw_timer_q[r]);
       own_act_seq_d[r]   = own_here ? own_seq : own_act_seq_q[r];
 
+      // a block ACT on clock 0 of slot c+2
       active_next = '0;
       for (int i = 0; i < 4; i++) begin
-        active_next = active_next + 3'(faw_timer_d[r][i] > 8'd2);
+        active_next = active_next + 3'(inside_faw(faw_timer_d[r][i], faw_clock_d[r][i] != 2'd0));
       end
       faw_count_d[r] = active_next;
     end
   end
 
   always_comb begin
-    logic [7:0] bus_load;
-    logic       own_rd_now;
+    timer_t bus_load;
+    logic   own_rd_now;
     own_rd_now = own_valid && own_rd;
     if (bus_col_q && own_rd_now) begin
       bus_load = bus_both_load;
     end else if (bus_col_q) begin
       bus_load = host_bus_load;
     end else begin
-      bus_load = own_ccd_s_value;
+      bus_load = timer_t'(own_ccd_s_value);
     end
     bus_timer_d = next_timer(bus_timer_q, bus_col_q || own_rd_now, bus_load);
-    bus_ready   = (bus_timer_q <= 8'd3) && !(bus_col_q && bus_long) && !(own_rd_now && own_ccd_s_long);
+    bus_ready   = (bus_timer_q <= 9'd3) && !(bus_col_q && bus_long) && !(own_rd_now && own_ccd_s_long);
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_rank
     logic            touched;
     logic            counting;
     logic            rank_clk;
-    logic [7:0]      act_timer;
-    logic [7:0]      write_timer;
-    logic [3:0][7:0] faw_timer;
+    timer_t          act_timer;
+    timer_t          write_timer;
+    timer_t [3:0]    faw_timer;
+    logic [3:0][1:0] faw_clock;
     logic [7:0]      own_faw_timer;
     logic [1:0]      own_act_seq;
 
     assign touched  = (|rank_act_q[r]) || rank_write_q[r] || (own_valid && own_act && (own_bank[5] == 1'(r)));
-    assign counting = (act_timer != 8'd0) || (write_timer != 8'd0) || (|faw_timer) || (own_faw_timer != 8'd0);
+    assign counting = (act_timer != '0) || (write_timer != '0) || (|faw_timer) || (own_faw_timer != 8'd0);
 
     ndp_clk_gate u_gate (
       .clk         (clk),
@@ -854,14 +904,16 @@ module ndp_bank_table (
 
     always_ff @(posedge rank_clk) begin
       if (!rst_n) begin
-        act_timer     <= TIMER_MAX;
-        write_timer   <= TIMER_MAX;
-        faw_timer     <= {4{TIMER_MAX}};
+        act_timer     <= TIMER_RESET;
+        write_timer   <= TIMER_RESET;
+        faw_timer     <= {4{TIMER_RESET}};
+        faw_clock     <= '0;
         own_faw_timer <= '0;
       end else begin
         act_timer     <= rank_act_timer_d[r];
         write_timer   <= rank_write_timer_d[r];
         faw_timer     <= faw_timer_d[r];
+        faw_clock     <= faw_clock_d[r];
         own_faw_timer <= own_faw_timer_d[r];
       end
     end
@@ -873,6 +925,7 @@ module ndp_bank_table (
     assign rank_act_timer_q[r]   = act_timer;
     assign rank_write_timer_q[r] = write_timer;
     assign faw_timer_q[r]        = faw_timer;
+    assign faw_clock_q[r]        = faw_clock;
     assign own_faw_timer_q[r]    = own_faw_timer;
     assign own_act_seq_q[r]      = own_act_seq;
   end
@@ -881,14 +934,14 @@ module ndp_bank_table (
 
   ndp_clk_gate u_bus_gate (
     .clk         (clk),
-    .enable      (!rst_n || bus_col_q || (own_valid && own_rd) || (bus_timer_q != 8'd0)),
+    .enable      (!rst_n || bus_col_q || (own_valid && own_rd) || (bus_timer_q != '0)),
     .test_enable (test_enable),
     .gclk        (bus_clk)
   );
 
   always_ff @(posedge bus_clk) begin
     if (!rst_n) begin
-      bus_timer_q <= TIMER_MAX;
+      bus_timer_q <= TIMER_RESET;
     end else begin
       bus_timer_q <= bus_timer_d;
     end
@@ -903,13 +956,9 @@ module ndp_bank_table (
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       logic [63:0] covered;
-      logic [63:0] late_pre;
-      logic [63:0] late_ref;
       for (int b = 0; b < 64; b++) begin
         covered[b] = pos_rank_q[p][b / 32] && pos_bg_q[p][(b / 4) % 8] && pos_ba_q[p][b % 4];
       end
-      late_pre = (p == 0) ? late_early_pre : late_later_pre;
-      late_ref = (p == 0) ? late_early_ref : late_later_ref;
       late_command_d[p] = (pos_pre_q[p] && |(covered & late_pre)) ||
                           (pos_ref_q[p] && |(covered & late_ref)) ||
                           faw_late_command[0][p] || faw_late_command[1][p];

@@ -14,6 +14,7 @@ module ndp_issue #(
   input  logic [7:0]                t_rrd_s,
   input  logic [7:0]                t_rrd_l,
   input  logic [7:0]                t_rtw,
+  input  logic [7:0]                t_ras,
   input  logic [7:0]                t_rtp,
   input  logic [7:0]                t_rp,
 
@@ -155,9 +156,10 @@ module ndp_issue #(
   logic [7:0] rrd_s_late;
   logic [7:0] rrd_l_late;
   logic [7:0] rtw_late;
-  logic [7:0] release_rda_q;
-  logic [7:0] release_pre_q;
-  logic [7:0] release_tras;            // RDA whose precharge waits for tRAS
+  logic [8:0] release_act_q;
+  logic [8:0] release_rda_q;
+  logic [8:0] release_pre_q;
+  logic [8:0] release_tras;            // RDA whose precharge waits for tRAS
 
   function automatic logic [7:0] less_four(input logic [7:0] a);
     return (a > 8'd4) ? a - 8'd4 : 8'd0;
@@ -176,11 +178,12 @@ module ndp_issue #(
     rrd_s_late    <= less_four(t_rrd_s);
     rrd_l_late    <= less_four(t_rrd_l);
     rtw_late      <= less_four(t_rtw);
-    release_rda_q <= ((9'(t_rtp) + 9'(t_rp)) > 9'd254) ? 8'hff : t_rtp + t_rp + 8'd1;
-    release_pre_q <= (t_rp == 8'hff) ? 8'hff : t_rp + 8'd1;
+    release_act_q <= 9'(t_ras) + 9'(t_rp) + 9'd1;
+    release_rda_q <= 9'(t_rtp) + 9'(t_rp) + 9'd1;
+    release_pre_q <= 9'(t_rp) + 9'd1;
   end
 
-  assign release_tras = (rda_act_wait > 8'd253) ? 8'hff : rda_act_wait + 8'd2;
+  assign release_tras = 9'(rda_act_wait) + 9'd2;
 
   // CANDIDATE
 
@@ -298,8 +301,8 @@ module ndp_issue #(
 
   // PRECHARGE SWEEP
   // Unknown NDP banks and NDP rows that no window entry holds are closed in
-  // NDP mode, every open NDP bank after it. The first such bank is found in
-  // two levels of eight.
+  // NDP mode, every open or unknown NDP bank after it. The first such bank is
+  // found in two levels of eight.
 
   logic [63:0] window_open_mask;
   logic [63:0] need_pre_q;
@@ -324,9 +327,8 @@ module ndp_issue #(
       ndp_open_any_q <= 1'b0;
     end else begin
       for (int b = 0; b < 64; b++) begin
-        need_pre_q[b] <= bank_mask[b] && !in_flight(6'(b)) &&
-                         (ndp_en ? (!bank_known[b] || (bank_open[b] && !window_open_mask[b])) :
-                                   (bank_open[b] && !released));
+        need_pre_q[b] <= bank_mask[b] && !in_flight(6'(b)) && (ndp_en || !released) &&
+                         (!bank_known[b] || (bank_open[b] && !(ndp_en && window_open_mask[b])));
       end
       all_known_q    <= &(bank_known | ~bank_mask);
       ndp_open_any_q <= |(bank_open & bank_mask);
@@ -594,7 +596,8 @@ module ndp_issue #(
       KIND_RD: stale = !win_valid[0] || (win_bank[0] != claim_q.bank) ||
                        (head_seq != claim_q.seq) || (head_col != claim_q.col);
       KIND_ACT: stale = !win_valid[claim_q.entry] || win_opened[claim_q.entry] ||
-                        win_clash[claim_q.entry] || (win_bank[claim_q.entry] != claim_q.bank);
+                        win_clash[claim_q.entry] || (win_bank[claim_q.entry] != claim_q.bank) ||
+                        (win_seq[claim_q.entry] != claim_q.seq) || (win_row[claim_q.entry] != claim_q.row);
       default: stale = 1'b0;
     endcase
     gate = ((claim_q.kind != KIND_PRE) && (hold_q || !ndp_en)) || (!ndp_en && released);
@@ -608,9 +611,14 @@ module ndp_issue #(
   assign act_commit = commit && (claim_q.kind == KIND_ACT);
   assign act_entry  = claim_q.entry;
 
+  // An opened entry whose bank is closed, or for the head whose bank holds another row (after a
+  // host ACT to it), goes back to unopened, so that the sweep closes the bank and the entry is
+  // activated again. lookup_hit is one cycle behind the head and two behind the block's ACT, which
+  // head_fresh and the bank's commands in flight cover.
   always_comb begin
     for (int k = 0; k < WINDOW; k++) begin
-      unopen[k] = win_valid[k] && win_opened[k] && !bank_open[win_bank[k]] && !in_flight(win_bank[k]);
+      unopen[k] = win_valid[k] && win_opened[k] && !in_flight(win_bank[k]) &&
+                  (!bank_open[win_bank[k]] || ((k == 0) && !head_fresh && !lookup_hit));
     end
   end
 
@@ -822,22 +830,28 @@ module ndp_issue #(
   // and before. Distances of 3 should have been cancelled and are checked
   // all the same.
   //
-  // The block's RDs are kept as wait counts, per sequence for tCCD_S and
-  // tRTW and per bank group for tCCD_L, because a large tCCD_L can reach
-  // past any short list of recent RDs. Block RDs of one bank group are
-  // tCCD_L apart, so only the newest of a group can be touched.
+  // The block's RDs and ACTs are kept as wait counts, because a large tCCD_L
+  // or tRRD_L can reach past any short list of recent commands. RDs count per
+  // sequence for tCCD_S and tRTW and per bank group for tCCD_L, ACTs per rank
+  // for tRRD_S and per bank group for tRRD_L. The block's own commands keep
+  // these rules among themselves, so only the newest RD or ACT of a group or
+  // rank can be touched.
 
   logic [3:0][7:0]  rd_bus_wait_q;        // per sequence, tCCD_S
   logic [3:0][7:0]  rd_turn_wait_q;       // per sequence, tRTW
   logic [15:0][7:0] rd_group_wait_q;      // per {rank, BG}, tCCD_L
   logic [15:0][1:0] rd_group_seq_q;
+  logic [15:0][7:0] act_group_wait_q;     // per {rank, BG}, tRRD_L
+  logic [15:0][1:0] act_group_seq_q;
+  logic [1:0][7:0]  act_rank_wait_q;      // per rank, tRRD_S
+  logic [1:0][1:0]  act_rank_seq_q;
 
   function automatic logic [7:0] count_down(input logic [7:0] a);
     return (a == 8'd0) ? 8'd0 : a - 8'd1;
   endfunction
 
-  // Each sequence and each bank group has a gate of its own, open for its RD and while its count
-  // runs down.
+  // Each sequence, bank group and rank has a gate of its own, open for its RD or ACT and while its
+  // counts run down.
   for (genvar s = 0; s < 4; s++) begin : g_seq_wait
     logic       wait_clk;
     logic       seq_rd;
@@ -873,14 +887,18 @@ module ndp_issue #(
   for (genvar g = 0; g < 16; g++) begin : g_group_wait
     logic       wait_clk;
     logic       group_rd;
+    logic       group_act;
     logic [7:0] group_wait;
     logic [1:0] group_seq;
+    logic [7:0] act_wait;
+    logic [1:0] act_seq;
 
-    assign group_rd = own_valid && own_rd && (own_bank[5:2] == 4'(g));
+    assign group_rd  = own_valid && own_rd && (own_bank[5:2] == 4'(g));
+    assign group_act = own_valid && own_act && (own_bank[5:2] == 4'(g));
 
     ndp_clk_gate u_wait_gate (
       .clk         (clk),
-      .enable      (!rst_n || group_rd || (group_wait != 8'd0)),
+      .enable      (!rst_n || group_rd || group_act || (group_wait != 8'd0) || (act_wait != 8'd0)),
       .test_enable (test_enable),
       .gclk        (wait_clk)
     );
@@ -888,10 +906,10 @@ module ndp_issue #(
     always_ff @(posedge wait_clk) begin
       if (!rst_n) begin
         group_wait <= '0;
-      end else if (group_rd) begin
-        group_wait <= ccd_l_late;
+        act_wait   <= '0;
       end else begin
-        group_wait <= count_down(group_wait);
+        group_wait <= group_rd ? ccd_l_late : count_down(group_wait);
+        act_wait   <= group_act ? rrd_l_late : count_down(act_wait);
       end
     end
 
@@ -899,40 +917,48 @@ module ndp_issue #(
       if (group_rd) begin
         group_seq <= own_seq;
       end
-    end
-
-    assign rd_group_wait_q[g] = group_wait;
-    assign rd_group_seq_q[g]  = group_seq;
-  end
-
-  typedef struct packed {
-    logic       valid;
-    logic [7:0] age;                     // slots before c-1
-    logic [3:0] group;                   // {rank, BG}
-    logic [1:0] seq;
-  } history_t;
-
-  history_t [1:0] act_history_q;
-
-  function automatic history_t history_age(input history_t h);
-    history_t aged;
-    aged     = h;
-    aged.age = (h.age == 8'hff) ? h.age : h.age + 8'd1;
-    return aged;
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      act_history_q <= '0;
-    end else begin
-      if (own_valid && own_act) begin
-        act_history_q[1] <= history_age(act_history_q[0]);
-        act_history_q[0] <= '{valid: 1'b1, age: 8'd0, group: own_bank[5:2], seq: own_seq};
-      end else begin
-        act_history_q[1] <= history_age(act_history_q[1]);
-        act_history_q[0] <= history_age(act_history_q[0]);
+      if (group_act) begin
+        act_seq <= own_seq;
       end
     end
+
+    assign rd_group_wait_q[g]  = group_wait;
+    assign rd_group_seq_q[g]   = group_seq;
+    assign act_group_wait_q[g] = act_wait;
+    assign act_group_seq_q[g]  = act_seq;
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_rank_wait
+    logic       wait_clk;
+    logic       rank_act;
+    logic [7:0] act_wait;
+    logic [1:0] act_seq;
+
+    assign rank_act = own_valid && own_act && (own_bank[5] == 1'(r));
+
+    ndp_clk_gate u_wait_gate (
+      .clk         (clk),
+      .enable      (!rst_n || rank_act || (act_wait != 8'd0)),
+      .test_enable (test_enable),
+      .gclk        (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
+      if (!rst_n) begin
+        act_wait <= '0;
+      end else begin
+        act_wait <= rank_act ? rrd_s_late : count_down(act_wait);
+      end
+    end
+
+    always_ff @(posedge wait_clk) begin
+      if (rank_act) begin
+        act_seq <= own_seq;
+      end
+    end
+
+    assign act_rank_wait_q[r] = act_wait;
+    assign act_rank_seq_q[r]  = act_seq;
   end
 
   logic [3:0] late_mask;
@@ -954,15 +980,15 @@ module ndp_issue #(
           late_here[p] = 1'b1;
         end
       end
-      for (int i = 0; i < 2; i++) begin
-        logic same_rank;
-        logic same_group;
-        same_rank  = cl_rank_mask[p][act_history_q[i].group[3]];
-        same_group = same_rank && cl_bg_mask[p][act_history_q[i].group[2:0]];
-        if (act_history_q[i].valid && cl_act[p] && same_rank &&
-            ((act_history_q[i].age < rrd_s_late) ||
-             (same_group && (act_history_q[i].age < rrd_l_late)))) begin
-          late_mask[act_history_q[i].seq] = 1'b1;
+      for (int g = 0; g < 16; g++) begin
+        if (cl_act[p] && cl_rank_mask[p][g / 8] && cl_bg_mask[p][g % 8] && (act_group_wait_q[g] != 8'd0)) begin
+          late_mask[act_group_seq_q[g]] = 1'b1;
+          late_here[p] = 1'b1;
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (cl_act[p] && cl_rank_mask[p][r] && (act_rank_wait_q[r] != 8'd0)) begin
+          late_mask[act_rank_seq_q[r]] = 1'b1;
           late_here[p] = 1'b1;
         end
       end
@@ -1025,20 +1051,27 @@ module ndp_issue #(
   // STATUS
   // RELEASED holds until NDP mode is set again, so that host rows opened in
   // the released banks neither clear it nor draw a PRE from the sweep.
+  // The block's command reaches ndp_open_any_q two cycles after its slot,
+  // so RELEASED also waits for the commands of the last two slots.
+  // rda_act_wait stops at 255, so each ACT also loads tRAS plus tRP, before
+  // which the precharge of its row cannot end.
 
-  logic [7:0] release_wait_q;
-  logic [7:0] release_wait_d;
+  logic [8:0] release_wait_q;
+  logic [8:0] release_wait_d;
+  logic [8:0] release_claim;             // wait after the candidate's command
 
   always_comb begin
-    release_wait_d = (release_wait_q != 8'd0) ? release_wait_q - 8'd1 : 8'd0;
-    if (commit && (claim_q.kind == KIND_PRE) && (release_pre_q > release_wait_d)) begin
-      release_wait_d = release_pre_q;
-    end
-    if (commit && (claim_q.kind == KIND_RD) && claim_q.auto_pre && (release_rda_q > release_wait_d)) begin
-      release_wait_d = release_rda_q;
-    end
+    case (claim_q.kind)
+      KIND_ACT: release_claim = release_act_q;
+      KIND_PRE: release_claim = release_pre_q;
+      default:  release_claim = claim_q.auto_pre ? release_rda_q : 9'd0;
+    endcase
+    release_wait_d = (release_wait_q != 9'd0) ? release_wait_q - 9'd1 : 9'd0;
     if (own_valid && own_auto && (release_tras > release_wait_d)) begin
       release_wait_d = release_tras;
+    end
+    if (commit && (release_claim > release_wait_d)) begin
+      release_wait_d = release_claim;
     end
   end
 
@@ -1060,8 +1093,8 @@ module ndp_issue #(
       protocol_abort    <= protocol_d;
       cancel_inc        <= host_cancel;
       release_wait_q    <= release_wait_d;
-      released <= !ndp_en && (released || (!ndp_open_any_q && (release_wait_q == 8'd0) &&
-                                           !claim_q.valid && !cmd_claim));
+      released <= !ndp_en && (released || (!ndp_open_any_q && all_known_q && (release_wait_q == 9'd0) &&
+                                           !claim_q.valid && !cmd_claim && !own_prev1_q.valid));
     end
   end
 

@@ -64,6 +64,8 @@ module ndp_opq #(
   output logic [3:0]                    seq_dead
 );
 
+  localparam int SUM_BITS = $clog2(16 * WINDOW + 1);
+
   // OPERATION SLOTS
   // Slot 0 is the active operation, slot 1 the queued one. Both may have
   // descriptors in the window once slot 0 has fetched all of its own.
@@ -91,6 +93,7 @@ module ndp_opq #(
     logic        op_first;
     logic        op_last;
     logic        opened;
+    logic [SUM_BITS-1:0] burst_sum;  // bursts left up to and including the entry
   } entry_t;
 
   typedef struct packed {
@@ -268,13 +271,30 @@ module ndp_opq #(
   end
 
   // WINDOW UPDATE
+  // Each entry carries the bursts left in it and the entries ahead, so that the refresh guard reads
+  // the sum of the window it sees. The sums are formed before the head's RD is known, which then
+  // only picks the sum one lower.
 
   always_comb begin
     entry_t [WINDOW-1:0] step;
     entry_t              fresh;
     int                  fill;
+    logic [SUM_BITS-1:0] total;
+    logic [SUM_BITS-1:0] fresh_total;
+    logic                head_read;
 
-    step = entry_q;
+    step      = entry_q;
+    head_read = rd_commit && entry_q[0].valid && !kill_seq[entry_q[0].seq];
+    total     = '0;
+    for (int k = 0; k < WINDOW; k++) begin
+      if (entry_q[k].valid && !kill_seq[entry_q[k].seq]) begin
+        total = total + SUM_BITS'(entry_q[k].last) - SUM_BITS'(entry_q[k].burst) + SUM_BITS'(1);
+      end
+      step[k].burst_sum = head_read ? total - SUM_BITS'(1) : total;
+    end
+    fresh_total = total + SUM_BITS'(desc_rdata[34:31]);
+    fresh_total = head_read ? fresh_total : fresh_total + SUM_BITS'(1);
+
     if (act_commit) begin
       step[act_entry].opened = 1'b1;
     end
@@ -312,6 +332,7 @@ module ndp_opq #(
     fresh.accum    = fetch_q.accum;
     fresh.op_first = fetch_q.op_first;
     fresh.op_last  = fetch_q.op_last;
+    fresh.burst_sum = fresh_total;
     if (push && (fill < WINDOW)) begin
       entry_d[fill] = fresh;
     end
@@ -396,41 +417,11 @@ module ndp_opq #(
       win_row[k]    = entry_q[k].row;
       win_seq[k]    = entry_q[k].seq;
       win_opened[k] = entry_q[k].opened;
+      win_bursts[k] = 9'(entry_q[k].burst_sum);
       win_clash[k]  = 1'b0;
       for (int j = 0; j < k; j++) begin
         win_clash[k] = win_clash[k] || (entry_q[j].valid && (entry_q[j].bank == entry_q[k].bank));
       end
-    end
-  end
-
-  // bursts ahead of each entry, one cycle late, for the refresh guard
-  // The gate follows the window's one cycle late. It is open after reset, so that the sums of the
-  // cleared window are loaded.
-  logic window_moved_q;
-  logic bursts_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      window_moved_q <= 1'b1;
-    end else begin
-      window_moved_q <= window_change;
-    end
-  end
-
-  ndp_clk_gate u_bursts_gate (
-    .clk         (clk),
-    .enable      (!rst_n || window_moved_q),
-    .test_enable (test_enable),
-    .gclk        (bursts_clk)
-  );
-
-  always_ff @(posedge bursts_clk) begin
-    logic [8:0] total;
-    total = 9'(entry_q[0].last) - 9'(entry_q[0].burst) + 9'd1;
-    win_bursts[0] <= total;
-    for (int k = 1; k < WINDOW; k++) begin
-      total         = total + 9'(entry_q[k].last) + 9'd1;
-      win_bursts[k] <= total;
     end
   end
 
