@@ -111,13 +111,21 @@ set_max_delay $period -ignore_clock_latency -to $register_outputs
 set_false_path -hold -to $register_outputs
 
 # RESETS
-# rst_n, rrst0_n and rrst1_n are asynchronous and enter through the reset synchronizers. In shift
-# mode the synchronizers are bypassed and rst_n clears the outputs directly, so the bound there is
-# the scan period, against which the outputs' budgets are given.
+# rst_n, rrst0_n and rrst1_n are asynchronous and enter through the reset synchronizers, bounded to
+# one period of the mode's clock. In shift mode the synchronizers are bypassed, so rst_n clears the
+# command and result outputs directly, and their budgets are given against the scan period.
 set reset_bound [expr {$mode eq "func" ? $period : $scan_period}]
 set_max_delay $reset_bound -ignore_clock_latency -from $async_inputs
 # Asynchronous resets have no hold relation to any clock; the bound above stays.
 set_false_path -hold -from $async_inputs
+
+# In functional mode rst_n reaches only cmd_claim and res_valid among those outputs, through the gates
+# that clear them from power-up, and cmd_out and res_data change only on core_clk edges. One period
+# less the output budget makes every word that the buffer samples a period or more after rst_n falls
+# unclaimed and invalid. There is no minimum, because the fall has no hold relation to the buffer's
+# clock and the output synchronizer holds back the rise.
+set qualifier_outputs [get_ports {cmd_claim res_valid}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n] -to $qualifier_outputs
 
 # SCAN
 # Chains 0 to 3 run on the core_clk tree; 4 to 7 pass through the lanes, the even one on the lane's

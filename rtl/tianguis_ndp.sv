@@ -797,15 +797,18 @@ module tianguis_ndp #(
   );
 
   // OUTPUTS DURING RST_N
-  // The output synchronizer holds the outputs clear until two edges after rst_n rises, but clears
-  // them only two edges after it falls. rst_n itself clears them at once, so that from power-up no
-  // claim or result leaves the block in those first edges.
+  // The data words follow the output synchronizer alone, so in functional mode they change only on
+  // core_clk edges and no word is partly reset. rst_n also clears the two qualifiers at once, so that
+  // no claim or result leaves the block between power-up and the synchronizer's clear. The pin must
+  // not reach a data bit.
   logic outputs_on;
+  logic qualifiers_on;
 
-  assign outputs_on = out_rst_n && rst_n;
+  assign outputs_on    = out_rst_n;
+  assign qualifiers_on = out_rst_n && rst_n;
   assign cmd_out   = issue_cmd_out | {64{!outputs_on}};
-  assign cmd_claim = issue_cmd_claim && outputs_on;
+  assign cmd_claim = issue_cmd_claim && qualifiers_on;
   assign res_data  = result_data & {256{outputs_on}};
-  assign res_valid = result_valid && outputs_on;
+  assign res_valid = result_valid && qualifiers_on;
 
 endmodule

@@ -20,13 +20,13 @@ CLOCK_LIMITS := CORE_INSERTION_PS=$(CORE_INSERTION_PS) CORE_SKEW_PS=$(CORE_SKEW_
     LANE_INSERTION_PS=$(LANE_INSERTION_PS) LANE_SKEW_PS=$(LANE_SKEW_PS) LEAF_FANOUT=$(LEAF_FANOUT)
 
 .PHONY: phy-budget phy-budget-bad phy-hold phy-hold-bad gate-enables gate-enables-bad
-.PHONY: checks checks-bad xcheck xcheck-netlist xcheck-bad floorplan floorplan-bad slvt slvt-bad \
-    clocktree clocktree-bad lanetable lanetable-bad scanshift scanshift-bad
-checks: xcheck floorplan slvt clocktree lanetable scanshift flat-timing hold-report phy-budget phy-hold gate-enables \
-    gate-enables-top gated-nets top-hold spares decaps
-checks-bad: xcheck-bad floorplan-bad slvt-bad clocktree-bad lanetable-bad scanshift-bad flat-timing-bad hold-report-bad \
-    phy-budget-bad phy-hold-bad gate-enables-bad unit-bad power-trace-bad gate-enables-top-bad gated-nets-bad \
-    top-hold-bad spares-bad decaps-bad decap-spice-bad
+.PHONY: checks checks-bad xcheck xcheck-netlist xcheck-bad reset-outputs reset-outputs-bad floorplan floorplan-bad \
+    slvt slvt-bad clocktree clocktree-bad lanetable lanetable-bad scanshift scanshift-bad
+checks: xcheck reset-outputs floorplan slvt clocktree lanetable scanshift flat-timing hold-report phy-budget phy-hold \
+    gate-enables gate-enables-top gated-nets top-hold spares decaps
+checks-bad: xcheck-bad reset-outputs-bad floorplan-bad slvt-bad clocktree-bad lanetable-bad scanshift-bad flat-timing-bad \
+    hold-report-bad phy-budget-bad phy-hold-bad gate-enables-bad unit-bad power-trace-bad gate-enables-top-bad \
+    gated-nets-bad top-hold-bad spares-bad decaps-bad decap-spice-bad
 
 # KIT CELL MODELS
 # The kit ships RVT models only; the LVT and SLVT copies are the same models under their own names.
@@ -59,6 +59,34 @@ xcheck-bad:
 	@mkdir -p $(CHECKS)/bad
 	! $(SIM_RTL) --top xcheck_tb $(CHECK_CASES)/xcheck_bad.sv scripts/xcheck_tb.sv 2>&1 | tee $(CHECKS)/bad/xcheck.log
 	@grep -q 'xcheck: FAIL' $(CHECKS)/bad/xcheck.log
+
+# RESET OUTPUTS
+# Design review L5 on sign-off's netlist and extraction of the top, with the lane's timing views, at
+# SS and FF in functional mode. rst_n must reach no bit of cmd_out or res_data without a core_clk
+# register between, and must reach cmd_claim and res_valid within the SDC's bound.
+RESET_NETLIST ?= $(FLAT_TOP_NETLIST)
+RESET_LANE_VIEWS ?= $(BUILD)/ndp_rdlane/ndp_rdlane
+reset_inputs = NETLIST=$(RESET_NETLIST) SPEF_SLOW=$(subst %,slow,$(FLAT_TOP_SPEF)) \
+    SPEF_FAST=$(subst %,fast,$(FLAT_TOP_SPEF)) SDC=constraints/tianguis_ndp.sdc LANE_VIEWS=$(RESET_LANE_VIEWS)
+reset_bad_inputs = NETLIST=$(CHECK_CASES)/reset_outputs_bad_$(1).v SPEF_SLOW=$(CHECK_CASES)/reset_outputs_bad_$(1).spef \
+    SPEF_FAST=$(CHECK_CASES)/reset_outputs_bad_$(1).spef SDC=constraints/tianguis_ndp.sdc LANE_VIEWS=$(RESET_LANE_VIEWS)
+
+# A PASS without parasitics does not count here.
+reset-outputs:
+	@mkdir -p $(CHECKS)/reset_outputs
+	$(reset_inputs) $(PIN) $(STA_SCRIPT) scripts/reset_outputs.tcl 2>&1 | tee $(CHECKS)/reset_outputs/func.log
+	@grep -q '^reset outputs: PASS .* at slow and fast$$' $(CHECKS)/reset_outputs/func.log
+
+# Two bad inputs: an output clear that ANDs rst_n into cmd_out[0] and res_data[0], and a top with
+# clean data outputs whose qualifier clear hangs on a 400 fF wire.
+reset-outputs-bad:
+	@mkdir -p $(CHECKS)/bad
+	! $(call reset_bad_inputs,gate) $(PIN) $(STA_SCRIPT) scripts/reset_outputs.tcl 2>&1 \
+	    | tee $(CHECKS)/bad/reset_outputs_gate.log
+	@grep -q '^reset outputs: FAIL rst_n reaches 2 data outputs without a register' $(CHECKS)/bad/reset_outputs_gate.log
+	! $(call reset_bad_inputs,slow) $(PIN) $(STA_SCRIPT) scripts/reset_outputs.tcl 2>&1 \
+	    | tee $(CHECKS)/bad/reset_outputs_slow.log
+	@grep -q '^reset outputs: FAIL rst_n to cmd_claim at slow, .* over the SDC' $(CHECKS)/bad/reset_outputs_slow.log
 
 # FLOORPLAN AND SCAN TARGETS
 # Each level's placed DEF against its settings, its limits and the floorplan targets.

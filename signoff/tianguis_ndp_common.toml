@@ -79,7 +79,7 @@ reason = "each read lane takes its resets raw and synchronizes them in its own d
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous core reset, into the top's reset synchronizers; rrst0_n and rrst1_n reach only the lanes"
+reason = "the asynchronous core reset. It enters the top's reset synchronizers and clears the cmd_claim, res_valid and reg_ack outputs directly, through gates that feed no register. rrst0_n and rrst1_n reach only the lanes"
 
 [[crossing]]
 scheme = "synchroniser"
