@@ -5,9 +5,9 @@ UNIT_DIR ?= $(BUILD)/unit
 UNIT_SECONDS ?= 600
 UNIT_ARGS ?=
 
-UNIT_COMMAND := backoff cancel late_conflict ownership rate refresh_guard
+UNIT_COMMAND := backoff cancel late_conflict ownership rate refresh_guard split_act timer_range late_clock
 UNIT_BENCHES := $(addprefix command_,$(UNIT_COMMAND)) command_snoop datapath_fadd datapath datapath_lanes16 \
-    lane_secded lane_rdlane lane_rdlane_late lane_cells regs regs_rev01
+    lane_secded lane_rdlane lane_rdlane_late lane_cells regs regs_rev_fe regs_released
 
 # command benches list their files relative to the list
 $(foreach bench,$(UNIT_COMMAND),$(eval UNIT_FILES_command_$(bench) := -F tests/unit/command/files_$(bench).f))
@@ -38,10 +38,12 @@ UNIT_TOP_lane_cells := tb_ndp_clk_cells
 UNIT_FILES_regs := -f tests/unit/regs/files.f
 UNIT_TOP_regs := tb_ndp_regs
 # The simulator sets parameters of the tops alone, so a second top holds the defparam that moves
-# the revision's ties, and the bench is told the value to expect.
-UNIT_FILES_regs_rev01 := -f tests/unit/regs/files_rev01.f
-UNIT_TOP_regs_rev01 := tb_ndp_regs
-UNIT_PARAMS_regs_rev01 := --top tb_ndp_regs_rev01 -G METAL_REVISION=1
+# every tie of the revision to its other value (FE), and the bench is told the value to expect.
+UNIT_FILES_regs_rev_fe := -f tests/unit/regs/files_rev_fe.f
+UNIT_TOP_regs_rev_fe := tb_ndp_regs
+UNIT_PARAMS_regs_rev_fe := --top tb_ndp_regs_rev_fe -G METAL_REVISION=254
+UNIT_FILES_regs_released := -f tests/unit/regs/files_released.f
+UNIT_TOP_regs_released := tb_ndp_regs_released
 
 UNIT_STATUS := $(addprefix $(UNIT_DIR)/,$(addsuffix .status,$(UNIT_BENCHES)))
 # the pass rule above, on one log
@@ -98,23 +100,29 @@ unit-bad: $(UNIT_BAD_STATUS)
 	@fail=$$(grep -lx fail $^ | wc -l); echo "unit-bad: $$fail of $(words $^) bad inputs failed"; \
 	    test $$fail -eq $(words $^)
 
-# CLOCK GATES AGAINST RELEASE 1.3
-# Each gated unit beside release 1.3's copy of it, both fed the same random inputs, resets and test
-# enable, every output compared every cycle. The bench is written from the two headers for each run.
+# CLOCK GATES AGAINST RELEASE 1.3 OR HELD OPEN
+# Each gated unit beside a reference, both fed the same random inputs and resets, every output
+# compared every cycle. The reference is release 1.3's copy of the unit, or for a unit whose function
+# has changed since, a second instance of the unit itself with test_enable tied to 1, which holds every
+# gate open. The bench is written from the headers for each run.
 # Registers start at 0, because a flip-flop behind a gate whose enable is x loads on the x edge where
-# release 1.3's hold multiplexer keeps its value. The start from x is left to the reset check.
+# the reference keeps its value. The start from x is left to the reset check.
 GATING_DIR ?= $(UNIT_DIR)/gating
 GATING_CYCLES ?= 20000
 GATING_SEED ?= 1
 GATING_ARGS ?=
-# a unit file that replaces its rtl/ namesake, for the bad inputs and the enable mutants
+# unit files that replace their rtl/ namesakes, for the bad inputs, the enable mutants and runs on
+# another tree
 GATING_SOURCE ?=
 GATING_REFERENCE := tests/unit/gating/release13
 GATING_UNITS := ndp_bank_table ndp_snoop ndp_slot_pred ndp_opq ndp_issue ndp_merge ndp_psum ndp_regs
 GATING_LANE_UNITS := ndp_issue ndp_merge ndp_psum ndp_regs
+# units whose function differs from release 1.3's, compared with their own gates held open
+GATING_OPEN_UNITS := ndp_bank_table ndp_opq ndp_issue ndp_regs
+gating_open = $(filter $(GATING_UNIT_$(1)),$(GATING_OPEN_UNITS))
 GATING_KIT_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
     asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
-GATING_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(notdir $(GATING_SOURCE))),$(GATING_SOURCE),$(file))) \
+GATING_FILES = $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(GATING_SOURCE)),$(file))) \
     $(wildcard $(GATING_REFERENCE)/*.sv) $(wildcard tb/models/*.sv) $(GATING_KIT_CELLS) tests/unit/gating/gate_activity.sv
 
 # one run for each unit at the top's parameters, and the lane units again at the other lane counts
@@ -132,13 +140,15 @@ $(GATING_DIR)/%.status: unit-force
 	@mkdir -p $(@D)
 	@if python3 tests/unit/gating/make_bench.py $(GATING_UNIT_$*) \
 	        --current $(or $(filter %/$(GATING_UNIT_$*).sv,$(GATING_SOURCE)),rtl/$(GATING_UNIT_$*).sv) \
-	        --reference $(GATING_REFERENCE)/$(GATING_UNIT_$*)_rel13.sv $(addprefix --param ,$(GATING_PARAMS_$*)) \
+	        $(if $(call gating_open,$*),--open,--reference $(GATING_REFERENCE)/$(GATING_UNIT_$*)_rel13.sv) \
+	        $(addprefix --param ,$(GATING_PARAMS_$*)) \
 	        --cycles $(GATING_CYCLES) --out $(GATING_DIR)/tb_$*.sv > $(GATING_DIR)/$*.log 2>&1 && \
 	    timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top tb_gating --seed $(GATING_SEED) --x-initial 0 $(GATING_FILES) \
 	        $(GATING_DIR)/tb_$*.sv $(GATING_ARGS) >> $(GATING_DIR)/$*.log 2>&1 && \
 	    $(call unit_passes,$(GATING_DIR)/$*.log); then echo pass > $@; else echo fail > $@; fi
 	@line=$$(grep -Eh 'passed, [0-9]+ failed' $(GATING_DIR)/$*.log | tail -1); \
-	    echo "gating $*: $$(cat $@), $${line:-no closing line}$(if $(GATING_SOURCE), on $(GATING_SOURCE))"
+	    echo "gating $*$(if $(call gating_open,$*), (gates held open)): $$(cat $@), $${line:-no closing line}$(if \
+	        $(GATING_SOURCE), on $(GATING_SOURCE))"
 
 .PHONY: unit-gating unit-gating-bad
 unit-gating: $(GATING_STATUS)
@@ -149,10 +159,12 @@ unit-gating: $(GATING_STATUS)
 # The gating benches count among the unit benches.
 unit: $(GATING_STATUS)
 
-# Bad inputs: a unit patched from rtl/ so that one gate's enable loses a term. Each must fail with
-# a difference from release 1.3 reported by the comparison, not by a crash or a missing file.
-GATING_BAD := psum_adder_gate
+# Bad inputs: a unit patched from rtl/ so that one gate's enable loses a term or comes a cycle late.
+# Each must fail with a difference from its unit's reference reported by the comparison, not by a
+# crash or a missing file.
+GATING_BAD := psum_adder_gate regs_write_gate_late
 GATING_BAD_UNIT_psum_adder_gate := ndp_psum
+GATING_BAD_UNIT_regs_write_gate_late := ndp_regs
 GATING_BAD_DIR := $(UNIT_DIR)/gating_bad
 GATING_BAD_STATUS := $(addprefix $(GATING_BAD_DIR)/,$(addsuffix .status,$(GATING_BAD)))
 
@@ -168,7 +180,8 @@ $(GATING_BAD_DIR)/$(1).status: $(GATING_BAD_DIR)/$(1)/$(2).sv unit-force
 	    $(GATING_BAD_DIR)/$(1)/$(2).status > /dev/null
 	@if grep -qx fail $(GATING_BAD_DIR)/$(1)/$(2).status && \
 	    grep -Eq '^[A-Za-z_0-9]+: [0-9]+ passed, [1-9][0-9]* failed$$$$' $(GATING_BAD_DIR)/$(1)/$(2).log && \
-	    grep -q '^FAIL cycle' $(GATING_BAD_DIR)/$(1)/$(2).log; then echo fail > $$@; else echo pass > $$@; fi
+	    grep -q '^FAIL cycle [0-9]*: .*, $(if $(filter $(2),$(GATING_OPEN_UNITS)),with the gates held open,release 1.3) gives' \
+	        $(GATING_BAD_DIR)/$(1)/$(2).log; then echo fail > $$@; else echo pass > $$@; fi
 	@line=$$$$(grep -Eh 'passed, [0-9]+ failed' $(GATING_BAD_DIR)/$(1)/$(2).log | tail -1); \
 	    echo "$(1): $$$$(cat $$@), $$$${line:-no closing line}"
 endef
@@ -255,11 +268,11 @@ unit-survivors-bad: $(SURVIVOR_BAD_STATUS)
 unit-bad: $(SURVIVOR_BAD_STATUS)
 
 # METAL REVISION BAD INPUT
-# The revision's ties patched from rtl/ so that bit 0 reads 1 at revision 00. The register bench
+# The revision's ties patched from rtl/ so that bit 0 reads 0 at revision 01. The register bench
 # must fail on the field itself, with the closing line's failure count and the bench's own line.
 REGS_BAD_DIR := $(UNIT_DIR)/regs_bad
 REGS_BAD_SOURCE := $(REGS_BAD_DIR)/metal_rev_bit0/ndp_metal_rev.sv
-REGS_BAD_FAIL := FAIL CAPABILITY metal revision reads 01, want 00
+REGS_BAD_FAIL := FAIL CAPABILITY metal revision reads 00, want 01
 
 $(REGS_BAD_SOURCE): rtl/ndp_metal_rev.sv tests/unit/regs/metal_rev_bit0.patch
 	@mkdir -p $(@D)
@@ -283,44 +296,62 @@ unit-regs-bad: $(REGS_BAD_DIR)/metal_rev_bit0.status
 # The metal revision's bad input counts among the unit bad inputs.
 unit-bad: $(REGS_BAD_DIR)/metal_rev_bit0.status
 
-# METAL-ONLY ECO BENCHES
-# Release 1.5.1's register write rule, on the patched RTL in METAL_ECO_SRC. These benches stay out
-# of UNIT_BENCHES, which run on rtl/. Their file lists name rtl/ like the others, and the rule
-# points those lines at the patched tree, so that no file of release 1.5 stands in for a missing one.
-UNIT_ECO_DIR := $(UNIT_DIR)/eco
-UNIT_ECO_BENCHES := regs_released
-UNIT_ECO_LIST_regs_released := tests/unit/regs/files_released.f
-UNIT_ECO_TOP_regs_released := tb_ndp_regs_released
-UNIT_ECO_STATUS := $(addprefix $(UNIT_ECO_DIR)/,$(addsuffix .status,$(UNIT_ECO_BENCHES)))
+# WRITE RULE BAD INPUT
+# The write rule bench on a copy of rtl/ with the RTL part of eco/write_rule.patch taken back out,
+# which gives release 1.5's register file. The patch's bench and design.json parts stay out, since
+# tb/ and design.json change on their own. The bench must fail on the rule itself, with the closing
+# line's failure count and the bench's own REFUSED line.
+REGS_RULE_BAD_DIR := $(REGS_BAD_DIR)/write_rule_reversed
+REGS_RULE_BAD_FAIL := FAIL NDP_EN 1, after TIMING0: STATUS [0-9a-f]*, REFUSED 0, want 1
 
-$(UNIT_ECO_STATUS): $(UNIT_ECO_DIR)/%.status: unit-force $(METAL_ECO_SRC)/patched
+$(REGS_RULE_BAD_DIR)/files.f: eco/write_rule.patch tests/unit/regs/files_released.f $(wildcard rtl/*.sv)
+	rm -rf $(REGS_RULE_BAD_DIR)
+	mkdir -p $(REGS_RULE_BAD_DIR)/rtl
+	cp rtl/*.sv $(REGS_RULE_BAD_DIR)/rtl/
+	awk '/^diff /{keep = $$NF ~ /^b\/rtl\//} keep' eco/write_rule.patch > $(REGS_RULE_BAD_DIR)/write_rule_rtl.patch
+	grep -q '^+++ b/rtl/ndp_regs.sv' $(REGS_RULE_BAD_DIR)/write_rule_rtl.patch
+	patch -s -R -p1 -r - --no-backup-if-mismatch -d $(REGS_RULE_BAD_DIR) < $(REGS_RULE_BAD_DIR)/write_rule_rtl.patch
+	! cmp -s rtl/ndp_regs.sv $(REGS_RULE_BAD_DIR)/rtl/ndp_regs.sv
+	sed 's|^rtl/|$(REGS_RULE_BAD_DIR)/rtl/|' tests/unit/regs/files_released.f > $@.new && mv $@.new $@
+	grep -qx '$(REGS_RULE_BAD_DIR)/rtl/ndp_regs.sv' $@
+
+$(REGS_BAD_DIR)/write_rule_reversed.status: $(REGS_RULE_BAD_DIR)/files.f unit-force
+	@timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top tb_ndp_regs_released -f $< > $(REGS_BAD_DIR)/write_rule_reversed.log 2>&1; \
+	if grep -Eq '^([A-Za-z_0-9]+: )?[0-9]+ passed, [1-9][0-9]* failed$$' $(REGS_BAD_DIR)/write_rule_reversed.log && \
+	    grep -q '$(REGS_RULE_BAD_FAIL)' $(REGS_BAD_DIR)/write_rule_reversed.log; then echo fail > $@; else echo pass > $@; fi
+	@line=$$(grep -m1 -o '$(REGS_RULE_BAD_FAIL).*' $(REGS_BAD_DIR)/write_rule_reversed.log); \
+	    echo "write_rule_reversed: $$(cat $@), $${line:-no failure line}"
+
+# The write rule's bad input counts among the register and the unit bad inputs.
+unit-regs-bad: $(REGS_BAD_DIR)/write_rule_reversed.status
+unit-bad: $(REGS_BAD_DIR)/write_rule_reversed.status
+
+# BENCHES ON AN EARLIER RTL
+# The split ACT, timer range and late clock benches keep rules that release 1.5.1 breaks. On the unit
+# sources in UNIT_BEFORE_RTL (a copy of an earlier rtl/) each must fail on its own rule, with the
+# closing line's failure count and the bench's own failure line, not by a crash or a missing file.
+UNIT_BEFORE := split_act timer_range late_clock
+UNIT_BEFORE_RTL ?=
+UNIT_BEFORE_DIR := $(UNIT_DIR)/before
+UNIT_BEFORE_FAIL_split_act := FAIL ACT on clock 1 behind a split ACT: result read
+UNIT_BEFORE_FAIL_timer_range := FAIL tRFC 255, host REFab on clock 0: block ACT
+UNIT_BEFORE_FAIL_late_clock := FAIL PREsb on clock 3 of slot ACT + 25
+UNIT_BEFORE_STATUS := $(addprefix $(UNIT_BEFORE_DIR)/,$(addsuffix .status,$(UNIT_BEFORE)))
+
+# the list's RTL lines point at the copy, its other lines are taken from the root
+$(UNIT_BEFORE_STATUS): $(UNIT_BEFORE_DIR)/%.status: unit-force
+	@test -n '$(UNIT_BEFORE_RTL)' && test -d '$(UNIT_BEFORE_RTL)' || \
+	    { echo "UNIT_BEFORE_RTL must name a folder of unit sources, not '$(UNIT_BEFORE_RTL)'"; exit 1; }
 	@mkdir -p $(@D)
-	@sed 's|^rtl/|$(METAL_ECO_SRC)/rtl/|' $(UNIT_ECO_LIST_$*) > $(UNIT_ECO_DIR)/$*.f
-	@if timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top $(UNIT_ECO_TOP_$*) -f $(UNIT_ECO_DIR)/$*.f $(UNIT_ARGS) \
-	        > $(UNIT_ECO_DIR)/$*.log 2>&1 && \
-	    $(call unit_passes,$(UNIT_ECO_DIR)/$*.log); then echo pass > $@; else echo fail > $@; fi
-	@line=$$(grep -Eh 'passed, [0-9]+ failed' $(UNIT_ECO_DIR)/$*.log | tail -1); \
-	    echo "$*: $$(cat $@), $${line:-no closing line} (RTL in $(METAL_ECO_SRC)/rtl)"
+	@sed -e 's|^\(\.\./\)*rtl/|$(abspath $(UNIT_BEFORE_RTL))/|' -e '/^[-+$$/]/!s|^|tests/unit/command/|' \
+	    tests/unit/command/files_$*.f > $(UNIT_BEFORE_DIR)/$*.f
+	@timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top tb_$* -f $(UNIT_BEFORE_DIR)/$*.f > $(UNIT_BEFORE_DIR)/$*.log 2>&1; \
+	if grep -Eq '^([A-Za-z_0-9]+: )?[0-9]+ passed, [1-9][0-9]* failed$$' $(UNIT_BEFORE_DIR)/$*.log && \
+	    grep -q '$(UNIT_BEFORE_FAIL_$*)' $(UNIT_BEFORE_DIR)/$*.log; then echo fail > $@; else echo pass > $@; fi
+	@line=$$(grep -m1 -o '$(UNIT_BEFORE_FAIL_$*).*' $(UNIT_BEFORE_DIR)/$*.log); \
+	    echo "$* on $(UNIT_BEFORE_RTL): $$(cat $@), $${line:-no failure line}"
 
-.PHONY: unit-eco unit-eco-bad
-unit-eco: $(UNIT_ECO_STATUS)
-	@pass=$$(grep -lx pass $^ | wc -l); fail=$$(grep -Lx pass $^ | wc -l); \
-	    grep -Lx pass $^ | sed 's|.*/\(.*\)\.status|failed: \1|'; \
-	    echo "unit-eco: $$pass passed, $$fail failed"; test $$fail -eq 0
-
-# The write rule bench on rtl/, release 1.5's RTL, which takes every write. It must fail on the rule
-# itself, with the closing line's failure count and the bench's own REFUSED line.
-UNIT_ECO_BAD_FAIL := FAIL NDP_EN 1, after TIMING0: STATUS [0-9a-f]*, REFUSED 0, want 1
-
-$(UNIT_ECO_DIR)/regs_released_rel15.status: unit-force
-	@mkdir -p $(@D)
-	@timeout $(UNIT_SECONDS) $(PIN) $(SIM_RTL) --top tb_ndp_regs_released -f tests/unit/regs/files_released.f \
-	    > $(UNIT_ECO_DIR)/regs_released_rel15.log 2>&1; \
-	if grep -Eq '^([A-Za-z_0-9]+: )?[0-9]+ passed, [1-9][0-9]* failed$$' $(UNIT_ECO_DIR)/regs_released_rel15.log && \
-	    grep -q '$(UNIT_ECO_BAD_FAIL)' $(UNIT_ECO_DIR)/regs_released_rel15.log; then echo fail > $@; else echo pass > $@; fi
-	@line=$$(grep -m1 -o '$(UNIT_ECO_BAD_FAIL).*' $(UNIT_ECO_DIR)/regs_released_rel15.log); \
-	    echo "regs_released_rel15: $$(cat $@), $${line:-no failure line}"
-
-unit-eco-bad: $(UNIT_ECO_DIR)/regs_released_rel15.status
-	@fail=$$(grep -lx fail $^ | wc -l); echo "unit-eco-bad: $$fail of $(words $^) bad inputs failed"; \
+.PHONY: unit-before
+unit-before: $(UNIT_BEFORE_STATUS)
+	@fail=$$(grep -lx fail $^ | wc -l); echo "unit-before: $$fail of $(words $^) benches failed on $(UNIT_BEFORE_RTL)"; \
 	    test $$fail -eq $(words $^)

@@ -194,9 +194,9 @@ module tb_late_conflict;
     run(2, 5, {DESELECT, DESELECT, DESELECT, pre_all(0)}, 1);
     check(conflicts == 1 && seq_mask == 4'b0001, "PREab inside tRTP of the RDA: late conflict");
 
-    // a PREab on clock 2 of the slot before counts in the tRTP slot
+    // a PREab on clock 2 of the slot before is two DRAM clocks inside tRTP
     run(2, 5, {DESELECT, pre_all(0), DESELECT, DESELECT}, 1);
-    check(conflicts == 0, "PREab on a later clock at tRTP: no conflict");
+    check(conflicts == 1 && seq_mask == 4'b0001, "PREab on a later clock of the slot before tRTP: late conflict");
     u_harness.t_ras = 8'h1a;
 
     // two host ACTs of one word inside tRRD_L count twice

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Writes the side-by-side bench of one unit: release 1.3's copy and the current unit on the same inputs.
+# Writes the side-by-side bench of one unit: the current unit against a reference on the same inputs.
 import argparse
 import pathlib
 import re
@@ -34,7 +34,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("unit")
     parser.add_argument("--current", required=True, help="the current unit's source")
-    parser.add_argument("--reference", required=True, help="release 1.3's copy")
+    against = parser.add_mutually_exclusive_group(required=True)
+    against.add_argument("--reference", help="release 1.3's copy")
+    against.add_argument("--open", action="store_true",
+                         help="a second instance of the current unit with test_enable tied to 1")
     parser.add_argument("--param", action="append", default=[], help="NAME=VALUE")
     parser.add_argument("--cycles", type=int, default=4000)
     parser.add_argument("--out", required=True)
@@ -42,17 +45,18 @@ def main():
     unit = args.unit
 
     parameters, ports = header(args.current, unit)
-    reference_parameters, reference_ports = header(args.reference, unit + SUFFIX)
-
-    # the test enable is the only new port
     current = [port for port in ports if port[2] != "test_enable"]
-    if current != reference_ports:
-        changed = set(current) ^ set(reference_ports)
-        sys.exit(f"make_bench: ports of {unit} differ from release 1.3's: {sorted(changed)}")
     if len(current) == len(ports):
         sys.exit(f"make_bench: {unit} has no test_enable port")
-    if set(parameters) != set(reference_parameters):
-        sys.exit(f"make_bench: parameters of {unit} differ from release 1.3's")
+
+    # against release 1.3, the test enable is the only new port
+    if args.reference:
+        reference_parameters, reference_ports = header(args.reference, unit + SUFFIX)
+        if current != reference_ports:
+            changed = set(current) ^ set(reference_ports)
+            sys.exit(f"make_bench: ports of {unit} differ from release 1.3's: {sorted(changed)}")
+        if set(parameters) != set(reference_parameters):
+            sys.exit(f"make_bench: parameters of {unit} differ from release 1.3's")
     for setting in args.param:
         name, value = setting.split("=", 1)
         if name not in parameters:
@@ -64,9 +68,20 @@ def main():
     tag = "_".join([unit] + [f"{name}{value}" for name, value in sorted(parameters.items()) if
                              any(setting.startswith(name + "=") for setting in args.param)])
 
+    # REFERENCE
+    # Tied to 1, test_enable makes every ndp_clk_gate pass every edge, whatever its enable.
+    if args.open:
+        label, reference_module, source = "open", unit, "with the gates held open"
+        reference_connections = [".test_enable(1'b1)"]
+        title = f"// The current {unit} against itself with its clock gates held open, written by make_bench.py."
+    else:
+        label, reference_module, source = "reference", unit + SUFFIX, "release 1.3"
+        reference_connections = []
+        title = f"// Release 1.3's {unit} against the current one, written by make_bench.py."
+
     lines = []
     emit = lines.append
-    emit(f"// Release 1.3's {unit} against the current one, written by make_bench.py.")
+    emit(title)
     emit("module tb_gating;")
     emit("")
     emit("  timeunit 1ns;")
@@ -89,41 +104,46 @@ def main():
     emit("")
     emit("  // OUTPUTS OF BOTH")
     for _, dims, name in outputs:
-        emit(f"  logic {dims + ' ' if dims else ''}{name}_reference, {name}_current;")
+        emit(f"  logic {dims + ' ' if dims else ''}{name}_{label}, {name}_current;")
     emit("")
     parameter_list = ", ".join(f".{name}({name})" for name in parameters)
     overrides = f" #({parameter_list})" if parameters else ""
-    for label, module, extra in (("reference", unit + SUFFIX, []), ("current", unit, ["test_enable"])):
-        emit(f"  {module}{overrides} u_{label} (")
-        connections = [".clk", ".rst_n"] + [f".{name}" for name in extra]
+    for instance, module, extra in ((label, reference_module, reference_connections),
+                                    ("current", unit, [".test_enable"])):
+        emit(f"  {module}{overrides} u_{instance} (")
+        connections = [".clk", ".rst_n"] + extra
         connections += [f".{name}" for _, _, name in inputs]
-        connections += [f".{name}({name}_{label})" for _, _, name in outputs]
+        connections += [f".{name}({name}_{instance})" for _, _, name in outputs]
         emit(",\n".join(f"    {connection}" for connection in connections))
         emit("  );")
         emit("")
     emit("  // STIMULUS AND COMPARISON")
     emit("  // Inputs of up to 32 bits are drawn with a bit density that changes every 256 cycles, from")
     emit("  // none to seven in eight, so that idle stretches, rare and busy traffic all occur. Idle stretches")
-    emit("  // let timers run out, which closes their gates. Wider inputs are uniform.")
+    emit("  // let timers run out, which closes their gates. In half of those stretches only the low 2 to 10")
+    emit("  // bits are drawn, so that addresses and indices also hit the few values that a unit decodes.")
+    emit("  // Wider inputs are uniform.")
     emit("  int cycle = 0;")
     emit("  int passed = 0;")
     emit("  int failed = 0;")
     emit("  int reset_cycles = 4;")
     emit("  int test_cycles = 0;")
     emit("  int density = 3;")
+    emit("  int span = 32;")
     emit("  bit test_low = $test$plusargs(\"test_enable_low\");   // scan and test mode held off")
     emit("")
     emit("  function automatic logic [31:0] shaped();")
     emit("    logic [31:0] first = $urandom;")
     emit("    logic [31:0] second = $urandom;")
     emit("    logic [31:0] third = $urandom;")
+    emit("    logic [31:0] low = span < 32 ? (32'd1 << span) - 32'd1 : '1;")
     emit("    case (density)")
     emit("      0: return '0;")
-    emit("      1: return first & second & third;")
-    emit("      2: return first & second;")
-    emit("      3: return first;")
-    emit("      4: return first | second;")
-    emit("      default: return first | second | third;")
+    emit("      1: return first & second & third & low;")
+    emit("      2: return first & second & low;")
+    emit("      3: return first & low;")
+    emit("      4: return (first | second) & low;")
+    emit("      default: return (first | second | third) & low;")
     emit("    endcase")
     emit("  endfunction")
     emit("")
@@ -136,11 +156,11 @@ def main():
     emit("  task automatic compare();")
     emit("    int misses = 0;")
     for _, _, name in outputs:
-        emit(f"    if ({name}_reference !== {name}_current) begin")
+        emit(f"    if ({name}_{label} !== {name}_current) begin")
         emit("      misses++;")
         emit("      if (failed < 10)")
-        emit(f"        $display(\"FAIL cycle %0d: {name} is %h, release 1.3 gives %h\", cycle, "
-             f"{name}_current, {name}_reference);")
+        emit(f"        $display(\"FAIL cycle %0d: {name} is %h, {source} gives %h\", cycle, "
+             f"{name}_current, {name}_{label});")
         emit("    end")
     emit("    if (misses == 0) passed++;")
     emit("    else failed++;")
@@ -152,7 +172,10 @@ def main():
     emit("    repeat (CYCLES) begin")
     emit("      @(negedge clk);")
     emit("      cycle++;")
-    emit("      if (cycle % 256 == 0) density = $urandom_range(0, 5);")
+    emit("      if (cycle % 256 == 0) begin")
+    emit("        density = $urandom_range(0, 5);")
+    emit("        span = $urandom_range(1) ? 32 : $urandom_range(2, 10);")
+    emit("      end")
     emit("      if (reset_cycles > 0) reset_cycles--;")
     emit("      else if ($urandom_range(199) == 0) reset_cycles = $urandom_range(1, 3);")
     emit("      rst_n = reset_cycles == 0;")

@@ -1,6 +1,6 @@
 // Register block testbench: asynchronous four-phase host with random delays against the register table.
 module tb_ndp_regs #(
-  parameter logic [7:0] METAL_REVISION = 8'h00  // what the revision ties must read
+  parameter logic [7:0] METAL_REVISION = 8'h01  // what the revision ties must read
 );
 
   timeunit 1ns;

@@ -8,4 +8,4 @@ rtl/ndp_desc_ram.sv
 rtl/ndp_metal_rev.sv
 rtl/ndp_regs.sv
 tests/unit/regs/tb_ndp_regs.sv
-tests/unit/regs/metal_rev01.sv
+tests/unit/regs/metal_rev_fe.sv
