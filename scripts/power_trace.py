@@ -31,7 +31,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxXz
 MIN_GROUP = 8
 BUDGET_UNITS = ("u_bank_table", "u_psum", "u_issue", "u_regs", "u_opq", "u_snoop", "u_merge", "u_slot_pred")
 # Bank state registers of the bank table: name, bits per bank.
-BANK_STATE = (("act_timer_q", 8), ("rd_timer_q", 8), ("pre_timer_q", 8), ("open_q", 1), ("known_q", 1),
+BANK_STATE = (("act_timer_q", 10), ("rd_timer_q", 9), ("pre_timer_q", 9), ("open_q", 1), ("known_q", 1),
               ("act_by_block_q", 1), ("pre_by_block_q", 1), ("row_q", 18), ("seq_q", 2))
 BANKS = 64
 
@@ -1251,10 +1251,11 @@ def trace(options):
                 names.append(by_base[key])
         bank_flops[bank] = names
         changes = [output_changes(name) for name in names]
-        timers = [output_changes(names[index * 8]) for index in range(3)]
+        starts = [sum(width for _, width in BANK_STATE[:index]) for index in range(4)]
+        timers = [output_changes(names[starts[index]]) for index in range(3)]
         # A timer that counts down flips bit 0 in every cycle in which any of its bits changes, so
         # bit 0 stands for the whole timer; only a load can change it without bit 0.
-        others = changes[24:]
+        others = changes[starts[3]:]
         bank_rows.append({"low": max(changes), "middle": min(1.0, sum(timers) + sum(others)), "high": min(1.0, sum(changes)),
                           "timers": timers, "clock_mw": mw(sum(clock_pins[name] for name in names))})
     low = statistics.mean(row["low"] for row in bank_rows)
