@@ -54,9 +54,10 @@ requirement of 5 cycles from the snooped command to the issued command.
 
 The command registers reset one edge after the core's reset synchronizer
 falls, which is one edge too late for a claim to end with ``rst_n``. The top
-therefore forces ``cmd_claim`` to 0 and ``cmd_out`` to all ones from a
+therefore forces ``cmd_out`` to all ones and ``cmd_claim`` to 0 from a
 second synchronizer (``u_out_rst_sync``) with a small load, two edges after
-``rst_n`` falls. Both change on a clock edge, so no word is split.
+``rst_n`` falls, and ``rst_n`` clears ``cmd_claim`` directly
+(*Tianguis-NDP specification*, section Resets).
 
 Decode
 ------
@@ -73,10 +74,12 @@ local load:
 
 - the claim copy keeps every command on the clock it starts on, including a
   split command, so that distances to the block's commands are never
-  overstated. Issue and the predictor read it.
+  overstated. Issue and the predictor read it, and the bank table reads
+  its clock 3 to mark a split ACT.
 - the table copy moves a split command to position 0 of the next word, where
   both of its clocks are known, which is also the slot the timers count it
-  in. It carries the bank decode as masks (rank, 8 bank groups, 4 banks), so
+  in. The tFAW window alone takes a split ACT in its own slot, on clock 3.
+  It carries the bank decode as masks (rank, 8 bank groups, 4 banks), so
   that each of the 64 entries sees a command through a three-input AND.
 
 Both chip selects low on one clock is flagged as ``cl_cs_error``.
@@ -85,13 +88,16 @@ Bank table
 ----------
 
 Each of the 64 entries holds the open flag, the open row (18 bits), a known
-flag and three 8-bit timers: earliest ACT (tRP, tRFC, auto-precharge),
-earliest RD (tRCD) and earliest PRE (tRAS, tRTP, tWR). Each bank group has
-timers for tCCD_L and tWTR_L and for tRRD_L, each rank for tRRD_S and
-tWTR_S and a window of the last four ACTs (tFAW), and the data bus one for
-tCCD_S. A timer holds the number of cycles until the command becomes
-legal. It counts down every cycle and is loaded with the larger of its
-present value and the new constraint.
+flag and three timers: earliest ACT (tRP, tRFC, auto-precharge), earliest RD
+(tRCD) and earliest PRE (tRAS, tRTP, tWR). In a bank that the block closed,
+the RD timer counts tRP of the block's own precharge instead, for the late
+REF check, since no RD can follow before the next ACT. Each bank group has
+timers for tCCD_L and tWTR_L and for tRRD_L, each rank for tRRD_S and tWTR_S
+and a window of the last four ACTs (tFAW), and the data bus one for tCCD_S.
+A timer holds the number of cycles until the command becomes legal. It
+counts down every cycle and is loaded with the larger of its present value
+and the new constraint. The timers are wide enough for every load that the
+8-bit timing fields can give, so no distance is cut short.
 
 The host word of the table copy is first decoded into per-bank, per-group
 and per-rank hits, which are registered, so that every entry sees its host
@@ -101,9 +107,11 @@ counted from slot c+2 and block values from slot c, so the load values
 differ by two cycles. A word with any command on clock 1 to 3 adds one more
 cycle to all of its host values, which is the conservative rule for later
 clocks. The ACT timers are the exception, because the tFAW window also
-decides late conflicts. Each host ACT enters the tFAW window with the extra
-cycle only when it is itself on a later clock, and the tRRD timers of a rank
-or bank group take it only when one of their ACTs in the word is. Where a
+decides late conflicts, which are judged in DRAM clocks (see Late
+conflicts). Each host ACT enters the tFAW window in its own slot together
+with the clock it starts on, and the tRRD timers of a rank or bank group
+take the extra cycle only when one of their ACTs in the word is on a later
+clock. Where a
 word holds several commands that set the same timer of one bank, the entry
 takes the largest of their values. For the ACT timer the
 host value is the largest of tRFC and tRP plus the larger of tRTP and tWR,
@@ -141,7 +149,9 @@ after the bank's ACT. The ACT timer load of the block's RDA is therefore the
 larger of tRTP and the bank's PRE timer, plus tRP. The PRE timer is read one
 cycle ahead through the bank of the committing candidate (``claim_bank``)
 and the load is registered as ``rda_act_wait``, so the lookup stays out of
-the timer update. Issue uses the same value for ``released``.
+the timer update. Issue takes the same value, limited to 255, for
+``released``. A larger value is still covered, because issue also waits
+tRTP + tRP after each RDA and tRAS + tRP after each ACT of the block.
 
 Predictor and refresh guard
 ---------------------------
@@ -158,9 +168,10 @@ the claim copy:
 - a column stream per bank group: a host RD or WR starts an 8-slot count,
   and the block claims no RD in that bank group meanwhile.
 
-A deferral by the predictor lasts at most 32 cycles of pending work. The
-issue unit then claims regardless, so a busy host cannot starve an
-operation.
+The predictor defers the block's commands for at most 32 cycles in a row
+in which work is pending (a window entry or a sweep bank) and the block
+commits no command. After that the issue unit ignores the predictor until
+its next commit, so a busy host cannot starve an operation.
 
 The refresh guard keeps the block's commands clear of the host's refresh.
 Each rank has a count of slots to the next window. A host REFab or REFsb
@@ -171,7 +182,8 @@ every interval. Before the first host refresh is seen,
 or with an interval of 0, the guard is open.
 
 Let W be the slot of the rank's next window, E = 16 the slots by which the
-host may be early, and S = 32 / ``NUM_LANES`` the slots that one burst
+host's precharge may come before it (*Tianguis-NDP interface*, section
+Slots, host contract), and S = 32 / ``NUM_LANES`` the slots that one burst
 takes at the lanes' rate. A command of the block in slot T needs:
 
 .. list-table::
@@ -195,7 +207,10 @@ takes at the lanes' rate. A command of the block in slot T needs:
 The 3 slots are the distance from the guard's decision to the command's
 slot (the claim register, the commit and the pin register). In RTL the
 guard holds ``guard_room`` = W - T - (tRAS + tRTP + tRP + E + 3) for the
-next decision, and the flags ``rd_room`` and ``pre_room``.
+next decision, and the flags ``rd_room`` and ``pre_room``. B(k) is the
+burst count of the window as it stands in the cycle of the decision, also
+in the first cycle in which entry k shows, so the ACT bound is met exactly
+on both sides.
 
 The RD and PREpb bounds are what make the guard safe. They hold whatever
 share of the slots the host takes. The ACT bound only keeps the block from
@@ -243,8 +258,11 @@ fetched descriptors. Descriptors are fetched through ``desc_req`` and
 ``desc_addr`` while the window has room, and the queued operation starts
 fetching once the active one has fetched all of its own. Each window entry
 keeps its bank, row, first column, burst count, burst index, sequence
-number, base row and an ``opened`` flag that is set when the block's ACT for
-it commits.
+number, base row, the bursts left in it and in the entries ahead of it,
+and an ``opened`` flag. The flag is set when the block's ACT for the entry
+commits. It is cleared when the bank closes, and for the head entry also
+when the bank holds another row (after a host ACT), so that the sweep
+closes the bank and the entry is activated again.
 
 RDs go out strictly in order, descriptor by descriptor and burst by burst,
 all from the window head. ACTs run ahead: any entry whose bank is closed and
@@ -312,9 +330,11 @@ distance d of 1 to 3 slots when:
      - d < tCCD_S, or same bank group and d < tCCD_L, or WR and d < tRTW
 
 The second stage also drops a candidate that the queue has moved under (an
-abort or a new head) without counting it. A cancel counts in ``CANCELS``
-and starts a back-off of 1, 2, 4, 8 and then 16 cycles for repeated cancels,
-during which no candidate is chosen. A commit clears it.
+abort or a new head) without counting it. An ACT candidate stays valid only
+while its window entry holds the same bank, row and sequence. A cancel
+counts in ``CANCELS`` and starts a back-off of 1, 2, 4, 8 and then 16
+cycles for repeated cancels, during which no candidate is chosen. A commit
+clears it.
 
 A commit drives ``cmd_out`` with the command on clocks 0 and 1 and
 deselects elsewhere, raises ``cmd_claim``, and registers the command for the
@@ -326,21 +346,33 @@ Late conflicts
 --------------
 
 A host command beyond slot T+3 can still break a rule against a block
-command. The issue unit checks every host command of the claim copy against
-its RDs (tCCD_S, tCCD_L, tRTW) and its last two ACTs (tRRD_S, tRRD_L). The
-RDs are kept as wait counts, one per sequence for tCCD_S and tRTW and one
-per bank group for tCCD_L, loaded on each RD with the rule less four slots.
-Block RDs of one bank group are tCCD_L apart, so the newest RD of the group
-is the only one that a host column command can touch.
-The bank table checks host PREs and REFs against banks whose PRE timer the
-block set (tRAS, tRTP), REFs against banks whose ACT timer the block set (tRP
-after its PRE or RDA) or that the block holds open, and host ACTs that would
-be the fifth in a tFAW window holding a block ACT. A host PRE that meets
-tRAS and tRTP is not a conflict, even when it closes a row that the block
-holds open. The timers count from clock 0, so a PRE or REF on a later clock
-of its word is allowed one cycle more. Each hit names the
-sequence number of the block command it touched, and the issue unit aborts
-those sequences at once.
+command. Every rule is judged in DRAM clocks, as *Tianguis-NDP interface*
+gives it (section Slots). The block's commands sit on clock 0, so a host
+command of slot H breaks a rule of n cycles against a block command of
+slot T exactly when H - T < n, on whichever clock it starts. Only tFAW
+needs the clocks themselves, since its window can begin with a host ACT on
+a later clock.
+
+The issue unit checks every host command of the claim copy against the
+block's RDs (tCCD_S, tCCD_L, tRTW) and against every ACT of the block on
+the same rank that is still within tRRD_S or tRRD_L. Both are kept as wait
+counts, loaded with the rule less four slots: RDs one per sequence for
+tCCD_S and tRTW and one per bank group for tCCD_L, ACTs one per rank for
+tRRD_S and one per bank group for tRRD_L. The block keeps these rules
+among its own commands, so a host command that breaks one against an older
+RD or ACT of a sequence, group or rank breaks it against the newest as
+well, whose operation is aborted.
+
+The bank table checks host PREs and REFs against tRAS and tRTP of the
+block's ACTs and RDs, REFs against tRP of the block's PREpb or of an RDA's
+precharge and against a row that the block holds open, and host ACTs that
+would be the fifth in a tFAW window holding a block ACT. A host precharge
+between the block's PREpb and the REF does not end the REF's check,
+because DDR5 takes a precharge of a precharging bank as no operation. A
+host PRE that meets tRAS and tRTP is not a conflict, even when it closes a
+row that the block holds open. Each hit names the sequence number of the
+block command it touched (for tFAW, the rank's newest block ACT), and the
+issue unit aborts those sequences at once.
 The table finds its late conflicts from the registered hits, one cycle after
 the table copy, which is still far ahead of the read data of the touched
 command, because that data returns no earlier than CL after the RD.
@@ -366,18 +398,23 @@ Bank ownership and release
 --------------------------
 
 A precharge sweep closes banks that the block must not leave as they are.
-In NDP mode it takes every NDP bank that is unknown, or open with a row that
-no window entry holds (such as a row left by an aborted operation). Out of
-NDP mode it takes every open NDP bank. The first such bank is found in two
+In NDP mode it takes every NDP bank that is unknown, or open without an
+opened window entry for it (a row left by an aborted operation, or one
+that the host opened). Out of NDP mode, until ``released`` rises, it takes
+every NDP bank that is open or unknown. The first such bank is found in two
 levels of eight and registered. No ACT is chosen while any NDP bank is
 unknown, so every unknown bank is precharged before the first row is opened.
 
-When NDP_EN falls, the queue aborts both operations (with no cause bit), the
-sweep closes the open rows, and ``released`` rises once no NDP bank is open
-and tRP has passed since the block's last PRE (since the precharge of its
-last RDA). ``released`` is 1 after reset and then stays 1 until NDP_EN rises
-again. While it is 1 the sweep takes no bank and nothing is committed, so
-rows that the host opens in the released banks are left alone.
+When NDP_EN falls, the queue aborts both operations (with no cause bit) and
+the sweep closes the NDP banks. ``released`` rises as *Tianguis-NDP
+interface* defines ``STATUS.RELEASED`` (section Registers, bank ownership).
+Its wait counts tRP from each PREpb of the block and from the precharge of
+each RDA (see Bank table). A command that the block commits in the last
+cycles of NDP mode reaches the bank table a few cycles later, and
+``released`` waits for it. ``released`` is 1 after reset and then stays 1
+until NDP_EN rises again. While it is 1 the sweep takes no bank and nothing
+is committed, so rows that the host opens in the released banks are left
+alone.
 
 Descriptors for banks outside ``BANK_MASK`` are never activated, so such an
 operation waits until it is aborted.
@@ -445,9 +482,10 @@ Signals added to or changed from the unit interfaces. All are on
        ``cl_ref``, ``cl_pb``, ``cl_cs_error`` [3:0], ``cl_bank`` [3:0][5:0],
        ``cl_rank_mask``, ``cl_bg_mask``, ``cl_ba_mask``
      - snoop
-     - issue, predictor
+     - issue, predictor, bank table
      - registered, slot c+3
-     - claim copy (``cl_ref`` to the predictor only)
+     - claim copy (``cl_ref`` to the predictor only, ``cl_act`` [3] to
+       the bank table to mark a split ACT)
    * - ``bt_act``, ``bt_rd``, ``bt_wr``, ``bt_auto``, ``bt_pre``,
        ``bt_ref`` [3:0], ``bt_rank_mask``, ``bt_bg_mask``, ``bt_ba_mask``,
        ``bt_row`` [2:0][17:0]

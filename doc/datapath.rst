@@ -43,8 +43,7 @@ qualify them. The credits held by ``ndp_issue`` keep the buffer from
 overflowing, and an assertion checks it.
 
 Corrected and uncorrectable beats are counted as words arrive, not when their
-burst is consumed. ``corr_inc`` and ``uncorr_inc`` therefore also count beats
-of bursts that are later discarded or flushed.
+burst is consumed (*Tianguis-NDP interface*, section Read data).
 
 Merge
 -----
@@ -303,7 +302,8 @@ apart follow each other without a gap. The capture, second-beat and output
 registers each sit behind a clock gate, and the output gate's enable includes
 the reset. At the top, ``res_valid`` and ``res_data`` are also forced to 0 by
 the output reset synchronizer, so that they are 0 from the second edge after
-``rst_n`` falls.
+``rst_n`` falls, and ``rst_n`` clears ``res_valid`` at once
+(*Tianguis-NDP specification*, section Resets).
 
 Signals
 -------

@@ -340,6 +340,10 @@ At power-up the block expects this order:
 #. A register request may rise in the first cycle after ``rst_n`` rises.
    ``STATUS.RELEASED`` reads 1 and ``CONTROL.NDP_EN`` is 0, so the NDP
    banks belong to the host until it turns NDP mode on.
+#. The block decodes snooped host commands from the third cycle after
+   ``rst_n`` rises (*Tianguis-NDP interface*, section Resets). A command
+   at the snoop pins before then, such as an ACT of the result window's
+   row, is not seen.
 
 After an ``rst_n`` pulse while NDP mode was on, rows that the block opened
 can still be open. The host must then precharge the banks of the old mask
@@ -388,23 +392,24 @@ the host contract, and section Registers, bank ownership).
   This 5-cycle delay is part of the contract.
 - DRAM timing. The host keeps DDR5 timing among its own commands. The
   ``TIMING`` registers reset to DDR5-6400 at CL 56 and may be rewritten
-  for the DIMM's speed bin only while NDP mode is off.
+  for the DIMM's speed bin only while ``STATUS.RELEASED`` is 1, within the
+  ranges that *Tianguis-NDP interface* gives (section Registers).
 - Refresh windows. While NDP mode is on, the host sends REFab, REFsb, PREab
-  and PREsb only at the interval programmed in ``REFRESH``, at most 16
-  slots early. Each window starts with the host's PREab (before a REFab)
-  or PREsb (before a REFsb), which closes every row that the block left
-  open in the refreshed banks. The block sends no ACT, RD or PREpb whose
-  tRAS, tRTP or tRP could reach into the earliest slot of the next window,
-  however many slots the host takes before it. The block needs no slot of
-  its own before a window, and a vector that the window interrupts goes on
-  after the refresh.
+  and PREsb only in the windows programmed in ``REFRESH``, each window's
+  precharge within the slots that the interface allows. Each window starts
+  with the host's PREab (before a REFab) or PREsb (before a REFsb), which
+  closes every row that the block left open in the refreshed banks. The
+  block sends no ACT, RD or PREpb whose tRAS, tRTP or tRP could reach into
+  the earliest slot of the next window, however many slots the host takes
+  before it. The block needs no slot of its own before a window, and a
+  vector that the window interrupts goes on after the refresh.
 - Bank ownership. The host writes ``BANK_MASK`` only while
   ``STATUS.RELEASED`` is 1, then sets ``CONTROL.NDP_EN``. From then on it
   sends no ACT, RD, WR or PREpb to an NDP bank. Such a command is counted
   as a protocol error and aborts the active operation.
 - Release. To take the banks back, the host clears ``NDP_EN`` and waits for
-  ``STATUS.RELEASED``. The block has then closed its rows and tRP has
-  passed since its last PRE.
+  ``STATUS.RELEASED`` (*Tianguis-NDP interface*, section Registers, bank
+  ownership). tRP after the host's own precharges is the host's to keep.
 - Result reads. ``RESULT_WINDOW`` names a bank that is not an NDP bank and
   a row that the host holds open there. A host RD to it returns the psum
   row on ``res_data`` 6 and 7 cycles after the RD was at the snoop pins,

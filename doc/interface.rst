@@ -114,7 +114,8 @@ the command bus, clock k in bits ``[16k+15:16k]``: bit 15 is CS1_n
 is the first. The bus runs in 1N mode. A command starts on a clock with
 exactly one chip select low. A clock with both chip selects high is a
 deselect, unless it carries the second half of a two-clock command. Both
-chip selects low on one clock is a protocol error.
+chip selects low on one clock is a protocol error while NDP mode is on
+(section Slots).
 
 The block decodes this reduced form of the DDR5 command set. CA bits not
 named are ignored.
@@ -188,7 +189,9 @@ an all-deselect word.
   four clocks deselect and no two-clock command carried in from slot
   T - 1. A claimed slot carries exactly one command of the block, on its
   first clock (and second, for ACT and RD). Its other clocks are deselects.
-- While ``cmd_claim`` is 0, ``cmd_out`` is all ones.
+- While ``cmd_claim`` is 0, ``cmd_out`` is all ones, except for the first
+  two edges after ``rst_n`` falls (section Resets). The buffer ignores
+  ``cmd_out`` while ``cmd_claim`` is 0.
 - The block issues ACT, RD (always with auto-precharge on a vector's last
   burst, RDA) and PREpb, to NDP banks only.
 - When it commits slot T, the block has seen the host's parts of slots up
@@ -198,29 +201,43 @@ an all-deselect word.
   ``cmd_out``.
 - Every command that the block issues is legal against all commands in
   earlier slots and against the host's commands up to slot T + 3, by the
-  timing registers below. Timing is kept in core cycles: a command on
-  clock k > 0 of a slot counts as if it were in the next slot.
+  timing registers below. Timing is judged in DRAM clocks. A timing field
+  of n core cycles stands for 4n DRAM clocks, and a host command on clock
+  k of slot H follows the block's command on clock 0 of slot T by
+  4(H - T) + k DRAM clocks.
 - A host command in slot T + 4 or later that breaks a timing rule against
-  one of the block's commands (tFAW, tRRD, tCCD, data-bus turnaround, a
-  PREab, PREsb, REFab or REFsb inside tRAS, tRTP or tRCD of the block's own
-  commands, a REFab or REFsb inside tRP of the block's PREpb or of an RDA's
-  precharge) is a late conflict. It is counted in ``LATE_CONFLICTS``, and
-  the operation whose read it affects is aborted, so that no affected data
-  is added.
-- A host per-bank command (ACT, RD, WR, PREpb) to an NDP bank while NDP
-  mode is on is a protocol error. It is counted in ``PROTOCOL_ERRORS``, and
-  the active operation is aborted.
+  one of the block's commands, judged in DRAM clocks in the same way, is a
+  late conflict. The rules are tFAW, tRRD_S and tRRD_L against every ACT
+  of the block on the rank, tCCD_S, tCCD_L and the read-to-write
+  turnaround, tRAS and tRTP for a PREab, PREsb, REFab or REFsb, and tRP of
+  the block's PREpb or of an RDA's precharge for a REFab or REFsb. A REFab
+  or REFsb that finds a row of the block open is a late conflict as well.
+  A host precharge of a bank that is already closed, or whose precharge
+  has started, breaks no rule.
+- A late conflict is counted in ``LATE_CONFLICTS``, and the operation
+  whose read it affects is aborted, so that no affected data is added. For
+  a fifth ACT inside tFAW, that is the operation of the rank's newest ACT
+  of the block.
+- A host per-bank command (ACT, RD, WR, PREpb) to an NDP bank, or a clock
+  with both chip selects low, while NDP mode is on is a protocol error.
+  ``PROTOCOL_ERRORS`` counts each host word that holds one or more
+  protocol errors once, and the active operation is aborted. A per-bank
+  command that also breaks a timing rule against a block command is a
+  late conflict too: it counts in both registers, and the operations that
+  each of them names are aborted.
 
 Host contract. The host keeps to DDR5 timing among its own commands. While
-NDP mode is on, it sends REFab, REFsb, PREab and PREsb only at the refresh
-interval programmed in ``REFRESH`` (at most 16 slots early), and never a
-per-bank command to an NDP bank. Each refresh window starts with the
-host's PREab (before a REFab) or PREsb (before a REFsb), which closes every
-row that the block left open in the refreshed banks. The block sends no
-ACT, RD or PREpb whose tRAS, tRTP or tRP could reach into the earliest
-slot of the next window, however many slots the host takes before it, so
-that a host that keeps the contract never cuts off the restore of a row
-that the block opened. The block needs no slot of its own before a window.
+NDP mode is on, it sends REFab, REFsb, PREab and PREsb only in the refresh
+windows programmed in ``REFRESH``, and never a per-bank command to an NDP
+bank. Each refresh window starts with the host's PREab (before a REFab) or
+PREsb (before a REFsb), which closes every row that the block left open in
+the refreshed banks. With W the slot of a rank's window as ``REFRESH``
+counts it, the window's PREab or PREsb falls in slots W - 16 to W, and its
+REFab or REFsb follows tRP after it. The block sends no ACT, RD or PREpb
+whose tRAS, tRTP or tRP could reach into the earliest slot of the next
+window, however many slots the host takes before it, so that a host that
+keeps the contract never cuts off the restore of a row that the block
+opened. The block needs no slot of its own before a window.
 A vector that the window interrupts goes on after the refresh.
 
 The block learns a rank's windows from the first host REFab or REFsb to
@@ -234,11 +251,13 @@ The block sends a PREpb only to close an NDP bank that no operation reads
 (an unknown bank, or a row that no window entry holds), so no read is
 affected, but the precharge may be cut short in a bank that an operation
 opens next. The block cannot tell whether an unknown bank was open, so it
-takes every such REF as a late conflict. It is counted in
-``LATE_CONFLICTS``, and the operation that was active when the block sent
-the PREpb is aborted with cause late conflict, if it has not ended by
-then. With no operation active at the PREpb, the next operation queued is
-the one named. A queued operation behind the named one goes on.
+takes every such REF as a late conflict, also when a host precharge of the
+bank came in between, because DDR5 takes a precharge of a precharging bank
+as no operation. It is counted in ``LATE_CONFLICTS``, and the operation that
+was active when the block sent the PREpb is aborted with cause late
+conflict, if it has not ended by then. With no operation active at the
+PREpb, the next operation queued is the one named. A queued operation behind
+the named one goes on.
 
 Read data
 ---------
@@ -253,10 +272,10 @@ byte 0 of a beat in bits 7 to 0 of its data.
 Each lane's data and valid are launched on the rising edge of its own
 ``rclkN``. At the pins they change no earlier than 100 ps after that edge
 and are settled 450 ps after it, and are captured on the next rising edge.
-``rdN_valid`` is 1 for each clock that carries a word. Read data returns in
-the order of the RD commands, CL cycles after the RD's slot plus the PHY's
-latency of at most 4 cycles. The two words of one lane come on consecutive
-rclk cycles.
+``rdN_valid`` is 1 for each clock that carries a word. The lanes carry the
+data of the block's own RDs only. It returns in the order of those RDs, CL
+cycles after the RD's slot plus the PHY's latency of at most 4 cycles. The
+two words of one lane come on consecutive rclk cycles.
 
 Codeword. Codeword bits 38 to 0 are Hamming positions 0 to 38. Position 0
 is the overall parity bit, positions 1, 2, 4, 8, 16 and 32 are the check
@@ -296,7 +315,9 @@ over positions 1 to 38, and p the XOR of all 39 bits.
 A corrected beat adds 1 to ``CORRECTED``. An uncorrectable beat adds 1 to
 ``UNCORRECTABLE`` and aborts the operation whose burst holds it: none of
 that burst is added, the operation's remaining descriptors are skipped and
-its reads in flight are discarded.
+its reads in flight are discarded. Every beat that arrives is decoded and
+counted, so the beats of reads that an abort discards still count in
+``CORRECTED`` and ``UNCORRECTABLE``.
 
 Elements and partial sums
 -------------------------
@@ -334,8 +355,10 @@ result read of psum row C[10:4] (CA[8:2] of its second clock). If the RD is
 at the snoop pins in cycle S, ``res_valid`` is 1 in cycles S + 6 and S + 7:
 beat 0 in cycle S + 6 holds elements 0 to 7 and beat 1 in cycle S + 7
 elements 8 to 15, element i of a beat in bits ``[32i+31:32i]``. Otherwise
-``res_valid`` is 0 and ``res_data`` is 0. The result bank must not be an NDP
-bank. Result reads take priority over accumulation and never stall.
+``res_valid`` is 0 and ``res_data`` is 0, except for the first two edges
+after ``rst_n`` falls (section Resets). The result bank must not be an NDP
+bank.
+Result reads take priority over accumulation and never stall.
 
 Result read against accumulation. Each element of the returned row holds
 exactly the additions whose write of that element to the partial-sum memory
@@ -356,7 +379,9 @@ block lowers ``reg_ack``. The host changes ``reg_we``, ``reg_addr`` and
 takes at least 6 core cycles between the rise of ``reg_req`` and the rise of
 ``reg_ack``. While ``rst_n`` is low, ``reg_ack`` stays 0 and no access is
 taken. Addresses are byte addresses of 32-bit registers. Reads of an
-unlisted address return 0, and writes there are ignored.
+unlisted address return 0, and writes there are ignored. Bits that a
+register does not list read 0 and ignore writes (for example
+``DESC_ADDR`` [31:8]), and a read of ``OP_START`` returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -369,10 +394,10 @@ unlisted address return 0, and writes there are ignored.
    * - 0x0000
      - ``CAPABILITY``
      - RO
-     - ``0x0014_0108`` at 8 lanes
+     - ``0x0114_0108`` at 8 lanes
      - [7:0] NUM_LANES, [15:8] version (1), [23:16] read buffer words per
-       lane, [31:24] metal revision (1 in release 1.5.1, 0 in release 1.5;
-       each metal-only change of the layout sets it anew)
+       lane, [31:24] metal revision (1, set anew by each metal-only change
+       of the layout)
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -383,7 +408,7 @@ unlisted address return 0, and writes there are ignored.
      - RO
      - 0x4
      - [0] BUSY (an operation is active), [1] PENDING (one is queued),
-       [2] RELEASED (NDP mode off and every NDP bank precharged for tRP),
+       [2] RELEASED (the NDP banks are the host's, see Bank ownership),
        [3] ABORTED (the last operation ended by abort), [4] OVERRUN (an
        ``OP_START`` write was dropped; cleared by writing ``CONTROL``),
        [5] REFUSED (a write of a timing or bank mask register was dropped;
@@ -440,7 +465,7 @@ unlisted address return 0, and writes there are ignored.
      - ``CORRECTED``
      - RC
      - 0
-     - beats corrected (saturates at 0xFFFF_FFFF); a write clears it
+     - beats corrected
    * - 0x0044
      - ``UNCORRECTABLE``
      - RC
@@ -455,7 +480,7 @@ unlisted address return 0, and writes there are ignored.
      - ``PROTOCOL_ERRORS``
      - RC
      - 0
-     - host per-bank commands to NDP banks in NDP mode
+     - host words with a protocol error (section Slots)
    * - 0x0050
      - ``CANCELS``
      - RC
@@ -485,30 +510,50 @@ unlisted address return 0, and writes there are ignored.
        ``DESC_ADDR`` and adds 1 to ``DESC_ADDR``; read: bits 63 to 32 of the
        descriptor that the last ``DESC_LO`` read returned
 
-All timing fields are in core cycles; their reset values are the DDR5-6400
-figures at CL 56 (``TIMING0`` to ``TIMING3`` as listed).
+Counters. A write of any value clears an ``RC`` counter, and a read
+leaves it as it is. Every counter saturates at 0xFFFF_FFFF.
+
+Timing registers. All timing fields are in core cycles of four DRAM clocks
+and may hold any value from 0 to 255, which the block keeps exactly. Their
+reset values are the DDR5-6400 figures at CL 56 (``TIMING0`` to
+``TIMING3`` as listed). The rules apply at these scopes:
+
+- tCCD_L, tRRD_L and tWTR_L within one bank group of one rank,
+- tRRD_S, tWTR_S and tFAW within one rank,
+- tCCD_S and the read-to-write turnaround across both ranks, which share
+  the data bus.
+
+tWR and tWTR count from the WR command's slot, so they include the write
+latency and the burst. The block's own derivations assume two ranges. CL
+must be at most 34 cycles, so that the lane-reset hold (section Resets)
+covers a read's way from its slot to the read buffer. tCCD_L and the
+read-to-write turnaround must be at most CL, so that a late conflict is
+found before the data of the read that it touches is added.
 
 Guarded registers. A write of ``TIMING0`` to ``TIMING3``, ``BANK_MASK_LO``
 or ``BANK_MASK_HI`` is taken only while ``STATUS.RELEASED`` is 1. At any
 other time it is dropped, the register keeps its value and
 ``STATUS.REFUSED`` is set; a write of ``CONTROL`` or ``rst_n`` clears it.
-A read of these registers always returns what they hold. Release 1.5 took
-such writes at any time, against this rule; a host that waits for
-``RELEASED`` before it writes them sees no difference.
+A read of these registers always returns what they hold.
 
 Descriptors. A descriptor names one embedding vector: [17:0] row, [20:18]
 bank group, [22:21] bank, [23] rank, [30:24] first column C[10:4],
 [34:31] burst count minus 1 (1 to 16 bursts), [63:35] 0. Burst j reads
 column C[10:4] = first column + j (mod 128) of the same row.
 
-Operations. A write of ``OP_START`` queues an operation: descriptors
-first to first + count - 1 (mod 256), in order, adding into rows from base.
-One operation is active and one can wait behind it; a write while one waits
-is dropped and sets ``STATUS.OVERRUN``. An operation ends when its last
-burst has been written to the partial sums (``BUSY`` falls, the completed
-count rises) or by abort (``ABORTED`` and the cause are set). The host may
-rewrite descriptors of an operation that has ended, and descriptors that no
-active or queued operation uses.
+Operations. A write of ``OP_START`` queues an operation: descriptors first
+to first + count - 1 (mod 256), in order, adding into rows from base. One
+operation is active and one can wait behind it; a write while one waits is
+dropped and sets ``STATUS.OVERRUN``. An ``OP_START`` written while
+``NDP_EN`` is 0 is queued and waits until ``NDP_EN`` is set. An operation
+ends when its last burst has been written to the partial sums (``BUSY``
+falls, the completed count rises) or by abort (``ABORTED`` and the cause are
+set). An abort ends only the operations that it names. When an uncorrectable
+beat, a protocol error or a late conflict aborts the active operation, the
+queued one goes on and completes. A bank that the block opened for the
+queued operation and that the host then activated or closed is opened again
+on that operation's row. The host may rewrite descriptors of an operation
+that has ended, and descriptors that no active or queued operation uses.
 
 Register writes against the descriptor fetch. The descriptor memory has one
 port. The operation queue's reads come first and a register access waits
@@ -519,10 +564,13 @@ Bank ownership. While ``CONTROL.NDP_EN`` is 1, the NDP banks (``BANK_MASK``)
 belong to the block. On the rise of NDP_EN, the block precharges every NDP
 bank whose state it does not know (all of them after ``rst_n``) with PREpb
 before it opens any. On the fall of NDP_EN, the active and queued
-operations are aborted, the block closes its open rows and sets
-``RELEASED`` once tRP has passed after its last PRE; only then may the host
-use those banks. ``BANK_MASK`` can be changed only while ``RELEASED`` is 1
-(see Guarded registers).
+operations are aborted, and the block precharges every NDP bank that is
+open or whose state it does not know. It sets ``STATUS.RELEASED`` once
+every NDP bank is closed and tRP has passed since its own last precharge
+(a PREpb, or the precharge of an RDA). Only then may the host use those
+banks. The host times tRP after its own precharges itself. ``RELEASED`` is
+1 after ``rst_n`` and stays 1 until NDP_EN is set. ``BANK_MASK`` can be
+changed only while ``RELEASED`` is 1 (see Guarded registers).
 An ``rst_n`` pulse in NDP mode can leave rows open that the block had
 opened: after it, the host precharges the banks of the old mask (PREab or
 PREpb) before it uses them, or sets NDP_EN again, which makes the block
@@ -548,20 +596,34 @@ Resets
      - that lane's capture register and FIFO (both sides)
 
 A lane reset alone stops the block's ACT and RD while either lane is in
-reset and for 48 core cycles after both are out of it, which is longer
-than any read's way from its slot to the read buffer. PRE commands go on, so that open rows can still be closed. Then both
-lanes' FIFO read sides, the read buffer, the merge and the tag FIFO are
-flushed together, every credit is restored, and every operation that had
-reads in flight is aborted with cause lane reset. Operations with no read in
-flight go on after the flush. The partial sums of an aborted operation are
-left as they were at the abort.
+reset and for 48 core cycles after both are out of it, which covers any
+read's way from its slot to the read buffer at the CL that the block
+allows (section Registers, timing registers). PRE commands go on, so that
+open rows can still be closed. Then both lanes' FIFO read sides, the read
+buffer, the merge and the tag FIFO are flushed together, every credit is
+restored, and every operation that had reads in flight is aborted with
+cause lane reset. Operations with no read in flight go on after the flush.
+The partial sums of an aborted operation are left as they were at the
+abort.
 
 While a reset is asserted, its domain takes no transfer: during ``rst_n``
 ``cmd_claim`` and ``res_valid`` are 0, ``reg_ack`` is 0, and read data on
 either lane is ignored; during a lane reset that lane's read data is
-ignored. The first access after a reset ends is served normally: a
-register request may rise in the first cycle after ``rst_n`` rises, and a
-snooped command in that cycle is decoded.
+ignored. ``rst_n`` clears ``cmd_claim`` and ``res_valid`` at once, also
+before the first clock edge after power-up. ``cmd_out`` and ``res_data``
+change only on ``core_clk`` edges. From the second edge after ``rst_n``
+falls until the second edge after it rises, ``cmd_out`` is all ones and
+``res_data`` is 0. Before that edge ``cmd_out`` can still hold the block's
+last word, and ``res_data`` a result beat, while ``cmd_claim`` and
+``res_valid`` are already 0.
+
+A register request may rise in the first cycle after ``rst_n`` rises and
+is served normally. Snooped commands are decoded from the third cycle after
+``rst_n`` rises. The core's reset synchronizer holds the snoop port
+register until its second ``core_clk`` edge after the rise, or its third
+when ``rst_n`` rises close to an edge, so a command at the snoop pins in
+the first cycle after the rise is always dropped, and one in the second
+cycle can be.
 
 Both resets and both modes hold ``test_mode`` = 0 and ``scan_en`` = 0 in
 functional use.

@@ -300,6 +300,8 @@ document on ``core_clk``.
 - ``reg_ack`` rises when the access is done and at least three cycles have
   passed since the command was loaded. It falls once the synchronized request
   is seen low, and a new request is taken only after that.
+- The guarded registers (*Tianguis-NDP interface*, section Registers)
+  take a write only while ``released`` from ``ndp_issue`` is 1.
 
 ``reg_ack`` therefore rises on the sixth ``core_clk`` edge after the first
 edge that samples ``reg_req`` high. The testbench measured 6.0 to 7.0 core
@@ -355,10 +357,6 @@ Choices where the register table leaves the outcome open
   counted.
 - ``OVERRUN`` is set by ``op_overrun`` in the cycle of ``op_start`` and
   cleared by any write of ``CONTROL``.
-- Unused bits read as 0: ``TIMING3`` [31:24], ``RESULT_WINDOW`` [30:24],
-  ``CONTROL`` [31:1], and every bit of ``OP_START``.
-- Writes of the timing registers while NDP mode is on, and of ``BANK_MASK``
-  while ``RELEASED`` is 0, are taken. The host contract forbids them.
 - ``OP_START`` passes its count field as written. A count of 0 or above 256
   is left to the operation queue.
 

@@ -192,7 +192,7 @@ The lane's figures are those of its own synthesis, as signoff_6 checked it.
 
 The lanes came out at their planned 5,000 cells, and the excess of about
 20,000 cells lies in the top. The bank table alone holds 47% of the top's
-cells. Each of the 64 banks keeps its open row (18 bits) and three 8-bit
+cells. Each of the 64 banks keeps its open row (18 bits) and three
 timers, which any of four host commands and one block command can update in
 a cycle, and every bank carries its own compare and select logic for that.
 The read buffer holds
@@ -639,7 +639,10 @@ handshake holds them stable. Their paths to the first register are bounded
 to one period (1.25 ns) without hold checks. ``reg_rdata`` is loaded at
 least one cycle before ``reg_ack`` rises, and both outputs are bounded to
 one period from their register to the pin. ``rst_n``, ``rrst0_n`` and
-``rrst1_n`` enter only their reset synchronizers and get the same bound.
+``rrst1_n`` enter their reset synchronizers and get the same bound.
+``rst_n`` also clears ``reg_ack``, ``cmd_claim`` and ``res_valid``
+directly (section Resets), and the constraints bound these paths by a
+maximum delay.
 
 Read round trip and the read buffer
 -----------------------------------
@@ -794,20 +797,26 @@ pin.
        path after the hold
      - 16 ``rclkN`` cycles, ``rclkN`` and ``core_clk`` running
 
-The output synchronizer clears ``cmd_claim``, ``cmd_out``, ``res_valid``
-and ``res_data`` two edges after ``rst_n`` falls and releases them two
-edges after it rises. ``rst_n`` also clears them directly, so that no
-claim or result leaves the block in the first edges after power-up, while
-the registers still hold their start values. The release stays on the
-synchronizer.
+The output synchronizer (``u_out_rst_sync``) sets ``cmd_out`` to all ones
+and clears ``cmd_claim``, ``res_valid`` and ``res_data`` two edges after
+``rst_n`` falls, and releases them two edges after it rises. In functional
+mode the data bits ``cmd_out`` and ``res_data`` therefore change only on
+``core_clk`` edges. ``rst_n`` also clears the two qualifiers ``cmd_claim``
+and ``res_valid`` directly, without a clock, so that no claim and no
+result leaves the block from power-up, before any clock edge, while the
+registers still hold their start values. Each qualifier is one bit, so no
+word is ever partly reset. Between the fall of ``rst_n`` and the
+synchronizer's edge ``cmd_out`` can still hold the block's last word while
+``cmd_claim`` is already 0, and the buffer ignores ``cmd_out`` while
+``cmd_claim`` is 0. The release stays on the synchronizer.
 
-``rst_n``. A RD that is already in the ``cmd_out`` register when
-``rst_n`` falls can reach the pins up to 3 cycles later, and its second
-word is at the lane pins 19 cycles after that. The lanes drop it because
-they are in reset. The minimum length must exceed this and one read round
-trip, so that no read issued before the reset returns after it. 64 cycles
-covers R (at most 42) with more than 20 cycles to spare, and also covers
-the synchronizers of all three domains and the register port.
+``rst_n``. Because ``rst_n`` clears ``cmd_claim`` at once, the last RD
+that can reach the DRAM is one at the pins as ``rst_n`` falls, and its
+second word is at the lane pins at most 19 cycles later. The lanes drop it
+because they are in reset. The minimum length must exceed this and one
+read round trip, so that no read issued before the reset returns after
+it. 64 cycles covers R (at most 42) with more than 20 cycles to spare, and
+also covers the synchronizers of all three domains and the register port.
 
 Lane reset. ``lw_rrst`` reaches the core at most 5 cycles after
 ``rrstN_n`` falls (2 rclk edges, the phase and 2 synchronizer stages) and
@@ -821,12 +830,14 @@ Lane-reset hold. While either lane is in reset, and for 48 cycles after
 both are out, ``ndp_issue`` sends no ACT and no RD. PRE goes on, so that
 rows can still be closed before a host refresh. Claims not yet at
 ``cmd_out`` are dropped, so the last RD's slot is at most one cycle after
-the hold starts. From its slot a read needs 28 cycles to reach the read
-buffer (the table above, from CL to the buffer write). The flush at the
-end of the hold therefore comes at least 20 cycles after the last word of
-any earlier read, and no word of it can arrive after the flush and be taken
-for a new burst. Then both FIFO read sides, the read buffer, the merge and
-the tag FIFO are flushed together and all credits are restored.
+the hold starts. From its slot a read needs CL + 14 cycles to reach the
+read buffer, 28 at CL 56 (the table above, from CL to the buffer write).
+The flush at the end of the hold therefore comes at least 20 cycles after
+the last word of any earlier read at CL 56, and still after it at the
+largest CL that *Tianguis-NDP interface* allows (section Registers), so
+no word of it can arrive after the flush and be taken for a new burst.
+Then both FIFO read sides, the read buffer, the merge and the tag FIFO are
+flushed together and all credits are restored.
 
 Modes and scan
 --------------
@@ -1275,6 +1286,60 @@ Changes after the freeze, each with its failing run as its reason
      - Release 1.5's open fault: the register file took these writes while
        the block held the DRAM, against *Tianguis-NDP interface* (section
        Registers), and ``ndp_issue`` and ``ndp_bank_table`` read them live.
+   * - ``e9d9679``
+     - An ACT candidate is dropped unless its window entry still holds the
+       same bank, row and sequence. An opened entry goes back to unopened
+       when its bank closes, and the head entry also when its bank holds
+       another row, so that the sweep closes the bank and the entry is
+       activated again.
+     - Release 1.5.1 left the queued operation ``BUSY`` with no command for
+       4,000 cycles and more after an uncorrectable beat aborted the active
+       one, and after a host ACT to a bank opened for the queued one
+       (``+test=abort_waiting``, ``+test=host_act_waiting``).
+   * - ``e9d9679``
+     - Out of NDP mode the sweep also precharges NDP banks whose state is
+       unknown, and ``released`` waits for every NDP bank known and closed
+       and for the block's commands of the last two slots.
+     - Release 1.5.1 set ``RELEASED`` with rows open after ``rst_n`` in NDP
+       mode and a short ``NDP_EN``, and with the ACT committed as
+       ``NDP_EN`` fell (``+test=reset_released``,
+       ``+test=released_last_act``).
+   * - ``e9d9679``
+     - The bank table's timers are 10 bits (ACT) and 9 bits wide and the
+       release waits 9 bits, so that every load of the 8-bit fields is kept.
+     - With fields near 255, release 1.5.1 kept tRFC, tWTR_S, tRP and
+       tRTP + tRP one to six slots short (``timer_range`` unit bench).
+   * - ``e9d9679``
+     - Each window entry carries its own burst sum, so that the refresh
+       guard's ACT bound reads the window that it sees.
+     - Release 1.5.1 activated a 15-burst vector 75 slots before a window
+       that needed 185 (``+test=refresh_bursts``).
+   * - ``e9d9679``
+     - Host ACTs are checked for late tRRD against wait counts per rank and
+       per bank group, in place of the block's last two ACTs.
+     - With tRRD_L 12, release 1.5.1 counted no late conflict for a host
+       ACT 10 slots after a block ACT of its bank group that two newer
+       block ACTs followed (``+test=late_rrd_history``).
+   * - ``e9d9679``
+     - Positions 0 and 1 of the table copy each carry their own row.
+     - In release 1.5.1 a host ACT on clock 1 behind a split ACT carried in
+       from clock 3 took the split ACT's row, and result reads to its bank
+       were lost (``split_act`` unit bench).
+   * - ``e9d9679``
+     - The late checks count a host command on clock k of slot H as
+       4(H - T) + k DRAM clocks after the block's command of slot T, the
+       tFAW window keeps the clock of each ACT, and a host REF inside tRP
+       of the block's PREpb counts also after a host precharge of the bank.
+     - Release 1.5.1 counted no late conflict for a host PREsb on clock 3,
+       103 DRAM clocks after the block's ACT with tRAS 26 (``late_clock``
+       unit bench).
+   * - ``c46983b``
+     - ``rst_n`` clears only ``cmd_claim`` and ``res_valid`` directly.
+       ``cmd_out`` and ``res_data`` follow the output synchronizer alone.
+     - In release 1.5.1 the direct clear reached the 65 command bits at
+       different times within a cycle, so that a claimed word could reach
+       the DRAM torn into a command that neither side sent, against
+       *Tianguis-NDP design review*, finding L5.
 
 The third change came after release 1.1, whose layout it would otherwise
 have to replace. Release 1.2 kept it in ``rtl/`` and as a patch, rebuilt
