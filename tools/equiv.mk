@@ -73,13 +73,15 @@ equiv-gates: $(BUILD)/tianguis_ndp/6_scan_stitch.odb $(RTL_FILES) $(EQUIV_GATES_
 	    status=$$?; tail -3 run.log; echo "equiv-gates: exit $$status"; exit $$status
 
 # UNITS AGAINST RELEASE 1.3
-# Each gated unit synthesized alone, at the top's parameters, against release 1.3's copy of it, for
-# when the whole top does not close. Release 1.3's units have no test enable, so their reference
-# takes one as an unused input, and both hold it at 0.
+# Each gated unit whose function is still release 1.3's, synthesized alone at the top's parameters,
+# against release 1.3's copy of it, for when the whole top does not close. The units in
+# GATING_OPEN_UNITS have changed function since, so no copy of release 1.3 is their reference.
+# Release 1.3's units have no test enable, so their reference takes one as an unused input, and both
+# hold it at 0.
 EQUIV_UNITS_DIR = $(realpath $(BUILD))/equiv_gates_units
 EQUIV_JOB_units = echo "clock: ['clk']"; echo "clock_gates: as_enables"; echo "constants: {test_enable: 0}"; \
     echo "reset: {rst_n: 0}"; echo "reset_cycles: 4"; echo "hints: ['in/stages']"; echo "budget_wall_s: 900";
-EQUIV_UNITS_STATUS = $(addprefix $(EQUIV_UNITS_DIR)/,$(addsuffix .status,$(GATING_UNITS)))
+EQUIV_UNITS_STATUS = $(addprefix $(EQUIV_UNITS_DIR)/,$(addsuffix .status,$(filter-out $(GATING_OPEN_UNITS),$(GATING_UNITS))))
 
 $(EQUIV_UNITS_DIR)/%.status: FORCE
 	@rm -rf $(EQUIV_UNITS_DIR)/$* && mkdir -p $(EQUIV_UNITS_DIR)/$*/in $(EQUIV_UNITS_DIR)/$*/synth
