@@ -326,12 +326,24 @@ $(REGS_BAD_DIR)/write_rule_reversed.status: $(REGS_RULE_BAD_DIR)/files.f unit-fo
 unit-regs-bad: $(REGS_BAD_DIR)/write_rule_reversed.status
 unit-bad: $(REGS_BAD_DIR)/write_rule_reversed.status
 
+# RELEASE 1.5.1'S RTL
+# rtl/ with the mends of this release taken back out of a copy, for the runs that must fail on
+# release 1.5.1's RTL. The patch is generated (its first lines say how).
+BEFORE_151 := $(BUILD)/before_1.5.1
+BEFORE_151_RTL := $(addprefix $(BEFORE_151)/,$(RTL_FILES))
+
+$(BEFORE_151_RTL) &: $(RTL_FILES) tests/unit/checks/mends_1.6.patch
+	rm -rf $(BEFORE_151)
+	mkdir -p $(BEFORE_151)
+	cp --parents $(RTL_FILES) $(BEFORE_151)
+	patch -R -p1 -s -d $(BEFORE_151) < tests/unit/checks/mends_1.6.patch
+
 # BENCHES ON AN EARLIER RTL
 # The split ACT, timer range and late clock benches keep rules that release 1.5.1 breaks. On the unit
 # sources in UNIT_BEFORE_RTL (a copy of an earlier rtl/) each must fail on its own rule, with the
 # closing line's failure count and the bench's own failure line, not by a crash or a missing file.
 UNIT_BEFORE := split_act timer_range late_clock
-UNIT_BEFORE_RTL ?=
+UNIT_BEFORE_RTL ?= $(BEFORE_151)/rtl
 UNIT_BEFORE_DIR := $(UNIT_DIR)/before
 UNIT_BEFORE_FAIL_split_act := FAIL ACT on clock 1 behind a split ACT: result read
 UNIT_BEFORE_FAIL_timer_range := FAIL tRFC 255, host REFab on clock 0: block ACT
@@ -339,7 +351,7 @@ UNIT_BEFORE_FAIL_late_clock := FAIL PREsb on clock 3 of slot ACT + 25
 UNIT_BEFORE_STATUS := $(addprefix $(UNIT_BEFORE_DIR)/,$(addsuffix .status,$(UNIT_BEFORE)))
 
 # the list's RTL lines point at the copy, its other lines are taken from the root
-$(UNIT_BEFORE_STATUS): $(UNIT_BEFORE_DIR)/%.status: unit-force
+$(UNIT_BEFORE_STATUS): $(UNIT_BEFORE_DIR)/%.status: unit-force $(if $(filter $(BEFORE_151)/rtl,$(UNIT_BEFORE_RTL)),$(BEFORE_151_RTL))
 	@test -n '$(UNIT_BEFORE_RTL)' && test -d '$(UNIT_BEFORE_RTL)' || \
 	    { echo "UNIT_BEFORE_RTL must name a folder of unit sources, not '$(UNIT_BEFORE_RTL)'"; exit 1; }
 	@mkdir -p $(@D)
