@@ -93,7 +93,7 @@
       "+test=timing +seed=1",
       "+test=refresh_guard +seed=15",
       "+test=refresh_skip +seed=16",
-      "+test=released,late_banks,late_group,predictor,held_half,capture_mode,guarded_writes +seed=17"
+      "+test=released,late_banks,late_group,predictor,held_half,capture_mode,guarded_writes,abort_waiting,host_act_waiting,reset_released,released_last_act,refresh_bursts,late_rrd_history +seed=17"
     ],
     "timescale": "1ns/1ps"
   },

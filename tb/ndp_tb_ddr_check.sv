@@ -31,7 +31,6 @@ module ndp_tb_ddr_check (
   int  errors = 0;
   int  host_errors = 0;
   int  late_expected = 0;
-  int  late_boundary = 0;   // host commands on clocks 1 to 3 that are late only if counted in their own slot
   int  late_shared = 0;     // late host commands after the first in one host word
   int  last_late_slot = -1000;
   int  proto_expected = 0;
@@ -47,7 +46,6 @@ module ndp_tb_ddr_check (
   int   rd_act[int];        // activation id of each block RD
   int   rd_slot[int];
   int   late_slots[$];      // slots of the host commands that were late conflicts
-  int   boundary_slots[$];
   int   act_of_cmd[int];    // activation id of each block ACT, by command id
   int   last_block_act_slot = -1000;
   int   last_block_rd_slot = -1000;
@@ -87,13 +85,13 @@ module ndp_tb_ddr_check (
     return n;
   endfunction
 
+  function automatic string ndp_open_banks();
+    return st.open_banks(ndp_mask);
+  endfunction
+
+  // DRAM clock at which the last NDP bank closed, or of the block's last PREpb of a closed one
   function automatic int ndp_last_close();
-    int t;
-    t = -1000;
-    for (int b = 0; b < 64; b++)
-      if (ndp_mask[b] && st.has_close[b] && st.close_tu[b] > t)
-        t = st.close_tu[b];
-    return t;
+    return st.last_close(ndp_mask);
   endfunction
 
   // A conflict against an RD spoils that read. One against an ACT spoils the reads of that
@@ -118,26 +116,6 @@ module ndp_tb_ddr_check (
   function automatic bit late_between(int from, int to);
     foreach (late_slots[i])
       if (late_slots[i] >= from && late_slots[i] <= to)
-        return 1;
-    foreach (boundary_slots[i])
-      if (boundary_slots[i] >= from && boundary_slots[i] <= to)
-        return 1;
-    return 0;
-  endfunction
-
-  // A host command on clock 1 to 3 counts in the next slot. Counted in its own slot instead, it
-  // may break a rule against the block's command by less than a slot; such a command may or may
-  // not be a late conflict.
-  function automatic bit late_if_early(cmd_t c);
-    viol_t v[$];
-    cmd_t e;
-    if (c.clk == 0)
-      return 0;
-    e = c;
-    e.tu = c.slot;
-    st.check(e, v);
-    foreach (v[j])
-      if (v[j].has_early && v[j].early.src == 1 && c.slot > v[j].early.slot + 3 && v[j].early.slot >= reset_cycle)
         return 1;
     return 0;
   endfunction
@@ -206,7 +184,9 @@ module ndp_tb_ddr_check (
     if (outputs_checked) begin
       if (cmd_claim !== 1'b0 && cmd_claim !== 1'b1)
         report($sformatf("cycle %0d: cmd_claim unknown", cycle));
-      if (cmd_claim === 1'b0 && cmd_out !== '1)
+      // from the fall of rst_n until the output synchronizer's edge, the second or third after it,
+      // cmd_out may still carry the block's word while cmd_claim is already 0
+      if (cmd_claim === 1'b0 && cmd_out !== '1 && !(block_in_reset && cycle <= reset_fall + 2))
         report($sformatf("cycle %0d: cmd_out 0x%016h without cmd_claim (must be all ones)", cycle, cmd_out));
     end
     host_empty = (host == '1) && !(dec.carry && dec.carry_src == 0);
@@ -288,10 +268,6 @@ module ndp_tb_ddr_check (
           late_shared++;
           $display("NOTE %0t ns second late conflict in the host word of slot %0d", $realtime, c.slot);
         end
-        last_late_slot = c.slot;
-      end else if (c.src == 0 && !c.proto && !block_in_reset && late_if_early(c)) begin
-        late_boundary++;
-        boundary_slots.push_back(c.slot);
         last_late_slot = c.slot;
       end
 

@@ -282,8 +282,9 @@
     ndp_off();
     check_counters("write run", 0);
 
-    // tRRD_S 1 lets two ACTs share a word; tRAS 14 and tRP 8 keep the block's wait under 32 cycles
-    write_timing({8'd14, 8'd8, TIMING0_RESET[15:0]}, {8'd1, TIMING1_RESET[23:0]}, TIMING2_RESET, TIMING3_RESET);
+    // Two ACTs of one rank share a word only with tRRD_S 0, since tRRD counts DRAM clocks. tRAS 14
+    // and tRP 8 keep the block's wait under 32 cycles.
+    write_timing({8'd14, 8'd8, TIMING0_RESET[15:0]}, {8'd0, TIMING1_RESET[23:0]}, TIMING2_RESET, TIMING3_RESET);
     setup_ndp(mask[31:0], mask[63:32]);
     for (int rank = 0; rank < 2; rank++)
       act_density_case(rank);
@@ -581,8 +582,8 @@
     $display("NOTE guarded writes: six writes in the wind-down from cycle %0d, STATUS 0x%08h at cycle %0d", off_cycle,
              status, cycle);
     wait_released(1000);
-    $display("NOTE guarded writes: RELEASED read at cycle %0d, %0d cycles after the last close (tRP %0d)", cycle,
-             cycle - u_check.ndp_last_close(), u_check.st.t_rp);
+    $display("NOTE guarded writes: RELEASED read at cycle %0d, %0d DRAM clocks after the last close (tRP %0d cycles)",
+             cycle, CLOCKS * cycle - u_check.ndp_last_close(), u_check.st.t_rp);
     finish_group("guarded writes, NDP_EN fall", status);
     check_guarded("writes in the wind-down", slow, 1);
 
@@ -605,4 +606,510 @@
     ndp_off();
     check_counters("guarded writes", 0);
     $display("NOTE guarded writes: fast timing taken after RELEASED, TIMING0 0x%08h", timing[0]);
+  endtask
+
+  // TEST PROCESSES
+  // Each test of this group runs in a process of its own. Verilator expands every task that a
+  // process calls into that process, and the main process would otherwise hold all of them.
+  typedef enum int {
+    OWN_NONE, OWN_ABORT_WAITING, OWN_HOST_ACT_WAITING, OWN_RESET_RELEASED, OWN_RELEASED_LAST_ACT,
+    OWN_REFRESH_BURSTS, OWN_LATE_RRD_HISTORY
+  } own_test_t;
+
+  own_test_t own_test = OWN_NONE;
+  bit        own_test_done = 0;
+
+  task automatic run_own_process(own_test_t which);
+    own_test_done = 0;
+    own_test = which;
+    wait (own_test_done);
+  endtask
+
+  initial forever begin : abort_waiting_process
+    wait (own_test == OWN_ABORT_WAITING);
+    own_test = OWN_NONE;
+    test_abort_waiting();
+    own_test_done = 1;
+  end
+
+  initial forever begin : host_act_waiting_process
+    wait (own_test == OWN_HOST_ACT_WAITING);
+    own_test = OWN_NONE;
+    test_host_act_waiting();
+    own_test_done = 1;
+  end
+
+  initial forever begin : reset_released_process
+    wait (own_test == OWN_RESET_RELEASED);
+    own_test = OWN_NONE;
+    test_reset_released();
+    own_test_done = 1;
+  end
+
+  initial forever begin : released_last_act_process
+    wait (own_test == OWN_RELEASED_LAST_ACT);
+    own_test = OWN_NONE;
+    test_released_last_act();
+    own_test_done = 1;
+  end
+
+  initial forever begin : refresh_bursts_process
+    wait (own_test == OWN_REFRESH_BURSTS);
+    own_test = OWN_NONE;
+    test_refresh_bursts();
+    own_test_done = 1;
+  end
+
+  initial forever begin : late_rrd_history_process
+    wait (own_test == OWN_LATE_RRD_HISTORY);
+    own_test = OWN_NONE;
+    test_late_rrd_history();
+    own_test_done = 1;
+  end
+
+  // COMMON STEPS OF THE OPERATION END TESTS
+  // Reads STATUS until BUSY and PENDING are both 0, for at most limit cycles.
+  task automatic poll_idle(int limit, output bit idle, output logic [31:0] status);
+    int start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      idle = !status[0] && !status[1];
+      if (idle || cycle - start > limit)
+        break;
+    end
+  endtask
+
+  // Clearing NDP_EN aborts the operations that never end, so that a failed case leaves the next
+  // one a working block.
+  task automatic end_stuck(op_rec list[$]);
+    foreach (list[i])
+      list[i].ndp_off_hit = 1;
+    reg_write(REG_CONTROL, 0);
+    wait_released(1000);
+  endtask
+
+  // Closes the window row if the host holds it, then a REFab of rank 0; returns the REF's slot.
+  task automatic refresh_rank0(output int slot);
+    if (window_open) begin
+      u_host.push_one(enc_pre(0, 1, 0, 0), cycle, 1);
+      window_open = 0;
+    end
+    u_host.push_one(enc_ref(0, 0, 0), cycle, 1);
+    wait_script(600);
+    slot = script_slot();
+  endtask
+
+  // Waits until the block has sent no command for the given number of cycles.
+  task automatic wait_block_quiet(int quiet, int limit);
+    int start, cmds, since;
+    start = cycle;
+    cmds = u_check.block_cmds;
+    since = cycle;
+    while (cycle - since < quiet && cycle - start < limit) begin
+      @(negedge core_clk);
+      if (u_check.block_cmds != cmds) begin
+        cmds = u_check.block_cmds;
+        since = cycle;
+      end
+    end
+    if (cycle - since < quiet)
+      fail($sformatf("the block still sends commands %0d cycles on", limit));
+  endtask
+
+  // Host PREpb of every NDP bank that the block left open, once NDP mode is off.
+  task automatic close_left_rows();
+    for (int b = 0; b < 64; b++)
+      if (u_check.ndp_mask[b] && u_check.st.open[b])
+        u_host.push_one(enc_pre(b / 32, 1, (b / 4) % 8, b % 4), cycle + 40, 0);
+    wait_script(200);
+  endtask
+
+  // UNCORRECTABLE BEAT WITH AN OPERATION WAITING
+  // Op A reads bank Z and then two rows of bank X, op B waits behind it with a third row of bank X
+  // and then bank Y. A double-bit error in burst j of A's first vector aborts A about when the
+  // block activates A's second row of bank X. Op B must still run and complete. The abort moves
+  // with the burst and the PHY latency, so the cases together cover the cycles around that ACT.
+  task automatic test_abort_waiting();
+    localparam int Z = 33;
+    localparam int X = 42;
+    localparam int Y = 53;
+    localparam int LIMIT = 1500;
+    logic [63:0] mask;
+    logic [31:0] status;
+    op_rec a, b;
+    bit idle;
+    int from, cmds;
+    if (!$test$plusargs("max_cycles="))
+      max_cycles = 40000;
+    power_up();
+    read_capability();
+    mask = '0;
+    mask[Z] = 1;
+    mask[X] = 1;
+    mask[Y] = 1;
+    setup_ndp(mask[31:0], mask[63:32]);
+    write_desc(0, Z / 32, (Z / 4) % 8, Z % 4, 18'h20A11, 3, 4);
+    write_desc(1, X / 32, (X / 4) % 8, X % 4, 18'h20B22, 17, 1);
+    write_desc(2, X / 32, (X / 4) % 8, X % 4, 18'h20C33, 29, 5);
+    write_desc(3, X / 32, (X / 4) % 8, X % 4, 18'h20D44, 41, 2);
+    write_desc(4, Y / 32, (Y / 4) % 8, Y % 4, 18'h20E55, 53, 4);
+
+    for (int j = 0; j < 4; j++)
+      for (int latency = 0; latency <= 4; latency++) begin
+        string where;
+        where = $sformatf("abort waiting, burst %0d, PHY latency %0d", j, latency);
+        u_dram.latency = '{latency, latency};
+        a = make_op(0, 3, 0, 0);
+        a.flips[j] = flip(1, 0, 2, '{3, 20});
+        a.uncorr_beats[j] = 1;
+        ops.push_back(a);
+        reg_write(REG_OP_START, {7'h0, 1'b0, 7'd0, 9'd3, 8'd0});
+        wait_cycles(6);
+        start_op(3, 2, 32, 0, 0, b);
+        from = cycle;
+        cmds = u_check.block_cmds;
+        poll_idle(LIMIT, idle, status);
+        if (!idle) begin
+          fail($sformatf("%s: BUSY still 1 %0d cycles after op B was queued (STATUS 0x%08h), last block ACT in slot %0d, %0d block commands since",
+                         where, cycle - from, status, u_check.last_block_act_slot, u_check.block_cmds - cmds));
+          end_stuck('{a, b});
+        end
+        finish_group(where, status);
+        if (!a.aborted || !b.completed)
+          fail($sformatf("%s: op A %s and op B %s, expected A aborted by the uncorrectable beat and B completed", where,
+                         a.aborted ? "aborted" : "completed", b.aborted ? "aborted" : "completed"));
+        if (!idle)
+          reg_write(REG_CONTROL, 1);
+        wait_cycles(20);
+      end
+    check_counters("abort waiting", 0);
+  endtask
+
+  // HOST ACT ON THE BANK OPENED FOR THE WAITING OPERATION
+  // Op A reads two 16-burst vectors of bank 24, op B waits with one vector of bank 28. While A is
+  // active, the block opens bank 28 for B, and a host ACT of another row of bank 28 follows d slots
+  // later. The protocol error aborts A. Op B then completes, having closed the host's row and
+  // opened its own again, or is aborted, and the queue goes on.
+  task automatic test_host_act_waiting();
+    localparam int LIMIT = 1200;
+    logic [31:0] status;
+    logic [31:0] act;
+    op_rec a, b;
+    bit idle;
+    int from, act_slot, host_slot;
+    int distances[$];
+    power_up();
+    read_capability();
+    setup_ndp(32'h1100_0000, 32'h0);
+    distances = '{6, 8, 10};
+    foreach (distances[k]) begin
+      string where;
+      where = $sformatf("host ACT %0d slots after the block's", distances[k]);
+      write_desc(0, 0, 6, 0, 18'h1F000 + k, 4 * k, 16);
+      write_desc(1, 0, 6, 0, 18'h1F100 + k, 4 * k + 64, 16);
+      write_desc(2, 0, 7, 0, 76929 + 2 * k, 9 * k, 4);
+      from = cycle;
+      start_op(0, 2, 0, 0, 0, a);
+      start_op(2, 1, 64, 0, 0, b);
+      wait_block_act(28, from, 600, act_slot);
+      if (act_slot < 0 || a.next >= a.size()) begin
+        fail($sformatf("%s: no block ACT of bank 28 while op A reads (ACT slot %0d, op A read %0d of %0d bursts)", where,
+                       act_slot, a.next, a.size()));
+        finish_group(where, status);
+        continue;
+      end
+
+      // The host part of slot S is at the snoop pins in cycle S - 5.
+      act = enc_act(0, 7, 0, 77425 + 2 * k);
+      u_host.push(act[15:0], act[31:16], 2, act_slot + distances[k] - 5, 0, 0);
+      a.protocol_hit = 1;
+      b.abort_accepted = 1;
+      wait_script(40);
+      host_slot = script_slot();
+      if (host_slot != act_slot + distances[k])
+        fail($sformatf("%s: host ACT in slot %0d, the block's ACT of bank 28 in slot %0d", where, host_slot, act_slot));
+      from = cycle;
+      poll_idle(LIMIT, idle, status);
+      if (!idle) begin
+        fail($sformatf("%s: BUSY still 1 %0d cycles after the host ACT of bank 28 in slot %0d (STATUS 0x%08h), last block command in slot %0d",
+                       where, cycle - from, host_slot, status,
+                       u_check.last_block_act_slot > u_check.last_block_rd_slot ? u_check.last_block_act_slot : u_check.last_block_rd_slot));
+        end_stuck('{a, b});
+      end
+      finish_group(where, status);
+      if (!a.aborted)
+        fail($sformatf("%s: op A was not aborted by the protocol error (STATUS 0x%08h)", where, status));
+      if (!idle)
+        reg_write(REG_CONTROL, 1);
+      $display("NOTE %s: block ACT in slot %0d, host ACT in slot %0d, op B %s", where, act_slot, host_slot,
+               b.completed ? "completed" : "aborted");
+    end
+
+    // the queue goes on
+    write_desc(0, 0, 7, 0, 18'h2B000, 11, 4);
+    run_op("host ACT waiting, next operation", 0, 1, 96, 0);
+    check_counters("host ACT waiting", 0);
+  endtask
+
+  // RELEASED AFTER rst_n AND A SHORT NDP_EN
+  // An operation holds bank 36 open when rst_n comes. The host writes the same BANK_MASK and sets
+  // NDP_EN, and clears it again while the sweep is still on the low banks of the mask. The block
+  // does not know which banks are open, so RELEASED may rise only once every NDP bank has been
+  // precharged and tRP has passed.
+  task automatic test_reset_released();
+    localparam int BANK = 36;
+    logic [63:0] mask;
+    op_rec o;
+    int slot, cmds, on_cycle;
+    power_up();
+    read_capability();
+    mask = ALL_BUT_WINDOW;
+    setup_ndp(mask[31:0], mask[63:32]);
+    write_desc(0, BANK / 32, (BANK / 4) % 8, BANK % 4, 83101, 21, 16);
+    start_op(0, 1, 0, 0, 0, o);
+    wait_first_rd(o, 600, slot);
+    if (slot < 0 || !u_check.st.open[BANK]) begin
+      fail($sformatf("reset released: bank %0d is not open before rst_n (first RD in slot %0d)", BANK, slot));
+      return;
+    end
+    wait_cycles(10);
+    core_reset(0);
+
+    // NDP_EN for about as long as two register writes take, once the bank table's timers allow
+    // the sweep's first PREpb
+    wait_cycles(300);
+    reg_write(REG_BANK_MASK_LO, mask[31:0]);
+    reg_write(REG_BANK_MASK_HI, mask[63:32]);
+    cmds = u_check.block_cmds;
+    on_cycle = cycle;
+    reg_write(REG_CONTROL, 1);
+    reg_write(REG_CONTROL, 0);
+    $display("NOTE reset released: NDP_EN written 1 by cycle %0d and 0 by cycle %0d, %0d block commands by then", on_cycle,
+             cycle, u_check.block_cmds - cmds);
+    if (!u_check.st.open[BANK])
+      fail($sformatf("reset released: bank %0d was closed before NDP_EN fell, so the case does not arise", BANK));
+    wait_released(1000);
+    $display("NOTE reset released: RELEASED read by cycle %0d, %0d block commands since NDP_EN was set", cycle,
+             u_check.block_cmds - cmds);
+    close_left_rows();
+
+    // the banks work again
+    setup_ndp(mask[31:0], mask[63:32]);
+    write_vectors(0, 8, 4, 8, 18'h3D00);
+    run_op("reset released, after the release", 0, 8, 0, 0);
+    ndp_off();
+    check_counters("reset released", 0);
+  endtask
+
+  // RELEASED AFTER AN ACT IN THE LAST CYCLE OF NDP MODE
+  // A host REFab of rank 0 holds the block's ACT of bank 4 for tRFC, which places it in a known
+  // slot. A first run measures that slot, and each later case clears NDP_EN with a request one
+  // cycle later than the case before, from 10 cycles before that slot to 2 after it. Wherever the
+  // ACT goes out, the block must close the row (tRAS, then PREpb) and raise RELEASED tRP after
+  // its PREpb.
+  task automatic test_released_last_act();
+    localparam int BANK = 4;
+    localparam int FIRST = -10;
+    localparam int LAST = 2;
+    logic [31:0] status;
+    logic [31:0] unused;
+    op_rec o;
+    int ref_slot, act_slot, lead, request, from;
+    if (!$test$plusargs("max_cycles="))
+      max_cycles = 30000;
+    power_up();
+    read_capability();
+    // tRFC 48 keeps each case short
+    write_timing(TIMING0_RESET, TIMING1_RESET, TIMING2_RESET, {8'h00, 8'd48, TIMING3_RESET[15:0]});
+    setup_ndp(32'h1 << BANK, 32'h0);
+    wait_cycles(40);
+    lead = 0;
+    for (int k = FIRST - 1; k <= LAST; k++) begin
+      string where;
+      write_desc(0, 0, BANK / 4, BANK % 4, 18'h09CCB + 16 * (k - FIRST), (5 * k + 40) & 127, 4);
+      refresh_rank0(ref_slot);
+      from = cycle;
+      start_op(0, 1, (8 * (k - FIRST)) & 127, 0, 0, o);
+      if (k < FIRST) begin
+        wait_block_act(BANK, from, 600, act_slot);
+        finish_group("released last ACT, first run", status);
+        lead = act_slot - ref_slot;
+        $display("NOTE released last ACT: REFab in slot %0d, the block's ACT in slot %0d", ref_slot, act_slot);
+        if (act_slot < 0 || lead < u_check.st.t_rfc) begin
+          fail($sformatf("released last ACT: block ACT of bank %0d in slot %0d after the REFab in slot %0d", BANK,
+                         act_slot, ref_slot));
+          return;
+        end
+        continue;
+      end
+
+      where = $sformatf("released last ACT, request %0d cycles from the ACT slot", k);
+      request = ref_slot + lead + k;
+      if (cycle >= request) begin
+        fail($sformatf("%s: the bench reached cycle %0d after the request cycle %0d", where, cycle, request));
+        finish_group(where, status);
+        continue;
+      end
+      while (cycle < request)
+        @(negedge core_clk);
+      o.ndp_off_hit = 1;
+      reg_access(1, REG_CONTROL, 32'h0, 1, unused);
+      wait_released(600);
+      act_slot = u_check.last_block_act_slot >= from ? u_check.last_block_act_slot : -1;
+      $display("NOTE %s: request in cycle %0d, block ACT in slot %0d, RELEASED read by cycle %0d", where, request,
+               act_slot, cycle);
+      finish_group(where, status);
+      close_left_rows();
+      reg_write(REG_CONTROL, 1);
+      wait_cycles(20);
+    end
+    ndp_off();
+    check_counters("released last ACT", 0);
+  endtask
+
+  // REFRESH GUARD ON THE FIRST DECISION
+  // The host refreshes rank 0 at every window of REFRESH, as early as it may. An operation is
+  // queued a little before a window, with the window of the queue empty until then. Its head
+  // vector needs tRAS + tRTP + tRP + E + 3 + S x B slots before the window, which it does not
+  // have, so the block must wait until after the window to open it.
+  localparam int REFRESH_SPAN = 900;
+
+  task automatic test_refresh_bursts();
+    logic [31:0] status;
+    op_rec o;
+    int w, ref_slot, guard, s, bound, first, done, start_cycle;
+    int leads[$];
+    int bursts[$][$];
+    if (!$test$plusargs("max_cycles="))
+      max_cycles = 20000;
+    power_up();
+    read_capability();
+    s = 32 / lanes;
+    guard = timing[0][31:24] + timing[1][7:0] + timing[0][23:16] + GUARD_EARLY + GUARD_DECISION;
+    // The first REFab follows the sweep's PREpbs by more than tRP. The sweep waits for the bank
+    // table's timers, which start at 255 after rst_n.
+    setup_ndp(32'hFFFF_FFFE, 32'h0);
+    wait_cycles(300);
+    wait_block_quiet(40, 1000);
+    reg_write(REG_REFRESH, {16'(REFRESH_SPAN), 16'(REFRESH_SPAN)});
+    refresh_rank0(ref_slot);
+    w = ref_slot + REFRESH_SPAN;
+    guard_cmds.delete();
+    guard_on = 1;
+    leads = '{85, 120};
+    bursts = '{'{15, 12}, '{12, 16}};
+    done = 0;
+    while (done < leads.size()) begin
+      string where;
+      // the host's refresh of window w
+      u_host.push_fixed(enc_pre(0, 0, 0, 0), w - GUARD_EARLY - 5);
+      u_host.push_fixed(enc_ref(0, 0, 0), w - GUARD_EARLY + guard_t_rp() - 5);
+      ref_slot = w - GUARD_EARLY + guard_t_rp();
+      if (cycle + 40 > w - leads[done] - 12) begin
+        wait_cycles(ref_slot + 2 - cycle);
+        window_open = 0;
+        w = ref_slot + REFRESH_SPAN;
+        continue;
+      end
+
+      where = $sformatf("refresh bursts, %0d slots before the window", leads[done]);
+      for (int i = 0; i < bursts[done].size(); i++)
+        write_desc(i, 0, 2 + 3 * done + i, 1, 18'h35000 + 16 * done + i, 7 * i + 30 * done, bursts[done][i]);
+      wait_cycles(w - leads[done] - 10 - cycle);
+      first = guard_cmds.size();
+      start_op(0, bursts[done].size(), 64 * done, 0, 0, o);
+      start_cycle = cycle;
+      wait_cycles(ref_slot + 2 - cycle);
+      window_open = 0;
+      bound = guard + s * bursts[done][0];
+      for (int i = first; i < guard_cmds.size(); i++)
+        if (guard_cmds[i].kind == K_ACT && guard_cmds[i].slot < w && w - guard_cmds[i].slot < bound)
+          fail($sformatf("%s: ACT of bank %0d in slot %0d, only %0d slots before the window in slot %0d (bound %0d for the head's %0d bursts)",
+                         where, bank_of(guard_cmds[i].rank, guard_cmds[i].bg, guard_cmds[i].ba), guard_cmds[i].slot,
+                         w - guard_cmds[i].slot, w, bound, bursts[done][0]));
+      $display("NOTE %s: OP_START written by cycle %0d (%0d slots before the window in slot %0d), REFab in slot %0d",
+               where, start_cycle, w - start_cycle, w, ref_slot);
+      finish_group(where, status);
+      if (!o.completed)
+        fail($sformatf("%s: the operation did not complete (STATUS 0x%08h)", where, status));
+      w = ref_slot + REFRESH_SPAN;
+      done++;
+    end
+    guard_on = 0;
+    check_counters("refresh bursts", 0, 1);
+  endtask
+
+  // LATE tRRD AGAINST AN OLDER ACT OF THE BLOCK
+  // One operation opens banks 1, 4 and 30 (bank groups 0, 1 and 7 of rank 0) in three slots two
+  // apart, with tRRD_S 2 and tRRD_L 12. A host ACT of bank 0 d slots after the ACT of bank 1
+  // breaks tRRD_L against it, with two ACTs of the block between. It is a late conflict.
+  task automatic test_late_rrd_history();
+    logic [31:0] status;
+    logic [31:0] act;
+    logic [31:0] late;
+    op_rec o;
+    int from, act_slot, host_slot, between;
+    int distances[$];
+    power_up();
+    read_capability();
+    write_timing(TIMING0_RESET, {8'd2, TIMING1_RESET[23:0]}, {TIMING2_RESET[31:8], 8'd12}, TIMING3_RESET);
+    setup_ndp(32'h4000_0012, 32'h0);
+    guard_cmds.delete();
+    guard_on = 1;
+    distances = '{10, 11};
+    foreach (distances[k]) begin
+      string where;
+      where = $sformatf("late tRRD_L, host ACT %0d slots after the block's", distances[k]);
+      if (window_open) begin
+        u_host.push_one(enc_pre(0, 1, 0, 0), cycle, 1);
+        window_open = 0;
+        wait_script(200);
+      end
+      write_desc(0, 0, 0, 1, 18'h0A100 + k, 5 + k, 4);
+      write_desc(1, 0, 1, 0, 18'h0A200 + k, 15 + k, 4);
+      write_desc(2, 0, 7, 2, 18'h0A300 + k, 25 + k, 4);
+      reg_read(REG_LATE_CONFLICTS, late);
+      from = guard_cmds.size();
+      start_op(0, 3, 32 * k, 0, 0, o);
+      act_slot = -1;
+      while (act_slot < 0 && cycle - o.start_cycle < 600) begin
+        @(negedge core_clk);
+        for (int i = from; i < guard_cmds.size(); i++)
+          if (guard_cmds[i].kind == K_ACT && bank_of(guard_cmds[i].rank, guard_cmds[i].bg, guard_cmds[i].ba) == 1)
+            act_slot = guard_cmds[i].slot;
+      end
+      if (act_slot < 0) begin
+        fail($sformatf("%s: no block ACT of bank 1", where));
+        finish_group(where, status);
+        continue;
+      end
+      act = enc_act(0, 0, 0, 18'h15C00 + k);
+      u_host.push(act[15:0], act[31:16], 2, act_slot + distances[k] - 5, 0, 1);
+      wait_script(40);
+      host_slot = script_slot();
+      wait_cycles(20);
+
+      // the block's ACTs of banks 4 and 30 lie between, at least four slots before the host's
+      between = 0;
+      for (int i = from; i < guard_cmds.size(); i++)
+        if (guard_cmds[i].kind == K_ACT && guard_cmds[i].slot > act_slot && guard_cmds[i].slot <= host_slot - 4)
+          between++;
+      if (host_slot != act_slot + distances[k] || between < 2)
+        fail($sformatf("%s: host ACT in slot %0d, the block's ACT of bank 1 in slot %0d with %0d of its ACTs between", where,
+                       host_slot, act_slot, between));
+      reg_read(REG_LATE_CONFLICTS, status);
+      if (status == late)
+        fail($sformatf("%s: LATE_CONFLICTS unchanged at %0d after the host ACT of bank 0 in slot %0d, %0d slots after the block's ACT of bank 1 (tRRD_L 12)",
+                       where, status, host_slot, host_slot - act_slot));
+
+      // the host closes its row before the window row is opened again
+      u_host.push_one(enc_pre(0, 1, 0, 0), cycle, 1);
+      finish_group(where, status);
+      if (!o.aborted || !status[3] || !status[9])
+        fail($sformatf("%s: op %0d %s, STATUS 0x%08h, expected an abort with cause late conflict", where, o.index,
+                       o.aborted ? "aborted" : "completed", status));
+    end
+    guard_on = 0;
+    check_counters("late tRRD_L against an older ACT", 0);
   endtask

@@ -33,6 +33,7 @@ package ndp_tb_pkg;
   localparam logic [7:0]  METAL_REVISION = 8'd1;   // CAPABILITY[31:24]
 
   localparam logic [15:0] DESELECT = 16'hFFFF;
+  localparam int          CLOCKS = 4;        // DRAM clocks in a slot
 
   // COMMANDS
   typedef enum int {
@@ -45,7 +46,7 @@ package ndp_tb_pkg;
     int    src;          // 0 host, 1 block
     int    slot;
     int    clk;          // clock of the slot that carries the first half
-    int    tu;           // timing unit: slot, or slot + 1 for clocks 1 to 3
+    int    tu;           // DRAM clock of the first half: CLOCKS x slot + clk
     int    rank;
     int    bg;
     int    ba;
@@ -154,7 +155,7 @@ package ndp_tb_pkg;
   function automatic cmd_t decode_cmd(logic [15:0] first, logic [15:0] second, int slot, int clk, int src);
     /*verilator no_inline_task*/
     cmd_t c;
-    c = '{kind: K_NONE, src: src, slot: slot, clk: clk, tu: slot + (clk > 0 ? 1 : 0),
+    c = '{kind: K_NONE, src: src, slot: slot, clk: clk, tu: CLOCKS * slot + clk,
           rank: 0, bg: 0, ba: 0, row: 0, col: 0, ap: 0, id: 0, proto: 0, bad_second: 0};
     if (first[15:14] == 2'b00) begin
       c.kind = K_BADCS;
@@ -234,6 +235,7 @@ package ndp_tb_pkg;
 
   // DDR5 BANK AND BUS TIMING
   // Keeps the state that the timing rules need and lists the rules that a new command breaks.
+  // Distances are counted in DRAM clocks, as DDR5 counts them, and the timing fields in slots.
   class ddr_state;
     int t_cl, t_rcd, t_rp, t_ras, t_rtp, t_ccd_s, t_ccd_l, t_rrd_s, t_rrd_l;
     int t_faw, t_wtr_l, t_wr, t_wtr_s, t_rtw, t_rfc;
@@ -251,6 +253,8 @@ package ndp_tb_pkg;
     int   close_tu[64];
     bit   has_ref[64];
     cmd_t ref_cmd[64];
+    bit   has_own_pre[64];
+    cmd_t own_pre[64];       // the block's last PREpb, whether or not the bank was open
     bit   has_act_g[2][8];
     cmd_t act_g[2][8];
     cmd_t faw[2][$];
@@ -304,24 +308,24 @@ package ndp_tb_pkg;
     function void check_close(cmd_t c, int b, ref viol_t v[$]);
       // a bank still inside the auto-precharge of an RDA counts as open for tRAS and tRTP
       if (!open[b] && has_close[b] && c.tu < close_tu[b] && close_cmd[b].kind == K_RD) begin
-        if (c.tu - close_cmd[b].tu < t_rtp)
+        if (c.tu - close_cmd[b].tu < CLOCKS * t_rtp)
           add(v, "tRTP", 1, close_cmd[b]);
-        if (c.tu - act[b].tu < t_ras)
+        if (c.tu - act[b].tu < CLOCKS * t_ras)
           add(v, "tRAS", 1, act[b]);
         return;
       end
       if (!open[b])
         return;
-      if (c.tu - act[b].tu < t_ras)
+      if (c.tu - act[b].tu < CLOCKS * t_ras)
         add(v, "tRAS", 1, act[b]);
-      if (has_rd_b[b] && c.tu - rd_b[b].tu < t_rtp)
+      if (has_rd_b[b] && c.tu - rd_b[b].tu < CLOCKS * t_rtp)
         add(v, "tRTP", 1, rd_b[b]);
-      if (has_wr_b[b] && c.tu - wr_b[b].tu < t_wr)
+      if (has_wr_b[b] && c.tu - wr_b[b].tu < CLOCKS * t_wr)
         add(v, "tWR", 1, wr_b[b]);
     endfunction
 
     function void check_refresh_window(cmd_t c, int b, ref viol_t v[$]);
-      if (has_ref[b] && c.tu - ref_cmd[b].tu < t_rfc)
+      if (has_ref[b] && c.tu - ref_cmd[b].tu < CLOCKS * t_rfc)
         add(v, "tRFC", 1, ref_cmd[b]);
     endfunction
 
@@ -340,14 +344,14 @@ package ndp_tb_pkg;
           b = list[0];
           if (open[b])
             add(v, "ACT to an open bank", 1, act[b]);
-          else if (has_close[b] && c.tu - close_tu[b] < t_rp)
+          else if (has_close[b] && c.tu - close_tu[b] < CLOCKS * t_rp)
             add(v, "tRP", 1, close_cmd[b]);
           check_refresh_window(c, b, v);
           for (int g = 0; g < 8; g++)
-            if (has_act_g[r][g] && c.tu - act_g[r][g].tu < (g == c.bg ? t_rrd_l : t_rrd_s))
+            if (has_act_g[r][g] && c.tu - act_g[r][g].tu < CLOCKS * (g == c.bg ? t_rrd_l : t_rrd_s))
               add(v, g == c.bg ? "tRRD_L" : "tRRD_S", 1, act_g[r][g]);
           for (int i = 0; i < faw[r].size(); i++)
-            if (c.tu - faw[r][i].tu < t_faw)
+            if (c.tu - faw[r][i].tu < CLOCKS * t_faw)
               window.push_back(faw[r][i]);
           if (window.size() >= 4) begin
             foreach (window[i])
@@ -363,24 +367,24 @@ package ndp_tb_pkg;
           b = list[0];
           if (!open[b])
             add(v, c.kind == K_RD ? "RD to a closed bank" : "WR to a closed bank", has_close[b], has_close[b] ? close_cmd[b] : none);
-          else if (c.tu - act[b].tu < t_rcd)
+          else if (c.tu - act[b].tu < CLOCKS * t_rcd)
             add(v, "tRCD", 1, act[b]);
           check_refresh_window(c, b, v);
           if (c.kind == K_RD) begin
-            if (has_rd_g[r][c.bg] && c.tu - rd_g[r][c.bg].tu < t_ccd_l)
+            if (has_rd_g[r][c.bg] && c.tu - rd_g[r][c.bg].tu < CLOCKS * t_ccd_l)
               add(v, "tCCD_L", 1, rd_g[r][c.bg]);
-            if (has_rd_any && c.tu - rd_any.tu < t_ccd_s)
+            if (has_rd_any && c.tu - rd_any.tu < CLOCKS * t_ccd_s)
               add(v, "tCCD_S", 1, rd_any);
-            if (has_wr_g[r][c.bg] && c.tu - wr_g[r][c.bg].tu < t_wtr_l)
+            if (has_wr_g[r][c.bg] && c.tu - wr_g[r][c.bg].tu < CLOCKS * t_wtr_l)
               add(v, "tWTR_L", 1, wr_g[r][c.bg]);
-            if (has_wr_r[r] && c.tu - wr_r[r].tu < t_wtr_s)
+            if (has_wr_r[r] && c.tu - wr_r[r].tu < CLOCKS * t_wtr_s)
               add(v, "tWTR_S", 1, wr_r[r]);
           end else begin
-            if (has_wr_g[r][c.bg] && c.tu - wr_g[r][c.bg].tu < t_ccd_l)
+            if (has_wr_g[r][c.bg] && c.tu - wr_g[r][c.bg].tu < CLOCKS * t_ccd_l)
               add(v, "tCCD_L", 1, wr_g[r][c.bg]);
-            if (has_wr_any && c.tu - wr_any.tu < t_ccd_s)
+            if (has_wr_any && c.tu - wr_any.tu < CLOCKS * t_ccd_s)
               add(v, "tCCD_S", 1, wr_any);
-            if (has_rd_any && c.tu - rd_any.tu < t_rtw)
+            if (has_rd_any && c.tu - rd_any.tu < CLOCKS * t_rtw)
               add(v, "read-to-write", 1, rd_any);
           end
         end
@@ -393,13 +397,40 @@ package ndp_tb_pkg;
             b = list[i];
             if (open[b])
               add(v, "REF with an open bank", 1, act[b]);
-            else if (has_close[b] && c.tu - close_tu[b] < t_rp)
+            else if (has_close[b] && c.tu - close_tu[b] < CLOCKS * t_rp)
               add(v, "tRP before REF", 1, close_cmd[b]);
+            // The block cannot tell whether a bank that it precharges was open, so the interface
+            // takes a REF inside tRP of its PREpb as a late conflict in either case.
+            if (has_own_pre[b] && !(has_close[b] && close_cmd[b].id == own_pre[b].id) &&
+                c.tu - own_pre[b].tu < CLOCKS * t_rp)
+              add(v, "tRP of the block's PREpb before REF", 1, own_pre[b]);
             check_refresh_window(c, b, v);
           end
         end
         default: ;
       endcase
+    endfunction
+
+    // DRAM clock of the last close of a bank in the mask, or of the block's last PREpb of one
+    function int last_close(logic [63:0] mask);
+      int t;
+      t = -1000;
+      for (int b = 0; b < 64; b++) begin
+        if (mask[b] && has_close[b] && close_tu[b] > t)
+          t = close_tu[b];
+        if (mask[b] && has_own_pre[b] && own_pre[b].tu > t)
+          t = own_pre[b].tu;
+      end
+      return t;
+    endfunction
+
+    function string open_banks(logic [63:0] mask);
+      string text;
+      text = "";
+      for (int b = 0; b < 64; b++)
+        if (mask[b] && open[b])
+          text = {text, text == "" ? "" : ", ", $sformatf("bank %0d row 0x%05h", b, open_row[b])};
+      return text;
     endfunction
 
     function void close_bank(int b, cmd_t c, int at);
@@ -452,9 +483,9 @@ package ndp_tb_pkg;
             wr_r[r] = c;
           end
           if (c.ap && open[b]) begin
-            at = c.tu + (c.kind == K_RD ? t_rtp : t_wr);
-            if (at < act[b].tu + t_ras)
-              at = act[b].tu + t_ras;
+            at = c.tu + CLOCKS * (c.kind == K_RD ? t_rtp : t_wr);
+            if (at < act[b].tu + CLOCKS * t_ras)
+              at = act[b].tu + CLOCKS * t_ras;
             close_bank(b, c, at);
           end
         end
@@ -462,6 +493,10 @@ package ndp_tb_pkg;
           foreach (list[i])
             if (open[list[i]])
               close_bank(list[i], c, c.tu);
+          if (c.kind == K_PREPB && c.src == 1) begin
+            has_own_pre[list[0]] = 1;
+            own_pre[list[0]] = c;
+          end
         end
         K_REFAB, K_REFSB: begin
           foreach (list[i]) begin
@@ -668,6 +703,7 @@ package ndp_tb_pkg;
     bit   aborted;
     bit   protocol_hit;
     bit   ndp_off_hit;
+    bit   abort_accepted; // the test accepts an abort without a cause of its own
     int   added;
     int   start_cycle;
 

@@ -360,7 +360,6 @@ module tianguis_ndp_tb;
 
   // COUNTERS
   int late_snap = 0;
-  int boundary_snap = 0;
   int shared_snap = 0;
   bit late_per_command = 0;   // +late_per_command: no allowance for late conflicts that share a host word
   int proto_snap = 0;
@@ -378,7 +377,6 @@ module tianguis_ndp_tb;
     reg_write(REG_CANCELS, 0);
     reg_write(REG_BURSTS, 0);
     late_snap = u_check.late_expected;
-    boundary_snap = u_check.late_boundary;
     shared_snap = u_check.late_shared;
     proto_snap = u_check.proto_expected;
     exp_corrected = 0;
@@ -392,15 +390,13 @@ module tianguis_ndp_tb;
     logic [31:0] value;
     int shared;
     reg_read(REG_LATE_CONFLICTS, value);
-    if (want_no_late && (value != 0 || u_check.late_expected != late_snap || u_check.late_boundary != boundary_snap))
-      fail($sformatf("%s: LATE_CONFLICTS %0d and %0d late conflicts (%0d more on later clocks) by the DDR5 check, expected none",
-                     where, value, u_check.late_expected - late_snap, u_check.late_boundary - boundary_snap));
+    if (want_no_late && (value != 0 || u_check.late_expected != late_snap))
+      fail($sformatf("%s: LATE_CONFLICTS %0d and %0d late conflicts by the DDR5 check, expected none",
+                     where, value, u_check.late_expected - late_snap));
     shared = late_per_command ? 0 : u_check.late_shared - shared_snap;
-    if (value < u_check.late_expected - late_snap - shared ||
-        value > u_check.late_expected - late_snap + u_check.late_boundary - boundary_snap)
-      fail($sformatf("%s: LATE_CONFLICTS %0d, the DDR5 check found %0d late conflicts (%0d sharing a host word) and %0d more on later clocks",
-                     where, value, u_check.late_expected - late_snap, u_check.late_shared - shared_snap,
-                     u_check.late_boundary - boundary_snap));
+    if (value < u_check.late_expected - late_snap - shared || value > u_check.late_expected - late_snap)
+      fail($sformatf("%s: LATE_CONFLICTS %0d, the DDR5 check found %0d late conflicts (%0d sharing a host word)",
+                     where, value, u_check.late_expected - late_snap, u_check.late_shared - shared_snap));
     if (value != u_check.late_expected - late_snap && u_check.late_shared != shared_snap)
       $display("NOTE %s: LATE_CONFLICTS %0d counts late host commands that share a host word once", where, value);
     reg_read(REG_PROTOCOL_ERRORS, value);
@@ -758,7 +754,7 @@ module tianguis_ndp_tb;
         if (o.protocol_hit || o.ndp_off_hit)
           fail($sformatf("%s: op %0d completed though a protocol error or the fall of NDP_EN came while it ran", where, o.index));
       end else begin
-        reason = affected >= 0 || uncorr >= 0 || lane_may || o.protocol_hit || o.ndp_off_hit ||
+        reason = affected >= 0 || uncorr >= 0 || lane_may || o.protocol_hit || o.ndp_off_hit || o.abort_accepted ||
                  u_check.late_between(o.start_cycle, cycle);
         if (!reason)
           fail($sformatf("%s: op %0d counted as aborted without a cause that the bench saw: STATUS 0x%08h, completed count %0d to %0d for %0d operations",
@@ -1129,7 +1125,6 @@ module tianguis_ndp_tb;
     completed_count = 0;
     forget_model();
     late_snap = u_check.late_expected;
-    boundary_snap = u_check.late_boundary;
     shared_snap = u_check.late_shared;
     proto_snap = u_check.proto_expected;
     exp_corrected = 0;
@@ -1410,10 +1405,10 @@ module tianguis_ndp_tb;
       reg_read(REG_STATUS, status);
       if (status[2]) begin
         if (u_check.ndp_rows_open() != 0)
-          fail($sformatf("RELEASED with %0d NDP rows still open", u_check.ndp_rows_open()));
-        if (cycle < u_check.ndp_last_close() + u_check.st.t_rp)
-          fail($sformatf("RELEASED at cycle %0d, only %0d cycles after the last close of an NDP bank (tRP %0d)",
-                         cycle, cycle - u_check.ndp_last_close(), u_check.st.t_rp));
+          fail($sformatf("RELEASED with %0d NDP rows still open (%s)", u_check.ndp_rows_open(), u_check.ndp_open_banks()));
+        if (CLOCKS * cycle < u_check.ndp_last_close() + CLOCKS * u_check.st.t_rp)
+          fail($sformatf("RELEASED at cycle %0d, only %0d DRAM clocks after the last close of an NDP bank (tRP %0d cycles)",
+                         cycle, CLOCKS * cycle - u_check.ndp_last_close(), u_check.st.t_rp));
         u_check.released_seen = 1;
         break;
       end
@@ -2654,6 +2649,12 @@ module tianguis_ndp_tb;
       "capture_mode": test_capture_mode();
       "sweep_refresh": test_sweep_refresh();
       "guarded_writes": test_guarded_writes();
+      "abort_waiting": run_own_process(OWN_ABORT_WAITING);
+      "host_act_waiting": run_own_process(OWN_HOST_ACT_WAITING);
+      "reset_released": run_own_process(OWN_RESET_RELEASED);
+      "released_last_act": run_own_process(OWN_RELEASED_LAST_ACT);
+      "refresh_bursts": run_own_process(OWN_REFRESH_BURSTS);
+      "late_rrd_history": run_own_process(OWN_LATE_RRD_HISTORY);
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -44,9 +44,28 @@ BENCH_PLUSARGS_sweep_refresh_before := $(BENCH_PLUSARGS_sweep_refresh)
 $(BENCH_DIR)/sweep_refresh_before.status: $(PREPB_BEFORE_RTL)
 BENCH_BAD := $(BENCH_BAD_RULE) sweep_refresh_before
 
-BENCH_RUNS := $(BENCH_CHAINS) sweep_refresh $(BENCH_LIST)
+# the directed tests of the RTL mends, one run each
+MEND_TESTS := abort_waiting host_act_waiting reset_released released_last_act refresh_bursts late_rrd_history
+$(foreach run,$(MEND_TESTS),$(eval BENCH_PLUSARGS_$(run) := +test=$(run) +seed=29))
 
-.PHONY: bench-chains bench-list bench-bad bench-force $(addprefix bench-,$(BENCH_RUNS))
+# The same tests on a copy of the RTL before the mends, laid out as the checkout (rtl/...) in
+# MEND_BEFORE_DIR, by default release 1.5.1's. Each must fail, and its log must name the fault that
+# the test is for.
+MEND_BEFORE_DIR ?= $(BEFORE_151)
+MEND_BEFORE_RTL = $(addprefix $(MEND_BEFORE_DIR)/,$(if $(wildcard $(MEND_BEFORE_DIR)/rtl/files.f),$(shell grep -v '^\s*\#' $(MEND_BEFORE_DIR)/rtl/files.f),$(RTL_FILES)))
+MEND_FAULT_abort_waiting := BUSY still 1
+MEND_FAULT_host_act_waiting := BUSY still 1
+MEND_FAULT_reset_released := RELEASED with [0-9]+ NDP rows still open
+MEND_FAULT_released_last_act := RELEASED with [0-9]+ NDP rows still open
+MEND_FAULT_refresh_bursts := slots before the window in slot
+MEND_FAULT_late_rrd_history := LATE_CONFLICTS unchanged
+$(foreach run,$(MEND_TESTS),$(eval BENCH_FILES_$(run)_before = $$(MEND_BEFORE_RTL) $$(filter-out $$(RTL_FILES),$$(BENCH_FILES))))
+$(foreach run,$(MEND_TESTS),$(eval BENCH_PLUSARGS_$(run)_before := $$(BENCH_PLUSARGS_$(run))))
+$(addprefix $(BENCH_DIR)/,$(addsuffix _before.status,$(MEND_TESTS))): $(if $(filter $(BEFORE_151),$(MEND_BEFORE_DIR)),$(BEFORE_151_RTL))
+
+BENCH_RUNS := $(BENCH_CHAINS) sweep_refresh $(BENCH_LIST) $(MEND_TESTS)
+
+.PHONY: bench-chains bench-list bench-bad bench-mends bench-mends-before bench-force $(addprefix bench-,$(BENCH_RUNS))
 bench-force:
 
 # A run always leaves its log and a status of pass or fail, so that every run of a group runs.
@@ -79,3 +98,14 @@ bench-list: $(addprefix $(BENCH_DIR)/,$(addsuffix .status,$(BENCH_LIST)))
 bench-bad: $(addprefix $(BENCH_DIR)/,$(addsuffix .status,$(BENCH_BAD)))
 	@fail=$$(grep -lx fail $^ | wc -l); echo "bench-bad: $$fail of $(words $^) bad inputs failed"; \
 	    test $$fail -eq $(words $^)
+
+bench-mends: $(addprefix $(BENCH_DIR)/,$(addsuffix .status,$(MEND_TESTS)))
+	$(call bench_group,$^,bench-mends)
+
+bench-mends-before: $(addprefix $(BENCH_DIR)/,$(addsuffix _before.status,$(MEND_TESTS)))
+	@found=0; \
+	$(foreach run,$(MEND_TESTS),if grep -qx fail $(BENCH_DIR)/$(run)_before.status && \
+	    grep -Eq '^ERROR .*$(MEND_FAULT_$(run))' $(BENCH_DIR)/$(run)_before.log; then found=$$((found + 1)); \
+	    else echo "did not fail on its fault: $(run)_before"; fi;) \
+	echo "bench-mends-before: $$found of $(words $(MEND_TESTS)) failed on their fault"; \
+	test $$found -eq $(words $(MEND_TESTS))
