@@ -172,11 +172,19 @@ Plan
        so a partly reset command can be claimed.
      - medium
      - Each domain's reset asserts and releases on a clock edge
-       (``ndp_rst_sync``).
+       (``ndp_rst_sync``). ``rst_n`` clears only the one-bit qualifiers
+       ``cmd_claim`` and ``res_valid`` directly (P10).
      - gate-level ``core_reset`` with ``rst_n`` falling at many phases of a
        cycle while a claim is loaded (``cmd_out`` never partly reset while
-       ``cmd_claim`` is 1)
-     - Passes in release_3, on the synthesized and the routed netlist.
+       ``cmd_claim`` is 1); ``make reset-outputs`` on sign-off's netlist and
+       extraction at SS and FF (no path from ``rst_n`` to a ``cmd_out`` or
+       ``res_data`` bit without a ``core_clk`` register, the qualifiers
+       within the SDC's bound), with ``make reset-outputs-bad``
+     - Passes in release_3, on the synthesized and the routed netlist. The
+       direct clear of releases 1.5 and 1.5.1 broke the rule with real
+       delays, which the gate-level runs do not have (P10).
+       ``make reset-outputs`` fails on release 1.5.1's RTL, synthesized,
+       and on both bad inputs.
    * - B1
      - A lane tree of about 1,450 registers with a 60 ps slew limit needs
        the multiplexer (AO22), a root buffer and 14 leaf buffers, 146 ps at
@@ -936,3 +944,200 @@ unless a row names another run.
        handoff-libcheck``.
      - release_9
      - SIGNOFF PASS at both levels with the release bars.
+
+Release 1.6
+-----------
+
+Release 1.6 mends ten faults that release 1.5.1 shows at its ports when it
+is run against the interface and the DDR5 timing that it claims (rows S1 to
+S10), and lays both levels out anew from RTL that holds the mends and the
+register write rule. The mends add registers (wider timers, a second row
+register in the bank table, wait counts for late tRRD), which the spare
+cells of a metal-only change cannot hold, so a new layout replaces the
+metal-only stage. Rows Q are the release's other items. A result names the
+run that gave it. A row without one has no recorded result yet, and its
+checks run in the recording run record_13 and the release run release_10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 18 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - result
+   * - S1
+     - An uncorrectable beat aborts the active operation between the choice
+       and the commit of its ACT. The window compacts, the ACT commits with
+       the aborted operation's row and marks the queued operation's entry
+       of the same bank opened. The sweep spares the bank, and the queued
+       operation stays ``BUSY`` with no command until ``NDP_EN`` is
+       cleared.
+     - high
+     - The second stage's stale check of an ACT compares the window
+       entry's row and sequence as well as its bank.
+     - ``+test=abort_waiting`` (sign-off list, ``make bench-mends``);
+       ``make bench-mends-before`` on release 1.5.1's RTL
+     - No recorded run.
+   * - S2
+     - The host activates another row of a bank that the block opened for
+       the queued operation (a protocol error). The entry stays opened while
+       the bank holds the host's row, no RD or PREpb is chosen, and the
+       queued operation stays ``BUSY``.
+     - high
+     - An opened entry goes back to unopened when its bank closes, and the
+       head entry also when its bank holds another row, so that the sweep
+       closes the bank and the entry is activated again.
+     - ``+test=host_act_waiting``; ``make bench-mends-before``
+     - No recorded run. The test accepts an abort of the queued operation,
+       which the interface does not allow (*Tianguis-NDP verification*,
+       section Directed runs that fail on release 1.5.1).
+   * - S3
+     - A host ACT on clock 1 behind a two-clock ACT carried in from clock 3
+       takes the carried ACT's row in the bank table, so result reads to
+       its bank are lost and an NDP bank opened that way reads as the wrong
+       row.
+     - high
+     - Positions 0 and 1 of the table copy each carry their own row.
+     - unit bench ``split_act``; ``make unit-before`` on release 1.5.1's
+       RTL
+     - 12 of 12 checks pass (unit_int).
+   * - S4
+     - After ``rst_n`` in NDP mode, a short ``NDP_EN`` lets ``RELEASED``
+       rise while banks that the block opened before the reset are still
+       open, since the sweep out of NDP mode takes only banks known open.
+     - high
+     - Out of NDP mode the sweep also precharges banks whose state is
+       unknown, and ``RELEASED`` waits for every NDP bank known and closed.
+     - ``+test=reset_released``; ``make bench-mends-before``
+     - No recorded run.
+   * - S5
+     - An ACT committed in the last cycle of NDP mode reaches the bank
+       state after ``RELEASED`` has risen, so its row is never closed.
+     - high
+     - ``RELEASED`` also waits until the block's commands of the last two
+       slots have reached the bank state.
+     - ``+test=released_last_act``; ``make bench-mends-before``
+     - No recorded run.
+   * - S6
+     - The 8-bit bank table timers saturate, so a field near 255 is kept up
+       to six slots short (tRFC 255: the block's ACT 254 slots after the
+       REFab).
+     - high
+     - ACT timer 10 bits, RD, PRE, group, rank, tFAW and bus timers 9 bits,
+       release waits 9 bits, none clamped, so that every load of an 8-bit
+       field is kept.
+     - unit bench ``timer_range`` (every field from 250 to 255); ``make
+       unit-before``
+     - 303 of 303 checks pass (unit_int).
+   * - S7
+     - The refresh guard reads the previous window's burst sum (1 for an
+       empty window) in the first cycle of a new entry, and lets a 15-burst
+       vector open 75 slots before a window that needs 185.
+     - medium
+     - Each window entry carries its own burst sum, formed with the window
+       update.
+     - ``+test=refresh_bursts``; ``make bench-mends-before``
+     - No recorded run.
+   * - S8
+     - A host ACT that breaks tRRD_L against a block ACT older than the
+       block's last two is not a late conflict.
+     - high
+     - The block's ACTs are kept as wait counts per rank (tRRD_S) and per
+       bank group (tRRD_L), so every 8-bit tRRD is checked.
+     - ``+test=late_rrd_history``; ``make bench-mends-before``
+     - No recorded run.
+   * - S9
+     - A host PRE, REF or fifth ACT on clock 1 to 3 is judged in the next
+       slot, which grants it up to 3 DRAM clocks against the block's
+       tRAS, tRTP, tRP and tFAW. A REF inside tRP of the block's PREpb is
+       missed after a host precharge of the bank.
+     - high
+     - The late checks count 4(H - T) + k DRAM clocks, the tFAW window
+       keeps each ACT's clock, and a REF inside tRP of the block's PREpb
+       counts whatever precharge came between.
+     - unit bench ``late_clock``, ``late_conflict``; ``make unit-before``;
+       the bench's DDR5 checker in DRAM clocks
+     - ``late_clock`` 41 of 41 and ``late_conflict`` 22 of 22 checks pass
+       (unit_int).
+   * - S10
+     - ``rst_n`` clears the 65 command bits and the result word through
+       gates, with no hold bound, so a buffer can sample a torn word: a WR,
+       MRW, REF or PRE that neither side sent.
+     - high
+     - ``cmd_out`` and ``res_data`` follow the output synchronizer alone.
+       ``rst_n`` clears ``cmd_claim`` and ``res_valid`` directly, bounded
+       in the SDC, and the sign-off crossing entry for ``rst_n`` names what
+       it clears.
+     - ``make reset-outputs``, ``make reset-outputs-bad`` (L5)
+     - The check fails on release 1.5.1's RTL, synthesized, and on both
+       bad inputs. No recorded run on the new layout.
+   * - Q1
+     - The register write rule was release 1.5.1's patch on a copy of
+       ``rtl/``.
+     - high
+     - ``eco/write_rule.patch`` applied to ``rtl/``, ``tb/`` and
+       ``design.json``: ``guarded_writes`` in the twelfth sign-off entry,
+       ``regs_released`` in ``make unit``, metal revision 1.
+     - ``guarded_writes``; ``regs_released`` with ``write_rule_reversed``
+       in ``make unit-bad``; ``regs``, ``regs_rev_fe`` and
+       ``metal_rev_bit0``
+     - ``regs_released`` 707, ``regs`` and ``regs_rev_fe`` 4,326 checks
+       each pass (unit_int).
+   * - Q2
+     - The build and sign-off ran the metal-only stage on release 1.5's
+       base.
+     - medium
+     - ``make signoff`` signs off the top built from ``rtl/``
+       (``signoff/tianguis_ndp.toml``), and the own checks and the hand-off
+       read that top. The metal-only stage and its scripts stay in the
+       tree, outside the build and CI, and run at release 1.5.1's commit
+       ``178e69e``.
+     - ``make own-checks``; CI
+     - No recorded run.
+   * - Q3
+     - The lane's sign-off asked ``phy_*`` for an earliest input of
+       0.082 ns, while the lane's SDC derives 80 ps, so an SDC put back to
+       82 ps would have passed.
+     - medium
+     - Both ``phy_*`` entries (func and shift) read 0.080 ns.
+     - sign-off ``sdc`` and ``timing`` of the lane
+     - sdc 21 of 21, slack 30 of 30, setup +357.8 ps, hold +8.5 ps
+       (lane_bar_1).
+   * - Q4
+     - Four gated units have changed function since release 1.3, so the
+       comparison with release 1.3 fails on the function itself.
+     - high
+     - Those units (``GATING_OPEN_UNITS``) are compared with a second
+       instance whose gates are held open, and the other four with release
+       1.3 as before. Narrow inputs are drawn in half of the stretches, so that
+       register addresses hit.
+     - ``make unit-gating``, ``make unit-gating-bad``
+       (``psum_adder_gate``, ``regs_write_gate_late``)
+     - 16 of 16 runs pass (unit_int).
+   * - Q5
+     - The proof of the gates against release 1.3 cannot hold for units
+       whose function has changed.
+     - medium
+     - ``make equiv-gates-units`` proves the four units whose function is
+       release 1.3's. The other four have no formal reference and rest on
+       Q4 and the benches.
+     - ``make equiv-gates-units``
+     - 4 of 4 equivalent (equiv_units_1).
+   * - Q6
+     - The power trace read each bank's timers as 8 bits.
+     - low
+     - ``scripts/power_trace.py`` takes the 10, 9 and 9 bits of the ACT,
+       RD and PRE timers. No bad input has the wrong widths.
+     - ``make power-trace``
+     - No recorded run.
+   * - Q7
+     - A release needs a recording run and then one release run from a
+       clean checkout.
+     - low
+     - record_13, then release_10, then ``make handoff`` and ``make
+       handoff-libcheck`` in the same clone.
+     - release_10
+     - No recorded run.

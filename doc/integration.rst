@@ -10,42 +10,35 @@ and nine SRAMs inside. It sits between its subchannel's command path
 chip must provide to each copy and what it gets back. Ports, command
 formats, registers and resets are defined in *Tianguis-NDP interface*.
 
-The figures in these notes come from the release run release_6 of release
-1.4, which ran ``make signoff SIGNOFF_FLAGS="--release -j 8"`` in a clean
-clone of commit 47fb6ab (*Release run release_6*), and from the hand-off
-package that ``make handoff`` built from it in the same clone. Release 1.3
-remains buildable from commit 6500804.
+Release 1.6 is a new layout of both levels. ``make signoff`` builds the
+read lane and the top from ``rtl/`` in a clean checkout and signs off each
+level, and ``make handoff`` builds the package from that top and lane. A
+chip built on the masks of release 1.5 or 1.5.1 takes every mask of both
+levels anew. The outline, the pins, the supply network and the port
+budgets are those of the earlier releases, and the chip provides the block
+with the same clocks and resets.
 
-Release 1.5.1 (release run release_9) changes the top's M1, V1, M2, V2 and
-M3 masks only: 14 spare cells beside the register file carry the write
-rule of the timing and bank mask registers, and the metal revision reads
-1. A chip built on release 1.5's base masks takes it as new masks of those
-five layers; the outline, pins, LEF abstract, power grid and every layer
-from V3 up are release 1.5's. The top's Liberty, SPEF, netlist and GDS in
-the package come from the edited layout. For software, a write of
-``TIMING0`` to ``TIMING3`` or of the bank masks is taken only while
-``STATUS.RELEASED`` is 1, and a refused one sets ``STATUS.REFUSED``
-(*Tianguis-NDP interface*, section Registers); a driver that already
-waits for ``RELEASED``, as the interface asked of release 1.5's, needs no
-change.
+The register write rule of release 1.5.1 stays: a write of ``TIMING0`` to
+``TIMING3`` or of the bank masks is taken only while ``STATUS.RELEASED`` is
+1, a refused one sets ``STATUS.REFUSED``, and ``CAPABILITY`` [31:24] reads
+1 (*Tianguis-NDP interface*, section Registers). For software and the
+chip's logic, release 1.6 differs from release 1.5.1 as the interface
+states it:
 
-Release 1.4 changes the top only:
+- Late conflicts are judged in DRAM clocks, and the timing fields are kept
+  over their whole range of 0 to 255 (sections Slots and Registers).
+- After an abort of the active operation the queued one goes on, and
+  ``RELEASED`` rises only once every NDP bank is closed and tRP has
+  passed, also after ``rst_n`` in NDP mode (section Registers).
+- ``rst_n`` clears ``cmd_claim`` and ``res_valid`` at once, while
+  ``cmd_out`` and ``res_data`` change only on ``core_clk`` edges (section
+  Resets).
 
-- 226 more clock gates on the top's register banks, 257 in all, so that
-  12,635 of its 13,986 registers take a ``core_clk`` edge only when their
-  group can change (*Clock gates of the top's register banks*),
-- a ``core_clk`` tree built with the gates in it, each gate (ICGx8DC)
-  driving leaf buffers of its own, and the SRAMs' clock leaves hung
-  earlier in the tree for the hold of their inputs (*Tianguis-NDP
-  specification*, section core_clk tree),
-- scan chains stitched by gate group,
-- 315 hold-delay cells at the top where release 1.3 had 5,411 (*Hold-delay
-  cells at the top*).
-
-The read lane keeps release 1.3's layout, and its GDS, LEF, Liberty and
-netlist are the same files. The outline, the pins, the floorplan and the
-top's constraints are those of release 1.3, and the chip provides the
-block with the same clocks, resets and port timing as before.
+The figures in these notes come from the runs that each section names,
+most of them release 1.4's release run release_6 (*Release run
+release_6*) and the package that ``make handoff`` built from it in the
+same clone. They are not yet those of release 1.6, whose release run is
+release_10.
 
 Outline and pins
 ----------------

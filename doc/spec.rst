@@ -951,11 +951,11 @@ Spare cells
 ~~~~~~~~~~~
 
 A group holds what the fixes that we can foresee would take. Release 1.2's
-PREpb change needed one INV, two AOI22 and two AO21. The register file's
-write rule (below) takes two AND2, or NOR2 and NAND2 where synthesis
-builds its selects the other way. The kit has no MUX2, so
-AO22 and AOI22 stand in for one, and XOR2 serves a compare or a parity
-bit. One spare flip-flop per group lets a fix add a pipeline register or a
+PREpb change needed one INV, two AOI22 and two AO21, and the register
+write rule, which release 1.5.1 made as a metal-only change, took 14 cells
+of two neighbouring groups, the spare flip-flop among them. The kit has
+no MUX2, so AO22 and AOI22 stand in for one, and XOR2 serves a compare or a
+parity bit. One spare flip-flop per group lets a fix add a pipeline register or a
 state bit.
 
 .. list-table::
@@ -1044,8 +1044,7 @@ sample still lies farther than 18 um (12 um), which leaves legalization
 a register and its load, each 16 to 20 um from the spare, adds at most
 78.2 ps at SS (``make spare-reach``, seven samples on the placement
 parasitics of record_10), so a path with 80 ps to spare can take any
-spare within the spacing. The register file's paths that the write rule
-touches have 494.8 ps or more. The top's groups avoid the band
+spare within the spacing. The top's groups avoid the band
 between the south PHY ports and the lanes' pins (12 um either side of each
 lane, up to 12 um above the south edge), where the PHY ports' buffers
 stand. The lane's groups avoid its capture rows.
@@ -1109,79 +1108,38 @@ M1 or V1 touches one.
 Metal revision
 ~~~~~~~~~~~~~~
 
-``CAPABILITY`` [31:24] reads the metal revision, 0 in release 1.5 and 1 in
-release 1.5.1. Each
-bit is driven by a TIELO cell of its own in ``ndp_metal_rev``, with a TIEHI
-beside it whose output is unread. Synthesis keeps both as cells and keeps
-each bit's net, so that the read multiplexer reads the bit from its tie and
-no constant is folded into it. The flow places the unused tie beside the
-one that drives after the first legalization, and keeps both
+``CAPABILITY`` [31:24] reads the metal revision, 1, the revision of the
+register write rule. Each bit is driven by a tie cell of its own in
+``ndp_metal_rev`` (TIEHI for bit 0, TIELO for the others), with a tie of
+the other value beside it whose output is unread. Synthesis keeps both as
+cells and keeps each bit's net, so that the read multiplexer reads the bit
+from its tie and no constant is folded into it. The flow places the unused
+tie beside the one that drives after the first legalization, and keeps both
 ``dont_touch`` and fixed, within 3 um of each other (0.16 to 0.27 um in
 record_10). A metal-only change sets a bit by moving its net to the other
 tie.
 
-The write rule as a metal-only fix
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The register write rule
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5's register file takes a write of ``TIMING0`` to ``TIMING3``
-and ``BANK_MASK_LO``/``_HI`` at any time, which *Tianguis-NDP interface*
-(section Registers) does not allow, and ``ndp_issue`` and
-``ndp_bank_table`` read both live. Release 1.5.1 mends it as a metal-only
-change on release 1.5's base layers.
+``ndp_issue`` and ``ndp_bank_table`` read ``TIMING0`` to ``TIMING3`` and
+``BANK_MASK_LO``/``_HI`` live, so ``ndp_regs`` takes a write of these six
+registers only while ``STATUS.RELEASED`` is 1 (*Tianguis-NDP interface*,
+section Registers). At any other time the write is dropped and sets
+``STATUS.REFUSED`` [5], which a ``CONTROL`` write and ``rst_n`` clear.
 
-The rule has one condition for both groups: a write is taken only while
-``STATUS.RELEASED`` is 1, and is otherwise dropped and sets
-``STATUS.REFUSED`` [5]. "Only while NDP mode is off" would not be enough.
-After ``NDP_EN`` falls the block still closes its rows on its tRAS, tRTP
-and tWR timers and raises ``RELEASED`` tRP after its last PRE, so a timing
-write taken in that wind-down could shorten tRP and let the host into a
-bank too early, and a mask write could take a bank with an open row out of
-the mask.
+One condition serves both groups, and "only while NDP mode is off" would
+not be enough. After ``NDP_EN`` falls the block still closes its rows on
+its tRAS, tRTP and tWR timers and raises ``RELEASED`` tRP after its last
+PRE, so a timing write taken in that wind-down could shorten tRP and let
+the host into a bank too early, and a mask write could take a bank with an
+open row out of the mask.
 
-The function is release 1.5's RTL with ``eco/write_rule.patch``, which
-also carries the bench's part of the change; ``rtl/`` and ``tb/`` stay
-release 1.5's so that make rebuilds the base. The edit list
-``eco/write_rule.txt`` maps the patch onto spare cells of groups 43 and 44,
-beside the register file, and moves revision bit 0 to its high tie:
-
-.. list-table::
-   :header-rows: 1
-
-   * - function
-     - spare cells
-     - nets tapped
-   * - write term AND ``RELEASED``, in place of the write term at the six
-       registers' load selects
-     - ``spare_44_and2_0``
-     - ``_026667_`` (write term), ``_024474_`` (``RELEASED``)
-   * - any of the six addresses (NOR of the decodes in pairs, AND, NAND)
-     - ``spare_44_nor2_1``, ``spare_43_nor2_0``, ``spare_43_nor2_1``,
-       ``spare_43_and2_0``, ``spare_43_nand2_0``
-     - the six address decodes
-   * - write term AND NOT ``RELEASED``
-     - ``spare_44_and2_1``
-     - ``_026667_``, ``_013570_``
-   * - ``REFUSED`` register and its next state, (``REFUSED`` or a refused
-       write) and not (a ``CONTROL`` write or reset)
-     - ``spare_44_flop_0``, ``spare_44_inv_0``, ``spare_44_aoi22_0``,
-       ``spare_44_ao21_0``, ``spare_44_nor2_0``
-     - the flip-flop's scan output, the ``CONTROL`` decode ``_036726_``,
-       the reset term ``net3854``
-   * - ``STATUS`` bit 5 in the read data's inverted product
-     - ``spare_43_oai21_0``, ``spare_43_inv_0``
-     - the ``STATUS`` decode ``_026074_``, the product term ``_043563_``
-
-The spare flip-flop has no reset pin and only QN, so ``rst_n`` acts
-through its data, as every register of ``ndp_regs`` does, and the state is
-read through an inverter. Its clock stays on the ungated ``core_clk`` leaf
-where it was placed, beside ``RELEASED``'s own register, and its scan pins
-stay as stitched. The next state gives the clear priority over the set, as
-the patched RTL does; the two never meet, since one access has one
-address. A cut net loses only the wiring that served the cut pin, on M1
-to M3; the metal-only stage keeps every changed net's other wiring and
-routes only the new branches on M2 and M3 (``flow/metal_eco.tcl``).
-``make write-rule-dry`` plans the blocking part on
-the base alone, as the planning step.
+Each of the six registers loads only when its write comes with
+``RELEASED``, and ``REFUSED`` is a register of its own. Its next state
+gives the clear priority over the set, although the two never meet, since
+one access has one address. ``CAPABILITY`` [31:24] reads 1 (section Metal
+revision).
 
 Timing risks
 ------------

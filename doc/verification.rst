@@ -77,27 +77,28 @@ DDR5 checker. The host part of slot T is the snoop word of cycle T - 5, the
 block part is ``cmd_out`` of cycle T. The checker rebuilds the merged
 stream, decodes it and checks every command against the timing registers
 (the bench's copy of ``TIMING0`` to ``TIMING3``). Timing is counted in
-slots, with a command on clock 1 to 3 counted in the next slot, as the
-interface note states. The rules are:
+DRAM clocks, as the interface note states: a command on clock k of slot T
+stands at DRAM clock 4T + k, and a timing field of n cycles asks for 4n
+DRAM clocks. The rules are:
 
 - ACT to an open bank, RD or WR to a closed bank, REF with an open bank
 - tRCD, tRAS, tRP, tRTP, tWR, tRRD_S, tRRD_L, tFAW, tCCD_S, tCCD_L,
   tWTR_S, tWTR_L, read-to-write turnaround, tRFC (ACT, RD and WR after a
-  refresh of their bank)
+  refresh of their bank), with tWR and tWTR counted from the WR command
 - tRRD, tFAW, tWTR and tCCD_L within a rank, tCCD_S and the read-to-write
   turnaround on the shared data bus across both ranks
 - an RDA closes its bank at once for later RDs, its implicit precharge
   lands at the later of RD + tRTP and ACT + tRAS, and a PRE or REF before
   that point is held to tRTP and tRAS as for an open row
 - a REF closes any row that is still open
+- a REF inside tRP of the block's PREpb breaks tRP, also when that PREpb
+  found the bank closed or a host precharge of the bank came after it
 
 A violation is attributed by its later command. If that is the block's,
 or the host's in a slot no later than T + 3 after a block command at T, it
 is a design error. A host command in slot T + 4 or later that breaks a rule
 against a block command is a late conflict: the checker counts one per host
-command and marks the block reads that it spoils. It also counts, apart, the
-host commands on clocks 1 to 3 that would break a rule only if they were
-counted in their own slot (see Decisions). A host per-bank command
+command and marks the block reads that it spoils. A host per-bank command
 to an NDP bank in NDP mode is a protocol error, counted once, and its own
 violations are not judged. Any other violation between two host commands
 is a bench error and also fails the run.
@@ -142,7 +143,8 @@ while the active one goes on, so ``STATUS.ABORTED``, which tells how the
 operation that ended last ended, decides only when nothing else does. An abort must
 have a cause that the bench saw (a spoiled read, an uncorrectable beat, a
 lane reset with reads in flight, a protocol error, the fall of NDP_EN, or
-any late conflict while the operation ran). When ``STATUS.ABORTED`` is 1,
+any late conflict while the operation ran), or be one that the test
+accepts (the queued operation of ``host_act_waiting``). When ``STATUS.ABORTED`` is 1,
 its cause bit must match the cause of the last operation, unless NDP_EN fell
 while that operation ran.
 
@@ -228,7 +230,7 @@ the register port draw from streams of their own that run on over the
 chain, and the phases of the clocks follow the run's seed, so a chained
 test runs at the phases of the chain's first seed and is not exactly the
 run of its own. The watchdog counts from the test's start. The sign-off
-list has 12 runs:
+list has these runs:
 
 .. code-block:: text
 
@@ -243,17 +245,20 @@ list has 12 runs:
    +test=timing +seed=1
    +test=refresh_guard +seed=15
    +test=refresh_skip +seed=16
-   +test=released,late_banks,late_group,predictor,held_half,capture_mode +seed=17
+   +test=released,late_banks,late_group,predictor,held_half,capture_mode,guarded_writes,abort_waiting,host_act_waiting,reset_released,released_last_act,refresh_bursts,late_rrd_history +seed=17
 
 Two chains once failed and were split or reordered: ``refresh_skip``
 after ``refresh_guard``, and ``released`` after ``late_banks`` and
-``late_group``. Both were faults of the bench, and both chains now pass in
-their first order (see Chained runs). The sign-off list still has
+``late_group``. Both were faults of the bench, and both chains pass in
+their first order (see Chained runs). The sign-off list keeps
 ``released`` first in the directed chain, and the directed tests take the
-seeds 17 to 21 in the order of the chain.
+seeds 17 to 29 in the order of the chain. The sign-off takes at most
+twelve runs, so the directed tests of section Directed runs that fail on
+release 1.5.1 close the same chain, at the seeds 24 to 29.
 
 The sign-off adds ``+period_ns`` last. Each run has a cycle watchdog (12,000 cycles by default, 24,000 in the
-random run, 20,000 in the refresh guard runs, 100,000 in the timing runs).
+random run, 20,000 in the refresh guard runs and in ``refresh_bursts``, 30,000 in
+``released_last_act``, 40,000 in ``late_banks`` and ``abort_waiting``, and 100,000 in the timing runs).
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +559,16 @@ failed. Every run gets ``+period_ns=1.25`` last, as in the sign-off.
    * - ``make bench-sweep_refresh``
      - ``+test=sweep_refresh +seed=23`` (see Faults found), in CI
    * - ``make bench-list``
-     - the 12 runs of the sign-off list, read from ``design.json``
+     - the runs of the sign-off list, read from ``design.json``
+   * - ``make bench-mends``
+     - ``abort_waiting``, ``host_act_waiting``, ``reset_released``,
+       ``released_last_act``, ``refresh_bursts`` and ``late_rrd_history``,
+       one run each at seed 29
+   * - ``make bench-mends-before``
+     - the same six runs on a copy of release 1.5.1's RTL
+       (``MEND_BEFORE_DIR``). Each must fail,
+       with an ERROR line that names its fault (Directed runs that fail on
+       release 1.5.1), and the target passes only when all six do
    * - ``make bench-bad``
      - the pass rule on ``tests/unit/checks/bench_bad.sv``, which prints
        BENCH PASS after an ERROR line, after a failed ``$error``, or never;
@@ -658,12 +672,62 @@ Every unit bench under ``tests/unit`` runs in the simulator from its own
 file list with ``make unit`` (``tests/unit/unit.mk``), or alone with ``make
 unit-NAME``. A bench passes only if the simulator exits 0 within 600 s,
 the last line of its log that counts passes reads N passed and 0 failed
-with N above 0, and no line says FAIL. ``make unit`` runs all 32 benches (16 unit benches and the
-16 runs of the gated units against release 1.3) and ends with a line of the
-same form for them. The register bench reads ``CAPABILITY`` field by field,
-the metal revision in [31:24] at 00, and runs a second time (``regs_rev01``)
-with the revision's ties moved by a parameter to 01, so that the field is
-seen to follow the ties.
+with N above 0, and no line says FAIL. ``make unit`` runs all 36 benches (20 unit benches and the
+16 runs of the gating comparison, section Clock-gated register banks at the top) and ends with a
+line of the same form for them: ``unit: 36 passed, 0 failed`` in run unit_int. The register bench
+reads ``CAPABILITY`` field by field, the metal revision in [31:24] at 01, and runs a second time
+(``regs_rev_fe``) with every tie of the revision moved by a parameter to its other value (FE), so
+that each bit is seen to follow its ties. The write rule's bench ``regs_released`` is described in
+section The register write rule.
+
+Three command benches hold the command path to rules of the interface note
+that release 1.5.1 breaks. Each drives the snoop port of the unit harness
+and judges the block's commands, or the bank table's outputs, against the
+rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - drives
+     - checks
+   * - ``split_act`` (12 checks)
+     - a host ACT of rank 1 on clock 1 of a word whose clock 0 ends a
+       two-clock ACT of rank 0 carried in from clock 3 of the word before,
+       and controls with the ACT on clock 2 and behind a split RD
+     - a result read of the clock-1 ACT's bank hits the result window on
+       that ACT's row and misses it on the split ACT's row, the split
+       ACT's bank keeps its own row, and an NDP bank opened that way gives
+       a lookup hit for the queue head's row alone
+   * - ``timer_range`` (303 checks)
+     - every timing field from 250 to 255, one at a time, with host
+       commands on clocks 0 and 2 before the block's ACT or RD, two vectors
+       in one bank, the sweep's PREpb before the first ACT, and ``NDP_EN``
+       cleared just after an RDA, and then tRTP and tRAS at 255 with tRP
+       at 255
+     - tRFC, tRP, tRRD_S, tRRD_L, tFAW, tCCD_S, tCCD_L, tWTR_S, tWTR_L,
+       tRCD, tRAS and tRTP kept by the block's commands, and ``RELEASED``
+       no earlier than tRP after the RDA's precharge
+   * - ``late_clock`` (41 checks)
+     - host PREsb, PREab, REFsb and REFab on clocks 0 to 3 on both sides
+       of tRAS after the block's ACT, tRTP after its RDA and tRP after the
+       RDA's precharge, a fifth ACT on either side of tFAW (the oldest ACT
+       the block's or a host ACT on clock 2), and a host REFab inside and
+       after tRP of the block's PREpb, with and without a host PREsb of the
+       bank between
+     - a late conflict exactly where 4(H - T) + k DRAM clocks break the
+       rule, and none where they do not
+
+``make unit-before`` runs the three benches on the unit sources of an
+earlier ``rtl/`` (``UNIT_BEFORE_RTL``). On release 1.5.1's RTL each must
+fail on its own rule, with failures in its closing line and its
+own failure line (``FAIL ACT on clock 1 behind a split ACT: result read``,
+``FAIL tRFC 255, host REFab on clock 0: block ACT`` and ``FAIL PREsb on
+clock 3 of slot ACT + 25``), not by a crash or a missing file. The target
+is not in CI.
+
+``late_conflict`` expects a late conflict for a PREab on clock 2 of the
+slot before tRTP ends, which lies two DRAM clocks inside tRTP.
 
 ``tb_refresh_guard`` holds the command path units, in the unit harness at 8
 lanes (S = 4), to the ACT and RD bounds. Its host sends a NOP in every slot
@@ -688,8 +752,8 @@ The bench prints one ``FIGURE`` line for each bound:
      - 39 claimed, 38 and every free slot after it unclaimed
      - pass
 
-The command checker of the unit benches now closes the banks that a host
-PRE or REF covers, and holds the block's ACT to tRFC after a host REF.
+The command checker of the unit benches closes the banks that a host PRE
+or REF covers, and holds the block's ACT to tRFC after a host REF.
 
 Checks seen to fail
 -------------------
@@ -747,9 +811,10 @@ the top bench expects by N slots, and ``+shift=N`` does the same in
 Spare cells, decap and the metal revision
 -----------------------------------------
 
-Release 1.5's own checks read each level's final DEF and database. Each was
-seen to fail on a bad input that its make target builds from the built
-layout (``make checks-bad``, ``make unit-bad``).
+The checks of the spare cells and the decap read each level's DEFs. Each
+check below was seen to fail on a bad input that its make
+target builds from the built layout or from a fixed case (``make
+checks-bad``, ``make unit-bad``).
 
 .. list-table::
    :header-rows: 1
@@ -773,59 +838,43 @@ layout (``make checks-bad``, ``make unit-bad``).
        and no M1 or V1 shape of a signal or clock net touching one
      - the lane's first decap moved three sites, and an M1 wire laid over
        it, each fail for that reason
-   * - ``make write-rule-dry``
-     - the register file's write rule planned on spares within the spacing
-       and timed in a scratch edit with no path negative
-     - the top before the spares, a spacing of 0.5 um and a margin of a
-       whole period each fail
    * - ``make decap-spice``
      - a measurement: every decap cell's capacitance and leakage at TT and
        SS in ngspice
      - a cell that the netlist lacks, a folder without model cards and
        empty model cards each stop the script before it writes the table
-   * - the register bench (``regs``, ``regs_rev01``)
-     - ``CAPABILITY`` [31:24] at 00, and at 01 with bit 0's ties moved
-     - ``metal_rev_bit0`` (bit 0 on its high tie at revision 00) fails with
-       ``FAIL CAPABILITY metal revision reads 01, want 00``
-   * - ``make metal-eco-frozen-bad``
-     - sign-off's frozen check on the rehearsal's masks
-     - one M5 wire of another net moved by a track fails ``layer/M5``
+   * - the register bench (``regs``, ``regs_rev_fe``)
+     - ``CAPABILITY`` [31:24] at 01, and at FE with every tie moved
+     - ``metal_rev_bit0`` (bit 0 on its low tie at revision 01) fails with
+       ``FAIL CAPABILITY metal revision reads 00, want 01``
 
 ``make spare-reach`` is a measurement too: the delay that a spare NOR2
 adds between a register and its load, each about the spacing away, at SS.
 
-The register write rule of release 1.5.1
-----------------------------------------
+The register write rule
+-----------------------
 
-Release 1.5.1's function is release 1.5's RTL and bench with
-``eco/write_rule.patch``, which make applies to a copy in
-``build/metal_eco/src``. The locked bench in ``tb/`` and the RTL in
-``rtl/`` stay release 1.5's, and so do the read lane's runs, the base's
-runs and CI's runs of the base. The edited top's sign-off configuration
-reads the patched design description, whose last bench run
-(``+test=released,...,guarded_writes +seed=17``) gains the directed test
-``guarded_writes``, so the list stays at twelve runs. CI runs the edited
-top's design and bench checks on the patched copy.
+The register file takes a write of ``TIMING0`` to ``TIMING3``,
+``BANK_MASK_LO`` or ``BANK_MASK_HI`` only while ``STATUS.RELEASED`` is 1
+(*Tianguis-NDP interface*, section Registers). The bench's register model
+keeps the rule: a write of the six registers is dropped and sets
+``REFUSED`` unless a ``STATUS`` read has shown ``RELEASED`` since ``NDP_EN``
+last rose, ``rst_n`` and ``CONTROL`` writes clear it, every ``STATUS`` read
+is checked on bit 5, and ``CAPABILITY`` [31:24] must read 1. Every other
+test writes these registers after reset or after it has read ``RELEASED``
+as 1, so only ``guarded_writes`` makes writes that the rule drops. A probe
+of release 1.5's register block over the twelve runs of its list found none
+of 299 such writes made while ``RELEASED`` was 0 (probe_writes_1).
 
-Before the change, a probe (run probe_writes_1) on release 1.5's register block counted over
-all twelve runs of the list, in the simulator and in Verilator, the writes
-of the six guarded registers made while ``RELEASED`` was 0. None of the 299
-writes was, because every test writes these registers after reset or after
-it has read ``RELEASED`` as 1. The rule changes no existing run, and only
-``guarded_writes`` makes writes that it drops.
-
-In the patched bench the register model takes the rule: a write of the six
-registers is dropped and sets ``REFUSED`` unless a ``STATUS`` read has shown
-``RELEASED`` since ``NDP_EN`` last rose, ``rst_n`` and ``CONTROL`` writes clear
-it, every ``STATUS`` read is checked on bit 5, and ``CAPABILITY`` [31:24]
-must read 1. ``guarded_writes`` programs slow timings legally, writes fast
-values to each of the six registers with ``NDP_EN`` at 1 and again in the
-wind-down (``STATUS`` read before the last write shows ``RELEASED`` still 0),
-runs traffic that the DDR5 checker judges against the slow values, checks
-``REFUSED`` set and cleared by a ``CONTROL`` write, and ends with legal
-writes that are taken and an operation on the fast timings. A write made
-after ``RELEASED`` rose but before the bench has read it would be predicted
-as refused; no test makes one.
+``guarded_writes``, chained last in the directed entry of the sign-off
+list, programs slow timings legally, writes fast values to each of the six
+registers with ``NDP_EN`` at 1 and again in the wind-down (``STATUS`` read
+before the last write shows ``RELEASED`` still 0), runs traffic that the
+DDR5 checker judges against the slow values, checks ``REFUSED`` set and
+cleared by a ``CONTROL`` write, and ends with legal writes that are taken
+and an operation on the fast timings. A write made after ``RELEASED`` rose
+but before the bench has read it would be predicted as refused; no test
+makes one.
 
 .. list-table::
    :header-rows: 1
@@ -839,53 +888,87 @@ as refused; no test makes one.
        (guarded_rel15_1): the timing read back changed, ``REFUSED 0, expected 1``, ACTs breaking
        tRRD_S and RDs breaking tRCD on the fast values, a PREpb outside the
        mask
-   * - unit bench ``regs_released`` (``make unit-eco``)
+   * - unit bench ``regs_released`` (``make unit``), 707 checks in unit_int
      - each guarded register refused with ``NDP_EN`` 1 and in the wind-down,
        taken with ``RELEASED`` 1, ``REFUSED`` cleared by ``CONTROL`` and by
        ``rst_n``, untouched by a legal write, ``CAPABILITY`` [31:24] at 1
-     - on release 1.5's RTL (``make unit-eco-bad``) it fails with ``FAIL NDP_EN
-       1, after TIMING0: STATUS 00000000, REFUSED 0, want 1``
-   * - ``make spares`` with the edit list
-     - each taken spare wired as the list says, the others by their kind's
-       rule, the revision ties against the list; the spacing left as a figure
-     - a taken spare's input moved back to its tie fails on that pin
-   * - ``make metal-eco-gds``
-     - the edited top's GDS against release 1.5's, mask by mask: only M1,
-       V1, M2, V2 and M3 may change
-     - the frozen check's bad copy (one M5 wire moved) fails on M5
-   * - ``make metal-eco-paths``
-     - setup and hold through every net of the edit list, both modes, SS and
-       FF, on sign-off's netlist and extraction
-     - a margin of a whole period fails
-   * - the base's hashes (``build/metal_eco/base.ok``)
-     - both levels' final DEF and GDS as release 1.5's release run wrote them
-     - the top's DEF with one line changed fails on that file alone
-       (``make metal-eco-base-bad``)
+     - ``write_rule_reversed`` (``make unit-bad``, ``make unit-regs-bad``): a
+       copy of ``rtl/`` with the RTL part of ``eco/write_rule.patch`` taken
+       back, which must fail with ``FAIL NDP_EN 1, after TIMING0: STATUS
+       ..., REFUSED 0, want 1``
 
-The register benches ``regs`` and ``regs_rev01`` stay on ``rtl/``.
+The metal-only stage that made the rule on release 1.5's layout, and its
+own checks (``make metal-eco-gds``, ``make metal-eco-paths``, the spare
+check with the edit list and the base's hashes), are not part of the build
+or of CI. They run at release 1.5.1's commit ``178e69e``.
 
-In release 1.5.1's run the own checks read these layouts (``make own-checks``,
-variables in the Makefile's ``SIGNED_VIEWS``):
+Output words during rst_n
+-------------------------
+
+``rst_n`` clears ``cmd_claim`` and ``res_valid`` directly, and ``cmd_out``
+and ``res_data`` change only on ``core_clk`` edges, so that the buffer
+never samples a partly cleared command or result word (*Tianguis-NDP
+interface*, section Resets, and *Tianguis-NDP design review*, finding L5). The bench judges the outputs only
+from the third cycle of the reset (see Decisions), and a simulation without
+delays cannot show a torn word, so ``make reset-outputs``, in the checks,
+holds the rule on sign-off's netlist and extraction of the top, with the
+lane's timing views, at SS and FF in functional mode:
+
+- No path from ``rst_n`` reaches a bit of ``cmd_out`` or ``res_data``
+  without a ``core_clk`` register between, and every path into those 320
+  outputs starts at the clock pin of a ``core_clk`` register.
+- ``rst_n`` reaches ``cmd_claim`` and ``res_valid``, within the SDC's bound
+  of one period less the output budget at both corners.
+- Every driver with a load carries parasitics. A pass without parasitics
+  says so and does not count for the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input (``make reset-outputs-bad``, in ``checks-bad``)
+     - result required
+   * - a netlist that ANDs ``rst_n`` into ``cmd_out[0]`` and
+       ``res_data[0]``
+     - ``reset outputs: FAIL rst_n reaches 2 data outputs without a
+       register``
+   * - a netlist with clean data outputs whose qualifier clear hangs on a
+       400 fF wire
+     - ``reset outputs: FAIL rst_n to cmd_claim at slow, ... over the SDC's
+       bound``
+
+Release 1.5.1's RTL, which gates every ``cmd_out`` and ``res_data`` bit
+with ``rst_n``, fails the check once synthesized.
+
+Layouts of the own checks
+-------------------------
+
+``make signoff`` builds both levels from the checkout, runs each level's
+sign-off, and then the own checks (``make own-checks``: the groups
+``checks``, ``xcheck-netlist``, ``checks-bad`` and ``unit``, each run even
+when one before it fails, and a closing line that counts them). The
+variables in the Makefile's ``SIGNED_VIEWS`` point the checks at these
+layouts:
 
 .. list-table::
    :header-rows: 1
 
    * - layout
      - checks
-   * - the edited top: its DEF, its database read from the DEF, and its
-       sign-off run's netlist and extraction; the lane's sign-off run
-     - scan shift, flat timing, the top's hold-delay cells, the clock
-       trees and the per-lane table, the PHY budget, the gate enables of
-       the top, the gated nets, SLVT, spares (with the edit list), decaps,
-       the four-state check on the netlists, the GDS comparison and the
-       changed paths
-   * - release 1.5's base top (``build/tianguis_ndp``)
-     - floorplan (placement, which the change keeps), the write rule's dry
-       count (the planning step), and the reference of the GDS comparison
+   * - the top built from ``rtl/``: its final DEF and database
+       (``build/tianguis_ndp``) and its sign-off run's netlist and
+       extraction (``build/signoff/tianguis_ndp``), with the lane's
+       sign-off run
+     - the four-state check on the netlists, the reset outputs, scan
+       shift, flat timing and the hold report, the top's hold-delay cells,
+       the clock trees and the per-lane table, the PHY budget, the gate
+       enables of the top, the gated nets, SLVT, spares and decaps
+   * - each level's placed DEF and synthesized netlist
+     - floorplan
    * - the read lane's own layout and sign-off run
      - the lane's PHY hold cells and gate enables, its spares and decaps
    * - no layout
-     - the unit benches and the bad inputs made from fixed cases
+     - the four-state check on the RTL, the unit benches and the bad
+       inputs made from fixed cases
 
 Directed runs
 -------------
@@ -927,7 +1010,7 @@ datapath notes, and each fails on the RTL change that it was aimed at.
        block's row there is closed
    * - ``+test=predictor`` (seed 20)
      - NDP banks of bank groups 4 to 7 of both ranks; a host WR in group 0
-       of each rank 6 slots after a block RD; then tRRD_S 1, tRAS 14 and
+       of each rank 6 slots after a block RD; then tRRD_S 0, tRAS 14 and
        tRP 8, and a host word with two ACTs of the rank 4 slots before the
        block's next ACT, on each rank
      - no block RD of the rank in the 8 slots after the WR, no block ACT
@@ -949,10 +1032,92 @@ between B's read and B's use of the held half (*Tianguis-NDP datapath*,
 "Partial-sum loop"). At 8 or 16 lanes the run still checks exact sums but
 does not reach that case.
 
-The two ACTs of ``predictor`` share one host word only with tRRD_S of 1
-cycle, because their clocks count one slot apart. With any tRRD_S of 2 or
-more the host cannot put two ACTs of a rank into one word, and that branch
-of the predictor is never taken.
+The two ACTs of ``predictor`` share one host word only with tRRD_S of 0,
+because tRRD counts DRAM clocks and two ACTs of one word start two clocks
+apart. With any tRRD_S of 1 or more the host cannot put two ACTs of a rank
+into one word, and that branch of the predictor is never taken.
+
+Directed runs that fail on release 1.5.1
+----------------------------------------
+
+These runs hold the block to rules of the interface note that release
+1.5.1 breaks at its ports. The sign-off list chains them at the end of its
+last entry (seeds 24 to 29), and ``make bench-mends`` runs each alone at seed 29.
+``make bench-mends-before`` runs them on a copy of release 1.5.1's RTL,
+where each must fail with the ERROR line given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks beyond the common ones
+     - ERROR on release 1.5.1
+   * - ``abort_waiting``
+     - NDP banks 33, 42 and 53 of rank 1. Op A reads bank 33 (4 bursts)
+       and two rows of bank 42 (1 and 5 bursts); op B, queued 6 cycles
+       later, reads a third row of bank 42 (2 bursts) and bank 53 (4
+       bursts). A double-bit error in one beat of lane 1 in burst j (0 to 3)
+       of A's first vector, at PHY latencies 0 to 4 on both lanes (20
+       cases), aborts A about when the block activates A's second row of
+       bank 42
+     - ``STATUS`` idle within 1,500 cycles after op B is queued, A aborted
+       and B completed, with the rows that the model gives for both
+     - ``BUSY still 1``
+   * - ``host_act_waiting``
+     - NDP banks 24 and 28. Op A reads two 16-burst vectors of bank 24, op
+       B waits with one 4-burst vector of bank 28. When the block opens
+       bank 28 for B while A reads, the host sends an ACT of another row of
+       bank 28 6, 8 or 10 slots later
+     - the host ACT in exactly that slot, ``STATUS`` idle within 1,200
+       cycles after it, A aborted with cause protocol error, B completed
+       or aborted, and a following operation completed with exact sums
+     - ``BUSY still 1``
+   * - ``reset_released``
+     - every bank but the window's is NDP. An operation holds bank 36 open
+       on row 83101 when ``rst_n`` comes. 300 cycles later the host writes
+       the same mask, sets ``NDP_EN`` and clears it with the next register
+       write, while the sweep is on the low banks of the mask
+     - bank 36 still open when ``NDP_EN`` falls, ``RELEASED`` only with
+       every NDP row closed and tRP passed after the last close, and an
+       operation of 8 vectors on the banks afterwards with exact sums
+     - ``RELEASED with N NDP rows still open``
+   * - ``released_last_act``
+     - NDP bank 4 alone, tRFC 48. Per case a host REFab of rank 0, then an
+       operation whose ACT of bank 4 waits for tRFC. A first case finds the
+       ACT's slot, and 13 more clear ``NDP_EN`` with a request from 10
+       cycles before that slot to 2 after it, one cycle apart
+     - wherever the ACT goes out, ``RELEASED`` only with every NDP row
+       closed and tRP passed after the block's last PREpb, each operation
+       aborted by the fall of ``NDP_EN``
+     - ``RELEASED with N NDP rows still open``
+   * - ``refresh_bursts``
+     - ``REFRESH`` interval and offset 900 slots; every bank of rank 0 but
+       bank 0 is NDP, and the host refreshes rank 0 at each window at its
+       earliest (PREab at W - 16, REFab tRP later). An operation is queued
+       about 85 slots before a window with vectors of 15 and 12 bursts, and
+       one about 120 slots before the next with vectors of 12 and 16
+     - no block ACT less than tRAS + tRTP + tRP + E + 3 + S x B(0) slots
+       before the window, B(0) being the head vector's bursts (185 and 161
+       slots at 4 lanes with the reset timing), each operation completed
+       with exact sums after the window, no late conflict
+     - ``slots before the window in slot``
+   * - ``late_rrd_history``
+     - tRRD_S 2 and tRRD_L 12; NDP banks 1, 4 and 30 of rank 0 (bank groups
+       0, 1 and 7), one operation of three 4-burst vectors. The host
+       activates bank 0 (bank group 0) 10 or 11 slots after the block's ACT
+       of bank 1, with the block's ACTs of banks 4 and 30 between
+     - the host ACT in that slot with two block ACTs between, at least 4
+       slots before it, ``LATE_CONFLICTS`` raised by the host ACT, the
+       operation aborted with cause late conflict
+     - ``LATE_CONFLICTS unchanged``
+
+``host_act_waiting`` accepts an abort of op B without a cause of its own,
+although the interface note has the queued operation go on and complete
+(section Registers, Operations), so it does not hold the block to B's
+completion. The ERROR lines of the two hangs come from the idle limits
+above. After such a case ``abort_waiting`` and ``host_act_waiting`` clear
+``NDP_EN``, so that the next case starts on a working block.
 
 Survivors without a test
 ------------------------
@@ -968,9 +1133,9 @@ the result port passed its checks.
   or tWTR_L plus 1 or 2 and the block operand is tCCD_L less 1, so the
   host operand is always the larger and the inverted value is never
   selected. The two differ only for the cycle after a write of
-  ``TIMING1``, when the load pipelines disagree, and a timing register may
-  be written only while NDP mode is off, when no block RD is issued. The
-  change is equivalent.
+  ``TIMING1``, when the load pipelines disagree, and the register file
+  takes a timing write only while ``RELEASED`` is 1, when the block has no
+  row open and issues no RD. The change is equivalent.
 - ``ndp_issue.sv:266``, any block command taken as in flight for
   ``unopen``. A window entry whose row the host closed is marked unopened
   only in a cycle without a block command, which delays the mark by the
@@ -1099,27 +1264,46 @@ Clock-gated register banks at the top
 -------------------------------------
 
 Release 1.4 adds 226 clock gates to eight top units (*Clock gates of the
-top's register banks*). Equivalence of the netlist with the changed RTL
-cannot see a wrong enable, since both carry it, so the gates are checked
-against release 1.3's RTL:
+top's register banks*). Equivalence of the netlist with the gated RTL
+cannot see a wrong enable, since both carry it, so each unit's gates are
+checked against a reference without working gates:
 
-- ``make unit-gating`` runs each gated unit beside a generated copy of its
-  release 1.3 RTL (``tests/unit/gating/make_reference.py``), on the same
-  random inputs every cycle, with random resets and test enable and bit
-  densities that change every 256 cycles, idle stretches included. Every
-  output is compared every cycle for 20,000 cycles: 16 runs, the eight
-  units at 4 lanes and issue, merge, psum and regs at 8 and 16. A monitor
-  bound into every gate counts the cycles in which it was closed. ``make
-  unit-gating-bad`` (in ``unit-bad``) runs psum with the adder gate's
-  enable term dropped, which must fail (18,752 of 20,000 cycles fail).
-- ``make equiv-gates-units`` proves each gated unit, synthesized alone,
-  against its release 1.3 RTL with the clock gates read as enables and
-  scan held off. Six units are proved. The bank table and issue end
-  undecided within their time budget, and so does the whole top
-  (``make equiv-gates``), because release 1.3's copies hold arrays such as
-  the 64 rows as one wide register that release 1.4 splits into generate
-  blocks (``tools/README.rst``). Those two units rest on the unit
-  comparison and the benches.
+- ``make unit-gating`` runs each gated unit beside its reference, on the
+  same random inputs every cycle, with random resets and test enable and
+  bit densities that change every 256 cycles, idle stretches included. In
+  half of those stretches inputs of up to 32 bits are drawn in their low 2
+  to 10 bits only, so that register addresses and other decoded values are
+  hit. Every output is compared every cycle for 20,000 cycles: 16 runs, the
+  eight units at 4 lanes and issue, merge, psum and regs at 8 and 16. The
+  reference takes one of two forms:
+
+  - for the four units whose function is still release 1.3's
+    (``ndp_snoop``, ``ndp_slot_pred``, ``ndp_merge``, ``ndp_psum``), a
+    generated copy of their release 1.3 RTL, which has no gates
+    (``tests/unit/gating/make_reference.py``);
+  - for the four whose function has changed since (``ndp_bank_table``,
+    ``ndp_opq``, ``ndp_issue``, ``ndp_regs``, listed in
+    ``GATING_OPEN_UNITS``), a second instance of the unit with
+    ``test_enable`` tied to 1, which holds every gate open. In the units
+    ``test_enable`` reaches only the gates, so that instance has the
+    unit's function without its gates. This comparison judges only what
+    the gates change, and the benches judge the function.
+
+  A monitor bound into every gate counts the cycles in which it was
+  closed. All 16 runs pass in unit_int. ``make unit-gating-bad`` (in
+  ``unit-bad``) runs two bad inputs, each of which must fail on a
+  difference from its reference: psum with the adder gate's enable term
+  dropped, against release 1.3, and regs with its write gate opening one
+  cycle after the write access, against its own gates held open
+  (``regs_write_gate_late``). The second passes without the draws of the
+  low bits, since random 16-bit addresses seldom name a register.
+- ``make equiv-gates-units`` proves each unit of the first kind,
+  synthesized alone, against its release 1.3 RTL with the clock gates read
+  as enables and scan held off: 4 of 4 equivalent in equiv_units_1. The
+  units of the second kind have no formal reference and rest on the unit
+  comparison with their gates held open and on the benches. The whole top
+  (``make equiv-gates``) cannot be proved against release 1.3's RTL either,
+  since four of its units differ from it in function (``tools/README.rst``).
 - ``make gate-mutants`` draws enable mutants (each term of an enable
   dropped in turn, and each enable cut to its reset term) and runs the unit
   comparison, four of the sign-off runs of the locked bench and every
@@ -1362,11 +1546,12 @@ from its own seed.
 Decisions
 ---------
 
-The interface note leaves these points open, and the bench takes them as
-follows.
+The interface note leaves these points open, or the bench checks less than
+the note states, as follows.
 
-- Counters marked RC are cleared by a write. The bench reads each counter
-  once after clearing it, so it passes whether or not a read also clears.
+- A write clears an RC counter and a read leaves it as it is. The bench
+  reads each counter once after clearing it, so it does not check the
+  second half.
 - A late conflict is counted once per host command, however many of the
   block's commands it breaks.
 - A late conflict against the block's RD spoils that read. One against the
@@ -1377,28 +1562,20 @@ follows.
 - tRFC is held against ACT, RD and WR to the refreshed banks only; a PRE
   during tRFC is not judged.
 - The outputs are judged from the third cycle of ``rst_n``, since the reset
-  reaches the registers through a two-stage synchronizer. For the same
-  reason a block ACT or RD is allowed in the first 5 cycles of a lane reset
-  and the first 4 cycles after NDP_EN falls (the write's acknowledge).
+  reaches the registers through a two-stage synchronizer. The direct clear
+  of ``cmd_claim`` and ``res_valid`` before that is held by ``make
+  reset-outputs`` (section Output words during rst_n). For the same reason
+  a block ACT or RD is allowed in the first 5 cycles of a lane reset and
+  the first 4 cycles after NDP_EN falls (the write's acknowledge).
 - After ``rst_n`` the block does not know the host's open rows, so the host
   precharges and activates the window row again before result reads.
 - A result read is identified by the cycle of the RD's first clock. The
   host never sends a result read that starts on clock 3.
-- WR timing (tWR, tWTR) counts from the WR command, since the interface
-  note gives no write latency.
-- tRRD, tFAW, tWTR_S, tWTR_L and tCCD_L hold within a rank, as DDR5 defines
-  them. tCCD_S and the read-to-write turnaround hold across both ranks,
-  since they share the data bus.
-- A host command on clock 1 to 3 counts in the next slot. Counted in its own
-  slot, it may break a rule against a block command by less than a slot of
-  DRAM clocks, and the interface note does not say whether that is a late
-  conflict. ``LATE_CONFLICTS`` may count such commands or not, and an abort
-  after one is accepted.
-- The block counts two late host commands that share one host word as a
-  single late conflict, where the interface note counts each host command.
-  The bench allows for this and prints a note when it happens. With
+- Two late host commands that share one host word may count as a single
+  late conflict, where the interface note counts each host command. The
+  bench allows for this and prints a note when it happens. With
   ``+late_per_command`` it holds the block to one count per command, and
-  runs that meet the case then fail.
+  late seeds 1 to 20 passed with it (see Faults found).
 - The cause bits of ``STATUS`` are judged only while ABORTED is 1, as
   belonging to the last operation. The fall of NDP_EN has no cause bit.
 - A descriptor may name a bank outside ``BANK_MASK``. The block never sends
@@ -1499,23 +1676,19 @@ once their harness declares ``active_seq``, which its ``.*`` connections
 need. On the release RTL (the patch taken back) the test still fails, and
 ``make bench-bad`` requires that it does. The layout takes the change as
 a functional ECO on the routed top (*Functional ECO on the routed top*),
-and the run is still not in the sign-off list, whose 12 runs are taken.
+and the run is not in the sign-off list.
 
 The bench accepts an abort after any late conflict (see Decisions), so no
-run before this one could tell which operation the abort named. Two edges
-of the case stay open:
-
-- When the sweep's PREpb closes a bank that was already closed, a late REF
-  after it is still a late conflict for the block, while the checker takes
-  that PRE as a no-op, as DDR5 does, so such a run fails the bench.
-  ``sweep_refresh`` uses a bank that the host had open.
-- The rule names the operation active when the PREpb was sent, not when
-  the REF arrives.
+run before this one could tell which operation the abort named. One edge
+of the case stays open: the rule names the operation active when the
+PREpb was sent, not when the REF arrives, and ``sweep_refresh`` uses a
+bank that the host had open.
 
 What is not covered:
 
-- refresh of rank 0, and REFsb windows while the block holds rows (the
-  REFsb windows meet only the PREpb cases)
+- REFsb windows while the block holds rows (the REFsb windows meet only
+  the PREpb cases), and rank 0's windows other than in ``refresh_bursts``,
+  which meets only the ACT bound
 - the ACT bound of window entries 2 and 3, and of entry 1 while entry 0
   reads, where the bursts still to be read change from one slot to the next
 - two or more skipped windows in a row
@@ -1530,12 +1703,8 @@ What is not covered:
   chain's first seed
 - a late REF inside tRP of a PREpb when the active operation ends between
   the PREpb and the REF, or when the PREpb closes a row after NDP_EN falls
-- a late REF inside tRP of the sweep's PREpb to a bank that was already
-  closed. The block counts it, as the interface note has it, but the
-  checker holds tRP only after a PRE that closed a row, as DDR5 treats a
-  PRE to a precharged bank, so it finds no late conflict and the bench
-  would fail such a run. ``sweep_refresh`` places its REFab after the
-  PREpb of a bank that the host had open
-- the two chains and ``sweep_refresh`` in the sign-off, whose list is full
-  at 12 runs (they run with ``make bench-chains`` and ``make
-  bench-sweep_refresh``)
+- the two chains, ``sweep_refresh`` and the single runs of ``make
+  bench-mends`` in the sign-off (they run with ``make bench-chains``,
+  ``make bench-sweep_refresh`` and ``make bench-mends``)
+- the completion of the queued operation in ``host_act_waiting``, which
+  accepts its abort (see Directed runs that fail on release 1.5.1)
