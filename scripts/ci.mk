@@ -4,7 +4,7 @@
 # queues are done, and the closing line counts the steps.
 CI_LOGS := $(BUILD)/ci
 CI_QUEUE_1 := ci-function-tianguis_ndp
-CI_QUEUE_2 := model-unit bench-chains bench-sweep_refresh bench-bad unit-bad unit-gating \
+CI_QUEUE_2 := model-unit bench-chains bench-sweep_refresh bench-bad unit-bad unit-gating unit-before bench-mends-before \
     ci-function-ndp_rdlane place equiv early floorplan
 CI_STEPS := $(CI_QUEUE_2) $(CI_QUEUE_1)
 
