@@ -220,7 +220,8 @@ gate-mutants:
 # SURVIVORS OF THE TOP'S MUTANT CHECK
 # Each survivor that a unit bench catches, patched from rtl/ and run on that bench alone. A run
 # counts as failed only with the closing line's failure count and the bench's own failure line.
-SURVIVOR_BAD := survivor_status_hold survivor_refresh_rank survivor_bank_sequence survivor_s0_row
+SURVIVOR_BAD := survivor_status_hold survivor_refresh_rank survivor_bank_sequence survivor_s0_row \
+    survivor_faw_clock survivor_rrd_l_sequence
 SURVIVOR_BAD_DIR := $(UNIT_DIR)/survivors_bad
 
 SURVIVOR_UNIT_survivor_status_hold := ndp_regs
@@ -235,6 +236,12 @@ SURVIVOR_FAIL_survivor_bank_sequence := FAIL gates held open: late PREab charged
 SURVIVOR_UNIT_survivor_s0_row := ndp_psum
 SURVIVOR_BENCH_survivor_s0_row := datapath_lanes16
 SURVIVOR_FAIL_survivor_s0_row := FAIL cycle [0-9]*: result beat
+SURVIVOR_UNIT_survivor_faw_clock := ndp_bank_table
+SURVIVOR_BENCH_survivor_faw_clock := command_late_clock
+SURVIVOR_FAIL_survivor_faw_clock := FAIL four block ACTs: ACTs in slots
+SURVIVOR_UNIT_survivor_rrd_l_sequence := ndp_issue
+SURVIVOR_BENCH_survivor_rrd_l_sequence := command_late_conflict
+SURVIVOR_FAIL_survivor_rrd_l_sequence := FAIL ACT inside tRRD_L of sequence 1, rank 0 BG 1: late conflict on sequence 1
 
 # bad input name, unit, bench; a -F list is rewritten from the root, since the copy lies elsewhere
 define survivor_bad_rule

@@ -309,6 +309,61 @@ module tb_late_clock;
     u_harness.t_faw = 8'h08;
   endtask
 
+  // BLOCK ACTS IN tFAW (16 slots, 64 DRAM clocks)
+  // Four one-burst descriptors in NDP banks of rank 0, bank groups 5, 6, 7 and 0, with tRCD long
+  // enough to keep their RDs out of the window. The block keeps room for one unseen host ACT, so
+  // its third ACT in a window waits for the oldest one to leave. A host ACT of bank group 3 on
+  // clock host_clock, host_before slots ahead of the first block ACT, can be that oldest one.
+
+  localparam int SPREAD_LEAD = 20;        // cycles from planning to the operation start
+
+  int spread_offset = -1;                 // first block ACT, counted from the operation start
+
+  task automatic acts_in_window(input int host_before, input int host_clock, input int third, input int fourth);
+    string name;
+    int    start;
+    int    slots [$];
+    name = (host_before == 0) ? "four block ACTs" :
+           $sformatf("block ACTs behind a host ACT on clock %0d of slot first - %0d", host_clock, host_before);
+    u_harness.t_faw = 8'd16;
+    u_harness.t_rcd = 8'd40;
+    restart(1);
+    for (int d = 1; d < 4; d++) begin
+      bank_mask[((GROUP + d) % 8) * 4 + BANK] = 1'b1;
+      u_harness.desc_mem[d] = descriptor(0, (GROUP + d) % 8, BANK, 18'(18'h1234 + d), 5, 1);
+    end
+    u_harness.op_count = 9'd4;
+    ndp_en = 1'b1;
+    repeat (300) tick();
+    start = now + SPREAD_LEAD + 1;
+    if (host_before != 0) begin
+      plan(start + spread_offset - host_before, host_clock, act(0, 3, 0, 18'h64), 1'b1);
+    end
+    repeat (SPREAD_LEAD) tick();
+    start_operation();
+    repeat (200) tick();
+    foreach (own_slot[k]) begin
+      if (is_kind(own_word[k], KIND_ACT)) begin
+        slots.push_back(own_slot[k]);
+      end
+    end
+    if ((host_before == 0) && (slots.size() != 0)) begin
+      spread_offset = slots[0] - start;
+    end
+    check(slots.size() == 4, $sformatf("%s: four block ACTs, got %0d", name, slots.size()));
+    if (slots.size() == 4) begin
+      check(slots[0] == start + spread_offset,
+            $sformatf("%s: first block ACT in slot %0d, planned for %0d", name, slots[0], start + spread_offset));
+      check(slots[2] - slots[0] == third && slots[3] - slots[0] == fourth,
+            $sformatf("%s: ACTs in slots first + %0d, + %0d and + %0d, want third + %0d and fourth + %0d", name,
+                      slots[1] - slots[0], slots[2] - slots[0], slots[3] - slots[0], third, fourth));
+    end
+    expect_legal(name);
+    check(completions == 1, $sformatf("%s: operation completed, got %s", name, verdict_text()));
+    u_harness.t_faw = 8'h08;
+    u_harness.t_rcd = 8'h0e;
+  endtask
+
   // HOST REF INSIDE tRP OF THE BLOCK'S PREpb
   // The PREpb is the precharge of the unknown NDP bank, with the operation already active. A host
   // PREsb of the bank between the two is a no-op for a precharging bank.
@@ -379,6 +434,11 @@ module tb_late_clock;
     fifth_act(0, 0, 16, 0, 1'b0);
     fifth_act(-4, 2, 12, 1, 1'b1);
     fifth_act(-4, 2, 12, 2, 1'b0);
+
+    // tFAW of the block's own ACTs, whose oldest may be a host ACT on clock 0 or a later clock
+    acts_in_window(0, 0, 4, 16);
+    acts_in_window(6, 0, 10, 16);
+    acts_in_window(6, 1, 11, 16);
 
     // REF inside tRP of the block's PREpb, with and without a host precharge between
     find_pre_offset();

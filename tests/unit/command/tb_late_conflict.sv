@@ -161,6 +161,71 @@ module tb_late_conflict;
     end
   endtask
 
+  // HOST ACT INSIDE tRRD_L OF AN OPERATION ON SEQUENCE 1
+  // A first operation ends with its RDA, so a second one on the same bank takes sequence 1 and
+  // opens the bank again. A host ACT of the bank group 5 slots after that ACT, with tRRD_L = 8, must
+  // be charged to sequence 1.
+
+  task automatic late_act_second(input int rank, input int group);
+    string name;
+    int    bank;
+    int    act_slot;
+    name = $sformatf("ACT inside tRRD_L of sequence 1, rank %0d BG %0d", rank, group);
+    bank = rank * 32 + group * 4 + BANK;
+    rst_n = 1'b0;
+    ndp_en = 1'b0;
+    snp_cmd = '1;
+    snp_valid = 1'b0;
+    repeat (8) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    bank_mask = '0;
+    bank_mask[bank] = 1'b1;
+    u_harness.desc_mem[0] = descriptor(rank, group, BANK, 18'h1234, 5, 1);
+    u_harness.op_count = 9'd1;
+    ndp_en = 1'b1;
+    repeat (300) @(posedge clk);
+    #1;
+    u_harness.op_start = 1'b1;
+    @(posedge clk);
+    #1;
+    u_harness.op_start = 1'b0;
+    repeat (200) @(posedge clk);
+    #1;
+    u_harness.op_start = 1'b1;
+    act_slot  = -1;
+    conflicts = 0;
+    aborts    = 0;
+    cause     = '0;
+    seq_mask  = '0;
+    now = 0;
+    for (int i = 0; i < 160; i++) begin
+      @(posedge clk);
+      #1;
+      now++;
+      u_harness.op_start = 1'b0;
+      snp_cmd   = '1;
+      snp_valid = 1'b0;
+      if (cmd_claim && (cmd_out[1:0] == 2'b00) && (act_slot < 0)) begin
+        act_slot = now;
+        snp_cmd   = {DESELECT, DESELECT, act(rank, group, 3, 18'h77)};
+        snp_valid = 1'b1;
+      end
+      conflicts += int'(u_harness.conflict_inc);
+      if (u_harness.conflict_abort) begin
+        seq_mask = seq_mask | u_harness.conflict_seq_mask;
+      end
+      if (u_harness.op_abort) begin
+        aborts++;
+        cause = u_harness.abort_cause;
+      end
+    end
+    check(act_slot >= 0, $sformatf("%s: block ACT", name));
+    check(conflicts == 1 && seq_mask == 4'b0010 && aborts == 1 && cause == 4'b0010,
+          $sformatf("%s: late conflict on sequence 1 (%0d conflicts, mask %b, %0d aborts, cause %b)", name,
+                    conflicts, seq_mask, aborts, cause));
+  endtask
+
   initial begin
     // host PREab inside tRAS of the block's ACT
     run(8, 10, {DESELECT, DESELECT, DESELECT, pre_all(0)});
@@ -203,6 +268,13 @@ module tb_late_conflict;
     u_harness.t_rrd_l = 8'd8;
     run(8, 5, {act(0, GROUP, 2, 18'h78), act(0, GROUP, 3, 18'h77)});
     check(conflicts == 2 && seq_mask == 4'b0001, "two ACTs of one word inside tRRD_L: two late conflicts");
+
+    // the same on sequence 1, in every bank group of both ranks
+    for (int rank = 0; rank < 2; rank++) begin
+      for (int group = 0; group < 8; group++) begin
+        late_act_second(rank, group);
+      end
+    end
     u_harness.t_rrd_l = 8'd4;
 
     // A host ACT on clock 0 leaves the tFAW window after exactly tFAW, also
