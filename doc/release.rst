@@ -1,3 +1,77 @@
+Tianguis-NDP release 1.6
+========================
+
+Release 1.6 is the eighth hand-off of Tianguis-NDP to the chip: a new
+layout of both levels from ``rtl/``, which holds the register write rule
+of release 1.5.1 and the mends of ten faults seen at release 1.5.1's
+ports. It is built from commit ``eb71efd`` in the release run
+release_10 (*Release 1.6: recording run record_13 and release run release_10*), in a clean clone with an empty build
+folder, by these commands:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS="--release -j 7" CPUS=8-14
+   make handoff
+
+The outline, the pins, the floorplan, the spare cells, the decap rules and
+the locked limits are those of release 1.5. The read lane's RTL and layout
+are release 1.5's, rebuilt byte for byte.
+
+Changes from release 1.5.1
+--------------------------
+
+- The write rule is part of the RTL: a write of ``TIMING0`` to
+  ``TIMING3``, ``BANK_MASK_LO`` or ``BANK_MASK_HI`` is taken only while
+  ``STATUS.RELEASED`` is 1, else dropped with ``STATUS.REFUSED`` set
+  (*Tianguis-NDP specification*, section The register write rule).
+  ``CAPABILITY`` [31:24] reads 1.
+- An operation queued behind one that an uncorrectable beat or a protocol
+  error aborted runs on; release 1.5.1 could leave it BUSY for ever.
+- A host ACT on clock 1 behind a two-clock ACT carried in from clock 3
+  keeps its own row, so result reads to that row are served.
+- ``RELEASED`` rises only once every NDP bank of the mask is precharged and
+  tRP has passed, also after ``rst_n`` and when ``NDP_EN`` falls in the
+  cycle of a block ACT.
+- Every timing field keeps its distance over its whole range; the bank
+  table's timers no longer saturate at 255.
+- The refresh guard's ACT bound reads the window entry's own burst count.
+- Late conflicts are judged in DRAM clocks, against every block ACT still
+  within tRRD, and a REF inside tRP of the block's PREpb counts after a host
+  precharge of the bank too (*Tianguis-NDP interface*, section Slots).
+- ``rst_n`` clears only ``cmd_claim`` and ``res_valid`` directly;
+  ``cmd_out`` and ``res_data`` change only on ``core_clk`` edges
+  (*Tianguis-NDP interface*, section Resets). For two or three edges after
+  ``rst_n`` falls, ``cmd_out`` can still carry the block's last word while
+  ``cmd_claim`` is 0.
+- Snooped commands are decoded from the third cycle after ``rst_n`` rises.
+- Every mask is new. A chip built on release 1.5 or 1.5.1 takes release
+  1.6 as a full mask set.
+
+Sign-off
+--------
+
+The recording run record_13 on the same sources gave SIGNOFF PASS at
+``ndp_rdlane`` (27 checks) and ``tianguis_ndp`` (29), and every own check
+passed (4 of 4 groups). At the top, setup is +92.2 ps (functional mode,
+SS; the float adder, whose logic the mends do not touch), hold +5.2 ps
+(functional mode, FF), flat timing +92.1 ps and +6.6 ps, ``core_clk``
+insertion 310.8 ps with 53.0 ps of skew at SS, IR drop 1.94% and the
+workload's power 69.2 mW. ``rst_n`` reaches no bit of ``cmd_out`` or
+``res_data`` but through a ``core_clk`` register, and reaches
+``cmd_claim`` and ``res_valid`` within 344.3 ps at SS. The release run
+release_10 repeats it from a clean clone with the release bars; its
+verdicts stand in the run's record when it ends.
+
+Open items
+----------
+
+The rows of ``signoff/pending`` stand with this release's figures: the
+read lane's Liberty (``handoff-libcheck``), the gates' equivalence against
+release 1.3 for the units whose function changed (``equiv-gates``,
+``equiv-gates-units``), the gate enable mutants that survive
+(``gate-mutants``), the decap plan and the rclk design target. The README
+lists the weaknesses.
+
 Tianguis-NDP release 1.5.1
 ==========================
 

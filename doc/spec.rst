@@ -99,6 +99,11 @@ and the two lane instances) and 4,964 in each lane, 69,505 over both
 levels by sign-off's own count. Release 1.2 keeps that layout and adds the
 functional ECO's 5 cells at the top; sign-off's count now reads a new
 synthesis of the changed RTL, which gives 59,816 at the top (record_4).
+Release 1.6 builds the RTL with the write rule and the mends listed among
+the changes after the freeze: 64,208 cells and 14,377 flip-flops at
+the top (record_13), against 60,170 and 13,987 with the write rule alone,
+most of the growth in the bank table's wider timers and the issue logic's
+wait counts. The split below is still unit_counts_1's.
 
 The flow synthesizes the top flat, so the split by unit below comes from a
 second synthesis for counting only (``make unit-counts``, run unit_counts_1), with the flow's

@@ -175,3 +175,15 @@ libcheck_11,both,handoff,,,,,,,make -j3 handoff-libcheck on release_9's package:
 ci_7000413,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 7000413 (release 1.5.1's documents landed): 14 of 14 steps pass, 11.9 minutes
 mend_gds_1,tianguis_ndp,metal_eco,,,,,,,after the views rule and the GDS stream recipe were made one each (58ad66e): the edited top's GDS rebuilt with release_9's SHA-256; metal-eco-gds PASS and metal-eco-gds-bad FAIL on M5 alone as before
 ci_58ad66e,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 58ad66e: 14 of 14 steps pass, 10.7 minutes
+lane_bar_1,ndp_rdlane,signoff,0.358,0,0.008,,,,signoff run --only sdc,timing with the phy_* bar at 0.080 ns on the lane rebuilt from rtl/ (final DEF and GDS equal release 1.5's SHA-256): sdc 21 of 21 and timing pass
+rule_trial_1,tianguis_ndp,route,0.041,0,0.008,,0,,the top from rtl/ with the write rule alone (3fcb678): flow final setup +41.3 ps hold +7.6 ps (register file read decode); partial sign-off passed lock to bench and was stopped when the mends landed
+equiv_units_1,tianguis_ndp,equiv,,,,,,,make equiv-gates-units on the four gated units whose function is release 1.3's: ndp_snoop ndp_slot_pred ndp_merge ndp_psum EQUIVALENT
+unit_int,tianguis_ndp,unit,,,,,,,make unit on the mended RTL: 36 passed 0 failed (late_conflict expects a conflict for a PREab on clock 2 of the slot before tRTP ends)
+mend_flow_1,tianguis_ndp,route,0.087,0,0.006,,0,,the top with the mends (c46983b): flow final setup +87.0 ps hold +6.1 ps; synthesis 64219 cells 14377 registers (+4049 cells +390 registers against the rule alone)
+new_top_1,tianguis_ndp,signoff,,,,,,,sign-off without the bench checks on mend_flow_1: design failed (bench/runs: 13 runs at most 12) since the mends' tests stood in a thirteenth entry; stopped after lvs equiv rtl slack corners macros passed
+int2,tianguis_ndp,bench,,,,,,,make bench-list 12 of 12 and bench-mends 6 of 6 on c46983b with the bench of a8fdb6f; core_reset passes at seeds 1 6 7
+probe_allones_1,tianguis_ndp,bench,,,,,,,core_reset seed 7 on a copy whose cmd_out bit 0 flips while rst_n is low: BENCH FAIL 446 errors from cycle 3 (the window after rst_n falls closes)
+mends_before_1,tianguis_ndp,bench,,,,,,,on release 1.5.1's RTL rebuilt by reverse patch: unit-before 3 of 3 benches fail and bench-mends-before 6 of 6 tests fail on their own fault lines; reset-outputs fails on its synthesized netlist (320 data outputs reached)
+gate_mutants_1,tianguis_ndp,unit,,,,,,,make gate-mutants on the mended RTL: 138 mutants; 83 caught by the unit comparison 97 by the top-level bench 88 by the unit benches; 22 survive all; 0 errors
+record_13,both,signoff,0.092,0,0.005,,0,11462.3,make signoff --record -j 8 on e77dab1: SIGNOFF PASS ndp_rdlane (27) and tianguis_ndp (29); own checks 4 of 4; flat setup +92.1 hold +6.6 ps; 656 hold-delay cells at the top
+survivors_1,tianguis_ndp,unit,,,,,,,tests for record_13's mutant survivors: unit-survivors-bad 6 of 6 (two new: tFAW clock bookkeeping and tRRD_L sequence); make unit 36 of 36

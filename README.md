@@ -10,86 +10,90 @@ It is built in ASAP7 for an 800 MHz core clock at the slow corner (SS, 0.63 V,
 `ndp_rdlane`, placed twice. `NUM_LANES` is 4, the allowed value whose cell
 count comes nearest the planned 50,000.
 
-<img src="runs/tianguis_ndp_final.png" alt="Top level, routed (release 1.5's base layers; the metal-only change does not show at this scale)" width="480">
+<img src="runs/tianguis_ndp_final.png" alt="Top level, routed" width="480">
 
-**Release 1.5.1.** The top is release 1.5's layout with one metal-only change: the register file now
-takes a write of `TIMING0` to `TIMING3`, `BANK_MASK_LO` or `BANK_MASK_HI` only while `STATUS.RELEASED`
-is 1, drops it otherwise and sets the new `STATUS.REFUSED` bit [5], which a `CONTROL` write clears, and
-`CAPABILITY` [31:24] reads 1. Every cell, fill and decap cell stands where release 1.5 put it; 14 spare
-cells of two groups beside the register file and one tie pair are rewired on M1 to M3 and the vias
-between them, and every mask from V3 up is release 1.5's. One `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout rebuilds release 1.5's base from `rtl/`, checks both levels' final DEF and GDS
-against the hashes of release 1.5's release run (`eco/release_1.5.sha256`), applies the metal-only
-stage, and gives SIGNOFF PASS at `ndp_rdlane` and at the edited top (`signoff/tianguis_ndp_metal_eco.toml`,
-with sign-off's `frozen` check against release 1.5's layout); every own check passes. Figures below come
-from the release run `release_9` on commit 178e69e (record: `runs/release_9.rst`) unless they
-name another run. The commits after it change documents and run records, and make one rule each of
-the views and of the edited top's GDS stream where two copies stood; the GDS rebuilt with the merged
-rule has release_9's bytes (mend_gds_1).
+**Release 1.6.** Both levels are built from `rtl/`, which holds the register write rule of release
+1.5.1 (a write of `TIMING0` to `TIMING3`, `BANK_MASK_LO` or `BANK_MASK_HI` is taken only while
+`STATUS.RELEASED` is 1, else dropped with `STATUS.REFUSED` set; `CAPABILITY` [31:24] reads 1) and the
+mends of ten faults that release 1.5.1 showed at its ports:
 
-Release 1.5.1's function is `rtl/` with `eco/write_rule.patch`, which also carries the bench's part of
-the change; make applies it to a copy in `build/metal_eco/src/`, from which the edited top's design
-description, synthesis (`files.synth`), bench and unit bench `regs_released` are taken. `rtl/` and `tb/`
-stay release 1.5's, so that make rebuilds the base and the read lane's and CI's present runs stay as
-they were. Why `RELEASED` and not `NDP_EN`: after `NDP_EN` falls the block still closes its rows on its
-timers and raises `RELEASED` tRP after its last PRE, so a timing write taken in that wind-down could
-shorten tRP (specification, section The write rule as a metal-only fix).
+- an operation queued behind one that an uncorrectable beat or a protocol error aborted ran on and
+  completes (it stayed BUSY for ever when the block's ACT or a host ACT left its entry marked opened
+  on a bank that held another row);
+- a host ACT on clock 1 behind a two-clock ACT carried in from clock 3 keeps its own row, so result
+  reads to it are no longer lost;
+- `RELEASED` rises only after every NDP bank of the mask is precharged and tRP has passed, also after
+  `rst_n` (unknown banks are swept) and with an ACT committed in the last cycle of NDP mode;
+- every timing field keeps its distance over its whole 8-bit range (the bank table's timers no longer
+  saturate at 255);
+- the refresh guard's ACT bound reads the new window entry's own burst count;
+- late conflicts are judged in DRAM clocks (a host command on clock k of slot H is 4(H - T) + k clocks
+  after the block's command in slot T), against every block ACT still within tRRD, and a REF inside
+  tRP of the block's PREpb counts after a host precharge of the bank too;
+- `rst_n` clears only `cmd_claim` and `res_valid` directly; `cmd_out` and `res_data` change only on
+  `core_clk` edges, so no output word is partly reset.
 
-**Release 1.5** (commit `e14b658`, release run `release_8`) is the base: a new base-layer layout of both
-levels, built so that a fix found after the base masks are made costs only metal masks:
+The mends add 4,049 cells and 390 registers to the top's synthesized netlist (60,170 to 64,219 cells,
+13,987 to 14,377 registers, 11,785 to 12,273 um2; wider timers, a second row register, per-rank and
+per-group ACT wait counts, a burst sum per window entry) in the issue logic, the queue and the bank
+table, so they do not fit the spare cells of a metal-only change. A functional ECO on release 1.5's
+database would have to hang 390 new registers on the `core_clk` tree and its gates, stitch them into
+the chains and repair setup and hold around them all over the die, which is most of the flow's
+stages; the flow runs those stages from `rtl/` with the same floorplan, pins, outline and sign-off,
+so we chose a new layout. The read lane's
+RTL is unchanged, and its rebuilt layout equals release 1.5's byte for byte (final DEF and GDS against
+`eco/release_1.5.sha256`). Each mend has a test that fails on release 1.5.1's RTL (`make
+bench-mends-before`, `make unit-before`, `make reset-outputs-bad`); the interface, the specification
+and the notes state the mended behaviour. One `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout rebuilds both levels and gives SIGNOFF PASS at `ndp_rdlane` and `tianguis_ndp`; every own check
+passes. Figures below come from the recording run `record_13` on commit e77dab1, whose layout the
+flow had built from the same sources (record: `runs/release_10.rst`), unless they name another run.
+The release run `release_10` from a clean clone of eb71efd, the commit that holds record_13's
+figures, had not ended when this was written; its record is to follow in `runs/release_10.rst`.
 
-- Spare cells at both levels: 97 groups at the top and 18 in the lane, each of gates (INV, BUF, NAND2,
-  NOR2, AND2, OR2, AO21, AOI22, AO22, OAI21, XOR2 at the top), a spare scan flip-flop and a tie, 1.87%
-  of each level's cell area; no row site lies farther than 20 um from a group at the top, 14 um in the
-  lane. The gates' inputs are tied and their outputs unread; the flip-flops hang on ungated `core_clk`
-  leaves and run in the scan chains (specification, section Spare cells, decap and the metal revision).
-- Decap at both levels, placed before detailed routing outside the zones where the ECO stage places
-  cells and weighted by the power trace's switching: 19.1 pF at the top and 3.67 pF in the lane at TT,
-  estimates from the kit's SPICE netlists (`runs/decap_cells.tsv`), which sign-off counts as nothing.
-- `CAPABILITY` [31:24] reads the metal revision from one tie cell a bit with a tie of the other value
-  beside it, kept as cells by synthesis and the flow (`rtl/ndp_metal_rev.sv`).
-- `rst_n` clears the command and result outputs directly as well as through the output synchronizer.
-
-Release 1.5 stays buildable from its commit: a clean checkout of `e14b658` with
-`make signoff SIGNOFF_FLAGS=--release` rebuilds its layout and signs it off, as `release_8` did, and the
-release 1.5.1 run rebuilds the same bytes before it applies the change.
+Release 1.5.1's metal-only change is no longer part of the build or CI: its patch, edit list, stage,
+checks and configuration (`eco/`, `flow/metal_eco.tcl`, `flow/metal_eco.mk`, `scripts/write_rule.mk`,
+`signoff/tianguis_ndp_metal_eco.toml`) stay in the tree and run at its commit `178e69e`, from which
+`make signoff SIGNOFF_FLAGS=--release` rebuilds and signs off release 1.5.1 as its release run
+`release_9` did. Release 1.5 (commit `e14b658`, `release_8`) put the spare cells, the decap and the
+metal revision's tie pairs into both levels; this layout keeps them (specification, section Spare
+cells, decap and the metal revision).
 
 The outline, the lane's outline and pins and the locked limits are release 1.2's (release note:
-`doc/release.rst`, integration notes for the chip: `doc/integration.rst`). Release 1.4 is commit
-`47fb6ab`: a clean checkout of it with `make signoff SIGNOFF_FLAGS=--release` rebuilds its layout and
-signs it off, as its release run `release_6` did. Release 1.3 is `6500804` (`release_5`), release 1.2
-`3b8aaee` (release 1.1's layout with its functional ECO, `release_4`), release 1.1 `31a7513` and release
-1.0 `b6e239b` (not repeated since).
+`doc/release.rst`, integration notes for the chip: `doc/integration.rst`). Release 1.5 stays buildable
+from `e14b658` and release 1.4 from `47fb6ab` (`release_6`) in the same way. Release 1.3 is `6500804`
+(`release_5`), release 1.2 `3b8aaee` (release 1.1's layout with its functional ECO, `release_4`), release
+1.1 `31a7513` and release 1.0 `b6e239b` (not repeated since).
 
 ## Targets and results
 
-| target | specification | result (`release_9`) |
+| target | specification | result (`record_13`) |
 |---|---|---|
 | setup / hold uncertainty | 35 ps / 8 ps, both modes | in the SDC; sign-off `sdc` passes |
-| setup and hold slack | not negative, both modes, slow and fast corners | top: setup +150.2 ps (func SS), hold +6.0 ps (func FF); read lane: setup +357.8 ps, hold +8.5 ps (FF) |
-| flat timing over both levels | not negative, both modes, SS and FF | worst setup +147.5 ps (func SS), worst hold +7.4 ps (shift FF, `snp_cmd[50]`), +8.6 ps in functional mode (a spare flip-flop's scan hop) |
-| core_clk insertion, skew | at most 350 ps, at most 80 ps (both levels and SRAM pins); design target 330 ps | 309.3 ps, 51.4 ps at SS; 201.8 ps, 35.5 ps at FF, over 15,088 sinks with the spare flip-flops (as release 1.5: no cell or sink of the tree changed) |
-| rclk insertion, skew | at most 150 ps, at most 30 ps | rclk0 142.0 ps, rclk1 141.4 ps, 14.8 ps skew at SS, over all 1,423 rclk registers (the plan's 125 ps design target is missed by about 17 ps) |
-| lane input slack | budget 100 to 450 ps after rclk | setup +592.3 ps or more; hold +46.7 ps at SS, +42.1 ps at FF (`make lanetable`) |
+| setup and hold slack | not negative, both modes, slow and fast corners | top: setup +92.2 ps (func SS, the float adder's stage 1 to 2), hold +5.2 ps (func FF); read lane: setup +357.8 ps, hold +8.5 ps (FF) |
+| flat timing over both levels | not negative, both modes, SS and FF | worst setup +92.1 ps (func SS), worst hold +6.6 ps (shift FF, `scan_in[1]`), +7.6 ps in functional mode (FF) |
+| core_clk insertion, skew | at most 350 ps, at most 80 ps (both levels and SRAM pins); design target 330 ps | 310.8 ps, 53.0 ps at SS; 208.8 ps, 36.0 ps at FF, over 15,479 sinks with the spare flip-flops |
+| rclk insertion, skew | at most 150 ps, at most 30 ps | rclk0 141.1 ps, rclk1 142.0 ps, 14.8 ps skew at SS, over all 1,423 rclk registers of each lane (the plan's 125 ps design target is missed by about 17 ps) |
+| lane input slack | budget 100 to 450 ps after rclk | setup +595.7 ps or more; hold +45.9 ps at SS, +41.1 ps at FF (`make lanetable`) |
 | snoop input / command out / result output delay | 600 / 560 / 500 ps | in the SDC, against the mean clock arrival; sign-off `slack` passes |
-| SLVT share | at most 35% of cells | 4.0% over both levels (4.4% top, 1.3% lane) |
+| outputs during `rst_n` | no output word partly reset (design review L5) | `rst_n` reaches no `cmd_out` or `res_data` bit but through a `core_clk` register; `cmd_claim` 253.0 to 322.2 ps and `res_valid` 277.8 to 344.3 ps after it at SS, against 690 and 750 ps (`make reset-outputs`) |
+| SLVT share | at most 35% of cells | 3.8% over both levels (4.1% top, 1.3% lane) |
 | outline | 1.6:1, long side south; area fixed at freeze | 227.664 x 142.29 um (1.600, 32,394 um2); lane 62.64 x 32.4 um (2,030 um2) |
-| starting utilization | 52% | 51.7% (top); the lane's 41.7% is a result of the outline that the top's floorplan gives |
+| starting utilization | 52% | 51.7% (top); the lane's 41.7% is a result of the outline that the top's floorplan gives; final 60.4% top, 54.2% lane |
 | signal layers | M1 to M7 | M2 to M7 |
-| static IR drop | 2% top, 1% lane | 1.91% top, 0.36% lane (estimates; decap not counted) |
-| power (workload) | none | 69.2 mW top with both lanes, of which the top's cells 10.37 mW (0.1 uW more than release 1.5), the SRAMs 37.9 + 17.5 mW and the lanes 1.721 mW each (estimates) |
-| spare cells | design target for release 1.5: about 1 to 2% of each level's cell area, no site farther than the plan's spacing | top 97 groups, 1.87%, worst site 18.3 um (20 um) in the base; release 1.5.1 takes 14 spares of groups 43 and 44, and with 95 complete groups left the worst site lies 27.1 um from one; lane 18 groups, 1.87%, 12.6 um (14 um) (`make spares`) |
-| decap | design target for release 1.5: one cycle's switched capacitance, outside the ECO zones | top 19.1 of 22.4 pF, lane 3.67 of 4.1 pF at TT (estimates from the kit's SPICE netlists); none moved or under a wire (`make decaps`) |
-| metal revision | `CAPABILITY` [31:24] from tie pairs | reads 1 (bit 0 from its TIEHI, the other bits from their TIELO, each pair within 0.27 um) |
-| metal-only change | every cell, fill and decap cell where release 1.5 put it; masks from V3 up unchanged | 0 cells added, moved, removed or resized; 30 nets rerouted, 242.9 um of new wiring; masks changed: M1, V1, M2, V2, M3 (`make metal-eco-gds`); sign-off `frozen` passes; every path through a changed net meets setup (+195.5 ps at SS) and hold (+20.8 ps at FF) in both modes (`make metal-eco-paths`) |
-| hold-delay cells at the top | none that the margins can do without | 320; `make top-hold` passes at SS and FF in both modes |
+| static IR drop | 2% top, 1% lane | 1.94% top, 0.36% lane (estimates; decap not counted) |
+| power (workload) | none | 69.2 mW top with both lanes (estimate; the SRAMs' views are typical-only) |
+| spare cells | design target: about 1 to 2% of each level's cell area, no site farther than the plan's spacing | top 97 groups, 1,843 cells, worst site 18.2 um (20 um); lane 18 groups, 12.6 um (14 um) (`make spares`) |
+| decap | design target: one cycle's switched capacitance, outside the ECO zones | top 8,851 cells, 1,276.3 um2; lane 1,511 cells, 240.3 um2 (about 19 and 3.67 pF at TT, estimates from the kit's SPICE netlists); none moved or under a wire (`make decaps`) |
+| metal revision | `CAPABILITY` [31:24] from tie pairs | reads 1 (bit 0 from its TIEHI, the other bits from their TIELO) |
+| hold-delay cells at the top | none that the margins can do without | 656; `make top-hold` passes at SS and FF in both modes |
 | burst rate | at most 32 / NUM_LANES = 8 core cycles a burst | 8.000 |
-| refresh guard bounds (4 lanes) | RD 39, PREpb 33, ACT 65 + 8 B slots before the window | met exactly on both sides: RD 39/38, PREpb 33/32, ACT 97/96 (B = 4), 105/104 (B = 5) |
-| coverage | 90% lines and branches | top 98.0% lines, 96.4% branches (the patched RTL); lane 100%, 100% |
-| mutants | 85% drawn, 70% control | top 93.3%, 75%; lane 100%, 95% |
-| cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 68,011 over both levels, 60,462 at the top, 3,829 a lane (sign-off's count of release 1.5's synthesized netlists, `release_8`); the patched RTL's synthesis, which the edited top's sign-off reads as `files.synth`, counts 60,159 at the top; split by unit in the specification |
+| refresh guard bounds (4 lanes) | RD 39, PREpb 33, ACT 65 + 8 B slots before the window | met exactly on both sides: RD 39/38, PREpb 33/32, ACT 97/96 (B = 4), 105/104 (B = 5); `refresh_bursts` holds the bound with the window entry's own B of 12 to 16 |
+| coverage | 90% lines and branches | top 98.2% lines, 96.9% branches; lane 100%, 100% |
+| mutants | 85% drawn, 70% control | top 90%, 70%; lane 100%, 95% |
+| cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 64,208 at the top (sign-off's count of the synthesized netlist), 3,829 a lane; split by unit in the specification |
 | DRC, LVS | no class beyond a stock block's | 0 router violations; drc and lvs pass at both levels |
-| timing views against flat timing | not optimistic by more than 2 ps | top (from the edited layout): within 0.3 ps at SS, TT and FF, insertion exact; read lane: 16 of 2,360 arcs up to 8.0 ps late at SS (pending) |
+| timing views against flat timing | not optimistic by more than 2 ps | not run on this layout yet (`make handoff-libcheck` follows the release run); the read lane's views are release 1.5's, whose check placed 16 of 2,360 arcs up to 8.0 ps late at SS (pending) |
 
 Figures that rest on the SRAMs' typical-only views are estimates: the slack of
 the paths into and out of the SRAMs, the power and the IR drop.
@@ -116,24 +120,37 @@ item, so both levels pass with the release bars:
 
 These weaknesses remain, each written down in the document named:
 
-- Release 1.5's register file took a write of `TIMING0` to `TIMING3` and of the bank masks at any time,
-  against the interface; release 1.5.1 closes it on the spare cells. The change leaves six stubs of
-  the shared write term (`_026667_`, up to 0.2 um of M3 and M4 under its V3 vias) where a cut branch
-  could not be pruned without touching V3; the stage lets the router's dead-end reports through on
-  those stubs alone and fails on any other fault (`runs/release_9.rst`).
-- Groups 43 and 44 are no longer complete, so a site near the register file lies up to 27.1 um from a
-  complete group (20 um before); a second change there would reach farther.
+- An opened window entry whose bank the host activated (a protocol error) goes back to unopened only
+  when it is the head; a later entry waits until it becomes the head, and until then the sweep leaves
+  the host's row open (`doc/command_path.rst`).
+- A late tRRD conflict aborts the operation of the newest block ACT of the bank group or rank; an
+  older block ACT of another operation that the host command also reached is not aborted. The block
+  has no late check against tRCD, which matters only with tRCD above tRAS (`doc/command_path.rst`).
+- The bank table's `rda_act_wait` output stays 8 bits, clamped at 255; `RELEASED` keeps tRTP + tRP and
+  tRAS + tRP after each block command in 9-bit waits of the issue logic instead, so it could be early
+  only after a host command to an NDP bank (a protocol error) set a precharge timer past 255. The
+  timers reset to 255, so a host command just before `rst_n` that needs more than about 319 slots is
+  not covered (`doc/command_path.rst`).
+- `abort_waiting` hits the abort race in 1 of its 20 cases and `released_last_act` the last-cycle ACT
+  in 2 of 13; a change of the pipeline's timing could move the race out of what the scans cover.
+  `timer_range` checks that each distance is at least the rule's, not that the block does not wait
+  longer. In `host_act_waiting` the block opens the bank before the active operation's first RD
+  (`doc/verification.rst`).
+- `make reset-outputs` checks `cmd_out`, `res_data`, `cmd_claim` and `res_valid` in functional mode;
+  `reg_ack`'s direct clear by `rst_n` and the shift mode, where `rst_n` clears every output directly
+  by design, are not checked. The falls of `cmd_claim` and `res_valid` are asynchronous to the buffer's
+  clock, so the buffer must take them as such (`doc/interface.rst`, section Resets).
+- The gating check compares four units with themselves with their gates held open; nothing checks
+  automatically that `test_enable` reaches only the gates, and a function change made together with
+  a gate change would not show (`tests/unit/gating/README.rst`).
 - The bench's register model takes the wind-down as "`RELEASED` 0" until a `STATUS` read shows
   `RELEASED`, so a legal write made after `RELEASED` rose but before the bench read it would be
   predicted as refused; no test makes one. `REFRESH` also drives the block's refresh timing and is not
   among the guarded registers, which the interface does not ask for (`doc/verification.rst`).
-- The metal-only stage's DEF work (`flow/metal_eco_prune.py`) needs Python's networkx, which the
-  machine's python3 has and the other interpreters lack (`tools/README.rst`).
-- The clock gates of release 1.4 are proved against release 1.3's RTL, with the gates read as enables, in six
-  of the eight gated units. For the bank table, the issue logic and the whole top the equivalence checker ends
-  undecided within its budget, since release 1.3 holds arrays such as the 64 rows as one register that
-  release 1.4 splits into generate blocks; those rest on the unit comparison against release 1.3 in
-  simulation and on the benches (`tools/README.rst`, `doc/verification.rst`).
+- The clock gates are proved against release 1.3's RTL, with the gates read as enables, only in the
+  four gated units whose function is still release 1.3's (`equiv_units_1`); the bank table, the
+  queue, the issue logic and the register file have changed function since and rest on the unit
+  comparison with their gates held open and on the benches (`tools/README.rst`, `doc/verification.rst`).
 - 25 of 134 drawn enable mutants survive every bench, and one ends without a verdict
   (`tests/unit/gating/README.rst`): the bank table's bus-timer gate without the block's RD and the issue
   logic's sequence waits only show with tCCD_S or tRTW above their reset values, which no bench programs;
@@ -143,22 +160,23 @@ These weaknesses remain, each written down in the document named:
 - Some ungated groups could still take gates: the 348 load values derived from the timing fields would
   need a write strobe from the register file, and the issue logic's `release_wait_q` was left out
   unmeasured (`runs/gating.rst`).
-- The top's worst hold is +6.0 ps (functional mode at FF), and flat hold +7.4 ps (snoop inputs, shift
-  mode at FF) and +8.6 ps (a spare flip-flop's scan hop, functional mode at FF): spare delay cells are
-  taken back down to 2 ps under the repair margins on the flow's extraction. Flat timing read the
+- The top's worst hold is +5.2 ps (functional mode at FF), and flat hold +6.6 ps (`scan_in[1]`, shift
+  mode at FF) and +7.6 ps (functional mode at FF): spare delay cells are taken back down to 2 ps
+  under the repair margins on the flow's extraction. The top holds 656 hold-delay cells, against 320
+  in release 1.5's layout, and `make top-hold` finds none that both modes' margins can do without. Flat timing read the
   snoop inputs 21.8 ps below the top alone in record_10, against 12.4 ps in record_7, so the top keeps
   30 ps on shift-mode paths from input ports; the gap moves from layout to layout
   (`runs/release_8.rst`).
 - The spare flip-flops run as one chain group over the whole die, so their scan hops are the longest
-  of the chains; they also spread the ungated `core_clk` branch, whose insertion rose from 295.9 to
-  309.3 ps at SS (limit 350 ps, design target 330 ps).
-- Decap: 85% of the planned capacitance at the top and 90% in the lane found room outside the ECO
-  zones with 40% of each gap kept free; the rest was not placed. Its figures are estimates from the
+  of the chains; they also spread the ungated `core_clk` branch (insertion 310.8 ps at SS, limit 350 ps,
+  design target 330 ps).
+- Decap: about 85% of the planned capacitance at the top (8,851 cells) and 90% in the lane found room
+  outside the ECO zones with 40% of each gap kept free; the rest was not placed. Its figures are estimates from the
   kit's SPICE netlists, and no tool here computes dynamic drop.
-- The earliest PHY bit reaches both lanes 92.0 ps after their `rclk` at FF, 12.0 ps above the lane's
-  80 ps minimum input delay that `make phy-budget` asks (release 1.4's lane had 82 ps and 10.0 ps); a
-  later top change that makes a lane's input 2 ps earlier would fail it (`doc/integration.rst`).
-- The `core_clk` skew is 51.4 ps at SS, within the 80 ps limit, because each SRAM's clock leaf is hung
+- `make phy-budget` asks that the earliest PHY bit reach both lanes at least 10 ps above the lane's
+  80 ps minimum input delay; it passes on this layout, and a later top change that makes a lane's
+  input earlier can fail it (`doc/integration.rst`).
+- The `core_clk` skew is 53.0 ps at SS, within the 80 ps limit, because each SRAM's clock leaf is hung
   up to 55 ps ahead of the registers for its inputs' hold (the specification, section core_clk tree).
 - The plan's design target of 125 ps for rclk insertion is missed by about 17 ps (142.0 ps at SS in release_8);
   the specification's limit of 150 ps is met. With one gate for each storage entry, every register
@@ -173,16 +191,16 @@ These weaknesses remain, each written down in the document named:
 - Only `NUM_LANES` = 4 is built and signed off. No bench run at 8 or 16 lanes is recorded
   beyond the command-path unit benches, and 16 lanes would also need RDs alternated across
   bank groups, which is not built (`doc/design_review.rst`, O4, C3).
-- The metal revision's two tie nets carry constants and have no timed path; `make metal-eco-paths`
-  lists them as such. The edited top's database, read from its DEF for the views and SDC, is checked
-  by its counts of cells, pins and nets only; its LEF lists VDD and VSS ahead of the signal pins.
-- Sign-off's mutant check drew anew over the gated RTL and leaves seven survivors at the top: four
-  now have a unit test, two change nothing at the ports and one only delays a legal re-ACT, for
-  which the documents give no slot. It leaves one in the read lane, in the FIFO's read enable during the lane-reset hold, which changes only a register
+- The metal revision's tie nets carry constants and have no timed path.
+- Sign-off's mutant check drew anew over the mended RTL and leaves nine survivors at the top (record_13):
+  six have a unit test in `make unit-survivors-bad` (two written after the record run, 3849afb), two
+  are argued to change nothing at the top, and one (the issue logic's reopen with its bank compare
+  stuck at 1) only delays the reopen of an entry while the block issues to other banks, and has no
+  test (`runs/release_10.rst`). It leaves one in the read lane, in the FIFO's read enable during the lane-reset hold, which changes only a register
   whose valid bit is 0. No test tells the storage gates' test enable (`scan_en | test_mode`) from
   either term alone (`doc/verification.rst`).
 - Figures that rest on the SRAMs' typical-only views are estimates: the slack of the SRAM
-  paths, the power and the IR drop, which at 1.93% lies close to the 2% limit. Sign-off counts the
+  paths, the power and the IR drop, which at 1.94% lies close to the 2% limit. Sign-off counts the
   SRAMs' power twice, once from their views and once from the plan's 17.5 mW (`runs/power_trace.rst`).
 - The views hold the block's own derates, and the top's sign-off, which asks for the derates on every
   cell, derates the lane's arcs once more, about 5% pessimistic there. The arcs of ports that reach
@@ -197,9 +215,6 @@ These weaknesses remain, each written down in the document named:
   errors, and the first refresh after reset (`doc/models.rst`). Before the block has seen the
   first host refresh after `rst_n`, the guard is open, which the host contract covers
   (`doc/interface.rst`).
-- A late REF after the sweep's PREpb to a bank that was already closed is a late conflict for the
-  block, while the bench's checker takes such a PRE as a no-op, so the bench would fail such a run;
-  `sweep_refresh` uses a bank that the host had open (`doc/verification.rst`).
 
 ## Layout of the repository
 
@@ -207,19 +222,20 @@ These weaknesses remain, each written down in the document named:
   specification's last section lists the changes made after the freeze and their reasons. A
   functional or metal-only ECO on a released layout keeps `rtl/`, `tb/` and the flow as released and
   puts its change as a patch in `eco/`, which make applies to a copy. `eco/` holds release 1.5.1's
-  patch (`write_rule.patch`), its edit list for the metal-only stage (`write_rule.txt`), the hashes of
-  release 1.5's layouts that the stage starts from (`release_1.5.sha256`), and release 1.5's rehearsal
-  list that sets revision bit 0 alone (`metal_rev_bit0.txt`).
+  patch (`write_rule.patch`, now merged into `rtl/` and `tb/`), its edit list for the metal-only stage
+  (`write_rule.txt`), the hashes of release 1.5's layouts (`release_1.5.sha256`) and release 1.5's
+  rehearsal list (`metal_rev_bit0.txt`); they run at release 1.5.1's commit `178e69e`.
 - `tb/`: the self-checking testbench and the SRAM models; `tests/unit/`: unit benches
   (`make unit`).
 - `model/`: the bit-exact reference model (it writes `tests/cases/`) and the protocol models.
 - `constraints/`: SDC by level, for the modes `func` and `shift`.
 - `flow/`: one Tcl script per stage, with the settings by level in `flow/settings/`, the hand-off
-  rules (`flow/handoff.mk`) and the metal-only ECO stage (`flow/metal_eco.tcl`, `flow/metal_eco.mk`).
+  rules (`flow/handoff.mk`) and release 1.5.1's metal-only ECO stage (`flow/metal_eco.tcl`,
+  `flow/metal_eco.mk`, not included by the Makefile; it runs at `178e69e`).
 - `scripts/`: the project's own checks (X after reset, floorplan and scan targets, SLVT, clock trees,
   the per-lane clock table, scan shift, flat timing, hold report, the lane's PHY input budget and hold
   cells, the storage gates' and the top gates' enables, the top's gated nets and hold-delay cells,
-  hand-off checks, unit counts, spare cells, decap, the write rule's dry count) and measurements (power
+  hand-off checks, unit counts, spare cells, decap, the outputs during `rst_n`) and measurements (power
   table, power trace, hold-delay cells by class, scan hops by gate branch, shift-mode gap, spare reach,
   the decap cells' capacitance and leakage in ngspice).
 - `signoff/`: the sign-off configuration of each level, the locked limits and the pending list.
@@ -238,29 +254,28 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   the late-REF test and the bench's and the lane unit bench's bad inputs, sign-off's function checks
   at both levels (lock, design, bench, coverage, mutants), the flow of both levels through placement
   with the equivalence check of the top's stitched netlist against the RTL, the early sign-off of both
-  levels, the gated units against release 1.3, the floorplan and scan check, and for release 1.5.1 the
-  unit bench `regs_released` and the edited top's design and bench checks on the patched copy.
-  On commit 58ad66e it passed 14 of 14 steps in 10.7 minutes on this machine in a clean clone with an
-  empty HOME, in two queues side by side (and on 178e69e, the release's commit, in 14.5 minutes beside
-  the release run).
-- `make signoff` rebuilds every level from the checkout to GDS, checks release 1.5's base against
-  `eco/release_1.5.sha256`, applies the metal-only stage (`build/metal_eco/`), runs the whole sign-off
-  of the read lane and then of the edited top, then the project's own checks on the views that
-  sign-off read (`make own-checks` runs them alone), and draws the layout pictures. `make signoff SIGNOFF_FLAGS=--release` applies the release bars, which
-  compare the figures with `runs/signoff.csv`; after a change that moves them, a run of its own with
-  `SIGNOFF_FLAGS=--record` renews that file first, since sign-off refuses both in one run.
-  `make signoff SIGNOFF_FLAGS="--release -j 8" CPUS=8-14` took 79 minutes in `release_9` on
-  this machine (15 cores).
+  levels, the gated units against release 1.3 or against themselves, the floorplan and scan check, and
+  the tests of this release's mends on release 1.5.1's RTL, which must fail (`unit-before`,
+  `bench-mends-before`). Its run on this release's commits is recorded in `runs/runs.csv`.
+- `make signoff` rebuilds every level from the checkout to GDS, runs the whole sign-off of the read
+  lane and then of the top, then the project's own checks on the views that sign-off read (`make
+  own-checks` runs them alone), and draws the layout pictures. `make signoff SIGNOFF_FLAGS=--release`
+  applies the release bars, which compare the figures with `runs/signoff.csv`; after a change that
+  moves them, a run of its own with `SIGNOFF_FLAGS=--record` renews that file first, since sign-off
+  refuses both in one run. The recording run (`make signoff SIGNOFF_FLAGS="--record -j 8"
+  CPUS=0-7`, `record_13`) took 136 minutes on this machine (15 cores) beside other runs, 84 of them
+  in the top's sign-off.
 - `make handoff`, after `make signoff`, writes the package for the chip to `build/handoff/`:
   GDS, LEF, Liberty per corner, netlists, SPEF per corner and the SDC of both modes for both levels,
-  the per-lane clock table and a manifest; the top's parts come from the edited layout
-  (`HANDOFF_TOP_*` in the Makefile). In `release_9` it took 16.7 minutes, the top's views
-  included. `make handoff-libcheck` then compares both levels' Liberty with flat timing at SS, TT and
-  FF (16.6 minutes with `make -j3` in `release_9`).
+  the per-lane clock table and a manifest. `make handoff-libcheck` then compares both
+  levels' Liberty with flat timing at SS, TT and FF.
 - `make bench-chains` runs the two test chains that once failed in the simulator, and
   `make bench-sweep_refresh` the late-REF test; `make bench-bad` runs the bench's bad inputs, which
   must fail, the late-REF test on the RTL without the PREpb sequence change among them. All three are
-  part of CI. `make bench-list` runs the sign-off's twelve bench runs in the simulator.
+  part of CI. `make bench-list` runs the sign-off's twelve bench runs in the simulator, `make
+  bench-mends` the directed tests of this release's mends one by one, and `make bench-mends-before`
+  the same tests on release 1.5.1's RTL (`build/before_1.5.1`, rebuilt from
+  `tests/unit/checks/mends_1.6.patch`), where each must fail on its own fault.
 - `make equiv` proves the top's stitched netlist against the RTL. The routed top's equivalence with
   the RTL is sign-off's (equiv and rtl checks).
 - `make lane-power` writes the power and area table of both levels from a build's sign-off results
@@ -269,20 +284,16 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   scan-hops` count the top's hold-delay cells by class and by gate branch; `make shift-gap` measures
   the shift-mode gap between each lane's clock pins for the lane's constraints.
 - `make spares` and `make decaps` check each level's spare cells and decap against their rules (both
-  run in `make signoff`); `make write-rule-dry` plans the register file's write rule on the spares and
-  times it in a scratch edit; `make spare-reach` measures the delay that a spare adds from the
-  spacing's distance; `make decap-spice` writes `runs/decap_cells.tsv` from the kit's SPICE netlists
-  (ngspice).
-- `make metal-eco` applies `eco/write_rule.txt` to a copy of the routed top in `build/metal_eco/` with
-  the metal-only stage, after the base's hash check, and writes its GDS, the patched copy of the
-  source and the patched RTL's netlist; `make metal-eco-signoff` runs sign-off's frozen, equiv, rtl,
-  timing, routing, drc and lvs checks on it alone (`signoff/tianguis_ndp_metal_eco.toml`).
-  `make metal-eco-gds` compares its GDS with release 1.5's mask by mask, `make metal-eco-paths` times
-  every path through a changed net, and `make unit-eco` runs the unit bench `regs_released` on the
-  patched RTL; each has a bad input (`metal-eco-checks-bad`, `unit-eco-bad`), and
-  `make metal-eco-frozen-bad` shows the frozen check failing on a copy with one held wire moved.
-- `make unit-gating` compares each gated unit with its release 1.3 RTL, `make gate-mutants` runs the
-  enable mutants, and `make equiv-gates-units` proves the gated units against release 1.3's RTL.
+  run in `make signoff`); `make spare-reach` measures the delay that a spare adds from the spacing's
+  distance; `make decap-spice` writes `runs/decap_cells.tsv` from the kit's SPICE netlists (ngspice).
+  `make reset-outputs` (in `make signoff`) requires that no path from `rst_n` reaches `cmd_out` or
+  `res_data` without a `core_clk` register and that `cmd_claim` and `res_valid` meet their bound, on
+  sign-off's netlist and extraction; `make reset-outputs-bad` shows it failing on two bad netlists.
+- `make unit-gating` compares each gated unit with its release 1.3 RTL, or, where the unit's function
+  has changed since, with itself with its gates held open; `make gate-mutants` runs the enable mutants,
+  and `make equiv-gates-units` proves the gated units whose function is release 1.3's against its RTL.
+  `make unit-before` runs the unit benches of this release's mends on release 1.5.1's RTL, where each
+  must fail.
 - `make place`, `make route` and `make gds` build both levels step by step; `make unit` runs the
   unit benches and `make model` the protocol models (Murphi, Debian package `rumur`), which are not
   part of CI.
