@@ -108,11 +108,11 @@ item, so both levels pass with the release bars:
   8.0 ps in release 1.4; `runs/liberty_views.rst`). Three versions of the views brought it down from
   28.3 ps; a table model does not follow those nets. The top's Liberty, which the chip reads, passes
   at every corner.
-- `equiv-gates` and `equiv-gates-units`: the gated netlist against release 1.3's RTL, with the gates
-  read as enables, ends undecided for the whole top, the bank table and the issue logic (six of eight
-  units proved); see below.
-- `gate-mutants`: 25 of 134 enable mutants survive every bench and one ends without a verdict; see
-  below.
+- `equiv-gates` and `equiv-gates-units`: four of the eight gated units are proved against release
+  1.3's RTL with the gates read as enables (`equiv_units_1`); the other four and the whole top have
+  changed function since release 1.3 and have no formal reference; see below.
+- `gate-mutants`: 22 of 138 enable mutants survive every bench, none without a verdict
+  (`gate_mutants_1`); see below.
 - `decap-plan`: 19.1 of the planned 22.4 pF at the top and 3.67 of 4.1 pF in the lane were placed
   (`release_8`); the rest finds no room outside the ECO zones; see below.
 - `rclk-design-target`: the plan's 125 ps of rclk insertion is missed by about 17 ps (142.0 ps at SS,
@@ -151,12 +151,11 @@ These weaknesses remain, each written down in the document named:
   four gated units whose function is still release 1.3's (`equiv_units_1`); the bank table, the
   queue, the issue logic and the register file have changed function since and rest on the unit
   comparison with their gates held open and on the benches (`tools/README.rst`, `doc/verification.rst`).
-- 25 of 134 drawn enable mutants survive every bench, and one ends without a verdict
-  (`tests/unit/gating/README.rst`): the bank table's bus-timer gate without the block's RD and the issue
-  logic's sequence waits only show with tCCD_S or tRTW above their reset values, which no bench programs;
-  the slot predictor's ACT gate without its previous-ACT term needs tFAW lowered during a run; 14 drop only
-  the reset term and are neither proved nor argued one by one; the ownership bench runs away on the tag
-  state gate without its reset term instead of failing a check.
+- 22 of 138 drawn enable mutants survive every bench (`tests/unit/gating/README.rst`,
+  `gate_mutants_1`): 19 drop only the reset term and are neither proved nor argued one by one; the
+  issue logic's bus-wait gate without its count, the slot predictor's ACT gate without its
+  previous-ACT term (which needs tFAW lowered during a run) and the register file's read gate
+  without `memory_read_q` are caught by no bench.
 - Some ungated groups could still take gates: the 348 load values derived from the timing fields would
   need a write strobe from the register file, and the issue logic's `release_wait_q` was left out
   unmeasured (`runs/gating.rst`).
