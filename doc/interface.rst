@@ -189,8 +189,8 @@ an all-deselect word.
   four clocks deselect and no two-clock command carried in from slot
   T - 1. A claimed slot carries exactly one command of the block, on its
   first clock (and second, for ACT and RD). Its other clocks are deselects.
-- While ``cmd_claim`` is 0, ``cmd_out`` is all ones, except for the first
-  two edges after ``rst_n`` falls (section Resets). The buffer ignores
+- While ``cmd_claim`` is 0, ``cmd_out`` is all ones, except until the
+  second or third edge after ``rst_n`` falls (section Resets). The buffer ignores
   ``cmd_out`` while ``cmd_claim`` is 0.
 - The block issues ACT, RD (always with auto-precharge on a vector's last
   burst, RDA) and PREpb, to NDP banks only.
@@ -610,10 +610,12 @@ While a reset is asserted, its domain takes no transfer: during ``rst_n``
 ``cmd_claim`` and ``res_valid`` are 0, ``reg_ack`` is 0, and read data on
 either lane is ignored; during a lane reset that lane's read data is
 ignored. ``rst_n`` clears ``cmd_claim`` and ``res_valid`` at once, also
-before the first clock edge after power-up. ``cmd_out`` and ``res_data``
-change only on ``core_clk`` edges. From the second edge after ``rst_n``
-falls until the second edge after it rises, ``cmd_out`` is all ones and
-``res_data`` is 0. Before that edge ``cmd_out`` can still hold the block's
+before the first clock edge after power-up, within the bound that the
+constraints give; this fall is asynchronous to ``core_clk``, and the buffer
+must sample it as such. ``cmd_out`` and ``res_data`` change only on
+``core_clk`` edges. From the second edge after ``rst_n`` falls (the third
+when it falls close to an edge) until the second edge after it rises,
+``cmd_out`` is all ones and ``res_data`` is 0. Before that edge ``cmd_out`` can still hold the block's
 last word, and ``res_data`` a result beat, while ``cmd_claim`` and
 ``res_valid`` are already 0.
 
