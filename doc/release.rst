@@ -59,8 +59,10 @@ insertion 310.8 ps with 53.0 ps of skew at SS, IR drop 1.94% and the
 workload's power 69.2 mW. ``rst_n`` reaches no bit of ``cmd_out`` or
 ``res_data`` but through a ``core_clk`` register, and reaches
 ``cmd_claim`` and ``res_valid`` within 344.3 ps at SS. The release run
-release_10 repeats it from a clean clone with the release bars; its
-verdicts stand in the run's record when it ends.
+release_10 repeated it from a clean clone of ``eb71efd`` with the release
+bars in 124 minutes: SIGNOFF PASS at ``ndp_rdlane`` (28 checks) and
+``tianguis_ndp`` (30, the record check among them), with record_13's
+final DEF and GDS byte for byte.
 
 Open items
 ----------

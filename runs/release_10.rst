@@ -170,4 +170,14 @@ Release run release_10
 
 ``make signoff SIGNOFF_FLAGS="--release -j 7" CPUS=8-14`` in a fresh clone of eb71efd, the commit
 that holds record_13's figures in ``runs/signoff.csv``, with ``build/`` linked to an empty folder.
-It had not ended when this record was first written; its verdicts follow here when it does.
+It rebuilt both levels from ``rtl/`` and ran both sign-offs with the release bars in 124 minutes
+(08:38 to 10:42), beside CI and the end of record_13. Verdicts::
+
+    SIGNOFF PASS ndp_rdlane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tianguis_ndp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both ``report.json`` files read ``"release": true``; the record check passed at both levels (31
+items at the top), so every main figure lies within 2% of record_13's. Both levels' final DEF and
+the top's GDS have record_13's SHA-256 (``c42f256e...`` and ``abc37961...``), and the lane's final DEF
+is release 1.5's (``f6a0d113...``). The own checks, ``make handoff`` and ``make handoff-libcheck`` run
+after the sign-off in the same clone; their results are added below when they end.

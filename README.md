@@ -45,11 +45,11 @@ RTL is unchanged, and its rebuilt layout equals release 1.5's byte for byte (fin
 `eco/release_1.5.sha256`). Each mend has a test that fails on release 1.5.1's RTL (`make
 bench-mends-before`, `make unit-before`, `make reset-outputs-bad`); the interface, the specification
 and the notes state the mended behaviour. One `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout rebuilds both levels and gives SIGNOFF PASS at `ndp_rdlane` and `tianguis_ndp`; every own check
-passes. Figures below come from the recording run `record_13` on commit e77dab1, whose layout the
-flow had built from the same sources (record: `runs/release_10.rst`), unless they name another run.
-The release run `release_10` from a clean clone of eb71efd, the commit that holds record_13's
-figures, had not ended when this was written; its record is to follow in `runs/release_10.rst`.
+checkout rebuilds both levels and gives SIGNOFF PASS at `ndp_rdlane` and `tianguis_ndp`. The release run `release_10` (a clean clone of eb71efd, the commit that holds the recording
+run's figures) gave SIGNOFF PASS at both levels with the release bars, with the recording run
+`record_13`'s layout byte for byte; figures below come from record_13 (own checks 4 of 4) unless
+they name another run (record: `runs/release_10.rst`). The release run's own checks and hand-off
+follow in the same clone.
 
 Release 1.5.1's metal-only change is no longer part of the build or CI: its patch, edit list, stage,
 checks and configuration (`eco/`, `flow/metal_eco.tcl`, `flow/metal_eco.mk`, `scripts/write_rule.mk`,
