@@ -179,5 +179,13 @@ It rebuilt both levels from ``rtl/`` and ran both sign-offs with the release bar
 Both ``report.json`` files read ``"release": true``; the record check passed at both levels (31
 items at the top), so every main figure lies within 2% of record_13's. Both levels' final DEF and
 the top's GDS have record_13's SHA-256 (``c42f256e...`` and ``abc37961...``), and the lane's final DEF
-is release 1.5's (``f6a0d113...``). The own checks, ``make handoff`` and ``make handoff-libcheck`` run
-after the sign-off in the same clone; their results are added below when they end.
+is release 1.5's (``f6a0d113...``). The run's own checks then passed as record_13's did::
+
+    own checks: 4 passed, 0 failed
+
+and it drew the layout pictures with the bytes that 38fb7eb committed from record_13. ``make
+handoff`` followed in the same clone beside the own checks (30 minutes, 10:42 to 11:12). Its
+manifest names commit eb71efd and reads ``tree 2 tracked files changed since the commit``: the two
+layout pictures, which eb71efd still held at release 1.5's and which the run had just drawn anew
+(the same bytes as 38fb7eb's). The package's top GDS is ``abc37961...``, the lane's release 1.5's
+``7617bf00...``. ``make -j3 handoff-libcheck`` followed; its result is added below when it ends.

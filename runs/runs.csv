@@ -189,3 +189,5 @@ record_13,both,signoff,0.092,0,0.005,,0,11462.3,make signoff --record -j 8 on e7
 survivors_1,tianguis_ndp,unit,,,,,,,tests for record_13's mutant survivors: unit-survivors-bad 6 of 6 (two new: tFAW clock bookkeeping and tRRD_L sequence); make unit 36 of 36
 ci_3849afb,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 3849afb: 14 of 14 steps pass (unit-before and bench-mends-before among them) in about 30 minutes beside the release run
 release_10,both,signoff,0.092,0,0.005,,0,11462.3,make signoff --release -j 7 in a clean clone of eb71efd: SIGNOFF PASS ndp_rdlane (28) and tianguis_ndp (30 with record); final DEF and GDS equal record_13's; 124 minutes to the top's verdict
+own_14,both,signoff,,,,,,,release_10's own checks in its clone: 4 of 4 groups pass (checks xcheck-netlist checks-bad unit); pictures drawn with 38fb7eb's bytes
+handoff_10,both,handoff,,,,,,,make handoff in release_10's clone beside its own checks: 30 minutes; manifest eb71efd with the two layout pictures changed (drawn anew with 38fb7eb's bytes)

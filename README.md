@@ -48,8 +48,8 @@ and the notes state the mended behaviour. One `make signoff SIGNOFF_FLAGS=--rele
 checkout rebuilds both levels and gives SIGNOFF PASS at `ndp_rdlane` and `tianguis_ndp`. The release run `release_10` (a clean clone of eb71efd, the commit that holds the recording
 run's figures) gave SIGNOFF PASS at both levels with the release bars, with the recording run
 `record_13`'s layout byte for byte; figures below come from record_13 (own checks 4 of 4) unless
-they name another run (record: `runs/release_10.rst`). The release run's own checks and hand-off
-follow in the same clone.
+they name another run (record: `runs/release_10.rst`). The release run's own checks passed 4 of 4,
+and `make handoff` in the same clone wrote the package (manifest: commit eb71efd).
 
 Release 1.5.1's metal-only change is no longer part of the build or CI: its patch, edit list, stage,
 checks and configuration (`eco/`, `flow/metal_eco.tcl`, `flow/metal_eco.mk`, `scripts/write_rule.mk`,
@@ -264,7 +264,9 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   moves them, a run of its own with `SIGNOFF_FLAGS=--record` renews that file first, since sign-off
   refuses both in one run. The recording run (`make signoff SIGNOFF_FLAGS="--record -j 8"
   CPUS=0-7`, `record_13`) took 136 minutes on this machine (15 cores) beside other runs, 84 of them
-  in the top's sign-off.
+  in the top's sign-off; the release run (`--release -j 7`, `CPUS=8-14`, `release_10`) reached the
+  top's verdict in 124 minutes and ended its own checks 33 minutes later, beside CI and the hand-off.
+  In `release_10`'s clone `make handoff` took 30 minutes beside the own checks.
 - `make handoff`, after `make signoff`, writes the package for the chip to `build/handoff/`:
   GDS, LEF, Liberty per corner, netlists, SPEF per corner and the SDC of both modes for both levels,
   the per-lane clock table and a manifest. `make handoff-libcheck` then compares both
