@@ -62,7 +62,11 @@ workload's power 69.2 mW. ``rst_n`` reaches no bit of ``cmd_out`` or
 release_10 repeated it from a clean clone of ``eb71efd`` with the release
 bars in 124 minutes: SIGNOFF PASS at ``ndp_rdlane`` (28 checks) and
 ``tianguis_ndp`` (30, the record check among them), with record_13's
-final DEF and GDS byte for byte.
+final DEF and GDS byte for byte. Its own checks passed (4 of 4 groups),
+``make handoff`` took 30 minutes beside them, and ``make -j3
+handoff-libcheck`` passes at the top at SS, TT and FF (worst optimism
++0.3 ps) and fails at the read lane, the pending row: 62 of 2,360 arcs up
+to 7.4 ps late at SS on the new top's long nets to the lane pins.
 
 Open items
 ----------

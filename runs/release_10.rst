@@ -188,4 +188,14 @@ handoff`` followed in the same clone beside the own checks (30 minutes, 10:42 to
 manifest names commit eb71efd and reads ``tree 2 tracked files changed since the commit``: the two
 layout pictures, which eb71efd still held at release 1.5's and which the run had just drawn anew
 (the same bytes as 38fb7eb's). The package's top GDS is ``abc37961...``, the lane's release 1.5's
-``7617bf00...``. ``make -j3 handoff-libcheck`` followed; its result is added below when it ends.
+``7617bf00...``. ``make -j3 handoff-libcheck`` followed (28 minutes): the top's Liberty passes at every corner and the
+lane's fails, the pending row::
+
+    libcheck top: PASS build/handoff/tianguis_ndp/tianguis_ndp.v is build/tianguis_ndp/final.v
+    libcheck tianguis_ndp slow: PASS 2804 arcs compared, 0 optimistic by more than 2.0 ps, worst optimism +0.3 ps at res_data[138] min rise
+    libcheck ndp_rdlane slow: FAIL 2360 arcs compared, 62 optimistic by more than 2.0 ps, worst optimism +7.4 ps at u_rdlane0/lw_data[66] min rise
+    libcheck ndp_rdlane typical: FAIL 2360 arcs compared, 44 optimistic by more than 2.0 ps, worst optimism +4.6 ps at u_rdlane0/lw_data[66] min rise
+    libcheck ndp_rdlane fast: FAIL 2360 arcs compared, 23 optimistic by more than 2.0 ps, worst optimism +3.1 ps at u_rdlane0/lw_data[66] min rise
+
+The lane's views are release 1.5's, byte for byte; the top's nets to the lane pins are new, and more
+of them are long enough for the table model to miss (16 arcs up to 8.0 ps on release 1.5's layout).

@@ -49,7 +49,8 @@ checkout rebuilds both levels and gives SIGNOFF PASS at `ndp_rdlane` and `tiangu
 run's figures) gave SIGNOFF PASS at both levels with the release bars, with the recording run
 `record_13`'s layout byte for byte; figures below come from record_13 (own checks 4 of 4) unless
 they name another run (record: `runs/release_10.rst`). The release run's own checks passed 4 of 4,
-and `make handoff` in the same clone wrote the package (manifest: commit eb71efd).
+`make handoff` in the same clone wrote the package (manifest: commit eb71efd), and `make
+handoff-libcheck` passed the top's views and failed the lane's, the pending row (`libcheck_12`).
 
 Release 1.5.1's metal-only change is no longer part of the build or CI: its patch, edit list, stage,
 checks and configuration (`eco/`, `flow/metal_eco.tcl`, `flow/metal_eco.mk`, `scripts/write_rule.mk`,
@@ -93,7 +94,7 @@ from `e14b658` and release 1.4 from `47fb6ab` (`release_6`) in the same way. Rel
 | mutants | 85% drawn, 70% control | top 90%, 70%; lane 100%, 95% |
 | cells | about 50,000 planned; at most 80,000 at the top, lanes aside | 64,208 at the top (sign-off's count of the synthesized netlist), 3,829 a lane; split by unit in the specification |
 | DRC, LVS | no class beyond a stock block's | 0 router violations; drc and lvs pass at both levels |
-| timing views against flat timing | not optimistic by more than 2 ps | not run on this layout yet (`make handoff-libcheck` follows the release run); the read lane's views are release 1.5's, whose check placed 16 of 2,360 arcs up to 8.0 ps late at SS (pending) |
+| timing views against flat timing | not optimistic by more than 2 ps | top: within 0.3 ps at SS, TT and FF, insertion exact (`libcheck_12`); read lane: 62 of 2,360 arcs up to 7.4 ps late at SS (pending) |
 
 Figures that rest on the SRAMs' typical-only views are estimates: the slack of
 the paths into and out of the SRAMs, the power and the IR drop.
@@ -103,11 +104,11 @@ the paths into and out of the SRAMs, the power and the IR drop.
 `signoff/pending` lists six misses of the project's own tests and design targets. None is a sign-off
 item, so both levels pass with the release bars:
 
-- `handoff-libcheck`: the read lane's Liberty, as the top's timer reads it, places 16 of its 2,360
-  arcs up to 8.0 ps late at SS (5.0 ps TT, 3.4 ps FF) on long top nets (`release_9`, as in `release_8`; 37 outputs and
-  8.0 ps in release 1.4; `runs/liberty_views.rst`). Three versions of the views brought it down from
-  28.3 ps; a table model does not follow those nets. The top's Liberty, which the chip reads, passes
-  at every corner.
+- `handoff-libcheck`: the read lane's Liberty, as the top's timer reads it, places 62 of its 2,360
+  arcs up to 7.4 ps late at SS (44 and 4.6 ps TT, 23 and 3.1 ps FF) on long top nets (`libcheck_12`
+  on release 1.6's package; release 1.5's layout gave 16 arcs up to 8.0 ps; `runs/liberty_views.rst`).
+  Three versions of the views brought it down from 28.3 ps; a table model does not follow those
+  nets. The top's Liberty, which the chip reads, passes at every corner.
 - `equiv-gates` and `equiv-gates-units`: four of the eight gated units are proved against release
   1.3's RTL with the gates read as enables (`equiv_units_1`); the other four and the whole top have
   changed function since release 1.3 and have no formal reference; see below.
@@ -266,7 +267,8 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   CPUS=0-7`, `record_13`) took 136 minutes on this machine (15 cores) beside other runs, 84 of them
   in the top's sign-off; the release run (`--release -j 7`, `CPUS=8-14`, `release_10`) reached the
   top's verdict in 124 minutes and ended its own checks 33 minutes later, beside CI and the hand-off.
-  In `release_10`'s clone `make handoff` took 30 minutes beside the own checks.
+  In `release_10`'s clone `make handoff` took 30 minutes beside the own checks and `make -j3
+  handoff-libcheck` 28 minutes.
 - `make handoff`, after `make signoff`, writes the package for the chip to `build/handoff/`:
   GDS, LEF, Liberty per corner, netlists, SPEF per corner and the SDC of both modes for both levels,
   the per-lane clock table and a manifest. `make handoff-libcheck` then compares both
