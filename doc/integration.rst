@@ -467,7 +467,7 @@ cells in all, against 160 in release 1.4.
 The per-lane clock table is part of the package
 (``tianguis_ndp/lane_table.rst``). ``make lanetable`` writes it from flat
 functional timing of both levels with sign-off's extraction, and its
-release_6 figures are these (the package's copy is the same file):
+Release 1.6's figures (release_10's package, ``lane_table.rst``) are these:
 
 .. list-table::
    :header-rows: 1
@@ -486,33 +486,32 @@ release_6 figures are these (the package's copy is the same file):
      - 0
    * - ``u_rdlane0``
      - SS
-     - 139.4
-     - 12.8
-     - 601.1
-     - 46.3
+     - 141.1
+     - 14.8
+     - 596.3
+     - 47.6
    * - ``u_rdlane1``
      - SS
-     - 140.0
-     - 12.8
-     - 614.0
-     - 34.8
+     - 142.0
+     - 14.8
+     - 595.7
+     - 45.9
    * - ``u_rdlane0``
      - FF
-     - 92.4
-     - 9.6
-     - 700.4
-     - 42.0
+     - 94.0
+     - 11.8
+     - 701.7
+     - 42.1
    * - ``u_rdlane1``
      - FF
-     - 92.5
-     - 9.6
-     - 704.8
-     - 39.2
+     - 94.2
+     - 11.9
+     - 681.9
+     - 41.1
 
-The lane is the same layout as in release 1.3, so these figures moved only
-with the top's paths to the lane pins. The input hold slack of
-``u_rdlane1`` at SS fell from 52.4 ps (release_5) to 34.8 ps, on
-``rd1_valid``. It stays above the 12 ps margin plus one delay cell.
+The lane's layout is release 1.5's, so these figures move only with the
+top's paths to the lane pins. The lowest input hold slack, 41.1 ps at FF on
+``u_rdlane1``, stays above the 12 ps margin plus one delay cell.
 
 Scan
 ----

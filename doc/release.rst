@@ -108,8 +108,8 @@ Changes from release 1.5
   Registers). Release 1.5 took these writes at any time, and the issue
   logic and the bank table read them live. One condition serves both
   groups, because the block still closes rows for tRP after ``NDP_EN``
-  falls (*Tianguis-NDP specification*, section The write rule as a
-  metal-only fix).
+  falls (*Tianguis-NDP specification*, section The register write
+  rule).
 - ``CAPABILITY`` [31:24] reads 1.
 - Every cell, fill and decap cell stands where release 1.5 put it. 14 spare
   cells of groups 43 and 44 and one tie pair are rewired; the masks that

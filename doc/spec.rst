@@ -1239,13 +1239,13 @@ Changes after the freeze, each with its failing run as its reason
        ``rst_n`` low, ``cmd_claim`` was 1 with the command register's start
        value on ``cmd_out``, against *Tianguis-NDP interface* (section
        Resets).
-   * - (release 1.5.1, ``eco/write_rule.patch``)
+   * - ``3fcb678`` (release 1.5.1's ``eco/write_rule.patch``)
      - A write of ``TIMING0`` to ``TIMING3``, ``BANK_MASK_LO`` or
        ``BANK_MASK_HI`` is taken only while ``RELEASED`` is 1, and is
        otherwise dropped and sets ``STATUS.REFUSED`` [5], which a
        ``CONTROL`` write and ``rst_n`` clear. ``CAPABILITY`` [31:24] reads
-       1. Made on the routed top as a metal-only change; ``rtl/`` keeps
-       release 1.5's function.
+       1. Release 1.5.1 made it on the routed top as a metal-only change;
+       ``rtl/`` holds it from this commit on.
      - Release 1.5's open fault: the register file took these writes while
        the block held the DRAM, against *Tianguis-NDP interface* (section
        Registers), and ``ndp_issue`` and ``ndp_bank_table`` read them live.
