@@ -466,7 +466,7 @@ cells in all, against 160 in release 1.4.
 
 The per-lane clock table is part of the package
 (``tianguis_ndp/lane_table.rst``). ``make lanetable`` writes it from flat
-functional timing of both levels with sign-off's extraction, and its
+functional timing of both levels with sign-off's extraction.
 Release 1.6's figures (release_10's package, ``lane_table.rst``) are these:
 
 .. list-table::
