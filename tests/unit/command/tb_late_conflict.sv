@@ -37,7 +37,7 @@ module tb_late_conflict;
   int now;
   bit spread = 1'b0;                     // four one-burst descriptors in bank groups 2 to 5
 
-  task automatic start_operation(input int bursts, input bit start = 1'b1);
+  task automatic reset_harness();
     rst_n = 1'b0;
     ndp_en = 1'b0;
     snp_cmd = '1;
@@ -45,6 +45,10 @@ module tb_late_conflict;
     repeat (8) @(posedge clk);
     #1;
     rst_n = 1'b1;
+  endtask
+
+  task automatic start_operation(input int bursts, input bit start = 1'b1);
+    reset_harness();
     bank_mask = '0;
     bank_mask[GROUP * 4 + BANK] = 1'b1;
     u_harness.desc_mem[0] = descriptor(0, GROUP, BANK, 18'h1234, 5, bursts);
@@ -172,13 +176,7 @@ module tb_late_conflict;
     int    act_slot;
     name = $sformatf("ACT inside tRRD_L of sequence 1, rank %0d BG %0d", rank, group);
     bank = rank * 32 + group * 4 + BANK;
-    rst_n = 1'b0;
-    ndp_en = 1'b0;
-    snp_cmd = '1;
-    snp_valid = 1'b0;
-    repeat (8) @(posedge clk);
-    #1;
-    rst_n = 1'b1;
+    reset_harness();
     bank_mask = '0;
     bank_mask[bank] = 1'b1;
     u_harness.desc_mem[0] = descriptor(rank, group, BANK, 18'h1234, 5, 1);
