@@ -34,7 +34,7 @@ mends of ten faults that release 1.5.1 showed at its ports:
   `core_clk` edges, so no output word is partly reset.
 
 The mends add 4,049 cells and 390 registers to the top's synthesized netlist (60,170 to 64,219 cells,
-13,987 to 14,377 registers, 11,785 to 12,273 um2; wider timers, a second row register, per-rank and
+13,987 to 14,377 registers, 11,785 to 12,273 um2, from `rule_trial_1` to `mend_flow_1`; wider timers, a second row register, per-rank and
 per-group ACT wait counts, a burst sum per window entry) in the issue logic, the queue and the bank
 table, so they do not fit the spare cells of a metal-only change. A functional ECO on release 1.5's
 database would have to hang 390 new registers on the `core_clk` tree and its gates, stitch them into
@@ -85,7 +85,7 @@ from `e14b658` and release 1.4 from `47fb6ab` (`release_6`) in the same way. Rel
 | static IR drop | 2% top, 1% lane | 1.94% top, 0.36% lane (estimates; decap not counted) |
 | power (workload) | none | 69.2 mW top with both lanes (estimate; the SRAMs' views are typical-only) |
 | spare cells | design target: about 1 to 2% of each level's cell area, no site farther than the plan's spacing | top 97 groups, 1,843 cells, worst site 18.2 um (20 um); lane 18 groups, 12.6 um (14 um) (`make spares`) |
-| decap | design target: one cycle's switched capacitance, outside the ECO zones | top 8,851 cells, 1,276.3 um2; lane 1,511 cells, 240.3 um2 (about 19 and 3.67 pF at TT, estimates from the kit's SPICE netlists); none moved or under a wire (`make decaps`) |
+| decap | design target: one cycle's switched capacitance, outside the ECO zones | top 8,851 cells, 1,276.3 um2; lane 1,511 cells, 240.3 um2; none moved or under a wire (`make decaps`); the capacitance was not computed again for this layout (release_8: 19.1 pF for the top's 8,881 cells, 3.67 pF for the lane's, at TT, estimates from the kit's SPICE netlists) |
 | metal revision | `CAPABILITY` [31:24] from tie pairs | reads 1 (bit 0 from its TIEHI, the other bits from their TIELO) |
 | hold-delay cells at the top | none that the margins can do without | 656; `make top-hold` passes at SS and FF in both modes |
 | burst rate | at most 32 / NUM_LANES = 8 core cycles a burst | 8.000 |
@@ -160,7 +160,7 @@ These weaknesses remain, each written down in the document named:
 - Some ungated groups could still take gates: the 348 load values derived from the timing fields would
   need a write strobe from the register file, and the issue logic's `release_wait_q` was left out
   unmeasured (`runs/gating.rst`).
-- The top's worst hold is +5.2 ps (functional mode at FF), and flat hold +6.6 ps (`scan_in[1]`, shift
+- The top's worst hold in `record_13` is +5.2 ps (functional mode at FF), and flat hold +6.6 ps (`scan_in[1]`, shift
   mode at FF) and +7.6 ps (functional mode at FF): spare delay cells are taken back down to 2 ps
   under the repair margins on the flow's extraction. The top holds 656 hold-delay cells, against 320
   in release 1.5's layout, and `make top-hold` finds none that both modes' margins can do without. Flat timing read the
@@ -168,22 +168,24 @@ These weaknesses remain, each written down in the document named:
   30 ps on shift-mode paths from input ports; the gap moves from layout to layout
   (`runs/release_8.rst`).
 - The spare flip-flops run as one chain group over the whole die, so their scan hops are the longest
-  of the chains; they also spread the ungated `core_clk` branch (insertion 310.8 ps at SS, limit 350 ps,
+  of the chains; they also spread the ungated `core_clk` branch (insertion 310.8 ps at SS in `record_13`, limit 350 ps,
   design target 330 ps).
-- Decap: about 85% of the planned capacitance at the top (8,851 cells) and 90% in the lane found room
-  outside the ECO zones with 40% of each gap kept free; the rest was not placed. Its figures are estimates from the
+- Decap: in release_8, 85% of the planned capacitance at the top and 90% in the lane found room
+  outside the ECO zones with 40% of each gap kept free; the rest was not placed. This layout holds
+  8,851 decap cells at the top against release_8's 8,881, and its capacitance was not computed again. Its figures are estimates from the
   kit's SPICE netlists, and no tool here computes dynamic drop.
 - `make phy-budget` asks that the earliest PHY bit reach both lanes at least 10 ps above the lane's
   80 ps minimum input delay; it passes on this layout, and a later top change that makes a lane's
   input earlier can fail it (`doc/integration.rst`).
-- The `core_clk` skew is 53.0 ps at SS, within the 80 ps limit, because each SRAM's clock leaf is hung
+- The `core_clk` skew is 53.0 ps at SS (`record_13`), within the 80 ps limit, because each SRAM's clock leaf is hung
   up to 55 ps ahead of the registers for its inputs' hold (the specification, section core_clk tree).
 - The plan's design target of 125 ps for rclk insertion is missed by about 17 ps (142.0 ps at SS in release_8);
   the specification's limit of 150 ps is met. With one gate for each storage entry, every register
   sits four stages below the top's pin (the multiplexer, a root, a gate or branch, a leaf), each 20 to
   40 ps at SS, and the pin stands at one corner of a lane whose entries spread over its whole width.
   Seven tree builds are recorded; none came nearer (`doc/read_lane.rst`, `runs/lane_tree.rst`).
-- Flat, each PHY input's hold slack is +45 to +158 ps, above the repair margin plus one delay cell
+- Flat, each PHY input's hold slack was +45 to +158 ps in release_5, and the lane table's worst is
+  +41.1 ps in `release_10`'s package, above the repair margin plus one delay cell
   that the release plan asked for. The lane alone needs its one cell at SS, where its budget of
   80 ps (the earliest bit of either lane at either corner, less 10 ps and 1.2 ps more) is about 20 ps below what the
   top gives, and the top's routes to the lane pins differ by about 100 ps from bit to bit
