@@ -193,3 +193,4 @@ own_14,both,signoff,,,,,,,release_10's own checks in its clone: 4 of 4 groups pa
 handoff_10,both,handoff,,,,,,,make handoff in release_10's clone beside its own checks: 30 minutes; manifest eb71efd with the two layout pictures changed (drawn anew with 38fb7eb's bytes)
 libcheck_12,both,handoff,,,,,,,make -j3 handoff-libcheck on release_10's package (28 minutes): top PASS at SS TT FF (+0.3/+0.2/+0.1 ps over 2804 arcs); lane FAIL 62/44/23 of 2360 arcs up to +7.4/+4.6/+3.1 ps (u_rdlane0/lw_data[66])
 ci_de05818,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on de05818 (the machine otherwise idle): 14 of 14 steps pass in about 25 minutes; the top's function checks (mutants over the longer twelfth bench entry) and the early sign-off take longest
+ci_e118a40,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on e118a40 (after the late_conflict reset task): 14 of 14 steps pass in about 20 minutes

@@ -258,8 +258,8 @@ The tools that the project needs are listed in `tools/README.rst`, together with
   with the equivalence check of the top's stitched netlist against the RTL, the early sign-off of both
   levels, the gated units against release 1.3 or against themselves, the floorplan and scan check, and
   the tests of this release's mends on release 1.5.1's RTL, which must fail (`unit-before`,
-  `bench-mends-before`). On commit de05818 it passed 14 of 14 steps in about 25 minutes in a clean
-  clone with an empty HOME on an otherwise idle machine (`ci_de05818`), over the 20 minutes aimed at:
+  `bench-mends-before`). On commit e118a40 it passed 14 of 14 steps in about 20 minutes in a clean
+  clone with an empty HOME (`ci_e118a40`; 25 minutes on de05818, `ci_de05818`), at or over the 20 minutes aimed at:
   the top's function checks run the mutants over the twelfth bench entry, which now chains thirteen
   directed tests (release 1.5.1's CI took 11 minutes).
 - `make signoff` rebuilds every level from the checkout to GDS, runs the whole sign-off of the read
