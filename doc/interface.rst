@@ -409,11 +409,14 @@ register does not list read 0 and ignore writes (for example
      - 0x4
      - [0] BUSY (an operation is active), [1] PENDING (one is queued),
        [2] RELEASED (the NDP banks are the host's, see Bank ownership),
-       [3] ABORTED (the last operation ended by abort), [4] OVERRUN (an
+       [3] ABORTED (the last operation ended by abort; when operations end
+       in the same cycle, an abort among them sets it), [4] OVERRUN (an
        ``OP_START`` write was dropped; cleared by writing ``CONTROL``),
        [5] REFUSED (a write of a timing or bank mask register was dropped;
        cleared by writing ``CONTROL``), [8] abort cause uncorrectable, [9] late conflict, [10] protocol
-       error, [11] lane reset, [31:16] operations completed (wraps)
+       error, [11] lane reset (when several operations end by abort in one
+       cycle, or one ends for several causes, the cause bits are the OR of
+       their causes), [31:16] operations completed (wraps)
    * - 0x000C
      - ``BANK_MASK_LO``
      - RW

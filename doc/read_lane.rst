@@ -346,10 +346,11 @@ Choices where the register table leaves the outcome open
 
 - A counter write clears the counter, and an increment in the same cycle is
   counted on top of the cleared value, so none is lost.
-- ``ABORTED`` and its cause bits describe the last operation that ended.
-  ``op_abort`` sets them, with the cause replacing the old one, and
-  ``op_done`` clears them. An abort in the same cycle as a completion is the
-  one recorded.
+- ``ABORTED`` and its cause bits describe the last cycle in which
+  operations ended. ``op_abort`` sets them, with the cause replacing the old
+  one, and ``op_done`` clears them. When several operations end by abort in
+  one cycle, the cause bits are the OR of their causes. An abort in the
+  same cycle as a completion is the one recorded.
 - ``BUSY`` and ``PENDING`` are registered once more in ``ndp_regs``. The
   queue drops them at the edge that raises ``op_done`` or ``op_abort``, and
   the extra register makes them change at the same edge as the completed

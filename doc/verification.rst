@@ -145,8 +145,8 @@ have a cause that the bench saw (a spoiled read, an uncorrectable beat, a
 lane reset with reads in flight, a protocol error, the fall of NDP_EN, or
 any late conflict while the operation ran), or be one that the test
 accepts (the queued operation of ``host_act_waiting``). When ``STATUS.ABORTED`` is 1,
-its cause bit must match the cause of the last operation, unless NDP_EN fell
-while that operation ran.
+the bit of the last operation's cause must be set, unless NDP_EN fell
+while that operation ran; the other cause bits are not judged.
 
 Arithmetic. The bench adds with its own BF16 + FP32 adder, written from the
 rules of the interface note (one rounding to nearest even, subnormals read
@@ -1576,8 +1576,11 @@ the note states, as follows.
   bench allows for this and prints a note when it happens. With
   ``+late_per_command`` it holds the block to one count per command, and
   late seeds 1 to 20 passed with it (see Faults found).
-- The cause bits of ``STATUS`` are judged only while ABORTED is 1, as
-  belonging to the last operation. The fall of NDP_EN has no cause bit.
+- The cause bits of ``STATUS`` are judged only while ABORTED is 1, and
+  only the last operation's own bit: the bench checks that it is set, not
+  that the others are clear, so a wrong extra cause bit, or the OR of two
+  operations aborted in one cycle, passes unjudged. The fall of NDP_EN has
+  no cause bit.
 - A descriptor may name a bank outside ``BANK_MASK``. The block never sends
   that bank a command, so the bench expects its operation to stop there
   until NDP_EN falls, which aborts it.

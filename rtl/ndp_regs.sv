@@ -332,8 +332,8 @@ module ndp_regs #(
   assign op_accum = op_fields_q[24];
 
   // STATUS
-  // ABORTED and its cause describe the last operation that ended; an abort in
-  // the same cycle as a completion is the one recorded.
+  // ABORTED and its cause describe the last cycle in which operations ended: the cause is the OR
+  // of the causes of every abort in that cycle, and an abort beats a completion in it.
   logic        aborted_q;
   logic [3:0]  abort_cause_q;
   logic        overrun_q;

@@ -759,7 +759,8 @@ module tianguis_ndp_tb;
         if (!reason)
           fail($sformatf("%s: op %0d counted as aborted without a cause that the bench saw: STATUS 0x%08h, completed count %0d to %0d for %0d operations",
                          where, o.index, status, completed_count - delta, completed_count, group.size()));
-        // The cause bits go with ABORTED, which tells of the last operation. The fall of NDP_EN
+        // The cause bits go with ABORTED; only the last operation's own bit is checked, since
+        // operations aborted in one cycle set the OR of their causes. The fall of NDP_EN
         // has no cause bit and may come before or after another cause.
         if (g == group.size() - 1 && status[3] && !o.ndp_off_hit) begin
           if (uncorr >= 0 && affected < 0 && !lane_may && !o.protocol_hit && !status[8])
