@@ -1,3 +1,27 @@
+Tianguis-NDP release 1.6.1
+==========================
+
+Release 1.6.1 is the ninth hand-off of Tianguis-NDP to the chip. It
+changes documents only: the design, its layout and its package are release
+1.6's. The top's synthesized netlist, final DEF and GDS keep release 1.6's
+SHA-256, and the read lane's keep release 1.5's.
+
+Changes from release 1.6
+------------------------
+
+- ``STATUS`` (*Tianguis-NDP interface*, section Registers): when several
+  operations end by abort in one cycle, or one ends for several causes, the
+  cause bits [8] to [11] are the OR of their causes, and an abort among
+  operations that end in the same cycle sets ``ABORTED``. A host per-bank
+  command that is both a protocol error and a late conflict against a
+  block command can abort the active and the queued operation in one
+  cycle; ``STATUS`` then shows both causes. The read lane note's list of
+  choices says the same.
+- The verification plan says what the bench judges of the cause bits: the
+  last operation's own bit is set; the other bits are not judged.
+- A comment in ``ndp_regs`` and one in the bench say the same; neither
+  changes the netlist or the bench's checks.
+
 Tianguis-NDP release 1.6
 ========================
 

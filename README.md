@@ -12,6 +12,13 @@ count comes nearest the planned 50,000.
 
 <img src="runs/tianguis_ndp_final.png" alt="Top level, routed" width="480">
 
+**Release 1.6.1** changes documents only. The interface's `STATUS` row and the read lane note now
+say that when several operations end by abort in one cycle, or one ends for several causes, the cause
+bits are the OR of their causes (a host per-bank command that is both a protocol error and a late
+conflict can abort the active and the queued operation in one cycle). The design, its layout and its
+package are release 1.6's: the top's synthesized netlist, final DEF and GDS keep release 1.6's SHA-256
+and the lane's release 1.5's, and the figures below are release 1.6's runs.
+
 **Release 1.6.** Both levels are built from `rtl/`, which holds the register write rule of release
 1.5.1 (a write of `TIMING0` to `TIMING3`, `BANK_MASK_LO` or `BANK_MASK_HI` is taken only while
 `STATUS.RELEASED` is 1, else dropped with `STATUS.REFUSED` set; `CAPABILITY` [31:24] reads 1) and the
@@ -144,6 +151,9 @@ These weaknesses remain, each written down in the document named:
 - The gating check compares four units with themselves with their gates held open; nothing checks
   automatically that `test_enable` reaches only the gates, and a function change made together with
   a gate change would not show (`tests/unit/gating/README.rst`).
+- The bench judges `STATUS`'s cause bits only for the last operation's own cause, and only that its
+  bit is set: a wrong extra bit, or the OR of two operations aborted in one cycle, passes unjudged
+  (`doc/verification.rst`).
 - The bench's register model takes the wind-down as "`RELEASED` 0" until a `STATUS` read shows
   `RELEASED`, so a legal write made after `RELEASED` rose but before the bench read it would be
   predicted as refused; no test makes one. `REFRESH` also drives the block's refresh timing and is not
