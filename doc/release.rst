@@ -3,8 +3,19 @@ Tianguis-NDP release 1.6.1
 
 Release 1.6.1 is the ninth hand-off of Tianguis-NDP to the chip. It
 changes documents only: the design, its layout and its package are release
-1.6's. The top's synthesized netlist, final DEF and GDS keep release 1.6's
-SHA-256, and the read lane's keep release 1.5's.
+1.6's. It is built from commit ``f3f2650`` in the release run release_11
+(*Release 1.6.1: release run release_11*), in a clean clone with an empty
+build folder, by the commands of release 1.6. The top's synthesized
+netlist, final DEF and GDS keep release 1.6's SHA-256, and the read lane's
+keep release 1.5's.
+
+The release run gave SIGNOFF PASS at ``ndp_rdlane`` (28 checks) and
+``tianguis_ndp`` (30, the record check against record_13 among them),
+and its own checks passed (4 of 4 groups). ``make handoff`` in the same
+clone wrote release 1.6's package files; only the SPEF files' date lines
+and the manifest's commit differ. ``make handoff-libcheck`` gave release
+1.6's figures: the top passes at SS, TT and FF, and the read lane fails,
+the pending row.
 
 Changes from release 1.6
 ------------------------

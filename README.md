@@ -17,7 +17,11 @@ say that when several operations end by abort in one cycle, or one ends for seve
 bits are the OR of their causes (a host per-bank command that is both a protocol error and a late
 conflict can abort the active and the queued operation in one cycle). The design, its layout and its
 package are release 1.6's: the top's synthesized netlist, final DEF and GDS keep release 1.6's SHA-256
-and the lane's release 1.5's, and the figures below are release 1.6's runs.
+and the lane's release 1.5's, and the figures below are release 1.6's runs. The release run `release_11`
+(a clean clone of f3f2650) gave SIGNOFF PASS at both levels with the release bars and passed the
+record check against `record_13`; its own checks passed 4 of 4, `make handoff` wrote release 1.6's
+package files (manifest: commit f3f2650, tree clean; only the SPEF date lines differ) and `make
+handoff-libcheck` repeated `libcheck_12`'s figures (`libcheck_13`; record: `runs/release_11.rst`).
 
 **Release 1.6.** Both levels are built from `rtl/`, which holds the register write rule of release
 1.5.1 (a write of `TIMING0` to `TIMING3`, `BANK_MASK_LO` or `BANK_MASK_HI` is taken only while
@@ -113,7 +117,7 @@ item, so both levels pass with the release bars:
 
 - `handoff-libcheck`: the read lane's Liberty, as the top's timer reads it, places 62 of its 2,360
   arcs up to 7.4 ps late at SS (44 and 4.6 ps TT, 23 and 3.1 ps FF) on long top nets (`libcheck_12`
-  on release 1.6's package; release 1.5's layout gave 16 arcs up to 8.0 ps; `runs/liberty_views.rst`).
+  on release 1.6's package, `libcheck_13` on release 1.6.1's; release 1.5's layout gave 16 arcs up to 8.0 ps; `runs/liberty_views.rst`).
   Three versions of the views brought it down from 28.3 ps; a table model does not follow those
   nets. The top's Liberty, which the chip reads, passes at every corner.
 - `equiv-gates` and `equiv-gates-units`: four of the eight gated units are proved against release
