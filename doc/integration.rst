@@ -34,6 +34,12 @@ states it:
   ``cmd_out`` and ``res_data`` change only on ``core_clk`` edges (section
   Resets).
 
+Release 1.6.1 changes no mask and no view: its package is release 1.6's
+but for the manifest and the SPEF files' date lines (release run
+release_11, *Release 1.6.1: release run release_11*). For software, the
+interface now states what ``STATUS``'s cause bits show when several
+operations end by abort in one cycle (section Registers).
+
 The figures in these notes come from the runs that each section names,
 most of them release 1.4's release run release_6 (*Release run
 release_6*) and the package that ``make handoff`` built from it in the

@@ -14,8 +14,7 @@ count comes nearest the planned 50,000.
 
 **Release 1.6.1** changes documents only. The interface's `STATUS` row and the read lane note now
 say that when several operations end by abort in one cycle, or one ends for several causes, the cause
-bits are the OR of their causes (a host per-bank command that is both a protocol error and a late
-conflict can abort the active and the queued operation in one cycle). The design, its layout and its
+bits are the OR of their causes (release note: `doc/release.rst`). The design, its layout and its
 package are release 1.6's: the top's synthesized netlist, final DEF and GDS keep release 1.6's SHA-256
 and the lane's release 1.5's, and the figures below are release 1.6's runs. The release run `release_11`
 (a clean clone of f3f2650) gave SIGNOFF PASS at both levels with the release bars and passed the
