@@ -200,3 +200,4 @@ release_11,both,signoff,0.092,0,0.005,,,,make signoff SIGNOFF_FLAGS="--release -
 handoff_11,both,handoff,,,,,,,make handoff in release_11's clone (36 minutes): 23 files; manifest f3f2650 tree clean; byte-identical to handoff_10's package but the six SPEF *DATE lines
 libcheck_13,both,handoff,,,,,,,make -j3 handoff-libcheck on release_11's package (26 minutes): top PASS at SS TT FF (+0.3/+0.2/+0.1 ps over 2804 arcs); lane FAIL 62/44/23 of 2360 arcs up to +7.4/+4.6/+3.1 ps (u_rdlane0/lw_data[66]); libcheck_12's figures
 ci_9a4c785,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 9a4c785 (release 1.6.1 with its run records): 14 of 14 steps pass in 21 minutes
+ci_6f1a1cd,both,ci,,,,,,,bash .ci/run in a clean clone with an empty HOME on 6f1a1cd (after the integration-notes mend): 14 of 14 steps pass in 18.5 minutes
